@@ -1,0 +1,54 @@
+BUILD   ?= build
+SEED    ?= 1
+SEEDS   ?= 1 2 3 4
+PYTHON  ?= python3
+DEVICE  := --85k --package CABGA381 --speed 8
+export TMPDIR := /tmp
+
+RTL     := $(wildcard rtl/*.sv rtl/ecp5/*.v)
+LPF     := constraints/pins.lpf constraints/timing.lpf
+STAGE   := $(PYTHON) scripts/stage.py
+
+.PHONY: test lint model-test checks tb synth pack faults pnr ooc release clean
+
+# CI
+test: checks lint model-test synth pack tb faults
+
+checks:
+	$(PYTHON) scripts/check_pins.py --top rtl/chorus_top.sv
+	$(PYTHON) -m pytest -q tests/checks
+
+lint:
+	verilator --lint-only -Wall --top-module chorus_top -Irtl tests/tb/ecp5_models.sv rtl/chorus_pkg.sv $(filter-out rtl/chorus_pkg.sv,$(RTL))
+
+model-test:
+	$(PYTHON) -m pytest -q tests/model
+
+tb:
+	BUILD=$(abspath $(BUILD))/tb bash tests/tb/run_all.sh
+
+synth: $(BUILD)/synth/chorus_top.json
+
+$(BUILD)/synth/chorus_top.json: $(RTL) flow/synth.tcl
+	mkdir -p $(BUILD)/synth
+	$(STAGE) --stamp $(BUILD)/synth/flat.stamp --inputs $(RTL) flow/synth.tcl -- \
+	  "BUILD=$(BUILD)/synth TOP=chorus_top FLATTEN=1 yosys -q -l $(BUILD)/synth/synth.log -c flow/synth.tcl"
+
+pack: $(BUILD)/synth/chorus_top.json
+	nextpnr-ecp5 $(DEVICE) --json $< $(foreach f,$(LPF),--lpf $(f)) --pack-only \
+	  --report $(BUILD)/synth/pack.json -l $(BUILD)/synth/pack.log
+
+faults:
+	$(PYTHON) scripts/faults.py run --build $(BUILD)/faults
+
+# RELEASE
+pnr: $(BUILD)/synth/chorus_top.json
+	$(PYTHON) scripts/pnr.py --build $(BUILD)/pnr --json $< --seeds $(SEEDS) --committed-seed $(SEED)
+
+ooc:
+	$(PYTHON) scripts/ooc.py --build $(BUILD)/ooc
+
+release: test pnr ooc
+
+clean:
+	rm -rf $(BUILD)/*

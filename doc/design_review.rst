@@ -1,0 +1,179 @@
+Design review
+=============
+
+The plan was reviewed twice by readers who had only the requirements and the
+plan. Each row is a fault they showed with a concrete case, the fix we made,
+and the test or run that would fail without the fix. Severity is high where
+the fault gives wrong measurements with no flag, medium where it loses data
+or locks up a port.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 6 30 30 28
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - DR-01
+     - high
+     - A detection crossing to clk_sys62 and back started the channel up to 3
+       samples apart between runs, so no dump after it matched the model.
+     - Detections carry their dwell's start count and the channel starts at
+       an armed count. Host starts use the same arming.
+     - Armed host start: top-level testbench, every case (tests/tb). Search
+       hand-off: not yet built, the search bank is open.
+   * - DR-02
+     - high
+     - With a coherent ADC clock every 1PPS latch saw the same sample-to-tick
+       phase, so the pin edge moved up to 15.7 ns across resets.
+     - Vernier over 25 ticks and a half-tick ODDRX1F output.
+     - Not yet built: the time base and 1PPS are open.
+   * - DR-03
+     - medium
+     - 100-chip secondary codes flip the pilot prompt; a 4 ms coherent sum of
+       +1, -1, -1, +1 is zero.
+     - Dumps never span a code period; the loop engine synchronizes to each
+       pilot's secondary code and wipes it before combining.
+     - Model tests of the candidate-mask rule (tests/model); secondary case
+       tracked to carrier lock in the model (runs/model-loop-figures.md);
+       secondary sequences on every satellite of the testbench cases.
+   * - DR-04
+     - medium
+     - Dummy cycles sized for a register read give stale bytes when a snapshot
+       read meets a refresh.
+     - Snapshot and queue reads come from prefetch FIFOs in the quad-SPI
+       domain.
+     - Queue: testbench queue drain under SCLK stalls (tests/tb). Snapshot:
+       not yet built.
+   * - DR-05
+     - medium
+     - At 3 kHz Doppler one TIC interval in about 400 s holds two dumps of a
+       channel and the next none; a record per TIC drops a prompt.
+     - Dump records per dump tagged with their count, TIC records per TIC,
+       queue sized for two dumps per channel per epoch.
+     - Doppler-ramp case of the testbench, compared record for record with
+       the model (tests/tb).
+   * - DR-06
+     - medium
+     - After a 3 ms clock stop an unadvanced counter fired a TIC 300 samples
+       after restart, tagged 3 ms early.
+     - Hold set asynchronously by the loss declaration, counter and NCOs
+       frozen until an armed release.
+     - Not yet built: clock-loss hold and resume are open.
+   * - DR-07
+     - medium
+     - A lone clk_smp reset left an asynchronous FIFO's read pointer at 4,000
+       and sent stale bytes on; a clk_sys62 reset cleared update toggles.
+     - Reset handshake on every crossing, FIFOs emptied on both sides,
+       channels ignore updates while the loop engine is in reset.
+     - Lone-reset cases of the testbench, each domain in mid-traffic
+       (tests/tb).
+   * - DR-08
+     - medium
+     - A reset released on the bursty SCLK decoded the first address byte as
+       the command.
+     - CS_N high resets the frame logic; the domain reset is released only
+       while CS_N is high.
+     - First frame after each quad-SPI reset in the testbench (tests/tb) and
+       the host-port unit bench (tests/unit/host).
+   * - DR-09
+     - medium
+     - Waiting for the sample clock before releasing the host port left the
+       status byte at "in reset" while the front end needed SPI setup.
+     - Host side leaves reset on PLL lock alone; the sample domain waits for
+       its clock and reports idle.
+     - Power-up case with no ADC clock in the testbench (tests/tb).
+   * - DR-10
+     - medium
+     - Dump and TIC read-out, about 6,400 LUTs, was in no budget line.
+     - Read-out carried in the channel estimate; utilization measured per
+       unit.
+     - Per-unit utilization in the full-image run record (runs/).
+   * - DR-11
+     - medium
+     - Search accumulators in EBR cap the bank at about 35 hypotheses.
+     - Active hypotheses in lane registers, EBR for codes and power sums.
+     - Parallelism derived with the search model (runs/model-loop-figures.md);
+       RTL not yet built.
+   * - DR-12
+     - medium
+     - A gap timed only to clk_smp/8 is off by up to 75 ns, so a kept
+       subcarrier lock settles a cycle off.
+     - Gap timed from the synchronized counter's changes; subcarrier lock
+       cleared when the bound is too wide.
+     - Rule in the clock-loss model (model/clockloss.py); RTL not yet built.
+   * - DR-13
+     - medium
+     - With 8-bit carrier tables a 1 ms dump already needs 31 bits; small
+       tables overflow 28 bits past 9.9 ms.
+     - Table amplitudes and truncation fixed in the specification; the
+       largest per-sample product is 447, so 28 bits hold 300,263 samples.
+     - Full-scale case at the longest code in the model tests (tests/model)
+       and the code-limit case of the testbench (tests/tb).
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 6 30 30 28
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - DR-14
+     - high
+     - Shared early, late and quadrature accumulators add two pilots whose
+       secondary chips differ in about half the dumps, so early and late
+       cancel and the quadrature sum is at full scale.
+     - Early and late kept per pilot. The quadrature-subcarrier prompt is
+       formed in the loop engine from the two wiped pilot prompts, because a
+       quarter-period shift of the eight-phase table is an exact factor of j.
+     - Testbench cases with independent secondary codes on the two pilots
+       (tests/tb); model test of the per-pilot correlators (tests/model).
+   * - DR-15
+     - high
+     - A clock returning at 114 MHz is counted as 120 MHz samples until the
+       monitor settles, so resume advances every channel 120 samples short.
+     - The whole outage is timed in clk_sys125 ticks, from the last good
+       sample to the release sample, and converted with the ratio measured
+       before the stop (design specification, Clock loss).
+     - Not yet built: rule in the specification and the clock-loss model.
+   * - DR-16
+     - high
+     - A hold freezes the counter that arms actions, so an action due inside
+       the gap never fires or fires late, and the release count is never
+       reached.
+     - The release is armed on a count that runs during the hold; actions
+       passed over are cancelled and reported; the next TIC is set from the
+       new count.
+     - Not yet built: rule in the specification.
+   * - DR-17
+     - medium
+     - A 17 ns gap error is past the 16.3 ns boundary between the subcarrier
+       loop's stable points, which lie half a period apart.
+     - Subcarrier lock is kept only when the gap bound is below a quarter
+       period, 16.3 ns.
+     - Not yet built: rule in the specification and the clock-loss model.
+   * - DR-18
+     - high
+     - Stops shorter than two monitor windows are never detected, leaving
+       receiver time 1.5 us behind with no flag.
+     - The synchronized sample counter's advance is compared with elapsed
+       ticks all the time; a shortfall beyond crossing jitter is a loss.
+     - Not yet built: rule in the specification.
+   * - DR-19
+     - medium
+     - Paths between clk_sys125 and clk_sys62 were timed as synchronous,
+       which nextpnr does not check between two clocks.
+     - Every crossing between the two clocks goes through a synchronizer or
+       handshake, as for asynchronous clocks, and a check of the routed
+       report lists every path between them.
+     - Crossing check on the routed report (scripts/check_crossings.py).

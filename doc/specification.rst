@@ -1,0 +1,318 @@
+Design specification
+====================
+
+The engine tracks 24 satellites' wideband AltBOC signals on one
+LFE5U-85F-8BG381. Complex samples at 120 MS/s enter on the left edge and fan
+out to 24 tracking channels. Each channel wipes off the carrier, removes the
+eight-phase complex subcarrier of each sideband and correlates four codes.
+A time-shared loop engine on clk_sys62 closes the carrier, code and
+subcarrier loops of every channel and writes dump and TIC records into the
+measurement queue, which the host drains over quad-SPI. This note fixes the
+numbers that the RTL and the bit-exact model share. Registers and record
+layouts are in the interface specification.
+
+Notation: ``>>`` is an arithmetic shift right (floor), ``x mod 2^n`` keeps
+the low n bits, ``sat16(x)`` clamps to -32768..32767. All arithmetic is on
+integers of unbounded width unless a width is given.
+
+Samples
+-------
+
+A sample is a pair of 4-bit codes ``(ci, cq)``. The levels are
+``I = 2*ci - 15`` and ``Q = 2*cq - 15``. The sample counter ``s`` is 48 bits
+in clk_smp and counts from 0 after the sample domain leaves reset. A TIC
+occurs at every sample whose count is a multiple of TIC_PERIOD (default
+120,000, 1 ms).
+
+Capture delays each lane by its slip (0 to 3 samples) before the codes are
+assembled, so a lane that the board delays by whole samples can be aligned.
+The pulse blanker is not built yet. Its flag is carried on the fan-out as
+zero and the data path has the latency that the bypassed blanker will have.
+
+Channel
+-------
+
+Each channel processes one sample per clk_smp cycle. Its state is three
+numerically controlled oscillators (NCOs), a 4-sample early-to-prompt delay
+for each code, and 16 accumulators.
+
+Oscillators
+~~~~~~~~~~~
+
+========== ========================== ====================================
+NCO        State                      Step per sample
+========== ========================== ====================================
+carrier    phase θ (32 bits), cycles  θ += W_c, signed word;
+           Cc (32 bits, signed)       Cc += 1 on a wrap upward, -1 downward
+subcarrier phase ψ (32 bits), cycles   ψ += W_s, signed word;
+           Cs (32 bits, signed)       Cs as for the carrier
+code       chip n (14 bits), fraction φ += W_k, unsigned word; on carry
+           φ (32 bits)                n += 1, and n wraps from L-1 to 0
+========== ========================== ====================================
+
+The state at sample ``s`` is the one used to process ``s``; the step then
+gives the state at ``s+1``. A wrap upward means the unsigned sum of θ and a
+non-negative word is below the old θ; a wrap downward means the sum with a
+negative word is above it. The code word is below 2^32, so the code advances
+at most one chip per sample. The code epoch is the step in which n wraps
+from L-1 to 0.
+
+Carrier wipe-off
+~~~~~~~~~~~~~~~~
+
+The carrier table index is ``k = θ >> 26`` (6 bits). The table values are
+``cos_t[k] = round(31 cos(2π(k+0.5)/64))`` and
+``sin_t[k] = round(31 sin(2π(k+0.5)/64))``. The wipe-off multiplies by
+``exp(-j2πθ)`` and rounds away three bits::
+
+    BI = (I*cos_t[k] + Q*sin_t[k] + 4) >> 3
+    BQ = (Q*cos_t[k] - I*sin_t[k] + 4) >> 3
+
+The largest ``|cos_t| + |sin_t|`` is 44, so the sums lie within ±660 and BI
+and BQ within -82..83 (8 bits signed).
+
+Subcarrier
+~~~~~~~~~~
+
+The subcarrier table index is ``p = ψ >> 29`` (3 bits), eight phases per
+subcarrier period. The table is the subcarrier ``exp(j2π(p+0.5)/8)`` scaled
+to integers::
+
+    C = [ 5,  2, -2, -5, -5, -2,  2,  5]
+    S = [ 2,  5,  5,  2, -2, -5, -5, -2]
+
+The lower sideband (E5a) sits at -15.345 MHz, so it is brought to baseband by
+``(C + jS)``. The upper sideband (E5b) is brought down by ``(C - jS)``::
+
+    ya = (BI*C - BQ*S) + j(BI*S + BQ*C)
+    yb = (BI*C + BQ*S) + j(BQ*C - BI*S)
+
+A quarter-period shift of this table is an exact multiplication by ±j, so a
+quadrature-subcarrier correlator on one sideband carries no information that
+the in-phase one lacks. The quadrature-subcarrier prompt of the thesis's
+double estimator is formed in the loop engine from the two pilot prompts
+after their secondary chips are removed (see Loop engine).
+
+Codes and correlators
+~~~~~~~~~~~~~~~~~~~~~
+
+The four codes are read at chip ``n`` of the sample (the early replica). A
+chip bit 0 is +1, a 1 is -1. The prompt chip of a sample is the early chip of
+the sample 4 earlier, and the late chip that of the sample 8 earlier, so the
+early-late spacing is 8 samples (0.68 chip at 10.23 Mchip/s). The delay line
+runs whenever the channel runs.
+
+======= ==================================== =========================
+Index   Accumulator                          Sum over the dump of
+======= ==================================== =========================
+0, 1    lower data prompt (I, Q)             ya * prompt chip, code 0
+2, 3    lower pilot prompt                   ya * prompt chip, code 1
+4, 5    upper data prompt                    yb * prompt chip, code 2
+6, 7    upper pilot prompt                   yb * prompt chip, code 3
+8, 9    lower pilot early                    ya * early chip, code 1
+10, 11  lower pilot late                     ya * late chip, code 1
+12, 13  upper pilot early                    yb * early chip, code 3
+14, 15  upper pilot late                     yb * late chip, code 3
+======= ==================================== =========================
+
+Early and late are kept for each pilot. Summing the two pilots in the
+channel would mix two secondary codes before the loop engine can remove
+them, and a dump in which the two secondary chips differ would cancel.
+
+Dumps
+~~~~~
+
+A dump boundary falls 4 samples after the sample whose step wrapped the code,
+so the prompt replica starts chip 0 at the boundary. With ``N`` epochs per
+dump (CODE_CFG), every N-th such boundary ends a dump. At a boundary the 16
+accumulators are latched with the boundary's sample count and the channel's
+dump index, and restart from the boundary sample.
+
+The largest ``|ya|`` or ``|yb|`` component over all inputs and table entries
+is 447, found by enumerating all 16 x 16 x 64 x 8 cases. A 28-bit signed
+accumulator therefore cannot wrap within ``floor((2^27-1)/447) = 300,263``
+samples. The longest code, 16,384 chips at 10.23 Mchip/s, is 192,188 samples,
+so the host must keep ``N*L/W_k`` below that bound (a code rate above 6.55
+Mchip/s for the longest code with N = 1).
+
+Start, stop and updates
+~~~~~~~~~~~~~~~~~~~~~~~
+
+A start armed at sample A sets the state used for sample A: n, φ, ψ, θ from
+the start registers, Cs = Cc = 0, the words from the message, dump index 0.
+The interval from A to the first boundary is dump 0. It is partial, so it is
+discarded inside the channel and never latched. The first latched dump has
+index 1. A stop armed at A makes the channel idle from sample A; a latched
+dump not yet read out is still delivered.
+
+An update carries the three words, a carrier phase step Δθ and a target dump
+index. It takes effect at the boundary that starts the target dump: the step
+made at the boundary sample uses the new words and adds Δθ to the carrier
+phase once. The loop engine computes the update from dump k with target k+2.
+If an update reaches the channel after its target boundary, it is dropped and
+counted as an overrun. It is never applied late.
+
+TIC latch
+~~~~~~~~~
+
+At a TIC sample every running channel latches n, φ, ψ, Cs, θ and Cc used for
+that sample and the index of the dump holding it.
+
+Loop engine
+-----------
+
+The loop engine handles dumps in the order the dump buffer delivers them. For
+channel c and dump k (k ≥ 1) it does the steps below, then writes the dump
+record and, unless the channel has lost lock, an update with target k+2.
+
+Scaling
+~~~~~~~
+
+Each accumulator is scaled by the channel's dump shift S_d:
+``a[i] = sat16(A[i] >> S_d)``. If a carrier half-cycle step is pending from
+the previous dump, every ``a[i]`` is negated and the pending flag clears. The
+complex prompts are ``Da = a0 + j a1``, ``Pa = a2 + j a3``, ``Db``, ``Pb``,
+early and late ``Ea``, ``La``, ``Eb``, ``Lb``.
+
+Secondary codes
+~~~~~~~~~~~~~~~
+
+Each pilot x in {a, b} has a secondary sequence ``q_x`` of length ``M_x``
+(SEC_CFG). With ``M_x`` of 0 or 1, or with N above 1, the pilot counts as
+synchronized with chip +1. Otherwise the loop engine keeps a candidate mask
+``H_x`` over the index of the current dump, all ones at start. For every dump
+after the first handled one it observes a transition::
+
+    t = (Px.re*Pprev.re + Px.im*Pprev.im) < 0
+
+and updates ``H_x[i] = H_x[(i-1) mod M] and ((q_x[i] xor q_x[(i-1) mod M]) == t)``.
+One remaining candidate gives synchronization at that index. None left sets
+the mask to all ones again. Once synchronized the index advances by one per
+dump and the chip is ``s_x = +1`` for a 0 and -1 for a 1. The data codes'
+secondary chips are left in the records for the host.
+
+The channel is synchronized when both pilots are. At the dump where it turns
+from not synchronized to synchronized, ``Pc = s_a*Pa + s_b*Pb`` is formed; if ``Pc.re < 0`` the
+carrier has settled half a cycle off, so the update carries Δθ = 2^31 and the
+half-cycle pending flag is set.
+
+Discriminators
+~~~~~~~~~~~~~~
+
+All angles come from one CORDIC, defined exactly below. ``atan2`` returns an
+angle in units of 2^-16 cycle as a 16-bit signed value.
+
+* DLL, both pilots non-coherently, insensitive to secondary chips::
+
+      pE = |Ea|^2 + |Eb|^2,  pL = |La|^2 + |Lb|^2
+      e_code = sign(pE-pL) * min(32767, floor(|pE-pL| * 2^15 / (pE+pL)))
+
+  with ``e_code = 0`` when ``pE + pL = 0``.
+* PLL: when synchronized, ``e_phase = atan2(Pc.im << 7, Pc.re << 7)``, four
+  quadrants. Before, a Costas discriminator on the lower pilot: if
+  ``Pa.re < 0`` both parts are negated, then
+  ``e_phase = atan2(Pa.im << 7, Pa.re << 7)``.
+* FLL on the reference prompt R (Pc when synchronized, else Pa) and the
+  previous dump's R::
+
+      cross = Rprev.re*R.im - Rprev.im*R.re
+      dot   = Rprev.re*R.re + Rprev.im*R.im
+      if dot < 0: cross, dot = -cross, -dot
+      e_freq = atan2(cross >> 11, dot >> 11)
+
+  ``e_freq = 0`` for the first dump handled after start. R is taken after
+  any negation for a pending half-cycle step, and it is stored as Rprev.
+* SLL, only when synchronized: with ``Pa' = s_a*Pa`` and ``Pb' = s_b*Pb``,
+  ``z = Pb' * conj(Pa')``, ``e_sub = atan2(z.im >> 9, z.re >> 9) >> 1``. The
+  angle of z is twice the subcarrier phase error, so stable points lie half a
+  subcarrier period (32.6 ns) apart.
+
+CORDIC
+~~~~~~
+
+Inputs x, y are 24-bit signed. If ``x < 0`` then ``x, y = -x, -y`` and
+``z = 32768``, else ``z = 0``. For i = 0..15: if ``y >= 0`` then
+``x, y, z = x + (y >> i), y - (x >> i), z + T[i]``, else
+``x, y, z = x - (y >> i), y + (x >> i), z - T[i]``. The result is
+``z mod 2^16`` read as signed. ``T[i] = round(atan(2^-i) * 2^16 / 2π)``::
+
+    T = [8192, 4836, 2555, 1297, 651, 326, 163, 81, 41, 20, 10, 5, 3, 1, 1, 0]
+
+x and y stay within 26 bits signed.
+
+Loop filters and aiding
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Gains are the channel's signed 16-bit registers. The carrier filter is a
+second-order PLL assisted by a first-order FLL term (after the thesis's Table
+8-7), with the integrator F of 48 bits signed, cleared at start::
+
+    F   += GAIN_PLL_I*e_phase + GAIN_FLL*e_freq
+    W_c  = (CARR_BASE + ((F + GAIN_PLL_P*e_phase) >> 16)) mod 2^32
+
+``dc = W_c - CARR_BASE`` (signed) is the carrier Doppler estimate, which
+aids the code and subcarrier loops. The DLL is first order with aiding::
+
+    corr_code = (GAIN_DLL*e_code) >> 16
+    W_k = (CODE_BASE + ((dc*AID_CODE) >> 24) + corr_code) mod 2^32
+
+The SLL is first order with aiding once synchronized. Before that the
+subcarrier follows the code, 1.5 subcarrier cycles per chip::
+
+    synchronized: W_s = SUB_BASE + ((dc*AID_SUB) >> 24) + ((GAIN_SLL*e_sub) >> 16)
+    otherwise:    W_s = SUB_BASE + ((dc*AID_SUB) >> 24) + corr_code + (corr_code >> 1)
+
+both mod 2^32. At start the words are the base words.
+
+Lock indicators and states
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The indicators are first-order filters with gain 1/16 on 36-bit signed
+state, after the thesis's Equation 8-33::
+
+    CdLi += (|Pa|^2 + |Pb|^2 - CdLi) >> 4
+    SbLi += (4*z.re - SbLi) >> 4            (only when synchronized)
+    CrLi += (R.re^2 - R.im^2 - CrLi) >> 4
+
+``4*z.re`` equals ``|Pa'+Pb'|^2 - |Pb'-Pa'|^2``, the in-phase minus the
+quadrature-subcarrier power of the combined pilot. At start, CdLi is
+``T_LOSS << 4`` and the others are zero, as in the thesis's Figure 8-16.
+
+The lock sequence follows Figure 8-16 from "Status = Code lock" on. A started
+channel has code lock. After each dump's filters: if ``CdLi >> 4`` is below
+T_LOSS, the channel loses lock, the loop engine stops sending updates and
+the channel runs on with its last words until the host restarts it.
+Otherwise subcarrier lock is ``SbLi >> 4 > T_SUB`` and carrier lock is
+subcarrier lock and ``CrLi >> 4 > T_CARR``.
+
+Cycle budget
+~~~~~~~~~~~~
+
+At 62.5 MHz a channel has 2,604 cycles per millisecond of dumps when 24
+channels dump every millisecond. A dump must be handled in at most 1,302
+cycles, half of that, so that a backlog after a burst clears within a
+millisecond.
+
+Resets
+------
+
+Each of clk_smp, clk_sys125, clk_sys62 and the quad-SPI logic has its own
+reset, asserted asynchronously and released synchronously to its clock.
+
+========== ======================================== ========================================
+Domain     Clears                                   Keeps
+========== ======================================== ========================================
+clk_smp    sample counter, capture, fan-out, every  code memories, everything on clk_sys62
+           channel (idle), dump buffer write side
+clk_sys62  loop engine state (every channel          channel register blocks, code memories,
+           stopped), measurement queue, update      running channels keep their words and
+           crossing, global registers               ignore updates until restarted
+quad-SPI   frame logic, queue read side (the        everything behind the register bus
+           queue is emptied)
+clk_sys125 time base, clock monitor                 everything else
+========== ======================================== ========================================
+
+clk_sys125, clk_sys62 and the quad-SPI logic leave reset on PLL lock alone,
+so the host can program the front end before the sample clock runs. The
+quad-SPI reset is released only while ``qspi_cs_n`` is high, so the first
+frame after it parses from its first clock.

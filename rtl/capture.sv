@@ -1,0 +1,109 @@
+// ADC lane capture, deskew, sample counter and TIC.
+module capture (
+    input  logic        clk_smp,
+    input  logic        rst_smp,
+    input  logic [3:0]  lane_pad,
+    input  logic [39:0] lane_delay,     // per lane: [6:0] tap, [9:8] slip
+    input  logic [23:0] tic_period,
+    output logic [3:0]  smp_i,
+    output logic [3:0]  smp_q,
+    output logic        smp_tic,
+    output logic [47:0] smp_count
+);
+
+  // I/O CELLS
+  logic [3:0] rise, fall;
+  logic [3:0] delay_load_n, delay_move;
+
+  for (genvar lane = 0; lane < 4; lane++) begin : g_lane
+    lane_input cell (
+        .pad          (lane_pad[lane]),
+        .clk          (clk_smp),
+        .delay_load_n (delay_load_n[lane]),
+        .delay_move   (delay_move[lane]),
+        .rise         (rise[lane]),
+        .fall         (fall[lane])
+    );
+  end
+
+  // DELAY TAP CONTROL
+  // A new tap reloads the delay to zero and then steps it up, two cycles a step.
+  for (genvar lane = 0; lane < 4; lane++) begin : g_tap
+    logic [6:0] target, applied, steps;
+    logic       moving;
+
+    assign target = (lane_delay[10*lane +: 7] > 7'd63) ? 7'd63 : lane_delay[10*lane +: 7];
+
+    always_ff @(posedge clk_smp or posedge rst_smp) begin
+      if (rst_smp) begin
+        applied             <= '0;
+        steps               <= '0;
+        moving              <= 1'b0;
+        delay_load_n[lane]  <= 1'b1;
+        delay_move[lane]    <= 1'b0;
+      end else begin
+        delay_load_n[lane] <= 1'b1;
+        delay_move[lane]   <= 1'b0;
+        if (!moving && target != applied) begin
+          delay_load_n[lane] <= 1'b0;
+          applied            <= target;
+          steps              <= target;
+          moving             <= 1'b1;
+        end else if (moving) begin
+          if (steps == '0) moving <= 1'b0;
+          else if (!delay_move[lane]) begin
+            delay_move[lane] <= 1'b1;
+            steps            <= steps - 7'd1;
+          end
+        end
+      end
+    end
+  end
+
+  // WHOLE-SAMPLE SLIP
+  logic [3:0] rise_slipped, fall_slipped;
+
+  for (genvar lane = 0; lane < 4; lane++) begin : g_slip
+    logic [3:0] rise_line, fall_line;
+    logic [1:0] slip;
+
+    assign slip = lane_delay[10*lane+8 +: 2];
+
+    always_ff @(posedge clk_smp) begin
+      rise_line <= {rise_line[2:0], rise[lane]};
+      fall_line <= {fall_line[2:0], fall[lane]};
+      rise_slipped[lane] <= rise_line[slip];
+      fall_slipped[lane] <= fall_line[slip];
+    end
+  end
+
+  // SAMPLE COUNTER AND TIC
+  // A new period takes effect after the next TIC.
+  logic [23:0] tic_phase, period;
+  logic [47:0] next_count;
+
+  always_ff @(posedge clk_smp or posedge rst_smp) begin
+    if (rst_smp) begin
+      smp_i     <= '0;
+      smp_q     <= '0;
+      smp_tic   <= 1'b0;
+      smp_count <= '0;
+      next_count <= '0;
+      tic_phase <= '0;
+      period    <= 24'd120000;
+    end else begin
+      smp_i     <= rise_slipped;
+      smp_q     <= fall_slipped;
+      smp_tic   <= (tic_phase == '0);
+      smp_count <= next_count;
+      next_count <= next_count + 48'd1;
+      if (tic_phase == period - 24'd1) begin
+        tic_phase <= '0;
+        period    <= (tic_period < 24'd1000) ? 24'd1000 : tic_period;
+      end else begin
+        tic_phase <= tic_phase + 24'd1;
+      end
+    end
+  end
+
+endmodule

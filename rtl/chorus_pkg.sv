@@ -1,0 +1,41 @@
+// Shared types and constants of the tracking engine.
+package chorus_pkg;
+
+  localparam int NUM_CHANNELS = 24;
+  localparam int ACC_WIDTH    = 28;
+  localparam int CODE_DEPTH   = 16384;
+  localparam int PROMPT_DELAY = 4;     // early to prompt, samples
+
+  // MESSAGE KINDS
+  localparam logic [1:0] MSG_UPDATE = 2'd1;
+  localparam logic [1:0] MSG_START  = 2'd2;
+  localparam logic [1:0] MSG_STOP   = 2'd3;
+
+  // RECORD TYPES
+  localparam logic [3:0] REC_DUMP   = 4'd1;
+  localparam logic [3:0] REC_TIC    = 4'd2;
+  localparam logic [3:0] REC_MARKER = 4'd3;
+
+  localparam int DUMP_WORDS   = 19;  // dump buffer frame
+  localparam int TIC_WORDS    = 8;
+  localparam int MARKER_WORDS = 3;
+
+  // loop engine to channel
+  typedef struct packed {
+    logic [1:0]  kind;
+    logic [4:0]  channel;
+    logic [7:0]  target;       // update: dump index it applies to
+    logic [47:0] arm;          // start, stop: sample count
+    logic [31:0] w_carr;
+    logic [31:0] w_code;
+    logic [31:0] w_sub;
+    logic [31:0] dtheta;       // update: carrier phase step
+    logic [13:0] chip;         // start phases
+    logic [31:0] cfrac;
+    logic [31:0] sub_phase;
+    logic [31:0] carr_phase;
+    logic [14:0] code_len;     // start: L
+    logic [3:0]  epochs;       // start: epochs per dump minus 1
+  } upd_msg_t;
+
+endpackage

@@ -1,0 +1,313 @@
+// Top level of the wideband AltBOC tracking engine.
+module chorus_top
+  import chorus_pkg::*;
+(
+    // ADC
+    input  logic        adc_clk,
+    input  logic [3:0]  adc_lane,
+    // reference and host
+    input  logic        ref_clk,
+    input  logic        qspi_sclk,
+    input  logic        qspi_cs_n,
+    inout  wire  [3:0]  qspi_io,
+    output logic        irq_n,
+    output logic        pps_out,
+    input  logic [1:0]  event_in,
+    // front end
+    output logic        fe_spi_sclk,
+    output logic        fe_spi_cs_n,
+    output logic        fe_spi_mosi,
+    input  logic        fe_spi_miso,
+    output logic [1:0]  fe_gain,
+    input  logic        fe_lock,
+    input  logic        reset_n,
+    output logic [1:0]  led,
+    // SDRAM
+    output logic        sdram_clk,
+    output logic        sdram_cke,
+    output logic        sdram_cs_n,
+    output logic        sdram_ras_n,
+    output logic        sdram_cas_n,
+    output logic        sdram_we_n,
+    output logic [1:0]  sdram_ba,
+    output logic [12:0] sdram_a,
+    output logic [1:0]  sdram_dqm,
+    inout  wire  [15:0] sdram_dq
+);
+
+  // CLOCKS
+  logic clk_smp, clk_sys125, clk_sys62, clk_sdram_rd, pll_lock;
+
+  assign clk_smp = adc_clk;
+
+  sys_pll pll (
+      .ref_clk      (ref_clk),
+      .clk_sys125   (clk_sys125),
+      .clk_sys62    (clk_sys62),
+      .clk_sdram_rd (clk_sdram_rd),
+      .locked       (pll_lock)
+  );
+
+  // RESETS
+  logic [3:0] ctrl_reset_pulse;
+  logic [3:0] ctrl_reset_hold;
+  logic [4:0] ctrl_reset_count [4];
+  logic       board_reset, system_reset;
+  logic       rst_smp, rst_sys125, rst_sys62, rst_qspi;
+  logic       smp_clock_good, smp_clock_lost;
+
+  reset_sync board_sync (
+      .clk       (clk_sys125),
+      .reset_in  (~reset_n | ~pll_lock),
+      .reset_out (board_reset)
+  );
+
+  assign system_reset = board_reset;
+
+  // Host-requested lone resets last 16 cycles of clk_sys62 and then release.
+  for (genvar domain = 0; domain < 4; domain++) begin : g_ctrl_reset
+    always_ff @(posedge clk_sys62 or posedge system_reset) begin
+      if (system_reset) begin
+        ctrl_reset_count[domain] <= '0;
+        ctrl_reset_hold[domain]  <= 1'b0;
+      end else if (ctrl_reset_pulse[domain]) begin
+        ctrl_reset_count[domain] <= 5'd16;
+        ctrl_reset_hold[domain]  <= 1'b1;
+      end else if (ctrl_reset_count[domain] != '0) begin
+        ctrl_reset_count[domain] <= ctrl_reset_count[domain] - 5'd1;
+      end else begin
+        ctrl_reset_hold[domain]  <= 1'b0;
+      end
+    end
+  end
+
+  reset_sync sys125_sync (
+      .clk       (clk_sys125),
+      .reset_in  (system_reset | ctrl_reset_hold[1]),
+      .reset_out (rst_sys125)
+  );
+
+  reset_sync sys62_sync (
+      .clk       (clk_sys62),
+      .reset_in  (system_reset | ctrl_reset_hold[2]),
+      .reset_out (rst_sys62)
+  );
+
+  // The sample domain waits for its clock, so the host can set up the front end first.
+  clock_monitor monitor (
+      .clk_smp    (clk_smp),
+      .clk_sys125 (clk_sys125),
+      .rst_sys125 (rst_sys125),
+      .clock_good (smp_clock_good),
+      .clock_lost (smp_clock_lost)
+  );
+
+  reset_sync smp_sync (
+      .clk       (clk_smp),
+      .reset_in  (system_reset | ~smp_clock_good | ctrl_reset_hold[0]),
+      .reset_out (rst_smp)
+  );
+
+  // The quad-SPI reset is released only while CS_N is high, so the next frame
+  // parses from its first clock.
+  logic [1:0] cs_sync;
+  logic       qspi_reset_request;
+
+  always_ff @(posedge clk_sys62 or posedge rst_sys62) begin
+    if (rst_sys62) cs_sync <= '0;
+    else           cs_sync <= {cs_sync[0], qspi_cs_n};
+  end
+
+  always_ff @(posedge clk_sys62 or posedge rst_sys62) begin
+    if (rst_sys62)               qspi_reset_request <= 1'b1;
+    else if (ctrl_reset_hold[3]) qspi_reset_request <= 1'b1;
+    else if (cs_sync[1])         qspi_reset_request <= 1'b0;
+  end
+
+  assign rst_qspi = qspi_reset_request;
+
+  // SAMPLE CAPTURE
+  logic [39:0] lane_delay_sys62, lane_delay_smp;
+  logic [23:0] tic_period_sys62, tic_period_smp;
+  logic [3:0]  smp_i, smp_q;
+  logic        smp_tic;
+  logic [47:0] smp_count;
+
+  cfg_xing #(.WIDTH(64), .RESET_VALUE({24'd120000, 40'd0})) capture_cfg (
+      .source_clk  (clk_sys62),
+      .source_rst  (rst_sys62),
+      .source_data ({tic_period_sys62, lane_delay_sys62}),
+      .dest_clk    (clk_smp),
+      .dest_rst    (rst_smp),
+      .dest_data   ({tic_period_smp, lane_delay_smp})
+  );
+
+  capture sample_capture (
+      .clk_smp    (clk_smp),
+      .rst_smp    (rst_smp),
+      .lane_pad   (adc_lane),
+      .lane_delay (lane_delay_smp),
+      .tic_period (tic_period_smp),
+      .smp_i      (smp_i),
+      .smp_q      (smp_q),
+      .smp_tic    (smp_tic),
+      .smp_count  (smp_count)
+  );
+
+  // REGISTER BUS
+  logic        bus_req, bus_we;
+  logic [23:0] bus_addr;
+  logic [31:0] bus_wdata, bus_rdata;
+  logic        bus_ack;
+  logic        loop_sel, code_sel, none_sel;
+  logic        loop_ack, code_ack, none_ack;
+  logic [31:0] loop_rdata, code_rdata;
+
+  // global registers 0x0000-0x0FFF are answered inside the host port
+  assign loop_sel = bus_req && bus_addr >= 24'h001000 && bus_addr < 24'h001600;
+  assign code_sel = bus_req && bus_addr >= 24'h010000 && bus_addr < 24'h01c000;
+  assign none_sel = bus_req && bus_addr >= 24'h001600 && !code_sel;
+
+  always_ff @(posedge clk_sys62 or posedge rst_sys62) begin
+    if (rst_sys62) none_ack <= 1'b0;
+    else           none_ack <= none_sel;
+  end
+
+  assign bus_ack   = loop_ack | code_ack | none_ack;
+  assign bus_rdata = (loop_ack ? loop_rdata : 32'd0) | (code_ack ? code_rdata : 32'd0);
+
+  // CHANNEL ARRAY
+  upd_msg_t    upd_msg;
+  logic        upd_valid, upd_ready;
+  logic [31:0] dbuf_data;
+  logic        dbuf_valid, dbuf_ready;
+
+  channel_array channels (
+      .clk_smp    (clk_smp),
+      .rst_smp    (rst_smp),
+      .smp_i      (smp_i),
+      .smp_q      (smp_q),
+      .smp_tic    (smp_tic),
+      .smp_count  (smp_count),
+      .smp_hold   (1'b0),
+      .clk_sys62  (clk_sys62),
+      .rst_sys62  (rst_sys62),
+      .upd_msg    (upd_msg),
+      .upd_valid  (upd_valid),
+      .upd_ready  (upd_ready),
+      .bus_sel    (code_sel),
+      .bus_we     (bus_we),
+      .bus_addr   (bus_addr),
+      .bus_wdata  (bus_wdata),
+      .bus_ack    (code_ack),
+      .bus_rdata  (code_rdata),
+      .dbuf_data  (dbuf_data),
+      .dbuf_valid (dbuf_valid),
+      .dbuf_ready (dbuf_ready)
+  );
+
+  // LOOP ENGINE
+  logic [31:0] q_data;
+  logic        q_valid, q_last, q_ready;
+  logic [15:0] overruns;
+  logic        busy_backlog;
+
+  loop_engine loops (
+      .clk_sys62    (clk_sys62),
+      .rst_sys62    (rst_sys62),
+      .dbuf_data    (dbuf_data),
+      .dbuf_valid   (dbuf_valid),
+      .dbuf_ready   (dbuf_ready),
+      .upd_msg      (upd_msg),
+      .upd_valid    (upd_valid),
+      .upd_ready    (upd_ready),
+      .bus_sel      (loop_sel),
+      .bus_we       (bus_we),
+      .bus_addr     (bus_addr),
+      .bus_wdata    (bus_wdata),
+      .bus_ack      (loop_ack),
+      .bus_rdata    (loop_rdata),
+      .q_data       (q_data),
+      .q_valid      (q_valid),
+      .q_last       (q_last),
+      .q_ready      (q_ready),
+      .overruns     (overruns),
+      .busy_backlog (busy_backlog)
+  );
+
+  // HOST PORT
+  logic [3:0] qspi_io_out, qspi_io_oe;
+  logic [1:0] led_value;
+
+  host_port host (
+      .qspi_sclk        (qspi_sclk),
+      .qspi_cs_n        (qspi_cs_n),
+      .qspi_io_in       (qspi_io),
+      .qspi_io_out      (qspi_io_out),
+      .qspi_io_oe       (qspi_io_oe),
+      .clk_sys62        (clk_sys62),
+      .rst_sys62        (rst_sys62),
+      .rst_qspi         (rst_qspi),
+      .bus_req          (bus_req),
+      .bus_we           (bus_we),
+      .bus_addr         (bus_addr),
+      .bus_wdata        (bus_wdata),
+      .bus_ack          (bus_ack),
+      .bus_rdata        (bus_rdata),
+      .q_data           (q_data),
+      .q_valid          (q_valid),
+      .q_last           (q_last),
+      .q_ready          (q_ready),
+      .ctrl_reset_pulse (ctrl_reset_pulse),
+      .tic_period       (tic_period_sys62),
+      .fe_gain          (fe_gain),
+      .led              (led_value),
+      .lane_delay       (lane_delay_sys62),
+      .irq_n            (irq_n),
+      .pll_lock         (pll_lock),
+      .smp_running      (~rst_smp),
+      .smp_hold         (1'b0),
+      .smp_in_reset     (rst_smp),
+      .overruns         (overruns),
+      .busy_backlog     (busy_backlog)
+  );
+
+  for (genvar bit_index = 0; bit_index < 4; bit_index++) begin : g_qspi_io
+    assign qspi_io[bit_index] = qspi_io_oe[bit_index] ? qspi_io_out[bit_index] : 1'bz;
+  end
+
+  assign led = led_value;
+
+  // UNITS NOT BUILT: IDLE LEVELS
+  // time base and 1PPS
+  ddr_output pps_cell (
+      .clk  (clk_sys125),
+      .rise (1'b0),
+      .fall (1'b0),
+      .pad  (pps_out)
+  );
+
+  // front-end SPI master
+  assign fe_spi_sclk = 1'b0;
+  assign fe_spi_cs_n = 1'b1;
+  assign fe_spi_mosi = 1'b0;
+
+  // SDRAM snapshot controller
+  ddr_output sdram_clock_cell (
+      .clk  (clk_sys125),
+      .rise (1'b0),
+      .fall (1'b0),
+      .pad  (sdram_clk)
+  );
+
+  assign sdram_cke   = 1'b0;
+  assign sdram_cs_n  = 1'b1;
+  assign sdram_ras_n = 1'b1;
+  assign sdram_cas_n = 1'b1;
+  assign sdram_we_n  = 1'b1;
+  assign sdram_ba    = '0;
+  assign sdram_a     = '0;
+  assign sdram_dqm   = '1;
+  assign sdram_dq    = 'z;
+
+endmodule

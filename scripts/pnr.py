@@ -1,0 +1,91 @@
+#!/usr/bin/env python3
+"""Place and route the full image on several seeds side by side and summarise the reports."""
+import argparse
+import json
+import pathlib
+import subprocess
+import sys
+import time
+
+DEVICE = ["--85k", "--package", "CABGA381", "--speed", "8"]
+LPF = ["constraints/pins.lpf", "constraints/timing.lpf"]
+TIMEOUT = 4 * 3600
+
+
+def launch(build, netlist, seed):
+    folder = build / f"seed{seed}"
+    folder.mkdir(parents=True, exist_ok=True)
+    command = ["nextpnr-ecp5", *DEVICE, "--json", str(netlist), "--placer", "static", "--seed", str(seed),
+               "--report", str(folder / "report.json"), "--detailed-timing-report",
+               "--write", str(folder / "routed.json"), "--textcfg", str(folder / "chorus.config"),
+               "-l", str(folder / "nextpnr.log")]
+    for lpf in LPF:
+        command += ["--lpf", lpf]
+    log = open(folder / "stdout.txt", "w")
+    return folder, subprocess.Popen(command, stdout=log, stderr=subprocess.STDOUT)
+
+
+def summarise(folder, seed, returncode, seconds):
+    lines = [f"seed {seed}: nextpnr exit {returncode}, {seconds / 60:.1f} min"]
+    report = folder / "report.json"
+    if not report.exists():
+        lines.append("  no report written")
+        return lines, False
+    data = json.loads(report.read_text())
+    met = returncode == 0
+    for clock, entry in sorted(data["fmax"].items()):
+        ok = entry["achieved"] >= entry["constraint"]
+        met &= ok
+        lines.append(f"  {clock}: {entry['achieved']:.2f} MHz against {entry['constraint']:.2f} MHz "
+                     f"{'met' if ok else 'MISSED'}")
+    for kind in ("TRELLIS_COMB", "TRELLIS_FF", "DP16KD", "MULT18X18D", "TRELLIS_IO", "EHXPLLL"):
+        entry = data["utilization"].get(kind)
+        if entry:
+            lines.append(f"  {kind}: {entry['used']} of {entry['available']}")
+    return lines, met
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--build", required=True)
+    parser.add_argument("--json", required=True)
+    parser.add_argument("--seeds", nargs="+", type=int, required=True)
+    parser.add_argument("--committed-seed", type=int, required=True)
+    args = parser.parse_args()
+
+    build = pathlib.Path(args.build)
+    build.mkdir(parents=True, exist_ok=True)
+    netlist = pathlib.Path(args.json).resolve()
+    start = time.time()
+    runs = [(seed, *launch(build, netlist, seed)) for seed in args.seeds]
+
+    summary, committed_met, any_other_met = [], False, False
+    for seed, folder, process in runs:
+        try:
+            returncode = process.wait(timeout=max(1, TIMEOUT - (time.time() - start)))
+        except subprocess.TimeoutExpired:
+            process.kill()
+            returncode = "timeout"
+        lines, met = summarise(folder, seed, returncode, time.time() - start)
+        summary += lines
+        if seed == args.committed_seed:
+            committed_met = met
+        else:
+            any_other_met |= met
+        if seed == args.committed_seed and (folder / "routed.json").exists():
+            subprocess.run(["python3", "scripts/placement_png.py", str(folder / "routed.json"),
+                            str(build / "placement.png")], check=False)
+            subprocess.run(["ecppack", "--compress", str(folder / "chorus.config"), str(build / "chorus.bit")],
+                           check=False)
+
+    verdict = committed_met and any_other_met
+    summary.append(f"committed seed {args.committed_seed} {'met' if committed_met else 'NOT met'}; "
+                   f"another seed {'met' if any_other_met else 'NOT met'}")
+    text = "\n".join(summary)
+    (build / "summary.txt").write_text(text + "\n")
+    print(text)
+    sys.exit(0 if verdict else 1)
+
+
+if __name__ == "__main__":
+    main()
