@@ -16,7 +16,7 @@ module capture (
   logic [3:0] delay_load_n, delay_move;
 
   for (genvar lane = 0; lane < 4; lane++) begin : g_lane
-    lane_input cell (
+    lane_input io_cell (
         .pad          (lane_pad[lane]),
         .clk          (clk_smp),
         .delay_load_n (delay_load_n[lane]),

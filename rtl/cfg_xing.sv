@@ -14,6 +14,8 @@ module cfg_xing #(
   // The word is resent after every completed handshake, so a reset on either
   // side heals within a few cycles of the slower clock.
 
+  logic             acknowledge;
+
   // SOURCE SIDE
   logic             request;
   logic [WIDTH-1:0] held;
@@ -35,7 +37,6 @@ module cfg_xing #(
   end
 
   // DESTINATION SIDE
-  logic       acknowledge;
   logic [1:0] request_sync;
 
   always_ff @(posedge dest_clk or posedge dest_rst) begin
