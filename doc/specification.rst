@@ -20,9 +20,10 @@ Samples
 
 A sample is a pair of 4-bit codes ``(ci, cq)``. The levels are
 ``I = 2*ci - 15`` and ``Q = 2*cq - 15``. The sample counter ``s`` is 48 bits
-in clk_smp and counts from 0 after the sample domain leaves reset. A TIC
-occurs at every sample whose count is a multiple of TIC_PERIOD (default
-120,000, 1 ms).
+in clk_smp and counts from 0 after the sample domain leaves reset. The first
+TIC is at count 0 and TICs follow TIC_PERIOD samples apart (default 120,000,
+1 ms). A new TIC_PERIOD takes effect after the next TIC, so TICs fall on
+multiples of the period as long as it is not changed.
 
 Capture delays each lane by its slip (0 to 3 samples) before the codes are
 assembled, so a lane that the board delays by whole samples can be aligned.
@@ -122,8 +123,9 @@ them, and a dump in which the two secondary chips differ would cancel.
 Dumps
 ~~~~~
 
-A dump boundary falls 4 samples after the sample whose step wrapped the code,
-so the prompt replica starts chip 0 at the boundary. With ``N`` epochs per
+If the step at sample w wraps the code, the early replica reads chip 0 at
+sample w+1 and the prompt at w+5. Sample w+5 is the boundary: the first
+sample of the next dump. With ``N`` epochs per
 dump (CODE_CFG), every N-th such boundary ends a dump. At a boundary the 16
 accumulators are latched with the boundary's sample count and the channel's
 dump index, and restart from the boundary sample.
@@ -145,10 +147,18 @@ discarded inside the channel and never latched. The first latched dump has
 index 1. A stop armed at A makes the channel idle from sample A; a latched
 dump not yet read out is still delivered.
 
+The host must arm a start so that the first boundary falls at least 8
+samples after A. The delay line is cleared at reset and runs on through idle
+periods, so an earlier boundary would correlate chips from before the start.
+A start or stop whose count has passed when it reaches the channel is
+dropped and counted as an overrun.
+
 An update carries the three words, a carrier phase step Δθ and a target dump
 index. It takes effect at the boundary that starts the target dump: the step
 made at the boundary sample uses the new words and adds Δθ to the carrier
-phase once. The loop engine computes the update from dump k with target k+2.
+phase once, without changing the cycle count Cc. The channel holds one
+pending update. It is kept while ``(target - index) mod 256`` is 1 to 128,
+where index is the current dump's, and a newer update replaces it. The loop engine computes the update from dump k with target k+2.
 If an update reaches the channel after its target boundary, it is dropped and
 counted as an overrun. It is never applied late.
 
@@ -316,3 +326,136 @@ clk_sys125, clk_sys62 and the quad-SPI logic leave reset on PLL lock alone,
 so the host can program the front end before the sample clock runs. The
 quad-SPI reset is released only while ``qspi_cs_n`` is high, so the first
 frame after it parses from its first clock.
+
+Clocks
+------
+
+========== ============================================ ========== ====================================
+Clock      Source                                       Frequency  Drives
+========== ============================================ ========== ====================================
+clk_smp    ADC clock pair on PCLKT7_0, no PLL           120 MHz    capture, fan-out, channels, dump
+                                                                   read-out, write side of the dump
+                                                                   buffer
+clk_sys125 PLL CLKOP                                    125 MHz    clock monitor, time base, SDRAM
+clk_sys62  PLL CLKOS                                    62.5 MHz   loop engine, register bus, queue
+                                                                   write side
+clk_sdram  PLL CLKOS2, 2 ns after CLKOP                 125 MHz    SDRAM read capture
+qspi_sclk  host, on PCLKT2_0                            50 MHz     quad-SPI frame logic, queue read side
+========== ============================================ ========== ====================================
+
+The EHXPLLL divides the 10 MHz reference by 2 (CLKI_DIV) to a 5 MHz phase
+detector and feeds back from CLKOP through CLKFB_DIV = 25, so CLKOP is 125
+MHz. CLKOP_DIV = 4 puts the VCO at 500 MHz, inside the device's 400 to 800
+MHz range. CLKOS_DIV = 8 gives 62.5 MHz, and CLKOS2_DIV = 4 with one more
+VCO period of coarse phase gives 125 MHz delayed by 2 ns (90 degrees).
+
+clk_sys125 is phase-locked to every second reference edge. A reference
+period holds 12.5 periods of clk_sys125, so after a reset the divider may
+pick the other reference edge and clk_sys125 can land 4 ns from where it was.
+Its phase against the reference therefore repeats across resets within 4 ns,
+inside one sample (8.33 ns).
+
+We treat clk_sys125 and clk_sys62 as asynchronous to each other. nextpnr
+times paths within one clock only, so a path between the two PLL outputs
+would go unchecked. Every signal between them passes a synchronizer or a
+handshake, and the release run lists every routed path between the two
+clocks to show that each ends in a synchronizer's first stage.
+
+Crossings
+---------
+
+=========================== ================== ============================================
+Crossing                    Scheme             Reset
+=========================== ================== ============================================
+dump buffer, clk_smp to     dual-clock FIFO,   either side's reset empties both sides
+clk_sys62                   Gray pointers
+NCO updates, clk_sys62 to   held message,      ignored by the channels while clk_sys62 is in
+clk_smp                     toggle handshake   reset; a clk_smp reset drops the message
+lane delays and TIC period, held word, toggle  resent after every handshake, so either
+clk_sys62 to clk_smp        handshake          side's reset heals within a few cycles
+register access, qspi_sclk  held request and   CS_N high clears the frame logic; a request
+to clk_sys62 and back       toggles            in flight when clk_sys62 resets is lost and
+                                               the status byte says so
+measurement queue,          dual-clock FIFO,   either side's reset empties both sides
+clk_sys62 to qspi_sclk      Gray pointers
+status bits to qspi_sclk    two-flop           --
+                            synchronizers
+sample clock monitor,       toggle of clk_smp  --
+clk_smp to clk_sys125       divided by 8
+=========================== ================== ============================================
+
+Fixed latencies
+---------------
+
+The sample captured at the ADC pins is tagged with the sample count a fixed
+number of clk_smp cycles later. The IDDRX1F presents both bits of a sample
+after the rising edge that follows the falling edge. The lane's slip stage
+and the output register follow. With zero slip the count is attached 4
+cycles after the rising edge that captures the I bits, and each sample of
+slip adds one cycle. No FIFO or training step lies in this path, so the
+latency is the same across resets, rebuilds and seeds. The top-level
+testbench measures it in every case.
+
+The 1PPS and event latencies belong to the time base, which is not built
+yet. The plan for them is a 1PPS from an ODDRX1F in the I/O cell, placed on
+half-tick steps (4 ns), and an event input registered in its I/O cell.
+
+Clock loss
+----------
+
+The clock monitor divides clk_smp by eight, synchronizes the toggle into
+clk_sys125 and counts edges in 1 us windows. 13 to 17 edges are in range.
+Four windows in range in a row release the sample domain's reset after
+power-up.
+
+The hold and resume are not built yet. The rules below are fixed now so that
+the model and the RTL can follow them.
+
+* Detection. The synchronized sample counter's advance is compared with the
+  elapsed clk_sys125 ticks at every tick. A shortfall of more than 2 samples
+  against the ratio measured over the last 1 ms is a clock loss, so stops
+  shorter than two windows are caught as well. Two empty windows remain a
+  second, independent trigger. Either is well inside the 10 us limit.
+* Hold. The loss sets the sample domain's hold asynchronously, with every
+  stage of its synchronizer set together. From the first edge back the
+  sample counter, the TIC and every NCO stay frozen and samples are marked
+  invalid.
+* Outage time. The outage is timed in clk_sys125 ticks from the last good
+  sample before the stop to the sample at which the hold is released, and
+  converted to samples with the ratio measured before the stop. Samples that
+  arrive during the hold are not counted separately, so a clock that returns
+  off frequency cannot shorten the advance.
+* Release. The release is armed on a counter of held clk_smp cycles that
+  runs during the hold, never on the frozen sample counter.
+* Armed actions. After the advance, any armed start, stop or update whose
+  count was passed over is cancelled and reported as an overrun. The next
+  TIC is the first multiple of the period after the new count.
+* Resume. Integration restarts at the next code epoch with carrier lock
+  cleared. Subcarrier lock is kept only when the outage bound, the 25-tick
+  vernier at both ends, is below a quarter subcarrier period (16.3 ns),
+  because the subcarrier loop's stable points lie half a period apart and
+  the boundary between them is a quarter period from each.
+
+Snapshot memory
+---------------
+
+The SDRAM controller is not built yet. Its budget uses these assumed figures
+for a 256-Mbit x16 SDR part at 125 MHz: tRP 20 ns, tRCD 20 ns, tRFC 66 ns,
+8,192 refreshes in 64 ms, 512 columns per row (assumed, to be checked
+against the chosen part). Sequential writes lose one precharge and activate
+(40 ns) per 1 KiB row and one refresh with precharge and activate (106 ns)
+every 7.8 us, about 2.3% of the 250 MB/s peak. The longest pause is a row
+change that meets a refresh, 146 ns, in which 18 samples arrive. The write
+FIFO is one DP16KD (2 KiB), over 100 times that pause, and it also carries
+the crossing from clk_smp to clk_sys125.
+
+Quad-SPI timing
+---------------
+
+A READ has 10 dummy clocks, 200 ns at 50 MHz, between the last address clock
+and the status byte, which must already say whether the word is valid. The request
+needs two to three clk_sys62 cycles to cross (up to 48 ns), one cycle to
+decode and up to four for the slave's acknowledge (80 ns), and two SCLK edges
+to cross back (40 ns), 168 ns in all, which leaves 32 ns. A slower host has
+more time. The status
+byte's bit 0 tells the host whether the word arrived in time.

@@ -90,7 +90,7 @@ module capture (
       smp_count <= '0;
       next_count <= '0;
       tic_phase <= '0;
-      period    <= 24'd120000;
+      period    <= (tic_period < 24'd1000) ? 24'd1000 : tic_period;
     end else begin
       smp_i     <= rise_slipped;
       smp_q     <= fall_slipped;

@@ -133,12 +133,22 @@ module chorus_top
   logic        smp_tic;
   logic [47:0] smp_count;
 
+  // The mirror survives a lone sample-domain reset, so the first TIC interval
+  // after it already has the programmed period.
+  logic rst_smp_config;
+
+  reset_sync smp_config_sync (
+      .clk       (clk_smp),
+      .reset_in  (system_reset),
+      .reset_out (rst_smp_config)
+  );
+
   cfg_xing #(.WIDTH(64), .RESET_VALUE({24'd120000, 40'd0})) capture_cfg (
       .source_clk  (clk_sys62),
       .source_rst  (rst_sys62),
       .source_data ({tic_period_sys62, lane_delay_sys62}),
       .dest_clk    (clk_smp),
-      .dest_rst    (rst_smp),
+      .dest_rst    (rst_smp_config),
       .dest_data   ({tic_period_smp, lane_delay_smp})
   );
 

@@ -1,0 +1,335 @@
+import argparse
+import os
+
+import numpy as np
+
+from . import capture
+from .channel import MAX_CODE, Channel
+from .records import marker_record
+
+MASK32 = (1 << 32) - 1
+NUM_CHANNELS = 24
+DEFAULT_TIC = 120000
+MIN_ARM_AHEAD = 1 << 16
+
+# REGISTER MAP
+GLOBAL_REGISTERS = {
+    'CONTROL': 0x0003, 'IRQ_STATUS': 0x0004, 'IRQ_ENABLE': 0x0005, 'IRQ_LEVEL': 0x0008,
+    'TIC_PERIOD': 0x0009, 'FE_GAIN': 0x000A, 'LED': 0x000B,
+    'LANE0_DELAY': 0x0010, 'LANE1_DELAY': 0x0011, 'LANE2_DELAY': 0x0012, 'LANE3_DELAY': 0x0013,
+}
+CHANNEL_BLOCK = 0x1000
+CHANNEL_WORDS = 64
+CHANNEL_REGISTERS = {
+    'CMD': 0x00, 'ARM_LO': 0x01, 'ARM_HI': 0x02, 'CODE_CFG': 0x03,
+    'CARR_BASE': 0x04, 'CODE_BASE': 0x05, 'SUB_BASE': 0x06,
+    'START_CHIP': 0x07, 'START_CFRAC': 0x08, 'START_SUB': 0x09, 'START_CARR': 0x0A,
+    'GAIN_PLL_P': 0x0B, 'GAIN_PLL_I': 0x0C, 'GAIN_FLL': 0x0D, 'GAIN_DLL': 0x0E, 'GAIN_SLL': 0x0F,
+    'AID_CODE': 0x10, 'AID_SUB': 0x11, 'T_LOSS': 0x12, 'T_SUB': 0x13, 'T_CARR': 0x14,
+    'SEC_CFG': 0x15,
+    'SEC_A0': 0x16, 'SEC_A1': 0x17, 'SEC_A2': 0x18, 'SEC_A3': 0x19,
+    'SEC_B0': 0x1A, 'SEC_B1': 0x1B, 'SEC_B2': 0x1C, 'SEC_B3': 0x1D,
+}
+CHANNEL_NAMES = {offset: name for name, offset in CHANNEL_REGISTERS.items()}
+SIGNED_16 = {'GAIN_PLL_P', 'GAIN_PLL_I', 'GAIN_FLL', 'GAIN_DLL', 'GAIN_SLL'}
+PER_DUMP = SIGNED_16 | {'T_LOSS', 'T_SUB', 'T_CARR'}
+CODE_MEMORY = 0x10000
+CODE_WORDS_PER_CHANNEL = 2048
+
+CMD_START = 1
+CMD_STOP = 2
+
+# same-sample order: a dump at a TIC belongs to the epoch before it
+EVENT_ORDER = {'dump': 0, 'marker': 1, 'tic': 2}
+
+
+# HOST PROGRAM
+
+def parse_program(lines):
+    writes = []
+    stops = []
+    for number, line in enumerate(lines, start=1):
+        text = line.strip()
+        if not text:
+            continue
+        if text.startswith('#'):
+            fields = text[1:].split()
+            if fields and fields[0] == 'STOP':
+                stops.append({'at': int(fields[1]), 'length_samples': int(fields[2])})
+            continue
+        fields = text.split()
+        if len(fields) != 4 or fields[0] != 'W':
+            raise ValueError(f'program line {number} not understood: {text!r}')
+        writes.append((int(fields[1]), int(fields[2], 16), int(fields[3], 16) & MASK32))
+
+    # Writes keep their file order within one count.
+    order = sorted(range(len(writes)), key=lambda position: writes[position][0])
+    return [writes[position] for position in order], stops
+
+
+def merge_stops(case, program_stops):
+    # The held count is reported by the RTL. Without a report the model
+    # assumes the hold ends on the first sample back.
+    stops = []
+    for stop in sorted(case['clock_stops'], key=lambda stop: stop['at']):
+        stops.append({'at': stop['at'], 'length_samples': stop['length_samples'],
+                      'held_samples': stop.get('held_samples', 0)})
+    listed = sorted((stop['at'], stop['length_samples']) for stop in program_stops)
+    if listed and listed != [(stop['at'], stop['length_samples']) for stop in stops]:
+        raise ValueError('clock stops in the program differ from the case')
+    previous = 0
+    for stop in stops:
+        if stop['at'] < previous:
+            raise ValueError('clock stops overlap')
+        previous = stop['at'] + stop['length_samples'] + stop['held_samples']
+    return stops
+
+
+def lane_slips(writes):
+    slips = [0] * 4
+    for count, address, data in writes:
+        lane = address - GLOBAL_REGISTERS['LANE0_DELAY']
+        if 0 <= lane < 4:
+            slip = (data >> 8) & 3
+            if count > 0 and slip != slips[lane]:
+                raise ValueError('the model takes lane slips only from writes at count 0')
+            slips[lane] = slip
+    return slips
+
+
+# SYSTEM MODEL
+
+class Engine:
+
+    def __init__(self, tic_period=DEFAULT_TIC):
+        from .loop import LoopChannel
+        self.loop_class = LoopChannel
+        self.memory = np.zeros((NUM_CHANNELS, 4, MAX_CODE), dtype=np.uint8)
+        self.channels = [Channel(self.memory[channel], channel) for channel in range(NUM_CHANNELS)]
+        self.regs = [dict() for _ in range(NUM_CHANNELS)]
+        self.loops = [None] * NUM_CHANNELS
+        self.armed_loops = [None] * NUM_CHANNELS
+        self.armed_stops = [None] * NUM_CHANNELS
+        self.tic_period = tic_period
+        self.next_tic = 0
+        self.records = {channel: [] for channel in range(NUM_CHANNELS)}
+        self.markers = []
+        self.stream = []
+
+    # REGISTER WRITES
+
+    def write(self, count, address, data):
+        if address == GLOBAL_REGISTERS['TIC_PERIOD']:
+            self.tic_period = max(1000, data & 0xFFFFFF)
+        elif CODE_MEMORY <= address < CODE_MEMORY + NUM_CHANNELS * CODE_WORDS_PER_CHANNEL:
+            channel, offset = divmod(address - CODE_MEMORY, CODE_WORDS_PER_CHANNEL)
+            bits = (data >> np.arange(32, dtype=np.int64)) & 1
+            self.memory[channel, :, 8 * offset:8 * offset + 8] = bits.reshape(8, 4).T
+        elif CHANNEL_BLOCK <= address < CHANNEL_BLOCK + NUM_CHANNELS * CHANNEL_WORDS:
+            channel, offset = divmod(address - CHANNEL_BLOCK, CHANNEL_WORDS)
+            if offset not in CHANNEL_NAMES:
+                raise ValueError(f'write to unknown channel register {address:06x}')
+            name = CHANNEL_NAMES[offset]
+            if name == 'CMD':
+                self.command(channel, data & 3)
+                return
+            self.regs[channel][name] = data
+
+            # The loop engine reads gains and thresholds at every dump.
+            armed = self.armed_loops[channel]
+            for loop in (self.loops[channel], armed[1] if armed else None):
+                if loop is not None and name in PER_DUMP and hasattr(loop, 'regs'):
+                    loop.regs[name] = data
+
+    def command(self, channel, kind):
+        regs = self.regs[channel]
+        arm = (regs.get('ARM_LO', 0) & MASK32) | ((regs.get('ARM_HI', 0) & 0xFFFF) << 32)
+        hardware = self.channels[channel]
+        if kind == CMD_START:
+            loop = self.loop_class(channel, dict(regs))
+            message = loop.start()
+            hardware.start(**message)
+            taken = hardware.armed is not None and hardware.armed['arm'] == message['arm']
+            self.armed_loops[channel] = (message['arm'], loop) if taken else None
+            self.armed_stops[channel] = None
+        elif kind == CMD_STOP:
+            hardware.stop(arm)
+            taken = hardware.armed is not None and hardware.armed['arm'] == arm
+            self.armed_stops[channel] = arm if taken else None
+            self.armed_loops[channel] = None
+
+    # FRAMES
+
+    def handle(self, frame):
+        kind = frame['type']
+        if kind == 'marker':
+            # Queue admission is not modelled, so every epoch is admitted.
+            words = marker_record(frame['count'], 0)
+            self.markers.append(words)
+            self.stream.append((None, words))
+            return
+        channel = frame['channel']
+        armed = self.armed_loops[channel]
+        if armed is not None and frame['count'] >= armed[0]:
+            self.loops[channel] = armed[1]
+            self.armed_loops[channel] = None
+        loop = self.loops[channel]
+        if kind == 'dump':
+            words, update = loop.process_dump(frame)
+            if update is not None:
+                self.channels[channel].update(**update)
+        else:
+            words = loop.tic_record(frame)
+        self.records[channel].append(words)
+        self.stream.append((channel, words))
+
+    def settle(self, now):
+        for channel in range(NUM_CHANNELS):
+            armed = self.armed_loops[channel]
+            if armed is not None and armed[0] < now:
+                self.loops[channel] = armed[1]
+                self.armed_loops[channel] = None
+            stop = self.armed_stops[channel]
+            if stop is not None and stop < now:
+                if self.loops[channel] is not None and hasattr(self.loops[channel], 'stop'):
+                    self.loops[channel].stop()
+                self.armed_stops[channel] = None
+
+    # SAMPLE LOOP
+
+    def run(self, ci, cq, count0, writes, first_write=0):
+        position = count0
+        end = count0 + len(ci)
+        cursor = first_write
+        while cursor < len(writes) and writes[cursor][0] < position:
+            self.write(*writes[cursor])
+            cursor += 1
+
+        while position < end:
+            # Stop after every dump boundary so that its update reaches the
+            # channel before the boundary that the update targets.
+            stop = end
+            if cursor < len(writes):
+                stop = min(stop, writes[cursor][0] + 1)
+            for hardware in self.channels:
+                event = hardware.next_event()
+                if event is not None and event >= position:
+                    stop = min(stop, event + 1)
+            stop = max(stop, position + 1)
+
+            # A new period takes effect after the next TIC.
+            tics = []
+            while self.next_tic < stop:
+                tics.append(self.next_tic)
+                self.next_tic += self.tic_period
+
+            events = []
+            for hardware in self.channels:
+                events += hardware.run(ci[position - count0:stop - count0],
+                                       cq[position - count0:stop - count0], position, self.tic_period,
+                                       tics)
+            events += [{'type': 'marker', 'count': tic} for tic in tics]
+            events.sort(key=lambda event: (event['count'], EVENT_ORDER[event['type']],
+                                           event.get('channel', -1)))
+            for event in events:
+                self.handle(event)
+            self.settle(stop)
+
+            position = stop
+            while cursor < len(writes) and writes[cursor][0] < position:
+                self.write(*writes[cursor])
+                cursor += 1
+        return cursor
+
+    def resume(self, count, position):
+        # The next TIC is the first multiple of the period at or after the
+        # advanced count.
+        self.next_tic = -(-position // self.tic_period) * self.tic_period
+        for channel, hardware in enumerate(self.channels):
+            epochs = hardware.advance(count)
+            loop = self.loops[channel]
+            if loop is not None and hardware.running and hasattr(loop, 'resume'):
+                loop.resume(epochs, True)
+
+    def result(self):
+        output = dict(self.records)
+        output['markers'] = self.markers
+        output['stream'] = self.stream
+        return output
+
+
+def run_case(case, samples, program=None):
+    from .gen import normalize, program_for
+    case = normalize(case)
+    if program is None:
+        program = program_for(case)
+    writes, stops = parse_program(program)
+    stops = merge_stops(case, stops)
+
+    samples = np.asarray(samples, dtype=np.uint8)
+    if len(samples) != case['samples']:
+        raise ValueError(f'{len(samples)} samples, the case has {case["samples"]}')
+    ci = samples & 15
+    cq = samples >> 4
+    slips = lane_slips(writes)
+    if any(slips):
+        ci, cq = capture.apply_slip((ci, cq), slips)
+
+    engine = Engine(case['tic_period'])
+    cursor = 0
+    file_position = 0
+    count = 0
+    for stop in stops:
+        stop_file = stop['at'] - (count - file_position)
+        cursor = engine.run(ci[file_position:stop_file], cq[file_position:stop_file], count, writes, cursor)
+        held = stop['held_samples']
+        count = stop['at'] + stop['length_samples'] + held
+        engine.resume(stop['length_samples'] + held, count)
+        file_position = stop_file + held
+    engine.run(ci[file_position:], cq[file_position:], count, writes, cursor)
+    return engine.result()
+
+
+# EXPECTED RECORDS FILE
+
+def record_line(channel, words):
+    label = '-' if channel is None else str(channel)
+    return label + ' ' + ' '.join(f'{word & MASK32:08x}' for word in words)
+
+
+def write_expected(result, path):
+    with open(path, 'w') as handle:
+        for channel, words in result['stream']:
+            handle.write(record_line(channel, words) + '\n')
+
+
+def expected_records(case_path, out_path, samples_path=None, program_path=None):
+    from .gen import load_case
+    case = load_case(case_path)
+    if samples_path is None:
+        raise ValueError('a samples file is needed')
+    if program_path is None:
+        beside = os.path.join(os.path.dirname(os.path.abspath(samples_path)), 'program.txt')
+        program_path = beside if os.path.exists(beside) else None
+    program = None
+    if program_path is not None:
+        with open(program_path) as handle:
+            program = handle.read().splitlines()
+    samples = np.fromfile(samples_path, dtype=np.uint8)
+    result = run_case(case, samples, program)
+    write_expected(result, out_path)
+    return result
+
+
+def main(argv=None):
+    parser = argparse.ArgumentParser(prog='python3 -m model.engine')
+    parser.add_argument('case')
+    parser.add_argument('--samples', required=True)
+    parser.add_argument('--out', required=True)
+    parser.add_argument('--program')
+    args = parser.parse_args(argv)
+    expected_records(args.case, args.out, args.samples, args.program)
+
+
+if __name__ == '__main__':
+    main()
