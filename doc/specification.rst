@@ -180,7 +180,9 @@ Scaling
 
 Each accumulator is scaled by the channel's dump shift S_d:
 ``a[i] = sat16(A[i] >> S_d)``. If a carrier half-cycle step is pending from
-the previous dump, every ``a[i]`` is negated and the pending flag clears. The
+the previous dump, ``a[i] = sat16(-(A[i] >> S_d))`` instead, and the pending
+flag clears. Negating before the clamp keeps every ``a[i]`` within 16 bits,
+so ``Pc << 7`` stays within the CORDIC's 24-bit input. The
 complex prompts are ``Da = a0 + j a1``, ``Pa = a2 + j a3``, ``Db``, ``Pb``,
 early and late ``Ea``, ``La``, ``Eb``, ``Lb``.
 
