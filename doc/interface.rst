@@ -79,13 +79,14 @@ command-specific tail:
 Command Name          Tail
 ======= ============= ======================================================================
 0x02    WRITE         32-bit words, 8 clocks each, to consecutive word addresses
-0x0B    READ          8 dummy clocks, status byte (2 clocks), one 32-bit word (8 clocks)
+0x0B    READ          10 dummy clocks, status byte (2 clocks), one 32-bit word (8 clocks)
 0x0C    QUEUE_READ    2 dummy clocks, status byte (2 clocks), 32-bit queue words
 ======= ============= ======================================================================
 
 The host releases ``qspi_io`` after the last address clock of a read. The
 target drives from the third dummy clock of READ and from the second dummy
-clock of QUEUE_READ, so there is one clock of turnaround.
+clock of QUEUE_READ, which leaves two clocks of turnaround in READ and one
+in QUEUE_READ.
 
 WRITE words are posted to the register bus in order. A word cut short by
 ``qspi_cs_n`` is dropped. The host may send words back to back at 50 MHz, one
@@ -93,10 +94,16 @@ every 160 ns, and the port accepts every one of them while the register bus
 is out of reset. A write that arrives while the register bus is in reset is
 refused and sets the write-refused status bit.
 
-READ returns the register at the address. The 8 dummy clocks and the status
-byte give the read 200 ns at 50 MHz to cross into clk_sys62, read and cross
-back. The status byte tells whether the word that follows is valid. Clocks
+READ returns the register at the address. The 10 dummy clocks give the read
+200 ns at 50 MHz to cross into clk_sys62, read and cross back before the
+status byte is sent. The status byte tells whether the word that follows is valid. Clocks
 after the word shift out zeros.
+
+Reads wait behind posted writes, so a READ that follows a long write burst
+in the same frame or the next can come back with bit 0 of the status byte
+clear. The host then repeats the READ. A READ of a read-clear register
+clears it even when the word came too late, so the host should take dropped
+epochs from the epoch markers rather than from QUEUE_DROPPED.
 
 QUEUE_READ ignores the address. It returns words from the measurement queue,
 which the port keeps prefetched in its own clock domain, so no read waits on
@@ -158,7 +165,9 @@ STATUS: [0] PLL locked, [1] sample domain running, [2] sample domain in hold,
 one dump per channel.
 
 CONTROL: writing 1 to a bit starts a lone reset of one domain, which lasts 16
-cycles of that domain's clock and then releases by itself. [0] clk_smp domain,
+cycles of clk_sys62 and then releases by itself. CONTROL reads back the last
+value written. QUEUE_DROPPED saturates at 0xFFFF. When LED bit 8 is clear,
+``led`` shows the sample domain running on bit 1 and PLL lock on bit 0. [0] clk_smp domain,
 [1] clk_sys125 domain, [2] clk_sys62 domain, [3] quad-SPI domain. What each
 reset clears and keeps is in the design specification, section Resets.
 
@@ -302,6 +311,10 @@ the loop engine admits the coming epoch only when the queue has room for its
 worst case, 723 words (24 channels, two dump records and one TIC record
 each, and the marker). Otherwise it drops the whole epoch, marker included,
 and counts it. A queue never holds part of an epoch.
+
+Records that the loop engine writes after a clk_sys62 reset and before the
+first epoch marker are dropped, and so is the rest of an epoch cut by a
+quad-SPI reset; neither is counted as a dropped epoch.
 
 Records of one channel appear in sample order. The order between channels is
 free. Within an epoch the marker comes first. A dump record whose boundary

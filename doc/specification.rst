@@ -198,10 +198,14 @@ after the first handled one it observes a transition::
     t = (Px.re*Pprev.re + Px.im*Pprev.im) < 0
 
 and updates ``H_x[i] = H_x[(i-1) mod M] and ((q_x[i] xor q_x[(i-1) mod M]) == t)``.
-One remaining candidate gives synchronization at that index. None left sets
-the mask to all ones again. Once synchronized the index advances by one per
-dump and the chip is ``s_x = +1`` for a 0 and -1 for a 1. The data codes'
-secondary chips are left in the records for the host.
+One remaining candidate gives that pilot's index. None left sets the mask to
+all ones again. The two pilots' sequences start on the same epoch, so when
+both pilots have a single candidate and the two indices differ, one of them
+followed a wrong transition: both masks return to all ones and both indices
+are cleared. Once synchronized the index advances by one per dump and the
+chip is ``s_x = +1`` for a 0 and -1 for a 1. Synchronization holds until the
+channel is restarted. The data codes' secondary chips are left in the
+records for the host.
 
 The channel is synchronized when both pilots are. At the dump where it turns
 from not synchronized to synchronized, ``Pc = s_a*Pa + s_b*Pb`` is formed; if ``Pc.re < 0`` the
@@ -229,10 +233,12 @@ angle in units of 2^-16 cycle as a 16-bit signed value.
 
       cross = Rprev.re*R.im - Rprev.im*R.re
       dot   = Rprev.re*R.re + Rprev.im*R.im
-      if dot < 0: cross, dot = -cross, -dot
+      if not synchronized and dot < 0: cross, dot = -cross, -dot
       e_freq = atan2(cross >> 11, dot >> 11)
 
-  ``e_freq = 0`` for the first dump handled after start. R is taken after
+  The fold at ``dot < 0`` is needed only while the sign of the prompt is
+  unknown. Once synchronized it would kick the integrator on every noisy
+  dump that turns past 90 degrees. ``e_freq = 0`` for the first dump handled after start. R is taken after
   any negation for a pending half-cycle step, and it is stored as Rprev.
 * SLL, only when synchronized: with ``Pa' = s_a*Pa`` and ``Pb' = s_b*Pb``,
   ``z = Pb' * conj(Pa')``, ``e_sub = atan2(z.im >> 9, z.re >> 9) >> 1``. The
@@ -246,7 +252,7 @@ Inputs x, y are 24-bit signed. If ``x < 0`` then ``x, y = -x, -y`` and
 ``z = 32768``, else ``z = 0``. For i = 0..15: if ``y >= 0`` then
 ``x, y, z = x + (y >> i), y - (x >> i), z + T[i]``, else
 ``x, y, z = x - (y >> i), y + (x >> i), z - T[i]``. The result is
-``z mod 2^16`` read as signed. ``T[i] = round(atan(2^-i) * 2^16 / 2π)``::
+``z mod 2^16`` read as signed. ``atan2(0, 0)`` is 0. ``T[i] = round(atan(2^-i) * 2^16 / 2π)``::
 
     T = [8192, 4836, 2555, 1297, 651, 326, 163, 81, 41, 20, 10, 5, 3, 1, 1, 0]
 
@@ -265,16 +271,17 @@ second-order PLL assisted by a first-order FLL term (after the thesis's Table
 ``dc = W_c - CARR_BASE`` (signed) is the carrier Doppler estimate, which
 aids the code and subcarrier loops. The DLL is first order with aiding::
 
-    corr_code = (GAIN_DLL*e_code) >> 16
-    W_k = (CODE_BASE + ((dc*AID_CODE) >> 24) + corr_code) mod 2^32
+    corr_code = rnd(GAIN_DLL*e_code, 16)
+    W_k = (CODE_BASE + rnd(dc*AID_CODE, 24) + corr_code) mod 2^32
 
 The SLL is first order with aiding once synchronized. Before that the
 subcarrier follows the code, 1.5 subcarrier cycles per chip::
 
-    synchronized: W_s = SUB_BASE + ((dc*AID_SUB) >> 24) + ((GAIN_SLL*e_sub) >> 16)
-    otherwise:    W_s = SUB_BASE + ((dc*AID_SUB) >> 24) + corr_code + (corr_code >> 1)
+    synchronized: W_s = SUB_BASE + rnd(dc*AID_SUB, 24) + rnd(GAIN_SLL*e_sub, 16)
+    otherwise:    W_s = SUB_BASE + rnd(dc*AID_SUB, 24) + corr_code + (corr_code >> 1)
 
-both mod 2^32. At start the words are the base words.
+both mod 2^32, with ``rnd(x, n) = (x + 2^(n-1)) >> n``. Rounding here
+removes a steady code bias of about 0.01 chip that truncation gave. At start the words are the base words.
 
 Lock indicators and states
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -288,7 +295,9 @@ state, after the thesis's Equation 8-33::
 
 ``4*z.re`` equals ``|Pa'+Pb'|^2 - |Pb'-Pa'|^2``, the in-phase minus the
 quadrature-subcarrier power of the combined pilot. At start, CdLi is
-``T_LOSS << 4`` and the others are zero, as in the thesis's Figure 8-16.
+``T_LOSS << 5``, twice the loss level, and the others are zero. Figure 8-16
+of the thesis starts CdLi at the loss threshold itself, but then one weak
+first dump ends the channel.
 
 The lock sequence follows Figure 8-16 from "Status = Code lock" on. A started
 channel has code lock. After each dump's filters: if ``CdLi >> 4`` is below
@@ -320,7 +329,8 @@ clk_sys62  loop engine state (every channel          channel register blocks, co
            stopped), measurement queue, update      running channels keep their words and
            crossing, global registers               ignore updates until restarted
 quad-SPI   frame logic, queue read side (the        everything behind the register bus
-           queue is emptied)
+           queue is emptied); a frame that starts
+           during the reset is ignored to its end
 clk_sys125 time base, clock monitor                 everything else
 ========== ======================================== ========================================
 
@@ -378,8 +388,11 @@ clk_sys62 to clk_smp        handshake          side's reset heals within a few c
 register access, qspi_sclk  held request and   CS_N high clears the frame logic; a request
 to clk_sys62 and back       toggles            in flight when clk_sys62 resets is lost and
                                                the status byte says so
-measurement queue,          dual-clock FIFO,   either side's reset empties both sides
-clk_sys62 to qspi_sclk      Gray pointers
+measurement queue,          dual-clock FIFO;   either side's reset empties both sides
+clk_sys62 to qspi_sclk      Gray read pointer,
+                            write pointer held
+                            and handed over at
+                            record ends
 status bits to qspi_sclk    two-flop           --
                             synchronizers
 sample clock monitor,       toggle of clk_smp  --

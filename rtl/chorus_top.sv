@@ -108,23 +108,29 @@ module chorus_top
       .reset_out (rst_smp)
   );
 
-  // The quad-SPI reset is released only while CS_N is high, so the next frame
-  // parses from its first clock.
+  // The quad-SPI reset is released only while CS_N is high. A frame that
+  // starts while it is still asserted is held in reset to its end, so no
+  // frame is ever parsed from a clock in its middle.
   logic [1:0] cs_sync;
-  logic       qspi_reset_request;
+  logic       qspi_reset_request, qspi_frame_reset;
 
-  always_ff @(posedge clk_sys62 or posedge rst_sys62) begin
-    if (rst_sys62) cs_sync <= '0;
-    else           cs_sync <= {cs_sync[0], qspi_cs_n};
+  always_ff @(posedge clk_sys62 or posedge system_reset) begin
+    if (system_reset) cs_sync <= '0;
+    else              cs_sync <= {cs_sync[0], qspi_cs_n};
   end
 
-  always_ff @(posedge clk_sys62 or posedge rst_sys62) begin
-    if (rst_sys62)               qspi_reset_request <= 1'b1;
+  always_ff @(posedge clk_sys62 or posedge system_reset) begin
+    if (system_reset)            qspi_reset_request <= 1'b1;
     else if (ctrl_reset_hold[3]) qspi_reset_request <= 1'b1;
     else if (cs_sync[1])         qspi_reset_request <= 1'b0;
   end
 
-  assign rst_qspi = qspi_reset_request;
+  always_ff @(negedge qspi_cs_n or posedge qspi_reset_request) begin
+    if (qspi_reset_request) qspi_frame_reset <= 1'b1;
+    else                    qspi_frame_reset <= 1'b0;
+  end
+
+  assign rst_qspi = qspi_frame_reset;
 
   // SAMPLE CAPTURE
   logic [39:0] lane_delay_sys62, lane_delay_smp;
