@@ -190,7 +190,9 @@ Secondary codes
 ~~~~~~~~~~~~~~~
 
 Each pilot x in {a, b} has a secondary sequence ``q_x`` of length ``M_x``
-(SEC_CFG). With ``M_x`` of 0 or 1, or with N above 1, the pilot counts as
+(SEC_CFG). When both lengths are above 1 they must be equal, as for the E5a
+and E5b pilots. ``Pprev`` is the pilot's prompt of the previous dump, stored
+at every dump. With ``M_x`` of 0 or 1, or with N above 1, the pilot counts as
 synchronized with chip +1. Otherwise the loop engine keeps a candidate mask
 ``H_x`` over the index of the current dump, all ones at start. For every dump
 after the first handled one it observes a transition::

@@ -393,6 +393,7 @@ class LoopChannel:
         for pilot, name in ((pilot_a, 'Pa'), (pilot_b, 'Pb')):
             if pilot.synchronized:
                 pilot.advance()
+                pilot.previous = p[name]
             else:
                 pilot.observe(p[name])
         if (pilot_a.synchronized and pilot_b.synchronized and not pilot_a.trivial

@@ -13,6 +13,10 @@ def sat16(value):
     return max(-32768, min(32767, value))
 
 
+def rnd(value, bits):
+    return (value + (1 << (bits - 1))) >> bits
+
+
 # TABLES
 
 def carrier_tables():
@@ -231,6 +235,8 @@ def tic_record(channel, index, count, chip, cfrac, sub_phase, sub_cycles, carr_p
 # LOOP ENGINE
 
 def cordic_atan2(y, x):
+    if x == 0 and y == 0:
+        return 0
     if x < 0:
         x, y, z = -x, -y, 32768
     else:
@@ -294,7 +300,7 @@ class ReferenceLoop:
         self.first = True
         self.r_prev = None
         self.integrator = 0
-        self.code_li = signed(self.reg('T_LOSS'), 32) << 4
+        self.code_li = signed(self.reg('T_LOSS'), 32) << 5
         self.sub_li = 0
         self.carr_li = 0
         self.code_lock = True
@@ -313,11 +319,14 @@ class ReferenceLoop:
     def gain(self, name):
         return signed(self.reg(name), 16)
 
-    def _secondary(self, pilot, prompt):
+    def _trivial(self, pilot):
+        return self.sec_len[pilot] <= 1 or self.epochs > 1
+
+    def _observe(self, pilot, prompt):
         length = self.sec_len[pilot]
         chips = self.sec_chips[pilot]
-        if length <= 1 or self.epochs > 1:
-            return 1
+        if self._trivial(pilot):
+            return
         if self.sync[pilot]:
             self.sec_index[pilot] = (self.sec_index[pilot] + 1) % length
         elif not self.first:
@@ -335,21 +344,39 @@ class ReferenceLoop:
                 new = [True] * length
             self.mask[pilot] = new
         self.prev_prompt[pilot] = prompt
-        if not self.sync[pilot]:
+
+    def _agree(self):
+        # both pilots resolved on different indices: one followed a wrong transition
+        if self.was_synced or self._trivial('a') or self._trivial('b'):
+            return
+        if not (self.sync['a'] and self.sync['b']):
+            return
+        if self.sec_index['a'] == self.sec_index['b']:
+            return
+        for pilot in 'ab':
+            self.sync[pilot] = False
+            self.sec_index[pilot] = None
+            self.mask[pilot] = [True] * self.sec_len[pilot]
+
+    def _sign(self, pilot):
+        if self._trivial(pilot) or not self.sync[pilot]:
             return 1
-        return 1 - 2 * chips[self.sec_index[pilot]]
+        return 1 - 2 * self.sec_chips[pilot][self.sec_index[pilot]]
 
     def process_dump(self, frame):
         shift = (self.reg('CODE_CFG') >> 24) & 0xF
-        a = [sat16(value >> shift) for value in frame['acc']]
         if self.half_pending:
-            a = [-value for value in a]
+            a = [sat16(-(value >> shift)) for value in frame['acc']]
             self.half_pending = False
+        else:
+            a = [sat16(value >> shift) for value in frame['acc']]
         pa, pb = (a[2], a[3]), (a[6], a[7])
         ea, la, eb, lb = (a[8], a[9]), (a[10], a[11]), (a[12], a[13]), (a[14], a[15])
 
-        sign_a = self._secondary('a', pa)
-        sign_b = self._secondary('b', pb)
+        self._observe('a', pa)
+        self._observe('b', pb)
+        self._agree()
+        sign_a, sign_b = self._sign('a'), self._sign('b')
         synced = self.sync['a'] and self.sync['b']
         pa_s, pb_s = scaled(pa, sign_a), scaled(pb, sign_b)
         pc = (pa_s[0] + pb_s[0], pa_s[1] + pb_s[1])
@@ -375,7 +402,7 @@ class ReferenceLoop:
         else:
             cross = self.r_prev[0] * r[1] - self.r_prev[1] * r[0]
             dot = self.r_prev[0] * r[0] + self.r_prev[1] * r[1]
-            if dot < 0:
+            if not synced and dot < 0:
                 cross, dot = -cross, -dot
             e_freq = cordic_atan2(cross >> 11, dot >> 11)
         self.r_prev = r
@@ -395,15 +422,15 @@ class ReferenceLoop:
             self.integrator += self.gain('GAIN_PLL_I') * e_phase + self.gain('GAIN_FLL') * e_freq
             w_carr = (carr_base + ((self.integrator + self.gain('GAIN_PLL_P') * e_phase) >> 16)) & MASK32
             doppler = signed(w_carr - carr_base, 32)
-            corr_code = (self.gain('GAIN_DLL') * e_code) >> 16
+            corr_code = rnd(self.gain('GAIN_DLL') * e_code, 16)
             aid_code = self.reg('AID_CODE') & 0x3FFFF
             aid_sub = self.reg('AID_SUB') & 0x3FFFF
-            w_code = (self.reg('CODE_BASE') + ((doppler * aid_code) >> 24) + corr_code) & MASK32
+            w_code = (self.reg('CODE_BASE') + rnd(doppler * aid_code, 24) + corr_code) & MASK32
             if synced:
-                w_sub = (self.reg('SUB_BASE') + ((doppler * aid_sub) >> 24)
-                         + ((self.gain('GAIN_SLL') * e_sub) >> 16)) & MASK32
+                w_sub = (self.reg('SUB_BASE') + rnd(doppler * aid_sub, 24)
+                         + rnd(self.gain('GAIN_SLL') * e_sub, 16)) & MASK32
             else:
-                w_sub = (self.reg('SUB_BASE') + ((doppler * aid_sub) >> 24)
+                w_sub = (self.reg('SUB_BASE') + rnd(doppler * aid_sub, 24)
                          + corr_code + (corr_code >> 1)) & MASK32
             self.last.update(doppler=doppler, corr_code=corr_code)
 

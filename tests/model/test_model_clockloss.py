@@ -161,3 +161,24 @@ def test_resume_advances_everything_and_sets_lock(gap, tolerance, keep):
         assert not lock & 0b1000, 'carrier lock cleared'
         assert bool(lock & 0b0100) == keep, 'subcarrier lock kept only below a quarter period'
         assert lock & 0b0010, 'code lock kept'
+
+
+def test_resume_advance_does_not_add_held_samples():
+    # The outage runs to the release, so the held count is already inside the
+    # gap. Any held count gives the advance of the gap alone.
+    gap = 125_000
+    exact = gap * RATIO / (1 << clockloss.RATIO_BITS)
+    counter = 5_000_000
+    advances = set()
+    for held in (0, 1, 5000, 120_000):
+        rng = np.random.default_rng(7)
+        state = random_state(rng, 10230)
+        new_counter, new_states, info = clockloss.resume(counter, {4: dict(state)}, {4: locked_loop()},
+                                                         gap, held, RATIO, 0)
+        advance = int(new_counter) - counter
+        advances.add(advance)
+        expected, epochs = advanced(state, advance)
+        assert comparable(new_states[4]) == comparable(expected)
+        assert int(info['epochs'][4]) == epochs
+    assert len(advances) == 1
+    assert exact - 2 <= advances.pop() <= exact + 1

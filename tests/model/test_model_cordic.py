@@ -35,10 +35,18 @@ def test_cordic_hand_values():
     # x < 0 folds through z = 32768, and the result is read back as 16-bit signed
     assert ref.cordic_atan2(0, 1000 << 7) == cordic.atan2(0, 1000 << 7)
     assert ref.cordic_atan2(0, -(1000 << 7)) == -32768 + ref.cordic_atan2(0, 1000 << 7)
-    for y, x, expected in [(0, 0, 18182), (0, -1, 30970), (1000, 1000, 8188), (0, 1000, 12),
+    for y, x, expected in [(0, 0, 0), (0, -1, 30970), (1000, 1000, 8188), (0, 1000, 12),
                            (-1000, -1000, -24580)]:
         assert ref.cordic_atan2(y, x) == expected
         assert int(cordic.atan2(y, x)) == expected
+
+
+def test_cordic_origin_is_zero():
+    # Left to the iteration, (0, 0) would give 18182 because y >= 0 turns
+    # every step the same way, so the origin is a special case.
+    assert sum(ref.CORDIC_T) == 18182
+    assert int(cordic.atan2(0, 0)) == 0
+    assert int(cordic.atan2(0, 1)) != 0 and int(cordic.atan2(0, -1)) != 0
 
 
 def test_reference_cordic_is_an_arctangent():

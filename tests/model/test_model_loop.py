@@ -121,11 +121,11 @@ def test_start_message_from_registers():
 ])
 @pytest.mark.parametrize('gain', [32767, -32768, 12345])
 def test_dll_division_rule(taps, expected_e, gain):
-    # Not synchronized and no carrier gains: W_k = CODE_BASE + (G*e_code >> 16)
+    # Not synchronized and no carrier gains: W_k = CODE_BASE + rnd(G*e_code, 16)
     # and W_s = SUB_BASE + corr + (corr >> 1).
     regs = make_regs(sec_a=[0, 1, 1, 0, 1], sec_b=[1, 0, 0, 1, 1], GAIN_DLL=gain)
     _, out = model_only(regs, [make_frame(1, pa=(1000, 0), **taps)])
-    corr = (gain * expected_e) >> 16
+    corr = ref.rnd(gain * expected_e, 16)
     update = out[0][1]
     assert update['w_code'] == (CODE_BASE + corr) & MASK32
     assert update['w_sub'] == (SUB_BASE + corr + (corr >> 1)) & MASK32
@@ -133,17 +133,19 @@ def test_dll_division_rule(taps, expected_e, gain):
 
 
 def test_dll_rounds_magnitude_toward_zero():
-    # pE = 1, pL = 2: |d| * 2^15 / 3 = 10922.67, so e_code = -10922, not -10923
-    regs = make_regs(sec_a=[0, 1, 1], sec_b=[0, 1, 1], GAIN_DLL=32767)
+    # pE = 1, pL = 2: |d| * 2^15 / 3 = 10922.67, so e_code = -10922, not -10923.
+    # With G = -32768 the two give 5461 and 5461.5 before rounding.
+    regs = make_regs(sec_a=[0, 1, 1], sec_b=[0, 1, 1], GAIN_DLL=-32768)
     _, out = model_only(regs, [make_frame(1, pa=(1000, 0), ea=(1, 0), la=(1, 1))])
-    assert out[0][1]['w_code'] == (CODE_BASE + ((32767 * -10922) >> 16)) & MASK32
-    assert (32767 * -10922) >> 16 != (32767 * -10923) >> 16
+    assert (ref.rnd(-32768 * -10922, 16), ref.rnd(-32768 * -10923, 16)) == (5461, 5462)
+    assert out[0][1]['w_code'] == CODE_BASE + 5461
 
 
 @pytest.mark.parametrize('shift, taps, expected_e', [
     (4, dict(ea=(-17, 0), la=(0, 31)), 19660),           # -17 >> 4 = -2, 31 >> 4 = 1
     (0, dict(ea=(40000, 0), la=(35000, 0)), 0),          # both saturate to 32767
     (0, dict(ea=(-40000, 0), la=(35000, 0)), 1),         # -32768 against 32767
+    (0, dict(ea=(35000, 0), la=(-40000, 0)), -1),        # rnd(32768, 16) = 1 shows it
     (3, dict(ea=(8 * 40000, 0), la=(8 * 100, 0)), 32767),
     (15, dict(ea=(-(1 << 27), 0), la=((1 << 27) - 1, 0)), 0),  # -4096 against 4095
 ])
@@ -152,7 +154,7 @@ def test_scaling_shift_and_saturation(shift, taps, expected_e):
         expected_e = ((4096 ** 2 - 4095 ** 2) << 15) // (4096 ** 2 + 4095 ** 2)
     regs = make_regs(shift=shift, sec_a=[0, 1, 1], sec_b=[0, 1, 1], GAIN_DLL=-32768)
     _, out = model_only(regs, [make_frame(1, pa=(1000 << shift, 0), **taps)])
-    corr = (-32768 * expected_e) >> 16
+    corr = ref.rnd(-32768 * expected_e, 16)
     assert out[0][1]['w_code'] == (CODE_BASE + corr) & MASK32
 
 
@@ -161,8 +163,42 @@ def test_scaled_prompts_feed_code_indicator():
     loop, _ = model_only(regs, [make_frame(1, pa=(-5000 * 64 - 7, 70000 * 64), pb=(100, -65))])
     pa = (-5001, 32767)
     pb = (1, -2)
-    code_li = (100 << 4) + ((pa[0] ** 2 + pa[1] ** 2 + pb[0] ** 2 + pb[1] ** 2 - (100 << 4)) >> 4)
+    code_li = (100 << 5) + ((pa[0] ** 2 + pa[1] ** 2 + pb[0] ** 2 + pb[1] ** 2 - (100 << 5)) >> 4)
     assert int(loop.state['CODE_LI']) & MASK32 == (code_li >> 4) & MASK32
+
+
+# E/L taps for small e_code: pE - pL is 1 over 19,999, 2 over 23,198 and 4 over 19,996
+SMALL_ERRORS = {
+    1: dict(ea=(100, 0), la=(99, 14), lb=(1, 1)),
+    2: dict(ea=(100, 40), la=(107, 10), lb=(7, 0)),
+    6: dict(ea=(100, 0), la=(99, 13), lb=(5, 1)),
+}
+
+
+@pytest.mark.parametrize('sign, size, gain, corr', [
+    (-1, 1, -32768, 1),       # +32768 is +0.5, rounds up
+    (1, 1, -32768, 0),        # -32768 is -0.5, rounds up to 0
+    (1, 2, 16384, 1),
+    (1, 2, -16384, 0),
+    (1, 2, 16383, 0),         # 32766
+    (1, 2, -16385, -1),       # -32770
+    (1, 6, 16384, 2),         # +1.5
+    (1, 6, -16384, -1),       # -1.5
+])
+def test_dll_correction_rounds_half_up(sign, size, gain, corr):
+    taps = SMALL_ERRORS[size]
+    if sign < 0:
+        taps = dict(la=taps['ea'], ea=taps['la'], eb=taps['lb'])
+    p_early = sum(x * x + y * y for key in ('ea', 'eb') for x, y in [taps.get(key, (0, 0))])
+    p_late = sum(x * x + y * y for key in ('la', 'lb') for x, y in [taps.get(key, (0, 0))])
+    e_code = (abs(p_early - p_late) << 15) // (p_early + p_late)
+    assert e_code == size
+    assert (gain * sign * size + (1 << 15)) >> 16 == corr
+
+    regs = make_regs(sec_a=[0, 1, 1], sec_b=[0, 1, 1], GAIN_DLL=gain)
+    _, out = model_only(regs, [make_frame(1, pa=(1000, 0), **taps)])
+    assert out[0][1]['w_code'] == (CODE_BASE + corr) & MASK32
+    assert out[0][1]['w_sub'] == (SUB_BASE + corr + (corr >> 1)) & MASK32
 
 
 # FILTERS
@@ -182,25 +218,30 @@ def test_filter_hand_worked_two_dumps():
     assert dc == -77
     e_code = (80000 << 15) // 420000
     assert e_code == 6241
-    corr = (20000 * e_code) >> 16
-    assert corr == 1904
-    assert ((dc << 17) >> 24, (dc * 3 << 15) >> 24) == (-1, -1)
-    assert out[0][1] == {'target': 3, 'w_carr': CARR_BASE - 77, 'w_code': CODE_BASE - 1 + 1904,
-                         'w_sub': SUB_BASE - 1 + 1904 + 952, 'dtheta': 0}
+    corr = (20000 * e_code + (1 << 15)) >> 16
+    assert corr == 1905                       # 1904.6
+    # aiding -77/128 = -0.60 and -77*3/512 = -0.45 round to -1 and 0
+    assert ((dc << 17) + (1 << 23)) >> 24 == -1
+    assert ((dc * 3 << 15) + (1 << 23)) >> 24 == 0
+    assert out[0][1] == {'target': 3, 'w_carr': CARR_BASE - 77, 'w_code': CODE_BASE - 1 + 1905,
+                         'w_sub': SUB_BASE + 0 + 1905 + 952, 'dtheta': 0}
 
-    # dump 2: R moves from (-3000, 1000) to (2000, 2500), dot < 0 so both flip
+    # dump 2: R moves from (-3000, 1000) to (2000, 2500), dot < 0 and not
+    # synchronized, so both flip
     assert ref.cordic_atan2(9_500_000 >> 11, 3_500_000 >> 11) == 12706
     assert ref.cordic_atan2(2500 << 7, 2000 << 7) == 9346
     integrator += 300 * 9346 + 500 * 12706
     assert integrator == 8_150_000
     dc = (integrator + 1200 * 9346) >> 16
     assert dc == 295
-    assert ((dc << 17) >> 24, (dc * 3 << 15) >> 24) == (2, 1)
+    # aiding 295/128 = 2.30 and 295*3/512 = 1.73 both round to 2
+    assert ((dc << 17) + (1 << 23)) >> 24 == 2
+    assert ((dc * 3 << 15) + (1 << 23)) >> 24 == 2
     assert out[1][1] == {'target': 4, 'w_carr': CARR_BASE + 295, 'w_code': CODE_BASE + 2,
-                         'w_sub': SUB_BASE + 1, 'dtheta': 0}
+                         'w_sub': SUB_BASE + 2, 'dtheta': 0}
     assert int(loop.state['CARR_WORD']) & MASK32 == CARR_BASE + 295
     assert int(loop.state['CODE_WORD']) & MASK32 == CODE_BASE + 2
-    assert int(loop.state['SUB_WORD']) & MASK32 == SUB_BASE + 1
+    assert int(loop.state['SUB_WORD']) & MASK32 == SUB_BASE + 2
 
 
 def test_sll_and_aiding_when_synchronized():
@@ -214,9 +255,91 @@ def test_sll_and_aiding_when_synchronized():
     e_sub = ref.cordic_atan2(z[1] >> 9, z[0] >> 9) >> 1
     dc = (4000 * e_phase) >> 16
     assert out[0][1] == {'target': 3, 'w_carr': (CARR_BASE + dc) & MASK32,
-                         'w_code': (CODE_BASE + ((dc * 0x3FFFF) >> 24)) & MASK32,
-                         'w_sub': (SUB_BASE + ((dc * 0x2_0000) >> 24) + ((-20000 * e_sub) >> 16)) & MASK32,
+                         'w_code': (CODE_BASE + ref.rnd(dc * 0x3FFFF, 24)) & MASK32,
+                         'w_sub': (SUB_BASE + ref.rnd(dc * 0x2_0000, 24) + ref.rnd(-20000 * e_sub, 16)) & MASK32,
                          'dtheta': 0}
+
+
+@pytest.mark.parametrize('dc, aid_code, aid_sub, code_term, sub_term', [
+    (64, 1 << 17, 3 << 16, 1, 1),         # +0.5 and +0.75
+    (-64, 1 << 17, 3 << 16, 0, -1),       # -0.5 and -0.75
+    (128, 3 << 16, 1 << 16, 2, 1),        # +1.5 and +0.5
+    (-128, 3 << 16, 1 << 16, -1, 0),      # -1.5 and -0.5
+])
+def test_aiding_rounds_half_up(dc, aid_code, aid_sub, code_term, sub_term):
+    # Synchronized from the first dump with Pc = (1000, 1000), and the PLL
+    # gain picked so that (G*e_phase) >> 16 lands on dc.
+    e_phase = ref.cordic_atan2(1000 << 7, 1000 << 7)
+    assert e_phase == 8190
+    gain = -((-dc << 16) // e_phase)
+    assert (gain * e_phase) >> 16 == dc
+    assert (dc * aid_code + (1 << 23)) >> 24 == code_term
+    assert (dc * aid_sub + (1 << 23)) >> 24 == sub_term
+
+    regs = make_regs(GAIN_PLL_P=gain, AID_CODE=aid_code, AID_SUB=aid_sub)
+    _, out = model_only(regs, [make_frame(1, pa=(1000, 1000))])
+    assert out[0][1] == {'target': 3, 'w_carr': (CARR_BASE + dc) & MASK32,
+                         'w_code': (CODE_BASE + code_term) & MASK32,
+                         'w_sub': (SUB_BASE + sub_term) & MASK32, 'dtheta': 0}
+
+
+@pytest.mark.parametrize('gain, term', [(128, 1), (-128, 0), (127, 0), (129, 1), (-129, -1)])
+def test_sll_correction_rounds_half_up(gain, term):
+    # Pb' * conj(Pa') = (16,000,000, 784,000), its angle 512, so e_sub = 256
+    # and GAIN_SLL = 128 makes exactly +0.5
+    pa, pb = (4000, 0), (4000, 196)
+    assert (16_000_000 >> 9, 784_000 >> 9) == (31250, 1531)
+    assert ref.cordic_atan2(1531, 31250) == 512
+    assert (gain * 256 + (1 << 15)) >> 16 == term
+
+    regs = make_regs(GAIN_SLL=gain)
+    _, out = model_only(regs, [make_frame(1, pa=pa, pb=pb)])
+    assert out[0][1]['w_sub'] == (SUB_BASE + term) & MASK32
+    assert out[0][1]['w_carr'] == CARR_BASE and out[0][1]['w_code'] == CODE_BASE
+
+
+FLL_FRAMES = [make_frame(1, pa=(3000, 0)), make_frame(2, pa=(-2000, 600))]
+
+
+def test_fll_not_folded_once_synchronized():
+    # cross = 1,800,000 and dot = -6,000,000 between the two dumps
+    assert (1_800_000 >> 11, -6_000_000 >> 11) == (878, -2930)
+    e_freq = ref.cordic_atan2(878, -2930)
+    assert e_freq == 29730                  # 163.3 degrees
+    assert (1000 * e_freq) >> 16 == 453
+
+    _, out = model_only(make_regs(GAIN_FLL=1000), FLL_FRAMES)
+    assert sync_flags(out[1][0]) == (1, 1)
+    assert out[0][1]['w_carr'] == CARR_BASE
+    assert out[1][1]['w_carr'] == CARR_BASE + 453
+    assert out[1][1]['dtheta'] == 0
+
+
+def test_fll_folded_before_synchronization():
+    assert (-1_800_000 >> 11, 6_000_000 >> 11) == (-879, 2929)
+    e_freq = ref.cordic_atan2(-879, 2929)
+    assert e_freq == -3044                  # -16.7 degrees
+    assert (1000 * e_freq) >> 16 == -47
+
+    regs = make_regs(GAIN_FLL=1000, sec_a=[0, 1, 1, 0, 1], sec_b=[1, 0, 0, 1, 1])
+    _, out = model_only(regs, FLL_FRAMES)
+    assert sync_flags(out[1][0]) == (0, 0)
+    assert out[1][1]['w_carr'] == CARR_BASE - 47
+
+
+def test_empty_prompts_give_zero_angles():
+    # With atan2(0, 0) = 0 an empty dump moves no word, whatever the gains.
+    # The iteration alone would give 18182 for the PLL and the FLL and 9091
+    # for the SLL.
+    # Dumps 3 and 4 carry Pa = (40, 0). The CORDIC puts it at angle 0, and
+    # its products with the previous prompt (at most 1,600) vanish after >> 11.
+    assert ref.cordic_atan2(0, 40 << 7) == 0
+    regs = make_regs(GAIN_PLL_P=-3000, GAIN_PLL_I=700, GAIN_FLL=900, GAIN_DLL=20000,
+                     GAIN_SLL=-20000, AID_CODE=0x3FFFF, AID_SUB=0x3FFFF)
+    _, out = model_only(regs, [make_frame(d, pa=(40, 0) if d > 2 else (0, 0)) for d in range(1, 5)])
+    for _, update in out:
+        assert update['w_carr'] == CARR_BASE and update['w_code'] == CODE_BASE
+        assert update['w_sub'] == SUB_BASE and update['dtheta'] == 0
 
 
 def test_update_target_is_k_plus_2():
@@ -316,6 +439,106 @@ def test_secondary_mask_resets_on_contradiction():
     assert (out[expected_dump][0][2] >> 16) & 0xFF == (expected_index + 1) % 8
 
 
+def expected_indices(chips, prompts, dumps):
+    """Each pilot's secondary index per dump (None while unsynchronized), found
+    by brute force over the transitions seen since that pilot's last restart."""
+    first = {'a': 2, 'b': 2}
+    index = {'a': None, 'b': None}
+    synced = False
+    out = []
+    for dump in range(1, dumps + 1):
+        for pilot in 'ab':
+            if index[pilot] is not None:
+                index[pilot] = (index[pilot] + 1) % len(chips[pilot])
+            elif dump >= first[pilot]:
+                seen = [int(prompts[pilot][k][0] * prompts[pilot][k - 1][0]
+                            + prompts[pilot][k][1] * prompts[pilot][k - 1][1] < 0)
+                        for k in range(first[pilot], dump + 1)]
+                found = brute_candidates(chips[pilot], seen)
+                if len(found) == 1:
+                    index[pilot] = found[0]
+                elif not found:
+                    first[pilot] = dump + 1
+        if not synced and None not in index.values() and index['a'] != index['b']:
+            index = {'a': None, 'b': None}
+            first = {'a': dump + 1, 'b': dump + 1}
+        synced = None not in index.values()
+        out.append((index['a'], index['b']))
+    return out
+
+
+def two_pilot_run(seed, offset_a, offset_b, dumps, glitch=None):
+    """Both pilots with 16-chip codes; the lower pilot's sequence starts at
+    offset_a on dump 1, the upper one's at offset_b. A glitch dump flips the
+    upper pilot's prompt once."""
+    rng = np.random.default_rng(seed)
+    chips = {'a': [int(v) for v in rng.integers(0, 2, 16)],
+             'b': [int(v) for v in rng.integers(0, 2, 16)]}
+    prompts = {'a': {}, 'b': {}}
+    frames = []
+    for dump in range(1, dumps + 1):
+        sign_a = chip_sign(chips['a'][(offset_a + dump - 1) % 16])
+        sign_b = chip_sign(chips['b'][(offset_b + dump - 1) % 16]) * (-1 if dump == glitch else 1)
+        prompts['a'][dump] = (5000 * sign_a, 1200 * sign_a)
+        prompts['b'][dump] = (4000 * sign_b, 300 * sign_b)
+        frames.append(make_frame(dump, pa=prompts['a'][dump], pb=prompts['b'][dump]))
+    regs = make_regs(sec_a=chips['a'], sec_b=chips['b'], GAIN_PLL_P=-2000, GAIN_SLL=-9000,
+                     GAIN_FLL=300)
+    return regs, frames, expected_indices(chips, prompts, dumps)
+
+
+def observed_indices(record):
+    flags = sync_flags(record)
+    found = ((record[2] >> 16) & 0xFF, (record[2] >> 24) & 0xFF)
+    return tuple(value if flag else None for flag, value in zip(flags, found)), found
+
+
+def check_indices(out, expected):
+    for dump, ((record, update), indices) in enumerate(zip(out, expected), start=1):
+        got, raw = observed_indices(record)
+        assert got == indices, dump
+        assert raw == tuple(0xFF if value is None else value for value in indices), dump
+
+
+def test_pilots_agreeing_on_index_synchronize():
+    # upper pilot resolves at dump 5, lower at 13, both on the true index
+    regs, frames, expected = two_pilot_run(0, 3, 3, 20)
+    assert expected[3] == (None, None) and expected[4] == (None, 7)
+    assert expected[11] == (None, 14) and expected[12] == (15, 15)
+    assert all(indices == ((3 + d) % 16,) * 2 for d, indices in enumerate(expected) if d >= 12)
+    _, out = model_only(regs, frames)
+    check_indices(out, expected)
+    assert all(sync_flags(record) == (1, 1) for record, _ in out[12:])
+
+
+def test_disagreeing_pilot_indices_restart_both():
+    # The upper pilot's sequence runs 6 chips ahead, so the two indices never
+    # agree and every time both have one candidate both masks start over.
+    regs, frames, expected = two_pilot_run(5, 3, 9, 45)
+    assert expected[4:7] == [(7, None), (8, None), (None, None)]     # restart at dump 7
+    assert expected[10:12] == [(13, None), (None, None)]             # and at dump 12
+    assert expected[17:19] == [(None, 10), (None, None)]             # and at dump 19
+    assert expected[22:24] == [(None, 15), (None, None)]             # and at dump 24
+    assert expected[27:31] == [(14, None), (15, None), (0, None), (None, None)]
+    assert all(None in indices for indices in expected)
+    _, out = model_only(regs, frames)
+    check_indices(out, expected)
+    assert all(update['dtheta'] == 0 for _, update in out)
+
+
+def test_wrong_index_after_glitch_restarts_then_agrees():
+    # One flipped upper prompt at dump 3 sends that pilot to index 13 where
+    # the truth is 7. The lower pilot resolves at dump 7 on index 11, both
+    # restart, the upper pilot resolves again at dump 9 and the lower one at
+    # dump 12, both on the true index.
+    regs, frames, expected = two_pilot_run(3, 5, 5, 20, glitch=3)
+    assert expected[2:7] == [(None, 13), (None, 14), (None, 15), (None, 0), (None, None)]
+    assert expected[7:12] == [(None, None), (None, 13), (None, 14), (None, 15), (0, 0)]
+    assert all(indices == ((5 + d) % 16,) * 2 for d, indices in enumerate(expected) if d >= 11)
+    _, out = model_only(regs, frames)
+    check_indices(out, expected)
+
+
 def test_trivial_secondary_counts_as_synchronized():
     for regs in (make_regs(), make_regs(sec_a=[1], sec_b=[0]),
                  make_regs(epochs=2, sec_a=[0, 1, 1, 0], sec_b=[1, 0, 1])):
@@ -380,21 +603,72 @@ def test_step_decision_dump_uses_the_combined_prompt_as_formed():
     assert out[sync_dump - 1][1]['w_carr'] == (CARR_BASE + ((-32768 * e_phase) >> 16)) & MASK32
 
 
+@pytest.mark.parametrize('raw, scaled', [
+    (-32768, 32767),      # negated first, then clamped
+    (-40000, 32767),
+    (32768, -32768),      # 32768 alone would clamp to 32767
+    (40000, -32768),
+    (-32767, 32767),
+    (1234, -1234),
+])
+def test_half_cycle_negation_clamps_after_negating(raw, scaled):
+    # The dump after the step decision is negated. Its lower pilot prompt is
+    # (raw, 0), seen through CdLi with T_LOSS = 0.
+    rng = np.random.default_rng(42)
+    chips = [int(v) for v in rng.integers(0, 2, 25)]
+    sequence = [chips[(17 + k) % 25] for k in range(40)]
+    sync_dump, _ = half_cycle_run(-1)
+    frames = [make_frame(d, pa=(-chip_sign(sequence[d - 1]) * 5000, chip_sign(sequence[d - 1]) * 1200))
+              for d in range(1, sync_dump + 1)]
+    frames.append(make_frame(sync_dump + 1, pa=(raw, 0)))
+    loop, out = model_only(make_regs(sec_a=chips, GAIN_PLL_P=-32768), frames)
+    assert out[sync_dump - 1][1]['dtheta'] == HALF_CYCLE
+
+    code_li = 0
+    for dump in range(1, sync_dump + 2):
+        power = 5000 ** 2 + 1200 ** 2 if dump <= sync_dump else scaled ** 2
+        code_li += (power - code_li) >> 4
+    assert int(loop.state['CODE_LI']) & MASK32 == code_li >> 4
+
+
 # LOCK INDICATORS AND STATES
 
-def test_code_indicator_starts_at_loss_threshold():
+def test_code_indicator_starts_at_twice_loss_threshold():
     loop = LoopChannel(0, make_regs(T_LOSS=1000, T_SUB=3, T_CARR=4))
     loop.start()
     state = state_of(loop)
-    assert state['CODE_LI'] == 1000
+    assert state['CODE_LI'] == 2000
     assert state['SUB_LI'] == 0 and state['CARR_LI'] == 0
     assert state['STATE'] & 0xF == 0b0011
 
 
+def test_weak_first_dump_keeps_code_lock():
+    # CdLi starts at 32,000, so an empty first dump leaves 30,000 (1,875 after
+    # the shift) and the channel tracks on. Started at 16,000 it would fall to
+    # 937 and stop. Empty dumps from then on end it at dump 11.
+    code_li, lost_at = 1000 << 5, None
+    for dump in range(1, 20):
+        code_li += (0 - code_li) >> 4
+        if lost_at is None and code_li >> 4 < 1000:
+            lost_at = dump
+    assert lost_at == 11
+    assert (16000 + ((0 - 16000) >> 4)) >> 4 == 937
+
+    regs = make_regs(T_LOSS=1000)
+    loop, out = model_only(regs, [make_frame(d) for d in range(1, 13)])
+    assert [record[0] & 1 for record, _ in out] == [1] * 10 + [0] * 2
+    assert all(update is not None for _, update in out[:10])
+    assert all(update is None for _, update in out[10:])
+
+    loop, out = model_only(regs, [make_frame(1)])
+    assert int(loop.state['CODE_LI']) & MASK32 == 1875
+    assert out[0][1] is not None
+
+
 def lock_frames():
     strong = [make_frame(d, pa=(90, 0), pb=(90, 0)) for d in range(1, 14)]
-    weak = [make_frame(14, pa=(0, 0), pb=(0, 0))]
-    again = [make_frame(d, pa=(90, 0), pb=(90, 0)) for d in range(15, 19)]
+    weak = [make_frame(d, pa=(0, 0), pb=(0, 0)) for d in range(14, 20)]
+    again = [make_frame(d, pa=(90, 0), pb=(90, 0)) for d in range(20, 24)]
     return strong + weak + again
 
 
@@ -402,14 +676,25 @@ def test_lock_sequence_and_loss():
     regs = make_regs(T_LOSS=1000, T_SUB=500, T_CARR=1000)
     loop, out = model_only(regs, lock_frames())
     lock_bits = [record[0] & 0x7 for record, _ in out]
-    # SbLi and CrLi both climb toward 32400: above 500 << 4 at dump 5, 1000 << 4 at dump 11
-    assert lock_bits[:4] == [0b001] * 4
-    assert lock_bits[4:10] == [0b011] * 6
-    assert lock_bits[10:13] == [0b111] * 3
-    # one empty dump takes CdLi to 15/16 of 16,200, below T_LOSS
-    assert lock_bits[13:] == [0] * 5
-    assert all(update is not None for _, update in out[:13])
-    assert all(update is None for _, update in out[13:])
+
+    # CdLi falls from 32,000 toward 16,200, SbLi and CrLi both climb toward
+    # 32,400, then every indicator decays over the empty dumps
+    code_li, sub_li, expected = 1000 << 5, 0, []
+    for dump in range(1, 20):
+        strong = dump < 14
+        code_li += ((16200 if strong else 0) - code_li) >> 4
+        sub_li += ((32400 if strong else 0) - sub_li) >> 4
+        if code_li >> 4 < 1000:
+            expected.append(0)
+        else:
+            sub = (sub_li >> 4) > 500
+            expected.append(1 | (sub << 1) | ((sub and (sub_li >> 4) > 1000) << 2))
+    assert (code_li >> 4, sub_li >> 4) == (976, 780)
+    assert expected == [0b001] * 4 + [0b011] * 6 + [0b111] * 5 + [0b011] * 3 + [0]
+
+    assert lock_bits == expected + [0] * 4
+    assert all(update is not None for _, update in out[:18])
+    assert all(update is None for _, update in out[18:])
     assert int(loop.state['STATE']) & 0xF == 0b0001
 
 
@@ -464,11 +749,15 @@ def test_tic_record_uses_current_flags():
 
 # LONG RUN AGAINST THE REFERENCE
 
-@pytest.mark.parametrize('seed', [1, 2, 3])
-def test_random_dumps_match_reference(seed):
+# Aligned runs start both secondary sequences on the same epoch, as the two
+# pilots do, so the channel synchronizes; the others keep disagreeing.
+@pytest.mark.parametrize('seed, aligned', [(1, False), (2, False), (3, False),
+                                           (4, True), (5, True), (6, True)])
+def test_random_dumps_match_reference(seed, aligned):
     rng = np.random.default_rng(seed)
+    length_b = 20 if aligned else 16
     chips_a = [int(v) for v in rng.integers(0, 2, 20)]
-    chips_b = [int(v) for v in rng.integers(0, 2, 16)]
+    chips_b = [int(v) for v in rng.integers(0, 2, length_b)]
     regs = make_regs(shift=int(rng.integers(0, 4)), sec_a=chips_a, sec_b=chips_b,
                      GAIN_PLL_P=int(rng.integers(-3000, 3000)), GAIN_PLL_I=int(rng.integers(-500, 500)),
                      GAIN_FLL=int(rng.integers(-800, 800)), GAIN_DLL=int(rng.integers(-30000, 30000)),
@@ -477,12 +766,15 @@ def test_random_dumps_match_reference(seed):
                      CARR_BASE=int(rng.integers(-(1 << 28), 1 << 28)))
     pair = Pair(regs)
     phase = rng.uniform(0, 2 * np.pi)
-    index_a, index_b = int(rng.integers(0, 20)), int(rng.integers(0, 16))
+    index_a, index_b = int(rng.integers(0, 20)), int(rng.integers(0, length_b))
+    if aligned:
+        index_b = index_a
+    synchronized = 0
     for dump in range(1, 90):
         phase += rng.normal(0, 0.2)
         amplitude = 4000 * (1 << int(regs['CODE_CFG'] >> 24))
         sign_a = chip_sign(chips_a[(index_a + dump) % 20])
-        sign_b = chip_sign(chips_b[(index_b + dump) % 16])
+        sign_b = chip_sign(chips_b[(index_b + dump) % length_b])
         unit = (np.cos(phase), np.sin(phase))
 
         def noisy(scale, sign=1):
@@ -499,3 +791,5 @@ def test_random_dumps_match_reference(seed):
         model_state = state_of(pair.model)
         for key, value in pair.reference.registers().items():
             assert model_state[key] == value & MASK32, (dump, key)
+        synchronized += sync_flags(reference_record) == (1, 1)
+    assert (synchronized > 40) == aligned

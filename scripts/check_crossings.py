@@ -1,0 +1,157 @@
+#!/usr/bin/env python3
+"""List every clock-domain crossing of a synthesized or routed ECP5 netlist and check each one."""
+import argparse
+import fnmatch
+import json
+import re
+import sys
+from collections import defaultdict
+
+# Registers that take data from another domain on purpose. Each is held
+# stable in its source domain by a handshake whose own signals pass
+# synchronizers, so it is sampled only long after it settled.
+HELD_DATA = {
+    "capture_cfg.dest_data*": "configuration word mirrored after a toggle handshake",
+    "channels.*message*": "update message held until its toggle is acknowledged",
+    "channels.*pending*": "update message held until its toggle is acknowledged",
+    "host.*": "quad-SPI request and answer registers held across toggle handshakes",
+}
+SYNCHRONIZER = re.compile(r"sync|meta", re.IGNORECASE)
+
+COMBINATIONAL = {"LUT4", "CCU2C", "PFUMX", "L6MUX21", "$_TBUF_", "DELAYF"}
+SEQUENTIAL_CLOCK = {"TRELLIS_FF": "CLK", "TRELLIS_DPR16X4": "WCK", "IDDRX1F": "SCLK", "ODDRX1F": "SCLK"}
+
+
+def register_name(cell):
+    return re.sub(r"_TRELLIS_FF_Q(_\d+)?$|_TRELLIS_FF_\w+$", "", cell)
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("netlist")
+    parser.add_argument("--top", default="chorus_top")
+    parser.add_argument("--list", action="store_true", help="print every crossing group")
+    args = parser.parse_args()
+
+    try:
+        design = json.load(open(args.netlist))
+        module = design["modules"][args.top]
+    except (OSError, KeyError, ValueError) as error:
+        sys.exit(f"check_crossings: cannot read {args.netlist}: {error}")
+
+    names = {}
+    for name, net in module["netnames"].items():
+        for bit in net["bits"]:
+            if isinstance(bit, int) and (bit not in names or len(name) < len(names[bit])):
+                names[bit] = name
+    ports = {}
+    for name, port in module["ports"].items():
+        if port["direction"] != "output":
+            for bit in port["bits"]:
+                if isinstance(bit, int):
+                    ports[bit] = name
+
+    # DRIVERS
+    driver = {}
+    for cell_name, cell in module["cells"].items():
+        directions = cell.get("port_directions", {})
+        for port, bits in cell["connections"].items():
+            if directions.get(port) == "output":
+                for bit in bits:
+                    if isinstance(bit, int):
+                        driver[bit] = (cell_name, port)
+
+    def clock_of(cell, port):
+        kind = cell["type"]
+        if kind == "DP16KD":
+            return cell["connections"]["CLKA" if port.endswith("A") or port[:3] in ("DOA", "DIA", "ADA")
+                                      or port in ("CEA", "OCEA", "WEA", "RSTA") else "CLKB"][0]
+        if kind == "MULT18X18D":
+            return cell["connections"].get("CLK0", [None])[0]
+        return cell["connections"].get(SEQUENTIAL_CLOCK.get(kind, ""), [None])[0]
+
+    # SOURCE DOMAINS OF A NET BIT
+    memo = {}
+
+    def sources(bit):
+        if not isinstance(bit, int):
+            return frozenset()
+        if bit in memo:
+            return memo[bit]
+        memo[bit] = frozenset()
+        if bit in ports:
+            result = frozenset({("pin", ports[bit])})
+        elif bit not in driver:
+            result = frozenset()
+        else:
+            cell_name, port = driver[bit]
+            cell = module["cells"][cell_name]
+            if cell["type"] in COMBINATIONAL or (cell["type"] == "MULT18X18D" and clock_of(cell, port) in (None, "0")):
+                found = set()
+                for in_port, bits in cell["connections"].items():
+                    if cell.get("port_directions", {}).get(in_port) == "input":
+                        for in_bit in bits:
+                            found |= sources(in_bit)
+                result = frozenset(found)
+            elif cell["type"] == "TRELLIS_DPR16X4":
+                # A distributed RAM read asynchronously is a FIFO's storage:
+                # its words are read only after the synchronized write pointer
+                # has passed them, so the read address alone sets the domain.
+                found = set()
+                for in_bit in cell["connections"].get("RAD", []):
+                    found |= sources(in_bit)
+                result = frozenset(found)
+            elif cell["type"] == "EHXPLLL":
+                result = frozenset()
+            else:
+                result = frozenset({("clock", clock_of(cell, port))})
+        memo[bit] = result
+        return result
+
+    # SINKS
+    crossings = defaultdict(set)
+    sys.setrecursionlimit(1_000_000)
+    for cell_name, cell in module["cells"].items():
+        kind = cell["type"]
+        if kind == "TRELLIS_FF":
+            inputs = ["DI", "CE"] + (["LSR"] if cell["parameters"].get("SRMODE") != "ASYNC" else [])
+        elif kind in ("DP16KD", "TRELLIS_DPR16X4", "MULT18X18D"):
+            inputs = [p for p, d in cell.get("port_directions", {}).items()
+                      if d == "input" and not p.startswith("CLK") and p != "WCK" and not p.startswith("RST")]
+        else:
+            continue
+        for port in inputs:
+            clock = clock_of(cell, port)
+            if clock in (None, "0", "1"):
+                continue
+            for bit in cell["connections"].get(port, []):
+                for kind_, source in sources(bit):
+                    if kind_ == "clock" and source not in (clock, None, "0", "1"):
+                        crossings[(names.get(source, str(source)), names.get(clock, str(clock)))].add(register_name(cell_name))
+
+    # CLASSIFY
+    failures, lines = 0, []
+    for (source, dest), registers in sorted(crossings.items()):
+        synchronized = {r for r in registers if SYNCHRONIZER.search(r.split(".")[-1] if "." in r else r)}
+        held = {r for r in registers - synchronized if any(fnmatch.fnmatch(r, p) for p in HELD_DATA)}
+        unchecked = registers - synchronized - held
+        failures += len(unchecked)
+        lines.append(f"{source} -> {dest}: {len(synchronized)} synchronizer stages, {len(held)} held-data registers, "
+                     f"{len(unchecked)} unchecked")
+        if args.list:
+            for register in sorted(synchronized):
+                lines.append(f"    sync  {register}")
+            for register in sorted(held):
+                lines.append(f"    held  {register}")
+        for register in sorted(unchecked):
+            lines.append(f"    UNCHECKED {register}")
+    print("\n".join(lines) if lines else "no crossings found")
+    if not crossings:
+        sys.exit("check_crossings: no crossings at all, the netlist cannot be this design")
+    if failures:
+        sys.exit(f"check_crossings: {failures} registers take another domain's data without a synchronizer")
+    print(f"check_crossings: {len(crossings)} clock pairs, every crossing synchronized or held")
+
+
+if __name__ == "__main__":
+    main()
