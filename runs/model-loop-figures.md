@@ -1,0 +1,342 @@
+# Loop model figures
+
+The figures below come from `model/perf.py`, which replaces the channel with a
+float correlation-domain model and feeds its dumps, rounded to integers, into
+the bit-exact loop engine of `model/loop.py`. Each dump draws its 16
+accumulators from the true code, subcarrier and carrier errors, averaged over 16
+points inside the dump, with the channel's signal gain and noise. Every command
+was run from the repository root on the 15-core machine with 14 worker
+processes. Trials use our own random codes, 100-chip random secondary codes on
+both pilots (aligned to the same epoch, as the signal generator makes them),
+random data symbols, a 1,000 Hz Doppler, noise sigma 4 levels and dump shift 4.
+
+## Correlation model and its check against the channel
+
+The model uses the signal generator's definitions: four unit components sharing
+C, the pilot on the quadrature rail, the lower sideband on exp(-j2πψ), C/N0
+against N0 = 2σ²/fs. Gains are computed from the tables (`python3 -m model.perf
+design`):
+
+| Quantity | Value |
+|---|---|
+| 4-bit converter gain, output rms (σ = 4) | 0.9998, 4.041 levels |
+| carrier table gain | 31.035 |
+| subcarrier table gain (complex exponential subcarrier) | 5.247 |
+| prompt noise rms per component, 1 ms, shift 4 | 1,829 |
+| pilot amplitude / noise per component at 35, 40, 45, 50 dB-Hz | 1.21, 2.16, 3.83, 6.81 |
+
+Noise of early, prompt and late of one pilot is correlated by the chip fraction
+they share (0.659 for 4 samples, 0.318 for 8). Codes of different accumulators
+are taken as uncorrelated.
+
+We checked the model against `model/channel.py` on samples made with the same
+signal definition (`python3 -m model.perf validate --dumps 400` and
+`python3 -m model.perf validate --dumps 60 --validate-len 10230`):
+
+| Check | Model | Bit-exact channel |
+|---|---|---|
+| noise rms, L = 1023, 400 dumps | 9,254 | 9,331 ± 83 |
+| noise rms, L = 10230, 60 dumps | 29,263 | 30,597 ± 698 |
+| correlation P-E, P-L, E-L, L = 1023 | 0.659, 0.659, 0.318 | 0.677, 0.665, 0.363 (± 0.025) |
+| prompt magnitude at 60 dB-Hz, L = 10230 | 1 | 1.002 to 1.016 |
+| prompt angle at 60 dB-Hz, L = 10230 | 0 | -0.9° to +1.5° |
+| early, late magnitude, L = 10230 | 1 | 1.002 to 1.032 |
+
+The residual differences of the signal terms are of the size of the code
+cross-correlation (about 1/√L of the prompt), which the model leaves out. At
+L = 1023 they reach 5% and 3°, at L = 10230 about 1.5% and 1.5°.
+
+## Gains and thresholds
+
+One LSB of a carrier or subcarrier word is fs/2^32 = 0.02794 Hz, and of the
+code word 0.02794 chip/s. The update from dump k is in force from dump k+2, and
+a discriminator sees the mean error over its dump, so the loops are analysed as
+discrete loops with that lag (`pll_impulse`, `first_order_impulse` in
+`model/perf.py`). Noise bandwidths are Σh²/(2T) of the impulse response.
+
+- PLL. In lock the FLL error equals the change of phase error between dumps, so
+  GAIN_FLL·e_freq adds GAIN_FLL·e_phase to F and acts as proportional gain.
+  We design the pair as one second-order loop with ζ = 0.8 and ωn = 21 rad/s:
+  (GAIN_PLL_P + GAIN_FLL)·fs/2^32 = 2ζωn gives 1,200 and GAIN_PLL_I·fs/2^32 =
+  ωn²T gives 16. With the lag the noise bandwidth is 12.5 Hz, the step
+  overshoot 19% and the largest pole 0.983.
+- FLL. A pull-in set of 1,000 removes 2.8% of the frequency error per dump (36
+  ms, about 7 Hz), the default of 200 removes 0.56% (1.4 Hz, near the narrow
+  FLL of the thesis's Table 8-7). The PLL proportional gain takes the rest, 200
+  and 1,000, so that the locked PLL is the same. The default must be small
+  because the fold at dot < 0 turns a noise excursion past 90° into a step of
+  about GAIN_FLL/2 words in F (14 Hz at 1,000). With the pull-in set kept in
+  tracking the carrier held lock 74.6% of the time at 40 dB-Hz, at 44° rms
+  (`python3 -m model.perf jitter --cn0 40 --trials 28 --dumps 4000 --settle
+  1500 --code-err 0 --freq-err 0 --sub-err 0 --set GAIN_PLL_P=200
+  GAIN_FLL=1000`), against 99.9% and 11° with the defaults.
+- DLL. For small errors e_code = 2^16/(1-δ)·τ with δ = 0.341 chip, reduced by
+  the normalisation by pE+pL to a fraction A²R²/(A²R²+2σ²) of that (0.24, 0.50,
+  0.76, 0.91 at 35 to 50 dB-Hz). GAIN_DLL = 124 sets 1.0 Hz at 45 dB-Hz (0.32,
+  0.66, 1.20 Hz at 35, 40, 50).
+- SLL. e_sub has a slope of 2^16 per subcarrier cycle, so GAIN_SLL·fs/2^32 =
+  4BL gives 143 for 1.0 Hz.
+- Signs. All gains are positive. With the wipe-off by exp(-j2πθ) a positive
+  e_phase means the signal leads the oscillator. The lower sideband brought
+  down by C+jS turns by -2πe_ψ and the upper one by C-jS turns by +2πe_ψ, so
+  z = Pb'·conj(Pa') has the angle 4πe_ψ and a positive e_sub means the signal
+  subcarrier leads. The early replica is 4 samples ahead, so pE > pL means the
+  code leads. The closed-loop runs below converge with these signs.
+- Thresholds are set against the scaled prompt noise σa² = 1829² per
+  component, in units of σa²/16 (the indicator is compared after >> 4).
+  Noise alone gives CdLi ≈ 4σa², so T_LOSS = 4.5σa²/16 = 940,000. SbLi and
+  CrLi are zero on noise and 4A² (5.8σa² at 35 dB-Hz) in lock, so T_SUB =
+  T_CARR = 2σa²/16 = 418,000. Other noise levels or shifts need the thresholds
+  scaled by the noise power.
+
+In the runs the host emulation starts a channel with `PULL_IN_GAINS` and writes
+`DEFAULT_GAINS` two dumps after the first record that reports carrier lock
+(`--pull-in`).
+
+## Figures with the loop rules of the specification
+
+The first runs below (sections Lock time to Rule variants) were made with the
+loop rules as first written. They showed four weaknesses, and the
+specification took over the four proposed rules (pair, grace, unfolded,
+round), negation before the clamp and ``atan2(0, 0) = 0``. The runs in this
+section were made at commit a909555, where those rules are the model's
+default, with 6 worker processes. The ``--rules`` option of ``model/perf.py``
+now repeats the default and changes nothing.
+
+`python3 -m model.perf lock --cn0 35 40 45 50 --trials 56 --dumps 2000 --pull-in --workers 6`
+
+| C/N0 dB-Hz | trials | carrier lock declared | true lock at end | lock ms median | lock ms 90% | code loss | wrong secondary sync | subcarrier half period off |
+|---|---|---|---|---|---|---|---|---|
+| 35 | 56 | 13 | 1 | 1021 | 1021 | 48 | 10 | 7 |
+| 40 | 56 | 55 | 38 | 163 | 377 | 2 | 3 | 16 |
+| 45 | 56 | 56 | 52 | 72 | 229 | 0 | 0 | 4 |
+| 50 | 56 | 56 | 56 | 60 | 217 | 0 | 0 | 0 |
+
+`python3 -m model.perf jitter --cn0 35 40 45 50 --trials 28 --dumps 4000 --settle 1500 --code-err 0 --freq-err 0 --sub-err 0 --workers 6`
+
+| C/N0 dB-Hz | trials used | dumps | carrier lock % | code rms chip (theory) | code rms m | code mean chip | sub rms ns (theory) | sub mean ns | carrier rms deg (theory) | carrier mean deg | freq rms Hz |
+|---|---|---|---|---|---|---|---|---|---|---|---|
+| 35 | 18 of 28 | 45000 | 70.2 | 0.0133 (0.0151) | 0.389 | -0.0033 | 0.401 (0.352) | -0.094 | 33.40 (6.13) | -0.19 | 4.42 |
+| 40 | 28 of 28 | 70000 | 99.9 | 0.0081 (0.0090) | 0.238 | +0.0001 | 0.192 (0.168) | -0.092 | 4.37 (3.13) | +0.19 | 1.96 |
+| 45 | 28 of 28 | 70000 | 100.0 | 0.0051 (0.0053) | 0.151 | +0.0005 | 0.094 (0.089) | -0.089 | 1.68 (1.70) | +0.05 | 1.02 |
+| 50 | 28 of 28 | 70000 | 100.0 | 0.0030 (0.0031) | 0.089 | +0.0008 | 0.051 (0.049) | -0.084 | 0.93 (0.95) | +0.03 | 0.57 |
+
+`python3 -m model.perf falselock --cn0 -1 --trials 200 --dumps 500 --pull-in --workers 6`
+
+| start | C/N0 dB-Hz | trials | carrier lock declared | locked at end | code loss | median dumps to loss | sub error at end ns (median) |
+|---|---|---|---|---|---|---|---|
+| noise only | - | 200 | 0 | 0 | 200 | 30 | -0.7 |
+
+`python3 -m model.perf falselock --cn0 45 50 --trials 56 --dumps 2000 --code-err 0 --freq-err 0 --sub-err 32.6 --pull-in --workers 6`
+
+| start | C/N0 dB-Hz | trials | carrier lock declared | locked at end | code loss | median dumps to loss | sub error at end ns (median) |
+|---|---|---|---|---|---|---|---|
+| sub error 32.6 ns | 45 | 56 | 56 | 56 | 0 | - | +32.5 |
+| sub error 32.6 ns | 50 | 56 | 56 | 56 | 0 | - | +32.5 |
+
+At 45 dB-Hz 52 of 56 trials end in true lock, with carrier lock after 72 ms
+in the median, and the jitter matches thermal theory from 40 dB-Hz up. Four
+trials at 45 dB-Hz and 16 at 40 dB-Hz still settle half a subcarrier period
+off, and every start placed half a period off declares carrier lock there.
+That false point gives the same correlations as the true one, so it must be
+resolved against the code estimate; the loop engine does not do this yet. At
+35 dB-Hz the 1 ms PLL does not hold carrier lock.
+
+## Figures with the first rules
+
+### Lock time
+
+Trials start with ±0.3 chip, ±100 Hz and ±10 ns of subcarrier error, signs
+drawn per trial, and run 2,000 dumps. Lock time is the first record with
+carrier lock, counted over the trials that end in true lock (code within 0.1
+chip, subcarrier within an eighth period, carrier within an eighth cycle, right
+secondary index).
+
+`python3 -m model.perf lock --cn0 35 40 45 50 --trials 56 --dumps 2000 --pull-in`
+
+| C/N0 dB-Hz | Carrier lock declared | True lock at end | Lock ms, median | Lock ms, 90% | Code loss | Wrong secondary sync | Subcarrier half period off |
+|---|---|---|---|---|---|---|---|
+| 35 | 1 of 56 | 0 | - | - | 56 | 13 | 0 |
+| 40 | 41 | 1 | 118 | 118 | 22 | 39 | 19 |
+| 45 | 56 | 30 | 58 | 251 | 0 | 25 | 15 |
+| 50 | 56 | 54 | 60 | 211 | 0 | 2 | 0 |
+
+With the default gains from the start (`python3 -m model.perf lock --cn0 40 45
+50 --trials 56 --dumps 2000`) only 14 of 56 trials end in true lock at 45
+dB-Hz: the slow FLL lets the subcarrier drift past a quarter period in 25
+trials, and 29 synchronize at a wrong index.
+
+Three mechanisms account for nearly every failure:
+
+- Wrong secondary sync. One wrong transition decision usually leaves a single
+  wrong candidate rather than an empty mask, and synchronization is never
+  checked again. At 45 dB-Hz with a 0.3 chip error the prompt is 0.7 of its
+  peak and a dump turns 36° at 100 Hz, so 25 of 56 trials synchronize at a
+  wrong index. Such a channel keeps code lock but never holds carrier lock,
+  although the indicators pass the thresholds for a few dumps by chance.
+- Code loss at the first dumps. CdLi starts exactly at T_LOSS << 4, so a first
+  dump whose power is below 16 × T_LOSS ends the channel, and so does any later
+  drift back to the threshold. At 35 dB-Hz with a 0.3 chip error the mean
+  power is only 1.2 times the threshold.
+- Subcarrier half period. Before synchronization the subcarrier follows the
+  code correction, and the first-order SLL lags the residual Doppler error, so
+  a 10 ns start can pass 16.3 ns and settle 32.6 ns off, with the carrier half
+  a cycle off. The indicators cannot see this point (below).
+
+### Tracking jitter
+
+Trials start without error and run 4,000 dumps, statistics over dumps 1,501 to
+4,000 of the trials that keep code lock and the right secondary index. Carrier
+error is taken against the pilot lock point and wrapped to half a cycle, so a
+cycle slip shows as a large rms. Theory is the thermal jitter of each
+discriminator through the loop's noise bandwidth.
+
+`python3 -m model.perf jitter --cn0 35 40 45 50 --trials 28 --dumps 4000 --settle 1500 --code-err 0 --freq-err 0 --sub-err 0`
+
+| C/N0 dB-Hz | Trials used | Carrier lock % | Code rms chip (theory) | Code rms m | Code mean chip | Subcarrier rms ns (theory) | Subcarrier mean ns | Carrier rms deg (theory) |
+|---|---|---|---|---|---|---|---|---|
+| 35 | 1 of 28 | 72.3 | 0.0082 (0.0151) | 0.240 | +0.0380 | 0.230 (0.352) | +0.365 | 33.98 (6.13) |
+| 40 | 15 of 28 | 99.9 | 0.0083 (0.0090) | 0.242 | +0.0114 | 0.187 (0.168) | +0.405 | 11.24 (3.13) |
+| 45 | 28 of 28 | 100.0 | 0.0052 (0.0053) | 0.151 | +0.0074 | 0.094 (0.089) | +0.364 | 1.69 (1.70) |
+| 50 | 28 of 28 | 100.0 | 0.0031 (0.0031) | 0.089 | +0.0065 | 0.051 (0.049) | +0.365 | 0.94 (0.95) |
+
+At 45 and 50 dB-Hz the figures match the thermal theory. At 40 dB-Hz rare
+folds of the FLL give carrier slips (11° against 3°), and at 35 dB-Hz the
+carrier does not hold. The code and subcarrier means are biases of the
+truncating shifts: each `>> 16` and `>> 24` in the word sums takes half an LSB
+on average, about -1 LSB of rate in all, which a first-order loop holds as
+0.028/K of error (0.007 to 0.011 chip, 0.37 ns).
+
+### False lock
+
+`python3 -m model.perf falselock --cn0 -1 --trials 200 --dumps 500 --pull-in`
+starts on noise alone. All 200 trials lose code lock, at the first dump in the
+median, and none declares subcarrier or carrier lock.
+
+`python3 -m model.perf falselock --cn0 45 50 --trials 56 --dumps 2000 --code-err 0 --freq-err 0 --sub-err 32.6 --pull-in`
+starts half a subcarrier period off:
+
+| C/N0 dB-Hz | Trials | Carrier lock declared | Locked at end | Subcarrier error at end (median) |
+|---|---|---|---|---|
+| 45 | 56 | 56 | 56 | -32.2 ns |
+| 50 | 56 | 56 | 56 | -32.2 ns |
+
+Every trial declares carrier lock at the false point. Half a subcarrier period
+with half a carrier cycle gives exactly the same correlations, so no indicator
+of the loop engine can reject it. Only the code estimate, which differs from
+the subcarrier estimate by 32.6 ns there, can.
+
+### Rule variants
+
+To show what the failures above cost, `model/perf.py` can run the loop with
+four rules that the specification does not have (`--rules`):
+
+- pair: the channel turns synchronized only when both pilots found the same
+  index; otherwise both masks restart.
+- grace: CdLi starts at T_LOSS << 5.
+- unfolded: once synchronized the FLL does not fold at dot < 0.
+- round: the shifts in the word sums round instead of truncating.
+
+`python3 -m model.perf lock --cn0 35 40 45 50 --trials 56 --dumps 2000 --pull-in --rules pair grace unfolded round`
+
+| C/N0 dB-Hz | True lock at end | Lock ms, median | Lock ms, 90% | Code loss | Wrong secondary sync | Subcarrier half period off |
+|---|---|---|---|---|---|---|
+| 35 | 4 of 56 | 863 | 1194 | 46 | 6 | 6 |
+| 40 | 38 | 182 | 538 | 2 | 3 | 16 |
+| 45 | 51 | 68 | 227 | 0 | 0 | 5 |
+| 50 | 56 | 60 | 217 | 0 | 0 | 0 |
+
+`python3 -m model.perf jitter --cn0 35 40 45 50 --trials 28 --dumps 4000 --settle 1500 --code-err 0 --freq-err 0 --sub-err 0 --rules pair grace unfolded round`
+
+| C/N0 dB-Hz | Trials used | Carrier lock % | Code rms chip | Code mean chip | Subcarrier rms ns | Subcarrier mean ns | Carrier rms deg |
+|---|---|---|---|---|---|---|---|
+| 35 | 19 of 28 | 69.9 | 0.0143 | -0.0025 | 0.429 | -0.100 | 33.46 |
+| 40 | 28 of 28 | 99.9 | 0.0081 | +0.0001 | 0.192 | -0.092 | 4.37 |
+| 45 | 28 of 28 | 100.0 | 0.0051 | +0.0005 | 0.094 | -0.089 | 1.68 |
+| 50 | 28 of 28 | 100.0 | 0.0030 | +0.0008 | 0.051 | -0.084 | 0.93 |
+
+With the grace rule noise alone still loses code lock in every trial, after 30
+dumps in the median (`python3 -m model.perf falselock --cn0 -1 --trials 200
+--dumps 500 --pull-in --rules pair grace unfolded round`).
+
+## Search bank
+
+`model/search.py` forms the four products of the thesis's Equation 8-32 (I and
+Q carrier against the in-phase and quadrature subcarrier tables), sums them
+over half chips of the local code and correlates against the code for every
+half-chip hypothesis, summing the four squares over the dwells. The sum of the
+four powers does not depend on the subcarrier phase, so one subcarrier
+oscillator serves all hypotheses.
+
+Each hypothesis adds one value per chip into each of its four sums, and the
+clock gives 11 cycles per chip (120 / 10.23 = 11.7), so one adder serves 11
+hypotheses. Lane inputs are the pair sums requantized to 4 bits and summed in
+the lanes over blocks of 64 chips (11 bits), and EBR holds the code and the
+dwell sums, updated once per block.
+
+| Item | LUTs |
+|---|---|
+| oscillators, wipe-off, half-chip sums, block flush, powers, detection, control | 1,000 (estimate) |
+| four 11-bit adders per 11 hypotheses | 4.0 per hypothesis |
+| block sums, double-buffered in distributed RAM (88 bits at 10.7 bits per LUT) | 8.2 per hypothesis |
+| read-out onto the flush path | 4 per hypothesis |
+| per hypothesis | 16.2 |
+
+(4,000 - 1,000) / (16.2 × 11) gives 16 lanes, 176 hypotheses. EBR use is one
+block for a 16,384-chip code, two for 176 × 4 dwell sums of 24 bits and one for
+the power sums, 4 of 16.
+The 8 MULT18 are the four carrier wipe-off products and the four squares. A
+10,230-chip code has 20,460 hypotheses, 117 dwells, so one bin takes 117 ms per
+non-coherent dwell of 1 ms (1.17 s with 10 dwells). A reference run (`python3 -m model.perf search
+--cn0 45 40 --dwells 10`) found the signal at 45 dB-Hz with 10 dwells
+(hypothesis 2469 for a 1,234.3-chip delay, peak 3.7 times the median power in
+the centre bin, 2.7 at the same delay in the next bin, at most 2.4 in the
+others). At 40 dB-Hz 10 dwells were not enough.
+
+## Clock-loss advance
+
+`model/clockloss.py` converts the outage into a sample advance
+D = round(gap × ratio) - 1, with the gap in clk_sys125 ticks from the last
+good sample to the release and the ratio in 2^-24 samples per tick. Held
+samples lie inside the gap and do not add. Every channel's code, subcarrier
+and carrier phase advances by word × D with the channel's own wrap rules.
+Carrier lock always clears, the dump that spans the stop is discarded (flag
+bit 6), the secondary indices move by the epochs crossed and code lock stays.
+Subcarrier lock is kept only while the bound 0.5 sample + 1 tick + gap ×
+ratio tolerance stays below a quarter subcarrier period (1.955 samples, 16.3
+ns); otherwise SbLi restarts from zero.
+
+`python3 -m model.perf clockloss`, at commit a909555, checks the advance
+against the channel run on for D samples:
+
+| Gap ticks | Held | Ratio tolerance (2^-24) | Advance | Bound ns | Keep subcarrier lock | Phases equal |
+|---|---|---|---|---|---|---|
+| 1,250 | 37 | 0 | 1,199 | 12.17 | yes | yes |
+| 125,000 | 3 | 2 | 119,999 | 12.29 | yes | yes |
+| 1,250,000 | 100 | 2 | 1,199,999 | 13.41 | yes | yes |
+| 5,000,000 | 0 | 2 | 4,799,999 | 17.13 | no | yes |
+| 1,250,000 | 0 | 20 | 1,199,999 | 24.58 | no | yes |
+
+## What these figures are not
+
+- They come from the correlation model, not from the bit-exact channel. It
+  leaves out code cross-correlation, the one-sample detail of the dump
+  boundary, and the carrier and subcarrier table quantization when an
+  oscillator word is near zero. The check against the channel covers one
+  C/N0, one set of errors and at most 400 dumps.
+- Trial counts are small: 56 per point for lock, 28 for jitter (2,500 dumps
+  each, only a few independent DLL samples per trial), 200 for noise alone. A
+  count of 0 of 56 bounds a rate only to about 5%.
+- No Doppler rate, no data-bit statistics beyond random symbols, no pulses, no
+  clock stops in the loop runs, and only 1 ms dumps with 10,230-chip codes.
+- The search figures are an estimate from assumed LUT costs, not a synthesis,
+  and the detection check is one signal at two C/N0 values. The search model
+  keeps full-precision half-chip sums; the 4-bit lane inputs of the budget are
+  not modelled.
+- After a stop whose bound exceeds a quarter period the SLL runs on from
+  wherever the advance left it, so it can settle half a period off. No loop
+  run covers this.
+- The clock-loss rules are in the design specification, but the RTL does
+  not implement them yet. Their loop engine part (discarded dump, secondary
+  advance, lock flags) is covered by model unit tests only, not by a
+  closed-loop run.
