@@ -25,7 +25,7 @@ model-test:
 	$(PYTHON) -m pytest -q tests/model
 
 tb:
-	BUILD=$(abspath $(BUILD))/tb bash tests/tb/run_all.sh
+	TB_WORK=$(abspath $(BUILD))/tb TB_JOBS_CASES=6 bash tests/tb/run_all.sh
 
 synth: $(BUILD)/synth/chorus_top.json
 

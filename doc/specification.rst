@@ -193,7 +193,7 @@ Each pilot x in {a, b} has a secondary sequence ``q_x`` of length ``M_x``
 (SEC_CFG). When both lengths are above 1 they must be equal, as for the E5a
 and E5b pilots. ``Pprev`` is the pilot's prompt of the previous dump, stored
 at every dump. With ``M_x`` of 0 or 1, or with N above 1, the pilot counts as
-synchronized with chip +1. Otherwise the loop engine keeps a candidate mask
+synchronized with chip +1 and index 0. Otherwise the loop engine keeps a candidate mask
 ``H_x`` over the index of the current dump, all ones at start. For every dump
 after the first handled one it observes a transition::
 
@@ -328,8 +328,9 @@ Domain     Clears                                   Keeps
 clk_smp    sample counter, capture, fan-out, every  code memories, everything on clk_sys62
            channel (idle), dump buffer write side
 clk_sys62  loop engine state (every channel          channel register blocks, code memories,
-           stopped), measurement queue, update      running channels keep their words and
-           crossing, global registers               ignore updates until restarted
+           stopped, its dumps and TICs dropped      running channels keep their words and
+           without records), measurement queue,     ignore updates until restarted
+           update crossing, global registers
 quad-SPI   frame logic, queue read side (the        everything behind the register bus
            queue is emptied); a frame that starts
            during the reset is ignored to its end

@@ -102,9 +102,18 @@ module chorus_top
       .clock_lost (smp_clock_lost)
   );
 
+  // Once the clock has been seen in range the sample domain stays out of
+  // reset, so a lone clk_sys125 reset of the monitor does not reach it.
+  logic smp_clock_seen;
+
+  always_ff @(posedge clk_sys125 or posedge system_reset) begin
+    if (system_reset)        smp_clock_seen <= 1'b0;
+    else if (smp_clock_good) smp_clock_seen <= 1'b1;
+  end
+
   reset_sync smp_sync (
       .clk       (clk_smp),
-      .reset_in  (system_reset | ~smp_clock_good | ctrl_reset_hold[0]),
+      .reset_in  (system_reset | ~smp_clock_seen | ctrl_reset_hold[0]),
       .reset_out (rst_smp)
   );
 

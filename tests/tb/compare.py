@@ -1,0 +1,346 @@
+#!/usr/bin/env python3
+import argparse
+import json
+import os
+import subprocess
+import sys
+
+REPO = os.path.abspath(os.path.join(os.path.dirname(__file__), '..', '..'))
+MARKER = '-'
+
+
+class CheckError(Exception):
+    pass
+
+
+# RECORD FILES
+
+def read_records(path):
+    """Records and section notes of a record file, in file order."""
+    if not os.path.exists(path):
+        raise CheckError(f'{path} is missing')
+    entries = []
+    with open(path) as handle:
+        for number, line in enumerate(handle, start=1):
+            text = line.strip()
+            if not text:
+                continue
+            if text.startswith('#'):
+                entries.append(('note', text[1:].strip()))
+                continue
+            fields = text.split()
+            try:
+                words = tuple(int(field, 16) for field in fields[1:])
+            except ValueError:
+                raise CheckError(f'{path}:{number}: cannot parse {text!r}')
+            if not words:
+                raise CheckError(f'{path}:{number}: record without words')
+            kind = words[0] >> 28
+            key = MARKER if kind == 3 else (words[0] >> 23) & 0x1F
+            if fields[0] != str(key):
+                raise CheckError(f'{path}:{number}: label {fields[0]} does not match header {words[0]:08x}')
+            entries.append(('record', key, words))
+    return entries
+
+
+def record_count(words):
+    return words[1] | ((words[2] & 0xFFFF) << 32)
+
+
+def by_key(entries):
+    keyed = {}
+    for entry in entries:
+        if entry[0] == 'record':
+            keyed.setdefault(entry[1], []).append(entry[2])
+    return keyed
+
+
+def inside(records, limit):
+    return [words for words in records if record_count(words) < limit]
+
+
+def key_name(key):
+    return 'markers' if key == MARKER else f'channel {key}'
+
+
+# MODEL
+
+def run_model(case, samples, program, out):
+    command = [sys.executable, '-m', 'model.engine', case, '--samples', samples, '--out', out]
+    if program:
+        command += ['--program', program]
+    result = subprocess.run(command, cwd=REPO, capture_output=True, text=True)
+    if result.returncode != 0:
+        raise CheckError(f'model failed on {case}:\n{result.stderr[-3000:]}')
+    entries = read_records(out)
+    if not any(entry[0] == 'record' for entry in entries):
+        raise CheckError(f'model gave no records for {case}')
+    return by_key(entries)
+
+
+# COMPARISON
+
+def show(label, words, other=None):
+    text = ' '.join(f'{word:08x}' for word in words)
+    print(f'    {label}: {text}')
+    if other is not None:
+        marks = ' '.join('^^^^^^^^' if index >= len(other) or word != other[index] else '        '
+                         for index, word in enumerate(words))
+        if marks.strip():
+            print(f'    {" " * len(label)}  {marks.rstrip()}')
+
+
+FLAG_NAMES = ('code lock', 'subcarrier lock', 'carrier lock', 'lower sync', 'upper sync', 'missed update',
+              'invalid samples', 'bit 7')
+
+
+def describe(words):
+    """Field-by-field reading of a record, for mismatch reports"""
+    kind = words[0] >> 28
+    flags = words[0] & 0xFF
+    fields = [f'type {kind}', f'index {(words[0] >> 8) & 0xFF}',
+              'flags ' + (', '.join(name for bit, name in enumerate(FLAG_NAMES) if flags >> bit & 1) or 'none'),
+              f'count {record_count(words)}']
+    if kind == 1 and len(words) == 11:
+        fields.append(f'secondary {(words[2] >> 16) & 0xFF}/{words[2] >> 24}')
+        prompts = [value - (1 << 32) if value >> 31 else value for value in words[3:]]
+        fields.append('prompts ' + ' '.join(str(value) for value in prompts))
+    elif kind == 2 and len(words) == 8:
+        fields.append(f'chip {(words[2] >> 16) & 0x3FFF}')
+    elif kind == 3 and len(words) == 3:
+        fields.append(f'dropped {words[2] >> 16}')
+    return '; '.join(fields)
+
+
+class Report:
+    def __init__(self):
+        self.failures = 0
+
+    def fail(self, text):
+        self.failures += 1
+        print(f'MISMATCH {text}')
+
+    def sequence(self, what, rtl, model, offset=0):
+        """rtl must equal model exactly"""
+        for index, (got, want) in enumerate(zip(rtl, model)):
+            if got != want:
+                self.fail(f'{what}: record {index + offset} differs (count {record_count(want)})')
+                show('rtl  ', got, want)
+                show('model', want, got)
+                print(f'    rtl   {describe(got)}')
+                print(f'    model {describe(want)}')
+                return False
+        if len(rtl) != len(model):
+            shorter = 'rtl' if len(rtl) < len(model) else 'model'
+            self.fail(f'{what}: rtl has {len(rtl)} records, model {len(model)} ({shorter} ends early)')
+            longer = model if len(rtl) < len(model) else rtl
+            show('next ', longer[min(len(rtl), len(model))])
+            return False
+        return True
+
+    def prefix(self, what, rtl, model):
+        """rtl must be the start of model"""
+        if len(rtl) > len(model):
+            self.fail(f'{what}: rtl has {len(rtl)} records before the reset, the model only {len(model)}')
+            return False
+        return self.sequence(what, rtl, model[:len(rtl)])
+
+
+def split_at(entries, note):
+    for index, entry in enumerate(entries):
+        if entry[0] == 'note' and entry[1].startswith(note):
+            return entries[:index], entries[index + 1:]
+    raise CheckError(f'no "{note}" note in the rtl records')
+
+
+def split_notes(entries, note):
+    """Segments of the record stream between notes starting with note"""
+    segments = [[]]
+    for entry in entries:
+        if entry[0] == 'note' and entry[1].startswith(note):
+            segments.append([])
+        else:
+            segments[-1].append(entry)
+    if len(segments) == 1:
+        raise CheckError(f'no "{note}" note in the rtl records')
+    return segments
+
+
+def split_smp(entries):
+    """After each smp reset a new segment starts at the first marker whose count does not rise."""
+    segments = [[]]
+    armed = False
+    previous = None
+    for entry in entries:
+        if entry[0] == 'note':
+            armed = armed or entry[1].startswith('reset smp')
+            continue
+        if entry[1] == MARKER:
+            count = record_count(entry[2])
+            if armed and previous is not None and count <= previous:
+                segments.append([])
+                armed = False
+            previous = count
+        segments[-1].append(entry)
+    if armed:
+        raise CheckError('no marker of the restarted sample count after an smp reset')
+    return segments
+
+
+def compare_full(report, rtl, model, limit):
+    keys = sorted(set(rtl) | set(model), key=lambda key: (key != MARKER, key if key != MARKER else -1))
+    for key in keys:
+        got = inside(rtl.get(key, []), limit)
+        want = inside(model.get(key, []), limit)
+        if report.sequence(key_name(key), got, want):
+            print(f'  {key_name(key)}: {len(got)} records match')
+
+
+def compare_prefix(report, rtl, model, limit, label):
+    for key in sorted(rtl, key=lambda key: (key != MARKER, key if key != MARKER else -1)):
+        got = inside(rtl[key], limit)
+        if report.prefix(f'{key_name(key)} {label}', got, inside(model.get(key, []), limit)):
+            print(f'  {key_name(key)} {label}: {len(got)} records match the start of the model')
+
+
+def compare_gaps(report, segments, model, limit):
+    """Each segment continues the model after the previous one, with records lost between them"""
+    keyed = [by_key(segment) for segment in segments]
+    keys = set(model)
+    for segment in keyed:
+        keys |= set(segment)
+    for key in sorted(keys, key=lambda key: (key != MARKER, key if key != MARKER else -1)):
+        want = inside(model.get(key, []), limit)
+        parts = [inside(segment.get(key, []), limit) for segment in keyed]
+        if not report.prefix(f'{key_name(key)} before the first reset', parts[0], want):
+            continue
+        position = len(parts[0])
+        lost = []
+        good = True
+        for number, part in enumerate(parts[1:], start=1):
+            if not part:
+                continue
+            start = next((index for index in range(position, len(want)) if want[index] == part[0]), None)
+            if start is None:
+                report.fail(f'{key_name(key)}: first record after reset {number} is not a later model record')
+                show('rtl  ', part[0])
+                good = False
+                break
+            if not report.sequence(f'{key_name(key)} after reset {number}', part, want[start:start + len(part)], start):
+                good = False
+                break
+            lost.append(start - position)
+            position = start + len(part)
+        if not good:
+            continue
+        if position != len(want):
+            report.fail(f'{key_name(key)}: the rtl stops {len(want) - position} records before the model')
+            show('next ', want[position])
+            continue
+        print(f'  {key_name(key)}: {sum(map(len, parts))} records match, {sum(lost)} lost in {len(parts) - 1} resets')
+
+
+def flip_bit(entries, spec):
+    keyed_positions = {}
+    for position, entry in enumerate(entries):
+        if entry[0] == 'record':
+            keyed_positions.setdefault(entry[1], []).append(position)
+    if spec == 'auto':
+        channels = [key for key in sorted(k for k in keyed_positions if k != MARKER) if len(keyed_positions[key]) > 1]
+        if not channels:
+            raise CheckError('no channel with two records to flip a bit in')
+        key, index, word, bit = channels[0], 1, 3, 0
+    else:
+        fields = spec.split(':')
+        key = MARKER if fields[0] == MARKER else int(fields[0])
+        index, word, bit = (int(field) for field in fields[1:])
+    position = keyed_positions[key][index]
+    kind, entry_key, words = entries[position]
+    changed = list(words)
+    changed[word] ^= 1 << bit
+    entries[position] = (kind, entry_key, tuple(changed))
+    print(f'compare: flipped bit {bit} of word {word} of {key_name(key)} record {index} in the rtl records')
+
+
+def main(argv=None):
+    parser = argparse.ArgumentParser(description='Compare testbench records with the bit-exact model.')
+    parser.add_argument('plan', help='plan.json written by the runner')
+    parser.add_argument('--flip', help='flip one bit of one rtl record: KEY:INDEX:WORD:BIT or auto')
+    args = parser.parse_args(argv)
+
+    try:
+        with open(args.plan) as handle:
+            plan = json.load(handle)
+        run = os.path.dirname(os.path.abspath(args.plan))
+        entries = read_records(os.path.join(run, plan.get('records', 'records.txt')))
+        if args.flip:
+            flip_bit(entries, args.flip)
+        limit = plan['samples'] - plan.get('guard', 64)
+        models = {}
+        for name, spec in plan['models'].items():
+            out = os.path.join(run, f'expected_{name}.txt')
+            models[name] = run_model(spec['case'], spec['samples'], spec.get('program'), out)
+        if not any(entry[0] == 'record' for entry in entries):
+            raise CheckError('the testbench received no records')
+
+        report = Report()
+        mode = plan.get('mode', 'full')
+        base = models['base']
+        if mode in ('full', 'sys125'):
+            compare_full(report, by_key(entries), base, limit)
+        elif mode == 'smp':
+            segments = split_smp(entries)
+            for number, segment in enumerate(segments[:-1]):
+                compare_prefix(report, by_key(segment), base, limit, f'before reset {number + 1}')
+            compare_full(report, by_key(segments[-1]), base, limit)
+        elif mode == 'qspi':
+            compare_gaps(report, split_notes(entries, 'rst_qspi asserted'), base, limit)
+        elif mode == 'sys62':
+            first, second = split_at(entries, 'rst_sys62 asserted')
+            compare_prefix(report, by_key(first), base, limit, 'before the reset')
+            restart = models['restart']
+            after = by_key(second)
+            for key in sorted(after, key=lambda key: (key != MARKER, key if key != MARKER else -1)):
+                got = inside(after[key], limit)
+                want = inside(restart.get(key, []), limit)
+                if key == MARKER:
+                    if not got:
+                        continue
+                    counts = [record_count(words) for words in want]
+                    first_count = record_count(got[0])
+                    if first_count not in counts:
+                        report.fail(f'markers after the reset: count {first_count} is not a model TIC')
+                        continue
+                    want = want[counts.index(first_count):]
+                elif key not in plan.get('restart_channels', []):
+                    report.fail(f'{key_name(key)}: {len(got)} records after the reset of a channel not restarted')
+                    show('first', got[0])
+                    continue
+                else:
+                    # the reset stops every channel in the loop engine until its restart
+                    arm = plan['restart_arms'][str(key)]
+                    early = [words for words in got if record_count(words) < arm]
+                    if early:
+                        report.fail(f'{key_name(key)}: {len(early)} records between the reset and the restart at {arm}')
+                        print(f'    first {describe(early[0])}')
+                        got = [words for words in got if record_count(words) >= arm]
+                if report.sequence(f'{key_name(key)} after the reset', got, want):
+                    print(f'  {key_name(key)} after the reset: {len(got)} records match')
+            for key in plan.get('restart_channels', []):
+                if key not in after and inside(restart.get(key, []), limit):
+                    report.fail(f'{key_name(key)}: no records after the restart')
+        else:
+            raise CheckError(f'unknown mode {mode}')
+    except CheckError as problem:
+        print(f'compare: FAILED: {problem}')
+        return 1
+
+    if report.failures:
+        print(f'compare: FAILED with {report.failures} mismatching sequences')
+        return 1
+    print('compare: all records match the model')
+    return 0
+
+
+if __name__ == '__main__':
+    sys.exit(main())

@@ -1,0 +1,354 @@
+#!/usr/bin/env python3
+import argparse
+import concurrent.futures
+import copy
+import json
+import os
+import shutil
+import subprocess
+import sys
+import time
+
+HERE = os.path.dirname(os.path.abspath(__file__))
+REPO = os.path.abspath(os.path.join(HERE, '..', '..'))
+CASES = os.path.join(HERE, '..', 'cases', 'tb')
+sys.path.insert(0, REPO)
+
+# bench settings passed to the harness as they are
+HARNESS_KEYS = (
+    'seed', 'adc_phase_ps', 'adc_ppm', 'adc_start', 'adc_start_us', 'adc_start_delay_us', 'ref_ppm',
+    'ref_wander_ppm', 'ref_wander_period_us', 'ref_phase_ps', 'pll_lock_us', 'reset_release_us',
+    'host_start_us', 'sclk_min_mhz', 'sclk_max_mhz', 'stall_probability', 'stall_high_probability',
+    'stall_max_ns', 'gap_min_ns', 'gap_max_ns', 'poll_us', 'queue_max_words', 'split_probability',
+    'cut_probability', 'status_poll_us', 'min_status_in_reset', 'verify_setup', 'tail_samples', 'wall_limit_s', 'sim_limit_us', 'read_dummy', 'calibrate_samples')
+
+
+def read_summary(path):
+    values = {}
+    if os.path.exists(path):
+        with open(path) as handle:
+            for line in handle:
+                if '=' in line:
+                    key, value = line.rstrip('\n').split('=', 1)
+                    values[key] = value
+    return values
+
+
+def write_config(path, settings):
+    with open(path, 'w') as handle:
+        for key, value in settings.items():
+            handle.write(f'{key}={value}\n')
+
+
+def run(command, log, cwd=REPO, timeout=None):
+    with open(log, 'w') as handle:
+        result = subprocess.run(command, cwd=cwd, stdout=handle, stderr=subprocess.STDOUT, timeout=timeout)
+    return result.returncode
+
+
+def tail(path, lines=12, keep=None):
+    if not os.path.exists(path):
+        return f'({path} missing)'
+    with open(path) as handle:
+        text = handle.readlines()
+    if keep:
+        text = [line for line in text if line.lstrip().startswith(keep)]
+    return ''.join(text[-lines:])
+
+
+# CASE PREPARATION
+
+def prepare(case_path, run_dir):
+    from model import gen
+    with open(case_path) as handle:
+        case = json.load(handle)
+    bench = case.pop('bench', {})
+    os.makedirs(run_dir, exist_ok=True)
+    model_case = os.path.join(run_dir, 'case.json')
+    with open(model_case, 'w') as handle:
+        json.dump(case, handle, indent=1)
+
+    samples, program = gen.write_case(gen.load_case(model_case), run_dir)
+    if bench.get('extra_program'):
+        # register writes outside the generator's program, seen by the model too
+        with open(os.path.join(run_dir, 'program.txt'), 'a') as handle:
+            handle.write('\n'.join(bench['extra_program']) + '\n')
+    plan = {
+        'samples': int(case['samples']), 'guard': 64, 'mode': 'full',
+        'models': {'base': {'case': model_case, 'samples': os.path.join(run_dir, 'samples.bin'),
+                            'program': os.path.join(run_dir, 'program.txt')}},
+    }
+
+    actions = []
+    for reset in bench.get('resets', []):
+        actions.append(f'reset {reset["domain"]} {reset["at"]}')
+        plan['mode'] = reset['domain']
+        if reset['domain'] == 'sys62':
+            # The loop engine forgets its channels, so the host starts them
+            # again at a later count with new start registers.
+            restart = copy.deepcopy(case)
+            for entry, at in zip(restart['channels'], reset['restart_at']):
+                entry['start_at'] = at
+            restart_dir = os.path.join(run_dir, 'restart')
+            os.makedirs(restart_dir, exist_ok=True)
+            restart_case = os.path.join(restart_dir, 'case.json')
+            with open(restart_case, 'w') as handle:
+                json.dump(restart, handle, indent=1)
+            restart_program = gen.program_for(gen.load_case(restart_case))
+            with open(os.path.join(restart_dir, 'program.txt'), 'w') as handle:
+                handle.write('\n'.join(restart_program) + '\n')
+            for line in restart_program:
+                fields = line.split()
+                if fields[0] == 'W' and not 0x10000 <= int(fields[2], 16) < 0x1C000 and int(fields[2], 16) >= 0x1000:
+                    actions.append(line)
+            plan['models']['restart'] = {'case': restart_case, 'samples': os.path.join(run_dir, 'samples.bin'),
+                                         'program': os.path.join(restart_dir, 'program.txt')}
+            plan['restart_channels'] = [entry['channel'] for entry in restart['channels']]
+            plan['restart_arms'] = {str(entry['channel']): entry['start_at'] for entry in restart['channels']}
+    domains = {reset['domain'] for reset in bench.get('resets', [])}
+    if len(domains) > 1 or ('sys62' in domains and len(bench['resets']) > 1):
+        raise ValueError('resets of one domain per case, and one clk_sys62 reset at most')
+    with open(os.path.join(run_dir, 'actions.txt'), 'w') as handle:
+        handle.write('\n'.join(actions) + '\n')
+    with open(os.path.join(run_dir, 'plan.json'), 'w') as handle:
+        json.dump(plan, handle, indent=1)
+
+    settings = {key: bench[key] for key in HARNESS_KEYS if key in bench}
+    if 'adc_stops' in bench:
+        settings['adc_stops'] = ' '.join(f'{stop["after_sample"]}:{stop["length_ns"]}' for stop in bench['adc_stops'])
+    settings.update({
+        'samples': os.path.join(run_dir, 'samples.bin'), 'program': os.path.join(run_dir, 'program.txt'),
+        'actions': os.path.join(run_dir, 'actions.txt'), 'records': os.path.join(run_dir, 'records.txt'),
+        'summary': os.path.join(run_dir, 'summary.txt'), 'log': os.path.join(run_dir, 'harness.log'),
+    })
+    write_config(os.path.join(run_dir, 'bench.cfg'), settings)
+    return bench
+
+
+# CASE KINDS
+
+def run_latency(binary, work, bench):
+    """Pin-to-count latency from a pattern on the lanes, at several clock phases"""
+    results = []
+    messages = []
+    for number, variant in enumerate(bench['variants']):
+        run_dir = os.path.join(work, f'latency_{number}')
+        os.makedirs(run_dir, exist_ok=True)
+        settings = dict(variant, calibrate=1, calibrate_samples=400, tail_samples=0,
+                        summary=os.path.join(run_dir, 'summary.txt'), log=os.path.join(run_dir, 'harness.log'))
+        write_config(os.path.join(run_dir, 'bench.cfg'), settings)
+        code = run([binary, os.path.join(run_dir, 'bench.cfg')], os.path.join(run_dir, 'stdout.txt'), timeout=300)
+        summary = read_summary(os.path.join(run_dir, 'summary.txt'))
+        if code != 0 or summary.get('errors') != '0':
+            return False, f'variant {number} failed:\n{tail(os.path.join(run_dir, "harness.log"))}', None
+        results.append((summary['latency_cycles'], summary['capture_offset'], summary['release_to_count0_cycles']))
+        messages.append(f'phase {variant.get("adc_phase_ps", 0)} ps: latency {summary["latency_cycles"]}')
+    if len(set(results)) != 1:
+        return False, 'latency differs between clock phases: ' + ', '.join(map(str, results)), None
+    latency, offset, release = results[0]
+    return True, (f'pin-to-count latency {latency} cycles, count 0 {release} cycle after the reset release, '
+                  f'same at {len(results)} clock phases'), int(offset)
+
+
+def run_case(binary, case_path, work, capture_offset):
+    name = os.path.splitext(os.path.basename(case_path))[0]
+    run_dir = os.path.join(work, name)
+    if os.path.exists(run_dir):
+        shutil.rmtree(run_dir)
+    try:
+        bench = prepare(case_path, run_dir)
+    except Exception as problem:
+        return False, f'preparation failed: {problem}', {}
+    config = os.path.join(run_dir, 'bench.cfg')
+    with open(config, 'a') as handle:
+        handle.write(f'capture_offset={capture_offset}\n')
+    start = time.time()
+    try:
+        code = run([binary, config], os.path.join(run_dir, 'stdout.txt'),
+                   timeout=float(bench.get('wall_limit_s', 600)) + 60)
+    except subprocess.TimeoutExpired:
+        return False, 'harness timed out', {}
+    elapsed = time.time() - start
+    summary = read_summary(os.path.join(run_dir, 'summary.txt'))
+    summary['elapsed'] = f'{elapsed:.1f}'
+    problems = []
+    if code != 0:
+        problems.append(f'harness exit {code}:\n{tail(os.path.join(run_dir, "stdout.txt"))}')
+    if summary.get('errors') is None:
+        return False, '\n'.join(problems) or 'harness left no summary', summary
+    # the records are compared even when the harness found errors, for the diagnosis
+    code = run([sys.executable, os.path.join(HERE, 'compare.py'), os.path.join(run_dir, 'plan.json')],
+               os.path.join(run_dir, 'compare.txt'), timeout=600)
+    if code != 0:
+        problems.append('compare failed:\n' + tail(os.path.join(run_dir, 'compare.txt'), 16,
+                                                    ('MISMATCH', 'rtl   type', 'model type', 'first', 'compare:')))
+    if problems:
+        return False, '\n'.join(problems), summary
+    return True, (f'{summary.get("records")} records, {summary.get("adc_cycles")} ADC cycles in '
+                  f'{summary.get("wall_s")} s ({summary.get("cycles_per_s")} cycles/s)'), summary
+
+
+def run_flip(work, source, source_passed):
+    """A flipped bit in one record must fail the comparison"""
+    run_dir = os.path.join(work, source)
+    plan_path = os.path.join(run_dir, 'plan.json')
+    expected = os.path.join(run_dir, 'expected_base.txt')
+    if not os.path.exists(plan_path) or not os.path.exists(expected):
+        return False, f'{source} left no plan or model records'
+    compare = os.path.join(HERE, 'compare.py')
+
+    # the model's own records stand in for the rtl: equal first, then one bit off
+    with open(plan_path) as handle:
+        plan = json.load(handle)
+    plan.update(records='model_as_rtl.txt', mode='full')
+    plan['models'] = {'base': plan['models']['base']}
+    shutil.copy(expected, os.path.join(run_dir, 'model_as_rtl.txt'))
+    self_plan = os.path.join(run_dir, 'plan_self.json')
+    with open(self_plan, 'w') as handle:
+        json.dump(plan, handle, indent=1)
+    if run([sys.executable, compare, self_plan], os.path.join(work, 'flip_self.txt'), timeout=600) != 0:
+        return False, f'the model records do not match themselves:\n{tail(os.path.join(work, "flip_self.txt"))}'
+
+    checks = [(self_plan, 'flip_model.txt', 'model records')]
+    if source_passed:
+        checks.append((plan_path, 'flip_rtl.txt', f'rtl records of {source}'))
+    shown = []
+    for plan_file, log_name, label in checks:
+        log = os.path.join(work, log_name)
+        code = run([sys.executable, compare, plan_file, '--flip', 'auto'], log, timeout=600)
+        with open(log) as handle:
+            text = handle.read()
+        if code == 0:
+            return False, f'compare passed with a flipped bit in the {label}'
+        if 'MISMATCH' not in text or 'flipped bit' not in text:
+            return False, f'compare failed for another reason on the {label}:\n{text[-2000:]}'
+        first = next(line for line in text.splitlines() if line.startswith('MISMATCH'))
+        shown.append(f'{label}: {first}')
+    if not source_passed:
+        # flip a bit in a channel's first rtl record where that record still matched
+        import re
+        with open(os.path.join(run_dir, 'compare.txt')) as handle:
+            first = re.findall(r'^MISMATCH channel (\d+): record (\d+) differs', handle.read(), re.M)
+        matched = [channel for channel, index in first if int(index) > 0]
+        if not matched:
+            shown.append(f'{source} has no channel whose first rtl record matched, so only the model records were flipped')
+        else:
+            channel = matched[0]
+            log = os.path.join(work, 'flip_rtl.txt')
+            run([sys.executable, compare, plan_path, '--flip', f'{channel}:0:3:0'], log, timeout=600)
+            with open(log) as handle:
+                text = handle.read()
+            wanted = f'MISMATCH channel {channel}: record 0 differs'
+            if wanted not in text:
+                return False, f'a flipped bit in record 0 of channel {channel} was not reported:\n{text[-2000:]}'
+            shown.append(f'rtl records of {source}: {wanted} after flipping a bit of a record that matched')
+    return True, 'compare failed as expected; ' + '; '.join(shown)
+
+
+# MAIN
+
+def read_known_misses():
+    # case name, then the reason; the same misses stand in the README's known issues
+    path = os.path.join(HERE, 'known_misses.txt')
+    misses = {}
+    if os.path.exists(path):
+        for line in open(path):
+            if line.strip() and not line.startswith('#'):
+                name, _, reason = line.strip().partition(' ')
+                misses[name] = reason.strip()
+    return misses
+
+
+def main(argv=None):
+    parser = argparse.ArgumentParser(description='Top-level testbench cases against the bit-exact model.')
+    parser.add_argument('--binary', required=True)
+    parser.add_argument('--work', required=True)
+    parser.add_argument('--jobs', type=int, default=1)
+    parser.add_argument('cases', nargs='*', help='case names (default: all in tests/cases/tb)')
+    args = parser.parse_args(argv)
+
+    names = args.cases or sorted(os.path.splitext(name)[0] for name in os.listdir(CASES) if name.endswith('.json'))
+    os.makedirs(args.work, exist_ok=True)
+    passed = failed = 0
+    started = time.time()
+    known = read_known_misses()
+    missed, healed = [], []
+
+    def report(name, ok, text):
+        nonlocal passed, failed
+        if name in known and not ok:
+            missed.append(name)
+            print(f'KNOWN MISS {name}: {text} ({known[name]})', flush=True)
+            return
+        if name in known:
+            healed.append(name)
+        status = 'PASS' if ok else 'FAIL'
+        passed += ok
+        failed += not ok
+        print(f'{status} {name}: {text}', flush=True)
+
+    # latency first, its offset maps the samples in every other case
+    capture_offset = 1
+    definitions = {}
+    for name in names:
+        with open(os.path.join(CASES, f'{name}.json')) as handle:
+            definitions[name] = json.load(handle)
+    if 'latency' in definitions:
+        ok, text, offset = run_latency(args.binary, args.work, definitions['latency']['bench'])
+        report('latency', ok, text)
+        if offset is not None:
+            capture_offset = offset
+
+    ordinary = [name for name in names if definitions[name].get('kind') not in ('latency', 'flip')]
+    results = {}
+    with concurrent.futures.ThreadPoolExecutor(max_workers=max(1, args.jobs)) as pool:
+        futures = {pool.submit(run_case, args.binary, os.path.join(CASES, f'{name}.json'), args.work,
+                               capture_offset): name for name in ordinary}
+        for future in concurrent.futures.as_completed(futures):
+            name = futures[future]
+            ok, text, summary = future.result()
+            results[name] = (ok, summary)
+            report(name, ok, text)
+
+    # latency seen by every case must be the calibrated one
+    latencies = {name: summary.get('latency_cycles') for name, (ok, summary) in results.items() if summary}
+    if len(set(latencies.values())) > 1:
+        report('latency_across_cases', False, f'cases see different latencies: {latencies}')
+
+    # CONTROL resets last 16 cycles of clk_sys62; the release synchronizer of
+    # the domain adds up to 3 of its own cycles
+    lengths = []
+    for name, (ok, summary) in results.items():
+        for reset in definitions[name].get('bench', {}).get('resets', []):
+            domain = reset['domain']
+            if domain == 'qspi' or not summary:
+                continue
+            lengths += [(domain, int(value)) for value in summary.get(f'reset_{domain}_ns', '').split()]
+    if lengths:
+        own = {'smp': 25 / 3, 'sys125': 8.0, 'sys62': 16.0}
+        wrong = [f'{domain} {value} ns' for domain, value in lengths if not 256 <= value <= 272 + 3 * own[domain] + 1]
+        text = ', '.join(sorted({f'{domain} {value} ns' for domain, value in lengths}))
+        report('control_reset_length', not wrong,
+               f'reset lengths {text}' + (' (16 clk_sys62 cycles and the release synchronizer expected)' if wrong else ''))
+
+    for name in names:
+        if definitions[name].get('kind') == 'flip':
+            source = definitions[name]['source']
+            if source not in results:
+                ok, text = False, f'{source} was not run'
+            else:
+                ok, text = run_flip(args.work, source, results[source][0])
+            report(name, ok, text)
+
+    print(f'suite time {time.time() - started:.0f} s')
+    for name in missed:
+        print(f'known miss, listed in the README: {name}')
+    for name in healed:
+        print(f'{name} passes now: take it off the known-miss list')
+    failed += len(healed)
+    print(f'{passed} passed, {failed} failed')
+    return 0 if failed == 0 and passed > 0 else 1
+
+
+if __name__ == '__main__':
+    sys.exit(main())
