@@ -301,6 +301,15 @@ quadrature-subcarrier power of the combined pilot. At start, CdLi is
 of the thesis starts CdLi at the loss threshold itself, but then one weak
 first dump ends the channel.
 
+A start or stop takes effect in the loop engine at the channel's first frame
+at or after the armed count. The start message is built from the registers
+when the command is served, a few microseconds after the CMD write, so the
+host must not rewrite the channel's start registers until STATE shows the
+channel running. A channel that counts as synchronized from its first dump
+makes no half-cycle check. Once a channel is lost or stopped, its records
+and STATE carry lock and sync flags clear and secondary indices 0xFF, and
+frames of a channel that is not started are written with flags clear.
+
 The lock sequence follows Figure 8-16 from "Status = Code lock" on. A started
 channel has code lock. After each dump's filters: if ``CdLi >> 4`` is below
 T_LOSS, the channel loses lock, the loop engine stops sending updates and
@@ -328,9 +337,11 @@ Domain     Clears                                   Keeps
 clk_smp    sample counter, capture, fan-out, every  code memories, everything on clk_sys62
            channel (idle), dump buffer write side
 clk_sys62  loop engine state (every channel          channel register blocks, code memories,
-           stopped, its dumps and TICs dropped      running channels keep their words and
-           without records), measurement queue,     ignore updates until restarted
-           update crossing, global registers
+           stopped; dumps and TICs of channels      running channels keep their words and
+           still running in the sample domain are   ignore updates until restarted
+           written with lock flags clear),
+           measurement queue, update crossing,
+           global registers
 quad-SPI   frame logic, queue read side (the        everything behind the register bus
            queue is emptied); a frame that starts
            during the reset is ignored to its end

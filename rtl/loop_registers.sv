@@ -1,0 +1,180 @@
+// Register-bus slave for the channel blocks and the pending start and stop commands.
+module loop_registers
+  import chorus_pkg::NUM_CHANNELS;
+(
+    input  logic        clk,
+    input  logic        rst,
+    input  logic        bus_sel,
+    input  logic        bus_we,
+    input  logic [23:0] bus_addr,
+    input  logic [31:0] bus_wdata,
+    output logic        bus_ack,
+    output logic [31:0] bus_rdata,
+
+    // CONFIGURATION RAM PORT A
+    output logic        config_enable,
+    output logic        config_write,
+    output logic [9:0]  config_address,
+    output logic [31:0] config_wdata,
+    input  logic [31:0] config_q,
+
+    // STATE RAM PORT B, READ ONLY
+    output logic        state_enable,
+    output logic [9:0]  state_address,
+    input  logic [35:0] state_q,
+    input  logic        sweeping,          // channel state being cleared after reset
+
+    // The sequencer waits out these cycles, so that no word is written
+    // through one port while the other reads it.
+    output logic        reading_state,
+    output logic        writing_config,
+
+    // COMMANDS
+    output logic        command_pending,
+    output logic [4:0]  command_channel,
+    output logic        command_stop,
+    input  logic        command_take
+);
+
+  // REQUEST
+  logic        request, respond;
+  logic        write;
+  logic [4:0]  channel;
+  logic [5:0]  offset;
+  logic [31:0] wdata;
+  logic        valid_channel;
+
+  assign valid_channel = (channel < 5'(NUM_CHANNELS));
+
+  // The top decodes the block range, so only the channel and word bits are used.
+  logic unused_address;
+  assign unused_address = ^bus_addr[23:11];
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      request <= 1'b0;
+      respond <= 1'b0;
+    end else begin
+      request <= bus_sel;
+      respond <= request;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (bus_sel) begin
+      write   <= bus_we;
+      channel <= bus_addr[10:6];
+      offset  <= bus_addr[5:0];
+      wdata   <= bus_wdata;
+    end
+  end
+
+  // WRITE MASKS
+  // Reserved bits are stored as zero so that they read back as zero.
+  function automatic logic [31:0] writable(input logic [4:0] word);
+    case (word)
+      5'h02:                       return 32'h0000_FFFF;
+      5'h03:                       return 32'h0F0F_7FFF;
+      5'h07:                       return 32'h0000_3FFF;
+      5'h0B, 5'h0C, 5'h0D,
+      5'h0E, 5'h0F:                return 32'h0000_FFFF;
+      5'h10, 5'h11:                return 32'h0003_FFFF;
+      5'h15:                       return 32'h0000_7F7F;
+      5'h19, 5'h1D:                return 32'h0000_000F;
+      5'h00, 5'h1E, 5'h1F:         return 32'h0000_0000;
+      default:                     return 32'hFFFF_FFFF;
+    endcase
+  endfunction
+
+  assign config_enable  = request && valid_channel && offset[5] == 1'b0;
+  assign writing_config = config_enable && write;
+  assign config_write   = write;
+  assign config_address = {channel, offset[4:0]};
+  assign config_wdata   = wdata & writable(offset[4:0]);
+
+  // READ-ONLY WORDS
+  function automatic logic [4:0] state_word(input logic [2:0] register);
+    case (register)
+      3'd0:    return 5'd0;    // STATE from the context word
+      3'd1:    return 5'd6;    // CARR_WORD
+      3'd2:    return 5'd7;    // CODE_WORD
+      3'd3:    return 5'd8;    // SUB_WORD
+      3'd4:    return 5'd1;    // CODE_LI
+      3'd5:    return 5'd2;    // SUB_LI
+      3'd6:    return 5'd3;    // CARR_LI
+      default: return 5'd5;    // CH_OVERRUNS
+    endcase
+  endfunction
+
+  logic read_only;
+  assign read_only     = offset[5:3] == 3'b100;
+  assign state_enable  = request && !write && valid_channel && read_only;
+  assign state_address = {channel, state_word(offset[2:0])};
+  assign reading_state = state_enable;
+
+  // READ DATA
+  logic [31:0] read_value;
+  logic        tracking;
+
+  // STATE shows the lock bits only while the channel runs and has code lock.
+  assign tracking = state_q[35] && state_q[0];
+
+  always_comb begin
+    read_value = '0;
+    if (valid_channel && !write) begin
+      if (offset[5] == 1'b0) begin
+        read_value = config_q;
+      end else if (read_only && !sweeping) begin
+        case (offset[2:0])
+          3'd0:    read_value = {16'd0, state_q[31:24], 2'd0, tracking ? state_q[4:0] : 5'd0, state_q[35]};
+          3'd1, 3'd2, 3'd3:
+                   read_value = state_q[31:0];
+          3'd7:    read_value = {16'd0, state_q[27:12]};
+          default: read_value = state_q[35:4];
+        endcase
+      end
+    end
+  end
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      bus_ack   <= 1'b0;
+      bus_rdata <= '0;
+    end else begin
+      bus_ack   <= respond;
+      bus_rdata <= respond ? read_value : 32'd0;
+    end
+  end
+
+  // COMMANDS
+  logic [23:0] pending, stop;
+  logic        command_write;
+
+  assign command_write = request && write && valid_channel && offset == 6'h00 &&
+                         (wdata[1:0] == 2'd1 || wdata[1:0] == 2'd2);
+
+  always_comb begin
+    command_channel = '0;
+    for (int c = 23; c >= 0; c--) begin
+      if (pending[c]) command_channel = 5'(c);
+    end
+  end
+
+  assign command_pending = |pending;
+  assign command_stop    = stop[command_channel];
+
+  // A command written again before it is served replaces the first.
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      pending <= '0;
+      stop    <= '0;
+    end else begin
+      if (command_take) pending[command_channel] <= 1'b0;
+      if (command_write) begin
+        pending[channel] <= 1'b1;
+        stop[channel]    <= (wdata[1:0] == 2'd2);
+      end
+    end
+  end
+
+endmodule

@@ -1,0 +1,1626 @@
+// Microcoded loop datapath that serves the dumps, TICs and commands of all channels.
+module loop_sequencer
+  import chorus_pkg::upd_msg_t, chorus_pkg::MSG_UPDATE, chorus_pkg::MSG_START, chorus_pkg::MSG_STOP,
+         chorus_pkg::REC_DUMP, chorus_pkg::REC_TIC, chorus_pkg::REC_MARKER, chorus_pkg::NUM_CHANNELS;
+(
+    input  logic        clk,
+    input  logic        rst,
+
+    // STATE RAM PORT A
+    output logic        state_enable,
+    output logic        state_write,
+    output logic [9:0]  state_address,
+    output logic [35:0] state_wdata,
+    input  logic [35:0] state_q,
+
+    // CONFIGURATION RAM PORT B
+    output logic        config_enable,
+    output logic [9:0]  config_address,
+    input  logic [31:0] config_q,
+
+    // FRAME SLOTS
+    input  logic        frame_ready,
+    input  logic [1:0]  frame_slot,
+    input  logic        frame_loading,
+    input  logic        dbuf_valid,
+    output logic        frame_release,
+
+    // COMMANDS
+    input  logic        command_pending,
+    input  logic [4:0]  command_channel,
+    input  logic        command_stop,
+    output logic        command_take,
+    output logic        sweeping,          // context words being cleared after reset
+    input  logic        bus_reading_state,  // the bus reads the state RAM's other port
+    input  logic        bus_writing_config, // the bus writes the configuration RAM's other port
+
+    // OUTPUTS
+    output upd_msg_t    upd_msg,
+    output logic        upd_valid,
+    input  logic        upd_ready,
+    output logic [31:0] q_data,
+    output logic        q_valid,
+    output logic        q_last,
+    input  logic        q_ready,
+    output logic [15:0] overruns,
+    output logic        busy_backlog
+);
+
+  // STATE WORDS OF A CHANNEL
+  localparam logic [4:0] W_CONTEXT = 5'd0;
+  localparam logic [4:0] W_CODE_LI = 5'd1;
+  localparam logic [4:0] W_SUB_LI  = 5'd2;
+  localparam logic [4:0] W_CARR_LI = 5'd3;
+  localparam logic [4:0] W_F_LOW   = 5'd4;
+  localparam logic [4:0] W_AUX     = 5'd5;    // [11:0] F[47:36], [27:12] channel overruns
+  localparam logic [4:0] W_CARR    = 5'd6;
+  localparam logic [4:0] W_CODE    = 5'd7;
+  localparam logic [4:0] W_SUB     = 5'd8;
+  localparam logic [4:0] W_R_PREV  = 5'd9;
+  localparam logic [4:0] W_A_PREV  = 5'd10;
+  localparam logic [4:0] W_B_PREV  = 5'd11;
+  localparam logic [4:0] W_MASK_A  = 5'd12;
+  localparam logic [4:0] W_MASK_B  = 5'd16;
+  localparam logic [4:0] W_SETUP   = 5'd20;   // CODE_CFG at the start
+  localparam logic [4:0] W_CBASE   = 5'd21;
+  localparam logic [4:0] W_KBASE   = 5'd22;
+  localparam logic [4:0] W_SBASE   = 5'd23;
+  localparam logic [4:0] W_CHIPS_A = 5'd24;   // SEC_A0..3, then SEC_B0..3
+
+  // STATE RAM REGIONS
+  // Rows 0-767 hold 32 words per channel, 768-895 four frame slots and
+  // 896-991 four extension words per channel.
+  localparam logic [1:0] REGION_CHANNEL = 2'd0, REGION_FRAME = 2'd1, REGION_EXTENSION = 2'd2;
+
+  // EXTENSION WORDS OF A CHANNEL
+  localparam logic [4:0] E_AID_CODE = 5'd0;
+  localparam logic [4:0] E_AID_SUB  = 5'd1;
+  localparam logic [4:0] E_ARMED    = 5'd2;   // [33:32] pending start or stop, [31:0] its count
+  localparam logic [4:0] E_SEC_CFG  = 5'd3;
+
+  // FRAME SLOT WORDS PAST THE FRAME, USED AS TEMPORARIES
+  localparam logic [4:0] T_Z_RE    = 5'd20;   // z.re for the subcarrier lock indicator
+
+  // CHANNEL REGISTERS
+  localparam logic [4:0] C_ARM_LO     = 5'h01;
+  localparam logic [4:0] C_ARM_HI     = 5'h02;
+  localparam logic [4:0] C_CODE_CFG   = 5'h03;
+  localparam logic [4:0] C_CARR_BASE  = 5'h04;
+  localparam logic [4:0] C_CODE_BASE  = 5'h05;
+  localparam logic [4:0] C_SUB_BASE   = 5'h06;
+  localparam logic [4:0] C_START_CARR = 5'h0A;
+  localparam logic [4:0] C_GAIN_PLL_P = 5'h0B;
+  localparam logic [4:0] C_GAIN_PLL_I = 5'h0C;
+  localparam logic [4:0] C_GAIN_FLL   = 5'h0D;
+  localparam logic [4:0] C_GAIN_DLL   = 5'h0E;
+  localparam logic [4:0] C_GAIN_SLL   = 5'h0F;
+  localparam logic [4:0] C_AID_CODE   = 5'h10;
+  localparam logic [4:0] C_AID_SUB    = 5'h11;
+  localparam logic [4:0] C_T_LOSS     = 5'h12;
+  localparam logic [4:0] C_T_SUB      = 5'h13;
+  localparam logic [4:0] C_T_CARR     = 5'h14;
+  localparam logic [4:0] C_SEC_CFG    = 5'h15;
+  localparam logic [4:0] C_SEC_A      = 5'h16;
+
+  // WORKING REGISTERS
+  // Slots 2..15 hold the scaled accumulators at their own index.
+  localparam logic [4:0] R_RR  = 5'd0;     // reference prompt R
+  localparam logic [4:0] R_RI  = 5'd1;
+  localparam logic [4:0] R_PAR = 5'd2;     // lower pilot prompt
+  localparam logic [4:0] R_PAI = 5'd3;
+  localparam logic [4:0] R_RPR = 5'd4;     // previous R
+  localparam logic [4:0] R_RPI = 5'd5;
+  localparam logic [4:0] R_PBR = 5'd6;     // upper pilot prompt
+  localparam logic [4:0] R_PBI = 5'd7;
+  // 8..15 early and late prompts Ea, La, Eb, Lb
+  localparam logic [4:0] R_QAR = 5'd16;    // previous lower pilot prompt
+  localparam logic [4:0] R_QAI = 5'd17;
+  localparam logic [4:0] R_QBR = 5'd18;    // previous upper pilot prompt
+  localparam logic [4:0] R_QBI = 5'd19;
+  localparam logic [4:0] R_EPH = 5'd20;    // e_phase
+  localparam logic [4:0] R_EFR = 5'd21;    // e_freq
+  localparam logic [4:0] R_ESB = 5'd22;    // e_sub
+  localparam logic [4:0] R_ECD = 5'd23;    // e_code
+  localparam logic [4:0] R_DL  = 5'd24;    // dc[16:0]
+  localparam logic [4:0] R_DH  = 5'd25;    // dc[31:17]
+  localparam logic [4:0] R_CCD = 5'd26;    // corr_code
+  localparam logic [4:0] R_CSB = 5'd27;    // subcarrier correction
+
+  // MICROINSTRUCTION FIELDS
+  localparam logic [4:0] B_ALWAYS = 5'd1, B_MARKER = 5'd2, B_BAD = 5'd3,
+                         B_TIC = 5'd4, B_UNLOCKED = 5'd6, B_IX_NE = 5'd7,
+                         B_NO_SEARCH = 5'd8, B_SYNC_P = 5'd9, B_FIRST = 5'd10, B_UNSYNC_P = 5'd11,
+                         B_UNSYNCED = 5'd12, B_LOST = 5'd13, B_DISPATCH = 5'd14, B_MORE_WORDS = 5'd15,
+                         B_MORE_CHANNELS = 5'd16, B_NO_COMMAND = 5'd17, B_NOT_YET = 5'd18,
+                         B_ARMED_STOP = 5'd19, B_MORE_FIELDS = 5'd20;
+
+  localparam logic [1:0] REP_SHIFT = 2'd1, REP_COUNT = 2'd2;
+  localparam logic [1:0] WAIT_CORDIC = 2'd1, WAIT_DIVIDER = 2'd2, WAIT_MESSAGE = 2'd3;
+  localparam logic [1:0] OFF_CONST = 2'd0, OFF_INDEX = 2'd1, OFF_LAST = 2'd2, OFF_CHIP = 2'd3;
+  localparam logic [2:0] SW_ACC = 3'd0, SW_PAIR = 3'd1, SW_CONTEXT = 3'd2, SW_AUX = 3'd3,
+                         SW_MASK = 3'd4, SW_CONFIG = 3'd5, SW_ARMED = 3'd6;
+  localparam logic [2:0] RW_SAT = 3'd0, RW_ACC = 3'd1, RW_DL = 3'd2, RW_DH = 3'd3, RW_ANGLE = 3'd4,
+                         RW_DIV = 3'd5, RW_HIGH = 3'd6, RW_LOW = 3'd7;
+  localparam logic [3:0] MB_REG = 4'd0, MB_GAIN = 4'd1, MB_AID = 4'd2, MB_ONE = 4'd3,
+                         MB_SIGN_A = 4'd4, MB_SIGN_B = 4'd5, MB_COSTAS = 4'd6, MB_AID_TOP = 4'd7,
+                         MB_AID_TOP16 = 4'd8;
+  localparam logic [1:0] MAC_NONE = 2'd0, MAC_CLEAR = 2'd1, MAC_ADD = 2'd2;
+  localparam logic [2:0] NF_NONE = 3'd0, NF_DOT = 3'd1, NF_DIFF = 3'd2, NF_PAIR = 3'd3, NF_PAIR_HALF = 3'd4;
+  localparam logic [3:0] A_NONE = 4'd0, A_CLEAR = 4'd1, A_LOAD = 4'd2, A_LOAD_U = 4'd3,
+                         A_ADD = 4'd4, A_ADD_HIGH = 4'd5, A_ADD_CONFIG = 4'd6, A_SHIFT = 4'd7,
+                         A_ROUND = 4'd8, A_INPUT = 4'd9;
+  localparam logic [1:0] S_PLUS = 2'd0, S_MINUS = 2'd1, S_MINUS_ONE = 2'd2, S_ARMED = 2'd3;
+  localparam logic [3:0] F_TRANSITION = 4'd1, F_DOT = 4'd2, F_DIFF = 4'd3, F_REF = 4'd4,
+                         F_LOST = 4'd5, F_SUB = 4'd6, F_CARR = 4'd7, F_FLIP = 4'd8, F_HALF = 4'd9,
+                         F_ARMED = 4'd10;
+  localparam logic [1:0] IX_SET = 2'd1, IX_INC = 2'd2, IX_SCALE = 2'd3;
+  localparam logic [1:0] CD_Y = 2'd1, CD_X = 2'd2;
+  localparam logic [1:0] DV_DIFF = 2'd1, DV_SUM = 2'd2;
+  localparam logic [3:0] SC_NONE = 4'd0, SC_LAST_CHIP = 4'd1, SC_LAST_MASK = 4'd2, SC_CODE = 4'd3,
+                         SC_MASK = 4'd4, SC_STEP = 4'd5, SC_CHIP = 4'd6, SC_RESULT = 4'd7,
+                         SC_ADVANCE = 4'd8;
+  localparam logic [4:0] X_HEADER = 5'd1, X_CONTEXT = 5'd2, X_AUX = 5'd3, X_SETUP = 5'd4,
+                         X_LENGTHS = 5'd5, X_INIT = 5'd7, X_COMMIT = 5'd8,
+                         X_DUMP_END = 5'd9, X_F_HIGH = 5'd10, X_AGREE = 5'd11, X_STOPPED = 5'd12,
+                         X_FIRST_CHANNEL = 5'd13, X_NEXT_CHANNEL = 5'd14, X_SWEPT = 5'd15,
+                         X_DUMP_INDEX = 5'd16, X_ARMED = 5'd17;
+  localparam logic [3:0] M_ARM_LO = 4'd1, M_ARM_HI = 4'd2, M_CFG = 4'd3, M_CARR = 4'd4,
+                         M_CODE = 4'd5, M_SUB = 4'd6, M_CHIP = 4'd7, M_FRAC = 4'd8, M_SUB_PHASE = 4'd9,
+                         M_CARR_PHASE = 4'd10,
+                         M_INDEXED = 4'd15;   // the field numbered as the register at the index
+  localparam logic [1:0] SEND_NONE = 2'd0, SEND_UPDATE = 2'd1, SEND_COMMAND = 2'd2;
+  localparam logic [1:0] Q_STATE = 2'd0, Q_HEADER = 2'd1, Q_SECOND = 2'd2;
+  localparam logic [1:0] QL_NONE = 2'd0, QL_ALWAYS = 2'd1, QL_INDEX = 2'd2;
+
+  typedef struct packed {
+    logic [4:0] branch;
+    logic [8:0] target;
+    logic [1:0] repeat_mode;
+    logic [4:0] count;         // repeat count, or index value
+    logic       state_read;
+    logic       state_write;
+    logic [1:0] region;        // channel words, frame slot or channel extension
+    logic [1:0] offset_mode;
+    logic [4:0] offset;
+    logic [2:0] state_source;
+    logic       config_read;
+    logic       config_indexed;
+    logic [4:0] config_offset;
+    logic [4:0] read_a;
+    logic [4:0] read_b;
+    logic       reg_write;
+    logic       reg_indexed;
+    logic [4:0] reg_address;
+    logic [2:0] reg_source;
+    logic [1:0] mac;
+    logic [3:0] mb_source;
+    logic       mac_negate;
+    logic       square;        // both factors from the register at the index
+    logic       negate_late;   // negate when the index is a late slot
+    logic [2:0] negate_flag;
+    logic [3:0] acc_op;
+    logic [1:0] acc_sign;
+    logic [1:0] index_op;
+    logic       pilot;         // 0 lower (a), 1 upper (b)
+    logic [1:0] wait_for;
+    logic [3:0] flag;
+    logic [1:0] cordic;
+    logic [1:0] divider;
+    logic [3:0] secondary;
+    logic [4:0] context_op;
+    logic [3:0] message_load;
+    logic       message_state; // W fields from the state RAM, else from the configuration
+    logic [1:0] send;
+    logic       push;
+    logic [1:0] push_source;
+    logic [1:0] push_last;
+    logic       release_frame;
+  } uop_t;
+
+  // INSTRUCTION BUILDERS
+  function automatic uop_t op();
+    uop_t u;
+    u = '0;
+    return u;
+  endfunction
+
+  function automatic uop_t go(input logic [4:0] condition, input logic [8:0] where);
+    uop_t u;
+    u = '0;
+    u.branch = condition;
+    u.target = where;
+    return u;
+  endfunction
+
+  function automatic uop_t done();
+    return go(B_ALWAYS, 9'd0);
+  endfunction
+
+  function automatic uop_t sread(input logic [4:0] word);
+    uop_t u;
+    u = '0;
+    u.state_read = 1'b1;
+    u.offset     = word;
+    return u;
+  endfunction
+
+  function automatic uop_t sread_mode(input logic [4:0] word, input logic [1:0] mode);
+    uop_t u;
+    u = sread(word);
+    u.offset_mode = mode;
+    return u;
+  endfunction
+
+  function automatic uop_t fread(input logic [4:0] word, input logic [1:0] mode);
+    uop_t u;
+    u = sread_mode(word, mode);
+    u.region = REGION_FRAME;
+    return u;
+  endfunction
+
+  function automatic uop_t eread(input logic [4:0] word);
+    uop_t u;
+    u = sread(word);
+    u.region = REGION_EXTENSION;
+    return u;
+  endfunction
+
+  function automatic uop_t ewrite(input logic [4:0] word, input logic [2:0] source);
+    uop_t u;
+    u = swrite(word, source);
+    u.region = REGION_EXTENSION;
+    return u;
+  endfunction
+
+  function automatic uop_t swrite(input logic [4:0] word, input logic [2:0] source);
+    uop_t u;
+    u = '0;
+    u.state_write  = 1'b1;
+    u.offset       = word;
+    u.state_source = source;
+    return u;
+  endfunction
+
+  function automatic uop_t swrite_mode(input logic [4:0] word, input logic [2:0] source,
+                                       input logic [1:0] mode);
+    uop_t u;
+    u = swrite(word, source);
+    u.offset_mode = mode;
+    return u;
+  endfunction
+
+  function automatic uop_t fwrite(input logic [4:0] word, input logic [2:0] source);
+    uop_t u;
+    u = swrite(word, source);
+    u.region = REGION_FRAME;
+    return u;
+  endfunction
+
+  function automatic uop_t pair(input logic [4:0] word, input logic [4:0] high, input logic [4:0] low);
+    uop_t u;
+    u = swrite(word, SW_PAIR);
+    u.read_a = high;
+    u.read_b = low;
+    return u;
+  endfunction
+
+  function automatic uop_t cread(input logic [4:0] word);
+    uop_t u;
+    u = '0;
+    u.config_read   = 1'b1;
+    u.config_offset = word;
+    return u;
+  endfunction
+
+  function automatic uop_t cread_index(input logic [4:0] word);
+    uop_t u;
+    u = cread(word);
+    u.config_indexed = 1'b1;
+    return u;
+  endfunction
+
+  function automatic uop_t rwrite(input logic [4:0] address, input logic [2:0] source);
+    uop_t u;
+    u = '0;
+    u.reg_write   = 1'b1;
+    u.reg_address = address;
+    u.reg_source  = source;
+    return u;
+  endfunction
+
+  // Product of two working registers, or of register a and another source.
+  function automatic uop_t mul(input logic [4:0] a, input logic [4:0] b, input logic [1:0] mode,
+                               input logic negate, input logic [2:0] flag_negate);
+    uop_t u;
+    u = '0;
+    u.read_a      = a;
+    u.read_b      = b;
+    u.mac         = mode;
+    u.mb_source   = MB_REG;
+    u.mac_negate  = negate;
+    u.negate_flag = flag_negate;
+    return u;
+  endfunction
+
+  // Squares of the registers at the index, one per execution.
+  function automatic uop_t squares(input logic late_negative, input logic [2:0] flag_negate,
+                                   input logic [1:0] stepping, input logic [4:0] times);
+    uop_t u;
+    u = '0;
+    u.mac         = MAC_ADD;
+    u.mb_source   = MB_REG;
+    u.square      = 1'b1;
+    u.negate_late = late_negative;
+    u.negate_flag = flag_negate;
+    u.index_op    = stepping;
+    u.repeat_mode = REP_COUNT;
+    u.count       = times;
+    return u;
+  endfunction
+
+  // Two cycles for products in flight to reach the accumulator.
+  function automatic uop_t settle();
+    return repeated(REP_COUNT, 5'd2);
+  endfunction
+
+  function automatic uop_t mulk(input logic [4:0] a, input logic [3:0] source, input logic [1:0] mode);
+    uop_t u;
+    u = '0;
+    u.read_a    = a;
+    u.mac       = mode;
+    u.mb_source = source;
+    return u;
+  endfunction
+
+  function automatic uop_t acc(input logic [3:0] operation, input logic [1:0] sign);
+    uop_t u;
+    u = '0;
+    u.acc_op   = operation;
+    u.acc_sign = sign;
+    return u;
+  endfunction
+
+  function automatic uop_t shift(input logic [4:0] bits);
+    uop_t u;
+    u = acc(A_SHIFT, S_PLUS);
+    u.repeat_mode = REP_COUNT;
+    u.count       = bits;
+    return u;
+  endfunction
+
+  function automatic uop_t flag(input logic [3:0] which);
+    uop_t u;
+    u = '0;
+    u.flag = which;
+    return u;
+  endfunction
+
+  function automatic uop_t ixop(input logic [1:0] operation, input logic [4:0] value);
+    uop_t u;
+    u = '0;
+    u.index_op = operation;
+    u.count    = value;
+    return u;
+  endfunction
+
+  function automatic uop_t ctxop(input logic [4:0] operation);
+    uop_t u;
+    u = '0;
+    u.context_op = operation;
+    return u;
+  endfunction
+
+  function automatic uop_t sec(input logic [3:0] operation, input logic pilot);
+    uop_t u;
+    u = '0;
+    u.secondary = operation;
+    u.pilot     = pilot;
+    return u;
+  endfunction
+
+  function automatic uop_t load(input logic [3:0] field, input logic from_state);
+    uop_t u;
+    u = '0;
+    u.message_load  = field;
+    u.message_state = from_state;
+    return u;
+  endfunction
+
+  // The subcarrier word completes the update, so it is loaded as it is sent.
+  function automatic uop_t load_and_send();
+    uop_t u;
+    u = '0;
+    u.message_load  = M_SUB;
+    u.message_state = 1'b1;
+    u.send          = SEND_UPDATE;
+    return u;
+  endfunction
+
+  function automatic uop_t push(input logic [1:0] source, input logic [1:0] last);
+    uop_t u;
+    u = '0;
+    u.push        = 1'b1;
+    u.push_source = source;
+    u.push_last   = last;
+    return u;
+  endfunction
+
+  function automatic uop_t waiting(input logic [1:0] unit);
+    uop_t u;
+    u = '0;
+    u.wait_for = unit;
+    return u;
+  endfunction
+
+  function automatic uop_t cordic_load(input logic [1:0] which);
+    uop_t u;
+    u = '0;
+    u.cordic = which;
+    return u;
+  endfunction
+
+  function automatic uop_t divide(input logic [1:0] which);
+    uop_t u;
+    u = '0;
+    u.divider = which;
+    return u;
+  endfunction
+
+  function automatic uop_t negate_by(input logic [2:0] which);
+    uop_t u;
+    u = '0;
+    u.negate_flag = which;
+    return u;
+  endfunction
+
+  // A CORDIC input is a floor shift, or a ceiling shift when the inputs are
+  // negated for the half-turn fold, because -(v >> n) = ceil(-v / 2^n).
+  function automatic uop_t input_shift(input logic [4:0] bits);
+    uop_t u;
+    u = acc(A_INPUT, S_PLUS);
+    u.repeat_mode = REP_COUNT;
+    u.count       = bits;
+    return u;
+  endfunction
+
+  // rnd(x, 1): one more shift with the shifted-out bit added back
+  function automatic uop_t round();
+    return acc(A_ROUND, S_PLUS);
+  endfunction
+
+  function automatic uop_t finish_frame();
+    uop_t u;
+    u = done();
+    u.release_frame = 1'b1;
+    return u;
+  endfunction
+
+  function automatic uop_t send(input logic [1:0] kind);
+    uop_t u;
+    u = '0;
+    u.send = kind;
+    return u;
+  endfunction
+
+  function automatic uop_t repeated(input logic [1:0] mode, input logic [4:0] times);
+    uop_t u;
+    u = '0;
+    u.repeat_mode = mode;
+    u.count       = times;
+    return u;
+  endfunction
+
+  // PROGRAM ENTRY POINTS
+  // Programs follow one another so that most steps fall through.
+  localparam logic [8:0] P_DISPATCH  = 9'd0;
+  localparam logic [8:0] P_FRAME     = 9'd1;
+  localparam logic [8:0] P_ARMED     = P_FRAME + 9'd11;
+  localparam logic [8:0] P_DUMP      = P_ARMED + 9'd3;
+  localparam logic [8:0] P_SCALE     = P_DUMP + 9'd3;
+  localparam logic [8:0] P_PREVIOUS  = P_SCALE + 9'd4;
+  localparam logic [8:0] P_SEC_A     = P_PREVIOUS + 9'd10;
+  localparam logic [8:0] P_SEC_B     = P_SEC_A + 9'd17;
+  localparam logic [8:0] P_AGREE     = P_SEC_B + 9'd17;
+  localparam logic [8:0] P_REFERENCE = P_AGREE + 9'd1;
+  localparam logic [8:0] P_PLL       = P_REFERENCE + 9'd7;
+  localparam logic [8:0] P_FLL       = P_PLL + 9'd7;
+  localparam logic [8:0] P_SLL       = P_FLL + 9'd19;
+  localparam logic [8:0] P_DLL       = P_SLL + 9'd21;
+  localparam logic [8:0] P_CODE_LI   = P_DLL + 9'd14;
+  localparam logic [8:0] P_SUB_LI    = P_CODE_LI + 9'd12;
+  localparam logic [8:0] P_SUB_CMP   = P_SUB_LI + 9'd7;
+  localparam logic [8:0] P_CARR_LI   = P_SUB_CMP + 9'd4;
+  localparam logic [8:0] P_CARRIER   = P_CARR_LI + 9'd13;
+  localparam logic [8:0] P_CODE      = P_CARRIER + 9'd13;
+  localparam logic [8:0] P_SUB       = P_CODE + 9'd19;
+  localparam logic [8:0] P_SUB_AID   = P_SUB + 9'd12;
+  localparam logic [8:0] P_FINISH    = P_SUB_AID + 9'd15;
+  localparam logic [8:0] P_UPDATE    = P_FINISH + 9'd4;
+  localparam logic [8:0] P_RECORD    = P_UPDATE + 9'd4;
+  localparam logic [8:0] P_IDLE_DUMP = P_RECORD + 9'd5;
+  localparam logic [8:0] P_TIC       = P_IDLE_DUMP + 9'd3;
+  localparam logic [8:0] P_MARKER    = P_TIC + 9'd4;
+  localparam logic [8:0] P_DROP      = P_MARKER + 9'd5;
+  localparam logic [8:0] P_COMMAND   = P_DROP + 9'd1;
+  localparam logic [8:0] P_BEGIN     = P_COMMAND + 9'd4;
+  localparam logic [8:0] P_END       = P_BEGIN + 9'd25;
+  localparam logic [8:0] P_SWEEP     = P_END + 9'd5;
+
+  // Secondary code search of one pilot.
+  function automatic uop_t secondary_step(input logic pilot, input logic [4:0] step);
+    logic [8:0] base, after;
+    logic [4:0] mask, chips;
+    base  = pilot ? P_SEC_B : P_SEC_A;
+    after = base + 9'd17;
+    mask  = pilot ? W_MASK_B : W_MASK_A;
+    chips = pilot ? W_CHIPS_A + 5'd4 : W_CHIPS_A;
+    case (step)
+      5'd0:  return go(B_NO_SEARCH, after) | sec(SC_NONE, pilot);
+      5'd1:  return go(B_SYNC_P, base + 9'd14) | sec(SC_NONE, pilot);
+      5'd2:  return go(B_FIRST, after);
+      5'd3:  return sread_mode(chips, OFF_LAST) | sec(SC_NONE, pilot);
+      5'd4:  return sread_mode(mask, OFF_LAST) | sec(SC_LAST_CHIP, pilot);
+      5'd5:  return sec(SC_LAST_MASK, pilot) | ixop(IX_SET, 5'd0);
+      5'd6:  return sread_mode(chips, OFF_INDEX);
+      5'd7:  return sread_mode(mask, OFF_INDEX) | sec(SC_CODE, pilot);
+      5'd8:  return sec(SC_MASK, pilot);
+      5'd9:  return sec(SC_STEP, pilot) | repeated(REP_COUNT, 5'd8);
+      5'd10: return swrite_mode(mask, SW_MASK, OFF_INDEX) | ixop(IX_INC, 5'd0) | sec(SC_NONE, pilot)
+                    | go(B_MORE_WORDS, base + 9'd6);
+      5'd11: return sec(SC_RESULT, pilot);
+      5'd12: return go(B_UNSYNC_P, after) | sec(SC_NONE, pilot);
+      5'd13: return go(B_ALWAYS, base + 9'd15);
+      5'd14: return sec(SC_ADVANCE, pilot);
+      5'd15: return sread_mode(chips, OFF_CHIP) | sec(SC_NONE, pilot);
+      default: return sec(SC_CHIP, pilot);
+    endcase
+  endfunction
+
+  // Products land in the accumulator two instructions after they are issued,
+  // and RAM data is used in the instruction after its read.
+  function automatic uop_t microcode(input logic [8:0] pc);
+    case (pc)
+      // DISPATCH AND FRAME HEADER
+      P_DISPATCH:      return go(B_DISPATCH, P_FRAME) | fread(5'd0, OFF_CONST);
+      P_FRAME + 0:     return ctxop(X_HEADER);
+      P_FRAME + 1:     return go(B_MARKER, P_MARKER);
+      P_FRAME + 2:     return go(B_BAD, P_DROP) | eread(E_ARMED);
+      P_FRAME + 3:     return ctxop(X_ARMED) | fread(5'd1, OFF_CONST);
+      P_FRAME + 4:     return go(B_NO_COMMAND, P_ARMED) | acc(A_LOAD_U, S_PLUS);
+      P_FRAME + 5:     return eread(E_ARMED);
+      P_FRAME + 6:     return acc(A_ADD, S_ARMED);
+      P_FRAME + 7:     return flag(F_ARMED);
+      P_FRAME + 8:     return go(B_NOT_YET, P_ARMED);
+      P_FRAME + 9:     return go(B_ARMED_STOP, P_END);
+      P_FRAME + 10:    return go(B_ALWAYS, P_BEGIN);
+
+      // CHANNEL STATE OF THE FRAME
+      P_ARMED + 0:     return sread(W_CONTEXT);
+      P_ARMED + 1:     return ctxop(X_CONTEXT) | sread(W_AUX);
+      P_ARMED + 2:     return ctxop(X_AUX) | go(B_TIC, P_TIC);
+
+      // DUMP SETUP
+      P_DUMP + 0:      return go(B_UNLOCKED, P_IDLE_DUMP) | sread(W_SETUP);
+      P_DUMP + 1:      return ctxop(X_SETUP) | eread(E_SEC_CFG) | ixop(IX_SET, 5'd2);
+      P_DUMP + 2:      return ctxop(X_LENGTHS);
+
+      // SCALING, ONE ACCUMULATOR PER PASS
+      P_SCALE + 0:     return fread(5'd3, OFF_INDEX);
+      P_SCALE + 1:     return acc(A_LOAD, S_PLUS);
+      P_SCALE + 2:     return acc(A_SHIFT, S_PLUS) | repeated(REP_SHIFT, 5'd0);
+      P_SCALE + 3:     begin
+                         uop_t u;
+                         u = rwrite(5'd0, RW_SAT) | ixop(IX_SCALE, 5'd15) | go(B_IX_NE, P_SCALE);
+                         u.reg_indexed = 1'b1;
+                         return u;
+                       end
+
+      // PREVIOUS PROMPTS AND TRANSITIONS
+      P_PREVIOUS + 0:  return sread(W_A_PREV);
+      P_PREVIOUS + 1:  return rwrite(R_QAR, RW_HIGH);
+      P_PREVIOUS + 2:  return rwrite(R_QAI, RW_LOW) | sread(W_B_PREV);
+      P_PREVIOUS + 3:  return rwrite(R_QBR, RW_HIGH) | mul(R_PAR, R_QAR, MAC_CLEAR, 1'b0, NF_NONE);
+      P_PREVIOUS + 4:  return rwrite(R_QBI, RW_LOW) | mul(R_PAI, R_QAI, MAC_ADD, 1'b0, NF_NONE)
+                              | sread(W_R_PREV);
+      P_PREVIOUS + 5:  return rwrite(R_RPR, RW_HIGH) | mul(R_PBR, R_QBR, MAC_CLEAR, 1'b0, NF_NONE);
+      P_PREVIOUS + 6:  return rwrite(R_RPI, RW_LOW) | mul(R_PBI, R_QBI, MAC_ADD, 1'b0, NF_NONE);
+      P_PREVIOUS + 7:  return flag(F_TRANSITION) | sec(SC_NONE, 1'b0);
+      P_PREVIOUS + 8:  return pair(W_A_PREV, R_PAR, R_PAI);
+      P_PREVIOUS + 9:  return flag(F_TRANSITION) | sec(SC_NONE, 1'b1);
+
+      // SECONDARY CODES
+      P_SEC_A + 0:    return secondary_step(1'b0, 5'd0);
+      P_SEC_A + 1:    return secondary_step(1'b0, 5'd1);
+      P_SEC_A + 2:    return secondary_step(1'b0, 5'd2);
+      P_SEC_A + 3:    return secondary_step(1'b0, 5'd3);
+      P_SEC_A + 4:    return secondary_step(1'b0, 5'd4);
+      P_SEC_A + 5:    return secondary_step(1'b0, 5'd5);
+      P_SEC_A + 6:    return secondary_step(1'b0, 5'd6);
+      P_SEC_A + 7:    return secondary_step(1'b0, 5'd7);
+      P_SEC_A + 8:    return secondary_step(1'b0, 5'd8);
+      P_SEC_A + 9:    return secondary_step(1'b0, 5'd9);
+      P_SEC_A + 10:   return secondary_step(1'b0, 5'd10);
+      P_SEC_A + 11:   return secondary_step(1'b0, 5'd11);
+      P_SEC_A + 12:   return secondary_step(1'b0, 5'd12);
+      P_SEC_A + 13:   return secondary_step(1'b0, 5'd13);
+      P_SEC_A + 14:   return secondary_step(1'b0, 5'd14);
+      P_SEC_A + 15:   return secondary_step(1'b0, 5'd15);
+      P_SEC_A + 16:   return secondary_step(1'b0, 5'd16);
+      P_SEC_B + 0:    return secondary_step(1'b1, 5'd0);
+      P_SEC_B + 1:    return secondary_step(1'b1, 5'd1);
+      P_SEC_B + 2:    return secondary_step(1'b1, 5'd2);
+      P_SEC_B + 3:    return secondary_step(1'b1, 5'd3);
+      P_SEC_B + 4:    return secondary_step(1'b1, 5'd4);
+      P_SEC_B + 5:    return secondary_step(1'b1, 5'd5);
+      P_SEC_B + 6:    return secondary_step(1'b1, 5'd6);
+      P_SEC_B + 7:    return secondary_step(1'b1, 5'd7);
+      P_SEC_B + 8:    return secondary_step(1'b1, 5'd8);
+      P_SEC_B + 9:    return secondary_step(1'b1, 5'd9);
+      P_SEC_B + 10:   return secondary_step(1'b1, 5'd10);
+      P_SEC_B + 11:   return secondary_step(1'b1, 5'd11);
+      P_SEC_B + 12:   return secondary_step(1'b1, 5'd12);
+      P_SEC_B + 13:   return secondary_step(1'b1, 5'd13);
+      P_SEC_B + 14:   return secondary_step(1'b1, 5'd14);
+      P_SEC_B + 15:   return secondary_step(1'b1, 5'd15);
+      P_SEC_B + 16:   return secondary_step(1'b1, 5'd16);
+
+      // PILOT AGREEMENT
+      P_AGREE:         return ctxop(X_AGREE);
+
+      // REFERENCE PROMPT R
+      P_REFERENCE + 0: return mulk(R_PAR, MB_SIGN_A, MAC_CLEAR);
+      P_REFERENCE + 1: return mulk(R_PBR, MB_SIGN_B, MAC_ADD);
+      P_REFERENCE + 2: return mulk(R_PAI, MB_SIGN_A, MAC_CLEAR);
+      P_REFERENCE + 3: return mulk(R_PBI, MB_SIGN_B, MAC_ADD);
+      P_REFERENCE + 4: return rwrite(R_RR, RW_ACC) | flag(F_REF);
+      P_REFERENCE + 5: return flag(F_FLIP) | pair(W_B_PREV, R_PBR, R_PBI);
+      P_REFERENCE + 6: return rwrite(R_RI, RW_ACC);
+
+      // PLL DISCRIMINATOR
+      P_PLL + 0:       return mulk(R_RI, MB_COSTAS, MAC_CLEAR);
+      P_PLL + 1:       return mulk(R_RR, MB_COSTAS, MAC_CLEAR);
+      P_PLL + 2:       return op();
+      P_PLL + 3:       return cordic_load(CD_Y);
+      P_PLL + 4:       return cordic_load(CD_X);
+      P_PLL + 5:       return waiting(WAIT_CORDIC);
+      P_PLL + 6:       return rwrite(R_EPH, RW_ANGLE);
+
+      // FLL DISCRIMINATOR
+      P_FLL + 0:       return go(B_FIRST, P_FLL + 9'd17);
+      P_FLL + 1:       return mul(R_RPR, R_RR, MAC_CLEAR, 1'b0, NF_NONE);
+      P_FLL + 2:       return mul(R_RPI, R_RI, MAC_ADD, 1'b0, NF_NONE);
+      P_FLL + 3:       return settle();
+      P_FLL + 4:       return flag(F_DOT);
+      P_FLL + 5:       return mul(R_RPR, R_RI, MAC_CLEAR, 1'b0, NF_DOT);
+      P_FLL + 6:       return mul(R_RPI, R_RR, MAC_ADD, 1'b1, NF_DOT);
+      P_FLL + 7:       return settle();
+      P_FLL + 8:       return input_shift(5'd11);
+      P_FLL + 9:       return cordic_load(CD_Y);
+      P_FLL + 10:      return mul(R_RPR, R_RR, MAC_CLEAR, 1'b0, NF_DOT);
+      P_FLL + 11:      return mul(R_RPI, R_RI, MAC_ADD, 1'b0, NF_DOT);
+      P_FLL + 12:      return settle();
+      P_FLL + 13:      return input_shift(5'd11);
+      P_FLL + 14:      return cordic_load(CD_X);
+      P_FLL + 15:      return waiting(WAIT_CORDIC);
+      P_FLL + 16:      return rwrite(R_EFR, RW_ANGLE) | go(B_ALWAYS, P_SLL);
+      P_FLL + 17:      return acc(A_CLEAR, S_PLUS);
+      P_FLL + 18:      return rwrite(R_EFR, RW_ACC);
+
+      // SLL DISCRIMINATOR
+      P_SLL + 0:       return go(B_UNSYNCED, P_DLL);
+      P_SLL + 1:       return mul(R_PBR, R_PAR, MAC_CLEAR, 1'b0, NF_PAIR);
+      P_SLL + 2:       return mul(R_PBI, R_PAI, MAC_ADD, 1'b0, NF_PAIR);
+      P_SLL + 3:       return settle();
+      P_SLL + 4:       return flag(F_HALF) | fwrite(T_Z_RE, SW_ACC);
+      P_SLL + 5:       return mul(R_PBI, R_PAR, MAC_CLEAR, 1'b0, NF_PAIR_HALF);
+      P_SLL + 6:       return mul(R_PBR, R_PAI, MAC_ADD, 1'b1, NF_PAIR_HALF);
+      P_SLL + 7:       return settle();
+      P_SLL + 8:       return input_shift(5'd9);
+      P_SLL + 9:       return cordic_load(CD_Y);
+      P_SLL + 10:      return mul(R_PBR, R_PAR, MAC_CLEAR, 1'b0, NF_PAIR_HALF);
+      P_SLL + 11:      return mul(R_PBI, R_PAI, MAC_ADD, 1'b0, NF_PAIR_HALF);
+      P_SLL + 12:      return settle();
+      P_SLL + 13:      return input_shift(5'd9);
+      P_SLL + 14:      return cordic_load(CD_X);
+      P_SLL + 15:      return waiting(WAIT_CORDIC);
+      P_SLL + 16:      return rwrite(R_ESB, RW_ANGLE);
+      P_SLL + 17:      return mulk(R_ESB, MB_ONE, MAC_CLEAR);
+      P_SLL + 18:      return settle();
+      P_SLL + 19:      return shift(5'd1);
+      P_SLL + 20:      return rwrite(R_ESB, RW_ACC);
+
+      // DLL DISCRIMINATOR
+      // Early slots 8, 9, 12, 13 and late slots 10, 11, 14, 15 differ in index bit 1.
+      P_DLL + 0:       return ixop(IX_SET, 5'd8) | acc(A_CLEAR, S_PLUS);
+      P_DLL + 1:       return squares(1'b1, NF_NONE, IX_INC, 5'd8);
+      P_DLL + 2:       return settle();
+      P_DLL + 3:       return flag(F_DIFF);
+      P_DLL + 4:       return ixop(IX_SET, 5'd8) | acc(A_CLEAR, S_PLUS);
+      P_DLL + 5:       return squares(1'b1, NF_DIFF, IX_INC, 5'd8);
+      P_DLL + 6:       return settle();
+      P_DLL + 7:       return divide(DV_DIFF);
+      P_DLL + 8:       return ixop(IX_SET, 5'd8) | acc(A_CLEAR, S_PLUS);
+      P_DLL + 9:       return squares(1'b0, NF_NONE, IX_INC, 5'd8);
+      P_DLL + 10:      return settle();
+      P_DLL + 11:      return divide(DV_SUM);
+      P_DLL + 12:      return waiting(WAIT_DIVIDER);
+      P_DLL + 13:      return rwrite(R_ECD, RW_DIV) | go(B_UNLOCKED, P_FINISH);
+
+      // CODE LOCK INDICATOR
+      // The indicators wrap at 36 bits, so each compare reloads the stored word.
+      P_CODE_LI + 0:   return ixop(IX_SET, 5'd2) | acc(A_CLEAR, S_PLUS);
+      P_CODE_LI + 1:   return squares(1'b0, NF_NONE, IX_SCALE, 5'd4) | sread(W_CODE_LI);
+      P_CODE_LI + 2:   return settle();
+      P_CODE_LI + 3:   return acc(A_ADD, S_MINUS);
+      P_CODE_LI + 4:   return shift(5'd4);
+      P_CODE_LI + 5:   return acc(A_ADD, S_PLUS);
+      P_CODE_LI + 6:   return swrite(W_CODE_LI, SW_ACC) | cread(C_T_LOSS);
+      P_CODE_LI + 7:   return sread(W_CODE_LI);
+      P_CODE_LI + 8:   return acc(A_LOAD, S_PLUS);
+      P_CODE_LI + 9:   return shift(5'd4);
+      P_CODE_LI + 10:  return acc(A_ADD_CONFIG, S_MINUS);
+      P_CODE_LI + 11:  return flag(F_LOST) | go(B_UNSYNCED, P_SUB_CMP);
+
+      // SUBCARRIER LOCK INDICATOR
+      P_SUB_LI + 0:    return fread(T_Z_RE, OFF_CONST) | acc(A_CLEAR, S_PLUS);
+      P_SUB_LI + 1:    return acc(A_ADD, S_PLUS) | repeated(REP_COUNT, 5'd4);
+      P_SUB_LI + 2:    return sread(W_SUB_LI);
+      P_SUB_LI + 3:    return acc(A_ADD, S_MINUS);
+      P_SUB_LI + 4:    return shift(5'd4);
+      P_SUB_LI + 5:    return acc(A_ADD, S_PLUS);
+      P_SUB_LI + 6:    return swrite(W_SUB_LI, SW_ACC);
+      P_SUB_CMP + 0:   return sread(W_SUB_LI);
+      P_SUB_CMP + 1:   return acc(A_LOAD, S_PLUS);
+      P_SUB_CMP + 2:   return shift(5'd4) | cread(C_T_SUB);
+      P_SUB_CMP + 3:   return acc(A_ADD_CONFIG, S_MINUS_ONE);
+
+      // CARRIER LOCK INDICATOR AND LOCK STATE
+      P_CARR_LI + 0:   return mul(R_RR, R_RR, MAC_CLEAR, 1'b0, NF_NONE) | flag(F_SUB);
+      P_CARR_LI + 1:   return mul(R_RI, R_RI, MAC_ADD, 1'b1, NF_NONE) | sread(W_CARR_LI);
+      P_CARR_LI + 2:   return settle();
+      P_CARR_LI + 3:   return acc(A_ADD, S_MINUS);
+      P_CARR_LI + 4:   return shift(5'd4);
+      P_CARR_LI + 5:   return acc(A_ADD, S_PLUS);
+      P_CARR_LI + 6:   return swrite(W_CARR_LI, SW_ACC) | cread(C_T_CARR);
+      P_CARR_LI + 7:   return sread(W_CARR_LI);
+      P_CARR_LI + 8:   return acc(A_LOAD, S_PLUS);
+      P_CARR_LI + 9:   return shift(5'd4);
+      P_CARR_LI + 10:  return acc(A_ADD_CONFIG, S_MINUS_ONE);
+      P_CARR_LI + 11:  return flag(F_CARR);
+      P_CARR_LI + 12:  return ctxop(X_COMMIT) | go(B_LOST, P_FINISH);
+
+      // CARRIER FILTER
+      P_CARRIER + 0:   return sread(W_F_LOW) | cread(C_GAIN_PLL_I);
+      P_CARRIER + 1:   return acc(A_LOAD_U, S_PLUS) | mulk(R_EPH, MB_GAIN, MAC_ADD) | cread(C_GAIN_FLL);
+      P_CARRIER + 2:   return acc(A_ADD_HIGH, S_PLUS) | mulk(R_EFR, MB_GAIN, MAC_ADD) | cread(C_GAIN_PLL_P);
+      P_CARRIER + 3:   return mulk(R_EPH, MB_GAIN, MAC_ADD);
+      P_CARRIER + 4:   return op();
+      P_CARRIER + 5:   return swrite(W_F_LOW, SW_ACC) | ctxop(X_F_HIGH);
+      P_CARRIER + 6:   return shift(5'd16);
+      P_CARRIER + 7:   return rwrite(R_DL, RW_DL) | sread(W_CBASE);
+      P_CARRIER + 8:   return acc(A_ADD, S_PLUS);
+      P_CARRIER + 9:   return swrite(W_CARR, SW_ACC);
+      P_CARRIER + 10:  return acc(A_ADD, S_MINUS);
+      P_CARRIER + 11:  return shift(5'd17);
+      P_CARRIER + 12:  return rwrite(R_DH, RW_DH);
+
+      // CODE FILTER
+      // With dc = dh*2^17 + dl and AID = a17*2^17 + a, rnd(dc*AID, 24) is
+      // rnd(dh*a + floor(dl*a / 2^17) + a17*dc, 7), and a17*dc is added as
+      // dh*a17*2^16 twice plus dl*a17 so that every factor fits 18 bits.
+      P_CODE + 0:      return cread(C_GAIN_DLL) | eread(E_AID_CODE);
+      P_CODE + 1:      return mulk(R_ECD, MB_GAIN, MAC_CLEAR) | negate_by(NF_DIFF);
+      P_CODE + 2:      return settle();
+      P_CODE + 3:      return shift(5'd15);
+      P_CODE + 4:      return round();
+      P_CODE + 5:      return rwrite(R_CCD, RW_ACC) | mulk(R_DL, MB_AID, MAC_CLEAR);
+      P_CODE + 6:      return settle();
+      P_CODE + 7:      return shift(5'd17);
+      P_CODE + 8:      return mulk(R_DH, MB_AID, MAC_ADD);
+      P_CODE + 9:      return mulk(R_DH, MB_AID_TOP16, MAC_ADD);
+      P_CODE + 10:     return mulk(R_DH, MB_AID_TOP16, MAC_ADD);
+      P_CODE + 11:     return mulk(R_DL, MB_AID_TOP, MAC_ADD);
+      P_CODE + 12:     return settle() | sread(W_KBASE);
+      P_CODE + 13:     return shift(5'd6);
+      P_CODE + 14:     return round();
+      P_CODE + 15:     return acc(A_ADD, S_PLUS);
+      P_CODE + 16:     return mulk(R_CCD, MB_ONE, MAC_ADD);
+      P_CODE + 17:     return settle();
+      P_CODE + 18:     return swrite(W_CODE, SW_ACC) | go(B_UNSYNCED, P_SUB + 9'd6);
+
+      // SUBCARRIER FILTER
+      P_SUB + 0:       return cread(C_GAIN_SLL);
+      P_SUB + 1:       return mulk(R_ESB, MB_GAIN, MAC_CLEAR);
+      P_SUB + 2:       return settle();
+      P_SUB + 3:       return shift(5'd15);
+      P_SUB + 4:       return round();
+      P_SUB + 5:       return rwrite(R_CSB, RW_ACC) | go(B_ALWAYS, P_SUB_AID);
+      P_SUB + 6:       return mulk(R_CCD, MB_ONE, MAC_CLEAR);
+      P_SUB + 7:       return settle();
+      P_SUB + 8:       return shift(5'd1);
+      P_SUB + 9:       return mulk(R_CCD, MB_ONE, MAC_ADD);
+      P_SUB + 10:      return settle();
+      P_SUB + 11:      return rwrite(R_CSB, RW_ACC);
+      P_SUB_AID + 0:   return eread(E_AID_SUB);
+      P_SUB_AID + 1:   return mulk(R_DL, MB_AID, MAC_CLEAR);
+      P_SUB_AID + 2:   return settle();
+      P_SUB_AID + 3:   return shift(5'd17);
+      P_SUB_AID + 4:   return mulk(R_DH, MB_AID, MAC_ADD);
+      P_SUB_AID + 5:   return mulk(R_DH, MB_AID_TOP16, MAC_ADD);
+      P_SUB_AID + 6:   return mulk(R_DH, MB_AID_TOP16, MAC_ADD);
+      P_SUB_AID + 7:   return mulk(R_DL, MB_AID_TOP, MAC_ADD);
+      P_SUB_AID + 8:   return settle() | sread(W_SBASE);
+      P_SUB_AID + 9:   return shift(5'd6);
+      P_SUB_AID + 10:  return round();
+      P_SUB_AID + 11:  return acc(A_ADD, S_PLUS);
+      P_SUB_AID + 12:  return mulk(R_CSB, MB_ONE, MAC_ADD);
+      P_SUB_AID + 13:  return settle();
+      P_SUB_AID + 14:  return swrite(W_SUB, SW_ACC);
+
+      // CHANNEL STATE WRITE-BACK
+      P_FINISH + 0:    return ctxop(X_DUMP_END);
+      P_FINISH + 1:    return swrite(W_CONTEXT, SW_CONTEXT);
+      P_FINISH + 2:    return swrite(W_AUX, SW_AUX);
+      P_FINISH + 3:    return pair(W_R_PREV, R_RR, R_RI) | go(B_UNLOCKED, P_RECORD);
+
+      // UPDATE MESSAGE
+      P_UPDATE + 0:    return waiting(WAIT_MESSAGE) | sread(W_CARR);
+      P_UPDATE + 1:    return load(M_CARR, 1'b1) | sread(W_CODE);
+      P_UPDATE + 2:    return load(M_CODE, 1'b1) | sread(W_SUB);
+      P_UPDATE + 3:    return load_and_send();
+
+      // DUMP RECORD
+      P_RECORD + 0:    return push(Q_HEADER, QL_NONE) | fread(5'd1, OFF_CONST);
+      P_RECORD + 1:    return push(Q_STATE, QL_NONE) | fread(5'd2, OFF_CONST);
+      P_RECORD + 2:    return push(Q_SECOND, QL_NONE) | fread(5'd3, OFF_CONST) | ixop(IX_SET, 5'd0);
+      P_RECORD + 3:    return push(Q_STATE, QL_INDEX) | fread(5'd4, OFF_INDEX) | ixop(IX_INC, 5'd7)
+                              | go(B_IX_NE, P_RECORD + 9'd3);
+      P_RECORD + 4:    return finish_frame();
+
+      // DUMP OF A CHANNEL THAT IS NOT RUNNING
+      P_IDLE_DUMP + 0: return ctxop(X_DUMP_INDEX);
+      P_IDLE_DUMP + 1: return swrite(W_CONTEXT, SW_CONTEXT);
+      P_IDLE_DUMP + 2: return swrite(W_AUX, SW_AUX) | go(B_ALWAYS, P_RECORD);
+
+      // TIC RECORD
+      P_TIC + 0:       return swrite(W_AUX, SW_AUX);
+      P_TIC + 1:       return push(Q_HEADER, QL_NONE) | fread(5'd1, OFF_CONST) | ixop(IX_SET, 5'd0);
+      P_TIC + 2:       return push(Q_STATE, QL_INDEX) | fread(5'd2, OFF_INDEX) | ixop(IX_INC, 5'd6)
+                              | go(B_IX_NE, P_TIC + 9'd2);
+      P_TIC + 3:       return finish_frame();
+
+      // MARKER
+      P_MARKER + 0:    return fread(5'd0, OFF_CONST);
+      P_MARKER + 1:    return push(Q_STATE, QL_NONE) | fread(5'd1, OFF_CONST);
+      P_MARKER + 2:    return push(Q_STATE, QL_NONE) | fread(5'd2, OFF_CONST);
+      P_MARKER + 3:    return push(Q_STATE, QL_ALWAYS);
+      P_MARKER + 4:    return finish_frame();
+
+      P_DROP:          return finish_frame();
+
+      // START AND STOP COMMANDS
+      // The message fields are numbered as their registers: ARM_LO to
+      // START_CARR for a start, ARM_LO and ARM_HI for a stop. The message
+      // leaves at once, and the loop state changes at the channel's first
+      // frame past the armed count, where the old run ends.
+      P_COMMAND + 0:   return waiting(WAIT_MESSAGE) | cread(C_ARM_LO) | ixop(IX_SET, 5'd1);
+      P_COMMAND + 1:   return load(M_INDEXED, 1'b0) | cread_index(5'd1) | ixop(IX_INC, 5'd0)
+                              | go(B_MORE_FIELDS, P_COMMAND + 9'd1);
+      P_COMMAND + 2:   return cread(C_ARM_LO);
+      P_COMMAND + 3:   return ewrite(E_ARMED, SW_ARMED) | send(SEND_COMMAND) | done();
+
+      // NEW RUN
+      // The start registers are read here, when the run begins.
+      P_BEGIN + 0:     return cread(C_CODE_CFG);
+      P_BEGIN + 1:     return swrite(W_SETUP, SW_CONFIG) | cread(C_SEC_CFG);
+      P_BEGIN + 2:     return ewrite(E_SEC_CFG, SW_CONFIG) | cread(C_CARR_BASE);
+      P_BEGIN + 3:     return swrite(W_CBASE, SW_CONFIG);
+      P_BEGIN + 4:     return swrite(W_CARR, SW_CONFIG) | cread(C_CODE_BASE);
+      P_BEGIN + 5:     return swrite(W_KBASE, SW_CONFIG);
+      P_BEGIN + 6:     return swrite(W_CODE, SW_CONFIG) | cread(C_SUB_BASE);
+      P_BEGIN + 7:     return swrite(W_SBASE, SW_CONFIG);
+      P_BEGIN + 8:     return swrite(W_SUB, SW_CONFIG) | cread(C_SEC_A) | ixop(IX_SET, 5'd0);
+      P_BEGIN + 9:     return swrite_mode(W_CHIPS_A, SW_CONFIG, OFF_INDEX) | cread_index(C_SEC_A + 5'd1)
+                              | ixop(IX_INC, 5'd7) | go(B_IX_NE, P_BEGIN + 9'd9);
+      P_BEGIN + 10:    return cread(C_AID_CODE);
+      P_BEGIN + 11:    return ewrite(E_AID_CODE, SW_CONFIG) | cread(C_AID_SUB);
+      P_BEGIN + 12:    return ewrite(E_AID_SUB, SW_CONFIG);
+      P_BEGIN + 13:    return sread(W_SETUP) | cread(C_T_LOSS);
+      P_BEGIN + 14:    return ctxop(X_SETUP) | eread(E_SEC_CFG);
+      P_BEGIN + 15:    return ctxop(X_LENGTHS) | acc(A_CLEAR, S_PLUS);
+      P_BEGIN + 16:    return acc(A_ADD_CONFIG, S_PLUS) | repeated(REP_COUNT, 5'd16);
+      P_BEGIN + 17:    return acc(A_ADD_CONFIG, S_PLUS) | repeated(REP_COUNT, 5'd16);
+      P_BEGIN + 18:    return swrite(W_CODE_LI, SW_ACC) | acc(A_CLEAR, S_PLUS);
+      P_BEGIN + 19:    return swrite(W_SUB_LI, SW_ACC) | ctxop(X_INIT);
+      P_BEGIN + 20:    return swrite(W_CARR_LI, SW_ACC);
+      P_BEGIN + 21:    return swrite(W_F_LOW, SW_ACC);
+      P_BEGIN + 22:    return swrite(W_CONTEXT, SW_CONTEXT);
+      P_BEGIN + 23:    return swrite(W_AUX, SW_ACC);
+      P_BEGIN + 24:    return ewrite(E_ARMED, SW_ACC) | go(B_ALWAYS, P_ARMED);
+
+      // RUN ENDED BY A STOP
+      P_END + 0:       return sread(W_CONTEXT) | acc(A_CLEAR, S_PLUS);
+      P_END + 1:       return ctxop(X_CONTEXT);
+      P_END + 2:       return ctxop(X_STOPPED);
+      P_END + 3:       return swrite(W_CONTEXT, SW_CONTEXT);
+      P_END + 4:       return ewrite(E_ARMED, SW_ACC) | go(B_ALWAYS, P_ARMED);
+
+      // CHANNEL STATE CLEAR AFTER RESET
+      // Context, indicators, integrator, overruns and words of every channel.
+      P_SWEEP + 0:     return acc(A_CLEAR, S_PLUS) | ctxop(X_FIRST_CHANNEL);
+      P_SWEEP + 1:     return ixop(IX_SET, 5'd0);
+      P_SWEEP + 2:     return swrite_mode(W_CONTEXT, SW_ACC, OFF_INDEX) | ixop(IX_INC, W_SUB)
+                              | go(B_IX_NE, P_SWEEP + 9'd2);
+      P_SWEEP + 3:     return ewrite(E_ARMED, SW_ACC) | ctxop(X_NEXT_CHANNEL) | go(B_MORE_CHANNELS, P_SWEEP + 9'd1);
+      P_SWEEP + 4:     return ctxop(X_SWEPT) | done();
+
+      default:         return done();
+    endcase
+  endfunction
+
+  // SEQUENCING
+  // The instruction at fetch is read from a registered address, so the ROM
+  // is the whole path into u. A taken branch leaves one empty cycle.
+  uop_t       u;                   // executing instruction
+  uop_t       fetched;
+  logic [8:0] pc;                  // address of u
+  logic [8:0] fetch;               // address being fetched
+  logic       filled;              // u holds an instruction, not a bubble
+  logic       final_execution;     // u completes in this cycle
+  logic       skip;                // u executes zero times
+  logic [4:0] left;                // executions of u still to come
+  logic       run, exec, advance, taken;
+  logic       condition;
+  logic [8:0] target;
+  logic       stall;
+
+  // CHANNEL CONTEXT
+  typedef struct packed {
+    logic       running;
+    logic       spare;
+    logic       index_b_known;
+    logic       index_a_known;
+    logic [7:0] dump_index;
+    logic [6:0] index_b;
+    logic [6:0] index_a;
+    logic       was_synced;
+    logic       mask_b_valid;
+    logic       mask_a_valid;
+    logic       first;
+    logic       half_pending;
+    logic       sync_b;
+    logic       sync_a;
+    logic       carr_lock;
+    logic       sub_lock;
+    logic       code_lock;
+  } context_t;
+
+  context_t    ctx;
+  logic [31:0] header;
+  logic [4:0]  channel;
+  logic [27:0] aux;                  // [27:12] channel overruns, [11:0] F[47:36]
+  logic [3:0]  scale;                // dump shift S_d
+  logic [3:0]  epochs_minus_one;
+  logic [6:0]  length_a, length_b;
+  logic [4:0]  index;
+
+  // FLAGS
+  logic negate_now, transition_a, transition_b, dot_negative, difference_negative;
+  logic reference_negative, lost, sub_above, carr_above, flip;
+  logic half_turn;                   // CORDIC inputs negated, angle starts at 32768
+  logic [1:0] armed_kind;            // command waiting for its count: 1 start, 2 stop
+  logic [1:0] command_kind;          // command being served
+  logic armed_reached;
+  logic chip_a, chip_b;
+
+  logic synced, search_a, search_b;
+  assign synced   = ctx.sync_a && ctx.sync_b;
+  assign search_a = length_a > 7'd1 && epochs_minus_one == 4'd0;
+  assign search_b = length_b > 7'd1 && epochs_minus_one == 4'd0;
+
+  logic [6:0] length_p;
+  logic [1:0] last_word, chip_word;
+  assign length_p  = u.pilot ? length_b : length_a;
+  assign last_word = 2'((length_p - 7'd1) >> 5);
+  assign chip_word = u.pilot ? ctx.index_b[6:5] : ctx.index_a[6:5];
+
+  // CONDITIONS
+  logic tracking, channel_running;
+  logic [3:0] frame_type;
+  assign frame_type      = header[31:28];
+  assign channel_running = ctx.running;
+  assign tracking        = channel_running && ctx.code_lock;
+
+  always_comb begin
+    case (u.branch)
+      B_ALWAYS:    condition = 1'b1;
+      B_MARKER:    condition = frame_type == REC_MARKER;
+      B_BAD:       condition = channel >= 5'(NUM_CHANNELS) || (frame_type != REC_DUMP && frame_type != REC_TIC);
+      B_TIC:       condition = frame_type == REC_TIC;
+      B_UNLOCKED:  condition = !tracking;
+      B_IX_NE:     condition = index != u.count;
+      B_NO_SEARCH: condition = u.pilot ? !search_b : !search_a;
+      B_SYNC_P:    condition = u.pilot ? ctx.sync_b : ctx.sync_a;
+      B_FIRST:     condition = ctx.first;
+      B_UNSYNC_P:  condition = u.pilot ? !ctx.sync_b : !ctx.sync_a;
+      B_UNSYNCED:  condition = !synced;
+      B_LOST:      condition = lost;
+      B_MORE_WORDS: condition = index[1:0] != last_word;
+      B_MORE_CHANNELS: condition = channel != 5'(NUM_CHANNELS - 1);
+      B_NO_COMMAND: condition = armed_kind == 2'd0;
+      B_NOT_YET:   condition = !armed_reached;
+      B_ARMED_STOP: condition = armed_kind == 2'd2;
+      B_MORE_FIELDS: condition = index != ((command_kind == 2'd2) ? 5'(C_ARM_HI) : 5'(C_START_CARR));
+      default:     condition = 1'b0;
+    endcase
+  end
+
+  // Dispatch serves commands ahead of frames.
+  logic dispatch, dispatch_command;
+  assign dispatch         = filled && (u.branch == B_DISPATCH);
+  assign dispatch_command = dispatch && command_pending;
+
+  always_comb begin
+    if (dispatch_command) target = P_COMMAND;
+    else                  target = u.target;
+  end
+
+  logic queue_full;
+  logic cordic_busy, divider_busy;
+  assign queue_full = q_valid && !q_ready;
+
+  // A bus access of the other RAM port holds a write or read of the sequencer
+  // for one cycle, because the block RAM does not define a read of a word
+  // that the other port writes in the same cycle.
+  logic bus_conflict;
+  assign bus_conflict = (bus_reading_state && u.state_write) || (bus_writing_config && u.config_read);
+
+  always_comb begin
+    stall = bus_conflict;
+    if (dispatch && !command_pending && !frame_ready) stall = 1'b1;
+    if (u.push && queue_full)                              stall = 1'b1;
+    case (u.wait_for)
+      WAIT_CORDIC:  if (cordic_busy)  stall = 1'b1;
+      WAIT_DIVIDER: if (divider_busy) stall = 1'b1;
+      WAIT_MESSAGE: if (upd_valid)    stall = 1'b1;
+      default: ;
+    endcase
+  end
+
+  assign run     = !stall;
+  assign exec    = run && filled && !skip;
+  assign advance = run && (!filled || final_execution);
+  assign taken   = filled && (dispatch || condition);
+
+  // Execution count of the next instruction: once, S_d times or a constant.
+  logic scale_zero, scale_one;
+  assign fetched    = microcode(fetch);
+  assign scale_zero = (scale == 4'd0);
+  assign scale_one  = (scale == 4'd1);
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      fetch           <= P_SWEEP;
+      pc              <= P_SWEEP;
+      u               <= '0;
+      filled          <= 1'b0;
+      final_execution <= 1'b1;
+      skip            <= 1'b0;
+      left            <= '0;
+    end else if (advance) begin
+      if (taken) begin
+        fetch  <= target;
+        filled <= 1'b0;
+        final_execution <= 1'b1;
+      end else begin
+        fetch  <= fetch + 9'd1;
+        pc     <= fetch;
+        u      <= fetched;
+        filled <= 1'b1;
+        case (fetched.repeat_mode)
+          REP_SHIFT: begin
+            final_execution <= scale_zero || scale_one;
+            skip            <= scale_zero;
+            left            <= {1'b0, scale} - 5'd1;
+          end
+          REP_COUNT: begin
+            final_execution <= (fetched.count <= 5'd1);
+            skip            <= (fetched.count == 5'd0);
+            left            <= fetched.count - 5'd1;
+          end
+          default: begin
+            final_execution <= 1'b1;
+            skip            <= 1'b0;
+          end
+        endcase
+      end
+    end else if (run && filled) begin
+      left            <= left - 5'd1;
+      final_execution <= (left == 5'd1);
+    end
+  end
+
+  // INDEX REGISTER
+  always_ff @(posedge clk) begin
+    if (exec) begin
+      case (u.index_op)
+        IX_SET:   index <= u.count;
+        IX_INC:   index <= index + 5'd1;
+        IX_SCALE: index <= (index == 5'd3) ? 5'd6 : index + 5'd1;
+        default: ;
+      endcase
+    end
+  end
+
+  // RAM ADDRESSES
+  logic [4:0] offset;
+  always_comb begin
+    case (u.offset_mode)
+      OFF_INDEX: offset = u.offset + index;
+      OFF_LAST:  offset = u.offset + {3'd0, last_word};
+      OFF_CHIP:  offset = u.offset + {3'd0, chip_word};
+      default:   offset = u.offset;
+    endcase
+  end
+
+  assign state_enable   = exec && (u.state_read || u.state_write);
+  assign state_write    = u.state_write;
+  always_comb begin
+    case (u.region)
+      REGION_FRAME:     state_address = {3'b110, frame_slot, offset};
+      REGION_EXTENSION: state_address = {3'b111, channel, offset[1:0]};
+      REGION_CHANNEL:   state_address = {channel, offset};
+      default:          state_address = {channel, offset};
+    endcase
+  end
+  assign config_enable  = exec && u.config_read;
+  assign config_address = {channel, u.config_offset + (u.config_indexed ? index : 5'd0)};
+
+  // WORKING REGISTERS
+  logic [17:0] registers [32];
+  logic [17:0] reg_a, reg_b, reg_wdata;
+  logic [4:0]  reg_address;
+  assign reg_a       = registers[u.square ? index : u.read_a];
+  assign reg_b       = registers[u.square ? index : u.read_b];
+  assign reg_address = u.reg_indexed ? index : u.reg_address;
+
+  always_ff @(posedge clk) begin
+    if (exec && u.reg_write) registers[reg_address] <= reg_wdata;
+  end
+
+  // ACCUMULATOR
+  // 48 bits hold the carrier integrator F, which wraps there.
+  logic signed [47:0] accumulator;
+  logic        [15:0] saturated;
+  logic        [17:0] scaled;
+  logic               high_zero, low_ones, above, below, at_minimum;
+
+  // sat16(x), or sat16(-x) for a pending half-cycle step, of x = A >> S_d
+  assign high_zero  = (accumulator[47:15] == '0);
+  assign low_ones   = (accumulator[47:15] == '1);
+  assign above      = !accumulator[47] && !high_zero;
+  assign below      = accumulator[47] && !low_ones;
+  assign at_minimum = low_ones && (accumulator[14:0] == '0);
+
+  always_comb begin
+    if (!negate_now) saturated = above ? 16'h7FFF : below ? 16'h8000 : accumulator[15:0];
+    else             saturated = above ? 16'h8000 : (below || at_minimum) ? 16'h7FFF : -accumulator[15:0];
+  end
+
+  assign scaled = {{2{saturated[15]}}, saturated};
+
+  logic [15:0] cordic_angle;
+  logic [17:0] divider_error;
+
+  // dl is dc[16:0] and dh is dc[31:17], taken after shifts of 16 and 33.
+  always_comb begin
+    case (u.reg_source)
+      RW_SAT:   reg_wdata = scaled;
+      RW_ACC:   reg_wdata = accumulator[17:0];
+      RW_DL:    reg_wdata = {1'b0, accumulator[16:0]};
+      RW_DH:    reg_wdata = {{3{accumulator[14]}}, accumulator[14:0]};
+      RW_ANGLE: reg_wdata = {{2{cordic_angle[15]}}, cordic_angle};
+      RW_DIV:   reg_wdata = divider_error;
+      RW_HIGH:  reg_wdata = state_q[35:18];
+      default:  reg_wdata = state_q[17:0];
+    endcase
+  end
+
+  // MULTIPLIER
+  logic signed [17:0] multiplicand;
+  logic signed [17:0] multiplier;
+  logic signed [35:0] product;
+  logic        [17:0] mb_value;
+  logic        [1:0]  mac_stage1, mac_stage2;
+  logic               negate_stage1, negate_stage2;
+  logic               negate_select;
+
+  always_comb begin
+    case (u.mb_source)
+      MB_REG:       mb_value = reg_b;
+      MB_GAIN:      mb_value = {{2{config_q[15]}}, config_q[15:0]};
+      MB_AID:       mb_value = {1'b0, state_q[16:0]};
+      MB_ONE:       mb_value = 18'd1;
+      MB_SIGN_A:    mb_value = (synced && chip_a) ? -18'sd1 : 18'sd1;
+      MB_SIGN_B:    mb_value = !synced ? 18'sd0 : chip_b ? -18'sd1 : 18'sd1;
+      MB_COSTAS:    mb_value = reference_negative ? -18'sd128 : 18'sd128;
+      MB_AID_TOP:   mb_value = {17'd0, state_q[17]};
+      MB_AID_TOP16: mb_value = {1'b0, state_q[17], 16'd0};
+      default:      mb_value = '0;
+    endcase
+    case (u.negate_flag)
+      NF_DOT:  negate_select = dot_negative;
+      NF_DIFF: negate_select = difference_negative;
+      NF_PAIR: negate_select = chip_a ^ chip_b;
+      NF_PAIR_HALF: negate_select = chip_a ^ chip_b ^ half_turn;
+      default: negate_select = 1'b0;
+    endcase
+  end
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      mac_stage1 <= MAC_NONE;
+      mac_stage2 <= MAC_NONE;
+    end else if (run) begin
+      mac_stage1 <= exec ? u.mac : MAC_NONE;
+      mac_stage2 <= mac_stage1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (run) begin
+      if (exec && u.mac != MAC_NONE) begin
+        multiplicand  <= reg_a;
+        multiplier    <= mb_value;
+        negate_stage1 <= u.mac_negate ^ negate_select ^ (u.negate_late && index[1]);
+      end
+      product       <= multiplicand * multiplier;
+      negate_stage2 <= negate_stage1;
+    end
+  end
+
+  // ADDER
+  logic [47:0] operand_a, operand_b, acc_sum;
+  logic        invert, carry_in;
+
+  always_comb begin
+    operand_a = accumulator;
+    operand_b = '0;
+    invert    = 1'b0;
+    carry_in  = 1'b0;
+    if (mac_stage2 != MAC_NONE) begin
+      if (mac_stage2 == MAC_CLEAR) operand_a = '0;
+      operand_b = {{12{product[35]}}, product};
+      invert    = negate_stage2;
+      carry_in  = negate_stage2;
+    end else begin
+      case (u.acc_op)
+        A_CLEAR:      operand_a = '0;
+        A_LOAD:       begin operand_a = '0; operand_b = {{12{state_q[35]}}, state_q}; end
+        A_LOAD_U:     begin operand_a = '0; operand_b = {12'd0, state_q}; end
+        A_ADD:        operand_b = {{12{state_q[35]}}, state_q};
+        A_ADD_HIGH:   operand_b = {aux[11:0], 36'd0};
+        A_ADD_CONFIG: operand_b = {{16{config_q[31]}}, config_q};
+        A_SHIFT,
+        A_ROUND,
+        A_INPUT:      operand_a = accumulator >>> 1;
+        default: ;
+      endcase
+      // A start is due at its count, a stop after it.
+      invert = (u.acc_sign != S_PLUS);
+      case (u.acc_op)
+        A_ROUND: carry_in = accumulator[0];
+        A_INPUT: carry_in = accumulator[0] && half_turn;
+        default: carry_in = (u.acc_sign == S_MINUS) || (u.acc_sign == S_ARMED && armed_kind == 2'd1);
+      endcase
+    end
+  end
+
+  assign acc_sum = operand_a + (invert ? ~operand_b : operand_b) + {47'd0, carry_in};
+
+  always_ff @(posedge clk) begin
+    if (run && (mac_stage2 != MAC_NONE || (exec && u.acc_op != A_NONE))) accumulator <= acc_sum;
+  end
+
+  // CORDIC AND DIVIDER
+  loop_cordic cordic (
+      .clk    (clk),
+      .rst    (rst),
+      .load_y (exec && u.cordic == CD_Y),
+      .load_x (exec && u.cordic == CD_X),
+      .half_turn (half_turn),
+      .value  (accumulator[25:0]),
+      .busy   (cordic_busy),
+      .angle  (cordic_angle)
+  );
+
+  loop_divider divider (
+      .clk             (clk),
+      .rst             (rst),
+      .load_difference (exec && u.divider == DV_DIFF),
+      .load_sum        (exec && u.divider == DV_SUM),
+      .value           (accumulator[33:0]),
+      .busy            (divider_busy),
+      .magnitude       (divider_error)
+  );
+
+  // SECONDARY CODE SEARCH
+  logic [31:0] mask_word;
+  logic        none_left, one_left, sec_chip;
+  logic [6:0]  found;
+  logic [2:0]  sec_operation;
+
+  always_comb begin
+    sec_operation = 3'd0;
+    if (exec) begin
+      case (u.secondary)
+        SC_LAST_CHIP: sec_operation = 3'd1;
+        SC_LAST_MASK: sec_operation = 3'd2;
+        SC_CODE:      sec_operation = 3'd3;
+        SC_MASK:      sec_operation = 3'd4;
+        SC_STEP:      sec_operation = 3'd5;
+        default: ;
+      endcase
+    end
+  end
+
+  loop_secondary secondary (
+      .clk         (clk),
+      .operation   (sec_operation),
+      .data        (state_q[31:0]),
+      .length      (length_p),
+      .index       (u.pilot ? ctx.index_b : ctx.index_a),
+      .transition  (u.pilot ? transition_b : transition_a),
+      .mask_valid  (u.pilot ? ctx.mask_b_valid : ctx.mask_a_valid),
+      .mask_word   (mask_word),
+      .none_left   (none_left),
+      .one_left    (one_left),
+      .found       (found),
+      .chip        (sec_chip)
+  );
+
+  // CONTEXT REGISTERS
+  context_t ctx_loaded;
+  assign ctx_loaded = context_t'(state_q);
+
+  function automatic logic [6:0] next_index(input logic [6:0] value, input logic [6:0] length);
+    return (value + 7'd1 == length) ? 7'd0 : value + 7'd1;
+  endfunction
+
+  always_ff @(posedge clk) begin
+    if (exec && dispatch_command) begin
+      channel      <= command_channel;
+      command_kind <= command_stop ? 2'd2 : 2'd1;
+    end
+    if (exec) begin
+      case (u.context_op)
+        X_HEADER:  begin
+          header  <= state_q[31:0];
+          channel <= state_q[27:23];
+        end
+        X_CONTEXT: begin
+          ctx        <= ctx_loaded;
+          negate_now <= ctx_loaded.half_pending;
+          chip_a     <= 1'b0;
+          chip_b     <= 1'b0;
+        end
+        X_AUX:     aux <= {state_q[27:12] + {15'd0, header[5] && state_q[27:12] != 16'hFFFF}, state_q[11:0]};
+        X_SETUP:   begin
+          scale            <= state_q[27:24];
+          epochs_minus_one <= state_q[19:16];
+        end
+        X_LENGTHS: begin
+          length_a <= state_q[6:0];
+          length_b <= state_q[14:8];
+        end
+        // A pilot without a search counts as synchronized at index 0.
+        X_INIT:    begin
+          ctx               <= '0;
+          ctx.running       <= 1'b1;
+          ctx.code_lock     <= 1'b1;
+          ctx.first         <= 1'b1;
+          ctx.sync_a        <= !search_a;
+          ctx.sync_b        <= !search_b;
+          ctx.index_a_known <= !search_a;
+          ctx.index_b_known <= !search_b;
+          ctx.was_synced    <= !search_a && !search_b;
+        end
+        X_DUMP_INDEX: ctx.dump_index <= header[15:8];
+        X_ARMED:   armed_kind <= state_q[33:32];
+        X_COMMIT:  begin
+          ctx.code_lock <= !lost;
+          ctx.sub_lock  <= !lost && sub_above;
+          ctx.carr_lock <= !lost && sub_above && carr_above;
+        end
+        X_DUMP_END: begin
+          ctx.dump_index   <= header[15:8];
+          ctx.first        <= 1'b0;
+          ctx.half_pending <= flip;
+          ctx.was_synced   <= synced;
+        end
+        X_F_HIGH:  aux[11:0] <= accumulator[47:36];
+        X_STOPPED: ctx.running <= 1'b0;
+        X_FIRST_CHANNEL: channel <= '0;
+        X_NEXT_CHANNEL:  channel <= channel + 5'd1;
+        // Both pilots resolved on different indices, so one followed a wrong transition.
+        X_AGREE:   if (!ctx.was_synced && search_a && search_b && ctx.sync_a && ctx.sync_b &&
+                       ctx.index_a != ctx.index_b) begin
+          ctx.sync_a        <= 1'b0;
+          ctx.sync_b        <= 1'b0;
+          ctx.index_a_known <= 1'b0;
+          ctx.index_b_known <= 1'b0;
+          ctx.mask_a_valid  <= 1'b0;
+          ctx.mask_b_valid  <= 1'b0;
+        end
+        default: ;
+      endcase
+
+      case (u.secondary)
+        SC_RESULT: begin
+          if (u.pilot) begin
+            ctx.mask_b_valid <= !none_left;
+            if (one_left) begin
+              ctx.sync_b        <= 1'b1;
+              ctx.index_b_known <= 1'b1;
+              ctx.index_b       <= found;
+            end
+          end else begin
+            ctx.mask_a_valid <= !none_left;
+            if (one_left) begin
+              ctx.sync_a        <= 1'b1;
+              ctx.index_a_known <= 1'b1;
+              ctx.index_a       <= found;
+            end
+          end
+        end
+        SC_ADVANCE: begin
+          if (u.pilot) ctx.index_b <= next_index(ctx.index_b, length_b);
+          else         ctx.index_a <= next_index(ctx.index_a, length_a);
+        end
+        SC_CHIP: begin
+          if (u.pilot) chip_b <= sec_chip;
+          else         chip_a <= sec_chip;
+        end
+        default: ;
+      endcase
+
+      case (u.flag)
+        F_TRANSITION: if (u.pilot) transition_b <= accumulator[47]; else transition_a <= accumulator[47];
+        F_DOT:        begin
+          dot_negative <= accumulator[47];
+          half_turn    <= accumulator[47] && synced;
+        end
+        F_HALF:       half_turn           <= accumulator[47];
+        // Counts compare modulo 2^32, since a command is armed less than 2^31 ahead.
+        F_ARMED:      armed_reached       <= !accumulator[31];
+        F_DIFF:       difference_negative <= accumulator[47];
+        F_REF:        begin
+          reference_negative <= accumulator[47];
+          half_turn          <= accumulator[47] && synced;
+        end
+        F_LOST:       lost                <= accumulator[47];
+        F_SUB:        sub_above           <= !accumulator[47];
+        F_CARR:       carr_above          <= !accumulator[47];
+        F_FLIP:       flip                <= synced && !ctx.was_synced && reference_negative;
+        default: ;
+      endcase
+    end
+  end
+
+  // STATE RAM WRITE DATA
+  always_comb begin
+    case (u.state_source)
+      SW_ACC:     state_wdata = accumulator[35:0];
+      SW_PAIR:    state_wdata = {reg_a, reg_b};
+      SW_CONTEXT: state_wdata = ctx;
+      SW_AUX:     state_wdata = {8'd0, aux};
+      SW_MASK:    state_wdata = {4'd0, mask_word};
+      SW_CONFIG:  state_wdata = {4'd0, config_q};
+      SW_ARMED:   state_wdata = {2'd0, command_kind, config_q};
+      default:    state_wdata = '0;
+    endcase
+  end
+
+  // UPDATE MESSAGES
+  logic [31:0] message_word;
+  assign message_word = u.message_state ? state_q[31:0] : config_q;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      upd_msg   <= '0;
+      upd_valid <= 1'b0;
+    end else begin
+      if (upd_valid && upd_ready) upd_valid <= 1'b0;
+      if (exec) begin
+        case ((u.message_load == M_INDEXED) ? index[3:0] : u.message_load)
+          M_ARM_LO:     upd_msg.arm[31:0]  <= config_q;
+          M_ARM_HI:     upd_msg.arm[47:32] <= config_q[15:0];
+          M_CFG:        begin
+                          upd_msg.code_len <= config_q[14:0];
+                          upd_msg.epochs   <= config_q[19:16];
+                        end
+          M_CARR:       upd_msg.w_carr     <= message_word;
+          M_CODE:       upd_msg.w_code     <= message_word;
+          M_SUB:        upd_msg.w_sub      <= message_word;
+          M_CHIP:       upd_msg.chip       <= config_q[13:0];
+          M_FRAC:       upd_msg.cfrac      <= config_q;
+          M_SUB_PHASE:  upd_msg.sub_phase  <= config_q;
+          M_CARR_PHASE: upd_msg.carr_phase <= config_q;
+          default: ;
+        endcase
+        if (u.send != SEND_NONE) begin
+          upd_valid       <= 1'b1;
+          upd_msg.channel <= channel;
+          upd_msg.kind    <= (u.send == SEND_UPDATE) ? MSG_UPDATE : (command_kind == 2'd1) ? MSG_START : MSG_STOP;
+          upd_msg.target  <= (u.send == SEND_UPDATE) ? header[15:8] + 8'd2 : 8'd0;
+          upd_msg.dtheta  <= (u.send == SEND_UPDATE && flip) ? 32'h8000_0000 : 32'd0;
+        end
+      end
+    end
+  end
+
+  // MEASUREMENT QUEUE
+  logic [4:0]  lock_flags;
+  logic [6:0]  record_length;
+  logic [7:0]  sec_index_a, sec_index_b;
+  logic [31:0] push_word;
+
+  assign lock_flags    = tracking ? {ctx.sync_b, ctx.sync_a, ctx.carr_lock, ctx.sub_lock, ctx.code_lock} : 5'd0;
+  assign record_length = (frame_type == REC_DUMP) ? 7'd11 : header[22:16];
+  assign sec_index_a   = (tracking && ctx.index_a_known) ? {1'b0, ctx.index_a} : 8'hFF;
+  assign sec_index_b   = (tracking && ctx.index_b_known) ? {1'b0, ctx.index_b} : 8'hFF;
+
+  always_comb begin
+    case (u.push_source)
+      Q_HEADER: push_word = {header[31:23], record_length, header[15:8], 2'b00, header[5], lock_flags};
+      Q_SECOND: push_word = {sec_index_b, sec_index_a, state_q[15:0]};
+      default:  push_word = state_q[31:0];
+    endcase
+  end
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      q_valid <= 1'b0;
+      q_last  <= 1'b0;
+      q_data  <= '0;
+    end else if (exec && u.push) begin
+      q_valid <= 1'b1;
+      q_data  <= push_word;
+      q_last  <= (u.push_last == QL_ALWAYS) || (u.push_last == QL_INDEX && index == u.count);
+    end else if (q_ready) begin
+      q_valid <= 1'b0;
+    end
+  end
+
+  // CONTEXT CLEAR
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) sweeping <= 1'b1;
+    else if (exec && u.context_op == X_SWEPT) sweeping <= 1'b0;
+  end
+
+  // OVERRUNS AND BACKLOG
+  logic [5:0] run_length;     // dumps handled since the input last ran dry
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      overruns     <= '0;
+      run_length   <= '0;
+      busy_backlog <= 1'b0;
+    end else begin
+      if (exec && u.context_op == X_AUX && header[5] && overruns != 16'hFFFF) overruns <= overruns + 16'd1;
+      if (dispatch && !command_pending && !frame_ready && !frame_loading && !dbuf_valid)
+        run_length <= '0;
+      else if (exec && pc == P_DUMP && run_length != 6'd63)
+        run_length <= run_length + 6'd1;
+      busy_backlog <= (run_length > 6'd24);
+    end
+  end
+
+  // COMMAND AND FRAME HANDSHAKES
+  assign command_take  = exec && dispatch_command;
+  assign frame_release = exec && u.release_frame;
+
+  logic unused_header;
+  assign unused_header = ^{header[7:6], header[4:0], u.repeat_mode};
+
+endmodule
