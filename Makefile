@@ -19,7 +19,7 @@ checks:
 	$(PYTHON) -m pytest -q tests/checks
 
 lint:
-	verilator --lint-only -Wall --top-module chorus_top -Irtl tests/tb/ecp5_models.sv rtl/chorus_pkg.sv $(filter-out rtl/chorus_pkg.sv,$(RTL))
+	verilator --lint-only -Wall --top-module chorus_top -Irtl rtl/lint.vlt tests/tb/ecp5_models.sv rtl/chorus_pkg.sv $(filter-out rtl/chorus_pkg.sv,$(RTL))
 
 model-test:
 	$(PYTHON) -m pytest -q tests/model

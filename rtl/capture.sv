@@ -3,7 +3,9 @@ module capture (
     input  logic        clk_smp,
     input  logic        rst_smp,
     input  logic [3:0]  lane_pad,
-    input  logic [39:0] lane_delay,     // per lane: [6:0] tap, [9:8] slip
+    /* verilator lint_off UNUSEDSIGNAL */
+    input  logic [39:0] lane_delay,     // per lane: [6:0] tap, [7] reserved, [9:8] slip
+    /* verilator lint_on UNUSEDSIGNAL */
     input  logic [23:0] tic_period,
     output logic [3:0]  smp_i,
     output logic [3:0]  smp_q,
@@ -78,28 +80,35 @@ module capture (
   end
 
   // SAMPLE COUNTER AND TIC
-  // A new period takes effect after the next TIC.
-  logic [23:0] tic_phase, period;
+  // The period is taken at the first sample and then after every TIC, so a
+  // new period takes effect after the next TIC.
+  logic [23:0] tic_phase, period, period_clamped;
   logic [47:0] next_count;
+  logic        started;
+
+  assign period_clamped = (tic_period < 24'd1000) ? 24'd1000 : tic_period;
 
   always_ff @(posedge clk_smp or posedge rst_smp) begin
     if (rst_smp) begin
-      smp_i     <= '0;
-      smp_q     <= '0;
-      smp_tic   <= 1'b0;
-      smp_count <= '0;
+      smp_i      <= '0;
+      smp_q      <= '0;
+      smp_tic    <= 1'b0;
+      smp_count  <= '0;
       next_count <= '0;
-      tic_phase <= '0;
-      period    <= (tic_period < 24'd1000) ? 24'd1000 : tic_period;
+      tic_phase  <= '0;
+      period     <= 24'd120000;
+      started    <= 1'b0;
     end else begin
-      smp_i     <= rise_slipped;
-      smp_q     <= fall_slipped;
-      smp_tic   <= (tic_phase == '0);
-      smp_count <= next_count;
+      smp_i      <= rise_slipped;
+      smp_q      <= fall_slipped;
+      smp_tic    <= (tic_phase == '0);
+      smp_count  <= next_count;
       next_count <= next_count + 48'd1;
-      if (tic_phase == period - 24'd1) begin
+      started    <= 1'b1;
+      if (!started) period <= period_clamped;
+      if (started && tic_phase == period - 24'd1) begin
         tic_phase <= '0;
-        period    <= (tic_period < 24'd1000) ? 24'd1000 : tic_period;
+        period    <= period_clamped;
       end else begin
         tic_phase <= tic_phase + 24'd1;
       end

@@ -93,9 +93,20 @@ module chorus_top
       .reset_out (rst_sys62)
   );
 
+  // The mirror survives a lone sample-domain reset, so the first TIC interval
+  // after it already has the programmed period.
+  logic rst_smp_config;
+
+  reset_sync smp_config_sync (
+      .clk       (clk_smp),
+      .reset_in  (system_reset),
+      .reset_out (rst_smp_config)
+  );
+
   // The sample domain waits for its clock, so the host can set up the front end first.
   clock_monitor monitor (
       .clk_smp    (clk_smp),
+      .rst_smp    (rst_smp_config),
       .clk_sys125 (clk_sys125),
       .rst_sys125 (rst_sys125),
       .clock_good (smp_clock_good),
@@ -147,16 +158,6 @@ module chorus_top
   logic [3:0]  smp_i, smp_q;
   logic        smp_tic;
   logic [47:0] smp_count;
-
-  // The mirror survives a lone sample-domain reset, so the first TIC interval
-  // after it already has the programmed period.
-  logic rst_smp_config;
-
-  reset_sync smp_config_sync (
-      .clk       (clk_smp),
-      .reset_in  (system_reset),
-      .reset_out (rst_smp_config)
-  );
 
   cfg_xing #(.WIDTH(64), .RESET_VALUE({24'd120000, 40'd0})) capture_cfg (
       .source_clk  (clk_sys62),
@@ -304,6 +305,13 @@ module chorus_top
   assign led = led_value;
 
   // UNITS NOT BUILT: IDLE LEVELS
+  // Inputs of the time base, event capture, front-end SPI and SDRAM read path
+  // wait for those units.
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic unused_inputs;
+  assign unused_inputs = ^{event_in, fe_spi_miso, fe_lock, clk_sdram_rd, smp_clock_lost};
+  /* verilator lint_on UNUSEDSIGNAL */
+
   // time base and 1PPS
   ddr_output pps_cell (
       .clk  (clk_sys125),

@@ -1,6 +1,7 @@
 // Sample-clock presence and range check in clk_sys125.
 module clock_monitor (
     input  logic clk_smp,
+    input  logic rst_smp,      // system reset only, never the sample domain's own
     input  logic clk_sys125,
     input  logic rst_sys125,
     output logic clock_good,   // four windows in range in a row
@@ -8,9 +9,12 @@ module clock_monitor (
 );
 
   // DIVIDE BY EIGHT
-  logic [2:0] divider = '0;
+  logic [2:0] divider;
 
-  always_ff @(posedge clk_smp) divider <= divider + 3'd1;
+  always_ff @(posedge clk_smp or posedge rst_smp) begin
+    if (rst_smp) divider <= '0;
+    else         divider <= divider + 3'd1;
+  end
 
   // SYNCHRONIZE THE TOGGLE
   logic [2:0] toggle_sync;

@@ -15,7 +15,7 @@ TIMEOUT = 4 * 3600
 def launch(build, netlist, seed):
     folder = build / f"seed{seed}"
     folder.mkdir(parents=True, exist_ok=True)
-    command = ["nextpnr-ecp5", *DEVICE, "--json", str(netlist), "--placer", "static", "--seed", str(seed),
+    command = ["nextpnr-ecp5", *DEVICE, "--json", str(netlist), "--placer", "static", "--router", "router2", "--seed", str(seed),
                "--report", str(folder / "report.json"), "--detailed-timing-report",
                "--write", str(folder / "routed.json"), "--textcfg", str(folder / "chorus.config"),
                "-l", str(folder / "nextpnr.log")]

@@ -1,0 +1,7 @@
+`verilator_config
+// simulation models of the device primitives are not design RTL
+lint_off -file "*tests/tb/ecp5_models.sv"
+// primitive outputs left open on purpose (CFLAG, INTLOCK, REFCLK, CLKOS3, CLKINTFB)
+lint_off -rule PINCONNECTEMPTY -file "*rtl/ecp5/*"
+// the sample-domain reset is also synchronized into clk_sys62 for the FIFO reset handshake
+lint_off -rule SYNCASYNCNET -file "*rtl/chorus_top.sv" -match "*rst_smp*"
