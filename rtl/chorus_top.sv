@@ -55,6 +55,9 @@ module chorus_top
   logic       board_reset, system_reset;
   logic       rst_smp, rst_sys125, rst_sys62, rst_qspi;
   logic       smp_clock_good, smp_clock_lost;
+  // The sample-domain and clk_sys62 resets reach thousands of flip-flops, so
+  // they travel on global networks instead of the general routing.
+  logic       rst_smp_local, rst_sys62_local;
 
   reset_sync board_sync (
       .clk       (clk_sys125),
@@ -90,7 +93,12 @@ module chorus_top
   reset_sync sys62_sync (
       .clk       (clk_sys62),
       .reset_in  (system_reset | ctrl_reset_hold[2]),
-      .reset_out (rst_sys62)
+      .reset_out (rst_sys62_local)
+  );
+
+  global_buffer sys62_reset_buffer (
+      .in  (rst_sys62_local),
+      .out (rst_sys62)
   );
 
   // The mirror survives a lone sample-domain reset, so the first TIC interval
@@ -125,7 +133,12 @@ module chorus_top
   reset_sync smp_sync (
       .clk       (clk_smp),
       .reset_in  (system_reset | ~smp_clock_seen | ctrl_reset_hold[0]),
-      .reset_out (rst_smp)
+      .reset_out (rst_smp_local)
+  );
+
+  global_buffer smp_reset_buffer (
+      .in  (rst_smp_local),
+      .out (rst_smp)
   );
 
   // The quad-SPI reset is released only while CS_N is high. A frame that

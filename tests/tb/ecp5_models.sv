@@ -211,3 +211,12 @@ module ODDRX1F (
   assign Q = SCLK ? rise_bit : fall_late;
 
 endmodule
+
+// Global buffer: a wire in simulation.
+module DCCA (
+    input  logic CLKI,
+    input  logic CE,
+    output logic CLKO
+);
+  assign CLKO = CLKI & CE;
+endmodule

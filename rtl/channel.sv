@@ -1,0 +1,694 @@
+// One tracking channel: oscillators, carrier and subcarrier wipe-off, four code memories and 16 accumulators.
+module channel
+  import chorus_pkg::*;
+#(
+    parameter int CHANNEL = 0
+) (
+    input  logic             clk_smp,
+    input  logic             rst_smp,
+
+    // sample leaf of the fan-out tree
+    input  logic [3:0]       sample_i,
+    input  logic [3:0]       sample_q,
+    input  logic             sample_tic,
+    input  logic [31:0]      sample_count,
+    input  logic [7:0]       sample_valid,      // copies, one per register group; 0: held, the channel waits
+
+    // message bus from the update crossing, one whole message per strobe
+    input  logic             message_strobe,
+    input  logic [4:0]       message_channel,
+    input  logic [1:0]       message_kind,
+    input  logic [7:0]       message_target,
+    input  logic [7:0][31:0] message_data,
+
+    // read-out
+    input  logic             read_start,
+    input  logic             read_tic,          // 0 dump frame, 1 TIC frame
+    output logic [31:0]      read_word,         // zero while no frame is read
+    output logic             dump_event,
+    output logic             tic_event,
+
+    // code memory writes
+    input  logic             clk_sys62,
+    input  logic             code_write,        // this channel's enable
+    input  logic [13:0]      code_address,
+    input  logic [3:0]       code_data
+);
+
+  // MESSAGE FIELDS
+  // update: carrier word, carrier word plus phase step, code word, subcarrier word
+  // start:  carrier word, arm count minus 3, code word, subcarrier word,
+  //         {epochs - 1, L - 1, chip}, chip fraction, subcarrier phase, carrier phase
+  // stop:   arm count minus 3 in field 1
+  localparam logic [1:0] MSG_MISSED = 2'd0;   // start or stop whose count had passed
+
+  // Stage n of the pipeline holds the sample that stage 0 held n advancing
+  // cycles earlier. Every register of the sample path is enabled by advance,
+  // so a held sample domain freezes the whole pipeline in place. Commands
+  // and dump boundaries are decided at stage 0, the oscillators run at stage
+  // 1, chips and cycle counts follow at stage 2 and the correlators at 7.
+  // The enable reaches some 2,000 registers, so it arrives as eight copies
+  // of the leaf register, one per group of registers.
+  logic       advance;            // control
+  logic       advance_nco, advance_chip, advance_path;
+  logic [3:0] advance_acc;        // four accumulators each
+
+  assign advance      = sample_valid[0];
+  assign advance_nco  = sample_valid[1];
+  assign advance_chip = sample_valid[2];
+  assign advance_path = sample_valid[3];
+  assign advance_acc  = sample_valid[7:4];
+
+  // CONTROL STATE AT STAGE 0
+  logic        running;
+  logic [7:0]  index;             // dump holding the sample at stage 0
+  logic        first_dump;        // dump 0 is partial and never latched
+  logic        boundary;          // sample at stage 0 is the last of a dump
+  logic        overrun;
+  logic        start_fire, stop_fire, boundary_fire, accept;
+
+  // COMMAND REGISTERS
+  logic        armed, armed_start;
+  logic [31:0] arm_count;         // arm count minus the compare lead
+  logic [31:0] start_carr_word, start_code_word, start_sub_word;
+  logic [13:0] start_chip, start_last_chip;
+  logic [3:0]  start_epochs;      // epochs per dump minus 1
+  logic [31:0] start_cfrac, start_sub_phase, start_carr_phase;
+
+  logic        update_valid;
+  logic [7:0]  update_target;
+  logic [31:0] update_carr_word, update_carr_step, update_code_word, update_sub_word;
+
+  // ACTIVE CONFIGURATION
+  logic [13:0] chip_start, last_chip;
+  logic [3:0]  epochs_minus_one;
+
+  // MESSAGE DECODE
+  // The strobe, kind and target are registered here and the message is taken
+  // a cycle later. The fields stay on the bus for several cycles after the
+  // strobe, so they are still read from the bus.
+  logic       addressed, take_update, take_command, in_time, update_ok, overrun_set;
+  logic [1:0] kind;
+  logic [7:0] target;
+
+  always_ff @(posedge clk_smp or posedge rst_smp) begin
+    if (rst_smp) addressed <= 1'b0;
+    else         addressed <= message_strobe && message_channel == 5'(CHANNEL);
+  end
+
+  // keep: every channel of a region registers the same bus bits, and merged
+  // registers would send one channel's decode all over the region
+  (* keep *)
+  always_ff @(posedge clk_smp) begin
+    kind   <= message_kind;
+    target <= message_target;
+  end
+
+  assign take_update  = addressed && kind == MSG_UPDATE && running;
+  assign take_command = addressed && (kind == MSG_START || kind == MSG_STOP);
+
+  // An update is late once the boundary starting its target dump has been
+  // passed, judged on 8 bits: late while (index - target) mod 256 < 128. An
+  // update for a channel that is not running is ignored.
+  assign in_time     = 8'(index - target) >= 8'd128;
+  assign update_ok   = take_update && in_time;
+  assign overrun_set = (take_update && !in_time) || (addressed && kind == MSG_MISSED);
+
+  always_ff @(posedge clk_smp or posedge rst_smp) begin
+    if (rst_smp) begin
+      armed       <= 1'b0;
+      armed_start <= 1'b0;
+    end else if (take_command) begin
+      armed       <= 1'b1;
+      armed_start <= kind == MSG_START;
+    end else if (start_fire || stop_fire) begin
+      armed <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk_smp) begin
+    if (update_ok) begin
+      update_target    <= target;
+      update_carr_word <= message_data[0];
+      update_carr_step <= message_data[1];
+      update_code_word <= message_data[2];
+      update_sub_word  <= message_data[3];
+    end
+    if (take_command) arm_count <= message_data[1];
+    if (addressed && kind == MSG_START) begin
+      start_carr_word  <= message_data[0];
+      start_code_word  <= message_data[2];
+      start_sub_word   <= message_data[3];
+      {start_epochs, start_last_chip, start_chip} <= message_data[4];
+      start_cfrac      <= message_data[5];
+      start_sub_phase  <= message_data[6];
+      start_carr_phase <= message_data[7];
+    end
+  end
+
+  // ARM COMPARE
+  // Two register stages: a match on the count of sample s fires while
+  // sample s+2 is at stage 0, so the arm count carries a lead of 3 and the
+  // command is taken on the sample just before the armed one.
+  logic arm_low_match, arm_high_match, fire;
+
+  always_ff @(posedge clk_smp or posedge rst_smp) begin
+    if (rst_smp) begin
+      arm_low_match  <= 1'b0;
+      arm_high_match <= 1'b0;
+      fire           <= 1'b0;
+    end else if (take_command) begin
+      arm_low_match  <= 1'b0;
+      arm_high_match <= 1'b0;
+      fire           <= 1'b0;
+    end else if (advance) begin
+      arm_low_match  <= sample_count[15:0] == arm_count[15:0];
+      arm_high_match <= sample_count[31:16] == arm_count[31:16];
+      fire           <= arm_low_match && arm_high_match && armed;
+    end
+  end
+
+  // A command arriving in the cycle its predecessor fires replaces it first.
+  assign start_fire = advance && fire && armed && armed_start && !take_command;
+  assign stop_fire  = advance && fire && armed && !armed_start && !take_command;
+
+  // BOUNDARY AND LATCH DECISIONS
+  // A start or stop on the boundary sample wins: the dump ending there is
+  // dropped and no update is applied.
+  logic dump_full, boundary_taken;
+
+  assign boundary_fire  = advance && boundary && running;
+  assign boundary_taken = boundary_fire && !start_fire && !stop_fire;
+  assign accept         = boundary_taken && !first_dump && !dump_full;
+
+  always_ff @(posedge clk_smp or posedge rst_smp) begin
+    if (rst_smp) begin
+      running    <= 1'b0;
+      index      <= '0;
+      first_dump <= 1'b1;
+    end else if (start_fire) begin
+      running    <= 1'b1;
+      index      <= '0;
+      first_dump <= 1'b1;
+    end else if (stop_fire) begin
+      running    <= 1'b0;
+    end else if (boundary_fire) begin
+      index      <= index + 8'd1;
+      first_dump <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk_smp) begin
+    if (start_fire) begin
+      chip_start       <= start_chip;
+      last_chip        <= start_last_chip;
+      epochs_minus_one <= start_epochs;
+    end
+  end
+
+  // STAGE FLAGS
+  logic       tic_take;
+  logic [4:1] start_pipe;         // the sample before a start
+  logic [4:1] run_pipe;
+  logic       boundary_1;         // the last sample of a dump, at stage 1
+  logic [7:1] tic_pipe, clear_pipe, latch_pipe;
+  logic [3:0] sample_i_1, sample_q_1;
+
+  assign tic_take = advance && sample_tic && running;
+
+  always_ff @(posedge clk_smp or posedge rst_smp) begin
+    if (rst_smp) begin
+      start_pipe <= '0;
+      run_pipe   <= '0;
+      boundary_1 <= 1'b0;
+      tic_pipe   <= '0;
+      clear_pipe <= '0;
+      latch_pipe <= '0;
+    end else if (advance) begin
+      start_pipe <= {start_pipe[3:1], start_fire};
+      run_pipe   <= {run_pipe[3:1], running};
+      boundary_1 <= boundary_taken;
+      tic_pipe   <= {tic_pipe[6:1], sample_tic && running};
+      clear_pipe <= {clear_pipe[6:1], boundary_fire || start_fire};
+      latch_pipe <= {latch_pipe[6:1], accept};
+    end
+  end
+
+  always_ff @(posedge clk_smp) begin
+    if (advance_path) begin
+      sample_i_1 <= sample_i;
+      sample_q_1 <= sample_q;
+    end
+  end
+
+  // UPDATE
+  // The words change on the step of the boundary sample, which stage 1 makes
+  // while stage 0 already counts the new dump. An update that arrived with
+  // the last sample of the previous dump is therefore in time. Whether the
+  // pending update targets the dump at stage 0 is registered a cycle ahead,
+  // from the update and index as they will stand after this edge.
+  logic       due, apply;
+  logic [7:0] index_after;
+
+  assign index_after = boundary_fire ? index + 8'd1 : index;
+  assign apply       = advance && boundary_1 && due;
+
+  always_ff @(posedge clk_smp or posedge rst_smp) begin
+    if (rst_smp)        due <= 1'b0;
+    else if (update_ok) due <= target == index_after;
+    else                due <= update_valid && update_target == index_after && !apply;
+  end
+
+  always_ff @(posedge clk_smp or posedge rst_smp) begin
+    if (rst_smp)                     update_valid <= 1'b0;
+    else if (start_fire || stop_fire) update_valid <= 1'b0;
+    else if (update_ok)              update_valid <= 1'b1;
+    else if (apply)                  update_valid <= 1'b0;
+  end
+
+  // OSCILLATORS AT STAGE 1
+  logic [31:0] carr_phase, carr_step, carr_word;
+  logic [31:0] sub_phase, sub_step;
+  logic [31:0] code_phase, code_step;
+  logic [31:0] carr_sum;
+  logic [32:0] sub_sum, code_sum;
+  logic        carr_wrap;
+
+  assign carr_sum = carr_phase + carr_step;
+  assign sub_sum  = {1'b0, sub_phase} + {1'b0, sub_step};
+  assign code_sum = {1'b0, code_phase} + {1'b0, code_step};
+
+  // The cycle count ignores the one-off phase step of an update, so the wrap
+  // is taken from the phase plus the word in force alone.
+  assign carr_wrap = 1'((33'(carr_phase) + 33'(carr_word)) >> 32);
+
+  always_ff @(posedge clk_smp) begin
+    if (advance_nco) begin
+      carr_phase <= start_pipe[1] ? start_carr_phase : carr_sum;
+      sub_phase  <= start_pipe[1] ? start_sub_phase  : sub_sum[31:0];
+      code_phase <= start_pipe[1] ? start_cfrac      : code_sum[31:0];
+
+      if (start_pipe[1]) begin
+        carr_step <= start_carr_word;
+        carr_word <= start_carr_word;
+        sub_step  <= start_sub_word;
+        code_step <= start_code_word;
+      end else if (apply) begin
+        carr_step <= update_carr_step;
+        carr_word <= update_carr_word;
+        sub_step  <= update_sub_word;
+        code_step <= update_code_word;
+      end else begin
+        carr_step <= carr_word;
+      end
+    end
+  end
+
+  // CYCLE COUNTS AND CHIP AT STAGE 2
+  logic        carr_carry, carr_negative, sub_carry, sub_negative, code_carry;
+  logic [31:0] carr_cycles, sub_cycles;
+  logic [13:0] chip;
+  logic        chip_last, epoch;
+
+  always_ff @(posedge clk_smp) begin
+    if (advance_chip) begin
+      carr_carry    <= carr_wrap;
+      carr_negative <= carr_word[31];
+      sub_carry     <= sub_sum[32];
+      sub_negative  <= sub_step[31];
+      code_carry    <= code_sum[32];
+    end
+  end
+
+  // A positive word wraps up on a carry, a negative word wraps down without one.
+  function automatic logic [31:0] cycle_step(input logic carry, input logic negative);
+    if (carry && !negative)      return 32'd1;
+    else if (!carry && negative) return '1;
+    else                         return '0;
+  endfunction
+
+  assign chip_last = chip == last_chip;
+
+  always_ff @(posedge clk_smp) begin
+    if (advance_chip) begin
+      if (start_pipe[2]) begin
+        carr_cycles <= '0;
+        sub_cycles  <= '0;
+        chip        <= chip_start;
+      end else begin
+        carr_cycles <= carr_cycles + cycle_step(carr_carry, carr_negative);
+        sub_cycles  <= sub_cycles + cycle_step(sub_carry, sub_negative);
+        if (code_carry) chip <= chip_last ? '0 : chip + 14'd1;
+      end
+    end
+  end
+
+  assign epoch = code_carry && chip_last;
+
+  // EPOCHS AND DUMP ENDS AT STAGE 3
+  // The boundary falls 5 samples after the sample whose step wrapped the
+  // code, so the decision taken here marks stage 0's next sample as the last
+  // of the dump. Epochs of the four samples ahead of a start would end dumps
+  // of the new run and are dropped.
+  logic       epoch_3, dump_end, suppress;
+  logic [3:0] epoch_count, epoch_base;
+
+  assign suppress   = start_fire || start_pipe[1] || start_pipe[2] || start_pipe[3];
+  assign epoch_base = start_pipe[4] ? '0 : epoch_count;
+  assign dump_end   = epoch_3 && run_pipe[3] && !suppress && epoch_base == epochs_minus_one;
+
+  always_ff @(posedge clk_smp or posedge rst_smp) begin
+    if (rst_smp) begin
+      epoch_3     <= 1'b0;
+      epoch_count <= '0;
+      boundary    <= 1'b0;
+    end else if (advance) begin
+      epoch_3 <= epoch;
+      if (epoch_3 && run_pipe[3] && !suppress)
+        epoch_count <= dump_end ? '0 : epoch_base + 4'd1;
+      else
+        epoch_count <= epoch_base;
+      boundary <= dump_end;
+    end
+  end
+
+  // CODE MEMORIES
+  logic [3:0] early;
+
+  for (genvar m = 0; m < 4; m++) begin : codes
+    code_ram ram (
+        .write_clk     (clk_sys62),
+        .write_enable  (code_write),
+        .write_address (code_address),
+        .write_data    (code_data[m]),
+        .read_clk      (clk_smp),
+        .read_enable   (advance_chip),
+        .read_address  (chip),
+        .read_data     (early[m])
+    );
+  end
+
+  // CODE REPLICAS AT STAGE 4
+  // The memories sit in fixed rows, so each output is registered on its own
+  // before it travels to the delay line. history[k] holds the early chips of
+  // the running sample k+1 before.
+  localparam int LATE_DELAY = 2 * PROMPT_DELAY;
+
+  logic [3:0] early_4;
+  logic [3:0] history [LATE_DELAY];
+  logic [7:0] chips_5, chips_6;   // prompt[3:0], early 1, early 3, late 1, late 3
+
+  always_ff @(posedge clk_smp) begin
+    if (advance_chip) early_4 <= early;
+  end
+
+  always_ff @(posedge clk_smp or posedge rst_smp) begin
+    if (rst_smp) begin
+      for (int k = 0; k < LATE_DELAY; k++) history[k] <= '0;
+    end else if (advance_chip && run_pipe[4]) begin
+      history[0] <= early_4;
+      for (int k = 1; k < LATE_DELAY; k++) history[k] <= history[k - 1];
+    end
+  end
+
+  always_ff @(posedge clk_smp) begin
+    if (advance_chip) begin
+      chips_5 <= {history[LATE_DELAY - 1][3], history[LATE_DELAY - 1][1], early_4[3], early_4[1],
+                  history[PROMPT_DELAY - 1]};
+      chips_6 <= chips_5;
+    end
+  end
+
+  // CARRIER WIPE-OFF
+  // The sample is first turned by the carrier quadrant, which is exact
+  // because a level is negated by complementing its code. The products then
+  // use the first-quadrant table.
+  function automatic logic [4:0] quarter_cos(input logic [3:0] step);
+    case (step)
+      4'd0:  return 5'd31;
+      4'd1:  return 5'd31;
+      4'd2:  return 5'd30;
+      4'd3:  return 5'd29;
+      4'd4:  return 5'd28;
+      4'd5:  return 5'd27;
+      4'd6:  return 5'd25;
+      4'd7:  return 5'd23;
+      4'd8:  return 5'd21;
+      4'd9:  return 5'd18;
+      4'd10: return 5'd16;
+      4'd11: return 5'd13;
+      4'd12: return 5'd10;
+      4'd13: return 5'd8;
+      4'd14: return 5'd5;
+      default: return 5'd2;
+    endcase
+  endfunction
+
+  logic [3:0]        turned_i, turned_q;
+  logic [4:0]        level_i, level_q;
+  logic [5:0]        cos_value, sin_value;
+  logic [2:0]        sub_index_2, sub_index_3, sub_index_4, sub_index_5, sub_index_6;
+
+  always_comb begin
+    case (carr_phase[31:30])
+      2'd0:    begin turned_i = sample_i_1;  turned_q = sample_q_1;  end
+      2'd1:    begin turned_i = sample_q_1;  turned_q = ~sample_i_1; end
+      2'd2:    begin turned_i = ~sample_i_1; turned_q = ~sample_q_1; end
+      default: begin turned_i = ~sample_q_1; turned_q = sample_i_1;  end
+    endcase
+  end
+
+  assign level_i   = {~turned_i[3], turned_i[2:0], 1'b1};
+  assign level_q   = {~turned_q[3], turned_q[2:0], 1'b1};
+  assign cos_value = {1'b0, quarter_cos(carr_phase[29:26])};
+  assign sin_value = {1'b0, quarter_cos(~carr_phase[29:26])};
+
+  // MULTIPLIERS
+  // A MULT18X18D is mapped without its own registers and sits in a fixed
+  // column, so every multiplier gets its own operand registers and its own
+  // product register, which the placer can put beside it, and the products
+  // are registered once more before they meet in the adder.
+  localparam int PRODUCT_LEVEL [4] = '{0, 1, 1, 0};   // I*cos, Q*sin, Q*cos, I*sin
+  localparam int PRODUCT_TABLE [4] = '{0, 1, 0, 1};
+
+  logic signed [10:0] product_3 [4];
+  logic signed [10:0] product_4 [4];
+
+  for (genvar m = 0; m < 4; m++) begin : multipliers
+    logic signed [4:0] level_2;
+    logic signed [5:0] table_2;
+
+    (* keep *)
+    always_ff @(posedge clk_smp) begin
+      if (advance_path) begin
+        level_2 <= PRODUCT_LEVEL[m] == 0 ? level_i : level_q;
+        table_2 <= PRODUCT_TABLE[m] == 0 ? cos_value : sin_value;
+      end
+    end
+
+    always_ff @(posedge clk_smp) begin
+      if (advance_path) begin
+        product_3[m] <= level_2 * table_2;
+        product_4[m] <= product_3[m];
+      end
+    end
+  end
+
+  logic signed [7:0]  base_i_5, base_q_5, base_i_6, base_q_6;
+  logic signed [10:0] five_i_6, five_q_6;
+
+  always_ff @(posedge clk_smp) begin
+    if (advance_path) begin
+      sub_index_2 <= sub_phase[31:29];
+      sub_index_3 <= sub_index_2;
+      sub_index_4 <= sub_index_3;
+
+      base_i_5    <= 8'((12'(product_4[0]) + 12'(product_4[1]) + 12'sd4) >>> 3);
+      base_q_5    <= 8'((12'(product_4[2]) - 12'(product_4[3]) + 12'sd4) >>> 3);
+      sub_index_5 <= sub_index_4;
+
+      base_i_6    <= base_i_5;
+      base_q_6    <= base_q_5;
+      five_i_6    <= (11'(base_i_5) <<< 2) + 11'(base_i_5);
+      five_q_6    <= (11'(base_q_5) <<< 2) + 11'(base_q_5);
+      sub_index_6 <= sub_index_5;
+    end
+  end
+
+  // SUBCARRIER
+  // The table entry is (5 + 2j) for even and j(5 - 2j) for odd indices, each
+  // turned by a further power of j, so ya = j^ra P and yb = j^-ra Q with
+  //   P = (5BI - 2BQ, 2BI + 5BQ) even, (5BI + 2BQ, 5BQ - 2BI) odd,
+  //   Q = the other one of the two, ra = ((p + 1) >> 1) mod 4.
+  // P and Q come from four add-or-subtract stages. An odd turn swaps real
+  // and imaginary parts, which is left to the correlators, where it shares a
+  // LUT with the sign.
+  logic [1:0]         turn;
+  logic               odd;
+  logic signed [10:0] two_i, two_q;
+  logic signed [10:0] pair_7 [4];       // P re, P im, Q re, Q im
+  logic               swap_7;
+  logic [3:0]         negate;           // yb im, yb re, ya im, ya re
+
+  assign odd   = sub_index_6[0];
+  assign turn  = 2'((sub_index_6 + 3'd1) >> 1);
+  assign two_i = 11'(base_i_6) <<< 1;
+  assign two_q = 11'(base_q_6) <<< 1;
+
+  // x + (y or -y), with the negation completed by the carry into bit 0
+  function automatic logic signed [10:0] add_or_subtract(input logic signed [10:0] x,
+                                                         input logic signed [10:0] y,
+                                                         input logic subtract);
+    return 11'(({x, 1'b1} + {y ^ {11{subtract}}, subtract}) >> 1);
+  endfunction
+
+  assign negate = {turn == 2'd1 || turn == 2'd2,      // yb is turned by -ra
+                   turn == 2'd2 || turn == 2'd3,
+                   turn == 2'd2 || turn == 2'd3,
+                   turn == 2'd1 || turn == 2'd2};
+
+  always_ff @(posedge clk_smp) begin
+    if (advance_path) begin
+      pair_7[0] <= add_or_subtract(five_i_6, two_q, !odd);
+      pair_7[1] <= add_or_subtract(five_q_6, two_i, odd);
+      pair_7[2] <= add_or_subtract(five_i_6, two_q, odd);
+      pair_7[3] <= add_or_subtract(five_q_6, two_i, !odd);
+      swap_7    <= turn[0];
+    end
+  end
+
+  // CORRELATORS AT STAGE 7
+  // accumulator k: component and chip (prompt 0..3, early 1, early 3, late 1, late 3)
+  localparam int COMPONENT [16] = '{0, 1, 0, 1, 2, 3, 2, 3, 0, 1, 0, 1, 2, 3, 2, 3};
+  localparam int CHIP_BIT  [16] = '{0, 0, 1, 1, 2, 2, 3, 3, 4, 4, 6, 6, 5, 5, 7, 7};
+
+  logic [15:0]          sign_7;
+  logic [ACC_WIDTH-1:0] acc [16];
+  logic [ACC_WIDTH:0]   acc_sum [16];
+  logic [ACC_WIDTH-1:0] dump_acc [16];
+
+  for (genvar k = 0; k < 16; k++) begin : correlators
+    localparam int PAIR      = COMPONENT[k] & 2;
+    localparam bit IMAGINARY = COMPONENT[k][0];
+
+    logic [10:0] operand;
+
+    always_ff @(posedge clk_smp) begin
+      if (advance_path) sign_7[k] <= chips_6[CHIP_BIT[k]] ^ negate[COMPONENT[k]];
+    end
+
+    // The carry-in bit below the accumulator completes the negation.
+    assign operand    = ((swap_7 ^ IMAGINARY) ? pair_7[PAIR + 1] : pair_7[PAIR]) ^ {11{sign_7[k]}};
+    assign acc_sum[k] = {acc[k], 1'b1}
+                        + {{(ACC_WIDTH - 11){operand[10]}}, operand, sign_7[k]};
+
+    always_ff @(posedge clk_smp) begin
+      if (advance_acc[k / 4]) acc[k] <= clear_pipe[7] ? '0 : acc_sum[k][ACC_WIDTH:1];
+    end
+
+    always_ff @(posedge clk_smp) begin
+      if (advance_acc[k / 4] && latch_pipe[7]) dump_acc[k] <= acc_sum[k][ACC_WIDTH:1];
+    end
+  end
+
+  // DUMP LATCH
+  logic        capture_count;
+  logic [31:0] dump_count;
+  logic [7:0]  dump_index;
+  logic        dump_flag;
+  logic [18:0] dump_select;
+  logic [7:0]  tic_select;
+
+  always_ff @(posedge clk_smp or posedge rst_smp) begin
+    if (rst_smp) begin
+      dump_full     <= 1'b0;
+      capture_count <= 1'b0;
+      dump_event    <= 1'b0;
+      tic_event     <= 1'b0;
+    end else begin
+      if (accept) dump_full <= 1'b1;
+      else if (dump_select[18]) dump_full <= 1'b0;
+
+      if (accept) capture_count <= 1'b1;
+      else if (advance) capture_count <= 1'b0;
+
+      dump_event <= advance && latch_pipe[7];
+      tic_event  <= advance && tic_pipe[7];
+    end
+  end
+
+  always_ff @(posedge clk_smp) begin
+    if (accept) begin
+      dump_index <= index;
+      dump_flag  <= overrun && !tic_take;
+    end
+    if (capture_count && advance) dump_count <= sample_count;
+  end
+
+  // TIC LATCH
+  logic [31:0] tic_cfrac, tic_sub_phase, tic_carr_phase, tic_sub_cycles, tic_carr_cycles;
+  logic [13:0] tic_chip;
+  logic [7:0]  tic_index;
+  logic        tic_flag;
+
+  always_ff @(posedge clk_smp) begin
+    if (tic_take) begin
+      tic_index <= index;
+      tic_flag  <= overrun;
+    end
+    if (advance && tic_pipe[1]) begin
+      tic_cfrac      <= code_phase;
+      tic_sub_phase  <= sub_phase;
+      tic_carr_phase <= carr_phase;
+    end
+    if (advance && tic_pipe[2]) begin
+      tic_chip        <= chip;
+      tic_sub_cycles  <= sub_cycles;
+      tic_carr_cycles <= carr_cycles;
+    end
+  end
+
+  // OVERRUN FLAG
+  // A frame carries the flag raised since the previous frame of this channel.
+  always_ff @(posedge clk_smp or posedge rst_smp) begin
+    if (rst_smp)                 overrun <= 1'b0;
+    else if (overrun_set)        overrun <= 1'b1;
+    else if (tic_take || accept) overrun <= 1'b0;
+  end
+
+  // READ-OUT
+  // One-hot word sequencers select the latched words into an AND-OR tree, so
+  // the output word is zero whenever this channel is not being read.
+  always_ff @(posedge clk_smp or posedge rst_smp) begin
+    if (rst_smp) begin
+      dump_select <= '0;
+      tic_select  <= '0;
+    end else begin
+      dump_select <= {dump_select[17:0], read_start && !read_tic};
+      tic_select  <= {tic_select[6:0], read_start && read_tic};
+    end
+  end
+
+  logic [31:0] word;
+
+  always_comb begin
+    word = '0;
+    if (dump_select[0]) word |= {16'd0, dump_index, 2'd0, dump_flag, 5'd0};
+    if (dump_select[1]) word |= dump_count;
+    for (int k = 0; k < 16; k++)
+      if (dump_select[3 + k]) word |= 32'(dump_acc[k]);
+    if (tic_select[0]) word |= {16'd0, tic_index, 2'd0, tic_flag, 5'd0};
+    if (tic_select[2]) word |= {2'd0, tic_chip, 16'd0};
+    if (tic_select[3]) word |= tic_cfrac;
+    if (tic_select[4]) word |= tic_sub_phase;
+    if (tic_select[5]) word |= tic_sub_cycles;
+    if (tic_select[6]) word |= tic_carr_phase;
+    if (tic_select[7]) word |= tic_carr_cycles;
+  end
+
+  always_ff @(posedge clk_smp or posedge rst_smp) begin
+    if (rst_smp) read_word <= '0;
+    else         read_word <= word;
+  end
+
+endmodule

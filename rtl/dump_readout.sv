@@ -1,0 +1,353 @@
+// Collects latched dump and TIC frames from the channels onto one word stream into the dump buffer.
+module dump_readout #(
+    parameter int CHANNELS = 24,
+    parameter int REGIONS  = 5,
+    parameter int ROOM     = 64,      // free buffer words needed to start a frame
+    parameter int STAGES   = 7        // channel stages from its leaf to its event register
+) (
+    input  logic        clk,
+    input  logic        rst,
+
+    // fan-out source and the read-out's own leaf of the sample tree
+    input  logic        source_tic,
+    input  logic [47:0] source_count,
+    output logic        tic_open,
+    input  logic        leaf_tic,
+    input  logic        leaf_valid,
+
+    // channels
+    output logic [CHANNELS-1:0] read_start,
+    output logic [CHANNELS-1:0] read_tic,
+    input  logic [31:0]         read_word [CHANNELS],
+    input  logic [CHANNELS-1:0] dump_event,
+    input  logic [CHANNELS-1:0] tic_event,
+
+    // dump buffer write side
+    output logic        fifo_write,
+    output logic [31:0] fifo_data,
+    input  logic        fifo_full,
+    input  logic [11:0] fifo_free
+);
+
+  import chorus_pkg::*;
+
+  // Every channel drives zero unless it is being read, so the words are
+  // merged by a registered OR tree: one OR per region next to its channels,
+  // then one central OR. A chain through 24 channels would be as cheap but 24
+  // cycles long, and the tree keeps each hop to a region's width.
+
+  localparam logic [1:0] KIND_DUMP   = 2'd1;
+  localparam logic [1:0] KIND_TIC    = 2'd2;
+  localparam logic [1:0] KIND_MARKER = 2'd3;
+
+  function automatic int region_of(input int channel);
+    return channel * REGIONS / CHANNELS;
+  endfunction
+
+  // TIC GATE
+  // A TIC enters the sample tree only while the previous TIC has been read
+  // out completely. A dropped TIC is then dropped everywhere alike.
+  logic [47:0] tic_count;
+  logic        tic_done;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst)             tic_open <= 1'b1;
+    else if (source_tic) tic_open <= 1'b0;
+    else if (tic_done)   tic_open <= 1'b1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (source_tic) tic_count <= source_count;
+  end
+
+  // TIC REPLICA
+  // The same stage count as a channel from its leaf to its event register,
+  // so the marker event arrives with the channels' TIC events.
+  logic [STAGES:1] replica;
+  logic            replica_event;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      replica       <= '0;
+      replica_event <= 1'b0;
+    end else begin
+      if (leaf_valid) replica <= {replica[STAGES-1:1], leaf_tic};
+      replica_event <= leaf_valid && replica[STAGES];
+    end
+  end
+
+  // EVENTS
+  // Two register stages, the regional and the central one, as for the words.
+  logic [CHANNELS-1:0] dump_event_1, dump_event_2, tic_event_1, tic_event_2;
+  logic                marker_event_1, marker_event_2;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      dump_event_1   <= '0;
+      dump_event_2   <= '0;
+      tic_event_1    <= '0;
+      tic_event_2    <= '0;
+      marker_event_1 <= 1'b0;
+      marker_event_2 <= 1'b0;
+    end else begin
+      dump_event_1   <= dump_event;
+      dump_event_2   <= dump_event_1;
+      tic_event_1    <= tic_event;
+      tic_event_2    <= tic_event_1;
+      marker_event_1 <= replica_event;
+      marker_event_2 <= marker_event_1;
+    end
+  end
+
+  // SCHEDULER
+  // Dumps latched before a TIC sample go out ahead of that TIC's marker,
+  // then the marker, then the TIC frames, then later dumps. A dump event in
+  // the same cycle as the marker event comes from the TIC sample itself or
+  // later, so it waits.
+  //
+  // A one-hot token walks the channels, two cycles per channel: the first
+  // registers whether the channel has a frame waiting, the second issues it
+  // once the previous frame has left and the buffer has room. A full round
+  // takes 48 cycles, far below the frame rate.
+  typedef enum logic [1:0] {NORMAL, BEFORE_TIC, MARKER, TICS} phase_t;
+
+  phase_t              phase;
+  logic [CHANNELS-1:0] dump_pending, tic_pending, before_tic, token, candidates, cleared;
+  logic [4:0]          token_channel;
+  logic [4:0]          busy;
+  logic                acting, hit, room, slot_free, issue, issue_marker;
+  logic [1:0]          issue_kind;
+
+  assign slot_free = busy == '0;
+
+  always_comb begin
+    case (phase)
+      NORMAL:     candidates = dump_pending;
+      BEFORE_TIC: candidates = before_tic;
+      TICS:       candidates = tic_pending;
+      default:    candidates = '0;
+    endcase
+  end
+
+  assign issue        = acting && hit && slot_free && room && !marker_event_2;
+  assign issue_marker = slot_free && room && phase == MARKER;
+  assign issue_kind   = phase == TICS ? KIND_TIC : KIND_DUMP;
+  assign cleared      = issue ? token : '0;
+  // The gate reopens once the last TIC frame has left its channel, so a new
+  // TIC never overwrites a latch that is still being read.
+  assign tic_done     = phase == TICS && tic_pending == '0 && slot_free;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      phase         <= NORMAL;
+      dump_pending  <= '0;
+      tic_pending   <= '0;
+      before_tic    <= '0;
+      token         <= CHANNELS'(1);
+      token_channel <= '0;
+      acting        <= 1'b0;
+      hit           <= 1'b0;
+      room          <= 1'b0;
+      busy          <= '0;
+    end else begin
+      room         <= fifo_free >= 12'(ROOM);
+      dump_pending <= (dump_pending & ~(issue_kind == KIND_DUMP ? cleared : '0)) | dump_event_2;
+      tic_pending  <= (tic_pending & ~(issue_kind == KIND_TIC ? cleared : '0)) | tic_event_2;
+
+      if (marker_event_2) before_tic <= dump_pending;
+      else                before_tic <= before_tic & ~cleared;
+
+      // a hit waits for its slot; anything else moves the token on
+      if (!acting) begin
+        hit    <= |(candidates & token);
+        acting <= 1'b1;
+      end else if (issue || !hit) begin
+        token         <= {token[CHANNELS-2:0], token[CHANNELS-1]};
+        token_channel <= token_channel == 5'(CHANNELS - 1) ? '0 : token_channel + 5'd1;
+        acting        <= 1'b0;
+      end
+
+      if (issue)             busy <= issue_kind == KIND_TIC ? 5'(TIC_WORDS - 1) : 5'(DUMP_WORDS - 1);
+      else if (issue_marker) busy <= 5'(MARKER_WORDS - 1);
+      else if (!slot_free)   busy <= busy - 5'd1;
+
+      case (phase)
+        NORMAL:     if (marker_event_2) phase <= BEFORE_TIC;
+        BEFORE_TIC: if (before_tic == '0) phase <= MARKER;
+        MARKER:     if (issue_marker) phase <= TICS;
+        default:    if (tic_done) phase <= NORMAL;
+      endcase
+    end
+  end
+
+  // COMMAND FAN-OUT
+  logic [CHANNELS-1:0] command;
+  logic                command_tic;
+  logic [CHANNELS:0]   regional_command [REGIONS];
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      command     <= '0;
+      command_tic <= 1'b0;
+    end else begin
+      command     <= cleared;
+      command_tic <= issue_kind == KIND_TIC;
+    end
+  end
+
+  for (genvar r = 0; r < REGIONS; r++) begin : command_regions
+    logic [CHANNELS:0] copy;
+
+    (* keep *)
+    always_ff @(posedge clk or posedge rst) begin
+      if (rst) copy <= '0;
+      else     copy <= {command_tic, command};
+    end
+
+    assign regional_command[r] = copy;
+  end
+
+  for (genvar c = 0; c < CHANNELS; c++) begin : command_leaves
+    assign read_start[c] = regional_command[region_of(c)][c];
+    assign read_tic[c]   = regional_command[region_of(c)][CHANNELS];
+  end
+
+  // WORD FAN-IN
+  logic [31:0] regional_word [REGIONS];
+  logic [31:0] central_word;
+
+  for (genvar r = 0; r < REGIONS; r++) begin : word_regions
+    always_ff @(posedge clk) begin
+      logic [31:0] merged;
+      merged = '0;
+      for (int c = 0; c < CHANNELS; c++)
+        if (region_of(c) == r) merged |= read_word[c];
+      regional_word[r] <= merged;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    logic [31:0] merged;
+    merged = '0;
+    for (int r = 0; r < REGIONS; r++) merged |= regional_word[r];
+    central_word <= merged;
+  end
+
+  // FRAME DESCRIPTOR
+  // Word j of a frame issued in cycle n reaches the central OR in cycle
+  // n + 6 + j: command, regional command, channel sequencer, channel word,
+  // regional OR, central OR. The descriptor follows five stages behind.
+  logic [4:0]  delayed_start;
+  logic [1:0]  delayed_kind [5];
+  logic [4:0]  delayed_channel [5];
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) delayed_start <= '0;
+    else     delayed_start <= {delayed_start[3:0], issue || issue_marker};
+  end
+
+  always_ff @(posedge clk) begin
+    delayed_kind[0]    <= issue_marker ? KIND_MARKER : issue_kind;
+    delayed_channel[0] <= token_channel;
+    for (int k = 1; k < 5; k++) begin
+      delayed_kind[k]    <= delayed_kind[k - 1];
+      delayed_channel[k] <= delayed_channel[k - 1];
+    end
+  end
+
+  // word now in central_word
+  logic       word_active;
+  logic [1:0] word_kind;
+  logic [4:0] word_channel, word_index;
+
+  function automatic logic [4:0] frame_last(input logic [1:0] kind);
+    case (kind)
+      KIND_DUMP: return 5'(DUMP_WORDS - 1);
+      KIND_TIC:  return 5'(TIC_WORDS - 1);
+      default:   return 5'(MARKER_WORDS - 1);
+    endcase
+  endfunction
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      word_active <= 1'b0;
+      word_index  <= '0;
+    end else if (delayed_start[4]) begin
+      word_active <= 1'b1;
+      word_index  <= '0;
+    end else if (word_active) begin
+      word_active <= word_index != frame_last(word_kind);
+      word_index  <= word_index + 5'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (delayed_start[4]) begin
+      word_kind    <= delayed_kind[4];
+      word_channel <= delayed_channel[4];
+    end
+  end
+
+  // FRAME WORDS
+  // Type, channel and length join the header, the TIC count joins the TIC
+  // frame, accumulators are sign-extended, and the upper count bits of a
+  // dump are rebuilt from the current count, which is less than 2^31 samples
+  // past the boundary.
+  logic [31:0] word;
+  logic        borrow;
+  logic [15:0] count_high;
+
+  always_comb begin
+    word = central_word;
+    case (word_kind)
+      KIND_DUMP: begin
+        if (word_index == 5'd0) word[31:16] = {REC_DUMP, word_channel, 7'(DUMP_WORDS)};
+        if (word_index == 5'd2) word = {16'd0, count_high - 16'(borrow)};
+        if (word_index >= 5'd3) word[31:28] = {4{central_word[27]}};
+      end
+      KIND_TIC: begin
+        if (word_index == 5'd0) word[31:16] = {REC_TIC, word_channel, 7'(TIC_WORDS)};
+        if (word_index == 5'd1) word = tic_count[31:0];
+        if (word_index == 5'd2) word[15:0] = tic_count[47:32];
+      end
+      default: begin
+        case (word_index)
+          5'd0:    word = {REC_MARKER, 5'd0, 7'(MARKER_WORDS), 16'd0};
+          5'd1:    word = tic_count[31:0];
+          default: word = {16'd0, tic_count[47:32]};
+        endcase
+      end
+    endcase
+  end
+
+  always_ff @(posedge clk) begin
+    if (word_index == 5'd1) begin
+      borrow     <= central_word > source_count[31:0];
+      count_high <= source_count[47:32];
+    end
+  end
+
+  // BUFFER WRITE
+  // A frame goes in whole or not at all: once a word finds the buffer full
+  // (or in reset) the rest of that frame is dropped.
+  logic out_valid, out_first, frame_ok;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      out_valid <= 1'b0;
+      out_first <= 1'b0;
+      frame_ok  <= 1'b0;
+    end else begin
+      out_valid <= word_active;
+      out_first <= word_active && word_index == '0;
+      if (out_valid) frame_ok <= (out_first || frame_ok) && !fifo_full;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    fifo_data <= word;
+  end
+
+  assign fifo_write = out_valid && !fifo_full && (out_first || frame_ok);
+
+endmodule

@@ -1,0 +1,116 @@
+// Crossing of loop-engine messages from clk_sys62 to one broadcast message per strobe on clk_smp.
+module update_xing #(
+    parameter int ARM_LEAD   = 3,     // channels compare the count against arm - ARM_LEAD
+    parameter int ARM_MARGIN = 64     // a start or stop this close to its count counts as passed
+) (
+    input  logic                  clk_sys62,
+    input  logic                  rst_sys62,
+    input  chorus_pkg::upd_msg_t  upd_msg,
+    input  logic                  upd_valid,
+    output logic                  upd_ready,
+
+    input  logic                  clk_smp,
+    input  logic                  rst_smp,
+    input  logic [31:0]           count,          // sample count at the fan-out source
+
+    output logic                  message_strobe,
+    output logic [4:0]            message_channel,
+    output logic [1:0]            message_kind,
+    output logic [7:0]            message_target,
+    output logic [7:0][31:0]      message_data
+);
+
+  import chorus_pkg::*;
+
+  localparam logic [1:0] MSG_MISSED = 2'd0;
+
+  // RESET HANDSHAKE
+  // A reset on either side resets both ends of the handshake together, so
+  // the toggles never disagree after a lone reset and no stale message is
+  // replayed.
+  logic smp_rst_at_sys, sys_rst_at_smp, sys_reset, smp_reset;
+
+  reset_sync smp_reset_sync (.clk(clk_sys62), .reset_in(rst_smp), .reset_out(smp_rst_at_sys));
+  reset_sync sys_reset_sync (.clk(clk_smp), .reset_in(rst_sys62), .reset_out(sys_rst_at_smp));
+
+  assign sys_reset = rst_sys62 || smp_rst_at_sys;
+  assign smp_reset = rst_smp || sys_rst_at_smp;
+
+  // SYSTEM SIDE
+  // The message register is held from the toggle until the acknowledge
+  // returns, so the sample side may read it as a static word.
+  // The register follows the input in every idle cycle, so its wide enable
+  // comes straight from a flop, and it stops with the accepted message.
+  upd_msg_t held;
+  logic     request, request_next, acknowledge, acknowledge_at_sys, idle;
+
+  sync_bit acknowledge_sync (.clk(clk_sys62), .rst(sys_reset), .d(acknowledge), .q(acknowledge_at_sys));
+
+  assign upd_ready    = !sys_reset && idle;
+  assign request_next = request ^ (upd_valid && upd_ready);
+
+  always_ff @(posedge clk_sys62 or posedge sys_reset) begin
+    if (sys_reset) begin
+      request <= 1'b0;
+      idle    <= 1'b0;
+    end else begin
+      request <= request_next;
+      idle    <= request_next == acknowledge_at_sys;
+    end
+  end
+
+  always_ff @(posedge clk_sys62) begin
+    if (idle) held <= upd_msg;
+  end
+
+  // SAMPLE SIDE
+  logic     request_at_smp, copy_pending;
+  upd_msg_t copy;
+
+  sync_bit request_sync (.clk(clk_smp), .rst(smp_reset), .d(request), .q(request_at_smp));
+
+  always_ff @(posedge clk_smp or posedge smp_reset) begin
+    if (smp_reset) begin
+      acknowledge  <= 1'b0;
+      copy_pending <= 1'b0;
+    end else begin
+      copy_pending <= request_at_smp != acknowledge;
+      acknowledge  <= request_at_smp;
+    end
+  end
+
+  always_ff @(posedge clk_smp) begin
+    if (request_at_smp != acknowledge) copy <= held;
+  end
+
+  // MESSAGE
+  // The fields change only when the next message is copied, at least eight
+  // cycles after a strobe, and the channels read them in the cycle after it.
+  logic [31:0] arm_gap;
+  logic        passed, command;
+
+  assign arm_gap = copy.arm[31:0] - count;
+  assign passed  = arm_gap[31] || arm_gap < 32'(ARM_MARGIN);
+  assign command = copy.kind == MSG_START || copy.kind == MSG_STOP;
+
+  always_ff @(posedge clk_smp or posedge smp_reset) begin
+    if (smp_reset) message_strobe <= 1'b0;
+    else           message_strobe <= copy_pending && copy.kind != 2'd0;
+  end
+
+  always_ff @(posedge clk_smp) begin
+    message_channel <= copy.channel;
+    message_kind    <= command && passed ? MSG_MISSED : copy.kind;
+    message_target  <= copy.target;
+    message_data[0] <= copy.w_carr;
+    message_data[1] <= copy.kind == MSG_UPDATE ? copy.w_carr + copy.dtheta
+                                               : copy.arm[31:0] - 32'(ARM_LEAD);
+    message_data[2] <= copy.w_code;
+    message_data[3] <= copy.w_sub;
+    message_data[4] <= {copy.epochs, 14'(copy.code_len - 15'd1), copy.chip};
+    message_data[5] <= copy.cfrac;
+    message_data[6] <= copy.sub_phase;
+    message_data[7] <= copy.carr_phase;
+  end
+
+endmodule

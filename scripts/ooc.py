@@ -1,0 +1,74 @@
+#!/usr/bin/env python3
+"""Out-of-context synthesis and place and route of each unit, a third above its clock."""
+import argparse
+import json
+import pathlib
+import subprocess
+import sys
+
+DEVICE = ["--85k", "--package", "CABGA381", "--speed", "8"]
+# unit, frequency in MHz: sample-domain units at 160, clk_sys62 units at 83
+UNITS = [("capture", 160), ("channel", 160), ("channel_array", 160), ("loop_engine", 83), ("host_port", 83)]
+
+
+def sources():
+    files = sorted(pathlib.Path("rtl").glob("*.sv"))
+    files.remove(pathlib.Path("rtl/chorus_pkg.sv"))
+    return ["rtl/chorus_pkg.sv", *map(str, files)]
+
+
+def run_unit(build, unit, mhz, seed):
+    folder = build / unit
+    folder.mkdir(parents=True, exist_ok=True)
+    netlist = folder / f"{unit}.json"
+    read = " ".join(f"read_verilog {f};" for f in sorted(map(str, pathlib.Path("rtl/ecp5").glob("*.v"))))
+    script = f"{read} read_slang {' '.join(sources())} --top {unit}; synth_ecp5 -nowidelut -top {unit} -json {netlist}; tee -o {folder}/stat.txt stat"
+    synth = subprocess.run(["yosys", "-q", "-l", str(folder / "synth.log"), "-p", script])
+    if synth.returncode != 0:
+        return None, f"{unit}: synthesis failed"
+    command = ["nextpnr-ecp5", *DEVICE, "--json", str(netlist), "--out-of-context", "--placer", "static",
+               "--seed", str(seed), "--freq", str(mhz), "--report", str(folder / "report.json"),
+               "-l", str(folder / "nextpnr.log")]
+    return subprocess.Popen(command, stdout=subprocess.DEVNULL, stderr=subprocess.DEVNULL), folder
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--build", required=True)
+    parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--units", nargs="*")
+    args = parser.parse_args()
+    build = pathlib.Path(args.build)
+    chosen = [u for u in UNITS if not args.units or u[0] in args.units]
+
+    jobs, failures, lines = [], 0, []
+    for unit, mhz in chosen:
+        process, folder = run_unit(build, unit, mhz, args.seed)
+        if process is None:
+            lines.append(folder)
+            failures += 1
+        else:
+            jobs.append((unit, mhz, process, folder))
+    for unit, mhz, process, folder in jobs:
+        returncode = process.wait()
+        report = folder / "report.json"
+        if not report.exists():
+            lines.append(f"{unit}: nextpnr exit {returncode}, no report")
+            failures += 1
+            continue
+        data = json.loads(report.read_text())
+        used = {k: v["used"] for k, v in data["utilization"].items()
+                if k in ("TRELLIS_COMB", "TRELLIS_FF", "DP16KD", "MULT18X18D")}
+        for clock, entry in sorted(data["fmax"].items()):
+            ok = entry["achieved"] >= mhz
+            failures += not ok
+            lines.append(f"{unit}: {clock} {entry['achieved']:.1f} MHz against {mhz} MHz "
+                         f"{'met' if ok else 'MISSED'}; {used}")
+    text = "\n".join(lines)
+    (build / "summary.txt").write_text(text + "\n")
+    print(text)
+    sys.exit(1 if failures else 0)
+
+
+if __name__ == "__main__":
+    main()

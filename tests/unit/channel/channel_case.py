@@ -1,0 +1,248 @@
+#!/usr/bin/env python3
+"""Stimulus and expected frames for the one-channel testbench, from model/channel.py."""
+import argparse
+import pathlib
+import sys
+
+import numpy as np
+
+ROOT = pathlib.Path(__file__).resolve().parents[3]
+sys.path.insert(0, str(ROOT))
+
+from model.channel import Channel  # noqa: E402
+
+MASK32 = (1 << 32) - 1
+ARM_LEAD = 3          # the channel compares the count of sample s against arm - 3
+BLOCK = 200           # model block size while scheduling
+CODE_CHIPS = 16384
+
+# message kinds on the channel message bus (chorus_pkg; 0 marks a passed command)
+KIND_MISSED, KIND_UPDATE, KIND_START, KIND_STOP = range(4)
+
+
+def update_message(target, w_carr, w_code, w_sub, dtheta):
+    data = [w_carr & MASK32, (w_carr + dtheta) & MASK32, w_code & MASK32, w_sub & MASK32, 0, 0, 0, 0]
+    return KIND_UPDATE, target & 0xFF, data
+
+
+def start_message(arm, chip, cfrac, sub_phase, carr_phase, w_carr, w_code, w_sub, code_len, epochs):
+    packed = ((epochs - 1) << 28) | ((code_len - 1) << 14) | chip
+    data = [w_carr & MASK32, (arm - ARM_LEAD) & MASK32, w_code & MASK32, w_sub & MASK32, packed,
+            cfrac, sub_phase, carr_phase]
+    return KIND_START, 0, data
+
+
+def stop_message(arm):
+    return KIND_STOP, 0, [0, (arm - ARM_LEAD) & MASK32, 0, 0, 0, 0, 0, 0]
+
+
+def raw_words(frame):
+    """Frame as the channel itself emits it, before the read-out adds type, channel and counts."""
+    head = ((frame['index'] & 0xFF) << 8) | (0x20 if frame['overrun'] else 0)
+    if frame['type'] == 'dump':
+        return ['D', head, frame['count'] & MASK32, 0] + [a & 0x0FFF_FFFF for a in frame['acc']]
+    return ['T', head, 0, (frame['chip'] & 0x3FFF) << 16, frame['cfrac'] & MASK32,
+            frame['sub_phase'] & MASK32, frame['sub_cycles'] & MASK32,
+            frame['carr_phase'] & MASK32, frame['carr_cycles'] & MASK32]
+
+
+def random_start(rng, arm):
+    code_len = int(rng.integers(300, 1100))
+    w_code = int(round(10.23e6 / 120e6 * 2**32 * (1 + rng.uniform(-3e-3, 3e-3))))
+    return dict(arm=arm, chip=int(rng.integers(0, code_len)), cfrac=int(rng.integers(0, 2**32)),
+                sub_phase=int(rng.integers(0, 2**32)), carr_phase=int(rng.integers(0, 2**32)),
+                w_carr=int(rng.integers(-2**31, 2**31)), w_code=w_code,
+                w_sub=int(rng.integers(-2**31, 2**31)), code_len=code_len,
+                epochs=int(rng.choice([1, 1, 2, 3])))
+
+
+class Schedule:
+    """Runs the model block by block and plans messages from the dumps it sees."""
+
+    def __init__(self, rng, codes, ci, cq, tic_period):
+        self.rng = rng
+        self.model = Channel(codes)
+        self.ci, self.cq = ci, cq
+        self.tic_period = tic_period
+        self.position = 0
+        self.frames = []
+        self.messages = {}           # slot -> (word, data)
+        self.actions = []            # (commit slot, method, kwargs)
+        self.notes = []
+
+    # The channel registers the strobe and takes the message in the next
+    # cycle, so a message is presented one sample before its commit.
+    def post(self, commit, message, method, kwargs, note):
+        if commit - 1 < self.position or commit - 1 in self.messages:
+            return False
+        self.messages[commit - 1] = message
+        self.actions.append((commit, method, kwargs))
+        self.notes.append(f'{note} committed at {commit}')
+        return True
+
+    def advance(self, until):
+        while self.position < until:
+            pending = [commit + 1 for commit, _, _ in self.actions if commit + 1 > self.position]
+            stop = min([until, self.position + BLOCK] + pending)
+            block = self.model.run(self.ci[self.position:stop], self.cq[self.position:stop],
+                                   self.position, self.tic_period)
+            self.position = stop
+            for commit, method, kwargs in self.actions:
+                if commit + 1 == stop:
+                    getattr(self.model, method)(**kwargs)
+            self.frames += block
+            yield block
+
+
+def build(seed, total, tic_period, rng_codes):
+    rng = np.random.default_rng(seed)
+    codes = rng_codes.integers(0, 2, size=(4, CODE_CHIPS), dtype=np.uint8)
+    ci = rng_codes.integers(0, 16, size=total, dtype=np.uint8)
+    cq = rng_codes.integers(0, 16, size=total, dtype=np.uint8)
+    plan = Schedule(rng, codes, ci, cq, tic_period)
+
+    # first run, restart on a dump boundary, stop on a boundary, start from idle
+    first = random_start(rng, 3000)
+    plan.post(100, start_message(**first), 'start', first, 'start armed at 3000')
+    phase = 'first'
+    specials = {'bypass': False, 'late': False}
+    restart_at = stop_at = None
+
+    for block in plan.advance(total):
+        model = plan.model
+        for frame in block:
+            if frame['type'] != 'dump':
+                continue
+            # normal loop traffic: target k+2, committed a while after dump k
+            if rng.random() < 0.85 and model.running:
+                commit = frame['count'] + int(rng.integers(BLOCK + 20, 900))
+                dtheta = int(rng.choice([0, 0, 0, 1 << 31, int(rng.integers(0, 2**32))]))
+                kwargs = dict(target=(frame['index'] + 2) & 0xFF,
+                              w_carr=int(rng.integers(-2**31, 2**31)),
+                              w_code=int(model.w_code + rng.integers(-2**20, 2**20)) & MASK32,
+                              w_sub=int(rng.integers(-2**31, 2**31)), dtheta=dtheta)
+                plan.post(commit, update_message(**kwargs), 'update', kwargs,
+                          f'update for dump {kwargs["target"]}')
+
+        if phase == 'stopped' and plan.position > stop_at + 5000:
+            third = random_start(rng, plan.position + 4000)
+            if plan.post(plan.position + 60, start_message(**third), 'start', third,
+                         f'start from idle armed at {third["arm"]}'):
+                phase = 'third'
+        if not model.running or model.position is None:
+            continue
+        upcoming = model.next_dump()
+        if upcoming is None or upcoming - plan.position < 400:
+            continue
+        index_after = (model.index + 1) & 0xFF
+        if phase == 'first' and model.index >= 6 and not specials['bypass']:
+            # committed on the last sample of the dump that ends before the target
+            kwargs = dict(target=index_after, w_carr=int(rng.integers(-2**31, 2**31)),
+                          w_code=model.w_code, w_sub=int(rng.integers(-2**31, 2**31)), dtheta=1 << 31)
+            specials['bypass'] = plan.post(upcoming - 1, update_message(**kwargs), 'update', kwargs,
+                                           'update on the last sample before its boundary')
+        elif phase == 'first' and model.index >= 9 and not specials['late']:
+            kwargs = dict(target=index_after, w_carr=1, w_code=model.w_code, w_sub=1, dtheta=0)
+            specials['late'] = plan.post(upcoming, update_message(**kwargs), 'update', kwargs,
+                                         'update one sample late')
+        elif phase == 'first' and model.index >= 12:
+            restart_at = upcoming
+            second = random_start(rng, restart_at)
+            if plan.post(plan.position + 50, start_message(**second), 'start', second,
+                         f'restart armed on the boundary {restart_at}'):
+                phase = 'second'
+        elif phase == 'second' and plan.position > restart_at and model.index >= 8:
+            stop_at = upcoming
+            if plan.post(plan.position + 50, stop_message(stop_at), 'stop', dict(arm=stop_at),
+                         f'stop armed on the boundary {stop_at}'):
+                phase = 'stopped'
+    return codes, ci, cq, plan
+
+
+def choose_tic_period(frames, rng):
+    """A period that puts a TIC on a dump boundary or on the last sample of a dump."""
+    counts = [f['count'] for f in frames if f['type'] == 'dump']
+    for count in rng.permutation(counts):
+        for target in (int(count), int(count) - 1):
+            divisors = [d for d in range(6000, 30000) if target % d == 0]
+            if divisors:
+                return int(rng.choice(divisors)), target
+    return 20000, None
+
+
+def write_case(folder, seed, total):
+    folder.mkdir(parents=True, exist_ok=True)
+    rng = np.random.default_rng(seed + 1000)
+
+    # a dry run fixes the dump boundaries, then the TIC period is chosen to meet one
+    _, _, _, dry = build(seed, total, 1 << 40, np.random.default_rng(seed))
+    tic_period, aligned = choose_tic_period(dry.frames, rng)
+    codes, ci, cq, plan = build(seed, total, tic_period, np.random.default_rng(seed))
+
+    nibbles = codes[0] | (codes[1] << 1) | (codes[2] << 2) | (codes[3] << 3)
+    (folder / 'codes.hex').write_text(''.join(f'{int(v):x}\n' for v in nibbles))
+    (folder / 'samples.hex').write_text(''.join(f'{int(i) | (int(q) << 4):02x}\n'
+                                                for i, q in zip(ci, cq)))
+    (folder / 'messages.txt').write_text(''.join(
+        f'{slot} {kind} {target:02x} ' + ' '.join(f'{word:08x}' for word in data) + '\n'
+        for slot, (kind, target, data) in sorted(plan.messages.items())))
+    # no hold between a message and its commit
+    holds = rng.random(total) < 0.002
+    holds[[slot + 1 for slot in plan.messages if slot + 1 < total]] = False
+    lengths = rng.integers(1, 6, size=total)
+    (folder / 'holds.txt').write_text(''.join(f'{slot} {int(lengths[slot])}\n'
+                                              for slot in np.flatnonzero(holds)))
+    (folder / 'config.txt').write_text(f'{total} {tic_period}\n')
+    expected = [raw_words(f) for f in plan.frames]
+    (folder / 'expected.txt').write_text(''.join(
+        ' '.join([w[0]] + [f'{v:08x}' for v in w[1:]]) + '\n' for w in expected))
+    notes = plan.notes + [f'TIC period {tic_period}, aligned with count {aligned}',
+                          f'{sum(w[0] == "D" for w in expected)} dumps, '
+                          f'{sum(w[0] == "T" for w in expected)} TICs, '
+                          f'{sum(f.get("overrun", False) for f in plan.frames)} frames flag an overrun']
+    (folder / 'notes.txt').write_text('\n'.join(notes) + '\n')
+    return notes
+
+
+def check(folder):
+    total = int((folder / 'config.txt').read_text().split()[0])
+    expected = [line for line in (folder / 'expected.txt').read_text().split('\n') if line]
+    observed = []
+    for line in (folder / 'frames.txt').read_text().split('\n'):
+        if not line:
+            continue
+        kind, slot, *words = line.split()
+        # the model stops at the last sample; a dump needs its boundary inside
+        if int(slot) < (total if kind == 'T' else total - 1):
+            observed.append(' '.join([kind] + words))
+    for number, (want, got) in enumerate(zip(expected, observed)):
+        if want != got:
+            print(f'frame {number} differs\n  model: {want}\n  rtl:   {got}')
+            return False
+    if len(expected) != len(observed):
+        print(f'{len(expected)} frames expected, {len(observed)} seen')
+        return False
+    if not expected:
+        print('no frames to compare')
+        return False
+    dumps = sum(line.startswith('D') for line in expected)
+    print(f'{len(expected)} frames equal ({dumps} dumps, {len(expected) - dumps} TICs)')
+    return True
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument('action', choices=['make', 'check'])
+    parser.add_argument('folder', type=pathlib.Path)
+    parser.add_argument('--seed', type=int, default=1)
+    parser.add_argument('--samples', type=int, default=400_000)
+    args = parser.parse_args()
+    if args.action == 'make':
+        for note in write_case(args.folder, args.seed, args.samples):
+            print(note)
+        return 0
+    return 0 if check(args.folder) else 1
+
+
+if __name__ == '__main__':
+    sys.exit(main())

@@ -1,0 +1,77 @@
+#!/bin/bash
+# Channel checks against model/channel.py: one channel on its own, then the whole array.
+# usage: tests/unit/channel/run.sh [BUILD_FOLDER]
+set -euo pipefail
+
+ROOT=$(cd "$(dirname "$0")/../../.." && pwd)
+BUILD=${1:-$(mktemp -d)}
+HERE=$ROOT/tests/unit/channel
+RTL=$ROOT/rtl
+mkdir -p "$BUILD"
+
+ARRAY_SOURCES=()
+for unit in chorus_pkg reset_sync sync_bit fanout code_ram channel update_xing code_writer \
+            dump_readout async_fifo channel_array; do
+    ARRAY_SOURCES+=("$RTL/$unit.sv")
+done
+
+failed=0
+passed=0
+
+# DUAL-CLOCK FIFO
+verilator --binary --timing --timescale 1ns/1ps -O2 -Wno-fatal --top-module tb_fifo -Mdir "$BUILD/fifo_obj" \
+    "$RTL/reset_sync.sv" "$RTL/sync_bit.sv" "$RTL/async_fifo.sv" "$HERE/tb_fifo.sv" > "$BUILD/fifo_build.log" 2>&1
+if "$BUILD/fifo_obj/Vtb_fifo" > "$BUILD/fifo.log" 2>&1 && grep -q "^1 passed, 0 failed" "$BUILD/fifo.log"; then
+    passed=$((passed + 1))
+else
+    echo "fifo FAILED"
+    failed=$((failed + 1))
+fi
+
+# ONE CHANNEL
+verilator --binary --timing --timescale 1ns/1ps -O2 -Wno-fatal --top-module tb_channel -Mdir "$BUILD/channel_obj" \
+    "$RTL/chorus_pkg.sv" "$RTL/code_ram.sv" "$RTL/channel.sv" "$HERE/tb_channel.sv" > "$BUILD/channel_build.log" 2>&1
+for seed in 1 2 3; do
+    case_folder=$BUILD/channel_case_$seed
+    python3 "$HERE/channel_case.py" make "$case_folder" --seed $seed > /dev/null
+    "$BUILD/channel_obj/Vtb_channel" +case="$case_folder" > "$case_folder/sim.log"
+    if ! grep -q "Error" "$case_folder/sim.log" && python3 "$HERE/channel_case.py" check "$case_folder"; then
+        passed=$((passed + 1))
+    else
+        echo "channel seed $seed FAILED"
+        failed=$((failed + 1))
+    fi
+done
+
+# ARRAY
+verilator --binary --timing --timescale 1ns/1ps -O2 -Wno-fatal --top-module tb_array -Mdir "$BUILD/array_obj" \
+    "${ARRAY_SOURCES[@]}" "$HERE/tb_array.sv" > "$BUILD/array_build.log" 2>&1
+for seed in 1 2; do
+    # the second case starts the count below 2^32, so it wraps the channels' 32-bit compare
+    case_folder=$BUILD/array_case_$seed
+    wrap=$([ "$seed" -eq 2 ] && echo --wrap || true)
+    python3 "$HERE/array_case.py" make "$case_folder" --seed $seed $wrap > /dev/null
+    "$BUILD/array_obj/Vtb_array" +case="$case_folder" > "$case_folder/sim.log"
+    if ! grep -q "Error" "$case_folder/sim.log" && python3 "$HERE/array_case.py" check "$case_folder"; then
+        passed=$((passed + 1))
+    else
+        echo "array seed $seed FAILED"
+        failed=$((failed + 1))
+    fi
+done
+
+# LONE RESETS IN MID-TRAFFIC, WITH THE BUFFER LOADED
+for reset in sys62 smp; do
+    case_folder=$BUILD/array_reset_$reset
+    python3 "$HERE/array_case.py" make "$case_folder" --seed 3 > /dev/null
+    "$BUILD/array_obj/Vtb_array" +case="$case_folder" +${reset}_reset=200000 > "$case_folder/sim.log"
+    if ! grep -q "Error" "$case_folder/sim.log" && python3 "$HERE/array_case.py" check "$case_folder"; then
+        passed=$((passed + 1))
+    else
+        echo "array with a lone $reset reset FAILED"
+        failed=$((failed + 1))
+    fi
+done
+
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]

@@ -1,0 +1,232 @@
+`timescale 1ns / 1ps
+
+// The channel array with codes written over the register bus, messages over the clk_sys62 handshake
+// and the dump buffer read with random stalls; the stream goes to stream.txt.
+module tb_array;
+
+  import chorus_pkg::*;
+
+  localparam int EXTRA   = 40;
+  localparam int WATCHED [3] = '{0, 9, 23};
+
+  // CLOCKS
+  logic clk_smp = 1'b0;
+  logic clk_sys62 = 1'b0;
+  always #4.1667 clk_smp = ~clk_smp;
+  always #8.0 clk_sys62 = ~clk_sys62;
+
+  // DEVICE UNDER TEST
+  logic        rst_smp = 1'b1, rst_sys62 = 1'b1;
+  logic [3:0]  smp_i = '0, smp_q = '0;
+  logic        smp_tic = 1'b0, smp_hold = 1'b0;
+  logic [47:0] smp_count = '0;
+  upd_msg_t    upd_msg;
+  logic        upd_valid = 1'b0, upd_ready;
+  logic        bus_sel = 1'b0, bus_we = 1'b0, bus_ack;
+  logic [23:0] bus_addr = '0;
+  logic [31:0] bus_wdata = '0, bus_rdata;
+  logic [31:0] dbuf_data;
+  logic        dbuf_valid, dbuf_ready = 1'b0;
+
+  channel_array dut (.*);
+
+  // CASE
+  string folder;
+  int    total, tic_period, hold_first, hold_last;
+  longint count_offset;
+  int    sys62_reset_at = -1, smp_reset_at = -1;   // slots of lone resets, -1 for none
+  logic [7:0] samples [$];
+
+  initial begin
+    int file, value;
+    if (!$value$plusargs("case=%s", folder)) $fatal(1, "no +case=FOLDER");
+    file = $fopen({folder, "/config.txt"}, "r");
+    void'($fscanf(file, "%d %d %d %d %d", total, tic_period, hold_first, hold_last, count_offset));
+    $fclose(file);
+    file = $fopen({folder, "/samples.hex"}, "r");
+    while ($fscanf(file, "%h", value) == 1) samples.push_back(8'(value));
+    $fclose(file);
+    upd_msg = '0;
+    void'($value$plusargs("sys62_reset=%d", sys62_reset_at));
+    void'($value$plusargs("smp_reset=%d", smp_reset_at));
+  end
+
+  // HOST SIDE: CODES, THEN MESSAGES WHEN THE SAMPLE COUNT PASSES THEIR SEND COUNT
+  int  current_slot = -1;
+  bit  codes_loaded = 1'b0;
+
+  initial begin
+    int file, send, address, fields [14];
+    logic [31:0] data;
+    repeat (10) @(negedge clk_sys62);
+    rst_sys62 = 1'b0;
+    repeat (4) @(negedge clk_sys62);
+
+    // every code word is acknowledged 8 cycles after its select
+    file = $fopen({folder, "/code_writes.txt"}, "r");
+    while ($fscanf(file, "%h %h", address, data) == 2) begin
+      int waited;
+      @(negedge clk_sys62);
+      bus_sel   = 1'b1;
+      bus_we    = 1'b1;
+      bus_addr  = 24'(address);
+      bus_wdata = data;
+      @(negedge clk_sys62);
+      bus_sel = 1'b0;
+      waited  = 1;
+      while (!bus_ack) begin
+        @(negedge clk_sys62);
+        waited = waited + 1;
+      end
+      if (waited > 8) $error("code write acknowledged after %0d cycles", waited);
+    end
+    $fclose(file);
+
+    // a read of the code range acknowledges with zero
+    @(negedge clk_sys62);
+    bus_sel = 1'b1;
+    bus_we  = 1'b0;
+    @(negedge clk_sys62);
+    bus_sel = 1'b0;
+    if (!bus_ack || bus_rdata != 0) $error("code range read not acknowledged with zero");
+    codes_loaded = 1'b1;
+
+    file = $fopen({folder, "/messages.txt"}, "r");
+    while ($fscanf(file, "%d %h %h %h %h %h %h %h %h %h %h %h %h %h %h", send, fields[0], fields[1],
+                   fields[2], fields[3], fields[4], fields[5], fields[6], fields[7], fields[8],
+                   fields[9], fields[10], fields[11], fields[12], fields[13]) == 15) begin
+      while (current_slot < send) @(negedge clk_sys62);
+      @(negedge clk_sys62);
+      upd_msg.kind       = 2'(fields[0]);
+      upd_msg.channel    = 5'(fields[1]);
+      upd_msg.target     = 8'(fields[2]);
+      upd_msg.arm        = 48'(fields[3]);
+      upd_msg.chip       = 14'(fields[4]);
+      upd_msg.cfrac      = fields[5];
+      upd_msg.sub_phase  = fields[6];
+      upd_msg.carr_phase = fields[7];
+      upd_msg.w_carr     = fields[8];
+      upd_msg.w_code     = fields[9];
+      upd_msg.w_sub      = fields[10];
+      upd_msg.code_len   = 15'(fields[11]);
+      upd_msg.epochs     = 4'(fields[12]);
+      upd_msg.dtheta     = fields[13];
+      upd_valid = 1'b1;
+      while (!upd_ready) @(negedge clk_sys62);
+      if (smp_resetting) $error("update accepted while the sample domain is in reset");
+      @(negedge clk_sys62);
+      upd_valid = 1'b0;
+    end
+    $fclose(file);
+  end
+
+  // SAMPLE SIDE
+  // A lone sample-domain reset lasts 16 cycles; the count then restarts at 0
+  // and the run goes on to the end of the case.
+  int next_slot = 0;
+  int phase = 0;
+  int drain = 0;
+  int smp_reset_left = 0;
+  bit smp_resetting = 1'b0;
+  bit smp_reset_done = 1'b0;
+
+  always @(negedge clk_smp) begin
+    logic [7:0] sample;
+    if (!codes_loaded) begin
+      rst_smp <= 1'b1;
+    end else if (smp_reset_left > 0) begin
+      smp_reset_left = smp_reset_left - 1;
+      if (smp_reset_left == 0) begin
+        rst_smp <= 1'b0;
+        smp_resetting = 1'b0;
+        next_slot = 0;
+      end
+    end else if (rst_smp) begin
+      rst_smp <= 1'b0;
+    end else if (!smp_reset_done && smp_reset_at >= 0 && next_slot == smp_reset_at) begin
+      rst_smp <= 1'b1;
+      smp_resetting = 1'b1;
+      smp_reset_done = 1'b1;
+      smp_reset_left = 16;
+      $fwrite(commit_file_handle(), "reset smp %0d\n", next_slot);
+    end else if (next_slot < total + EXTRA) begin
+      phase = phase + 1;
+      sample    = next_slot < samples.size() ? samples[next_slot] : 8'h00;
+      smp_i     = sample[3:0];
+      smp_q     = sample[7:4];
+      smp_count = 48'(count_offset + longint'(next_slot));
+      smp_tic   = (count_offset + longint'(next_slot)) % longint'(tic_period) == 0;
+      smp_hold  = next_slot >= hold_first && next_slot < hold_last && phase % 3 == 0;
+      if (!smp_hold) begin
+        current_slot = next_slot;
+        next_slot = next_slot + 1;
+      end
+    end else begin
+      smp_hold = 1'b1;
+    end
+  end
+
+  // COMMIT LOG
+  // The slot is the last sample processed before the message took effect.
+  int commit_file = 0;
+
+  function automatic int commit_file_handle();
+    if (commit_file == 0) commit_file = $fopen({folder, "/commits.txt"}, "w");
+    return commit_file;
+  endfunction
+
+  // LONE CLK_SYS62 RESET
+  bit sys62_reset_done = 1'b0;
+
+  always @(negedge clk_sys62) begin
+    if (!sys62_reset_done && sys62_reset_at >= 0 && current_slot >= sys62_reset_at) begin
+      sys62_reset_done = 1'b1;
+      $fwrite(commit_file_handle(), "reset sys62 %0d\n", current_slot);
+      rst_sys62 = 1'b1;
+      repeat (16) @(negedge clk_sys62);
+      rst_sys62 = 1'b0;
+    end
+  end
+
+  for (genvar w = 0; w < 3; w++) begin : watch
+    always @(posedge clk_smp) begin
+      if (dut.channels[WATCHED[w]].tracker.addressed) begin
+        $fwrite(commit_file_handle(), "%0d %08x %0d %08x\n", WATCHED[w],
+                dut.channels[WATCHED[w]].tracker.sample_valid
+                    ? dut.channels[WATCHED[w]].tracker.sample_count
+                    : dut.channels[WATCHED[w]].tracker.sample_count - 32'd1,
+                dut.channels[WATCHED[w]].tracker.message_kind,
+                dut.channels[WATCHED[w]].tracker.message_data[0]);
+      end
+    end
+  end
+
+  // DUMP BUFFER READER
+  int stream_file;
+  int random_state = 7;
+  int quiet = 0;
+
+  initial stream_file = 0;
+
+  always @(negedge clk_sys62) begin
+    if (stream_file == 0) stream_file = $fopen({folder, "/stream.txt"}, "w");
+    random_state = random_state * 1103515245 + 12345;
+    dbuf_ready = ((random_state >>> 16) & 7) < 5;
+    // the reader pauses ahead of a lone reset, so the buffer is loaded when it hits
+    if ((sys62_reset_at >= 0 && !sys62_reset_done && current_slot > sys62_reset_at - 25000)
+        || (smp_reset_at >= 0 && !smp_reset_done && current_slot > smp_reset_at - 25000))
+      dbuf_ready = 1'b0;
+    if (dbuf_valid && dbuf_ready) begin
+      $fwrite(stream_file, "%08x\n", dbuf_data);
+      quiet = 0;
+    end else begin
+      quiet = quiet + 1;
+    end
+    if (next_slot >= total + EXTRA && quiet > 4000) begin
+      $fclose(stream_file);
+      if (commit_file != 0) $fclose(commit_file);
+      $finish;
+    end
+  end
+
+endmodule

@@ -1,0 +1,182 @@
+`timescale 1ns / 1ps
+
+// One channel driven sample by sample from a case folder; every frame read out goes to frames.txt.
+module tb_channel;
+
+  localparam int CHANNEL = 3;
+  localparam int EXTRA   = 12;    // samples past the end so the last events leave the pipeline
+
+  // CLOCKS
+  logic clk_smp = 1'b0;
+  logic clk_sys62 = 1'b0;
+  always #4.167 clk_smp = ~clk_smp;
+  always #8.0 clk_sys62 = ~clk_sys62;
+
+  // DEVICE UNDER TEST
+  logic        rst_smp = 1'b1;
+  logic [3:0]  sample_i = '0, sample_q = '0;
+  logic        sample_tic = 1'b0;
+  logic [7:0]  sample_valid = '0;
+  logic [31:0] sample_count = '0;
+  logic        message_strobe = 1'b0;
+  logic [4:0]  message_channel = 5'(CHANNEL);
+  logic [1:0]  message_kind = '0;
+  logic [7:0]  message_target = '0;
+  logic [7:0][31:0] message_data = '0;
+  logic        read_start = 1'b0, read_tic = 1'b0;
+  logic [31:0] read_word;
+  logic        dump_event, tic_event;
+  logic        code_write = 1'b0;
+  logic [13:0] code_address = '0;
+  logic [3:0]  code_data = '0;
+
+  channel #(.CHANNEL(CHANNEL)) dut (.*);
+
+  // CASE FILES
+  string       folder;
+  int          total, tic_period;
+  logic [3:0]  codes [16384];
+  logic [7:0]  samples [$];
+  logic [265:0] messages [int];   // slot -> {kind, target, data}
+  int          holds [int];       // slot -> held cycles before it
+
+  task automatic load_case();
+    int file, slot, kind, target, value, count;
+    logic [7:0][31:0] data;
+    if (!$value$plusargs("case=%s", folder)) $fatal(1, "no +case=FOLDER");
+    file = $fopen({folder, "/config.txt"}, "r");
+    if (file == 0) $fatal(1, "cannot open %s/config.txt", folder);
+    void'($fscanf(file, "%d %d", total, tic_period));
+    $fclose(file);
+    $readmemh({folder, "/codes.hex"}, codes);
+    file = $fopen({folder, "/samples.hex"}, "r");
+    while ($fscanf(file, "%h", value) == 1) samples.push_back(8'(value));
+    $fclose(file);
+    if (samples.size() < total) $fatal(1, "samples.hex holds %0d samples", samples.size());
+    file = $fopen({folder, "/messages.txt"}, "r");
+    while ($fscanf(file, "%d %d %h %h %h %h %h %h %h %h %h", slot, kind, target, data[0], data[1],
+                   data[2], data[3], data[4], data[5], data[6], data[7]) == 11)
+      messages[slot] = {2'(kind), 8'(target), data};
+    $fclose(file);
+    file = $fopen({folder, "/holds.txt"}, "r");
+    while ($fscanf(file, "%d %d", slot, count) == 2) holds[slot] = count;
+    $fclose(file);
+  endtask
+
+  // SAMPLE DRIVER
+  int  driven_slot = -1;    // slot presented in the cycle now ending, -1 when held
+  int  next_slot = 0;
+  int  held_left = -1;
+  bit  loaded = 1'b0;
+  int  drain = 0;
+
+  task automatic present(int slot, bit valid);
+    logic [7:0] byte_value;
+    byte_value   = slot < samples.size() ? samples[slot] : 8'h00;
+    sample_i     = byte_value[3:0];
+    sample_q     = byte_value[7:4];
+    sample_count = 32'(slot);
+    sample_tic   = (slot % tic_period) == 0;
+    sample_valid = {8{valid}};
+    message_strobe = 1'b0;
+    if (valid && messages.exists(slot)) begin
+      message_strobe = 1'b1;
+      {message_kind, message_target, message_data} = messages[slot];
+    end
+    driven_slot = valid ? slot : -1;
+  endtask
+
+  initial begin
+    load_case();
+    output_file = $fopen({folder, "/frames.txt"}, "w");
+
+    for (int address = 0; address < 16384; address++) begin
+      @(negedge clk_sys62);
+      code_write   = 1'b1;
+      code_address = 14'(address);
+      code_data    = codes[address];
+    end
+    @(negedge clk_sys62);
+    code_write = 1'b0;
+
+    repeat (4) @(negedge clk_smp);
+    rst_smp = 1'b0;
+    repeat (4) @(negedge clk_smp);
+    loaded = 1'b1;
+  end
+
+  // READ-OUT
+  // Events wait in a queue; a frame is read 19 or 8 words long, the first
+  // word two cycles after the start.
+  typedef struct {
+    bit tic;
+    int slot;
+  } event_t;
+
+  event_t pending [$];
+  int     output_file;
+  int     cycle = 0;
+  int     start_cycle = -100;
+  bit     reading = 1'b0;
+  event_t current;
+  logic [31:0] words [19];
+
+  function automatic int frame_length(bit tic);
+    return tic ? 8 : 19;
+  endfunction
+
+  always @(negedge clk_smp) begin
+    int offset;
+    if (loaded) begin
+      cycle = cycle + 1;
+      read_start = 1'b0;
+
+      // The event belongs to the sample that stage 7 held, seven slots behind
+      // the one presented in the cycle that raised it.
+      if (tic_event) pending.push_back('{1'b1, driven_slot - 7});
+      if (dump_event) pending.push_back('{1'b0, driven_slot - 7});
+
+      if (read_word != 0 && !reading)
+        $error("read word %08x outside a frame", read_word);
+
+      if (reading) begin
+        offset = cycle - start_cycle - 2;
+        if (offset >= 0 && offset < frame_length(current.tic)) words[offset] = read_word;
+        if (offset == frame_length(current.tic) - 1) begin
+          $fwrite(output_file, "%s %0d", current.tic ? "T" : "D", current.slot);
+          for (int k = 0; k < frame_length(current.tic); k++) $fwrite(output_file, " %08x", words[k]);
+          $fwrite(output_file, "\n");
+          reading = 1'b0;
+        end
+      end else if (pending.size() > 0 && cycle > start_cycle + 21) begin
+        current     = pending.pop_front();
+        read_start  = 1'b1;
+        read_tic    = current.tic;
+        start_cycle = cycle;
+        reading     = 1'b1;
+      end
+
+      // next sample, or a held cycle in front of it
+      if (next_slot < total + EXTRA) begin
+        if (held_left < 0) held_left = holds.exists(next_slot) ? holds[next_slot] : 0;
+        if (held_left > 0) begin
+          held_left = held_left - 1;
+          present(next_slot, 1'b0);
+        end else begin
+          present(next_slot, 1'b1);
+          next_slot = next_slot + 1;
+          held_left = -1;
+        end
+      end else begin
+        present(total + EXTRA, 1'b0);
+        drain = drain + 1;
+        if (drain > 300) begin
+          if (pending.size() != 0 || reading) $error("read-out still busy at the end");
+          $fclose(output_file);
+          $finish;
+        end
+      end
+    end
+  end
+
+endmodule
