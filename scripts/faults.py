@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Planted faults: draw rows into the committed table, then check that every row is caught."""
 import argparse
+import os
 import csv
 import pathlib
 import random
@@ -8,19 +9,20 @@ import re
 import shutil
 import subprocess
 import sys
+from concurrent.futures import ThreadPoolExecutor
 
 TABLE = pathlib.Path("tests/faults/faults.csv")
 FIELDS = ["id", "file", "line", "operator", "original", "mutated", "seed"]
 
-RTL_FILES = ["rtl/channel.sv", "rtl/loop_engine.sv", "rtl/capture.sv", "rtl/qspi_target.sv",
-             "rtl/meas_queue.sv", "rtl/dump_readout.sv", "rtl/update_xing.sv"]
+RTL_FILES = ["rtl/channel.sv", "rtl/loop_sequencer.sv", "rtl/capture.sv", "rtl/qspi_target.sv",
+             "rtl/meas_queue.sv", "rtl/dump_readout.sv"]
 CONSTRAINT_FILES = ["constraints/timing.lpf", "constraints/pins.lpf"]
 
 # Catchers run on the faulty copy, in order; the fault is caught when one fails.
 CATCHERS = [
     "python3 scripts/check_pins.py --top rtl/chorus_top.sv",
     "python3 scripts/check_timing.py",
-    "bash tests/tb/run_all.sh --quick",
+    "bash tests/tb/run_all.sh",
 ]
 
 
@@ -137,47 +139,48 @@ def copy_tree(destination):
             shutil.copy2(source, target)
 
 
+def evaluate(row, build):
+    path = pathlib.Path(row["file"])
+    lines = path.read_text().splitlines(keepends=True) if path.exists() else []
+    matches = [i for i, line in enumerate(lines) if line.rstrip("\n") == row["original"]]
+    if not matches:
+        return "retired", "line gone"
+    index = min(matches, key=lambda i: abs(i + 1 - int(row["line"])))
+    tree = build / f"fault{row['id']}"
+    copy_tree(tree)
+    lines[index] = row["mutated"] + "\n"
+    (tree / row["file"]).write_text("".join(lines))
+    if row["file"].endswith(".sv"):
+        lint = subprocess.run("make -s lint", shell=True, cwd=tree, capture_output=True, text=True)
+        if lint.returncode != 0 and "%Error" in lint.stderr + lint.stdout:
+            return "retired", "does not build"
+    for command in CATCHERS:
+        result = subprocess.run(command, shell=True, cwd=tree, capture_output=True, text=True,
+                                env={**os.environ, "TB_WORK": str(tree / "build" / "tb"), "TB_JOBS_CASES": "4"})
+        (tree / "catcher.log").open("a").write(f"$ {command}\n{result.stdout}{result.stderr}\n")
+        if result.returncode != 0:
+            return "caught", command
+    return "escaped", ""
+
+
 def run(args):
     rows = read_table()
     if not rows:
         sys.exit("faults: the table is empty")
     build = pathlib.Path(args.build).resolve()
-    escaped, caught, retired = [], [], []
-    for row in rows:
-        path = pathlib.Path(row["file"])
-        lines = path.read_text().splitlines(keepends=True) if path.exists() else []
-        matches = [i for i, line in enumerate(lines) if line.rstrip("\n") == row["original"]]
-        if not matches:
-            retired.append((row["id"], "line gone"))
-            continue
-        index = min(matches, key=lambda i: abs(i + 1 - int(row["line"])))
-        tree = build / f"fault{row['id']}"
-        copy_tree(tree)
-        lines[index] = row["mutated"] + "\n"
-        (tree / row["file"]).write_text("".join(lines))
-        if row["file"].endswith(".sv"):
-            lint = subprocess.run("make -s lint", shell=True, cwd=tree, capture_output=True, text=True)
-            if lint.returncode != 0 and "%Error" in lint.stderr + lint.stdout:
-                retired.append((row["id"], "does not build"))
-                continue
-        catcher = None
-        for command in CATCHERS:
-            result = subprocess.run(command, shell=True, cwd=tree, capture_output=True, text=True,
-                                    env={**__import__("os").environ, "BUILD": str(tree / "build" / "tb")})
-            if result.returncode != 0:
-                catcher = command
-                break
-        if catcher:
-            caught.append((row["id"], catcher))
+    with ThreadPoolExecutor(max_workers=3) as pool:
+        outcomes = list(pool.map(lambda row: evaluate(row, build), rows))
+    caught = escaped = 0
+    for row, (outcome, detail) in zip(rows, outcomes):
+        if outcome == "retired":
+            print(f"fault {row['id']}: retired, {detail}")
+        elif outcome == "caught":
+            caught += 1
+            print(f"fault {row['id']} ({row['operator']} in {row['file']}:{row['line']}): caught by {detail}")
         else:
-            escaped.append(row["id"])
-    for fault_id, reason in retired:
-        print(f"fault {fault_id}: retired, {reason}")
-    for fault_id, catcher in caught:
-        print(f"fault {fault_id}: caught by {catcher}")
-    for fault_id in escaped:
-        print(f"fault {fault_id}: ESCAPED")
-    print(f"{len(caught)} passed, {len(escaped)} failed")
+            escaped += 1
+            print(f"fault {row['id']} ({row['operator']} in {row['file']}:{row['line']}): ESCAPED")
+    print(f"{caught} passed, {escaped} failed")
     if escaped or not caught:
         sys.exit(1)
 
