@@ -22,6 +22,7 @@ CONSTRAINT_FILES = ["constraints/timing.lpf", "constraints/pins.lpf"]
 CATCHERS = [
     "python3 scripts/check_pins.py --top rtl/chorus_top.sv",
     "python3 scripts/check_timing.py",
+    "make -s lint",
     "bash tests/tb/run_all.sh",
 ]
 
@@ -150,13 +151,15 @@ def evaluate(row, build):
     copy_tree(tree)
     lines[index] = row["mutated"] + "\n"
     (tree / row["file"]).write_text("".join(lines))
+    environment = {**os.environ, "TB_WORK": str(tree / "build" / "tb"), "TB_JOBS_CASES": "4"}
     if row["file"].endswith(".sv"):
-        lint = subprocess.run("make -s lint", shell=True, cwd=tree, capture_output=True, text=True)
-        if lint.returncode != 0 and "%Error" in lint.stderr + lint.stdout:
+        build_result = subprocess.run("bash tests/tb/build.sh", shell=True, cwd=tree, capture_output=True,
+                                      text=True, env=environment)
+        if build_result.returncode != 0:
             return "retired", "does not build"
     for command in CATCHERS:
         result = subprocess.run(command, shell=True, cwd=tree, capture_output=True, text=True,
-                                env={**os.environ, "TB_WORK": str(tree / "build" / "tb"), "TB_JOBS_CASES": "4"})
+                                env=environment)
         (tree / "catcher.log").open("a").write(f"$ {command}\n{result.stdout}{result.stderr}\n")
         if result.returncode != 0:
             return "caught", command
