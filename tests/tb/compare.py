@@ -312,18 +312,22 @@ def main(argv=None):
                         report.fail(f'markers after the reset: count {first_count} is not a model TIC')
                         continue
                     want = want[counts.index(first_count):]
-                elif key not in plan.get('restart_channels', []):
-                    report.fail(f'{key_name(key)}: {len(got)} records after the reset of a channel not restarted')
-                    show('first', got[0])
-                    continue
                 else:
-                    # the reset stops every channel in the loop engine until its restart
-                    arm = plan['restart_arms'][str(key)]
+                    # The reset stops every channel in the loop engine until its
+                    # restart; a channel still running in the sample domain sends
+                    # its records with lock and sync flags clear.
+                    arm = plan['restart_arms'].get(str(key), 1 << 48)
                     early = [words for words in got if record_count(words) < arm]
-                    if early:
-                        report.fail(f'{key_name(key)}: {len(early)} records between the reset and the restart at {arm}')
-                        print(f'    first {describe(early[0])}')
-                        got = [words for words in got if record_count(words) >= arm]
+                    flagged = [words for words in early if words[0] & 0x1F]
+                    if flagged:
+                        report.fail(f'{key_name(key)}: {len(flagged)} records with lock flags between the reset '
+                                    f'and the restart at {arm}')
+                        print(f'    first {describe(flagged[0])}')
+                    got = [words for words in got if record_count(words) >= arm]
+                    if key not in plan.get('restart_channels', []):
+                        if got:
+                            report.fail(f'{key_name(key)}: {len(got)} records after the reset of a channel not restarted')
+                        continue
                 if report.sequence(f'{key_name(key)} after the reset', got, want):
                     print(f'  {key_name(key)} after the reset: {len(got)} records match')
             for key in plan.get('restart_channels', []):
