@@ -9,13 +9,14 @@ RTL     := $(wildcard rtl/*.sv rtl/ecp5/*.v)
 LPF     := constraints/pins.lpf constraints/timing.lpf
 STAGE   := $(PYTHON) scripts/stage.py
 
-.PHONY: test lint model-test checks tb synth pack faults pnr ooc release clean
+.PHONY: test lint model-test checks tb synth crossings pack faults pnr ooc release clean
 
 # CI
-test: checks lint model-test synth pack tb faults
+test: checks lint model-test synth crossings pack tb faults
 
 checks:
 	$(PYTHON) scripts/check_pins.py --top rtl/chorus_top.sv
+	$(PYTHON) scripts/check_timing.py
 	$(PYTHON) -m pytest -q tests/checks
 
 lint:
@@ -33,6 +34,10 @@ $(BUILD)/synth/chorus_top.json: $(RTL) flow/synth.tcl
 	mkdir -p $(BUILD)/synth
 	$(STAGE) --stamp $(BUILD)/synth/flat.stamp --inputs $(RTL) flow/synth.tcl -- \
 	  "BUILD=$(BUILD)/synth TOP=chorus_top FLATTEN=1 yosys -q -l $(BUILD)/synth/synth.log -c flow/synth.tcl"
+
+crossings: $(BUILD)/synth/chorus_top.json
+	$(PYTHON) scripts/check_crossings.py $< --list > $(BUILD)/synth/crossings.txt || { cat $(BUILD)/synth/crossings.txt; exit 1; }
+	tail -n 6 $(BUILD)/synth/crossings.txt
 
 pack: $(BUILD)/synth/chorus_top.json
 	nextpnr-ecp5 $(DEVICE) --json $< $(foreach f,$(LPF),--lpf $(f)) --pack-only \

@@ -11,9 +11,8 @@ from collections import defaultdict
 # stable in its source domain by a handshake whose own signals pass
 # synchronizers, so it is sampled only long after it settled.
 HELD_DATA = {
-    "capture_cfg.dest_data*": "configuration word mirrored after a toggle handshake",
-    "channels.*message*": "update message held until its toggle is acknowledged",
-    "channels.*pending*": "update message held until its toggle is acknowledged",
+    "capture_cfg.held*": "configuration word held until its toggle handshake completes",
+    "channels.crossing.held*": "update message held until its toggle is acknowledged",
     "host.*": "quad-SPI request and answer registers held across toggle handshakes",
 }
 SYNCHRONIZER = re.compile(r"sync|meta", re.IGNORECASE)
@@ -115,9 +114,12 @@ def main():
         kind = cell["type"]
         if kind == "TRELLIS_FF":
             inputs = ["DI", "CE"] + (["LSR"] if cell["parameters"].get("SRMODE") != "ASYNC" else [])
-        elif kind in ("DP16KD", "TRELLIS_DPR16X4", "MULT18X18D"):
+        elif kind == "TRELLIS_DPR16X4":
+            # the read address is combinational, so only the write side is clocked
+            inputs = [p for p in cell["connections"] if p.startswith(("DI", "WAD", "WRE"))]
+        elif kind in ("DP16KD", "MULT18X18D"):
             inputs = [p for p, d in cell.get("port_directions", {}).items()
-                      if d == "input" and not p.startswith("CLK") and p != "WCK" and not p.startswith("RST")]
+                      if d == "input" and not p.startswith("CLK") and not p.startswith("RST")]
         else:
             continue
         for port in inputs:
@@ -129,11 +131,39 @@ def main():
                     if kind_ == "clock" and source not in (clock, None, "0", "1"):
                         crossings[(names.get(source, str(source)), names.get(clock, str(clock)))].add(register_name(cell_name))
 
+    # SOURCE REGISTERS OF ONE SINK, FOR THE CROSSINGS NOT INTO A SYNCHRONIZER
+    def source_registers(bit, clock, seen):
+        if not isinstance(bit, int) or bit in seen or bit not in driver:
+            return set()
+        seen.add(bit)
+        cell_name, port = driver[bit]
+        cell = module["cells"][cell_name]
+        if cell["type"] in COMBINATIONAL or cell["type"] == "TRELLIS_DPR16X4":
+            found = set()
+            for in_port, bits in cell["connections"].items():
+                if cell.get("port_directions", {}).get(in_port) == "input" and in_port != "WCK":
+                    for in_bit in bits:
+                        found |= source_registers(in_bit, clock, seen)
+            return found
+        source_clock = clock_of(cell, port)
+        return {register_name(cell_name)} if source_clock not in (clock, None, "0", "1") else set()
+
+    def held_source(dest_register):
+        cells = [c for c in module["cells"] if register_name(c) == dest_register]
+        found = set()
+        for cell_name in cells:
+            cell = module["cells"][cell_name]
+            clock = clock_of(cell, "DI")
+            for port in ("DI", "CE"):
+                for bit in cell["connections"].get(port, []):
+                    found |= source_registers(bit, clock, set())
+        return found and all(any(fnmatch.fnmatch(r, p) for p in HELD_DATA) for r in found), found
+
     # CLASSIFY
     failures, lines = 0, []
     for (source, dest), registers in sorted(crossings.items()):
         synchronized = {r for r in registers if SYNCHRONIZER.search(r.split(".")[-1] if "." in r else r)}
-        held = {r for r in registers - synchronized if any(fnmatch.fnmatch(r, p) for p in HELD_DATA)}
+        held = {r for r in registers - synchronized if held_source(r)[0]}
         unchecked = registers - synchronized - held
         failures += len(unchecked)
         lines.append(f"{source} -> {dest}: {len(synchronized)} synchronizer stages, {len(held)} held-data registers, "
@@ -144,7 +174,7 @@ def main():
             for register in sorted(held):
                 lines.append(f"    held  {register}")
         for register in sorted(unchecked):
-            lines.append(f"    UNCHECKED {register}")
+            lines.append(f"    UNCHECKED {register} from {sorted(held_source(register)[1])[:4]}")
     print("\n".join(lines) if lines else "no crossings found")
     if not crossings:
         sys.exit("check_crossings: no crossings at all, the netlist cannot be this design")

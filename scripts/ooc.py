@@ -7,8 +7,10 @@ import subprocess
 import sys
 
 DEVICE = ["--85k", "--package", "CABGA381", "--speed", "8"]
-# unit, frequency in MHz: sample-domain units at 160, clk_sys62 units at 83
-UNITS = [("capture", 160), ("channel", 160), ("channel_array", 160), ("loop_engine", 83), ("host_port", 83)]
+# unit, frequency in MHz: sample-domain units at 160, clk_sys62 units at 83.
+# The capture is timed only in the full image, because its DELAYF and IDDRX1F
+# cells need their pins, which an out-of-context run does not have.
+UNITS = [("channel", 160), ("channel_array", 160), ("loop_engine", 83), ("host_port", 83)]
 
 
 def sources():
