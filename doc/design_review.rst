@@ -25,8 +25,9 @@ First review
        samples apart between runs, so no dump after it matched the model.
      - Detections carry their dwell's start count and the channel starts at
        an armed count. Host starts use the same arming.
-     - Armed host start: top-level testbench, every case (tests/tb). Search
-       hand-off: not yet built, the search bank is open.
+     - Armed host starts compared bit for bit in every top-level case
+       (tests/cases/tb, tests/tb/compare.py), at different clock phases.
+       Search hand-off: not yet built, the search bank is open.
    * - DR-02
      - high
      - With a coherent ADC clock every 1PPS latch saw the same sample-to-tick
@@ -39,25 +40,30 @@ First review
        +1, -1, -1, +1 is zero.
      - Dumps never span a code period; the loop engine synchronizes to each
        pilot's secondary code and wipes it before combining.
-     - Model tests of the candidate-mask rule (tests/model); secondary case
-       tracked to carrier lock in the model (runs/model-loop-figures.md);
-       secondary sequences on every satellite of the testbench cases.
+     - Candidate-mask and pilot-agreement tests
+       (tests/model/test_model_loop.py); 100-chip secondary codes tracked to
+       carrier lock in the loop figures (runs/model-loop-figures.md); the
+       loop-engine bench replays the model's secondary case to carrier lock
+       (tests/unit/loop); secondary codes in ten top-level cases
+       (tests/cases/tb).
    * - DR-04
      - medium
      - Dummy cycles sized for a register read give stale bytes when a snapshot
        read meets a refresh.
      - Snapshot and queue reads come from prefetch FIFOs in the quad-SPI
        domain.
-     - Queue: testbench queue drain under SCLK stalls (tests/tb). Snapshot:
-       not yet built.
+     - Queue: drained under SCLK stalls in tests/cases/tb/host_stalls.json.
+       Snapshot: not yet built.
    * - DR-05
      - medium
      - At 3 kHz Doppler one TIC interval in about 400 s holds two dumps of a
        channel and the next none; a record per TIC drops a prompt.
      - Dump records per dump tagged with their count, TIC records per TIC,
        queue sized for two dumps per channel per epoch.
-     - Doppler-ramp case of the testbench, compared record for record with
-       the model (tests/tb).
+     - Dump boundary on a TIC in tests/model/test_model_engine.py; dumps
+       drifting against TICs in tests/cases/tb/doppler_ramp.json, compared
+       record for record. A case with two dumps in one TIC interval is not
+       yet in the testbench.
    * - DR-06
      - medium
      - After a 3 ms clock stop an unadvanced counter fired a TIC 300 samples
@@ -71,29 +77,30 @@ First review
        and sent stale bytes on; a clk_sys62 reset cleared update toggles.
      - Reset handshake on every crossing, FIFOs emptied on both sides,
        channels ignore updates while the loop engine is in reset.
-     - Lone-reset cases of the testbench, each domain in mid-traffic
-       (tests/tb).
+     - tests/cases/tb/reset_smp.json, reset_sys62.json, reset_sys125.json
+       and reset_qspi.json, each in mid-traffic with an access right after
+       the release.
    * - DR-08
      - medium
      - A reset released on the bursty SCLK decoded the first address byte as
        the command.
      - CS_N high resets the frame logic; the domain reset is released only
        while CS_N is high.
-     - First frame after each quad-SPI reset in the testbench (tests/tb) and
-       the host-port unit bench (tests/unit/host).
+     - tests/cases/tb/reset_qspi.json and the host-port unit bench
+       (tests/unit/host/host_port_tb.sv).
    * - DR-09
      - medium
      - Waiting for the sample clock before releasing the host port left the
        status byte at "in reset" while the front end needed SPI setup.
      - Host side leaves reset on PLL lock alone; the sample domain waits for
        its clock and reports idle.
-     - Power-up case with no ADC clock in the testbench (tests/tb).
+     - tests/cases/tb/power_up.json.
    * - DR-10
      - medium
      - Dump and TIC read-out, about 6,400 LUTs, was in no budget line.
      - Read-out carried in the channel estimate; utilization measured per
        unit.
-     - Per-unit utilization in the full-image run record (runs/).
+     - Per-unit utilization in runs/full-image-pnr.md.
    * - DR-11
      - medium
      - Search accumulators in EBR cap the bank at about 35 hypotheses.
@@ -106,15 +113,17 @@ First review
        subcarrier lock settles a cycle off.
      - Gap timed from the synchronized counter's changes; subcarrier lock
        cleared when the bound is too wide.
-     - Rule in the clock-loss model (model/clockloss.py); RTL not yet built.
+     - Rule in the clock-loss model, tested in
+       tests/model/test_model_clockloss.py; RTL not yet built.
    * - DR-13
      - medium
      - With 8-bit carrier tables a 1 ms dump already needs 31 bits; small
        tables overflow 28 bits past 9.9 ms.
      - Table amplitudes and truncation fixed in the specification; the
        largest per-sample product is 447, so 28 bits hold 300,263 samples.
-     - Full-scale case at the longest code in the model tests (tests/model)
-       and the code-limit case of the testbench (tests/tb).
+     - Full-scale case at the longest code in
+       tests/model/test_model_channel.py and the 16,384-chip case
+       tests/cases/tb/code_limit.json.
 
 Second review
 -------------
@@ -136,8 +145,9 @@ Second review
      - Early and late kept per pilot. The quadrature-subcarrier prompt is
        formed in the loop engine from the two wiped pilot prompts, because a
        quarter-period shift of the eight-phase table is an exact factor of j.
-     - Testbench cases with independent secondary codes on the two pilots
-       (tests/tb); model test of the per-pilot correlators (tests/model).
+     - Top-level cases with independent secondary codes on the two pilots
+       (tests/cases/tb), and the per-pilot accumulators in
+       tests/model/test_model_channel.py.
    * - DR-15
      - high
      - A clock returning at 114 MHz is counted as 120 MHz samples until the
@@ -176,4 +186,5 @@ Second review
      - Every crossing between the two clocks goes through a synchronizer or
        handshake, as for asynchronous clocks, and a check of the routed
        report lists every path between them.
-     - Crossing check on the routed report (scripts/check_crossings.py).
+     - scripts/check_crossings.py on the full netlist in every CI run;
+       routed delays of the crossings are not yet bounded.
