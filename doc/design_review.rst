@@ -1,11 +1,10 @@
 Design review
 =============
 
-The plan was reviewed twice by readers who had only the requirements and the
-plan. Each row is a fault they showed with a concrete case, the fix we made,
-and the test or run that would fail without the fix. Severity is high where
-the fault gives wrong measurements with no flag, medium where it loses data
-or locks up a port.
+The plan has two sets of review findings. Each row is a fault shown with a
+concrete case, the fix we made, and the test or run that would fail without
+the fix. Severity is high where the fault gives wrong measurements with no
+flag, medium where it loses data or locks up a port.
 
 First review
 ------------

@@ -488,3 +488,31 @@ decode and up to four for the slave's acknowledge (80 ns), and two SCLK edges
 to cross back (40 ns), 168 ns in all, which leaves 32 ns. A slower host has
 more time. The status
 byte's bit 0 tells the host whether the word arrived in time.
+
+Test plan for units not yet built
+---------------------------------
+
+These cases go into the top-level testbench with their units. Each is
+compared with the model, which already follows the rules above.
+
+============================================ ===================================================
+Case                                         Pass condition
+============================================ ===================================================
+Clock returns at 114 MHz for 20 us, then     advance equals the true outage in samples, every
+settles at 120 MHz                           channel resumes within its code pull-in range
+Start armed inside a 5 ms stop; a TIC due    the start is cancelled and reported, the next TIC
+inside the stop                              is the first multiple of the period after the
+                                             new count, records continue
+Stop whose outage bound is just above and    subcarrier lock kept only below 16.3 ns; no
+just below a quarter subcarrier period       channel reports lock half a period off
+Stops of 1.5 us, 2.5 us and 10 ms at random  each is detected and marked invalid, receiver
+phases of the monitor window                 time stays within one sample of the reference
+Many resets with random clock phases, ADC    1PPS edge against sample time moves by less than
+clock coherent with the reference            one sample
+Acquisition repeated with different          identical dumps after the armed start
+reference-clock phases
+Full snapshot read back with refreshes       every byte matches, no stale byte
+forced into the read
+Dump epoch placed to cross a TIC, two dumps  every dump record reaches the host
+in one TIC interval
+============================================ ===================================================

@@ -11,15 +11,16 @@ UNITS = [
     (r"loops\.", (220, 60, 60)),
     (r"host\.", (40, 170, 70)),
     (r"sample_capture\.|capture", (230, 160, 20)),
+    (r"^\$nextpnr_CCU2C", (170, 170, 200)),
     (r"", (120, 120, 120)),
 ]
 CHANNEL_SHADES = 6
 
 
 def colour(name):
-    match = re.search(r"g_channel\[(\d+)\]|channel_(\d+)|\\?g_ch\[(\d+)\]", name)
-    if match and name.startswith("channels."):
-        index = int(next(group for group in match.groups() if group is not None))
+    match = re.match(r"channels\.channels\[(\d+)\]", name)
+    if match:
+        index = int(match.group(1))
         shade = 60 + 30 * (index % CHANNEL_SHADES)
         return (40, shade, 255 - shade // 2)
     for pattern, rgb in UNITS:

@@ -1,0 +1,42 @@
+# Out-of-context runs of the units
+
+Each unit was synthesized alone with `synth_ecp5 -nowidelut` and placed and
+routed with `nextpnr-ecp5 --85k --package CABGA381 --speed 8
+--out-of-context --placer static --seed 1`, a third above its own clock:
+160 MHz for the sample-domain units, 83 MHz for clk_sys62 (and for the
+host port's SCLK side, whose own target would be 67 MHz). The command is
+`make ooc` (`scripts/ooc.py`), run on commit aa93e81.
+
+| Unit | Clock | Fmax MHz | Target MHz | LUT (COMB) | FF | EBR | MULT18 |
+|---|---|---|---|---|---|---|---|
+| channel | clk_smp | 165.3 | 160 | 2,111 | 2,286 | 4 | 4 |
+| loop_engine | clk_sys62 | 91.2 | 83 | 3,351 | 1,222 | 4 | 1 |
+| host_port | clk_sys62 / qspi_sclk | 146.0 / 148.7 | 83 / 83 | 1,024 | 609 | 2 | 0 |
+| channel_array | clk_smp | see below | 160 | | | | |
+
+One channel alone meets 160 MHz. The array of 24 does not. The array run
+from the channel unit's own checks (`nextpnr-ecp5 ... --out-of-context
+--placer static --freq 160` on the same array RTL) reached 96.9 MHz for
+clk_smp. Its worst path runs from a flip-flop through a MULT18X18D used
+without its input and output registers to the next flip-flop:
+
+```
+clk-to-q   0.40 channels[6].tracker.multipliers[1].level_2
+routing    3.37 -> table_2_MULT18X18D.A4
+logic      3.07 MULT18X18D
+routing    3.49 -> channels[6].tracker.product_3[1]
+total     10.32 ns
+```
+
+In one channel the multiplier sits next to its registers. With 24 channels
+and 96 multipliers in a few DSP rows, the placer cannot keep both hops short.
+The fix is to use the multiplier's own input and output registers, which
+moves both routing hops into separate register stages. It is not made yet.
+
+The capture has no out-of-context run. Its DELAYF and IDDRX1F cells must be
+connected to placed pins, which an out-of-context run does not have, so its
+fabric is timed only in the full image.
+
+The loop engine's figure comes from seeds 1, 2 and 3 of its own runs (91.2,
+100.1 and 94.2 MHz); the host port's from seeds 1, 2 and 3 (132.5 to 150.2
+MHz for clk_sys62, 153.0 to 155.9 MHz for SCLK).
