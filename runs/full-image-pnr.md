@@ -44,10 +44,10 @@ against the plan:
 
 | Unit | Plan LUT | LUT | Plan EBR | EBR | Plan MULT18 | MULT18 |
 |---|---|---|---|---|---|---|
-| Channel array: 24 channels, fan-out, read-out, dump buffer | 32,400 + 6,000 read-out | 48,713 (2,111 for one channel alone) | 96 + dump buffer | 100 | 96 | 96 |
+| Channel array: 24 channels, fan-out, read-out, dump buffer | 32,400 + 6,000 read-out | 51,943 (2,111 for one channel alone) | 96 + dump buffer | 100 | 96 | 96 |
 | Loop and lock engine | 3,500 | 3,351 | 4 | 4 | 4 | 1 |
 | Quad-SPI target, register bus, queue | 1,400 | 1,024 | 2 | 2 | 0 | 0 |
-| Capture, clock monitor, resets, top | 2,100 | about 3,200 (remainder of the full image) | 2 | 0 | 0 | 0 |
+| Capture, clock monitor, resets, top | 2,100 | not measured alone (the capture cannot run out of context) | 2 | 0 | 0 | 0 |
 | Search bank | 4,000 | not built | 16 | 0 | 8 | 0 |
 | Time base, 1PPS, events | 1,800 with dump buffers | not built | 4 | in the array | 0 | 0 |
 | SDRAM snapshot controller | 1,800 | not built | 4 | 0 | 0 | 0 |
@@ -88,13 +88,13 @@ Info:     routing clock net rst_smp using global 5
 
 | Seed | Router2 iterations run | Fewest overused wires (iteration) | Overused wires at the stop |
 |---|---|---|---|
-| 1 | 59 | 905 (30) | 4,537 |
-| 2 | 54 | 1,045 (34) | 5,594 |
-| 3 | 28 | 2,391 (22) | 2,781 |
-| 4 | 20 | 8,532 (16) | 9,609 |
+| 1 | 61 | 905 (30) | 6,316 |
+| 2 | 57 | 1,045 (34) | 8,327 |
+| 3 | 30 | 2,391 (22) | 3,286 |
+| 4 | 21 | 8,532 (16) | 10,643 |
 
-The four runs were stopped after about 90 minutes, with the overuse rising
-again on every seed. No routed netlist, timing report or bitstream exists
+The four runs were stopped 57 minutes after they started, with the overuse
+rising again on every seed. No routed netlist, timing report or bitstream exists
 for this commit.
 
 ## Earlier attempt on the same design

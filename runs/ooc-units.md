@@ -12,12 +12,11 @@ host port's SCLK side, whose own target would be 67 MHz). The command is
 | channel | clk_smp | 165.3 | 160 | 2,111 | 2,286 | 4 | 4 |
 | loop_engine | clk_sys62 | 91.2 | 83 | 3,351 | 1,222 | 4 | 1 |
 | host_port | clk_sys62 / qspi_sclk | 146.0 / 148.7 | 83 / 83 | 1,024 | 609 | 2 | 0 |
-| channel_array | clk_smp | see below | 160 | | | | |
+| channel_array | clk_smp / clk_sys62 | 96.9 / 182.5 | 160 / 160 | 51,943 | 59,704 | 100 | 96 |
 
-One channel alone meets 160 MHz. The array of 24 does not. The array run
-from the channel unit's own checks (`nextpnr-ecp5 ... --out-of-context
---placer static --freq 160` on the same array RTL) reached 96.9 MHz for
-clk_smp. Its worst path runs from a flip-flop through a MULT18X18D used
+One channel alone meets 160 MHz. The array of 24 does not: it reached 96.9
+MHz for clk_smp, below even the 120 MHz it must run at, and it routed with
+router1 in about 45 minutes. Its worst path runs from a flip-flop through a MULT18X18D used
 without its input and output registers to the next flip-flop:
 
 ```
