@@ -22,7 +22,7 @@ for unit in channel_array loop_engine host_port; do
 done
 
 verilator --cc --exe --build -O3 -j "${TB_JOBS:-$(nproc)}" \
-  --top-module chorus_top --pins-inout-enables \
+  --top-module chorus_top --pins-inout-enables ${TB_VERILATOR_FLAGS:-} \
   --x-assign ${TB_X_ASSIGN:-unique} --x-initial unique \
   -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD \
   -CFLAGS "-std=c++17" -MAKEFLAGS "OPT_FAST=${TB_OPT_FAST:--O2} OPT_SLOW=-O1 OPT_GLOBAL=-O2" \

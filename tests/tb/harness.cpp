@@ -1812,6 +1812,10 @@ int main(int argc, char** argv) {
   }
   if (host.records_file) fclose(host.records_file);
   top->final();
+#if VM_COVERAGE
+  // one coverage file per case, named after the case configuration
+  Verilated::threadContextp()->coveragep()->write((config_path + ".coverage.dat").c_str());
+#endif
   delete top;
   printf("%s: %llu ADC cycles in %.1f s (%.0f cycles/s), %llu records, %d errors\n", config_path.c_str(),
          (unsigned long long)adc_edges, wall, adc_edges / std::max(wall, 1e-9), (unsigned long long)host.records,
