@@ -59,10 +59,10 @@ First review
        channel and the next none; a record per TIC drops a prompt.
      - Dump records per dump tagged with their count, TIC records per TIC,
        queue sized for two dumps per channel per epoch.
-     - Dump boundary on a TIC in tests/model/test_model_engine.py; dumps
-       drifting against TICs in tests/cases/tb/doppler_ramp.json, compared
-       record for record. A case with two dumps in one TIC interval is not
-       yet in the testbench.
+     - Dump boundary on a TIC in tests/model/test_model_engine.py. The
+       top-level cases use 4,092-chip codes, so every TIC interval holds two
+       or three dumps of a channel, and every record is compared with the
+       model (tests/cases/tb, for example doppler_ramp.json).
    * - DR-06
      - medium
      - After a 3 ms clock stop an unadvanced counter fired a TIC 300 samples

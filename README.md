@@ -149,7 +149,6 @@ Missed targets and weaknesses:
     command is served, a few microseconds after the CMD write; a host that
     rewrites the start registers before STATE shows the channel running can
     mix values.
-15. No top-level case places two dumps of one channel in one TIC interval
-    (DR-05); lane slips and ``irq_n`` are not exercised by the testbench.
+15. Lane slips and ``irq_n`` are not exercised by the top-level testbench.
 16. The second release's very-early and very-late correlators are not
     started.
