@@ -135,9 +135,11 @@ Missed targets and weaknesses:
    is not yet worked.
 10. Routed delays of the crossings are not yet reported or bounded; only the
     structure of every crossing is checked.
-11. Release checks not yet run: line coverage of the testbench, the smoke
-    test on the synthesized netlist, the four-state Icarus run after reset,
-    and full-length rate runs.
+11. Line coverage of the top-level testbench is 73.0% against the release
+    target of 90% (runs/coverage.md, commit eac0412); the loop engine's
+    microcode is least covered. Release checks not yet run: the smoke test
+    on the synthesized netlist, the four-state Icarus run after reset, and
+    full-length rate runs.
 12. The loop engine does not reject the false lock point half a subcarrier
     period away (all 56 starts placed there declare carrier lock), and at 35
     dB-Hz the 1 ms PLL does not hold carrier lock. The loop figures come from
