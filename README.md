@@ -93,8 +93,12 @@ names its run record.
 
 ### Open
 
-See the known issues below. The full image has been placed and routed once
-(runs/full-image-pnr.md) and misses clk_smp.
+The full image has been synthesized and placed at full size on four seeds
+but does not route: router2 stalls on congestion, with 905 overused wires at
+best, and clk_smp is estimated at 102 to 104 MHz after placement against 120
+MHz (runs/full-image-pnr.md, placement picture runs/full-image-placement.png).
+So no clock is met in a routed image yet, and no bitstream exists. Everything
+else open is in the known issues below.
 
 ## Known issues
 
@@ -121,15 +125,17 @@ specification or the model:
 
 Missed targets and weaknesses:
 
-7. clk_smp misses 120 MHz in the full image (runs/full-image-pnr.md). The
+7. The full image does not route, and clk_smp misses 120 MHz already after
+   placement (runs/full-image-pnr.md). The
    worst paths run through the channels' MULT18X18D used without their own
    registers, whose routing to and from the DSP rows grows with 24 channels
    (runs/ooc-units.md: one channel 165 MHz, the array of 24 about 97 MHz).
 8. The channel is larger than the plan's estimate: 2,111 LUTs and 2,286
    flip-flops each against 1,350 LUTs (plus 250 for read-out), so the image
-   needs about 62,000 flip-flops, 74% of the device, and routing is
-   congested. nextpnr's router1 did not converge on the full image; router2
-   is used.
+   needs about 62,000 flip-flops, 73% of the device, and routing is
+   congested across the die. Neither router1 nor router2 converged on the
+   full image. The next steps are in the run record: latches and the pending
+   start message in RAM, the multipliers' own registers, channel regions.
 9. nextpnr-ecp5 does not analyse hold, reset recovery or removal, or I/O
    timing. Hold is unchecked; the ADC capture budget against the DELAYF taps
    is not yet worked.
