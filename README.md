@@ -64,8 +64,10 @@ content of its inputs changes.
 
 ## Status
 
-Figures below come from commit aa93e81 unless a row says otherwise, and each
-names its run record.
+The RTL, constraints and flow have not changed since commit aa93e81, on
+which the place-and-route and out-of-context runs were made. The test figures
+come from a clean run of `.ci/run` on commit 13e0c2c (about 15 minutes on the
+15-core machine). Other rows name their run record and commit.
 
 ### Met
 
