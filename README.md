@@ -162,3 +162,12 @@ Missed targets and weaknesses:
 15. Lane slips and ``irq_n`` are not exercised by the top-level testbench.
 16. The second release's very-early and very-late correlators are not
     started.
+17. A lone clk_smp reset empties the dump buffer on both sides even when
+    the loop engine has read only part of a frame, so the engine misparses
+    the words that follow. The top-level reset case does not hit this
+    timing; a unit check of the channel array with the frame cut at word
+    1,206 does. The fix is to hand the write pointer to the reader only at
+    frame ends and let the reader finish the frame before clearing.
+18. Overload cases the specification does not cover: a dump that ends while
+    its latch is still unread is lost without a flag, and a TIC that arrives
+    while the previous TIC's frames are still owed is dropped.
