@@ -63,8 +63,9 @@ def main():
     def clock_of(cell, port):
         kind = cell["type"]
         if kind == "DP16KD":
-            return cell["connections"]["CLKA" if port.endswith("A") or port[:3] in ("DOA", "DIA", "ADA")
-                                      or port in ("CEA", "OCEA", "WEA", "RSTA") else "CLKB"][0]
+            # every port name ends in its side letter, then an optional bit index
+            side = port.rstrip("0123456789")[-1]
+            return cell["connections"]["CLKA" if side == "A" else "CLKB"][0]
         if kind == "MULT18X18D":
             return cell["connections"].get("CLK0", [None])[0]
         return cell["connections"].get(SEQUENTIAL_CLOCK.get(kind, ""), [None])[0]
