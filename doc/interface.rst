@@ -137,6 +137,25 @@ Registers are 32 bits wide at word addresses. Reserved bits read as zero and
 must be written as zero. RW registers read back what was written. All
 registers reset with clk_sys62 unless the table says otherwise.
 
+Register map
+~~~~~~~~~~~~
+
+================= =====================================================
+Word addresses    Block
+================= =====================================================
+0x0000-0x00FF     global registers, answered in the host port
+0x0100-0x011F     time base, 1PPS and event capture
+0x0120-0x013F     front-end SPI master
+0x0140-0x017F     pulse blanker and input statistics
+0x0180-0x01FF     snapshot controller
+0x0200-0x02FF     search bank
+0x1000-0x15FF     channel registers, 64 words per channel
+0x10000-0x1BFFF   channel code memories, 2,048 words per channel
+0x1C000-0x1C7FF   search bank code memory
+================= =====================================================
+
+Every other address reads as zero and ignores writes.
+
 Global registers
 ~~~~~~~~~~~~~~~~
 

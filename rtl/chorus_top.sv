@@ -201,19 +201,31 @@ module chorus_top
   logic        loop_sel, code_sel, none_sel;
   logic        loop_ack, code_ack, none_ack;
   logic [31:0] loop_rdata, code_rdata;
+  logic        time_sel, fe_sel, blank_sel, snap_sel, search_sel;
+  logic        time_ack, fe_ack, blank_ack, snap_ack, search_ack;
+  logic [31:0] time_rdata, fe_rdata, blank_rdata, snap_rdata, search_rdata;
 
-  // global registers 0x0000-0x0FFF are answered inside the host port
-  assign loop_sel = bus_req && bus_addr >= 24'h001000 && bus_addr < 24'h001600;
-  assign code_sel = bus_req && bus_addr >= 24'h010000 && bus_addr < 24'h01c000;
-  assign none_sel = bus_req && bus_addr >= 24'h001600 && !code_sel;
+  // global registers 0x0000-0x00FF are answered inside the host port
+  assign time_sel   = bus_req && bus_addr >= 24'h000100 && bus_addr < 24'h000120;
+  assign fe_sel     = bus_req && bus_addr >= 24'h000120 && bus_addr < 24'h000140;
+  assign blank_sel  = bus_req && bus_addr >= 24'h000140 && bus_addr < 24'h000180;
+  assign snap_sel   = bus_req && bus_addr >= 24'h000180 && bus_addr < 24'h000200;
+  assign search_sel = bus_req && ((bus_addr >= 24'h000200 && bus_addr < 24'h000300) ||
+                                  (bus_addr >= 24'h01c000 && bus_addr < 24'h01c800));
+  assign loop_sel   = bus_req && bus_addr >= 24'h001000 && bus_addr < 24'h001600;
+  assign code_sel   = bus_req && bus_addr >= 24'h010000 && bus_addr < 24'h01c000;
+  assign none_sel   = bus_req && !(time_sel || fe_sel || blank_sel || snap_sel || search_sel || loop_sel || code_sel);
 
   always_ff @(posedge clk_sys62 or posedge rst_sys62) begin
     if (rst_sys62) none_ack <= 1'b0;
     else           none_ack <= none_sel;
   end
 
-  assign bus_ack   = loop_ack | code_ack | none_ack;
-  assign bus_rdata = (loop_ack ? loop_rdata : 32'd0) | (code_ack ? code_rdata : 32'd0);
+  assign bus_ack   = loop_ack | code_ack | none_ack | time_ack | fe_ack | blank_ack | snap_ack | search_ack;
+  assign bus_rdata = (loop_ack   ? loop_rdata   : 32'd0) | (code_ack  ? code_rdata  : 32'd0) |
+                     (time_ack   ? time_rdata   : 32'd0) | (fe_ack    ? fe_rdata    : 32'd0) |
+                     (blank_ack  ? blank_rdata  : 32'd0) | (snap_ack  ? snap_rdata  : 32'd0) |
+                     (search_ack ? search_rdata : 32'd0);
 
   // CHANNEL ARRAY
   upd_msg_t    upd_msg;
@@ -322,10 +334,14 @@ module chorus_top
   // wait for those units.
   /* verilator lint_off UNUSEDSIGNAL */
   logic unused_inputs;
-  assign unused_inputs = ^{event_in, fe_spi_miso, fe_lock, clk_sdram_rd, smp_clock_lost};
+  assign unused_inputs = ^{event_in, fe_spi_miso, fe_lock, clk_sdram_rd, smp_clock_lost,
+                           time_sel, fe_sel, blank_sel, snap_sel, search_sel};
   /* verilator lint_on UNUSEDSIGNAL */
 
-  // time base and 1PPS
+  // time base, 1PPS and event capture
+  assign time_ack   = 1'b0;
+  assign time_rdata = '0;
+
   ddr_output pps_cell (
       .clk  (clk_sys125),
       .rise (1'b0),
@@ -334,11 +350,24 @@ module chorus_top
   );
 
   // front-end SPI master
+  assign fe_ack      = 1'b0;
+  assign fe_rdata    = '0;
   assign fe_spi_sclk = 1'b0;
   assign fe_spi_cs_n = 1'b1;
   assign fe_spi_mosi = 1'b0;
 
+  // pulse blanker and input statistics
+  assign blank_ack   = 1'b0;
+  assign blank_rdata = '0;
+
+  // search bank
+  assign search_ack   = 1'b0;
+  assign search_rdata = '0;
+
   // SDRAM snapshot controller
+  assign snap_ack   = 1'b0;
+  assign snap_rdata = '0;
+
   ddr_output sdram_clock_cell (
       .clk  (clk_sys125),
       .rise (1'b0),

@@ -126,8 +126,8 @@ module host_port (
         bus_we       <= request_write;
         bus_addr     <= request_address;
         bus_wdata    <= request_data;
-        local_access <= request_address[23:12] == 12'd0;
-        if (request_address[23:12] == 12'd0) local_select <= 1'b1;
+        local_access <= request_address[23:8] == 16'd0;
+        if (request_address[23:8] == 16'd0) local_select <= 1'b1;
         else                                 bus_req      <= 1'b1;
       end else if (busy) begin
         wait_count <= wait_count + 4'd1;
