@@ -10,7 +10,7 @@ LPF     := constraints/pins.lpf constraints/timing.lpf
 STAGE   := $(PYTHON) scripts/stage.py
 
 .PHONY: test lint model-test checks tb four-state synth crossings pack faults netlist netlist-smoke pnr ooc coverage \
-        release clean
+        unit release clean
 
 # CI
 test: checks lint model-test synth crossings pack tb four-state faults
@@ -72,7 +72,13 @@ coverage:
 	  bash tests/tb/run_all.sh --set all
 	$(PYTHON) tests/tb/coverage.py $(BUILD)/coverage
 
-release: test netlist-smoke pnr ooc coverage
+# The unit benches, outside CI because the channel array alone takes about 7 minutes
+unit:
+	bash tests/unit/channel/run.sh $(abspath $(BUILD))/unit/channel
+	BUILD=$(abspath $(BUILD))/unit/host bash tests/unit/host/run.sh
+	$(PYTHON) -m pytest -q tests/unit/loop
+
+release: test unit netlist-smoke pnr ooc coverage
 
 clean:
 	rm -rf $(BUILD)/*

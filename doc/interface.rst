@@ -103,9 +103,8 @@ after the word shift out zeros.
 
 Reads wait behind posted writes, so a READ that follows a long write burst
 in the same frame or the next can come back with bit 0 of the status byte
-clear. The host then repeats the READ. A READ of a read-clear register
-clears it even when the word came too late, so the host should take dropped
-epochs from the epoch markers rather than from QUEUE_DROPPED.
+clear. The host then repeats the READ. No register changes when it is read,
+so a repeated READ loses nothing.
 
 QUEUE_READ ignores the address. It returns words from the measurement queue,
 which the port keeps prefetched in its own clock domain, so no read waits on
@@ -122,7 +121,7 @@ Bit Meaning
 6   always 0
 5   a write was refused since the last status byte
 4   sample domain in hold (clock loss)
-3   measurement queue overflow since the last read of QUEUE_DROPPED
+3   measurement queue overflow not yet cleared in IRQ_STATUS bit 1
 2   measurement queue not empty
 1   sample domain running (out of reset, clock in range)
 0   READ: the word that follows is valid; QUEUE_READ: register bus ready
@@ -169,7 +168,7 @@ Address Name           Type Reset        Content
 0x0004  IRQ_STATUS     W1C  0            [0] queue at or above IRQ_LEVEL, [1] queue overflow
 0x0005  IRQ_ENABLE     RW   0            same bits as IRQ_STATUS
 0x0006  QUEUE_LEVEL    RO   0            [10:0] words in the measurement queue
-0x0007  QUEUE_DROPPED  RC   0            [15:0] epochs dropped since last read (read clears)
+0x0007  QUEUE_DROPPED  RO   0            [15:0] epochs dropped since the clk_sys62 reset, wrapping
 0x0008  IRQ_LEVEL      RW   64           [10:0] queue level that raises the interrupt
 0x0009  TIC_PERIOD     RW   120000       [23:0] samples between TICs, 1000..16777215
 0x000A  FE_GAIN        RW   0            [1:0] drives ``fe_gain``
@@ -187,7 +186,9 @@ one dump per channel.
 
 CONTROL: writing 1 to a bit starts a lone reset of one domain, which lasts 16
 cycles of clk_sys62 and then releases by itself. CONTROL reads back the last
-value written. QUEUE_DROPPED saturates at 0xFFFF. When LED bit 8 is clear,
+value written. QUEUE_DROPPED counts the same epochs as the epoch markers
+and equals the count that the next marker carries; the host takes the
+difference between two reads modulo 2^16. When LED bit 8 is clear,
 ``led`` shows the sample domain running on bit 1 and PLL lock on bit 0. [0] clk_smp domain,
 [1] clk_sys125 domain, [2] clk_sys62 domain, [3] quad-SPI domain. What each
 reset clears and keeps is in the design specification, section Resets.

@@ -100,10 +100,9 @@ module global_regs (
       ctrl_reset_pulse <= '0;
       irq_status       <= (irq_status & ~irq_clear) | irq_set;
 
-      // QUEUE_DROPPED saturates and clears on read, keeping a drop that
-      // lands in the cycle of the read
-      if (read_strobe && address == ADDRESS_QUEUE_DROPPED) queue_dropped <= {15'd0, epoch_dropped};
-      else if (epoch_dropped && queue_dropped != 16'hFFFF)  queue_dropped <= queue_dropped + 16'd1;
+      // A read has no side effect, so a READ that comes back too late loses
+      // no drop; the host takes differences of the wrapping count.
+      if (epoch_dropped) queue_dropped <= queue_dropped + 16'd1;
 
       if (write_strobe) begin
         case (address)
@@ -173,7 +172,7 @@ module global_regs (
   end
 
   // OUTPUTS
-  assign queue_overflow = queue_dropped != 16'd0;
+  assign queue_overflow = irq_status[1];
   assign led            = led_manual ? led_value : {running_sync, pll_lock_sync};
 
   for (genvar lane = 0; lane < 4; lane++) begin : g_lane

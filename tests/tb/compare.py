@@ -292,10 +292,10 @@ def compare_drops(report, entries, model_entries, limit, dropped_reads):
     print(f'  {len(rtl_epochs)} epochs match, {skipped} dropped as whole epochs')
     if not skipped:
         report.fail('no epoch was dropped, so the case did not reach the overflow')
-    if dropped_reads is not None and sum(dropped_reads) != skipped:
-        report.fail(f'QUEUE_DROPPED reads add up to {sum(dropped_reads)}, the markers to {skipped}')
+    if dropped_reads is not None and dropped_reads[-1] != skipped & 0xFFFF:
+        report.fail(f'QUEUE_DROPPED reads {dropped_reads[-1]} after the pause, the markers count {skipped}')
     elif dropped_reads is not None:
-        print(f'  QUEUE_DROPPED reads add up to the {skipped} dropped epochs')
+        print(f'  QUEUE_DROPPED reads the {skipped} dropped epochs')
 
 
 # REGISTER READS

@@ -648,11 +648,13 @@ static bool read_late = false;
 static uint64_t pause_from = 0, pause_to = 0;
 static bool pause_configured = false, pause_dropped_read = false, pause_drained = false, pause_read_queued = false;
 static uint64_t host_overflow_seen = 0, dropped_read_total = 0;
+static Time overflow_cleared_at = NEVER;  // host cleared IRQ_STATUS bit 1 after the pause
 static FILE* reads_file = nullptr;
 
 static uint64_t sample_count();
 static bool overflow_allowed() {
-  return pause_configured && sample_count() >= pause_from && !pause_dropped_read;
+  if (!pause_configured || sample_count() < pause_from) return false;
+  return !pause_dropped_read || overflow_cleared_at == NEVER || now < overflow_cleared_at;
 }
 static bool queue_paused() {
   uint64_t count = sample_count();
@@ -1358,7 +1360,7 @@ static void queue_dropped_read() {
     }
     uint32_t word = fr.read_word();
     if (word >> 16) error("QUEUE_DROPPED %08x has reserved bits set", word);
-    dropped_read_total += word & 0xFFFF;
+    dropped_read_total = word & 0xFFFF;  // wrapping count since the clk_sys62 reset
     note("QUEUE_DROPPED = %u after the pause", word);
     if (reads_file) fprintf(reads_file, "D %u\n", word & 0xFFFF);
     pause_dropped_read = true;
@@ -1372,6 +1374,10 @@ static void queue_dropped_read() {
     if (!(word & 2) && !irq_overflow_reported)
       error("IRQ_STATUS %08x after the pause does not report the overflow, nor did any read before", word);
     if (word & ~3u) error("IRQ_STATUS %08x has reserved bits set", word);
+    // The overflow flag of the status byte stays set until this clear; the
+    // write frame and the crossing back take well under 50 us.
+    host.urgent.push_back(make_write(0x0004, {2}, "IRQ_STATUS overflow clear"));
+    overflow_cleared_at = now + 50000000;
   }));
 }
 
@@ -1409,7 +1415,7 @@ static void queue_register_sweep(const std::string& when, bool after_setup) {
   host.urgent.push_back(make_read_expect(0x0001, 0x00010000, tag));
   host.urgent.push_back(make_read_expect(REG_CONTROL, shadow_value(REG_CONTROL, 0), tag));
   host.urgent.push_back(make_read_expect(0x0005, shadow_value(0x0005, 0), tag));
-  host.urgent.push_back(make_read_expect(REG_QUEUE_DROPPED, 0, tag));
+  host.urgent.push_back(make_read_expect(REG_QUEUE_DROPPED, uint32_t(dropped_read_total), tag));
   host.urgent.push_back(make_read_expect(REG_IRQ_LEVEL, shadow_value(REG_IRQ_LEVEL, 64), tag));
   host.urgent.push_back(make_read_expect(REG_TIC_PERIOD, shadow_value(REG_TIC_PERIOD, 120000), tag));
   host.urgent.push_back(make_read_expect(REG_FE_GAIN, shadow_value(REG_FE_GAIN, 0), tag));
@@ -1660,7 +1666,7 @@ static void end_checks() {
   end_checks_started = true;
   if (register_sweep) queue_register_sweep("at the end", false);
   host.urgent.push_back(make_read_expect(REG_OVERRUNS, 0, "final OVERRUNS"));
-  host.urgent.push_back(make_read_expect(REG_QUEUE_DROPPED, 0, "final QUEUE_DROPPED"));
+  host.urgent.push_back(make_read_expect(REG_QUEUE_DROPPED, uint32_t(dropped_read_total), "final QUEUE_DROPPED"));
   uint32_t tic = expected_tic_period;
   host.urgent.push_back(make_read_expect(REG_TIC_PERIOD, tic, "final TIC_PERIOD"));
   for (auto& entry : global_shadow) {

@@ -269,7 +269,7 @@ def run_flip_reads(work, source):
     with open(reads) as handle:
         lines = handle.read().splitlines()
     snapshot = next((number for number, line in enumerate(lines) if line.startswith('S ')), None)
-    dropped = next((number for number, line in enumerate(lines) if line.startswith('D ')), None)
+    dropped = next((number for number in reversed(range(len(lines))) if lines[number].startswith('D ')), None)
     if snapshot is not None:
         fields = lines[snapshot].split()
         fields[4] = f'{int(fields[4], 16) ^ 1:08x}'
@@ -278,7 +278,7 @@ def run_flip_reads(work, source):
     elif dropped is not None:
         fields = lines[dropped].split()
         lines[dropped] = f'D {int(fields[1]) + 1}'
-        wanted = 'QUEUE_DROPPED reads add up'
+        wanted = 'QUEUE_DROPPED reads'
     else:
         return False, f'{source} has no register reads to change'
     with open(os.path.join(run_dir, 'reads_changed.txt'), 'w') as handle:

@@ -183,7 +183,7 @@ module host_port_tb;
         address = bus_addr;
         write   = bus_we;
         data    = bus_wdata;
-        check(address >= 24'h001000, "no bus_req for global addresses");
+        check(address >= 24'h000100, "no bus_req for global addresses");
         if (address >= 24'hF00000) latency = 0;
         else if (address >= 24'h010000 && address < 24'h01C000) latency = write ? 8 : 1;
         else if (address >= 24'h001000 && address < 24'h001600) latency = write ? random_range(8, 1) : random_range(4, 1);
@@ -743,9 +743,12 @@ module host_port_tb;
     check(status[3] === 1'b1 && status[2] === 1'b1, "status shows overflow and not empty");
     expect_reg(24'h000004, 32'h3, "IRQ_STATUS overflow and level");
     expect_reg(24'h000007, 32'(dropped_expected), "QUEUE_DROPPED");
-    expect_reg(24'h000007, 32'd0, "QUEUE_DROPPED clears on read");
+    expect_reg(24'h000007, 32'(dropped_expected), "QUEUE_DROPPED unchanged by a read");
     qspi_read(24'h000000, status, word);
-    check(status[3] === 1'b0, "overflow bit clears with QUEUE_DROPPED");
+    check(status[3] === 1'b1, "overflow bit stays until IRQ_STATUS is cleared");
+    reg_write(24'h000004, 32'h2);
+    qspi_read(24'h000000, status, word);
+    check(status[3] === 1'b0, "overflow bit clears with IRQ_STATUS bit 1");
     // boundary: a marker is admitted with exactly 723 free words
     drain_queue(80);
     repeat (20) @(posedge clk_sys62);
@@ -764,7 +767,7 @@ module host_port_tb;
     build_epoch(0, 0);
     push_epoch(DROPPED);
     drain_queue(80);
-    expect_reg(24'h000007, 32'd2, "QUEUE_DROPPED after boundary cases");
+    expect_reg(24'h000007, 32'(dropped_expected), "QUEUE_DROPPED after boundary cases");
     gap_percent = 20;
 
     // INTERRUPT

@@ -43,12 +43,13 @@ FIELDS = {
 
 
 def steps(text):
-    """Yields (label, expression) for every return statement of the two program functions."""
+    """Yields (label, expression) for every case item of the two program functions."""
     for name in ('secondary_step', 'microcode'):
         start = text.index(f'function automatic uop_t {name}(')
         end = text.index('endfunction', start)
         body = text[start:end]
-        for match in re.finditer(r'^\s*([^:\n]*?):\s*return\s+(.*?);', body, re.S | re.M):
+        pattern = rf'^\s*([^:\n]*?):\s*(?:return|{name}\s*=)\s+(.*?);'
+        for match in re.finditer(pattern, body, re.S | re.M):
             yield f'{name} {match.group(1).strip()}', match.group(2)
 
 

@@ -38,7 +38,7 @@ def test_microcode_has_no_field_collisions():
 
 def test_microcode_check_finds_a_collision():
     text = microcode_fields.SOURCE.read_text()
-    bad = text.replace('return ctxop(X_HEADER);', 'return ctxop(X_HEADER) | ctxop(X_CONTEXT);', 1)
+    bad = text.replace('microcode = ctxop(X_HEADER);', 'microcode = ctxop(X_HEADER) | ctxop(X_CONTEXT);', 1)
     assert bad != text
     assert any('context_op' in problem for problem in microcode_fields.check(bad))
 

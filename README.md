@@ -60,7 +60,8 @@ image, and the run fails if one is missing.
 
 Full-size runs, outside CI:
 
-    make release        # test, netlist smoke test, place and route, units out of context, coverage
+    make release        # test, unit benches, netlist smoke test, place and route, units out of context, coverage
+    make unit           # unit benches of the channel array, loop engine and host port
     make pnr            # the full image only, four seeds side by side, one committed
     make ooc            # each unit alone, a third above its clock
     make netlist-smoke  # testbench cases on the synthesized netlist (35 to 45 minutes)
@@ -180,8 +181,6 @@ Missed targets and weaknesses:
     dB-Hz the 1 ms PLL does not hold carrier lock. The loop figures come from
     a float correlation model feeding the bit-exact loop engine, with 56 or
     fewer trials per point.
-13. A READ of QUEUE_DROPPED that comes back too late still clears it; the
-    host should count dropped epochs from the epoch markers.
 14. The loop engine builds a start message from the registers when the
     command is served, a few microseconds after the CMD write; a host that
     rewrites the start registers before STATE shows the channel running can
@@ -206,6 +205,5 @@ Missed targets and weaknesses:
     and doppler_ramp); cases that need the CONTROL reset counters, which
     synthesis merges away, cannot run on the netlist.
 21. The unit benches of tests/unit (channel array 7 minutes, loop engine,
-    host port) are not in CI or in a make target; the channel benches pass on
-    commit 4356fa1 (8 of 8), the others were last run before this landing's
-    changes.
+    host port) run from `make unit`, which the release target calls, not in
+    CI.
