@@ -174,10 +174,10 @@ Address Name           Type Reset        Content
 0x0009  TIC_PERIOD     RW   120000       [23:0] samples between TICs, 1000..16777215
 0x000A  FE_GAIN        RW   0            [1:0] drives ``fe_gain``
 0x000B  LED            RW   0            [1:0] drives ``led`` when [8] is set, else status
-0x0010  LANE0_DELAY    RW   0            [6:0] DELAYF tap 0..63, [9:8] whole-sample slip
-0x0011  LANE1_DELAY    RW   0            as LANE0_DELAY
-0x0012  LANE2_DELAY    RW   0            as LANE0_DELAY
-0x0013  LANE3_DELAY    RW   0            as LANE0_DELAY
+0x0010  LANE0_DELAY    RW   39           [6:0] DELAYF tap 0..63, [9:8] whole-sample slip
+0x0011  LANE1_DELAY    RW   39           as LANE0_DELAY
+0x0012  LANE2_DELAY    RW   39           as LANE0_DELAY
+0x0013  LANE3_DELAY    RW   39           as LANE0_DELAY
 0x0020  OVERRUNS       RO   0            [15:0] loop updates that missed their dump, all channels
 ======= ============== ==== ============ ==================================================
 
@@ -196,6 +196,54 @@ The LANE delays take effect in the sample domain two to four clk_smp cycles
 after the write. A tap above 63 is written as 63, because a larger tap could
 move a bit onto the other clock edge. The slip delays one lane by 0 to 3
 whole samples.
+
+Every DELAYF is configured at 39 taps, the centre of the capture budget
+(External interface timing, ADC sample lanes), so the capture keeps its hold
+margin from power-up without a write. A new tap reloads the delay to 39 and
+then steps it up or down, two clk_smp cycles a step. Each lane reloads once
+as the sample domain leaves reset, so a move cut short by a reset never
+leaves the delay away from its register.
+
+Pulse blanker and input statistics
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The rules of the blanker and the statistics are in the design
+specification, section Samples. The blanker's settings take effect at the
+first window boundary after the write reaches the sample domain, at most 40
+samples after its acknowledge.
+
+======= ============== ==== ======== ================================================================
+Address Name           Type Reset    Content
+======= ============== ==== ======== ================================================================
+0x0140  BLANK_CFG      RW   0        [0] blanker enabled, [8:4] threshold T (0..31), [20:16] samples
+                                     blanked ahead of a hit, 0..16 (a larger value is written as 16)
+0x0141  BLANK_POST     RW   0        [15:0] samples blanked after a hit
+0x0142  STATS_WINDOW   RW   120000   [23:0] window length in samples, 1000..16777215 (a smaller value
+                                     is written as 1000)
+0x0148  STATS_NEWEST   RO   0        [15:0] sequence number of the newest complete window, [16] a
+                                     window is complete
+0x0149  STATS_LATCH    RO   0        a read latches the newest complete window, if there is one, and
+                                     returns [15:0] the latched window's sequence number, [16] a window
+                                     is latched
+0x014A  STATS_END_LO   RO   0        end count of the latched window, bits 31:0
+0x014B  STATS_END_HI   RO   0        [15:0] end count bits 47:32
+0x014C  STATS_BLANKED  RO   0        [23:0] flagged samples in the latched window
+0x0150  STATS_I0..I15  RO   0        [23:0] samples of the latched window with I code 0..15, one word
+                                     per code at 0x0150 + code
+0x0160  STATS_Q0..Q15  RO   0        [23:0] the same for the Q codes, at 0x0160 + code
+======= ============== ==== ======== ================================================================
+
+The end count is the count of the first sample after the window. Other
+words of the block read as zero. While no window is latched, every STATS
+word from 0x014A on reads as zero.
+
+To read the statistics, the host reads STATS_LATCH and then the words it
+needs, in any order and at any pace. A window that ends meanwhile is stored
+in another slot, so the latched one never changes under the host. To find
+out whether a new window is ready without latching it, the host reads
+STATS_NEWEST. With the default window a new one is complete every
+millisecond. The host sets the front-end gain (FE_GAIN) from the I and Q
+counts.
 
 Channel registers
 ~~~~~~~~~~~~~~~~~
@@ -364,6 +412,20 @@ A TIC and a dump boundary on one sample      The TIC latches the state of the ne
                                              the dump record belongs to the earlier epoch
 QUEUE_READ while the loop engine writes      The port reads only records already complete
 READ of a register while it changes          Old or new value, never a mix of bits
+Blanker setting or STATS_WINDOW written       Takes effect at the next window boundary, or
+in mid-window                                the one after it when the write is acknowledged
+                                             within 40 samples of the boundary; a window
+                                             never mixes two settings
+STATS_LATCH read while a window ends         The latch takes the older or the newer window,
+                                             each whole; reads that follow return the
+                                             latched window only
+STATS word read while no window is latched   Zero
+Lone clk_smp reset in mid-window             The window is dropped, counts and windows
+                                             restart at 0, the latched window stays
+Lone clk_sys62 reset in mid-window           Blanker registers reset, the latch is cleared,
+                                             the window completes and is announced
+Blanker write while the sample domain is in  Accepted; the sample domain takes it at count
+reset or has no clock                        0 or at the next boundary
 Any access while the target domain is in     Writes refused (status bit 5), reads return
 reset                                        status bit 0 clear and a zero word
 ============================================ ===============================================

@@ -41,8 +41,7 @@ Margins
 ================================ ============================== ========= ========
 Interface                        Path                           Setup     Hold
 ================================ ============================== ========= ========
-ADC lanes                        IDDRX1F, tap 39                0.96      0.96
-ADC lanes                        IDDRX1F, tap 0 (reset value)   1.94      -0.01
+ADC lanes                        IDDRX1F, tap 39 (reset value)  0.96      0.96
 Quad-SPI                         host to FPGA, rising edge      1.7       5.8
 Quad-SPI                         FPGA to host, next rising      -3.1      10.0
                                  (not used)
@@ -58,9 +57,9 @@ SDRAM (not built)                read data, 40 taps             1.74      0.93
 
 Two paths do not close as plain settings would have them. The quad-SPI read
 data misses by 3.1 ns if the host samples on the next rising edge, so the
-interface specification has it sample one period after the launch. The ADC
-capture has no hold margin at the reset tap. The SDRAM read capture closes only narrowly without an input
-delay. Each is taken up in its section.
+interface specification has it sample one period after the launch. The SDRAM
+read capture closes only narrowly without an input delay. Each is taken up
+in its section.
 
 ADC sample lanes
 ----------------
@@ -128,11 +127,12 @@ to 63. The ceiling of 63 that the register enforces costs nothing and keeps
 at least 0.21 ns of setup margin at the longest step. A bit would move onto
 the neighbouring clock edge only near 122 taps.
 
-LANEn_DELAY resets to 0, where the hold margin is -0.01 ns. The capture
-therefore does not close until the host writes a tap, and the host must set
-39 in every lane before it relies on samples. This is the capture hold risk
-that the plan names. Without a PLL the clock reaches the IDDRX1F about 1 ns
-after the data, and only the DELAYF taps give that time back.
+Tap 0 would leave -0.01 ns of hold margin. Every DELAYF is therefore
+configured at 39 taps, LANEn_DELAY resets to 39, and a reload returns the
+delay to 39, so the capture closes from power-up and after every reset
+without a write from the host. This is the capture hold risk that the plan
+names. Without a PLL the clock reaches the IDDRX1F about 1 ns after the
+data, and only the DELAYF taps give that time back.
 
 Each lane has its own tap because part of the skew is static and differs
 from lane to lane:
@@ -511,5 +511,3 @@ Not closed:
 
 - Quad-SPI read data at 50 MHz with sampling on the next rising edge, -3.1
   ns. It closes with a one-period sample point or at 37 MHz.
-- ADC capture at the reset tap, hold -0.01 ns. It closes once the host
-  writes 39 taps.

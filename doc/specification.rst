@@ -27,8 +27,69 @@ multiples of the period as long as it is not changed.
 
 Capture delays each lane by its slip (0 to 3 samples) before the codes are
 assembled, so a lane that the board delays by whole samples can be aligned.
-The pulse blanker is not built yet. Its flag is carried on the fan-out as
-zero and the data path has the latency that the bypassed blanker will have.
+The sample count is attached at the capture. The pulse blanker then delays
+each sample, its count and its TIC bit together and adds one flag bit,
+``blank``. Every channel takes a flagged sample as zero.
+
+Pulse blanker
+~~~~~~~~~~~~~
+
+The blanker looks ahead by ``BLANK_LATENCY = 16`` samples, whether it is
+enabled or not, so its latency never changes. A sample ``u`` is a hit when
+the blanker is enabled for it and either of its levels reaches the
+threshold::
+
+    hit(u) = enable(u) and (|I(u)| >= T(u) or |Q(u)| >= T(u))
+
+T is 0 to 31. A T of 0 or 1 makes every sample a hit, and a T of 16 or more
+makes none. The flag of sample ``t`` covers the ``pre`` samples before each
+hit and the ``post`` samples after it::
+
+    blank(t)  = enable(t) and (any hit(t..t+pre(t)) or left(t) > 0)
+    left(t+1) = post(t)              if hit(t)
+                max(left(t) - 1, 0)  otherwise
+
+with ``left = 0`` at the first sample after a reset. ``pre`` is 0 to 16 and
+``post`` 0 to 65,535. With settings that do not change, the flagged samples
+are exactly the union of ``u-pre .. u+post`` over all hits u. There are no
+hits before the first sample after a reset. A disabled blanker passes every
+sample unflagged, with the same delay.
+
+Input statistics
+~~~~~~~~~~~~~~~~
+
+The statistics cover back-to-back windows of STATS_WINDOW samples (1,000 to
+16,777,215, default 120,000, 1 ms). The first window starts at count 0 after
+the sample domain leaves reset. For each window the statistics hold:
+
+- the number of samples with each I code and each Q code (16 counts each),
+  over every sample of the window, flagged or not, so each set of 16 sums to
+  the window length,
+- the number of flagged samples,
+- the end count, which is the count of the first sample after the window,
+- the sequence number, which counts windows from 0 after the sample domain
+  leaves reset and wraps at 16 bits.
+
+A complete window is stored in one of eight slots and announced to
+clk_sys62 about 40 cycles after its last sample. The host latches the newest
+announced window and reads it. The latched slot is never written until the
+host latches another, so the host always reads one whole window, however
+slowly it reads.
+
+Settings in force
+~~~~~~~~~~~~~~~~~
+
+Each window has one set of settings: enable, T, pre, post and its own
+length. The sample domain takes them from its copy of the registers at count
+0 and at the first sample of every window, so a register write takes effect
+at a window boundary and never inside a window. The copy is updated within
+40 samples of the write's acknowledge on the register bus. A write
+acknowledged at least 40 samples before a boundary therefore takes effect
+there, and one acknowledged later takes effect at that boundary or the next.
+Hits before the boundary keep their own window's settings. A post window
+that a hit starts before the boundary runs on with its old length, but
+samples after the boundary are flagged only if the new window enables the
+blanker.
 
 Channel
 -------
@@ -334,15 +395,18 @@ reset, asserted asynchronously and released synchronously to its clock.
 ========== ======================================== ========================================
 Domain     Clears                                   Keeps
 ========== ======================================== ========================================
-clk_smp    sample counter, capture, fan-out, every  code memories, everything on clk_sys62
-           channel (idle), the frame being written
-           into the dump buffer
+clk_smp    sample counter, capture, blanker         code memories, everything on clk_sys62,
+           look-ahead and post window, the          the sample domain's copy of the lane,
+           statistics window in progress, fan-out,  TIC and blanker settings, complete
+           every channel (idle), the frame being    statistics windows
+           written into the dump buffer
 clk_sys62  loop engine state (every channel          channel register blocks, code memories,
            stopped; dumps and TICs of channels      running channels keep their words and
-           still running in the sample domain are   ignore updates until restarted
-           written with lock flags clear),
+           still running in the sample domain are   ignore updates until restarted, the
+           written with lock flags clear),          statistics window in progress
            measurement queue, update crossing,
-           global registers
+           global registers, blanker registers,
+           the latched statistics window
 quad-SPI   frame logic, queue read side (the        everything behind the register bus
            queue is emptied); a frame that starts
            during the reset is ignored to its end
@@ -353,6 +417,28 @@ clk_sys125, clk_sys62 and the quad-SPI logic leave reset on PLL lock alone,
 so the host can program the front end before the sample clock runs. The
 quad-SPI reset is released only while ``qspi_cs_n`` is high, so the first
 frame after it parses from its first clock.
+
+Blanker and statistics
+~~~~~~~~~~~~~~~~~~~~~~
+
+The blanker's registers live on clk_sys62, so they accept writes whenever
+the register bus runs, also while the sample domain is in reset or has no
+clock. The sample domain's copy of them is reset only with the whole chip.
+
+- A lone clk_smp reset drops the window in progress, which is never
+  announced. The sample count restarts at 0 and so do the windows and their
+  sequence numbers. The first sample after the reset (count 0) starts a
+  window with the settings in the copy, and the look-ahead and post window
+  start empty. The latched window stays readable. STATS_NEWEST reports no
+  window until the first one after the reset is complete.
+- A lone clk_sys62 reset returns the blanker registers to their reset values
+  (blanker disabled, window 120,000), which take effect at the next window
+  boundary like any write. The window in progress is completed and
+  announced. The latched window is cleared, so the count registers read zero
+  until the next latch. The newest window is announced again within about
+  0.5 us of the release.
+- A request in the first clk_sys62 cycle after either reset is answered like
+  any other.
 
 Clocks
 ------
@@ -405,6 +491,16 @@ clk_smp                     toggle handshake,  reset, except that a message whos
                             words and a strobe drops the message
 lane delays and TIC period, held word, toggle  resent after every handshake, so either
 clk_sys62 to clk_smp        handshake          side's reset heals within a few cycles
+blanker settings and the    held word, toggle  as for the lane delays; the destination is
+latched slot, clk_sys62 to  handshake          reset only with the whole chip
+clk_smp
+newest statistics window,   held word, toggle  resent after every handshake; the source
+clk_smp to clk_sys62        handshake          word has no reset, so a clk_smp reset never
+                                               changes it while it is sampled; the first
+                                               word after a clk_sys62 reset is discarded
+statistics slots, clk_smp   block RAM written  a slot is read only after its announcement,
+to clk_sys62                on clk_smp, read   and the latched slot is never written
+                            on clk_sys62
 register access, qspi_sclk  held request and   CS_N high clears the frame logic; a request
 to clk_sys62 and back       toggles            in flight when clk_sys62 resets is lost and
                                                the status byte says so
@@ -435,6 +531,12 @@ cycles after the rising edge that captures the I bits, and each sample of
 slip adds one cycle. No FIFO or training step lies in this path, so the
 latency is the same across resets, rebuilds and seeds. The top-level
 testbench measures it in every case.
+
+The blanker takes the sample with its count and delays both by 18 cycles,
+16 for the look-ahead and two for the flag, whether it is enabled or not.
+The channels therefore receive each sample 18 cycles later than the count
+was attached, but with the same count. The time base takes the count at the
+capture, so its relation to the pins is the 4 cycles above.
 
 The 1PPS and event latencies belong to the time base, which is not built
 yet. The plan for them is a 1PPS from an ODDRX1F in the I/O cell, placed on
