@@ -1,4 +1,5 @@
 import argparse
+import inspect
 import os
 
 import numpy as np
@@ -115,6 +116,7 @@ class Engine:
         self.records = {channel: [] for channel in range(NUM_CHANNELS)}
         self.markers = []
         self.stream = []
+        self.windows = []
 
     # REGISTER WRITES
 
@@ -197,7 +199,11 @@ class Engine:
 
     # SAMPLE LOOP
 
-    def run(self, ci, cq, count0, writes, first_write=0):
+    def run(self, ci, cq, count0, writes, first_write=0, blank=None):
+        if blank is not None and not np.any(blank):
+            blank = None
+        if blank is not None and 'blank' not in inspect.signature(Channel.run).parameters:
+            raise NotImplementedError('the channel model does not take the blank flag yet')
         position = count0
         end = count0 + len(ci)
         cursor = first_write
@@ -224,10 +230,11 @@ class Engine:
                 self.next_tic += self.tic_period
 
             events = []
+            flags = {} if blank is None else {'blank': blank[position - count0:stop - count0]}
             for hardware in self.channels:
                 events += hardware.run(ci[position - count0:stop - count0],
                                        cq[position - count0:stop - count0], position, self.tic_period,
-                                       tics)
+                                       tics, **flags)
             events += [{'type': 'marker', 'count': tic} for tic in tics]
             events.sort(key=lambda event: (event['count'], EVENT_ORDER[event['type']],
                                            event.get('channel', -1)))
@@ -253,9 +260,38 @@ class Engine:
 
     def result(self):
         output = dict(self.records)
+        output['windows'] = self.windows
         output['markers'] = self.markers
         output['stream'] = self.stream
         return output
+
+
+def blanker_path(ci, cq, writes, stops):
+    # Sample counts of the file's samples. They jump over each clock stop,
+    # and the held samples keep the count of the stop.
+    counts = np.arange(len(ci) + 1, dtype=np.int64)
+    file_position = 0
+    count = 0
+    for stop in stops:
+        stop_file = stop['at'] - (count - file_position)
+        held = stop['held_samples']
+        counts[stop_file:stop_file + held] = stop['at']
+        count = stop['at'] + stop['length_samples'] + held
+        file_position = stop_file + held
+        counts[file_position:] = count + np.arange(len(counts) - file_position)
+
+    # The testbench writes its set-up while the sample domain already runs,
+    # so a write at count 0 takes effect at the first window boundary.
+    registers = {}
+    changes = []
+    for count, address, data in writes:
+        if address in capture.BLANK_REGISTERS:
+            registers[address] = data
+            position = max(1, int(np.searchsorted(counts, count)))
+            changes.append((position, capture.settings_from_registers(registers)))
+    starts, settings = capture.plan_windows(len(ci), changes)
+    flag = capture.blank_flags(ci, cq, starts, settings)
+    return flag, capture.window_stats(ci, cq, flag, counts, starts)
 
 
 def run_case(case, samples, program=None):
@@ -275,18 +311,22 @@ def run_case(case, samples, program=None):
     if any(slips):
         ci, cq = capture.apply_slip((ci, cq), slips)
 
+    flag, windows = blanker_path(ci, cq, writes, stops)
+
     engine = Engine(case['tic_period'])
+    engine.windows = windows
     cursor = 0
     file_position = 0
     count = 0
     for stop in stops:
         stop_file = stop['at'] - (count - file_position)
-        cursor = engine.run(ci[file_position:stop_file], cq[file_position:stop_file], count, writes, cursor)
+        cursor = engine.run(ci[file_position:stop_file], cq[file_position:stop_file], count, writes, cursor,
+                            flag[file_position:stop_file])
         held = stop['held_samples']
         count = stop['at'] + stop['length_samples'] + held
         engine.resume(stop['length_samples'] + held, count)
         file_position = stop_file + held
-    engine.run(ci[file_position:], cq[file_position:], count, writes, cursor)
+    engine.run(ci[file_position:], cq[file_position:], count, writes, cursor, flag[file_position:])
     return engine.result()
 
 

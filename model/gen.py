@@ -5,6 +5,7 @@ import os
 
 import numpy as np
 
+from . import capture
 from .channel import MAX_CODE, PROMPT_DELAY
 from .engine import (CHANNEL_BLOCK, CHANNEL_REGISTERS, CODE_MEMORY, CODE_WORDS_PER_CHANNEL,
                      GLOBAL_REGISTERS, MASK32, MIN_ARM_AHEAD, NUM_CHANNELS, SIGNED_16)
@@ -324,6 +325,12 @@ def build_program(case, sequences, defaults=None):
     if case['tic_period'] != DEFAULT_TIC:
         lines.append(program_line(0, GLOBAL_REGISTERS['TIC_PERIOD'], case['tic_period']))
 
+    # blanker, ahead of the code loads so that it lands early in the first window
+    if 'blanker' in case:
+        settings = {**capture.RESET_SETTINGS, **case['blanker']}
+        for address, value in capture.register_values(settings).items():
+            lines.append(program_line(0, address, value))
+
     # code loads
     for entry in case['channels']:
         channel = entry['channel']
@@ -518,6 +525,7 @@ def standard_cases():
         'satellites': [_satellite(rng, channel, cn0_dbhz=50.0) for channel in range(4)],
         'pulses': [{'start': 100000 + 30000 * number, 'length': 200 + 300 * number, 'amplitude': 60.0}
                    for number in range(6)],
+        'blanker': {'enable': 1, 'threshold': 15, 'pre': 8, 'post': 32, 'window': 60000},
         'clock_stops': [],
         'channels': [_channel(channel, 70000 + 1000 * channel) for channel in range(4)],
     }
