@@ -14,22 +14,30 @@ module capture (
 );
 
   // I/O CELLS
+  localparam logic [6:0] START_TAP = 7'd39;
+
   logic [3:0] rise, fall;
-  logic [3:0] delay_load_n, delay_move;
+  logic [3:0] delay_load_n, delay_move, delay_down;
 
   for (genvar lane = 0; lane < 4; lane++) begin : g_lane
-    lane_input io_cell (
+    lane_input #(.START_TAP(int'(START_TAP))) io_cell (
         .pad          (lane_pad[lane]),
         .clk          (clk_smp),
         .delay_load_n (delay_load_n[lane]),
         .delay_move   (delay_move[lane]),
+        .delay_down   (delay_down[lane]),
         .rise         (rise[lane]),
         .fall         (fall[lane])
     );
   end
 
   // DELAY TAP CONTROL
-  // A new tap reloads the delay to zero and then steps it up, two cycles a step.
+  // A new tap reloads the delay to its start tap and then steps it up or
+  // down, two cycles a step. The applied tap resets to a value no register
+  // can hold, so every lane reloads once after a reset and a move that the
+  // reset cut short never leaves the delay away from its register.
+  localparam logic [6:0] UNKNOWN_TAP = 7'h7F;
+
   for (genvar lane = 0; lane < 4; lane++) begin : g_tap
     logic [6:0] target, applied, steps;
     logic       moving;
@@ -38,18 +46,20 @@ module capture (
 
     always_ff @(posedge clk_smp or posedge rst_smp) begin
       if (rst_smp) begin
-        applied             <= '0;
+        applied             <= UNKNOWN_TAP;
         steps               <= '0;
         moving              <= 1'b0;
         delay_load_n[lane]  <= 1'b1;
         delay_move[lane]    <= 1'b0;
+        delay_down[lane]    <= 1'b0;
       end else begin
         delay_load_n[lane] <= 1'b1;
         delay_move[lane]   <= 1'b0;
         if (!moving && target != applied) begin
           delay_load_n[lane] <= 1'b0;
+          delay_down[lane]   <= target < START_TAP;
           applied            <= target;
-          steps              <= target;
+          steps              <= (target < START_TAP) ? START_TAP - target : target - START_TAP;
           moving             <= 1'b1;
         end else if (moving) begin
           if (steps == '0) moving <= 1'b0;

@@ -166,13 +166,16 @@ module chorus_top
   assign rst_qspi = qspi_frame_reset;
 
   // SAMPLE CAPTURE
+  // Lanes start at tap 39, the centre of the capture budget.
+  localparam logic [9:0] LANE_DELAY_RESET = 10'd39;
+
   logic [39:0] lane_delay_sys62, lane_delay_smp;
   logic [23:0] tic_period_sys62, tic_period_smp;
-  logic [3:0]  smp_i, smp_q;
-  logic        smp_tic;
-  logic [47:0] smp_count;
+  logic [3:0]  capture_i, capture_q;
+  logic        capture_tic;
+  logic [47:0] capture_count;
 
-  cfg_xing #(.WIDTH(64), .RESET_VALUE({24'd120000, 40'd0})) capture_cfg (
+  cfg_xing #(.WIDTH(64), .RESET_VALUE({24'd120000, {4{LANE_DELAY_RESET}}})) capture_cfg (
       .source_clk  (clk_sys62),
       .source_rst  (rst_sys62),
       .source_data ({tic_period_sys62, lane_delay_sys62}),
@@ -187,10 +190,10 @@ module chorus_top
       .lane_pad   (adc_lane),
       .lane_delay (lane_delay_smp),
       .tic_period (tic_period_smp),
-      .smp_i      (smp_i),
-      .smp_q      (smp_q),
-      .smp_tic    (smp_tic),
-      .smp_count  (smp_count)
+      .smp_i      (capture_i),
+      .smp_q      (capture_q),
+      .smp_tic    (capture_tic),
+      .smp_count  (capture_count)
   );
 
   // REGISTER BUS
@@ -226,6 +229,34 @@ module chorus_top
                      (time_ack   ? time_rdata   : 32'd0) | (fe_ack    ? fe_rdata    : 32'd0) |
                      (blank_ack  ? blank_rdata  : 32'd0) | (snap_ack  ? snap_rdata  : 32'd0) |
                      (search_ack ? search_rdata : 32'd0);
+
+  // PULSE BLANKER AND INPUT STATISTICS
+  logic [3:0]  smp_i, smp_q;
+  logic        smp_tic, smp_blank;
+  logic [47:0] smp_count;
+
+  blanker blanking (
+      .clk_smp        (clk_smp),
+      .rst_smp        (rst_smp),
+      .rst_smp_config (rst_smp_config),
+      .in_i           (capture_i),
+      .in_q           (capture_q),
+      .in_tic         (capture_tic),
+      .in_count       (capture_count),
+      .out_i          (smp_i),
+      .out_q          (smp_q),
+      .out_tic        (smp_tic),
+      .out_count      (smp_count),
+      .out_blank      (smp_blank),
+      .clk_sys62      (clk_sys62),
+      .rst_sys62      (rst_sys62),
+      .bus_sel        (blank_sel),
+      .bus_we         (bus_we),
+      .bus_addr       (bus_addr),
+      .bus_wdata      (bus_wdata),
+      .bus_ack        (blank_ack),
+      .bus_rdata      (blank_rdata)
+  );
 
   // CHANNEL ARRAY
   upd_msg_t    upd_msg;
@@ -335,7 +366,13 @@ module chorus_top
   /* verilator lint_off UNUSEDSIGNAL */
   logic unused_inputs;
   assign unused_inputs = ^{event_in, fe_spi_miso, fe_lock, clk_sdram_rd, smp_clock_lost,
-                           time_sel, fe_sel, blank_sel, snap_sel, search_sel};
+                           time_sel, fe_sel, snap_sel, search_sel};
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  // The channel array takes the blank flag once its port exists.
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic unused_blank;
+  assign unused_blank = smp_blank;
   /* verilator lint_on UNUSEDSIGNAL */
 
   // time base, 1PPS and event capture
@@ -355,10 +392,6 @@ module chorus_top
   assign fe_spi_sclk = 1'b0;
   assign fe_spi_cs_n = 1'b1;
   assign fe_spi_mosi = 1'b0;
-
-  // pulse blanker and input statistics
-  assign blank_ack   = 1'b0;
-  assign blank_rdata = '0;
 
   // search bank
   assign search_ack   = 1'b0;

@@ -52,6 +52,7 @@ module global_regs (
   localparam logic [31:0] ID_VALUE      = 32'h4348_5253;   // "CHRS"
   localparam logic [31:0] VERSION_VALUE = 32'h0001_0000;
   localparam logic [23:0] TIC_MINIMUM   = 24'd1000;
+  localparam logic [5:0]  LANE_TAP_RESET = 6'd39;   // centre of the capture budget
 
   // STATUS SYNCHRONIZERS
   logic pll_lock_sync, running_sync, hold_sync, in_reset_sync;
@@ -93,7 +94,7 @@ module global_regs (
       led_manual       <= 1'b0;
       led_value        <= '0;
       for (int lane = 0; lane < 4; lane++) begin
-        lane_tap[lane]  <= '0;
+        lane_tap[lane]  <= LANE_TAP_RESET;
         lane_slip[lane] <= '0;
       end
     end else begin

@@ -12,6 +12,8 @@ from collections import defaultdict
 # synchronizers, so it is sampled only long after it settled.
 HELD_DATA = {
     "capture_cfg.held*": "configuration word held until its toggle handshake completes",
+    "blanking.settings_xing.held*": "blanker settings held until their toggle handshake completes",
+    "blanking.announce_held*": "newest statistics window held until its toggle is acknowledged",
     "channels.crossing.held*": "update message held until its toggle is acknowledged",
     "host.*": "quad-SPI request and answer registers held across toggle handshakes",
 }

@@ -1,9 +1,12 @@
 // One ADC lane: input delay and DDR capture in the I/O cell.
-module lane_input (
+module lane_input #(
+    parameter integer START_TAP = 39
+) (
     input  wire pad,
     input  wire clk,
     input  wire delay_load_n,
     input  wire delay_move,
+    input  wire delay_down,
     output wire rise,
     output wire fall
 );
@@ -12,12 +15,12 @@ module lane_input (
 
   DELAYF #(
       .DEL_MODE  ("USER_DEFINED"),
-      .DEL_VALUE (0)
+      .DEL_VALUE (START_TAP)
   ) delay (
       .A         (pad),
       .LOADN     (delay_load_n),
       .MOVE      (delay_move),
-      .DIRECTION (1'b0),
+      .DIRECTION (delay_down),
       .Z         (delayed),
       .CFLAG     ()
   );
