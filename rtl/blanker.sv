@@ -354,8 +354,10 @@ module blanker (
   assign line_close = line_valid && line_boundary && stats_open;
   assign line_bank  = line_close ? ~bank : bank;
 
-  // the sample ahead is counted at the end of this cycle
-  assign previous_same_bank = out_valid && count_bank == line_bank;
+  // The sample ahead is counted at the end of this cycle. Unless this sample
+  // closes a window it stays in the current bank, so the lookups start from
+  // the bank register.
+  assign previous_same_bank = out_valid && count_bank == bank;
   assign previous_closed    = previous_same_bank && count_close;
 
   always_ff @(posedge clk_smp or posedge rst_smp) begin
@@ -371,9 +373,9 @@ module blanker (
       bank         <= line_bank;
       count_close  <= line_close;
       count_bank   <= line_bank;
-      count_i_seen <= !line_close && ((i_seen[line_bank][line_i] && !previous_closed) ||
+      count_i_seen <= !line_close && ((i_seen[bank][line_i] && !previous_closed) ||
                                       (previous_same_bank && out_i == line_i));
-      count_q_seen <= !line_close && ((q_seen[line_bank][line_q] && !previous_closed) ||
+      count_q_seen <= !line_close && ((q_seen[bank][line_q] && !previous_closed) ||
                                       (previous_same_bank && out_q == line_q));
     end
   end
@@ -436,8 +438,10 @@ module blanker (
   // 33 and 34 the end count. The slot that the host has latched is skipped.
   localparam logic [5:0] LAST_WORD = 6'd34;
 
-  logic        moving;
-  logic [5:0]  move_word;
+  logic        moving, move_read;
+  logic [5:0]  move_word, move_read_word;
+  logic [23:0] move_i, move_q;
+  logic        move_i_seen, move_q_seen;
   logic [2:0]  move_slot, last_slot;
   logic [15:0] sequence_number;
   logic        newest_valid;
@@ -448,27 +452,38 @@ module blanker (
   logic [8:0]  slot_write_address;
   logic [31:0] slot_write_data, move_value;
   logic        frozen;
-  logic [23:0] frozen_i, frozen_q;
 
   assign next_slot = (copy_held_valid && last_slot + 3'd1 == copy_held_slot) ? last_slot + 3'd2
                                                                               : last_slot + 3'd1;
   assign frozen    = ~bank;
-  assign frozen_i  = i_seen[frozen][move_word[3:0]] ? i_counts[{frozen, move_word[3:0]}] : 24'd0;
-  assign frozen_q  = q_seen[frozen][move_word[3:0]] ? q_counts[{frozen, move_word[3:0]}] : 24'd0;
+
+  // the frozen bank is read one cycle ahead of the slot write
+  always_ff @(posedge clk_smp) begin
+    move_i      <= i_counts[{frozen, move_word[3:0]}];
+    move_q      <= q_counts[{frozen, move_word[3:0]}];
+    move_i_seen <= i_seen[frozen][move_word[3:0]];
+    move_q_seen <= q_seen[frozen][move_word[3:0]];
+  end
 
   always_comb begin
-    case (move_word)
+    case (move_read_word)
       6'd32:   move_value = {8'd0, blanked_done};
       6'd33:   move_value = end_done[31:0];
       6'd34:   move_value = {16'd0, end_done[47:32]};
-      default: move_value = {8'd0, move_word[4] ? frozen_q : frozen_i};
+      default: begin
+        move_value = '0;
+        if (move_read_word[4] && move_q_seen)       move_value = {8'd0, move_q};
+        else if (!move_read_word[4] && move_i_seen) move_value = {8'd0, move_i};
+      end
     endcase
   end
 
   always_ff @(posedge clk_smp or posedge rst_smp) begin
     if (rst_smp) begin
       moving             <= 1'b0;
+      move_read          <= 1'b0;
       move_word          <= '0;
+      move_read_word     <= '0;
       move_slot          <= '0;
       last_slot          <= 3'd7;
       sequence_number    <= '0;
@@ -479,9 +494,11 @@ module blanker (
       slot_write_address <= '0;
       slot_write_data    <= '0;
     end else begin
-      slot_write <= moving;
-      if (moving) begin
-        slot_write_address <= {move_slot, move_word};
+      move_read      <= moving;
+      move_read_word <= move_word;
+      slot_write     <= move_read;
+      if (move_read) begin
+        slot_write_address <= {move_slot, move_read_word};
         slot_write_data    <= move_value;
       end
 

@@ -14,13 +14,13 @@ module capture (
 );
 
   // I/O CELLS
-  localparam logic [6:0] START_TAP = 7'd39;
+  localparam logic [6:0] START_TAP = 7'd39;   // the DELAYF's configured tap in lane_input
 
   logic [3:0] rise, fall;
   logic [3:0] delay_load_n, delay_move, delay_down;
 
   for (genvar lane = 0; lane < 4; lane++) begin : g_lane
-    lane_input #(.START_TAP(int'(START_TAP))) io_cell (
+    lane_input io_cell (
         .pad          (lane_pad[lane]),
         .clk          (clk_smp),
         .delay_load_n (delay_load_n[lane]),

@@ -1,7 +1,5 @@
 // One ADC lane: input delay and DDR capture in the I/O cell.
-module lane_input #(
-    parameter integer START_TAP = 39
-) (
+module lane_input (
     input  wire pad,
     input  wire clk,
     input  wire delay_load_n,
@@ -15,7 +13,7 @@ module lane_input #(
 
   DELAYF #(
       .DEL_MODE  ("USER_DEFINED"),
-      .DEL_VALUE (START_TAP)
+      .DEL_VALUE (39)           // the centred tap, START_TAP in capture
   ) delay (
       .A         (pad),
       .LOADN     (delay_load_n),

@@ -67,8 +67,11 @@ def scenario_main():
         (27540, 'L', 0, 0),
         (32300, 'L', 0, 0),
         (35100, 'L', 3, 0),
-        (36000, 'E', 0, 0),
     ]
+    # a latch about every window besides the ones above
+    ops += [(cycle, 'L', 0, 0) for cycle in range(2600, 36000, 900)]
+    ops.sort(key=lambda op: op[0])
+    ops.append((36000, 'E', 0, 0))
     return ops, 40000
 
 
@@ -183,6 +186,7 @@ def check(lines, ci, cq, plant):
 
     # statistics reads
     reads = 0
+    compared = set()
     for fields in lines:
         if fields[0] != 'R':
             continue
@@ -202,6 +206,7 @@ def check(lines, ci, cq, plant):
         if found is None:
             failures.append(f'read at count {latch_count}: window {sequence} ending at {end} is not in the model')
             continue
+        compared.add((sequence, end))
         expected_words = [found['blanked'], *found['i_counts'], *found['q_counts']]
         if words[2:35] != expected_words:
             failures.append(f'read at count {latch_count}: window {sequence} differs from the model')
@@ -220,7 +225,7 @@ def check(lines, ci, cq, plant):
         failures.append('no output or no read was checked')
     windows = sum(len(segment.windows) for segment in segments)
     print(f'{checked} output samples ({flagged} flagged) in {len(segments)} segments, {windows} model windows, '
-          f'{reads} statistics reads')
+          f'{reads} statistics reads of {len(compared)} different windows')
     return failures
 
 
