@@ -62,11 +62,21 @@ def main():
                     if isinstance(bit, int):
                         driver[bit] = (cell_name, port)
 
+    def parameter(cell, name):
+        value = cell["parameters"].get(name, "0")
+        return int(value, 2) if isinstance(value, str) and set(value) <= {"0", "1"} else int(value)
+
     def clock_of(cell, port):
         kind = cell["type"]
         if kind == "DP16KD":
             # every port name ends in its side letter, then an optional bit index
             side = port.rstrip("0123456789")[-1]
+            # At 36 bits port A writes and port B reads, each through the data
+            # pins of both sides.
+            if parameter(cell, "DATA_WIDTH_A") == 36 and port.startswith("DI"):
+                side = "A"
+            if parameter(cell, "DATA_WIDTH_B") == 36 and port.startswith("DO"):
+                side = "B"
             return cell["connections"]["CLKA" if side == "A" else "CLKB"][0]
         if kind == "MULT18X18D":
             return cell["connections"].get("CLK0", [None])[0]

@@ -25,6 +25,26 @@ endmodule
 """
 
 
+# A 512 x 32 memory maps to one DP16KD at 36 bits, whose port A writes and
+# port B reads through the data pins of both sides.
+WIDE_RAM = """
+module crossing (input logic clk_a, input logic clk_b, input logic [8:0] write_address,
+                 input logic [31:0] d, input logic [8:0] read_address, output logic [31:0] q,
+                 input logic flag, output logic flag_out);
+  logic [31:0] memory [512];
+  logic [31:0] data;
+  logic        flag_a;
+  logic [1:0]  flag_sync;
+  always_ff @(posedge SOURCE) data <= d;
+  always_ff @(posedge clk_a) memory[write_address] <= data;
+  always_ff @(posedge clk_b) q <= memory[read_address];
+  always_ff @(posedge clk_a) flag_a <= flag;
+  always_ff @(posedge clk_b) flag_sync <= {flag_sync[0], flag_a};
+  assign flag_out = flag_sync[1];
+endmodule
+"""
+
+
 def synthesize(tmp_path, text):
     source = tmp_path / "crossing.sv"
     source.write_text(text)
@@ -53,3 +73,16 @@ def test_synchronized_crossing_passes(tmp_path):
 
 def test_missing_netlist_fails(tmp_path):
     assert check(tmp_path / "none.json").returncode != 0
+
+
+def test_wide_block_ram_between_clocks_passes(tmp_path):
+    netlist = synthesize(tmp_path, WIDE_RAM.replace("SOURCE", "clk_a"))
+    assert '"DP16KD"' in netlist.read_text()
+    result = check(netlist)
+    assert result.returncode == 0, result.stdout + result.stderr
+
+
+def test_wide_block_ram_written_from_the_read_clock_fails(tmp_path):
+    result = check(synthesize(tmp_path, WIDE_RAM.replace("SOURCE", "clk_b")))
+    assert result.returncode != 0
+    assert "UNCHECKED memory" in result.stdout

@@ -7,6 +7,41 @@ routed with `nextpnr-ecp5 --85k --package CABGA381 --speed 8
 host port's SCLK side, whose own target would be 67 MHz). The command is
 `make ooc` (`scripts/ooc.py`).
 
+## Blanker and input statistics, commit 3e00b12
+
+The capture cannot be placed without its pins, so the blanker and the
+statistics (`rtl/blanker.sv`, with its settings crossing) are timed as a
+unit of their own: `python3 scripts/ooc.py --build build/ooc --units
+blanker`, seed 1, both clocks at 160 MHz.
+
+| Unit | Clock | Fmax MHz | Target MHz | LUT4 | CCU2C | DPR16X4 | FF | EBR |
+|---|---|---|---|---|---|---|---|---|
+| blanker | clk_smp / clk_sys62 | 169.66 / 186.01 | 160 / 160 | 776 | 92 | 63 | 862 | 1 |
+
+nextpnr counts 1,380 TRELLIS_COMB cells. The plan's estimate for capture,
+blanker and statistics together is 1,600 LUTs and two EBR. The capture's tap
+control and slip stage come on top of this table and were not measured
+alone, because they cannot be placed without their pins.
+
+The first run, on commit 67e0e20, reached 152.72 MHz. Its worst path ran
+from the bank register through the seen-bit lookup, the two-bank read of
+the frozen counts and the word multiplexer into the slot write data, six
+LUTs in a row. The slot writer now reads the frozen bank one cycle ahead of
+the write (161.55 MHz in a run of the working tree), and the seen-bit lookup
+starts from the bank register instead of the bank that the closing sample
+selects. The worst path of 3e00b12 is the window's end test, a 24-bit zero
+compare that selects the new threshold for the hit:
+
+```
+clk-to-q   0.40 window_left
+logic and routing through the zero compare to boundary    3.69
+threshold select, level compare and hit                   5.89 ns against 6.25 ns
+```
+
+The clk_sys62 side is limited by the block RAM's unregistered output into
+the read multiplexer (5.38 ns). Hold is reported clean with the global
+clock skew taken as zero. The run was not repeated on other seeds.
+
 ## Commit 4356fa1
 
 Seed 1, run with eight full-image place-and-route runs beside it:
