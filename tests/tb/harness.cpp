@@ -39,6 +39,7 @@ enum : uint32_t {
   REG_FE_GAIN = 0x000A,
   REG_LED = 0x000B,
   REG_LANE0_DELAY = 0x0010,
+  LANE_DELAY_RESET = 39,    // the centred tap
   REG_OVERRUNS = 0x0020,
   CHANNEL_BASE = 0x1000,
   CODE_BASE = 0x10000,
@@ -1415,7 +1416,8 @@ static void queue_register_sweep(const std::string& when, bool after_setup) {
   host.urgent.push_back(make_read_expect(REG_FE_GAIN, shadow_value(REG_FE_GAIN, 0), tag));
   host.urgent.push_back(make_read_expect(REG_LED, shadow_value(REG_LED, 0), tag));
   for (uint32_t lane = 0; lane < 4; lane++)
-    host.urgent.push_back(make_read_expect(REG_LANE0_DELAY + lane, shadow_value(REG_LANE0_DELAY + lane, 0), tag));
+    host.urgent.push_back(
+        make_read_expect(REG_LANE0_DELAY + lane, shadow_value(REG_LANE0_DELAY + lane, LANE_DELAY_RESET), tag));
   host.urgent.push_back(make_read_expect(REG_OVERRUNS, 0, tag));
   for (uint32_t address : {0x0004u, 0x0006u}) {
     host.urgent.push_back(make_read(address, tag, [address, tag](Frame& f) {
@@ -1727,7 +1729,8 @@ static void idle_level_checks() {
 
 static void tap_checks() {
   for (int lane = 0; lane < 4; lane++) {
-    uint32_t value = applied.count(REG_LANE0_DELAY + lane) ? applied[REG_LANE0_DELAY + lane].first : 0;
+    uint32_t value =
+        applied.count(REG_LANE0_DELAY + lane) ? applied[REG_LANE0_DELAY + lane].first : LANE_DELAY_RESET;
     unsigned expected = std::min<unsigned>(value & 0x7F, 63);
     unsigned tap = SIG_DELAY_TAP(lane);
     if (tap != expected) error("lane %d DELAYF tap %u, LANE%d_DELAY asks for %u", lane, tap, lane, expected);

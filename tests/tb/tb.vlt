@@ -3,9 +3,9 @@ public_flat_rd -module "chorus_top" -var "rst_smp"
 public_flat_rd -module "chorus_top" -var "rst_sys125"
 public_flat_rd -module "chorus_top" -var "rst_sys62"
 public_flat_rd -module "chorus_top" -var "rst_qspi"
-public_flat_rd -module "chorus_top" -var "smp_count"
-public_flat_rd -module "chorus_top" -var "smp_i"
-public_flat_rd -module "chorus_top" -var "smp_q"
+public_flat_rd -module "chorus_top" -var "capture_count"
+public_flat_rd -module "chorus_top" -var "capture_i"
+public_flat_rd -module "chorus_top" -var "capture_q"
 public_flat_rd -module "chorus_top" -var "ctrl_reset_hold"
 public_flat_rd -module "chorus_top" -var "ctrl_reset_count"
 public_flat_rd -module "reset_sync" -var "reset_in"

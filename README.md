@@ -132,8 +132,11 @@ specification or the model:
    start is open (DR-01, DR-11).
 2. SDRAM snapshot controller and its prefetch FIFO (DR-04 for snapshots). The
    SDRAM outputs are idle and ``sdram_dq`` is released.
-3. Pulse blanker and input statistics: model only (model/capture.py). The
-   RTL carries a zero blank flag with the bypassed latency.
+3. The channels' use of the blank flag. The pulse blanker and the input
+   statistics are built (rtl/blanker.sv) and drive ``smp_blank``, but the
+   channel array has no port for it yet, so a flagged sample still reaches
+   every accumulator. The model refuses a case with a flagged sample
+   (model/engine.py) until the channel model takes the flag.
 4. Time base, 1PPS with the 25-tick vernier, event capture (DR-02); the 1PPS
    output is held low and the event inputs are unused, so the tick-to-1PPS
    and event-to-tag latencies are not measured.
@@ -153,7 +156,7 @@ Missed targets and weaknesses:
    targeted fixes, one per run, raised the figure from 82 to 112 MHz; the
    last one moved the worst path without raising it, from the update
    crossing (run 4) to the read-out's TIC handling (run 5). Next: shorten the
-   channel's boundary and start decision, drop the update staging (item 18),
+   channel's boundary and start decision, drop the update staging (item 17),
    and give each channel a region of its own.
 8. The channel is larger than the plan's estimate of 1,350 LUTs: alone, out
    of context, it takes 1,322 LUT4, 406 CCU2C and 2,398 flip-flops, and the
@@ -167,45 +170,57 @@ Missed targets and weaknesses:
    this device. The I/O budgets are worked by hand in doc/io_timing.rst from
    data sheet figures of the -7 column and assumed board figures, all still
    to be checked against the -8 column and the board.
-10. The ADC capture has no hold margin at the reset value of LANEn_DELAY (tap
-    0, -0.01 ns in doc/io_timing.rst); the host must set every lane to about
-    39 taps before it uses samples. The design captures only a centre-aligned
-    ADC.
-11. Quad-SPI read data at 50 MHz closes only if the host samples one period
+10. Quad-SPI read data at 50 MHz closes only if the host samples one period
     after the launch (the half-cycle sample shift of quad-SPI controllers),
     which the interface specification now requires. A host that samples on
     the next rising edge misses by 3.1 ns.
-12. The loop engine does not reject the false lock point half a subcarrier
+11. The loop engine does not reject the false lock point half a subcarrier
     period away (all 56 starts placed there declare carrier lock), and at 35
     dB-Hz the 1 ms PLL does not hold carrier lock. The loop figures come from
     a float correlation model feeding the bit-exact loop engine, with 56 or
     fewer trials per point.
-13. A READ of QUEUE_DROPPED that comes back too late still clears it; the
+12. A READ of QUEUE_DROPPED that comes back too late still clears it; the
     host should count dropped epochs from the epoch markers.
-14. The loop engine builds a start message from the registers when the
+13. The loop engine builds a start message from the registers when the
     command is served, a few microseconds after the CMD write; a host that
     rewrites the start registers before STATE shows the channel running can
     mix values.
-15. A command replaces the armed one at its first message word. If its words
+14. A command replaces the armed one at its first message word. If its words
     arrive while held samples delay a command that has just fired, the start
     registers can be overwritten; the window is about nine clk_smp cycles.
     The passed-count margin (64 samples) is judged when the message is copied
     into the sample domain, nine cycles before the channel takes it.
-16. The second release's very-early and very-late correlators are not
+15. The second release's very-early and very-late correlators are not
     started.
-17. Overload cases the specification does not cover: a dump that ends while
+16. Overload cases the specification does not cover: a dump that ends while
     its latch is still unread is lost without a flag, and a TIC that arrives
     while the previous TIC's frames are still owed is dropped.
-18. An update is staged whole in the channel (128 flip-flops each, 3,072 in
+17. An update is staged whole in the channel (128 flip-flops each, 3,072 in
     the array) so that a late update never disturbs the pending one. The
     loop engine cannot send such a sequence, but the specification allows
     it; dropping the rule would save the flip-flops.
-19. Full-length rate runs in Verilator (snapshot rate, measurement rate at 1
+18. Full-length rate runs in Verilator (snapshot rate, measurement rate at 1
     ms) are not made; the snapshot controller is not built.
-20. The netlist smoke test runs two cases only (latency at five clock phases
+19. The netlist smoke test runs two cases only (latency at five clock phases
     and doppler_ramp); cases that need the CONTROL reset counters, which
     synthesis merges away, cannot run on the netlist.
-21. The unit benches of tests/unit (channel array 7 minutes, loop engine,
-    host port) are not in CI or in a make target; the channel benches pass on
-    commit 4356fa1 (8 of 8), the others were last run before this landing's
-    changes.
+20. The unit benches of tests/unit (channel array 7 minutes, loop engine,
+    host port, blanker) are not in CI or in a make target; the channel
+    benches pass on commit 4356fa1 (8 of 8), the blanker bench on commit
+    3e00b12, the others were last run before this landing's changes.
+21. The design captures only a centre-aligned ADC (External interface
+    timing, ADC sample lanes).
+22. No top-level testbench case enables the blanker or reads the statistics.
+    They are checked only by their unit bench (tests/unit/blanker/run.sh),
+    which compares the flag of every sample and 25 of the 28 windows with
+    model/capture.py at four seeds and clk_sys62 phases, with settings
+    changed in mid-window and a lone reset of each domain.
+23. The model takes blanker settings written at count 0 as taking effect at
+    the first window boundary. That holds when the set-up reaches the
+    registers after the sample domain has started, as in every testbench
+    case; a case that programs the blanker before the ADC clock runs is not
+    modelled.
+24. The specification does not yet say what the clock-loss hold does to the
+    blanker. The hold must mark the 18 samples in the blanker's delay line as
+    well, and a clock-loss advance moves the sample count but not the
+    statistics window, which counts samples.
