@@ -71,7 +71,7 @@ the sample domain leaves reset. For each window the statistics hold:
   leaves reset and wraps at 16 bits.
 
 A complete window is stored in one of eight slots and announced to
-clk_sys62 about 40 cycles after its last sample. The host latches the newest
+clk_sys62 within 1 us of its last sample. The host latches the newest
 announced window and reads it. The latched slot is never written until the
 host latches another, so the host always reads one whole window, however
 slowly it reads.
@@ -446,12 +446,12 @@ Clocks
 ========== ============================================ ========== ====================================
 Clock      Source                                       Frequency  Drives
 ========== ============================================ ========== ====================================
-clk_smp    ADC clock pair on PCLKT7_0, no PLL           120 MHz    capture, fan-out, channels, dump
-                                                                   read-out, write side of the dump
-                                                                   buffer
+clk_smp    ADC clock pair on PCLKT7_0, no PLL           120 MHz    capture, blanker and statistics,
+                                                                   fan-out, channels, dump read-out,
+                                                                   write side of the dump buffer
 clk_sys125 PLL CLKOP                                    125 MHz    clock monitor, time base, SDRAM
 clk_sys62  PLL CLKOS                                    62.5 MHz   loop engine, register bus, queue
-                                                                   write side
+                                                                   write side, statistics read side
 clk_sdram  PLL CLKOS2, 2 ns after CLKOP                 125 MHz    SDRAM read capture
 qspi_sclk  host, on PCLKT2_0                            50 MHz     quad-SPI frame logic, queue read side
 ========== ============================================ ========== ====================================
@@ -496,8 +496,9 @@ latched slot, clk_sys62 to  handshake          reset only with the whole chip
 clk_smp
 newest statistics window,   held word, toggle  resent after every handshake; the source
 clk_smp to clk_sys62        handshake          word has no reset, so a clk_smp reset never
-                                               changes it while it is sampled; the first
-                                               word after a clk_sys62 reset is discarded
+                                               changes it while it is sampled; a word is
+                                               taken only when two transfers in a row
+                                               agree, which covers a clk_sys62 reset
 statistics slots, clk_smp   block RAM written  a slot is read only after its announcement,
 to clk_sys62                on clk_smp, read   and the latched slot is never written
                             on clk_sys62
