@@ -24,11 +24,13 @@ for seed in 1 2 3 4; do
   tail -1 "$build/run_$seed.log" | grep -qx passed || { grep FAIL "$build/run_$seed.log" | head; status=1; }
 done
 
-# a flipped expectation must fail
-if python3 tests/unit/blanker/blanker_case.py --build "$build/planted" --plant > "$build/planted.log" 2>&1; then
-  echo "planted flag flip was not caught"
-  status=1
-else
+# a flipped expectation must fail, and for that reason
+python3 tests/unit/blanker/blanker_case.py --build "$build/planted" --plant > "$build/planted.log" 2>&1
+if [[ $? != 0 ]] && grep -q "flags differ" "$build/planted.log"; then
   echo "planted flag flip caught: $(grep -m1 FAIL "$build/planted.log")"
+else
+  echo "planted flag flip was not caught"
+  tail -5 "$build/planted.log"
+  status=1
 fi
 exit $status

@@ -71,11 +71,13 @@ content of its inputs changes.
 
 ## Status
 
-Test figures come from `make test` on commit 3da3eb1 (18 testbench cases,
-four-state run and planted faults passed) and from a clean run of `.ci/run`
-on that commit with an empty HOME (17 minutes on the 15-core machine). The
-RTL has not changed since commit aa297cf, whose place and route is run 5 in
-runs/full-image-pnr.md; other rows name their run record and commit.
+Test figures come from the stages of `make test` on commit 5937625, run one
+after another with fewer parallel jobs than the Makefile sets: checks, lint,
+model tests, synthesis, crossings, pack, 18 testbench cases, the four-state
+run and the planted faults all passed. The synthesized image of that commit
+packs with 61,749 of 83,640 LUT cells (73%) and 64,456 flip-flops (77%). Its
+last place and route is run 5 in runs/full-image-pnr.md, on commit aa297cf,
+before the blanker was added; other rows name their run record and commit.
 
 ### Met
 
@@ -108,6 +110,14 @@ runs/full-image-pnr.md; other rows name their run record and commit.
   clk_sys62 (scripts/check_crossings.py, in CI).
 - Three planted faults, one in the pin constraints, are each caught by a
   check (tests/faults/faults.csv).
+- The pulse blanker and input statistics meet the 160 MHz out-of-context aim
+  at 169.7 MHz (runs/ooc-units.md, commit 3e00b12). Their unit bench
+  matches model/capture.py in every flag and every window it reads
+  (tests/unit/blanker, commit 3e00b12).
+- The ADC lanes start at the centred tap 39, so the capture has its 0.96 ns
+  of hold margin from power-up (doc/io_timing.rst, a hand budget). The
+  testbench checks every lane's DELAYF tap against LANEn_DELAY, the reset
+  value included.
 - Loop figures from the model at 45 dB-Hz: 52 of 56 starts reach true carrier
   lock, 72 ms in the median; code jitter 0.15 m, subcarrier 0.09 ns, carrier
   1.7 degrees (runs/model-loop-figures.md, commit a909555).
