@@ -31,9 +31,7 @@ module blanker (
   localparam int          SETTINGS_WIDTH = 24 + 16 + 5 + 5 + 1 + 1 + 3;
   localparam int          NEWEST_WIDTH   = 1 + 3 + 16;
 
-  // ======================================================================
-  // REGISTERS (clk_sys62)
-  // ======================================================================
+  // REGISTERS
   localparam logic [5:0] OFFSET_CFG     = 6'h00;
   localparam logic [5:0] OFFSET_POST    = 6'h01;
   localparam logic [5:0] OFFSET_WINDOW  = 6'h02;
@@ -153,9 +151,7 @@ module blanker (
     end
   end
 
-  // ======================================================================
   // SETTINGS INTO THE SAMPLE DOMAIN
-  // ======================================================================
   logic        copy_enable;
   logic [4:0]  copy_threshold, copy_pre;
   logic [15:0] copy_post;
@@ -176,9 +172,7 @@ module blanker (
                      copy_held_slot})
   );
 
-  // ======================================================================
-  // INPUT STAGE (clk_smp)
-  // ======================================================================
+  // INPUT STAGE
   // The capture's registers are this stage. In the first cycle after the
   // reset they still show their reset values, so that cycle is not a sample.
   logic        started, opened;
@@ -231,12 +225,9 @@ module blanker (
   assign hit = started && hit_enable &&
                ({1'b0, magnitude(in_i)} >= hit_threshold || {1'b0, magnitude(in_q)} >= hit_threshold);
 
-  // ======================================================================
   // DELAY LINE
-  // ======================================================================
-  // The words sit in distributed RAM. Each address is read in the cycle it
-  // is written again, 16 writes later. The hits stay in flip-flops because
-  // the look-ahead needs all 17 of them at once.
+  // Each address is read in the cycle it is written again, 16 writes later.
+  // The hits stay in flip-flops because the look-ahead needs all 17 at once.
   localparam int LINE_WIDTH = 4 + 4 + 1 + 48 + 1;
 
   logic [LINE_WIDTH-1:0] line [LOOK_AHEAD];
@@ -261,9 +252,7 @@ module blanker (
     end
   end
 
-  // ======================================================================
   // FLAG STAGE
-  // ======================================================================
   logic [3:0]  line_i, line_q;
   logic        line_tic, line_boundary, line_valid;
   logic [47:0] line_count;
@@ -334,14 +323,10 @@ module blanker (
     end
   end
 
-  // ======================================================================
   // STATISTICS
-  // ======================================================================
-  // Two banks of counts in distributed RAM: one counts, the other holds the
-  // last window until it is copied into a slot. A bin is read as zero until
-  // its first sample in the window, which saves clearing the bank. The seen
-  // bits and the bank of each sample are worked out one stage early, with the
-  // previous sample forwarded, so the count path is RAM, mask and increment.
+  // One bank counts while the other holds the last window until it is in a
+  // slot. A bin reads as zero until its first sample in the window, which
+  // saves clearing the bank.
   logic        stats_open;
   logic        bank;
   logic        line_close, line_bank;
@@ -354,9 +339,9 @@ module blanker (
   assign line_close = line_valid && line_boundary && stats_open;
   assign line_bank  = line_close ? ~bank : bank;
 
-  // The sample ahead is counted at the end of this cycle. Unless this sample
-  // closes a window it stays in the current bank, so the lookups start from
-  // the bank register.
+  // Seen bits one stage early, with the sample ahead forwarded. Unless this
+  // sample closes a window it stays in the current bank, so the lookups start
+  // from the bank register.
   assign previous_same_bank = out_valid && count_bank == bank;
   assign previous_closed    = previous_same_bank && count_close;
 
@@ -431,9 +416,7 @@ module blanker (
     end
   end
 
-  // ======================================================================
   // SLOT WRITER
-  // ======================================================================
   // Words 0-15 hold the I counts, 16-31 the Q counts, 32 the flagged count,
   // 33 and 34 the end count. The slot that the host has latched is skipped.
   localparam logic [5:0] LAST_WORD = 6'd34;
@@ -457,7 +440,7 @@ module blanker (
                                                                               : last_slot + 3'd1;
   assign frozen    = ~bank;
 
-  // the frozen bank is read one cycle ahead of the slot write
+  // frozen bank, one cycle ahead of the write
   always_ff @(posedge clk_smp) begin
     move_i      <= i_counts[{frozen, move_word[3:0]}];
     move_q      <= q_counts[{frozen, move_word[3:0]}];
@@ -531,9 +514,7 @@ module blanker (
 
   always_ff @(posedge clk_sys62) slot_read_data <= slots[slot_read_address];
 
-  // ======================================================================
   // NEWEST WINDOW INTO clk_sys62
-  // ======================================================================
   // The held word has no reset, and it loads one cycle after the decision to
   // send, from a flip-flop that a reset only clears. An asynchronous reset
   // therefore never changes it while the other side may sample it.
