@@ -71,11 +71,11 @@ content of its inputs changes.
 
 ## Status
 
-Test figures come from the stages of `make test` on commit 5937625, run one
+Test figures come from the stages of `make test` on commit 8fed6d4, run one
 after another with fewer parallel jobs than the Makefile sets: checks, lint,
 model tests, synthesis, crossings, pack, 18 testbench cases, the four-state
 run and the planted faults all passed. The synthesized image of that commit
-packs with 61,749 of 83,640 LUT cells (73%) and 64,456 flip-flops (77%). Its
+packs with 61,733 of 83,640 LUT cells (73%) and 64,456 flip-flops (77%). Its
 last place and route is run 5 in runs/full-image-pnr.md, on commit aa297cf,
 before the blanker was added; other rows name their run record and commit.
 
@@ -213,7 +213,10 @@ Missed targets and weaknesses:
     ms) are not made; the snapshot controller is not built.
 19. The netlist smoke test runs two cases only (latency at five clock phases
     and doppler_ramp); cases that need the CONTROL reset counters, which
-    synthesis merges away, cannot run on the netlist.
+    synthesis merges away, cannot run on the netlist. It was not run with
+    the blanker in the image: the Verilator build of that netlist did not
+    finish within 58 minutes on two jobs of the loaded machine and was
+    stopped, so the last netlist run is that of commit 0d573cf.
 20. The unit benches of tests/unit (channel array 7 minutes, loop engine,
     host port, blanker) are not in CI or in a make target; the channel
     benches pass on commit 4356fa1 (8 of 8), the blanker bench on commit
