@@ -12,6 +12,8 @@ from collections import defaultdict
 # synchronizers, so it is sampled only long after it settled.
 HELD_DATA = {
     "capture_cfg.held*": "configuration word held until its toggle handshake completes",
+    "blanking.settings_xing.held*": "blanker settings held until their toggle handshake completes",
+    "blanking.announce_held*": "newest statistics window held until its toggle is acknowledged",
     "channels.crossing.held*": "update message held until its toggle is acknowledged",
     "host.*": "quad-SPI request and answer registers held across toggle handshakes",
 }
@@ -60,11 +62,21 @@ def main():
                     if isinstance(bit, int):
                         driver[bit] = (cell_name, port)
 
+    def parameter(cell, name):
+        value = cell["parameters"].get(name, "0")
+        return int(value, 2) if isinstance(value, str) and set(value) <= {"0", "1"} else int(value)
+
     def clock_of(cell, port):
         kind = cell["type"]
         if kind == "DP16KD":
             # every port name ends in its side letter, then an optional bit index
             side = port.rstrip("0123456789")[-1]
+            # At 36 bits port A writes and port B reads, each through the data
+            # pins of both sides.
+            if parameter(cell, "DATA_WIDTH_A") == 36 and port.startswith("DI"):
+                side = "A"
+            if parameter(cell, "DATA_WIDTH_B") == 36 and port.startswith("DO"):
+                side = "B"
             return cell["connections"]["CLKA" if side == "A" else "CLKB"][0]
         if kind == "MULT18X18D":
             return cell["connections"].get("CLK0", [None])[0]

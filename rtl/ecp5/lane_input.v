@@ -4,6 +4,7 @@ module lane_input (
     input  wire clk,
     input  wire delay_load_n,
     input  wire delay_move,
+    input  wire delay_down,
     output wire rise,
     output wire fall
 );
@@ -12,12 +13,12 @@ module lane_input (
 
   DELAYF #(
       .DEL_MODE  ("USER_DEFINED"),
-      .DEL_VALUE (0)
+      .DEL_VALUE (39)           // the centred tap, START_TAP in capture
   ) delay (
       .A         (pad),
       .LOADN     (delay_load_n),
       .MOVE      (delay_move),
-      .DIRECTION (1'b0),
+      .DIRECTION (delay_down),
       .Z         (delayed),
       .CFLAG     ()
   );
