@@ -263,6 +263,90 @@ chip ``8w + j`` of code ``m``. A chip bit 0 stands for +1 and 1 for -1. The
 memories are write-only from the host. A channel that is running while its
 code is written reads old or new chips at the written addresses.
 
+Search bank registers
+~~~~~~~~~~~~~~~~~~~~~
+
+The search bank's block starts at 0x0200. The sweep settings are taken when
+CONTROL starts a sweep, so writing them during a sweep changes nothing until
+the next start. Numeric rules are in the design specification, section
+Search bank.
+
+====== =============== ==== ========== ==========================================================
+Offset Name            Type Reset      Content
+====== =============== ==== ========== ==========================================================
+0x00   CONTROL         WO   --         [1:0] 1 = start a sweep at the count in ARM, 2 = stop
+0x01   STATUS          RO   0          [2:0] state, [7:4] sequence number of the sweep reported,
+                                       [8] hand-off written, [9] hand-off refused,
+                                       [21:16] bin under test
+0x02   ARM_LO          RW   0          sample count of the sweep start, bits 31:0
+0x03   ARM_HI          RW   0          [15:0] sample count bits 47:32
+0x04   CODE_CFG        RW   0x00700000 [14:0] code length L (64..16384), [19:16] dwells per round
+                                       minus 1, [23:20] PAIR_SHIFT, [25:24] code (0..3)
+0x05   BINS            RW   0          [5:0] number of bins minus 1
+0x06   CARR_FIRST      RW   0          carrier word of bin 0, signed
+0x07   CARR_STEP       RW   0          carrier word step per bin, signed
+0x08   CODE_FIRST      RW   0          code word of bin 0, unsigned
+0x09   CODE_STEP       RW   0          code word step per bin, signed
+0x0A   THRESH_LO       RW   0          detection threshold, bits 31:0
+0x0B   THRESH_HI       RW   0          [3:0] detection threshold, bits 35:32
+0x0C   HANDOFF         RW   0          [4:0] channel, [8] hand-off enabled
+0x0D   HANDOFF_DELAY   RW   131072     [29:0] samples from the round's end count to the start
+0x10   DET_HYP         RO   0          [14:0] hypothesis m of the detection
+0x11   DET_BIN         RO   0          [5:0] bin of the detection
+0x12   DET_POWER_LO    RO   0          power T, bits 31:0
+0x13   DET_POWER_HI    RO   0          [3:0] power T, bits 35:32
+0x14   DET_START_LO    RO   0          start count of the detected hypothesis, bits 31:0
+0x15   DET_START_HI    RO   0          [15:0] start count bits 47:32
+0x16   DET_END_LO      RO   0          end count of the detecting round, bits 31:0
+0x17   DET_END_HI      RO   0          [15:0] end count bits 47:32
+0x18   PEAK_HYP        RO   0          [14:0] hypothesis of the largest power of the sweep
+0x19   PEAK_BIN        RO   0          [5:0] its bin
+0x1A   PEAK_POWER_LO   RO   0          largest power of the sweep, bits 31:0
+0x1B   PEAK_POWER_HI   RO   0          [3:0] bits 35:32
+====== =============== ==== ========== ==========================================================
+
+States: 0 idle, 1 armed, 2 sweeping, 3 detected, 4 done without detection,
+5 missed (the start count had passed), 6 error (a code length or a bin's
+code word outside its range). The DET and PEAK registers are valid in
+states 3 and 4 and hold the last sweep's values until the next start.
+CONTROL reads as zero, and every other offset of the block reads as zero.
+
+Each START write increments a 4-bit sequence number, and STATUS shows the
+number of the sweep whose state it reports, so the host can tell a new
+report from an old one. Hand-off is made once per detection, when
+HANDOFF[8] is set at the time the detection reaches clk_sys62. STATUS[8]
+then shows that the channel's registers and its start command have been
+written. A channel number above 23 refuses the hand-off and sets STATUS[9].
+
+Hand-off writes these registers of the channel, in this order, and then CMD
+with a start: ARM_LO, ARM_HI, CARR_BASE, CODE_BASE, SUB_BASE, START_CHIP,
+START_CFRAC, START_SUB, START_CARR. The host reads them back from the
+channel's block as usual. A testbench that follows the hand-off uses this
+sequence:
+
+1. Load the channel's code memory and the search code memory with the same
+   words, and set the channel's CODE_CFG (same L), gains, thresholds and
+   secondary codes.
+2. Set the search settings, THRESH, HANDOFF (channel and bit 8) and
+   HANDOFF_DELAY, and ARM at least 2^16 samples ahead.
+3. Write CONTROL = 1, then read STATUS until the state is 3 to 6 with the
+   sequence number of that start.
+
+The sweep starts exactly at ARM. A detection is decided within 64 clk_smp
+cycles of the round's end count and hand-off writes the channel within 4
+us of it. The channel starts at DET_END + HANDOFF_DELAY exactly. Its first
+dump record has the first code epoch boundary after that count.
+
+Search code memory
+~~~~~~~~~~~~~~~~~~
+
+The search code memory holds four codes of up to 16,384 chips in the layout
+of a channel's code memories, so the host can write the same words: word
+``w`` at ``0x1C000 + w`` (w below 2,048) holds chips ``8w`` to ``8w+7``,
+bit ``4j + m`` being chip ``8w + j`` of code m. CODE_CFG[25:24] selects the
+code that the sweep correlates. The memory is write-only. A sweep that runs
+while its code is written reads old or new chips at the written address.
+
 Measurement queue
 -----------------
 
@@ -366,4 +450,13 @@ QUEUE_READ while the loop engine writes      The port reads only records already
 READ of a register while it changes          Old or new value, never a mix of bits
 Any access while the target domain is in     Writes refused (status bit 5), reads return
 reset                                        status bit 0 clear and a zero word
+Host request and a hand-off write in the     The host request goes first; hand-off writes
+same cycle                                   use only cycles without a host request
+Host writes the channel that a hand-off is   Not allowed until STATE shows the channel
+starting                                     running; the start may mix values
+CONTROL start while a sweep runs             The running sweep ends when the new command
+                                             reaches the sample domain, and the new one is
+                                             armed
+A detection while HANDOFF[8] is clear        No hand-off; setting the bit later does not
+                                             hand off that detection
 ============================================ ===============================================

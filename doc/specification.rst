@@ -325,6 +325,250 @@ channels dump every millisecond. A dump must be handled in at most 1,302
 cycles, half of that, so that a backlog after a burst clears within a
 millisecond.
 
+Search bank
+-----------
+
+The search bank looks for one satellite's code over a list of carrier bins.
+It sees the samples of the channels' fan-out at the same depth as the
+channels, so a sample carries the same count in the bank as in every
+channel. A sweep starts at an armed sample count, tests every half-chip
+delay of the code in one bin after another, and stops at the first round
+whose best power passes the threshold. The detection carries the sample
+count at which its dwell started, and the bank can start a channel from it
+at an armed count (Hand-off below).
+
+We follow the acquisition of the thesis ("Advanced global navigation
+satellite system receiver design", chapter 8, Figure 8-16): the code is
+stepped in half chips, the bins are 1/(2T) wide for a dwell of T, and the
+test statistic is the sum of the four powers of Equation 8-32. The bank
+tests 190 delays at once instead of one.
+
+Bins and oscillators
+~~~~~~~~~~~~~~~~~~~~
+
+Bin b (0 to B-1) uses the carrier word ``W_c(b) = CARR_FIRST + b*CARR_STEP``
+and the code word ``W_k(b) = CODE_FIRST + b*CODE_STEP``, both mod 2^32. The
+host sets the code step to the carrier step times the code-to-carrier
+frequency ratio. Every code word must lie between 2^24 and 429,496,729
+(2^32/10), so a half chip spans 5 to 128 samples. A bin whose code word is
+outside that range ends the sweep with state error.
+
+A bin starts at sample S_b, where both oscillators restart from zero. For a
+valid sample n samples after S_b (invalid samples are skipped and do not
+count)::
+
+    θ(n)    = n*W_c(b) mod 2^32
+    x(n)    = n*W_k(b)                 code phase, 2^-32 chip units
+    chip(n) = x(n) >> 32,  f(n) = x(n) mod 2^32
+    k(n)    = x(n) >> 31               half chip of the sample
+    ψ(n)    = ((chip(n) mod 2) * 2^31 + ((3*f(n)) >> 1)) mod 2^32
+
+ψ is the subcarrier phase, 1.5 subcarrier cycles per chip as in the signal,
+counted from the start of the bin rather than within a code period, so it
+never jumps at a code epoch. A half-chip step moves the subcarrier by three
+quarters of a period, which puts the delays into four phase classes. The
+sum of the four powers does not depend on the subcarrier phase, so one
+subcarrier serves all four classes and no per-class removal is needed.
+
+Wipe-off and half-chip sums
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Carrier wipe-off is the channel's: the table index is ``θ >> 26`` and BI,
+BQ follow the formulas of Carrier wipe-off above. With ``p = ψ >> 29`` and
+the subcarrier table C, S of the channel, each sample gives four products,
+the terms of Equation 8-32::
+
+    y0 = BI*C[p]    y1 = BQ*C[p]    y2 = BI*S[p]    y3 = BQ*S[p]
+
+Each lies within ±415. The half-chip sum ``h_r[k]`` adds ``y_r`` over the
+valid samples of half chip k. Pair p is ``P_r[p] = h_r[p] + h_r[p+1]``, one
+chip of signal starting at half chip p. It is complete at the first sample
+of half chip p+2 and lies within ±106,240. Each pair is requantized to
+eight odd levels::
+
+    q = min(3, max(-4, P >> PAIR_SHIFT)),   v = 2*q + 1     (-7..7)
+
+With noise of 4 levels rms at the converter a pair has about 200 rms, and
+PAIR_SHIFT = 7 sets the step near 0.6 of that, close to the best step of an
+eight-level quantizer.
+
+Rounds and hypotheses
+~~~~~~~~~~~~~~~~~~~~~
+
+With code length L (64 to 16,384) and N dwells per round (1 to 16), a bin
+holds ``R = ceil(2L/190)`` rounds. Round r starts at pair
+``Q_r = 2 + r*(2NL + 190)``. The two pairs before round 0 clear the lanes.
+In round r, hypothesis i (0 to 189) says that a code epoch of the signal
+begins at half chip ``Q_r + i``. Its chip j of dwell d takes pair
+``Q_r + i + 2(dL + j)``, so every dwell covers exactly one code epoch of the
+hypothesis and never straddles a data or secondary-code transition. Its
+dwell sums and powers are::
+
+    D_r,d(i) = sum over j = 0..L-1 of c(j) * v_r[Q_r + i + 2(dL + j)]
+    E_d(i)   = (D_0^2 + D_1^2 + D_2^2 + D_3^2) >> 4
+    T(i)     = sum over d = 0..N-1 of E_d(i)
+
+where c(j) is +1 for chip bit 0 and -1 for bit 1 of the selected code. The
+dwell sums lie within ±114,688 (18 bits signed), E_d below 2^32 and T
+below 2^36. The global hypothesis is ``m = 190*r + i``. Hypotheses with m at
+or above 2L repeat delays of round 0 and are left out of detection. The
+round's last pair, ``Q_r + 2NL + 187``, is complete at the first sample of
+half chip ``Q_r + 2NL + 189``. That sample is the round's end count.
+
+The next round follows at once, and after the last round the next bin
+starts at the first sample of half chip ``2 + R*(2NL + 190)``. The
+decision on a round is made while the next one already runs. A detection
+stops the bank and discards the round in progress.
+
+Detection
+~~~~~~~~~
+
+At the end of each round the bank takes the largest T of the valid
+hypotheses, the lowest i on a tie. If it is above THRESHOLD the sweep stops
+with state detected and reports:
+
+================ ==========================================================
+Field            Value
+================ ==========================================================
+hypothesis       m
+bin              b
+power            T(i)
+start count      sample count of the first sample of half chip Q_r + i, where
+                 the hypothesis's first dwell starts
+end count        the round's end count
+================ ==========================================================
+
+Otherwise the sweep goes on, and after the last round of the last bin it
+stops with state done. The bank also keeps the largest valid T of the whole
+sweep with its m and b (the first on a tie), so the host can set the
+threshold from a noise-only sweep. On noise alone T has a mean of about
+``N*L*σv^2/4``, where σv is the rms of v.
+
+The bank does not check T against the noise power itself. The threshold is
+the host's, set from the noise peak and the false-alarm rate it accepts.
+
+Lanes and sizes
+~~~~~~~~~~~~~~~
+
+A half chip spans at least 5 samples, so consecutive pairs arrive at least 5
+cycles apart. A lane is one adder per product and a distributed RAM of ten
+slots. It serves five hypotheses of each parity, one per cycle, in the five
+cycles after each pair. Lane l, slot s holds hypotheses ``i = 2u + parity``
+with ``u = l + 19s``. A shared register holds one entry per chip offset u
+(chip, valid, and the block and dwell flags), so a lane reads its chip from
+a fixed tap.
+
+A lane keeps 32-chip block sums of 10 bits. At a block end the block sum
+goes to a dwell-sum EBR, where the four 18-bit dwell sums of every
+hypothesis are added up. Block ends are the chips j with ``j mod 32 = 31``
+and ``j < L-32``, and the last chip of the dwell, so a block holds 32 to 63
+chips (at most 441, 10 bits signed). Block ends of consecutive offsets are
+at least 32 chips apart, so in every cycle at most one of the 19 lanes ends a
+block. At a dwell end the four dwell sums are squared on four multipliers,
+and E is added to T in a power EBR. The start count of each half chip of
+the round is kept in a small EBR, two rounds deep, so that the report can
+name the start of any hypothesis.
+
+The number of hypotheses comes from the budget of 4,000 LUTs, counting the
+LUT sites of the mapped cells (a DPR16X4 of 64 bits takes six, a CCU2C two):
+
+============================================ ============== =============
+Item                                         LUT sites      Per
+============================================ ============== =============
+oscillators, wipe-off, products              250            bank
+half-chip sums, pairs, requantization        200            bank
+chip counters, code reads, shared register   150            bank
+block-end multiplexer, 19 to 1               250            bank
+dwell-sum adders, squares, power, detection  350            bank
+registers, crossings, hand-off               700            bank
+ten slots of 4 x 10 bits (10 DPR16X4)        60             lane
+four 10-bit adders (20 CCU2C)                40             lane
+tap multiplexer, write control               10             lane
+============================================ ============== =============
+
+``(4,000 - 1,900) / 110 = 19.1`` gives 19 lanes and 190 hypotheses. These
+are estimates, and the out-of-context run records the mapped figures. The
+bank uses 8 EBR (four for the code, two for the dwell sums, one for the
+powers and one for the start counts) and 8 multipliers (four squares and the
+four carrier products).
+
+Sweep time
+~~~~~~~~~~
+
+A round lasts 2NL + 190 half chips, one bin ``2 + R*(2NL + 190)``. We take
+the Doppler range as ±4 kHz, which covers a MEO satellite seen from a static
+receiver at E5 with margin for the reference oscillator. Bins are 1/(2T)
+wide, with T one code period at 10.23 Mchip/s:
+
+=========== ========= ======= ====== ======== ============== ==============
+Code chips  T         Bin     Bins   Rounds   Sweep, N = 1   Sweep, N = 10
+=========== ========= ======= ====== ======== ============== ==============
+10,230      1.000 ms  500 Hz  17     108      1.85 s         18.4 s
+16,384      1.602 ms  312 Hz  27     173      7.52 s         74.9 s
+=========== ========= ======= ====== ======== ============== ==============
+
+The bin counts centre the bins on zero Doppler and reach at least ±4 kHz.
+
+Hand-off
+~~~~~~~~
+
+When hand-off is enabled, a detection starts channel HANDOFF_CHANNEL at the
+armed count ``A = end count + HANDOFF_DELAY``. The values are those that the
+channel's own start registers would take for a signal whose code epoch
+begins at the detection's start count S and whose rates are the bin's
+words. With ``Δ = A - S`` and ``M = L * 2^32``::
+
+    x           = (W_k(b) * Δ) mod M               prompt code phase at A
+    early       = (x + 4*W_k(b)) mod M             the early replica leads by 4 samples
+    START_CHIP  = early >> 32
+    START_CFRAC = early mod 2^32
+    START_SUB   = (((x >> 32) mod 2) * 2^31 + ((3*(x mod 2^32)) >> 1)) mod 2^32
+    START_CARR  = (W_c(b) * Δ) mod 2^32
+    CARR_BASE   = W_c(b)
+    CODE_BASE   = W_k(b)
+    SUB_BASE    = (W_k(b) + (W_k(b) >> 1)) mod 2^32
+    ARM         = A
+
+The carrier phase of a non-coherent detection is unknown, and the carrier
+loop pulls it in from any start. The subcarrier phase follows the code phase
+exactly when L is even, as for the E5 codes. With an odd L it is half a
+subcarrier period off in every other code epoch, so hand-off is meant for
+even L.
+
+The values are computed in clk_sys62 by a serial modular multiplier (one Δ
+bit per cycle) and written into the channel's registers through the loop
+engine's register port, followed by a start command, exactly as the host
+would write them. The loop engine therefore builds its usual start message,
+and the channel starts at A whatever the clock phase between the domains.
+The writes use only cycles in which the host has no request on the bus.
+The host must have set the channel's CODE_CFG (the same L), gains,
+thresholds and secondary codes, loaded its code memory, and must not write
+that channel's registers until STATE shows it running. HANDOFF_DELAY must
+leave time for the crossing, the computation and the loop engine's service
+of the command, a few microseconds, so at least 2^14 samples. The reset
+value is 131,072 samples (1.09 ms).
+
+Commands and resets
+~~~~~~~~~~~~~~~~~~~
+
+The registers are in clk_sys62. A START write takes a snapshot of the sweep
+settings and sends it to the sample domain with a four-phase handshake. A
+command written while another is crossing waits for it, and a later write
+replaces the waiting one. The bank arms the sweep
+for the sample whose count equals ARM. If that count is not between 1 and
+2^47 samples ahead when the command arrives, the sweep ends with state
+missed. STOP ends a sweep at once and leaves state idle. The state and the
+report return to clk_sys62 as one held word with a toggle handshake, resent
+all the time.
+
+A clk_smp reset ends any sweep and leaves state idle. The code memory and
+the registers keep their contents. A command still crossing when the
+sample domain enters reset is carried out when the reset ends, usually with
+state missed because its count has passed. A clk_sys62 reset returns the
+registers to their reset values, which disables hand-off, and drops a
+command that has not yet crossed. A sweep already running in the sample
+domain goes on, and its report is read as usual.
+
 Resets
 ------
 
@@ -336,13 +580,15 @@ Domain     Clears                                   Keeps
 ========== ======================================== ========================================
 clk_smp    sample counter, capture, fan-out, every  code memories, everything on clk_sys62
            channel (idle), the frame being written
-           into the dump buffer
+           into the dump buffer, the search bank
+           (idle)
 clk_sys62  loop engine state (every channel          channel register blocks, code memories,
            stopped; dumps and TICs of channels      running channels keep their words and
-           still running in the sample domain are   ignore updates until restarted
-           written with lock flags clear),
+           still running in the sample domain are   ignore updates until restarted, a
+           written with lock flags clear),          running search sweep
            measurement queue, update crossing,
-           global registers
+           global registers, search registers and
+           search command crossing
 quad-SPI   frame logic, queue read side (the        everything behind the register bus
            queue is emptied); a frame that starts
            during the reset is ignored to its end
@@ -417,6 +663,14 @@ status bits to qspi_sclk    two-flop           --
                             synchronizers
 sample clock monitor,       toggle of clk_smp  --
 clk_smp to clk_sys125       divided by 8
+search command, clk_sys62   four-phase         either side's reset returns the handshake to
+to clk_smp                  handshake, held    idle; a command pending across a clk_smp
+                            settings snapshot  reset is carried out after it
+search report, clk_smp to   held word, toggle  resent after every handshake, so either
+clk_sys62                   handshake          side's reset heals within a few cycles
+search code memory,         DP16KD, write port the sample side reads old or new chips at a
+clk_sys62 to clk_smp        in clk_sys62, read written address
+                            port in clk_smp
 =========================== ================== ============================================
 
 The dump buffer holds whole frames only. Its reader sees a frame once the
@@ -520,8 +774,8 @@ Stops of 1.5 us, 2.5 us and 10 ms at random  each is detected and marked invalid
 phases of the monitor window                 time stays within one sample of the reference
 Many resets with random clock phases, ADC    1PPS edge against sample time moves by less than
 clock coherent with the reference            one sample
-Acquisition repeated with different          identical dumps after the armed start
-reference-clock phases
+Acquisition repeated with different          identical detection report and identical dumps
+reference-clock phases                       after the armed start
 Full snapshot read back with refreshes       every byte matches, no stale byte
 forced into the read
 Dump epoch placed to cross a TIC, two dumps  every dump record reaches the host
