@@ -555,7 +555,7 @@ The registers are in clk_sys62. A START write takes a snapshot of the sweep
 settings and sends it to the sample domain with a four-phase handshake. A
 command written while another is crossing waits for it, and a later write
 replaces the waiting one. The bank arms the sweep
-for the sample whose count equals ARM. If that count is not between 1 and
+for the sample whose count equals ARM. If that count is not between 64 and
 2^47 samples ahead when the command arrives, the sweep ends with state
 missed. STOP ends a sweep at once and leaves state idle. The state and the
 report return to clk_sys62 as one held word with a toggle handshake, resent

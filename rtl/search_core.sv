@@ -1,0 +1,652 @@
+// Sample-domain search bank: sweep control, 19 lanes of hypotheses, dwell and power sums, detection.
+module search_core #(
+    parameter int LANES = 19
+) (
+    input  logic        clk,
+    input  logic        rst,
+
+    input  logic [3:0]  sample_i,
+    input  logic [3:0]  sample_q,
+    input  logic        sample_valid,
+    input  logic [47:0] sample_count,
+
+    // COMMAND
+    input  logic        command_valid,
+    input  logic [1:0]  command_kind,         // 1 start, 2 stop
+    input  logic [3:0]  command_sequence,
+    input  logic [47:0] command_arm,
+    input  logic [14:0] command_length,
+    input  logic [3:0]  command_dwells,       // dwells per round minus 1
+    input  logic [3:0]  command_shift,
+    input  logic [1:0]  command_code,
+    input  logic [5:0]  command_bins,         // bins minus 1
+    input  logic [31:0] command_carr_first,
+    input  logic [31:0] command_carr_step,
+    input  logic [31:0] command_code_first,
+    input  logic [31:0] command_code_step,
+    input  logic [35:0] command_threshold,
+
+    // CODE MEMORY
+    output logic [10:0] code_address,
+    input  logic [31:0] code_word,
+
+    // REPORT
+    output logic [2:0]  state,
+    output logic [3:0]  sweep_sequence,
+    output logic [5:0]  bin_now,
+    output logic [14:0] sweep_length,
+    output logic [14:0] detection_hypothesis,
+    output logic [5:0]  detection_bin,
+    output logic [35:0] detection_power,
+    output logic [47:0] detection_start,
+    output logic [47:0] detection_end,
+    output logic [31:0] detection_carr_word,
+    output logic [31:0] detection_code_word,
+    output logic [14:0] peak_hypothesis,
+    output logic [5:0]  peak_bin,
+    output logic [35:0] peak_power
+);
+
+  localparam int HYPOTHESES = 10 * LANES;
+  localparam int OFFSETS    = 5 * LANES;         // chip offsets held in the shared register
+  localparam int TAIL_LAST  = OFFSETS - 1;
+
+  localparam logic [2:0] IDLE = 3'd0, ARMED = 3'd1, SWEEPING = 3'd2, DETECTED = 3'd3,
+                         DONE = 3'd4, MISSED = 3'd5, ERROR = 3'd6;
+
+  localparam logic [31:0] CODE_WORD_MIN = 32'h0100_0000;
+  localparam logic [31:0] CODE_WORD_MAX = 32'd429496729;
+
+  // SETTINGS
+  logic [47:0] arm;
+  logic [14:0] length, length_less_one, length_less_block;
+  logic [3:0]  dwells_less_one, pair_shift;
+  logic [1:0]  code_select;
+  logic [5:0]  bins_less_one;
+  logic [31:0] carr_step, code_step;
+  logic [35:0] threshold;
+  logic [15:0] double_length;
+
+  always_ff @(posedge clk) begin
+    if (command_valid && command_kind == 2'd1) begin
+      arm               <= command_arm;
+      length            <= command_length;
+      length_less_one   <= command_length - 15'd1;
+      length_less_block <= command_length - 15'd32;
+      double_length     <= {command_length, 1'b0};
+      dwells_less_one   <= command_dwells;
+      pair_shift        <= command_shift;
+      code_select       <= command_code;
+      bins_less_one     <= command_bins;
+      carr_step         <= command_carr_step;
+      code_step         <= command_code_step;
+      threshold         <= command_threshold;
+    end
+  end
+
+  assign sweep_length = length;
+
+  // STATE
+  // A start is checked one cycle after it arrives: the code length and the
+  // first bin's code word in range, then the armed count at least 64 samples
+  // ahead of the current one.
+  logic        checking, starting, begin_sweep, halt;
+  logic [47:0] ahead;
+  logic        settings_bad;
+  logic        front_active, front_switched;
+  logic        decided, detect, final_round, final_error;
+  logic        detection_ready;
+
+  always_ff @(posedge clk) ahead <= arm - sample_count;
+
+  assign begin_sweep = state == ARMED && sample_valid && sample_count == arm;
+  assign halt        = state != SWEEPING && state != ARMED;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      state    <= IDLE;
+      sweep_sequence <= '0;
+      checking <= 1'b0;
+      starting <= 1'b0;
+    end else begin
+      checking <= 1'b0;
+      starting <= 1'b0;
+      if (command_valid) begin
+        if (command_kind == 2'd1) begin
+          sweep_sequence <= command_sequence;
+          checking <= 1'b1;
+          state    <= IDLE;
+        end else begin
+          state    <= IDLE;
+        end
+      end else if (checking) begin
+        if (settings_bad) state <= ERROR;
+        else              starting <= 1'b1;
+      end else if (starting) begin
+        state <= (ahead >= 48'd64 && !ahead[47]) ? ARMED : MISSED;
+      end else if (begin_sweep) begin
+        state <= SWEEPING;
+      end else if (state == SWEEPING && detection_ready) begin
+        state <= DETECTED;
+      end else if (state == SWEEPING && decided && !detect && final_round) begin
+        state <= final_error ? ERROR : DONE;
+      end
+    end
+  end
+
+  logic [31:0] first_carr_word, first_code_word;
+
+  always_ff @(posedge clk) begin
+    if (command_valid && command_kind == 2'd1) begin
+      first_carr_word <= command_carr_first;
+      first_code_word <= command_code_first;
+    end
+  end
+
+  assign settings_bad = length < 15'd64 || length > 15'd16384 ||
+                        first_code_word < CODE_WORD_MIN || first_code_word > CODE_WORD_MAX;
+
+  // BINS OF THE FRONT END
+  logic [5:0]  front_bin;
+  logic [31:0] next_carr_word, next_code_word;
+  logic        next_bad, last_bin;
+  logic [26:0] switch_half;
+  logic        switch_armed;
+
+  assign next_bad = next_code_word < CODE_WORD_MIN || next_code_word > CODE_WORD_MAX;
+  assign last_bin = front_bin == bins_less_one || next_bad;
+  assign bin_now  = front_bin;
+
+  always_ff @(posedge clk) begin
+    if (starting) begin
+      front_bin      <= '0;
+      next_carr_word <= first_carr_word + carr_step;
+      next_code_word <= first_code_word + code_step;
+    end else if (front_switched && front_active) begin
+      front_bin      <= front_bin + 6'd1;
+      next_carr_word <= next_carr_word + carr_step;
+      next_code_word <= next_code_word + code_step;
+    end
+  end
+
+  // FRONT END
+  logic        pair_valid;
+  logic [26:0] pair_half;
+  logic [47:0] pair_count;
+  logic [2:0]  pair_level [4];
+
+  search_front front (
+      .clk             (clk),
+      .rst             (rst),
+      .sample_i        (sample_i),
+      .sample_q        (sample_q),
+      .sample_valid    (sample_valid),
+      .sample_count    (sample_count),
+      .begin_sweep     (begin_sweep),
+      .halt            (halt),
+      .first_carr_word (first_carr_word),
+      .first_code_word (first_code_word),
+      .next_carr_word  (next_carr_word),
+      .next_code_word  (next_code_word),
+      .switch_half     (switch_half),
+      .switch_armed    (switch_armed),
+      .last_bin        (last_bin),
+      .pair_shift      (pair_shift),
+      .switched        (front_switched),
+      .active          (front_active),
+      .pair_valid      (pair_valid),
+      .pair_half       (pair_half),
+      .pair_count      (pair_count),
+      .pair_level      (pair_level)
+  );
+
+  // ENTRY GENERATOR
+  // Each even pair shifts the entry of chip index J into the shared
+  // register, so tap u holds chip J - u. A round has a body of N*L chips and
+  // a tail of OFFSETS invalid entries, after which every hypothesis is done.
+  localparam logic [1:0] LEAD = 2'd0, BODY = 2'd1, TAIL = 2'd2;
+
+  logic [1:0]  generate_phase, entry_phase;
+  logic [13:0] generate_chip;
+  logic [3:0]  generate_dwell;
+  logic [7:0]  generate_tail, entry_tail;
+  logic [15:0] round_base;                 // 190 * round within the bin
+  logic        last_round;
+  logic        even, bin_begins;
+  logic [6:0]  entry;                      // valid, block end, chip, dwell first, dwell end, round first, round end
+  logic [6:0]  shared [OFFSETS];
+
+  assign even       = !pair_half[0];
+  assign bin_begins = pair_half == 27'd2;
+  assign last_round = round_base + 16'(HYPOTHESES) >= double_length;
+
+  assign code_address = generate_chip[13:3];
+
+  always_comb begin
+    entry = '0;
+    if (generate_phase == BODY && !bin_begins) begin
+      entry[6] = 1'b1;
+      entry[5] = (generate_chip[4:0] == 5'd31 && 15'(generate_chip) < length_less_block) ||
+                 15'(generate_chip) == length_less_one;
+      entry[4] = code_word[{generate_chip[2:0], code_select}];
+      entry[3] = generate_chip == 14'd31;
+      entry[2] = 15'(generate_chip) == length_less_one;
+      entry[1] = generate_dwell == 4'd0;
+      entry[0] = generate_dwell == dwells_less_one;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (starting) begin
+      generate_phase <= LEAD;
+      round_base     <= '0;
+      switch_armed   <= 1'b0;
+      for (int u = 0; u < OFFSETS; u++) shared[u] <= '0;
+    end else if (pair_valid) begin
+      if (bin_begins) begin
+        round_base   <= '0;
+        switch_armed <= 1'b0;
+      end
+
+      if (even) begin
+        shared[0] <= entry;
+        for (int u = 1; u < OFFSETS; u++) shared[u] <= shared[u - 1];
+        entry_phase <= bin_begins ? LEAD : generate_phase;
+        entry_tail  <= generate_tail;
+
+        if (bin_begins || generate_phase == LEAD) begin
+          generate_phase <= BODY;
+          generate_chip  <= '0;
+          generate_dwell <= '0;
+        end else if (generate_phase == BODY) begin
+          if (15'(generate_chip) == length_less_one) begin
+            generate_chip  <= '0;
+            generate_dwell <= generate_dwell + 4'd1;
+            if (generate_dwell == dwells_less_one) begin
+              generate_phase <= TAIL;
+              generate_tail  <= '0;
+            end
+          end else begin
+            generate_chip <= generate_chip + 14'd1;
+          end
+        end else if (generate_phase == TAIL) begin
+          generate_tail <= generate_tail + 8'd1;
+          if (generate_tail == 8'(TAIL_LAST)) begin
+            generate_phase <= last_round ? LEAD : BODY;
+            generate_chip  <= '0;
+            generate_dwell <= '0;
+            round_base     <= round_base + 16'(HYPOTHESES);
+          end
+        end
+      end else if (entry_phase == TAIL && entry_tail == 8'(TAIL_LAST - 2) && last_round) begin
+        // pair 2NL+185 of the bin's last round: the next bin starts three
+        // half chips later
+        switch_half  <= pair_half + 27'd3;
+        switch_armed <= 1'b1;
+      end
+    end
+  end
+
+  // ROUND END COUNT AND START COUNTS
+  // Pair 2NL+187 completes at the round's end count. The pair before a
+  // hypothesis's first one completes at the first sample of its dwell, so
+  // its count is kept two rounds deep in an EBR.
+  logic [47:0] end_count;
+  logic [7:0]  start_index;
+  logic        start_bank, start_open;
+  logic [31:0] start_counts [512];
+  logic        start_record;
+
+  assign start_record = pair_valid && (bin_begins ||
+                        (even && generate_phase == TAIL && generate_tail == 8'(TAIL_LAST) && !last_round));
+
+  always_ff @(posedge clk) begin
+    if (starting) begin
+      start_bank <= 1'b1;
+      start_open <= 1'b0;
+    end else if (start_record) begin
+      start_bank  <= !start_bank;
+      start_index <= 8'd1;
+      start_open  <= 1'b1;
+    end else if (pair_valid && start_open) begin
+      start_index <= start_index + 8'd1;
+      if (start_index == 8'(HYPOTHESES - 1)) start_open <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (start_record) start_counts[{!start_bank, 8'd0}] <= pair_count[31:0];
+    else if (pair_valid && start_open) start_counts[{start_bank, start_index}] <= pair_count[31:0];
+  end
+
+  always_ff @(posedge clk) begin
+    if (pair_valid && !even && entry_phase == TAIL && entry_tail == 8'(TAIL_LAST - 1)) begin
+      end_count <= pair_count;
+    end
+  end
+
+  // LANES
+  logic [2:0]  slot;
+  logic        slot_active, parity;
+  logic [2:0]  level [4];
+  logic [LANES-1:0] block_end;
+  logic [3:0]  block_flags [LANES];
+  logic [9:0]  block_sum [LANES][4];
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      slot_active <= 1'b0;
+      slot        <= '0;
+    end else if (pair_valid) begin
+      slot_active <= 1'b1;
+      slot        <= '0;
+    end else if (slot_active) begin
+      slot        <= slot + 3'd1;
+      if (slot == 3'd4) slot_active <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (pair_valid) begin
+      level  <= pair_level;
+      parity <= pair_half[0];
+    end
+  end
+
+  for (genvar l = 0; l < LANES; l++) begin : lanes
+    logic [6:0] tap;
+    logic       end_b;
+    logic [3:0] flags_a, flags_b;
+
+    always_comb begin
+      case (slot)
+        3'd0:    tap = shared[l];
+        3'd1:    tap = shared[l + LANES];
+        3'd2:    tap = shared[l + 2 * LANES];
+        3'd3:    tap = shared[l + 3 * LANES];
+        default: tap = shared[l + 4 * LANES];
+      endcase
+    end
+
+    search_lane lane (
+        .clk          (clk),
+        .slot_enable  (slot_active),
+        .slot_address ({parity, slot}),
+        .tap          (tap[6:4]),
+        .level        (level),
+        .block_end    (end_b),
+        .block_sum    (block_sum[l])
+    );
+
+    always_ff @(posedge clk) begin
+      flags_a <= tap[3:0];
+      flags_b <= flags_a;
+    end
+
+    assign block_end[l]   = end_b;
+    assign block_flags[l] = flags_b;
+  end
+
+  // BLOCK-END SELECTION
+  // Block ends of neighbouring chip offsets are at least 32 chips apart, so
+  // at most one lane ends a block in any cycle.
+  logic [2:0]  slot_a, slot_b;
+  logic        parity_a, parity_b;
+  logic [4:0]  lane_index;
+
+  always_ff @(posedge clk) begin
+    {slot_b, slot_a}     <= {slot_a, slot};
+    {parity_b, parity_a} <= {parity_a, parity};
+  end
+
+  always_comb begin
+    lane_index = '0;
+    for (int l = 0; l < LANES; l++) begin
+      if (block_end[l]) lane_index = lane_index | 5'(l);
+    end
+  end
+
+  logic        flush_valid;
+  logic [7:0]  flush_hypothesis;
+  logic [9:0]  flush_sum [4];
+  logic [3:0]  flush_flags;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) flush_valid <= 1'b0;
+    else     flush_valid <= |block_end;
+  end
+
+  always_ff @(posedge clk) begin
+    flush_hypothesis <= 8'({lane_index, 1'b0}) + slot_offset(slot_b) + 8'(parity_b);
+    flush_sum        <= block_sum[lane_index];
+    flush_flags      <= block_flags[lane_index];
+  end
+
+  function automatic logic [7:0] slot_offset(input logic [2:0] number);
+    case (number)
+      3'd0:    return 8'd0;
+      3'd1:    return 8'(2 * LANES);
+      3'd2:    return 8'(4 * LANES);
+      3'd3:    return 8'(6 * LANES);
+      default: return 8'(8 * LANES);
+    endcase
+  endfunction
+
+  // DWELL SUMS
+  logic [71:0] dwell_sums [256];
+  logic [71:0] dwell_read;
+  logic        add_valid;
+  logic [7:0]  add_hypothesis;
+  logic [9:0]  add_sum [4];
+  logic [3:0]  add_flags;
+  logic [71:0] dwell_new;
+
+  always_ff @(posedge clk) dwell_read <= dwell_sums[flush_hypothesis];
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) add_valid <= 1'b0;
+    else     add_valid <= flush_valid;
+  end
+
+  always_ff @(posedge clk) begin
+    add_hypothesis <= flush_hypothesis;
+    add_sum        <= flush_sum;
+    add_flags      <= flush_flags;
+  end
+
+  for (genvar row = 0; row < 4; row++) begin : dwell_rows
+    assign dwell_new[18 * row +: 18] = (add_flags[3] ? 18'd0 : dwell_read[18 * row +: 18]) +
+                                       18'(signed'(add_sum[row]));
+  end
+
+  always_ff @(posedge clk) begin
+    if (add_valid) dwell_sums[add_hypothesis] <= dwell_new;
+  end
+
+  // SQUARES
+  logic        square_valid, square_valid_1, square_valid_2;
+  logic [7:0]  square_hypothesis, square_hypothesis_1, square_hypothesis_2;
+  logic [1:0]  square_flags, square_flags_1, square_flags_2;
+  logic [71:0] square_input;
+  logic [35:0] square [4];
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) {square_valid, square_valid_1, square_valid_2} <= '0;
+    else     {square_valid, square_valid_1, square_valid_2} <= {add_valid && add_flags[2], square_valid, square_valid_1};
+  end
+
+  always_ff @(posedge clk) begin
+    square_input <= dwell_new;
+    {square_hypothesis_2, square_hypothesis_1, square_hypothesis} <=
+        {square_hypothesis_1, square_hypothesis, add_hypothesis};
+    {square_flags_2, square_flags_1, square_flags} <= {square_flags_1, square_flags, add_flags[1:0]};
+  end
+
+  for (genvar row = 0; row < 4; row++) begin : squares
+    multiplier square_row (
+        .clk     (clk),
+        .enable  (1'b1),
+        .a       (square_input[18 * row +: 18]),
+        .b       (square_input[18 * row +: 18]),
+        .product (square[row])
+    );
+  end
+
+  // POWERS
+  logic [35:0] powers [256];
+  logic [35:0] power_read, power_held;
+  logic        total_valid;
+  logic [7:0]  total_hypothesis;
+  logic [1:0]  total_flags;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [37:0] square_total;              // the four low bits are shifted away
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [35:0] power_new;
+
+  always_ff @(posedge clk) power_read <= powers[square_hypothesis_1];
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) total_valid <= 1'b0;
+    else     total_valid <= square_valid_2;
+  end
+
+  always_ff @(posedge clk) begin
+    square_total     <= 38'(square[0]) + 38'(square[1]) + 38'(square[2]) + 38'(square[3]);
+    power_held       <= power_read;
+    total_hypothesis <= square_hypothesis_2;
+    total_flags      <= square_flags_2;
+  end
+
+  assign power_new = (total_flags[1] ? 36'd0 : power_held) + 36'(square_total[37:4]);
+
+  always_ff @(posedge clk) begin
+    if (total_valid) powers[total_hypothesis] <= power_new;
+  end
+
+  // CANDIDATES
+  logic        candidate_valid;
+  logic [7:0]  candidate_hypothesis;
+  logic [35:0] candidate_power;
+  logic [15:0] decision_base;            // 190 * round of the round being decided
+  logic [5:0]  decision_bin;
+  logic        decision_bank;
+  logic [31:0] decision_carr_word, decision_code_word;
+  logic [15:0] candidate_global;
+  logic        best_valid, peak_valid;
+  logic [7:0]  best_hypothesis;
+  logic [35:0] best_power;
+  logic        deciding;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) candidate_valid <= 1'b0;
+    else     candidate_valid <= total_valid && total_flags[0];
+  end
+
+  always_ff @(posedge clk) begin
+    candidate_hypothesis <= total_hypothesis;
+    candidate_power      <= power_new;
+  end
+
+  assign candidate_global = decision_base + 16'(candidate_hypothesis);
+
+  // DECISION
+  logic        last_decision_round;
+  logic [1:0]  report_step;
+
+  assign last_decision_round = decision_base + 16'(HYPOTHESES) >= double_length;
+  assign detect      = best_valid && best_power > threshold;
+  assign final_round = last_decision_round &&
+                       (decision_bin == bins_less_one || (decision_bin == front_bin && next_bad));
+  assign final_error = decision_bin != bins_less_one;
+
+  logic [31:0] start_read;
+
+  always_ff @(posedge clk) start_read <= start_counts[{decision_bank, best_hypothesis}];
+
+  always_ff @(posedge clk) begin
+    deciding <= 1'b0;
+    decided  <= 1'b0;
+
+    if (starting) begin
+      best_valid         <= 1'b0;
+      peak_valid         <= 1'b0;
+      decision_base      <= '0;
+      decision_bin       <= '0;
+      decision_bank      <= 1'b0;
+      decision_carr_word <= first_carr_word;
+      decision_code_word <= first_code_word;
+      peak_hypothesis    <= '0;
+      peak_bin           <= '0;
+      peak_power         <= '0;
+    end else if (candidate_valid && state == SWEEPING) begin
+      if (candidate_global < double_length) begin
+        if (!best_valid || candidate_power > best_power) begin
+          best_valid      <= 1'b1;
+          best_power      <= candidate_power;
+          best_hypothesis <= candidate_hypothesis;
+        end
+        if (!peak_valid || candidate_power > peak_power) begin
+          peak_valid      <= 1'b1;
+          peak_power      <= candidate_power;
+          peak_hypothesis <= candidate_global[14:0];
+          peak_bin        <= decision_bin;
+        end
+      end
+      deciding <= candidate_hypothesis == 8'(HYPOTHESES - 1);
+    end else if (deciding) begin
+      decided <= 1'b1;
+    end else if (decided && !detect) begin
+      best_valid    <= 1'b0;
+      decision_bank <= !decision_bank;
+      if (last_decision_round) begin
+        decision_base      <= '0;
+        decision_bin       <= decision_bin + 6'd1;
+        decision_carr_word <= decision_carr_word + carr_step;
+        decision_code_word <= decision_code_word + code_step;
+      end else begin
+        decision_base <= decision_base + 16'(HYPOTHESES);
+      end
+    end
+  end
+
+  // DETECTION REPORT
+  // The start count's upper bits follow from the round's end count, which
+  // lies less than 2^32 samples later.
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      report_step     <= '0;
+      detection_ready <= 1'b0;
+    end else begin
+      detection_ready <= 1'b0;
+      if (starting) begin
+        report_step <= '0;
+      end else if (decided && detect && state == SWEEPING && report_step == 2'd0) begin
+        report_step <= 2'd1;
+      end else if (report_step == 2'd1) begin
+        report_step     <= 2'd2;
+        detection_ready <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (starting) begin
+      detection_hypothesis <= '0;
+      detection_bin        <= '0;
+      detection_power      <= '0;
+      detection_start      <= '0;
+      detection_end        <= '0;
+      detection_carr_word  <= '0;
+      detection_code_word  <= '0;
+    end else if (report_step == 2'd1) begin
+      detection_hypothesis <= 15'(decision_base + 16'(best_hypothesis));
+      detection_bin        <= decision_bin;
+      detection_power      <= best_power;
+      detection_start      <= end_count - 48'(end_count[31:0] - start_read);
+      detection_end        <= end_count;
+      detection_carr_word  <= decision_carr_word;
+      detection_code_word  <= decision_code_word;
+    end
+  end
+
+endmodule
