@@ -275,6 +275,25 @@ def run_case(case, samples, program=None):
     if any(slips):
         ci, cq = capture.apply_slip((ci, cq), slips)
 
+    # A search sweep and its hand-off become channel register writes at the
+    # round's end count, one sample after the detection.
+    from . import search
+    searcher = search.Search()
+    for write in writes:
+        if searcher.owns(write[1]):
+            searcher.write(*write)
+    found = None
+    if searcher.settings is not None:
+        if stops:
+            raise ValueError('the search model takes no clock stops')
+        found = searcher.run(ci, cq, 0)
+        settings = searcher.settings
+        detection = found['detection']
+        if (detection is not None and settings['handoff_enable']
+                and settings['handoff_channel'] < NUM_CHANNELS):
+            handoff = search.handoff_writes(detection, settings, detection['end'] + 1)
+            writes = sorted(writes + handoff, key=lambda write: write[0])
+
     engine = Engine(case['tic_period'])
     cursor = 0
     file_position = 0
@@ -287,7 +306,10 @@ def run_case(case, samples, program=None):
         engine.resume(stop['length_samples'] + held, count)
         file_position = stop_file + held
     engine.run(ci[file_position:], cq[file_position:], count, writes, cursor)
-    return engine.result()
+    result = engine.result()
+    if found is not None:
+        result['search'] = search.report_registers(found, searcher.sequence)
+    return result
 
 
 # EXPECTED RECORDS FILE
@@ -318,6 +340,10 @@ def expected_records(case_path, out_path, samples_path=None, program_path=None):
     samples = np.fromfile(samples_path, dtype=np.uint8)
     result = run_case(case, samples, program)
     write_expected(result, out_path)
+    if 'search' in result:
+        with open(out_path + '.search', 'w') as handle:
+            for name, value in result['search'].items():
+                handle.write(f'{name} {value:x}\n')
     return result
 
 

@@ -26,7 +26,13 @@ module channel_array
 
     output logic [31:0] dbuf_data,
     output logic        dbuf_valid,
-    input  logic        dbuf_ready
+    input  logic        dbuf_ready,
+
+    // sample leaf of the search bank, at the channels' depth
+    output logic [3:0]  search_i,
+    output logic [3:0]  search_q,
+    output logic        search_valid,
+    output logic [47:0] search_count
 );
 
   localparam int REGIONS  = 5;
@@ -111,6 +117,29 @@ module channel_array
       .source (count_delayed),
       .leaf   (count_leaf)
   );
+
+  // SEARCH BANK LEAF
+  // Two stages from the source, like every channel's sample and count, so
+  // the bank tags each sample with the channels' count.
+  logic [SAMPLE_WIDTH-1:0] search_leaf [1];
+  logic [47:0]             search_count_regional;
+
+  fanout #(
+      .WIDTH   (SAMPLE_WIDTH),
+      .LEAVES  (1),
+      .REGIONS (1)
+  ) search_tree (
+      .clk    (clk_smp),
+      .source ({source_valid, source_q, source_i}),
+      .leaf   (search_leaf)
+  );
+
+  always_ff @(posedge clk_smp) begin
+    search_count_regional <= source_count;
+    search_count          <= search_count_regional;
+  end
+
+  assign {search_valid, search_q, search_i} = search_leaf[0];
 
   // UPDATE CROSSING AND MESSAGE FAN-OUT
   localparam int MESSAGE_WIDTH = 1 + 3 + 32 + 1 + 5 + 2 + 8;

@@ -232,6 +232,9 @@ module chorus_top
   logic        upd_valid, upd_ready;
   logic [31:0] dbuf_data;
   logic        dbuf_valid, dbuf_ready;
+  logic [3:0]  search_i, search_q;
+  logic        search_valid;
+  logic [47:0] search_count;
 
   channel_array channels (
       .clk_smp    (clk_smp),
@@ -254,7 +257,42 @@ module chorus_top
       .bus_rdata  (code_rdata),
       .dbuf_data  (dbuf_data),
       .dbuf_valid (dbuf_valid),
-      .dbuf_ready (dbuf_ready)
+      .dbuf_ready (dbuf_ready),
+      .search_i     (search_i),
+      .search_q     (search_q),
+      .search_valid (search_valid),
+      .search_count (search_count)
+  );
+
+  // SEARCH BANK
+  // Its hand-off writes a channel's start registers through the loop
+  // engine's register port, in cycles the host leaves free.
+  logic        engine_sel, engine_we, engine_ack;
+  logic [23:0] engine_addr;
+  logic [31:0] engine_wdata;
+
+  search_bank search (
+      .clk_smp      (clk_smp),
+      .rst_smp      (rst_smp),
+      .sample_i     (search_i),
+      .sample_q     (search_q),
+      .sample_valid (search_valid),
+      .sample_count (search_count),
+      .clk_sys62    (clk_sys62),
+      .rst_sys62    (rst_sys62),
+      .bus_sel      (search_sel),
+      .bus_we       (bus_we),
+      .bus_addr     (bus_addr),
+      .bus_wdata    (bus_wdata),
+      .bus_ack      (search_ack),
+      .bus_rdata    (search_rdata),
+      .loop_sel     (loop_sel),
+      .loop_ack     (loop_ack),
+      .engine_sel   (engine_sel),
+      .engine_we    (engine_we),
+      .engine_addr  (engine_addr),
+      .engine_wdata (engine_wdata),
+      .engine_ack   (engine_ack)
   );
 
   // LOOP ENGINE
@@ -272,11 +310,11 @@ module chorus_top
       .upd_msg      (upd_msg),
       .upd_valid    (upd_valid),
       .upd_ready    (upd_ready),
-      .bus_sel      (loop_sel),
-      .bus_we       (bus_we),
-      .bus_addr     (bus_addr),
-      .bus_wdata    (bus_wdata),
-      .bus_ack      (loop_ack),
+      .bus_sel      (engine_sel),
+      .bus_we       (engine_we),
+      .bus_addr     (engine_addr),
+      .bus_wdata    (engine_wdata),
+      .bus_ack      (engine_ack),
       .bus_rdata    (loop_rdata),
       .q_data       (q_data),
       .q_valid      (q_valid),
@@ -335,7 +373,7 @@ module chorus_top
   /* verilator lint_off UNUSEDSIGNAL */
   logic unused_inputs;
   assign unused_inputs = ^{event_in, fe_spi_miso, fe_lock, clk_sdram_rd, smp_clock_lost,
-                           time_sel, fe_sel, blank_sel, snap_sel, search_sel};
+                           time_sel, fe_sel, blank_sel, snap_sel};
   /* verilator lint_on UNUSEDSIGNAL */
 
   // time base, 1PPS and event capture
@@ -359,10 +397,6 @@ module chorus_top
   // pulse blanker and input statistics
   assign blank_ack   = 1'b0;
   assign blank_rdata = '0;
-
-  // search bank
-  assign search_ack   = 1'b0;
-  assign search_rdata = '0;
 
   // SDRAM snapshot controller
   assign snap_ack   = 1'b0;

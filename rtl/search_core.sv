@@ -173,7 +173,7 @@ module search_core #(
   logic        pair_valid;
   logic [26:0] pair_half;
   logic [47:0] pair_count;
-  logic [2:0]  pair_level [4];
+  logic [11:0] pair_level;
 
   search_front front (
       .clk             (clk),
@@ -328,10 +328,10 @@ module search_core #(
   // LANES
   logic [2:0]  slot;
   logic        slot_active, parity;
-  logic [2:0]  level [4];
+  logic [11:0] level;
   logic [LANES-1:0] block_end;
   logic [3:0]  block_flags [LANES];
-  logic [9:0]  block_sum [LANES][4];
+  logic [39:0] block_sum [LANES];
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
@@ -408,7 +408,7 @@ module search_core #(
 
   logic        flush_valid;
   logic [7:0]  flush_hypothesis;
-  logic [9:0]  flush_sum [4];
+  logic [39:0] flush_sum;
   logic [3:0]  flush_flags;
 
   always_ff @(posedge clk or posedge rst) begin
@@ -437,7 +437,7 @@ module search_core #(
   logic [71:0] dwell_read;
   logic        add_valid;
   logic [7:0]  add_hypothesis;
-  logic [9:0]  add_sum [4];
+  logic [39:0] add_sum;
   logic [3:0]  add_flags;
   logic [71:0] dwell_new;
 
@@ -456,7 +456,7 @@ module search_core #(
 
   for (genvar row = 0; row < 4; row++) begin : dwell_rows
     assign dwell_new[18 * row +: 18] = (add_flags[3] ? 18'd0 : dwell_read[18 * row +: 18]) +
-                                       18'(signed'(add_sum[row]));
+                                       18'(signed'(add_sum[10 * row +: 10]));
   end
 
   always_ff @(posedge clk) begin

@@ -25,7 +25,7 @@ module search_front (
     output logic        pair_valid,
     output logic [26:0] pair_half,          // half chip whose first sample completed the pair
     output logic [47:0] pair_count,         // count of that sample
-    output logic [2:0]  pair_level [4]
+    output logic [11:0] pair_level          // 3 bits per row
 );
 
   // OSCILLATORS
@@ -264,9 +264,9 @@ module search_front (
     pair_half  <= half8;
     pair_count <= boundary_count[half8[1:0]];
     for (int row = 0; row < 4; row++) begin
-      if (shifted8[row] > 18'sd3)       pair_level[row] <= 3'd3;
-      else if (shifted8[row] < -18'sd4) pair_level[row] <= 3'b100;
-      else                              pair_level[row] <= shifted8[row][2:0];
+      if (shifted8[row] > 18'sd3)       pair_level[3 * row +: 3] <= 3'd3;
+      else if (shifted8[row] < -18'sd4) pair_level[3 * row +: 3] <= 3'b100;
+      else                              pair_level[3 * row +: 3] <= shifted8[row][2:0];
     end
   end
 

@@ -14,6 +14,8 @@ HELD_DATA = {
     "capture_cfg.held*": "configuration word held until its toggle handshake completes",
     "channels.crossing.held*": "update message held until its toggle is acknowledged",
     "host.*": "quad-SPI request and answer registers held across toggle handshakes",
+    "search.held_command*": "search command snapshot held until its four-phase handshake completes",
+    "search.report_cross.held*": "search report held until its toggle handshake completes",
 }
 SYNCHRONIZER = re.compile(r"sync|meta", re.IGNORECASE)
 

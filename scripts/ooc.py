@@ -11,9 +11,9 @@ DEVICE = ["--85k", "--package", "CABGA381", "--speed", "8"]
 # unit, frequency in MHz: sample-domain units at 160, clk_sys62 units at 83.
 # The capture is timed only in the full image, because its DELAYF and IDDRX1F
 # cells need their pins, which an out-of-context run does not have.
-UNITS = [("channel", 160), ("channel_array", 160), ("loop_engine", 83), ("host_port", 83)]
+UNITS = [("channel", 160), ("channel_array", 160), ("loop_engine", 83), ("host_port", 83), ("search_bank", 160)]
 CLOCKS = {"channel": ["clk_smp"], "channel_array": ["clk_smp", "clk_sys62"], "loop_engine": ["clk_sys62"],
-          "host_port": ["clk_sys62", "qspi_sclk"]}
+          "host_port": ["clk_sys62", "qspi_sclk"], "search_bank": ["clk_smp", "clk_sys62"]}
 
 
 def sources():

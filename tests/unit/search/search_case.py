@@ -88,7 +88,7 @@ def make(folder, name, seed):
     # right after it must sweep as usual.
     reset_at = 0
     if setup.get('reset'):
-        reset_at = arm + 9000
+        reset_at = arm + 2000
         arm = reset_at + setup['arm_ahead']
         restart = reset_at + 40
         program += [(restart, search.SEARCH_BLOCK + search.REGISTERS['ARM_LO'], arm & MASK32),
