@@ -687,40 +687,53 @@ def validate(args):
 # SEARCH BANK CHECK
 
 def search_check(args):
+    # One round of one bin per line: the signal's code epoch starts near
+    # hypothesis 100 of round 0, so the round's 190 powers show the peak
+    # against the noise of the other hypotheses.
     from . import search
 
     rng = np.random.default_rng(args.seed)
     gains = Gains(args.sigma, args.shape)
     codes = rng.integers(0, 2, (4, CODE_LEN)).astype(np.uint8)
-    delay, offset = 1234.3, 180.0
+    offset = 180.0
     doppler = args.doppler + offset
+    bins = search.bin_count(CODE_LEN)
     parallel = search.parallel_hypotheses()
-    hypotheses = parallel['hypotheses']
-    print(f'{hypotheses} hypotheses in {parallel["lanes"]} lanes of {parallel["slots"]}, '
-          f'{search.sweep_dwells(CODE_LEN, hypotheses)} dwells and '
-          f'{search.sweep_time(CODE_LEN, hypotheses, noncoherent=args.dwells):.2f} s per bin '
-          f'with {args.dwells} dwells per hypothesis')
-    print('| C/N0 dB-Hz | dwells | bin offset Hz | best hypothesis | peak / median power |')
-    print('|---|---|---|---|---|')
+    print(f'{parallel["hypotheses"]} hypotheses in {parallel["lanes"]} lanes; {bins} bins of 500 Hz '
+          f'take {search.sweep_time(CODE_LEN, args.dwells, bins):.2f} s with {args.dwells} dwells per round')
+    print('| C/N0 dB-Hz | delay chips | bin offset Hz | best hypothesis | T at the signal / median | '
+          'T at the signal / largest other |')
+    print('|---|---|---|---|---|---|')
     for cn0 in args.cn0:
-        count = int(CODE_LEN / CHIP_RATE * FS * args.dwells) + 2000
-        t = np.arange(count) / FS
-        code_phase = CHIP_RATE * (t + doppler * t / CARRIER) - delay
-        chip = np.floor(code_phase).astype(np.int64) % CODE_LEN
-        sign = 1 - 2 * codes[:, chip].astype(np.float64)
-        sc = np.exp(2j * np.pi * 1.5 * code_phase)
-        x = gains.amplitude(cn0) * np.exp(2j * np.pi * doppler * t) * (
-            (sign[0] + 1j * sign[1]) * np.conj(sc) + (sign[2] + 1j * sign[3]) * sc)
-        x += args.sigma * (rng.standard_normal(count) + 1j * rng.standard_normal(count))
-        ci = np.clip(np.floor(x.real / 2) + 8, 0, 15).astype(np.uint8)
-        cq = np.clip(np.floor(x.imag / 2) + 8, 0, 15).astype(np.uint8)
-        for bin_offset in search.bin_offsets(5):
-            w_carr, w_code, w_sub = base_words(args.doppler + bin_offset)
-            result = search.search_bin(ci, cq, 0, codes[1], w_carr, w_code, w_sub,
-                                       dwells=args.dwells)
-            ratio = result['peak'] / np.median(result['power'])
-            print(f'| {cn0:g} | {args.dwells} | {bin_offset:+.0f} | {result["hypothesis"]} | {ratio:.1f} |')
-    print(f'signal: delay {delay} chips (hypothesis {round(2 * delay)}), {offset:+.0f} Hz from the centre bin')
+        for delay in (51.0, 51.25):
+            w_code0 = base_words(args.doppler)[1]
+            count = search.first_sample(search.LEAD_IN + search.round_half_chips(CODE_LEN, args.dwells) + 4,
+                                        w_code0) + 1000
+            t = np.arange(count) / FS
+            code_phase = CHIP_RATE * (t + doppler * t / CARRIER) - delay
+            chip = np.floor(code_phase).astype(np.int64) % CODE_LEN
+            sign = 1 - 2 * codes[:, chip].astype(np.float64)
+            sc = np.exp(2j * np.pi * 1.5 * code_phase)
+            x = gains.amplitude(cn0) * np.exp(2j * np.pi * doppler * t) * (
+                (sign[0] + 1j * sign[1]) * np.conj(sc) + (sign[2] + 1j * sign[3]) * sc)
+            x += args.sigma * (rng.standard_normal(count) + 1j * rng.standard_normal(count))
+            ci = np.clip(np.floor(x.real / 2) + 8, 0, 15).astype(np.uint8)
+            cq = np.clip(np.floor(x.imag / 2) + 8, 0, 15).astype(np.uint8)
+            truth = round(2 * delay) - search.LEAD_IN
+            for bin_offset in search.bin_offsets(5):
+                w_carr, w_code, _ = base_words(args.doppler + bin_offset)
+                settings = {'arm': 0, 'code_len': CODE_LEN, 'dwells': args.dwells, 'pair_shift': 7,
+                            'code': 1, 'bins': 1, 'carr_first': w_carr, 'carr_step': 0,
+                            'code_first': w_code, 'code_step': 0, 'threshold': 1 << 40}
+                powers = []
+                search.run_sweep(ci, cq, 0, settings, codes[1], powers)
+                power = powers[0]
+                others = np.delete(power, [truth - 1, truth, truth + 1])
+                peak = int(power[truth - 1:truth + 2].max())
+                print(f'| {cn0:g} | {delay} | {bin_offset:+.0f} | {int(np.argmax(power))} | '
+                      f'{peak / np.median(power):.2f} | {peak / others.max():.2f} |')
+    print(f'signal {offset:+.0f} Hz from the centre bin, its epoch at hypothesis {round(2 * 51.0) - 2} '
+          f'or between it and the next')
 
 
 # CLOCK-LOSS ADVANCE CHECK

@@ -192,9 +192,10 @@ def bin_words(settings, number):
     return w_carr, w_code
 
 
-def run_sweep(ci, cq, count0, settings, chips):
+def run_sweep(ci, cq, count0, settings, chips, powers=None):
     # One sweep from the armed count over the samples given, the first of
-    # which carries count0. chips are the selected code's bits.
+    # which carries count0. chips are the selected code's bits. A list given
+    # as powers receives every round's T.
     code_len, dwells = settings['code_len'], settings['dwells']
     result = {'state': SWEEPING, 'detection': None, 'peak': None, 'rounds': []}
     if not MIN_CODE <= code_len <= MAX_CODE:
@@ -225,6 +226,8 @@ def run_sweep(ci, cq, count0, settings, chips):
             if first_sample(end_half, w_code) >= available:
                 return result
             power = round_powers(levels, base, signs, dwells)
+            if powers is not None:
+                powers.append(power)
             valid = HYPOTHESES * number_round + np.arange(HYPOTHESES) < 2 * code_len
             candidates = np.where(valid, power, -1)
             best = int(np.argmax(candidates))
