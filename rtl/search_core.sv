@@ -99,7 +99,29 @@ module search_core #(
 
   always_ff @(posedge clk) ahead <= arm - sample_count;
 
-  assign begin_sweep = state == ARMED && sample_valid && sample_count == arm;
+  // The samples take one register stage here, so that the compare with the
+  // armed count is registered before it restarts the oscillators.
+  logic [3:0]  input_i, input_q;
+  logic        input_valid, input_armed;
+  logic [47:0] input_count;
+
+  always_ff @(posedge clk) begin
+    input_i     <= sample_i;
+    input_q     <= sample_q;
+    input_count <= sample_count;
+  end
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      input_valid <= 1'b0;
+      input_armed <= 1'b0;
+    end else begin
+      input_valid <= sample_valid;
+      input_armed <= sample_valid && sample_count == arm;
+    end
+  end
+
+  assign begin_sweep = state == ARMED && input_armed;
   assign halt        = state != SWEEPING && state != ARMED;
 
   always_ff @(posedge clk or posedge rst) begin
@@ -178,10 +200,10 @@ module search_core #(
   search_front front (
       .clk             (clk),
       .rst             (rst),
-      .sample_i        (sample_i),
-      .sample_q        (sample_q),
-      .sample_valid    (sample_valid),
-      .sample_count    (sample_count),
+      .sample_i        (input_i),
+      .sample_q        (input_q),
+      .sample_valid    (input_valid),
+      .sample_count    (input_count),
       .begin_sweep     (begin_sweep),
       .halt            (halt),
       .first_carr_word (first_carr_word),
@@ -441,21 +463,36 @@ module search_core #(
   logic [3:0]  add_flags;
   logic [71:0] dwell_new;
 
-  always_ff @(posedge clk) dwell_read <= dwell_sums[flush_hypothesis];
+  // The block RAM's output is registered once more in the fabric, so the
+  // add starts from a flip-flop. Block ends of one hypothesis are 32 chips
+  // apart, so the longer read-to-write window meets no second access.
+  logic [71:0] dwell_held;
+  logic        read_valid;
+  logic [7:0]  read_hypothesis;
+  logic [39:0] read_sum;
+  logic [3:0]  read_flags;
+
+  always_ff @(posedge clk) begin
+    dwell_read <= dwell_sums[flush_hypothesis];
+    dwell_held <= dwell_read;
+  end
 
   always_ff @(posedge clk or posedge rst) begin
-    if (rst) add_valid <= 1'b0;
-    else     add_valid <= flush_valid;
+    if (rst) {read_valid, add_valid} <= '0;
+    else     {read_valid, add_valid} <= {flush_valid, read_valid};
   end
 
   always_ff @(posedge clk) begin
-    add_hypothesis <= flush_hypothesis;
-    add_sum        <= flush_sum;
-    add_flags      <= flush_flags;
+    read_hypothesis <= flush_hypothesis;
+    read_sum        <= flush_sum;
+    read_flags      <= flush_flags;
+    add_hypothesis  <= read_hypothesis;
+    add_sum         <= read_sum;
+    add_flags       <= read_flags;
   end
 
   for (genvar row = 0; row < 4; row++) begin : dwell_rows
-    assign dwell_new[18 * row +: 18] = (add_flags[3] ? 18'd0 : dwell_read[18 * row +: 18]) +
+    assign dwell_new[18 * row +: 18] = (add_flags[3] ? 18'd0 : dwell_held[18 * row +: 18]) +
                                        18'(signed'(add_sum[10 * row +: 10]));
   end
 
