@@ -184,6 +184,19 @@ def check(folder):
             errors.append(f'host loop-engine requests {requests}, answers {answers}, stray answers {stray}')
     else:
         errors.append('no bus summary in sim.txt')
+    # the detection within 64 samples of the round's end count, the last
+    # hand-off write within 4 us of the detection
+    for line in simulated:
+        if line.startswith('L '):
+            detected, end, handoff_ns = map(int, line.split()[1:])
+            print(f'{folder.name}: detected {detected - end} samples after the end count, '
+                  f'hand-off written {handoff_ns} ns later')
+            if not 0 < detected - end <= 64:
+                errors.append(f'detected {detected - end} samples after the end count')
+            if want_handoff and not 0 < handoff_ns <= 4000:
+                errors.append(f'last hand-off write {handoff_ns} ns after the detection')
+    if want_handoff and not any(line.startswith('L ') for line in simulated):
+        errors.append('no latency line in sim.txt')
     for error in errors[:20]:
         print(f'{folder.name}: {error}')
     return not errors

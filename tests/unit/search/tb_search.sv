@@ -87,7 +87,23 @@ module tb_search;
       if (host_pipe[2]) host_answers++;
       else              stray_answers++;
     end
-    if (engine_sel && engine_we && !loop_sel) $fdisplay(out, "H %06x %08x", engine_addr, engine_wdata);
+    if (engine_sel && engine_we && !loop_sel) begin
+      $fdisplay(out, "H %06x %08x", engine_addr, engine_wdata);
+      last_write_time = $realtime;
+    end
+  end
+
+  // LATENCIES
+  // Samples from the round's end count to the detected state, and time
+  // from then to the last hand-off write.
+  longint detected_count = -1;
+  realtime detected_time, last_write_time = 0;
+
+  always @(posedge clk_smp) begin
+    if (dut.core.state == 3'd3 && detected_count < 0) begin
+      detected_count = longint'(sample_count);
+      detected_time  = $realtime;
+    end
   end
 
   int cycle = 0;
@@ -151,6 +167,9 @@ module tb_search;
       $fdisplay(out, "R %06x %08x", 32'h000200 + offset, rdata);
     end
     $fdisplay(out, "B %0d %0d %0d", host_requests, host_answers, stray_answers);
+    if (detected_count >= 0)
+      $fdisplay(out, "L %0d %0d %0d", detected_count, longint'(dut.core.detection_end),
+                longint'(last_write_time - detected_time));
     $fclose(out);
     $finish;
   end
