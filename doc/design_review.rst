@@ -26,7 +26,11 @@ First review
        an armed count. Host starts use the same arming.
      - Armed host starts compared bit for bit in every top-level case
        (tests/cases/tb, tests/tb/compare.py), at different clock phases.
-       Search hand-off: not yet built, the search bank is open.
+       Search hand-off: the unit bench (tests/unit/search) compares the
+       detection report and the ten hand-off writes with the model, and the
+       model's engine test starts the handed-off channel at its armed count
+       (tests/model/test_model_search.py). No top-level case runs the
+       hand-off yet, and none repeats it at different clock phases.
    * - DR-02
      - high
      - With a coherent ADC clock every 1PPS latch saw the same sample-to-tick
@@ -104,8 +108,10 @@ First review
      - medium
      - Search accumulators in EBR cap the bank at about 35 hypotheses.
      - Active hypotheses in lane registers, EBR for codes and power sums.
-     - Parallelism derived with the search model (runs/model-loop-figures.md);
-       RTL not yet built.
+     - 190 hypotheses in 19 lanes, derived in the design specification
+       (Search bank); RTL at full size compared with the model in
+       tests/unit/search; mapped size and timing in runs/ooc-units.md. No
+       acquisition timed in samples in the top-level testbench yet.
    * - DR-12
      - medium
      - A gap timed only to clk_smp/8 is off by up to 75 ns, so a kept

@@ -235,8 +235,9 @@ module search_core #(
   logic [15:0] round_base;                 // 190 * round within the bin
   logic        last_round;
   logic        even, bin_begins;
-  logic [6:0]  entry;                      // valid, block end, chip, dwell first, dwell end, round first, round end
-  logic [6:0]  shared [OFFSETS];
+  logic [7:0]  entry;                      // valid, block start, block end, chip, dwell first, dwell end,
+                                           // round first, round end
+  logic [7:0]  shared [OFFSETS];
 
   assign even       = !pair_half[0];
   assign bin_begins = pair_half == 27'd2;
@@ -247,7 +248,8 @@ module search_core #(
   always_comb begin
     entry = '0;
     if (generate_phase == BODY && !bin_begins) begin
-      entry[6] = 1'b1;
+      entry[7] = 1'b1;
+      entry[6] = generate_chip[4:0] == 5'd0 && 15'(generate_chip) <= length_less_block;
       entry[5] = (generate_chip[4:0] == 5'd31 && 15'(generate_chip) < length_less_block) ||
                  15'(generate_chip) == length_less_one;
       entry[4] = code_word[{generate_chip[2:0], code_select}];
@@ -376,7 +378,7 @@ module search_core #(
   end
 
   for (genvar l = 0; l < LANES; l++) begin : lanes
-    logic [6:0] tap;
+    logic [7:0] tap;
     logic       end_b;
     logic [3:0] flags_a, flags_b;
 
@@ -394,7 +396,7 @@ module search_core #(
         .clk          (clk),
         .slot_enable  (slot_active),
         .slot_address ({parity, slot}),
-        .tap          (tap[6:4]),
+        .tap          (tap[7:4]),
         .level        (level),
         .block_end    (end_b),
         .block_sum    (block_sum[l])

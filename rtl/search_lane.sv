@@ -3,7 +3,7 @@ module search_lane (
     input  logic             clk,
     input  logic             slot_enable,     // a slot is processed this cycle
     input  logic [3:0]       slot_address,    // {parity, slot}
-    input  logic [2:0]       tap,             // {valid, block end, chip} of the slot's chip offset
+    input  logic [3:0]       tap,             // {valid, block start, block end, chip} of the slot's chip offset
     input  logic [11:0]      level,           // requantized pair per row, q of v = 2q + 1
 
     output logic             block_end,       // registered with the sums below
@@ -16,33 +16,39 @@ module search_lane (
   logic [39:0] stored;
   logic [3:0]  address_a;
   logic        enable_a, valid_a, end_a, chip_a;
+  logic        start_now;
   logic [11:0] level_a;
 
   assign read_word = slots[slot_address];
 
+  // A block's first chip adds to zero instead of the slot, so a slot needs
+  // no clear pass and may hold anything between its blocks. The zero is the
+  // register's synchronous reset, which costs no LUT.
+  assign start_now = tap[2];
+
   always_ff @(posedge clk) begin
     enable_a  <= slot_enable;
     address_a <= slot_address;
-    stored    <= read_word;
-    {valid_a, end_a, chip_a} <= tap;
+    {valid_a, end_a, chip_a} <= {tap[3], tap[1:0]};
     level_a   <= level;
   end
 
+  always_ff @(posedge clk) begin
+    if (start_now) stored <= '0;
+    else           stored <= read_word;
+  end
+
   // STAGE B: ADD AND WRITE BACK
-  // A slot is written with zero after its block end and while it has no
-  // chip, so every block starts from zero without a clear pass.
   logic [39:0] sum;
-  logic [39:0] write_word;
 
   for (genvar row = 0; row < 4; row++) begin : rows
     logic signed [4:0] value;
     assign value = {level_a[3 * row + 2], level_a[3 * row +: 3], 1'b1};
     assign sum[10 * row +: 10] = stored[10 * row +: 10] + (chip_a ? 10'(-value) : 10'(value));
-    assign write_word[10 * row +: 10] = (valid_a && !end_a) ? sum[10 * row +: 10] : 10'd0;
   end
 
   always_ff @(posedge clk) begin
-    if (enable_a) slots[address_a] <= write_word;
+    if (enable_a) slots[address_a] <= sum;
   end
 
   always_ff @(posedge clk) begin

@@ -261,37 +261,61 @@ dumps in the median (`python3 -m model.perf falselock --cn0 -1 --trials 200
 
 ## Search bank
 
-`model/search.py` forms the four products of the thesis's Equation 8-32 (I and
-Q carrier against the in-phase and quadrature subcarrier tables), sums them
-over half chips of the local code and correlates against the code for every
-half-chip hypothesis, summing the four squares over the dwells. The sum of the
-four powers does not depend on the subcarrier phase, so one subcarrier
-oscillator serves all hypotheses.
+The bank's rules are in the design specification (Search bank), and
+`model/search.py` follows them bit for bit: wipe-off for one bin, the four
+products of the thesis's Equation 8-32, half-chip pairs requantized to eight
+odd levels, dwells aligned to each hypothesis's code epoch, and
+T = sum over dwells of (D0^2 + D1^2 + D2^2 + D3^2) >> 4. The derivation of 19
+lanes and 190 hypotheses from the budget is in the specification; the mapped
+size is in runs/ooc-units.md.
 
-Each hypothesis adds one value per chip into each of its four sums, and the
-clock gives 11 cycles per chip (120 / 10.23 = 11.7), so one adder serves 11
-hypotheses. Lane inputs are the pair sums requantized to 4 bits and summed in
-the lanes over blocks of 64 chips (11 bits), and EBR holds the code and the
-dwell sums, updated once per block.
+`python3 -m model.perf search --cn0 50 45 40 --dwells 10` on commit 293868a
+runs round 0 of one bin per line. The signal's code epoch starts at
+hypothesis 100 (delay 51.0 chips) or between hypotheses 100 and 101 (51.25
+chips), 180 Hz from the centre bin. T at the signal is taken as the largest of
+hypotheses 99 to 101:
 
-| Item | LUTs |
-|---|---|
-| oscillators, wipe-off, half-chip sums, block flush, powers, detection, control | 1,000 (estimate) |
-| four 11-bit adders per 11 hypotheses | 4.0 per hypothesis |
-| block sums, double-buffered in distributed RAM (88 bits at 10.7 bits per LUT) | 8.2 per hypothesis |
-| read-out onto the flush path | 4 per hypothesis |
-| per hypothesis | 16.2 |
+| C/N0 dB-Hz | delay chips | T / median, centre bin | T / largest other, centre bin | T / largest other, +500 Hz bin |
+|---|---|---|---|---|
+| 50 | 51.0 | 14.12 | 8.52 | 6.75 |
+| 50 | 51.25 | 5.95 | 3.37 | 2.89 |
+| 45 | 51.0 | 3.54 | 1.98 | 1.64 |
+| 45 | 51.25 | 3.42 | 1.98 | 1.87 |
+| 40 | 51.0 | 2.06 | 1.31 | 1.09 |
+| 40 | 51.25 | 1.73 | 1.02 | 1.01 |
 
-(4,000 - 1,000) / (16.2 × 11) gives 16 lanes, 176 hypotheses. EBR use is one
-block for a 16,384-chip code, two for 176 × 4 dwell sums of 24 bits and one for
-the power sums, 4 of 16.
-The 8 MULT18 are the four carrier wipe-off products and the four squares. A
-10,230-chip code has 20,460 hypotheses, 117 dwells, so one bin takes 117 ms per
-non-coherent dwell of 1 ms (1.17 s with 10 dwells). A reference run (`python3 -m model.perf search
---cn0 45 40 --dwells 10`) found the signal at 45 dB-Hz with 10 dwells
-(hypothesis 2469 for a 1,234.3-chip delay, peak 3.7 times the median power in
-the centre bin, 2.7 at the same delay in the next bin, at most 2.4 in the
-others). At 40 dB-Hz 10 dwells were not enough.
+### Loss against theory
+
+At 40 dB-Hz a 1 ms dwell holds C*T/N0 = 10 dB. Ten dwells at that SNR would
+put the signal's T at about 11 times its noise mean, far above the largest of
+the 349,000 noise cells of a sweep (17 bins of 20,460 hypotheses). The run
+gives T/median = 2.06, an SNR per dwell of about 0.3 dB, so the bank works
+about 9.7 dB below that figure (8.8 dB at 50 dB-Hz, from 14.1). The loss
+splits as follows:
+
+- 6.0 dB: the sweep correlates one code (the lower pilot), one of the four
+  components that share C.
+- 3.0 dB: the four products keep the in-phase and quadrature subcarrier,
+  so they carry both sidebands. The code correlates with one sideband only,
+  but the noise of the other sideband's direction stays in the sum.
+- about 0.5 dB: the signal sits 180 Hz from the centre of a 500 Hz bin
+  (sinc loss over 1 ms). A signal at the bin edge loses 0.9 dB.
+- the rest, a few tenths of a dB: converter, carrier table and the
+  eight-level pairs.
+- A delay between two half-chip hypotheses loses up to 2.5 dB more (the
+  51.25-chip rows).
+
+With T at 2.06 times its noise mean and 40 degrees of freedom in the noise
+(four sums over ten dwells), the signal's T lies at the level of the largest
+noise cell of a sweep, so a threshold set for few false alarms misses it,
+as the earlier record found. Correlating the lower sideband against the lower
+pilot and the upper sideband against the upper pilot (the channel's ya and
+yb) would keep four real sums per hypothesis and gain 6 dB, at the cost of a
+second chip per shared-register entry. That departs from the four powers of
+Equation 8-32 that the requirements name, so it is not done; the figure is
+recorded here for that decision. These figures come from one trial per row
+and one code, so each ratio carries the spread of a single non-central
+chi-square sample.
 
 ## Clock-loss advance
 
@@ -329,10 +353,9 @@ against the channel run on for D samples:
   count of 0 of 56 bounds a rate only to about 5%.
 - No Doppler rate, no data-bit statistics beyond random symbols, no pulses, no
   clock stops in the loop runs, and only 1 ms dumps with 10,230-chip codes.
-- The search figures are an estimate from assumed LUT costs, not a synthesis,
-  and the detection check is one signal at two C/N0 values. The search model
-  keeps full-precision half-chip sums; the 4-bit lane inputs of the budget are
-  not modelled.
+- The search figures are one trial per row at three C/N0 values, with one
+  code and one Doppler offset. No detection or false-alarm rate over a full
+  sweep was run.
 - After a stop whose bound exceeds a quarter period the SLL runs on from
   wherever the advance left it, so it can settle half a period off. No loop
   run covers this.
