@@ -175,9 +175,14 @@ module search_core #(
   logic [26:0] switch_half;
   logic        switch_armed;
 
-  assign next_bad = next_code_word < CODE_WORD_MIN || next_code_word > CODE_WORD_MAX;
-  assign last_bin = front_bin == bins_less_one || next_bad;
   assign bin_now  = front_bin;
+
+  // Registered, because they reach the oscillators' restart. They settle two
+  // cycles after a bin starts, long before the next switch.
+  always_ff @(posedge clk) begin
+    next_bad <= next_code_word < CODE_WORD_MIN || next_code_word > CODE_WORD_MAX;
+    last_bin <= front_bin == bins_less_one || next_bad;
+  end
 
   always_ff @(posedge clk) begin
     if (starting) begin
