@@ -250,6 +250,13 @@ module search_core #(
 
   assign code_address = generate_chip[13:3];
 
+  // The code word is read at least ten cycles before it is used, and is
+  // held once more in the fabric so that the chip select starts from a
+  // flip-flop rather than the block RAM's slow output.
+  logic [31:0] code_held;
+
+  always_ff @(posedge clk) code_held <= code_word;
+
   always_comb begin
     entry = '0;
     if (generate_phase == BODY && !bin_begins) begin
@@ -257,7 +264,7 @@ module search_core #(
       entry[6] = generate_chip[4:0] == 5'd0 && 15'(generate_chip) <= length_less_block;
       entry[5] = (generate_chip[4:0] == 5'd31 && 15'(generate_chip) < length_less_block) ||
                  15'(generate_chip) == length_less_one;
-      entry[4] = code_word[{generate_chip[2:0], code_select}];
+      entry[4] = code_held[{generate_chip[2:0], code_select}];
       entry[3] = generate_chip == 14'd31;
       entry[2] = 15'(generate_chip) == length_less_one;
       entry[1] = generate_dwell == 4'd0;
@@ -358,7 +365,7 @@ module search_core #(
   logic [2:0]  slot;
   logic        slot_active, parity;
   logic [11:0] level;
-  logic [LANES-1:0] block_end;
+  logic [LANES-1:0] block_end, ending;
   logic [3:0]  block_flags [LANES];
   logic [39:0] block_sum [LANES];
 
@@ -403,6 +410,7 @@ module search_core #(
         .slot_address ({parity, slot}),
         .tap          (tap[7:4]),
         .level        (level),
+        .ending       (ending[l]),
         .block_end    (end_b),
         .block_sum    (block_sum[l])
     );
@@ -428,10 +436,12 @@ module search_core #(
     {parity_b, parity_a} <= {parity_a, parity};
   end
 
-  always_comb begin
-    lane_index = '0;
+  // The lane number is encoded from the lanes' ending a cycle early and
+  // registered with their sums, so the selection below starts from flops.
+  always_ff @(posedge clk) begin
+    lane_index <= '0;
     for (int l = 0; l < LANES; l++) begin
-      if (block_end[l]) lane_index = lane_index | 5'(l);
+      if (ending[l]) lane_index <= 5'(l);
     end
   end
 
@@ -575,7 +585,7 @@ module search_core #(
   logic [5:0]  decision_bin;
   logic        decision_bank;
   logic [31:0] decision_carr_word, decision_code_word;
-  logic [15:0] candidate_global;
+  logic [14:0] candidate_global;
   logic        best_valid, peak_valid;
   logic [7:0]  best_hypothesis;
   logic [35:0] best_power;
@@ -586,12 +596,14 @@ module search_core #(
     else     candidate_valid <= total_valid && total_flags[0];
   end
 
+  logic candidate_inside;
+
   always_ff @(posedge clk) begin
     candidate_hypothesis <= total_hypothesis;
     candidate_power      <= power_new;
+    candidate_global     <= 15'(decision_base + 16'(total_hypothesis));
+    candidate_inside     <= decision_base + 16'(total_hypothesis) < double_length;
   end
-
-  assign candidate_global = decision_base + 16'(candidate_hypothesis);
 
   // DECISION
   logic        last_decision_round;
@@ -603,9 +615,12 @@ module search_core #(
                        (decision_bin == bins_less_one || (decision_bin == front_bin && next_bad));
   assign final_error = decision_bin != bins_less_one;
 
-  logic [31:0] start_read;
+  logic [31:0] start_read, start_held;
 
-  always_ff @(posedge clk) start_read <= start_counts[{decision_bank, best_hypothesis}];
+  always_ff @(posedge clk) begin
+    start_read <= start_counts[{decision_bank, best_hypothesis}];
+    start_held <= start_read;
+  end
 
   always_ff @(posedge clk) begin
     deciding <= 1'b0;
@@ -623,7 +638,7 @@ module search_core #(
       peak_bin           <= '0;
       peak_power         <= '0;
     end else if (candidate_valid && state == SWEEPING) begin
-      if (candidate_global < double_length) begin
+      if (candidate_inside) begin
         if (!best_valid || candidate_power > best_power) begin
           best_valid      <= 1'b1;
           best_power      <= candidate_power;
@@ -632,7 +647,7 @@ module search_core #(
         if (!peak_valid || candidate_power > peak_power) begin
           peak_valid      <= 1'b1;
           peak_power      <= candidate_power;
-          peak_hypothesis <= candidate_global[14:0];
+          peak_hypothesis <= candidate_global;
           peak_bin        <= decision_bin;
         end
       end
@@ -667,7 +682,9 @@ module search_core #(
       end else if (decided && detect && state == SWEEPING && report_step == 2'd0) begin
         report_step <= 2'd1;
       end else if (report_step == 2'd1) begin
-        report_step     <= 2'd2;
+        report_step <= 2'd2;
+      end else if (report_step == 2'd2) begin
+        report_step     <= 2'd3;
         detection_ready <= 1'b1;
       end
     end
@@ -682,11 +699,11 @@ module search_core #(
       detection_end        <= '0;
       detection_carr_word  <= '0;
       detection_code_word  <= '0;
-    end else if (report_step == 2'd1) begin
+    end else if (report_step == 2'd2) begin
       detection_hypothesis <= 15'(decision_base + 16'(best_hypothesis));
       detection_bin        <= decision_bin;
       detection_power      <= best_power;
-      detection_start      <= end_count - 48'(end_count[31:0] - start_read);
+      detection_start      <= end_count - 48'(end_count[31:0] - start_held);
       detection_end        <= end_count;
       detection_carr_word  <= decision_carr_word;
       detection_code_word  <= decision_code_word;

@@ -6,6 +6,7 @@ module search_lane (
     input  logic [3:0]       tap,             // {valid, block start, block end, chip} of the slot's chip offset
     input  logic [11:0]      level,           // requantized pair per row, q of v = 2q + 1
 
+    output logic             ending,          // a block ends in stage B, a cycle before block_end
     output logic             block_end,       // registered with the sums below
     output logic [39:0]      block_sum        // 10 bits per row
 );
@@ -51,8 +52,10 @@ module search_lane (
     if (enable_a) slots[address_a] <= sum;
   end
 
+  assign ending = enable_a && valid_a && end_a;
+
   always_ff @(posedge clk) begin
-    block_end <= enable_a && valid_a && end_a;
+    block_end <= ending;
     block_sum <= sum;
   end
 
