@@ -609,11 +609,15 @@ module search_core #(
   logic        last_decision_round;
   logic [1:0]  report_step;
 
-  assign last_decision_round = decision_base + 16'(HYPOTHESES) >= double_length;
-  assign detect      = best_valid && best_power > threshold;
-  assign final_round = last_decision_round &&
-                       (decision_bin == bins_less_one || (decision_bin == front_bin && next_bad));
-  assign final_error = decision_bin != bins_less_one;
+  // The decision's terms are registered in the cycle between the round's
+  // last candidate and the decision, when the best power no longer changes.
+  always_ff @(posedge clk) begin
+    last_decision_round <= decision_base + 16'(HYPOTHESES) >= double_length;
+    detect              <= best_valid && best_power > threshold;
+    final_round         <= decision_base + 16'(HYPOTHESES) >= double_length &&
+                           (decision_bin == bins_less_one || (decision_bin == front_bin && next_bad));
+    final_error         <= decision_bin != bins_less_one;
+  end
 
   logic [31:0] start_read, start_held;
 
