@@ -246,7 +246,9 @@ module search_core #(
 
   assign even       = !pair_half[0];
   assign bin_begins = pair_half == 27'd2;
-  assign last_round = round_base + 16'(HYPOTHESES) >= double_length;
+  // Registered: round_base changes at a round's last entry, at least five
+  // cycles before the next pair reads the flag.
+  always_ff @(posedge clk) last_round <= round_base + 16'(HYPOTHESES) >= double_length;
 
   assign code_address = generate_chip[13:3];
 
