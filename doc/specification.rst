@@ -776,6 +776,11 @@ Many resets with random clock phases, ADC    1PPS edge against sample time moves
 clock coherent with the reference            one sample
 Acquisition repeated with different          identical detection report and identical dumps
 reference-clock phases                       after the armed start
+Signal found by a sweep and handed off to a  detection and peak registers equal the model's,
+channel                                      the channel starts at DET_END + HANDOFF_DELAY
+                                             and its records match the model to carrier lock
+Noise only over a full sweep                 state done, no hand-off written, peak registers
+                                             equal the model's
 Full snapshot read back with refreshes       every byte matches, no stale byte
 forced into the read
 Dump epoch placed to cross a TIC, two dumps  every dump record reaches the host

@@ -5,7 +5,9 @@ engine for the LFE5U-85F-8BG381. Complex 4-bit samples arrive at 120 MS/s on
 four LVDS DDR lanes on the left edge, fan out to 24 tracking channels, and
 every carrier, code and subcarrier loop closes in a time-shared loop engine.
 A host reads dump and TIC records from a measurement queue over a quad-SPI
-port on the right edge. There is no processor in the FPGA.
+port on the right edge. There is no processor in the FPGA. A search bank
+tests 190 half-chip delays of one code at once, bin after bin, and hands a
+detection to a channel that starts at an armed sample count.
 
 Each channel wipes off the carrier on two multipliers, each forming two
 products at once, removes the eight-phase complex subcarrier of each
@@ -90,6 +92,14 @@ runs/full-image-pnr.md; other rows name their run record and commit.
   mid-traffic with an access right after it, the lock sequence to carrier
   lock, queue overflow with irq_n and lane slips. Three of them flip a
   record, a register read or a dropped count, and must fail, and do.
+- The search bank matches model/search.py bit for bit in its unit bench
+  (`make unit-search`, 6 of 6 on commit 5aef86f): detections with their
+  start and end counts, the sweep's peak, STATUS and the ten hand-off
+  writes, a noise-only sweep, a missed start, a bad code length, and a lone
+  sample-domain reset in mid-sweep followed by a new sweep. Host reads of the
+  loop engine during a hand-off all get their own answer. A detection is
+  decided 31 samples after its round's end count and the hand-off is written
+  within 1 us (limits 64 samples and 4 us).
 - Line coverage of the testbench is 98.6% of the design's lines against the
   90% release target (runs/coverage.md, commit e9ccf8b).
 - The same cases pass on the synthesized netlist: every record of
@@ -126,10 +136,13 @@ Units not built yet. Their pins are held at safe idle levels (interface
 specification, Units not yet built) and their rules are fixed in the design
 specification or the model:
 
-1. Parallel code-phase search bank. The reference model and the derivation
-   of 176 parallel hypotheses exist (model/search.py,
-   runs/model-loop-figures.md); the hand-off from a detection to an armed
-   start is open (DR-01, DR-11).
+1. Parallel code-phase search bank: built at full size (19 lanes, 190
+   hypotheses, commit 5aef86f) with its hand-off, and compared with the
+   model in its unit bench only. No top-level case runs a sweep or a
+   hand-off yet, so DR-01's repeat at different clock phases and DR-11's
+   acquisition timed in samples are open. The bank takes about 8,400 LUT
+   cells against the 4,000 estimated, and its out-of-context clk_smp figure
+   misses 160 MHz (items 22 and 23, runs/ooc-units.md).
 2. SDRAM snapshot controller and its prefetch FIFO (DR-04 for snapshots). The
    SDRAM outputs are idle and ``sdram_dq`` is released.
 3. Pulse blanker and input statistics: model only (model/capture.py). The
@@ -206,6 +219,34 @@ Missed targets and weaknesses:
     and doppler_ramp); cases that need the CONTROL reset counters, which
     synthesis merges away, cannot run on the netlist.
 21. The unit benches of tests/unit (channel array 7 minutes, loop engine,
-    host port) are not in CI or in a make target; the channel benches pass on
-    commit 4356fa1 (8 of 8), the others were last run before this landing's
-    changes.
+    host port, search bank) are not in CI; only the search bench has a make
+    target (`make unit-search`, about 5 minutes). The channel benches pass on
+    commit 4356fa1 (8 of 8), the search bench on 5aef86f (6 of 6), the others
+    were last run before this landing's changes.
+22. The search bank is about twice its estimate. Out of context it maps to
+    8,430 LUT cells (TRELLIS_COMB, distributed RAM included) and 7,300
+    flip-flops on commit 5aef86f, against 4,000 LUTs in the requirements'
+    table; 8 DP16KD and 8 MULT18X18D are within their 16 and 8. A lane maps
+    to 17 LUT4, 20 CCU2C and 10 DPR16X4, about 117 LUT sites against 110
+    estimated, but the fixed part (front end, shared chip register and its
+    taps, block-end selection, dwell and power sums, registers, crossings
+    and hand-off) takes about 6,200 against 1,900. With the bank the full
+    image synthesizes to 82% of the LUT cells and 84% of the flip-flops
+    (commit 78e3f31), against 72% and 76% before, well past the closure
+    budget's 65% working figure. It has not been placed and routed.
+23. The search bank's clk_smp reaches 141.6 MHz out of context (run 6 in
+    runs/ooc-units.md, commit 5aef86f), above its 120 MHz clock but short of
+    the 160 MHz aim. The worst path is the bin-start compare of a pair's
+    half-chip index into the start-count index; registering it is the next
+    step.
+24. The search bank works about 9.7 dB below C*T/N0 at 40 dB-Hz and finds no
+    signal there with ten 1 ms dwells (runs/model-loop-figures.md, Loss
+    against theory). Most of it, 9 dB, comes from correlating one code
+    with the four products of the thesis's Equation 8-32, which the
+    requirements name.
+25. Hand-off takes the subcarrier phase from the code phase modulo L, which
+    is half a period off in every other epoch when L is odd. Hand-off is
+    meant for even L (the E5 codes have 10,230 chips).
+26. The sweep starts on the sample whose count equals ARM. A clock-loss
+    advance that passes over that count would leave the sweep armed; the
+    hold and advance are not built yet (item 5).
