@@ -340,6 +340,8 @@ class Search:
         settings = self.settings
         if settings is None:
             return None
-        if not 0 < settings['arm'] - self.start_count < 1 << 47:
+        # The bank sees the command a few cycles after the write, so a start
+        # within 64 samples of it is missed there too.
+        if not 64 <= settings['arm'] - self.start_count < 1 << 47:
             return {'state': MISSED, 'detection': None, 'peak': None, 'rounds': []}
         return run_sweep(ci, cq, count0, settings, self.memory[settings['code']])
