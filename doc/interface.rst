@@ -332,6 +332,10 @@ sequence:
 3. Write CONTROL = 1, then read STATUS until the state is 3 to 6 with the
    sequence number of that start.
 
+The signal generator writes this sequence for a case with a search entry and
+a channel entry whose start is the hand-off (model/gen.py), and the model's
+run of the case takes the hand-off writes at the round's end count.
+
 The sweep starts exactly at ARM. A detection is decided within 64 clk_smp
 cycles of the round's end count and hand-off writes the channel within 4
 us of it. The channel starts at DET_END + HANDOFF_DELAY exactly. Its first

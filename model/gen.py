@@ -332,8 +332,11 @@ def build_program(case, sequences, defaults=None):
             lines.append(program_line(0, CODE_MEMORY + CODE_WORDS_PER_CHANNEL * channel + number, value))
 
     # channel set-up and start
-    for entry in sorted(case['channels'], key=lambda entry: entry['start_at']):
+    for entry in sorted(case['channels'], key=lambda entry: entry.get('start_at', 0)):
         channel = entry['channel']
+        if entry.get('start') == 'handoff':
+            lines += handoff_channel_lines(case, entry, sequences, defaults)
+            continue
         if entry['start_at'] < MIN_ARM_AHEAD:
             raise ValueError(f'channel {channel}: start must be armed at least {MIN_ARM_AHEAD} samples ahead')
         regs = start_registers(case, entry, sequences[channel]['secondary'], defaults)
@@ -351,6 +354,59 @@ def build_program(case, sequences, defaults=None):
             lines.append(program_line(when, channel_address(channel, 'ARM_LO'), stop & MASK32))
             lines.append(program_line(when, channel_address(channel, 'ARM_HI'), (stop >> 32) & 0xFFFF))
             lines.append(program_line(when, channel_address(channel, 'CMD'), 2))
+    if 'search' in case:
+        lines += search_lines(case, sequences)
+    return lines
+
+
+# SEARCH AND HAND-OFF
+# A channel entry with "start": "handoff" gets its set-up registers only; the
+# search bank writes its start registers and command after a detection. The
+# case's "search" entry names that channel, whose satellite it searches.
+
+SEARCH_DEFAULTS = {'dwells': 1, 'bins': 5, 'doppler_centre': 0.0, 'code': 1, 'pair_shift': 7,
+                   'handoff_delay': 131072, 'handoff': True}
+HANDOFF_WRITTEN = {'ARM_LO', 'ARM_HI', 'CARR_BASE', 'CODE_BASE', 'SUB_BASE', 'START_CHIP',
+                   'START_CFRAC', 'START_SUB', 'START_CARR'}
+
+
+def handoff_channel_lines(case, entry, sequences, defaults):
+    channel = entry['channel']
+    regs = start_registers(case, dict(entry, start_at=MIN_ARM_AHEAD), sequences[channel]['secondary'],
+                           defaults)
+    return [program_line(0, channel_address(channel, name), value)
+            for name, value in sorted(regs.items(), key=lambda item: CHANNEL_REGISTERS[item[0]])
+            if name not in HANDOFF_WRITTEN]
+
+
+def search_lines(case, sequences):
+    from . import search
+    setup = {**SEARCH_DEFAULTS, **case['search']}
+    satellite = satellite_for(case, setup['channel'])
+    length = satellite['code_len']
+    width = CHIP_RATE / (2 * length)
+    first = setup['doppler_centre'] - (setup['bins'] - 1) / 2 * width
+    arm = setup['start_at']
+    if arm < MIN_ARM_AHEAD:
+        raise ValueError(f'search: start must be armed at least {MIN_ARM_AHEAD} samples ahead')
+    threshold = int(setup['threshold'])
+    regs = {
+        'CODE_CFG': length | ((setup['dwells'] - 1) << 16) | (setup['pair_shift'] << 20)
+                    | (setup['code'] << 24),
+        'BINS': setup['bins'] - 1,
+        'CARR_FIRST': word(first) & MASK32, 'CARR_STEP': word(width) & MASK32,
+        'CODE_FIRST': word(CHIP_RATE + first * CHIP_RATE / CARRIER_FREQ) & MASK32,
+        'CODE_STEP': word(width * CHIP_RATE / CARRIER_FREQ) & MASK32,
+        'THRESH_LO': threshold & MASK32, 'THRESH_HI': (threshold >> 32) & 0xF,
+        'HANDOFF': (0x100 if setup['handoff'] else 0) | setup['channel'],
+        'HANDOFF_DELAY': setup['handoff_delay'],
+        'ARM_LO': arm & MASK32, 'ARM_HI': (arm >> 32) & 0xFFFF,
+    }
+    lines = [program_line(0, search.SEARCH_CODE + number, value)
+             for number, value in enumerate(code_words(sequences[setup['channel']]['codes']))]
+    lines += [program_line(0, search.SEARCH_BLOCK + search.REGISTERS[name], value)
+              for name, value in regs.items()]
+    lines.append(program_line(0, search.SEARCH_BLOCK + search.REGISTERS['CONTROL'], search.CMD_START))
     return lines
 
 

@@ -220,3 +220,22 @@ def test_engine_arms_the_handoff_start():
     assert arm < first_count <= arm + 2 * search.first_sample(2 * length, settings['code_first']) + 8
     phase = (CHIP_RATE * first_count / FS - 77.7) % length
     assert min(phase, length - phase) < 0.35
+
+
+def test_generated_case_with_search_and_handoff():
+    from model import gen
+    case = gen.normalize({
+        'name': 'search_handoff', 'seed': 21, 'samples': 420_000,
+        'satellites': [{'channel': 3, 'code_len': 1024, 'cn0_dbhz': 60.0, 'doppler_hz': 300.0,
+                        'code_delay_chips': 500.3}],
+        'channels': [{'channel': 3, 'start': 'handoff', 'epochs': 10}],
+        'search': {'channel': 3, 'start_at': 70_000, 'bins': 3, 'threshold': 15_000},
+    })
+    samples, program = gen.generate(case)
+    result = run_case(case, samples, program)
+    report = result['search']
+    assert report['STATE'] == search.DETECTED and report['DET_BIN'] in (0, 1)
+    arm = (report['DET_END_LO'] | (report['DET_END_HI'] << 32)) + 131072
+    assert result[3], 'the handed-off channel wrote no record'
+    first = result[3][0][1] | ((result[3][0][2] & 0xFFFF) << 32)
+    assert arm < first
