@@ -201,6 +201,7 @@ module search_core #(
   logic [26:0] pair_half;
   logic [47:0] pair_count;
   logic [11:0] pair_level;
+  logic        pair_first;
 
   search_front front (
       .clk             (clk),
@@ -223,6 +224,7 @@ module search_core #(
       .active          (front_active),
       .pair_valid      (pair_valid),
       .pair_half       (pair_half),
+      .pair_first      (pair_first),
       .pair_count      (pair_count),
       .pair_level      (pair_level)
   );
@@ -245,7 +247,7 @@ module search_core #(
   logic [7:0]  shared [OFFSETS];
 
   assign even       = !pair_half[0];
-  assign bin_begins = pair_half == 27'd2;
+  assign bin_begins = pair_first;
   // Registered: round_base changes at a round's last entry, at least five
   // cycles before the next pair reads the flag.
   always_ff @(posedge clk) last_round <= round_base + 16'(HYPOTHESES) >= double_length;
@@ -520,22 +522,24 @@ module search_core #(
   end
 
   // SQUARES
-  logic        square_valid, square_valid_1, square_valid_2;
-  logic [7:0]  square_hypothesis, square_hypothesis_1, square_hypothesis_2;
-  logic [1:0]  square_flags, square_flags_1, square_flags_2;
+  logic        square_valid, square_valid_1, square_valid_2, square_valid_3;
+  logic [7:0]  square_hypothesis, square_hypothesis_1, square_hypothesis_2, square_hypothesis_3;
+  logic [1:0]  square_flags, square_flags_1, square_flags_2, square_flags_3;
   logic [71:0] square_input;
   logic [35:0] square [4];
 
   always_ff @(posedge clk or posedge rst) begin
-    if (rst) {square_valid, square_valid_1, square_valid_2} <= '0;
-    else     {square_valid, square_valid_1, square_valid_2} <= {add_valid && add_flags[2], square_valid, square_valid_1};
+    if (rst) {square_valid, square_valid_1, square_valid_2, square_valid_3} <= '0;
+    else     {square_valid, square_valid_1, square_valid_2, square_valid_3} <=
+                 {add_valid && add_flags[2], square_valid, square_valid_1, square_valid_2};
   end
 
   always_ff @(posedge clk) begin
     square_input <= dwell_new;
-    {square_hypothesis_2, square_hypothesis_1, square_hypothesis} <=
-        {square_hypothesis_1, square_hypothesis, add_hypothesis};
-    {square_flags_2, square_flags_1, square_flags} <= {square_flags_1, square_flags, add_flags[1:0]};
+    {square_hypothesis_3, square_hypothesis_2, square_hypothesis_1, square_hypothesis} <=
+        {square_hypothesis_2, square_hypothesis_1, square_hypothesis, add_hypothesis};
+    {square_flags_3, square_flags_2, square_flags_1, square_flags} <=
+        {square_flags_2, square_flags_1, square_flags, add_flags[1:0]};
   end
 
   for (genvar row = 0; row < 4; row++) begin : squares
@@ -559,18 +563,24 @@ module search_core #(
   /* verilator lint_on UNUSEDSIGNAL */
   logic [35:0] power_new;
 
-  always_ff @(posedge clk) power_read <= powers[square_hypothesis_1];
+  // The four squares are added in two registered steps, because the
+  // multipliers' output registers are slow to drive two carry chains.
+  logic [36:0] square_pair [2];
+
+  always_ff @(posedge clk) power_read <= powers[square_hypothesis_2];
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) total_valid <= 1'b0;
-    else     total_valid <= square_valid_2;
+    else     total_valid <= square_valid_3;
   end
 
   always_ff @(posedge clk) begin
-    square_total     <= 38'(square[0]) + 38'(square[1]) + 38'(square[2]) + 38'(square[3]);
+    square_pair[0]   <= 37'(square[0]) + 37'(square[1]);
+    square_pair[1]   <= 37'(square[2]) + 37'(square[3]);
+    square_total     <= 38'(square_pair[0]) + 38'(square_pair[1]);
     power_held       <= power_read;
-    total_hypothesis <= square_hypothesis_2;
-    total_flags      <= square_flags_2;
+    total_hypothesis <= square_hypothesis_3;
+    total_flags      <= square_flags_3;
   end
 
   assign power_new = (total_flags[1] ? 36'd0 : power_held) + 36'(square_total[37:4]);

@@ -24,6 +24,7 @@ module search_front (
 
     output logic        pair_valid,
     output logic [26:0] pair_half,          // half chip whose first sample completed the pair
+    output logic        pair_first,         // pair 0 of a bin, completed at half chip 2
     output logic [47:0] pair_count,         // count of that sample
     output logic [11:0] pair_level          // 3 bits per row
 );
@@ -262,6 +263,7 @@ module search_front (
     half8 <= half7;
     for (int row = 0; row < 4; row++) shifted8[row] <= pair7[row] >>> pair_shift;
     pair_half  <= half8;
+    pair_first <= half8 == 27'd2;
     pair_count <= boundary_count[half8[1:0]];
     for (int row = 0; row < 4; row++) begin
       if (shifted8[row] > 18'sd3)       pair_level[3 * row +: 3] <= 3'd3;
