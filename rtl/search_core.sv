@@ -608,11 +608,15 @@ module search_core #(
     else     candidate_valid <= total_valid && total_flags[0];
   end
 
-  logic candidate_inside;
+  // The compares with the best and the peak are made a stage early. The
+  // previous candidate is at least five cycles old, so both are settled.
+  logic candidate_inside, beats_best, beats_peak;
 
   always_ff @(posedge clk) begin
     candidate_hypothesis <= total_hypothesis;
     candidate_power      <= power_new;
+    beats_best           <= power_new > best_power;
+    beats_peak           <= power_new > peak_power;
     candidate_global     <= 15'(decision_base + 16'(total_hypothesis));
     candidate_inside     <= decision_base + 16'(total_hypothesis) < double_length;
   end
@@ -655,12 +659,12 @@ module search_core #(
       peak_power         <= '0;
     end else if (candidate_valid && state == SWEEPING) begin
       if (candidate_inside) begin
-        if (!best_valid || candidate_power > best_power) begin
+        if (!best_valid || beats_best) begin
           best_valid      <= 1'b1;
           best_power      <= candidate_power;
           best_hypothesis <= candidate_hypothesis;
         end
-        if (!peak_valid || candidate_power > peak_power) begin
+        if (!peak_valid || beats_peak) begin
           peak_valid      <= 1'b1;
           peak_power      <= candidate_power;
           peak_hypothesis <= candidate_global;
