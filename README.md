@@ -73,18 +73,22 @@ content of its inputs changes.
 
 ## Status
 
-Test figures come from `make test` on commit 3da3eb1 (18 testbench cases,
-four-state run and planted faults passed) and from a clean run of `.ci/run`
-on that commit with an empty HOME (17 minutes on the 15-core machine). The
-RTL has not changed since commit aa297cf, whose place and route is run 5 in
-runs/full-image-pnr.md; other rows name their run record and commit.
+Test figures come from the steps of `make test` run one by one on commit
+6411b39, the last RTL change: checks, lint, model tests (226), synthesis,
+crossings, pack, the 18 testbench cases (with one or two case jobs instead
+of six, to share the machine), the four-state run and the planted faults,
+all passed. A clean run of `.ci/run` was last made on commit 3da3eb1 with an
+empty HOME (17 minutes on the 15-core machine). The image of run 5 in
+runs/full-image-pnr.md is commit aa297cf, before the search bank; other rows
+name their run record and commit.
 
 ### Met
 
 - Every pin of the frozen pinout has its ball, bank and I/O standard, and a
   hash check fails on any change to the pin file (doc/pins.rst).
-- The model unit tests (212) pass; they were written from the specification
-  by an engineer who did not write the model.
+- The model unit tests (226) pass. 212 of them were written from the
+  specification by an engineer who did not write the model; the 14 of
+  tests/model/test_model_search.py were written with the search model.
 - The top-level testbench compares every dump and TIC record, register
   read-backs and the queue's dropped-epoch count of the RTL with the model
   bit for bit in 18 CI cases: Doppler ramps, noise, host-port stalls, a
@@ -93,13 +97,13 @@ runs/full-image-pnr.md; other rows name their run record and commit.
   lock, queue overflow with irq_n and lane slips. Three of them flip a
   record, a register read or a dropped count, and must fail, and do.
 - The search bank matches model/search.py bit for bit in its unit bench
-  (`make unit-search`, 6 of 6 on commit 5aef86f): detections with their
+  (`make unit-search`, 6 of 6 on commit 6411b39): detections with their
   start and end counts, the sweep's peak, STATUS and the ten hand-off
   writes, a noise-only sweep, a missed start, a bad code length, and a lone
   sample-domain reset in mid-sweep followed by a new sweep. Host reads of the
   loop engine during a hand-off all get their own answer. A detection is
-  decided 31 samples after its round's end count and the hand-off is written
-  within 1 us (limits 64 samples and 4 us).
+  decided 32 samples after its round's end count and the hand-off is written
+  within 1.1 us (limits 64 samples and 4 us).
 - Line coverage of the testbench is 98.6% of the design's lines against the
   90% release target (runs/coverage.md, commit e9ccf8b).
 - The same cases pass on the synthesized netlist: every record of
@@ -137,7 +141,7 @@ specification, Units not yet built) and their rules are fixed in the design
 specification or the model:
 
 1. Parallel code-phase search bank: built at full size (19 lanes, 190
-   hypotheses, commit 5aef86f) with its hand-off, and compared with the
+   hypotheses, commit 6411b39) with its hand-off, and compared with the
    model in its unit bench only. No top-level case runs a sweep or a
    hand-off yet, so DR-01's repeat at different clock phases and DR-11's
    acquisition timed in samples are open. The bank takes about 8,400 LUT
@@ -221,24 +225,24 @@ Missed targets and weaknesses:
 21. The unit benches of tests/unit (channel array 7 minutes, loop engine,
     host port, search bank) are not in CI; only the search bench has a make
     target (`make unit-search`, about 5 minutes). The channel benches pass on
-    commit 4356fa1 (8 of 8), the search bench on 5aef86f (6 of 6), the others
+    commit 4356fa1 (8 of 8), the search bench on 6411b39 (6 of 6), the others
     were last run before this landing's changes.
 22. The search bank is about twice its estimate. Out of context it maps to
-    8,430 LUT cells (TRELLIS_COMB, distributed RAM included) and 7,300
-    flip-flops on commit 5aef86f, against 4,000 LUTs in the requirements'
+    8,400 LUT cells (TRELLIS_COMB, distributed RAM included) and 7,388
+    flip-flops on commit 6411b39, against 4,000 LUTs in the requirements'
     table; 8 DP16KD and 8 MULT18X18D are within their 16 and 8. A lane maps
     to 17 LUT4, 20 CCU2C and 10 DPR16X4, about 117 LUT sites against 110
     estimated, but the fixed part (front end, shared chip register and its
     taps, block-end selection, dwell and power sums, registers, crossings
     and hand-off) takes about 6,200 against 1,900. With the bank the full
-    image synthesizes to 82% of the LUT cells and 84% of the flip-flops
-    (commit 78e3f31), against 72% and 76% before, well past the closure
+    image packs into 68,691 LUT cells (82%) and 71,014 flip-flops (84%) on
+    commit 6411b39, against 72% and 76% before, well past the closure
     budget's 65% working figure. It has not been placed and routed.
-23. The search bank's clk_smp reaches 141.6 MHz out of context (run 6 in
-    runs/ooc-units.md, commit 5aef86f), above its 120 MHz clock but short of
-    the 160 MHz aim. The worst path is the bin-start compare of a pair's
-    half-chip index into the start-count index; registering it is the next
-    step.
+23. The search bank's clk_smp reaches 142.3 MHz out of context (run 8 in
+    runs/ooc-units.md, commit 6411b39), above its 120 MHz clock but short of
+    the 160 MHz aim. The worst path runs from the power sum's adder into the
+    compare with the sweep's peak; comparing the registered power one stage
+    later is the next step.
 24. The search bank works about 9.7 dB below C*T/N0 at 40 dB-Hz and finds no
     signal there with ten 1 ms dwells (runs/model-loop-figures.md, Loss
     against theory). Most of it, 9 dB, comes from correlating one code
