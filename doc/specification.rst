@@ -397,7 +397,8 @@ Rounds and hypotheses
 
 With code length L (64 to 16,384) and N dwells per round (1 to 16), a bin
 holds ``R = ceil(2L/190)`` rounds. Round r starts at pair
-``Q_r = 2 + r*(2NL + 190)``. The two pairs before round 0 clear the lanes.
+``Q_r = 2 + r*(2NL + 190)``. The two pairs before round 0 belong to no
+hypothesis.
 In round r, hypothesis i (0 to 189) says that a code epoch of the signal
 begins at half chip ``Q_r + i``. Its chip j of dwell d takes pair
 ``Q_r + i + 2(dL + j)``, so every dwell covers exactly one code epoch of the
@@ -458,7 +459,9 @@ with ``u = l + 19s``. A shared register holds one entry per chip offset u
 (chip, valid, and the block and dwell flags), so a lane reads its chip from
 a fixed tap.
 
-A lane keeps 32-chip block sums of 10 bits. At a block end the block sum
+A lane keeps 32-chip block sums of 10 bits, and a block's first chip adds
+to zero, so a slot needs no clearing between blocks. At a block end the
+block sum
 goes to a dwell-sum EBR, where the four 18-bit dwell sums of every
 hypothesis are added up. Block ends are the chips j with ``j mod 32 = 31``
 and ``j < L-32``, and the last chip of the dwell, so a block holds 32 to 63
