@@ -239,3 +239,23 @@ def test_generated_case_with_search_and_handoff():
     assert result[3], 'the handed-off channel wrote no record'
     first = result[3][0][1] | ((result[3][0][2] & 0xFFFF) << 32)
     assert arm < first
+
+
+def test_handoff_reaches_carrier_lock():
+    # 60 dB-Hz with the signal 40 Hz from the centre bin, whose neighbours
+    # stay below the threshold; the channel starts with the pull-in gains.
+    from model import gen, loop
+    case = gen.normalize({
+        'name': 'handoff_lock', 'seed': 31, 'samples': 18_000_000,
+        'satellites': [{'channel': 3, 'code_len': 1024, 'cn0_dbhz': 60.0, 'doppler_hz': 40.0,
+                        'code_delay_chips': 500.3}],
+        'channels': [{'channel': 3, 'start': 'handoff', 'epochs': 10, 'gains': loop.PULL_IN_GAINS}],
+        'search': {'channel': 3, 'start_at': 70_000, 'bins': 3, 'dwells': 4, 'threshold': 80_000},
+    })
+    samples, program = gen.generate(case)
+    result = run_case(case, samples, program)
+    assert result['search']['STATE'] == search.DETECTED and result['search']['DET_BIN'] == 1
+    dumps = [words for words in result[3] if words[0] >> 28 == 1]
+    flags = [words[0] & 0xFF for words in dumps]
+    assert all(flag & 3 == 3 for flag in flags), 'code or subcarrier lock lost'
+    assert sum(1 for flag in flags[-20:] if flag & 4) >= 18, 'no carrier lock at the end'

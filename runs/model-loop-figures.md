@@ -284,6 +284,24 @@ hypotheses 99 to 101:
 | 40 | 51.0 | 2.06 | 1.31 | 1.09 |
 | 40 | 51.25 | 1.73 | 1.02 | 1.01 |
 
+### Hand-off to carrier lock
+
+`tests/model/test_model_search.py::test_handoff_reaches_carrier_lock` runs a
+generated case through the bit-exact engine: a 1,024-chip code at 60 dB-Hz,
+40 Hz from the centre of three bins (bins 5 kHz wide for a 0.1 ms dwell),
+four dwells per round, threshold 80,000, and a channel whose start is the
+hand-off, with dumps of ten epochs and the pull-in gains. The sweep detects
+hypothesis 1,307 in bin 1 with T = 95,905; the round ended at count 954,924
+and the channel starts 131,072 samples later. Its 139 dump records all keep
+code and subcarrier lock, carrier lock is first declared at count 2,396,203
+(12 ms after the start), and it holds in every one of the last 40 dumps.
+With the default gains from the start, the same case on 30,000,000 samples
+held carrier lock in 83 of 239 dumps and not at the end. A case with a short
+code has wide bins, so a hand-off meant to reach carrier lock needs the
+signal near a bin centre and a threshold that the neighbouring bins stay
+below, because the bins are swept in order and the first one over the
+threshold wins.
+
 ### Loss against theory
 
 At 40 dB-Hz a 1 ms dwell holds C*T/N0 = 10 dB. Ten dwells at that SNR would
