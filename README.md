@@ -74,7 +74,8 @@ content of its inputs changes.
 ## Status
 
 Test figures come from the steps of `make test` run one by one on commit
-6411b39, the last RTL change: checks, lint, model tests (226), synthesis,
+6411b39, the last RTL change: checks, lint, model tests (226, and 227 on
+b233fe8), synthesis,
 crossings, pack, the 18 testbench cases (with one or two case jobs instead
 of six, to share the machine), the four-state run and the planted faults,
 all passed. A clean run of `.ci/run` was last made on commit 3da3eb1 with an
@@ -86,9 +87,11 @@ name their run record and commit.
 
 - Every pin of the frozen pinout has its ball, bank and I/O standard, and a
   hash check fails on any change to the pin file (doc/pins.rst).
-- The model unit tests (226) pass. 212 of them were written from the
-  specification by an engineer who did not write the model; the 14 of
-  tests/model/test_model_search.py were written with the search model.
+- The model unit tests (227) pass. 212 of them were written from the
+  specification by an engineer who did not write the model; the 15 of
+  tests/model/test_model_search.py were written with the search model. One
+  of them follows a generated case through detection and hand-off to carrier
+  lock (runs/model-loop-figures.md, Hand-off to carrier lock).
 - The top-level testbench compares every dump and TIC record, register
   read-backs and the queue's dropped-epoch count of the RTL with the model
   bit for bit in 18 CI cases: Doppler ramps, noise, host-port stalls, a
