@@ -608,17 +608,35 @@ module search_core #(
     else     candidate_valid <= total_valid && total_flags[0];
   end
 
-  // The compares with the best and the peak are made a stage early. The
-  // previous candidate is at least five cycles old, so both are settled.
-  logic candidate_inside, beats_best, beats_peak;
+  logic candidate_inside;
 
   always_ff @(posedge clk) begin
     candidate_hypothesis <= total_hypothesis;
     candidate_power      <= power_new;
-    beats_best           <= power_new > best_power;
-    beats_peak           <= power_new > peak_power;
     candidate_global     <= 15'(decision_base + 16'(total_hypothesis));
     candidate_inside     <= decision_base + 16'(total_hypothesis) < double_length;
+  end
+
+  // The compares with the best and the peak take a stage of their own before
+  // the update. The previous candidate is at least five cycles old, so both
+  // are settled.
+  logic        update_valid, update_inside, beats_best, beats_peak;
+  logic [7:0]  update_hypothesis;
+  logic [35:0] update_power;
+  logic [14:0] update_global;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) update_valid <= 1'b0;
+    else     update_valid <= candidate_valid;
+  end
+
+  always_ff @(posedge clk) begin
+    update_hypothesis <= candidate_hypothesis;
+    update_power      <= candidate_power;
+    update_global     <= candidate_global;
+    update_inside     <= candidate_inside;
+    beats_best        <= candidate_power > best_power;
+    beats_peak        <= candidate_power > peak_power;
   end
 
   // DECISION
@@ -657,21 +675,21 @@ module search_core #(
       peak_hypothesis    <= '0;
       peak_bin           <= '0;
       peak_power         <= '0;
-    end else if (candidate_valid && state == SWEEPING) begin
-      if (candidate_inside) begin
+    end else if (update_valid && state == SWEEPING) begin
+      if (update_inside) begin
         if (!best_valid || beats_best) begin
           best_valid      <= 1'b1;
-          best_power      <= candidate_power;
-          best_hypothesis <= candidate_hypothesis;
+          best_power      <= update_power;
+          best_hypothesis <= update_hypothesis;
         end
         if (!peak_valid || beats_peak) begin
           peak_valid      <= 1'b1;
-          peak_power      <= candidate_power;
-          peak_hypothesis <= candidate_global;
+          peak_power      <= update_power;
+          peak_hypothesis <= update_global;
           peak_bin        <= decision_bin;
         end
       end
-      deciding <= candidate_hypothesis == 8'(HYPOTHESES - 1);
+      deciding <= update_hypothesis == 8'(HYPOTHESES - 1);
     end else if (deciding) begin
       decided <= 1'b1;
     end else if (decided && !detect) begin
