@@ -100,12 +100,12 @@ name their run record and commit.
   lock, queue overflow with irq_n and lane slips. Three of them flip a
   record, a register read or a dropped count, and must fail, and do.
 - The search bank matches model/search.py bit for bit in its unit bench
-  (`make unit-search`, 6 of 6 on commit 6411b39): detections with their
+  (`make unit-search`, 6 of 6 on commit 0387508): detections with their
   start and end counts, the sweep's peak, STATUS and the ten hand-off
   writes, a noise-only sweep, a missed start, a bad code length, and a lone
   sample-domain reset in mid-sweep followed by a new sweep. Host reads of the
   loop engine during a hand-off all get their own answer. A detection is
-  decided 32 samples after its round's end count and the hand-off is written
+  decided 33 samples after its round's end count and the hand-off is written
   within 1.1 us (limits 64 samples and 4 us).
 - Line coverage of the testbench is 98.6% of the design's lines against the
   90% release target (runs/coverage.md, commit e9ccf8b).
@@ -144,7 +144,7 @@ specification, Units not yet built) and their rules are fixed in the design
 specification or the model:
 
 1. Parallel code-phase search bank: built at full size (19 lanes, 190
-   hypotheses, commit 6411b39) with its hand-off, and compared with the
+   hypotheses, commit 0387508) with its hand-off, and compared with the
    model in its unit bench only. No top-level case runs a sweep or a
    hand-off yet, so DR-01's repeat at different clock phases and DR-11's
    acquisition timed in samples are open. The bank takes about 8,400 LUT
@@ -228,11 +228,11 @@ Missed targets and weaknesses:
 21. The unit benches of tests/unit (channel array 7 minutes, loop engine,
     host port, search bank) are not in CI; only the search bench has a make
     target (`make unit-search`, about 5 minutes). The channel benches pass on
-    commit 4356fa1 (8 of 8), the search bench on 6411b39 (6 of 6), the others
+    commit 4356fa1 (8 of 8), the search bench on 0387508 (6 of 6), the others
     were last run before this landing's changes.
 22. The search bank is about twice its estimate. Out of context it maps to
-    8,400 LUT cells (TRELLIS_COMB, distributed RAM included) and 7,388
-    flip-flops on commit 6411b39, against 4,000 LUTs in the requirements'
+    8,355 LUT cells (TRELLIS_COMB, distributed RAM included) and 7,413
+    flip-flops on commit 0387508, against 4,000 LUTs in the requirements'
     table; 8 DP16KD and 8 MULT18X18D are within their 16 and 8. A lane maps
     to 17 LUT4, 20 CCU2C and 10 DPR16X4, about 117 LUT sites against 110
     estimated, but the fixed part (front end, shared chip register and its
@@ -241,11 +241,11 @@ Missed targets and weaknesses:
     image packs into 68,691 LUT cells (82%) and 71,014 flip-flops (84%) on
     commit 6411b39, against 72% and 76% before, well past the closure
     budget's 65% working figure. It has not been placed and routed.
-23. The search bank's clk_smp reaches 142.3 MHz out of context (run 8 in
-    runs/ooc-units.md, commit 6411b39), above its 120 MHz clock but short of
-    the 160 MHz aim. The worst path runs from the power sum's adder into the
-    compare with the sweep's peak; comparing the registered power one stage
-    later is the next step.
+23. The search bank's clk_smp reaches 146.9 MHz out of context (run 9 in
+    runs/ooc-units.md, commit 0387508), above its 120 MHz clock but short of
+    the 160 MHz aim. The worst path is the front end's half-chip increment
+    and compare with the bin switch; placement alone moves the figure by
+    about 10 MHz.
 24. The search bank works about 9.7 dB below C*T/N0 at 40 dB-Hz and finds no
     signal there with ten 1 ms dwells (runs/model-loop-figures.md, Loss
     against theory). Most of it, 9 dB, comes from correlating one code

@@ -74,7 +74,7 @@ The loop engine's figure comes from seeds 1, 2 and 3 of its own runs (91.2,
 100.1 and 94.2 MHz); the host port's from seeds 1, 2 and 3 (132.5 to 150.2
 MHz for clk_sys62, 153.0 to 155.9 MHz for SCLK).
 
-## Search bank, commits 15354a2 to 6411b39
+## Search bank, commits 15354a2 to 0387508
 
 `python3 scripts/ooc.py --build build/ooc --units search_bank`, seed 1, both
 clocks at 160 MHz as for the channel array (clk_sys62 needs only 83 MHz).
@@ -91,25 +91,26 @@ followed a fix of the worst path of the run before it:
 | 6 | 5aef86f | 141.64 | 156.69 | 8,430 | 7,300 | bin-start compare of the pair's half chip into the start-count index |
 | 7 | 2c7cecb | 138.58 | 164.83 | 8,373 | 7,386 | peak power's compare into the peak registers' enables |
 | 8 | 6411b39 | 142.25 | 167.95 | 8,400 | 7,388 | power sum's adder into the early peak compare |
+| 9 | 0387508 | 146.93 | 165.40 | 8,355 | 7,413 | half-chip index's increment and compare with the switch half chip |
 
 Run 3 also carries the lane change of f031233, which dropped the lanes'
-write mask (680 LUT cells). Run 8 maps to 4,100 LUT4, 1,235 CCU2C, 202
-TRELLIS_DPR16X4, 7,388 flip-flops, 8 DP16KD and 8 MULT18X18D. Its worst
+write mask (680 LUT cells). Run 9 maps to 4,055 LUT4, 1,235 CCU2C, 202
+TRELLIS_DPR16X4, 7,413 flip-flops, 8 DP16KD and 8 MULT18X18D. Its worst
 path:
 
 ```
-clk-to-q   0.40 core.power_held[35]
-the 36-bit power sum (LUT and carry chain)                          3.17
-the 36-bit compare with the peak and three LUTs                     3.46
-setup      0.00 beats_peak
-total      7.03 ns against 6.25 ns
+clk-to-q   0.40 core.front.half[1]
+the 27-bit increment and compare with switch_half                   6.41
+setup      0.00 core.front.at_switch
+total      6.81 ns against 6.25 ns
 ```
 
-The bank runs above its 120 MHz clock but misses the 160 MHz aim by 17.8
+The bank runs above its 120 MHz clock but misses the 160 MHz aim by 13.1
 MHz. Run 5 removed run 4's worst path and still came out 11.5 MHz lower,
 and run 7 removed run 6's and came out 3 MHz lower, so placement alone moves
 the figure by about 10 MHz and the remaining paths lie near 140 MHz. Each
 fix so far registered a flag or a compare whose inputs settle long before
-they are used. The next is to compare the registered power with the peak and
-the best, one stage later. The LUT count is about twice the estimate of
+they are used. The next is to compare the half-chip index with the switch
+half chip less one, so that the increment leaves the path. The LUT count is
+about twice the estimate of
 4,000, see the README's known issues.
