@@ -74,8 +74,7 @@ content of its inputs changes.
 ## Status
 
 Test figures come from the steps of `make test` run one by one on commit
-6411b39, the last RTL change: checks, lint, model tests (226, and 227 on
-b233fe8), synthesis,
+0387508, the last RTL change: checks, lint, model tests (227), synthesis,
 crossings, pack, the 18 testbench cases (with one or two case jobs instead
 of six, to share the machine), the four-state run and the planted faults,
 all passed. A clean run of `.ci/run` was last made on commit 3da3eb1 with an
@@ -238,8 +237,8 @@ Missed targets and weaknesses:
     estimated, but the fixed part (front end, shared chip register and its
     taps, block-end selection, dwell and power sums, registers, crossings
     and hand-off) takes about 6,200 against 1,900. With the bank the full
-    image packs into 68,691 LUT cells (82%) and 71,014 flip-flops (84%) on
-    commit 6411b39, against 72% and 76% before, well past the closure
+    image packs into 68,612 LUT cells (82%) and 71,039 flip-flops (84%) on
+    commit 0387508, against 72% and 76% before, well past the closure
     budget's 65% working figure. It has not been placed and routed.
 23. The search bank's clk_smp reaches 146.9 MHz out of context (run 9 in
     runs/ooc-units.md, commit 0387508), above its 120 MHz clock but short of
