@@ -67,6 +67,7 @@ pnr: $(BUILD)/synth/chorus_top.json
 ooc:
 	$(PYTHON) scripts/ooc.py --build $(BUILD)/ooc
 
+# search bank against its model, about five minutes
 coverage:
 	TB_WORK=$(abspath $(BUILD))/coverage TB_JOBS_CASES=6 TB_VERILATOR_FLAGS=--coverage-line \
 	  bash tests/tb/run_all.sh --set all
@@ -77,6 +78,8 @@ unit:
 	bash tests/unit/channel/run.sh $(abspath $(BUILD))/unit/channel
 	BUILD=$(abspath $(BUILD))/unit/host bash tests/unit/host/run.sh
 	$(PYTHON) -m pytest -q tests/unit/loop
+	BUILD=$(abspath $(BUILD))/unit/blanker bash tests/unit/blanker/run.sh
+	bash tests/unit/search/run.sh $(abspath $(BUILD))/unit/search
 
 release: test unit netlist-smoke pnr ooc coverage
 

@@ -16,6 +16,8 @@ HELD_DATA = {
     "blanking.announce_held*": "newest statistics window held until its toggle is acknowledged",
     "channels.crossing.held*": "update message held until its toggle is acknowledged",
     "host.*": "quad-SPI request and answer registers held across toggle handshakes",
+    "search.held_command*": "search command snapshot held until its four-phase handshake completes",
+    "search.report_cross.held*": "search report held until its toggle handshake completes",
 }
 SYNCHRONIZER = re.compile(r"sync|meta", re.IGNORECASE)
 
