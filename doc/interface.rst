@@ -55,12 +55,19 @@ level ``2c - 15``, so the levels are -15, -13, ..., 13, 15.
 Units not yet built
 ~~~~~~~~~~~~~~~~~~~
 
-While the SDRAM controller, time base and front-end SPI master are not built,
-their outputs are held at idle levels: ``sdram_cke`` low, ``sdram_cs_n``,
-``sdram_ras_n``, ``sdram_cas_n`` and ``sdram_we_n`` high, ``sdram_dq``
-released, ``sdram_clk`` low, ``pps_out`` low, ``fe_spi_cs_n`` high,
+While the time base and front-end SPI master are not built, their outputs
+are held at idle levels: ``pps_out`` low, ``fe_spi_cs_n`` high,
 ``fe_spi_sclk`` and ``fe_spi_mosi`` low. ``fe_gain`` follows the FE_GAIN
-register.
+register. Until they are joined, the ``pps_tick`` and ``event_tick``
+strobes of the snapshot trigger are tied low, so a capture armed on 1PPS or
+an event waits until it is aborted.
+
+SDRAM pins
+~~~~~~~~~~
+
+``sdram_clk`` runs as clk_sys125 inverted from the release of the board
+reset. The command, address, DQM and DQ timing at the SDRAM follows the
+controller rules of the design specification (Snapshot memory).
 
 Quad-SPI protocol
 -----------------
@@ -83,12 +90,13 @@ Command Name          Tail
 0x02    WRITE         32-bit words, 8 clocks each, to consecutive word addresses
 0x0B    READ          10 dummy clocks, status byte (2 clocks), one 32-bit word (8 clocks)
 0x0C    QUEUE_READ    2 dummy clocks, status byte (2 clocks), 32-bit queue words
+0x0D    SNAP_READ     2 dummy clocks, status byte (2 clocks), 32-bit snapshot memory words
 ======= ============= ======================================================================
 
 The host releases ``qspi_io`` after the last address clock of a read. The
 target drives from the third dummy clock of READ and from the second dummy
-clock of QUEUE_READ, which leaves two clocks of turnaround in READ and one
-in QUEUE_READ.
+clock of QUEUE_READ and SNAP_READ, which leaves two clocks of turnaround in
+READ and one in the others.
 
 WRITE words are posted to the register bus in order. A word cut short by
 ``qspi_cs_n`` is dropped. The host may send words back to back at 50 MHz, one
@@ -112,6 +120,22 @@ which the port keeps prefetched in its own clock domain, so no read waits on
 the loop engine. Once the queue is empty the port shifts out zero words. A
 zero word is never a record header, so the host can stop at the first one.
 
+SNAP_READ reads the snapshot memory from the 32-bit word address in the
+frame (0 to 0x7FFFFF). Word ``a`` holds samples ``4a`` to ``4a+3`` of the
+last capture, sample ``4a`` in bits 31:24, each as the I code in the high
+nibble and the Q code in the low nibble. Words come from a prefetch FIFO in
+the port's clock domain, so no word waits on the SDRAM. With status bit 0
+set, the words that follow start at the frame's address and the host may
+clock as many as it likes; the stream runs on through word 0x7FFFFF to word
+0. A word cut short by ``qspi_cs_n`` is sent again as the first word of the
+next frame at the following address. With bit 0 clear, the port shifts out
+zero words and, unless a seek is already pending, starts a seek to the
+frame's address. The host repeats the frame after about 2 us until bit 0 is
+set. To read on where the last frame ended, the host gives the address of
+the first word it has not received. Bit 0 stays clear while the SDRAM
+initializes, while a capture is armed or running and while the controller
+is in reset.
+
 Status byte
 ~~~~~~~~~~~
 
@@ -125,7 +149,8 @@ Bit Meaning
 3   measurement queue overflow since the last read of QUEUE_DROPPED
 2   measurement queue not empty
 1   sample domain running (out of reset, clock in range)
-0   READ: the word that follows is valid; QUEUE_READ: register bus ready
+0   READ: the word that follows is valid; QUEUE_READ: register bus ready;
+    SNAP_READ: the words that follow start at the frame's address
 === ====================================================================
 
 Bits 7 and 6 let the host tell a driven status byte from a floating bus.
@@ -196,6 +221,57 @@ The LANE delays take effect in the sample domain two to four clk_smp cycles
 after the write. A tap above 63 is written as 63, because a larger tap could
 move a bit onto the other clock edge. The slip delays one lane by 0 to 3
 whole samples.
+
+Snapshot registers
+~~~~~~~~~~~~~~~~~~
+
+The block answers while the SDRAM controller on clk_sys125 is out of reset.
+While it is in reset, writes are refused (status bit 5) and reads return
+status bit 0 clear. Addresses 0x0187-0x01FF read as zero and ignore writes.
+
+======= ============== ==== ========== ===============================================
+Address Name           Type Reset      Content
+======= ============== ==== ========== ===============================================
+0x0180  SNAP_CMD       WO   --         [1:0] 1 = arm a capture, 2 = abort; other values
+                                       do nothing
+0x0181  SNAP_TRIGGER   RW   0          [1:0] 0 at once, 1 next 1PPS, 2 next event 0,
+                                       3 next event 1
+0x0182  SNAP_LENGTH    RW   0x1FFFFF   [20:0] blocks of 16 samples minus 1
+0x0183  SNAP_STATUS    RO   --         see below
+0x0184  SNAP_WRITTEN   RO   0          [21:0] blocks of 16 samples written by the
+                                       current or last capture
+0x0185  SNAP_FIRST_LO  RO   0          sample count of the first sample, bits 31:0
+0x0186  SNAP_FIRST_HI  RO   0          [15:0] sample count of the first sample, bits
+                                       47:32
+======= ============== ==== ========== ===============================================
+
+SNAP_STATUS:
+
+======= =================================================================
+Bits    Content
+======= =================================================================
+2:0     state: 0 initializing the SDRAM, 1 idle, 2 armed (waiting for the
+        trigger), 3 starting (waiting for the sample domain), 4
+        capturing, 5 done, 6 ended early
+5:4     count of SNAP_CMD writes received by the controller, modulo 4
+8       the capture ended early on a write FIFO overflow
+9       the capture ended early on a sample-domain reset
+10      the capture was aborted by the host
+11      the controller has been reset since its last command (set at
+        power-up)
+======= =================================================================
+
+The registers on clk_sys62 reach the controller, and its status comes back,
+through held words with toggle handshakes, so SNAP_STATUS follows a command
+within about 0.3 us. The host compares the command count with the number of
+SNAP_CMD writes to know that the status reflects its last one. SNAP_WRITTEN,
+SNAP_FIRST_LO and SNAP_FIRST_HI come from one status word, so one read of
+each after the state shows done is consistent. SNAP_FIRST is valid from
+state 4 on. A capture of ``n`` blocks fills SDRAM words 0 to ``8n - 1``.
+
+An arm is taken only in states 1, 5 and 6 and an abort only in states 2, 3
+and 4. An arm written while the SDRAM initializes waits for the end of the
+initialization.
 
 Channel registers
 ~~~~~~~~~~~~~~~~~
@@ -366,4 +442,49 @@ QUEUE_READ while the loop engine writes      The port reads only records already
 READ of a register while it changes          Old or new value, never a mix of bits
 Any access while the target domain is in     Writes refused (status bit 5), reads return
 reset                                        status bit 0 clear and a zero word
+SNAP_CMD arm while a capture is armed or     Ignored, the command count still rises
+running, abort while none is
+SNAP_CMD twice within about 0.3 us           The controller may see only the second; the
+                                             command count tells
+SNAP_LENGTH or SNAP_TRIGGER written while    The capture uses the values of its arm
+a capture is armed or running
+SNAP_READ while a capture is armed or        Status bit 0 clear, zero words, no seek
+running, or while the SDRAM initializes      taken until the capture ends
+SNAP_READ at another address while a seek    Status bit 0 clear, zero words; the pending
+is pending                                   seek is finished first, the next frame seeks
+                                             again
+Arm while a SNAP_READ frame is streaming     The frame's words stay valid while the FIFO
+                                             holds them, then turn to zero words; the
+                                             host must not arm during a read-back
+Trigger strobe in the cycle the arm is       The capture starts at the next strobe
+taken
 ============================================ ===============================================
+
+Resets during a snapshot
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each domain's lone reset, in the middle of a capture or a read-back, ends
+as follows. In every case the first access after the reset works as
+written here.
+
+========== ============================================ ==============================================
+Domain     Mid-capture                                  Mid-read-back
+========== ============================================ ==============================================
+clk_smp    The capture ends early with status bit 9.    No effect.
+           Whole blocks already in the write FIFO are
+           written and counted. A new arm after the
+           reset captures normally.
+clk_sys125 The capture ends. SNAP_STATUS shows state 0  The frame in progress turns to zero words.
+           and bit 11, then state 1, and SNAP_WRITTEN   Frames return status bit 0 clear until the
+           and SNAP_FIRST read zero. Register accesses  first SNAP_READ after the reset has seeked
+           are refused until the reset ends. The SDRAM  and refilled.
+           keeps its content.
+clk_sys62  The capture runs on. SNAP_TRIGGER and        No effect.
+           SNAP_LENGTH return to their reset values; a
+           SNAP_CMD not yet taken is lost. The status
+           reads correctly from the first access after
+           the reset.
+quad-SPI   The capture runs on.                         The frame ends at the reset. The prefetch
+                                                        FIFO is emptied on both sides; the first
+                                                        SNAP_READ after the reset seeks.
+========== ============================================ ==============================================

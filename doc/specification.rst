@@ -334,19 +334,27 @@ reset, asserted asynchronously and released synchronously to its clock.
 ========== ======================================== ========================================
 Domain     Clears                                   Keeps
 ========== ======================================== ========================================
-clk_smp    sample counter, capture, fan-out, every  code memories, everything on clk_sys62
-           channel (idle), the frame being written
-           into the dump buffer
+clk_smp    sample counter, capture, fan-out, every  code memories, everything on clk_sys62,
+           channel (idle), the frame being written  words already in the snapshot write
+           into the dump buffer, the sample side    FIFO (they are written to the SDRAM
+           of a snapshot capture (the capture ends) and counted)
 clk_sys62  loop engine state (every channel          channel register blocks, code memories,
            stopped; dumps and TICs of channels      running channels keep their words and
            still running in the sample domain are   ignore updates until restarted
            written with lock flags clear),
            measurement queue, update crossing,
-           global registers
-quad-SPI   frame logic, queue read side (the        everything behind the register bus
-           queue is emptied); a frame that starts
+           global registers, snapshot registers
+           and their command crossing (a command
+           not yet taken is lost)
+quad-SPI   frame logic, queue read side (the        everything behind the register bus,
+           queue is emptied), snapshot read-back    a capture in progress
+           stream (both sides of the prefetch FIFO
+           are emptied); a frame that starts
            during the reset is ignored to its end
-clk_sys125 time base, clock monitor                 everything else
+clk_sys125 time base, clock monitor, SDRAM          SDRAM content (the short
+           controller (a capture in progress ends,  initialization keeps the refresh
+           its status is cleared), both sides of    interval), snapshot registers
+           the write and prefetch FIFOs             on clk_sys62
 ========== ======================================== ========================================
 
 clk_sys125, clk_sys62 and the quad-SPI logic leave reset on PLL lock alone,
@@ -357,18 +365,18 @@ frame after it parses from its first clock.
 Clocks
 ------
 
-========== ============================================ ========== ====================================
-Clock      Source                                       Frequency  Drives
-========== ============================================ ========== ====================================
-clk_smp    ADC clock pair on PCLKT7_0, no PLL           120 MHz    capture, fan-out, channels, dump
-                                                                   read-out, write side of the dump
-                                                                   buffer
-clk_sys125 PLL CLKOP                                    125 MHz    clock monitor, time base, SDRAM
-clk_sys62  PLL CLKOS                                    62.5 MHz   loop engine, register bus, queue
-                                                                   write side
-clk_sdram  PLL CLKOS2, 2 ns after CLKOP                 125 MHz    SDRAM read capture
-qspi_sclk  host, on PCLKT2_0                            50 MHz     quad-SPI frame logic, queue read side
-========== ============================================ ========== ====================================
+============ ============================================ ========== ====================================
+Clock        Source                                       Frequency  Drives
+============ ============================================ ========== ====================================
+clk_smp      ADC clock pair on PCLKT7_0, no PLL           120 MHz    capture, fan-out, channels, dump
+                                                                     read-out, write side of the dump
+                                                                     buffer
+clk_sys125   PLL CLKOP                                    125 MHz    clock monitor, time base, SDRAM
+clk_sys62    PLL CLKOS                                    62.5 MHz   loop engine, register bus, queue
+                                                                     write side
+clk_sdram_rd PLL CLKOS2, 2 ns after CLKOP                 125 MHz    SDRAM read capture
+qspi_sclk    host, on PCLKT2_0                            50 MHz     quad-SPI frame logic, queue read side
+============ ============================================ ========== ====================================
 
 The EHXPLLL divides the 10 MHz reference by 2 (CLKI_DIV) to a 5 MHz phase
 detector and feeds back from CLKOP through CLKFB_DIV = 25, so CLKOP is 125
@@ -417,6 +425,31 @@ status bits to qspi_sclk    two-flop           --
                             synchronizers
 sample clock monitor,       toggle of clk_smp  --
 clk_smp to clk_sys125       divided by 8
+snapshot samples, clk_smp   dual-clock FIFO,   a clk_sys125 reset empties both sides; a
+to clk_sys125               Gray pointers,     clk_smp reset keeps the words written, and
+                            every word         the controller writes them
+                            committed
+snapshot command,           held word, toggle  resent after every handshake; a live bit and
+clk_sys62 to clk_sys125     handshake          a command count keep a reset from repeating
+                                               or inventing a command
+snapshot status,            held word, toggle  resent after every handshake
+clk_sys125 to clk_sys62     handshake
+capture enable to clk_smp,  two-flop           the controller drops the enable when it sees
+busy and overflow back      synchronizers;     the sample side reset, long before that
+                            length held while  reset ends
+                            enable is high
+snapshot prefetch FIFO,     read pointer in    either side's reset resets both ends, so
+clk_sys125 to qspi_sclk     Gray; write        the FIFO is empty on both sides and the
+                            pointer and stream stream invalid
+                            state held and
+                            handed over by
+                            toggle; seek
+                            address held, seek
+                            toggle
+SDRAM read data,            fixed phase, 6 ns  --
+clk_sdram_rd to clk_sys125  from capture to
+                            next clk_sys125
+                            edge
 =========================== ================== ============================================
 
 The dump buffer holds whole frames only. Its reader sees a frame once the
@@ -479,15 +512,194 @@ the model and the RTL can follow them.
 Snapshot memory
 ---------------
 
-The SDRAM controller is not built yet. Its budget uses these assumed figures
-for a 256-Mbit x16 SDR part at 125 MHz: tRP 20 ns, tRCD 20 ns, tRFC 66 ns,
-8,192 refreshes in 64 ms, 512 columns per row (assumed, to be checked
-against the chosen part). Sequential writes lose one precharge and activate
-(40 ns) per 1 KiB row and one refresh with precharge and activate (106 ns)
-every 7.8 us, about 2.3% of the 250 MB/s peak. The longest pause is a row
-change that meets a refresh, 146 ns, in which 18 samples arrive. The write
-FIFO is one DP16KD (2 KiB), over 100 times that pause, and it also carries
-the crossing from clk_smp to clk_sys125.
+A snapshot copies raw samples into a 256-Mbit x16 SDR SDRAM at 125 MHz and
+the host reads them back through the quad-SPI port. The controller runs on
+clk_sys125. Samples cross from clk_smp through a write FIFO, and read-back
+words cross to qspi_sclk through a prefetch FIFO. Registers and the SNAP_READ
+frame are in the interface specification.
+
+Memory layout
+~~~~~~~~~~~~~
+
+A sample is stored as one byte, the I code in bits 7:4 and the Q code in bits
+3:0 (both offset binary, as captured). Every capture starts at SDRAM word 0.
+Sample ``k`` of a capture is byte ``k`` of the memory: SDRAM word ``k >> 1``
+holds samples ``2w`` in bits 15:8 and ``2w+1`` in bits 7:0. The SDRAM word
+address ``w`` (24 bits) maps to the part as column ``w[8:0]``, bank
+``w[10:9]`` and row ``w[23:11]``. A capture is a whole number of blocks of
+16 samples (one burst of 8 SDRAM words), at most 2,097,152 blocks (32 MiB,
+0.28 s at 120 MS/s).
+
+SDRAM parameters
+~~~~~~~~~~~~~~~~
+
+The controller relies on the figures below. They are assumed data-sheet
+figures for a 133 MHz grade part at CAS latency 3 and must be checked
+against the chosen part. The controller's cycle counts are in clk_sys125
+cycles of 8 ns and every one of them meets its figure.
+
+================ ============================== ============== =================
+Symbol           Meaning                        Assumed figure Controller
+================ ============================== ============== =================
+tCK              clock period at CAS latency 3  7.5 ns min     8 ns
+CL               CAS latency                    --             3
+BL               burst length, sequential       --             8
+tRCD             ACTIVATE to READ or WRITE      20 ns          3 cycles
+tRP              PRECHARGE to ACTIVATE or       20 ns          3 cycles
+                 REFRESH
+tRAS             ACTIVATE to PRECHARGE          44 ns min,     6 cycles min
+                                                120 us max
+tRC              ACTIVATE to ACTIVATE           66 ns          9 cycles
+tRFC             REFRESH to any command         66 ns          9 cycles
+tWR              last write word to PRECHARGE   2 clocks       2 cycles
+tMRD             LOAD MODE to any command       2 clocks       2 cycles
+tREF             every row refreshed            64 ms, 8,192   one REFRESH per
+                                                REFRESH        960 cycles
+tPU              stable clock and NOP before    200 us         25,000 cycles
+                 the first PRECHARGE
+--               REFRESH before LOAD MODE       2              8
+geometry         rows x banks x columns         8,192 x 4 x    --
+                                                512
+================ ============================== ============== =================
+
+Controller rules
+~~~~~~~~~~~~~~~~
+
+Command, address, DQM and write data leave through I/O-cell registers on the
+rising edge of clk_sys125, and ``sdram_clk`` is clk_sys125 inverted, so the
+SDRAM takes each of them at the rising edge of ``sdram_clk`` half a period
+later. An edge below is such an SDRAM clock edge, and a cycle is 8 ns. These
+rules hold at every edge:
+
+1. ``sdram_cs_n`` is low from the start of the power-up wait. An idle edge
+   carries NOP (RAS_N, CAS_N and WE_N high) with DQM high.
+2. Power-up: ``sdram_cke`` rises with the first edge after the board reset
+   and stays high. After 25,000 edges of NOP the controller issues
+   PRECHARGE with A10 high, then 8 REFRESH commands, then LOAD MODE with BA
+   0 and A = 0x033 (burst length 8, sequential, CAS latency 3, burst write).
+   Every step keeps the spacing of the table above.
+3. At most one row is open. A row is opened by ACTIVATE and closed by
+   PRECHARGE with A10 high (all banks). A REFRESH is issued only with no row
+   open.
+4. Every READ and WRITE addresses the open row, has A10 low (no auto
+   precharge) and a column with A2:A0 zero, and runs its whole burst of 8.
+   Two READ or WRITE commands are at least 8 cycles apart.
+5. A WRITE's eight words are on ``sdram_dq`` at the WRITE edge and the seven
+   edges after it, with DQM low on those edges. The FPGA drives ``sdram_dq``
+   on those eight edges and on the edge before and the edge after them, and
+   at no other time.
+6. DQM is low on the eight edges of every READ burst and on the edge after
+   them, which unmasks the words that appear from CL edges after the READ.
+   DQM is high on every edge that belongs to no burst.
+7. A WRITE never follows a READ by fewer than 12 cycles, so the SDRAM has
+   released the bus before the FPGA drives it.
+8. REFRESH falls due every 960 cycles (7.68 us, against 7.81 us for 8,192
+   rows in 64 ms). The controller ends the burst in progress, closes the row
+   and issues the REFRESH within 24 cycles of the due time, so two REFRESH
+   commands are never more than 984 cycles apart in normal operation.
+9. A lone clk_sys125 reset sets every command to NOP, DQM high and
+   ``sdram_dq`` released at its assertion, which masks the rest of a write
+   burst that it cuts. ``sdram_cke`` stays high. After the reset the
+   controller skips the 25,000-edge wait and issues PRECHARGE with A10
+   high, 8 REFRESH and LOAD MODE, as at power-up. A lone reset lasts 32
+   cycles, so two REFRESH commands are at most 1,030 cycles apart across it.
+
+Read data is captured from each DQ ball through a DELAYF on clk_sdram_rd,
+2 ns after clk_sys125, and taken into clk_sys125 at the next edge of that
+clock. The word of CAS latency 3 launched with a READ at one clk_sys125
+edge is in the clk_sys125 register five edges later (External interface
+timing, SDRAM).
+
+Write rate
+~~~~~~~~~~
+
+The samples arrive at 120 MB/s, 60 million SDRAM words per second, or 0.48
+words per clk_sys125 cycle. The peak rate of the part at 125 MHz is 250
+MB/s. Sequential writes issue a WRITE every 8 cycles within a row. A row
+change costs PRECHARGE after tWR, ACTIVATE and tRCD, so the next WRITE comes
+15 cycles after the last one instead of 8, 7 cycles lost per row of 512
+words. A REFRESH costs PRECHARGE, tRP, REFRESH, tRFC, ACTIVATE and tRCD, so
+the next WRITE comes 24 cycles after the last one, 16 cycles lost every 960.
+The usable write rate is therefore::
+
+    250 MB/s x 512/519 x 944/960 = 242.5 MB/s
+
+The requirements give about 175 MB/s usable. The controller's arithmetic
+stays above that figure, and the write stream takes 49% of the usable rate.
+
+Write FIFO depth
+~~~~~~~~~~~~~~~~
+
+The longest pause between two WRITE commands is a REFRESH that falls due
+just after a WRITE, 24 cycles (192 ns), in which 11.5 SDRAM words arrive. A
+row change cannot add to it, because the REFRESH closes the row and the
+ACTIVATE after it opens the next one. Before the FIFO the words also wait
+in two eight-word staging halves, and the pointer crossings add about 6
+words. The FIFO must therefore hold at least 12 + 16 + 6 = 34 words. It is
+one DP16KD of 1,024 words of 16 bits and a tag bit, 30 times that, and it
+carries the crossing from clk_smp to clk_sys125 as well.
+
+Overflow cannot happen while the controller runs. It can happen while
+clk_sys125 is in reset, because the FIFO then reports full. The sample side
+then stops the capture at the first sample it cannot write and flags it, so
+a capture never has a gap.
+
+Capture
+~~~~~~~
+
+The host arms a capture with SNAP_CMD. The length and trigger source of the
+registers at that write are used for the whole capture. The controller
+waits for the end of its initialization and of any read burst in flight,
+then for the trigger: at once, the next ``pps_tick`` or the next
+``event_tick`` of the chosen input (one-cycle clk_sys125 strobes). At the
+trigger it raises the capture enable toward clk_smp.
+
+The sample side starts with the first sample at which it sees the
+synchronized enable high after a low. It sends the 48-bit count of that
+sample through the FIFO as three tagged header words (bits 47:32, 31:16,
+15:0) interleaved with the first six sample words. It then sends exactly
+``16 x (SNAP_LENGTH + 1)`` samples and stops. The controller writes the
+sample words in order from SDRAM word 0, counts whole blocks written and
+ends the capture when all have been written. An abort, a lone clk_smp reset
+and an overflow end the capture early. The controller then writes every
+whole block still in the FIFO, drops a part-block at the end, and reports
+the blocks written. Channels keep tracking throughout, because the sample
+side only reads the sample bus.
+
+Read-back
+~~~~~~~~~
+
+The host reads the memory with SNAP_READ frames at 32-bit word addresses
+(0 to 0x7FFFFF). Word ``a`` holds bytes ``4a`` to ``4a+3`` with byte ``4a``
+in bits 31:24, so the host receives the samples in order. The controller
+keeps a stream of words from one address on in the prefetch FIFO, one
+DP16KD of 512 words of 32 bits written on clk_sys125 and read on qspi_sclk.
+The stream runs on through the end of the memory to word 0.
+
+A frame whose address is the stream's next word and finds at least 64 words
+ready sets status bit 0 and shifts out words for as long as the host clocks.
+A frame with another address, or one that finds the stream invalid, starts
+a seek: the controller stops its reads, lets the bursts in flight land, sets
+its write pointer to the reader's pointer and refills from the new address.
+Until then frames return status bit 0 clear and zero words. The reader
+issues no new seek while one is pending, so every seek is answered before
+the next.
+
+The host takes a 32-bit word every 160 ns at 50 MHz, 20 clk_sys125 cycles.
+The controller issues a READ burst of 8 SDRAM words, 4 FIFO words, whenever
+they fit beside the bursts in flight, so it refills up to 10 times faster
+than the host drains. Its longest gap between two READ commands is a REFRESH
+(23 cycles), plus the crossing of the read pointer (3 cycles), READ to FIFO
+word (7 cycles) and the hand-over of the write pointer to qspi_sclk (about
+85 ns), under 310 ns or 2 host words. The 64 words required at the start
+of a frame therefore keep the host clear of the SDRAM, refreshes included.
+A seek and refill to 64 words take about 1.5 us, so a host retries a frame
+with bit 0 clear after about 2 us.
+
+A capture takes the SDRAM from the read-back. An armed capture stops the
+prefetch at its next burst boundary and marks the stream invalid, so the
+first SNAP_READ after the capture seeks again. A capture and a read-back
+never share the SDRAM.
 
 Quad-SPI timing
 ---------------
