@@ -51,9 +51,9 @@ Quad-SPI                         FPGA to host, one period       7.9       1.0
 Quad-SPI                         READ dummy clocks              53        --
 Front-end SPI (not built)        MOSI and CS_N                  20        20
 Front-end SPI (not built)        MISO                           29.8      2.8
-SDRAM (not built)                command, address, write data   1.63      2.33
-SDRAM (not built)                read data, no input delay      2.99      0.18
-SDRAM (not built)                read data, 40 taps             1.74      0.93
+SDRAM                            command, address, write data   1.63      2.33
+SDRAM                            read data, fabric register,    0.59      0.58
+                                 0 taps, worst route
 ================================ ============================== ========= ========
 
 Two paths do not close as plain settings would have them. The quad-SPI read
@@ -346,11 +346,9 @@ so its insertion delay cancels in the MISO budget.
 SDRAM
 -----
 
-The SDRAM controller is not built. Its ODDRX1F for ``sdram_clk`` is already
-in place on clk_sys125 with both inputs tied low. We budget the controller as
-planned, with the part figures that the design specification's snapshot
-memory section assumes, and with these further figures for a 256-Mbit x16
-SDR part at CAS latency 3, all assumed:
+The budget uses the part figures that the design specification's snapshot
+memory section assumes, and these further figures for a 256-Mbit x16 SDR
+part at CAS latency 3, all assumed:
 
 =================================================== ========
 Figure                                              Value
@@ -374,8 +372,8 @@ The plan the budget rests on:
 - Every command, address, DQM and DQ output is registered in its I/O cell on
   the rising edge of clk_sys125, by an ODDRX1F with both inputs equal. No
   fabric route lies in these paths.
-- DQ read data is captured in the I/O cell by an IDDRX1F on clk_sdram_rd,
-  2 ns after clk_sys125, using its rising-edge output.
+- DQ read data passes a DELAYF at 0 taps and is captured in a fabric
+  flip-flop on clk_sdram_rd, 2 ns after clk_sys125.
 
 A clock forwarded in phase with clk_sys125 would leave the command hold
 1.7 ns short, which is why the forwarded clock is inverted. The
@@ -423,14 +421,38 @@ Margin                                              2.99     0.18
 =================================================== ======== ========
 
 The window at the IDDRX1F is 4.48 ns wide, but the 2 ns phase puts the
-capture edge near its end, so the hold margin is only 0.18 ns. We plan a static DELAYF of 40 taps
-(1.0 ns, ±0.25 assumed) on every DQ input, which gives 1.74 ns of setup and
-0.93 ns of hold margin. The captured word reaches clk_sys125 at the next
-edge, 40 ns after the launch, five cycles after the READ command. That
-transfer from clk_sdram_rd to clk_sys125 has 6.0 - 0.4 - 0.28 (IDDRX1F clock
-to output) - 3.0 (route, assumed) - 0.1 = 2.2 ns. nextpnr does not time it,
-because it times paths within one clock only, so the release run must report
-its routed delay.
+capture edge near its end, so the hold margin is only 0.18 ns there.
+
+The plan was an IDDRX1F on clk_sdram_rd in each DQ ball's I/O cell, beside
+the ODDRX1F on clk_sys125 that launches write data. An ECP5 I/O logic cell
+has one clock for its input and output registers, and nextpnr-ecp5 stops
+with "IOLOGIC has conflicting clocks" on that pair. Write data keeps its
+I/O-cell register, because its setup margin depends on it. Read data
+instead passes the DELAYF, left at 0 taps, to a fabric flip-flop on
+clk_sdram_rd. The route from the I/O cell to that flip-flop, R, delays the
+word and widens the hold margin by the same amount it takes from setup.
+With R between 0.5 and 2.4 ns (assumed until the routed image reports it)
+and a fabric setup and hold of 0.2 and 0.0 ns in place of the IDDRX1F's:
+
+=================================================== ======== ========
+Term                                                Setup    Hold
+=================================================== ======== ========
+Margin at the IDDRX1F, no input delay               2.99     0.18
+IDDRX1F setup or hold replaced by the fabric's      +0.11    +0.20
+Route R, 2.4 or 0.5                                 -2.4     +0.5
+LVCMOS33 input buffer to the fabric instead of the  -0.11    -0.30
+I/O cell, assumed
+Margin                                              0.59     0.58
+=================================================== ======== ========
+
+The DELAYF stays in the path so that a board that needs more hold can get
+up to 63 taps from a later register without a change of the pinout. The
+captured word reaches clk_sys125 at the next edge, 40 ns after the launch,
+five cycles after the READ command. That transfer from clk_sdram_rd to
+clk_sys125 has 6.0 - 0.4 - 0.5 (clock to output) - 3.0 (route, assumed) -
+0.1 = 2.0 ns. nextpnr does not time it, because it times paths within one
+clock only, so the release run must report its routed delay, and the route R
+into the capture flip-flop with it.
 
 Bus turnaround. The SDRAM releases DQ within tHZ after the edge that takes
 the last read word, by 7.43 + 5.4 = 12.83 after that edge's clk_sys125
