@@ -52,7 +52,10 @@ First review
      - Snapshot and queue reads come from prefetch FIFOs in the quad-SPI
        domain.
      - Queue: drained under SCLK stalls in tests/cases/tb/host_stalls.json.
-       Snapshot: not yet built.
+       Snapshot: the unit bench reads back captures bit for bit with
+       SNAP_READ frames while the controller refreshes every 7.68 us, and
+       counts any word that comes back late (tests/unit/snapshot). The
+       top-level case with refreshes forced into the read is not written.
    * - DR-05
      - medium
      - At 3 kHz Doppler one TIC interval in about 400 s holds two dumps of a
@@ -78,7 +81,8 @@ First review
        channels ignore updates while the loop engine is in reset.
      - tests/cases/tb/reset_smp.json, reset_sys62.json, reset_sys125.json
        and reset_qspi.json, each in mid-traffic with an access right after
-       the release.
+       the release. Snapshot: each lone reset in mid-capture or
+       mid-read-back in the unit bench (tests/unit/snapshot).
    * - DR-08
      - medium
      - A reset released on the bursty SCLK decoded the first address byte as
@@ -216,7 +220,10 @@ Later findings
      - With the SDRAM controller not built, ``sdram_dq`` was released by a
        constant 'z, which synthesis turned into an undriven output; the
        image would have driven the SDRAM data lines.
-     - Each data pad is a BB buffer with its tristate control held high
-       (rtl/ecp5/released_pad.v).
-     - The netlist smoke test (make netlist-smoke), whose harness fails when
-       any SDRAM pin is driven; it failed on the earlier netlist.
+     - Each data pad was a BB buffer with its tristate control held high.
+       The SDRAM controller now drives the pads (rtl/ecp5/sdram_data_pad.v)
+       only in write bursts.
+     - The netlist smoke test (make netlist-smoke) failed on the earlier
+       netlist, whose harness then required every SDRAM pin idle. The
+       harness now fails when ``sdram_dq`` is driven while ``sdram_cs_n`` is
+       high, and the four-state run requires a known enable on every DQ pad.

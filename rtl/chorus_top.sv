@@ -287,8 +287,12 @@ module chorus_top
   );
 
   // HOST PORT
-  logic [3:0] qspi_io_out, qspi_io_oe;
-  logic [1:0] led_value;
+  logic [3:0]  qspi_io_out, qspi_io_oe;
+  logic [1:0]  led_value;
+  logic        snap_check, snap_load, snap_in_flight, snap_advance;
+  logic        snap_ok, snap_word_valid;
+  logic [22:0] snap_address;
+  logic [31:0] snap_word;
 
   host_port host (
       .qspi_sclk        (qspi_sclk),
@@ -320,7 +324,15 @@ module chorus_top
       .smp_hold         (1'b0),
       .smp_in_reset     (rst_smp),
       .overruns         (overruns),
-      .busy_backlog     (busy_backlog)
+      .busy_backlog     (busy_backlog),
+      .snap_check       (snap_check),
+      .snap_address     (snap_address),
+      .snap_load        (snap_load),
+      .snap_in_flight   (snap_in_flight),
+      .snap_advance     (snap_advance),
+      .snap_ok          (snap_ok),
+      .snap_word        (snap_word),
+      .snap_word_valid  (snap_word_valid)
   );
 
   for (genvar bit_index = 0; bit_index < 4; bit_index++) begin : g_qspi_io
@@ -329,13 +341,91 @@ module chorus_top
 
   assign led = led_value;
 
+  // SNAPSHOT
+  // The 1PPS and event strobes come from the time base, which is not built.
+  logic        pps_tick;
+  logic [1:0]  event_tick;
+  logic        sdram_pin_cke, sdram_pin_cs_n, sdram_pin_mask, sdram_pin_drive;
+  logic [2:0]  sdram_pin_command;
+  logic [1:0]  sdram_pin_bank;
+  logic [12:0] sdram_pin_address;
+  logic [15:0] sdram_pin_data, sdram_pin_data_in;
+
+  assign pps_tick   = 1'b0;
+  assign event_tick = 2'b00;
+
+  snapshot snap (
+      .clk_smp         (clk_smp),
+      .rst_smp         (rst_smp),
+      .smp_i           (smp_i),
+      .smp_q           (smp_q),
+      .smp_count       (smp_count),
+      .clk_sys125      (clk_sys125),
+      .rst_sys125      (rst_sys125),
+      .rst_power       (system_reset),
+      .clk_sdram_rd    (clk_sdram_rd),
+      .pps_tick        (pps_tick),
+      .event_tick      (event_tick),
+      .clk_sys62       (clk_sys62),
+      .rst_sys62       (rst_sys62),
+      .bus_sel         (snap_sel),
+      .bus_we          (bus_we),
+      .bus_offset      (bus_addr[6:0]),
+      .bus_wdata       (bus_wdata[20:0]),
+      .bus_ack         (snap_ack),
+      .bus_rdata       (snap_rdata),
+      .qspi_sclk       (qspi_sclk),
+      .rst_qspi        (rst_qspi),
+      .frame_reset     (rst_qspi | qspi_cs_n),
+      .read_check      (snap_check),
+      .read_address    (snap_address),
+      .read_load       (snap_load),
+      .read_in_flight  (snap_in_flight),
+      .read_advance    (snap_advance),
+      .read_ok         (snap_ok),
+      .read_word       (snap_word),
+      .read_word_valid (snap_word_valid),
+      .pin_cke         (sdram_pin_cke),
+      .pin_cs_n        (sdram_pin_cs_n),
+      .pin_command     (sdram_pin_command),
+      .pin_bank        (sdram_pin_bank),
+      .pin_address     (sdram_pin_address),
+      .pin_mask        (sdram_pin_mask),
+      .pin_data        (sdram_pin_data),
+      .pin_drive       (sdram_pin_drive),
+      .pin_data_in     (sdram_pin_data_in)
+  );
+
+  sdram_pins sdram_cells (
+      .clk_sys125  (clk_sys125),
+      .pin_cke     (sdram_pin_cke),
+      .pin_cs_n    (sdram_pin_cs_n),
+      .pin_command (sdram_pin_command),
+      .pin_bank    (sdram_pin_bank),
+      .pin_address (sdram_pin_address),
+      .pin_mask    (sdram_pin_mask),
+      .pin_data    (sdram_pin_data),
+      .pin_drive   (sdram_pin_drive),
+      .pin_data_in (sdram_pin_data_in),
+      .sdram_clk   (sdram_clk),
+      .sdram_cke   (sdram_cke),
+      .sdram_cs_n  (sdram_cs_n),
+      .sdram_ras_n (sdram_ras_n),
+      .sdram_cas_n (sdram_cas_n),
+      .sdram_we_n  (sdram_we_n),
+      .sdram_ba    (sdram_ba),
+      .sdram_a     (sdram_a),
+      .sdram_dqm   (sdram_dqm),
+      .sdram_dq    (sdram_dq)
+  );
+
   // UNITS NOT BUILT: IDLE LEVELS
-  // Inputs of the time base, event capture, front-end SPI and SDRAM read path
-  // wait for those units.
+  // Inputs of the time base, event capture and front-end SPI wait for those
+  // units.
   /* verilator lint_off UNUSEDSIGNAL */
   logic unused_inputs;
-  assign unused_inputs = ^{event_in, fe_spi_miso, fe_lock, clk_sdram_rd, smp_clock_lost,
-                           time_sel, fe_sel, blank_sel, snap_sel, search_sel};
+  assign unused_inputs = ^{event_in, fe_spi_miso, fe_lock, smp_clock_lost,
+                           time_sel, fe_sel, blank_sel, search_sel};
   /* verilator lint_on UNUSEDSIGNAL */
 
   // time base, 1PPS and event capture
@@ -363,29 +453,5 @@ module chorus_top
   // search bank
   assign search_ack   = 1'b0;
   assign search_rdata = '0;
-
-  // SDRAM snapshot controller
-  assign snap_ack   = 1'b0;
-  assign snap_rdata = '0;
-
-  ddr_output sdram_clock_cell (
-      .clk  (clk_sys125),
-      .rise (1'b0),
-      .fall (1'b0),
-      .pad  (sdram_clk)
-  );
-
-  assign sdram_cke   = 1'b0;
-  assign sdram_cs_n  = 1'b1;
-  assign sdram_ras_n = 1'b1;
-  assign sdram_cas_n = 1'b1;
-  assign sdram_we_n  = 1'b1;
-  assign sdram_ba    = '0;
-  assign sdram_a     = '0;
-  assign sdram_dqm   = '1;
-
-  for (genvar bit_index = 0; bit_index < 16; bit_index++) begin : g_sdram_dq
-    released_pad sdram_data (.pad(sdram_dq[bit_index]));
-  end
 
 endmodule

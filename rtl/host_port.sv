@@ -40,7 +40,17 @@ module host_port (
     input  logic        smp_hold,
     input  logic        smp_in_reset,
     input  logic [15:0] overruns,          // clk_sys62
-    input  logic        busy_backlog       // clk_sys62
+    input  logic        busy_backlog,      // clk_sys62
+
+    // SNAPSHOT READ-BACK, QSPI_SCLK
+    output logic        snap_check,
+    output logic [22:0] snap_address,
+    output logic        snap_load,
+    output logic        snap_in_flight,
+    output logic        snap_advance,
+    input  logic        snap_ok,
+    input  logic [31:0] snap_word,
+    input  logic        snap_word_valid
 );
 
   localparam logic [3:0] TIMEOUT = 4'd15;  // slaves ack within 8 cycles
@@ -79,6 +89,14 @@ module host_port (
       .queue_length     (queue_length),
       .queue_advance    (queue_advance),
       .queue_streaming  (queue_streaming),
+      .snap_check       (snap_check),
+      .snap_address     (snap_address),
+      .snap_load        (snap_load),
+      .snap_in_flight   (snap_in_flight),
+      .snap_advance     (snap_advance),
+      .snap_ok          (snap_ok),
+      .snap_word        (snap_word),
+      .snap_word_valid  (snap_word_valid),
       .clk_sys62        (clk_sys62),
       .rst_link         (rst_link),
       .bus_ready        (bus_ready),

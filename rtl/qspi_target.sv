@@ -22,6 +22,16 @@ module qspi_target (
     output logic        queue_advance,
     output logic        queue_streaming,
 
+    // SNAPSHOT READ-BACK
+    output logic        snap_check,        // SNAP_READ address complete at this edge
+    output logic [22:0] snap_address,
+    output logic        snap_load,
+    output logic        snap_in_flight,
+    output logic        snap_advance,
+    input  logic        snap_ok,
+    input  logic [31:0] snap_word,
+    input  logic        snap_word_valid,
+
     // REQUESTS TOWARD THE BUS MASTER
     input  logic        clk_sys62,
     input  logic        rst_link,          // rst_qspi held into clk_sys62
@@ -39,11 +49,12 @@ module qspi_target (
   localparam logic [7:0] COMMAND_WRITE      = 8'h02;
   localparam logic [7:0] COMMAND_READ       = 8'h0B;
   localparam logic [7:0] COMMAND_QUEUE_READ = 8'h0C;
+  localparam logic [7:0] COMMAND_SNAP_READ  = 8'h0D;
 
   // clock indices counted from the first command clock
   localparam int READ_DRIVE   = 10;    // third dummy clock
   localparam int READ_STATUS  = 18;    // after 10 dummy clocks
-  localparam int QUEUE_DRIVE  = 9;     // second dummy clock
+  localparam int QUEUE_DRIVE  = 9;     // second dummy clock, SNAP_READ as well
   localparam int QUEUE_STATUS = 10;
   localparam int QUEUE_WORD   = 12;
 
@@ -93,7 +104,7 @@ module qspi_target (
   logic [23:0] word_address;
   logic [31:0] word_in;
   logic        past_address;
-  logic        is_write, is_read, is_queue_read;
+  logic        is_write, is_read, is_queue_read, is_snap_read, is_stream;
   logic        write_complete;
 
   assign word_in       = {shift_in, qspi_io_in};
@@ -101,6 +112,8 @@ module qspi_target (
   assign is_write      = command == COMMAND_WRITE;
   assign is_read       = command == COMMAND_READ;
   assign is_queue_read = command == COMMAND_QUEUE_READ;
+  assign is_snap_read  = command == COMMAND_SNAP_READ;
+  assign is_stream     = is_queue_read || is_snap_read;
   assign write_complete = is_write && past_address && nibble_index == 3'd7;
 
   always_ff @(posedge qspi_sclk or posedge frame_reset) begin
@@ -163,7 +176,7 @@ module qspi_target (
   logic refused_flag, refused_seen, status_sent;
 
   assign status_sent = (is_read && clock_index == 5'(READ_STATUS - 1))
-                    || (is_queue_read && clock_index == 5'(QUEUE_STATUS - 1));
+                    || (is_stream && clock_index == 5'(QUEUE_STATUS - 1));
 
   always_ff @(posedge qspi_sclk or posedge rst_qspi) begin
     if (rst_qspi) begin
@@ -192,8 +205,11 @@ module qspi_target (
   assign load_read   = is_read && clock_index == 5'(READ_STATUS + 1);
   assign load_queue  = is_queue_read && clock_index >= 5'(QUEUE_WORD - 1)
                     && nibble_index == 3'(QUEUE_WORD - 1);
+  assign snap_load   = is_snap_read && clock_index >= 5'(QUEUE_WORD - 1)
+                    && nibble_index == 3'(QUEUE_WORD - 1);
   assign load_word   = load_read  ? (read_valid ? read_data : 32'd0)
-                                  : (queue_word_valid ? queue_word : 32'd0);
+                     : load_queue ? (queue_word_valid ? queue_word : 32'd0)
+                                  : (snap_word_valid ? snap_word : 32'd0);
 
   always_ff @(posedge qspi_sclk or posedge frame_reset) begin
     if (frame_reset) begin
@@ -203,10 +219,10 @@ module qspi_target (
       status_low      <= 1'b0;
     end else begin
       status_low <= 1'b0;
-      if ((is_read && clock_index == 5'(READ_DRIVE - 1)) || (is_queue_read && clock_index == 5'(QUEUE_DRIVE - 1)))
+      if ((is_read && clock_index == 5'(READ_DRIVE - 1)) || (is_stream && clock_index == 5'(QUEUE_DRIVE - 1)))
         transmit_enable <= 1'b1;
 
-      if (load_read || load_queue) begin
+      if (load_read || load_queue || snap_load) begin
         transmit_nibble <= load_word[31:28];
         transmit_shift  <= load_word[27:0];
       end else if (status_sent) begin
@@ -216,6 +232,8 @@ module qspi_target (
         status_low      <= 1'b1;
       end else if (is_queue_read && clock_index == 5'(QUEUE_STATUS)) begin
         transmit_nibble <= {overflow_sync, queue_not_empty, running_sync, ready_sync};
+      end else if (is_snap_read && clock_index == 5'(QUEUE_STATUS)) begin
+        transmit_nibble <= {overflow_sync, queue_not_empty, running_sync, snap_ok};
       end else begin
         transmit_nibble <= transmit_shift[27:24];
         transmit_shift  <= {transmit_shift[23:0], 4'b0};
@@ -262,6 +280,19 @@ module qspi_target (
       queue_in_flight <= queue_word_valid;
       queue_length    <= queue_word[22:16];
     end
+  end
+
+  // SNAPSHOT WORDS
+  // As for the queue, a word counts as read only once its last nibble has
+  // been clocked.
+  assign snap_check   = is_snap_read && clock_index == 5'd7;
+  assign snap_address = word_in[22:0];
+  assign snap_advance = is_snap_read && clock_index >= 5'(QUEUE_WORD + 7)
+                     && nibble_index == 3'(QUEUE_WORD - 1) && snap_in_flight;
+
+  always_ff @(posedge qspi_sclk or posedge frame_reset) begin
+    if (frame_reset)    snap_in_flight <= 1'b0;
+    else if (snap_load) snap_in_flight <= snap_word_valid;
   end
 
   // CLK_SYS62 SIDE

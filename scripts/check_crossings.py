@@ -14,6 +14,14 @@ HELD_DATA = {
     "capture_cfg.held*": "configuration word held until its toggle handshake completes",
     "channels.crossing.held*": "update message held until its toggle is acknowledged",
     "host.*": "quad-SPI request and answer registers held across toggle handshakes",
+    "snap.*held*": "snapshot command, status, length, seek address and stream state held across toggle handshakes",
+}
+# Registers that take a word from another output of the same PLL at a fixed
+# phase. Their budget is in the external interface timing, and the clock pair
+# must match.
+PHASE_ALIGNED = {
+    "snap.sdram.read_phase_word*": ("clk_sdram_rd", "clk_sys125",
+                                    "SDRAM read word, 6 ns from clk_sdram_rd to the next clk_sys125 edge"),
 }
 SYNCHRONIZER = re.compile(r"sync|meta", re.IGNORECASE)
 
@@ -165,15 +173,20 @@ def main():
     for (source, dest), registers in sorted(crossings.items()):
         synchronized = {r for r in registers if SYNCHRONIZER.search(r.split(".")[-1] if "." in r else r)}
         held = {r for r in registers - synchronized if held_source(r)[0]}
-        unchecked = registers - synchronized - held
+        phase = {r for r in registers - synchronized - held
+                 if any(fnmatch.fnmatch(r, pattern) and (source, dest) == clocks[:2]
+                        for pattern, clocks in PHASE_ALIGNED.items())}
+        unchecked = registers - synchronized - held - phase
         failures += len(unchecked)
         lines.append(f"{source} -> {dest}: {len(synchronized)} synchronizer stages, {len(held)} held-data registers, "
-                     f"{len(unchecked)} unchecked")
+                     f"{len(phase)} fixed-phase registers, {len(unchecked)} unchecked")
         if args.list:
             for register in sorted(synchronized):
                 lines.append(f"    sync  {register}")
             for register in sorted(held):
                 lines.append(f"    held  {register}")
+            for register in sorted(phase):
+                lines.append(f"    phase {register}")
         for register in sorted(unchecked):
             lines.append(f"    UNCHECKED {register} from {sorted(held_source(register)[1])[:4]}")
     print("\n".join(lines) if lines else "no crossings found")

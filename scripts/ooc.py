@@ -8,12 +8,15 @@ import sys
 from pnr_report import read_run
 
 DEVICE = ["--85k", "--package", "CABGA381", "--speed", "8"]
-# unit, frequency in MHz: sample-domain units at 160, clk_sys62 units at 83.
+# unit, frequency in MHz: sample-domain units at 160, clk_sys62 units at 83,
+# the snapshot unit at 167 for clk_sys125 and every clock beside it.
 # The capture is timed only in the full image, because its DELAYF and IDDRX1F
-# cells need their pins, which an out-of-context run does not have.
-UNITS = [("channel", 160), ("channel_array", 160), ("loop_engine", 83), ("host_port", 83)]
+# cells need their pins, which an out-of-context run does not have. The
+# snapshot unit leaves its SDRAM I/O cells to the top level for the same reason.
+UNITS = [("channel", 160), ("channel_array", 160), ("loop_engine", 83), ("host_port", 83), ("snapshot", 167)]
 CLOCKS = {"channel": ["clk_smp"], "channel_array": ["clk_smp", "clk_sys62"], "loop_engine": ["clk_sys62"],
-          "host_port": ["clk_sys62", "qspi_sclk"]}
+          "host_port": ["clk_sys62", "qspi_sclk"],
+          "snapshot": ["clk_smp", "clk_sys125", "clk_sdram_rd", "clk_sys62", "qspi_sclk"]}
 
 
 def sources():

@@ -53,3 +53,33 @@ def test_synchronized_crossing_passes(tmp_path):
 
 def test_missing_netlist_fails(tmp_path):
     assert check(tmp_path / "none.json").returncode != 0
+
+
+PHASE = """
+module sdram_side (input logic clk_sdram_rd, input logic clk_sys125, input logic d, output logic q);
+  logic read_capture, read_phase_word;
+  always_ff @(posedge clk_sdram_rd) read_capture <= d;
+  always_ff @(posedge clk_sys125) read_phase_word <= read_capture;
+  assign q = read_phase_word;
+endmodule
+module unit (input logic clk_sdram_rd, input logic clk_sys125, input logic d, output logic q);
+  sdram_side sdram (.clk_sdram_rd(clk_sdram_rd), .clk_sys125(clk_sys125), .d(d), .q(q));
+endmodule
+module crossing (input logic CLOCK_RD, input logic CLOCK_SYS, input logic d, output logic q);
+  unit snap (.clk_sdram_rd(CLOCK_RD), .clk_sys125(CLOCK_SYS), .d(d), .q(q));
+endmodule
+"""
+
+
+def test_fixed_phase_register_passes_on_its_clock_pair(tmp_path):
+    text = PHASE.replace("CLOCK_RD", "clk_sdram_rd").replace("CLOCK_SYS", "clk_sys125")
+    result = check(synthesize(tmp_path, text))
+    assert result.returncode == 0, result.stdout + result.stderr
+    assert "1 fixed-phase registers" in result.stdout
+
+
+def test_fixed_phase_register_fails_on_another_clock_pair(tmp_path):
+    text = PHASE.replace("CLOCK_RD", "clk_smp").replace("CLOCK_SYS", "clk_sys125")
+    result = check(synthesize(tmp_path, text))
+    assert result.returncode != 0
+    assert "UNCHECKED snap.sdram.read_phase_word" in result.stdout

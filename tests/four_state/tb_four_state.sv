@@ -165,7 +165,6 @@ module tb_four_state;
     end
   end
 
-  // sdram_dq has no enable while the SDRAM controller is not built
   always @(posedge dut.clk_sys125 or negedge dut.clk_sys125) begin
     if (up_sys125) begin
       check_output("pps_out", pps_out, 1);
@@ -178,7 +177,7 @@ module tb_four_state;
       check_output("sdram_ba", sdram_ba, 2);
       check_output("sdram_a", sdram_a, 13);
       check_output("sdram_dqm", sdram_dqm, 2);
-      check_inout("sdram_dq", sdram_dq, 16'h0000, 16);
+      check_inout("sdram_dq", sdram_dq, {16{dut.snap.sdram.drive}}, 16);
     end
   end
 

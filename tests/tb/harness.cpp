@@ -1706,9 +1706,8 @@ static bool applied_value(uint32_t address, uint32_t& value) {
 }
 
 static void idle_level_checks() {
-  if (top->sdram_cke != 0 || top->sdram_cs_n != 1 || top->sdram_ras_n != 1 || top->sdram_cas_n != 1 ||
-      top->sdram_we_n != 1 || top->sdram_clk != 0 || PIN_SDRAM_DQ_EN != 0)
-    error("SDRAM pins not idle");
+  // The SDRAM controller runs from power-up; the FPGA drives DQ only in write bursts.
+  if (top->sdram_cs_n && PIN_SDRAM_DQ_EN != 0) error("sdram_dq driven before the SDRAM controller starts");
   if (top->pps_out != 0) error("pps_out not low");
   if (top->fe_spi_cs_n != 1 || top->fe_spi_sclk != 0 || top->fe_spi_mosi != 0) error("front-end SPI pins not idle");
   if (now < reset_history[SYS62].last_fall + 2000000) return;
