@@ -10,7 +10,7 @@ LPF     := constraints/pins.lpf constraints/timing.lpf
 STAGE   := $(PYTHON) scripts/stage.py
 
 .PHONY: test lint model-test checks tb four-state synth crossings pack faults netlist netlist-smoke pnr ooc coverage \
-        release clean
+        unit-snapshot release clean
 
 # CI
 test: checks lint model-test synth crossings pack tb four-state faults
@@ -66,6 +66,10 @@ pnr: $(BUILD)/synth/chorus_top.json
 
 ooc:
 	$(PYTHON) scripts/ooc.py --build $(BUILD)/ooc
+
+# Snapshot unit bench with its SDRAM model (about 8 minutes)
+unit-snapshot:
+	BUILD=$(abspath $(BUILD))/unit/snapshot bash tests/unit/snapshot/run.sh
 
 coverage:
 	TB_WORK=$(abspath $(BUILD))/coverage TB_JOBS_CASES=6 TB_VERILATOR_FLAGS=--coverage-line \

@@ -672,8 +672,8 @@ Read-back
 The host reads the memory with SNAP_READ frames at 32-bit word addresses
 (0 to 0x7FFFFF). Word ``a`` holds bytes ``4a`` to ``4a+3`` with byte ``4a``
 in bits 31:24, so the host receives the samples in order. The controller
-keeps a stream of words from one address on in the prefetch FIFO, one
-DP16KD of 512 words of 32 bits written on clk_sys125 and read on qspi_sclk.
+keeps a stream of words from one address on in the prefetch FIFO, 1,024
+words of 32 bits in two DP16KD, written on clk_sys125 and read on qspi_sclk.
 The stream runs on through the end of the memory to word 0.
 
 A frame whose address is the stream's next word and finds at least 64 words

@@ -117,18 +117,42 @@ module sdram_ctrl #(
   command_t    command;
   logic [12:0] address;
   logic [1:0]  bank;
-  logic [14:0] request_row;
-  logic        same_row;
+  logic        pending_valid, pending_write, hit, hit_known;
+  logic [20:0] pending_burst;
+  logic [14:0] pending_row;
 
-  assign request_row = {request_burst[20:8], request_burst[7:6]};
-  assign same_row    = row_open && open_row == request_row;
-  assign ready       = phase == PHASE_RUN;
+  assign pending_row   = {pending_burst[20:8], pending_burst[7:6]};
+  assign ready         = phase == PHASE_RUN;
+  assign request_taken = request_valid && !pending_valid && ready;
+
+  // The request waits in a register, and whether it hits the open row is
+  // itself registered. It is judged again after every load, ACTIVATE and
+  // PRECHARGE, which all leave at least one idle cycle before the burst.
+  always_ff @(posedge clk_sys125 or posedge rst_sys125) begin
+    if (rst_sys125) begin
+      pending_valid <= 1'b0;
+      pending_write <= 1'b0;
+      pending_burst <= '0;
+      hit           <= 1'b0;
+      hit_known     <= 1'b0;
+    end else begin
+      if (request_taken) begin
+        pending_valid <= 1'b1;
+        pending_write <= request_write;
+        pending_burst <= request_burst;
+      end else if (command == COMMAND_WRITE || command == COMMAND_READ) begin
+        pending_valid <= 1'b0;
+      end
+      hit       <= row_open && open_row == pending_row;
+      hit_known <= pending_valid && !request_taken
+                && command != COMMAND_ACTIVATE && command != COMMAND_PRECHARGE;
+    end
+  end
 
   always_comb begin
     command        = COMMAND_NOP;
     address        = '0;
     bank           = '0;
-    request_taken  = 1'b0;
     refresh_issued = 1'b0;
     if (command_wait == '0) begin
       unique case (phase)
@@ -149,14 +173,13 @@ module sdram_ctrl #(
               command     = COMMAND_PRECHARGE;
               address[10] = 1'b1;
             end
-          end else if (request_valid) begin
-            if (same_row) begin
-              if (!request_write || write_wait == '0) begin
-                if (request_write) command = COMMAND_WRITE;
+          end else if (pending_valid && hit_known) begin
+            if (hit) begin
+              if (!pending_write || write_wait == '0) begin
+                if (pending_write) command = COMMAND_WRITE;
                 else               command = COMMAND_READ;
-                address       = {4'd0, request_burst[5:0], 3'd0};
-                bank          = request_burst[7:6];
-                request_taken = 1'b1;
+                address = {4'd0, pending_burst[5:0], 3'd0};
+                bank    = pending_burst[7:6];
               end
             end else if (row_open) begin
               if (precharge_wait == '0) begin
@@ -165,8 +188,8 @@ module sdram_ctrl #(
               end
             end else begin
               command = COMMAND_ACTIVATE;
-              address = request_burst[20:8];
-              bank    = request_burst[7:6];
+              address = pending_burst[20:8];
+              bank    = pending_burst[7:6];
             end
           end
         end
@@ -220,7 +243,7 @@ module sdram_ctrl #(
           command_wait   <= AFTER_ACTIVATE;
           precharge_wait <= ACTIVATE_TO_PRECHARGE;
           row_open       <= 1'b1;
-          open_row       <= request_row;
+          open_row       <= pending_row;
         end
         COMMAND_WRITE: begin
           command_wait   <= AFTER_BURST;

@@ -24,7 +24,7 @@ module snap_prefetch (
     output logic        word_valid
 );
 
-  localparam int DEPTH        = 512;
+  localparam int DEPTH        = 1024;      // two DP16KD in 1024 x 18, one clock per port
   localparam int ADDRESS_BITS = $clog2(DEPTH);
   localparam int READY_WORDS  = 64;
   localparam int BURST_WORDS  = 4;         // 32-bit words from one burst of eight
@@ -68,12 +68,12 @@ module snap_prefetch (
 
   // CROSSING REGISTERS
   logic        seek_toggle;                 // qspi_sclk
-  logic [22:0] held_seek_address;           // qspi_sclk, held while the seek is pending
+  (* keep *) logic [22:0] held_seek_address;   // qspi_sclk, held while the seek is pending
   pointer_t    read_gray;                   // qspi_sclk
   logic        acknowledge_toggle;          // qspi_sclk
   logic        visible_toggle;              // clk_sys125
-  pointer_t    held_limit;                  // clk_sys125, held until acknowledged
-  logic        held_epoch, held_valid;      // clk_sys125, held until acknowledged
+  (* keep *) pointer_t held_limit;             // clk_sys125, held until acknowledged
+  (* keep *) logic     held_epoch, held_valid;  // clk_sys125, held until acknowledged
 
   logic        seek_sync, acknowledge_sync, visible_sync;
   pointer_t    read_gray_sync;
@@ -103,12 +103,23 @@ module snap_prefetch (
   logic        high_valid;
   logic [15:0] high_half;
   pointer_t    read_pointer_at_fill, used;
-  logic        burst_landed;
+  logic        burst_landed, room;
 
-  assign read_pointer_at_fill = gray_to_binary(read_gray_sync);
-  assign used                 = write_pointer - read_pointer_at_fill;
-  assign fetch_valid          = fill_enable && fill_state == FILL_STREAM
-                             && 32'(used) + BURST_WORDS * 32'(bursts_in_flight) + BURST_WORDS <= DEPTH;
+  // Room is judged on registered counts and keeps one burst more in hand,
+  // because it is a cycle old when a burst is taken.
+  always_ff @(posedge clk_sys125 or posedge rst_fill) begin
+    if (rst_fill) begin
+      read_pointer_at_fill <= '0;
+      used                 <= '0;
+      room                 <= 1'b0;
+    end else begin
+      read_pointer_at_fill <= gray_to_binary(read_gray_sync);
+      used                 <= write_pointer - read_pointer_at_fill;
+      room                 <= 32'(used) + BURST_WORDS * 32'(bursts_in_flight) + 2 * BURST_WORDS <= DEPTH;
+    end
+  end
+
+  assign fetch_valid = fill_enable && fill_state == FILL_STREAM && room;
   assign fetch_burst          = next_burst;
   assign burst_landed         = read_valid && landed_count == 3'd7;
   assign memory_write         = read_valid && skip_left == '0 && high_valid;

@@ -160,15 +160,19 @@ module snapshot #(
 
   // SAMPLE SIDE, CLK_SMP
   logic        capture_enable;           // clk_sys125
-  logic [20:0] held_length;              // clk_sys125, held while capture_enable is high
+  // Synthesis renames a register after the net it feeds unless the wire is
+  // kept, and the crossing check finds held registers by name.
+  (* keep *) logic [25:0] held_last_sample;   // clk_sys125, held while capture_enable is high
   logic        enable_sync, enable_seen;
   logic        running, phase, overflow;
   logic [1:0]  header_left;
   logic [31:0] first_low;
   logic [25:0] samples_left;
   logic [7:0]  high_byte, sample;
-  logic        start, taking, header_now, pair_now, fifo_write, fifo_full;
+  logic        start, taking, header_now, pair_now, word_ready, fifo_full;
   logic [15:0] header_word;
+  logic [16:0] next_word;
+  logic        fifo_write;
   logic [16:0] fifo_word;
 
   sync_bit enable_stage (.clk(clk_smp), .rst(rst_smp), .d(capture_enable), .q(enable_sync));
@@ -178,9 +182,9 @@ module snapshot #(
   assign taking      = running && enable_sync;
   assign header_now  = start || (taking && !phase && header_left != '0);
   assign pair_now    = taking && phase;
-  assign fifo_write  = header_now || pair_now;
+  assign word_ready  = header_now || pair_now;
   assign header_word = start ? smp_count[47:32] : (header_left == 2'd2 ? first_low[31:16] : first_low[15:0]);
-  assign fifo_word   = header_now ? {1'b1, header_word} : {1'b0, high_byte, sample};
+  assign next_word   = header_now ? {1'b1, header_word} : {1'b0, high_byte, sample};
 
   always_ff @(posedge clk_smp or posedge rst_smp) begin
     if (rst_smp) begin
@@ -200,7 +204,7 @@ module snapshot #(
         overflow     <= 1'b0;
         header_left  <= 2'd2;
         first_low    <= smp_count[31:0];
-        samples_left <= {{1'b0, held_length} + 22'd1, 4'd0} - 26'd1;
+        samples_left <= held_last_sample;
         high_byte    <= sample;
       end else if (!enable_sync) begin
         running  <= 1'b0;
@@ -220,6 +224,22 @@ module snapshot #(
       end
     end
   end
+
+  // The FIFO takes its word from a register, which keeps the push off the
+  // sample-side decision logic. Nothing is written after a refused word.
+  logic word_pending;
+
+  always_ff @(posedge clk_smp or posedge rst_smp) begin
+    if (rst_smp) begin
+      word_pending <= 1'b0;
+      fifo_word    <= '0;
+    end else begin
+      word_pending <= word_ready;
+      fifo_word    <= next_word;
+    end
+  end
+
+  assign fifo_write = word_pending && !overflow;
 
   // WRITE FIFO
   // The level is not needed, because the capture stops on a full FIFO.
@@ -277,6 +297,7 @@ module snapshot #(
   logic [1:0]  halves_ready;
   logic        take, take_sample, take_header, half_filled;
   logic        capture_request, capture_taken, write_take, block_done;
+  logic        write_taken;         // write_take a cycle late, for the staging count only
 
   assign new_command = command_live && command_synced && mirror_count != seen_count;
   assign idle_state  = state == STATE_IDLE || state == STATE_DONE || state == STATE_EARLY;
@@ -311,7 +332,7 @@ module snapshot #(
       seen_count      <= '0;
       capture_trigger <= '0;
       capture_enable  <= 1'b0;
-      held_length     <= '0;
+      held_last_sample <= '0;
       flag_overflow   <= 1'b0;
       flag_smp_reset  <= 1'b0;
       flag_aborted    <= 1'b0;
@@ -343,7 +364,7 @@ module snapshot #(
         state           <= STATE_ARMED;
         arm_waiting     <= 1'b0;
         capture_trigger <= mirror_trigger;
-        held_length     <= mirror_length;
+        held_last_sample <= {{1'b0, mirror_length} + 22'd1, 4'd0} - 26'd1;
         blocks_total    <= {1'b0, mirror_length} + 22'd1;
         flag_overflow   <= 1'b0;
         flag_smp_reset  <= 1'b0;
@@ -409,7 +430,7 @@ module snapshot #(
         if (take_sample)   fill_index  <= fill_index + 4'd1;
         if (write_take)    drain_index <= drain_index + 4'd1;
         if (capture_taken) issue_block <= issue_block + 21'd1;
-        staged       <= staged + 5'(take_sample) - 5'(write_take);
+        staged       <= staged + 5'(take_sample) - 5'(write_taken);
         halves_ready <= halves_ready + 2'(half_filled) - 2'(capture_taken);
       end
       if (block_done) blocks_written <= blocks_written + 22'd1;
@@ -418,6 +439,14 @@ module snapshot #(
 
   always_ff @(posedge clk_sys125) begin
     if (take_sample) staging[fill_index] <= fifo_data[15:0];
+  end
+
+  // The count frees a word one cycle after the SDRAM takes it, which only
+  // holds the FIFO back by a cycle and keeps the command decision off the
+  // count's adder.
+  always_ff @(posedge clk_sys125 or posedge rst_sys125) begin
+    if (rst_sys125) write_taken <= 1'b0;
+    else            write_taken <= write_take && !arm_now;
   end
 
   assign status_source = {state == STATE_ENDING ? STATE_CAPTURING : state, seen_count,
@@ -432,7 +461,13 @@ module snapshot #(
   logic        request_taken, memory_read_valid;
   logic [15:0] memory_read_data;
 
-  assign fill_enable   = sdram_ready && idle_state && !arm_waiting;
+  // Registered, so a READ can still be taken in the cycle after an arm. The
+  // controller's READ-to-WRITE spacing keeps the bus clear.
+  always_ff @(posedge clk_sys125 or posedge rst_sys125) begin
+    if (rst_sys125) fill_enable <= 1'b0;
+    else            fill_enable <= sdram_ready && idle_state && !arm_waiting && !arm_now;
+  end
+
   assign capture_taken = request_taken && capture_request;
   assign fetch_taken   = request_taken && !capture_request;
 

@@ -9,14 +9,16 @@ from pnr_report import read_run
 
 DEVICE = ["--85k", "--package", "CABGA381", "--speed", "8"]
 # unit, frequency in MHz: sample-domain units at 160, clk_sys62 units at 83,
-# the snapshot unit at 167 for clk_sys125 and every clock beside it.
+# the snapshot unit at 167 for clk_sys125. nextpnr takes the unit's figure for
+# every clock, and a unit with clocks of different speeds is judged per clock,
+# each a third above its own.
 # The capture is timed only in the full image, because its DELAYF and IDDRX1F
 # cells need their pins, which an out-of-context run does not have. The
 # snapshot unit leaves its SDRAM I/O cells to the top level for the same reason.
 UNITS = [("channel", 160), ("channel_array", 160), ("loop_engine", 83), ("host_port", 83), ("snapshot", 167)]
 CLOCKS = {"channel": ["clk_smp"], "channel_array": ["clk_smp", "clk_sys62"], "loop_engine": ["clk_sys62"],
           "host_port": ["clk_sys62", "qspi_sclk"],
-          "snapshot": ["clk_smp", "clk_sys125", "clk_sdram_rd", "clk_sys62", "qspi_sclk"]}
+          "snapshot": {"clk_smp": 160, "clk_sys125": 167, "clk_sys62": 83, "qspi_sclk": 67}}
 
 
 def sources():
@@ -37,6 +39,12 @@ def run_unit(build, unit, mhz, seed):
     command = ["nextpnr-ecp5", *DEVICE, "--json", str(netlist), "--out-of-context", "--placer", "static",
                "--seed", str(seed), "--freq", str(mhz), "--report", str(folder / "report.json"),
                "-l", str(folder / "nextpnr.log")]
+    if isinstance(CLOCKS[unit], dict):
+        # An LPF would need every port placed, so the clocks are set from Python.
+        constraints = folder / "clocks.py"
+        constraints.write_text("".join(f'ctx.addClock("{clock}", {target})\n'
+                                       for clock, target in CLOCKS[unit].items()))
+        command += ["--pre-pack", str(constraints)]
     return subprocess.Popen(command, stdout=subprocess.DEVNULL, stderr=subprocess.DEVNULL), folder
 
 
@@ -59,7 +67,8 @@ def main():
             jobs.append((unit, mhz, process, folder))
     for unit, mhz, process, folder in jobs:
         returncode = process.wait()
-        unit_lines, met = read_run(folder, {clock: mhz for clock in CLOCKS[unit]}, returncode)
+        targets = CLOCKS[unit] if isinstance(CLOCKS[unit], dict) else {clock: mhz for clock in CLOCKS[unit]}
+        unit_lines, met = read_run(folder, targets, returncode)
         failures += not met
         lines += [f"{unit}: nextpnr exit {returncode}", *unit_lines]
     text = "\n".join(lines)

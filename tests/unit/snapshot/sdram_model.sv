@@ -25,7 +25,7 @@ module sdram_model #(
   bit [15:0] memory [1 << WORD_BITS];
 
   int  errors = 0;
-  int  refreshes = 0, writes = 0, reads = 0, activates = 0, mode_loads = 0;
+  int  refreshes = 0, writes = 0, reads = 0, activates = 0, mode_loads = 0, masked_words = 0;
   int  max_refresh_gap = 0;
   longint edge_count = 0;
 
@@ -65,7 +65,12 @@ module sdram_model #(
     if (sdram_cke === 1'b1 && cke_edge < 0) cke_edge = edge_count;
 
     // WRITE DATA OF A BURST IN PROGRESS
-    if (write_left > 0) begin
+    // A lone controller reset masks the rest of a burst it cuts.
+    if (write_left > 0 && sdram_dqm === 2'b11) begin
+      masked_words++;
+      write_address = write_address + 1;
+      write_left--;
+    end else if (write_left > 0) begin
       if (sdram_dqm !== 2'b00) fail("DQM not low on a write data edge");
       if (!fpga_drives) fail("FPGA not driving on a write data edge");
       memory[write_address[WORD_BITS-1:0]] = sdram_dq;

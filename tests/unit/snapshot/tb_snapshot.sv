@@ -553,8 +553,9 @@ module tb_snapshot #(
     // READ-BACK ACROSS MANY REFRESHES
     read_back(23'd0, 400, 400);
 
-    $display("SDRAM: %0d writes, %0d reads, %0d activates, %0d refreshes, longest refresh gap %0d edges, %0d rule errors",
-             memory.writes, memory.reads, memory.activates, memory.refreshes, memory.max_refresh_gap, memory.errors);
+    $display("SDRAM: %0d writes, %0d reads, %0d activates, %0d refreshes, longest refresh gap %0d edges, %0d words masked by a reset, %0d rule errors",
+             memory.writes, memory.reads, memory.activates, memory.refreshes, memory.max_refresh_gap,
+             memory.masked_words, memory.errors);
     $display("read-back: %0d words checked, %0d frames waited", words_checked, frames_waited);
     check(memory.errors == 0, "SDRAM rules");
     $display("%0d passed, %0d failed", passed, failed);

@@ -5,7 +5,9 @@ engine for the LFE5U-85F-8BG381. Complex 4-bit samples arrive at 120 MS/s on
 four LVDS DDR lanes on the left edge, fan out to 24 tracking channels, and
 every carrier, code and subcarrier loop closes in a time-shared loop engine.
 A host reads dump and TIC records from a measurement queue over a quad-SPI
-port on the right edge. There is no processor in the FPGA.
+port on the right edge. On a host command, 1PPS or event the engine copies raw
+samples into a 32 MiB SDR SDRAM, and the host reads them back through the same
+port. There is no processor in the FPGA.
 
 Each channel wipes off the carrier on two multipliers, each forming two
 products at once, removes the eight-phase complex subcarrier of each
@@ -36,7 +38,7 @@ aiding, and keeps the lock indicators of the reference thesis's Figure 8-16.
 | tests/model/ | model unit tests, written from the specification |
 | tests/tb/ | top-level Verilator testbench against the model, also run on the synthesized netlist |
 | tests/four_state/ | four-state run of the RTL in Icarus Verilog after reset |
-| tests/unit/ | unit benches of the channel, loop engine and host port |
+| tests/unit/ | unit benches of the channel, loop engine, host port and snapshot unit |
 | tests/checks/ | tests of the project's own checks |
 | tests/cases/ | case definitions written by the project |
 | tests/faults/ | table of planted faults |
@@ -130,8 +132,17 @@ specification or the model:
    of 176 parallel hypotheses exist (model/search.py,
    runs/model-loop-figures.md); the hand-off from a detection to an armed
    start is open (DR-01, DR-11).
-2. SDRAM snapshot controller and its prefetch FIFO (DR-04 for snapshots). The
-   SDRAM outputs are idle and ``sdram_dq`` is released.
+2. SDRAM snapshot controller. It is built (rtl/snapshot.sv, sdram_ctrl.sv,
+   snap_prefetch.sv, sdram_pins.sv) and passes its unit bench
+   (tests/unit/snapshot/run.sh, runs/snapshot-unit.md), but the top-level
+   testbench has no SDRAM model yet, so no top-level case captures or reads
+   back a snapshot, and DR-04's case with refreshes forced into a read runs
+   only in the unit bench. The 1PPS and event triggers are tied low until
+   the time base is joined. The read-capture route from the DQ balls into
+   the fabric is not yet reported from a routed image (External interface
+   timing, SDRAM), and the DELAYF on each DQ ball stays at 0 taps with no
+   register to move it. The unit bench is not in CI (about 8 minutes, most
+   of it the 200 us power-up wait).
 3. Pulse blanker and input statistics: model only (model/capture.py). The
    RTL carries a zero blank flag with the bypassed latency.
 4. Time base, 1PPS with the 25-tick vernier, event capture (DR-02); the 1PPS
@@ -201,7 +212,9 @@ Missed targets and weaknesses:
     loop engine cannot send such a sequence, but the specification allows
     it; dropping the rule would save the flip-flops.
 19. Full-length rate runs in Verilator (snapshot rate, measurement rate at 1
-    ms) are not made; the snapshot controller is not built.
+    ms) are not made, and there is no make target for them. The unit bench
+    measures the write rate over a 4,800-sample capture only (120.1 MB/s
+    sustained, write FIFO peak 6 words of the 34 derived).
 20. The netlist smoke test runs two cases only (latency at five clock phases
     and doppler_ramp); cases that need the CONTROL reset counters, which
     synthesis merges away, cannot run on the netlist.
