@@ -155,7 +155,7 @@ module sdram_ctrl #(
     bank           = '0;
     refresh_issued = 1'b0;
     if (command_wait == '0) begin
-      unique case (phase)
+      case (phase)
         PHASE_POWER_WAIT: begin
           if (powered) begin
             command     = COMMAND_PRECHARGE;
@@ -219,7 +219,7 @@ module sdram_ctrl #(
       if (write_wait != '0)     write_wait     <= write_wait - 4'd1;
       if (burst_left != '0)     burst_left     <= burst_left - 3'd1;
 
-      unique case (command)
+      case (command)
         COMMAND_PRECHARGE: begin
           command_wait <= AFTER_PRECHARGE;
           row_open     <= 1'b0;

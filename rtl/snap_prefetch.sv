@@ -156,10 +156,7 @@ module snap_prefetch (
       end
       if (memory_write) write_pointer <= write_pointer + 1'b1;
 
-      // A capture takes the SDRAM, and its samples replace what the stream holds.
-      if (!fill_enable) stream_valid <= 1'b0;
-
-      unique case (fill_state)
+      case (fill_state)
         FILL_IDLE, FILL_STREAM: begin
           if (fill_enable && seek_sync != seek_seen) begin
             fill_state   <= FILL_FLUSH;
@@ -185,6 +182,10 @@ module snap_prefetch (
         end
         default: fill_state <= FILL_IDLE;
       endcase
+
+      // A capture takes the SDRAM, and its samples replace what the stream
+      // holds, even where a seek has just finished.
+      if (!fill_enable) stream_valid <= 1'b0;
     end
   end
 

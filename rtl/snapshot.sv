@@ -125,7 +125,7 @@ module snapshot #(
       bus_ack   <= bus_sel && controller_up;
       bus_rdata <= '0;
       if (bus_sel && !bus_we) begin
-        unique case (bus_offset)
+        case (bus_offset)
           7'h01:   bus_rdata <= {30'd0, trigger_source};
           7'h02:   bus_rdata <= {11'd0, length_field};
           7'h03:   bus_rdata <= {20'd0, status_flags, 2'd0, status_count, 1'b0, status_state};
@@ -308,7 +308,7 @@ module snapshot #(
   assign collecting  = state == STATE_STARTING || state == STATE_CAPTURING || state == STATE_ENDING;
 
   always_comb begin
-    unique case (capture_trigger)
+    case (capture_trigger)
       2'd0:    trigger_hit = 1'b1;
       2'd1:    trigger_hit = pps_tick;
       2'd2:    trigger_hit = event_tick[0];
@@ -375,7 +375,7 @@ module snapshot #(
       end
 
       // CAPTURE SEQUENCE
-      unique case (state)
+      case (state)
         STATE_ARMED: begin
           if (abort_now) begin
             state        <= STATE_EARLY;
@@ -413,7 +413,7 @@ module snapshot #(
       // WORDS FROM THE FIFO
       if (take_header) begin
         header_count <= header_count + 2'd1;
-        unique case (header_count)
+        case (header_count)
           2'd0:    first_count[47:32] <= fifo_data[15:0];
           2'd1:    first_count[31:16] <= fifo_data[15:0];
           default: first_count[15:0]  <= fifo_data[15:0];

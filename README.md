@@ -67,6 +67,7 @@ Full-size runs, outside CI:
     make ooc            # each unit alone, a third above its clock
     make netlist-smoke  # testbench cases on the synthesized netlist (35 to 45 minutes)
     make coverage       # line coverage of the testbench, CI and long cases
+    make unit-snapshot  # snapshot unit bench with its SDRAM model (about 8 minutes)
 
 Results go to `build/`, which is never committed. A stage reruns when the
 content of its inputs changes.
@@ -105,6 +106,12 @@ runs/full-image-pnr.md; other rows name their run record and commit.
   below the period of the faster clock it touches, and the bitstream packs.
 - The loop engine handles a dump in at most 823 clk_sys62 cycles against the
   1,302 allowed (tests/unit/loop).
+- The snapshot unit, alone out of context, meets its targets a third above
+  each clock (clk_sys125 174.9 MHz against 167) in 911 LUT4, 152 CCU2C and
+  3 DP16KD (runs/ooc-units.md, commit aa89dfd). Its unit bench captures and
+  reads back bit for bit through refreshes, flags a FIFO overflow and ends
+  each lone domain reset as the interface specification states, with an
+  SDRAM model that checks every timing rule (runs/snapshot-unit.md).
 - Every crossing in the synthesized netlist ends in a synchronizer or a
   register held by a handshake; there is no path between clk_sys125 and
   clk_sys62 (scripts/check_crossings.py, in CI).
@@ -221,4 +228,13 @@ Missed targets and weaknesses:
 21. The unit benches of tests/unit (channel array 7 minutes, loop engine,
     host port) are not in CI or in a make target; the channel benches pass on
     commit 4356fa1 (8 of 8), the others were last run before this landing's
-    changes.
+    changes. The host-port bench was not rerun after SNAP_READ was added to
+    the quad-SPI target.
+22. The SDRAM read word crosses from clk_sdram_rd to clk_sys125 one fixed
+    phase step later (6 ns). The crossing check accepts it by name and clock
+    pair only; its routed delay, and the route from each DQ ball into its
+    capture flip-flop, are assumed in the external interface timing until a
+    routed image reports them.
+23. Two SNAP_CMD writes within about 0.3 us can reach the controller as one,
+    because the command crosses as a held word; the host must read the
+    command count in SNAP_STATUS before its next command.

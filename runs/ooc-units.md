@@ -7,6 +7,55 @@ routed with `nextpnr-ecp5 --85k --package CABGA381 --speed 8
 host port's SCLK side, whose own target would be 67 MHz). The command is
 `make ooc` (`scripts/ooc.py`).
 
+## Snapshot unit, commit aa89dfd
+
+The snapshot unit (`snapshot`, with its SDRAM controller and the read-back
+stream) was run alone with the same command, seed 1. Its SDRAM I/O cells sit
+in `sdram_pins` at the top level, so the run holds only fabric and block RAM.
+nextpnr-ecp5 needs every port placed before it takes an LPF, so `ooc.py` sets
+this unit's clocks from a pre-pack Python script, each a third above its own
+clock: clk_sys125 at 167 MHz, clk_smp at 160, clk_sys62 at 83 and qspi_sclk
+at 67.
+
+| Clock | Fmax MHz | Target MHz |
+|---|---|---|
+| clk_sys125 | 174.9 | 167 |
+| clk_smp | 179.1 | 160 |
+| qspi_sclk | 184.4 | 67 |
+| clk_sys62 | 335.0 | 83 |
+
+It takes 911 LUT4, 152 CCU2C, 4 TRELLIS_DPR16X4, 1,112 flip-flops and 3
+DP16KD, against the plan's 1,800 LUTs and 4 EBR. nextpnr reports no hold
+violation. clk_sdram_rd drives only the 16 capture flip-flops, so it has no
+path of its own in the report. The routed transfer from a capture flip-flop
+to its clk_sys125 register is 1.32 ns here; the figure that counts comes
+from the full image.
+
+The first run of the unit, on commit 17a682e, reached 79.5 MHz on clk_sys125
+and 113.2 MHz on clk_smp:
+
+```
+clk-to-q  0.40 prefetch.g_read_sync[6].stage.meta
+          ...  Gray to binary, used words, room compare      (4.3 ns)
+          ...  row compare and command decision in sdram_ctrl
+total    12.58 ns   clk_sys125
+total     8.84 ns   clk_smp, sample-side decision into the FIFO push and full flag
+```
+
+Four changes, each run again, took it to the figures above:
+
+| Change | clk_sys125 MHz | clk_smp MHz |
+|---|---|---|
+| none (17a682e) | 79.5 | 113.2 |
+| registered prefetch room, registered FIFO push on clk_smp | 101.6 | 169.0 |
+| request register and registered row hit in sdram_ctrl | 150.6 | 170.5 |
+| staging count freed a cycle after the SDRAM takes a word | 162.7 | 178.9 |
+| registered prefetch enable (aa89dfd) | 174.9 | 179.1 |
+
+The worst clk_sys125 path now runs from the status word's source register
+through the capture request and the request register's load into the
+prefetch write pointer, 5.72 ns with 4.24 ns of routing.
+
 ## Commit 4356fa1
 
 Seed 1, run with eight full-image place-and-route runs beside it:
