@@ -67,7 +67,7 @@ pnr: $(BUILD)/synth/chorus_top.json
 ooc:
 	$(PYTHON) scripts/ooc.py --build $(BUILD)/ooc
 
-# Snapshot unit bench with its SDRAM model (about 8 minutes)
+# Snapshot unit bench with its SDRAM model (about 9 minutes)
 unit-snapshot:
 	BUILD=$(abspath $(BUILD))/unit/snapshot bash tests/unit/snapshot/run.sh
 

@@ -67,7 +67,7 @@ Full-size runs, outside CI:
     make ooc            # each unit alone, a third above its clock
     make netlist-smoke  # testbench cases on the synthesized netlist (35 to 45 minutes)
     make coverage       # line coverage of the testbench, CI and long cases
-    make unit-snapshot  # snapshot unit bench with its SDRAM model (about 8 minutes)
+    make unit-snapshot  # snapshot unit bench with its SDRAM model (about 9 minutes)
 
 Results go to `build/`, which is never committed. A stage reruns when the
 content of its inputs changes.
@@ -77,8 +77,13 @@ content of its inputs changes.
 Test figures come from `make test` on commit 3da3eb1 (18 testbench cases,
 four-state run and planted faults passed) and from a clean run of `.ci/run`
 on that commit with an empty HOME (17 minutes on the 15-core machine). The
-RTL has not changed since commit aa297cf, whose place and route is run 5 in
-runs/full-image-pnr.md; other rows name their run record and commit.
+place and route of run 5 in runs/full-image-pnr.md is of commit aa297cf,
+before the snapshot unit joined; other rows name their run record and
+commit. With the snapshot unit, `make test` passes on commit 731d172 (checks,
+lint, 218 model tests, synthesis, crossings, pack, 18 testbench cases,
+four-state run, 3 planted faults), and the packed image takes 61,752 of the
+83,640 LUT cells (73%) and 64,699 flip-flops (77%). It has not been placed
+and routed.
 
 ### Met
 
@@ -113,8 +118,11 @@ runs/full-image-pnr.md; other rows name their run record and commit.
   each lone domain reset as the interface specification states, with an
   SDRAM model that checks every timing rule (runs/snapshot-unit.md).
 - Every crossing in the synthesized netlist ends in a synchronizer or a
-  register held by a handshake; there is no path between clk_sys125 and
-  clk_sys62 (scripts/check_crossings.py, in CI).
+  register held by a handshake, except the SDRAM read word, which the check
+  accepts only on its fixed-phase clock pair, clk_sdram_rd to clk_sys125
+  (scripts/check_crossings.py, in CI, commit 731d172). Between clk_sys125
+  and clk_sys62 only the snapshot unit's command and status words cross,
+  as held words with toggle handshakes.
 - Three planted faults, one in the pin constraints, are each caught by a
   check (tests/faults/faults.csv).
 - Loop figures from the model at 45 dB-Hz: 52 of 56 starts reach true carrier
@@ -131,9 +139,10 @@ the known issues below.
 
 ## Known issues
 
-Units not built yet. Their pins are held at safe idle levels (interface
-specification, Units not yet built) and their rules are fixed in the design
-specification or the model:
+Units not built yet, and the snapshot unit, which is built but not yet
+checked at the top level. The pins of the units not built are held at safe
+idle levels (interface specification, Units not yet built) and their rules
+are fixed in the design specification or the model:
 
 1. Parallel code-phase search bank. The reference model and the derivation
    of 176 parallel hypotheses exist (model/search.py,
@@ -148,8 +157,8 @@ specification or the model:
    the time base is joined. The read-capture route from the DQ balls into
    the fabric is not yet reported from a routed image (External interface
    timing, SDRAM), and the DELAYF on each DQ ball stays at 0 taps with no
-   register to move it. The unit bench is not in CI (about 8 minutes, most
-   of it the 200 us power-up wait).
+   register to move it. The unit bench is not in CI (about 9 minutes on
+   the shared machine).
 3. Pulse blanker and input statistics: model only (model/capture.py). The
    RTL carries a zero blank flag with the bypassed latency.
 4. Time base, 1PPS with the 25-tick vernier, event capture (DR-02); the 1PPS
@@ -238,3 +247,7 @@ Missed targets and weaknesses:
 23. Two SNAP_CMD writes within about 0.3 us can reach the controller as one,
     because the command crosses as a held word; the host must read the
     command count in SNAP_STATUS before its next command.
+24. `make` decides whether to synthesize again from file times, so an RTL
+    file saved while a synthesis is running leaves a netlist that is newer
+    than the edit but was read before it, and the next `make synth` skips
+    it. Touching any RTL file after the synthesis ends forces the run.

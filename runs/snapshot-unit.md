@@ -12,17 +12,21 @@ tRFC, tWR, tMRD, one open row, burst spacing and columns, DQM on read and
 write bursts, the FPGA's drive on write words, READ-to-WRITE spacing, bus
 contention and the refresh interval.
 
-## Commit aa89dfd
+## Commit 731d172
 
-Full power-up wait (25,000 cycles), 8.7 ms simulated:
+Full power-up wait (25,000 cycles), 0.75 ms simulated, about 9 minutes:
 
 ```
-capture: 300 bursts in 39864.0 ns, 120.0 MB/s sustained; write FIFO peak 6 words
-SDRAM: 1163 writes, 2337 reads, 125 activates, 94 refreshes, longest refresh gap 981 edges,
-       3 words masked by a reset, 0 rule errors
+capture: 300 bursts in 39872.0 ns, 120.0 MB/s sustained; write FIFO peak 6 words
+SDRAM: 1175 writes, 2337 reads, 123 activates, 94 refreshes, longest refresh gap 966 edges,
+       0 words masked by a reset, 0 rule errors
 read-back: 1079 words checked, 9 frames waited
 2317 passed, 0 failed
 ```
+
+With the power-up wait cut to 2,500 cycles (`iverilog -Ptb_snapshot.POWER_UP=2500`)
+the same commit passes 2,206 checks; there the clk_sys125 reset lands inside
+a write burst and the model counts 3 words masked by it.
 
 The sequence and what each step requires:
 
@@ -43,8 +47,8 @@ The sequence and what each step requires:
 The write rate is the sample rate, 120 MB/s, because the controller keeps up:
 the write FIFO never held more than 6 words against the 34 derived in the
 design specification. The longest gap between two REFRESH commands after the
-initialization was 981 edges, inside the 984 of rule 8 and the 1,030 across a
-lone reset.
+initialization was 966 edges (981 in the shortened run), inside the 984 of
+rule 8 and the 1,030 across a lone reset.
 
 ## Checks seen to fail
 
