@@ -277,9 +277,33 @@ module snapshot #(
 
   assign {command_live, mirror_count, mirror_code, mirror_trigger, mirror_length} = command_mirror;
 
-  logic [2:0]  state;
-  logic        command_synced, arm_waiting;
+  // A new command is found in one cycle and acted on in the next, from a
+  // copy of its word. The cycle between two strobes keeps one command from
+  // being taken twice while its count is copied.
+  logic        new_command;
+  logic [1:0]  taken_count, taken_code, taken_trigger;
+  logic [20:0] taken_length;
+  logic        command_synced;
   logic [1:0]  seen_count;
+
+  always_ff @(posedge clk_sys125 or posedge rst_sys125) begin
+    if (rst_sys125) begin
+      new_command   <= 1'b0;
+      taken_count   <= '0;
+      taken_code    <= '0;
+      taken_trigger <= '0;
+      taken_length  <= '0;
+    end else begin
+      new_command   <= command_live && command_synced && mirror_count != seen_count && !new_command;
+      taken_count   <= mirror_count;
+      taken_code    <= mirror_code;
+      taken_trigger <= mirror_trigger;
+      taken_length  <= mirror_length;
+    end
+  end
+
+  logic [2:0]  state;
+  logic        arm_waiting;
   logic [1:0]  capture_trigger;
   logic        flag_overflow, flag_smp_reset, flag_aborted, flag_reset;
   logic [47:0] first_count;
@@ -287,7 +311,7 @@ module snapshot #(
   logic [21:0] blocks_written, blocks_total;
   logic [20:0] issue_block;
   logic [4:0]  quiet_count;
-  logic        new_command, arm_now, abort_now, trigger_hit, collecting, idle_state;
+  logic        arm_now, abort_now, trigger_hit, collecting, idle_state;
   logic        sdram_ready;
 
   // STAGING
@@ -298,12 +322,12 @@ module snapshot #(
   logic        take, take_sample, take_header, half_filled;
   logic        capture_request, capture_taken, write_take, block_done;
   logic        write_taken;         // write_take a cycle late, for the staging count only
+  logic        block_counted;       // block_done a cycle late
 
-  assign new_command = command_live && command_synced && mirror_count != seen_count;
   assign idle_state  = state == STATE_IDLE || state == STATE_DONE || state == STATE_EARLY;
-  assign arm_now     = (new_command && mirror_code == COMMAND_ARM && idle_state)
+  assign arm_now     = (new_command && taken_code == COMMAND_ARM && idle_state)
                     || (arm_waiting && state == STATE_INIT && sdram_ready);
-  assign abort_now   = new_command && mirror_code == COMMAND_ABORT
+  assign abort_now   = new_command && taken_code == COMMAND_ABORT
                     && (state == STATE_ARMED || state == STATE_STARTING || state == STATE_CAPTURING);
   assign collecting  = state == STATE_STARTING || state == STATE_CAPTURING || state == STATE_ENDING;
 
@@ -321,7 +345,6 @@ module snapshot #(
   assign take_header = take && fifo_data[16];
   assign take_sample = take && !fifo_data[16];
   assign half_filled = take_sample && fill_index[2:0] == 3'd7;
-  assign capture_request = collecting && halves_ready != '0;
   assign block_done  = write_take && drain_index[2:0] == 3'd7;
 
   always_ff @(posedge clk_sys125 or posedge rst_sys125) begin
@@ -353,19 +376,22 @@ module snapshot #(
       // count, so a command taken before the reset is not run twice.
       if (command_live) begin
         command_synced <= 1'b1;
-        if (!command_synced || new_command) seen_count <= mirror_count;
+        if (!command_synced) seen_count <= mirror_count;
       end
-      if (new_command) flag_reset <= 1'b0;
-      if (new_command && state == STATE_INIT) arm_waiting <= mirror_code == COMMAND_ARM;
+      if (new_command) begin
+        seen_count <= taken_count;
+        flag_reset <= 1'b0;
+      end
+      if (new_command && state == STATE_INIT) arm_waiting <= taken_code == COMMAND_ARM;
 
       if (state == STATE_INIT && sdram_ready && !arm_now) state <= STATE_IDLE;
 
       if (arm_now) begin
         state           <= STATE_ARMED;
         arm_waiting     <= 1'b0;
-        capture_trigger <= mirror_trigger;
-        held_last_sample <= {{1'b0, mirror_length} + 22'd1, 4'd0} - 26'd1;
-        blocks_total    <= {1'b0, mirror_length} + 22'd1;
+        capture_trigger <= taken_trigger;
+        held_last_sample <= {{1'b0, taken_length} + 22'd1, 4'd0} - 26'd1;
+        blocks_total    <= {1'b0, taken_length} + 22'd1;
         flag_overflow   <= 1'b0;
         flag_smp_reset  <= 1'b0;
         flag_aborted    <= 1'b0;
@@ -433,7 +459,7 @@ module snapshot #(
         staged       <= staged + 5'(take_sample) - 5'(write_taken);
         halves_ready <= halves_ready + 2'(half_filled) - 2'(capture_taken);
       end
-      if (block_done) blocks_written <= blocks_written + 22'd1;
+      if (block_counted) blocks_written <= blocks_written + 22'd1;
     end
   end
 
@@ -441,12 +467,25 @@ module snapshot #(
     if (take_sample) staging[fill_index] <= fifo_data[15:0];
   end
 
-  // The count frees a word one cycle after the SDRAM takes it, which only
-  // holds the FIFO back by a cycle and keeps the command decision off the
-  // count's adder.
+  // The request is a cycle late. It cannot be taken twice for one half,
+  // because the controller's request register is full until the burst
+  // issues, which is after the half count has dropped.
   always_ff @(posedge clk_sys125 or posedge rst_sys125) begin
-    if (rst_sys125) write_taken <= 1'b0;
-    else            write_taken <= write_take && !arm_now;
+    if (rst_sys125) capture_request <= 1'b0;
+    else            capture_request <= collecting && halves_ready != '0 && !arm_now;
+  end
+
+  // The staging count frees a word one cycle after the SDRAM takes it, and a
+  // block is counted one cycle after its last word. Both only delay, and
+  // keep the command decision off the counters' adders.
+  always_ff @(posedge clk_sys125 or posedge rst_sys125) begin
+    if (rst_sys125) begin
+      write_taken   <= 1'b0;
+      block_counted <= 1'b0;
+    end else begin
+      write_taken   <= write_take && !arm_now;
+      block_counted <= block_done;
+    end
   end
 
   assign status_source = {state == STATE_ENDING ? STATE_CAPTURING : state, seen_count,

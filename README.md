@@ -237,8 +237,11 @@ Missed targets and weaknesses:
 21. The unit benches of tests/unit (channel array 7 minutes, loop engine,
     host port) are not in CI or in a make target; the channel benches pass on
     commit 4356fa1 (8 of 8), the others were last run before this landing's
-    changes. The host-port bench was not rerun after SNAP_READ was added to
-    the quad-SPI target.
+    changes. The host-port bench, rerun on commit 8e28743 after SNAP_READ
+    joined the quad-SPI target, passes 4,982 and 4,962 checks on seeds 1
+    and 2 and fails one on each, "no bus_req for global addresses". It
+    fails the same way on commit 781dd68, before the snapshot work, because
+    the bench predates the port answering 0x0000-0x00FF itself.
 22. The SDRAM read word crosses from clk_sdram_rd to clk_sys125 one fixed
     phase step later (6 ns). The crossing check accepts it by name and clock
     pair only; its routed delay, and the route from each DQ ball into its
