@@ -79,10 +79,10 @@ four-state run and planted faults passed) and from a clean run of `.ci/run`
 on that commit with an empty HOME (17 minutes on the 15-core machine). The
 place and route of run 5 in runs/full-image-pnr.md is of commit aa297cf,
 before the snapshot unit joined; other rows name their run record and
-commit. With the snapshot unit, `make test` passes on commit 731d172 (checks,
+commit. With the snapshot unit, `make test` passes on commit a3c854c (checks,
 lint, 218 model tests, synthesis, crossings, pack, 18 testbench cases,
-four-state run, 3 planted faults), and the packed image takes 61,752 of the
-83,640 LUT cells (73%) and 64,699 flip-flops (77%). It has not been placed
+four-state run, 3 planted faults), and the packed image takes 61,715 of the
+83,640 LUT cells (73%) and 64,729 flip-flops (77%). It has not been placed
 and routed.
 
 ### Met
@@ -112,15 +112,15 @@ and routed.
 - The loop engine handles a dump in at most 823 clk_sys62 cycles against the
   1,302 allowed (tests/unit/loop).
 - The snapshot unit, alone out of context, meets its targets a third above
-  each clock (clk_sys125 174.9 MHz against 167) in 911 LUT4, 152 CCU2C and
-  3 DP16KD (runs/ooc-units.md, commit aa89dfd). Its unit bench captures and
+  each clock (clk_sys125 174.5 MHz against 167, seed 1 only) in 911 LUT4,
+  152 CCU2C and 3 DP16KD (runs/ooc-units.md, commit a3c854c). Its unit bench captures and
   reads back bit for bit through refreshes, flags a FIFO overflow and ends
   each lone domain reset as the interface specification states, with an
   SDRAM model that checks every timing rule (runs/snapshot-unit.md).
 - Every crossing in the synthesized netlist ends in a synchronizer or a
   register held by a handshake, except the SDRAM read word, which the check
   accepts only on its fixed-phase clock pair, clk_sdram_rd to clk_sys125
-  (scripts/check_crossings.py, in CI, commit 731d172). Between clk_sys125
+  (scripts/check_crossings.py, in CI, commit a3c854c). Between clk_sys125
   and clk_sys62 only the snapshot unit's command and status words cross,
   as held words with toggle handshakes.
 - Three planted faults, one in the pin constraints, are each caught by a

@@ -7,7 +7,7 @@ routed with `nextpnr-ecp5 --85k --package CABGA381 --speed 8
 host port's SCLK side, whose own target would be 67 MHz). The command is
 `make ooc` (`scripts/ooc.py`).
 
-## Snapshot unit, commit aa89dfd
+## Snapshot unit, commit a3c854c
 
 The snapshot unit (`snapshot`, with its SDRAM controller and the read-back
 stream) was run alone with the same command, seed 1. Its SDRAM I/O cells sit
@@ -19,17 +19,17 @@ at 67.
 
 | Clock | Fmax MHz | Target MHz |
 |---|---|---|
-| clk_sys125 | 174.9 | 167 |
+| clk_sys125 | 174.5 | 167 |
 | clk_smp | 179.1 | 160 |
-| qspi_sclk | 184.4 | 67 |
-| clk_sys62 | 335.0 | 83 |
+| qspi_sclk | 188.4 | 67 |
+| clk_sys62 | 339.6 | 83 |
 
-It takes 911 LUT4, 152 CCU2C, 4 TRELLIS_DPR16X4, 1,112 flip-flops and 3
+It takes 911 LUT4, 152 CCU2C, 4 TRELLIS_DPR16X4, 1,142 flip-flops and 3
 DP16KD, against the plan's 1,800 LUTs and 4 EBR. nextpnr reports no hold
 violation. clk_sdram_rd drives only the 16 capture flip-flops, so it has no
 path of its own in the report. The routed transfer from a capture flip-flop
-to its clk_sys125 register is 1.32 ns here; the figure that counts comes
-from the full image.
+to its clk_sys125 register is 1.37 ns in the one path nextpnr reports; the
+figure that counts comes from the full image.
 
 The first run of the unit, on commit 17a682e, reached 79.5 MHz on clk_sys125
 and 113.2 MHz on clk_smp:
@@ -42,7 +42,7 @@ total    12.58 ns   clk_sys125
 total     8.84 ns   clk_smp, sample-side decision into the FIFO push and full flag
 ```
 
-Four changes, each run again, took it to the figures above:
+The changes below, each run again, took it to the figures above:
 
 | Change | clk_sys125 MHz | clk_smp MHz |
 |---|---|---|
@@ -51,10 +51,15 @@ Four changes, each run again, took it to the figures above:
 | request register and registered row hit in sdram_ctrl | 150.6 | 170.5 |
 | staging count freed a cycle after the SDRAM takes a word | 162.7 | 178.9 |
 | registered prefetch enable (aa89dfd) | 174.9 | 179.1 |
+| stream invalidated after a finished seek, plain case statements (731d172) | 161.8 | 187.0 |
+| registered capture request | 165.1 | 179.3 |
+| registered command strobe | 164.9 | 190.3 |
+| block count a cycle after its last word (a3c854c) | 174.5 | 179.1 |
 
-The worst clk_sys125 path now runs from the status word's source register
-through the capture request and the request register's load into the
-prefetch write pointer, 5.72 ns with 4.24 ns of routing.
+The small change of 731d172 lost 13 MHz on seed 1, so every one of these
+paths sits within about 0.5 ns of 6 ns, with routing two thirds of each. The
+worst clk_sys125 path of a3c854c runs from a status register through the
+staging counters' adders, 5.73 ns. Only seed 1 was run.
 
 ## Commit 4356fa1
 

@@ -12,21 +12,21 @@ tRFC, tWR, tMRD, one open row, burst spacing and columns, DQM on read and
 write bursts, the FPGA's drive on write words, READ-to-WRITE spacing, bus
 contention and the refresh interval.
 
-## Commit 731d172
+## Commit a3c854c
 
 Full power-up wait (25,000 cycles), 0.75 ms simulated, about 9 minutes:
 
 ```
 capture: 300 bursts in 39872.0 ns, 120.0 MB/s sustained; write FIFO peak 6 words
-SDRAM: 1175 writes, 2337 reads, 123 activates, 94 refreshes, longest refresh gap 966 edges,
-       0 words masked by a reset, 0 rule errors
+SDRAM: 1175 writes, 2337 reads, 123 activates, 94 refreshes, longest refresh gap 967 edges,
+       2 words masked by a reset, 0 rule errors
 read-back: 1079 words checked, 9 frames waited
 2317 passed, 0 failed
 ```
 
 With the power-up wait cut to 2,500 cycles (`iverilog -Ptb_snapshot.POWER_UP=2500`)
-the same commit passes 2,206 checks; there the clk_sys125 reset lands inside
-a write burst and the model counts 3 words masked by it.
+the same commit passes 2,206 checks, with the longest refresh gap 979 edges
+and 5 words masked by the clk_sys125 reset that cuts a write burst.
 
 The sequence and what each step requires:
 
@@ -47,7 +47,7 @@ The sequence and what each step requires:
 The write rate is the sample rate, 120 MB/s, because the controller keeps up:
 the write FIFO never held more than 6 words against the 34 derived in the
 design specification. The longest gap between two REFRESH commands after the
-initialization was 966 edges (981 in the shortened run), inside the 984 of
+initialization was 967 edges (979 in the shortened run), inside the 984 of
 rule 8 and the 1,030 across a lone reset.
 
 ## Checks seen to fail
