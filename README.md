@@ -113,10 +113,11 @@ and routed.
   1,302 allowed (tests/unit/loop).
 - The snapshot unit, alone out of context, meets its targets a third above
   each clock (clk_sys125 174.5 MHz against 167, seed 1 only) in 911 LUT4,
-  152 CCU2C and 3 DP16KD (runs/ooc-units.md, commit a3c854c). Its unit bench captures and
-  reads back bit for bit through refreshes, flags a FIFO overflow and ends
-  each lone domain reset as the interface specification states, with an
-  SDRAM model that checks every timing rule (runs/snapshot-unit.md).
+  152 CCU2C and 3 DP16KD (runs/ooc-units.md, commit a3c854c). Its unit
+  bench captures and reads back bit for bit through refreshes, flags a FIFO
+  overflow and ends each lone domain reset as the interface specification
+  states, with an SDRAM model that checks the controller rules of the
+  specification (runs/snapshot-unit.md).
 - Every crossing in the synthesized netlist ends in a synchronizer or a
   register held by a handshake, except the SDRAM read word, which the check
   accepts only on its fixed-phase clock pair, clk_sdram_rd to clk_sys125
