@@ -7,7 +7,6 @@ routed with `nextpnr-ecp5 --85k --package CABGA381 --speed 8
 host port's SCLK side, whose own target would be 67 MHz). The command is
 `make ooc` (`scripts/ooc.py`).
 
-<<<<<<< HEAD
 ## Blanker and input statistics, commit 3e00b12
 
 The capture cannot be placed without its pins, so the blanker and the
@@ -42,7 +41,7 @@ threshold select, level compare and hit                   5.89 ns against 6.25 n
 The clk_sys62 side is limited by the block RAM's unregistered output into
 the read multiplexer (5.38 ns). Hold is reported clean with the global
 clock skew taken as zero. The run was not repeated on other seeds.
-=======
+
 ## Snapshot unit, commit a3c854c
 
 The snapshot unit (`snapshot`, with its SDRAM controller and the read-back
@@ -96,7 +95,6 @@ The small change of 731d172 lost 13 MHz on seed 1, so every one of these
 paths sits within about 0.5 ns of 6 ns, with routing two thirds of each. The
 worst clk_sys125 path of a3c854c runs from a status register through the
 staging counters' adders, 5.73 ns. Only seed 1 was run.
->>>>>>> wip/snapshot
 
 ## Commit 4356fa1
 
