@@ -7,6 +7,37 @@ routed with `nextpnr-ecp5 --85k --package CABGA381 --speed 8
 host port's SCLK side, whose own target would be 67 MHz). The command is
 `make ooc` (`scripts/ooc.py`).
 
+## Channel breakdown before the cuts, commit 781dd68
+
+`scripts/cell_breakdown.py` reads the JSON of the channel's out-of-context
+synthesis and groups its cells. A flip-flop belongs to the register it
+holds, and a LUT4 or CCU2C to the nearest register that it feeds. We summed
+the groups into blocks by hand:
+
+| Block | FF | LUT4 | CCU2C |
+|---|---|---|---|
+| accumulators | 464 | 196 | 240 |
+| dump latch | 448 | 429 | 0 |
+| read-out and dump header | 105 | 197 | 0 |
+| TIC latch | 193 | 5 | 0 |
+| update staging | 128 | 7 | 0 |
+| update slot | 145 | 4 | 12 |
+| start registers | 238 | 12 | 0 |
+| oscillator phases and words | 224 | 258 | 48 |
+| cycle counters | 68 | 5 | 50 |
+| code chip | 32 | 31 | 7 |
+| commands and control | 116 | 117 | 4 |
+| wipe-off, subcarrier, code delay | 237 | 61 | 45 |
+| total | 2,398 | 1,322 | 406 |
+
+The accumulators spend 176 LUT4 on the operand sign in front of their
+carry cells, 11 per accumulator. The oscillator words cost a LUT per bit
+each for the choice between start, update and the word in force, and the
+carrier's cycle count has a second 33-bit carry chain (17 CCU2C) that finds
+the wrap without the update's phase step. Latches and waiting messages
+(dump latch, TIC latch, staging, slot, start registers) hold 1,152 of the
+2,398 flip-flops. The same synthesis placed and routed at 199.4 MHz.
+
 ## Commit 4356fa1
 
 Seed 1, run with eight full-image place-and-route runs beside it:
