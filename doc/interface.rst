@@ -252,6 +252,12 @@ the channel is never applied late: the channel stays as it was and its
 overrun count rises. A second command written before the first has taken
 effect replaces it.
 
+A start sent to a running channel restarts it. The channel stops when the
+start reaches it, a few microseconds after the CMD write, and starts again
+at the armed count. The host should ignore the channel's records between the
+CMD write and the armed count, because they depend on when the message
+arrives.
+
 Code memories
 ~~~~~~~~~~~~~
 
@@ -281,8 +287,9 @@ Bits    Field
 ======= ===========================================================
 
 Flags: [0] code lock, [1] subcarrier lock, [2] carrier lock, [3] lower pilot
-secondary sync, [4] upper pilot secondary sync, [5] an update missed its dump
-since the previous record of this channel, [6] samples marked invalid in this
+secondary sync, [4] upper pilot secondary sync, [5] an overrun since the
+previous record of this channel (a late update, or a message dropped as the
+design specification's Start, stop and updates describes), [6] samples marked invalid in this
 interval, [7] zero.
 
 Dump record, type 1, 11 words:
@@ -355,8 +362,17 @@ Case                                         Outcome
 Host writes a channel register while the     The loop engine reads gains and thresholds at
 loop engine processes that channel's dump    the start of each dump, so the dump uses the
                                              old or new value as a whole, never a mix
-Host writes CMD twice before the first       The second replaces the first
-takes effect
+Host writes CMD twice before the first       The second replaces the first. The first is
+takes effect                                 disarmed when the second reaches the channel
+                                             and never fires with any of its words
+Host writes CMD start to a running channel   The channel stops when the start reaches it and
+                                             starts at the armed count; records between the
+                                             CMD write and that count are not defined
+Update for dump k+2 reaches the channel      Dropped and counted at once (flag [5] in the
+after the boundary of dump k+2               next record, CH_OVERRUNS); the next update
+                                             lands normally
+Loop engine sends an advance to a stopped    Ignored, not counted
+channel or one waiting on an armed start
 Host writes a code word while the channel    The channel reads old or new chips
 runs
 Two channels dump on the same sample         Both records are written, order free

@@ -27,8 +27,13 @@ multiples of the period as long as it is not changed.
 
 Capture delays each lane by its slip (0 to 3 samples) before the codes are
 assembled, so a lane that the board delays by whole samples can be aligned.
-The pulse blanker is not built yet. Its flag is carried on the fan-out as
-zero and the data path has the latency that the bypassed blanker will have.
+
+Each sample carries a blank flag from the pulse blanker, and the flag
+travels with the sample on the fan-out. A blanked sample adds zero to every
+accumulator of every channel. The oscillators, the code delay line, dump
+boundaries and TIC latches treat it like any other sample. The pulse blanker
+is not built yet, so the flag is zero and the data path has the latency that
+the bypassed blanker will have.
 
 Channel
 -------
@@ -140,27 +145,119 @@ Mchip/s for the longest code with N = 1).
 Start, stop and updates
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-A start armed at sample A sets the state used for sample A: n, φ, ψ, θ from
-the start registers, Cs = Cc = 0, the words from the message, dump index 0.
-The interval from A to the first boundary is dump 0. It is partial, so it is
-discarded inside the channel and never latched. The first latched dump has
-index 1. A stop armed at A makes the channel idle from sample A; a latched
-dump not yet read out is still delivered.
+A channel is either stopped or running. The loop engine changes that, and
+the words in force, with messages (see Messages below), each armed at a
+sample count A or aimed at a dump index.
+
+A start is written straight into a stopped channel's oscillator registers as
+its words arrive: n, φ, ψ, θ, the three words, L and N. Its last word sets
+Cs = Cc = 0 and arms the start at A. From sample A the channel runs from
+exactly that state, with dump index 0. The interval from A to the first
+boundary is dump 0. It is partial, so it is discarded inside the channel
+and never latched. The first latched dump has index 1. A stop armed at A
+makes the channel idle from sample A. A latched dump not yet read out is
+still delivered.
+
+A start that reaches a running channel stops it at its first word, and is
+then taken like any other start. The dump in progress is discarded. Records
+of that channel between the CMD write and A are not defined, because they
+depend on when the message reaches the channel.
+
+The first word of a start or stop disarms the command already armed in the
+channel, and the new one is armed only at its last word. A command therefore
+never fires with words of two messages, and a command is replaced only by a
+later command to the same channel.
 
 The host must arm a start so that the first boundary falls at least 8
 samples after A. The delay line is cleared at reset and runs on through idle
 periods, so an earlier boundary would correlate chips from before the start.
-A start or stop whose count has passed when it reaches the channel is
-dropped and counted as an overrun.
 
 An update carries the three words, a carrier phase step Δθ and a target dump
 index. It takes effect at the boundary that starts the target dump: the step
 made at the boundary sample uses the new words and adds Δθ to the carrier
-phase once, without changing the cycle count Cc. The channel holds one
-pending update. It is kept while ``(target - index) mod 256`` is 1 to 128,
-where index is the current dump's, and a newer update replaces it. The loop engine computes the update from dump k with target k+2.
-If an update reaches the channel after its target boundary, it is dropped and
-counted as an overrun. It is never applied late.
+phase once, without changing the cycle count Cc. The loop engine computes
+the update from dump k with target k+2.
+
+The channel keeps one update slot. An update's first word empties the slot,
+and its words land in it. At its last word the update is in time while
+``(target - index) mod 256`` is 1 to 128, where index is the current dump's.
+An update in time fills the slot, and a newer update replaces it. An update
+that is not in time is dropped at once and counted as an overrun, and the
+slot stays empty for the next one, so a late update never delays the update
+after it. A start or stop empties the slot when it takes effect. An update
+that reaches a stopped channel is ignored.
+
+Advances
+~~~~~~~~
+
+An advance moves a running channel's oscillators by a given amount after a
+clock loss. It is armed at A and carries dn (0 to L-1), dφ, dψ, dCs, dθ and
+dCc. The step made at sample A-1 adds the advance instead of the words in
+force::
+
+    φ' = (φ + dφ) mod 2^32        n'  = (n + dn + cφ) mod L
+    ψ' = (ψ + dψ) mod 2^32        Cs' = Cs + dCs + cψ
+    θ' = (θ + dθ) mod 2^32        Cc' = Cc + dCc + cθ
+
+where cφ, cψ and cθ are 1 when the sum of the phase and its step reaches
+2^32 and 0 otherwise. The state used for sample A is therefore the state used
+for sample A-1 plus the advance. To move a channel by N samples of the words
+in force, the loop engine sends N+1 steps of those words. The words stay in
+force after the advance. The advance step ends no code epoch, even where n
+passes L-1, but a boundary already found by an earlier step still falls. The
+accumulators run on, so the dump that holds A mixes both states and the loop
+engine discards it.
+
+The advance shares the update slot. It replaces a pending update, which is
+counted as an overrun. From its last word until its step is made, an update
+or a further advance that reaches the channel is dropped and counted as an
+overrun. A stop that takes effect before A drops the advance. A stopped
+channel, and a channel waiting on an armed start, ignore an advance and do
+not count it.
+
+Passed counts
+~~~~~~~~~~~~~
+
+The update crossing judges the count of a start, stop or advance when it
+takes the message from clk_sys62. If A is less than 64 samples ahead of the
+current sample count, the message is marked passed. No channel takes its
+words, the armed command stays armed, and the addressed channel counts an
+overrun. A passed advance is counted only by a running channel.
+
+A channel fires a start, stop or advance on the sample whose count is
+exactly A, so the counts A-3 to A-1 must reach it. A count that the sample
+counter skips never fires.
+
+Messages
+~~~~~~~~
+
+A message is ``upd_msg_t`` in the loop engine. The update crossing sends it
+on the sample domain's message bus as eight 32-bit words with the kind, the
+channel and the target beside them. Kinds are 1 update, 2 start, 3 stop and 4
+advance. The crossing marks a passed start or stop as kind 0 and a passed
+advance as kind 5.
+
+==== ======================= ========================= =========== =====================================
+Word Update                  Start                     Stop        Advance
+==== ======================= ========================= =========== =====================================
+0    ``w_carr``              ``w_carr``                --          ``carr_cycles`` (dCc)
+1    ``w_carr + dtheta``     ``arm - 3``               ``arm - 3`` ``arm - 3``
+2    ``w_code``              ``w_code``                --          ``sub_cycles`` (dCs)
+3    ``w_sub``               ``w_sub``                 --          --
+4    --                      [31:28] ``epochs``,       --          [13:0] ``chip`` (dn),
+                             [27:14] ``code_len - 1``,             [28:14] ``chip - code_len`` mod
+                             [13:0] ``chip``                       2^15
+5    --                      ``cfrac``                 --          ``cfrac`` (dφ)
+6    --                      ``sub_phase``             --          ``sub_phase`` (dψ)
+7    --                      ``carr_phase``            --          ``carr_phase`` (dθ)
+==== ======================= ========================= =========== =====================================
+
+The names are fields of ``upd_msg_t``. An advance sets ``kind``,
+``channel``, ``arm`` (A), ``chip``, ``code_len`` (L of the channel),
+``cfrac``, ``sub_phase``, ``carr_phase``, ``sub_cycles`` and
+``carr_cycles``, and leaves the other fields zero. ``sub_cycles`` and
+``carr_cycles`` are signed and used by the advance only. The channel compares
+bits 31:0 of A.
 
 TIC latch
 ~~~~~~~~~
