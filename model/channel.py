@@ -85,6 +85,7 @@ class Channel:
         self.position = None
         self.armed = None
         self.pending_update = None
+        self.pending_advance = None
         self.overrun = False
         self.history = np.zeros(LATE_DELAY, dtype=np.uint8)
         self.index = 0
@@ -105,6 +106,10 @@ class Channel:
         if self._passed(arm):
             self.overrun = True
             return
+        if self.running:
+            self.running = False
+            self.pending_update = None
+            self.pending_advance = None
         self.armed = dict(kind='start', arm=arm, chip=chip, cfrac=cfrac & MASK32,
                           sub_phase=sub_phase & MASK32, carr_phase=carr_phase & MASK32,
                           w_carr=signed32(w_carr), w_code=w_code & MASK32, w_sub=signed32(w_sub),
@@ -119,16 +124,41 @@ class Channel:
     def update(self, target, w_carr, w_code, w_sub, dtheta):
         if not self.running:
             return
+        if self.pending_advance is not None:
+            self.overrun = True
+            return
+        # The words land in the one slot, so a late update empties it.
         if ((self.index - target) & 0xFF) < 128:
             self.overrun = True
+            self.pending_update = None
             return
         self.pending_update = dict(target=target & 0xFF, w_carr=signed32(w_carr),
                                    w_code=w_code & MASK32, w_sub=signed32(w_sub),
                                    dtheta=dtheta & MASK32)
 
+    def advance(self, arm, chip, cfrac, sub_phase, sub_cycles, carr_phase, carr_cycles):
+        # The step of sample arm - 1 adds these amounts instead of the words.
+        if not self.running:
+            return
+        if self.position is not None and arm <= self.position:
+            self.overrun = True
+            return
+        if self.pending_advance is not None:
+            self.overrun = True
+            return
+        if not 0 <= chip < self.code_len:
+            raise ValueError(f'advance chip {chip} not below the code length {self.code_len}')
+        if self.pending_update is not None:
+            self.overrun = True
+            self.pending_update = None
+        self.pending_advance = dict(arm=arm, chip=chip, cfrac=cfrac & MASK32,
+                                    sub_phase=sub_phase & MASK32, sub_cycles=signed32(sub_cycles),
+                                    carr_phase=carr_phase & MASK32, carr_cycles=signed32(carr_cycles))
+
     def _take_armed(self):
         action, self.armed = self.armed, None
         self.pending_update = None
+        self.pending_advance = None
         if action['kind'] == 'stop':
             self.running = False
             return
@@ -210,7 +240,7 @@ class Channel:
 
     # CLOCK LOSS
 
-    def advance(self, count):
+    def skip(self, count):
         # Phases step over the lost and held samples with the words in force.
         # Everything else holds, including the delay line and a boundary
         # already on its way, so a jump over a code wrap makes no boundary.
@@ -237,11 +267,17 @@ class Channel:
 
     # SAMPLE PROCESSING
 
-    def run(self, ci, cq, count0, tic_period, tics=None):
+    def run(self, ci, cq, count0, tic_period, tics=None, blank=None):
         ci = np.asarray(ci, dtype=np.uint8)
         cq = np.asarray(cq, dtype=np.uint8)
         if len(ci) != len(cq):
             raise ValueError('ci and cq differ in length')
+        if blank is not None:
+            blank = np.asarray(blank, dtype=bool)
+            if len(blank) != len(ci):
+                raise ValueError('blank and ci differ in length')
+            if not blank.any():
+                blank = None
         if self.position is not None and count0 != self.position:
             raise ValueError(f'block starts at {count0}, channel is at {self.position}')
         samples = (ci & 15) | ((cq & 15) << 4)
@@ -267,6 +303,9 @@ class Channel:
             limit = end
             if armed is not None and position < armed['arm'] < limit:
                 limit = armed['arm']
+            advance = self.pending_advance
+            if advance is not None and position < advance['arm'] <= limit:
+                limit = advance['arm']
             dtheta = 0
             boundary = self._next_epoch(position)
             if boundary == position:
@@ -277,13 +316,18 @@ class Channel:
             if boundary is not None:
                 stop = min(stop, boundary)
             inside = tics[(tics >= position) & (tics < stop)]
-            self._segment(samples[position - count0:stop - count0], position, dtheta, inside, frames)
+            step = None
+            if advance is not None and stop == advance['arm']:
+                step, self.pending_advance = advance, None
+            flags = None if blank is None else blank[position - count0:stop - count0]
+            self._segment(samples[position - count0:stop - count0], position, dtheta, inside, frames,
+                          step, flags)
             position = stop
 
         self.position = end
         return frames
 
-    def _segment(self, samples, position, dtheta, tics, frames):
+    def _segment(self, samples, position, dtheta, tics, frames, advance=None, blank=None):
         size = len(samples)
         ramp = _RAMP[:size + 1]
 
@@ -300,6 +344,8 @@ class Channel:
 
         # epoch boundaries found in this segment
         wraps = np.flatnonzero((carries[1:] != carries[:-1]) & (chips[:-1] == self.code_len - 1))
+        if advance is not None:
+            wraps = wraps[wraps < size - 1]
         for offset in wraps:
             self.pending_epochs.append(position + int(offset) + BOUNDARY_DELAY)
 
@@ -329,13 +375,37 @@ class Channel:
         theta = carrier[:size] & MASK32
         psi = subcarrier[:size] & MASK32
         index = samples.astype(np.int64) | ((theta >> 26) << 8) | ((psi >> 29) << 14)
-        sums = np.take(_PRODUCTS_F, index, axis=0).T @ np.take(_SIGNS_F, selector, axis=0)
+        products = np.take(_PRODUCTS_F, index, axis=0)
+        if blank is not None:
+            products[blank] = 0.0
+        sums = products.T @ np.take(_SIGNS_F, selector, axis=0)
         self.acc += np.rint(sums[_ROWS, _COLS]).astype(np.int64)
 
         # state at the end of the segment
+        if advance is not None:
+            self._advance_step(carrier, subcarrier, code, chips, size, kappa, advance)
+            return
         self.theta = int(carrier[size]) & MASK32
         self.carr_cycles = signed32(self.carr_cycles + (int(carrier[size]) >> 32) - kappa)
         self.psi = int(subcarrier[size]) & MASK32
         self.sub_cycles = signed32(self.sub_cycles + (int(subcarrier[size]) >> 32))
         self.cfrac = int(code[size]) & MASK32
         self.chip = int(chips[size])
+
+    def _advance_step(self, carrier, subcarrier, code, chips, size, kappa, advance):
+        # The last sample's step adds the advance instead of the words.
+        last = size - 1
+        theta = int(carrier[last])
+        carr_cycles = self.carr_cycles + (theta >> 32) - (kappa if last else 0)
+        total = (theta & MASK32) + advance['carr_phase']
+        self.theta = total & MASK32
+        self.carr_cycles = signed32(carr_cycles + advance['carr_cycles'] + (total >> 32))
+
+        psi = int(subcarrier[last])
+        total = (psi & MASK32) + advance['sub_phase']
+        self.psi = total & MASK32
+        self.sub_cycles = signed32(self.sub_cycles + (psi >> 32) + advance['sub_cycles'] + (total >> 32))
+
+        total = (int(code[last]) & MASK32) + advance['cfrac']
+        self.cfrac = total & MASK32
+        self.chip = (int(chips[last]) + advance['chip'] + (total >> 32)) % self.code_len

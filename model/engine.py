@@ -246,7 +246,7 @@ class Engine:
         # advanced count.
         self.next_tic = -(-position // self.tic_period) * self.tic_period
         for channel, hardware in enumerate(self.channels):
-            epochs = hardware.advance(count)
+            epochs = hardware.skip(count)
             loop = self.loops[channel]
             if loop is not None and hardware.running and hasattr(loop, 'resume'):
                 loop.resume(epochs, True)

@@ -76,10 +76,17 @@ class ReferenceChannel:
         self.running = False
         self.pending_command = None
         self.pending_update = None
+        self.pending_advance = None
         self.overrun = False
+        self.position = None
 
     def start(self, arm, chip, cfrac, sub_phase, carr_phase, w_carr, w_code, w_sub,
               code_len, epochs):
+        # a start that reaches a running channel stops it at once
+        if self.running:
+            self.running = False
+            self.pending_update = None
+            self.pending_advance = None
         self.pending_command = dict(kind='start', arm=arm, chip=chip, cfrac=cfrac, sub_phase=sub_phase,
                                   carr_phase=carr_phase, w_carr=w_carr, w_code=w_code,
                                   w_sub=w_sub, code_len=code_len, epochs=epochs)
@@ -91,11 +98,29 @@ class ReferenceChannel:
     def update(self, target, w_carr, w_code, w_sub, dtheta):
         if not self.running:
             return
-        if ((self.index - target) & 0xFF) < 128:
+        if self.pending_advance is not None:
             self.overrun = True
+            return
+        if ((self.index - target) & 0xFF) < 128:
+            # one slot: the late update's words have emptied it
+            self.overrun = True
+            self.pending_update = None
             return
         self.pending_update = dict(target=target & 0xFF, w_carr=w_carr, w_code=w_code,
                                    w_sub=w_sub, dtheta=dtheta)
+
+    def advance(self, arm, chip, cfrac, sub_phase, sub_cycles, carr_phase, carr_cycles):
+        if not self.running:
+            return
+        if arm <= self.position or self.pending_advance is not None:
+            self.overrun = True
+            return
+        if self.pending_update is not None:
+            self.overrun = True
+            self.pending_update = None
+        self.pending_advance = dict(arm=arm, chip=chip, cfrac=cfrac, sub_phase=sub_phase,
+                                    sub_cycles=sub_cycles, carr_phase=carr_phase,
+                                    carr_cycles=carr_cycles)
 
     def _load(self, msg):
         self.running = True
@@ -116,9 +141,11 @@ class ReferenceChannel:
         self.history = [None] * 8
         self.acc = [0] * 16
         self.pending_update = None
+        self.pending_advance = None
 
-    def run(self, ci, cq, count0, tic_period):
+    def run(self, ci, cq, count0, tic_period, blank=None):
         frames = []
+        self.position = count0 + len(ci)
         for offset in range(len(ci)):
             count = count0 + offset
             command = self.pending_command
@@ -127,13 +154,15 @@ class ReferenceChannel:
                     self._load(command)
                 else:
                     self.running = False
+                    self.pending_advance = None
                 self.pending_command = None
             if not self.running:
                 continue
-            frames.extend(self._sample(int(ci[offset]), int(cq[offset]), count, tic_period))
+            blanked = blank is not None and bool(blank[offset])
+            frames.extend(self._sample(int(ci[offset]), int(cq[offset]), count, tic_period, blanked))
         return frames
 
-    def _sample(self, ci, cq, count, tic_period):
+    def _sample(self, ci, cq, count, tic_period, blanked=False):
         frames = []
         dtheta = 0
 
@@ -161,6 +190,7 @@ class ReferenceChannel:
                            'sub_phase': self.psi, 'sub_cycles': self.sub_cycles,
                            'carr_phase': self.theta, 'carr_cycles': self.carr_cycles,
                            'overrun': self.overrun})
+            self.overrun = False
 
         # correlators
         early_bits = [self.codes[m][self.chip] for m in range(4)]
@@ -178,11 +208,25 @@ class ReferenceChannel:
                 (12, yb, chip(early_bits[3])), (14, yb, chip(late_bits[3])),
             ]
             for slot, product, value in terms:
-                self.acc[slot] += product[0] * value
-                self.acc[slot + 1] += product[1] * value
+                if not blanked:
+                    self.acc[slot] += product[0] * value
+                    self.acc[slot + 1] += product[1] * value
         self.history = self.history[1:] + [early_bits]
 
-        # oscillator step
+        # oscillator step, or the advance in its place
+        advance = self.pending_advance
+        if advance is not None and count == advance['arm'] - 1:
+            self.pending_advance = None
+            total = self.theta + (advance['carr_phase'] & MASK32)
+            self.theta = total & MASK32
+            self.carr_cycles += signed(advance['carr_cycles'], 32) + (total >> 32)
+            total = self.psi + (advance['sub_phase'] & MASK32)
+            self.psi = total & MASK32
+            self.sub_cycles += signed(advance['sub_cycles'], 32) + (total >> 32)
+            total = self.cfrac + (advance['cfrac'] & MASK32)
+            self.cfrac = total & MASK32
+            self.chip = (self.chip + advance['chip'] + (total >> 32)) % self.code_len
+            return frames
         self.theta, self.carr_cycles = step_phase(self.theta, self.w_carr, self.carr_cycles)
         self.theta = (self.theta + dtheta) & MASK32
         self.psi, self.sub_cycles = step_phase(self.psi, self.w_sub, self.sub_cycles)

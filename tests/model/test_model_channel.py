@@ -547,3 +547,179 @@ def test_tic_inside_dump_zero_has_index_zero():
     channel.start(**start_args())
     tic_frames = tics(channel.run(ci, cq, 0, 120))
     assert [(f['count'], f['index']) for f in tic_frames] == [(120, 0), (240, 3)]
+
+
+# ONE UPDATE SLOT
+
+def test_late_update_empties_the_slot():
+    codes, ci, cq, args = update_setup()
+    channel = Channel(codes)
+    channel.start(**args)
+    frames = channel.run(ci[:190], cq[:190], 0, 1)
+    channel.update(target=3, w_carr=0x0707_0707, w_code=ONE_CHIP, w_sub=0, dtheta=0)
+    channel.update(target=1, w_carr=0x0909_0909, w_code=ONE_CHIP, w_sub=0, dtheta=0)
+    assert channel.overrun and channel.pending_update is None
+    frames += channel.run(ci[190:], cq[190:], 190, 1)
+    for frame in tics(frames):
+        assert frame['carr_phase'] == (0x0100_0000 + (frame['count'] - 100) * 0x0101_0101) & MASK32
+
+
+def test_update_after_a_late_one_lands():
+    codes, ci, cq, args = update_setup()
+    actions = [(230, 'update', dict(target=3, w_carr=0x0707_0707, w_code=ONE_CHIP, w_sub=0, dtheta=0)),
+               (240, 'update', dict(target=4, w_carr=0x0505_0505, w_code=ONE_CHIP, w_sub=0, dtheta=0))]
+    model_frames, reference_frames = run_both(codes, args, ci, cq, tic_period=1, actions=actions)
+    assert ordered(model_frames) == ordered(reference_frames)
+    state = {f['count']: f for f in tics(model_frames)}
+    assert state[265]['carr_phase'] == (state[264]['carr_phase'] + 0x0505_0505) & MASK32
+    assert state[264]['carr_phase'] == (state[263]['carr_phase'] + 0x0101_0101) & MASK32
+    model_frames, _ = run_both(codes, args, ci, cq, actions=actions)
+    assert [f['overrun'] for f in dumps(model_frames)][:4] == [False, False, True, False]
+
+
+# STARTS
+
+def test_start_to_running_channel_restarts_it():
+    rng = np.random.default_rng(11)
+    codes = random_codes(rng, 40)
+    ci, cq = random_samples(rng, 700)
+    actions = [(300, 'start', start_args(arm=450, chip=5, cfrac=0x1000_0000, carr_phase=0x2345_6789,
+                                         w_carr=0x0123_4567))]
+    model_frames, reference_frames = run_both(codes, start_args(), ci, cq, tic_period=7,
+                                              actions=actions)
+    assert ordered(model_frames) == ordered(reference_frames)
+    assert not [f for f in ordered(model_frames) if 300 < f['count'] < 450]
+    first = [f for f in tics(model_frames) if f['count'] >= 450][0]
+    assert (first['count'], first['chip'], first['carr_cycles']) == (455, 10, 0)
+
+
+# ADVANCES
+
+def advance_args(**overrides):
+    args = dict(arm=260, chip=13, cfrac=0xC000_0000, sub_phase=0x9000_0000, sub_cycles=-3,
+                carr_phase=0x7000_0000, carr_cycles=1234)
+    args.update(overrides)
+    return args
+
+
+def test_advance_replaces_one_step():
+    codes, ci, cq, args = update_setup()
+    channel = Channel(codes)
+    channel.start(**args)
+    frames = channel.run(ci[:200], cq[:200], 0, 1)
+    channel.advance(**advance_args())
+    frames += channel.run(ci[200:], cq[200:], 200, 1)
+    state = {f['count']: f for f in tics(frames)}
+    before, after = state[259], state[260]
+    total = before['carr_phase'] + 0x7000_0000
+    assert after['carr_phase'] == total & MASK32
+    assert after['carr_cycles'] == (before['carr_cycles'] + 1234 + (total >> 32)) & MASK32
+    total = before['sub_phase'] + 0x9000_0000
+    assert after['sub_phase'] == total & MASK32
+    assert after['sub_cycles'] == (before['sub_cycles'] - 3 + (total >> 32)) & MASK32
+    total = before['cfrac'] + 0xC000_0000
+    assert after['cfrac'] == total & MASK32
+    assert after['chip'] == (before['chip'] + 13 + (total >> 32)) % 40
+    assert state[261]['carr_phase'] == (after['carr_phase'] + 0x0101_0101) & MASK32
+
+
+@pytest.mark.parametrize('arm, chip', [(203, 39), (230, 0), (263, 25), (300, 38)])
+def test_advance_matches_reference(arm, chip):
+    rng = np.random.default_rng(arm)
+    length = 40
+    codes = random_codes(rng, length)
+    ci, cq = random_samples(rng, 900)
+    args = start_args(arm=30, chip=3, cfrac=0x4000_0000, w_carr=0x0222_2222, w_code=0xE000_0000,
+                      w_sub=-0x0444_4444, code_len=length)
+    actions = [(180, 'advance', advance_args(arm=arm, chip=chip))]
+    model_frames, reference_frames = run_both(codes, args, ci, cq, tic_period=3, actions=actions)
+    assert len(dumps(reference_frames)) >= 10
+    assert ordered(model_frames) == ordered(reference_frames)
+
+
+def test_advance_step_ends_no_epoch():
+    codes, ci, cq, args = update_setup()
+    counts = {}
+    for arm in (260, 264):
+        channel = Channel(codes)
+        channel.start(**args)
+        frames = channel.run(ci[:200], cq[:200], 0, 1)
+        channel.advance(**advance_args(arm=arm, chip=1, cfrac=0))
+        frames += channel.run(ci[200:], cq[200:], 200, 1)
+        state = {f['count']: f for f in tics(frames)}
+        counts[arm] = [f['count'] for f in dumps(frames)]
+        assert state[arm]['chip'] == (state[arm - 1]['chip'] + 1) % 40
+    # chip 39 at sample 259: the advance passes the end of the code without an epoch
+    assert counts[260] == [184, 224, 304, 344, 384]
+    assert counts[264] == [184, 224, 264, 304, 344, 384]
+
+
+def test_advance_ignored_by_stopped_and_waiting_channels():
+    codes, ci, cq, args = update_setup()
+    waiting = Channel(codes)
+    waiting.start(**args)
+    waiting.run(ci[:50], cq[:50], 0, 1)
+    waiting.advance(**advance_args())
+    assert waiting.pending_advance is None and not waiting.overrun
+    stopped = Channel(codes)
+    stopped.start(**args)
+    stopped.run(ci[:200], cq[:200], 0, 1)
+    stopped.stop(arm=210)
+    stopped.run(ci[200:220], cq[200:220], 200, 1)
+    stopped.advance(**advance_args())
+    assert stopped.pending_advance is None and not stopped.overrun
+
+
+def test_advance_and_updates_share_the_slot():
+    codes, ci, cq, args = update_setup()
+    update = dict(target=3, w_carr=0x0707_0707, w_code=ONE_CHIP, w_sub=0, dtheta=0)
+    # the advance replaces a pending update, a later update waits on nothing
+    actions = [(190, 'update', update), (195, 'advance', advance_args(arm=240)),
+               (200, 'update', dict(update, target=4)), (250, 'update', dict(update, target=5))]
+    model_frames, reference_frames = run_both(codes, args, ci, cq, tic_period=1, actions=actions)
+    assert ordered(model_frames) == ordered(reference_frames)
+    state = {f['count']: f for f in tics(model_frames)}
+    assert state[225]['carr_phase'] == (state[224]['carr_phase'] + 0x0101_0101) & MASK32
+    assert state[305]['carr_phase'] == (state[304]['carr_phase'] + 0x0707_0707) & MASK32
+    model_frames, _ = run_both(codes, args, ci, cq, actions=actions)
+    assert [f['overrun'] for f in dumps(model_frames)][:4] == [False, True, False, False]
+
+
+def test_passed_advance_is_counted():
+    codes, ci, cq, args = update_setup()
+    channel = Channel(codes)
+    channel.start(**args)
+    channel.run(ci[:200], cq[:200], 0, 1)
+    channel.advance(**advance_args(arm=200))
+    assert channel.pending_advance is None and channel.overrun
+
+
+# BLANK FLAG
+
+def test_blanked_samples_add_zero():
+    rng = np.random.default_rng(21)
+    length = 60
+    codes = random_codes(rng, length)
+    ci, cq = random_samples(rng, 1500)
+    blank = rng.random(1500) < 0.2
+    args = start_args(arm=20, chip=7, cfrac=0x2000_0000, w_carr=0x0333_3333, w_code=0xD000_0000,
+                      w_sub=0x0555_5555, code_len=length)
+    model, reference = Channel(codes), ref.ReferenceChannel(codes)
+    model.start(**args)
+    reference.start(**args)
+    got = model.run(ci[:700], cq[:700], 0, 50, blank=blank[:700])
+    got += model.run(ci[700:], cq[700:], 700, 50, blank=blank[700:])
+    want = reference.run(ci, cq, 0, 50, blank=blank)
+    assert len(dumps(want)) >= 10
+    assert ordered(got) == ordered(want)
+
+    plain, zero = Channel(codes), Channel(codes)
+    plain.start(**args)
+    zero.start(**args)
+    assert ordered(plain.run(ci, cq, 0, 50)) == ordered(zero.run(ci, cq, 0, 50, blank=np.zeros(1500, bool)))
+
+    silent = Channel(codes)
+    silent.start(**args)
+    frames = silent.run(ci, cq, 0, 50, blank=np.ones(1500, bool))
+    assert all(f['acc'] == [0] * 16 for f in dumps(frames))
+    assert [f['count'] for f in dumps(frames)] == [f['count'] for f in dumps(want)]
