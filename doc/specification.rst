@@ -185,7 +185,7 @@ An update in time fills the slot, and a newer update replaces it. An update
 that is not in time is dropped at once and counted as an overrun, and the
 slot stays empty for the next one, so a late update never delays the update
 after it. A start or stop empties the slot when it takes effect. An update
-that reaches a stopped channel is ignored.
+whose last word reaches a stopped channel is ignored.
 
 Advances
 ~~~~~~~~
@@ -211,9 +211,9 @@ engine discards it.
 The advance shares the update slot. It replaces a pending update, which is
 counted as an overrun. From its last word until its step is made, an update
 or a further advance that reaches the channel is dropped and counted as an
-overrun. A stop that takes effect before A drops the advance. A stopped
-channel, and a channel waiting on an armed start, ignore an advance and do
-not count it.
+overrun. A stop that takes effect before A drops the advance. A channel that
+is stopped when the advance's last word reaches it, or that waits on an
+armed start, ignores the advance and does not count it.
 
 Passed counts
 ~~~~~~~~~~~~~
@@ -245,8 +245,8 @@ Word Update                  Start                     Stop        Advance
 2    ``w_code``              ``w_code``                --          ``sub_cycles`` (dCs)
 3    ``w_sub``               ``w_sub``                 --          --
 4    --                      [31:28] ``epochs``,       --          [13:0] ``chip`` (dn),
-                             [27:14] ``code_len - 1``,             [28:14] ``chip - code_len`` mod
-                             [13:0] ``chip``                       2^15
+                             [27:14] ``-code_len`` mod             [28:14] ``chip - code_len`` mod
+                             2^14, [13:0] ``chip``                 2^15
 5    --                      ``cfrac``                 --          ``cfrac`` (dφ)
 6    --                      ``sub_phase``             --          ``sub_phase`` (dψ)
 7    --                      ``carr_phase``            --          ``carr_phase`` (dθ)

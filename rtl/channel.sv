@@ -10,6 +10,7 @@ module channel
     // sample leaf of the fan-out tree
     input  logic [3:0]       sample_i,
     input  logic [3:0]       sample_q,
+    input  logic             sample_blank,      // adds zero to every accumulator
     input  logic             sample_tic,
     input  logic [31:0]      sample_count,
     input  logic [7:0]       sample_valid,      // copies, one per register group; 0: held, the channel waits
@@ -20,7 +21,7 @@ module channel
     input  logic [31:0]      message_word,      // one cycle behind its index
     input  logic             message_strobe,
     input  logic [4:0]       message_channel,
-    input  logic [1:0]       message_kind,
+    input  logic [2:0]       message_kind,
     input  logic [7:0]       message_target,
 
     // read-out
@@ -38,11 +39,19 @@ module channel
 );
 
   // MESSAGE WORDS
-  // update: carrier word, carrier word plus phase step, code word, subcarrier word
-  // start:  carrier word, arm count minus 3, code word, subcarrier word,
-  //         {epochs - 1, L - 1, chip}, chip fraction, subcarrier phase, carrier phase
-  // stop:   arm count minus 3 in word 1
-  localparam logic [1:0] MSG_MISSED = 2'd0;   // start or stop whose count had passed
+  // update:  carrier word, carrier word plus phase step, code word, subcarrier word
+  // start:   carrier word, arm count minus 3, code word, subcarrier word,
+  //          {epochs - 1, L - 1, chip}, chip fraction, subcarrier phase, carrier phase
+  // stop:    arm count minus 3 in word 1
+  // advance: carrier cycles, arm count minus 3, subcarrier cycles, unused,
+  //          {chip step - L, chip step}, fraction step, subcarrier step, carrier step
+
+  localparam int SPARE_CARRIES = 4 + 16;
+
+  // Carries out of sums that are known not to overflow
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [SPARE_CARRIES-1:0] spare_carry;
+  /* verilator lint_on UNUSEDSIGNAL */
 
   // Stage n of the pipeline holds the sample that stage 0 held n advancing
   // cycles earlier. Every register of the sample path is enabled by advance,
@@ -68,35 +77,22 @@ module channel
   logic        first_dump;        // dump 0 is partial and never latched
   logic        boundary;          // sample at stage 0 is the last of a dump
   logic        overrun;
-  logic        start_fire, stop_fire, boundary_fire, accept;
-
-  // COMMAND REGISTERS
-  logic        armed, armed_start;
-  logic [31:0] arm_count;         // arm count minus 3
-  logic [31:0] start_carr_word, start_code_word, start_sub_word;
-  logic [13:0] start_chip, start_last_chip;
-  logic [3:0]  start_epochs;      // epochs per dump minus 1
-  logic [31:0] start_cfrac, start_sub_phase, start_carr_phase;
-
-  logic        update_valid;
-  logic [7:0]  update_target;
-  logic [31:0] update_carr_word, update_carr_step, update_code_word, update_sub_word;
-  logic [31:0] staged_carr_word, staged_carr_step, staged_code_word, staged_sub_word;
-
-  // ACTIVE CONFIGURATION
-  logic [13:0] chip_start, last_chip;
-  logic [3:0]  epochs_minus_one;
+  logic        start_fire, stop_fire, step_fire, boundary_fire, accept;
 
   // MESSAGE DECODE
-  // The words of a start or stop go straight into the command registers, so
-  // the first word disarms the command they replace. The words of an update
-  // are staged and become the pending update only if it is in time at the
-  // strobe, because a late update must leave the pending one as it was.
-  logic       mine, loading, addressed, take_update, take_command, in_time, update_ok, overrun_set;
-  logic       command_words, replacing;
+  // A start's words go straight into the oscillator registers, which hold
+  // while the channel is stopped. Its first word stops a running channel and
+  // disarms the command it replaces, and the strobe arms it. Updates and
+  // advances share one slot, whose words are written only when the first
+  // word found no advance waiting. Whether the channel runs is judged at the
+  // strobe.
+  logic       mine, loading, addressed;
   logic [2:0] word_index;
-  logic [1:0] kind;
+  logic [2:0] kind;
   logic [7:0] target;
+  logic       is_update, is_start, is_stop, is_advance;
+  logic       first_word, start_word, slot_message, slot_open, slot_take, slot_refuse, slot_write;
+  logic       in_time, update_ok, advance_ok, overrun_set;
 
   assign mine = message_channel == 5'(CHANNEL);
 
@@ -119,16 +115,42 @@ module channel
     word_index <= message_index;
   end
 
-  assign command_words = loading && (kind == MSG_START || kind == MSG_STOP);
-  assign replacing     = command_words && word_index == 3'd0;
-  assign take_update   = addressed && kind == MSG_UPDATE && running;
-  assign take_command  = addressed && (kind == MSG_START || kind == MSG_STOP);
+  assign is_update    = kind == MSG_UPDATE;
+  assign is_start     = kind == MSG_START;
+  assign is_stop      = kind == MSG_STOP;
+  assign is_advance   = kind == MSG_ADVANCE;
+  assign first_word   = loading && word_index == 3'd0;
+  assign start_word   = loading && is_start;
+  assign slot_message = is_update || is_advance;
+
+  // SLOT STATE
+  logic        update_valid;      // the slot holds an update
+  logic        advance_armed;     // the slot holds an advance waiting for its count
+  logic [2:1]  step_pipe;         // the sample whose step is the advance, at stages 1 and 2
+  logic        advance_busy;
+  logic [7:0]  update_target;
+  logic [31:0] slot_word [8];
+
+  assign advance_busy = advance_armed || |step_pipe;
+  assign slot_open    = !advance_busy;
+
+  always_ff @(posedge clk_smp or posedge rst_smp) begin
+    if (rst_smp) begin
+      slot_take   <= 1'b0;
+      slot_refuse <= 1'b0;
+    end else if (first_word && slot_message) begin
+      slot_take   <= slot_open;
+      slot_refuse <= advance_busy;
+    end
+  end
+
+  assign slot_write = loading && slot_message && (word_index == 3'd0 ? slot_open : slot_take);
 
   // An update is late once the boundary starting its target dump has been
-  // passed, judged on 8 bits: late while (index - target) mod 256 < 128. An
-  // update for a channel that is not running is ignored. The judgement is
-  // registered a cycle ahead, from the bus target and the index as it will
-  // stand after this edge, to keep the subtraction out of the decode.
+  // passed, judged on 8 bits: late while (index - target) mod 256 < 128. The
+  // judgement is registered a cycle ahead, from the bus target and the index
+  // as it will stand after this edge, to keep the subtraction out of the
+  // decode.
   function automatic logic ahead(input logic [7:0] position, input logic [7:0] goal);
     return 1'(8'(position - goal) >> 7);
   endfunction
@@ -139,65 +161,65 @@ module channel
     else                    in_time <= ahead(index, message_target);
   end
 
-  assign update_ok   = take_update && in_time;
-  assign overrun_set = (take_update && !in_time) || (addressed && kind == MSG_MISSED);
+  assign update_ok   = addressed && is_update && slot_take && running && in_time;
+  assign advance_ok  = addressed && is_advance && slot_take && running;
+  assign overrun_set = (addressed && kind == MSG_MISSED)
+                       || (addressed && kind == MSG_MISSED_ADVANCE && running)
+                       || (addressed && is_update && slot_take && running && !in_time)
+                       || (addressed && slot_message && slot_refuse)
+                       || (first_word && is_advance && slot_open && update_valid);
+
+  always_ff @(posedge clk_smp) begin
+    if (slot_write) begin
+      case (word_index)
+        3'd0:    slot_word[0] <= message_word;
+        3'd1:    slot_word[1] <= message_word;
+        3'd2:    slot_word[2] <= message_word;
+        3'd3:    slot_word[3] <= message_word;
+        3'd4:    slot_word[4] <= message_word;
+        3'd5:    slot_word[5] <= message_word;
+        3'd6:    slot_word[6] <= message_word;
+        default: slot_word[7] <= message_word;
+      endcase
+    end
+    if (update_ok) update_target <= target;
+  end
+
+  // COMMANDS
+  logic        armed, armed_start, replacing;
+  logic [31:0] arm_count;         // arm count minus 3
+
+  assign replacing = first_word && (is_start || is_stop);
 
   always_ff @(posedge clk_smp or posedge rst_smp) begin
     if (rst_smp) begin
       armed       <= 1'b0;
       armed_start <= 1'b0;
-    end else if (take_command) begin
+    end else if (addressed && (is_start || is_stop)) begin
       armed       <= 1'b1;
-      armed_start <= kind == MSG_START;
+      armed_start <= is_start;
     end else if (replacing || start_fire || stop_fire) begin
       armed <= 1'b0;
     end
   end
 
   always_ff @(posedge clk_smp) begin
-    if (loading && kind == MSG_UPDATE) begin
-      case (word_index)
-        3'd0:    staged_carr_word <= message_word;
-        3'd1:    staged_carr_step <= message_word;
-        3'd2:    staged_code_word <= message_word;
-        3'd3:    staged_sub_word  <= message_word;
-        default: ;
-      endcase
-    end
-    if (update_ok) begin
-      update_target    <= target;
-      update_carr_word <= staged_carr_word;
-      update_carr_step <= staged_carr_step;
-      update_code_word <= staged_code_word;
-      update_sub_word  <= staged_sub_word;
-    end
-    if (command_words && word_index == 3'd1) arm_count <= message_word;
-    if (loading && kind == MSG_START) begin
-      case (word_index)
-        3'd0:    start_carr_word  <= message_word;
-        3'd2:    start_code_word  <= message_word;
-        3'd3:    start_sub_word   <= message_word;
-        3'd4:    {start_epochs, start_last_chip, start_chip} <= message_word;
-        3'd5:    start_cfrac      <= message_word;
-        3'd6:    start_sub_phase  <= message_word;
-        3'd7:    start_carr_phase <= message_word;
-        default: ;
-      endcase
-    end
+    if (loading && (is_start || is_stop) && word_index == 3'd1) arm_count <= message_word;
   end
 
   // ARM COMPARE
   // Two register stages: a match on the count of sample s fires while
   // sample s+2 is at stage 0, so the arm count is given 3 samples early and the
-  // command is taken on the sample just before the armed one.
+  // action is taken on the sample just before the armed one.
   logic arm_low_match, arm_high_match, fire;
+  logic step_low_match, step_high_match, step_due;
 
   always_ff @(posedge clk_smp or posedge rst_smp) begin
     if (rst_smp) begin
       arm_low_match  <= 1'b0;
       arm_high_match <= 1'b0;
       fire           <= 1'b0;
-    end else if (take_command) begin
+    end else if (addressed && (is_start || is_stop)) begin
       arm_low_match  <= 1'b0;
       arm_high_match <= 1'b0;
       fire           <= 1'b0;
@@ -208,18 +230,35 @@ module channel
     end
   end
 
+  always_ff @(posedge clk_smp or posedge rst_smp) begin
+    if (rst_smp) begin
+      step_low_match  <= 1'b0;
+      step_high_match <= 1'b0;
+      step_due        <= 1'b0;
+    end else if (advance_ok) begin
+      step_low_match  <= 1'b0;
+      step_high_match <= 1'b0;
+      step_due        <= 1'b0;
+    end else if (advance) begin
+      step_low_match  <= sample_count[15:0] == slot_word[1][15:0];
+      step_high_match <= sample_count[31:16] == slot_word[1][31:16];
+      step_due        <= step_low_match && step_high_match && advance_armed;
+    end
+  end
+
   // A command whose first word arrives in the cycle its predecessor fires
   // replaces it first.
   assign start_fire = advance && fire && armed && armed_start && !replacing;
   assign stop_fire  = advance && fire && armed && !armed_start && !replacing;
+  assign step_fire  = advance && step_due && advance_armed && running && !stop_fire;
 
   // BOUNDARY AND LATCH DECISIONS
-  // A start or stop on the boundary sample wins: the dump ending there is
-  // dropped and no update is applied.
+  // A stop on the boundary sample wins: the dump ending there is dropped and
+  // no update is applied.
   logic dump_full, boundary_taken;
 
   assign boundary_fire  = advance && boundary && running;
-  assign boundary_taken = boundary_fire && !start_fire && !stop_fire;
+  assign boundary_taken = boundary_fire && !stop_fire;
   assign accept         = boundary_taken && !first_dump && !dump_full;
 
   always_ff @(posedge clk_smp or posedge rst_smp) begin
@@ -233,7 +272,7 @@ module channel
       index      <= '0;
       index_next <= 8'd1;
       first_dump <= 1'b1;
-    end else if (stop_fire) begin
+    end else if (stop_fire || (first_word && is_start)) begin
       running    <= 1'b0;
     end else if (boundary_fire) begin
       index      <= index_next;
@@ -242,35 +281,31 @@ module channel
     end
   end
 
-  always_ff @(posedge clk_smp) begin
-    if (start_fire) begin
-      chip_start       <= start_chip;
-      last_chip        <= start_last_chip;
-      epochs_minus_one <= start_epochs;
-    end
-  end
-
   // STAGE FLAGS
+  // A start's first word clears the running flags of the samples still in
+  // the pipeline, so that none of them steps the registers it writes.
   logic       tic_take;
-  logic [4:1] start_pipe;         // the sample before a start
   logic [4:1] run_pipe;
   logic       boundary_1;         // the last sample of a dump, at stage 1
   logic [9:1] tic_pipe, clear_pipe, latch_pipe;
   logic [3:0] sample_i_1, sample_q_1;
+  logic [6:1] blank_pipe;
 
   assign tic_take = advance && sample_tic && running;
 
   always_ff @(posedge clk_smp or posedge rst_smp) begin
+    if (rst_smp)                     run_pipe <= '0;
+    else if (first_word && is_start) run_pipe <= '0;
+    else if (advance)                run_pipe <= {run_pipe[3:1], running};
+  end
+
+  always_ff @(posedge clk_smp or posedge rst_smp) begin
     if (rst_smp) begin
-      start_pipe <= '0;
-      run_pipe   <= '0;
       boundary_1 <= 1'b0;
       tic_pipe   <= '0;
       clear_pipe <= '0;
       latch_pipe <= '0;
     end else if (advance) begin
-      start_pipe <= {start_pipe[3:1], start_fire};
-      run_pipe   <= {run_pipe[3:1], running};
       boundary_1 <= boundary_taken;
       tic_pipe   <= {tic_pipe[8:1], sample_tic && running};
       clear_pipe <= {clear_pipe[8:1], boundary_fire || start_fire};
@@ -278,10 +313,23 @@ module channel
     end
   end
 
+  always_ff @(posedge clk_smp or posedge rst_smp) begin
+    if (rst_smp)                     step_pipe <= '0;
+    else if (first_word && is_start) step_pipe <= '0;
+    else if (advance)                step_pipe <= {step_pipe[1], step_fire};
+  end
+
+  always_ff @(posedge clk_smp or posedge rst_smp) begin
+    if (rst_smp)                                                  advance_armed <= 1'b0;
+    else if (advance_ok)                                          advance_armed <= 1'b1;
+    else if (step_fire || stop_fire || (first_word && is_start)) advance_armed <= 1'b0;
+  end
+
   always_ff @(posedge clk_smp) begin
     if (advance_path) begin
       sample_i_1 <= sample_i;
       sample_q_1 <= sample_q;
+      blank_pipe <= {blank_pipe[5:1], sample_blank};
     end
   end
 
@@ -304,59 +352,92 @@ module channel
   end
 
   always_ff @(posedge clk_smp or posedge rst_smp) begin
-    if (rst_smp)                     update_valid <= 1'b0;
-    else if (start_fire || stop_fire) update_valid <= 1'b0;
-    else if (update_ok)              update_valid <= 1'b1;
-    else if (apply)                  update_valid <= 1'b0;
+    if (rst_smp)                                                   update_valid <= 1'b0;
+    else if (start_fire || stop_fire || (first_word && is_start)) update_valid <= 1'b0;
+    else if (first_word && slot_message && slot_open)              update_valid <= 1'b0;
+    else if (update_ok)                                            update_valid <= 1'b1;
+    else if (apply)                                                update_valid <= 1'b0;
   end
 
   // OSCILLATORS AT STAGE 1
+  // The registers step only for running samples, so a stopped channel keeps
+  // the state that a start wrote. The advance step takes its amounts from
+  // the slot in place of the words.
+  logic        nco_step, chip_step;
   logic [31:0] carr_phase, carr_step, carr_word;
   logic [31:0] sub_phase, sub_step;
   logic [31:0] code_phase, code_step;
-  logic [31:0] carr_sum;
-  logic [32:0] sub_sum, code_sum;
+  logic [32:0] carr_sum, sub_sum, code_sum;
   logic        carr_wrap;
 
-  assign carr_sum = carr_phase + carr_step;
-  assign sub_sum  = {1'b0, sub_phase} + {1'b0, sub_step};
-  assign code_sum = {1'b0, code_phase} + {1'b0, code_step};
+  assign nco_step  = advance_nco && run_pipe[1];
+  assign chip_step = advance_chip && run_pipe[2];
+
+  // The carry cells choose between step and advance amount in their own LUTs.
+  choose_adder_32 carr_adder (
+      .a (carr_phase), .b ({32{step_pipe[1]}}), .c (slot_word[7]), .d (carr_step),
+      .sum (carr_sum[31:0]), .carry (carr_sum[32])
+  );
+
+  choose_adder_32 sub_adder (
+      .a (sub_phase), .b ({32{step_pipe[1]}}), .c (slot_word[6]), .d (sub_step),
+      .sum (sub_sum[31:0]), .carry (sub_sum[32])
+  );
+
+  choose_adder_32 code_adder (
+      .a (code_phase), .b ({32{step_pipe[1]}}), .c (slot_word[5]), .d (code_step),
+      .sum (code_sum[31:0]), .carry (code_sum[32])
+  );
 
   // The cycle count ignores the one-off phase step of an update, so the wrap
   // is taken from the phase plus the word in force alone.
   assign carr_wrap = 1'((33'(carr_phase) + 33'(carr_word)) >> 32);
 
   always_ff @(posedge clk_smp) begin
-    if (advance_nco) begin
-      carr_phase <= start_pipe[1] ? start_carr_phase : carr_sum;
-      sub_phase  <= start_pipe[1] ? start_sub_phase  : sub_sum[31:0];
-      code_phase <= start_pipe[1] ? start_cfrac      : code_sum[31:0];
+    if (start_word && word_index == 3'd7) carr_phase <= message_word;
+    else if (nco_step)                    carr_phase <= carr_sum[31:0];
 
-      if (start_pipe[1]) begin
-        carr_step <= start_carr_word;
-        carr_word <= start_carr_word;
-        sub_step  <= start_sub_word;
-        code_step <= start_code_word;
-      end else if (apply) begin
-        carr_step <= update_carr_step;
-        carr_word <= update_carr_word;
-        sub_step  <= update_sub_word;
-        code_step <= update_code_word;
-      end else begin
-        carr_step <= carr_word;
-      end
+    if (start_word && word_index == 3'd6) sub_phase <= message_word;
+    else if (nco_step)                    sub_phase <= sub_sum[31:0];
+
+    if (start_word && word_index == 3'd5) code_phase <= message_word;
+    else if (nco_step)                    code_phase <= code_sum[31:0];
+
+    if (start_word && word_index == 3'd0) begin
+      carr_step <= message_word;
+      carr_word <= message_word;
+    end else if (nco_step) begin
+      carr_step <= apply ? slot_word[1] : carr_word;
+      if (apply) carr_word <= slot_word[0];
     end
+
+    if (start_word && word_index == 3'd2) code_step <= message_word;
+    else if (nco_step && apply)           code_step <= slot_word[2];
+
+    if (start_word && word_index == 3'd3) sub_step <= message_word;
+    else if (nco_step && apply)           sub_step <= slot_word[3];
   end
 
   // CYCLE COUNTS AND CHIP AT STAGE 2
+  // A positive word wraps up on a carry, a negative word wraps down without
+  // one, so the count adds the word's sign and the carry. The advance step
+  // adds its cycle amount and the carry instead. The chip is reduced modulo
+  // L by choosing between n + dn + carry and that sum less L.
   logic        carr_carry, carr_negative, sub_carry, sub_negative, code_carry;
   logic [31:0] carr_cycles, sub_cycles;
-  logic [13:0] chip;
-  logic        chip_last, epoch;
+  logic [13:0] chip, limit_chip;
+  logic [3:0]  epochs_minus_one;
+  // bit 0 of each sum is the spare bit that makes the carry in
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [32:0] carr_cycles_next, sub_cycles_next;
+  logic [14:0] chip_plus;
+  logic [15:0] chip_minus;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic        epoch;
 
   always_ff @(posedge clk_smp) begin
     if (advance_chip) begin
-      carr_carry    <= carr_wrap;
+      carr_carry    <= step_pipe[1] ? carr_sum[32] : carr_wrap;
       carr_negative <= carr_word[31];
       sub_carry     <= sub_sum[32];
       sub_negative  <= sub_step[31];
@@ -364,56 +445,71 @@ module channel
     end
   end
 
-  // A positive word wraps up on a carry, a negative word wraps down without one.
-  function automatic logic [31:0] cycle_step(input logic carry, input logic negative);
-    if (carry && !negative)      return 32'd1;
-    else if (!carry && negative) return '1;
-    else                         return '0;
-  endfunction
+  // Each sum has a spare bit below it whose carry out is the carry in.
+  choose_adder_33 carr_counter (
+      .a ({carr_cycles, 1'b1}), .b ({{32{step_pipe[2]}}, 1'b0}), .c ({slot_word[0], 1'b0}),
+      .d ({{32{carr_negative}}, carr_carry}), .sum (carr_cycles_next), .carry (spare_carry[0])
+  );
 
-  assign chip_last = chip == last_chip;
+  choose_adder_33 sub_counter (
+      .a ({sub_cycles, 1'b1}), .b ({{32{step_pipe[2]}}, 1'b0}), .c ({slot_word[2], 1'b0}),
+      .d ({{32{sub_negative}}, sub_carry}), .sum (sub_cycles_next), .carry (spare_carry[1])
+  );
+
+  choose_adder_15 chip_adder (
+      .a ({chip, 1'b1}), .b ({{14{step_pipe[2]}}, 1'b0}), .c ({slot_word[4][13:0], 1'b0}),
+      .d ({14'd0, code_carry}), .sum (chip_plus), .carry (spare_carry[2])
+  );
+
+  // limit_chip holds -L in 14 bits, so {1, limit_chip} is -L in 15
+  choose_adder_16 chip_reducer (
+      .a ({1'b0, chip, 1'b1}), .b ({{15{step_pipe[2]}}, 1'b0}), .c ({slot_word[4][28:14], 1'b0}),
+      .d ({1'b1, limit_chip, code_carry}), .sum (chip_minus), .carry (spare_carry[3])
+  );
 
   always_ff @(posedge clk_smp) begin
-    if (advance_chip) begin
-      if (start_pipe[2]) begin
-        carr_cycles <= '0;
-        sub_cycles  <= '0;
-        chip        <= chip_start;
-      end else begin
-        carr_cycles <= carr_cycles + cycle_step(carr_carry, carr_negative);
-        sub_cycles  <= sub_cycles + cycle_step(sub_carry, sub_negative);
-        if (code_carry) chip <= chip_last ? '0 : chip + 14'd1;
-      end
+    if (addressed && is_start) begin
+      carr_cycles <= '0;
+      sub_cycles  <= '0;
+    end else if (chip_step) begin
+      carr_cycles <= carr_cycles_next[32:1];
+      sub_cycles  <= sub_cycles_next[32:1];
+    end
+
+    if (start_word && word_index == 3'd4) begin
+      chip             <= message_word[13:0];
+      limit_chip       <= message_word[27:14];
+      epochs_minus_one <= message_word[31:28];
+    end else if (chip_step) begin
+      chip <= chip_minus[15] ? chip_plus[14:1] : chip_minus[14:1];
     end
   end
 
-  assign epoch = code_carry && chip_last;
+  // The code wraps from L-1 to 0 exactly when n + carry - L is not negative.
+  assign epoch = !chip_minus[15] && !step_pipe[2];
 
   // EPOCHS AND DUMP ENDS AT STAGE 3
   // The boundary falls 5 samples after the sample whose step wrapped the
   // code, so the decision taken here marks stage 0's next sample as the last
-  // of the dump. Epochs of the four samples ahead of a start would end dumps
-  // of the new run: the first is cleared from the boundary by the start
-  // itself, the other three are dropped here.
+  // of the dump.
   logic       epoch_3, counted, dump_end;
-  logic [3:0] epochs_left, left_base;
+  logic [3:0] epochs_left;
 
-  assign left_base = start_pipe[4] ? epochs_minus_one : epochs_left;
-  assign counted   = epoch_3 && run_pipe[3] && !(start_pipe[1] || start_pipe[2] || start_pipe[3]);
-  assign dump_end  = counted && left_base == '0;
+  assign counted  = epoch_3 && run_pipe[3];
+  assign dump_end = counted && epochs_left == '0;
 
   always_ff @(posedge clk_smp or posedge rst_smp) begin
     if (rst_smp) begin
       epoch_3     <= 1'b0;
       epochs_left <= '0;
       boundary    <= 1'b0;
-    end else if (advance) begin
-      epoch_3 <= epoch;
-      if (counted)
-        epochs_left <= dump_end ? epochs_minus_one : left_base - 4'd1;
-      else
-        epochs_left <= left_base;
-      boundary <= dump_end && !start_fire;
+    end else begin
+      if (start_word && word_index == 3'd4) epochs_left <= message_word[31:28];
+      else if (advance && counted)          epochs_left <= dump_end ? epochs_minus_one : epochs_left - 4'd1;
+      if (advance) begin
+        epoch_3  <= epoch;
+        boundary <= dump_end;
+      end
     end
   end
 
@@ -565,8 +661,17 @@ module channel
     return 12'(({field[12:1], 1'b1} + {12'd4, field[0]}) >> 1);
   endfunction
 
-  logic signed [7:0]  base_i_7, base_q_7, base_i_8, base_q_8;
-  logic signed [10:0] five_i_8, five_q_8;
+  logic signed [7:0]  base_i_7, base_q_7, base_x_8, base_y_8;
+  logic signed [10:0] five_x_8, five_y_8;
+  logic signed [7:0]  base_x_7, base_y_7;
+  logic               swap_7;
+
+  // An odd turn of the subcarrier swaps real and imaginary parts. Swapping
+  // BI and BQ here, with the add-or-subtract choices below, gives the
+  // swapped pair, so each accumulator reads one fixed pair register.
+  assign swap_7   = sub_index_7[0] ^ sub_index_7[1];
+  assign base_x_7 = swap_7 ? base_q_7 : base_i_7;
+  assign base_y_7 = swap_7 ? base_i_7 : base_q_7;
 
   always_ff @(posedge clk_smp) begin
     if (advance_path) begin
@@ -576,14 +681,14 @@ module channel
       sub_index_5 <= sub_index_4;
       sub_index_6 <= sub_index_5;
 
-      base_i_7    <= 8'(rounded(product_6[0]) >>> 3);
-      base_q_7    <= 8'(rounded(product_6[1]) >>> 3);
+      base_i_7    <= blank_pipe[6] ? '0 : 8'(rounded(product_6[0]) >>> 3);
+      base_q_7    <= blank_pipe[6] ? '0 : 8'(rounded(product_6[1]) >>> 3);
       sub_index_7 <= sub_index_6;
 
-      base_i_8    <= base_i_7;
-      base_q_8    <= base_q_7;
-      five_i_8    <= (11'(base_i_7) <<< 2) + 11'(base_i_7);
-      five_q_8    <= (11'(base_q_7) <<< 2) + 11'(base_q_7);
+      base_x_8    <= base_x_7;
+      base_y_8    <= base_y_7;
+      five_x_8    <= (11'(base_x_7) <<< 2) + 11'(base_x_7);
+      five_y_8    <= (11'(base_y_7) <<< 2) + 11'(base_y_7);
       sub_index_8 <= sub_index_7;
     end
   end
@@ -593,20 +698,18 @@ module channel
   // turned by a further power of j, so ya = j^ra P and yb = j^-ra Q with
   //   P = (5BI - 2BQ, 2BI + 5BQ) even, (5BI + 2BQ, 5BQ - 2BI) odd,
   //   Q = the other one of the two, ra = ((p + 1) >> 1) mod 4.
-  // P and Q come from four add-or-subtract stages. An odd turn swaps real
-  // and imaginary parts, which is left to the correlators, where it shares a
-  // LUT with the sign.
+  // P and Q come from four add-or-subtract stages on the swapped parts X
+  // and Y, whose choices follow bit 1 of p (odd xor swap).
   logic [1:0]         turn;
-  logic               odd;
-  logic signed [10:0] two_i, two_q;
-  logic signed [10:0] pair_9 [4];       // P re, P im, Q re, Q im
-  logic               swap_9;
+  logic               flip;
+  logic signed [10:0] two_x, two_y;
+  logic signed [10:0] pair_9 [4];       // ya re, ya im, yb re, yb im before their signs
   logic [3:0]         negate;           // yb im, yb re, ya im, ya re
 
-  assign odd   = sub_index_8[0];
+  assign flip  = sub_index_8[1];
   assign turn  = 2'((sub_index_8 + 3'd1) >> 1);
-  assign two_i = 11'(base_i_8) <<< 1;
-  assign two_q = 11'(base_q_8) <<< 1;
+  assign two_x = 11'(base_x_8) <<< 1;
+  assign two_y = 11'(base_y_8) <<< 1;
 
   // x + (y or -y), with the negation completed by the carry into bit 0
   function automatic logic signed [10:0] add_or_subtract(input logic signed [10:0] x,
@@ -622,11 +725,10 @@ module channel
 
   always_ff @(posedge clk_smp) begin
     if (advance_path) begin
-      pair_9[0] <= add_or_subtract(five_i_8, two_q, !odd);
-      pair_9[1] <= add_or_subtract(five_q_8, two_i, odd);
-      pair_9[2] <= add_or_subtract(five_i_8, two_q, odd);
-      pair_9[3] <= add_or_subtract(five_q_8, two_i, !odd);
-      swap_9    <= turn[0];
+      pair_9[0] <= add_or_subtract(five_x_8, two_y, !flip);
+      pair_9[1] <= add_or_subtract(five_y_8, two_x, flip);
+      pair_9[2] <= add_or_subtract(five_x_8, two_y, flip);
+      pair_9[3] <= add_or_subtract(five_y_8, two_x, !flip);
     end
   end
 
@@ -645,8 +747,6 @@ module channel
   for (genvar k = 0; k < 16; k++) begin : correlators
     localparam int COMPONENT_K = int'(COMPONENT[60 - 4*k +: 4]);
     localparam int CHIP_K      = int'(CHIP_BIT[60 - 4*k +: 4]);
-    localparam int PAIR        = COMPONENT_K & 2;
-    localparam bit IMAGINARY   = COMPONENT_K[0];
 
     logic [10:0] operand;
 
@@ -654,10 +754,18 @@ module channel
       if (advance_path) sign_9[k] <= chips_8[CHIP_K] ^ negate[COMPONENT_K];
     end
 
-    // The carry-in bit below the accumulator completes the negation.
-    assign operand    = ((swap_9 ^ IMAGINARY) ? pair_9[PAIR + 1] : pair_9[PAIR]) ^ {11{sign_9[k]}};
-    assign acc_sum[k] = {acc[k], 1'b1}
-                        + {{(ACC_WIDTH - 11){operand[10]}}, operand, sign_9[k]};
+    // The sign is applied in the carry cells' own LUTs, and the carry out of
+    // the spare bit below the accumulator completes the negation.
+    assign operand = pair_9[COMPONENT_K];
+
+    signed_adder_29 adder (
+        .a ({acc[k], 1'b1}),
+        .b ('0),
+        .c ({{(ACC_WIDTH - 11){operand[10]}}, operand, 1'b0}),
+        .d ({(ACC_WIDTH + 1){sign_9[k]}}),
+        .sum (acc_sum[k]),
+        .carry (spare_carry[4 + k])
+    );
 
     always_ff @(posedge clk_smp) begin
       if (advance_acc[k / 4]) acc[k] <= clear_pipe[9] ? '0 : acc_sum[k][ACC_WIDTH:1];

@@ -6,6 +6,7 @@ module channel_array
     input  logic        rst_smp,
     input  logic [3:0]  smp_i,
     input  logic [3:0]  smp_q,
+    input  logic        smp_blank,
     input  logic        smp_tic,
     input  logic [47:0] smp_count,
     input  logic        smp_hold,
@@ -38,12 +39,13 @@ module channel_array
   // previous TIC's frames.
   logic        tic_open;
   logic [3:0]  source_i, source_q;
-  logic        source_tic, source_valid;
+  logic        source_blank, source_tic, source_valid;
   logic [47:0] source_count;
 
   always_ff @(posedge clk_smp) begin
     source_i     <= smp_i;
     source_q     <= smp_q;
+    source_blank <= smp_blank;
     source_count <= smp_count;
     source_valid <= !smp_hold;
   end
@@ -60,7 +62,7 @@ module channel_array
   // The count goes to the channels from its regional copies, which a delay
   // at the source brings to the same depth. It only feeds the arm compare
   // and the dump latch, and 24 leaves of 32 bits would cost 768 registers.
-  localparam int SAMPLE_WIDTH = 4 + 4 + 1;
+  localparam int SAMPLE_WIDTH = 4 + 4 + 1 + 1;
   localparam int VALID_COPIES = 8;
 
   logic [SAMPLE_WIDTH-1:0] sample_leaf [NUM_CHANNELS];
@@ -95,7 +97,7 @@ module channel_array
       .REGIONS (REGIONS)
   ) sample_tree (
       .clk    (clk_smp),
-      .source ({source_tic, source_q, source_i}),
+      .source ({source_blank, source_tic, source_q, source_i}),
       .leaf   (sample_leaf)
   );
 
@@ -113,13 +115,13 @@ module channel_array
   );
 
   // UPDATE CROSSING AND MESSAGE FAN-OUT
-  localparam int MESSAGE_WIDTH = 1 + 3 + 32 + 1 + 5 + 2 + 8;
+  localparam int MESSAGE_WIDTH = 1 + 3 + 32 + 1 + 5 + 3 + 8;
 
   logic        message_load, message_strobe;
   logic [2:0]  message_index;
   logic [31:0] message_word;
   logic [4:0]  message_channel;
-  logic [1:0]  message_kind;
+  logic [2:0]  message_kind;
   logic [7:0]  message_target;
   logic [MESSAGE_WIDTH-1:0] message_leaf [NUM_CHANNELS];
 
@@ -196,17 +198,17 @@ module channel_array
 
   for (genvar c = 0; c < NUM_CHANNELS; c++) begin : channels
     logic [3:0]       leaf_i, leaf_q;
-    logic             leaf_tic;
+    logic             leaf_blank, leaf_tic;
     logic [VALID_COPIES-1:0] leaf_valid;
     logic [31:0]      leaf_count;
     logic             leaf_load, leaf_strobe;
     logic [2:0]       leaf_index;
     logic [31:0]      leaf_word;
     logic [4:0]       leaf_channel;
-    logic [1:0]       leaf_kind;
+    logic [2:0]       leaf_kind;
     logic [7:0]       leaf_target;
 
-    assign {leaf_tic, leaf_q, leaf_i} = sample_leaf[c];
+    assign {leaf_blank, leaf_tic, leaf_q, leaf_i} = sample_leaf[c];
     assign leaf_count = count_leaf[c];
     for (genvar k = 0; k < VALID_COPIES; k++) begin : valid_copies
       assign leaf_valid[k] = valid_leaf[c * VALID_COPIES + k];
@@ -219,6 +221,7 @@ module channel_array
         .rst_smp         (rst_smp),
         .sample_i        (leaf_i),
         .sample_q        (leaf_q),
+        .sample_blank    (leaf_blank),
         .sample_tic      (leaf_tic),
         .sample_count    (leaf_count),
         .sample_valid    (leaf_valid),

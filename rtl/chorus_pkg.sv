@@ -7,9 +7,12 @@ package chorus_pkg;
   localparam int PROMPT_DELAY = 4;     // early to prompt, samples
 
   // MESSAGE KINDS
-  localparam logic [1:0] MSG_UPDATE = 2'd1;
-  localparam logic [1:0] MSG_START  = 2'd2;
-  localparam logic [1:0] MSG_STOP   = 2'd3;
+  localparam logic [2:0] MSG_MISSED         = 3'd0;   // start or stop whose count had passed
+  localparam logic [2:0] MSG_UPDATE         = 3'd1;
+  localparam logic [2:0] MSG_START          = 3'd2;
+  localparam logic [2:0] MSG_STOP           = 3'd3;
+  localparam logic [2:0] MSG_ADVANCE        = 3'd4;
+  localparam logic [2:0] MSG_MISSED_ADVANCE = 3'd5;   // advance whose count had passed
 
   // RECORD TYPES
   localparam logic [3:0] REC_DUMP   = 4'd1;
@@ -22,20 +25,22 @@ package chorus_pkg;
 
   // loop engine to channel
   typedef struct packed {
-    logic [1:0]  kind;
+    logic [2:0]  kind;
     logic [4:0]  channel;
     logic [7:0]  target;       // update: dump index it applies to
-    logic [47:0] arm;          // start, stop: sample count
+    logic [47:0] arm;          // start, stop, advance: sample count
     logic [31:0] w_carr;
     logic [31:0] w_code;
     logic [31:0] w_sub;
     logic [31:0] dtheta;       // update: carrier phase step
-    logic [13:0] chip;         // start phases
+    logic [13:0] chip;         // start phases, or advance steps
     logic [31:0] cfrac;
     logic [31:0] sub_phase;
     logic [31:0] carr_phase;
-    logic [14:0] code_len;     // start: L
+    logic [14:0] code_len;     // start, advance: L
     logic [3:0]  epochs;       // start: epochs per dump minus 1
+    logic [31:0] sub_cycles;   // advance: signed cycle steps
+    logic [31:0] carr_cycles;
   } upd_msg_t;
 
 endpackage

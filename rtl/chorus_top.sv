@@ -169,7 +169,7 @@ module chorus_top
   logic [39:0] lane_delay_sys62, lane_delay_smp;
   logic [23:0] tic_period_sys62, tic_period_smp;
   logic [3:0]  smp_i, smp_q;
-  logic        smp_tic;
+  logic        smp_blank, smp_tic;
   logic [47:0] smp_count;
 
   cfg_xing #(.WIDTH(64), .RESET_VALUE({24'd120000, 40'd0})) capture_cfg (
@@ -192,6 +192,8 @@ module chorus_top
       .smp_tic    (smp_tic),
       .smp_count  (smp_count)
   );
+
+  assign smp_blank = 1'b0;
 
   // REGISTER BUS
   logic        bus_req, bus_we;
@@ -238,6 +240,7 @@ module chorus_top
       .rst_smp    (rst_smp),
       .smp_i      (smp_i),
       .smp_q      (smp_q),
+      .smp_blank  (smp_blank),
       .smp_tic    (smp_tic),
       .smp_count  (smp_count),
       .smp_hold   (1'b0),

@@ -18,13 +18,11 @@ module update_xing #(
     output logic [31:0]           message_word,   // one cycle behind its index
     output logic                  message_strobe, // after the last word
     output logic [4:0]            message_channel,
-    output logic [1:0]            message_kind,
+    output logic [2:0]            message_kind,
     output logic [7:0]            message_target
 );
 
   import chorus_pkg::*;
-
-  localparam logic [1:0] MSG_MISSED = 2'd0;   // start or stop whose count had passed
 
   // RESET HANDSHAKE
   // A reset on either side resets both ends of the handshake together, so
@@ -89,19 +87,22 @@ module update_xing #(
   end
 
   // MESSAGE HEADER
-  // A start or stop whose count is too close is marked missed before its
-  // first word goes out, so no channel writes its words.
+  // A start, stop or advance whose count is too close is marked missed
+  // before its first word goes out, so no channel writes its words.
   logic [31:0] arm_gap;
-  logic        passed, command;
+  logic        passed, command, advance;
 
   assign arm_gap = copy.arm[31:0] - count;
   assign passed  = arm_gap[31] || arm_gap < 32'(ARM_MARGIN);
   assign command = copy.kind == MSG_START || copy.kind == MSG_STOP;
+  assign advance = copy.kind == MSG_ADVANCE;
 
   always_ff @(posedge clk_smp) begin
     if (copy_pending) begin
       message_channel <= copy.channel;
-      message_kind    <= command && passed ? MSG_MISSED : copy.kind;
+      if (command && passed)      message_kind <= MSG_MISSED;
+      else if (advance && passed) message_kind <= MSG_MISSED_ADVANCE;
+      else                        message_kind <= copy.kind;
       message_target  <= copy.target;
     end
   end
@@ -117,7 +118,7 @@ module update_xing #(
       message_index  <= '0;
       message_strobe <= 1'b0;
     end else begin
-      if (copy_pending && copy.kind != 2'd0) message_load <= 1'b1;
+      if (copy_pending && copy.kind != 3'd0) message_load <= 1'b1;
       else if (message_index == 3'd7)        message_load <= 1'b0;
       if (message_load) message_index <= message_index + 3'd1;
       message_strobe <= message_load && message_index == 3'd7;
@@ -135,21 +136,24 @@ module update_xing #(
       word_load  <= 1'b0;
       word_index <= '0;
     end else begin
-      if (copy_pending && copy.kind != 2'd0) word_load <= 1'b1;
+      if (copy_pending && copy.kind != 3'd0) word_load <= 1'b1;
       else if (word_index == 3'd7)           word_load <= 1'b0;
       if (word_load) word_index <= word_index + 3'd1;
     end
   end
 
+  // A start carries -L and an advance its chip step less L, so that the
+  // channel can reduce the chip modulo L with two adders and no compare.
   always_ff @(posedge clk_smp) begin
     if (word_load) begin
       case (word_index)
-        3'd0:    message_word <= copy.w_carr;
+        3'd0:    message_word <= advance ? copy.carr_cycles : copy.w_carr;
         3'd1:    message_word <= copy.kind == MSG_UPDATE ? copy.w_carr + copy.dtheta
                                                          : copy.arm[31:0] - 32'(ARM_OFFSET);
-        3'd2:    message_word <= copy.w_code;
+        3'd2:    message_word <= advance ? copy.sub_cycles : copy.w_code;
         3'd3:    message_word <= copy.w_sub;
-        3'd4:    message_word <= {copy.epochs, 14'(copy.code_len - 15'd1), copy.chip};
+        3'd4:    message_word <= advance ? {3'd0, 15'({1'b0, copy.chip} - copy.code_len), copy.chip}
+                                         : {copy.epochs, 14'(15'd0 - copy.code_len), copy.chip};
         3'd5:    message_word <= copy.cfrac;
         3'd6:    message_word <= copy.sub_phase;
         default: message_word <= copy.carr_phase;

@@ -650,3 +650,34 @@ module mult_stage #(
   endgenerate
 
 endmodule
+
+// CARRY CELL
+// Each half's LUT4 gives the propagate. Where it is low, the carry out is
+// the half's LUT2 of A and B, which reads the low quarter of the same INIT.
+// INJECT1 YES cuts the half off the chain below it.
+module CCU2C #(
+    parameter [15:0] INIT0     = 16'h0000,
+    parameter [15:0] INIT1     = 16'h0000,
+    parameter        INJECT1_0 = "YES",
+    parameter        INJECT1_1 = "YES"
+) (
+    input  wire CIN,
+    input  wire A0, B0, C0, D0, A1, B1, C1, D1,
+    output wire S0, S1, COUT
+);
+
+  wire propagate_0, propagate_1, generate_0, generate_1, carry_0, chain_0, chain_1;
+
+  assign propagate_0 = INIT0[{D0, C0, B0, A0}];
+  assign propagate_1 = INIT1[{D1, C1, B1, A1}];
+  assign generate_0  = (INJECT1_0 == "YES") ? 1'b0 : INIT0[{B0, A0}];
+  assign generate_1  = (INJECT1_1 == "YES") ? 1'b0 : INIT1[{B1, A1}];
+  assign chain_0     = (INJECT1_0 == "YES") ? 1'b0 : CIN;
+
+  assign S0      = propagate_0 ^ chain_0;
+  assign carry_0 = propagate_0 ? CIN : generate_0;
+  assign chain_1 = (INJECT1_1 == "YES") ? 1'b0 : carry_0;
+  assign S1      = propagate_1 ^ chain_1;
+  assign COUT    = propagate_1 ? carry_0 : generate_1;
+
+endmodule

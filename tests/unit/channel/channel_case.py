@@ -26,7 +26,7 @@ def update_message(target, w_carr, w_code, w_sub, dtheta):
 
 
 def start_message(arm, chip, cfrac, sub_phase, carr_phase, w_carr, w_code, w_sub, code_len, epochs):
-    packed = ((epochs - 1) << 28) | ((code_len - 1) << 14) | chip
+    packed = ((epochs - 1) << 28) | ((-code_len & 0x3FFF) << 14) | chip
     data = [w_carr & MASK32, (arm - ARM_OFFSET) & MASK32, w_code & MASK32, w_sub & MASK32, packed,
             cfrac, sub_phase, carr_phase]
     return KIND_START, 0, data
@@ -69,6 +69,7 @@ class Schedule:
         self.messages = {}           # slot -> (word, data)
         self.actions = []            # (commit slot, method, kwargs)
         self.notes = []
+        self.undefined = []          # slots whose frames depend on when a restart arrives
 
     # The channel registers the strobe and takes the message in the next
     # cycle, so a message is presented one sample before its commit.
@@ -89,6 +90,10 @@ class Schedule:
             self.position = stop
             for commit, method, kwargs in self.actions:
                 if commit + 1 == stop:
+                    # A start stops a running channel at its first word, nine
+                    # slots ahead of the strobe, and the model at the commit.
+                    if method == 'start' and self.model.running:
+                        self.undefined.append((commit - 14, commit + 2))
                     getattr(self.model, method)(**kwargs)
             self.frames += block
             yield block
@@ -113,8 +118,11 @@ def build(seed, total, tic_period, rng_codes):
         for frame in block:
             if frame['type'] != 'dump':
                 continue
-            # normal loop traffic: target k+2, committed a while after dump k
-            if rng.random() < 0.85 and model.running:
+            # normal loop traffic: target k+2, committed a while after dump k;
+            # none while the late update waits, because the late update's
+            # first word would empty the slot ahead of the boundary
+            quiet = phase == 'first' and specials['bypass'] and not specials['late']
+            if rng.random() < 0.85 and model.running and not quiet:
                 commit = frame['count'] + int(rng.integers(BLOCK + 20, 900))
                 dtheta = int(rng.choice([0, 0, 0, 1 << 31, int(rng.integers(0, 2**32))]))
                 kwargs = dict(target=(frame['index'] + 2) & 0xFF,
@@ -142,9 +150,10 @@ def build(seed, total, tic_period, rng_codes):
             specials['bypass'] = plan.post(upcoming - 1, update_message(**kwargs), 'update', kwargs,
                                            'update on the last sample before its boundary')
         elif phase == 'first' and model.index >= 9 and not specials['late']:
-            kwargs = dict(target=index_after, w_carr=1, w_code=model.w_code, w_sub=1, dtheta=0)
-            specials['late'] = plan.post(upcoming, update_message(**kwargs), 'update', kwargs,
-                                         'update one sample late')
+            if model.pending_update is None:
+                kwargs = dict(target=index_after, w_carr=1, w_code=model.w_code, w_sub=1, dtheta=0)
+                specials['late'] = plan.post(upcoming, update_message(**kwargs), 'update', kwargs,
+                                             'update one sample late')
         elif phase == 'first' and model.index >= 12:
             restart_at = upcoming
             second = random_start(rng, restart_at)
@@ -200,7 +209,8 @@ def write_case(folder, seed, total):
     (folder / 'holds.txt').write_text(''.join(f'{slot} {int(lengths[slot])}\n'
                                               for slot in np.flatnonzero(holds)))
     (folder / 'config.txt').write_text(f'{total} {tic_period}\n')
-    expected = [raw_words(f) for f in plan.frames]
+    (folder / 'undefined.txt').write_text(''.join(f'{low} {high}\n' for low, high in plan.undefined))
+    expected = [raw_words(f) for f in plan.frames if not inside(f['count'], plan.undefined)]
     (folder / 'expected.txt').write_text(''.join(
         ' '.join([w[0]] + [f'{v:08x}' for v in w[1:]]) + '\n' for w in expected))
     notes = plan.notes + [f'TIC period {tic_period}, aligned with count {aligned}',
@@ -211,8 +221,13 @@ def write_case(folder, seed, total):
     return notes
 
 
+def inside(slot, windows):
+    return any(low <= slot <= high for low, high in windows)
+
+
 def check(folder):
     total = int((folder / 'config.txt').read_text().split()[0])
+    windows = [tuple(map(int, line.split())) for line in (folder / 'undefined.txt').read_text().splitlines()]
     expected = [line for line in (folder / 'expected.txt').read_text().split('\n') if line]
     observed = []
     for line in (folder / 'frames.txt').read_text().split('\n'):
@@ -220,7 +235,7 @@ def check(folder):
             continue
         kind, slot, *words = line.split()
         # the model stops at the last sample; a dump needs its boundary inside
-        if int(slot) < (total if kind == 'T' else total - 1):
+        if int(slot) < (total if kind == 'T' else total - 1) and not inside(int(slot), windows):
             observed.append(' '.join([kind] + words))
     for number, (want, got) in enumerate(zip(expected, observed)):
         if want != got:

@@ -9,8 +9,8 @@ HERE=$ROOT/tests/unit/channel
 RTL=$ROOT/rtl
 mkdir -p "$BUILD"
 
-# the DSP multiplier wrapper and its primitive's model
-DEVICE_SOURCES=("$RTL/ecp5/multiplier.v" "$ROOT/tests/tb/ecp5_models.sv")
+# the DSP multiplier and carry chain wrappers and their primitives' models
+DEVICE_SOURCES=("$RTL/ecp5/multiplier.v" "$RTL/ecp5/carry_add.v" "$ROOT/tests/tb/ecp5_models.sv")
 
 ARRAY_SOURCES=("${DEVICE_SOURCES[@]}")
 for unit in chorus_pkg reset_sync sync_bit fanout code_ram channel update_xing code_writer \

@@ -18,7 +18,7 @@ module tb_array;
   // DEVICE UNDER TEST
   logic        rst_smp = 1'b1, rst_sys62 = 1'b1;
   logic [3:0]  smp_i = '0, smp_q = '0;
-  logic        smp_tic = 1'b0, smp_hold = 1'b0;
+  logic        smp_blank = 1'b0, smp_tic = 1'b0, smp_hold = 1'b0;
   logic [47:0] smp_count = '0;
   upd_msg_t    upd_msg;
   logic        upd_valid = 1'b0, upd_ready;
@@ -97,7 +97,7 @@ module tb_array;
                    fields[9], fields[10], fields[11], fields[12], fields[13]) == 15) begin
       while (current_slot < send) @(negedge clk_sys62);
       @(negedge clk_sys62);
-      upd_msg.kind       = 2'(fields[0]);
+      upd_msg.kind       = 3'(fields[0]);
       upd_msg.channel    = 5'(fields[1]);
       upd_msg.target     = 8'(fields[2]);
       upd_msg.arm        = 48'(fields[3]);
@@ -191,7 +191,7 @@ module tb_array;
   end
 
   // The carrier word identifies the message; a stop carries none.
-  function automatic logic [31:0] carrier_word(logic [1:0] kind, logic [31:0] start_word,
+  function automatic logic [31:0] carrier_word(logic [2:0] kind, logic [31:0] start_word,
                                                logic [31:0] update_word);
     case (kind)
       MSG_START:  return start_word;
@@ -209,8 +209,8 @@ module tb_array;
                     : dut.channels[WATCHED[w]].tracker.sample_count - 32'd1,
                 dut.channels[WATCHED[w]].tracker.kind,
                 carrier_word(dut.channels[WATCHED[w]].tracker.kind,
-                             dut.channels[WATCHED[w]].tracker.start_carr_word,
-                             dut.channels[WATCHED[w]].tracker.staged_carr_word));
+                             dut.channels[WATCHED[w]].tracker.carr_word,
+                             dut.channels[WATCHED[w]].tracker.slot_word[0]));
       end
     end
   end

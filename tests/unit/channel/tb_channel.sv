@@ -15,14 +15,14 @@ module tb_channel;
   // DEVICE UNDER TEST
   logic        rst_smp = 1'b1;
   logic [3:0]  sample_i = '0, sample_q = '0;
-  logic        sample_tic = 1'b0;
+  logic        sample_blank = 1'b0, sample_tic = 1'b0;
   logic [7:0]  sample_valid = '0;
   logic [31:0] sample_count = '0;
   logic        message_load = 1'b0, message_strobe = 1'b0;
   logic [2:0]  message_index = '0;
   logic [31:0] message_word = '0;
   logic [4:0]  message_channel = 5'(CHANNEL);
-  logic [1:0]  message_kind = '0;
+  logic [2:0]  message_kind = '0;
   logic [7:0]  message_target = '0;
   logic        read_start = 1'b0, read_tic = 1'b0;
   logic [31:0] read_word;
@@ -38,7 +38,7 @@ module tb_channel;
   int          total, tic_period;
   logic [3:0]  codes [16384];
   logic [7:0]  samples [$];
-  logic [265:0] messages [int];   // strobe slot -> {kind, target, data}
+  logic [266:0] messages [int];   // strobe slot -> {kind, target, data}
   int          message_slots [$];
   int          holds [int];       // slot -> held cycles before it
 
@@ -58,7 +58,7 @@ module tb_channel;
     file = $fopen({folder, "/messages.txt"}, "r");
     while ($fscanf(file, "%d %d %h %h %h %h %h %h %h %h %h", slot, kind, target, data[0], data[1],
                    data[2], data[3], data[4], data[5], data[6], data[7]) == 11)
-      messages[slot] = {2'(kind), 8'(target), data};
+      messages[slot] = {3'(kind), 8'(target), data};
     $fclose(file);
     foreach (messages[slot]) message_slots.push_back(slot);
     file = $fopen({folder, "/holds.txt"}, "r");
