@@ -220,3 +220,36 @@ Later findings
        (rtl/ecp5/released_pad.v).
      - The netlist smoke test (make netlist-smoke), whose harness fails when
        any SDRAM pin is driven; it failed on the earlier netlist.
+   * - DR-23
+     - low
+     - The planned sign fold was counted at one LUT per accumulator bit,
+       448 per channel, but above the operand's 11 bits the operand is sign
+       extension, so the fold saves about 11 LUTs per accumulator.
+     - The sign and the subcarrier's real and imaginary swap are applied in
+       the accumulators' own carry cells (rtl/ecp5/signed_adder_29.v), and
+       the swap moves ahead of the subcarrier adders.
+     - Per-channel breakdown before and after in runs/ooc-units.md; every
+       testbench case compares the accumulators with the model.
+   * - DR-24
+     - high
+     - With one update slot, an update that arrives after its boundary and
+       is held for the next one keeps the slot full, so every later update
+       misses too and the loops run a dump late.
+     - A late update is dropped and counted at once, and the slot stays
+       empty for the next one. An update's words are invalid until its
+       last word (design specification, Start, stop and updates).
+     - Model tests of a late update followed by one in time
+       (tests/model/test_model_channel.py) and the channel bench's late
+       update (tests/unit/channel). A top-level case with one update delayed
+       past its boundary is not written yet.
+   * - DR-26
+     - high
+     - A start written into a stopped channel's oscillator registers and
+       armed beyond a clock stop would be moved by the clock-loss advance.
+     - An advance moves only a running channel. A stopped channel, and one
+       waiting on an armed start, ignore it (design specification,
+       Advances). Re-arming the start after the release is the loop
+       engine's, which is not built yet.
+     - Model test of an advance sent to a stopped and to a waiting channel.
+       The clock-stop case with starts armed inside and beyond the gap is
+       not written yet.

@@ -85,24 +85,50 @@ module channel
   // disarms the command it replaces, and the strobe arms it. Updates and
   // advances share one slot, whose words are written only when the first
   // word found no advance waiting. Whether the channel runs is judged at the
-  // strobe.
-  logic       mine, loading, addressed;
+  // strobe. The bus is decoded into flags on its way in, so that no decision
+  // at stage 0 waits on a compare of the kind.
+  logic       mine;
   logic [2:0] word_index;
-  logic [2:0] kind;
   logic [7:0] target;
-  logic       is_update, is_start, is_stop, is_advance;
-  logic       first_word, start_word, slot_message, slot_open, slot_take, slot_refuse, slot_write;
+  logic       start_words, command_words, slot_words;          // this kind's words are on message_word
+  logic       starting, replacing, slot_first, advance_first;  // first words
+  logic       take_command, take_start, take_update, take_advance, take_missed, take_missed_advance;
+  logic       slot_open, slot_take, slot_refuse, slot_write;
   logic       in_time, update_ok, advance_ok, overrun_set;
 
   assign mine = message_channel == 5'(CHANNEL);
 
   always_ff @(posedge clk_smp or posedge rst_smp) begin
     if (rst_smp) begin
-      loading   <= 1'b0;
-      addressed <= 1'b0;
+      start_words         <= 1'b0;
+      command_words       <= 1'b0;
+      slot_words          <= 1'b0;
+      starting            <= 1'b0;
+      replacing           <= 1'b0;
+      slot_first          <= 1'b0;
+      advance_first       <= 1'b0;
+      take_command        <= 1'b0;
+      take_start          <= 1'b0;
+      take_update         <= 1'b0;
+      take_advance        <= 1'b0;
+      take_missed         <= 1'b0;
+      take_missed_advance <= 1'b0;
     end else begin
-      loading   <= message_load && mine;
-      addressed <= message_strobe && mine;
+      start_words         <= message_load && mine && message_kind == MSG_START;
+      command_words       <= message_load && mine && (message_kind == MSG_START || message_kind == MSG_STOP);
+      slot_words          <= message_load && mine && (message_kind == MSG_UPDATE || message_kind == MSG_ADVANCE);
+      starting            <= message_load && mine && message_index == 3'd0 && message_kind == MSG_START;
+      replacing           <= message_load && mine && message_index == 3'd0
+                             && (message_kind == MSG_START || message_kind == MSG_STOP);
+      slot_first          <= message_load && mine && message_index == 3'd0
+                             && (message_kind == MSG_UPDATE || message_kind == MSG_ADVANCE);
+      advance_first       <= message_load && mine && message_index == 3'd0 && message_kind == MSG_ADVANCE;
+      take_command        <= message_strobe && mine && (message_kind == MSG_START || message_kind == MSG_STOP);
+      take_start          <= message_strobe && mine && message_kind == MSG_START;
+      take_update         <= message_strobe && mine && message_kind == MSG_UPDATE;
+      take_advance        <= message_strobe && mine && message_kind == MSG_ADVANCE;
+      take_missed         <= message_strobe && mine && message_kind == MSG_MISSED;
+      take_missed_advance <= message_strobe && mine && message_kind == MSG_MISSED_ADVANCE;
     end
   end
 
@@ -110,18 +136,9 @@ module channel
   // registers would send one channel's decode all over the region
   (* keep *)
   always_ff @(posedge clk_smp) begin
-    kind       <= message_kind;
     target     <= message_target;
     word_index <= message_index;
   end
-
-  assign is_update    = kind == MSG_UPDATE;
-  assign is_start     = kind == MSG_START;
-  assign is_stop      = kind == MSG_STOP;
-  assign is_advance   = kind == MSG_ADVANCE;
-  assign first_word   = loading && word_index == 3'd0;
-  assign start_word   = loading && is_start;
-  assign slot_message = is_update || is_advance;
 
   // SLOT STATE
   logic        update_valid;      // the slot holds an update
@@ -138,13 +155,13 @@ module channel
     if (rst_smp) begin
       slot_take   <= 1'b0;
       slot_refuse <= 1'b0;
-    end else if (first_word && slot_message) begin
+    end else if (slot_first) begin
       slot_take   <= slot_open;
       slot_refuse <= advance_busy;
     end
   end
 
-  assign slot_write = loading && slot_message && (word_index == 3'd0 ? slot_open : slot_take);
+  assign slot_write = slot_words && (slot_first ? slot_open : slot_take);
 
   // An update is late once the boundary starting its target dump has been
   // passed, judged on 8 bits: late while (index - target) mod 256 < 128. The
@@ -161,13 +178,13 @@ module channel
     else                    in_time <= ahead(index, message_target);
   end
 
-  assign update_ok   = addressed && is_update && slot_take && running && in_time;
-  assign advance_ok  = addressed && is_advance && slot_take && running;
-  assign overrun_set = (addressed && kind == MSG_MISSED)
-                       || (addressed && kind == MSG_MISSED_ADVANCE && running)
-                       || (addressed && is_update && slot_take && running && !in_time)
-                       || (addressed && slot_message && slot_refuse)
-                       || (first_word && is_advance && slot_open && update_valid);
+  assign update_ok   = take_update && slot_take && running && in_time;
+  assign advance_ok  = take_advance && slot_take && running;
+  assign overrun_set = take_missed
+                       || (take_missed_advance && running)
+                       || (take_update && slot_take && running && !in_time)
+                       || ((take_update || take_advance) && slot_refuse)
+                       || (advance_first && slot_open && update_valid);
 
   always_ff @(posedge clk_smp) begin
     if (slot_write) begin
@@ -186,47 +203,48 @@ module channel
   end
 
   // COMMANDS
-  logic        armed, armed_start, replacing;
+  logic        armed, armed_start;
   logic [31:0] arm_count;         // arm count minus 3
-
-  assign replacing = first_word && (is_start || is_stop);
 
   always_ff @(posedge clk_smp or posedge rst_smp) begin
     if (rst_smp) begin
       armed       <= 1'b0;
       armed_start <= 1'b0;
-    end else if (addressed && (is_start || is_stop)) begin
+    end else if (take_command) begin
       armed       <= 1'b1;
-      armed_start <= is_start;
+      armed_start <= take_start;
     end else if (replacing || start_fire || stop_fire) begin
       armed <= 1'b0;
     end
   end
 
   always_ff @(posedge clk_smp) begin
-    if (loading && (is_start || is_stop) && word_index == 3'd1) arm_count <= message_word;
+    if (command_words && word_index == 3'd1) arm_count <= message_word;
   end
 
   // ARM COMPARE
   // Two register stages: a match on the count of sample s fires while
   // sample s+2 is at stage 0, so the arm count is given 3 samples early and the
   // action is taken on the sample just before the armed one.
-  logic arm_low_match, arm_high_match, fire;
+  logic arm_low_match, arm_high_match, start_due, stop_due;
   logic step_low_match, step_high_match, step_due;
 
   always_ff @(posedge clk_smp or posedge rst_smp) begin
     if (rst_smp) begin
       arm_low_match  <= 1'b0;
       arm_high_match <= 1'b0;
-      fire           <= 1'b0;
-    end else if (addressed && (is_start || is_stop)) begin
+      start_due      <= 1'b0;
+      stop_due       <= 1'b0;
+    end else if (take_command) begin
       arm_low_match  <= 1'b0;
       arm_high_match <= 1'b0;
-      fire           <= 1'b0;
+      start_due      <= 1'b0;
+      stop_due       <= 1'b0;
     end else if (advance) begin
       arm_low_match  <= sample_count[15:0] == arm_count[15:0];
       arm_high_match <= sample_count[31:16] == arm_count[31:16];
-      fire           <= arm_low_match && arm_high_match && armed;
+      start_due      <= arm_low_match && arm_high_match && armed && armed_start;
+      stop_due       <= arm_low_match && arm_high_match && armed && !armed_start;
     end
   end
 
@@ -248,8 +266,8 @@ module channel
 
   // A command whose first word arrives in the cycle its predecessor fires
   // replaces it first.
-  assign start_fire = advance && fire && armed && armed_start && !replacing;
-  assign stop_fire  = advance && fire && armed && !armed_start && !replacing;
+  assign start_fire = advance && start_due && armed && !replacing;
+  assign stop_fire  = advance && stop_due && armed && !replacing;
   assign step_fire  = advance && step_due && advance_armed && running && !stop_fire;
 
   // BOUNDARY AND LATCH DECISIONS
@@ -272,7 +290,7 @@ module channel
       index      <= '0;
       index_next <= 8'd1;
       first_dump <= 1'b1;
-    end else if (stop_fire || (first_word && is_start)) begin
+    end else if (stop_fire || starting) begin
       running    <= 1'b0;
     end else if (boundary_fire) begin
       index      <= index_next;
@@ -295,7 +313,7 @@ module channel
 
   always_ff @(posedge clk_smp or posedge rst_smp) begin
     if (rst_smp)                     run_pipe <= '0;
-    else if (first_word && is_start) run_pipe <= '0;
+    else if (starting)               run_pipe <= '0;
     else if (advance)                run_pipe <= {run_pipe[3:1], running};
   end
 
@@ -315,14 +333,14 @@ module channel
 
   always_ff @(posedge clk_smp or posedge rst_smp) begin
     if (rst_smp)                     step_pipe <= '0;
-    else if (first_word && is_start) step_pipe <= '0;
+    else if (starting)               step_pipe <= '0;
     else if (advance)                step_pipe <= {step_pipe[1], step_fire};
   end
 
   always_ff @(posedge clk_smp or posedge rst_smp) begin
     if (rst_smp)                                                  advance_armed <= 1'b0;
     else if (advance_ok)                                          advance_armed <= 1'b1;
-    else if (step_fire || stop_fire || (first_word && is_start)) advance_armed <= 1'b0;
+    else if (step_fire || stop_fire || starting)                  advance_armed <= 1'b0;
   end
 
   always_ff @(posedge clk_smp) begin
@@ -353,8 +371,8 @@ module channel
 
   always_ff @(posedge clk_smp or posedge rst_smp) begin
     if (rst_smp)                                                   update_valid <= 1'b0;
-    else if (start_fire || stop_fire || (first_word && is_start)) update_valid <= 1'b0;
-    else if (first_word && slot_message && slot_open)              update_valid <= 1'b0;
+    else if (start_fire || stop_fire || starting)                  update_valid <= 1'b0;
+    else if (slot_first && slot_open)                              update_valid <= 1'b0;
     else if (update_ok)                                            update_valid <= 1'b1;
     else if (apply)                                                update_valid <= 1'b0;
   end
@@ -394,16 +412,16 @@ module channel
   assign carr_wrap = 1'((33'(carr_phase) + 33'(carr_word)) >> 32);
 
   always_ff @(posedge clk_smp) begin
-    if (start_word && word_index == 3'd7) carr_phase <= message_word;
+    if (start_words && word_index == 3'd7) carr_phase <= message_word;
     else if (nco_step)                    carr_phase <= carr_sum[31:0];
 
-    if (start_word && word_index == 3'd6) sub_phase <= message_word;
+    if (start_words && word_index == 3'd6) sub_phase <= message_word;
     else if (nco_step)                    sub_phase <= sub_sum[31:0];
 
-    if (start_word && word_index == 3'd5) code_phase <= message_word;
+    if (start_words && word_index == 3'd5) code_phase <= message_word;
     else if (nco_step)                    code_phase <= code_sum[31:0];
 
-    if (start_word && word_index == 3'd0) begin
+    if (start_words && word_index == 3'd0) begin
       carr_step <= message_word;
       carr_word <= message_word;
     end else if (nco_step) begin
@@ -411,10 +429,10 @@ module channel
       if (apply) carr_word <= slot_word[0];
     end
 
-    if (start_word && word_index == 3'd2) code_step <= message_word;
+    if (start_words && word_index == 3'd2) code_step <= message_word;
     else if (nco_step && apply)           code_step <= slot_word[2];
 
-    if (start_word && word_index == 3'd3) sub_step <= message_word;
+    if (start_words && word_index == 3'd3) sub_step <= message_word;
     else if (nco_step && apply)           sub_step <= slot_word[3];
   end
 
@@ -468,7 +486,7 @@ module channel
   );
 
   always_ff @(posedge clk_smp) begin
-    if (addressed && is_start) begin
+    if (take_start) begin
       carr_cycles <= '0;
       sub_cycles  <= '0;
     end else if (chip_step) begin
@@ -476,7 +494,7 @@ module channel
       sub_cycles  <= sub_cycles_next[32:1];
     end
 
-    if (start_word && word_index == 3'd4) begin
+    if (start_words && word_index == 3'd4) begin
       chip             <= message_word[13:0];
       limit_chip       <= message_word[27:14];
       epochs_minus_one <= message_word[31:28];
@@ -504,7 +522,7 @@ module channel
       epochs_left <= '0;
       boundary    <= 1'b0;
     end else begin
-      if (start_word && word_index == 3'd4) epochs_left <= message_word[31:28];
+      if (start_words && word_index == 3'd4) epochs_left <= message_word[31:28];
       else if (advance && counted)          epochs_left <= dump_end ? epochs_minus_one : epochs_left - 4'd1;
       if (advance) begin
         epoch_3  <= epoch;

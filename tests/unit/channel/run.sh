@@ -10,7 +10,7 @@ RTL=$ROOT/rtl
 mkdir -p "$BUILD"
 
 # the DSP multiplier and carry chain wrappers and their primitives' models
-DEVICE_SOURCES=("$RTL/ecp5/multiplier.v" "$RTL/ecp5/carry_add.v" "$ROOT/tests/tb/ecp5_models.sv")
+DEVICE_SOURCES=("$RTL/ecp5/multiplier.v" "$RTL/ecp5/carry_add.v" "$RTL"/ecp5/*_adder_*.v "$ROOT/tests/tb/ecp5_models.sv")
 
 ARRAY_SOURCES=("${DEVICE_SOURCES[@]}")
 for unit in chorus_pkg reset_sync sync_bit fanout code_ram channel update_xing code_writer \

@@ -200,16 +200,33 @@ module tb_array;
     endcase
   endfunction
 
+  // the kind of the message whose strobe the channel registered, 0 for none or a passed one
+  function automatic logic [2:0] taken_kind(logic start, logic command, logic update, logic advance);
+    if (start)        return MSG_START;
+    else if (command) return MSG_STOP;
+    else if (update)  return MSG_UPDATE;
+    else if (advance) return MSG_ADVANCE;
+    else              return MSG_MISSED;
+  endfunction
+
   for (genvar w = 0; w < 3; w++) begin : watch
+    logic [2:0] kind;
+
+    assign kind = taken_kind(dut.channels[WATCHED[w]].tracker.take_start,
+                             dut.channels[WATCHED[w]].tracker.take_command,
+                             dut.channels[WATCHED[w]].tracker.take_update,
+                             dut.channels[WATCHED[w]].tracker.take_advance);
+
     always @(posedge clk_smp) begin
-      if (dut.channels[WATCHED[w]].tracker.addressed) begin
+      if (dut.channels[WATCHED[w]].tracker.take_command || dut.channels[WATCHED[w]].tracker.take_update
+          || dut.channels[WATCHED[w]].tracker.take_advance || dut.channels[WATCHED[w]].tracker.take_missed
+          || dut.channels[WATCHED[w]].tracker.take_missed_advance) begin
         $fwrite(commit_file_handle(), "%0d %08x %0d %08x\n", WATCHED[w],
                 dut.channels[WATCHED[w]].tracker.sample_valid
                     ? dut.channels[WATCHED[w]].tracker.sample_count
                     : dut.channels[WATCHED[w]].tracker.sample_count - 32'd1,
-                dut.channels[WATCHED[w]].tracker.kind,
-                carrier_word(dut.channels[WATCHED[w]].tracker.kind,
-                             dut.channels[WATCHED[w]].tracker.carr_word,
+                kind,
+                carrier_word(kind, dut.channels[WATCHED[w]].tracker.carr_word,
                              dut.channels[WATCHED[w]].tracker.slot_word[0]));
       end
     end

@@ -133,14 +133,19 @@ specification or the model:
 2. SDRAM snapshot controller and its prefetch FIFO (DR-04 for snapshots). The
    SDRAM outputs are idle and ``sdram_dq`` is released.
 3. Pulse blanker and input statistics: model only (model/capture.py). The
-   RTL carries a zero blank flag with the bypassed latency.
+   channels take a blank flag with each sample (design specification,
+   Samples), which the top level holds at zero, and the data path has the
+   latency of the bypassed blanker.
 4. Time base, 1PPS with the 25-tick vernier, event capture (DR-02); the 1PPS
    output is held low and the event inputs are unused, so the tick-to-1PPS
    and event-to-tag latencies are not measured.
 5. Clock-loss hold and resume (DR-06, DR-12, DR-15 to DR-18). The clock
    monitor only releases the sample-domain reset once the ADC clock is in
    range; a stop is not detected, and the testbench's clock stops stay below
-   the detection limit.
+   the detection limit. The channel side of the advance is built (design
+   specification, Advances), but nothing sends an advance yet. A start, stop
+   or advance whose count the sample counter skips never fires and stays
+   armed, so the resume has to replace or cancel armed actions itself.
 6. Front-end SPI master; its outputs are idle.
 
 Missed targets and weaknesses:
@@ -152,9 +157,9 @@ Missed targets and weaknesses:
    that route the paths that lose the contest for wires take detours. Four
    targeted fixes, one per run, raised the figure from 82 to 112 MHz; the
    last one moved the worst path without raising it, from the update
-   crossing (run 4) to the read-out's TIC handling (run 5). Next: shorten the
-   channel's boundary and start decision, drop the update staging (item 18),
-   and give each channel a region of its own.
+   crossing (run 4) to the read-out's TIC handling (run 5). The channel cuts
+   of runs/ooc-units.md are not yet placed and routed in the full image.
+   Next: give each channel a region of its own.
 8. The channel is larger than the plan's estimate of 1,350 LUTs: alone, out
    of context, it takes 1,322 LUT4, 406 CCU2C and 2,398 flip-flops, and the
    array of 24 with its fan-out, read-out and dump buffer 32,814 LUT4, 9,874
@@ -186,26 +191,30 @@ Missed targets and weaknesses:
     command is served, a few microseconds after the CMD write; a host that
     rewrites the start registers before STATE shows the channel running can
     mix values.
-15. A command replaces the armed one at its first message word. If its words
-    arrive while held samples delay a command that has just fired, the start
-    registers can be overwritten; the window is about nine clk_smp cycles.
-    The passed-count margin (64 samples) is judged when the message is copied
+15. A start that reaches a running channel stops it at its first word, so
+    that channel's records between the CMD write and the armed count are not
+    defined. An update's first word empties the update slot, so an update
+    whose words arrive in the nine clk_smp cycles before a pending update's
+    boundary replaces it there; the loop engine sends update k+3 only after
+    the boundary where update k+2 applies, so it never does this. The
+    passed-count margin (64 samples) is judged when the message is copied
     into the sample domain, nine cycles before the channel takes it.
 16. The second release's very-early and very-late correlators are not
     started.
 17. Overload cases the specification does not cover: a dump that ends while
     its latch is still unread is lost without a flag, and a TIC that arrives
     while the previous TIC's frames are still owed is dropped.
-18. An update is staged whole in the channel (128 flip-flops each, 3,072 in
-    the array) so that a late update never disturbs the pending one. The
-    loop engine cannot send such a sequence, but the specification allows
-    it; dropping the rule would save the flip-flops.
-19. Full-length rate runs in Verilator (snapshot rate, measurement rate at 1
+18. Full-length rate runs in Verilator (snapshot rate, measurement rate at 1
     ms) are not made; the snapshot controller is not built.
-20. The netlist smoke test runs two cases only (latency at five clock phases
+19. The netlist smoke test runs two cases only (latency at five clock phases
     and doppler_ramp); cases that need the CONTROL reset counters, which
     synthesis merges away, cannot run on the netlist.
-21. The unit benches of tests/unit (channel array 7 minutes, loop engine,
+20. The unit benches of tests/unit (channel array 7 minutes, loop engine,
     host port) are not in CI or in a make target; the channel benches pass on
     commit 4356fa1 (8 of 8), the others were last run before this landing's
     changes.
+21. The rules of the single update slot, the start written into a stopped
+    channel, the start sent to a running channel, the advance and the blank
+    flag are checked by the model tests and the channel benches only. No
+    top-level case has one update delayed past its boundary, a start armed
+    inside or beyond a clock stop, an advance or a blanked sample yet.
