@@ -289,8 +289,8 @@ Bits    Field
 Flags: [0] code lock, [1] subcarrier lock, [2] carrier lock, [3] lower pilot
 secondary sync, [4] upper pilot secondary sync, [5] an overrun since the
 previous record of this channel (a late update, or a message dropped as the
-design specification's Start, stop and updates describes), [6] samples marked invalid in this
-interval, [7] zero.
+design specification's Start, stop and updates describes), [6] samples
+marked invalid in this interval, [7] zero.
 
 Dump record, type 1, 11 words:
 

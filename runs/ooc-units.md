@@ -7,6 +7,90 @@ routed with `nextpnr-ecp5 --85k --package CABGA381 --speed 8
 host port's SCLK side, whose own target would be 67 MHz). The command is
 `make ooc` (`scripts/ooc.py`).
 
+## Channel cuts
+
+We cut the channel in four steps and measured each with
+`scripts/ooc.py --units channel` (seed 1, 160 MHz), the same command as
+above. LUT4 and CCU2C are yosys cell counts, FF the flip-flops.
+
+| Step | Commit | LUT4 | CCU2C | FF | MHz |
+|---|---|---|---|---|---|
+| before | 781dd68 | 1,322 | 406 | 2,398 | 199.4 |
+| one update slot shared with the advance, starts written into the stopped channel, advance step, blank flag | tree of f2ef137 with plain adders | 1,566 | 415 | 2,168 | 189.4 |
+| sign and step choice in the carry cells | f2ef137 | 1,216 | 415 | 2,167 | 188.6 |
+| message decode flags, start and stop due registered | 54fa19e | 1,226 | 415 | 2,176 | 188.6 |
+
+The second row was measured on the working tree before the carry cells
+went in, so it has no commit of its own. Its block breakdown:
+
+| Block | FF before | FF after | LUT4 before | LUT4 after |
+|---|---|---|---|---|
+| update staging | 128 | 0 | 7 | 0 |
+| update and advance slot | 145 | 276 | 4 | 23 |
+| start registers | 238 | 0 | 12 | 0 |
+| oscillator phases and words | 224 | 224 | 258 | 366 |
+| cycle counters | 68 | 68 | 5 | 67 |
+| code chip | 32 | 32 | 31 | 58 |
+
+Dropping the staging and the start registers saved 366 flip-flops. The
+advance took back 131 of them in the slot, which now holds seven words, and
+about 200 LUT4 for the choice between the words and the advance amounts in
+front of five adders and for the chip's reduction modulo L. The carry-cell
+step then moved these choices into the carry cells' own LUTs, and with them
+the accumulators' operand sign. The accumulators went from 196 to 20 LUT4,
+and the cycle counters from 67 to 2. For the sign to fit beside the
+accumulator bit in one LUT, the subcarrier's real and imaginary swap moved
+ahead of the subcarrier adders, which costs 16 LUT4 for the swap of BI and
+BQ. yosys does not fold a choice or an XOR into its own carry cells, so the
+adders are hand-built CCU2C chains (rtl/ecp5/carry_add.v), with a
+simulation model of the cell in tests/tb/ecp5_models.sv. Its propagate is a
+LUT4 of the four cell inputs, and its generate reads the low quarter of the
+same INIT, so the operand must be zero when c = d = 0.
+
+The per-channel breakdown at 54fa19e:
+
+| Block | FF | LUT4 | CCU2C |
+|---|---|---|---|
+| accumulators | 464 | 20 | 240 |
+| dump latch | 448 | 429 | 0 |
+| read-out and dump header | 105 | 195 | 0 |
+| TIC latch | 193 | 5 | 0 |
+| update and advance slot | 295 | 81 | 16 |
+| oscillator phases and words | 224 | 270 | 46 |
+| cycle counters | 68 | 2 | 52 |
+| code chip | 18 | 28 | 15 |
+| commands and control | 92 | 64 | 1 |
+| wipe-off, subcarrier, code delay | 269 | 132 | 45 |
+| total | 2,176 | 1,226 | 415 |
+
+With the decode flags the channel's worst path is no longer logic. It is
+the code memory's clock-to-out into its own output register:
+
+```
+clk-to-q  4.26 codes[1].ram.memory.0.0.DOB0
+routing   1.04 -> early_4 (75,46) -> (78,43)
+total     5.30 ns against 6.25 ns
+```
+
+What we looked at and left:
+
+- The dump latch stays full width. Its 429 LUT4 are the choice between
+  loading the accumulator and shifting, one per bit, and a narrower window
+  would need the engine's shift in the channel while the records carry the
+  raw accumulators.
+- The read-out's word selection (195 LUT4) chooses among ten sources. A
+  shift chain through the TIC latch would replace it with a load-or-shift
+  choice on 160 bits, which costs more.
+- The start's carrier, code and subcarrier words could wait in the slot and
+  be applied like an update, which saves about 96 LUT4. It would make an
+  update whose first word meets a waiting start be ignored, a rule the
+  model cannot follow to the cycle, so we did not make it.
+- The carrier's cycle count keeps its second carry chain (17 CCU2C), which
+  finds the wrap without the update's phase step.
+- The TIC latch (193 FF) and the cycle counters are not cut in this step,
+  because removing them needs the loop engine to carry the oscillator state
+  forward.
+
 ## Channel breakdown before the cuts, commit 781dd68
 
 `scripts/cell_breakdown.py` reads the JSON of the channel's out-of-context
