@@ -233,7 +233,9 @@ Messages
 
 A message is ``upd_msg_t`` in the loop engine. The update crossing sends it
 on the sample domain's message bus as eight 32-bit words with the kind, the
-channel and the target beside them. Kinds are 1 update, 2 start, 3 stop and 4
+channel and the target beside them. These three lead the first word by one
+clk_smp cycle, so each channel decodes them into registers before its
+words arrive. Kinds are 1 update, 2 start, 3 stop and 4
 advance. The crossing marks a passed start or stop as kind 0 and a passed
 advance as kind 5.
 

@@ -85,9 +85,11 @@ module channel
   // disarms the command it replaces, and the strobe arms it. Updates and
   // advances share one slot, whose words are written only when the first
   // word found no advance waiting. Whether the channel runs is judged at the
-  // strobe. The bus is decoded into flags on its way in, so that no decision
-  // at stage 0 waits on a compare of the kind.
-  logic       mine;
+  // strobe. The header leads the words by a cycle and is decoded into
+  // registers first, and the words and strobe into one-hot flags, so that no
+  // decision at stage 0 waits on a compare of the channel or the kind.
+  logic       header_mine, header_start, header_stop, header_update, header_advance;
+  logic       header_missed, header_missed_advance;
   logic [2:0] word_index;
   logic [7:0] target;
   logic       start_words, command_words, slot_words;          // this kind's words are on message_word
@@ -95,8 +97,24 @@ module channel
   logic       take_command, take_start, take_update, take_advance, take_missed, take_missed_advance;
   logic       slot_open, slot_take, slot_refuse, slot_write;
   logic       in_time, update_ok, advance_ok, overrun_set;
+  logic       mine_load, first_index, mine_strobe;
 
-  assign mine = message_channel == 5'(CHANNEL);
+  // keep: every channel of a region decodes the same bus bits, and merged
+  // registers would send one channel's decode all over the region
+  (* keep *)
+  always_ff @(posedge clk_smp) begin
+    header_mine           <= message_channel == 5'(CHANNEL);
+    header_start          <= message_kind == MSG_START;
+    header_stop           <= message_kind == MSG_STOP;
+    header_update         <= message_kind == MSG_UPDATE;
+    header_advance        <= message_kind == MSG_ADVANCE;
+    header_missed         <= message_kind == MSG_MISSED;
+    header_missed_advance <= message_kind == MSG_MISSED_ADVANCE;
+  end
+
+  assign mine_load   = message_load && header_mine;
+  assign first_index = message_index == 3'd0;
+  assign mine_strobe = message_strobe && header_mine;
 
   always_ff @(posedge clk_smp or posedge rst_smp) begin
     if (rst_smp) begin
@@ -114,26 +132,22 @@ module channel
       take_missed         <= 1'b0;
       take_missed_advance <= 1'b0;
     end else begin
-      start_words         <= message_load && mine && message_kind == MSG_START;
-      command_words       <= message_load && mine && (message_kind == MSG_START || message_kind == MSG_STOP);
-      slot_words          <= message_load && mine && (message_kind == MSG_UPDATE || message_kind == MSG_ADVANCE);
-      starting            <= message_load && mine && message_index == 3'd0 && message_kind == MSG_START;
-      replacing           <= message_load && mine && message_index == 3'd0
-                             && (message_kind == MSG_START || message_kind == MSG_STOP);
-      slot_first          <= message_load && mine && message_index == 3'd0
-                             && (message_kind == MSG_UPDATE || message_kind == MSG_ADVANCE);
-      advance_first       <= message_load && mine && message_index == 3'd0 && message_kind == MSG_ADVANCE;
-      take_command        <= message_strobe && mine && (message_kind == MSG_START || message_kind == MSG_STOP);
-      take_start          <= message_strobe && mine && message_kind == MSG_START;
-      take_update         <= message_strobe && mine && message_kind == MSG_UPDATE;
-      take_advance        <= message_strobe && mine && message_kind == MSG_ADVANCE;
-      take_missed         <= message_strobe && mine && message_kind == MSG_MISSED;
-      take_missed_advance <= message_strobe && mine && message_kind == MSG_MISSED_ADVANCE;
+      start_words         <= mine_load && header_start;
+      command_words       <= mine_load && (header_start || header_stop);
+      slot_words          <= mine_load && (header_update || header_advance);
+      starting            <= mine_load && first_index && header_start;
+      replacing           <= mine_load && first_index && (header_start || header_stop);
+      slot_first          <= mine_load && first_index && (header_update || header_advance);
+      advance_first       <= mine_load && first_index && header_advance;
+      take_command        <= mine_strobe && (header_start || header_stop);
+      take_start          <= mine_strobe && header_start;
+      take_update         <= mine_strobe && header_update;
+      take_advance        <= mine_strobe && header_advance;
+      take_missed         <= mine_strobe && header_missed;
+      take_missed_advance <= mine_strobe && header_missed_advance;
     end
   end
 
-  // keep: every channel of a region registers the same bus bits, and merged
-  // registers would send one channel's decode all over the region
   (* keep *)
   always_ff @(posedge clk_smp) begin
     target     <= message_target;
@@ -223,44 +237,43 @@ module channel
   end
 
   // ARM COMPARE
-  // Two register stages: a match on the count of sample s fires while
-  // sample s+2 is at stage 0, so the arm count is given 3 samples early and the
+  // Two register stages: byte matches on the count of sample s, then the
+  // action due while sample s+1 is at stage 0, so that it fires while
+  // sample s+2 is there. The arm count is given 3 samples early and the
   // action is taken on the sample just before the armed one.
-  logic arm_low_match, arm_high_match, start_due, stop_due;
-  logic step_low_match, step_high_match, step_due;
+  logic [3:0] arm_match, step_match;
+  logic       start_due, stop_due, step_due;
+
+  function automatic logic [3:0] byte_match(input logic [31:0] count, input logic [31:0] armed_count);
+    for (int b = 0; b < 4; b++) byte_match[b] = count[8*b +: 8] == armed_count[8*b +: 8];
+  endfunction
 
   always_ff @(posedge clk_smp or posedge rst_smp) begin
     if (rst_smp) begin
-      arm_low_match  <= 1'b0;
-      arm_high_match <= 1'b0;
-      start_due      <= 1'b0;
-      stop_due       <= 1'b0;
+      arm_match <= '0;
+      start_due <= 1'b0;
+      stop_due  <= 1'b0;
     end else if (take_command) begin
-      arm_low_match  <= 1'b0;
-      arm_high_match <= 1'b0;
-      start_due      <= 1'b0;
-      stop_due       <= 1'b0;
+      arm_match <= '0;
+      start_due <= 1'b0;
+      stop_due  <= 1'b0;
     end else if (advance) begin
-      arm_low_match  <= sample_count[15:0] == arm_count[15:0];
-      arm_high_match <= sample_count[31:16] == arm_count[31:16];
-      start_due      <= arm_low_match && arm_high_match && armed && armed_start;
-      stop_due       <= arm_low_match && arm_high_match && armed && !armed_start;
+      arm_match <= byte_match(sample_count, arm_count);
+      start_due <= &arm_match && armed && armed_start;
+      stop_due  <= &arm_match && armed && !armed_start;
     end
   end
 
   always_ff @(posedge clk_smp or posedge rst_smp) begin
     if (rst_smp) begin
-      step_low_match  <= 1'b0;
-      step_high_match <= 1'b0;
-      step_due        <= 1'b0;
+      step_match <= '0;
+      step_due   <= 1'b0;
     end else if (advance_ok) begin
-      step_low_match  <= 1'b0;
-      step_high_match <= 1'b0;
-      step_due        <= 1'b0;
+      step_match <= '0;
+      step_due   <= 1'b0;
     end else if (advance) begin
-      step_low_match  <= sample_count[15:0] == slot_word[1][15:0];
-      step_high_match <= sample_count[31:16] == slot_word[1][31:16];
-      step_due        <= step_low_match && step_high_match && advance_armed;
+      step_match <= byte_match(sample_count, slot_word[1]);
+      step_due   <= &step_match && advance_armed;
     end
   end
 

@@ -65,12 +65,12 @@ module update_xing #(
   // SAMPLE SIDE
   // A new message is copied only once the previous one has left, so the copy
   // stays static while its words go out.
-  logic     request_at_smp, take, copy_pending;
+  logic     request_at_smp, take, copy_pending, header_ready;
   upd_msg_t copy;
 
   sync_bit request_sync (.clk(clk_smp), .rst(smp_reset), .d(request), .q(request_at_smp));
 
-  assign take = request_at_smp != acknowledge && !copy_pending && !message_load;
+  assign take = request_at_smp != acknowledge && !copy_pending && !header_ready && !message_load;
 
   always_ff @(posedge clk_smp or posedge smp_reset) begin
     if (smp_reset) begin
@@ -108,17 +108,24 @@ module update_xing #(
   end
 
   // WORD SEQUENCE
-  // Indices 0 to 7 on eight cycles, each word on the cycle after its index,
-  // and the strobe with the last word. A message whose first word has gone
-  // out is finished even if clk_sys62 resets, because its first word has
-  // already disarmed the command it replaces.
+  // The header leads the first index by a cycle, so the channels can decode
+  // their channel number and the kind into registers before the words come.
+  // Indices 0 to 7 follow on eight cycles, each word on the cycle after its
+  // index, and the strobe with the last word. A message whose first word has
+  // gone out is finished even if clk_sys62 resets, because its first word
+  // has already disarmed the command it replaces.
+  always_ff @(posedge clk_smp or posedge rst_smp) begin
+    if (rst_smp) header_ready <= 1'b0;
+    else         header_ready <= copy_pending && copy.kind != 3'd0;
+  end
+
   always_ff @(posedge clk_smp or posedge rst_smp) begin
     if (rst_smp) begin
       message_load   <= 1'b0;
       message_index  <= '0;
       message_strobe <= 1'b0;
     end else begin
-      if (copy_pending && copy.kind != 3'd0) message_load <= 1'b1;
+      if (header_ready)                      message_load <= 1'b1;
       else if (message_index == 3'd7)        message_load <= 1'b0;
       if (message_load) message_index <= message_index + 3'd1;
       message_strobe <= message_load && message_index == 3'd7;
@@ -136,7 +143,7 @@ module update_xing #(
       word_load  <= 1'b0;
       word_index <= '0;
     end else begin
-      if (copy_pending && copy.kind != 3'd0) word_load <= 1'b1;
+      if (header_ready)                      word_load <= 1'b1;
       else if (word_index == 3'd7)           word_load <= 1'b0;
       if (word_load) word_index <= word_index + 3'd1;
     end

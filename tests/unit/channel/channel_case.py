@@ -90,7 +90,7 @@ class Schedule:
             self.position = stop
             for commit, method, kwargs in self.actions:
                 if commit + 1 == stop:
-                    # A start stops a running channel at its first word, nine
+                    # A start stops a running channel at its first word, ten
                     # slots ahead of the strobe, and the model at the commit.
                     if method == 'start' and self.model.running:
                         self.undefined.append((commit - 14, commit + 2))

@@ -86,20 +86,19 @@ module tb_channel;
   endtask
 
   // MESSAGE BUS
-  // The words of a message go out from nine slots ahead of its strobe, one
-  // per cycle behind their index, and the strobe comes with the sample of its
-  // slot. Held cycles only lengthen the wait for the strobe.
+  // The header of a message goes out ten slots ahead of its strobe and the
+  // words follow, one per cycle behind their index, and the strobe comes with
+  // the sample of its slot. Held cycles only lengthen the wait for the strobe.
   logic [7:0][31:0] sending;
   int               send_step = -1;   // -1 idle, 0..7 index, 8 waiting for the strobe
 
   task automatic send_words(int slot, bit valid);
     message_load   = 1'b0;
     message_strobe = 1'b0;
-    if (send_step < 0 && message_slots.size() > 0 && slot >= message_slots[0] - 9) begin
+    if (send_step < 0 && message_slots.size() > 0 && slot >= message_slots[0] - 10) begin
       {message_kind, message_target, sending} = messages[message_slots[0]];
       send_step = 0;
-    end
-    if (send_step >= 0 && send_step < 8) begin
+    end else if (send_step >= 0 && send_step < 8) begin
       message_load  = 1'b1;
       message_index = 3'(send_step);
       if (send_step > 0) message_word = sending[send_step - 1];

@@ -160,13 +160,18 @@ Missed targets and weaknesses:
    crossing (run 4) to the read-out's TIC handling (run 5). The channel cuts
    of runs/ooc-units.md are not yet placed and routed in the full image.
    Next: give each channel a region of its own.
-8. The channel is larger than the plan's estimate of 1,350 LUTs: alone, out
-   of context, it takes 1,322 LUT4, 406 CCU2C and 2,398 flip-flops, and the
-   array of 24 with its fan-out, read-out and dump buffer 32,814 LUT4, 9,874
-   CCU2C and 61,613 flip-flops (runs/ooc-units.md, commit 4356fa1). One
-   channel meets the 160 MHz out-of-context aim at 199 MHz; the array
-   reaches 122.1 MHz, limited by a leaf of the sample-valid bit placed far
-   from its channel ahead of seven LUTs of boundary and start decision.
+8. The channel is larger than the plan's estimate of 1,350 LUTs and than
+   the closure budget's 1,550 LUT cells and 1,900 flip-flops per channel.
+   Alone, out of context, it takes 1,248 LUT4, 415 CCU2C and 2,187
+   flip-flops and meets 160 MHz at 201.1 MHz, limited by its code memory's
+   clock-to-out; before the cuts it took 1,322 LUT4, 406 CCU2C and 2,398
+   flip-flops. The array of 24
+   with its fan-out, read-out and dump buffer synthesizes to 30,193 LUT4,
+   10,098 CCU2C and 56,265 flip-flops (commit f2ef137), about 2,100 LUT
+   cells and 2,340 flip-flops per channel (runs/ooc-units.md). The array's
+   out-of-context place and route on f2ef137 was stopped by its one-hour
+   limit while routing, so the array's clock after the cuts is not measured
+   there; its last measured figure is 122.1 MHz on commit 4356fa1.
 9. nextpnr-ecp5 analyses neither reset recovery and removal nor I/O timing,
    and its hold check takes the skew of the global clock networks as zero on
    this device. The I/O budgets are worked by hand in doc/io_timing.rst from
@@ -211,7 +216,7 @@ Missed targets and weaknesses:
     synthesis merges away, cannot run on the netlist.
 20. The unit benches of tests/unit (channel array 7 minutes, loop engine,
     host port) are not in CI or in a make target; the channel benches pass on
-    commit 4356fa1 (8 of 8), the others were last run before this landing's
+    commit 54fa19e (8 of 8), the others were last run before this landing's
     changes.
 21. The rules of the single update slot, the start written into a stopped
     channel, the start sent to a running channel, the advance and the blank

@@ -19,6 +19,7 @@ above. LUT4 and CCU2C are yosys cell counts, FF the flip-flops.
 | one update slot shared with the advance, starts written into the stopped channel, advance step, blank flag | tree of f2ef137 with plain adders | 1,566 | 415 | 2,168 | 189.4 |
 | sign and step choice in the carry cells | f2ef137 | 1,216 | 415 | 2,167 | 188.6 |
 | message decode flags, start and stop due registered | 54fa19e | 1,226 | 415 | 2,176 | 188.6 |
+| header a cycle ahead of the words, arm compare in byte matches | this commit's tree, see below | 1,248 | 415 | 2,187 | 201.1 |
 
 The second row was measured on the working tree before the carry cells
 went in, so it has no commit of its own. Its block breakdown:
@@ -71,6 +72,25 @@ clk-to-q  4.26 codes[1].ram.memory.0.0.DOB0
 routing   1.04 -> early_4 (75,46) -> (78,43)
 total     5.30 ns against 6.25 ns
 ```
+
+At 54fa19e the synthesized channel still had paths of six LUT4 from the
+message bus into the decode flags, because ABC chained the channel compare,
+the kind and the index compare. The crossing now sends the kind, channel and
+target a cycle ahead of the first word, and each channel registers their
+decode first. The arm compares register four byte matches instead of two
+half-word matches. `scripts/lut_depth.py` counts the LUT4 levels in front
+of every flip-flop input of the synthesized channel, a carry chain as one
+level:
+
+| Levels | before (781dd68) | 54fa19e | this step |
+|---|---|---|---|
+| 6 | 3 | 1 | 0 |
+| 5 | 31 | 9 | 9 |
+| 4 | 197 | 305 | 297 |
+
+The nine five-level inputs are the arm compare's byte matches into the
+start and stop flags and the boundary and slot decisions. The routed
+channel is again limited only by the code memory (4.97 ns).
 
 What we looked at and left:
 
