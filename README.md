@@ -168,10 +168,11 @@ Missed targets and weaknesses:
    flip-flops. The array of 24
    with its fan-out, read-out and dump buffer synthesizes to 30,193 LUT4,
    10,098 CCU2C and 56,265 flip-flops (commit f2ef137), about 2,100 LUT
-   cells and 2,340 flip-flops per channel (runs/ooc-units.md). The array's
-   out-of-context place and route on f2ef137 was stopped by its one-hour
-   limit while routing, so the array's clock after the cuts is not measured
-   there; its last measured figure is 122.1 MHz on commit 4356fa1.
+   cells and 2,340 flip-flops per channel (runs/ooc-units.md). Out of
+   context the array reaches 136.7 MHz for clk_smp on commit 54fa19e
+   (122.1 MHz before), against the 160 MHz aim. Its worst path is now the
+   update crossing's passed-count judgement (32-bit subtraction and compare
+   into the message kind), which should be registered in two steps.
 9. nextpnr-ecp5 analyses neither reset recovery and removal nor I/O timing,
    and its hold check takes the skew of the global clock networks as zero on
    this device. The I/O budgets are worked by hand in doc/io_timing.rst from

@@ -19,7 +19,7 @@ above. LUT4 and CCU2C are yosys cell counts, FF the flip-flops.
 | one update slot shared with the advance, starts written into the stopped channel, advance step, blank flag | tree of f2ef137 with plain adders | 1,566 | 415 | 2,168 | 189.4 |
 | sign and step choice in the carry cells | f2ef137 | 1,216 | 415 | 2,167 | 188.6 |
 | message decode flags, start and stop due registered | 54fa19e | 1,226 | 415 | 2,176 | 188.6 |
-| header a cycle ahead of the words, arm compare in byte matches | this commit's tree, see below | 1,248 | 415 | 2,187 | 201.1 |
+| header a cycle ahead of the words, arm compare in byte matches | 606be3c | 1,248 | 415 | 2,187 | 201.1 |
 
 The second row was measured on the working tree before the carry cells
 went in, so it has no commit of its own. Its block breakdown:
@@ -110,6 +110,41 @@ What we looked at and left:
 - The TIC latch (193 FF) and the cycle counters are not cut in this step,
   because removing them needs the loop engine to carry the oscillator state
   forward.
+
+## Channel array after the cuts
+
+`scripts/ooc.py --units channel_array` (seed 1, 160 MHz), on a machine
+shared with other place-and-route runs, so placement took 21 to 33 minutes
+and routing 15 to 25:
+
+| Commit | LUT4 | CCU2C | FF | clk_smp MHz | clk_sys62 MHz |
+|---|---|---|---|---|---|
+| 4356fa1 (before) | 32,814 | 9,874 | 61,613 | 122.1 | 193.8 |
+| f2ef137 | 30,193 | 10,098 | 56,265 | not routed | not routed |
+| 54fa19e | 30,481 | 10,098 | 56,481 | 136.7 | 184.5 |
+
+The run on f2ef137 was stopped by its one-hour limit while routing, after
+the placer had estimated 91.1 MHz; the run on 54fa19e estimated 104.7 MHz
+after placement and routed at 136.7 MHz. Per channel the array now takes
+about 2,110 LUT cells (a CCU2C counted as two) and 2,350 flip-flops,
+against 2,190 and 2,570 before and the budget's 1,550 and 1,900.
+
+The worst path is no longer in a channel. It runs from the sample count at
+the array's source through the update crossing's passed-count judgement,
+a 32-bit subtraction and the compare with the 64-sample margin, into the
+register of the message kind:
+
+```
+clk-to-q  0.40 source_count[2]                         (31,38)
+routing   1.09 -> crossing arm_gap carry chain         (27,38)
+logic and routing through two carry chains and three LUTs
+routing   0.43 -> crossing.message_kind .LSR           (26,39)
+total     7.31 ns against 6.25 ns (3.34 logic, 3.98 routing)
+```
+
+The fix is to register the gap in the cycle after the copy and judge it in
+the next, which the header cycle added in 606be3c leaves room for. It is
+not made, and the array has not been placed and routed on 606be3c.
 
 ## Channel breakdown before the cuts, commit 781dd68
 
