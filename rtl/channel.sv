@@ -41,7 +41,7 @@ module channel
   // MESSAGE WORDS
   // update:  carrier word, carrier word plus phase step, code word, subcarrier word
   // start:   carrier word, arm count minus 3, code word, subcarrier word,
-  //          {epochs - 1, L - 1, chip}, chip fraction, subcarrier phase, carrier phase
+  //          {epochs - 1, -L, chip}, chip fraction, subcarrier phase, carrier phase
   // stop:    arm count minus 3 in word 1
   // advance: carrier cycles, arm count minus 3, subcarrier cycles, unused,
   //          {chip step - L, chip step}, fraction step, subcarrier step, carrier step
