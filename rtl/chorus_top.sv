@@ -272,6 +272,7 @@ module chorus_top
       .rst_smp    (rst_smp),
       .smp_i      (smp_i),
       .smp_q      (smp_q),
+      .smp_blank  (smp_blank),
       .smp_tic    (smp_tic),
       .smp_count  (smp_count),
       .smp_hold   (1'b0),
@@ -495,12 +496,6 @@ module chorus_top
   logic unused_inputs;
   assign unused_inputs = ^{event_in, fe_spi_miso, fe_lock, smp_clock_lost,
                            time_sel, fe_sel, snap_sel};
-  /* verilator lint_on UNUSEDSIGNAL */
-
-  // The channel array takes the blank flag once its port exists.
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic unused_blank;
-  assign unused_blank = smp_blank;
   /* verilator lint_on UNUSEDSIGNAL */
 
   // time base, 1PPS and event capture

@@ -7,6 +7,176 @@ routed with `nextpnr-ecp5 --85k --package CABGA381 --speed 8
 host port's SCLK side, whose own target would be 67 MHz). The command is
 `make ooc` (`scripts/ooc.py`).
 
+## Channel cuts
+
+We cut the channel in four steps and measured each with
+`scripts/ooc.py --units channel` (seed 1, 160 MHz), the same command as
+above. LUT4 and CCU2C are yosys cell counts, FF the flip-flops.
+
+| Step | Commit | LUT4 | CCU2C | FF | MHz |
+|---|---|---|---|---|---|
+| before | 781dd68 | 1,322 | 406 | 2,398 | 199.4 |
+| one update slot shared with the advance, starts written into the stopped channel, advance step, blank flag | tree of f2ef137 with plain adders | 1,566 | 415 | 2,168 | 189.4 |
+| sign and step choice in the carry cells | f2ef137 | 1,216 | 415 | 2,167 | 188.6 |
+| message decode flags, start and stop due registered | 54fa19e | 1,226 | 415 | 2,176 | 188.6 |
+| header a cycle ahead of the words, arm compare in byte matches | 606be3c | 1,248 | 415 | 2,187 | 201.1 |
+
+The second row was measured on the working tree before the carry cells
+went in, so it has no commit of its own. Its block breakdown:
+
+| Block | FF before | FF after | LUT4 before | LUT4 after |
+|---|---|---|---|---|
+| update staging | 128 | 0 | 7 | 0 |
+| update and advance slot | 145 | 276 | 4 | 23 |
+| start registers | 238 | 0 | 12 | 0 |
+| oscillator phases and words | 224 | 224 | 258 | 366 |
+| cycle counters | 68 | 68 | 5 | 67 |
+| code chip | 32 | 32 | 31 | 58 |
+
+Dropping the staging and the start registers saved 366 flip-flops. The
+advance took back 131 of them in the slot, which now holds seven words, and
+about 200 LUT4 for the choice between the words and the advance amounts in
+front of five adders and for the chip's reduction modulo L. The carry-cell
+step then moved these choices into the carry cells' own LUTs, and with them
+the accumulators' operand sign. The accumulators went from 196 to 20 LUT4,
+and the cycle counters from 67 to 2. For the sign to fit beside the
+accumulator bit in one LUT, the subcarrier's real and imaginary swap moved
+ahead of the subcarrier adders, which costs 16 LUT4 for the swap of BI and
+BQ. yosys does not fold a choice or an XOR into its own carry cells, so the
+adders are hand-built CCU2C chains (rtl/ecp5/carry_add.v), with a
+simulation model of the cell in tests/tb/ecp5_models.sv. Its propagate is a
+LUT4 of the four cell inputs, and its generate reads the low quarter of the
+same INIT, so the operand must be zero when c = d = 0.
+
+The per-channel breakdown at 54fa19e:
+
+| Block | FF | LUT4 | CCU2C |
+|---|---|---|---|
+| accumulators | 464 | 20 | 240 |
+| dump latch | 448 | 429 | 0 |
+| read-out and dump header | 105 | 195 | 0 |
+| TIC latch | 193 | 5 | 0 |
+| update and advance slot | 295 | 81 | 16 |
+| oscillator phases and words | 224 | 270 | 46 |
+| cycle counters | 68 | 2 | 52 |
+| code chip | 18 | 28 | 15 |
+| commands and control | 92 | 64 | 1 |
+| wipe-off, subcarrier, code delay | 269 | 132 | 45 |
+| total | 2,176 | 1,226 | 415 |
+
+With the decode flags the channel's worst path is no longer logic. It is
+the code memory's clock-to-out into its own output register:
+
+```
+clk-to-q  4.26 codes[1].ram.memory.0.0.DOB0
+routing   1.04 -> early_4 (75,46) -> (78,43)
+total     5.30 ns against 6.25 ns
+```
+
+At 54fa19e the synthesized channel still had paths of six LUT4 from the
+message bus into the decode flags, because ABC chained the channel compare,
+the kind and the index compare. The crossing now sends the kind, channel and
+target a cycle ahead of the first word, and each channel registers their
+decode first. The arm compares register four byte matches instead of two
+half-word matches. `scripts/lut_depth.py` counts the LUT4 levels in front
+of every flip-flop input of the synthesized channel, a carry chain as one
+level:
+
+| Levels | before (781dd68) | 54fa19e | this step |
+|---|---|---|---|
+| 6 | 3 | 1 | 0 |
+| 5 | 31 | 9 | 9 |
+| 4 | 197 | 305 | 297 |
+
+The nine five-level inputs are the arm compare's byte matches into the
+start and stop flags and the boundary and slot decisions. The routed
+channel is again limited only by the code memory (4.97 ns).
+
+What we looked at and left:
+
+- The dump latch stays full width. Its 429 LUT4 are the choice between
+  loading the accumulator and shifting, one per bit, and a narrower window
+  would need the engine's shift in the channel while the records carry the
+  raw accumulators.
+- The read-out's word selection (195 LUT4) chooses among ten sources. A
+  shift chain through the TIC latch would replace it with a load-or-shift
+  choice on 160 bits, which costs more.
+- The start's carrier, code and subcarrier words could wait in the slot and
+  be applied like an update, which saves about 96 LUT4. It would make an
+  update whose first word meets a waiting start be ignored, a rule the
+  model cannot follow to the cycle, so we did not make it.
+- The carrier's cycle count keeps its second carry chain (17 CCU2C), which
+  finds the wrap without the update's phase step.
+- The TIC latch (193 FF) and the cycle counters are not cut in this step,
+  because removing them needs the loop engine to carry the oscillator state
+  forward.
+
+## Channel array after the cuts
+
+`scripts/ooc.py --units channel_array` (seed 1, 160 MHz), on a machine
+shared with other place-and-route runs, so placement took 21 to 33 minutes
+and routing 15 to 25:
+
+| Commit | LUT4 | CCU2C | FF | clk_smp MHz | clk_sys62 MHz |
+|---|---|---|---|---|---|
+| 4356fa1 (before) | 32,814 | 9,874 | 61,613 | 122.1 | 193.8 |
+| f2ef137 | 30,193 | 10,098 | 56,265 | not routed | not routed |
+| 54fa19e | 30,481 | 10,098 | 56,481 | 136.7 | 184.5 |
+
+The run on f2ef137 was stopped by its one-hour limit while routing, after
+the placer had estimated 91.1 MHz; the run on 54fa19e estimated 104.7 MHz
+after placement and routed at 136.7 MHz. Per channel the array now takes
+about 2,110 LUT cells (a CCU2C counted as two) and 2,350 flip-flops,
+against 2,190 and 2,570 before and the budget's 1,550 and 1,900.
+
+The worst path is no longer in a channel. It runs from the sample count at
+the array's source through the update crossing's passed-count judgement,
+a 32-bit subtraction and the compare with the 64-sample margin, into the
+register of the message kind:
+
+```
+clk-to-q  0.40 source_count[2]                         (31,38)
+routing   1.09 -> crossing arm_gap carry chain         (27,38)
+logic and routing through two carry chains and three LUTs
+routing   0.43 -> crossing.message_kind .LSR           (26,39)
+total     7.31 ns against 6.25 ns (3.34 logic, 3.98 routing)
+```
+
+The fix is to register the gap in the cycle after the copy and judge it in
+the next, which the header cycle added in 606be3c leaves room for. It is
+not made, and the array has not been placed and routed on 606be3c.
+
+## Channel breakdown before the cuts, commit 781dd68
+
+`scripts/cell_breakdown.py` reads the JSON of the channel's out-of-context
+synthesis and groups its cells. A flip-flop belongs to the register it
+holds, and a LUT4 or CCU2C to the nearest register that it feeds. We summed
+the groups into blocks by hand:
+
+| Block | FF | LUT4 | CCU2C |
+|---|---|---|---|
+| accumulators | 464 | 196 | 240 |
+| dump latch | 448 | 429 | 0 |
+| read-out and dump header | 105 | 197 | 0 |
+| TIC latch | 193 | 5 | 0 |
+| update staging | 128 | 7 | 0 |
+| update slot | 145 | 4 | 12 |
+| start registers | 238 | 12 | 0 |
+| oscillator phases and words | 224 | 258 | 48 |
+| cycle counters | 68 | 5 | 50 |
+| code chip | 32 | 31 | 7 |
+| commands and control | 116 | 117 | 4 |
+| wipe-off, subcarrier, code delay | 237 | 61 | 45 |
+| total | 2,398 | 1,322 | 406 |
+
+The accumulators spend 176 LUT4 on the operand sign in front of their
+carry cells, 11 per accumulator. The oscillator words cost a LUT per bit
+each for the choice between start, update and the word in force, and the
+carrier's cycle count has a second 33-bit carry chain (17 CCU2C) that finds
+the wrap without the update's phase step. Latches and waiting messages
+(dump latch, TIC latch, staging, slot, start registers) hold 1,152 of the
+2,398 flip-flops. The same synthesis placed and routed at 199.4 MHz.
+
 ## Blanker and input statistics, commit 3e00b12
 
 The capture cannot be placed without its pins, so the blanker and the
