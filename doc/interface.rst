@@ -55,10 +55,11 @@ level ``2c - 15``, so the levels are -15, -13, ..., 13, 15.
 Units not yet built
 ~~~~~~~~~~~~~~~~~~~
 
-While the SDRAM controller, time base and front-end SPI master are not built,
-their outputs are held at idle levels: ``sdram_cke`` low, ``sdram_cs_n``,
-``sdram_ras_n``, ``sdram_cas_n`` and ``sdram_we_n`` high, ``sdram_dq``
-released, ``sdram_clk`` low, ``pps_out`` low, ``fe_spi_cs_n`` high,
+While the SDRAM controller is not built, its outputs are held at idle
+levels: ``sdram_cke`` low, ``sdram_cs_n``, ``sdram_ras_n``, ``sdram_cas_n``
+and ``sdram_we_n`` high, ``sdram_dq`` released, ``sdram_clk`` low.
+``pps_out`` is low while the 1PPS is not armed and between pulses. The
+front-end SPI pins rest between frames with ``fe_spi_cs_n`` high and
 ``fe_spi_sclk`` and ``fe_spi_mosi`` low. ``fe_gain`` follows the FE_GAIN
 register.
 
@@ -196,6 +197,105 @@ The LANE delays take effect in the sample domain two to four clk_smp cycles
 after the write. A tap above 63 is written as 63, because a larger tap could
 move a bit onto the other clock edge. The slip delays one lane by 0 to 3
 whole samples.
+
+Time base, 1PPS and event capture
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The block at ``0x0100`` holds the 1PPS settings and the oldest capture
+record. Its rules, the record fields and the host's placement arithmetic
+are in the design specification, section Time base and 1PPS. Times are in
+clk_sys125 ticks of the time base T, half ticks where stated.
+
+====== ================ ==== =========== ===================================================
+Offset Name             Type Reset       Content
+====== ================ ==== =========== ===================================================
+0x00   TB_STATUS        RO   0           [2:0] records waiting (0 to 4), [8] 1PPS armed,
+                                         [9] the last arm was late
+0x01   TB_CONTROL       RW   0           [0] event input 0 enable, [1] event input 1 enable
+0x02   TB_CAPTURE       WO   --          writing 1 to [0] requests a capture
+0x04   PPS_TIME_LO      RW   0           target tick n_p, bits 31:0
+0x05   PPS_TIME_HI      RW   0           [15:0] n_p bits 47:32, [16] half bit h, [31]
+                                         disarm; every write arms the 1PPS at n_p and h,
+                                         or disarms it when [31] is set
+0x06   PPS_PERIOD       RW   125000000   ticks from one firing to the next, 0 for one pulse
+0x07   PPS_WIDTH        RW   25000       [27:0] pulse width in half ticks (100 us), 0 for
+                                         no pulse
+0x10   CAPTURE_TIME_LO  RO   0           T0 bits 31:0
+0x11   CAPTURE_TIME_HI  RO   0           [15:0] T0 bits 47:32, [25:16] vernier sum V,
+                                         [30] jump flag, [31] a record is present
+0x12   CAPTURE_COUNT_LO RO   0           C0 bits 31:0
+0x13   CAPTURE_COUNT_HI RO   0           [15:0] C0 bits 47:32, [23:16] sequence number,
+                                         [31:24] missed triggers
+0x14   CAPTURE_OFFSETS  RO   0           offsets of the sources, 8-bit signed half ticks
+                                         from 2*T0: [7:0] host request, [15:8] 1PPS,
+                                         [23:16] event input 0, [31:24] event input 1;
+                                         0x80 for a source that did not join. Reading
+                                         this word removes the record
+====== ================ ==== =========== ===================================================
+
+The host reads a record at 0x10 to 0x13 and then 0x14. The record at the
+head of the buffer does not change until 0x14 is read. With no record
+present the five words read as zero, and a read of 0x14 changes nothing.
+
+The block answers from clk_sys62 in one cycle. It refuses every access
+(status bit 5 for a write, bit 0 clear for a read) from the moment the
+clk_sys125 reset asserts until the third rising edge of clk_sys62 after it
+ends; an access in the cycle after that edge is taken normally.
+
+A 1PPS written as PPS_TIME = n_p, h gives a pin that rises at half tick
+2(n_p + 2) + h and stays high for PPS_WIDTH half ticks. A PPS_WIDTH larger
+than twice PPS_PERIOD keeps the pin high.
+
+Front-end SPI master
+~~~~~~~~~~~~~~~~~~~~
+
+The block at ``0x0120`` drives the front-end SPI pins. Frame timing is in the
+design specification, section Front-end SPI master.
+
+====== ============== ==== =========== =====================================================
+Offset Name           Type Reset       Content
+====== ============== ==== =========== =====================================================
+0x00   FE_SPI_CONTROL RW   0x0000031F  [4:0] frame length L minus 1 (1 to 32 bits),
+                                       [15:8] half period H minus 1, in clk_sys62 cycles
+0x01   FE_SPI_DATA    RW   0           write: the L bits to send in [L-1:0], starting a
+                                       frame; read: the L bits received in the last frame,
+                                       in [L-1:0], upper bits zero
+0x02   FE_SPI_STATUS  RO   0           [0] busy, [1] a frame has ended since the last start,
+                                       [2] a write of FE_SPI_DATA was ignored because a frame
+                                       was running, [8] ``fe_lock``
+====== ============== ==== =========== =====================================================
+
+The reset value gives 32-bit frames at 7.8 MHz. A frame takes its length
+and half period from FE_SPI_CONTROL when it starts. Bits 1 and 2 of
+FE_SPI_STATUS clear when the next frame starts. ``fe_lock`` is read two to
+three clk_sys62 cycles after it changes at the pin.
+
+Fixed latencies
+~~~~~~~~~~~~~~~
+
+These counts hold by construction, the same in every reset, build and seed.
+e_n is the clk_sys125 edge after which the time base holds n.
+
+=========================== ==============================================================
+Path                        Latency
+=========================== ==============================================================
+ADC pins to sample count    4 clk_smp cycles from the rising edge that captures a sample's
+                            I bits to the sample count that tags it, with zero slip; each
+                            sample of slip adds one cycle
+time-base tick to 1PPS pin  2 ticks: firing at T = n_p, the pin rises at e_(n_p+2), or
+                            half a tick later when h is set
+event pin to its tag        0: the tag g is the half-tick instant at which the IDDRX1F
+                            first sees the pin high, so the edge lies in the half tick
+                            before it; the trigger and ``event_tick`` follow at
+                            T = floor(g/2) + 2
+sample counter to time base 2 ticks: the count seen at T = n is the one the synchronizer
+                            took at e_(n-2)
+=========================== ==============================================================
+
+The 1PPS and event counts assume the I/O cells as the testbench models them:
+the ODDRX1F drives the bit it takes at a rising edge during the high half
+after that edge, and the IDDRX1F presents the bits of a rising edge and the
+falling edge after it at the next rising edge.
 
 Channel registers
 ~~~~~~~~~~~~~~~~~
@@ -366,4 +466,37 @@ QUEUE_READ while the loop engine writes      The port reads only records already
 READ of a register while it changes          Old or new value, never a mix of bits
 Any access while the target domain is in     Writes refused (status bit 5), reads return
 reset                                        status bit 0 clear and a zero word
+============================================ ===============================================
+
+Time base and front-end SPI master:
+
+============================================ ===============================================
+Case                                         Outcome
+============================================ ===============================================
+Host request, event or 1PPS while a capture  The trigger joins the open window with its own
+window is open                               tag; the record holds every source that joined
+Second edge of one event input in the same   Not recorded; counted in the missed field of
+window                                       the next record
+1PPS armed for a tick the time base has      Late: no pulse, no trigger, the 1PPS disarms
+already reached                              and TB_STATUS bit 9 stays set until the next arm
+PPS_TIME_HI written while the 1PPS is armed  The new target replaces the old one; a pulse
+                                             already on the pin keeps its width
+PPS_TIME_HI or TB_CAPTURE written twice      The last arm wins; the requests make one
+before the first reaches clk_sys125          capture
+Capture record arrives at a full buffer      Dropped; its sequence number is missing
+clk_sys125 reset alone, in mid-capture       The open window and its record are lost; the
+                                             time base and the sequence number restart from
+                                             0; the 1PPS disarms and the pin goes low within
+                                             one tick; records already in the buffer stay
+Access in the first cycle after the          Taken normally; a capture request is served
+clk_sys125 reset ends (as the block sees it) on the new time base, an arm must name a tick
+                                             of the new time base
+clk_sys62 reset alone                        Registers return to their reset values and the
+                                             buffer empties; the time base runs on, an armed
+                                             1PPS keeps its target and takes the reset width
+                                             and period
+FE_SPI_DATA written while a frame runs       Ignored; FE_SPI_STATUS bit 2 is set
+FE_SPI_CONTROL written while a frame runs    Applies from the next frame
+clk_sys62 reset in mid-frame                 The frame stops at once: ``fe_spi_cs_n`` high,
+                                             ``fe_spi_sclk`` and ``fe_spi_mosi`` low
 ============================================ ===============================================

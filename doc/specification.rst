@@ -339,14 +339,21 @@ clk_smp    sample counter, capture, fan-out, every  code memories, everything on
            into the dump buffer
 clk_sys62  loop engine state (every channel          channel register blocks, code memories,
            stopped; dumps and TICs of channels      running channels keep their words and
-           still running in the sample domain are   ignore updates until restarted
-           written with lock flags clear),
-           measurement queue, update crossing,
-           global registers
+           still running in the sample domain are   ignore updates until restarted; the
+           written with lock flags clear),          time base and an armed 1PPS, which run
+           measurement queue, update crossing,      on (the 1PPS takes the reset values of
+           global registers, time-base registers    PPS_WIDTH and PPS_PERIOD)
+           and record buffer, both ends of the
+           time-base link, SPI master (a frame in
+           progress stops with ``fe_spi_cs_n``
+           high)
 quad-SPI   frame logic, queue read side (the        everything behind the register bus
            queue is emptied); a frame that starts
            during the reset is ignored to its end
-clk_sys125 time base, clock monitor                 everything else
+clk_sys125 time base, 1PPS (disarmed, pin low),     everything else, including the
+           capture window and sequence number,      time-base registers and the records
+           both ends of the time-base link, clock   waiting in clk_sys62
+           monitor
 ========== ======================================== ========================================
 
 clk_sys125, clk_sys62 and the quad-SPI logic leave reset on PLL lock alone,
@@ -417,6 +424,20 @@ status bits to qspi_sclk    two-flop           --
                             synchronizers
 sample clock monitor,       toggle of clk_smp  --
 clk_smp to clk_sys125       divided by 8
+sample counter, clk_smp to  Gray register,     count 0 after either side's reset until the
+clk_sys125                  two-flop           synchronizer has refilled (section Time
+                            synchronizer       base and 1PPS)
+time-base messages,         held message,      link reset on either side's reset; a
+clk_sys62 to clk_sys125     toggle handshake   message in flight is lost, settings are
+                                               resent
+capture records,            held record,       link reset; a record in flight is lost
+clk_sys125 to clk_sys62     toggle handshake
+1PPS status bits,           two-flop           --
+clk_sys125 to clk_sys62     synchronizers
+event inputs, pins to       IDDRX1F in the I/O --
+clk_sys125                  cell, two stages
+front-end lock and MISO,    two-flop           --
+pins to clk_sys62           synchronizers
 =========================== ================== ============================================
 
 The dump buffer holds whole frames only. Its reader sees a frame once the
@@ -427,18 +448,209 @@ at its last word, and the next frame is written in its place.
 Fixed latencies
 ---------------
 
-The sample captured at the ADC pins is tagged with the sample count a fixed
-number of clk_smp cycles later. The IDDRX1F presents both bits of a sample
-after the rising edge that follows the falling edge. The lane's slip stage
-and the output register follow. With zero slip the count is attached 4
-cycles after the rising edge that captures the I bits, and each sample of
-slip adds one cycle. No FIFO or training step lies in this path, so the
-latency is the same across resets, rebuilds and seeds. The top-level
-testbench measures it in every case.
+Three paths set the relation between the pins and receiver time: ADC pins
+to sample count, time-base tick to the 1PPS pin, and event pin to its tag.
+Each is a chain of registers with an I/O-cell register at the pin (IDDRX1F
+or ODDRX1F), and none holds a FIFO, a training step or a handshake, so its
+length in cycles is the same across resets, rebuilds and seeds. The cycle
+counts are in the interface specification, section Fixed latencies. The
+top-level testbench measures the ADC latency in every case.
 
-The 1PPS and event latencies belong to the time base, which is not built
-yet. The plan for them is a 1PPS from an ODDRX1F in the I/O cell, placed on
-half-tick steps (4 ns), and an event input registered in its I/O cell.
+Time base and 1PPS
+------------------
+
+The time base is a 48-bit count T of clk_sys125 ticks. It holds 0 while the
+clk_sys125 reset is asserted and in the cycle in which the reset ends, and
+it rises by one at every later rising edge of clk_sys125. We write e_n for
+the rising edge after which T holds n, and "at T = n" for the clock period
+that follows e_n. Half tick 2n starts at e_n and half tick 2n+1 at the
+falling edge that follows it. Receiver time stays the sample count. The
+time base only relates it to the reference, through captures.
+
+Sample count in clk_sys125
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The sample counter crosses into clk_sys125 once, through a Gray register in
+clk_smp, two synchronizer stages and a binary register (``count_sync``).
+Let a_s be the rising edge of clk_smp after which the sample counter holds
+s. The Gray register holds s from a_(s+1), and the first synchronizer stage
+samples it at every rising edge of clk_sys125. The count seen at T = n is
+therefore::
+
+    c(n) = G(e_(n-2)),   G(e) = the largest s with a_(s+1) before e
+
+An edge of clk_smp at the same instant as e counts as after it. In the
+device a tick inside the setup and hold window of a Gray change takes either
+of the two neighbouring counts, which moves one of the 25 counts of a
+capture by one. c(n) is 0 for n below 3, and it restarts from 0 with the
+sample counter after a clk_smp reset.
+
+Captures
+~~~~~~~~
+
+Four sources trigger a capture: a host request, the 1PPS and the two event
+inputs. A trigger is present in one cycle, its trigger cycle, and carries a
+tag in half ticks.
+
+============== ======================================= ==========================
+Source         Trigger cycle                           Tag
+============== ======================================= ==========================
+host request   m, the cycle in which the request       2m
+               reaches clk_sys125
+1PPS           n_p, the firing cycle                   2n_p + h, h the half bit
+event input    floor(g/2) + 2                          g, the sampling instant
+                                                       at which the edge is seen
+============== ======================================= ==========================
+
+A trigger that finds no window open opens one at T0, its trigger cycle. The
+window lasts the 25 cycles T0 to T0+24, and every trigger in one of them
+joins it. A source that has joined ignores its own later triggers until the
+window closes, and every ignored trigger is counted as missed. When the
+window closes it forms one record:
+
+* T0 and C0 = c(T0);
+* the vernier sum ``V = sum over j = 0..24 of (c(T0+j) - C0)``, kept
+  modulo 1024;
+* for every source that joined, its offset, tag - 2*T0 (-4 to 49);
+* a jump flag, set when ``c(T0+j) - c(T0+j-1)`` is neither 0 nor 1 for some
+  j in 1..24, which a sample-domain reset or a counter advance inside the
+  window causes (V is then meaningless);
+* the window's sequence number, 8 bits, 0 for the first window after a
+  clk_sys125 reset and one more for every later window, including windows
+  whose record is dropped;
+* the number of triggers ignored since the previous window closed,
+  saturating at 255.
+
+The record crosses into clk_sys62 and waits in a buffer of four records. A
+record that closes while the previous one is still crossing, or that arrives
+at a full buffer, is dropped, and the host sees its sequence number missing.
+
+The vernier
+~~~~~~~~~~~
+
+When the ADC clock is coherent with the reference, 24 samples span exactly
+25 ticks, so the 25 counts of a window see the clk_smp edges at 25 phases
+1/25 sample apart. With steady edges a_s = a_0 + s*Ts we define sample time
+u as the instant a_0 + u*Ts, so edge a_s is at sample time s. Write the
+sample time of e_(T0-2) as C0 + 1 + f with 0 < f <= 1. The tick is 0.96
+samples long, and::
+
+    c(T0+j) - C0 = j - 1 + [f > j/25],   V = 275 + ceil(25 f)
+
+so V lies in 276..300 and places f within 1/25 sample. The host takes::
+
+    u0 = C0 + 1 + (V - 275.5) / 25
+
+as the sample time of e_(T0-2), which is within 1/50 sample (0.17 ns). When
+the clocks are not coherent the phase walks through the window and the
+resolution varies. The host then takes the tick rate from two records far
+apart and averages over several captures. model/timebase.py holds both
+estimators.
+
+1PPS
+~~~~
+
+The host arms the 1PPS with a target tick n_p and a half bit h (PPS_TIME).
+At T = n_p the generator fires: ``pps_tick`` is high for that cycle, a 1PPS
+trigger is raised, and the pin is high from half tick 2(n_p + 2) + h for W
+half ticks (PPS_WIDTH). The tick-to-pin latency is therefore exactly 2
+ticks. The target then moves on by PPS_PERIOD ticks, or the generator
+disarms when the period is 0. A firing while the pin is high starts a new
+width from its own first half tick. With W = 0 the generator fires without
+a pulse.
+
+An arm reaches clk_sys125 in some cycle m, at most 0.3 us after the write.
+If n_p - m, as a 48-bit signed difference, is 0 or negative, the arm is
+late: the generator disarms, no pulse is produced, and the late flag stays
+set until the next arm. An arm written at least 10 us ahead is never late.
+
+The 1PPS runs from clk_sys125 alone, so it goes on through a stop of the
+sample clock and through the reset of any other domain. A clk_sys125 reset
+disarms it and drives the pin low.
+
+Placement across resets
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The host places the pin edge at receiver time S, a sample time, as follows.
+From one record it computes u0. With r the ticks per sample (25/24 when
+coherent, otherwise measured from two records), the ideal tick is
+``x = T0 - 2 + (S - u0)*r``. The host rounds 2x to the nearest integer H
+and arms n_p = floor(H/2) - 2 and h = H mod 2. The pin edge then lies
+within a quarter tick (2 ns) plus the vernier error (0.17 ns) of x, shifted
+by an offset δ that is fixed in each build. δ is made of the Gray
+register's clock-to-output delay, the route of the Gray bits into the first
+synchronizer stage, the difference in clock insertion between clk_smp and
+clk_sys125, and the ODDRX1F output delay.
+
+* Across resets δ stays the same, so the edge moves by at most
+  2 x (2 + 0.17) = 4.33 ns, inside one sample (8.33 ns). A clk_sys125 reset
+  is no exception, because the host places the pin again from a capture
+  taken after it.
+* Across rebuilds and seeds δ changes with the route of the Gray bits.
+  scripts/pnr_report.py bounds the routed delay of every Gray bit into its
+  first synchronizer stage at 3.0 ns, so the edge moves by at most
+  4.33 + 3.0 = 7.33 ns. The remaining 1.0 ns must hold the change in clock
+  insertion between builds, which nextpnr does not report for this device.
+
+This is the fix of review finding DR-02, whose failing case moved the edge
+by 15.7 ns.
+
+Event inputs
+~~~~~~~~~~~~
+
+Each event input enters an IDDRX1F on clk_sys125 in its own I/O cell, which
+samples the pin at every half tick: instant 2k at e_k and instant 2k+1 at the
+falling edge after it. A rising edge is seen at the first instant g at which
+the pin is high after an instant at which it was low, and g is its tag. An
+event input is ignored while its enable in TB_CONTROL is clear.
+``event_tick[i]`` is high in the trigger cycle of every event of input i that
+joins a window. The pin must be seen low at one instant and high at the
+next, so a pulse or a gap shorter than a half tick (4 ns) plus the I/O cell's
+setup and hold can be missed. Edges of one input closer than 25 ticks (200
+ns) fall into one window, and all but the first are counted as missed.
+
+Link between clk_sys62 and clk_sys125
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The time-base registers sit in clk_sys62 and are answered there. One message
+at a time crosses to clk_sys125, held in its register while a toggle
+handshake runs through two synchronizer stages each way. A message carries
+the event enables, PPS_WIDTH and PPS_PERIOD every time, and an arm, a disarm
+or a capture request when the host has written one since the previous
+message left. A write that arrives while a message is crossing goes with the
+next one, so capture requests written in that time are merged into one and
+the last PPS_TIME_HI write wins. Records cross back to clk_sys62 the same
+way.
+
+Both ends of the link share one reset, asserted by the clk_sys62 reset or the
+clk_sys125 reset at once in both domains and released in each by its own
+synchronizer. A message or record that is crossing when it asserts is lost.
+The first message after it carries the register values of the enables,
+width and period, so the time base takes them again; an arm or request that
+had not left is dropped. While the link is in reset the block refuses every
+access.
+
+Front-end SPI master
+--------------------
+
+The SPI master on clk_sys62 sends one frame of L bits (1 to 32) for every
+accepted write of FE_SPI_DATA. It uses SPI mode 0, most significant bit
+first, with a half period of H clk_sys62 cycles (1 to 256). Edges are
+counted from E0, the clk_sys62 edge that ends the bus cycle of the write:
+
+* ``fe_spi_cs_n`` is low from E0 to edge 2HL + H;
+* ``fe_spi_sclk`` is high from edge H(2i+1) to edge H(2i+2) for i = 0..L-1;
+* ``fe_spi_mosi`` carries data bit L-1-i from edge 2Hi to edge 2H(i+1), and
+  is low outside these;
+* bit L-1-i of the received word is ``fe_spi_miso`` as the first synchronizer
+  stage takes it at edge H(2i+1), the edge that raises SCLK;
+* the frame ends at edge 2HL + 2H, where busy clears, done sets and the
+  received word replaces the previous one.
+
+``fe_spi_cs_n`` is therefore high for at least H cycles between frames. The
+front end must drive MISO within H cycles (16 ns at H = 1) of the falling
+edge before the sample, less the board and pad delays. ``fe_lock`` passes a
+two-flop synchronizer and is read in FE_SPI_STATUS.
 
 Clock loss
 ----------
@@ -520,6 +732,16 @@ Stops of 1.5 us, 2.5 us and 10 ms at random  each is detected and marked invalid
 phases of the monitor window                 time stays within one sample of the reference
 Many resets with random clock phases, ADC    1PPS edge against sample time moves by less than
 clock coherent with the reference            one sample
+Event edges at random times on both inputs,  every capture record equals the one
+host requests and 1PPS firings, ADC clock    model/timebase.py forms from the true edge
+coherent and drifting                        times, bit for bit; the 1PPS pin is high on
+                                             exactly the model's half ticks
+1PPS armed in the past, armed twice, then    late flag and no pulse; the last arm wins;
+disarmed                                     the pin stays low
+clk_sys125 reset alone in mid-capture, a     outcomes of the interface specification's
+capture request in the first cycle after     table of meeting requests
+SPI frames of 1, 24 and 32 bits at H = 1     pin levels and received words equal the
+and H = 5 against a front-end model          model's frame, edge for edge
 Acquisition repeated with different          identical dumps after the armed start
 reference-clock phases
 Full snapshot read back with refreshes       every byte matches, no stale byte
