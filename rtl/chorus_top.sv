@@ -329,32 +329,87 @@ module chorus_top
 
   assign led = led_value;
 
-  // UNITS NOT BUILT: IDLE LEVELS
-  // Inputs of the time base, event capture, front-end SPI and SDRAM read path
-  // wait for those units.
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic unused_inputs;
-  assign unused_inputs = ^{event_in, fe_spi_miso, fe_lock, clk_sdram_rd, smp_clock_lost,
-                           time_sel, fe_sel, blank_sel, snap_sel, search_sel};
-  /* verilator lint_on UNUSEDSIGNAL */
+  // SAMPLE COUNT IN CLK_SYS125
+  logic [47:0] smp_count_sys125;
+  logic        smp_count_changed;
 
-  // time base, 1PPS and event capture
-  assign time_ack   = 1'b0;
-  assign time_rdata = '0;
+  count_xing count_sync (
+      .clk_smp    (clk_smp),
+      .rst_smp    (rst_smp),
+      .smp_count  (smp_count),
+      .clk_sys125 (clk_sys125),
+      .rst_sys125 (rst_sys125),
+      .count      (smp_count_sys125),
+      .changed    (smp_count_changed)
+  );
+
+  // TIME BASE, 1PPS AND EVENT CAPTURE
+  logic [1:0] event_rise, event_fall;
+  logic       pps_rise, pps_fall;
+  logic       pps_tick;
+  logic [1:0] event_tick;
+
+  for (genvar input_index = 0; input_index < 2; input_index++) begin : g_event
+    ddr_input event_cell (
+        .pad  (event_in[input_index]),
+        .clk  (clk_sys125),
+        .rise (event_rise[input_index]),
+        .fall (event_fall[input_index])
+    );
+  end
+
+  timebase time_base (
+      .clk_sys125 (clk_sys125),
+      .rst_sys125 (rst_sys125),
+      .clk_sys62  (clk_sys62),
+      .rst_sys62  (rst_sys62),
+      .smp_count  (smp_count_sys125),
+      .event_rise (event_rise),
+      .event_fall (event_fall),
+      .pps_rise   (pps_rise),
+      .pps_fall   (pps_fall),
+      .bus_sel    (time_sel),
+      .bus_we     (bus_we),
+      .bus_addr   (bus_addr[4:0]),
+      .bus_wdata  (bus_wdata),
+      .bus_ack    (time_ack),
+      .bus_rdata  (time_rdata),
+      .pps_tick   (pps_tick),
+      .event_tick (event_tick)
+  );
 
   ddr_output pps_cell (
       .clk  (clk_sys125),
-      .rise (1'b0),
-      .fall (1'b0),
+      .rise (pps_rise),
+      .fall (pps_fall),
       .pad  (pps_out)
   );
 
-  // front-end SPI master
-  assign fe_ack      = 1'b0;
-  assign fe_rdata    = '0;
-  assign fe_spi_sclk = 1'b0;
-  assign fe_spi_cs_n = 1'b1;
-  assign fe_spi_mosi = 1'b0;
+  // FRONT-END SPI MASTER
+  fe_spi front_end_spi (
+      .clk_sys62 (clk_sys62),
+      .rst_sys62 (rst_sys62),
+      .bus_sel   (fe_sel),
+      .bus_we    (bus_we),
+      .bus_addr  (bus_addr[4:0]),
+      .bus_wdata (bus_wdata),
+      .bus_ack   (fe_ack),
+      .bus_rdata (fe_rdata),
+      .spi_sclk  (fe_spi_sclk),
+      .spi_cs_n  (fe_spi_cs_n),
+      .spi_mosi  (fe_spi_mosi),
+      .spi_miso  (fe_spi_miso),
+      .fe_lock   (fe_lock)
+  );
+
+  // UNITS NOT BUILT: IDLE LEVELS
+  // Inputs of the SDRAM read path and the clock-loss hold wait for those
+  // units, and the snapshot controller will take the 1PPS and event strobes.
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic unused_inputs;
+  assign unused_inputs = ^{clk_sdram_rd, smp_clock_lost, smp_count_changed, pps_tick, event_tick,
+                           blank_sel, snap_sel, search_sel};
+  /* verilator lint_on UNUSEDSIGNAL */
 
   // pulse blanker and input statistics
   assign blank_ack   = 1'b0;
