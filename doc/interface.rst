@@ -237,10 +237,13 @@ The host reads a record at 0x10 to 0x13 and then 0x14. The record at the
 head of the buffer does not change until 0x14 is read. With no record
 present the five words read as zero, and a read of 0x14 changes nothing.
 
-The block answers from clk_sys62 in one cycle. It refuses every access
-(status bit 5 for a write, bit 0 clear for a read) from the moment the
-clk_sys125 reset asserts until the third rising edge of clk_sys62 after it
-ends; an access in the cycle after that edge is taken normally.
+The block answers from clk_sys62 in one cycle. A clk_sys125 reset reaches
+the port through a synchronizer. From the second rising edge of clk_sys62
+after the reset asserts to the fifth rising edge after it ends, the block
+refuses every access (status bit 5 for a write, bit 0 clear for a read). A
+request in the clk_sys62 cycle after that fifth edge is taken normally. A
+write taken in the first two cycles of the reset changes its register, but
+an arm or capture request in it is dropped with the link.
 
 A 1PPS written as PPS_TIME = n_p, h gives a pin that rises at half tick
 2(n_p + 2) + h and stays high for PPS_WIDTH half ticks. A PPS_WIDTH larger
@@ -489,8 +492,8 @@ clk_sys125 reset alone, in mid-capture       The open window and its record are 
                                              0; the 1PPS disarms and the pin goes low within
                                              one tick; records already in the buffer stay
 Access in the first cycle after the          Taken normally; a capture request is served
-clk_sys125 reset ends (as the block sees it) on the new time base, an arm must name a tick
-                                             of the new time base
+clk_sys125 reset ends, as the port sees it   on the new time base, an arm must name a tick
+(after the fifth clk_sys62 edge)             of the new time base
 clk_sys62 reset alone                        Registers return to their reset values and the
                                              buffer empties; the time base runs on, an armed
                                              1PPS keeps its target and takes the reset width

@@ -125,6 +125,8 @@ def form_records(triggers, counts):
 
     sequence = 0
     for cycle, source, tag in sorted(triggers):
+        if cycle > last:
+            break
         if window is not None and cycle > window["start"] + WINDOW - 1:
             records.append(close(window))
             window = None
