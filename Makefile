@@ -9,11 +9,11 @@ RTL     := $(wildcard rtl/*.sv rtl/ecp5/*.v)
 LPF     := constraints/pins.lpf constraints/timing.lpf
 STAGE   := $(PYTHON) scripts/stage.py
 
-.PHONY: test lint model-test checks tb four-state synth crossings pack faults netlist netlist-smoke pnr ooc coverage \
+.PHONY: test lint model-test checks tb four-state synth crossings pack faults unit-timebase netlist netlist-smoke pnr ooc coverage \
         release clean
 
 # CI
-test: checks lint model-test synth crossings pack tb four-state faults
+test: checks lint model-test unit-timebase synth crossings pack tb four-state faults
 
 checks:
 	$(PYTHON) scripts/check_pins.py --top rtl/chorus_top.sv
@@ -49,6 +49,10 @@ pack: $(BUILD)/synth/chorus_top.json
 
 faults:
 	$(PYTHON) scripts/faults.py run --build $(BUILD)/faults
+
+# the time base and SPI master against the model, with two planted faults that must fail
+unit-timebase:
+	BUILD=$(abspath $(BUILD))/unit/timebase bash tests/unit/timebase/run.sh
 
 # RELEASE
 netlist: $(BUILD)/synth/chorus_top_netlist.v

@@ -140,9 +140,14 @@ module timebase (
       message_ack_sync <= {message_ack_sync[0], message_ack};
 
       if (send) begin
-        message_held <= '{event_enable: event_enable62, width: pps_width, period: pps_period,
-                          arm: arm_dirty && !arm_disarm, disarm: arm_dirty && arm_disarm,
-                          arm_time: arm_time62, arm_half: arm_half62, request: request_dirty};
+        message_held.event_enable <= event_enable62;
+        message_held.width        <= pps_width;
+        message_held.period       <= pps_period;
+        message_held.arm          <= arm_dirty && !arm_disarm;
+        message_held.disarm       <= arm_dirty && arm_disarm;
+        message_held.arm_time     <= arm_time62;
+        message_held.arm_half     <= arm_half62;
+        message_held.request      <= request_dirty;
         message_request <= ~message_request;
       end
 
@@ -253,45 +258,57 @@ module timebase (
   // ============================================================
 
   // TIME BASE
-  logic [47:0] time_count, time_next;
-
-  assign time_next = time_count + 48'd1;
+  // Copies one and two ticks ahead keep the carry chain out of the 1PPS compare.
+  logic [47:0] time_count, time_next, time_after_next;
 
   always_ff @(posedge clk_sys125 or posedge rst_sys125) begin
-    if (rst_sys125) time_count <= '0;
-    else            time_count <= time_next;
+    if (rst_sys125) begin
+      time_count      <= '0;
+      time_next       <= 48'd1;
+      time_after_next <= 48'd2;
+    end else begin
+      time_count      <= time_next;
+      time_next       <= time_after_next;
+      time_after_next <= time_after_next + 48'd1;
+    end
   end
 
   // MESSAGE RECEIVER
-  logic [1:0] message_sync;
+  // A third stage gives the held message two full ticks to settle before the
+  // lateness of an arm is registered from it.
+  logic [2:0] message_sync;
   logic       take;
 
-  assign take = message_sync[1] != message_ack;
+  assign take = message_sync[2] != message_ack;
 
   always_ff @(posedge clk_sys125 or posedge link_rst125) begin
     if (link_rst125) begin
       message_sync <= '0;
       message_ack  <= 1'b0;
     end else begin
-      message_sync <= {message_sync[0], message_request};
-      if (take) message_ack <= message_sync[1];
+      message_sync <= {message_sync[1:0], message_request};
+      if (take) message_ack <= message_sync[2];
     end
   end
 
   // SETTINGS
   logic [1:0]  event_enable;
-  logic [27:0] width;
+  logic [27:0] width, width_less_one, width_less_two;
   logic [31:0] period;
 
   always_ff @(posedge clk_sys125 or posedge rst_sys125) begin
     if (rst_sys125) begin
-      event_enable <= '0;
-      width        <= WIDTH_RESET;
-      period       <= PERIOD_RESET;
+      event_enable   <= '0;
+      width          <= WIDTH_RESET;
+      width_less_one <= WIDTH_RESET - 28'd1;
+      width_less_two <= WIDTH_RESET - 28'd2;
+      period         <= PERIOD_RESET;
     end else if (take) begin
-      event_enable <= message_held.event_enable;
-      width        <= message_held.width;
-      period       <= message_held.period;
+      event_enable   <= message_held.event_enable;
+      width          <= message_held.width;
+      width_less_one <= (message_held.width != '0) ? message_held.width - 28'd1 : '0;
+      width_less_two <= (message_held.width[27:1] != '0) ? message_held.width - 28'd2 : '0;
+      period         <= message_held.period;
     end
   end
 
@@ -302,7 +319,11 @@ module timebase (
   logic        target_half, armed, late, hit;
   logic        arm_late;
 
-  assign arm_late = $signed(message_held.arm_time - time_next) <= 0;
+  // lateness against the count that the take edge will set
+  always_ff @(posedge clk_sys125 or posedge rst_sys125) begin
+    if (rst_sys125) arm_late <= 1'b1;
+    else            arm_late <= $signed(message_held.arm_time - time_after_next) <= 0;
+  end
 
   always_ff @(posedge clk_sys125 or posedge rst_sys125) begin
     if (rst_sys125) begin
@@ -344,16 +365,16 @@ module timebase (
       remaining <= '0;
     end else if (hit && !target_half) begin
       pps_rise  <= width != '0;
-      pps_fall  <= width > 28'd1;
-      remaining <= (width > 28'd2) ? width - 28'd2 : '0;
+      pps_fall  <= width[27:1] != '0;
+      remaining <= width_less_two;
     end else if (hit) begin
       pps_rise  <= remaining != '0;
       pps_fall  <= width != '0;
-      remaining <= (width > 28'd1) ? width - 28'd1 : '0;
+      remaining <= width_less_one;
     end else begin
       pps_rise  <= remaining != '0;
-      pps_fall  <= remaining > 28'd1;
-      remaining <= (remaining > 28'd2) ? remaining - 28'd2 : '0;
+      pps_fall  <= remaining[27:1] != '0;
+      remaining <= (remaining[27:1] != '0) ? remaining - 28'd2 : '0;
     end
   end
 
@@ -474,9 +495,13 @@ module timebase (
     end else begin
       record_ack_sync <= {record_ack_sync[0], record_ack};
       if (closing && record_ack_sync[1] == record_request) begin
-        record_held <= '{time_start: window_time, count_start: window_count, vernier: vernier, jump: jump,
-                         window_number: window_number, missed: missed,
-                         offsets: {offset[3], offset[2], offset[1], offset[0]}};
+        record_held.time_start    <= window_time;
+        record_held.count_start   <= window_count;
+        record_held.vernier       <= vernier;
+        record_held.jump          <= jump;
+        record_held.window_number <= window_number;
+        record_held.missed        <= missed;
+        record_held.offsets       <= {offset[3], offset[2], offset[1], offset[0]};
         record_request <= ~record_request;
       end
     end

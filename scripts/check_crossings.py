@@ -14,6 +14,8 @@ HELD_DATA = {
     "capture_cfg.held*": "configuration word held until its toggle handshake completes",
     "channels.crossing.held*": "update message held until its toggle is acknowledged",
     "host.*": "quad-SPI request and answer registers held across toggle handshakes",
+    "time_base.message_held*": "time-base message held until its toggle is acknowledged",
+    "time_base.record_held*": "capture record held until its toggle is acknowledged",
 }
 SYNCHRONIZER = re.compile(r"sync|meta", re.IGNORECASE)
 

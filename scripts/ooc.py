@@ -11,9 +11,12 @@ DEVICE = ["--85k", "--package", "CABGA381", "--speed", "8"]
 # unit, frequency in MHz: sample-domain units at 160, clk_sys62 units at 83.
 # The capture is timed only in the full image, because its DELAYF and IDDRX1F
 # cells need their pins, which an out-of-context run does not have.
-UNITS = [("channel", 160), ("channel_array", 160), ("loop_engine", 83), ("host_port", 83)]
+UNITS = [("channel", 160), ("channel_array", 160), ("loop_engine", 83), ("host_port", 83), ("timebase", 167),
+         ("fe_spi", 83)]
 CLOCKS = {"channel": ["clk_smp"], "channel_array": ["clk_smp", "clk_sys62"], "loop_engine": ["clk_sys62"],
-          "host_port": ["clk_sys62", "qspi_sclk"]}
+          "host_port": ["clk_sys62", "qspi_sclk"], "timebase": ["clk_sys125", "clk_sys62"], "fe_spi": ["clk_sys62"]}
+# units whose clocks have targets of their own, each a third above its clock
+TARGETS = {"timebase": {"clk_sys125": 167, "clk_sys62": 83}}
 
 
 def sources():
@@ -34,6 +37,10 @@ def run_unit(build, unit, mhz, seed):
     command = ["nextpnr-ecp5", *DEVICE, "--json", str(netlist), "--out-of-context", "--placer", "static",
                "--seed", str(seed), "--freq", str(mhz), "--report", str(folder / "report.json"),
                "-l", str(folder / "nextpnr.log")]
+    if unit in TARGETS:
+        clocks = folder / "clocks.py"
+        clocks.write_text("".join(f'ctx.addClock("{clock}", {target})\n' for clock, target in TARGETS[unit].items()))
+        command += ["--pre-pack", str(clocks)]
     return subprocess.Popen(command, stdout=subprocess.DEVNULL, stderr=subprocess.DEVNULL), folder
 
 
@@ -56,7 +63,8 @@ def main():
             jobs.append((unit, mhz, process, folder))
     for unit, mhz, process, folder in jobs:
         returncode = process.wait()
-        unit_lines, met = read_run(folder, {clock: mhz for clock in CLOCKS[unit]}, returncode)
+        targets = {clock: TARGETS.get(unit, {}).get(clock, mhz) for clock in CLOCKS[unit]}
+        unit_lines, met = read_run(folder, targets, returncode)
         failures += not met
         lines += [f"{unit}: nextpnr exit {returncode}", *unit_lines]
     text = "\n".join(lines)

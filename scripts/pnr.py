@@ -32,7 +32,7 @@ PERIODS = {clock: 1000.0 / mhz for clock, mhz in CLOCKS.items()}
 
 
 def summarise(folder, seed, returncode, seconds):
-    lines, met = read_run(folder, CLOCKS, returncode, PERIODS)
+    lines, met = read_run(folder, CLOCKS, returncode, PERIODS, gray=True)
     return [f"seed {seed}: nextpnr exit {returncode}, {seconds / 60:.1f} min", *lines], met
 
 

@@ -37,7 +37,34 @@ def crossings(text, periods):
     return lines, met
 
 
-def read_run(folder, clocks, returncode, periods=None):
+# The Gray bits of the sample count offset every capture, so their routes
+# into the first synchronizer stage are bounded (design specification,
+# Placement across resets).
+GRAY_SINK = "count_sync.gray_meta"
+GRAY_BITS = 48
+GRAY_BOUND = 3.0
+
+
+def gray_routes(data, sink=GRAY_SINK, bits=GRAY_BITS, bound=GRAY_BOUND):
+    """Routed delay of each Gray bit into its first synchronizer stage, from
+    the report's detailed net timings."""
+    if "detailed_net_timings" not in data:
+        return ["  Gray bits: the report has no net timings"], False
+    delays = []
+    for net in data["detailed_net_timings"]:
+        for endpoint in net.get("endpoints", []):
+            cell = endpoint.get("cell", "")
+            if cell == sink or cell.startswith(sink + "_"):
+                delay = endpoint.get("delay")
+                delays.append(max(delay) if isinstance(delay, list) else float(delay))
+    if len(delays) != bits:
+        return [f"  Gray bits into {sink}: {len(delays)} routes found, {bits} expected"], False
+    met = max(delays) <= bound
+    return [f"  Gray bits into {sink}: {bits} routes, {min(delays):.2f} to {max(delays):.2f} ns "
+            f"against {bound:.2f} ns {'met' if met else 'MISSED'}"], met
+
+
+def read_run(folder, clocks, returncode, periods=None, gray=False):
     """Return (lines, met). Every clock in `clocks` (name: MHz) must be timed
     and met; nextpnr prints a hold count only when it is not zero, so the log
     must also show the final timing report for the absence to count."""
@@ -78,6 +105,11 @@ def read_run(folder, clocks, returncode, periods=None):
         crossing_lines, crossing_met = crossings(text, periods)
         lines += crossing_lines
         met &= crossing_met
+
+    if gray:
+        gray_lines, gray_met = gray_routes(data)
+        lines += gray_lines
+        met &= gray_met
 
     for kind in UTILIZATION:
         entry = data.get("utilization", {}).get(kind)

@@ -5,7 +5,7 @@ import sys
 ROOT = pathlib.Path(__file__).resolve().parents[2]
 sys.path.insert(0, str(ROOT / "scripts"))
 
-from pnr_report import read_run  # noqa: E402
+from pnr_report import GRAY_BITS, GRAY_SINK, read_run  # noqa: E402
 
 CLOCKS = {"clk_smp": 160.0}
 TIMING = "Info: Max frequency for clock 'clk_smp': 171.20 MHz (PASS at 160.00 MHz)\n"
@@ -84,3 +84,43 @@ def test_crossing_between_unknown_clocks_fails(tmp_path):
     (tmp_path / "nextpnr.log").write_text(TIMING + "Info: Max delay <async> -> posedge other_clock: 1.00 ns\n")
     _, met = read_run(tmp_path, CLOCKS, 0, PERIODS)
     assert not met
+
+
+def gray_report(delays, sink=GRAY_SINK):
+    nets = [{"net": f"count_sync.gray[{bit}]", "driver": f"count_sync.gray_TRELLIS_FF_Q_{bit}",
+             "endpoints": [{"cell": f"{sink}_TRELLIS_FF_Q_{bit}", "port": "M", "delay": [delay - 0.1, delay]}]}
+            for bit, delay in enumerate(delays)]
+    nets.append({"net": "other", "endpoints": [{"cell": "time_base.window_time_TRELLIS_FF_Q", "delay": [9.0, 9.5]}]})
+    return {"fmax": {"clk_smp": {"achieved": 171.2}}, "detailed_net_timings": nets}
+
+
+def gray_run(tmp_path, report):
+    (tmp_path / "report.json").write_text(json.dumps(report))
+    (tmp_path / "nextpnr.log").write_text(TIMING)
+    return read_run(tmp_path, CLOCKS, 0, gray=True)
+
+
+def test_gray_routes_within_bound_pass(tmp_path):
+    lines, met = gray_run(tmp_path, gray_report([1.0 + bit / 48 for bit in range(GRAY_BITS)]))
+    assert met
+    assert any("48 routes, 1.00 to 1.98 ns against 3.00 ns met" in line for line in lines)
+
+
+def test_one_slow_gray_route_fails(tmp_path):
+    delays = [1.0] * GRAY_BITS
+    delays[17] = 3.4
+    lines, met = gray_run(tmp_path, gray_report(delays))
+    assert not met
+    assert any("MISSED" in line for line in lines)
+
+
+def test_missing_gray_route_fails(tmp_path):
+    _, met = gray_run(tmp_path, gray_report([1.0] * (GRAY_BITS - 1)))
+    assert not met
+
+
+def test_report_without_net_timings_fails(tmp_path):
+    report = gray_report([1.0] * GRAY_BITS)
+    del report["detailed_net_timings"]
+    lines, met = gray_run(tmp_path, report)
+    assert not met and "no net timings" in lines[-1]
