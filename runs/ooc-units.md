@@ -73,3 +73,36 @@ fabric is timed only in the full image.
 The loop engine's figure comes from seeds 1, 2 and 3 of its own runs (91.2,
 100.1 and 94.2 MHz); the host port's from seeds 1, 2 and 3 (132.5 to 150.2
 MHz for clk_sys62, 153.0 to 155.9 MHz for SCLK).
+
+## Time base and front-end SPI master, commit d7762ab
+
+`python3 scripts/ooc.py --build build/ooc --units timebase fe_spi`, seed 1.
+The time base has two clocks, so it gets a target of its own for each:
+167 MHz for clk_sys125 and 83 MHz for clk_sys62. The sample-count crossing
+(count_sync) is not part of the unit, and its I/O cells (the event IDDRX1F
+and the 1PPS ODDRX1F) sit in the top level.
+
+| Unit | Clock | Fmax MHz | Target MHz | LUT4 | CCU2C | DPR16X4 | FF | EBR |
+|---|---|---|---|---|---|---|---|---|
+| timebase | clk_sys125 / clk_sys62 | 169.2 / 207.6 | 167 / 83 | 744 | 158 | 39 | 1,260 | 0 |
+| fe_spi | clk_sys62 | 190.8 | 83 | 199 | 17 | 0 | 188 | 0 |
+
+The first run of the time base, on the tree before d7762ab, reached 128.1
+MHz. Its worst paths ran through the carry chain of the time base into the
+48-bit 1PPS compare, and through the lateness test of an arm, a 48-bit
+subtraction from the held message:
+
+```
+clk-to-q   0.40 time_count
+routing    0.81 -> time_next carry chain
+           ...  48-bit compare and subtraction into armed
+total      7.80 ns against 5.99 ns
+```
+
+We now keep registered copies of the count one and two ticks ahead, so the
+compare sees only registers. The lateness of an arm is registered from the
+held message one tick before the take, behind a third synchronizer stage,
+so the message has settled for two ticks. A second run still missed at
+162.4 MHz on the pulse counter's saturating subtractions, which now use
+widths precomputed when the settings arrive. The margin at 169.2 MHz is
+small, and only seed 1 was run.
