@@ -31,8 +31,15 @@ First review
      - high
      - With a coherent ADC clock every 1PPS latch saw the same sample-to-tick
        phase, so the pin edge moved up to 15.7 ns across resets.
-     - Vernier over 25 ticks and a half-tick ODDRX1F output.
-     - Not yet built: the time base and 1PPS are open.
+     - Vernier over 25 ticks and a half-tick ODDRX1F output. The host places
+       the edge from a capture taken after each reset, and the route of the
+       Gray bits into their first synchronizer stage is bounded at 3.0 ns.
+     - Placement spread over 200 reset phases in the model, 4.33 ns at most
+       (tests/model/test_model_timebase.py); capture records and 1PPS pin
+       edges of the RTL against the model in the unit bench
+       (runs/timebase-bench.md); the route bound in scripts/pnr_report.py,
+       tested on good and bad reports (tests/checks). Not yet run: the
+       top-level case over many resets and a routed image with the time base.
    * - DR-03
      - medium
      - 100-chip secondary codes flip the pilot prompt; a 4 ms coherent sum of

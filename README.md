@@ -108,6 +108,18 @@ runs/full-image-pnr.md; other rows name their run record and commit.
   clk_sys62 (scripts/check_crossings.py, in CI).
 - Three planted faults, one in the pin constraints, are each caught by a
   check (tests/faults/faults.csv).
+- The time base, 1PPS, event capture and front-end SPI master are built
+  (rtl/timebase.sv, rtl/fe_spi.sv, commit d7762ab). Their unit bench compares
+  every capture record, the 1PPS pin edges, the strobes and the SPI frames
+  with model/timebase.py in six drawn scenarios, each with three lone
+  clk_sys125 resets, and fails on two planted faults (runs/timebase-bench.md).
+  It runs in `make test`.
+- Out of context the time base reaches 169.2 MHz on clk_sys125 against 167
+  and the SPI master 190.8 MHz against 83 (runs/ooc-units.md, commit
+  d7762ab).
+- In the model, a 1PPS edge placed from one capture after each of 200
+  resets with random clock phases stays within a spread of 4.33 ns, inside
+  one sample (tests/model/test_model_timebase.py).
 - Loop figures from the model at 45 dB-Hz: 52 of 56 starts reach true carrier
   lock, 72 ms in the median; code jitter 0.15 m, subcarrier 0.09 ns, carrier
   1.7 degrees (runs/model-loop-figures.md, commit a909555).
@@ -134,18 +146,14 @@ specification or the model:
    SDRAM outputs are idle and ``sdram_dq`` is released.
 3. Pulse blanker and input statistics: model only (model/capture.py). The
    RTL carries a zero blank flag with the bypassed latency.
-4. Time base, 1PPS with the 25-tick vernier, event capture (DR-02); the 1PPS
-   output is held low and the event inputs are unused, so the tick-to-1PPS
-   and event-to-tag latencies are not measured.
-5. Clock-loss hold and resume (DR-06, DR-12, DR-15 to DR-18). The clock
+4. Clock-loss hold and resume (DR-06, DR-12, DR-15 to DR-18). The clock
    monitor only releases the sample-domain reset once the ADC clock is in
    range; a stop is not detected, and the testbench's clock stops stay below
    the detection limit.
-6. Front-end SPI master; its outputs are idle.
 
 Missed targets and weaknesses:
 
-7. clk_smp misses 120 MHz in the routed image: 111.19 MHz on seed 8 of
+5. clk_smp misses 120 MHz in the routed image: 111.19 MHz on seed 8 of
    commit aa297cf, the only one of eight seeds that routed within about 45
    minutes (runs/full-image-pnr.md, run 5). The image needs 72% of the LUTs
    and 76% of the flip-flops, so most seeds stay congested, and on the seeds
@@ -153,59 +161,82 @@ Missed targets and weaknesses:
    targeted fixes, one per run, raised the figure from 82 to 112 MHz; the
    last one moved the worst path without raising it, from the update
    crossing (run 4) to the read-out's TIC handling (run 5). Next: shorten the
-   channel's boundary and start decision, drop the update staging (item 18),
+   channel's boundary and start decision, drop the update staging (item 16),
    and give each channel a region of its own.
-8. The channel is larger than the plan's estimate of 1,350 LUTs: alone, out
+6. The channel is larger than the plan's estimate of 1,350 LUTs: alone, out
    of context, it takes 1,322 LUT4, 406 CCU2C and 2,398 flip-flops, and the
    array of 24 with its fan-out, read-out and dump buffer 32,814 LUT4, 9,874
    CCU2C and 61,613 flip-flops (runs/ooc-units.md, commit 4356fa1). One
    channel meets the 160 MHz out-of-context aim at 199 MHz; the array
    reaches 122.1 MHz, limited by a leaf of the sample-valid bit placed far
    from its channel ahead of seven LUTs of boundary and start decision.
-9. nextpnr-ecp5 analyses neither reset recovery and removal nor I/O timing,
+7. nextpnr-ecp5 analyses neither reset recovery and removal nor I/O timing,
    and its hold check takes the skew of the global clock networks as zero on
    this device. The I/O budgets are worked by hand in doc/io_timing.rst from
    data sheet figures of the -7 column and assumed board figures, all still
    to be checked against the -8 column and the board.
-10. The ADC capture has no hold margin at the reset value of LANEn_DELAY (tap
+8. The ADC capture has no hold margin at the reset value of LANEn_DELAY (tap
     0, -0.01 ns in doc/io_timing.rst); the host must set every lane to about
     39 taps before it uses samples. The design captures only a centre-aligned
     ADC.
-11. Quad-SPI read data at 50 MHz closes only if the host samples one period
+9. Quad-SPI read data at 50 MHz closes only if the host samples one period
     after the launch (the half-cycle sample shift of quad-SPI controllers),
     which the interface specification now requires. A host that samples on
     the next rising edge misses by 3.1 ns.
-12. The loop engine does not reject the false lock point half a subcarrier
+10. The loop engine does not reject the false lock point half a subcarrier
     period away (all 56 starts placed there declare carrier lock), and at 35
     dB-Hz the 1 ms PLL does not hold carrier lock. The loop figures come from
     a float correlation model feeding the bit-exact loop engine, with 56 or
     fewer trials per point.
-13. A READ of QUEUE_DROPPED that comes back too late still clears it; the
+11. A READ of QUEUE_DROPPED that comes back too late still clears it; the
     host should count dropped epochs from the epoch markers.
-14. The loop engine builds a start message from the registers when the
+12. The loop engine builds a start message from the registers when the
     command is served, a few microseconds after the CMD write; a host that
     rewrites the start registers before STATE shows the channel running can
     mix values.
-15. A command replaces the armed one at its first message word. If its words
+13. A command replaces the armed one at its first message word. If its words
     arrive while held samples delay a command that has just fired, the start
     registers can be overwritten; the window is about nine clk_smp cycles.
     The passed-count margin (64 samples) is judged when the message is copied
     into the sample domain, nine cycles before the channel takes it.
-16. The second release's very-early and very-late correlators are not
+14. The second release's very-early and very-late correlators are not
     started.
-17. Overload cases the specification does not cover: a dump that ends while
+15. Overload cases the specification does not cover: a dump that ends while
     its latch is still unread is lost without a flag, and a TIC that arrives
     while the previous TIC's frames are still owed is dropped.
-18. An update is staged whole in the channel (128 flip-flops each, 3,072 in
+16. An update is staged whole in the channel (128 flip-flops each, 3,072 in
     the array) so that a late update never disturbs the pending one. The
     loop engine cannot send such a sequence, but the specification allows
     it; dropping the rule would save the flip-flops.
-19. Full-length rate runs in Verilator (snapshot rate, measurement rate at 1
+17. Full-length rate runs in Verilator (snapshot rate, measurement rate at 1
     ms) are not made; the snapshot controller is not built.
-20. The netlist smoke test runs two cases only (latency at five clock phases
+18. The netlist smoke test runs two cases only (latency at five clock phases
     and doppler_ramp); cases that need the CONTROL reset counters, which
     synthesis merges away, cannot run on the netlist.
-21. The unit benches of tests/unit (channel array 7 minutes, loop engine,
+19. The unit benches of tests/unit (channel array 7 minutes, loop engine,
     host port) are not in CI or in a make target; the channel benches pass on
     commit 4356fa1 (8 of 8), the others were last run before this landing's
-    changes.
+    changes. Only the time-base bench runs in `make test`.
+20. Top-level cases for the time base, 1PPS, event capture and SPI master are
+    not written yet (design specification, Test plan). The tick-to-1PPS and
+    event-to-tag latencies are checked only in the unit bench and against the
+    testbench's models of the ODDRX1F and IDDRX1F, not against the device.
+21. No full image with the time base has been placed and routed, so the
+    routed delay of the Gray bits into ``count_sync.gray_meta`` has no figure
+    yet. scripts/pnr_report.py bounds it at 3.0 ns once routed. The 1.0 ns that
+    the placement budget leaves for differences in clock insertion between
+    builds is not checked by any tool.
+22. A write to the time-base block that is taken in the first two clk_sys62
+    cycles of a clk_sys125 reset is acknowledged, but an arm or capture
+    request in it is dropped with the link (interface specification). A
+    record dropped at the full buffer of four shows only as a gap in the
+    sequence numbers; there is no drop counter.
+23. The time base meets its out-of-context target by 2.2 MHz (169.2 against
+    167 MHz, seed 1 only, runs/ooc-units.md).
+24. The take strobe of the time-base link in clk_sys125 is decoded from two
+    flip-flops that the link reset clears, while the settings it loads are
+    cleared only by the clk_sys125 reset. If the two flip-flops leave reset a
+    few hundred picoseconds apart at the assertion of a clk_sys62 reset, a
+    clk_sys125 edge in that instant can load a message being cleared. No test
+    covers it; the next message restores the settings, but an arm or a
+    capture request could be taken from it.
