@@ -26,8 +26,10 @@ lint:
 model-test:
 	$(PYTHON) -m pytest -q tests/model
 
+TB_JOBS ?= 6
+
 tb:
-	TB_WORK=$(abspath $(BUILD))/tb TB_JOBS_CASES=6 bash tests/tb/run_all.sh
+	TB_WORK=$(abspath $(BUILD))/tb TB_JOBS_CASES=$(TB_JOBS) bash tests/tb/run_all.sh
 
 four-state:
 	$(PYTHON) tests/four_state/run.py --build $(BUILD)/four_state
