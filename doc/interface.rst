@@ -217,7 +217,8 @@ Offset Name             Type Reset       Content
 0x05   PPS_TIME_HI      RW   0           [15:0] n_p bits 47:32, [16] half bit h, [31]
                                          disarm; every write arms the 1PPS at n_p and h,
                                          or disarms it when [31] is set
-0x06   PPS_PERIOD       RW   125000000   ticks from one firing to the next, 0 for one pulse
+0x06   PPS_PERIOD       RW   125000000   ticks from one firing to the next, 0 for one pulse;
+                                         a write of 1 is stored as 2
 0x07   PPS_WIDTH        RW   25000       [27:0] pulse width in half ticks (100 us), 0 for
                                          no pulse
 0x10   CAPTURE_TIME_LO  RO   0           T0 bits 31:0

@@ -555,7 +555,8 @@ At T = n_p the generator fires: ``pps_tick`` is high for that cycle, a 1PPS
 trigger is raised, and the pin is high from half tick 2(n_p + 2) + h for W
 half ticks (PPS_WIDTH). The tick-to-pin latency is therefore exactly 2
 ticks. The target then moves on by PPS_PERIOD ticks, or the generator
-disarms when the period is 0. A firing while the pin is high starts a new
+disarms when the period is 0. The period is at least 2, because the next
+target must be in place before the tick after a firing is compared. A firing while the pin is high starts a new
 width from its own first half tick. With W = 0 the generator fires without
 a pulse.
 
@@ -627,8 +628,9 @@ clk_sys125 reset at once in both domains and released in each by its own
 synchronizer. A message or record that is crossing when it asserts is lost.
 The first message after it carries the register values of the enables,
 width and period, so the time base takes them again; an arm or request that
-had not left is dropped. While the link is in reset the block refuses every
-access.
+had not left is dropped. The port sees the link reset through a
+synchronizer and refuses accesses while it lasts (interface specification,
+Time base, 1PPS and event capture).
 
 Front-end SPI master
 --------------------
