@@ -121,7 +121,7 @@ module timebase (
   logic [1:0]  message_ack_sync;
   logic        message_ack;
   logic        send;
-  message_t    message_held;
+  (* keep *) message_t message_held;
 
   assign send = (message_ack_sync[1] == message_request) && (config_dirty || arm_dirty || request_dirty);
 
@@ -169,7 +169,8 @@ module timebase (
   logic [1:0] record_sync;
   logic       record_request, record_ack;
   logic       arrived_valid;
-  record_t    record_held, arrived;
+  (* keep *) record_t record_held;
+  record_t    arrived;
 
   always_ff @(posedge clk_sys62 or posedge link_rst62) begin
     if (link_rst62) begin
