@@ -73,9 +73,11 @@ content of its inputs changes.
 
 Test figures come from `make test` on commit 3da3eb1 (18 testbench cases,
 four-state run and planted faults passed) and from a clean run of `.ci/run`
-on that commit with an empty HOME (17 minutes on the 15-core machine). The
-RTL has not changed since commit aa297cf, whose place and route is run 5 in
-runs/full-image-pnr.md; other rows name their run record and commit.
+on that commit with an empty HOME (17 minutes on the 15-core machine). This
+landing adds the time base, 1PPS, event capture and front-end SPI master;
+its own figures name their commit. The full-image place and route of run 5
+in runs/full-image-pnr.md is of commit aa297cf, before these units; other
+rows name their run record and commit.
 
 ### Met
 
@@ -104,8 +106,10 @@ runs/full-image-pnr.md; other rows name their run record and commit.
 - The loop engine handles a dump in at most 823 clk_sys62 cycles against the
   1,302 allowed (tests/unit/loop).
 - Every crossing in the synthesized netlist ends in a synchronizer or a
-  register held by a handshake; there is no path between clk_sys125 and
-  clk_sys62 (scripts/check_crossings.py, in CI).
+  register held by a handshake (scripts/check_crossings.py, in CI). Between
+  clk_sys125 and clk_sys62 the only paths are the time-base link's
+  synchronizers and held message and record, and the sample count enters
+  clk_sys125 only through ``count_sync``.
 - Three planted faults, one in the pin constraints, are each caught by a
   check (tests/faults/faults.csv).
 - The time base, 1PPS, event capture and front-end SPI master are built
