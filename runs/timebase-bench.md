@@ -46,3 +46,25 @@ cell models, not of the device.
 Not run: the top-level testbench cases for these units (specification,
 Test plan), a netlist run of the bench, and the four-state run with 1PPS
 armed.
+
+## Crossing check on the full netlist
+
+The first synthesis of the full image with the time base (tree between
+commits d7762ab and its successor) failed `make crossings` with 46 unchecked
+registers, all of them clk_sys125 sinks of the held message:
+
+```
+clk_sys62 -> clk_sys125: 2 synchronizer stages, 0 held-data registers, 46 unchecked
+    UNCHECKED time_base.armed from ['time_base.armed_LUT4_B_D_CCU2C_B0_CIN_CCU2C_COUT_S0_LUT4_Z_C']
+```
+
+Synthesis had renamed most flip-flops of the packed message after the nets
+they feed, so the check could not match them to the held-data list. A
+`keep` attribute on the held message and record keeps their names, and the
+same check then passes:
+
+```
+clk_sys125 -> clk_sys62: 4 synchronizer stages, 1 held-data registers, 0 unchecked
+clk_sys62 -> clk_sys125: 2 synchronizer stages, 43 held-data registers, 0 unchecked
+check_crossings: 7 clock pairs, every crossing synchronized or held
+```
