@@ -49,8 +49,8 @@ armed.
 
 ## Crossing check on the full netlist
 
-The first synthesis of the full image with the time base (tree between
-commits d7762ab and its successor) failed `make crossings` with 46 unchecked
+The first synthesis of the full image with the time base (commit d7762ab)
+failed `make crossings` with 46 unchecked
 registers, all of them clk_sys125 sinks of the held message:
 
 ```
@@ -60,7 +60,7 @@ clk_sys62 -> clk_sys125: 2 synchronizer stages, 0 held-data registers, 46 unchec
 
 Synthesis had renamed most flip-flops of the packed message after the nets
 they feed, so the check could not match them to the held-data list. A
-`keep` attribute on the held message and record keeps their names, and the
+`keep` attribute on the held message and record (commit 48edeba) keeps their names, and the
 same check then passes:
 
 ```
