@@ -50,8 +50,8 @@ armed.
 ## Crossing check on the full netlist
 
 The first synthesis of the full image with the time base (commit d7762ab)
-failed `make crossings` with 46 unchecked
-registers, all of them clk_sys125 sinks of the held message:
+failed `make crossings` with 46 unchecked registers, all of them clk_sys125
+sinks of the held message:
 
 ```
 clk_sys62 -> clk_sys125: 2 synchronizer stages, 0 held-data registers, 46 unchecked
@@ -59,9 +59,9 @@ clk_sys62 -> clk_sys125: 2 synchronizer stages, 0 held-data registers, 46 unchec
 ```
 
 Synthesis had renamed most flip-flops of the packed message after the nets
-they feed, so the check could not match them to the held-data list. A
-`keep` attribute on the held message and record (commit 48edeba) keeps their names, and the
-same check then passes:
+they feed, so the check could not match them to the held-data list. A `keep`
+attribute on the held message and record (commit 48edeba) keeps their names,
+and the same check then passes:
 
 ```
 clk_sys125 -> clk_sys62: 4 synchronizer stages, 1 held-data registers, 0 unchecked
