@@ -615,13 +615,15 @@ Link between clk_sys62 and clk_sys125
 
 The time-base registers sit in clk_sys62 and are answered there. One message
 at a time crosses to clk_sys125, held in its register while a toggle
-handshake runs through two synchronizer stages each way. A message carries
-the event enables, PPS_WIDTH and PPS_PERIOD every time, and an arm, a disarm
-or a capture request when the host has written one since the previous
-message left. A write that arrives while a message is crossing goes with the
-next one, so capture requests written in that time are merged into one and
-the last PPS_TIME_HI write wins. Records cross back to clk_sys62 the same
-way.
+handshake runs (three synchronizer stages into clk_sys125, two back). A
+message carries the event enables, PPS_WIDTH and PPS_PERIOD every time, and
+an arm, a disarm or a capture request when the host has written one since
+the previous message left. A write that arrives while a message is crossing
+goes with the next one, so capture requests written in that time are merged
+into one and the last PPS_TIME_HI write wins. Records cross back to
+clk_sys62 the same way, with two stages each way. The third stage gives the
+held message two ticks to settle before the lateness of an arm is registered
+from it.
 
 Both ends of the link share one reset, asserted by the clk_sys62 reset or the
 clk_sys125 reset at once in both domains and released in each by its own
