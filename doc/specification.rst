@@ -512,9 +512,11 @@ window closes it forms one record:
 * the vernier sum ``V = sum over j = 0..24 of (c(T0+j) - C0)``, kept
   modulo 1024;
 * for every source that joined, its offset, tag - 2*T0 (-4 to 49);
-* a jump flag, set when ``c(T0+j) - c(T0+j-1)`` is neither 0 nor 1 for some
-  j in 1..24, which a sample-domain reset or a counter advance inside the
-  window causes (V is then meaningless);
+* a jump flag, set when ``(c(T0+j) - c(T0+j-1)) mod 2^16`` is neither 0 nor
+  1 for some j in 1..24, which a sample-domain reset or a counter advance
+  inside the window causes (V is then meaningless). Only the low 16 bits
+  are compared, so a step by a multiple of 65,536 (or one more) goes
+  unflagged;
 * the window's sequence number, 8 bits, 0 for the first window after a
   clk_sys125 reset and one more for every later window, including windows
   whose record is dropped;

@@ -9,6 +9,7 @@ PPS_LATENCY = 2                 # ticks from the firing cycle to the pin
 EVENT_DELAY = 2                 # ticks from the sampling tick to the trigger cycle
 COUNT_DELAY = 2                 # ticks from the first synchronizer stage to the count
 MASK48 = (1 << 48) - 1
+JUMP_BITS = 16                  # the jump flag looks at the low bits of each step
 
 
 # SAMPLE COUNT IN CLK_SYS125
@@ -117,7 +118,7 @@ def form_records(triggers, counts):
         for j in range(1, WINDOW):
             cycle = window["start"] + j
             vernier += counts[cycle] - base
-            if counts[cycle] - counts[cycle - 1] not in (0, 1):
+            if (counts[cycle] - counts[cycle - 1]) % (1 << JUMP_BITS) not in (0, 1):
                 jump = True
         return dict(time_start=window["start"], count_start=base, vernier=vernier % VERNIER_MODULO,
                     jump=jump, sequence=window["sequence"] % 256, missed=min(window["missed"], 255),

@@ -415,7 +415,9 @@ module timebase (
   logic [4:0]  position;
   logic [3:0]  joined;
   logic [7:0]  offset [4];
-  logic [47:0] window_time, window_count, count_previous, count_plus_one;
+  logic [47:0] window_time, window_count;
+  logic [15:0] count_previous;
+  logic        step_bad;
   logic [8:0]  missed_sum;
   logic [9:0]  vernier;
   logic        jump;
@@ -444,15 +446,17 @@ module timebase (
       window_time    <= '0;
       window_count   <= '0;
       count_previous <= '0;
-      count_plus_one <= '0;
+      step_bad       <= 1'b0;
       vernier        <= '0;
       jump           <= 1'b0;
       missed         <= '0;
       for (int source = 0; source < 4; source++) offset[source] <= NOT_JOINED;
     end else begin
       closing        <= window_open && position == 5'(WINDOW - 1);
-      count_previous <= smp_count;
-      count_plus_one <= smp_count + 48'd1;
+      // A step of the count other than 0 or 1, registered a cycle late to
+      // keep the subtraction off the window logic.
+      count_previous <= smp_count[15:0];
+      step_bad       <= (smp_count[15:0] - count_previous) > 16'd1;
 
       if (!window_open && trigger != '0) begin
         window_open  <= 1'b1;
@@ -470,7 +474,7 @@ module timebase (
         if (position == 5'(WINDOW - 1)) window_open <= 1'b0;
         joined  <= joined | joining;
         vernier <= vernier + (smp_count[9:0] - window_count[9:0]);
-        if (smp_count != count_previous && smp_count != count_plus_one) jump <= 1'b1;
+        if (position != 5'd1 && step_bad) jump <= 1'b1;
         missed  <= missed_sum[8] ? 8'd255 : missed_sum[7:0];
         for (int source = 0; source < 4; source++)
           if (joining[source]) offset[source] <= {2'd0, position, 1'b0} + delta[source];
@@ -499,7 +503,7 @@ module timebase (
         record_held.time_start    <= window_time;
         record_held.count_start   <= window_count;
         record_held.vernier       <= vernier;
-        record_held.jump          <= jump;
+        record_held.jump          <= jump || step_bad;
         record_held.window_number <= window_number;
         record_held.missed        <= missed;
         record_held.offsets       <= {offset[3], offset[2], offset[1], offset[0]};

@@ -43,6 +43,7 @@ def crossings(text, periods):
 GRAY_SINK = "count_sync.gray_meta"
 GRAY_BITS = 48
 GRAY_BOUND = 3.0
+DATA_PORTS = ("DI", "M")        # a flip-flop's reset and clock enable are not the Gray bits
 
 
 def gray_routes(data, sink=GRAY_SINK, bits=GRAY_BITS, bound=GRAY_BOUND):
@@ -54,7 +55,7 @@ def gray_routes(data, sink=GRAY_SINK, bits=GRAY_BITS, bound=GRAY_BOUND):
     for net in data["detailed_net_timings"]:
         for endpoint in net.get("endpoints", []):
             cell = endpoint.get("cell", "")
-            if cell == sink or cell.startswith(sink + "_"):
+            if (cell == sink or cell.startswith(sink + "_")) and endpoint.get("port") in DATA_PORTS:
                 delay = endpoint.get("delay")
                 delays.append(max(delay) if isinstance(delay, list) else float(delay))
     if len(delays) != bits:

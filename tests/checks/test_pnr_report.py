@@ -90,6 +90,9 @@ def gray_report(delays, sink=GRAY_SINK):
     nets = [{"net": f"count_sync.gray[{bit}]", "driver": f"count_sync.gray_TRELLIS_FF_Q_{bit}",
              "endpoints": [{"cell": f"{sink}_TRELLIS_FF_Q_{bit}", "port": "M", "delay": [delay - 0.1, delay]}]}
             for bit, delay in enumerate(delays)]
+    nets.append({"net": "count_sync.rst_sys125", "driver": "sys125_sync.stages_TRELLIS_FF_Q",
+                 "endpoints": [{"cell": f"{sink}_TRELLIS_FF_Q_{bit}", "port": "LSR", "delay": [4.0, 4.2]}
+                               for bit in range(len(delays))]})
     nets.append({"net": "other", "endpoints": [{"cell": "time_base.window_time_TRELLIS_FF_Q", "delay": [9.0, 9.5]}]})
     return {"fmax": {"clk_smp": {"achieved": 171.2}}, "detailed_net_timings": nets}
 
