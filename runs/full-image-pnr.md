@@ -21,6 +21,46 @@ No allow-fail or allow-unconstrained option is given.
 | 3 | 0d573cf | DSP registers, word-serial messages, shift-out dump latch | 59,929 (72%) | 62,311 (74%) | seed 3 of 8 | 101.26 MHz routed |
 | 4 | 4356fa1 | leaf stage on the message bus, registered shift enable | 60,174 (72%) | 63,583 (76%) | seeds 8 and 6 of 8 | 112.36 MHz routed |
 | 5 | aa297cf | word multiplexer with its own sequence copy | 60,252 (72%) | 63,587 (76%) | seed 8 of 8 | 111.19 MHz routed |
+| 6 | 48edeba | unchanged; time base and front-end SPI master added | 62,087 (74%) | 65,227 (78%) | seed 8, the only one run | 109.85 MHz routed |
+
+## Run 6: the time base and SPI master added (48edeba)
+
+This run places the image with the time base, the event and 1PPS I/O cells,
+the sample-count crossing and the front-end SPI master, on the committed
+seed 8 alone (`python3 scripts/pnr.py --seeds 8 --committed-seed 8`), 49.2
+minutes. It routed.
+
+| Clock | Constraint MHz | Run 5, seed 8 | Run 6, seed 8 |
+|---|---|---|---|
+| adc_clk (clk_smp) | 120 | 111.19, missed | 109.85, missed |
+| clk_sys125 | 125 | 201.53 | 107.42, missed |
+| clk_sys62 | 62.5 | 74.69 | 71.75 |
+| qspi_sclk | 50 | 119.47 | 113.97 |
+
+clk_sys125 missed on the time base's jump flag, a 48-bit compare of each
+crossed count with the previous one and with the previous one plus one,
+into a clock enable. In the full image its seven LUTs were spread over
+columns 103 to 112:
+
+```
+clk-to-q   0.40 count_sync.count[4]
+routing    0.94 -> time_base jump compare, then six more LUTs
+total      9.31 ns against 8.00 ns, into time_base.jump (CE)
+```
+
+Commit 643fb2e compares only the low 16 bits of each step and registers
+the result a tick before the window uses it (design specification,
+Captures). Its own out-of-context figure is in runs/ooc-units.md; the full
+image has not been placed and routed again.
+
+nextpnr printed no hold violation, and every routed crossing is within its
+bound; the largest between two clocks is 7.67 ns, clk_sys62 to clk_sys125
+(bound 8.00 ns), the time-base link. The 48 Gray bits of the sample count
+reach their first synchronizer stage in 0.77 to 1.36 ns, against the 3.0 ns
+of the placement budget. scripts/pnr_report.py at this commit counted 96
+routes there, because it took the stage's reset as well; commit 643fb2e
+counts only data inputs, and the figure above is read with it from this
+run's report. The bitstream was not packed and no other seed was run.
 
 ## Run 5: 111 MHz, the committed seed (aa297cf)
 
