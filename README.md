@@ -225,11 +225,15 @@ Missed targets and weaknesses:
     not written yet (design specification, Test plan). The tick-to-1PPS and
     event-to-tag latencies are checked only in the unit bench and against the
     testbench's models of the ODDRX1F and IDDRX1F, not against the device.
-21. No full image with the time base has been placed and routed, so the
-    routed delay of the Gray bits into ``count_sync.gray_meta`` has no figure
-    yet. scripts/pnr_report.py bounds it at 3.0 ns once routed. The 1.0 ns that
-    the placement budget leaves for differences in clock insertion between
-    builds is not checked by any tool.
+21. With the time base added, the full image routed on seed 8 (run 6 in
+    runs/full-image-pnr.md, commit 48edeba) with clk_sys125 at 107.42 MHz
+    against 125, limited by the capture window's jump compare. Commit
+    643fb2e shortens that path but has not been placed and routed. The
+    routed delay of the Gray bits into ``count_sync.gray_meta`` was 0.77 to
+    1.36 ns against the 3.0 ns bound. The 1.0 ns that the placement budget
+    leaves for differences in clock insertion between builds is not checked
+    by any tool. The unit bench never makes the sample count jump, so the
+    jump flag is checked only in the model tests.
 22. A write to the time-base block that is taken in the first two clk_sys62
     cycles of a clk_sys125 reset is acknowledged, but an arm or capture
     request in it is dropped with the link (interface specification). A
