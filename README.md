@@ -118,9 +118,9 @@ rows name their run record and commit.
   with model/timebase.py in six drawn scenarios, each with three lone
   clk_sys125 resets, and fails on two planted faults (runs/timebase-bench.md).
   It runs in `make test`.
-- Out of context the time base reaches 169.2 MHz on clk_sys125 against 167
-  and the SPI master 190.8 MHz against 83 (runs/ooc-units.md, commit
-  d7762ab).
+- Out of context the time base reaches 177.8 MHz on clk_sys125 against 167
+  (commit 643fb2e) and the SPI master 190.8 MHz against 83 (commit d7762ab,
+  runs/ooc-units.md).
 - In the model, a 1PPS edge placed from one capture after each of 200
   resets with random clock phases stays within a spread of 4.33 ns, inside
   one sample (tests/model/test_model_timebase.py).
@@ -239,8 +239,8 @@ Missed targets and weaknesses:
     request in it is dropped with the link (interface specification). A
     record dropped at the full buffer of four shows only as a gap in the
     sequence numbers; there is no drop counter.
-23. The time base meets its out-of-context target by 2.2 MHz (169.2 against
-    167 MHz, seed 1 only, runs/ooc-units.md).
+23. The out-of-context figures of the time base and SPI master come from
+    seed 1 only (runs/ooc-units.md).
 24. The take strobe of the time-base link in clk_sys125 is decoded from two
     flip-flops that the link reset clears, while the settings it loads are
     cleared only by the clk_sys125 reset. If the two flip-flops leave reset a

@@ -106,3 +106,13 @@ so the message has settled for two ticks. A second run still missed at
 162.4 MHz on the pulse counter's saturating subtractions, which now use
 widths precomputed when the settings arrive. The margin at 169.2 MHz is
 small, and only seed 1 was run.
+
+At commit 643fb2e the jump flag of the capture window compares only the low
+16 bits of each step, registered a tick late, after the routed full image
+(runs/full-image-pnr.md, run 6) missed clk_sys125 on the 48-bit compare. The
+same command on seed 1:
+
+| Unit | Clock | Fmax MHz | Target MHz | LUT4 | CCU2C | DPR16X4 | FF |
+|---|---|---|---|---|---|---|---|
+| timebase, d7762ab | clk_sys125 / clk_sys62 | 169.2 / 207.6 | 167 / 83 | 744 | 158 | 39 | 1,260 |
+| timebase, 643fb2e | clk_sys125 / clk_sys62 | 177.8 / 187.5 | 167 / 83 | 656 | 142 | 39 | 1,181 |
