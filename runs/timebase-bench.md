@@ -19,9 +19,9 @@ cycles, the SPI pin levels at every clk_sys62 edge of each frame and the
 received words. Records that the buffer of four drops are allowed only where
 a TB_STATUS read shows the buffer full.
 
-## Commit d7762ab
+## Commits d7762ab and 643fb2e
 
-`make unit-timebase` (tests/unit/timebase/run.sh):
+`make unit-timebase` (tests/unit/timebase/run.sh), the same figures on both commits:
 
 | Scenario | Records | 1PPS firings | Failures |
 |---|---|---|---|
