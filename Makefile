@@ -10,10 +10,10 @@ LPF     := constraints/pins.lpf constraints/timing.lpf
 STAGE   := $(PYTHON) scripts/stage.py
 
 .PHONY: test lint model-test checks tb four-state synth crossings pack faults netlist netlist-smoke pnr ooc coverage \
-        unit release clean
+        unit unit-timebase release clean
 
 # CI
-test: checks lint model-test synth crossings pack tb four-state faults
+test: checks lint model-test unit-timebase synth crossings pack tb four-state faults
 
 checks:
 	$(PYTHON) scripts/check_pins.py --top rtl/chorus_top.sv
@@ -26,8 +26,10 @@ lint:
 model-test:
 	$(PYTHON) -m pytest -q tests/model
 
+TB_JOBS ?= 6
+
 tb:
-	TB_WORK=$(abspath $(BUILD))/tb TB_JOBS_CASES=6 bash tests/tb/run_all.sh
+	TB_WORK=$(abspath $(BUILD))/tb TB_JOBS_CASES=$(TB_JOBS) bash tests/tb/run_all.sh
 
 four-state:
 	$(PYTHON) tests/four_state/run.py --build $(BUILD)/four_state
@@ -49,6 +51,10 @@ pack: $(BUILD)/synth/chorus_top.json
 
 faults:
 	$(PYTHON) scripts/faults.py run --build $(BUILD)/faults
+
+# the time base and SPI master against the model, with two planted faults that must fail
+unit-timebase:
+	BUILD=$(abspath $(BUILD))/unit/timebase bash tests/unit/timebase/run.sh
 
 # RELEASE
 netlist: $(BUILD)/synth/chorus_top_netlist.v

@@ -19,6 +19,8 @@ HELD_DATA = {
     "search.held_command*": "search command snapshot held until its four-phase handshake completes",
     "search.report_cross.held*": "search report held until its toggle handshake completes",
     "snap.*held*": "snapshot command, status, length, seek address and stream state held across toggle handshakes",
+    "time_base.message_held*": "time-base message held until its toggle is acknowledged",
+    "time_base.record_held*": "capture record held until its toggle is acknowledged",
 }
 # Registers that take a word from another output of the same PLL at a fixed
 # phase. Their budget is in the external interface timing, and the clock pair

@@ -17,10 +17,12 @@ DEVICE = ["--85k", "--package", "CABGA381", "--speed", "8"]
 # The blanker and statistics are timed without the capture for that reason,
 # and the snapshot unit leaves its SDRAM I/O cells to the top level.
 UNITS = [("channel", 160), ("channel_array", 160), ("blanker", 160), ("loop_engine", 83), ("host_port", 83),
-         ("search_bank", 160), ("snapshot", 167)]
+         ("search_bank", 160), ("snapshot", 167), ("timebase", 167), ("fe_spi", 83)]
+# a list gives every clock the unit's frequency, a dict each clock its own
 CLOCKS = {"channel": ["clk_smp"], "channel_array": ["clk_smp", "clk_sys62"], "blanker": ["clk_smp", "clk_sys62"],
           "loop_engine": ["clk_sys62"], "host_port": ["clk_sys62", "qspi_sclk"], "search_bank": ["clk_smp", "clk_sys62"],
-          "snapshot": {"clk_smp": 160, "clk_sys125": 167, "clk_sys62": 83, "qspi_sclk": 67}}
+          "snapshot": {"clk_smp": 160, "clk_sys125": 167, "clk_sys62": 83, "qspi_sclk": 67},
+          "timebase": {"clk_sys125": 167, "clk_sys62": 83}, "fe_spi": ["clk_sys62"]}
 
 
 def sources():
