@@ -317,6 +317,8 @@ def read_reads(path):
                     snapshots.append((int(fields[1]), int(fields[2]), tuple(int(field, 16) for field in fields[3:])))
                 elif fields[0] == 'D' and len(fields) == 2:
                     dropped.append(int(fields[1]))
+                elif fields[0] == 'R' and len(fields) == 7:
+                    pass  # program reads, judged by the unit checks
                 else:
                     raise ValueError
             except ValueError:

@@ -21,6 +21,8 @@
 #include <string>
 #include <vector>
 
+#include "frontend_model.h"
+#include "sdram_model.h"
 #include "signals.h"
 
 using Time = uint64_t;  // picoseconds
@@ -217,6 +219,8 @@ struct AdcClock : Source {
   std::vector<Stop> stops;
   bool edge_pending = false;
   uint64_t stopped_edges_total = 0;
+  Time last_rise = 0;        // pin time of the last rising edge
+  uint64_t last_rise_edge = 0;
 
   void start(Time at, double ppm) {
     period = 25000.0 / 3.0 / (1.0 + ppm * 1e-6);
@@ -252,6 +256,8 @@ struct AdcClock : Source {
         set_lanes(sample & 0xF);
         top->adc_clk = 1;
         edge_pending = true;
+        last_rise = now;
+        last_rise_edge = stream.edge_count;
         break;
       }
       case 2: {
@@ -460,6 +466,7 @@ bool Frame::word_driven() const {
 struct ProgramLine {
   uint64_t count;
   uint32_t address, data;
+  bool read = false;  // R line: read the register and log it
 };
 
 struct Host : Source {
@@ -935,6 +942,20 @@ static Frame make_status_poll() {
   });
 }
 
+// A read of the program: the word, its status and the sample count go to the
+// reads file for the unit checks, repeated while it comes back late.
+static Frame make_logged_read(const ProgramLine& line) {
+  uint64_t wanted = line.count;
+  return make_read(line.address, "program read", [wanted](Frame& f) {
+    if (!check_status(f, "program read")) return;
+    if (!(f.status() & 1) && repeat_late_read(f)) return;
+    if (reads_file)
+      fprintf(reads_file, "R %llu %06x %08x %02x %llu %llu\n", (unsigned long long)wanted, f.address, f.read_word(),
+              f.status(), (unsigned long long)sample_count(), (unsigned long long)f.end);
+    if (!(f.status() & 1)) error("program read of %06x not valid after %d tries", f.address, f.retries);
+  });
+}
+
 void Host::decide() {
   if (idle_hook && !idle_hook()) return;
   if (phase != IDLE) return;
@@ -957,10 +978,15 @@ void Host::decide() {
     auto& lines = *lists[list];
     size_t& cursor = *cursors[list];
     bool gated = list == 2 && !extra_open;
+    if (cursor < lines.size() && line_due(lines[cursor], gated) && lines[cursor].read) {
+      begin(make_logged_read(lines[cursor]), now);
+      cursor++;
+      return;
+    }
     if (cursor < lines.size() && line_due(lines[cursor], gated)) {
       uint32_t address = lines[cursor].address;
       std::vector<uint32_t> words;
-      while (cursor < lines.size() && line_due(lines[cursor], gated) &&
+      while (cursor < lines.size() && line_due(lines[cursor], gated) && !lines[cursor].read &&
              lines[cursor].address == address + words.size() && words.size() < 64) {
         words.push_back(lines[cursor].data);
         cursor++;
@@ -1465,6 +1491,89 @@ static uint8_t slipped_sample(uint64_t count) {
   return value;
 }
 static bool sys62_previous = false, sys125_previous = false, adc_previous = false;
+static Time last_sys125_rise = 0;
+
+// PIN MODELS
+static FILE* timing_file = nullptr;  // event, 1PPS and front-end frame log
+static std::mt19937 bus_noise(7);
+
+static std::unique_ptr<SdramModel> sdram;
+static SdramModel::Pins sdram_before;
+static bool sdram_clock_previous = false;
+static uint16_t sdram_driven = 0;
+
+struct SdramBus : Source {
+  void fire() override {
+    while (!sdram->drives.empty() && sdram->drives.front().at <= now) {
+      auto drive = sdram->drives.front();
+      sdram->drives.pop_front();
+      sdram_driven = drive.enable;
+      top->sdram_dq = uint16_t((drive.value & drive.enable) | (uint16_t(bus_noise()) & ~drive.enable));
+    }
+    next = sdram->drives.empty() ? NEVER : sdram->drives.front().at;
+  }
+};
+static SdramBus sdram_bus;
+
+static std::unique_ptr<FrontendModel> frontend;
+
+struct MisoLine : Source {
+  void fire() override {
+    while (!frontend->miso_changes.empty() && frontend->miso_changes.front().first <= now) {
+      top->fe_spi_miso = frontend->miso_changes.front().second;
+      frontend->miso_changes.pop_front();
+    }
+    next = frontend->miso_changes.empty() ? NEVER : frontend->miso_changes.front().first;
+  }
+};
+static MisoLine miso_line;
+
+static bool pps_logged = false, pps_previous = false;
+static uint64_t pps_rises = 0, events_sent = 0;
+
+// Position on the pins in samples: the index of the sample whose I bits the
+// last rising ADC edge took, plus the fraction of a period since that edge
+static double pin_sample(Time t) {
+  if (!stream.mapped || adc.last_rise == 0) return -1;
+  double index = double(adc.last_rise_edge) - double(stream.first_edge) + stream.offset;
+  return index + double(t - adc.last_rise) / adc.period;
+}
+
+static void pin_model_edges() {
+  if (sdram) {
+    bool clock = top->sdram_clk;
+    if (clock && !sdram_clock_previous) {
+      sdram->edge(now, sdram_before);
+      sdram_bus.next = sdram->drives.empty() ? NEVER : sdram->drives.front().at;
+    }
+    sdram_clock_previous = clock;
+    uint16_t fpga = uint16_t(PIN_SDRAM_DQ_EN);
+    if (fpga & sdram_driven) error("SDRAM DQ contention: FPGA enables %04x, SDRAM drives %04x", fpga, sdram_driven);
+    sdram_before.cke = top->sdram_cke;
+    sdram_before.cs_n = top->sdram_cs_n;
+    sdram_before.ras_n = top->sdram_ras_n;
+    sdram_before.cas_n = top->sdram_cas_n;
+    sdram_before.we_n = top->sdram_we_n;
+    sdram_before.ba = top->sdram_ba;
+    sdram_before.a = top->sdram_a;
+    sdram_before.dqm = top->sdram_dqm;
+    sdram_before.dq = uint16_t(top->sdram_dq__out);
+    sdram_before.dq_en = fpga;
+  }
+  if (frontend) {
+    frontend->pins(now, top->fe_spi_cs_n, top->fe_spi_sclk, top->fe_spi_mosi);
+    miso_line.next = frontend->miso_changes.empty() ? NEVER : frontend->miso_changes.front().first;
+  }
+  if (pps_logged) {
+    bool pps = top->pps_out;
+    if (pps != pps_previous && timing_file) {
+      fprintf(timing_file, "%c %llu %.6f %llu %llu\n", pps ? 'P' : 'p', (unsigned long long)now, pin_sample(now),
+              (unsigned long long)sys125_edges, (unsigned long long)(now - last_sys125_rise));
+      pps_rises += pps;
+    }
+    pps_previous = pps;
+  }
+}
 
 
 static void after_eval() {
@@ -1508,12 +1617,14 @@ static void after_eval() {
   }
   if (sys125 && !sys125_previous) {
     sys125_edges++;
+    last_sys125_rise = now;
     if (reset_history[SYS125].level) reset_history[SYS125].clock_edges_in_reset++;
   }
   if (adc_clock && !adc_previous && reset_history[SMP].level) reset_history[SMP].clock_edges_in_reset++;
   sys62_previous = sys62;
   sys125_previous = sys125;
   adc_previous = adc_clock;
+  pin_model_edges();
 
   if (adc.edge_pending) {
     adc.edge_pending = false;
@@ -1634,6 +1745,17 @@ static std::vector<ProgramLine> read_program(const std::string& path, bool must_
       line.address = uint32_t(std::stoul(address, nullptr, 16));
       line.data = uint32_t(std::stoul(data, nullptr, 16));
       lines.push_back(line);
+    } else if (kind == "R") {
+      ProgramLine line;
+      std::string address;
+      if (!(words >> line.count >> address)) {
+        error("%s:%d: cannot parse '%s'", path.c_str(), number, text.c_str());
+        continue;
+      }
+      line.address = uint32_t(std::stoul(address, nullptr, 16));
+      line.data = 0;
+      line.read = true;
+      lines.push_back(line);
     } else if (kind == "reset") {
       std::string domain;
       uint64_t count;
@@ -1706,11 +1828,13 @@ static bool applied_value(uint32_t address, uint32_t& value) {
 }
 
 static void idle_level_checks() {
-  if (top->sdram_cke != 0 || top->sdram_cs_n != 1 || top->sdram_ras_n != 1 || top->sdram_cas_n != 1 ||
-      top->sdram_we_n != 1 || top->sdram_clk != 0 || PIN_SDRAM_DQ_EN != 0)
+  // pins of units not built keep their idle levels; a pin model replaces the check
+  if (!sdram && (top->sdram_cke != 0 || top->sdram_cs_n != 1 || top->sdram_ras_n != 1 || top->sdram_cas_n != 1 ||
+                 top->sdram_we_n != 1 || top->sdram_clk != 0 || PIN_SDRAM_DQ_EN != 0))
     error("SDRAM pins not idle");
-  if (top->pps_out != 0) error("pps_out not low");
-  if (top->fe_spi_cs_n != 1 || top->fe_spi_sclk != 0 || top->fe_spi_mosi != 0) error("front-end SPI pins not idle");
+  if (!pps_logged && top->pps_out != 0) error("pps_out not low");
+  if (!frontend && (top->fe_spi_cs_n != 1 || top->fe_spi_sclk != 0 || top->fe_spi_mosi != 0))
+    error("front-end SPI pins not idle");
   if (now < reset_history[SYS62].last_fall + 2000000) return;
   uint32_t gain, led, enable;
   if (applied_value(0x0005, enable) && (enable & 3) == 0 && !top->irq_n) error("irq_n low with IRQ_ENABLE clear");
@@ -1733,6 +1857,151 @@ static void tap_checks() {
     if (tap != expected) error("lane %d DELAYF tap %u, LANE%d_DELAY asks for %u", lane, tap, lane, expected);
     else note("lane %d DELAYF tap %u", lane, tap);
   }
+}
+
+// PIN MODEL SET-UP
+// Every figure a model checks comes from the case, so a figure the case
+// leaves out stops the run instead of turning its check off.
+static bool required(const char* key, double& value) {
+  auto it = config.values.find(key);
+  if (it == config.values.end()) {
+    error("pin model: %s is not given", key);
+    return false;
+  }
+  value = std::stod(it->second);
+  return true;
+}
+
+static bool setup_pin_models() {
+  bool ok = true;
+  std::string timing_path = config.get("timing", "");
+  if (!timing_path.empty()) {
+    timing_file = fopen(timing_path.c_str(), "w");
+    if (!timing_file) {
+      error("cannot write %s", timing_path.c_str());
+      return false;
+    }
+  }
+
+  if (config.get("sdram_model", "0") == "1") {
+    SdramModel::Timing t;
+    double value = 0;
+    ok &= required("sdram_trcd_ns", t.trcd_ns);
+    ok &= required("sdram_trp_ns", t.trp_ns);
+    ok &= required("sdram_tras_ns", t.tras_ns);
+    ok &= required("sdram_trc_ns", t.trc_ns);
+    ok &= required("sdram_trfc_ns", t.trfc_ns);
+    ok &= required("sdram_twr_ns", t.twr_ns);
+    ok &= required("sdram_trefi_ns", t.trefi_ns);
+    ok &= required("sdram_init_us", t.init_us);
+    ok &= required("sdram_data_valid_ns", t.data_valid_ns);
+    ok &= required("sdram_data_hold_ns", t.data_hold_ns);
+    if (required("sdram_tmrd_cycles", value)) t.tmrd_cycles = int(value);
+    else ok = false;
+    if (required("sdram_init_refreshes", value)) t.init_refreshes = int(value);
+    else ok = false;
+    if (required("sdram_cas_latency", value)) t.cas_latency = int(value);
+    else ok = false;
+    // figures the specification may leave out; zero turns the check off and says so
+    t.trrd_ns = config.number("sdram_trrd_ns", 0);
+    t.tras_max_ns = config.number("sdram_tras_max_ns", 0);
+    t.refresh_postpone = int(config.number("sdram_refresh_postpone", 0));
+    if (t.trrd_ns == 0) note("SDRAM model: no tRRD given, not checked");
+    if (t.tras_max_ns == 0) note("SDRAM model: no tRAS maximum given, not checked");
+
+    // planted fault: one figure of the check made longer, so the case must fail
+    std::string plant = config.get("sdram_plant", "");
+    if (!plant.empty()) {
+      auto colon = plant.find(':');
+      std::string name = plant.substr(0, colon);
+      double add = std::stod(plant.substr(colon + 1));
+      double* figure = name == "trcd_ns" ? &t.trcd_ns : name == "trp_ns" ? &t.trp_ns : name == "tras_ns" ? &t.tras_ns
+                     : name == "trc_ns" ? &t.trc_ns : name == "trfc_ns" ? &t.trfc_ns : name == "twr_ns" ? &t.twr_ns
+                     : name == "trefi_ns" ? &t.trefi_ns : nullptr;
+      if (!figure) {
+        error("sdram_plant: unknown figure %s", name.c_str());
+        return false;
+      }
+      *figure += add;
+      note("SDRAM model: planted %s %+.2f ns, now %.2f ns", name.c_str(), add, *figure);
+    }
+    sdram.reset(new SdramModel(t));
+    sdram->fail = [](const std::string& text) { error("%s", text.c_str()); };
+    sdram->info = [](const std::string& text) { note("%s", text.c_str()); };
+  }
+
+  if (config.get("frontend_model", "0") == "1") {
+    FrontendModel::Settings f;
+    double value = 0;
+    if (required("fe_frame_bits", value)) f.frame_bits = int(value);
+    else ok = false;
+    if (required("fe_address_bits", value)) f.address_bits = int(value);
+    else ok = false;
+    if (required("fe_data_bits", value)) f.data_bits = int(value);
+    else ok = false;
+    if (required("fe_cpol", value)) f.cpol = int(value);
+    else ok = false;
+    if (required("fe_cpha", value)) f.cpha = int(value);
+    else ok = false;
+    ok &= required("fe_sclk_period_min_ns", f.sclk_period_min_ns);
+    f.read_bit = config.get("fe_read_bit", "1") == "1";
+    f.cs_setup_ns = config.number("fe_cs_setup_ns", 0);
+    f.cs_hold_ns = config.number("fe_cs_hold_ns", 0);
+    f.mosi_setup_ns = config.number("fe_mosi_setup_ns", 0);
+    f.mosi_hold_ns = config.number("fe_mosi_hold_ns", 0);
+    f.miso_delay_ns = config.number("fe_miso_delay_ns", 0);
+    frontend.reset(new FrontendModel(f));
+    frontend->fail = [](const std::string& text) { error("%s", text.c_str()); };
+    // register contents the slave returns, ADDRESS:VALUE in hex
+    std::istringstream contents(config.get("fe_registers", ""));
+    std::string item;
+    while (contents >> item) {
+      auto colon = item.find(':');
+      frontend->registers[std::stoul(item.substr(0, colon), nullptr, 16)] = std::stoull(item.substr(colon + 1), nullptr, 16);
+    }
+  }
+
+  // fe_lock changes, MICROSECONDS:LEVEL
+  {
+    std::istringstream changes(config.get("fe_lock_changes", ""));
+    std::string item;
+    while (changes >> item) {
+      auto colon = item.find(':');
+      Time at = Time(std::stod(item.substr(0, colon)) * 1e6);
+      int level = std::stoi(item.substr(colon + 1));
+      timer.add(at, [level] {
+        top->fe_lock = level;
+        note("fe_lock %d", level);
+        if (timing_file) fprintf(timing_file, "L %llu %d\n", (unsigned long long)now, level);
+      });
+    }
+  }
+
+  // event pulses, LINE@MICROSECONDS, rising at exactly that picosecond
+  {
+    std::istringstream events(config.get("events", ""));
+    std::string item;
+    Time width = Time(config.number("event_width_ns", 200) * 1000);
+    while (events >> item) {
+      auto at_sign = item.find('@');
+      int line = std::stoi(item.substr(0, at_sign));
+      Time at = Time(std::llround(std::stod(item.substr(at_sign + 1)) * 1e6));
+      if (line < 0 || line > 1) {
+        error("event line %d: only event_in[1:0]", line);
+        return false;
+      }
+      timer.add(at, [line] {
+        top->event_in |= 1 << line;
+        events_sent++;
+        if (timing_file)
+          fprintf(timing_file, "E %d %llu %.6f %llu %llu\n", line, (unsigned long long)now, pin_sample(now),
+                  (unsigned long long)sys125_edges, (unsigned long long)(now - last_sys125_rise));
+      });
+      timer.add(at + width, [line] { top->event_in &= ~(1 << line); });
+    }
+  }
+  pps_logged = config.get("pps_log", "0") == "1";
+  return ok;
 }
 
 // MAIN
@@ -1876,6 +2145,7 @@ int main(int argc, char** argv) {
   top->reset_n = 0;
   top->sdram_dq = 0;
   top->eval();
+  if (!setup_pin_models()) return 1;
 
   // PLL from the instance parameters
   int clki_div = SIG_PLL_PARAM(clki_div), clkfb_div = SIG_PLL_PARAM(clkfb_div), clkop_div = SIG_PLL_PARAM(clkop_div);
@@ -1956,7 +2226,7 @@ int main(int argc, char** argv) {
   Time last_idle_check = 0, quiet_since = 0;
   bool finished = false;
 
-  std::vector<Source*> sources = {&adc, &reference, &pll, &host, &timer};
+  std::vector<Source*> sources = {&adc, &reference, &pll, &host, &timer, &sdram_bus, &miso_line};
   auto wall_start = std::chrono::steady_clock::now();
   uint64_t iterations = 0;
 
@@ -2002,6 +2272,10 @@ int main(int argc, char** argv) {
   double wall = std::chrono::duration<double>(std::chrono::steady_clock::now() - wall_start).count();
 
   // late checks
+  if (sdram) {
+    sdram->finish(now);
+    if (!sdram->initialized) error("SDRAM model: the controller never completed the initialization sequence");
+  }
   if (!stream.calibrate) {
     tap_checks();
     idle_level_checks();
@@ -2083,11 +2357,37 @@ int main(int argc, char** argv) {
     fprintf(summary, "irq_falls=%llu\nirq_serviced=%llu\n", (unsigned long long)irq_falls, (unsigned long long)irq_serviced);
     fprintf(summary, "overflow_status_bytes=%llu\ndropped_read=%llu\n", (unsigned long long)host_overflow_seen,
             (unsigned long long)dropped_read_total);
+    if (sdram)
+      fprintf(summary,
+              "sdram_edges=%llu\nsdram_activates=%llu\nsdram_reads=%llu\nsdram_writes=%llu\nsdram_precharges=%llu\n"
+              "sdram_refreshes=%llu\nsdram_read_beats=%llu\nsdram_write_beats=%llu\nsdram_unwritten_reads=%llu\n"
+              "sdram_longest_refresh_gap_ns=%.1f\nsdram_violations=%llu\n",
+              (unsigned long long)sdram->edges, (unsigned long long)sdram->activates, (unsigned long long)sdram->reads,
+              (unsigned long long)sdram->writes, (unsigned long long)sdram->precharges,
+              (unsigned long long)sdram->refreshes, (unsigned long long)sdram->read_beats,
+              (unsigned long long)sdram->write_beats, (unsigned long long)sdram->unwritten_reads,
+              sdram->longest_refresh_gap / 1000.0, (unsigned long long)sdram->violations);
+    if (frontend)
+      fprintf(summary, "fe_frames=%zu\nfe_shortest_period_ns=%.2f\n", frontend->frames.size(),
+              frontend->shortest_period / 1000.0);
+    if (pps_logged) fprintf(summary, "pps_rises=%llu\n", (unsigned long long)pps_rises);
+    fprintf(summary, "events_sent=%llu\n", (unsigned long long)events_sent);
     fprintf(summary, "errors=%d\n", error_count);
     if (summary != stdout) fclose(summary);
   }
   if (host.records_file) fclose(host.records_file);
   if (reads_file) fclose(reads_file);
+  if (timing_file) {
+    if (frontend)
+      for (auto& frame : frontend->frames) {
+        fprintf(timing_file, "F %llu %llu %zu %d %x %llx ", (unsigned long long)frame.start,
+                (unsigned long long)frame.end, frame.bits.size(), frame.read ? 1 : 0, frame.address,
+                (unsigned long long)frame.data);
+        for (int bit : frame.bits) fputc('0' + bit, timing_file);
+        fputc('\n', timing_file);
+      }
+    fclose(timing_file);
+  }
   top->final();
 #if VM_COVERAGE
   // one coverage file per case, named after the case configuration

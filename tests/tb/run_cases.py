@@ -21,7 +21,10 @@ HARNESS_KEYS = (
     'host_start_us', 'sclk_min_mhz', 'sclk_max_mhz', 'stall_probability', 'stall_high_probability',
     'stall_max_ns', 'gap_min_ns', 'gap_max_ns', 'poll_us', 'queue_max_words', 'split_probability',
     'cut_probability', 'status_poll_us', 'min_status_in_reset', 'verify_setup', 'tail_samples', 'wall_limit_s', 'sim_limit_us', 'read_dummy', 'calibrate_samples',
-    'state_poll_us', 'irq_service', 'irq_min_falls', 'register_sweep')
+    'state_poll_us', 'irq_service', 'irq_min_falls', 'register_sweep',
+    'sdram_model', 'sdram_plant', 'frontend_model', 'fe_registers', 'fe_lock_changes', 'event_width_ns', 'pps_log')
+# pin-model figures taken from the specification, passed as they are
+HARNESS_PREFIXES = ('sdram_t', 'sdram_init_', 'sdram_cas_', 'sdram_data_', 'sdram_refresh_', 'fe_')
 
 
 def read_summary(path):
@@ -111,12 +114,17 @@ def prepare(case_path, run_dir):
     domains = {reset['domain'] for reset in bench.get('resets', [])}
     if len(domains) > 1 or ('sys62' in domains and len(bench['resets']) > 1):
         raise ValueError('resets of one domain per case, and one clk_sys62 reset at most')
+    # register reads at sample counts, logged for the unit checks
+    actions += [f'R {count} {address}' for count, address in bench.get('reads_at', [])]
     with open(os.path.join(run_dir, 'actions.txt'), 'w') as handle:
         handle.write('\n'.join(actions) + '\n')
     with open(os.path.join(run_dir, 'plan.json'), 'w') as handle:
         json.dump(plan, handle, indent=1)
 
     settings = {key: bench[key] for key in HARNESS_KEYS if key in bench}
+    settings.update({key: value for key, value in bench.items() if key.startswith(HARNESS_PREFIXES)})
+    if 'events' in bench:
+        settings['events'] = ' '.join(f'{event["line"]}@{event["at_us"]}' for event in bench['events'])
     if 'queue_pause' in bench:
         settings['queue_pause'] = '{}:{}'.format(*bench['queue_pause'])
     if 'adc_stops' in bench:
@@ -124,7 +132,7 @@ def prepare(case_path, run_dir):
     settings.update({
         'samples': os.path.join(run_dir, 'samples.bin'), 'program': os.path.join(run_dir, 'program.txt'),
         'actions': os.path.join(run_dir, 'actions.txt'), 'records': os.path.join(run_dir, 'records.txt'),
-        'reads': os.path.join(run_dir, 'reads.txt'),
+        'reads': os.path.join(run_dir, 'reads.txt'), 'timing': os.path.join(run_dir, 'timing.txt'),
         'summary': os.path.join(run_dir, 'summary.txt'), 'log': os.path.join(run_dir, 'harness.log'),
     })
     write_config(os.path.join(run_dir, 'bench.cfg'), settings)
