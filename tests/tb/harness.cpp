@@ -639,6 +639,9 @@ struct Host : Source {
 static Host host;
 
 static void measure_first_access(const Frame& f);
+static void open_tick_log(Time span);
+static FILE* timing_file = nullptr;  // ticks, events, 1PPS edges, time-base writes and front-end frames
+static void log_time_base_write(const Frame& frame);
 static std::map<uint32_t, std::pair<uint32_t, Time>> applied;  // global writes done, with their time
 
 // STATUS BYTE CHECKS
@@ -859,6 +862,11 @@ void Host::finish() {
             frame.status(), frame.read_word());
     else
       note("%s: READ with the register bus in reset refused", frame.purpose.c_str());
+  }
+  // writes to the time base are logged with the time their last word left the host
+  if (frame.command == WRITE && frame.address >= 0x0100 && frame.address < 0x0120) {
+    open_tick_log(3000000);
+    log_time_base_write(frame);
   }
   if (frame.command == WRITE) {
     last_write_end = now;
@@ -1459,7 +1467,129 @@ static void queue_register_sweep(const std::string& when, bool after_setup) {
   }
 }
 
+// 1PPS PLACEMENT
+// The host of the time-base specification: it requests a capture, forms u0
+// from the record, and arms the 1PPS for sample time place_target with the
+// coherent rate of 25/24 ticks per sample.
+enum PlaceStage { PLACE_OFF, PLACE_WAIT, PLACE_POLL, PLACE_READING, PLACE_DONE };
+static PlaceStage place_stage = PLACE_OFF;
+static uint64_t place_count = 0;
+static double place_target = 0;
+static Time place_next_poll = 0;
+static uint32_t place_words[5];
+static bool place_vernier = true;
+static int place_words_read = 0;
+
+static void place_read_record() {
+  place_words_read = 0;
+  for (uint32_t offset = 0; offset < 5; offset++) {
+    host.urgent.push_back(make_read(0x0110 + offset, "placement record", [offset](Frame& f) {
+      if (!check_status(f, "placement record")) return;
+      if (!(f.status() & 1)) {
+        if (!repeat_late_read(f)) error("placement: record word %u not read", offset);
+        return;
+      }
+      place_words[offset] = f.read_word();
+      if (reads_file)
+        fprintf(reads_file, "R %llu %06x %08x %02x %llu %llu\n", (unsigned long long)sample_count(), f.address,
+                f.read_word(), f.status(), (unsigned long long)sample_count(), (unsigned long long)f.end);
+      if (++place_words_read < 5) return;
+      uint64_t t0 = place_words[0] | uint64_t(place_words[1] & 0xFFFF) << 32;
+      unsigned vernier = (place_words[1] >> 16) & 0x3FF;
+      bool jump = (place_words[1] >> 30) & 1, present = place_words[1] >> 31;
+      uint64_t c0 = place_words[2] | uint64_t(place_words[3] & 0xFFFF) << 32;
+      if (!present || jump) {
+        error("placement: record %08x %08x %08x %08x %08x %s", place_words[0], place_words[1], place_words[2],
+              place_words[3], place_words[4], present ? "has its jump flag set" : "not present");
+        place_stage = PLACE_DONE;
+        return;
+      }
+      // planted fault for the placement check: a host that ignores the vernier
+      if (!place_vernier) vernier = 288;
+      double u0 = double(c0) + 1 + (double(vernier) - 275.5) / 25.0;
+      double x = double(t0) - 2 + (place_target - u0) * 25.0 / 24.0;
+      int64_t half = std::llround(2 * x);
+      int64_t target = half / 2 - 2;
+      unsigned h = unsigned(half & 1);
+      note("placement: T0 %llu C0 %llu V %u, u0 %.4f, x %.4f, arm n_p %lld h %u", (unsigned long long)t0,
+           (unsigned long long)c0, vernier, u0, x, (long long)target, h);
+      if (timing_file)
+        fprintf(timing_file, "Q %llu %llu %u %.6f %.6f %.6f %lld %u\n", (unsigned long long)t0, (unsigned long long)c0,
+                vernier, u0, place_target, x, (long long)target, h);
+      host.urgent.push_back(make_write(0x0104, {uint32_t(target), uint32_t((target >> 32) & 0xFFFF) | h << 16},
+                                       "placement arm"));
+      place_stage = PLACE_DONE;
+    }));
+  }
+}
+
+static bool placement_work() {
+  if (place_stage == PLACE_WAIT && host.setup_finished && sample_domain_running() && sample_count() >= place_count) {
+    host.urgent.push_back(make_write(0x0102, {1}, "placement capture request"));
+    place_stage = PLACE_POLL;
+    place_next_poll = now + 2000000;
+    return true;
+  }
+  if (place_stage == PLACE_POLL && now >= place_next_poll) {
+    place_next_poll = now + 2000000;
+    host.urgent.push_back(make_read(0x0100, "placement TB_STATUS", [](Frame& f) {
+      if (!check_status(f, "placement TB_STATUS") || !(f.status() & 1)) return;
+      if ((f.read_word() & 7) && place_stage == PLACE_POLL) {
+        place_stage = PLACE_READING;
+        place_read_record();
+      }
+    }));
+    return true;
+  }
+  return false;
+}
+
+// CAPTURE RECORDS
+// The host polls TB_STATUS and reads the oldest record whenever one waits,
+// 0x110 to 0x113 and then 0x114, which removes it.
+static Time capture_poll = 0, capture_next_poll = 0;
+static bool capture_reading = false;
+static uint64_t capture_records_read = 0;
+
+static bool capture_work() {
+  if (place_stage == PLACE_POLL || place_stage == PLACE_READING) return false;
+  if (!capture_poll || capture_reading || now < capture_next_poll || !host.setup_finished) return false;
+  capture_next_poll = now + capture_poll;
+  capture_reading = true;
+  host.urgent.push_back(make_read(0x0100, "TB_STATUS poll", [](Frame& f) {
+    if (!check_status(f, "TB_STATUS poll") || !(f.status() & 1)) {
+      capture_reading = false;
+      return;
+    }
+    if (!(f.read_word() & 7)) {
+      capture_reading = false;
+      return;
+    }
+    for (uint32_t offset = 0; offset < 5; offset++) {
+      ProgramLine line;
+      line.count = sample_count();
+      line.address = 0x0110 + offset;
+      line.data = 0;
+      line.read = true;
+      Frame read = make_logged_read(line);
+      if (offset == 4) {
+        auto logged = read.done;
+        read.done = [logged](Frame& frame) {
+          logged(frame);
+          if (frame.status() & 1) capture_records_read++;
+          capture_reading = false;
+          capture_next_poll = now;
+        };
+      }
+      host.urgent.push_back(read);
+    }
+  }));
+  return true;
+}
+
 bool Host::extra_work() {
+  if (placement_work()) return true;
+  if (capture_work()) return true;
   if (pause_configured && !pause_read_queued && pause_drained) {
     queue_dropped_read();
     return true;
@@ -1494,7 +1624,6 @@ static bool sys62_previous = false, sys125_previous = false, adc_previous = fals
 static Time last_sys125_rise = 0;
 
 // PIN MODELS
-static FILE* timing_file = nullptr;  // event, 1PPS and front-end frame log
 static std::mt19937 bus_noise(7);
 
 static std::unique_ptr<SdramModel> sdram;
@@ -1539,6 +1668,69 @@ static double pin_sample(Time t) {
   return index + double(t - adc.last_rise) / adc.period;
 }
 
+// TIME BASE PROBES
+// tick is T of the time base as the specification defines it: 0 after the
+// clk_sys125 edge on which rst_sys125 falls, one more at every later edge.
+// gray is G(e), the largest s whose edge a_(s+1) came before e, from the
+// sample counter as it stood before this time step. Ticks are kept in a
+// ring and logged around every trigger, so the checks can form c(n).
+struct TickEntry {
+  int64_t tick;
+  Time rise, fall;
+  int64_t gray;
+};
+static int64_t tick = -1;
+static uint64_t count_latest = 0;
+static std::deque<TickEntry> tick_ring;
+static Time tick_log_until = 0;
+static size_t ticks_logged = 0;
+
+static void log_tick(const TickEntry& entry) {
+  if (timing_file)
+    fprintf(timing_file, "T %lld %llu %llu %lld\n", (long long)entry.tick, (unsigned long long)entry.rise,
+            (unsigned long long)entry.fall, (long long)entry.gray);
+  ticks_logged++;
+}
+
+static void open_tick_log(Time span) {
+  if (now + span > tick_log_until) {
+    if (tick_log_until < now)
+      for (size_t i = 0; i + 1 < tick_ring.size(); i++) log_tick(tick_ring[i]);
+    tick_log_until = now + span;
+  }
+}
+
+static void log_time_base_write(const Frame& frame) {
+  if (!timing_file) return;
+  for (size_t i = 0; i < frame.words.size() && i < frame.word_done.size(); i++)
+    fprintf(timing_file, "W %llu %06x %08x %lld\n", (unsigned long long)frame.word_done[i],
+            unsigned(frame.address + i), frame.words[i], (long long)tick);
+}
+
+static void time_base_edges(bool rise, bool fall) {
+  uint64_t count_prior = count_latest;
+  count_latest = SIG_SMP_COUNT;
+  if (rise) {
+    if (SIG_RST_SYS125) {
+      tick = -1;
+    } else if (tick < 0) {
+      tick = 0;
+      tick_ring.clear();
+      if (timing_file) fprintf(timing_file, "X %llu\n", (unsigned long long)now);
+    } else {
+      tick++;
+    }
+    if (tick >= 0) {
+      // complete the last entry's falling edge before logging it
+      if (!tick_ring.empty() && now < tick_log_until + 8000) log_tick(tick_ring.back());
+      int64_t gray = SIG_RST_SMP ? 0 : std::max<int64_t>(0, int64_t(count_prior) - 1);
+      tick_ring.push_back({tick, now, 0, gray});
+      if (tick_ring.size() > 64) tick_ring.pop_front();
+    }
+  }
+  if (fall && !tick_ring.empty() && tick_ring.back().fall == 0) tick_ring.back().fall = now;
+}
+
 static void pin_model_edges() {
   if (sdram) {
     bool clock = top->sdram_clk;
@@ -1567,9 +1759,10 @@ static void pin_model_edges() {
   if (pps_logged) {
     bool pps = top->pps_out;
     if (pps != pps_previous && timing_file) {
-      fprintf(timing_file, "%c %llu %.6f %llu %llu\n", pps ? 'P' : 'p', (unsigned long long)now, pin_sample(now),
-              (unsigned long long)sys125_edges, (unsigned long long)(now - last_sys125_rise));
+      fprintf(timing_file, "%c %llu %.6f %lld\n", pps ? 'P' : 'p', (unsigned long long)now, pin_sample(now),
+              (long long)tick);
       pps_rises += pps;
+      open_tick_log(3000000);
     }
     pps_previous = pps;
   }
@@ -1621,9 +1814,11 @@ static void after_eval() {
     if (reset_history[SYS125].level) reset_history[SYS125].clock_edges_in_reset++;
   }
   if (adc_clock && !adc_previous && reset_history[SMP].level) reset_history[SMP].clock_edges_in_reset++;
+  bool sys125_rise = sys125 && !sys125_previous, sys125_fall = !sys125 && sys125_previous;
   sys62_previous = sys62;
   sys125_previous = sys125;
   adc_previous = adc_clock;
+  time_base_edges(sys125_rise, sys125_fall);
   pin_model_edges();
 
   if (adc.edge_pending) {
@@ -1994,13 +2189,21 @@ static bool setup_pin_models() {
         top->event_in |= 1 << line;
         events_sent++;
         if (timing_file)
-          fprintf(timing_file, "E %d %llu %.6f %llu %llu\n", line, (unsigned long long)now, pin_sample(now),
-                  (unsigned long long)sys125_edges, (unsigned long long)(now - last_sys125_rise));
+          fprintf(timing_file, "E %d %llu %.6f %lld\n", line, (unsigned long long)now, pin_sample(now), (long long)tick);
+        open_tick_log(3000000);
       });
       timer.add(at + width, [line] { top->event_in &= ~(1 << line); });
     }
   }
   pps_logged = config.get("pps_log", "0") == "1";
+  capture_poll = Time(config.number("capture_poll_us", 0) * 1e6);
+  if (config.values.count("pps_place_count")) {
+    place_stage = PLACE_WAIT;
+    place_count = uint64_t(config.number("pps_place_count", 0));
+    place_target = config.number("pps_place_target", 0);
+    place_vernier = config.get("pps_place_vernier", "1") == "1";
+    pps_logged = true;
+  }
   return ok;
 }
 
@@ -2290,6 +2493,7 @@ int main(int argc, char** argv) {
       if (!action.started) error("reset of %s at count %llu never issued", DOMAIN_NAMES[action.domain],
                                  (unsigned long long)action.count);
     if (host.extra_next < host.extra.size()) error("%zu extra program lines never issued", host.extra.size() - host.extra_next);
+    if (place_stage != PLACE_OFF && place_stage != PLACE_DONE) error("1PPS placement did not finish");
     if (state_interval && snapshots_written == 0) error("no channel snapshot was read");
     if (pause_configured && !pause_dropped_read) error("QUEUE_DROPPED was never read after the queue pause");
     if (pause_configured && pause_dropped_read && dropped_read_total == 0) error("the queue pause dropped no epoch");
@@ -2371,6 +2575,8 @@ int main(int argc, char** argv) {
       fprintf(summary, "fe_frames=%zu\nfe_shortest_period_ns=%.2f\n", frontend->frames.size(),
               frontend->shortest_period / 1000.0);
     if (pps_logged) fprintf(summary, "pps_rises=%llu\n", (unsigned long long)pps_rises);
+    fprintf(summary, "ticks_logged=%zu\ncapture_records_read=%llu\n", ticks_logged,
+            (unsigned long long)capture_records_read);
     fprintf(summary, "events_sent=%llu\n", (unsigned long long)events_sent);
     fprintf(summary, "errors=%d\n", error_count);
     if (summary != stdout) fclose(summary);

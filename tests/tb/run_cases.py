@@ -22,7 +22,8 @@ HARNESS_KEYS = (
     'stall_max_ns', 'gap_min_ns', 'gap_max_ns', 'poll_us', 'queue_max_words', 'split_probability',
     'cut_probability', 'status_poll_us', 'min_status_in_reset', 'verify_setup', 'tail_samples', 'wall_limit_s', 'sim_limit_us', 'read_dummy', 'calibrate_samples',
     'state_poll_us', 'irq_service', 'irq_min_falls', 'register_sweep',
-    'sdram_model', 'sdram_plant', 'frontend_model', 'fe_registers', 'fe_lock_changes', 'event_width_ns', 'pps_log')
+    'sdram_model', 'sdram_plant', 'frontend_model', 'fe_registers', 'fe_lock_changes', 'event_width_ns', 'pps_log',
+    'pps_place_count', 'pps_place_target', 'pps_place_vernier', 'capture_poll_us')
 # pin-model figures taken from the specification, passed as they are
 HARNESS_PREFIXES = ('sdram_t', 'sdram_init_', 'sdram_cas_', 'sdram_data_', 'sdram_refresh_', 'fe_')
 
@@ -60,6 +61,23 @@ def tail(path, lines=12, keep=None):
     return ''.join(text[-lines:])
 
 
+# Unit checks judge a run from the testbench's logs against a unit's rules;
+# a case names each with its expectations.
+UNIT_CHECKS = ('timebase',)
+
+
+def run_unit_checks(run_dir, checks):
+    problems, lines = [], []
+    for name, expect in checks.items():
+        log = os.path.join(run_dir, f'{name}_check.txt')
+        command = [sys.executable, os.path.join(HERE, f'{name}_check.py'), run_dir, '--expect', json.dumps(expect)]
+        if run(command, log, timeout=600) != 0:
+            problems.append(f'{name} check failed:\n' + tail(log, 12))
+        else:
+            lines.append(tail(log, 1).strip())
+    return problems, lines
+
+
 # CASE PREPARATION
 
 def prepare(case_path, run_dir):
@@ -68,6 +86,7 @@ def prepare(case_path, run_dir):
         case = json.load(handle)
     bench = case.pop('bench', {})
     case.pop('set', None)
+    bench['unit_checks'] = {name: case.pop(name) for name in UNIT_CHECKS if name in case}
     os.makedirs(run_dir, exist_ok=True)
     model_case = os.path.join(run_dir, 'case.json')
     with open(model_case, 'w') as handle:
@@ -116,6 +135,7 @@ def prepare(case_path, run_dir):
         raise ValueError('resets of one domain per case, and one clk_sys62 reset at most')
     # register reads at sample counts, logged for the unit checks
     actions += [f'R {count} {address}' for count, address in bench.get('reads_at', [])]
+    actions += [f'W {count} {address} {value}' for count, address, value in bench.get('writes_at', [])]
     with open(os.path.join(run_dir, 'actions.txt'), 'w') as handle:
         handle.write('\n'.join(actions) + '\n')
     with open(os.path.join(run_dir, 'plan.json'), 'w') as handle:
@@ -199,10 +219,83 @@ def run_case(binary, case_path, work, capture_offset, wall_limit=None):
     if code != 0:
         problems.append('compare failed:\n' + tail(os.path.join(run_dir, 'compare.txt'), 16,
                                                     ('MISMATCH', 'rtl   type', 'model type', 'first', 'compare:')))
+    unit_problems, unit_lines = run_unit_checks(run_dir, bench.get('unit_checks', {}))
+    problems += unit_problems
     if problems:
         return False, '\n'.join(problems), summary
     return True, (f'{summary.get("records")} records, {summary.get("adc_cycles")} ADC cycles in '
-                  f'{summary.get("wall_s")} s ({summary.get("cycles_per_s")} cycles/s)'), summary
+                  f'{summary.get("wall_s")} s ({summary.get("cycles_per_s")} cycles/s)'
+                  + ''.join(f'; {line}' for line in unit_lines)), summary
+
+
+def run_placement(binary, work, definition, capture_offset, wall_limit=None):
+    """1PPS placed at one sample time in fresh runs with random clock phases"""
+    import random
+    bench = definition['bench']
+    draw = random.Random(bench['seed'])
+    offsets, messages = [], []
+    for number in range(definition['runs']):
+        variant = copy.deepcopy(definition)
+        variant.pop('kind')
+        variant.pop('runs')
+        variant['name'] = f'{definition["name"]}_{number}'
+        variant['bench'].update(seed=bench['seed'] + number, ref_phase_ps=draw.randrange(100000),
+                                adc_phase_ps=draw.randrange(8333), reset_release_us=round(draw.uniform(0.5, 1.5), 3))
+        path = os.path.join(work, f'{variant["name"]}.json')
+        os.makedirs(work, exist_ok=True)
+        with open(path, 'w') as handle:
+            json.dump(variant, handle)
+        ok, text, summary = run_case(binary, path, work, capture_offset, wall_limit)
+        if not ok:
+            return False, f'run {number} failed: {text}'
+        timing = os.path.join(work, variant['name'], 'timing.txt')
+        rises = [line.split() for line in open(timing) if line.startswith('P ')]
+        places = [line.split() for line in open(timing) if line.startswith('Q ')]
+        if len(rises) != 1 or len(places) != 1:
+            return False, f'run {number}: {len(rises)} 1PPS rises and {len(places)} placements, one each expected'
+        offsets.append(float(rises[0][2]) - float(places[0][5]))
+        messages.append(f'{offsets[-1]:.4f}')
+    spread = max(offsets) - min(offsets)
+    ns = spread * 25 / 3
+    text = (f'1PPS edge minus target over {len(offsets)} runs: {", ".join(messages)} pin samples, '
+            f'spread {spread:.4f} samples ({ns:.2f} ns)')
+    return spread < 1.0, text + ('' if spread < 1.0 else ', one sample allowed')
+
+
+def run_flip_timebase(work, source):
+    """A record word changed by one bit, and a 1PPS edge moved by 1 ps, must each fail the time-base check"""
+    run_dir = os.path.join(work, source)
+    with open(os.path.join(HERE, '..', 'cases', 'tb', f'{source}.json')) as handle:
+        expect = json.load(handle)['timebase']
+    mutations = (
+        ('reads.txt', lambda fields: fields[0] == 'R' and fields[2] == '000111',
+         lambda fields: fields[:3] + [f'{int(fields[3], 16) ^ 0x10000:08x}'] + fields[4:], 'record differs in v'),
+        ('timing.txt', lambda fields: fields[0] == 'P',
+         lambda fields: [fields[0], str(int(fields[1]) + 1)] + fields[2:], 'not on a half-tick instant'),
+    )
+    shown = []
+    for number, (name, pick, change, wanted) in enumerate(mutations):
+        copy_dir = os.path.join(work, f'flip_timebase_{number}')
+        if os.path.exists(copy_dir):
+            shutil.rmtree(copy_dir)
+        shutil.copytree(run_dir, copy_dir)
+        path = os.path.join(copy_dir, name)
+        if not os.path.exists(path):
+            return False, f'{source} left no {name}'
+        lines = open(path).read().splitlines()
+        target = next((index for index, line in enumerate(lines) if line.split() and pick(line.split())), None)
+        if target is None:
+            return False, f'{source} has no line to change in {name}'
+        lines[target] = ' '.join(change(lines[target].split()))
+        with open(path, 'w') as handle:
+            handle.write('\n'.join(lines) + '\n')
+        problems, _ = run_unit_checks(copy_dir, {'timebase': expect})
+        if not problems:
+            return False, f'the time-base check passed with a changed {name}'
+        if wanted not in problems[0]:
+            return False, f'the time-base check failed for another reason on a changed {name}:\n{problems[0]}'
+        shown.append(f'{name}: {wanted}')
+    return True, 'time-base check failed as expected; ' + '; '.join(shown)
 
 
 def run_flip(work, source, source_passed):
@@ -374,7 +467,8 @@ def main(argv=None):
         if offset is not None:
             capture_offset = offset
 
-    ordinary = [name for name in names if definitions[name].get('kind') not in ('latency', 'flip', 'flip_reads')]
+    ordinary = [name for name in names
+                if definitions[name].get('kind') not in ('latency', 'flip', 'flip_reads', 'flip_timebase', 'placement')]
     results = {}
     with concurrent.futures.ThreadPoolExecutor(max_workers=max(1, args.jobs)) as pool:
         futures = {pool.submit(run_case, args.binary, os.path.join(CASES, f'{name}.json'), args.work,
@@ -407,11 +501,19 @@ def main(argv=None):
                f'reset lengths {text}' + (' (16 clk_sys62 cycles and the release synchronizer expected)' if wrong else ''))
 
     for name in names:
+        if definitions[name].get('kind') == 'placement':
+            ok, text = run_placement(args.binary, os.path.join(args.work, name), definitions[name], capture_offset,
+                                     args.wall_limit)
+            report(name, ok, text)
+
+    for name in names:
         kind = definitions[name].get('kind')
-        if kind in ('flip', 'flip_reads'):
+        if kind in ('flip', 'flip_reads', 'flip_timebase'):
             source = definitions[name]['source']
             if source not in results:
                 ok, text = False, f'{source} was not run'
+            elif kind == 'flip_timebase':
+                ok, text = run_flip_timebase(args.work, source)
             elif kind == 'flip':
                 ok, text = run_flip(args.work, source, results[source][0])
             else:
