@@ -41,6 +41,7 @@ enum : uint32_t {
   REG_FE_GAIN = 0x000A,
   REG_LED = 0x000B,
   REG_LANE0_DELAY = 0x0010,
+  LANE_DELAY_RESET = 39,
   REG_OVERRUNS = 0x0020,
   CHANNEL_BASE = 0x1000,
   CODE_BASE = 0x10000,
@@ -1449,7 +1450,7 @@ static void queue_register_sweep(const std::string& when, bool after_setup) {
   host.urgent.push_back(make_read_expect(REG_FE_GAIN, shadow_value(REG_FE_GAIN, 0), tag));
   host.urgent.push_back(make_read_expect(REG_LED, shadow_value(REG_LED, 0), tag));
   for (uint32_t lane = 0; lane < 4; lane++)
-    host.urgent.push_back(make_read_expect(REG_LANE0_DELAY + lane, shadow_value(REG_LANE0_DELAY + lane, 0), tag));
+    host.urgent.push_back(make_read_expect(REG_LANE0_DELAY + lane, shadow_value(REG_LANE0_DELAY + lane, LANE_DELAY_RESET), tag));
   host.urgent.push_back(make_read_expect(REG_OVERRUNS, 0, tag));
   for (uint32_t address : {0x0004u, 0x0006u}) {
     host.urgent.push_back(make_read(address, tag, [address, tag](Frame& f) {
@@ -2046,7 +2047,7 @@ static void idle_level_checks() {
 
 static void tap_checks() {
   for (int lane = 0; lane < 4; lane++) {
-    uint32_t value = applied.count(REG_LANE0_DELAY + lane) ? applied[REG_LANE0_DELAY + lane].first : 0;
+    uint32_t value = applied.count(REG_LANE0_DELAY + lane) ? applied[REG_LANE0_DELAY + lane].first : LANE_DELAY_RESET;
     unsigned expected = std::min<unsigned>(value & 0x7F, 63);
     unsigned tap = SIG_DELAY_TAP(lane);
     if (tap != expected) error("lane %d DELAYF tap %u, LANE%d_DELAY asks for %u", lane, tap, lane, expected);
@@ -2128,18 +2129,11 @@ static bool setup_pin_models() {
   if (config.get("frontend_model", "0") == "1") {
     FrontendModel::Settings f;
     double value = 0;
-    if (required("fe_frame_bits", value)) f.frame_bits = int(value);
-    else ok = false;
-    if (required("fe_address_bits", value)) f.address_bits = int(value);
-    else ok = false;
-    if (required("fe_data_bits", value)) f.data_bits = int(value);
-    else ok = false;
     if (required("fe_cpol", value)) f.cpol = int(value);
     else ok = false;
     if (required("fe_cpha", value)) f.cpha = int(value);
     else ok = false;
     ok &= required("fe_sclk_period_min_ns", f.sclk_period_min_ns);
-    f.read_bit = config.get("fe_read_bit", "1") == "1";
     f.cs_setup_ns = config.number("fe_cs_setup_ns", 0);
     f.cs_hold_ns = config.number("fe_cs_hold_ns", 0);
     f.mosi_setup_ns = config.number("fe_mosi_setup_ns", 0);
@@ -2147,13 +2141,11 @@ static bool setup_pin_models() {
     f.miso_delay_ns = config.number("fe_miso_delay_ns", 0);
     frontend.reset(new FrontendModel(f));
     frontend->fail = [](const std::string& text) { error("%s", text.c_str()); };
-    // register contents the slave returns, ADDRESS:VALUE in hex
-    std::istringstream contents(config.get("fe_registers", ""));
+    frontend->response_bits = int(config.number("fe_response_bits", 32));
+    // MISO words the slave answers with, one per frame in turn, in hex
+    std::istringstream words(config.get("fe_responses", ""));
     std::string item;
-    while (contents >> item) {
-      auto colon = item.find(':');
-      frontend->registers[std::stoul(item.substr(0, colon), nullptr, 16)] = std::stoull(item.substr(colon + 1), nullptr, 16);
-    }
+    while (words >> item) frontend->responses.push_back(std::stoull(item, nullptr, 16));
   }
 
   // fe_lock changes, MICROSECONDS:LEVEL
@@ -2584,12 +2576,18 @@ int main(int argc, char** argv) {
   if (host.records_file) fclose(host.records_file);
   if (reads_file) fclose(reads_file);
   if (timing_file) {
+    // F start end response bits sclk-edges mosi-edges, edges as time/level from CS_N falling
     if (frontend)
       for (auto& frame : frontend->frames) {
-        fprintf(timing_file, "F %llu %llu %zu %d %x %llx ", (unsigned long long)frame.start,
-                (unsigned long long)frame.end, frame.bits.size(), frame.read ? 1 : 0, frame.address,
-                (unsigned long long)frame.data);
+        fprintf(timing_file, "F %llu %llu %llx ", (unsigned long long)frame.start, (unsigned long long)frame.end,
+                (unsigned long long)frame.response);
         for (int bit : frame.bits) fputc('0' + bit, timing_file);
+        if (frame.bits.empty()) fputc('-', timing_file);
+        for (auto* edges : {&frame.sclk, &frame.mosi}) {
+          fputc(' ', timing_file);
+          for (size_t i = 0; i < edges->size(); i++)
+            fprintf(timing_file, "%s%llu/%d", i ? "," : "", (unsigned long long)(*edges)[i].at, (*edges)[i].level);
+        }
         fputc('\n', timing_file);
       }
     fclose(timing_file);

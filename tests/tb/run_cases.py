@@ -22,7 +22,7 @@ HARNESS_KEYS = (
     'stall_max_ns', 'gap_min_ns', 'gap_max_ns', 'poll_us', 'queue_max_words', 'split_probability',
     'cut_probability', 'status_poll_us', 'min_status_in_reset', 'verify_setup', 'tail_samples', 'wall_limit_s', 'sim_limit_us', 'read_dummy', 'calibrate_samples',
     'state_poll_us', 'irq_service', 'irq_min_falls', 'register_sweep',
-    'sdram_model', 'sdram_plant', 'frontend_model', 'fe_registers', 'fe_lock_changes', 'event_width_ns', 'pps_log',
+    'sdram_model', 'sdram_plant', 'frontend_model', 'fe_lock_changes', 'event_width_ns', 'pps_log',
     'pps_place_count', 'pps_place_target', 'pps_place_vernier', 'capture_poll_us')
 # pin-model figures taken from the specification, passed as they are
 HARNESS_PREFIXES = ('sdram_t', 'sdram_init_', 'sdram_cas_', 'sdram_data_', 'sdram_refresh_', 'fe_')
@@ -63,7 +63,7 @@ def tail(path, lines=12, keep=None):
 
 # Unit checks judge a run from the testbench's logs against a unit's rules;
 # a case names each with its expectations.
-UNIT_CHECKS = ('timebase',)
+UNIT_CHECKS = ('timebase', 'frontend', 'stats')
 
 
 def run_unit_checks(run_dir, checks):
@@ -133,9 +133,10 @@ def prepare(case_path, run_dir):
     domains = {reset['domain'] for reset in bench.get('resets', [])}
     if len(domains) > 1 or ('sys62' in domains and len(bench['resets']) > 1):
         raise ValueError('resets of one domain per case, and one clk_sys62 reset at most')
-    # register reads at sample counts, logged for the unit checks
-    actions += [f'R {count} {address}' for count, address in bench.get('reads_at', [])]
-    actions += [f'W {count} {address} {value}' for count, address, value in bench.get('writes_at', [])]
+    # register writes and reads at sample counts, in count order, writes first
+    timed = [(count, 0, f'W {count} {address} {value}') for count, address, value in bench.get('writes_at', [])]
+    timed += [(count, 1, f'R {count} {address}') for count, address in bench.get('reads_at', [])]
+    actions += [line for _, _, line in sorted(timed, key=lambda entry: entry[:2])]
     with open(os.path.join(run_dir, 'actions.txt'), 'w') as handle:
         handle.write('\n'.join(actions) + '\n')
     with open(os.path.join(run_dir, 'plan.json'), 'w') as handle:
