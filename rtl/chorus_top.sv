@@ -269,6 +269,7 @@ module chorus_top
       .rst_smp    (rst_smp),
       .smp_i      (smp_i),
       .smp_q      (smp_q),
+      .smp_blank  (smp_blank),
       .smp_tic    (smp_tic),
       .smp_count  (smp_count),
       .smp_hold   (1'b0),
@@ -359,12 +360,6 @@ module chorus_top
   end
 
   assign led = led_value;
-
-  // The channel array takes the blank flag once its port exists.
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic unused_blank;
-  assign unused_blank = smp_blank;
-  /* verilator lint_on UNUSEDSIGNAL */
 
   // SAMPLE COUNT IN CLK_SYS125
   logic [47:0] smp_count_sys125;
