@@ -2,6 +2,7 @@ BUILD   ?= build
 SEED    ?= 8
 SEEDS   ?= 5 6 7 8
 PYTHON  ?= python3
+TB_JOBS_CASES ?= 6
 DEVICE  := --85k --package CABGA381 --speed 8
 export TMPDIR := /tmp
 
@@ -27,7 +28,7 @@ model-test:
 	$(PYTHON) -m pytest -q tests/model
 
 tb:
-	TB_WORK=$(abspath $(BUILD))/tb TB_JOBS_CASES=6 bash tests/tb/run_all.sh
+	TB_WORK=$(abspath $(BUILD))/tb TB_JOBS_CASES=$(TB_JOBS_CASES) bash tests/tb/run_all.sh
 
 four-state:
 	$(PYTHON) tests/four_state/run.py --build $(BUILD)/four_state

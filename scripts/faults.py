@@ -23,7 +23,7 @@ CATCHERS = [
     "python3 scripts/check_pins.py --top rtl/chorus_top.sv",
     "python3 scripts/check_timing.py",
     "make -s lint",
-    "bash tests/tb/run_all.sh",
+    "bash tests/tb/run_all.sh --fail-fast",
 ]
 
 
@@ -151,7 +151,8 @@ def evaluate(row, build):
     copy_tree(tree)
     lines[index] = row["mutated"] + "\n"
     (tree / row["file"]).write_text("".join(lines))
-    environment = {**os.environ, "TB_WORK": str(tree / "build" / "tb"), "TB_JOBS_CASES": "4"}
+    environment = {**os.environ, "TB_WORK": str(tree / "build" / "tb"),
+                   "TB_JOBS_CASES": os.environ.get("TB_JOBS_CASES", "4")}
     if row["file"].endswith(".sv"):
         build_result = subprocess.run("bash tests/tb/build.sh", shell=True, cwd=tree, capture_output=True,
                                       text=True, env=environment)
@@ -171,7 +172,7 @@ def run(args):
     if not rows:
         sys.exit("faults: the table is empty")
     build = pathlib.Path(args.build).resolve()
-    with ThreadPoolExecutor(max_workers=3) as pool:
+    with ThreadPoolExecutor(max_workers=int(os.environ.get("FAULT_JOBS", "3"))) as pool:
         outcomes = list(pool.map(lambda row: evaluate(row, build), rows))
     caught = escaped = 0
     for row, (outcome, detail) in zip(rows, outcomes):

@@ -7,7 +7,7 @@ import pytest
 ROOT = pathlib.Path(__file__).resolve().parents[2]
 BENCH = ROOT / "tests" / "tb"
 
-PLANTS = ("tRCD", "tRP", "tRAS", "tRC", "tRRD", "tRFC", "tWR", "tMRD", "refresh interval", "initialization wait",
+PLANTS = ("tRCD", "tRP", "tRAS", "tRC", "tRRD", "tRFC", "tWR", "tMRD", "refresh interval", "longest refresh gap", "initialization wait",
           "refreshes in initialization", "ACTIVE to an open bank", "READ to a closed bank",
           "AUTO REFRESH with a row open", "CAS latency", "write data not driven")
 
@@ -30,3 +30,5 @@ def test_sdram_model_catches_each_planted_violation(tmp_path):
     for name in PLANTS:
         assert f"planted {name}: caught" in result.stdout, name
     assert "beat 0 at the third edge after READ" in result.stdout
+    assert "PRECHARGE 8 edges after READ: last word kept" in result.stdout
+    assert "PRECHARGE 7 edges after READ: last word cut" in result.stdout

@@ -65,8 +65,12 @@ def key_name(key):
 
 # MODEL
 
-def run_model(case, samples, program, out):
+def run_model(case, samples, program, out, late=()):
     command = [sys.executable, '-m', 'model.engine', case, '--samples', samples, '--out', out]
+    if late:
+        # updates the testbench holds past their boundary
+        command = [sys.executable, os.path.join(REPO, 'tests', 'tb', 'model_late.py'), case, '--samples', samples,
+                   '--out', out] + [f'--late={item}' for item in late]
     if program:
         command += ['--program', program]
     result = subprocess.run(command, cwd=REPO, capture_output=True, text=True)
@@ -434,7 +438,7 @@ def main(argv=None):
         models = {}
         for name, spec in plan['models'].items():
             out = os.path.join(run, f'expected_{name}.txt')
-            models[name] = run_model(spec['case'], spec['samples'], spec.get('program'), out)
+            models[name] = run_model(spec['case'], spec['samples'], spec.get('program'), out, spec.get('late', ()))
         if not any(entry[0] == 'record' for entry in entries):
             raise CheckError('the testbench received no records')
 

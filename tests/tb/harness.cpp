@@ -408,7 +408,7 @@ struct Timer : Source {
 static Timer timer;
 
 // QUAD-SPI HOST
-enum Command : uint8_t { WRITE = 0x02, READ = 0x0B, QUEUE_READ = 0x0C };
+enum Command : uint8_t { WRITE = 0x02, READ = 0x0B, QUEUE_READ = 0x0C, SNAP_READ = 0x0D };
 
 struct Frame {
   Command command = READ;
@@ -615,7 +615,7 @@ struct Host : Source {
     if (driving) value = drive_value;
     frame.nibbles.push_back(value & 0xF);
     frame.driven.push_back(top->qspi_io__en & 0xF);
-    if (frame.command == QUEUE_READ && slot >= 12 && (slot - 12) % 8 == 7) {
+    if ((frame.command == QUEUE_READ || frame.command == SNAP_READ) && slot >= 12 && (slot - 12) % 8 == 7) {
       int base = int(frame.nibbles.size()) - 8;
       uint32_t word = 0;
       bool floating = false;
@@ -642,6 +642,7 @@ static Host host;
 static void measure_first_access(const Frame& f);
 static void open_tick_log(Time span);
 static FILE* timing_file = nullptr;  // ticks, events, 1PPS edges, time-base writes and front-end frames
+static std::unique_ptr<SdramModel> sdram;
 static void log_time_base_write(const Frame& frame);
 static std::map<uint32_t, std::pair<uint32_t, Time>> applied;  // global writes done, with their time
 
@@ -707,7 +708,9 @@ static bool check_status(const Frame& frame, const char* what) {
       note("%s: status %02x reports a refused write", what, status);
   }
   bool bus_reset = reset_history[SYS62].asserted_during(from, frame_end + SYNC_MARGIN);
-  if (frame.command == QUEUE_READ) {
+  if (frame.command == SNAP_READ) {
+    // bit 0 tells whether the stream starts at the frame's address; the host retries
+  } else if (frame.command == QUEUE_READ) {
     bool bus_running = reset_history[SYS62].released_throughout(from, frame_end);
     if (bus_running && !(status & 0x01)) error("%s: status %02x says the register bus is not ready", what, status);
   } else if (!(status & 0x01) && !bus_reset) {
@@ -834,6 +837,15 @@ static Frame make_read_expect(uint32_t address, uint32_t expected, const std::st
       return;
     }
     if (!(f.status() & 1)) {
+      // a request that reached the register bus before its reset ended is refused, and is sent again
+      bool refused = f.address_done && reset_history[SYS62].asserted_during(f.address_done, f.address_done);
+      if (refused && f.retries < 4) {
+        note("%s: READ of %06x met the register bus in reset and is repeated", purpose.c_str(), address);
+        Frame again = f;
+        again.retries++;
+        host.urgent.push_front(again);
+        return;
+      }
       if (!repeat_late_read(f)) error("%s: READ of %06x not valid", purpose.c_str(), address);
       return;
     }
@@ -1588,8 +1600,159 @@ static bool capture_work() {
   return true;
 }
 
+// SNAPSHOTS
+// Each capture is armed at its count, SNAP_STATUS is polled until the state
+// shows it done, and the blocks written are read back with SNAP_READ and
+// compared byte for byte with the samples of their counts.
+struct SnapCapture {
+  uint64_t arm_count;
+  uint32_t blocks;
+  unsigned state;  // expected end: 5 done, 6 ended early, 1 idle again after a controller reset
+};
+enum SnapStage { SNAP_IDLE, SNAP_POLL, SNAP_RESULT, SNAP_READBACK, SNAP_FINISHED };
+static std::vector<SnapCapture> snap_captures;
+static size_t snap_index = 0;
+static SnapStage snap_stage = SNAP_IDLE;
+static Time snap_next = 0;
+static unsigned snap_commands = 0, snap_trigger = 0, snap_frame_words = 128;
+static uint32_t snap_written = 0, snap_status = 0;
+static uint64_t snap_first = 0, snap_word_next = 0, snap_words_total = 0;
+static uint64_t snap_words_checked = 0, snap_mismatches = 0, snap_retries = 0, snap_refreshes_read = 0;
+static uint64_t snap_refreshes_at_start = 0;
+static bool snap_busy = false;
+
+static uint32_t snap_expected_word(uint64_t address) {
+  uint32_t word = 0;
+  for (int b = 0; b < 4; b++) {
+    uint64_t count = snap_first + 4 * address + b;
+    uint8_t sample = count < stream.samples.size() ? stream.samples[count] : stream.pad;
+    // memory byte: I code in bits 7:4, Q code in bits 3:0
+    word = word << 8 | uint32_t((sample & 15) << 4 | sample >> 4);
+  }
+  return word;
+}
+
+static Frame make_snap_read() {
+  Frame f;
+  f.command = SNAP_READ;
+  f.address = uint32_t(snap_word_next);
+  f.purpose = "SNAP_READ";
+  f.more = [](Frame& fr) {
+    size_t count = fr.received.size();
+    if (count == 1 && (!check_status(fr, "SNAP_READ") || !(fr.status() & 1))) return false;
+    uint32_t word = fr.received.back();
+    // a word shifted while the quad-SPI logic is reset is not data
+    if (word == 0xFFFFFFFF && reset_history[QSPI].asserted_during(fr.start, now)) return false;
+    uint64_t address = fr.address + count - 1;
+    uint32_t expected = snap_expected_word(address);
+    snap_words_checked++;
+    if (word != expected) {
+      snap_mismatches++;
+      if (snap_mismatches <= 5)
+        error("SNAP_READ word %06llx (samples from count %llu) is %08x, the samples give %08x",
+              (unsigned long long)address, (unsigned long long)(snap_first + 4 * address), word, expected);
+    }
+    snap_word_next = address + 1;
+    return snap_word_next < snap_words_total && count < snap_frame_words;
+  };
+  f.done = [](Frame& fr) {
+    snap_busy = false;
+    if (!(fr.status() & 1)) {
+      snap_retries++;
+      snap_next = now + 2000000;
+      if (snap_retries > 400) {
+        error("SNAP_READ: no stream at word %06llx after %llu tries", (unsigned long long)snap_word_next,
+              (unsigned long long)snap_retries);
+        snap_stage = SNAP_FINISHED;
+      }
+      return;
+    }
+    snap_next = now;
+    if (snap_word_next >= snap_words_total) {
+      if (sdram) snap_refreshes_read += sdram->refreshes - snap_refreshes_at_start;
+      note("snapshot %zu read back: %llu words, %llu refreshes during the read", snap_index,
+           (unsigned long long)snap_words_total,
+           (unsigned long long)(sdram ? sdram->refreshes - snap_refreshes_at_start : 0));
+      snap_index++;
+      snap_stage = snap_index < snap_captures.size() ? SNAP_IDLE : SNAP_FINISHED;
+    }
+  };
+  return f;
+}
+
+static bool snapshot_work() {
+  if (snap_captures.empty() || snap_stage == SNAP_FINISHED || snap_busy || now < snap_next || !host.setup_finished)
+    return false;
+  const SnapCapture& capture = snap_captures[snap_index];
+  switch (snap_stage) {
+    case SNAP_IDLE:
+      if (!sample_domain_running() || sample_count() < capture.arm_count) return false;
+      host.urgent.push_back(make_write(0x0181, {snap_trigger, capture.blocks - 1}, "SNAP_TRIGGER and SNAP_LENGTH"));
+      host.urgent.push_back(make_write(0x0180, {1}, "SNAP_CMD arm"));
+      snap_commands++;
+      snap_stage = SNAP_POLL;
+      snap_next = now + 5000000;
+      return true;
+    case SNAP_POLL:
+      snap_busy = true;
+      host.urgent.push_back(make_read(0x0183, "SNAP_STATUS poll", [](Frame& f) {
+        snap_busy = false;
+        snap_next = now + 5000000;
+        if (!check_status(f, "SNAP_STATUS poll") || !(f.status() & 1)) return;
+        uint32_t status = f.read_word();
+        unsigned state = status & 7;
+        if (status != snap_status) note("SNAP_STATUS = %08x", status);
+        snap_status = status;
+        unsigned expected = snap_captures[snap_index].state;
+        bool reset_end = expected == 1 && state == 1 && (status >> 11 & 1);
+        if (!reset_end && (((status >> 4) & 3) != (snap_commands & 3) || (state != 5 && state != 6))) return;
+        if (state != expected)
+          error("snapshot %zu ended in state %u (SNAP_STATUS %08x), state %u expected", snap_index, state, status,
+                expected);
+        snap_stage = SNAP_RESULT;
+        snap_next = now;
+      }));
+      return true;
+    case SNAP_RESULT:
+      snap_busy = true;
+      for (uint32_t address = 0x0184; address <= 0x0186; address++)
+        host.urgent.push_back(make_read(address, "snapshot result", [address](Frame& f) {
+          if (!check_status(f, "snapshot result") || !(f.status() & 1)) {
+            if (!repeat_late_read(f)) error("snapshot result %06x not read", address);
+            return;
+          }
+          uint32_t word = f.read_word();
+          if (address == 0x0184) snap_written = word & 0x3FFFFF;
+          if (address == 0x0185) snap_first = word;
+          if (address == 0x0186) {
+            snap_first |= uint64_t(word & 0xFFFF) << 32;
+            snap_busy = false;
+            snap_words_total = uint64_t(snap_written) * 4;
+            snap_word_next = 0;
+            snap_retries = 0;
+            snap_refreshes_at_start = sdram ? sdram->refreshes : 0;
+            note("snapshot %zu: %u blocks written from count %llu", snap_index, snap_written,
+                 (unsigned long long)snap_first);
+            if (timing_file)
+              fprintf(timing_file, "S %zu %u %llu %08x\n", snap_index, snap_written, (unsigned long long)snap_first,
+                      snap_status);
+            snap_stage = snap_words_total ? SNAP_READBACK : (++snap_index < snap_captures.size() ? SNAP_IDLE : SNAP_FINISHED);
+          }
+        }));
+      return true;
+    case SNAP_READBACK:
+      snap_busy = true;
+      host.urgent.push_back(make_snap_read());
+      return true;
+    case SNAP_FINISHED:
+      return false;
+  }
+  return false;
+}
+
 bool Host::extra_work() {
   if (placement_work()) return true;
+  if (snapshot_work()) return true;
   if (capture_work()) return true;
   if (pause_configured && !pause_read_queued && pause_drained) {
     queue_dropped_read();
@@ -1627,7 +1790,6 @@ static Time last_sys125_rise = 0;
 // PIN MODELS
 static std::mt19937 bus_noise(7);
 
-static std::unique_ptr<SdramModel> sdram;
 static SdramModel::Pins sdram_before;
 static bool sdram_clock_previous = false;
 static uint16_t sdram_driven = 0;
@@ -1732,6 +1894,29 @@ static void time_base_edges(bool rise, bool fall) {
   if (fall && !tick_ring.empty() && tick_ring.back().fall == 0) tick_ring.back().fall = now;
 }
 
+// UPDATE STALL
+// The update crossing's ready is forced low between two sample counts, so the
+// loop engine holds its next message there: an update can be made late on
+// purpose, as the model_late variant of the model expects.
+static uint64_t stall_from = 0, stall_to = 0;
+static bool stall_configured = false, stall_on = false, stall_done = false;
+
+static void update_stall() {
+  if (!stall_configured || stall_done || !sample_domain_running()) return;
+  uint64_t count = sample_count();
+  if (!stall_on && count >= stall_from) {
+    SIG_UPD_READY_FORCE_ENABLE = 1;
+    SIG_UPD_READY_FORCE_VALUE = 0;
+    stall_on = true;
+    note("update crossing held from count %llu", (unsigned long long)count);
+  } else if (stall_on && count >= stall_to) {
+    SIG_UPD_READY_FORCE_ENABLE = 0;
+    stall_on = false;
+    stall_done = true;
+    note("update crossing released at count %llu", (unsigned long long)count);
+  }
+}
+
 static void pin_model_edges() {
   if (sdram) {
     bool clock = top->sdram_clk;
@@ -1782,6 +1967,7 @@ static void after_eval() {
   for (int d = 0; d < DOMAINS; d++) {
     if (resets[d] != reset_history[d].level) {
       note("rst_%s %s", DOMAIN_NAMES[d], resets[d] ? "asserted" : "released");
+      if (resets[d] && d == SYS62 && timing_file) fprintf(timing_file, "Z sys62 %llu\n", (unsigned long long)now);
       if (resets[d] && (d == SYS62 || d == QSPI)) {
         records_note((std::string("rst_") + DOMAIN_NAMES[d] + " asserted").c_str());
         drop_partial_record(DOMAIN_NAMES[d]);
@@ -1821,6 +2007,7 @@ static void after_eval() {
   adc_previous = adc_clock;
   time_base_edges(sys125_rise, sys125_fall);
   pin_model_edges();
+  update_stall();
 
   if (adc.edge_pending) {
     adc.edge_pending = false;
@@ -1977,12 +2164,14 @@ static bool end_checks_started = false, end_checks_done = false;
 static void end_checks() {
   end_checks_started = true;
   if (register_sweep) queue_register_sweep("at the end", false);
-  host.urgent.push_back(make_read_expect(REG_OVERRUNS, 0, "final OVERRUNS"));
+  host.urgent.push_back(make_read_expect(REG_OVERRUNS, uint32_t(config.number("expected_overruns", 0)),
+                                         "final OVERRUNS"));
   host.urgent.push_back(make_read_expect(REG_QUEUE_DROPPED, 0, "final QUEUE_DROPPED"));
   uint32_t tic = expected_tic_period;
   host.urgent.push_back(make_read_expect(REG_TIC_PERIOD, tic, "final TIC_PERIOD"));
   for (auto& entry : global_shadow) {
     if (entry.first == REG_CONTROL || entry.first == REG_QUEUE_DROPPED || entry.first == 0x4) continue;
+    if (entry.first >= 0x0100) continue;  // unit blocks, whose registers the cases check themselves
     if (entry.first == REG_IRQ_LEVEL) continue;
     host.urgent.push_back(make_read_expect(entry.first, readback_value(entry.first, entry.second), "final global register"));
   }
@@ -2100,6 +2289,8 @@ static bool setup_pin_models() {
     t.trrd_ns = config.number("sdram_trrd_ns", 0);
     t.tras_max_ns = config.number("sdram_tras_max_ns", 0);
     t.refresh_postpone = int(config.number("sdram_refresh_postpone", 0));
+    t.refresh_gap_max_ns = config.number("sdram_refresh_gap_max_ns", 0);
+    if (t.refresh_gap_max_ns == 0) note("SDRAM model: no longest refresh gap given, not checked");
     if (t.trrd_ns == 0) note("SDRAM model: no tRRD given, not checked");
     if (t.tras_max_ns == 0) note("SDRAM model: no tRAS maximum given, not checked");
 
@@ -2187,6 +2378,29 @@ static bool setup_pin_models() {
   }
   pps_logged = config.get("pps_log", "0") == "1";
   capture_poll = Time(config.number("capture_poll_us", 0) * 1e6);
+  {
+    // captures, ARM_COUNT:BLOCKS each
+    std::istringstream captures(config.get("snap_captures", ""));
+    std::string item;
+    while (captures >> item) {
+      auto colon = item.find(':');
+      auto second = item.find(':', colon + 1);
+      unsigned state = second == std::string::npos ? 5 : unsigned(std::stoul(item.substr(second + 1)));
+      snap_captures.push_back({std::stoull(item.substr(0, colon)),
+                               uint32_t(std::stoul(item.substr(colon + 1, second - colon - 1))), state});
+    }
+    snap_trigger = unsigned(config.number("snap_trigger", 0));
+    snap_frame_words = unsigned(config.number("snap_frame_words", 128));
+  }
+  {
+    std::string stall = config.get("update_stall", "");
+    auto colon = stall.find(':');
+    if (colon != std::string::npos) {
+      stall_configured = true;
+      stall_from = std::stoull(stall.substr(0, colon));
+      stall_to = std::stoull(stall.substr(colon + 1));
+    }
+  }
   if (config.values.count("pps_place_count")) {
     place_stage = PLACE_WAIT;
     place_count = uint64_t(config.number("pps_place_count", 0));
@@ -2467,7 +2681,10 @@ int main(int argc, char** argv) {
   // late checks
   if (sdram) {
     sdram->finish(now);
-    if (!sdram->initialized) error("SDRAM model: the controller never completed the initialization sequence");
+    if (!sdram->initialized && !snap_captures.empty())
+      error("SDRAM model: the controller never completed the initialization sequence");
+    else if (!sdram->initialized)
+      note("SDRAM model: the run ended before the initialization sequence was complete");
   }
   if (!stream.calibrate) {
     tap_checks();
@@ -2484,6 +2701,11 @@ int main(int argc, char** argv) {
                                  (unsigned long long)action.count);
     if (host.extra_next < host.extra.size()) error("%zu extra program lines never issued", host.extra.size() - host.extra_next);
     if (place_stage != PLACE_OFF && place_stage != PLACE_DONE) error("1PPS placement did not finish");
+    if (stall_configured && !stall_done) error("the update stall never ended");
+    if (!snap_captures.empty() && snap_stage != SNAP_FINISHED)
+      error("snapshot %zu of %zu not finished (SNAP_STATUS %08x)", snap_index, snap_captures.size(), snap_status);
+    if (sdram && !snap_captures.empty() && snap_words_checked && snap_refreshes_read == 0)
+      error("no SDRAM refresh fell inside a snapshot read-back");
     if (state_interval && snapshots_written == 0) error("no channel snapshot was read");
     if (pause_configured && !pause_dropped_read) error("QUEUE_DROPPED was never read after the queue pause");
     if (pause_configured && pause_dropped_read && dropped_read_total == 0) error("the queue pause dropped no epoch");
@@ -2567,6 +2789,11 @@ int main(int argc, char** argv) {
     if (pps_logged) fprintf(summary, "pps_rises=%llu\n", (unsigned long long)pps_rises);
     fprintf(summary, "ticks_logged=%zu\ncapture_records_read=%llu\n", ticks_logged,
             (unsigned long long)capture_records_read);
+    if (!snap_captures.empty())
+      fprintf(summary, "snap_captures=%zu\nsnap_words_checked=%llu\nsnap_mismatches=%llu\nsnap_retries=%llu\n"
+              "snap_refreshes_in_readback=%llu\n", snap_index, (unsigned long long)snap_words_checked,
+              (unsigned long long)snap_mismatches, (unsigned long long)snap_retries,
+              (unsigned long long)snap_refreshes_read);
     fprintf(summary, "events_sent=%llu\n", (unsigned long long)events_sent);
     fprintf(summary, "errors=%d\n", error_count);
     if (summary != stdout) fclose(summary);

@@ -23,7 +23,21 @@ HARNESS_KEYS = (
     'cut_probability', 'status_poll_us', 'min_status_in_reset', 'verify_setup', 'tail_samples', 'wall_limit_s', 'sim_limit_us', 'read_dummy', 'calibrate_samples',
     'state_poll_us', 'irq_service', 'irq_min_falls', 'register_sweep',
     'sdram_model', 'sdram_plant', 'frontend_model', 'fe_lock_changes', 'event_width_ns', 'pps_log',
-    'pps_place_count', 'pps_place_target', 'pps_place_vernier', 'capture_poll_us')
+    'pps_place_count', 'pps_place_target', 'pps_place_vernier', 'capture_poll_us', 'snap_trigger',
+    'snap_frame_words')
+# SDRAM figures of the design specification (Snapshot memory, SDRAM
+# parameters): tWR and tMRD are two clocks of 8 ns, 8,192 refreshes in 64 ms
+# give tREFI, and the controller's rule keeps two REFRESH commands at most 984
+# cycles apart. The data window is that of the external interface timing
+# (SDRAM, read data), taken from the SDRAM clock pin: the new word from 10.30
+# ns after the edge before its own, the old word until 6.78 ns after its own.
+# Every case runs the SDRAM model unless it sets sdram_model to 0.
+SDRAM_FIGURES = {
+    'sdram_model': 1, 'sdram_trcd_ns': 20, 'sdram_trp_ns': 20, 'sdram_tras_ns': 44, 'sdram_tras_max_ns': 120000,
+    'sdram_trc_ns': 66, 'sdram_trfc_ns': 66, 'sdram_twr_ns': 16, 'sdram_tmrd_cycles': 2, 'sdram_trefi_ns': 7812.5,
+    'sdram_refresh_postpone': 1, 'sdram_refresh_gap_max_ns': 984 * 8, 'sdram_init_us': 200,
+    'sdram_init_refreshes': 2, 'sdram_cas_latency': 3, 'sdram_data_valid_ns': 10.30, 'sdram_data_hold_ns': 6.78,
+}
 # pin-model figures taken from the specification, passed as they are
 HARNESS_PREFIXES = ('sdram_t', 'sdram_init_', 'sdram_cas_', 'sdram_data_', 'sdram_refresh_', 'fe_')
 
@@ -80,6 +94,24 @@ def run_unit_checks(run_dir, checks):
 
 # CASE PREPARATION
 
+def further_starts(case, restarts):
+    """Start registers, ARM and CMD of a further start of a channel, written at a later count"""
+    from model import gen
+    sequences = gen.draw_sequences(case)
+    lines = []
+    for restart in restarts:
+        entry = next(dict(entry) for entry in case['channels'] if entry['channel'] == restart['channel'])
+        entry['start_at'] = restart['start_at']
+        entry['init'] = {**entry['init'], **restart.get('init', {})}
+        regs = gen.start_registers(case, entry, sequences[entry['channel']]['secondary'])
+        order = sorted((name for name in regs if name not in ('ARM_LO', 'ARM_HI')),
+                       key=lambda name: gen.CHANNEL_REGISTERS[name])
+        for name in order + ['ARM_LO', 'ARM_HI']:
+            lines.append(gen.program_line(restart['write_at'], gen.channel_address(entry['channel'], name), regs[name]))
+        lines.append(gen.program_line(restart['write_at'], gen.channel_address(entry['channel'], 'CMD'), 1))
+    return lines
+
+
 def prepare(case_path, run_dir):
     from model import gen
     with open(case_path) as handle:
@@ -93,6 +125,9 @@ def prepare(case_path, run_dir):
         json.dump(case, handle, indent=1)
 
     samples, program = gen.write_case(gen.load_case(model_case), run_dir)
+    if bench.get('restarts'):
+        with open(os.path.join(run_dir, 'program.txt'), 'a') as handle:
+            handle.write('\n'.join(further_starts(gen.load_case(model_case), bench['restarts'])) + '\n')
     if bench.get('extra_program'):
         # register writes outside the generator's program, seen by the model too
         with open(os.path.join(run_dir, 'program.txt'), 'a') as handle:
@@ -104,6 +139,8 @@ def prepare(case_path, run_dir):
                             'program': os.path.join(run_dir, 'program.txt')}},
     }
 
+    if 'late_updates' in bench:
+        plan['models']['base']['late'] = [f'{channel}:{target}' for channel, target in bench['late_updates']]
     actions = []
     for reset in bench.get('resets', []):
         actions.append(f'reset {reset["domain"]} {reset["at"]}')
@@ -142,12 +179,19 @@ def prepare(case_path, run_dir):
     with open(os.path.join(run_dir, 'plan.json'), 'w') as handle:
         json.dump(plan, handle, indent=1)
 
-    settings = {key: bench[key] for key in HARNESS_KEYS if key in bench}
+    settings = dict(SDRAM_FIGURES) if bench.get('sdram_model', 1) else {}
+    settings.update({key: bench[key] for key in HARNESS_KEYS if key in bench})
     settings.update({key: value for key, value in bench.items() if key.startswith(HARNESS_PREFIXES)})
     if 'events' in bench:
         settings['events'] = ' '.join(f'{event["line"]}@{event["at_us"]}' for event in bench['events'])
     if 'queue_pause' in bench:
         settings['queue_pause'] = '{}:{}'.format(*bench['queue_pause'])
+    if 'snap_captures' in bench:
+        settings['snap_captures'] = ' '.join(':'.join(str(value) for value in capture)
+                                             for capture in bench['snap_captures'])
+    if 'update_stall' in bench:
+        settings['update_stall'] = '{}:{}'.format(*bench['update_stall'])
+        settings['expected_overruns'] = len(bench.get('late_updates', []))
     if 'adc_stops' in bench:
         settings['adc_stops'] = ' '.join(f'{stop["after_sample"]}:{stop["length_ns"]}' for stop in bench['adc_stops'])
     settings.update({
@@ -229,12 +273,12 @@ def run_case(binary, case_path, work, capture_offset, wall_limit=None):
                   + ''.join(f'; {line}' for line in unit_lines)), summary
 
 
-def run_placement(binary, work, definition, capture_offset, wall_limit=None):
+def run_placement(binary, work, definition, capture_offset, wall_limit=None, jobs=1):
     """1PPS placed at one sample time in fresh runs with random clock phases"""
     import random
     bench = definition['bench']
     draw = random.Random(bench['seed'])
-    offsets, messages = [], []
+    paths = []
     for number in range(definition['runs']):
         variant = copy.deepcopy(definition)
         variant.pop('kind')
@@ -246,10 +290,14 @@ def run_placement(binary, work, definition, capture_offset, wall_limit=None):
         os.makedirs(work, exist_ok=True)
         with open(path, 'w') as handle:
             json.dump(variant, handle)
-        ok, text, summary = run_case(binary, path, work, capture_offset, wall_limit)
+        paths.append((path, variant['name']))
+    with concurrent.futures.ThreadPoolExecutor(max_workers=max(1, jobs)) as pool:
+        outcomes = list(pool.map(lambda entry: run_case(binary, entry[0], work, capture_offset, wall_limit), paths))
+    offsets, messages = [], []
+    for number, ((path, name), (ok, text, summary)) in enumerate(zip(paths, outcomes)):
         if not ok:
             return False, f'run {number} failed: {text}'
-        timing = os.path.join(work, variant['name'], 'timing.txt')
+        timing = os.path.join(work, name, 'timing.txt')
         rises = [line.split() for line in open(timing) if line.startswith('P ')]
         places = [line.split() for line in open(timing) if line.startswith('Q ')]
         if len(rises) != 1 or len(places) != 1:
@@ -431,6 +479,8 @@ def main(argv=None):
                         help='ci: the short cases; coverage: the long ones; all: both')
     parser.add_argument('--wall-limit', type=float,
                         help='wall-clock seconds per case in place of its own limit, for a slower build')
+    parser.add_argument('--fail-fast', action='store_true',
+                        help='stop at the first case that fails, as a planted fault needs only one')
     parser.add_argument('cases', nargs='*', help='case names (default: the whole set in tests/cases/tb)')
     args = parser.parse_args(argv)
 
@@ -479,6 +529,11 @@ def main(argv=None):
             ok, text, summary = future.result()
             results[name] = (ok, summary)
             report(name, ok, text)
+            if args.fail_fast and not ok and name not in known:
+                for pending in futures:
+                    pending.cancel()
+                print('stopped at the first failure', flush=True)
+                return 1
 
     # latency seen by every case must be the calibrated one
     latencies = {name: summary.get('latency_cycles') for name, (ok, summary) in results.items() if summary}
@@ -504,7 +559,7 @@ def main(argv=None):
     for name in names:
         if definitions[name].get('kind') == 'placement':
             ok, text = run_placement(args.binary, os.path.join(args.work, name), definitions[name], capture_offset,
-                                     args.wall_limit)
+                                     args.wall_limit, args.jobs)
             report(name, ok, text)
 
     for name in names:

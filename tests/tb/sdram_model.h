@@ -15,7 +15,7 @@ class SdramModel {
 
   struct Timing {
     double trcd_ns = 0, trp_ns = 0, tras_ns = 0, tras_max_ns = 0, trc_ns = 0, trrd_ns = 0;
-    double trfc_ns = 0, twr_ns = 0, trefi_ns = 0, init_us = 0;
+    double trfc_ns = 0, twr_ns = 0, trefi_ns = 0, init_us = 0, refresh_gap_max_ns = 0;
     int tmrd_cycles = 0, init_refreshes = 0, cas_latency = 0, refresh_postpone = 0;
     // SDRAM clock pin edge to the word at the FPGA pin: new word latest, old word earliest
     double data_valid_ns = 0, data_hold_ns = 0;
@@ -265,9 +265,11 @@ class SdramModel {
     }
   }
 
+  // A BURST TERMINATE or PRECHARGE at edge p keeps the read word of edge
+  // p + CL - 1 and ends the burst from edge p + CL.
   void burst_terminate(uint64_t number, Time t) {
     if (!ready(t, number, "BURST TERMINATE")) return;
-    cut_bursts(number + cas_latency - 1, number);
+    cut_bursts(number + cas_latency, number);
   }
 
   void precharge(uint64_t number, Time t, const Pins& pins) {
@@ -295,7 +297,7 @@ class SdramModel {
     // bursts of the precharged banks end
     std::deque<Beat> kept;
     for (auto& beat : read_beats_pending)
-      if (beat.edge < number + cas_latency - 1 || !(all || beat.bank == (pins.ba & 3))) kept.push_back(beat);
+      if (beat.edge < number + cas_latency || !(all || beat.bank == (pins.ba & 3))) kept.push_back(beat);
     read_beats_pending.swap(kept);
     kept.clear();
     for (auto& beat : write_beats_pending)
@@ -332,6 +334,12 @@ class SdramModel {
     all_idle(t, "AUTO REFRESH");
     if (burst_active(number)) violation(t, "AUTO REFRESH during a burst");
     if (any_refresh && t - last_refresh > longest_refresh_gap) longest_refresh_gap = t - last_refresh;
+    if (any_refresh && timing.refresh_gap_max_ns > 0 && double(t - last_refresh) > timing.refresh_gap_max_ns * 1000.0) {
+      char text[128];
+      snprintf(text, sizeof text, "AUTO REFRESH %.1f ns after the previous one, the specification allows %.1f ns",
+               ns(t - last_refresh), timing.refresh_gap_max_ns);
+      violation(t, text);
+    }
     any_refresh = true;
     last_refresh = t;
     refreshes_since_init++;

@@ -24,6 +24,7 @@ static SdramModel::Timing test_timing() {
   t.trfc_ns = 66;
   t.twr_ns = 14;
   t.trefi_ns = 7812.5;
+  t.refresh_gap_max_ns = 7872;
   t.init_us = 100;
   t.tmrd_cycles = 2;
   t.init_refreshes = 2;
@@ -239,6 +240,12 @@ int main() {
          b.step(Bench::REF);
          b.nop(980);
        }},
+      {"longest refresh gap", "after the previous one", [](Bench& b) {
+         b.initialize();
+         b.step(Bench::REF);
+         b.nop(990);
+         b.step(Bench::REF);
+       }},
       {"initialization wait", "initialization PRECHARGE ALL", [](Bench& b) {
          b.nop(12000);
          b.step(Bench::PRE, 0, 1 << 10);
@@ -315,6 +322,30 @@ int main() {
     else {
       problems++;
       printf("CAS latency 3: beats not where expected\n");
+    }
+  }
+
+  // PRECHARGE CL - 1 edges before the last read word keeps it, one edge earlier cuts it
+  for (int early = 0; early < 2; early++) {
+    Bench b(test_timing());
+    b.initialize(0x033);  // burst of 8
+    b.step(Bench::ACT, 2, 11);
+    b.nop(2);
+    b.step(Bench::WRITE, 2, 0x40, 0x1001, true);
+    for (uint16_t word = 0x1002; word <= 0x1008; word++) b.step(0x7, 0, 0, word, true);
+    b.nop(2);
+    uint64_t read_edge = b.cycle;
+    b.step(Bench::READ, 2, 0x40);
+    b.nop(7 - early);
+    b.step(Bench::PRE, 2, 0);
+    b.nop(6);
+    uint16_t last = b.word_at(read_edge + 3 + 7);
+    bool kept = last == 0x1008;
+    if (kept == (early == 0) && b.failures.empty()) {
+      printf("PRECHARGE %d edges after READ: last word %s\n", 8 - early, kept ? "kept" : "cut");
+    } else {
+      problems++;
+      printf("PRECHARGE %d edges after READ: last word %04x, %zu messages\n", 8 - early, last, b.failures.size());
     }
   }
 

@@ -11,6 +11,8 @@
 #define SIG_SMP_Q (root->chorus_top__DOT__capture_q)
 #define SIG_CTRL_RESET_HOLD (root->chorus_top__DOT__ctrl_reset_hold)
 #define SIG_CTRL_RESET_COUNT(domain) (root->chorus_top__DOT__ctrl_reset_count[domain])
+#define SIG_UPD_READY_FORCE_ENABLE (root->chorus_top__DOT__upd_ready__VforceEn)
+#define SIG_UPD_READY_FORCE_VALUE (root->chorus_top__DOT__upd_ready__VforceVal)
 #define SIG_SMP_RESET_IN (root->chorus_top__DOT__smp_sync__DOT__reset_in)
 #define SIG_CLK_SYS62 (root->chorus_top__DOT__pll__DOT__pll__DOT__clkos_drive)
 #define SIG_CLK_SYS125 (root->chorus_top__DOT__pll__DOT__pll__DOT__clkop_drive)
@@ -32,6 +34,8 @@
 #define SIG_SMP_Q NETLIST_NAME(capture_q)
 #define SIG_CTRL_RESET_HOLD NETLIST_NAME(ctrl_reset_hold)
 #define SIG_CTRL_RESET_COUNT(domain) netlist_missing("ctrl_reset_count")
+#define SIG_UPD_READY_FORCE_ENABLE (*netlist_flag("upd_ready"))
+#define SIG_UPD_READY_FORCE_VALUE (*netlist_flag("upd_ready"))
 #define SIG_SMP_RESET_IN NETLIST_NAME(smp_sync__02ereset_in)
 #define SIG_CLK_SYS62 NETLIST_NAME(pll__02epll__DOT__clkos_drive)
 #define SIG_CLK_SYS125 NETLIST_NAME(pll__02epll__DOT__clkop_drive)
@@ -43,6 +47,10 @@
 // a case that needs them stops here instead of reading a wrong value.
 [[noreturn]] inline unsigned netlist_missing(const char* name) {
   std::fprintf(stderr, "harness: %s is not in the synthesized netlist\n", name);
+  std::exit(3);
+}
+[[noreturn]] inline CData* netlist_flag(const char* name) {
+  std::fprintf(stderr, "harness: %s cannot be forced in the synthesized netlist\n", name);
   std::exit(3);
 }
 #endif

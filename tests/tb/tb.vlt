@@ -12,3 +12,5 @@ public_flat_rd -module "reset_sync" -var "reset_in"
 lint_off -rule DECLFILENAME -file "*ecp5_models.sv"
 lint_off -rule UNUSEDSIGNAL -file "*ecp5_models.sv"
 lint_off -rule UNUSEDPARAM -file "*ecp5_models.sv"
+forceable -module "chorus_top" -var "upd_ready"
+public_flat_rw -module "chorus_top" -var "upd_ready"

@@ -23,6 +23,7 @@ def read_timing(path):
     if not os.path.exists(path):
         raise CheckError(f'{path} is missing')
     segments = []
+    resets = []
     loose = {'events': [], 'rises': [], 'falls': [], 'writes': [], 'placements': []}
 
     def current():
@@ -57,6 +58,8 @@ def read_timing(path):
                     target['placements'].append({'t0': int(fields[1]), 'c0': int(fields[2]), 'v': int(fields[3]),
                                                  'u0': float(fields[4]), 'target': float(fields[5]),
                                                  'x': float(fields[6]), 'np': int(fields[7]), 'h': int(fields[8])})
+                elif kind == 'Z':
+                    resets.append(int(fields[2]))
                 elif kind in 'FL':
                     continue
                 else:
@@ -65,7 +68,7 @@ def read_timing(path):
                 raise CheckError(f'{path}:{number}: cannot parse {line.strip()!r}')
     if any(loose[key] for key in ('events', 'rises', 'writes')):
         raise CheckError('time-base activity logged before the first clk_sys125 release')
-    return segments
+    return segments, resets
 
 
 def read_records(path):
@@ -135,6 +138,10 @@ class Segment:
                 self.instants[fall] = 2 * tick + 1
         self.rise_times = sorted((rise, tick) for tick, (rise, fall, gray) in self.ticks.items())
 
+    def complete(self, t0):
+        """A window whose last count the segment holds; a clk_sys125 reset cuts the others"""
+        return t0 + WINDOW - 3 <= max(self.ticks, default=-1)
+
     def c(self, n):
         """Count seen at T = n: G at e_(n-2), 0 below n = 3"""
         if n < 3:
@@ -166,8 +173,9 @@ class Segment:
         return rise if half % 2 == 0 else fall
 
 
-def form_records(segment, triggers):
-    """Windows in trigger order; a trigger is (cycle, source, tag)"""
+def form_records(segment, triggers, last):
+    """Windows in trigger order; a trigger is (cycle, source, tag). A window that a clk_sys125
+    reset cuts is lost with its record, and so is one still open at the end of the run."""
     records = []
     pending = sorted(triggers)
     index = 0
@@ -182,6 +190,10 @@ def form_records(segment, triggers):
             else:
                 joined[source] = tag
             index += 1
+        if not segment.complete(t0):
+            if not last:
+                records.append({'t0': t0, 'lost': True, 'sequence': len(records) & 0xFF})
+            continue
         counts = [segment.c(t0 + j) for j in range(WINDOW)]
         records.append({
             't0': t0, 'c0': counts[0], 'v': sum(count - counts[0] for count in counts) % 1024,
@@ -200,9 +212,22 @@ def signed(value):
 
 def check(run_dir, expect):
     """expect: the case's timebase section; returns the report lines, raises CheckError on a failure"""
-    segments = [Segment(data) for data in read_timing(os.path.join(run_dir, 'timing.txt'))]
+    timing, sys62_resets = read_timing(os.path.join(run_dir, 'timing.txt'))
+    segments = [Segment(data) for data in timing]
     records = read_records(os.path.join(run_dir, 'reads.txt'))
-    enables = expect.get('event_enable', 3)
+    # event enables in force: TB_CONTROL writes, and 0 from every clk_sys62 reset
+    changes = sorted([(time, word & 3) for data in timing for time, address, word in data['writes']
+                      if address == 0x101] + [(time, 0) for time in sys62_resets])
+
+    def enables_at(time):
+        value = 0
+        for when, setting in changes:
+            if when > time:
+                break
+            if time - when < 1000000:
+                raise CheckError(f'event at {time} ps within 1 us of an event enable change at {when} ps')
+            value = setting
+        return value
     width = expect.get('pps_width', 25000)
     failures, report = [], []
     if not segments:
@@ -212,7 +237,7 @@ def check(run_dir, expect):
     for number, segment in enumerate(segments):
         # event inputs: tag from the true edge time, trigger two ticks after its half tick
         for line, time, _ in segment.data['events']:
-            if enables >> line & 1:
+            if enables_at(time) >> line & 1:
                 tag = segment.tag(time)
                 triggers[number].append((tag // 2 + 2, 2 + line, tag))
 
@@ -261,7 +286,14 @@ def check(run_dir, expect):
         failures.append(f'{lost_requests} host capture requests have no record')
 
     # records formed by the rules, against the records read
-    formed = [form_records(segment, entries) for segment, entries in zip(segments, triggers)]
+    formed = [form_records(segment, entries, number == len(segments) - 1)
+              for number, (segment, entries) in enumerate(zip(segments, triggers))]
+    lost = [(number, record['t0']) for number, entries in enumerate(formed) for record in entries
+            if record.get('lost')]
+    if lost:
+        report.append(f'{len(lost)} windows cut by a clk_sys125 reset: '
+                      + ', '.join(f'T0 {t0} before release {number + 1}' for number, t0 in lost))
+    formed = [[record for record in entries if not record.get('lost')] for entries in formed]
     unread = {(number, record['t0']) for number, entries in enumerate(formed) for record in entries}
     matched = 0
     for record in records:

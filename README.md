@@ -122,26 +122,26 @@ the known issues below.
 
 ## Known issues
 
-Units not built yet. Their pins are held at safe idle levels (interface
-specification, Units not yet built) and their rules are fixed in the design
-specification or the model:
+Units not merged here and tests not written:
 
-1. Parallel code-phase search bank. The reference model and the derivation
-   of 176 parallel hypotheses exist (model/search.py,
-   runs/model-loop-figures.md); the hand-off from a detection to an armed
-   start is open (DR-01, DR-11).
-2. SDRAM snapshot controller and its prefetch FIFO (DR-04 for snapshots). The
-   SDRAM outputs are idle and ``sdram_dq`` is released.
-3. Pulse blanker and input statistics: model only (model/capture.py). The
-   RTL carries a zero blank flag with the bypassed latency.
-4. Time base, 1PPS with the 25-tick vernier, event capture (DR-02); the 1PPS
-   output is held low and the event inputs are unused, so the tick-to-1PPS
-   and event-to-tag latencies are not measured.
-5. Clock-loss hold and resume (DR-06, DR-12, DR-15 to DR-18). The clock
-   monitor only releases the sample-domain reset once the ADC clock is in
-   range; a stop is not detected, and the testbench's clock stops stay below
-   the detection limit.
-6. Front-end SPI master; its outputs are idle.
+1. Parallel code-phase search bank. Its RTL is not merged here, and no
+   top-level case of a detection handed off to a channel is written (DR-01,
+   DR-11).
+2. The snapshot controller, the time base with the front-end SPI master, the
+   blanker and the channel cuts are merged here and have top-level cases
+   (runs/top-level-unit-cases.md); the listed misses below are theirs.
+3. Clock-loss hold and resume (DR-06, DR-12, DR-15 to DR-18, DR-26). The
+   hold is not merged here, so none of the specification's clock-loss cases
+   (1.5 us, 20 us returning at 114 MHz, 5 ms, a stop with an armed start or
+   a TIC inside it) is written; the harness cannot yet return the ADC clock
+   at another frequency.
+4. The first access to the time-base and snapshot blocks in the first cycle
+   after each reset is not timed. The reset scenarios time their first
+   accesses against the global registers only.
+5. The search bank, the front-end lock and event inputs have no case across
+   a lone clk_smp or quad-SPI reset.
+6. The netlist smoke test now probes ``capture_count``, ``capture_i`` and
+   ``capture_q``. It has not been run with those names.
 
 Missed targets and weaknesses:
 
@@ -201,7 +201,7 @@ Missed targets and weaknesses:
     loop engine cannot send such a sequence, but the specification allows
     it; dropping the rule would save the flip-flops.
 19. Full-length rate runs in Verilator (snapshot rate, measurement rate at 1
-    ms) are not made; the snapshot controller is not built.
+    ms) are not made; the snapshot cases capture 1,024 blocks at most.
 20. The netlist smoke test runs two cases only (latency at five clock phases
     and doppler_ramp); cases that need the CONTROL reset counters, which
     synthesis merges away, cannot run on the netlist.
@@ -209,3 +209,21 @@ Missed targets and weaknesses:
     host port) are not in CI or in a make target; the channel benches pass on
     commit 4356fa1 (8 of 8), the others were last run before this landing's
     changes.
+22. sdram_power_up_fast_reference is a listed miss. The snapshot controller
+    waits exactly 25,000 cycles of clk_sys125 before its PRECHARGE ALL,
+    which is the part's assumed 200 us only at exactly 125 MHz. With the
+    reference 20 ppm fast the wait is 199.996 us (runs/top-level-unit-cases.md).
+23. With the cut channel the top-level testbench runs at 2,000 to 3,300 ADC
+    cycles per second against 14,000 to 17,000 before, so `make test` takes
+    well over the CI aim; channel_commands and late_update run in the release
+    set only.
+24. late_update makes an update late by forcing the update crossing's
+    ready low inside the RTL (``upd_ready``), not from a pin, and the model
+    holds the same update (tests/tb/model_late.py). It cannot run on the
+    netlist.
+25. The SDRAM pin model checks the figures of the specification's SDRAM
+    parameters, the initialization sequence, bank states, refresh debt and
+    the 984-cycle refresh rule. It does not check tRRD (no figure given),
+    tCK, input setup and hold, or the controller rules on A10, column
+    alignment and command spacing of reads and writes. Bus turnaround is
+    caught only as contention on ``sdram_dq``.
