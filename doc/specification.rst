@@ -785,7 +785,8 @@ At T = n_p the generator fires: ``pps_tick`` is high for that cycle, a 1PPS
 trigger is raised, and the pin is high from half tick 2(n_p + 2) + h for W
 half ticks (PPS_WIDTH). The tick-to-pin latency is therefore exactly 2
 ticks. The target then moves on by PPS_PERIOD ticks, or the generator
-disarms when the period is 0. A firing while the pin is high starts a new
+disarms when the period is 0. The period is at least 2, because the next
+target must be in place before the tick after a firing is compared. A firing while the pin is high starts a new
 width from its own first half tick. With W = 0 the generator fires without
 a pulse.
 
@@ -844,21 +845,24 @@ Link between clk_sys62 and clk_sys125
 
 The time-base registers sit in clk_sys62 and are answered there. One message
 at a time crosses to clk_sys125, held in its register while a toggle
-handshake runs through two synchronizer stages each way. A message carries
-the event enables, PPS_WIDTH and PPS_PERIOD every time, and an arm, a disarm
-or a capture request when the host has written one since the previous
-message left. A write that arrives while a message is crossing goes with the
-next one, so capture requests written in that time are merged into one and
-the last PPS_TIME_HI write wins. Records cross back to clk_sys62 the same
-way.
+handshake runs (three synchronizer stages into clk_sys125, two back). A
+message carries the event enables, PPS_WIDTH and PPS_PERIOD every time, and
+an arm, a disarm or a capture request when the host has written one since
+the previous message left. A write that arrives while a message is crossing
+goes with the next one, so capture requests written in that time are merged
+into one and the last PPS_TIME_HI write wins. Records cross back to
+clk_sys62 the same way, with two stages each way. The third stage gives the
+held message two ticks to settle before the lateness of an arm is registered
+from it.
 
 Both ends of the link share one reset, asserted by the clk_sys62 reset or the
 clk_sys125 reset at once in both domains and released in each by its own
 synchronizer. A message or record that is crossing when it asserts is lost.
 The first message after it carries the register values of the enables,
 width and period, so the time base takes them again; an arm or request that
-had not left is dropped. While the link is in reset the block refuses every
-access.
+had not left is dropped. The port sees the link reset through a
+synchronizer and refuses accesses while it lasts (interface specification,
+Time base, 1PPS and event capture).
 
 Front-end SPI master
 --------------------

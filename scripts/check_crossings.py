@@ -17,6 +17,8 @@ HELD_DATA = {
     "channels.crossing.held*": "update message held until its toggle is acknowledged",
     "host.*": "quad-SPI request and answer registers held across toggle handshakes",
     "snap.*held*": "snapshot command, status, length, seek address and stream state held across toggle handshakes",
+    "time_base.message_held*": "time-base message held until its toggle is acknowledged",
+    "time_base.record_held*": "capture record held until its toggle is acknowledged",
 }
 # Registers that take a word from another output of the same PLL at a fixed
 # phase. Their budget is in the external interface timing, and the clock pair

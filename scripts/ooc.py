@@ -15,10 +15,13 @@ DEVICE = ["--85k", "--package", "CABGA381", "--speed", "8"]
 # The blanker and statistics are timed without the capture for that reason,
 # and the snapshot unit leaves its SDRAM I/O cells to the top level.
 UNITS = [("channel", 160), ("channel_array", 160), ("blanker", 160), ("loop_engine", 83), ("host_port", 83),
-         ("snapshot", 167)]
+         ("snapshot", 167), ("timebase", 167), ("fe_spi", 83)]
 CLOCKS = {"channel": ["clk_smp"], "channel_array": ["clk_smp", "clk_sys62"], "blanker": ["clk_smp", "clk_sys62"],
           "loop_engine": ["clk_sys62"], "host_port": ["clk_sys62", "qspi_sclk"],
-          "snapshot": ["clk_smp", "clk_sys125", "clk_sdram_rd", "clk_sys62", "qspi_sclk"]}
+          "snapshot": ["clk_smp", "clk_sys125", "clk_sdram_rd", "clk_sys62", "qspi_sclk"],
+          "timebase": ["clk_sys125", "clk_sys62"], "fe_spi": ["clk_sys62"]}
+# units whose clocks have targets of their own, each a third above its clock
+TARGETS = {"timebase": {"clk_sys125": 167, "clk_sys62": 83}}
 
 
 def sources():
@@ -39,6 +42,10 @@ def run_unit(build, unit, mhz, seed):
     command = ["nextpnr-ecp5", *DEVICE, "--json", str(netlist), "--out-of-context", "--placer", "static",
                "--seed", str(seed), "--freq", str(mhz), "--report", str(folder / "report.json"),
                "-l", str(folder / "nextpnr.log")]
+    if unit in TARGETS:
+        clocks = folder / "clocks.py"
+        clocks.write_text("".join(f'ctx.addClock("{clock}", {target})\n' for clock, target in TARGETS[unit].items()))
+        command += ["--pre-pack", str(clocks)]
     return subprocess.Popen(command, stdout=subprocess.DEVNULL, stderr=subprocess.DEVNULL), folder
 
 
@@ -61,7 +68,8 @@ def main():
             jobs.append((unit, mhz, process, folder))
     for unit, mhz, process, folder in jobs:
         returncode = process.wait()
-        unit_lines, met = read_run(folder, {clock: mhz for clock in CLOCKS[unit]}, returncode)
+        targets = {clock: TARGETS.get(unit, {}).get(clock, mhz) for clock in CLOCKS[unit]}
+        unit_lines, met = read_run(folder, targets, returncode)
         failures += not met
         lines += [f"{unit}: nextpnr exit {returncode}", *unit_lines]
     text = "\n".join(lines)

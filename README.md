@@ -73,9 +73,11 @@ content of its inputs changes.
 
 Test figures come from `make test` on commit 3da3eb1 (18 testbench cases,
 four-state run and planted faults passed) and from a clean run of `.ci/run`
-on that commit with an empty HOME (17 minutes on the 15-core machine). The
-RTL has not changed since commit aa297cf, whose place and route is run 5 in
-runs/full-image-pnr.md; other rows name their run record and commit.
+on that commit with an empty HOME (17 minutes on the 15-core machine). This
+landing adds the time base, 1PPS, event capture and front-end SPI master;
+its own figures name their commit. The full-image place and route of run 5
+in runs/full-image-pnr.md is of commit aa297cf, before these units; other
+rows name their run record and commit.
 
 ### Met
 
@@ -104,10 +106,24 @@ runs/full-image-pnr.md; other rows name their run record and commit.
 - The loop engine handles a dump in at most 823 clk_sys62 cycles against the
   1,302 allowed (tests/unit/loop).
 - Every crossing in the synthesized netlist ends in a synchronizer or a
-  register held by a handshake; there is no path between clk_sys125 and
-  clk_sys62 (scripts/check_crossings.py, in CI).
+  register held by a handshake (scripts/check_crossings.py, in CI). Between
+  clk_sys125 and clk_sys62 the only paths are the time-base link's
+  synchronizers and held message and record, and the sample count enters
+  clk_sys125 only through ``count_sync``.
 - Three planted faults, one in the pin constraints, are each caught by a
   check (tests/faults/faults.csv).
+- The time base, 1PPS, event capture and front-end SPI master are built
+  (rtl/timebase.sv, rtl/fe_spi.sv, commit d7762ab). Their unit bench compares
+  every capture record, the 1PPS pin edges, the strobes and the SPI frames
+  with model/timebase.py in six drawn scenarios, each with three lone
+  clk_sys125 resets, and fails on two planted faults (runs/timebase-bench.md).
+  It runs in `make test`.
+- Out of context the time base reaches 169.2 MHz on clk_sys125 against 167
+  and the SPI master 190.8 MHz against 83 (runs/ooc-units.md, commit
+  d7762ab).
+- In the model, a 1PPS edge placed from one capture after each of 200
+  resets with random clock phases stays within a spread of 4.33 ns, inside
+  one sample (tests/model/test_model_timebase.py).
 - Loop figures from the model at 45 dB-Hz: 52 of 56 starts reach true carrier
   lock, 72 ms in the median; code jitter 0.15 m, subcarrier 0.09 ns, carrier
   1.7 degrees (runs/model-loop-figures.md, commit a909555).
@@ -208,7 +224,7 @@ Missed targets and weaknesses:
 21. The unit benches of tests/unit (channel array 7 minutes, loop engine,
     host port) are not in CI or in a make target; the channel benches pass on
     commit 4356fa1 (8 of 8), the others were last run before this landing's
-    changes.
+    changes. Only the time-base bench runs in `make test`.
 22. sdram_power_up_fast_reference is a listed miss. The snapshot controller
     waits exactly 25,000 cycles of clk_sys125 before its PRECHARGE ALL,
     which is the part's assumed 200 us only at exactly 125 MHz. With the
@@ -227,3 +243,22 @@ Missed targets and weaknesses:
     tCK, input setup and hold, or the controller rules on A10, column
     alignment and command spacing of reads and writes. Bus turnaround is
     caught only as contention on ``sdram_dq``.
+26. No full image with the time base has been placed and routed, so the
+    routed delay of the Gray bits into ``count_sync.gray_meta`` has no figure
+    yet. scripts/pnr_report.py bounds it at 3.0 ns once routed. The 1.0 ns that
+    the placement budget leaves for differences in clock insertion between
+    builds is not checked by any tool.
+27. A write to the time-base block that is taken in the first two clk_sys62
+    cycles of a clk_sys125 reset is acknowledged, but an arm or capture
+    request in it is dropped with the link (interface specification). A
+    record dropped at the full buffer of four shows only as a gap in the
+    sequence numbers; there is no drop counter.
+28. The time base meets its out-of-context target by 2.2 MHz (169.2 against
+    167 MHz, seed 1 only, runs/ooc-units.md).
+29. The take strobe of the time-base link in clk_sys125 is decoded from two
+    flip-flops that the link reset clears, while the settings it loads are
+    cleared only by the clk_sys125 reset. If the two flip-flops leave reset a
+    few hundred picoseconds apart at the assertion of a clk_sys62 reset, a
+    clk_sys125 edge in that instant can load a message being cleared. No test
+    covers it; the next message restores the settings, but an arm or a
+    capture request could be taken from it.
