@@ -21,7 +21,8 @@ CLOCKS = {"channel": ["clk_smp"], "channel_array": ["clk_smp", "clk_sys62"], "bl
           "snapshot": ["clk_smp", "clk_sys125", "clk_sdram_rd", "clk_sys62", "qspi_sclk"],
           "timebase": ["clk_sys125", "clk_sys62"], "fe_spi": ["clk_sys62"]}
 # units whose clocks have targets of their own, each a third above its clock
-TARGETS = {"timebase": {"clk_sys125": 167, "clk_sys62": 83}}
+TARGETS = {"timebase": {"clk_sys125": 167, "clk_sys62": 83},
+           "snapshot": {"clk_smp": 160, "clk_sys125": 167, "clk_sys62": 83, "qspi_sclk": 67}}
 
 
 def sources():

@@ -5,7 +5,9 @@ engine for the LFE5U-85F-8BG381. Complex 4-bit samples arrive at 120 MS/s on
 four LVDS DDR lanes on the left edge, fan out to 24 tracking channels, and
 every carrier, code and subcarrier loop closes in a time-shared loop engine.
 A host reads dump and TIC records from a measurement queue over a quad-SPI
-port on the right edge. There is no processor in the FPGA.
+port on the right edge. On a host command, 1PPS or event the engine copies raw
+samples into a 32 MiB SDR SDRAM, and the host reads them back through the same
+port. There is no processor in the FPGA.
 
 Each channel wipes off the carrier on two multipliers, each forming two
 products at once, removes the eight-phase complex subcarrier of each
@@ -36,7 +38,7 @@ aiding, and keeps the lock indicators of the reference thesis's Figure 8-16.
 | tests/model/ | model unit tests, written from the specification |
 | tests/tb/ | top-level Verilator testbench against the model, also run on the synthesized netlist |
 | tests/four_state/ | four-state run of the RTL in Icarus Verilog after reset |
-| tests/unit/ | unit benches of the channel, loop engine and host port |
+| tests/unit/ | unit benches of the channel, loop engine, host port and snapshot unit |
 | tests/checks/ | tests of the project's own checks |
 | tests/cases/ | case definitions written by the project |
 | tests/faults/ | table of planted faults |
@@ -65,6 +67,7 @@ Full-size runs, outside CI:
     make ooc            # each unit alone, a third above its clock
     make netlist-smoke  # testbench cases on the synthesized netlist (35 to 45 minutes)
     make coverage       # line coverage of the testbench, CI and long cases
+    make unit-snapshot  # snapshot unit bench with its SDRAM model (about 8 minutes)
 
 Results go to `build/`, which is never committed. A stage reruns when the
 content of its inputs changes.
@@ -105,6 +108,12 @@ rows name their run record and commit.
   below the period of the faster clock it touches, and the bitstream packs.
 - The loop engine handles a dump in at most 823 clk_sys62 cycles against the
   1,302 allowed (tests/unit/loop).
+- The snapshot unit, alone out of context, meets its targets a third above
+  each clock (clk_sys125 174.9 MHz against 167) in 911 LUT4, 152 CCU2C and
+  3 DP16KD (runs/ooc-units.md, commit aa89dfd). Its unit bench captures and
+  reads back bit for bit through refreshes, flags a FIFO overflow and ends
+  each lone domain reset as the interface specification states, with an
+  SDRAM model that checks every timing rule (runs/snapshot-unit.md).
 - Every crossing in the synthesized netlist ends in a synchronizer or a
   register held by a handshake (scripts/check_crossings.py, in CI). Between
   clk_sys125 and clk_sys62 the only paths are the time-base link's
