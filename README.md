@@ -238,6 +238,9 @@ Missed targets and weaknesses:
     waits exactly 25,000 cycles of clk_sys125 before its PRECHARGE ALL,
     which is the part's assumed 200 us only at exactly 125 MHz. With the
     reference 20 ppm fast the wait is 199.996 us (runs/top-level-unit-cases.md).
+    Every case now runs the SDRAM model, so doppler_ramp, host_stalls,
+    lock_sequence, reset_smp and reset_sys125, whose references run 5 to 35
+    ppm fast, are listed misses for the same reason; their records match.
 23. With the cut channel the top-level testbench runs at 2,000 to 3,300 ADC
     cycles per second against 14,000 to 17,000 before, so `make test` takes
     well over the CI aim; channel_commands and late_update run in the release

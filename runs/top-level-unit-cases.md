@@ -3,7 +3,10 @@
 We wrote these cases from the units' text in doc/specification.rst and
 doc/interface.rst and ran them on this branch with the units merged:
 time base and front-end SPI master at 91be1f8, blanker at 3e00b12, channel
-cuts at f2ef137 and snapshot controller at 17a682e. The pin models are
+cuts at f2ef137 and snapshot controller at 17a682e (commit 611c1ad). The
+figures below come from those runs. `make -k test` then ran the CI set again
+on 8ba3988, which adds the time base at e507b91 and the snapshot controller
+at 731d172. The pin models are
 tests/tb/sdram_model.h and tests/tb/frontend_model.h; the rule checks are
 tests/tb/timebase_check.py, frontend_check.py and stats_check.py.
 
@@ -46,6 +49,21 @@ blanker's branch a case ran at 14,000 to 17,000 ADC cycles per second; with
 the cut channel it runs at 2,000 to 3,300, on the loaded machine. The
 suite therefore takes longer than the CI aim, and channel_commands (240 s)
 and late_update (347 s) went to the release set.
+
+## make -k test on 8ba3988
+
+| Stage | Result |
+|---|---|
+| checks, lint, model-test, unit-timebase | pass (44 check tests, 245 model tests, time-base bench at six seeds with two planted faults caught) |
+| synth, pack | pass; 61,823 of 83,640 LUT cells and 61,502 flip-flops (73%) |
+| crossings | fail: 19 registers fed by the statistics slot RAM. The blanker's check fix (0d3ffc0, merged in 9d0e01c) passes on the same netlist, 11 clock pairs |
+| tb | 27 passed, 5 failed, 1 listed miss. The five failed only on the SDRAM power-up wait, as below, and every record matched; they are listed misses from the next commit |
+| four-state | pass, 135,198 checks with no unknown value |
+| faults | see the commit that records it |
+
+Turning the SDRAM model on in every case made five older cases fail on the
+power-up wait, because their references run 5 to 35 ppm fast (199.992 to
+199.999 us). It is the same finding as sdram_power_up_fast_reference.
 
 ## Shown to fail
 
