@@ -21,6 +21,8 @@
 #include <string>
 #include <vector>
 
+#include "frontend_model.h"
+#include "sdram_model.h"
 #include "signals.h"
 
 using Time = uint64_t;  // picoseconds
@@ -218,6 +220,8 @@ struct AdcClock : Source {
   std::vector<Stop> stops;
   bool edge_pending = false;
   uint64_t stopped_edges_total = 0;
+  Time last_rise = 0;        // pin time of the last rising edge
+  uint64_t last_rise_edge = 0;
 
   void start(Time at, double ppm) {
     period = 25000.0 / 3.0 / (1.0 + ppm * 1e-6);
@@ -253,6 +257,8 @@ struct AdcClock : Source {
         set_lanes(sample & 0xF);
         top->adc_clk = 1;
         edge_pending = true;
+        last_rise = now;
+        last_rise_edge = stream.edge_count;
         break;
       }
       case 2: {
@@ -402,7 +408,7 @@ struct Timer : Source {
 static Timer timer;
 
 // QUAD-SPI HOST
-enum Command : uint8_t { WRITE = 0x02, READ = 0x0B, QUEUE_READ = 0x0C };
+enum Command : uint8_t { WRITE = 0x02, READ = 0x0B, QUEUE_READ = 0x0C, SNAP_READ = 0x0D };
 
 struct Frame {
   Command command = READ;
@@ -461,6 +467,7 @@ bool Frame::word_driven() const {
 struct ProgramLine {
   uint64_t count;
   uint32_t address, data;
+  bool read = false;  // R line: read the register and log it
 };
 
 struct Host : Source {
@@ -608,7 +615,7 @@ struct Host : Source {
     if (driving) value = drive_value;
     frame.nibbles.push_back(value & 0xF);
     frame.driven.push_back(top->qspi_io__en & 0xF);
-    if (frame.command == QUEUE_READ && slot >= 12 && (slot - 12) % 8 == 7) {
+    if ((frame.command == QUEUE_READ || frame.command == SNAP_READ) && slot >= 12 && (slot - 12) % 8 == 7) {
       int base = int(frame.nibbles.size()) - 8;
       uint32_t word = 0;
       bool floating = false;
@@ -633,6 +640,10 @@ struct Host : Source {
 static Host host;
 
 static void measure_first_access(const Frame& f);
+static void open_tick_log(Time span);
+static FILE* timing_file = nullptr;  // ticks, events, 1PPS edges, time-base writes and front-end frames
+static std::unique_ptr<SdramModel> sdram;
+static void log_time_base_write(const Frame& frame);
 static std::map<uint32_t, std::pair<uint32_t, Time>> applied;  // global writes done, with their time
 
 // STATUS BYTE CHECKS
@@ -699,7 +710,9 @@ static bool check_status(const Frame& frame, const char* what) {
       note("%s: status %02x reports a refused write", what, status);
   }
   bool bus_reset = reset_history[SYS62].asserted_during(from, frame_end + SYNC_MARGIN);
-  if (frame.command == QUEUE_READ) {
+  if (frame.command == SNAP_READ) {
+    // bit 0 tells whether the stream starts at the frame's address; the host retries
+  } else if (frame.command == QUEUE_READ) {
     bool bus_running = reset_history[SYS62].released_throughout(from, frame_end);
     if (bus_running && !(status & 0x01)) error("%s: status %02x says the register bus is not ready", what, status);
   } else if (!(status & 0x01) && !bus_reset) {
@@ -826,6 +839,15 @@ static Frame make_read_expect(uint32_t address, uint32_t expected, const std::st
       return;
     }
     if (!(f.status() & 1)) {
+      // a request that reached the register bus before its reset ended is refused, and is sent again
+      bool refused = f.address_done && reset_history[SYS62].asserted_during(f.address_done, f.address_done);
+      if (refused && f.retries < 4) {
+        note("%s: READ of %06x met the register bus in reset and is repeated", purpose.c_str(), address);
+        Frame again = f;
+        again.retries++;
+        host.urgent.push_front(again);
+        return;
+      }
       if (!repeat_late_read(f)) error("%s: READ of %06x not valid", purpose.c_str(), address);
       return;
     }
@@ -855,6 +877,11 @@ void Host::finish() {
             frame.status(), frame.read_word());
     else
       note("%s: READ with the register bus in reset refused", frame.purpose.c_str());
+  }
+  // writes to the time base are logged with the time their last word left the host
+  if (frame.command == WRITE && frame.address >= 0x0100 && frame.address < 0x0120) {
+    open_tick_log(3000000);
+    log_time_base_write(frame);
   }
   if (frame.command == WRITE) {
     last_write_end = now;
@@ -938,6 +965,20 @@ static Frame make_status_poll() {
   });
 }
 
+// A read of the program: the word, its status and the sample count go to the
+// reads file for the unit checks, repeated while it comes back late.
+static Frame make_logged_read(const ProgramLine& line) {
+  uint64_t wanted = line.count;
+  return make_read(line.address, "program read", [wanted](Frame& f) {
+    if (!check_status(f, "program read")) return;
+    if (!(f.status() & 1) && repeat_late_read(f)) return;
+    if (reads_file)
+      fprintf(reads_file, "R %llu %06x %08x %02x %llu %llu\n", (unsigned long long)wanted, f.address, f.read_word(),
+              f.status(), (unsigned long long)sample_count(), (unsigned long long)f.end);
+    if (!(f.status() & 1)) error("program read of %06x not valid after %d tries", f.address, f.retries);
+  });
+}
+
 void Host::decide() {
   if (idle_hook && !idle_hook()) return;
   if (phase != IDLE) return;
@@ -960,10 +1001,15 @@ void Host::decide() {
     auto& lines = *lists[list];
     size_t& cursor = *cursors[list];
     bool gated = list == 2 && !extra_open;
+    if (cursor < lines.size() && line_due(lines[cursor], gated) && lines[cursor].read) {
+      begin(make_logged_read(lines[cursor]), now);
+      cursor++;
+      return;
+    }
     if (cursor < lines.size() && line_due(lines[cursor], gated)) {
       uint32_t address = lines[cursor].address;
       std::vector<uint32_t> words;
-      while (cursor < lines.size() && line_due(lines[cursor], gated) &&
+      while (cursor < lines.size() && line_due(lines[cursor], gated) && !lines[cursor].read &&
              lines[cursor].address == address + words.size() && words.size() < 64) {
         words.push_back(lines[cursor].data);
         cursor++;
@@ -1441,7 +1487,280 @@ static void queue_register_sweep(const std::string& when, bool after_setup) {
   }
 }
 
+// 1PPS PLACEMENT
+// The host of the time-base specification: it requests a capture, forms u0
+// from the record, and arms the 1PPS for sample time place_target with the
+// coherent rate of 25/24 ticks per sample.
+enum PlaceStage { PLACE_OFF, PLACE_WAIT, PLACE_POLL, PLACE_READING, PLACE_DONE };
+static PlaceStage place_stage = PLACE_OFF;
+static uint64_t place_count = 0;
+static double place_target = 0;
+static Time place_next_poll = 0;
+static uint32_t place_words[5];
+static bool place_vernier = true;
+static int place_words_read = 0;
+
+static void place_read_record() {
+  place_words_read = 0;
+  for (uint32_t offset = 0; offset < 5; offset++) {
+    host.urgent.push_back(make_read(0x0110 + offset, "placement record", [offset](Frame& f) {
+      if (!check_status(f, "placement record")) return;
+      if (!(f.status() & 1)) {
+        if (!repeat_late_read(f)) error("placement: record word %u not read", offset);
+        return;
+      }
+      place_words[offset] = f.read_word();
+      if (reads_file)
+        fprintf(reads_file, "R %llu %06x %08x %02x %llu %llu\n", (unsigned long long)sample_count(), f.address,
+                f.read_word(), f.status(), (unsigned long long)sample_count(), (unsigned long long)f.end);
+      if (++place_words_read < 5) return;
+      uint64_t t0 = place_words[0] | uint64_t(place_words[1] & 0xFFFF) << 32;
+      unsigned vernier = (place_words[1] >> 16) & 0x3FF;
+      bool jump = (place_words[1] >> 30) & 1, present = place_words[1] >> 31;
+      uint64_t c0 = place_words[2] | uint64_t(place_words[3] & 0xFFFF) << 32;
+      if (!present || jump) {
+        error("placement: record %08x %08x %08x %08x %08x %s", place_words[0], place_words[1], place_words[2],
+              place_words[3], place_words[4], present ? "has its jump flag set" : "not present");
+        place_stage = PLACE_DONE;
+        return;
+      }
+      // planted fault for the placement check: a host that ignores the vernier
+      if (!place_vernier) vernier = 288;
+      double u0 = double(c0) + 1 + (double(vernier) - 275.5) / 25.0;
+      double x = double(t0) - 2 + (place_target - u0) * 25.0 / 24.0;
+      int64_t half = std::llround(2 * x);
+      int64_t target = half / 2 - 2;
+      unsigned h = unsigned(half & 1);
+      note("placement: T0 %llu C0 %llu V %u, u0 %.4f, x %.4f, arm n_p %lld h %u", (unsigned long long)t0,
+           (unsigned long long)c0, vernier, u0, x, (long long)target, h);
+      if (timing_file)
+        fprintf(timing_file, "Q %llu %llu %u %.6f %.6f %.6f %lld %u\n", (unsigned long long)t0, (unsigned long long)c0,
+                vernier, u0, place_target, x, (long long)target, h);
+      host.urgent.push_back(make_write(0x0104, {uint32_t(target), uint32_t((target >> 32) & 0xFFFF) | h << 16},
+                                       "placement arm"));
+      place_stage = PLACE_DONE;
+    }));
+  }
+}
+
+static bool placement_work() {
+  if (place_stage == PLACE_WAIT && host.setup_finished && sample_domain_running() && sample_count() >= place_count) {
+    host.urgent.push_back(make_write(0x0102, {1}, "placement capture request"));
+    place_stage = PLACE_POLL;
+    place_next_poll = now + 2000000;
+    return true;
+  }
+  if (place_stage == PLACE_POLL && now >= place_next_poll) {
+    place_next_poll = now + 2000000;
+    host.urgent.push_back(make_read(0x0100, "placement TB_STATUS", [](Frame& f) {
+      if (!check_status(f, "placement TB_STATUS") || !(f.status() & 1)) return;
+      if ((f.read_word() & 7) && place_stage == PLACE_POLL) {
+        place_stage = PLACE_READING;
+        place_read_record();
+      }
+    }));
+    return true;
+  }
+  return false;
+}
+
+// CAPTURE RECORDS
+// The host polls TB_STATUS and reads the oldest record whenever one waits,
+// 0x110 to 0x113 and then 0x114, which removes it.
+static Time capture_poll = 0, capture_next_poll = 0;
+static bool capture_reading = false;
+static uint64_t capture_records_read = 0;
+
+static bool capture_work() {
+  if (place_stage == PLACE_POLL || place_stage == PLACE_READING) return false;
+  if (!capture_poll || capture_reading || now < capture_next_poll || !host.setup_finished) return false;
+  capture_next_poll = now + capture_poll;
+  capture_reading = true;
+  host.urgent.push_back(make_read(0x0100, "TB_STATUS poll", [](Frame& f) {
+    if (!check_status(f, "TB_STATUS poll") || !(f.status() & 1)) {
+      capture_reading = false;
+      return;
+    }
+    if (!(f.read_word() & 7)) {
+      capture_reading = false;
+      return;
+    }
+    for (uint32_t offset = 0; offset < 5; offset++) {
+      ProgramLine line;
+      line.count = sample_count();
+      line.address = 0x0110 + offset;
+      line.data = 0;
+      line.read = true;
+      Frame read = make_logged_read(line);
+      if (offset == 4) {
+        auto logged = read.done;
+        read.done = [logged](Frame& frame) {
+          logged(frame);
+          if (frame.status() & 1) capture_records_read++;
+          capture_reading = false;
+          capture_next_poll = now;
+        };
+      }
+      host.urgent.push_back(read);
+    }
+  }));
+  return true;
+}
+
+// SNAPSHOTS
+// Each capture is armed at its count, SNAP_STATUS is polled until the state
+// shows it done, and the blocks written are read back with SNAP_READ and
+// compared byte for byte with the samples of their counts.
+struct SnapCapture {
+  uint64_t arm_count;
+  uint32_t blocks;
+  unsigned state;  // expected end: 5 done, 6 ended early, 1 idle again after a controller reset
+};
+enum SnapStage { SNAP_IDLE, SNAP_POLL, SNAP_RESULT, SNAP_READBACK, SNAP_FINISHED };
+static std::vector<SnapCapture> snap_captures;
+static size_t snap_index = 0;
+static SnapStage snap_stage = SNAP_IDLE;
+static Time snap_next = 0;
+static unsigned snap_commands = 0, snap_trigger = 0, snap_frame_words = 128;
+static uint32_t snap_written = 0, snap_status = 0;
+static uint64_t snap_first = 0, snap_word_next = 0, snap_words_total = 0;
+static uint64_t snap_words_checked = 0, snap_mismatches = 0, snap_retries = 0, snap_refreshes_read = 0;
+static uint64_t snap_refreshes_at_start = 0;
+static bool snap_busy = false;
+
+static uint32_t snap_expected_word(uint64_t address) {
+  uint32_t word = 0;
+  for (int b = 0; b < 4; b++) {
+    uint64_t count = snap_first + 4 * address + b;
+    uint8_t sample = count < stream.samples.size() ? stream.samples[count] : stream.pad;
+    // memory byte: I code in bits 7:4, Q code in bits 3:0
+    word = word << 8 | uint32_t((sample & 15) << 4 | sample >> 4);
+  }
+  return word;
+}
+
+static Frame make_snap_read() {
+  Frame f;
+  f.command = SNAP_READ;
+  f.address = uint32_t(snap_word_next);
+  f.purpose = "SNAP_READ";
+  f.more = [](Frame& fr) {
+    size_t count = fr.received.size();
+    if (count == 1 && (!check_status(fr, "SNAP_READ") || !(fr.status() & 1))) return false;
+    uint32_t word = fr.received.back();
+    // a word shifted while the quad-SPI logic is reset is not data
+    if (word == 0xFFFFFFFF && reset_history[QSPI].asserted_during(fr.start, now)) return false;
+    uint64_t address = fr.address + count - 1;
+    uint32_t expected = snap_expected_word(address);
+    snap_words_checked++;
+    if (word != expected) {
+      snap_mismatches++;
+      if (snap_mismatches <= 5)
+        error("SNAP_READ word %06llx (samples from count %llu) is %08x, the samples give %08x",
+              (unsigned long long)address, (unsigned long long)(snap_first + 4 * address), word, expected);
+    }
+    snap_word_next = address + 1;
+    return snap_word_next < snap_words_total && count < snap_frame_words;
+  };
+  f.done = [](Frame& fr) {
+    snap_busy = false;
+    if (!(fr.status() & 1)) {
+      snap_retries++;
+      snap_next = now + 2000000;
+      if (snap_retries > 400) {
+        error("SNAP_READ: no stream at word %06llx after %llu tries", (unsigned long long)snap_word_next,
+              (unsigned long long)snap_retries);
+        snap_stage = SNAP_FINISHED;
+      }
+      return;
+    }
+    snap_next = now;
+    if (snap_word_next >= snap_words_total) {
+      if (sdram) snap_refreshes_read += sdram->refreshes - snap_refreshes_at_start;
+      note("snapshot %zu read back: %llu words, %llu refreshes during the read", snap_index,
+           (unsigned long long)snap_words_total,
+           (unsigned long long)(sdram ? sdram->refreshes - snap_refreshes_at_start : 0));
+      snap_index++;
+      snap_stage = snap_index < snap_captures.size() ? SNAP_IDLE : SNAP_FINISHED;
+    }
+  };
+  return f;
+}
+
+static bool snapshot_work() {
+  if (snap_captures.empty() || snap_stage == SNAP_FINISHED || snap_busy || now < snap_next || !host.setup_finished)
+    return false;
+  const SnapCapture& capture = snap_captures[snap_index];
+  switch (snap_stage) {
+    case SNAP_IDLE:
+      if (!sample_domain_running() || sample_count() < capture.arm_count) return false;
+      host.urgent.push_back(make_write(0x0181, {snap_trigger, capture.blocks - 1}, "SNAP_TRIGGER and SNAP_LENGTH"));
+      host.urgent.push_back(make_write(0x0180, {1}, "SNAP_CMD arm"));
+      snap_commands++;
+      snap_stage = SNAP_POLL;
+      snap_next = now + 5000000;
+      return true;
+    case SNAP_POLL:
+      snap_busy = true;
+      host.urgent.push_back(make_read(0x0183, "SNAP_STATUS poll", [](Frame& f) {
+        snap_busy = false;
+        snap_next = now + 5000000;
+        if (!check_status(f, "SNAP_STATUS poll") || !(f.status() & 1)) return;
+        uint32_t status = f.read_word();
+        unsigned state = status & 7;
+        if (status != snap_status) note("SNAP_STATUS = %08x", status);
+        snap_status = status;
+        unsigned expected = snap_captures[snap_index].state;
+        bool reset_end = expected == 1 && state == 1 && (status >> 11 & 1);
+        if (!reset_end && (((status >> 4) & 3) != (snap_commands & 3) || (state != 5 && state != 6))) return;
+        if (state != expected)
+          error("snapshot %zu ended in state %u (SNAP_STATUS %08x), state %u expected", snap_index, state, status,
+                expected);
+        snap_stage = SNAP_RESULT;
+        snap_next = now;
+      }));
+      return true;
+    case SNAP_RESULT:
+      snap_busy = true;
+      for (uint32_t address = 0x0184; address <= 0x0186; address++)
+        host.urgent.push_back(make_read(address, "snapshot result", [address](Frame& f) {
+          if (!check_status(f, "snapshot result") || !(f.status() & 1)) {
+            if (!repeat_late_read(f)) error("snapshot result %06x not read", address);
+            return;
+          }
+          uint32_t word = f.read_word();
+          if (address == 0x0184) snap_written = word & 0x3FFFFF;
+          if (address == 0x0185) snap_first = word;
+          if (address == 0x0186) {
+            snap_first |= uint64_t(word & 0xFFFF) << 32;
+            snap_busy = false;
+            snap_words_total = uint64_t(snap_written) * 4;
+            snap_word_next = 0;
+            snap_retries = 0;
+            snap_refreshes_at_start = sdram ? sdram->refreshes : 0;
+            note("snapshot %zu: %u blocks written from count %llu", snap_index, snap_written,
+                 (unsigned long long)snap_first);
+            if (timing_file)
+              fprintf(timing_file, "S %zu %u %llu %08x\n", snap_index, snap_written, (unsigned long long)snap_first,
+                      snap_status);
+            snap_stage = snap_words_total ? SNAP_READBACK : (++snap_index < snap_captures.size() ? SNAP_IDLE : SNAP_FINISHED);
+          }
+        }));
+      return true;
+    case SNAP_READBACK:
+      snap_busy = true;
+      host.urgent.push_back(make_snap_read());
+      return true;
+    case SNAP_FINISHED:
+      return false;
+  }
+  return false;
+}
+
 bool Host::extra_work() {
+  if (placement_work()) return true;
+  if (snapshot_work()) return true;
+  if (capture_work()) return true;
   if (pause_configured && !pause_read_queued && pause_drained) {
     queue_dropped_read();
     return true;
@@ -1473,6 +1792,174 @@ static uint8_t slipped_sample(uint64_t count) {
   return value;
 }
 static bool sys62_previous = false, sys125_previous = false, adc_previous = false;
+static Time last_sys125_rise = 0;
+
+// PIN MODELS
+static std::mt19937 bus_noise(7);
+
+static SdramModel::Pins sdram_before;
+static bool sdram_clock_previous = false;
+static uint16_t sdram_driven = 0;
+
+struct SdramBus : Source {
+  void fire() override {
+    while (!sdram->drives.empty() && sdram->drives.front().at <= now) {
+      auto drive = sdram->drives.front();
+      sdram->drives.pop_front();
+      sdram_driven = drive.enable;
+      top->sdram_dq = uint16_t((drive.value & drive.enable) | (uint16_t(bus_noise()) & ~drive.enable));
+    }
+    next = sdram->drives.empty() ? NEVER : sdram->drives.front().at;
+  }
+};
+static SdramBus sdram_bus;
+
+static std::unique_ptr<FrontendModel> frontend;
+
+struct MisoLine : Source {
+  void fire() override {
+    while (!frontend->miso_changes.empty() && frontend->miso_changes.front().first <= now) {
+      top->fe_spi_miso = frontend->miso_changes.front().second;
+      frontend->miso_changes.pop_front();
+    }
+    next = frontend->miso_changes.empty() ? NEVER : frontend->miso_changes.front().first;
+  }
+};
+static MisoLine miso_line;
+
+static bool pps_logged = false, pps_previous = false;
+static uint64_t pps_rises = 0, events_sent = 0;
+
+// Position on the pins in samples: the index of the sample whose I bits the
+// last rising ADC edge took, plus the fraction of a period since that edge
+static double pin_sample(Time t) {
+  if (!stream.mapped || adc.last_rise == 0) return -1;
+  double index = double(adc.last_rise_edge) - double(stream.first_edge) + stream.offset;
+  return index + double(t - adc.last_rise) / adc.period;
+}
+
+// TIME BASE PROBES
+// tick is T of the time base as the specification defines it: 0 after the
+// clk_sys125 edge on which rst_sys125 falls, one more at every later edge.
+// gray is G(e), the largest s whose edge a_(s+1) came before e, from the
+// sample counter as it stood before this time step. Ticks are kept in a
+// ring and logged around every trigger, so the checks can form c(n).
+struct TickEntry {
+  int64_t tick;
+  Time rise, fall;
+  int64_t gray;
+};
+static int64_t tick = -1;
+static uint64_t count_latest = 0;
+static std::deque<TickEntry> tick_ring;
+static Time tick_log_until = 0;
+static size_t ticks_logged = 0;
+
+static void log_tick(const TickEntry& entry) {
+  if (timing_file)
+    fprintf(timing_file, "T %lld %llu %llu %lld\n", (long long)entry.tick, (unsigned long long)entry.rise,
+            (unsigned long long)entry.fall, (long long)entry.gray);
+  ticks_logged++;
+}
+
+static void open_tick_log(Time span) {
+  if (now + span > tick_log_until) {
+    if (tick_log_until < now)
+      for (size_t i = 0; i + 1 < tick_ring.size(); i++) log_tick(tick_ring[i]);
+    tick_log_until = now + span;
+  }
+}
+
+static void log_time_base_write(const Frame& frame) {
+  if (!timing_file) return;
+  for (size_t i = 0; i < frame.words.size() && i < frame.word_done.size(); i++)
+    fprintf(timing_file, "W %llu %06x %08x %lld\n", (unsigned long long)frame.word_done[i],
+            unsigned(frame.address + i), frame.words[i], (long long)tick);
+}
+
+static void time_base_edges(bool rise, bool fall) {
+  uint64_t count_prior = count_latest;
+  count_latest = SIG_SMP_COUNT;
+  if (rise) {
+    if (SIG_RST_SYS125) {
+      tick = -1;
+    } else if (tick < 0) {
+      tick = 0;
+      tick_ring.clear();
+      if (timing_file) fprintf(timing_file, "X %llu\n", (unsigned long long)now);
+    } else {
+      tick++;
+    }
+    if (tick >= 0) {
+      // complete the last entry's falling edge before logging it
+      if (!tick_ring.empty() && now < tick_log_until + 8000) log_tick(tick_ring.back());
+      int64_t gray = SIG_RST_SMP ? 0 : std::max<int64_t>(0, int64_t(count_prior) - 1);
+      tick_ring.push_back({tick, now, 0, gray});
+      if (tick_ring.size() > 64) tick_ring.pop_front();
+    }
+  }
+  if (fall && !tick_ring.empty() && tick_ring.back().fall == 0) tick_ring.back().fall = now;
+}
+
+// UPDATE STALL
+// The update crossing's ready is forced low between two sample counts, so the
+// loop engine holds its next message there: an update can be made late on
+// purpose, as the model_late variant of the model expects.
+static uint64_t stall_from = 0, stall_to = 0;
+static bool stall_configured = false, stall_on = false, stall_done = false;
+
+static void update_stall() {
+  if (!stall_configured || stall_done || !sample_domain_running()) return;
+  uint64_t count = sample_count();
+  if (!stall_on && count >= stall_from) {
+    SIG_UPD_READY_FORCE_ENABLE = 1;
+    SIG_UPD_READY_FORCE_VALUE = 0;
+    stall_on = true;
+    note("update crossing held from count %llu", (unsigned long long)count);
+  } else if (stall_on && count >= stall_to) {
+    SIG_UPD_READY_FORCE_ENABLE = 0;
+    stall_on = false;
+    stall_done = true;
+    note("update crossing released at count %llu", (unsigned long long)count);
+  }
+}
+
+static void pin_model_edges() {
+  if (sdram) {
+    bool clock = top->sdram_clk;
+    if (clock && !sdram_clock_previous) {
+      sdram->edge(now, sdram_before);
+      sdram_bus.next = sdram->drives.empty() ? NEVER : sdram->drives.front().at;
+    }
+    sdram_clock_previous = clock;
+    uint16_t fpga = uint16_t(PIN_SDRAM_DQ_EN);
+    if (fpga & sdram_driven) error("SDRAM DQ contention: FPGA enables %04x, SDRAM drives %04x", fpga, sdram_driven);
+    sdram_before.cke = top->sdram_cke;
+    sdram_before.cs_n = top->sdram_cs_n;
+    sdram_before.ras_n = top->sdram_ras_n;
+    sdram_before.cas_n = top->sdram_cas_n;
+    sdram_before.we_n = top->sdram_we_n;
+    sdram_before.ba = top->sdram_ba;
+    sdram_before.a = top->sdram_a;
+    sdram_before.dqm = top->sdram_dqm;
+    sdram_before.dq = uint16_t(top->sdram_dq__out);
+    sdram_before.dq_en = fpga;
+  }
+  if (frontend) {
+    frontend->pins(now, top->fe_spi_cs_n, top->fe_spi_sclk, top->fe_spi_mosi);
+    miso_line.next = frontend->miso_changes.empty() ? NEVER : frontend->miso_changes.front().first;
+  }
+  if (pps_logged) {
+    bool pps = top->pps_out;
+    if (pps != pps_previous && timing_file) {
+      fprintf(timing_file, "%c %llu %.6f %lld\n", pps ? 'P' : 'p', (unsigned long long)now, pin_sample(now),
+              (long long)tick);
+      pps_rises += pps;
+      open_tick_log(3000000);
+    }
+    pps_previous = pps;
+  }
+}
 
 
 static void after_eval() {
@@ -1487,6 +1974,7 @@ static void after_eval() {
   for (int d = 0; d < DOMAINS; d++) {
     if (resets[d] != reset_history[d].level) {
       note("rst_%s %s", DOMAIN_NAMES[d], resets[d] ? "asserted" : "released");
+      if (resets[d] && d == SYS62 && timing_file) fprintf(timing_file, "Z sys62 %llu\n", (unsigned long long)now);
       if (resets[d] && (d == SYS62 || d == QSPI)) {
         records_note((std::string("rst_") + DOMAIN_NAMES[d] + " asserted").c_str());
         drop_partial_record(DOMAIN_NAMES[d]);
@@ -1516,12 +2004,17 @@ static void after_eval() {
   }
   if (sys125 && !sys125_previous) {
     sys125_edges++;
+    last_sys125_rise = now;
     if (reset_history[SYS125].level) reset_history[SYS125].clock_edges_in_reset++;
   }
   if (adc_clock && !adc_previous && reset_history[SMP].level) reset_history[SMP].clock_edges_in_reset++;
+  bool sys125_rise = sys125 && !sys125_previous, sys125_fall = !sys125 && sys125_previous;
   sys62_previous = sys62;
   sys125_previous = sys125;
   adc_previous = adc_clock;
+  time_base_edges(sys125_rise, sys125_fall);
+  pin_model_edges();
+  update_stall();
 
   if (adc.edge_pending) {
     adc.edge_pending = false;
@@ -1642,6 +2135,17 @@ static std::vector<ProgramLine> read_program(const std::string& path, bool must_
       line.address = uint32_t(std::stoul(address, nullptr, 16));
       line.data = uint32_t(std::stoul(data, nullptr, 16));
       lines.push_back(line);
+    } else if (kind == "R") {
+      ProgramLine line;
+      std::string address;
+      if (!(words >> line.count >> address)) {
+        error("%s:%d: cannot parse '%s'", path.c_str(), number, text.c_str());
+        continue;
+      }
+      line.address = uint32_t(std::stoul(address, nullptr, 16));
+      line.data = 0;
+      line.read = true;
+      lines.push_back(line);
     } else if (kind == "reset") {
       std::string domain;
       uint64_t count;
@@ -1667,12 +2171,14 @@ static bool end_checks_started = false, end_checks_done = false;
 static void end_checks() {
   end_checks_started = true;
   if (register_sweep) queue_register_sweep("at the end", false);
-  host.urgent.push_back(make_read_expect(REG_OVERRUNS, 0, "final OVERRUNS"));
+  host.urgent.push_back(make_read_expect(REG_OVERRUNS, uint32_t(config.number("expected_overruns", 0)),
+                                         "final OVERRUNS"));
   host.urgent.push_back(make_read_expect(REG_QUEUE_DROPPED, uint32_t(dropped_read_total), "final QUEUE_DROPPED"));
   uint32_t tic = expected_tic_period;
   host.urgent.push_back(make_read_expect(REG_TIC_PERIOD, tic, "final TIC_PERIOD"));
   for (auto& entry : global_shadow) {
     if (entry.first == REG_CONTROL || entry.first == REG_QUEUE_DROPPED || entry.first == 0x4) continue;
+    if (entry.first >= 0x0100) continue;  // unit blocks, whose registers the cases check themselves
     if (entry.first == REG_IRQ_LEVEL) continue;
     host.urgent.push_back(make_read_expect(entry.first, readback_value(entry.first, entry.second), "final global register"));
   }
@@ -1714,10 +2220,11 @@ static bool applied_value(uint32_t address, uint32_t& value) {
 }
 
 static void idle_level_checks() {
-  // The SDRAM controller runs from power-up; the FPGA drives DQ only in write bursts.
-  if (top->sdram_cs_n && PIN_SDRAM_DQ_EN != 0) error("sdram_dq driven before the SDRAM controller starts");
-  if (top->pps_out != 0) error("pps_out not low");
-  if (top->fe_spi_cs_n != 1 || top->fe_spi_sclk != 0 || top->fe_spi_mosi != 0) error("front-end SPI pins not idle");
+  // pins of units not built keep their idle levels; a pin model replaces the check
+  if (!sdram && top->sdram_cs_n && PIN_SDRAM_DQ_EN != 0) error("sdram_dq driven before the SDRAM controller starts");
+  if (!pps_logged && top->pps_out != 0) error("pps_out not low");
+  if (!frontend && (top->fe_spi_cs_n != 1 || top->fe_spi_sclk != 0 || top->fe_spi_mosi != 0))
+    error("front-end SPI pins not idle");
   if (now < reset_history[SYS62].last_fall + 2000000) return;
   uint32_t gain, led, enable;
   if (applied_value(0x0005, enable) && (enable & 3) == 0 && !top->irq_n) error("irq_n low with IRQ_ENABLE clear");
@@ -1741,6 +2248,175 @@ static void tap_checks() {
     if (tap != expected) error("lane %d DELAYF tap %u, LANE%d_DELAY asks for %u", lane, tap, lane, expected);
     else note("lane %d DELAYF tap %u", lane, tap);
   }
+}
+
+// PIN MODEL SET-UP
+// Every figure a model checks comes from the case, so a figure the case
+// leaves out stops the run instead of turning its check off.
+static bool required(const char* key, double& value) {
+  auto it = config.values.find(key);
+  if (it == config.values.end()) {
+    error("pin model: %s is not given", key);
+    return false;
+  }
+  value = std::stod(it->second);
+  return true;
+}
+
+static bool setup_pin_models() {
+  bool ok = true;
+  std::string timing_path = config.get("timing", "");
+  if (!timing_path.empty()) {
+    timing_file = fopen(timing_path.c_str(), "w");
+    if (!timing_file) {
+      error("cannot write %s", timing_path.c_str());
+      return false;
+    }
+  }
+
+  if (config.get("sdram_model", "0") == "1") {
+    SdramModel::Timing t;
+    double value = 0;
+    ok &= required("sdram_trcd_ns", t.trcd_ns);
+    ok &= required("sdram_trp_ns", t.trp_ns);
+    ok &= required("sdram_tras_ns", t.tras_ns);
+    ok &= required("sdram_trc_ns", t.trc_ns);
+    ok &= required("sdram_trfc_ns", t.trfc_ns);
+    ok &= required("sdram_twr_ns", t.twr_ns);
+    ok &= required("sdram_trefi_ns", t.trefi_ns);
+    ok &= required("sdram_init_us", t.init_us);
+    ok &= required("sdram_data_valid_ns", t.data_valid_ns);
+    ok &= required("sdram_data_hold_ns", t.data_hold_ns);
+    if (required("sdram_tmrd_cycles", value)) t.tmrd_cycles = int(value);
+    else ok = false;
+    if (required("sdram_init_refreshes", value)) t.init_refreshes = int(value);
+    else ok = false;
+    if (required("sdram_cas_latency", value)) t.cas_latency = int(value);
+    else ok = false;
+    // figures the specification may leave out; zero turns the check off and says so
+    t.trrd_ns = config.number("sdram_trrd_ns", 0);
+    t.tras_max_ns = config.number("sdram_tras_max_ns", 0);
+    t.refresh_postpone = int(config.number("sdram_refresh_postpone", 0));
+    t.refresh_gap_max_ns = config.number("sdram_refresh_gap_max_ns", 0);
+    if (t.refresh_gap_max_ns == 0) note("SDRAM model: no longest refresh gap given, not checked");
+    if (t.trrd_ns == 0) note("SDRAM model: no tRRD given, not checked");
+    if (t.tras_max_ns == 0) note("SDRAM model: no tRAS maximum given, not checked");
+
+    // planted fault: one figure of the check made longer, so the case must fail
+    std::string plant = config.get("sdram_plant", "");
+    if (!plant.empty()) {
+      auto colon = plant.find(':');
+      std::string name = plant.substr(0, colon);
+      double add = std::stod(plant.substr(colon + 1));
+      double* figure = name == "trcd_ns" ? &t.trcd_ns : name == "trp_ns" ? &t.trp_ns : name == "tras_ns" ? &t.tras_ns
+                     : name == "trc_ns" ? &t.trc_ns : name == "trfc_ns" ? &t.trfc_ns : name == "twr_ns" ? &t.twr_ns
+                     : name == "trefi_ns" ? &t.trefi_ns : nullptr;
+      if (!figure) {
+        error("sdram_plant: unknown figure %s", name.c_str());
+        return false;
+      }
+      *figure += add;
+      note("SDRAM model: planted %s %+.2f ns, now %.2f ns", name.c_str(), add, *figure);
+    }
+    sdram.reset(new SdramModel(t));
+    sdram->fail = [](const std::string& text) { error("%s", text.c_str()); };
+    sdram->info = [](const std::string& text) { note("%s", text.c_str()); };
+  }
+
+  if (config.get("frontend_model", "0") == "1") {
+    FrontendModel::Settings f;
+    double value = 0;
+    if (required("fe_cpol", value)) f.cpol = int(value);
+    else ok = false;
+    if (required("fe_cpha", value)) f.cpha = int(value);
+    else ok = false;
+    ok &= required("fe_sclk_period_min_ns", f.sclk_period_min_ns);
+    f.cs_setup_ns = config.number("fe_cs_setup_ns", 0);
+    f.cs_hold_ns = config.number("fe_cs_hold_ns", 0);
+    f.mosi_setup_ns = config.number("fe_mosi_setup_ns", 0);
+    f.mosi_hold_ns = config.number("fe_mosi_hold_ns", 0);
+    f.miso_delay_ns = config.number("fe_miso_delay_ns", 0);
+    frontend.reset(new FrontendModel(f));
+    frontend->fail = [](const std::string& text) { error("%s", text.c_str()); };
+    frontend->response_bits = int(config.number("fe_response_bits", 32));
+    // MISO words the slave answers with, one per frame in turn, in hex
+    std::istringstream words(config.get("fe_responses", ""));
+    std::string item;
+    while (words >> item) frontend->responses.push_back(std::stoull(item, nullptr, 16));
+  }
+
+  // fe_lock changes, MICROSECONDS:LEVEL
+  {
+    std::istringstream changes(config.get("fe_lock_changes", ""));
+    std::string item;
+    while (changes >> item) {
+      auto colon = item.find(':');
+      Time at = Time(std::stod(item.substr(0, colon)) * 1e6);
+      int level = std::stoi(item.substr(colon + 1));
+      timer.add(at, [level] {
+        top->fe_lock = level;
+        note("fe_lock %d", level);
+        if (timing_file) fprintf(timing_file, "L %llu %d\n", (unsigned long long)now, level);
+      });
+    }
+  }
+
+  // event pulses, LINE@MICROSECONDS, rising at exactly that picosecond
+  {
+    std::istringstream events(config.get("events", ""));
+    std::string item;
+    Time width = Time(config.number("event_width_ns", 200) * 1000);
+    while (events >> item) {
+      auto at_sign = item.find('@');
+      int line = std::stoi(item.substr(0, at_sign));
+      Time at = Time(std::llround(std::stod(item.substr(at_sign + 1)) * 1e6));
+      if (line < 0 || line > 1) {
+        error("event line %d: only event_in[1:0]", line);
+        return false;
+      }
+      timer.add(at, [line] {
+        top->event_in |= 1 << line;
+        events_sent++;
+        if (timing_file)
+          fprintf(timing_file, "E %d %llu %.6f %lld\n", line, (unsigned long long)now, pin_sample(now), (long long)tick);
+        open_tick_log(3000000);
+      });
+      timer.add(at + width, [line] { top->event_in &= ~(1 << line); });
+    }
+  }
+  pps_logged = config.get("pps_log", "0") == "1";
+  capture_poll = Time(config.number("capture_poll_us", 0) * 1e6);
+  {
+    // captures, ARM_COUNT:BLOCKS each
+    std::istringstream captures(config.get("snap_captures", ""));
+    std::string item;
+    while (captures >> item) {
+      auto colon = item.find(':');
+      auto second = item.find(':', colon + 1);
+      unsigned state = second == std::string::npos ? 5 : unsigned(std::stoul(item.substr(second + 1)));
+      snap_captures.push_back({std::stoull(item.substr(0, colon)),
+                               uint32_t(std::stoul(item.substr(colon + 1, second - colon - 1))), state});
+    }
+    snap_trigger = unsigned(config.number("snap_trigger", 0));
+    snap_frame_words = unsigned(config.number("snap_frame_words", 128));
+  }
+  {
+    std::string stall = config.get("update_stall", "");
+    auto colon = stall.find(':');
+    if (colon != std::string::npos) {
+      stall_configured = true;
+      stall_from = std::stoull(stall.substr(0, colon));
+      stall_to = std::stoull(stall.substr(colon + 1));
+    }
+  }
+  if (config.values.count("pps_place_count")) {
+    place_stage = PLACE_WAIT;
+    place_count = uint64_t(config.number("pps_place_count", 0));
+    place_target = config.number("pps_place_target", 0);
+    place_vernier = config.get("pps_place_vernier", "1") == "1";
+    pps_logged = true;
+  }
+  return ok;
 }
 
 // MAIN
@@ -1884,6 +2560,7 @@ int main(int argc, char** argv) {
   top->reset_n = 0;
   top->sdram_dq = 0;
   top->eval();
+  if (!setup_pin_models()) return 1;
 
   // PLL from the instance parameters
   int clki_div = SIG_PLL_PARAM(clki_div), clkfb_div = SIG_PLL_PARAM(clkfb_div), clkop_div = SIG_PLL_PARAM(clkop_div);
@@ -1964,7 +2641,7 @@ int main(int argc, char** argv) {
   Time last_idle_check = 0, quiet_since = 0;
   bool finished = false;
 
-  std::vector<Source*> sources = {&adc, &reference, &pll, &host, &timer};
+  std::vector<Source*> sources = {&adc, &reference, &pll, &host, &timer, &sdram_bus, &miso_line};
   auto wall_start = std::chrono::steady_clock::now();
   uint64_t iterations = 0;
 
@@ -2010,6 +2687,13 @@ int main(int argc, char** argv) {
   double wall = std::chrono::duration<double>(std::chrono::steady_clock::now() - wall_start).count();
 
   // late checks
+  if (sdram) {
+    sdram->finish(now);
+    if (!sdram->initialized && !snap_captures.empty())
+      error("SDRAM model: the controller never completed the initialization sequence");
+    else if (!sdram->initialized)
+      note("SDRAM model: the run ended before the initialization sequence was complete");
+  }
   if (!stream.calibrate) {
     tap_checks();
     idle_level_checks();
@@ -2024,6 +2708,12 @@ int main(int argc, char** argv) {
       if (!action.started) error("reset of %s at count %llu never issued", DOMAIN_NAMES[action.domain],
                                  (unsigned long long)action.count);
     if (host.extra_next < host.extra.size()) error("%zu extra program lines never issued", host.extra.size() - host.extra_next);
+    if (place_stage != PLACE_OFF && place_stage != PLACE_DONE) error("1PPS placement did not finish");
+    if (stall_configured && !stall_done) error("the update stall never ended");
+    if (!snap_captures.empty() && snap_stage != SNAP_FINISHED)
+      error("snapshot %zu of %zu not finished (SNAP_STATUS %08x)", snap_index, snap_captures.size(), snap_status);
+    if (sdram && !snap_captures.empty() && snap_words_checked && snap_refreshes_read == 0)
+      error("no SDRAM refresh fell inside a snapshot read-back");
     if (state_interval && snapshots_written == 0) error("no channel snapshot was read");
     if (pause_configured && !pause_dropped_read) error("QUEUE_DROPPED was never read after the queue pause");
     if (pause_configured && pause_dropped_read && dropped_read_total == 0) error("the queue pause dropped no epoch");
@@ -2091,11 +2781,50 @@ int main(int argc, char** argv) {
     fprintf(summary, "irq_falls=%llu\nirq_serviced=%llu\n", (unsigned long long)irq_falls, (unsigned long long)irq_serviced);
     fprintf(summary, "overflow_status_bytes=%llu\ndropped_read=%llu\n", (unsigned long long)host_overflow_seen,
             (unsigned long long)dropped_read_total);
+    if (sdram)
+      fprintf(summary,
+              "sdram_edges=%llu\nsdram_activates=%llu\nsdram_reads=%llu\nsdram_writes=%llu\nsdram_precharges=%llu\n"
+              "sdram_refreshes=%llu\nsdram_read_beats=%llu\nsdram_write_beats=%llu\nsdram_unwritten_reads=%llu\n"
+              "sdram_longest_refresh_gap_ns=%.1f\nsdram_violations=%llu\n",
+              (unsigned long long)sdram->edges, (unsigned long long)sdram->activates, (unsigned long long)sdram->reads,
+              (unsigned long long)sdram->writes, (unsigned long long)sdram->precharges,
+              (unsigned long long)sdram->refreshes, (unsigned long long)sdram->read_beats,
+              (unsigned long long)sdram->write_beats, (unsigned long long)sdram->unwritten_reads,
+              sdram->longest_refresh_gap / 1000.0, (unsigned long long)sdram->violations);
+    if (frontend)
+      fprintf(summary, "fe_frames=%zu\nfe_shortest_period_ns=%.2f\n", frontend->frames.size(),
+              frontend->shortest_period / 1000.0);
+    if (pps_logged) fprintf(summary, "pps_rises=%llu\n", (unsigned long long)pps_rises);
+    fprintf(summary, "ticks_logged=%zu\ncapture_records_read=%llu\n", ticks_logged,
+            (unsigned long long)capture_records_read);
+    if (!snap_captures.empty())
+      fprintf(summary, "snap_captures=%zu\nsnap_words_checked=%llu\nsnap_mismatches=%llu\nsnap_retries=%llu\n"
+              "snap_refreshes_in_readback=%llu\n", snap_index, (unsigned long long)snap_words_checked,
+              (unsigned long long)snap_mismatches, (unsigned long long)snap_retries,
+              (unsigned long long)snap_refreshes_read);
+    fprintf(summary, "events_sent=%llu\n", (unsigned long long)events_sent);
     fprintf(summary, "errors=%d\n", error_count);
     if (summary != stdout) fclose(summary);
   }
   if (host.records_file) fclose(host.records_file);
   if (reads_file) fclose(reads_file);
+  if (timing_file) {
+    // F start end response bits sclk-edges mosi-edges, edges as time/level from CS_N falling
+    if (frontend)
+      for (auto& frame : frontend->frames) {
+        fprintf(timing_file, "F %llu %llu %llx ", (unsigned long long)frame.start, (unsigned long long)frame.end,
+                (unsigned long long)frame.response);
+        for (int bit : frame.bits) fputc('0' + bit, timing_file);
+        if (frame.bits.empty()) fputc('-', timing_file);
+        for (auto* edges : {&frame.sclk, &frame.mosi}) {
+          fputc(' ', timing_file);
+          for (size_t i = 0; i < edges->size(); i++)
+            fprintf(timing_file, "%s%llu/%d", i ? "," : "", (unsigned long long)(*edges)[i].at, (*edges)[i].level);
+        }
+        fputc('\n', timing_file);
+      }
+    fclose(timing_file);
+  }
   top->final();
 #if VM_COVERAGE
   // one coverage file per case, named after the case configuration

@@ -21,7 +21,25 @@ HARNESS_KEYS = (
     'host_start_us', 'sclk_min_mhz', 'sclk_max_mhz', 'stall_probability', 'stall_high_probability',
     'stall_max_ns', 'gap_min_ns', 'gap_max_ns', 'poll_us', 'queue_max_words', 'split_probability',
     'cut_probability', 'status_poll_us', 'min_status_in_reset', 'verify_setup', 'tail_samples', 'wall_limit_s', 'sim_limit_us', 'read_dummy', 'calibrate_samples',
-    'state_poll_us', 'irq_service', 'irq_min_falls', 'register_sweep')
+    'state_poll_us', 'irq_service', 'irq_min_falls', 'register_sweep',
+    'sdram_model', 'sdram_plant', 'frontend_model', 'fe_lock_changes', 'event_width_ns', 'pps_log',
+    'pps_place_count', 'pps_place_target', 'pps_place_vernier', 'capture_poll_us', 'snap_trigger',
+    'snap_frame_words')
+# SDRAM figures of the design specification (Snapshot memory, SDRAM
+# parameters): tWR and tMRD are two clocks of 8 ns, 8,192 refreshes in 64 ms
+# give tREFI, and the controller's rule keeps two REFRESH commands at most 984
+# cycles apart. The data window is that of the external interface timing
+# (SDRAM, read data), taken from the SDRAM clock pin: the new word from 10.30
+# ns after the edge before its own, the old word until 6.78 ns after its own.
+# Every case runs the SDRAM model unless it sets sdram_model to 0.
+SDRAM_FIGURES = {
+    'sdram_model': 1, 'sdram_trcd_ns': 20, 'sdram_trp_ns': 20, 'sdram_tras_ns': 44, 'sdram_tras_max_ns': 120000,
+    'sdram_trc_ns': 66, 'sdram_trfc_ns': 66, 'sdram_twr_ns': 16, 'sdram_tmrd_cycles': 2, 'sdram_trefi_ns': 7812.5,
+    'sdram_refresh_postpone': 1, 'sdram_refresh_gap_max_ns': 984 * 8, 'sdram_init_us': 200,
+    'sdram_init_refreshes': 2, 'sdram_cas_latency': 3, 'sdram_data_valid_ns': 10.30, 'sdram_data_hold_ns': 6.78,
+}
+# pin-model figures taken from the specification, passed as they are
+HARNESS_PREFIXES = ('sdram_t', 'sdram_init_', 'sdram_cas_', 'sdram_data_', 'sdram_refresh_', 'fe_')
 
 
 def read_summary(path):
@@ -57,7 +75,42 @@ def tail(path, lines=12, keep=None):
     return ''.join(text[-lines:])
 
 
+# Unit checks judge a run from the testbench's logs against a unit's rules;
+# a case names each with its expectations.
+UNIT_CHECKS = ('timebase', 'frontend', 'stats')
+
+
+def run_unit_checks(run_dir, checks):
+    problems, lines = [], []
+    for name, expect in checks.items():
+        log = os.path.join(run_dir, f'{name}_check.txt')
+        command = [sys.executable, os.path.join(HERE, f'{name}_check.py'), run_dir, '--expect', json.dumps(expect)]
+        if run(command, log, timeout=600) != 0:
+            problems.append(f'{name} check failed:\n' + tail(log, 12))
+        else:
+            lines.append(tail(log, 1).strip())
+    return problems, lines
+
+
 # CASE PREPARATION
+
+def further_starts(case, restarts):
+    """Start registers, ARM and CMD of a further start of a channel, written at a later count"""
+    from model import gen
+    sequences = gen.draw_sequences(case)
+    lines = []
+    for restart in restarts:
+        entry = next(dict(entry) for entry in case['channels'] if entry['channel'] == restart['channel'])
+        entry['start_at'] = restart['start_at']
+        entry['init'] = {**entry['init'], **restart.get('init', {})}
+        regs = gen.start_registers(case, entry, sequences[entry['channel']]['secondary'])
+        order = sorted((name for name in regs if name not in ('ARM_LO', 'ARM_HI')),
+                       key=lambda name: gen.CHANNEL_REGISTERS[name])
+        for name in order + ['ARM_LO', 'ARM_HI']:
+            lines.append(gen.program_line(restart['write_at'], gen.channel_address(entry['channel'], name), regs[name]))
+        lines.append(gen.program_line(restart['write_at'], gen.channel_address(entry['channel'], 'CMD'), 1))
+    return lines
+
 
 def prepare(case_path, run_dir):
     from model import gen
@@ -65,12 +118,16 @@ def prepare(case_path, run_dir):
         case = json.load(handle)
     bench = case.pop('bench', {})
     case.pop('set', None)
+    bench['unit_checks'] = {name: case.pop(name) for name in UNIT_CHECKS if name in case}
     os.makedirs(run_dir, exist_ok=True)
     model_case = os.path.join(run_dir, 'case.json')
     with open(model_case, 'w') as handle:
         json.dump(case, handle, indent=1)
 
     samples, program = gen.write_case(gen.load_case(model_case), run_dir)
+    if bench.get('restarts'):
+        with open(os.path.join(run_dir, 'program.txt'), 'a') as handle:
+            handle.write('\n'.join(further_starts(gen.load_case(model_case), bench['restarts'])) + '\n')
     if bench.get('extra_program'):
         # register writes outside the generator's program, seen by the model too
         with open(os.path.join(run_dir, 'program.txt'), 'a') as handle:
@@ -82,6 +139,8 @@ def prepare(case_path, run_dir):
                             'program': os.path.join(run_dir, 'program.txt')}},
     }
 
+    if 'late_updates' in bench:
+        plan['models']['base']['late'] = [f'{channel}:{target}' for channel, target in bench['late_updates']]
     actions = []
     for reset in bench.get('resets', []):
         actions.append(f'reset {reset["domain"]} {reset["at"]}')
@@ -111,20 +170,34 @@ def prepare(case_path, run_dir):
     domains = {reset['domain'] for reset in bench.get('resets', [])}
     if len(domains) > 1 or ('sys62' in domains and len(bench['resets']) > 1):
         raise ValueError('resets of one domain per case, and one clk_sys62 reset at most')
+    # register writes and reads at sample counts, in count order, writes first
+    timed = [(count, 0, f'W {count} {address} {value}') for count, address, value in bench.get('writes_at', [])]
+    timed += [(count, 1, f'R {count} {address}') for count, address in bench.get('reads_at', [])]
+    actions += [line for _, _, line in sorted(timed, key=lambda entry: entry[:2])]
     with open(os.path.join(run_dir, 'actions.txt'), 'w') as handle:
         handle.write('\n'.join(actions) + '\n')
     with open(os.path.join(run_dir, 'plan.json'), 'w') as handle:
         json.dump(plan, handle, indent=1)
 
-    settings = {key: bench[key] for key in HARNESS_KEYS if key in bench}
+    settings = dict(SDRAM_FIGURES) if bench.get('sdram_model', 1) else {}
+    settings.update({key: bench[key] for key in HARNESS_KEYS if key in bench})
+    settings.update({key: value for key, value in bench.items() if key.startswith(HARNESS_PREFIXES)})
+    if 'events' in bench:
+        settings['events'] = ' '.join(f'{event["line"]}@{event["at_us"]}' for event in bench['events'])
     if 'queue_pause' in bench:
         settings['queue_pause'] = '{}:{}'.format(*bench['queue_pause'])
+    if 'snap_captures' in bench:
+        settings['snap_captures'] = ' '.join(':'.join(str(value) for value in capture)
+                                             for capture in bench['snap_captures'])
+    if 'update_stall' in bench:
+        settings['update_stall'] = '{}:{}'.format(*bench['update_stall'])
+        settings['expected_overruns'] = len(bench.get('late_updates', []))
     if 'adc_stops' in bench:
         settings['adc_stops'] = ' '.join(f'{stop["after_sample"]}:{stop["length_ns"]}' for stop in bench['adc_stops'])
     settings.update({
         'samples': os.path.join(run_dir, 'samples.bin'), 'program': os.path.join(run_dir, 'program.txt'),
         'actions': os.path.join(run_dir, 'actions.txt'), 'records': os.path.join(run_dir, 'records.txt'),
-        'reads': os.path.join(run_dir, 'reads.txt'),
+        'reads': os.path.join(run_dir, 'reads.txt'), 'timing': os.path.join(run_dir, 'timing.txt'),
         'summary': os.path.join(run_dir, 'summary.txt'), 'log': os.path.join(run_dir, 'harness.log'),
     })
     write_config(os.path.join(run_dir, 'bench.cfg'), settings)
@@ -191,10 +264,87 @@ def run_case(binary, case_path, work, capture_offset, wall_limit=None):
     if code != 0:
         problems.append('compare failed:\n' + tail(os.path.join(run_dir, 'compare.txt'), 16,
                                                     ('MISMATCH', 'rtl   type', 'model type', 'first', 'compare:')))
+    unit_problems, unit_lines = run_unit_checks(run_dir, bench.get('unit_checks', {}))
+    problems += unit_problems
     if problems:
         return False, '\n'.join(problems), summary
     return True, (f'{summary.get("records")} records, {summary.get("adc_cycles")} ADC cycles in '
-                  f'{summary.get("wall_s")} s ({summary.get("cycles_per_s")} cycles/s)'), summary
+                  f'{summary.get("wall_s")} s ({summary.get("cycles_per_s")} cycles/s)'
+                  + ''.join(f'; {line}' for line in unit_lines)), summary
+
+
+def run_placement(binary, work, definition, capture_offset, wall_limit=None, jobs=1):
+    """1PPS placed at one sample time in fresh runs with random clock phases"""
+    import random
+    bench = definition['bench']
+    draw = random.Random(bench['seed'])
+    paths = []
+    for number in range(definition['runs']):
+        variant = copy.deepcopy(definition)
+        variant.pop('kind')
+        variant.pop('runs')
+        variant['name'] = f'{definition["name"]}_{number}'
+        variant['bench'].update(seed=bench['seed'] + number, ref_phase_ps=draw.randrange(100000),
+                                adc_phase_ps=draw.randrange(8333), reset_release_us=round(draw.uniform(0.5, 1.5), 3))
+        path = os.path.join(work, f'{variant["name"]}.json')
+        os.makedirs(work, exist_ok=True)
+        with open(path, 'w') as handle:
+            json.dump(variant, handle)
+        paths.append((path, variant['name']))
+    with concurrent.futures.ThreadPoolExecutor(max_workers=max(1, jobs)) as pool:
+        outcomes = list(pool.map(lambda entry: run_case(binary, entry[0], work, capture_offset, wall_limit), paths))
+    offsets, messages = [], []
+    for number, ((path, name), (ok, text, summary)) in enumerate(zip(paths, outcomes)):
+        if not ok:
+            return False, f'run {number} failed: {text}'
+        timing = os.path.join(work, name, 'timing.txt')
+        rises = [line.split() for line in open(timing) if line.startswith('P ')]
+        places = [line.split() for line in open(timing) if line.startswith('Q ')]
+        if len(rises) != 1 or len(places) != 1:
+            return False, f'run {number}: {len(rises)} 1PPS rises and {len(places)} placements, one each expected'
+        offsets.append(float(rises[0][2]) - float(places[0][5]))
+        messages.append(f'{offsets[-1]:.4f}')
+    spread = max(offsets) - min(offsets)
+    ns = spread * 25 / 3
+    text = (f'1PPS edge minus target over {len(offsets)} runs: {", ".join(messages)} pin samples, '
+            f'spread {spread:.4f} samples ({ns:.2f} ns)')
+    return spread < 1.0, text + ('' if spread < 1.0 else ', one sample allowed')
+
+
+def run_flip_timebase(work, source):
+    """A record word changed by one bit, and a 1PPS edge moved by 1 ps, must each fail the time-base check"""
+    run_dir = os.path.join(work, source)
+    with open(os.path.join(HERE, '..', 'cases', 'tb', f'{source}.json')) as handle:
+        expect = json.load(handle)['timebase']
+    mutations = (
+        ('reads.txt', lambda fields: fields[0] == 'R' and fields[2] == '000111',
+         lambda fields: fields[:3] + [f'{int(fields[3], 16) ^ 0x10000:08x}'] + fields[4:], 'record differs in v'),
+        ('timing.txt', lambda fields: fields[0] == 'P',
+         lambda fields: [fields[0], str(int(fields[1]) + 1)] + fields[2:], 'not on a half-tick instant'),
+    )
+    shown = []
+    for number, (name, pick, change, wanted) in enumerate(mutations):
+        copy_dir = os.path.join(work, f'flip_timebase_{number}')
+        if os.path.exists(copy_dir):
+            shutil.rmtree(copy_dir)
+        shutil.copytree(run_dir, copy_dir)
+        path = os.path.join(copy_dir, name)
+        if not os.path.exists(path):
+            return False, f'{source} left no {name}'
+        lines = open(path).read().splitlines()
+        target = next((index for index, line in enumerate(lines) if line.split() and pick(line.split())), None)
+        if target is None:
+            return False, f'{source} has no line to change in {name}'
+        lines[target] = ' '.join(change(lines[target].split()))
+        with open(path, 'w') as handle:
+            handle.write('\n'.join(lines) + '\n')
+        problems, _ = run_unit_checks(copy_dir, {'timebase': expect})
+        if not problems:
+            return False, f'the time-base check passed with a changed {name}'
+        if wanted not in problems[0]:
+            return False, f'the time-base check failed for another reason on a changed {name}:\n{problems[0]}'
+        shown.append(f'{name}: {wanted}')
+    return True, 'time-base check failed as expected; ' + '; '.join(shown)
 
 
 def run_flip(work, source, source_passed):
@@ -329,6 +479,8 @@ def main(argv=None):
                         help='ci: the short cases; coverage: the long ones; all: both')
     parser.add_argument('--wall-limit', type=float,
                         help='wall-clock seconds per case in place of its own limit, for a slower build')
+    parser.add_argument('--fail-fast', action='store_true',
+                        help='stop at the first case that fails, as a planted fault needs only one')
     parser.add_argument('cases', nargs='*', help='case names (default: the whole set in tests/cases/tb)')
     args = parser.parse_args(argv)
 
@@ -366,7 +518,8 @@ def main(argv=None):
         if offset is not None:
             capture_offset = offset
 
-    ordinary = [name for name in names if definitions[name].get('kind') not in ('latency', 'flip', 'flip_reads')]
+    ordinary = [name for name in names
+                if definitions[name].get('kind') not in ('latency', 'flip', 'flip_reads', 'flip_timebase', 'placement')]
     results = {}
     with concurrent.futures.ThreadPoolExecutor(max_workers=max(1, args.jobs)) as pool:
         futures = {pool.submit(run_case, args.binary, os.path.join(CASES, f'{name}.json'), args.work,
@@ -376,6 +529,11 @@ def main(argv=None):
             ok, text, summary = future.result()
             results[name] = (ok, summary)
             report(name, ok, text)
+            if args.fail_fast and not ok and name not in known:
+                for pending in futures:
+                    pending.cancel()
+                print('stopped at the first failure', flush=True)
+                return 1
 
     # latency seen by every case must be the calibrated one
     latencies = {name: summary.get('latency_cycles') for name, (ok, summary) in results.items() if summary}
@@ -399,11 +557,19 @@ def main(argv=None):
                f'reset lengths {text}' + (' (16 clk_sys62 cycles and the release synchronizer expected)' if wrong else ''))
 
     for name in names:
+        if definitions[name].get('kind') == 'placement':
+            ok, text = run_placement(args.binary, os.path.join(args.work, name), definitions[name], capture_offset,
+                                     args.wall_limit, args.jobs)
+            report(name, ok, text)
+
+    for name in names:
         kind = definitions[name].get('kind')
-        if kind in ('flip', 'flip_reads'):
+        if kind in ('flip', 'flip_reads', 'flip_timebase'):
             source = definitions[name]['source']
             if source not in results:
                 ok, text = False, f'{source} was not run'
+            elif kind == 'flip_timebase':
+                ok, text = run_flip_timebase(args.work, source)
             elif kind == 'flip':
                 ok, text = run_flip(args.work, source, results[source][0])
             else:
