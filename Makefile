@@ -1,6 +1,7 @@
 BUILD   ?= build
 SEED    ?= 8
 SEEDS   ?= 5 6 7 8
+PNR_JOBS ?= 4
 PYTHON  ?= python3
 DEVICE  := --85k --package CABGA381 --speed 8
 export TMPDIR := /tmp
@@ -62,7 +63,7 @@ netlist-smoke: $(BUILD)/synth/chorus_top_netlist.v
 	  bash tests/tb/run_all.sh --wall-limit 3600 latency doppler_ramp flip_bit
 
 pnr: $(BUILD)/synth/chorus_top.json
-	$(PYTHON) scripts/pnr.py --build $(BUILD)/pnr --json $< --seeds $(SEEDS) --committed-seed $(SEED)
+	$(PYTHON) scripts/pnr.py --build $(BUILD)/pnr --json $< --seeds $(SEEDS) --committed-seed $(SEED) --jobs $(PNR_JOBS)
 
 ooc:
 	$(PYTHON) scripts/ooc.py --build $(BUILD)/ooc

@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Place and route the full image on several seeds side by side and summarise the reports."""
 import argparse
+import os
 import pathlib
 import subprocess
 import sys
@@ -11,6 +12,7 @@ from pnr_report import read_run
 DEVICE = ["--85k", "--package", "CABGA381", "--speed", "8"]
 LPF = ["constraints/pins.lpf", "constraints/timing.lpf"]
 TIMEOUT = 4 * 3600
+FLOORPLAN = ["--pre-place", "flow/floorplan_place.py", "--pre-route", "flow/floorplan_check.py"]
 
 
 def launch(build, netlist, seed):
@@ -19,11 +21,13 @@ def launch(build, netlist, seed):
     command = ["nextpnr-ecp5", *DEVICE, "--json", str(netlist), "--placer", "static", "--router", "router2", "--seed", str(seed),
                "--report", str(folder / "report.json"), "--detailed-timing-report",
                "--write", str(folder / "routed.json"), "--textcfg", str(folder / "chorus.config"),
-               "-l", str(folder / "nextpnr.log")]
+               "-l", str(folder / "nextpnr.log"), *FLOORPLAN]
     for lpf in LPF:
         command += ["--lpf", lpf]
+    (folder / "floorplan.txt").unlink(missing_ok=True)
+    environment = {**os.environ, "FLOORPLAN_REPORT": str(folder / "floorplan.txt")}
     log = open(folder / "stdout.txt", "w")
-    return folder, subprocess.Popen(command, stdout=log, stderr=subprocess.STDOUT)
+    return folder, subprocess.Popen(command, stdout=log, stderr=subprocess.STDOUT, env=environment)
 
 
 # timing constraints of the full image, from constraints/timing.lpf and the PLL
@@ -32,7 +36,7 @@ PERIODS = {clock: 1000.0 / mhz for clock, mhz in CLOCKS.items()}
 
 
 def summarise(folder, seed, returncode, seconds):
-    lines, met = read_run(folder, CLOCKS, returncode, PERIODS)
+    lines, met = read_run(folder, CLOCKS, returncode, PERIODS, floorplan=True)
     return [f"seed {seed}: nextpnr exit {returncode}, {seconds / 60:.1f} min", *lines], met
 
 
@@ -42,22 +46,34 @@ def main():
     parser.add_argument("--json", required=True)
     parser.add_argument("--seeds", nargs="+", type=int, required=True)
     parser.add_argument("--committed-seed", type=int, required=True)
+    parser.add_argument("--jobs", type=int, default=0, help="runs at once, all seeds if 0")
     args = parser.parse_args()
 
     build = pathlib.Path(args.build)
     build.mkdir(parents=True, exist_ok=True)
     netlist = pathlib.Path(args.json).resolve()
-    start = time.time()
-    runs = [(seed, *launch(build, netlist, seed)) for seed in args.seeds]
+    jobs = args.jobs or len(args.seeds)
+    waiting = list(args.seeds)
+    running, finished = [], []
+    while waiting or running:
+        while waiting and len(running) < jobs:
+            seed = waiting.pop(0)
+            running.append((seed, time.time(), *launch(build, netlist, seed)))
+        time.sleep(5)
+        for entry in list(running):
+            seed, start, folder, process = entry
+            returncode = process.poll()
+            if returncode is None and time.time() - start > TIMEOUT:
+                process.kill()
+                process.wait()
+                returncode = "timeout"
+            if returncode is not None:
+                running.remove(entry)
+                finished.append((seed, folder, returncode, time.time() - start))
 
     summary, committed_met, any_other_met = [], False, False
-    for seed, folder, process in runs:
-        try:
-            returncode = process.wait(timeout=max(1, TIMEOUT - (time.time() - start)))
-        except subprocess.TimeoutExpired:
-            process.kill()
-            returncode = "timeout"
-        lines, met = summarise(folder, seed, returncode, time.time() - start)
+    for seed, folder, returncode, seconds in sorted(finished):
+        lines, met = summarise(folder, seed, returncode, seconds)
         summary += lines
         if seed == args.committed_seed:
             committed_met = met

@@ -37,15 +37,38 @@ def crossings(text, periods):
     return lines, met
 
 
-def read_run(folder, clocks, returncode, periods=None):
+FLOORPLAN_PLACED = re.compile(r"floorplan placed: (\d+) constrained cells, (\d+) outside their regions")
+
+
+def floorplan_lines(folder):
+    """The placed check of flow/floorplan_check.py: every constrained cell
+    inside its region. A missing or unfinished report fails."""
+    report = pathlib.Path(folder) / "floorplan.txt"
+    if not report.exists():
+        return ["  floorplan: no report"], False
+    text = report.read_text()
+    errors = [line for line in text.splitlines() if "ERROR" in line]
+    match = FLOORPLAN_PLACED.search(text)
+    if errors or not match:
+        return ["  floorplan: " + (errors[0] if errors else "placement never checked")], False
+    constrained, outside = int(match.group(1)), int(match.group(2))
+    ok = constrained > 0 and outside == 0
+    return [f"  floorplan: {constrained} constrained cells, {outside} outside their regions "
+            f"{'met' if ok else 'MISSED'}"], ok
+
+
+def read_run(folder, clocks, returncode, periods=None, floorplan=False):
     """Return (lines, met). Every clock in `clocks` (name: MHz) must be timed
     and met; nextpnr prints a hold count only when it is not zero, so the log
     must also show the final timing report for the absence to count."""
     folder = pathlib.Path(folder)
     lines, met = [], returncode == 0
+    if floorplan:
+        lines, met = floorplan_lines(folder)
+        met &= returncode == 0
     report, log = folder / "report.json", folder / "nextpnr.log"
     if not report.exists() or not log.exists():
-        return [f"  missing {'report.json' if not report.exists() else 'nextpnr.log'}"], False
+        return lines + [f"  missing {'report.json' if not report.exists() else 'nextpnr.log'}"], False
     data = json.loads(report.read_text())
     text = log.read_text(errors="replace")
 
