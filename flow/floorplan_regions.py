@@ -22,7 +22,7 @@ def patterns(region):
 def assign(ctx, plan):
     """Region name of every cell that a pattern names. The packer renames the
     ends of a carry chain, so those cells take the region of a cell that they
-    share a net with."""
+    share a net with. The constant nets reach every region and are skipped."""
     compiled = [(region["name"], patterns(region)) for region in plan["regions"]]
     owner, helpers = {}, []
     for name, cell in ctx.cells:
@@ -41,7 +41,7 @@ def assign(ctx, plan):
             region = None
             for port, info in cell.ports:
                 net = info.net
-                if net is None:
+                if net is None or net.name.startswith("$PACKER_"):
                     continue
                 # nextpnr's containers fail inside comprehensions, so plain loops are used
                 neighbours = [net.driver.cell.name] if net.driver.cell is not None else []

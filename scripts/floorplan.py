@@ -32,6 +32,8 @@ CHANNEL = r"^channels\.channels\[{c}\]\."
 LEAF = r"^channels\.(?P<tree>\w+_tree)\.leaves\[(?P<leaf>\d+)\]\."
 REGIONAL = r"^channels\.(?P<tree>\w+_tree)\.regions\[(?P<region>\d+)\]\."
 LEFT = [r"^sample_capture\.", r"^capture_cfg\.", r"^channels\.source_", r"^channels\.count_delayed"]
+ADC_PADS = r"^adc_"
+PAD_REACH = 6          # rows above and below the ADC pads for the capture box
 RIGHT = [r"^loops\.", r"^host\.", r"^sys62_sync\.", r"^sys125_sync\.", r"^board_sync\."]
 
 
@@ -92,6 +94,13 @@ def leaf_channels(cells):
     return {tree: [leaf * CHANNELS // total for leaf in range(total)] for tree, total in leaves.items()}
 
 
+def chain_tiles(chains, patterns):
+    """Tiles spanned by the longest carry chain among the cells of the patterns."""
+    compiled = [re.compile(p) for p in patterns]
+    lengths = [length for name, length in chains if any(p.search(name) for p in compiled)]
+    return math.ceil(max(lengths, default=0) / CELLS_PER_TILE)
+
+
 def tiles(comb, ff, fill):
     return math.ceil(max(comb, ff) / (CELLS_PER_TILE * fill))
 
@@ -129,17 +138,27 @@ def main():
         sys.exit("floorplan: a channel has no cells under its name pattern")
     left_cells = count(cells, LEFT)
     right_cells = count(cells, RIGHT)
+    longest = {"left": chain_tiles(data["chains"], LEFT), "right": chain_tiles(data["chains"], RIGHT),
+               "channel": chain_tiles(data["chains"], [CHANNEL.format(c=r"\d+")])}
 
     # STRIPS
     def strip_width(measured, planned):
         need = tiles(measured["TRELLIS_COMB"] + sum(lut for _, lut in planned), measured["TRELLIS_FF"], FILL)
         return math.ceil(need / height), need
 
-    left_width, left_need = strip_width(left_cells, PLANNED["left"])
     right_width, right_need = strip_width(right_cells, PLANNED["right"])
-    left_columns = columns[:left_width]
+    right_width = max(right_width, longest["right"] + 1)
     right_columns = columns[-right_width:]
-    block_columns = columns[left_width:-right_width]
+    block_columns = columns[:-right_width]
+
+    # The capture box spans the ADC pad rows and overlaps the first channel column.
+    pad_rows = [y for name, x, y in data["pads"] if re.match(ADC_PADS, name)]
+    if not pad_rows:
+        sys.exit("floorplan: no ADC pad found in the survey")
+    left_rows = [r for r in rows if min(pad_rows) - PAD_REACH <= r <= max(pad_rows) + PAD_REACH]
+    left_need = tiles(left_cells["TRELLIS_COMB"] + sum(lut for _, lut in PLANNED["left"]), left_cells["TRELLIS_FF"], FILL)
+    left_width = max(math.ceil(left_need / len(left_rows)), longest["left"] + 1)
+    left_columns = columns[:left_width]
 
     # CHANNEL REGIONS
     bands = split_bands(rows, special_rows, BANDS)
@@ -149,6 +168,8 @@ def main():
     width = math.ceil(worst / band_rows)
     if width * per_band > len(block_columns):
         width = len(block_columns) // per_band
+    if width <= longest["channel"]:
+        sys.exit(f"floorplan: a channel region of {width} columns cannot hold a carry chain of {longest['channel']} tiles")
     middle_columns = block_columns[width * per_band:]
 
     regions = []
@@ -192,7 +213,7 @@ def main():
         regions.append({"name": f"fanout{r}", "box": box, "reach": box, "extra_sites": [], "regional": r,
                         "patterns": [], "leaves": {}})
 
-    left_box = [left_columns[0], rows[0], left_columns[-1], rows[-1]]
+    left_box = [left_columns[0], left_rows[0], left_columns[-1], left_rows[-1]]
     right_box = [right_columns[0], rows[0], right_columns[-1], rows[-1]]
     regions.append({"name": "left", "box": left_box, "reach": left_box, "extra_sites": [],
                     "patterns": LEFT, "leaves": {}, "measured": left_cells})
@@ -211,6 +232,7 @@ def main():
         "fill_aim": FILL,
         "bands": bands,
         "channel_width": width,
+        "longest_chain_tiles": longest,
         "strips": {"left": [left_columns[0], left_columns[-1], left_need], "right": [right_columns[0], right_columns[-1], right_need],
                    "middle": middle},
         "planned": PLANNED,
@@ -219,7 +241,7 @@ def main():
     pathlib.Path(args.output).write_text(json.dumps(result, indent=1) + "\n")
 
     # SUMMARY
-    print(f"bands {bands}, channel width {width} columns, strips left {left_columns[0]}-{left_columns[-1]}, "
+    print(f"bands {bands}, channel width {width} columns, chains {longest}, left {left_box}, "
           f"right {right_columns[0]}-{right_columns[-1]}, middle {middle}")
     for region in regions:
         if "fill" in region:

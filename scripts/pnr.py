@@ -15,10 +15,10 @@ TIMEOUT = 4 * 3600
 FLOORPLAN = ["--pre-place", "flow/floorplan_place.py", "--pre-route", "flow/floorplan_check.py"]
 
 
-def launch(build, netlist, seed):
+def launch(build, netlist, seed, placer):
     folder = build / f"seed{seed}"
     folder.mkdir(parents=True, exist_ok=True)
-    command = ["nextpnr-ecp5", *DEVICE, "--json", str(netlist), "--placer", "static", "--router", "router2", "--seed", str(seed),
+    command = ["nextpnr-ecp5", *DEVICE, "--json", str(netlist), "--placer", placer, "--router", "router2", "--seed", str(seed),
                "--report", str(folder / "report.json"), "--detailed-timing-report",
                "--write", str(folder / "routed.json"), "--textcfg", str(folder / "chorus.config"),
                "-l", str(folder / "nextpnr.log"), *FLOORPLAN]
@@ -47,6 +47,7 @@ def main():
     parser.add_argument("--seeds", nargs="+", type=int, required=True)
     parser.add_argument("--committed-seed", type=int, required=True)
     parser.add_argument("--jobs", type=int, default=0, help="runs at once, all seeds if 0")
+    parser.add_argument("--placer", default="static")
     args = parser.parse_args()
 
     build = pathlib.Path(args.build)
@@ -58,7 +59,7 @@ def main():
     while waiting or running:
         while waiting and len(running) < jobs:
             seed = waiting.pop(0)
-            running.append((seed, time.time(), *launch(build, netlist, seed)))
+            running.append((seed, time.time(), *launch(build, netlist, seed, args.placer)))
         time.sleep(5)
         for entry in list(running):
             seed, start, folder, process = entry
