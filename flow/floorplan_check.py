@@ -9,6 +9,9 @@ import floorplan_regions
 plan = floorplan_regions.load()
 regions = {region["name"]: region for region in plan["regions"]}
 owner = floorplan_regions.assign(ctx, plan)
+kinds = plan.get("constrain")
+if kinds:
+    owner = {name: region for name, region in owner.items() if ctx.cells[name].type in kinds}
 
 placed = collections.Counter()
 outside = collections.defaultdict(list)

@@ -31,6 +31,10 @@ for name, region in regions.items():
 
 # CELLS
 owner = floorplan_regions.assign(ctx, plan)
+matched = set(owner.values())
+kinds = plan.get("constrain")
+if kinds:
+    owner = {name: region for name, region in owner.items() if ctx.cells[name].type in kinds}
 demand = collections.defaultdict(collections.Counter)
 for name, cell in ctx.cells:
     if name in owner:
@@ -41,7 +45,7 @@ for name, cell in ctx.cells:
 # floorplan, and a region over its capacity can never be legalised.
 errors = []
 for name in regions:
-    if not demand[name]:
+    if name not in matched:
         errors.append(f"region {name}: no cell matches its patterns")
     for kind, used in demand[name].items():
         if used > capacity[name][kind]:

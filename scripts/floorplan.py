@@ -18,6 +18,12 @@ CELLS_PER_TILE = 8     # four slices of two LUTs and two flip-flops
 FILL = 0.80            # aimed share of a region's flip-flops and LUTs
 MARGIN = (2, 1)        # columns and rows by which a channel region reaches into its neighbours
 
+# Only the block RAMs and multipliers are bound to their regions. With every
+# cell bound, the static placer's spreading never got below 24% LUT overlap
+# at this density, and the heap placer could not legalise the free carry
+# chains around the full regions.
+CONSTRAIN = ["DP16KD", "MULT18X18D"]
+
 # Estimates of the units not yet built, in LUTs, and the strip each goes into
 PLANNED = {
     "left": [("pulse blanker and input statistics", 1600 - 300)],
@@ -230,6 +236,7 @@ def main():
         "generated_by": "scripts/floorplan.py from the synthesized netlist and the device sites listed by nextpnr-ecp5; "
                         "rerun it after a change of the channel's size, never edit this file",
         "fill_aim": FILL,
+        "constrain": CONSTRAIN,
         "bands": bands,
         "channel_width": width,
         "longest_chain_tiles": longest,

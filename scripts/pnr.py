@@ -12,13 +12,15 @@ from pnr_report import read_run
 DEVICE = ["--85k", "--package", "CABGA381", "--speed", "8"]
 LPF = ["constraints/pins.lpf", "constraints/timing.lpf"]
 TIMEOUT = 4 * 3600
+PLACER_OPTIONS = {"heap": ["--placer-heap-cell-placement-timeout", "0"]}
 FLOORPLAN = ["--pre-place", "flow/floorplan_place.py", "--pre-route", "flow/floorplan_check.py"]
 
 
 def launch(build, netlist, seed, placer):
     folder = build / f"seed{seed}"
     folder.mkdir(parents=True, exist_ok=True)
-    command = ["nextpnr-ecp5", *DEVICE, "--json", str(netlist), "--placer", placer, "--router", "router2", "--seed", str(seed),
+    command = ["nextpnr-ecp5", *DEVICE, "--json", str(netlist), "--placer", placer, *PLACER_OPTIONS.get(placer, []),
+               "--router", "router2", "--seed", str(seed),
                "--report", str(folder / "report.json"), "--detailed-timing-report",
                "--write", str(folder / "routed.json"), "--textcfg", str(folder / "chorus.config"),
                "-l", str(folder / "nextpnr.log"), *FLOORPLAN]

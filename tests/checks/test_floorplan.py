@@ -90,3 +90,15 @@ def test_placement_without_regions_fails(tmp_path):
     assert returncode == 0
     lines, met = floorplan_lines(tmp_path)
     assert not met, lines
+
+
+def test_hard_blocks_only(tmp_path):
+    plan = json.loads((CASE / "two_units.json").read_text())
+    plan["constrain"] = ["DP16KD", "MULT18X18D"]
+    floorplan = tmp_path / "hard.json"
+    floorplan.write_text(json.dumps(plan))
+    returncode, report = place(tmp_path, floorplan)
+    assert returncode == 0
+    lines, met = floorplan_lines(tmp_path)
+    assert met, lines
+    assert "floorplan placed: 4 constrained cells, 0 outside" in report.read_text()
