@@ -39,3 +39,43 @@ own scripts: the static placer must leave no cell outside, a region whose
 pattern matches no cell must stop nextpnr before placement, and the same
 placement without the pre-place script must be reported with all 470
 constrained cells outside, which it is.
+
+## Full image
+
+The same scripts were then run on the full image (netlist of commit
+781dd68) with seed 8 and, where a slot was free, seeds 7 and 6. Four
+arrangements were tried before the run recorded as run 6 in
+runs/full-image-pnr.md:
+
+| Floorplan | Cells bound | Placer | Seeds | Outcome |
+|---|---|---|---|---|
+| 2329596 | all, capture strip 4 columns wide | static | 8, 7, 6 | spreading stalled, stopped after 1,050 to 1,220 iterations (19 min) |
+| 2329596 | all | heap | 8 | stopped in the first legalisation: the capture's 52-cell counter chain does not fit 4 columns |
+| 6d8ce56 | all, chains sized into the regions | static | 8 | spreading stalled, stopped after 1,002 iterations |
+| 6d8ce56 | all | heap | 8, 7, 6 | each stopped with an error in the first legalisation (seed 8 on a free 20-cell chain; the other two messages were not kept); with no attempt limit, seed 8 did not leave it in 17 minutes |
+| bff4069 | block RAMs and multipliers only | static | 8 | spreading converged at iteration 570, as without a floorplan |
+| bff4069 | block RAMs and multipliers only | heap | 8 | legal wirelength 838,051 at iteration 4, stopped to free a core |
+
+The static placer reports its spreading as the share of LUT and flip-flop
+area that overlaps. Run 5, without a floorplan, reached 10% LUT overlap at
+iteration 592 with a density penalty of 35. With every cell bound the overlap
+fell to about 36% when the block RAMs and multipliers were legalised, then
+stayed at 24% to 29% LUT and rose to 38% to 45% flip-flop while the penalty
+grew past 790:
+
+```
+Info: iter=1219 steplen=1.625334 a=612.100708 penalty=[796.62, 796.62, 796.62, 796.62]
+Info: overlap: COMB=28.9%, FF=45.1%, RAM=0.0%, MUL=0.0%
+```
+
+The channel regions hold their flip-flops at 77% to 91%, above the 70%
+that the static placer spreads to, and we read the stall as the placer
+being unable to spread the flip-flop-heavy channels inside them. We did not
+confirm that from nextpnr's source. A channel cannot be given more room
+while the array fills 76% of the die's flip-flops, so the floorplan binds
+only each channel's 4 DP16KD and 2 MULT18X18D to its region, and the placer
+draws the channel's logic to them by wirelength.
+
+Not checked: the heap placer with the hard-block floorplan to the end, and
+a floorplan that binds the logic of the capture box and the right strip,
+whose fills are low (21% and 17% of their flip-flops).
