@@ -2,6 +2,7 @@ BUILD   ?= build
 SEED    ?= 8
 SEEDS   ?= 5 6 7 8
 PNR_JOBS ?= 4
+TB_JOBS ?= 6
 PYTHON  ?= python3
 DEVICE  := --85k --package CABGA381 --speed 8
 export TMPDIR := /tmp
@@ -28,7 +29,7 @@ model-test:
 	$(PYTHON) -m pytest -q tests/model
 
 tb:
-	TB_WORK=$(abspath $(BUILD))/tb TB_JOBS_CASES=6 bash tests/tb/run_all.sh
+	TB_WORK=$(abspath $(BUILD))/tb TB_JOBS_CASES=$(TB_JOBS) bash tests/tb/run_all.sh
 
 four-state:
 	$(PYTHON) tests/four_state/run.py --build $(BUILD)/four_state

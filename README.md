@@ -23,8 +23,9 @@ aiding, and keeps the lock indicators of the reference thesis's Figure 8-16.
 | doc/interface.rst | pins, quad-SPI protocol, registers, record formats, outcomes when requests meet |
 | doc/pins.rst | pin and bank plan; constraints/pins.lpf is frozen |
 | doc/io_timing.rst | timing budgets of the external interfaces, assumed figures marked |
+| doc/floorplan.rst | placement regions of the channels, the capture and the system units, and how they are sized |
 | doc/design_review.rst | review findings, fixes and the tests or runs that cover them |
-| runs/ | run records: model loop figures, full-image place and route, out-of-context units, coverage, netlist smoke test, four-state run |
+| runs/ | run records: model loop figures, full-image place and route, region constraints in nextpnr, out-of-context units, coverage, netlist smoke test, four-state run |
 
 ## Layout
 
@@ -40,7 +41,7 @@ aiding, and keeps the lock indicators of the reference thesis's Figure 8-16.
 | tests/checks/ | tests of the project's own checks |
 | tests/cases/ | case definitions written by the project |
 | tests/faults/ | table of planted faults |
-| scripts/, flow/ | checks, synthesis, place and route, planted faults |
+| scripts/, flow/ | checks, synthesis, floorplan generator and nextpnr region scripts, place and route, planted faults |
 
 ## Build and test
 
@@ -61,7 +62,7 @@ image, and the run fails if one is missing.
 Full-size runs, outside CI:
 
     make release        # test, netlist smoke test, place and route, units out of context, coverage
-    make pnr            # the full image only, four seeds side by side, one committed
+    make pnr            # the full image only, four seeds side by side, one committed, with the floorplan
     make ooc            # each unit alone, a third above its clock
     make netlist-smoke  # testbench cases on the synthesized netlist (35 to 45 minutes)
     make coverage       # line coverage of the testbench, CI and long cases
@@ -117,8 +118,9 @@ runs/full-image-pnr.md; other rows name their run record and commit.
 clk_smp, the 120 MHz sample clock, misses in the routed image: 111.19 MHz on
 the committed seed 8, the only one of eight that routed (run 5), and 112.36
 MHz at best on the previous commit (run 4). The release needs every clock met
-on the committed seed and one of three others. Everything else open is in
-the known issues below.
+on the committed seed and one of three others. A floorplan with a region per
+channel (doc/floorplan.rst) did not route on any of three seeds (run 6).
+Everything else open is in the known issues below.
 
 ## Known issues
 
@@ -152,9 +154,12 @@ Missed targets and weaknesses:
    that route the paths that lose the contest for wires take detours. Four
    targeted fixes, one per run, raised the figure from 82 to 112 MHz; the
    last one moved the worst path without raising it, from the update
-   crossing (run 4) to the read-out's TIC handling (run 5). Next: shorten the
-   channel's boundary and start decision, drop the update staging (item 18),
-   and give each channel a region of its own.
+   crossing (run 4) to the read-out's TIC handling (run 5). A region per
+   channel holding its block RAMs and multipliers raised the clk_smp estimate
+   before routing on one seed of three, but no seed routed (run 6 on commit
+   781dd68). Next: the planned channel cuts (TIC latch, cycle counters, and the
+   update staging of item 18), shorten the channel's boundary and start
+   decision, then bind whole channels to their regions.
 8. The channel is larger than the plan's estimate of 1,350 LUTs: alone, out
    of context, it takes 1,322 LUT4, 406 CCU2C and 2,398 flip-flops, and the
    array of 24 with its fan-out, read-out and dump buffer 32,814 LUT4, 9,874
@@ -209,3 +214,12 @@ Missed targets and weaknesses:
     host port) are not in CI or in a make target; the channel benches pass on
     commit 4356fa1 (8 of 8), the others were last run before this landing's
     changes.
+22. The floorplan binds only the block RAMs and multipliers. With every cell
+    bound, the static placer's spreading stalls and the heap placer cannot
+    legalise the free carry chains, because the channel regions hold 77% to
+    86% of their flip-flops (runs/floorplan.md). At today's channel size the
+    floorplan leaves no room for the search bank, which needs about 625
+    tiles between the channels and the right strip (doc/floorplan.rst).
+23. The floorplan's regions find their cells by instance name. A rename
+    that leaves a region without cells stops place and route with an error
+    until scripts/floorplan.py is rerun and its output committed.

@@ -21,6 +21,75 @@ No allow-fail or allow-unconstrained option is given.
 | 3 | 0d573cf | DSP registers, word-serial messages, shift-out dump latch | 59,929 (72%) | 62,311 (74%) | seed 3 of 8 | 101.26 MHz routed |
 | 4 | 4356fa1 | leaf stage on the message bus, registered shift enable | 60,174 (72%) | 63,583 (76%) | seeds 8 and 6 of 8 | 112.36 MHz routed |
 | 5 | aa297cf | word multiplexer with its own sequence copy | 60,252 (72%) | 63,587 (76%) | seed 8 of 8 | 111.19 MHz routed |
+| 6 | 781dd68, floorplan bff4069 | as run 5, plus the sample-count crossing; block RAMs and multipliers bound to a region per channel | 60,322 (72%) | 63,587 (76%) | none of 3 | 96.53 to 106.83 MHz after placement |
+
+## Run 6: the floorplan, no seed routed (781dd68, floorplan bff4069)
+
+This run placed the image with the floorplan of doc/floorplan.rst: a region
+per channel around four DP16KD and two MULT18X18D sites, a strip on the
+right for the clk_sys62 units, and a box for the capture beside the ADC
+pins. Only the block RAMs and multipliers are bound. Binding every cell was
+tried first and failed in both placers (runs/floorplan.md), because the
+channel regions hold 77% to 86% of their flip-flops. The RTL is run 5's
+plus the sample-count crossing into clk_sys125 and the register-bus change
+of commit 7574627, which add 70 LUT cells.
+
+The Makefile's four seeds were placed three at a time, because the machine
+allows three of our runs at once. Seed 8 ran alone first and seeds 7 and 6
+next to it. Seed 5 was not run, for lack of time. Every bound cell was
+inside its region on all three seeds (151 cells, 0 outside, from
+flow/floorplan_check.py).
+
+Placement went as in run 5: the static placer's spreading converged (15%
+LUT and 8% flip-flop overlap at iteration 570 on seed 8), and the wirelength
+after legalisation and the time of the annealing refinement are close to
+run 5's. The clk_smp estimate before routing rose on seed 8 and fell on
+seed 7:
+
+| Seed | HPWL after legalisation | Refinement | clk_smp before routing | clk_sys62 | clk_sys125 | qspi_sclk |
+|---|---|---|---|---|---|---|
+| run 5, seed 8 | 441,054 | 1,656 s | 98.30 MHz | 72.23 | 169.78 | 125.85 |
+| 8 | 451,500 | 1,607 s | 106.83 MHz | 68.23 | 142.86 | 134.23 |
+| 7 | 451,369 | 2,093 s | 96.53 MHz | 68.23 | 189.75 | 92.82 |
+| 6 | 456,279 | 1,497 s | 101.45 MHz | 72.52 | 264.41 | 117.16 |
+
+No seed routed. router2 brought the overuse down to between 600 and 1,000
+wires by iteration 20 to 27 and then lost ground on every seed, as the
+stopped seeds of runs 4 and 5 did. The seeds were stopped after 17 to about
+30 minutes of routing, once the overuse had grown for 15 to 25 iterations. Run 5's seed 8 was at 179 overused wires
+at iteration 20 and at none at iteration 110:
+
+| Seed | Fewest overused wires (iteration) | At the stop (iteration) |
+|---|---|---|
+| 8 | 1,028 (25) | 3,800 (42) |
+| 7 | 837 (21) | 3,127 (44) |
+| 6 | 607 (27) | 4,317 (52) |
+
+```
+Info:     iter=20 wires=1267398 overused=1057 overuse=1057 archfail=NA
+Info:     iter=30 wires=1273199 overused=1236 overuse=1241 archfail=NA
+Info:     iter=42 wires=1287946 overused=3800 overuse=3830 archfail=NA
+```
+
+The floorplan therefore does not help at this density. Drawing each
+channel to its own memories and multipliers shortens the estimated clk_smp
+paths on one seed of three, but the router needs more wires, about 11,000
+more at iteration 20 on seed 8 (1,267,398 against 1,256,624). We did not map the congestion
+(router2's heat map was not enabled), so where the extra demand sits is not
+known. No routed timing, crossing delays, hold figures or bitstream exist
+for this run, and runs/full-image-placement.png stays run 5's.
+
+Next:
+
+- The planned channel cuts (TIC latch, cycle counters, one update copy),
+  measured out of context. At about
+  1,900 flip-flops per channel the regions fall to about 65% and can bind every
+  cell of a channel, which is what the floorplan was drawn for.
+- A run with router2's heat map, to place the overuse before the next
+  floorplan is drawn.
+- The heap placer with the hard-block floorplan, run to the end (it reached
+  a legal wirelength of 838,051 at its fourth iteration before it was
+  stopped).
 
 ## Run 5: 111 MHz, the committed seed (aa297cf)
 
