@@ -75,8 +75,13 @@ content of its inputs changes.
 Test figures come from `make test` on commit 3da3eb1 (18 testbench cases,
 four-state run and planted faults passed) and from a clean run of `.ci/run`
 on that commit with an empty HOME (17 minutes on the 15-core machine). The
-RTL has not changed since commit aa297cf, whose place and route is run 5 in
-runs/full-image-pnr.md; other rows name their run record and commit.
+targets of `make test` passed again on commit 887b521, run as three make
+calls with one testbench case at a time (`TB_JOBS=1`): 46 check tests, lint,
+212 model tests, synthesis, crossings, pack, 18 testbench cases, the
+four-state run and 3 planted faults. The last routed image is run 5 in
+runs/full-image-pnr.md (commit aa297cf); the RTL of commit 781dd68 was
+placed with the floorplan in run 6 and did not route. Other rows name their
+run record and commit.
 
 ### Met
 
