@@ -31,12 +31,11 @@ PLANNED = {
     "middle": [("parallel code-phase search bank", 4000)],
 }
 
-# Hierarchical name patterns of the regions. A pattern sees packed cell
-# names, so carry cells renamed by the packer are not matched and follow
-# their chain instead.
+# Hierarchical name patterns of the regions, matched against packed cell
+# names. The survey lists a carry end cell, which the packer renames, under
+# the name of its neighbour.
 CHANNEL = r"^channels\.channels\[{c}\]\."
 LEAF = r"^channels\.(?P<tree>\w+_tree)\.leaves\[(?P<leaf>\d+)\]\."
-REGIONAL = r"^channels\.(?P<tree>\w+_tree)\.regions\[(?P<region>\d+)\]\."
 LEFT = [r"^sample_capture\.", r"^capture_cfg\.", r"^channels\.source_", r"^channels\.count_delayed"]
 ADC_PADS = r"^adc_"
 PAD_REACH = 6          # rows above and below the ADC pads for the capture box
@@ -231,6 +230,8 @@ def main():
     middle = None
     if middle_columns:
         middle = [middle_columns[0], rows[0], middle_columns[-1], rows[-1]]
+    middle_need = tiles(sum(lut for _, lut in PLANNED["middle"]), 0, FILL)
+    middle_fits = len(middle_columns) * height >= middle_need
 
     result = {
         "generated_by": "scripts/floorplan.py from the synthesized netlist and the device sites listed by nextpnr-ecp5; "
@@ -241,7 +242,7 @@ def main():
         "channel_width": width,
         "longest_chain_tiles": longest,
         "strips": {"left": [left_columns[0], left_columns[-1], left_need], "right": [right_columns[0], right_columns[-1], right_need],
-                   "middle": middle},
+                   "middle": middle, "middle_need": middle_need, "middle_fits": middle_fits},
         "planned": PLANNED,
         "regions": regions,
     }
@@ -249,7 +250,8 @@ def main():
 
     # SUMMARY
     print(f"bands {bands}, channel width {width} columns, chains {longest}, left {left_box}, "
-          f"right {right_columns[0]}-{right_columns[-1]}, middle {middle}")
+          f"right {right_columns[0]}-{right_columns[-1]}, middle {middle}, "
+          f"{'room' if middle_fits else 'no room'} for the search bank ({middle_need} tiles)")
     for region in regions:
         if "fill" in region:
             print(f"{region['name']:10} box {region['box']} fill LUT {region['fill']['TRELLIS_COMB']:.2f} "
