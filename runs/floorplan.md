@@ -54,7 +54,7 @@ runs/full-image-pnr.md:
 | 6d8ce56 | all, chains sized into the regions | static | 8 | spreading stalled, stopped after 1,002 iterations |
 | 6d8ce56 | all | heap | 8, 7, 6 | each stopped with an error in the first legalisation (seed 8 on a free 20-cell chain; the other two messages were not kept); with no attempt limit, seed 8 did not leave it in 17 minutes |
 | bff4069 | block RAMs and multipliers only | static | 8 | spreading converged at iteration 570, as without a floorplan |
-| bff4069 | block RAMs and multipliers only | heap | 8 | legal wirelength 838,051 at iteration 4, stopped to free a core |
+| bff4069 | block RAMs and multipliers only | heap | 8 | legal wirelength 838,051 at iteration 4, stopped to free a core; run again: 689,291 after 16 iterations (885 s), 625,153 at the fifth iteration of the annealing refinement, stopped for time |
 
 The static placer reports its spreading as the share of LUT and flip-flop
 area that overlaps. Run 5, without a floorplan, reached 10% LUT overlap at
@@ -70,12 +70,16 @@ Info: overlap: COMB=28.9%, FF=45.1%, RAM=0.0%, MUL=0.0%
 
 The channel regions hold their flip-flops at 77% to 91%, above the 70%
 that the static placer spreads to, and we read the stall as the placer
-being unable to spread the flip-flop-heavy channels inside them. We did not
-confirm that from nextpnr's source. A channel cannot be given more room
+being unable to spread the flip-flop-heavy channels inside them. That is
+not confirmed: the static placer's source as we read it checks regions only
+when it legalises, and we did not trace where the stall arises. A channel cannot be given more room
 while the array fills 76% of the die's flip-flops, so the floorplan binds
 only each channel's 4 DP16KD and 2 MULT18X18D to its region, and the placer
 draws the channel's logic to them by wirelength.
 
-Not checked: the heap placer with the hard-block floorplan to the end, and
-a floorplan that binds the logic of the capture box and the right strip,
-whose fills are low (21% and 17% of their flip-flops).
+The heap placer's legal wirelength stays about half as large again as the
+static placer's after legalisation (451,500 on the same seed), so the flow
+keeps the static placer. Not checked: the heap placer with the hard-block
+floorplan through routing, and a floorplan that binds the logic of the
+capture box and the right strip, whose fills are low (21% and 17% of their
+flip-flops).
