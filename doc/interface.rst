@@ -178,12 +178,32 @@ Address Name           Type Reset        Content
 0x0011  LANE1_DELAY    RW   0            as LANE0_DELAY
 0x0012  LANE2_DELAY    RW   0            as LANE0_DELAY
 0x0013  LANE3_DELAY    RW   0            as LANE0_DELAY
+0x0018  LOSS_COUNT     RO   0            [15:0] clock losses declared, wrapping (clk_sys125 reset)
+0x0019  LOSS_GAP       RO   0            ticks from the last change of the synchronized count
+                                         before the last loss to its first change after it
+0x001A  LOSS_FROZEN    RO   0            V, the count of the last valid sample before the hold,
+                                         bits 31:0
+0x001B  LOSS_ADVANCE   RO   0            counts skipped at the release, R - V - 1
+0x001C  LOSS_HELD      RO   0            [23:0] samples marked invalid during the hold, [31:24]
+                                         release sequence number, wrapping
+0x001D  SAMPLE_RATIO   RO   16106127     [23:0] samples per clk_sys125 tick, 2^-24 units
 0x0020  OVERRUNS       RO   0            [15:0] loop updates that missed their dump, all channels
 ======= ============== ==== ============ ==================================================
 
 STATUS: [0] PLL locked, [1] sample domain running, [2] sample domain in hold,
 [3] sample domain in reset, [4] loop engine busy with a backlog of more than
 one dump per channel.
+
+The clock-loss registers are described in the design specification, section
+Clock loss. LOSS_COUNT, LOSS_GAP and SAMPLE_RATIO come from the clock monitor
+and LOSS_FROZEN, LOSS_ADVANCE and LOSS_HELD from the sample domain, each
+group through its own handshake. They reset with clk_sys125 and with a
+system reset respectively, and a lone clk_sys62 reset returns them to the
+values in force within a few cycles. The sample domain's three words are
+updated together at a release. A host that reads LOSS_HELD, then the other
+two, then LOSS_HELD again, and finds the same sequence number twice, has a
+consistent set. The hold bit in STATUS and in the
+status byte is set from the loss until the release.
 
 CONTROL: writing 1 to a bit starts a lone reset of one domain, which lasts 16
 cycles of clk_sys62 and then releases by itself. CONTROL reads back the last
@@ -366,4 +386,6 @@ QUEUE_READ while the loop engine writes      The port reads only records already
 READ of a register while it changes          Old or new value, never a mix of bits
 Any access while the target domain is in     Writes refused (status bit 5), reads return
 reset                                        status bit 0 clear and a zero word
+READ of the clock-loss report during a        The previous release's words or the new
+release                                      ones; the sequence number tells which
 ============================================ ===============================================

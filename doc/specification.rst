@@ -20,9 +20,10 @@ Samples
 
 A sample is a pair of 4-bit codes ``(ci, cq)``. The levels are
 ``I = 2*ci - 15`` and ``Q = 2*cq - 15``. The sample counter ``s`` is 48 bits
-in clk_smp and counts from 0 after the sample domain leaves reset. The first
-TIC is at count 0 and TICs follow TIC_PERIOD samples apart (default 120,000,
-1 ms). A new TIC_PERIOD takes effect after the next TIC, so TICs fall on
+in clk_smp and counts from 0 after the sample domain leaves reset. It stands
+still while the sample domain is held after a clock loss and then jumps by
+the outage (Clock loss). The first TIC is at count 0 and TICs follow
+TIC_PERIOD samples apart (default 120,000, 1 ms). A new TIC_PERIOD takes effect after the next TIC, so TICs fall on
 multiples of the period as long as it is not changed.
 
 Capture delays each lane by its slip (0 to 3 samples) before the codes are
@@ -334,9 +335,10 @@ reset, asserted asynchronously and released synchronously to its clock.
 ========== ======================================== ========================================
 Domain     Clears                                   Keeps
 ========== ======================================== ========================================
-clk_smp    sample counter, capture, fan-out, every  code memories, everything on clk_sys62
-           channel (idle), the frame being written
-           into the dump buffer
+clk_smp    sample counter, capture, fan-out, every  code memories, everything on clk_sys62,
+           channel (idle), the frame being written  the last clock-loss report
+           into the dump buffer, the hold (once the
+           monitor has dropped its request)
 clk_sys62  loop engine state (every channel          channel register blocks, code memories,
            stopped; dumps and TICs of channels      running channels keep their words and
            still running in the sample domain are   ignore updates until restarted
@@ -346,7 +348,9 @@ clk_sys62  loop engine state (every channel          channel register blocks, co
 quad-SPI   frame logic, queue read side (the        everything behind the register bus
            queue is emptied); a frame that starts
            during the reset is ignored to its end
-clk_sys125 time base, clock monitor                 everything else
+clk_sys125 time base, clock monitor (the ratio      everything else; a hold in progress
+           returns to 120/125, the loss count to    stays until the monitor releases it
+           zero)
 ========== ======================================== ========================================
 
 clk_sys125, clk_sys62 and the quad-SPI logic leave reset on PLL lock alone,
@@ -417,6 +421,24 @@ status bits to qspi_sclk    two-flop           --
                             synchronizers
 sample clock monitor,       toggle of clk_smp  --
 clk_smp to clk_sys125       divided by 8
+sample counter, clk_smp to  Gray register, two --
+clk_sys125 (count_sync)     stages, binary
+                            register
+sample-domain reset,        asynchronous set,  --
+clk_smp to clk_sys125       release after
+                            three stages
+hold request, clk_sys125    asynchronous set   see Clock loss, Resets during a loss
+to clk_smp                  of the flag and
+                            both synchronizer
+                            stages
+outage in samples,          32-bit Gray code,  a clk_sys125 reset clears it
+clk_sys125 to clk_smp       two stages
+count at the loss,          held from the      a clk_sys125 reset clears it
+clk_sys125 to clk_smp       loss, read after
+                            the request has
+                            passed two stages
+clock-loss reports, clk_smp held word, toggle  resent after every handshake, so either
+and clk_sys125 to clk_sys62 handshake          side's reset heals within a few cycles
 =========================== ================== ============================================
 
 The dump buffer holds whole frames only. Its reader sees a frame once the
@@ -443,38 +465,230 @@ half-tick steps (4 ns), and an event input registered in its I/O cell.
 Clock loss
 ----------
 
-The clock monitor divides clk_smp by eight, synchronizes the toggle into
-clk_sys125 and counts edges in 1 us windows. 13 to 17 edges are in range.
-Four windows in range in a row release the sample domain's reset after
-power-up.
+The front end stops the ADC clock while it retunes. The clock monitor in
+clk_sys125 declares the loss within a few ticks, the sample domain holds
+every channel where it stopped, and on release the sample counter jumps by
+the outage so that receiver time stays on the reference. 1PPS and the time
+base run on clk_sys125 throughout. The loop engine then moves every running
+channel's phases by the same number of samples.
 
-The hold and resume are not built yet. The rules below are fixed now so that
-the model and the RTL can follow them.
+The monitor watches the sample counter as count_sync delivers it: a Gray
+register in clk_smp, two synchronizer stages and a binary register in
+clk_sys125, with a change flag. The synchronized count ``C`` lags the
+capture output by one sample. The monitor also divides clk_smp by eight and
+counts the toggle's edges in windows of 125 ticks (1 us). 13 to 17 edges
+are in range. Four windows in range in a row release the sample domain's
+reset after power-up.
 
-* Detection. The synchronized sample counter's advance is compared with the
-  elapsed clk_sys125 ticks at every tick. A shortfall of more than 2 samples
-  against the ratio measured over the last 1 ms is a clock loss, so stops
-  shorter than two windows are caught as well. Two empty windows remain a
-  second, independent trigger. Either is well inside the 10 us limit.
-* Hold. The loss sets the sample domain's hold asynchronously, with every
-  stage of its synchronizer set together. From the first edge back the
-  sample counter, the TIC and every NCO stay frozen and samples are marked
-  invalid.
-* Outage time. The outage is timed in clk_sys125 ticks from the last good
-  sample before the stop to the sample at which the hold is released, and
-  converted to samples with the ratio measured before the stop. Samples that
-  arrive during the hold are not counted separately, so a clock that returns
-  off frequency cannot shorten the advance.
-* Release. The release is armed on a counter of held clk_smp cycles that
-  runs during the hold, never on the frozen sample counter.
-* Armed actions. After the advance, any armed start, stop or update whose
-  count was passed over is cancelled and reported as an overrun. The next
-  TIC is the first multiple of the period after the new count.
-* Resume. Integration restarts at the next code epoch with carrier lock
-  cleared. Subcarrier lock is kept only when the outage bound, the 25-tick
-  vernier at both ends, is below a quarter subcarrier period (16.3 ns),
-  because the subcarrier loop's stable points lie half a period apart and
-  the boundary between them is a quarter period from each.
+Rate ratio
+~~~~~~~~~~
+
+The monitor counts the samples by which ``C`` advances over each window of
+2^17 ticks (1.049 ms) and keeps ``ratio = samples << 7``, the samples per
+tick in units of 2^-24. A window counts only if the monitor was armed for
+all of it and the count lies in 106,496..131,071 (101.6 to 125 MHz), so
+``ratio`` stays below 2^24. Until the first such window, and after a
+clk_sys125 reset, ``ratio`` is 16,106,127 (120/125). A loss freezes it.
+
+The count over a window is off by up to 2 samples (one tick of synchronizer
+latency at each end), so ``ratio`` is within 256 units, 15 ppm.
+
+Detection
+~~~~~~~~~
+
+The monitor is armed while the sample domain is out of reset, its clock has
+been seen in range once, and the monitor has been running normally for at
+least 16 ticks. While armed it keeps the shortfall ``q * ratio``, where
+``q`` is the number of ticks since ``C`` last changed. A shortfall above 2
+samples (``2 << 24``) is a clock loss. Two windows in a row without a
+toggle edge are a loss as well.
+
+A running clock always changes ``C`` within two ticks. Two ticks leave an
+open interval of 16 ns after the sampling edge, which holds at least one
+clk_smp edge above 62.5 MHz, and a metastable Gray bit only delays its
+change to the next tick. The shortfall then stays at ``2 * ratio``, at most
+1.92 samples, so the check never fires on a running clock at 101.6 MHz or
+more. At 120 MHz it fires after the third tick without a change.
+
+The worst-case detection time, from the last clk_smp edge to the hold flag
+in the sample domain, is:
+
+=================================================== =========
+Step                                                Ticks
+=================================================== =========
+Gray register to the first synchronizer edge        up to 1
+second stage, binary register and change flag       2
+shortfall reset, then 3 ticks without a change      4
+hold request register                               1
+Total                                               8 (64 ns)
+=================================================== =========
+
+The hold request sets the sample domain's flag asynchronously, so the
+clk_smp clock plays no part in it. The two-window trigger takes up to 3 us.
+Both lie inside the requirement's 10 us.
+
+Hold
+~~~~
+
+The loss sets ``hold_request`` in clk_sys125. It sets asynchronously the
+sample domain's hold flag and every stage of the hold synchronizer, which
+therefore hold even while clk_smp is stopped. The capture's counter block
+takes the flag through one register of its own. The first clk_smp edge back
+therefore still counts the sample that is already in the capture pipeline,
+with the next count. From the second edge on, the sample counter, the next
+count and the TIC phase stay frozen, no TIC fires, and every sample leaves
+the capture marked invalid. Every channel waits on invalid samples, so its
+oscillators, delay lines and accumulators stay as they were. Samples already
+in the fan-out when the clock stopped are processed normally once it
+returns.
+
+We call ``V`` the count of the last valid sample before the hold. The
+register between the flag and the counter keeps a stop that ends during the
+detection time from reaching the counter bits in the middle of a cycle. The
+flag itself can then rise at any point of a clk_smp cycle. The single
+register that turns it into the invalid mark may go metastable, but it has a
+whole cycle to settle before the fan-out copies it.
+
+Outage time
+~~~~~~~~~~~
+
+At the loss the monitor latches ``B = C + 1``, which is the count of the
+sample at the capture output when the clock stopped, and holds it until the
+next loss. From the last change of ``C`` it keeps the accumulator::
+
+    acc = 2^23 + K_S * 2^24 + (K_T + q) * ratio,   E = acc >> 24
+
+with ``K_T = 5`` ticks and ``K_S = 9`` samples of fixed latency (below).
+``E`` is the outage in samples, rounded, from the last edge before the stop
+to the present tick. It changes by at most one per tick because ``ratio``
+is below 2^24, so it crosses into clk_smp as a 32-bit Gray code through two
+synchronizer stages. The sample domain forms the target count ``B + E``.
+Outages up to 2^32 samples (35.7 s) are timed.
+
+The fixed latency is the sum of the stop end (the Gray register, two
+synchronizer stages, the binary register, the change flag and the reset of
+``q``: 4 ticks, plus the wait for the first sampling edge, 0 to 1 tick) and
+the release end (the Gray register of ``E`` one tick, two synchronizer
+stages, the binary register and the target register, then the step, the
+release and the counter register: 9 clk_smp cycles, plus the wait for the
+first sampling edge, 0 to 1 cycle). The two waits average one tick, which
+``K_T`` includes. The clk_smp part is counted in samples of the returned
+clock, so a clock that returns 5% off frequency puts about 0.5 samples
+into the advance.
+
+Release
+~~~~~~~
+
+After the loss the monitor counts windows in range again. Four in a row
+drop ``hold_request``. The sample domain sees the drop through its hold
+synchronizer two clk_smp cycles later and arms the release for 32 held
+cycles on. Held cycles are the clk_smp cycles during which the counter
+block is frozen. They are counted during the hold, never by the frozen
+sample counter.
+
+While it is held and has seen the request through a plain two-stage
+synchronizer (so that ``B`` has settled), the counter block steps its next
+count and TIC phase towards the target. A step takes three cycles. It
+reads the target, then takes the smaller of the distance and the samples
+left to the next TIC boundary, then adds it. A step that reaches a TIC
+boundary wraps the phase to zero without a TIC and takes a new TIC_PERIOD,
+exactly as a TIC would. A step that reaches the target is exact. The
+release is the first exact step at or after the armed held cycle. The flag
+clears on the next edge, the counter block stays frozen one edge more, and
+the edge after that counts the first valid sample with the target count
+``R``. The next TIC is therefore the first multiple of the period after
+``R``, provided the period was not changed.
+
+The channels must move by ``ADVANCE = R - V - 1`` samples, the counts that
+no valid sample carried. The held count ``HELD`` is the number of samples
+that left the capture marked invalid.
+
+Accuracy
+~~~~~~~~
+
+The advance differs from the true outage times the rate measured before the
+stop by at most:
+
+* half a sample of rounding,
+* one tick at each end for the synchronizers' sampling edges (1.92
+  samples),
+* the ratio error over the outage, 2 samples per 2^17 ticks,
+* the clk_smp latency at the returned clock's frequency error, 9 cycles.
+
+The bound in units of 2^-24 samples is ``2^23 + 2*ratio + gap*2^8`` for a
+returned clock on frequency, at least 2.4 samples (20 ns). That is above a
+quarter subcarrier period (16.3 ns), the largest error at which the
+subcarrier loop settles back on its own cycle. The loop engine therefore
+clears subcarrier lock at every resume. Keeping it would need the 25-tick
+vernier of the time base at both ends of the outage.
+
+Resume in the loop engine
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The sample domain reports ``V``, ``ADVANCE`` and ``HELD`` with a sequence
+number, and the monitor reports the gap in ticks from the last change of
+``C`` before the stop to its first change after the release, and the
+ratio. The model takes ``V``, ``ADVANCE`` and ``HELD`` from the report,
+because they are the only values that depend on clock phase.
+
+From the loss until the report the loop engine sends no updates. Each
+dump whose interval reaches back past the release count ``R`` plus the lead
+below is discarded, because it holds samples from before the outage or from
+before the advance. When the report arrives the engine sends one message
+per channel, all armed at ``A = R + 16384`` (0.14 ms after the release),
+which leaves time for 24 messages through the update crossing:
+
+============================================ ======================================
+Channel at the report                        Message at count A
+============================================ ======================================
+running                                      ADVANCE by ADVANCE samples at the
+                                             words in force
+running, with an armed stop beyond A         ADVANCE, then the stop again from the
+                                             engine's copy
+running, with an armed stop before A         ADVANCE (replaces the stop, which is
+                                             cancelled and counted as an overrun)
+waiting on a start armed at or beyond A      the start again from the engine's copy
+waiting on a start armed before A            a stop (cancels the start, counted as
+                                             an overrun)
+stopped, nothing armed                       none
+============================================ ======================================
+
+A channel takes ADVANCE like a start or stop, at its armed count, and it
+replaces an armed command in the same way. The message carries the code
+step ``dchip`` (0..L-1) with the fraction step ``dfrac`` and, for the
+subcarrier and the carrier each, the low 32 bits of the phase step and the
+whole cycles. With ``n = ADVANCE``::
+
+    dfrac  = (n * W_k) mod 2^32,      dchip = ((n * W_k) >> 32) mod L
+    dsub   = (n * W_s) mod 2^32,      dsub_cycles  = (n * W_s) >> 32
+    dcarr  = (n * W_c) mod 2^32,      dcarr_cycles = (n * W_c) >> 32
+
+with the signed words. At sample A the channel adds them: ``φ += dfrac``
+with its carry into ``n`` and ``n = (n + dchip + carry) mod L``, and ``ψ``
+and ``θ`` with their carries and cycle steps into ``Cs`` and ``Cc``. An
+ADVANCE whose count has passed is dropped and counted as an overrun.
+
+After the advance the engine restarts integration at the next code epoch:
+the first dump that begins at or after A is the first one tracked. Carrier
+and subcarrier lock are cleared, with their indicators. Code lock is kept
+while its indicator holds. The carrier reference and each pilot's previous
+prompt restart, and a pilot's secondary index moves on by the code epochs
+that the advance passed over.
+
+Resets during a loss
+~~~~~~~~~~~~~~~~~~~~
+
+* A clk_smp reset clears the hold flag as soon as the monitor has dropped
+  its request, which it does when it sees the reset. The counter restarts
+  from zero, no report is made, and the channels are idle.
+* A clk_sys125 reset drops the request at once and clears ``B`` and ``E``.
+  The target then lies behind the frozen count, so no step is exact and the
+  sample domain stays held. The monitor, armed again once the clock has been
+  seen in range, finds the frozen counter and declares a new loss. The
+  advance then counts only the outage from that point, and receiver time
+  falls behind by the rest.
+* A clk_sys62 reset leaves the hold alone. The engine has forgotten its
+  channels, so it sends no advance.
 
 Snapshot memory
 ---------------
@@ -509,13 +723,14 @@ compared with the model, which already follows the rules above.
 ============================================ ===================================================
 Case                                         Pass condition
 ============================================ ===================================================
-Clock returns at 114 MHz for 20 us, then     advance equals the true outage in samples, every
+Clock returns at 114 MHz for 20 us, then     advance within the bound of Clock loss, every
 settles at 120 MHz                           channel resumes within its code pull-in range
 Start armed inside a 5 ms stop; a TIC due    the start is cancelled and reported, the next TIC
 inside the stop                              is the first multiple of the period after the
                                              new count, records continue
-Stop whose outage bound is just above and    subcarrier lock kept only below 16.3 ns; no
-just below a quarter subcarrier period       channel reports lock half a period off
+Stops of 10 us and 10 ms with channels in    subcarrier and carrier lock cleared at the
+carrier lock                                 resume and regained; no channel reports lock
+                                             half a period off
 Stops of 1.5 us, 2.5 us and 10 ms at random  each is detected and marked invalid, receiver
 phases of the monitor window                 time stays within one sample of the reference
 Many resets with random clock phases, ADC    1PPS edge against sample time moves by less than
