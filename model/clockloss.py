@@ -2,6 +2,7 @@ from .loop import wrap
 
 MASK32 = (1 << 32) - 1
 RATIO_BITS = 24                 # samples per clk_sys125 tick, unsigned fixed point
+RATIO_TOLERANCE = 1 << 8        # 2 samples over a window of 2^17 ticks
 SAMPLE_RATE = 120e6
 SUB_RATE = 15.345e6
 
@@ -22,8 +23,9 @@ def sample_advance(gap, held, ratio):
 
 def gap_bound(gap, ratio, ratio_tolerance):
     # worst-case timing error of the advance in 2^-24 samples: half a sample
-    # of rounding, one tick on the gap and the ratio error over the gap
-    return (1 << (RATIO_BITS - 1)) + ratio + gap * ratio_tolerance
+    # of rounding, one tick at each end of the outage and the ratio error over
+    # the gap
+    return (1 << (RATIO_BITS - 1)) + 2 * ratio + gap * ratio_tolerance
 
 
 def keep_lock(gap, ratio, ratio_tolerance):

@@ -249,7 +249,7 @@ class Engine:
             epochs = hardware.advance(count)
             loop = self.loops[channel]
             if loop is not None and hardware.running and hasattr(loop, 'resume'):
-                loop.resume(epochs, True)
+                loop.resume(epochs, False)
 
     def result(self):
         output = dict(self.records)

@@ -123,7 +123,9 @@ def test_keep_lock_only_below_quarter_period(gap, tolerance):
 
 
 def test_bound_grows_with_ratio_error():
-    assert clockloss.keep_lock(1250, RATIO, 0)
+    # one tick at each end and the rounding already exceed a quarter period
+    assert clockloss.gap_bound(0, RATIO, 0) / (1 << clockloss.RATIO_BITS) > 2.4
+    assert not clockloss.keep_lock(0, RATIO, 0)
     assert not clockloss.keep_lock(12_500_000, RATIO, 1000)
     assert clockloss.gap_bound(1_250_000, RATIO, 100) > clockloss.gap_bound(1_250_000, RATIO, 0)
 
@@ -142,7 +144,7 @@ def locked_loop():
     return loop
 
 
-@pytest.mark.parametrize('gap, tolerance, keep', [(12_500, 0, True), (12_500_000, 1000, False)])
+@pytest.mark.parametrize('gap, tolerance, keep', [(12_500, 0, False), (12_500_000, 1000, False)])
 def test_resume_advances_everything_and_sets_lock(gap, tolerance, keep):
     rng = np.random.default_rng(gap)
     states = {4: random_state(rng, 10230), 9: random_state(rng, 4092)}
