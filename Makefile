@@ -9,11 +9,11 @@ RTL     := $(wildcard rtl/*.sv rtl/ecp5/*.v)
 LPF     := constraints/pins.lpf constraints/timing.lpf
 STAGE   := $(PYTHON) scripts/stage.py
 
-.PHONY: test lint model-test checks tb four-state synth crossings pack faults netlist netlist-smoke pnr ooc coverage \
-        release clean
+.PHONY: test lint model-test checks clockloss-unit tb four-state synth crossings pack faults netlist netlist-smoke pnr \
+        ooc coverage release clean
 
 # CI
-test: checks lint model-test synth crossings pack tb four-state faults
+test: checks lint model-test clockloss-unit synth crossings pack tb four-state faults
 
 checks:
 	$(PYTHON) scripts/check_pins.py --top rtl/chorus_top.sv
@@ -25,6 +25,9 @@ lint:
 
 model-test:
 	$(PYTHON) -m pytest -q tests/model
+
+clockloss-unit:
+	BUILD=$(abspath $(BUILD))/unit/clockloss bash tests/unit/clockloss/run.sh
 
 tb:
 	TB_WORK=$(abspath $(BUILD))/tb TB_JOBS_CASES=6 bash tests/tb/run_all.sh

@@ -7,10 +7,17 @@ module capture (
     input  logic [39:0] lane_delay,     // per lane: [6:0] tap, [7] reserved, [9:8] slip
     /* verilator lint_on UNUSEDSIGNAL */
     input  logic [23:0] tic_period,
+    input  logic        smp_hold,       // clock-loss hold flag, set asynchronously
+    input  logic        catch_up,       // step the held count towards the target
+    input  logic [47:0] catch_target,
     output logic [3:0]  smp_i,
     output logic [3:0]  smp_q,
     output logic        smp_tic,
-    output logic [47:0] smp_count
+    output logic        smp_valid,
+    output logic [47:0] smp_count,
+    output logic [47:0] next_count,
+    output logic        frozen,
+    output logic        step_exact
 );
 
   // I/O CELLS
@@ -83,34 +90,103 @@ module capture (
   // The period is taken at the first sample and then after every TIC, so a
   // new period takes effect after the next TIC.
   logic [23:0] tic_phase, period, period_clamped;
-  logic [47:0] next_count;
   logic        started;
 
   assign period_clamped = (tic_period < 24'd1000) ? 24'd1000 : tic_period;
+
+  // HOLD STEPPER
+  // While held, the next count and TIC phase move towards the target, one
+  // step in three cycles: read the distance, clip it at the next TIC
+  // boundary, add it. A boundary passed this way fires no TIC.
+  logic [1:0]  step_phase;
+  logic [47:0] distance;
+  logic [23:0] remaining, step;
+  logic        step_wrap, step_hit;
 
   always_ff @(posedge clk_smp or posedge rst_smp) begin
     if (rst_smp) begin
       smp_i      <= '0;
       smp_q      <= '0;
       smp_tic    <= 1'b0;
+      smp_valid  <= 1'b1;
       smp_count  <= '0;
       next_count <= '0;
       tic_phase  <= '0;
       period     <= 24'd120000;
       started    <= 1'b0;
+      frozen     <= 1'b0;
+      step_phase <= '0;
+      step_exact <= 1'b0;
+      distance   <= '0;
+      remaining  <= '0;
+      step       <= '0;
+      step_wrap  <= 1'b0;
+      step_hit   <= 1'b0;
     end else begin
-      smp_i      <= rise_slipped;
-      smp_q      <= fall_slipped;
-      smp_tic    <= (tic_phase == '0);
-      smp_count  <= next_count;
-      next_count <= next_count + 48'd1;
-      started    <= 1'b1;
-      if (!started) period <= period_clamped;
-      if (started && tic_phase == period - 24'd1) begin
-        tic_phase <= '0;
-        period    <= period_clamped;
+      smp_i  <= rise_slipped;
+      smp_q  <= fall_slipped;
+      frozen <= smp_hold;
+
+      // The hold reaches the counter through frozen, one register, so no
+      // counter bit ever sees the flag change inside a cycle.
+      if (!frozen) begin
+        smp_valid  <= 1'b1;
+        smp_tic    <= (tic_phase == '0);
+        smp_count  <= next_count;
+        next_count <= next_count + 48'd1;
+        started    <= 1'b1;
+        if (!started) period <= period_clamped;
+        if (started && tic_phase == period - 24'd1) begin
+          tic_phase <= '0;
+          period    <= period_clamped;
+        end else begin
+          tic_phase <= tic_phase + 24'd1;
+        end
+        step_phase <= '0;
+        step_exact <= 1'b0;
       end else begin
-        tic_phase <= tic_phase + 24'd1;
+        smp_valid <= 1'b0;
+        smp_tic   <= 1'b0;
+        if (!catch_up) begin
+          step_phase <= '0;
+          step_exact <= 1'b0;
+        end else begin
+          case (step_phase)
+            2'd0: begin
+              distance   <= catch_target - next_count;
+              remaining  <= period - tic_phase;
+              step_exact <= 1'b0;
+              step_phase <= 2'd1;
+            end
+            2'd1: begin
+              if (distance[47] || distance == '0) begin
+                step      <= '0;
+                step_wrap <= 1'b0;
+                step_hit  <= !distance[47];
+              end else if (distance[47:24] == '0 && distance[23:0] < remaining) begin
+                step      <= distance[23:0];
+                step_wrap <= 1'b0;
+                step_hit  <= 1'b1;
+              end else begin
+                step      <= remaining;
+                step_wrap <= 1'b1;
+                step_hit  <= 1'b0;
+              end
+              step_phase <= 2'd2;
+            end
+            default: begin
+              next_count <= next_count + 48'(step);
+              if (step_wrap) begin
+                tic_phase <= '0;
+                period    <= period_clamped;
+              end else begin
+                tic_phase <= tic_phase + step;
+              end
+              step_exact <= step_hit;
+              step_phase <= 2'd0;
+            end
+          endcase
+        end
       end
     end
   end

@@ -111,20 +111,52 @@ module chorus_top
       .reset_out (rst_smp_config)
   );
 
-  // The sample domain waits for its clock, so the host can set up the front end first.
-  clock_monitor monitor (
+  // SAMPLE COUNT IN CLK_SYS125
+  logic [47:0] smp_count;
+  logic [47:0] smp_count_sys125;
+  logic        smp_count_changed;
+
+  count_xing count_sync (
       .clk_smp    (clk_smp),
-      .rst_smp    (rst_smp_config),
+      .rst_smp    (rst_smp),
+      .smp_count  (smp_count),
       .clk_sys125 (clk_sys125),
       .rst_sys125 (rst_sys125),
-      .clock_good (smp_clock_good),
-      .clock_lost (smp_clock_lost)
+      .count      (smp_count_sys125),
+      .changed    (smp_count_changed)
+  );
+
+  // CLOCK MONITOR
+  // The sample domain waits for its clock, so the host can set up the front end first.
+  logic        smp_clock_seen;
+  logic        hold_request;
+  logic [31:0] elapsed_gray;
+  logic [47:0] held_base;
+  logic [15:0] loss_count;
+  logic [31:0] loss_gap;
+  logic [23:0] sample_ratio;
+
+  clock_monitor monitor (
+      .clk_smp          (clk_smp),
+      .rst_smp          (rst_smp_config),
+      .smp_domain_reset (rst_smp),
+      .clk_sys125       (clk_sys125),
+      .rst_sys125       (rst_sys125),
+      .count            (smp_count_sys125),
+      .count_changed    (smp_count_changed),
+      .clock_seen       (smp_clock_seen),
+      .clock_good       (smp_clock_good),
+      .clock_lost       (smp_clock_lost),
+      .hold_request     (hold_request),
+      .elapsed_gray     (elapsed_gray),
+      .held_base        (held_base),
+      .loss_count       (loss_count),
+      .loss_gap         (loss_gap),
+      .ratio            (sample_ratio)
   );
 
   // Once the clock has been seen in range the sample domain stays out of
   // reset, so a lone clk_sys125 reset of the monitor does not reach it.
-  logic smp_clock_seen;
-
   always_ff @(posedge clk_sys125 or posedge system_reset) begin
     if (system_reset)        smp_clock_seen <= 1'b0;
     else if (smp_clock_good) smp_clock_seen <= 1'b1;
@@ -169,8 +201,12 @@ module chorus_top
   logic [39:0] lane_delay_sys62, lane_delay_smp;
   logic [23:0] tic_period_sys62, tic_period_smp;
   logic [3:0]  smp_i, smp_q;
-  logic        smp_tic;
-  logic [47:0] smp_count;
+  logic        smp_tic, smp_valid;
+  logic [47:0] hold_target;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [47:0] smp_next_count;           // the report keeps 32 bits
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic        smp_held, smp_frozen, hold_catch_up, hold_step_exact;
 
   cfg_xing #(.WIDTH(64), .RESET_VALUE({24'd120000, 40'd0})) capture_cfg (
       .source_clk  (clk_sys62),
@@ -186,11 +222,68 @@ module chorus_top
       .rst_smp    (rst_smp),
       .lane_pad   (adc_lane),
       .lane_delay (lane_delay_smp),
-      .tic_period (tic_period_smp),
-      .smp_i      (smp_i),
-      .smp_q      (smp_q),
-      .smp_tic    (smp_tic),
-      .smp_count  (smp_count)
+      .tic_period   (tic_period_smp),
+      .smp_hold     (smp_held),
+      .catch_up     (hold_catch_up),
+      .catch_target (hold_target),
+      .smp_i        (smp_i),
+      .smp_q        (smp_q),
+      .smp_tic      (smp_tic),
+      .smp_valid    (smp_valid),
+      .smp_count    (smp_count),
+      .next_count   (smp_next_count),
+      .frozen       (smp_frozen),
+      .step_exact   (hold_step_exact)
+  );
+
+  // CLOCK-LOSS HOLD
+  logic [31:0] hold_frozen, hold_advance;
+  logic [23:0] hold_held;
+  logic [7:0]  hold_sequence;
+
+  sample_hold hold (
+      .clk_smp         (clk_smp),
+      .rst_smp         (rst_smp),
+      .rst_report      (rst_smp_config),
+      .hold_request    (hold_request),
+      .elapsed_gray    (elapsed_gray),
+      .held_base       (held_base),
+      .frozen          (smp_frozen),
+      .step_exact      (hold_step_exact),
+      .smp_count       (smp_count[31:0]),
+      .next_count      (smp_next_count[31:0]),
+      .held            (smp_held),
+      .catch_up        (hold_catch_up),
+      .target          (hold_target),
+      .report_frozen   (hold_frozen),
+      .report_advance  (hold_advance),
+      .report_held     (hold_held),
+      .report_sequence (hold_sequence)
+  );
+
+  // CLOCK-LOSS REPORTS TO THE REGISTERS
+  logic [15:0] loss_count_sys62;
+  logic [31:0] loss_gap_sys62;
+  logic [23:0] sample_ratio_sys62;
+  logic [31:0] loss_frozen_sys62, loss_advance_sys62;
+  logic [31:0] loss_held_sys62;
+
+  cfg_xing #(.WIDTH(72), .RESET_VALUE({16'd0, 32'd0, 24'd16106127})) monitor_report (
+      .source_clk  (clk_sys125),
+      .source_rst  (rst_sys125),
+      .source_data ({loss_count, loss_gap, sample_ratio}),
+      .dest_clk    (clk_sys62),
+      .dest_rst    (rst_sys62),
+      .dest_data   ({loss_count_sys62, loss_gap_sys62, sample_ratio_sys62})
+  );
+
+  cfg_xing #(.WIDTH(96)) loss_report (
+      .source_clk  (clk_smp),
+      .source_rst  (rst_smp_config),
+      .source_data ({hold_frozen, hold_advance, hold_sequence, hold_held}),
+      .dest_clk    (clk_sys62),
+      .dest_rst    (rst_sys62),
+      .dest_data   ({loss_frozen_sys62, loss_advance_sys62, loss_held_sys62})
   );
 
   // REGISTER BUS
@@ -240,7 +333,7 @@ module chorus_top
       .smp_q      (smp_q),
       .smp_tic    (smp_tic),
       .smp_count  (smp_count),
-      .smp_hold   (1'b0),
+      .smp_hold   (!smp_valid),
       .clk_sys62  (clk_sys62),
       .rst_sys62  (rst_sys62),
       .upd_msg    (upd_msg),
@@ -317,10 +410,16 @@ module chorus_top
       .irq_n            (irq_n),
       .pll_lock         (pll_lock),
       .smp_running      (~rst_smp),
-      .smp_hold         (1'b0),
+      .smp_hold         (smp_held),
       .smp_in_reset     (rst_smp),
       .overruns         (overruns),
-      .busy_backlog     (busy_backlog)
+      .busy_backlog     (busy_backlog),
+      .loss_count       (loss_count_sys62),
+      .loss_gap         (loss_gap_sys62),
+      .sample_ratio     (sample_ratio_sys62),
+      .loss_frozen      (loss_frozen_sys62),
+      .loss_advance     (loss_advance_sys62),
+      .loss_held        (loss_held_sys62)
   );
 
   for (genvar bit_index = 0; bit_index < 4; bit_index++) begin : g_qspi_io

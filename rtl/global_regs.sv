@@ -18,6 +18,12 @@ module global_regs (
     input  logic        smp_in_reset,      // any domain
     input  logic [15:0] overruns,          // clk_sys62
     input  logic        busy_backlog,      // clk_sys62
+    input  logic [15:0] loss_count,        // clk_sys62, clock-loss report
+    input  logic [31:0] loss_gap,
+    input  logic [23:0] sample_ratio,
+    input  logic [31:0] loss_frozen,
+    input  logic [31:0] loss_advance,
+    input  logic [31:0] loss_held,
 
     // QUEUE
     input  logic [10:0] queue_level,
@@ -47,6 +53,12 @@ module global_regs (
   localparam logic [11:0] ADDRESS_FE_GAIN       = 12'h00A;
   localparam logic [11:0] ADDRESS_LED           = 12'h00B;
   localparam logic [11:0] ADDRESS_LANE0_DELAY   = 12'h010;
+  localparam logic [11:0] ADDRESS_LOSS_COUNT    = 12'h018;
+  localparam logic [11:0] ADDRESS_LOSS_GAP      = 12'h019;
+  localparam logic [11:0] ADDRESS_LOSS_FROZEN   = 12'h01A;
+  localparam logic [11:0] ADDRESS_LOSS_ADVANCE  = 12'h01B;
+  localparam logic [11:0] ADDRESS_LOSS_HELD     = 12'h01C;
+  localparam logic [11:0] ADDRESS_SAMPLE_RATIO  = 12'h01D;
   localparam logic [11:0] ADDRESS_OVERRUNS      = 12'h020;
 
   localparam logic [31:0] ID_VALUE      = 32'h4348_5253;   // "CHRS"
@@ -151,6 +163,12 @@ module global_regs (
       ADDRESS_TIC_PERIOD:    read_value = {8'd0, tic_period};
       ADDRESS_FE_GAIN:       read_value = {30'd0, fe_gain};
       ADDRESS_LED:           read_value = {23'd0, led_manual, 6'd0, led_value};
+      ADDRESS_LOSS_COUNT:    read_value = {16'd0, loss_count};
+      ADDRESS_LOSS_GAP:      read_value = loss_gap;
+      ADDRESS_LOSS_FROZEN:   read_value = loss_frozen;
+      ADDRESS_LOSS_ADVANCE:  read_value = loss_advance;
+      ADDRESS_LOSS_HELD:     read_value = loss_held;
+      ADDRESS_SAMPLE_RATIO:  read_value = {8'd0, sample_ratio};
       ADDRESS_OVERRUNS:      read_value = {16'd0, overruns};
       default: begin
         for (int lane = 0; lane < 4; lane++)

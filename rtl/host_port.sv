@@ -40,7 +40,15 @@ module host_port (
     input  logic        smp_hold,
     input  logic        smp_in_reset,
     input  logic [15:0] overruns,          // clk_sys62
-    input  logic        busy_backlog       // clk_sys62
+    input  logic        busy_backlog,      // clk_sys62
+
+    // CLOCK-LOSS REPORT, CLK_SYS62
+    input  logic [15:0] loss_count,
+    input  logic [31:0] loss_gap,
+    input  logic [23:0] sample_ratio,
+    input  logic [31:0] loss_frozen,
+    input  logic [31:0] loss_advance,
+    input  logic [31:0] loss_held
 );
 
   localparam logic [3:0] TIMEOUT = 4'd15;  // slaves ack within 8 cycles
@@ -155,6 +163,12 @@ module host_port (
       .smp_in_reset     (smp_in_reset),
       .overruns         (overruns),
       .busy_backlog     (busy_backlog),
+      .loss_count       (loss_count),
+      .loss_gap         (loss_gap),
+      .sample_ratio     (sample_ratio),
+      .loss_frozen      (loss_frozen),
+      .loss_advance     (loss_advance),
+      .loss_held        (loss_held),
       .queue_level      (queue_level),
       .epoch_dropped    (epoch_dropped),
       .queue_overflow   (queue_overflow),

@@ -7,3 +7,5 @@ lint_off -rule PINCONNECTEMPTY -file "*rtl/ecp5/*"
 lint_off -rule SYNCASYNCNET -file "*rtl/chorus_top.sv" -match "*rst_smp*"
 // the DSP block's cascade, C and shift ports are not used
 lint_off -rule PINMISSING -file "*rtl/ecp5/multiplier.v"
+// the hold request sets the sample domain's hold asynchronously and also passes a plain synchronizer
+lint_off -rule SYNCASYNCNET -file "*rtl/chorus_top.sv" -match "*hold_request*"

@@ -14,6 +14,9 @@ HELD_DATA = {
     "capture_cfg.held*": "configuration word held until its toggle handshake completes",
     "channels.crossing.held*": "update message held until its toggle is acknowledged",
     "host.*": "quad-SPI request and answer registers held across toggle handshakes",
+    "monitor_report.held*": "clock-monitor report word held until its toggle handshake completes",
+    "loss_report.held*": "sample-domain loss report held until its toggle handshake completes",
+    "monitor.held_base*": "count at the loss, held from the loss and read after the request is synchronized",
 }
 SYNCHRONIZER = re.compile(r"sync|meta", re.IGNORECASE)
 
