@@ -631,49 +631,46 @@ number, and the monitor reports the gap in ticks from the last change of
 ratio. The model takes ``V``, ``ADVANCE`` and ``HELD`` from the report,
 because they are the only values that depend on clock phase.
 
-From the loss until the report the loop engine sends no updates. Each
-dump whose interval reaches back past the release count ``R`` plus the lead
-below is discarded, because it holds samples from before the outage or from
-before the advance. When the report arrives the engine sends one message
-per channel, all armed at ``A = R + 16384`` (0.14 ms after the release),
-which leaves time for 24 messages through the update crossing:
+From the loss until the report the loop engine sends no updates. When the
+report arrives it takes each channel in turn and sends at most one message,
+armed at ``A = R + 16384`` (0.14 ms after the release), which leaves time
+for 24 messages through the update crossing. The channel side of the
+advance (its word layout, the update slot it shares, and the rule that a
+count the sample counter skips never fires) is fixed in the channel's own
+section. A command armed at a count from ``V + 1`` to ``R - 1`` was skipped,
+so it would stay armed until bit 31 of the count wraps. The engine decides
+from its own copy of each channel's last command:
 
 ============================================ ======================================
 Channel at the report                        Message at count A
 ============================================ ======================================
-running                                      ADVANCE by ADVANCE samples at the
-                                             words in force
-running, with an armed stop beyond A         ADVANCE, then the stop again from the
-                                             engine's copy
-running, with an armed stop before A         ADVANCE (replaces the stop, which is
-                                             cancelled and counted as an overrun)
-waiting on a start armed at or beyond A      the start again from the engine's copy
-waiting on a start armed before A            a stop (cancels the start, counted as
-                                             an overrun)
-stopped, nothing armed                       none
+running since a start at or before V,        advance by ADVANCE samples
+nothing skipped
+running, its stop skipped                    stop (the stop takes effect at A and
+                                             counts as an overrun)
+waiting on a start that was skipped          stop (cancels the start, which counts
+                                             as an overrun)
+waiting on a start at or after R             none, the start fires as armed
+stopped                                      none
 ============================================ ======================================
 
-A channel takes ADVANCE like a start or stop, at its armed count, and it
-replaces an armed command in the same way. The message carries the code
-step ``dchip`` (0..L-1) with the fraction step ``dfrac`` and, for the
-subcarrier and the carrier each, the low 32 bits of the phase step and the
-whole cycles. With ``n = ADVANCE``::
+A channel steps at sample A-1 by the advance instead of its words, so to
+move it by ``n = ADVANCE`` samples the engine sends ``n + 1`` steps of the
+words in force::
 
-    dfrac  = (n * W_k) mod 2^32,      dchip = ((n * W_k) >> 32) mod L
-    dsub   = (n * W_s) mod 2^32,      dsub_cycles  = (n * W_s) >> 32
-    dcarr  = (n * W_c) mod 2^32,      dcarr_cycles = (n * W_c) >> 32
+    (dφ, carry) = ((n + 1) * W_k) mod 2^32, ((n + 1) * W_k) >> 32
+    dn          = carry mod L
+    dψ, dCs     = ((n + 1) * W_s) mod 2^32, ((n + 1) * W_s) >> 32
+    dθ, dCc     = ((n + 1) * W_c) mod 2^32, ((n + 1) * W_c) >> 32
 
-with the signed words. At sample A the channel adds them: ``φ += dfrac``
-with its carry into ``n`` and ``n = (n + dchip + carry) mod L``, and ``ψ``
-and ``θ`` with their carries and cycle steps into ``Cs`` and ``Cc``. An
-ADVANCE whose count has passed is dropped and counted as an overrun.
-
-After the advance the engine restarts integration at the next code epoch:
-the first dump that begins at or after A is the first one tracked. Carrier
-and subcarrier lock are cleared, with their indicators. Code lock is kept
-while its indicator holds. The carrier reference and each pilot's previous
-prompt restart, and a pilot's secondary index moves on by the code epochs
-that the advance passed over.
+with the signed words W_s and W_c. The channel's dumps from the loss to the
+first boundary after A are discarded in the engine: they hold samples from
+before the outage or from before the advance. The first dump that begins
+after A is the first one tracked again, which restarts integration at a code
+epoch. Carrier and subcarrier lock are cleared, with their indicators. Code
+lock is kept while its indicator holds. The carrier reference and each
+pilot's previous prompt restart, and a pilot's secondary index moves on by
+the code epochs that the outage and the advance passed over.
 
 Resets during a loss
 ~~~~~~~~~~~~~~~~~~~~

@@ -131,7 +131,7 @@ module clock_monitor #(
           if (loss) begin
             state        <= HOLD;
             hold_request <= 1'b1;
-            held_base    <= count + 48'd1;
+            held_base    <= quiet_count + 48'd1;
             loss_count   <= loss_count + 16'd1;
             good_after   <= '0;
           end
@@ -169,13 +169,22 @@ module clock_monitor #(
 
   // SHORTFALL AND GAP
   // Both restart at every change of the count while it runs. Through a hold
-  // the count stands still, so the gap counts on from the last change.
+  // the count stands still, so the gap counts on from the last change. A
+  // clock that returns on the tick of the loss must not restart them, and the
+  // count at the loss is the one from before that change.
+  logic        restart;
+  logic [47:0] quiet_count;
+
+  assign restart = state == RUN && count_changed && !loss;
+
   always_ff @(posedge clk_sys125 or posedge rst_sys125) begin
     if (rst_sys125) begin
-      shortfall <= '0;
-      gap       <= '0;
+      shortfall   <= '0;
+      gap         <= '0;
+      quiet_count <= '0;
     end else begin
-      if (state == RUN && count_changed) begin
+      quiet_count <= count;
+      if (restart) begin
         shortfall <= '0;
         gap       <= '0;
       end else begin
@@ -199,7 +208,7 @@ module clock_monitor #(
       elapsed_gray <= '0;
     end else begin
       acc_start    <= 56'(1 << 23) + 56'(LATENCY_SAMPLES << 24) + 56'(LATENCY_TICKS) * 56'(ratio);
-      if (state == RUN && count_changed) acc <= acc_start;
+      if (restart) acc <= acc_start;
       else                               acc <= acc + 56'(ratio);
       elapsed_gray <= elapsed ^ (elapsed >> 1);
     end

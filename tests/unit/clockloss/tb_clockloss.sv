@@ -206,8 +206,11 @@ module tb_clockloss;
   real worst_detect = 0.0;
   real worst_error  = 0.0;
 
+  int undetected = 0;
+  real longest_undetected = 0.0;
+
   task automatic stop_and_measure(input real length_ps, input real return_period_ps,
-                                  input real return_for_ps, input string name);
+                                  input real return_for_ps, input string name, input bit must_detect = 1);
     real         elapsed, advance_true, error, detect;
     logic [47:0] base_count;
     int          losses;
@@ -228,6 +231,12 @@ module tb_clockloss;
       #(200_000_000);
     join_any
     disable fork;
+    if (!releasing && !must_detect && loss_count == losses) begin
+      // a stop inside the crossing's jitter is not a loss; the count runs on
+      undetected++;
+      if (length_ps > longest_undetected) longest_undetected = length_ps;
+      return;
+    end
     if (!releasing) begin
       check(0, $sformatf("%s: no release within 200 us (held %0d, request %0d, monitor state %0d, catch-up %0d, target %0d, next count %0d, losses %0d)",
                          name, held, hold_request, monitor.state, catch_up, target, next_count, loss_count));
@@ -285,9 +294,17 @@ module tb_clockloss;
     stop_and_measure(100_000.0, NOMINAL_PS, 0.0, "100 ns stop");
     #(20_000_000);
 
+    // short stops at random phases: from 24 ns every stop must be caught
+    for (int trial = 0; trial < 40; trial++) begin
+      length = 2_000.0 + $itor($urandom() % 30_000);
+      stop_and_measure(length, NOMINAL_PS, 0.0, $sformatf("short stop %0d", trial), length >= 24_000.0);
+      #(1_000_000 + $urandom() % 1_000_000);
+    end
+    $display("%0d short stops not declared, the longest %.1f ns", undetected, longest_undetected / 1000.0);
+
     // random lengths, so the stop and the return fall at every phase of both clocks
     for (int trial = 0; trial < 60; trial++) begin
-      length = 10_000.0 + $itor($urandom() % 3_000_000);
+      length = 30_000.0 + $itor($urandom() % 3_000_000);
       stop_and_measure(length, NOMINAL_PS, 0.0, $sformatf("random stop %0d", trial));
       #(2_000_000 + $urandom() % 5_000_000);
     end
