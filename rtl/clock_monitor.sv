@@ -62,6 +62,7 @@ module clock_monitor #(
   logic [2:0] good_run;
   logic [1:0] empty_run;
   logic       window_end, window_in_range;
+  logic       lost_event;                   // the second empty window in a row ends
 
   assign window_end      = tick == 7'd124;
   assign window_in_range = edges >= 5'd13 && edges <= 5'd17;
@@ -74,7 +75,9 @@ module clock_monitor #(
       empty_run  <= '0;
       clock_good <= 1'b0;
       clock_lost <= 1'b0;
+      lost_event <= 1'b0;
     end else begin
+      lost_event <= window_end && edges == '0 && empty_run == 2'd1;
       if (window_end) begin
         tick  <= '0;
         edges <= {4'd0, toggle_sync[2] & ~toggle_sync[1]};
@@ -112,7 +115,9 @@ module clock_monitor #(
   logic [31:0] gap;
 
   assign armed = state == RUN && armed_ticks == ARM_TICKS;
-  assign loss  = armed && (shortfall > {3'd2, 24'd0} || clock_lost);
+  // The empty-window trigger is taken as an event, because the level stays
+  // set into the first window after a clock that returns.
+  assign loss  = armed && (shortfall > {3'd2, 24'd0} || lost_event);
 
   always_ff @(posedge clk_sys125 or posedge rst_sys125) begin
     if (rst_sys125) begin
@@ -157,7 +162,7 @@ module clock_monitor #(
             state       <= RUN;
             armed_ticks <= '0;
             loss_gap    <= gap + 32'd1;
-          end else if (clock_lost) begin
+          end else if (lost_event) begin
             state        <= HOLD;
             hold_request <= 1'b1;
             good_after   <= '0;

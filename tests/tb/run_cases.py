@@ -377,8 +377,9 @@ def main(argv=None):
             results[name] = (ok, summary)
             report(name, ok, text)
 
-    # latency seen by every case must be the calibrated one
-    latencies = {name: summary.get('latency_cycles') for name, (ok, summary) in results.items() if summary}
+    # latency seen by every case must be the calibrated one; a known miss's figures are not trusted
+    latencies = {name: summary.get('latency_cycles') for name, (ok, summary) in results.items()
+                 if summary and name not in known}
     if len(set(latencies.values())) > 1:
         report('latency_across_cases', False, f'cases see different latencies: {latencies}')
 

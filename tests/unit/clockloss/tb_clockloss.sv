@@ -40,11 +40,12 @@ module tb_clockloss;
 
   // RESETS
   logic system_reset = 1'b1;
+  logic lone_smp = 1'b0, lone_sys125 = 1'b0;     // resets of one domain alone
   logic rst_sys125, rst_smp, rst_smp_config, clock_seen;
 
-  reset_sync sys125_sync (.clk(clk_sys125), .reset_in(system_reset), .reset_out(rst_sys125));
+  reset_sync sys125_sync (.clk(clk_sys125), .reset_in(system_reset | lone_sys125), .reset_out(rst_sys125));
   reset_sync smp_config_sync (.clk(clk_smp), .reset_in(system_reset), .reset_out(rst_smp_config));
-  reset_sync smp_sync (.clk(clk_smp), .reset_in(system_reset | ~clock_seen), .reset_out(rst_smp));
+  reset_sync smp_sync (.clk(clk_smp), .reset_in(system_reset | ~clock_seen | lone_smp), .reset_out(rst_smp));
 
   // DESIGN
   logic [23:0] tic_period;
@@ -194,6 +195,10 @@ module tb_clockloss;
         invalid_run++;
       end
     end
+    if (rst_smp) begin
+      seen_valid  = 0;
+      invalid_run = 0;
+    end
     last_count = smp_count;
     last_edge  = edge_time;
   end
@@ -307,6 +312,67 @@ module tb_clockloss;
       length = 30_000.0 + $itor($urandom() % 3_000_000);
       stop_and_measure(length, NOMINAL_PS, 0.0, $sformatf("random stop %0d", trial));
       #(2_000_000 + $urandom() % 5_000_000);
+    end
+
+    // LONE RESETS
+    // A sample-domain reset during a hold ends it: the count restarts from
+    // zero and no report is made.
+    begin
+      int losses, sequence_before;
+      losses          = loss_count;
+      sequence_before = report_sequence;
+      stop_begun      = 0;
+      stop_ps         = 3_000_000.0;
+      wait (stop_begun);
+      #(1_000_000);
+      check(held && hold_request, "hold set before the lone sample-domain reset");
+      lone_smp = 1'b1;
+      #(300_000);
+      lone_smp = 1'b0;
+      #(30_000_000);
+      check(!held && !hold_request && monitor.state == 0, "lone sample-domain reset ends the hold");
+      check(report_sequence == sequence_before, "no report after a hold ended by a reset");
+      check(loss_count == losses + 1, "one loss for the stop, none for the reset");
+      check(smp_count < 48'd10000, $sformatf("count %0d restarted from zero", smp_count));
+
+      // a lone sample-domain reset while the clock runs is no loss
+      lone_smp = 1'b1;
+      #(300_000);
+      lone_smp = 1'b0;
+      #(30_000_000);
+      check(loss_count == losses + 1, "no loss from a lone sample-domain reset on a running clock");
+
+      // a lone clk_sys125 reset while the clock runs is no loss
+      lone_sys125 = 1'b1;
+      #(300_000);
+      lone_sys125 = 1'b0;
+      #(30_000_000);
+      check(loss_count == 0 && !held, "no loss from a lone clk_sys125 reset on a running clock");
+    end
+
+    // A clk_sys125 reset during a hold keeps the sample domain held until the
+    // monitor, running again, declares a new loss and releases it.
+    begin
+      int sequence_before;
+      sequence_before = report_sequence;
+      releasing       = 0;
+      stop_begun      = 0;
+      stop_ps         = 3_000_000.0;
+      wait (stop_begun);
+      #(1_000_000);
+      lone_sys125 = 1'b1;
+      #(300_000);
+      lone_sys125 = 1'b0;
+      #(1_000_000);
+      check(held, "held on after a lone clk_sys125 reset during the hold");
+      fork
+        wait (releasing);
+        #(100_000_000);
+      join_any
+      disable fork;
+      check(releasing && report_sequence == 8'(sequence_before + 1) && loss_count == 1,
+            $sformatf("released after a new loss (released %0d, losses %0d)", releasing, loss_count));
+      #(10_000_000);
     end
 
     check(count_errors == 0, $sformatf("count steps by one between valid samples (%0d errors)", count_errors));
