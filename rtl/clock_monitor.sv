@@ -113,6 +113,8 @@ module clock_monitor #(
   logic [2:0]  good_after;
   logic [26:0] shortfall;
   logic [31:0] gap;
+  logic        restart;
+  logic [47:0] quiet_count;               // the count one tick ago
 
   assign armed = state == RUN && armed_ticks == ARM_TICKS;
   // The empty-window trigger is taken as an event, because the level stays
@@ -177,9 +179,6 @@ module clock_monitor #(
   // the count stands still, so the gap counts on from the last change. A
   // clock that returns on the tick of the loss must not restart them, and the
   // count at the loss is the one from before that change.
-  logic        restart;
-  logic [47:0] quiet_count;
-
   assign restart = state == RUN && count_changed && !loss;
 
   always_ff @(posedge clk_sys125 or posedge rst_sys125) begin
