@@ -69,7 +69,11 @@ First review
        after restart, tagged 3 ms early.
      - Hold set asynchronously by the loss declaration, counter and NCOs
        frozen until an armed release.
-     - Not yet built: clock-loss hold and resume are open.
+     - Unit bench tests/unit/clockloss (make clockloss-unit): count and TIC
+       checked at every clk_smp edge through 79 stops per run, TICs on the
+       multiples of the period after each release (runs/clock-loss.md). The
+       top-level case is not run: tests/cases/tb/adc_stop.json is a listed
+       miss until the harness and the model take the hold report.
    * - DR-07
      - medium
      - A lone clk_smp reset left an asynchronous FIFO's read pointer at 4,000
@@ -113,7 +117,10 @@ First review
      - Gap timed from the synchronized counter's changes; subcarrier lock
        cleared when the bound is too wide.
      - Rule in the clock-loss model, tested in
-       tests/model/test_model_clockloss.py; RTL not yet built.
+       tests/model/test_model_clockloss.py. The unit bench measures the
+       advance error at random phases, worst 1.22 samples against the
+       bound of 2.4 (runs/clock-loss.md). The bound exceeds a quarter
+       period, so subcarrier lock is cleared at every resume.
    * - DR-13
      - medium
      - With 8-bit carrier tables a 1 ms dump already needs 31 bits; small
@@ -154,7 +161,8 @@ Second review
      - The whole outage is timed in clk_sys125 ticks, from the last good
        sample to the release sample, and converted with the ratio measured
        before the stop (design specification, Clock loss).
-     - Not yet built: rule in the specification and the clock-loss model.
+     - Unit bench: 20 us stop with the clock back at 114 MHz, advance
+       error -0.14 samples (runs/clock-loss.md).
    * - DR-16
      - high
      - A hold freezes the counter that arms actions, so an action due inside
@@ -163,21 +171,27 @@ Second review
      - The release is armed on a count that runs during the hold; actions
        passed over are cancelled and reported; the next TIC is set from the
        new count.
-     - Not yet built: rule in the specification.
+     - Unit bench: release on held cycles and the first TIC after it, at
+       TIC periods of 1,000, 7,919 and 120,000 samples (runs/clock-loss.md).
+       Cancelling armed actions is the loop engine's part and is not built.
    * - DR-17
      - medium
      - A 17 ns gap error is past the 16.3 ns boundary between the subcarrier
        loop's stable points, which lie half a period apart.
      - Subcarrier lock is kept only when the gap bound is below a quarter
        period, 16.3 ns.
-     - Not yet built: rule in the specification and the clock-loss model.
+     - Bound in tests/model/test_model_clockloss.py; the implementation's
+       bound (2.4 samples) is above a quarter period, so the lock is always
+       cleared. The loop engine's part is not built.
    * - DR-18
      - high
      - Stops shorter than two monitor windows are never detected, leaving
        receiver time 1.5 us behind with no flag.
      - The synchronized sample counter's advance is compared with elapsed
        ticks all the time; a shortfall beyond crossing jitter is a loss.
-     - Not yet built: rule in the specification.
+     - Unit bench: 40 short stops of 2 to 32 ns per run; every stop from
+       24 ns is declared, within 64 ns of the last edge. Stops up to 22.1 ns
+       can pass undetected (runs/clock-loss.md).
    * - DR-19
      - medium
      - Paths between clk_sys125 and clk_sys62 were timed as synchronous,

@@ -202,16 +202,28 @@ module clock_monitor #(
   // acc = 2^23 + LATENCY_SAMPLES * 2^24 + (LATENCY_TICKS + ticks since the
   // last change) * ratio. Its integer part rises by at most one per tick,
   // because the ratio is below one, so it crosses as a Gray code.
-  logic [55:0] acc, acc_start;
+  // The latency product is built from shifts and registered twice, because
+  // the ratio changes only once per window.
+  function automatic logic [55:0] times_latency(input logic [23:0] value);
+    logic [55:0] sum;
+    sum = '0;
+    for (int k = 0; k < 8; k++)
+      if (LATENCY_TICKS[k]) sum = sum + (56'(value) << k);
+    return sum;
+  endfunction
+
+  logic [55:0] acc, acc_start, latency_product;
   logic [31:0] elapsed;
 
   always_ff @(posedge clk_sys125 or posedge rst_sys125) begin
     if (rst_sys125) begin
-      acc_start    <= '0;
-      acc          <= '0;
-      elapsed_gray <= '0;
+      latency_product <= '0;
+      acc_start       <= '0;
+      acc             <= '0;
+      elapsed_gray    <= '0;
     end else begin
-      acc_start    <= 56'(1 << 23) + 56'(LATENCY_SAMPLES << 24) + 56'(LATENCY_TICKS) * 56'(ratio);
+      latency_product <= times_latency(ratio);
+      acc_start       <= 56'(1 << 23) + 56'(LATENCY_SAMPLES << 24) + latency_product;
       if (restart) acc <= acc_start;
       else                               acc <= acc + 56'(ratio);
       elapsed_gray <= elapsed ^ (elapsed >> 1);

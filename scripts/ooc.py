@@ -11,9 +11,10 @@ DEVICE = ["--85k", "--package", "CABGA381", "--speed", "8"]
 # unit, frequency in MHz: sample-domain units at 160, clk_sys62 units at 83.
 # The capture is timed only in the full image, because its DELAYF and IDDRX1F
 # cells need their pins, which an out-of-context run does not have.
-UNITS = [("channel", 160), ("channel_array", 160), ("loop_engine", 83), ("host_port", 83)]
+UNITS = [("channel", 160), ("channel_array", 160), ("loop_engine", 83), ("host_port", 83), ("sample_hold", 160),
+         ("clock_monitor", 167)]
 CLOCKS = {"channel": ["clk_smp"], "channel_array": ["clk_smp", "clk_sys62"], "loop_engine": ["clk_sys62"],
-          "host_port": ["clk_sys62", "qspi_sclk"]}
+          "host_port": ["clk_sys62", "qspi_sclk"], "sample_hold": ["clk_smp"], "clock_monitor": ["clk_sys125", "clk_smp"]}
 
 
 def sources():

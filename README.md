@@ -36,7 +36,7 @@ aiding, and keeps the lock indicators of the reference thesis's Figure 8-16.
 | tests/model/ | model unit tests, written from the specification |
 | tests/tb/ | top-level Verilator testbench against the model, also run on the synthesized netlist |
 | tests/four_state/ | four-state run of the RTL in Icarus Verilog after reset |
-| tests/unit/ | unit benches of the channel, loop engine and host port |
+| tests/unit/ | unit benches of the channel, loop engine, host port and clock-loss hold |
 | tests/checks/ | tests of the project's own checks |
 | tests/cases/ | case definitions written by the project |
 | tests/faults/ | table of planted faults |
@@ -49,9 +49,10 @@ The test command, which CI runs through `.ci/run`:
     make test
 
 It checks the frozen pinout and the clock constraints, lints all RTL with
-Verilator, runs the model unit tests, synthesizes the whole design with
-`synth_ecp5 -nowidelut`, packs it with `nextpnr-ecp5 --pack-only` for the
-LFE5U-85F CABGA381 speed 8, runs the top-level testbench, runs the RTL in
+Verilator, runs the model unit tests and the clock-loss unit bench,
+synthesizes the whole design with `synth_ecp5 -nowidelut`, packs it with
+`nextpnr-ecp5 --pack-only` for the LFE5U-85F CABGA381 speed 8, runs the
+top-level testbench, runs the RTL in
 Icarus from power-up and checks that no control output is unknown after its
 reset, and runs the planted faults. `.ci/run` installs the Debian and
 Python packages it uses; yosys (with read_slang), nextpnr-ecp5, ecppack,
@@ -108,6 +109,12 @@ runs/full-image-pnr.md; other rows name their run record and commit.
   clk_sys62 (scripts/check_crossings.py, in CI).
 - Three planted faults, one in the pin constraints, are each caught by a
   check (tests/faults/faults.csv).
+- A stop of the ADC clock is declared within 64 ns of its last edge (the
+  requirement allows 10 us), the sample domain is held with its counter,
+  TIC and channels frozen, and on release the counter lands within 1.22
+  samples of the reference time at random phases, stops of 1.5 us, 20 us
+  returning at 114 MHz and 5 ms included. STATUS bit 2 and status byte
+  bit 4 report the hold. Unit bench, in `make test` (runs/clock-loss.md).
 - Loop figures from the model at 45 dB-Hz: 52 of 56 starts reach true carrier
   lock, 72 ms in the median; code jitter 0.15 m, subcarrier 0.09 ns, carrier
   1.7 degrees (runs/model-loop-figures.md, commit a909555).
@@ -137,10 +144,16 @@ specification or the model:
 4. Time base, 1PPS with the 25-tick vernier, event capture (DR-02); the 1PPS
    output is held low and the event inputs are unused, so the tick-to-1PPS
    and event-to-tag latencies are not measured.
-5. Clock-loss hold and resume (DR-06, DR-12, DR-15 to DR-18). The clock
-   monitor only releases the sample-domain reset once the ADC clock is in
-   range; a stop is not detected, and the testbench's clock stops stay below
-   the detection limit.
+5. Clock-loss resume in the loop engine (DR-06, DR-12, DR-15 to DR-18,
+   DR-26). Detection, hold, outage timing, release on held cycles and the
+   report registers are built and pass their unit bench
+   (runs/clock-loss.md). The loop engine does not yet read the report, so it
+   sends no advance, cancels no skipped command and keeps tracking across a
+   stop: every running channel resumes at the phase it had before the stop.
+   The model's resume is the ideal advance at the release, and neither the
+   top-level harness nor the model takes the hold report, so the top-level
+   case tests/cases/tb/adc_stop.json, whose stops are now declared, is a
+   listed miss (tests/tb/known_misses.txt).
 6. Front-end SPI master; its outputs are idle.
 
 Missed targets and weaknesses:
@@ -209,3 +222,24 @@ Missed targets and weaknesses:
     host port) are not in CI or in a make target; the channel benches pass on
     commit 4356fa1 (8 of 8), the others were last run before this landing's
     changes.
+22. A stop shorter than about 22 ns can pass undetected (the shortfall
+    threshold is 2 samples), leaving receiver time up to 3 samples behind
+    with no flag. A stop that ends inside the detection time sets the hold
+    while clk_smp runs; the counter takes it through its own register, but
+    the single register that marks samples invalid may go metastable for
+    that one edge.
+23. The advance is accurate to 2.4 samples at worst (1.22 measured), above a
+    quarter subcarrier period, so subcarrier lock is cleared at every
+    resume. Keeping it needs the time base's 25-tick vernier at both ends of
+    the outage.
+24. A lone clk_sys125 reset during a hold loses the part of the outage before
+    the reset: the monitor declares a new loss and releases the sample
+    domain with receiver time behind by that part. Outages beyond 2^32
+    samples (35.7 s) are not timed.
+25. The clock monitor and the hold take 357 LUT4, 210 CCU2C and 758
+    flip-flops out of context, before the two report crossings and the
+    capture's stepper, against the plan's 500 LUTs for the monitor and reset
+    sequencing (runs/clock-loss.md).
+26. The sample counter jumps at a release, so count_sync's output, which the
+    time base also uses, may be wrong for one tick there, as its Gray code
+    changes several bits at once.
