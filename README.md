@@ -105,8 +105,9 @@ runs/full-image-pnr.md; other rows name their run record and commit.
 - The loop engine handles a dump in at most 823 clk_sys62 cycles against the
   1,302 allowed (tests/unit/loop).
 - Every crossing in the synthesized netlist ends in a synchronizer or a
-  register held by a handshake; there is no path between clk_sys125 and
-  clk_sys62 (scripts/check_crossings.py, in CI).
+  register held by a handshake (scripts/check_crossings.py, in CI). The
+  clock-loss report is the only transfer from clk_sys125 to clk_sys62, and
+  it passes a toggle handshake.
 - Three planted faults, one in the pin constraints, are each caught by a
   check (tests/faults/faults.csv).
 - A stop of the ADC clock is declared within 64 ns of its last edge (the
@@ -236,10 +237,11 @@ Missed targets and weaknesses:
     the reset: the monitor declares a new loss and releases the sample
     domain with receiver time behind by that part. Outages beyond 2^32
     samples (35.7 s) are not timed.
-25. The clock monitor and the hold take 357 LUT4, 210 CCU2C and 758
+25. The clock monitor and the hold take 357 LUT4, 214 CCU2C and 783
     flip-flops out of context, before the two report crossings and the
     capture's stepper, against the plan's 500 LUTs for the monitor and reset
-    sequencing (runs/clock-loss.md).
+    sequencing (runs/clock-loss.md). The stepper has not been placed and
+    routed; it is timed only in the full image.
 26. The sample counter jumps at a release, so count_sync's output, which the
     time base also uses, may be wrong for one tick there, as its Gray code
     changes several bits at once.

@@ -71,10 +71,20 @@ tests/cases/tb/adc_stop.json, whose stops are now declared, is a listed
 miss. Place and route and the routed delays of the new crossings were not
 run.
 
-## Size
+## Size and timing out of context
 
-Out of context (`synth_ecp5 -nowidelut`, same commit): clock_monitor 245
-LUT4, 132 CCU2C and 415 flip-flops; sample_hold 112 LUT4, 78 CCU2C and 343
-flip-flops. With the two report crossings and the stepper in the capture
-this is above the plan's estimate of 500 LUTs for the monitor and reset
-sequencing.
+`python3 scripts/ooc.py --units sample_hold clock_monitor` (synth_ecp5
+-nowidelut, nextpnr-ecp5 --out-of-context, seed 1), commit 3d9e596:
+
+| Unit | LUT4 | CCU2C | Flip-flops | Clock | Fmax (MHz) | Aim (MHz) |
+|---|---|---|---|---|---|---|
+| clock_monitor | 245 | 136 | 440 | clk_sys125 | 178.76 | 167 |
+| sample_hold | 112 | 78 | 343 | clk_smp | 256.41 | 160 |
+
+The first monitor reached 115.17 MHz: yosys put the constant product of the
+latency and the ratio into two MULT18X18D cells with no register between them
+and the accumulator's adder. The product is now built from shifts and
+registered twice (3d9e596). The stepper in the capture's counter block is
+timed only in the full image, which was not placed and routed. With the two
+report crossings and the stepper the monitor and hold are above the plan's
+estimate of 500 LUTs for the monitor and reset sequencing.
