@@ -190,7 +190,7 @@ Second review
      - The synchronized sample counter's advance is compared with elapsed
        ticks all the time; a shortfall beyond crossing jitter is a loss.
      - Unit bench: 40 short stops of 2 to 32 ns per run; every stop from
-       24 ns is declared, within 64 ns of the last edge. Stops up to 22.1 ns
+       24 ns is declared, within 64 ns of the last edge. Stops up to 22.2 ns
        can pass undetected (runs/clock-loss.md).
    * - DR-19
      - medium

@@ -506,12 +506,12 @@ toggle edge are a loss as well.
 A running clock always changes ``C`` within two ticks. Two ticks leave an
 open interval of 16 ns after the sampling edge, which holds at least one
 clk_smp edge above 62.5 MHz, and a metastable Gray bit only delays its
-change to the next tick. The shortfall then stays at ``2 * ratio``, at most
-1.92 samples, so the check never fires on a running clock at 101.6 MHz or
-more. At 120 MHz it fires after the third tick without a change. A stop
-from 24 ns on always leaves three ticks without a change, so it is declared.
-A shorter stop may pass, and receiver time then falls behind by less than 3
-samples.
+change to the next tick. The shortfall then stays at ``2 * ratio`` or less,
+below 2 samples because the ratio is below one, so the check never fires on
+a running clock above 62.5 MHz. At 120 MHz it fires after the third tick
+without a change. A stop from 24 ns on always leaves three ticks without a
+change, so it is declared. A shorter stop may pass, and receiver time then
+falls behind by less than 3 samples.
 
 The worst-case detection time, from the last clk_smp edge to the hold flag
 in the sample domain, is:

@@ -72,11 +72,15 @@ content of its inputs changes.
 
 ## Status
 
-Test figures come from `make test` on commit 3da3eb1 (18 testbench cases,
-four-state run and planted faults passed) and from a clean run of `.ci/run`
-on that commit with an empty HOME (17 minutes on the 15-core machine). The
-RTL has not changed since commit aa297cf, whose place and route is run 5 in
-runs/full-image-pnr.md; other rows name their run record and commit.
+Test figures come from `make test` on commit 1a53018: 17 of 18 testbench
+cases passed and adc_stop is a listed miss, and the clock-loss unit bench,
+the four-state run and the planted faults passed. The synthesized image of
+that commit takes 37,249 LUT4, 10,562 CCU2C, 65,215 flip-flops, 106 DP16KD
+and 49 MULT18X18D. The last clean run of `.ci/run` with an empty HOME was on
+commit 3da3eb1 (17 minutes on the 15-core machine). The last place and route
+is of commit aa297cf (run 5 in runs/full-image-pnr.md); the clock monitor,
+the hold and the capture's stepper have not been placed and routed in the
+full image. Other rows name their run record and commit.
 
 ### Met
 
@@ -86,11 +90,12 @@ runs/full-image-pnr.md; other rows name their run record and commit.
   by an engineer who did not write the model.
 - The top-level testbench compares every dump and TIC record, register
   read-backs and the queue's dropped-epoch count of the RTL with the model
-  bit for bit in 18 CI cases: Doppler ramps, noise, host-port stalls, a
-  16,384-chip code, power-up with no ADC clock, each lone domain reset in
-  mid-traffic with an access right after it, the lock sequence to carrier
-  lock, queue overflow with irq_n and lane slips. Three of them flip a
-  record, a register read or a dropped count, and must fail, and do.
+  bit for bit in 17 of the 18 CI cases: Doppler ramps, noise, host-port
+  stalls, a 16,384-chip code, power-up with no ADC clock, each lone domain
+  reset in mid-traffic with an access right after it, the lock sequence to
+  carrier lock, queue overflow with irq_n and lane slips. Three of them flip
+  a record, a register read or a dropped count, and must fail, and do. The
+  eighteenth, adc_stop, is a listed miss (known issue 5).
 - Line coverage of the testbench is 98.6% of the design's lines against the
   90% release target (runs/coverage.md, commit e9ccf8b).
 - The same cases pass on the synthesized netlist: every record of
@@ -98,7 +103,8 @@ runs/full-image-pnr.md; other rows name their run record and commit.
   clock phases (runs/netlist-smoke.md, netlist of 0d573cf).
 - In the four-state Icarus run no control output is unknown after its
   domain's reset (runs/four-state.md, commit 0d573cf); it runs in CI.
-- The full image routes (runs/full-image-pnr.md, run 5, committed seed 8):
+- The full image of commit aa297cf, before the clock-loss hold, routes
+  (runs/full-image-pnr.md, run 5, committed seed 8):
   clk_sys125 202 MHz, clk_sys62 75 MHz and qspi_sclk 119 MHz meet their
   constraints, nextpnr reports no hold violation, every routed crossing is
   below the period of the faster clock it touches, and the bitstream packs.
@@ -223,7 +229,7 @@ Missed targets and weaknesses:
     host port) are not in CI or in a make target; the channel benches pass on
     commit 4356fa1 (8 of 8), the others were last run before this landing's
     changes.
-22. A stop shorter than about 22 ns can pass undetected (the shortfall
+22. A stop shorter than 24 ns can pass undetected (the shortfall
     threshold is 2 samples), leaving receiver time up to 3 samples behind
     with no flag. A stop that ends inside the detection time sets the hold
     while clk_smp runs; the counter takes it through its own register, but

@@ -21,7 +21,8 @@ TIC periods (1,000, 120,000 and 7,919 samples).
 
 ## Result
 
-Commit 6e1b7d4 (`bash tests/unit/clockloss/run.sh`, 75 s):
+Commit 1a53018, inside `make test` (`bash tests/unit/clockloss/run.sh`, about
+75 s):
 
 | Seed | TIC period | Checks | Worst detection (ns) | Worst advance error (samples) | Mean error |
 |---|---|---|---|---|---|
@@ -35,15 +36,16 @@ Some lines of the first run:
     1.5 us stop: stop 1500.0 ns, detected 56.2 ns after the last edge, advance 760, true 759.00, error 1.00 samples, held 577
     20 us stop, back at 114 MHz: stop 20000.0 ns, detected 58.8 ns after the last edge, advance 3000, true 3000.14, error -0.14 samples, held 568
     5 ms stop: stop 5000000.0 ns, detected 56.1 ns after the last edge, advance 601842, true 601842.00, error -0.00 samples, held 1816
-    26 short stops not declared, the longest 22.1 ns
+    25 short stops not declared, the longest 20.4 ns
 
 The detection time matches the specification's worst case of 8 ticks (64
 ns) from the last clk_smp edge. The simulation has no routing delay, so the
 routed design adds the delay of the Gray bits into their first stage and of
 the request into the sample domain, a few nanoseconds. The advance error
-stays inside the specification's bound of 2.4 samples. Stops shorter than
-about 22 ns can pass undetected, which leaves receiver time behind by up to
-3 samples with no flag.
+stays inside the specification's bound of 2.4 samples. In the four runs, 21
+to 25 of the 40 short stops were not declared, the longest of them 22.2 ns,
+and every stop from 24 ns was. An undetected stop leaves receiver time
+behind by up to 3 samples with no flag.
 
 The lone resets: a sample-domain reset during a hold ends the hold with no
 report and the count restarts from zero; a clk_sys125 reset during a hold
