@@ -70,8 +70,17 @@ error.
 The hold has not run in the top-level testbench: the harness and the model
 do not take the hold report yet and the loop engine sends no advance, so
 tests/cases/tb/adc_stop.json, whose stops are now declared, is a listed
-miss. Place and route and the routed delays of the new crossings were not
-run.
+miss. STATUS bit 2 and status byte bit 4 have therefore not been seen set.
+
+One place and route of the full image of 1a53018 was started on the
+committed seed 8 (`scripts/pnr.py --seeds 8`) and stopped after 70 minutes,
+unrouted. Its placement estimated the clocks below; the router had 5,291
+overused wires at iteration 68 and the count was rising. The routed delays
+of the new crossings are therefore not known.
+
+    Max frequency for clock   '$glbnet$adc_clk$TRELLIS_IO_IN': 112.80 MHz (FAIL at 120.00 MHz)
+    Max frequency for clock               '$glbnet$clk_sys62': 71.38 MHz (PASS at 62.50 MHz)
+    Max frequency for clock              '$glbnet$clk_sys125': 132.54 MHz (PASS at 125.00 MHz)
 
 ## Size and timing out of context
 
