@@ -2,7 +2,8 @@ BUILD   ?= build
 SEED    ?= 8
 SEEDS   ?= 5 6 7 8
 PNR_JOBS ?= 4
-FLOORPLAN ?=            # 1 binds block RAMs and multipliers to the regions of flow/floorplan.json
+# FLOORPLAN=1 binds block RAMs and multipliers to the regions of flow/floorplan.json
+FLOORPLAN ?=
 TB_JOBS ?= 6
 PYTHON  ?= python3
 DEVICE  := --85k --package CABGA381 --speed 8
@@ -13,10 +14,10 @@ LPF     := constraints/pins.lpf constraints/timing.lpf
 STAGE   := $(PYTHON) scripts/stage.py
 
 .PHONY: test lint model-test checks tb four-state synth crossings pack faults netlist netlist-smoke pnr ooc coverage \
-        unit unit-timebase release clean
+        unit unit-timebase clockloss-unit release clean
 
 # CI
-test: checks lint model-test unit-timebase synth crossings pack tb four-state faults
+test: checks lint model-test unit-timebase clockloss-unit synth crossings pack tb four-state faults
 
 checks:
 	$(PYTHON) scripts/check_pins.py --top rtl/chorus_top.sv
@@ -29,7 +30,8 @@ lint:
 model-test:
 	$(PYTHON) -m pytest -q tests/model
 
-TB_JOBS ?= 6
+clockloss-unit:
+	BUILD=$(abspath $(BUILD))/unit/clockloss bash tests/unit/clockloss/run.sh
 
 tb:
 	TB_WORK=$(abspath $(BUILD))/tb TB_JOBS_CASES=$(TB_JOBS) bash tests/tb/run_all.sh

@@ -256,7 +256,7 @@ class Engine:
             epochs = hardware.skip(count)
             loop = self.loops[channel]
             if loop is not None and hardware.running and hasattr(loop, 'resume'):
-                loop.resume(epochs, True)
+                loop.resume(epochs, False)
 
     def result(self):
         output = dict(self.records)

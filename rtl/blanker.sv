@@ -7,10 +7,12 @@ module blanker (
     input  logic [3:0]  in_q,
     input  logic        in_tic,
     input  logic [47:0] in_count,
+    input  logic        in_valid,          // low for samples marked invalid by the clock-loss hold
     output logic [3:0]  out_i,
     output logic [3:0]  out_q,
     output logic        out_tic,
     output logic [47:0] out_count,
+    output logic        out_valid,
     output logic        out_blank,
 
     input  logic        clk_sys62,
@@ -228,7 +230,7 @@ module blanker (
   // DELAY LINE
   // Each address is read in the cycle it is written again, 16 writes later.
   // The hits stay in flip-flops because the look-ahead needs all 17 at once.
-  localparam int LINE_WIDTH = 4 + 4 + 1 + 48 + 1;
+  localparam int LINE_WIDTH = 4 + 4 + 1 + 1 + 48 + 1;
 
   logic [LINE_WIDTH-1:0] line [LOOK_AHEAD];
   logic [3:0]            line_pointer;
@@ -236,7 +238,7 @@ module blanker (
   logic [LOOK_AHEAD:0]   hit_line;         // [0] newest, [16] the sample at the output
   logic [4:0]            fill;
 
-  always_ff @(posedge clk_smp) line[line_pointer] <= {in_i, in_q, in_tic, in_count, boundary};
+  always_ff @(posedge clk_smp) line[line_pointer] <= {in_i, in_q, in_tic, in_valid, in_count, boundary};
 
   assign line_read = line[line_pointer];
 
@@ -254,10 +256,10 @@ module blanker (
 
   // FLAG STAGE
   logic [3:0]  line_i, line_q;
-  logic        line_tic, line_boundary, line_valid;
+  logic        line_tic, line_sample_valid, line_boundary, line_valid;
   logic [47:0] line_count;
 
-  always_ff @(posedge clk_smp) {line_i, line_q, line_tic, line_count, line_boundary} <= line_read;
+  always_ff @(posedge clk_smp) {line_i, line_q, line_tic, line_sample_valid, line_count, line_boundary} <= line_read;
 
   always_ff @(posedge clk_smp or posedge rst_smp) begin
     if (rst_smp) line_valid <= 1'b0;
@@ -303,7 +305,7 @@ module blanker (
   end
 
   // OUTPUT REGISTERS
-  logic out_valid;
+  logic out_filled;
 
   always_ff @(posedge clk_smp or posedge rst_smp) begin
     if (rst_smp) begin
@@ -312,14 +314,16 @@ module blanker (
       out_tic      <= 1'b0;
       out_count    <= '0;
       out_blank    <= 1'b0;
-      out_valid    <= 1'b0;
+      out_valid    <= 1'b1;
+      out_filled   <= 1'b0;
     end else if (line_valid) begin
       out_i        <= line_i;
       out_q        <= line_q;
       out_tic      <= line_tic;
       out_count    <= line_count;
       out_blank    <= flag;
-      out_valid    <= 1'b1;
+      out_valid    <= line_sample_valid;
+      out_filled   <= 1'b1;
     end
   end
 
@@ -342,7 +346,7 @@ module blanker (
   // Seen bits one stage early, with the sample ahead forwarded. Unless this
   // sample closes a window it stays in the current bank, so the lookups start
   // from the bank register.
-  assign previous_same_bank = out_valid && count_bank == bank;
+  assign previous_same_bank = out_filled && count_bank == bank;
   assign previous_closed    = previous_same_bank && count_close;
 
   always_ff @(posedge clk_smp or posedge rst_smp) begin
@@ -371,7 +375,7 @@ module blanker (
       i_seen[1] <= '0;
       q_seen[0] <= '0;
       q_seen[1] <= '0;
-    end else if (out_valid) begin
+    end else if (out_filled) begin
       if (count_close) begin
         i_seen[count_bank] <= 16'd1 << out_i;
         q_seen[count_bank] <= 16'd1 << out_q;
@@ -391,7 +395,7 @@ module blanker (
   assign q_old = count_q_seen ? q_counts[{count_bank, out_q}] : 24'd0;
 
   always_ff @(posedge clk_smp) begin
-    if (out_valid) begin
+    if (out_filled) begin
       i_counts[{count_bank, out_i}] <= i_old + 24'd1;
       q_counts[{count_bank, out_q}] <= q_old + 24'd1;
     end
@@ -405,7 +409,7 @@ module blanker (
       blanked      <= '0;
       blanked_done <= '0;
       end_done     <= '0;
-    end else if (out_valid) begin
+    end else if (out_filled) begin
       if (count_close) begin
         blanked      <= {23'd0, out_blank};
         blanked_done <= blanked;
@@ -485,7 +489,7 @@ module blanker (
         slot_write_data    <= move_value;
       end
 
-      if (out_valid && count_close) begin
+      if (out_filled && count_close) begin
         moving    <= 1'b1;
         move_word <= '0;
         move_slot <= next_slot;

@@ -50,7 +50,15 @@ module host_port (
     output logic        snap_advance,
     input  logic        snap_ok,
     input  logic [31:0] snap_word,
-    input  logic        snap_word_valid
+    input  logic        snap_word_valid,
+
+    // CLOCK-LOSS REPORT, CLK_SYS62
+    input  logic [15:0] loss_count,
+    input  logic [31:0] loss_gap,
+    input  logic [23:0] sample_ratio,
+    input  logic [31:0] loss_frozen,
+    input  logic [31:0] loss_advance,
+    input  logic [31:0] loss_held
 );
 
   localparam logic [3:0] TIMEOUT = 4'd15;  // slaves ack within 8 cycles
@@ -173,6 +181,12 @@ module host_port (
       .smp_in_reset     (smp_in_reset),
       .overruns         (overruns),
       .busy_backlog     (busy_backlog),
+      .loss_count       (loss_count),
+      .loss_gap         (loss_gap),
+      .sample_ratio     (sample_ratio),
+      .loss_frozen      (loss_frozen),
+      .loss_advance     (loss_advance),
+      .loss_held        (loss_held),
       .queue_level      (queue_level),
       .epoch_dropped    (epoch_dropped),
       .queue_overflow   (queue_overflow),

@@ -21,6 +21,9 @@ HELD_DATA = {
     "snap.*held*": "snapshot command, status, length, seek address and stream state held across toggle handshakes",
     "time_base.message_held*": "time-base message held until its toggle is acknowledged",
     "time_base.record_held*": "capture record held until its toggle is acknowledged",
+    "monitor_report.held*": "clock-monitor report word held until its toggle handshake completes",
+    "loss_report.held*": "sample-domain loss report held until its toggle handshake completes",
+    "monitor.held_base*": "count at the loss, held from the loss and read after the request is synchronized",
 }
 # Registers that take a word from another output of the same PLL at a fixed
 # phase. Their budget is in the external interface timing, and the clock pair

@@ -14,6 +14,21 @@ module carry_add #(
     output wire             carry
 );
 
+`ifdef CARRY_WORD_MODEL
+  // Simulation only: the chain is an adder of a and the operand that the LUT
+  // forms, because the generate reads a (see INIT above). One word-wide add
+  // simulates several times faster than the cells.
+  wire [WIDTH-1:0] operand;
+
+  genvar k;
+  generate
+    for (k = 0; k < WIDTH; k = k + 1) begin : operand_bits
+      assign operand[k] = INIT[{d[k], c[k], b[k], a[k]}] ^ a[k];
+    end
+  endgenerate
+
+  assign {carry, sum} = {1'b0, a} + {1'b0, operand};
+`else
   localparam integer CELLS = (WIDTH + 1) / 2;
 
   wire [2*CELLS-1:0] a_wide, b_wide, c_wide, d_wide, sum_wide;
@@ -65,5 +80,6 @@ module carry_add #(
       assign carry = chain[CELLS];
     end
   endgenerate
+`endif
 
 endmodule

@@ -35,7 +35,9 @@ else
       exit 1
     fi
   done
-  options=(-y "$repo/rtl" -y "$repo/rtl/ecp5" +libext+.sv+.v "$here/tb.vlt")
+  # The hand-built carry chains are simulated as word adds (rtl/ecp5/carry_add.v,
+  # checked against the cells by tests/checks/test_carry_model.py).
+  options=(-y "$repo/rtl" -y "$repo/rtl/ecp5" +libext+.sv+.v +define+CARRY_WORD_MODEL "$here/tb.vlt")
 fi
 
 verilator --cc --exe --build -O3 -j "${TB_JOBS:-$(nproc)}" \

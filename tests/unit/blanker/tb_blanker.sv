@@ -35,6 +35,7 @@ module tb_blanker;
   // DEVICE
   logic [3:0]  in_i, in_q, out_i, out_q;
   logic        in_tic, out_tic, out_blank;
+  logic        in_valid = 1'b1, out_valid;
   logic [47:0] in_count, out_count;
   logic        bus_sel = 1'b0, bus_we = 1'b0, bus_ack;
   logic [23:0] bus_addr = '0;
