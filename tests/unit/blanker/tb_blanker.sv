@@ -80,7 +80,7 @@ module tb_blanker;
     smp_cycle <= smp_cycle + 1;
     for (int k = DELAY; k > 0; k--) history[k] <= history[k - 1];
     history[0] <= {in_i, in_q, in_tic, in_count};
-    if (!rst_smp && dut.out_valid) begin
+    if (!rst_smp && dut.out_filled) begin
       outputs <= outputs + 1;
       if ({out_i, out_q, out_tic, out_count} !== history[DELAY - 1]) begin
         errors <= errors + 1;
