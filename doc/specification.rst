@@ -1446,8 +1446,9 @@ tWR              last write word to PRECHARGE   2 clocks       2 cycles
 tMRD             LOAD MODE to any command       2 clocks       2 cycles
 tREF             every row refreshed            64 ms, 8,192   one REFRESH per
                                                 REFRESH        960 cycles
-tPU              stable clock and NOP before    200 us         25,000 cycles
-                 the first PRECHARGE
+tPU              stable clock and NOP before    200 us         25,250 cycles
+                 the first PRECHARGE                           (1% margin for
+                                                               the reference)
 --               REFRESH before LOAD MODE       2              8
 geometry         rows x banks x columns         8,192 x 4 x    --
                                                 512

@@ -1,6 +1,6 @@
 // SDR SDRAM controller: initialization, refresh and whole bursts of eight on one open row.
 module sdram_ctrl #(
-    parameter int POWER_UP_CYCLES = 25000     // 200 us
+    parameter int POWER_UP_CYCLES = 25250     // 202 us, so a reference up to 1% fast still waits 200 us
 ) (
     input  logic        clk_sys125,
     input  logic        rst_sys125,
