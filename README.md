@@ -71,18 +71,25 @@ content of its inputs changes.
 
 ## Status
 
-Test figures come from `make test` on commit 3da3eb1 (18 testbench cases,
-four-state run and planted faults passed) and from a clean run of `.ci/run`
-on that commit with an empty HOME (17 minutes on the 15-core machine). The
-RTL has not changed since commit aa297cf, whose place and route is run 5 in
-runs/full-image-pnr.md; other rows name their run record and commit.
+Test figures come from the stages of `make test` run one by one on this
+branch, on a machine shared with other runs. The checks, lint and the model
+tests passed on commit 5919604. Synthesis, the crossing check, packing, the
+18 testbench cases (three at a time instead of six), the four-state run and
+the planted faults passed on the RTL of commit 606be3c, which differs from
+5919604 only in a comment. The unit benches of the channel pass on 606be3c
+(8 of 8). `.ci/run` was last run clean on commit 3da3eb1. The full image has
+not been placed and routed since run 5 of runs/full-image-pnr.md (commit
+aa297cf); other rows name their run record and commit.
 
 ### Met
 
 - Every pin of the frozen pinout has its ball, bank and I/O standard, and a
   hash check fails on any change to the pin file (doc/pins.rst).
-- The model unit tests (212) pass; they were written from the specification
-  by an engineer who did not write the model.
+- The model unit tests (225) pass. 212 of them were written from the
+  specification by an engineer who did not write the model. The 13 tests of
+  the single update slot, the advance, the start sent to a running channel
+  and the blank flag came with the model change and are not independent
+  of it.
 - The top-level testbench compares every dump and TIC record, register
   read-backs and the queue's dropped-epoch count of the RTL with the model
   bit for bit in 18 CI cases: Doppler ramps, noise, host-port stalls, a
@@ -96,7 +103,8 @@ runs/full-image-pnr.md; other rows name their run record and commit.
   doppler_ramp matches and the pin-to-count latency is 4 cycles at five
   clock phases (runs/netlist-smoke.md, netlist of 0d573cf).
 - In the four-state Icarus run no control output is unknown after its
-  domain's reset (runs/four-state.md, commit 0d573cf); it runs in CI.
+  domain's reset (runs/four-state.md, commit 0d573cf, and again on the RTL
+  of commit 606be3c); it runs in CI.
 - The full image routes (runs/full-image-pnr.md, run 5, committed seed 8):
   clk_sys125 202 MHz, clk_sys62 75 MHz and qspi_sclk 119 MHz meet their
   constraints, nextpnr reports no hold violation, every routed crossing is
@@ -217,7 +225,7 @@ Missed targets and weaknesses:
     synthesis merges away, cannot run on the netlist.
 20. The unit benches of tests/unit (channel array 7 minutes, loop engine,
     host port) are not in CI or in a make target; the channel benches pass on
-    commit 54fa19e (8 of 8), the others were last run before this landing's
+    commit 606be3c (8 of 8), the others were last run before this landing's
     changes.
 21. The rules of the single update slot, the start written into a stopped
     channel, the start sent to a running channel, the advance and the blank
