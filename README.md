@@ -75,7 +75,10 @@ Test figures come from `make test` on commit 3da3eb1 (18 testbench cases,
 four-state run and planted faults passed) and from a clean run of `.ci/run`
 on that commit with an empty HOME (17 minutes on the 15-core machine). This
 landing adds the time base, 1PPS, event capture and front-end SPI master;
-its own figures name their commit. The full-image place and route of run 5
+its own figures name their commit, and `make test` passes on commit 9ab71a2
+(lint, model tests, the time-base unit bench, synthesis, crossings, pack,
+18 testbench cases, four-state run and planted faults, with two testbench
+cases at a time). The full-image place and route of run 5
 in runs/full-image-pnr.md is of commit aa297cf, before these units; other
 rows name their run record and commit.
 
