@@ -56,10 +56,10 @@ and late_update (347 s) went to the release set.
 |---|---|
 | checks, lint, model-test, unit-timebase | pass (44 check tests, 245 model tests, time-base bench at six seeds with two planted faults caught) |
 | synth, pack | pass; 61,823 of 83,640 LUT cells and 61,502 flip-flops (73%) |
-| crossings | fail: 19 registers fed by the statistics slot RAM. The blanker's check fix (0d3ffc0, merged in 9d0e01c) passes on the same netlist, 11 clock pairs |
+| crossings | fail: 19 registers fed by the statistics slot RAM. After the blanker's check fix (0d3ffc0, merged in 9d0e01c), `make checks crossings` passes on the same netlist: 46 check tests, 11 clock pairs |
 | tb | 27 passed, 5 failed, 1 listed miss. The five failed only on the SDRAM power-up wait, as below, and every record matched; they are listed misses from the next commit |
 | four-state | pass, 135,198 checks with no unknown value |
-| faults | see the commit that records it |
+| faults | pass, 3 of 3 caught: the sequencer constant by lint, the queue compare by the testbench (blanker_pulses received no records), the pin by check_pins |
 
 Turning the SDRAM model on in every case made five older cases fail on the
 power-up wait, because their references run 5 to 35 ppm fast (199.992 to
