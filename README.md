@@ -95,6 +95,14 @@ rows name their run record and commit.
   mid-traffic with an access right after it, the lock sequence to carrier
   lock, queue overflow with irq_n and lane slips. Three of them flip a
   record, a register read or a dropped count, and must fail, and do.
+- Top-level cases of the time base, front-end SPI master, blanker, channel
+  cuts and snapshot controller, written from their specification, pass
+  against the merged RTL: capture records and 1PPS against the time-base
+  rules, the 1PPS placed within 0.31 samples over eight power-ups (DR-02),
+  SPI frames edge for edge, statistics windows, a late update (DR-24), and a
+  snapshot read back byte for byte with 87 refreshes inside the read while
+  24 channels track (DR-04), with each lone reset. An SDRAM pin model checks
+  the specification's figures in every case (runs/top-level-unit-cases.md).
 - Line coverage of the testbench is 98.6% of the design's lines against the
   90% release target (runs/coverage.md, commit e9ccf8b).
 - The same cases pass on the synthesized netlist: every record of
