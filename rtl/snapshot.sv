@@ -1,6 +1,6 @@
 // Snapshot unit: raw samples into the SDRAM on a trigger, read back by the host through quad-SPI.
 module snapshot #(
-    parameter int POWER_UP_CYCLES = 25000     // shortened only in unit benches
+    parameter int POWER_UP_CYCLES = 25250     // shortened only in unit benches
 ) (
     // SAMPLE DOMAIN
     input  logic        clk_smp,
