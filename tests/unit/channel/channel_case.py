@@ -202,10 +202,18 @@ def write_case(folder, seed, total):
     (folder / 'messages.txt').write_text(''.join(
         f'{slot} {kind} {target:02x} ' + ' '.join(f'{word:08x}' for word in data) + '\n'
         for slot, (kind, target, data) in sorted(plan.messages.items())))
-    # no hold between a message and its commit
     holds = rng.random(total) < 0.002
-    holds[[slot + 1 for slot in plan.messages if slot + 1 < total]] = False
     lengths = rng.integers(1, 6, size=total)
+
+    # Held cycles in front of the count A-3 of every start and stop carry
+    # that count, so a compare that ran on held cycles would fire early.
+    for _, method, kwargs in plan.actions:
+        if method in ('start', 'stop') and 0 <= kwargs['arm'] - 3 < total:
+            holds[kwargs['arm'] - 3] = True
+            lengths[kwargs['arm'] - 3] = max(2, int(lengths[kwargs['arm'] - 3]))
+
+    # no hold between a message and its commit
+    holds[[slot + 1 for slot in plan.messages if slot + 1 < total]] = False
     (folder / 'holds.txt').write_text(''.join(f'{slot} {int(lengths[slot])}\n'
                                               for slot in np.flatnonzero(holds)))
     (folder / 'config.txt').write_text(f'{total} {tic_period}\n')

@@ -27,6 +27,9 @@ module tb_array;
   logic [31:0] bus_wdata = '0, bus_rdata;
   logic [31:0] dbuf_data;
   logic        dbuf_valid, dbuf_ready = 1'b0;
+  logic [3:0]  search_i, search_q;      // search leaf, not checked here
+  logic        search_valid;
+  logic [47:0] search_count;
 
   channel_array dut (.*);
 
