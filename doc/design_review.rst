@@ -254,6 +254,20 @@ Later findings
        netlist, whose harness then required every SDRAM pin idle. The
        harness now fails when ``sdram_dq`` is driven while ``sdram_cs_n`` is
        high, and the four-state run requires a known enable on every DQ pad.
+   * - DR-22
+     - medium
+     - The listed cuts touch only the latch and message bits, so the array
+       stays well above the flip-flop budget and the image lands at a
+       density where few seeds route.
+     - The cuts were made (one update slot, starts written into the stopped
+       channel, the advance message) and measured. The array now takes about
+       2,110 LUT cells and 2,350 flip-flops per channel against the budget's
+       1,550 and 1,900, so the budget is not met. The TIC latch and the cycle
+       counters stay in the channel, because the loop engine does not carry
+       the oscillator state forward.
+     - Per-channel figures of the array before and after the cuts in
+       runs/ooc-units.md. The full image at this size on four seeds is not
+       run yet.
    * - DR-23
      - low
      - The planned sign fold was counted at one LUT per accumulator bit,
@@ -276,6 +290,15 @@ Later findings
        (tests/model/test_model_channel.py) and the channel bench's late
        update (tests/unit/channel). A top-level case with one update delayed
        past its boundary is not written yet.
+   * - DR-25
+     - medium
+     - Cycle counters narrower than two of the longest dumps alias when the
+       loop engine misses a dump, for example 56,777 subcarrier cycles read
+       as -8,759 by a 16-bit count.
+     - The carrier and subcarrier cycle counters stay 32 bits wide in the
+       channel, so the fault cannot occur.
+     - The TIC records' cycle counts are compared with the model in every
+       testbench case.
    * - DR-26
      - high
      - A start written into a stopped channel's oscillator registers and
@@ -287,3 +310,182 @@ Later findings
      - Model test of an advance sent to a stopped and to a waiting channel.
        The clock-stop case with starts armed inside and beyond the gap is
        not written yet.
+
+Review of the channel change
+----------------------------
+
+The channel change (update slot, starts written into the stopped channel,
+advance message) was reviewed by one reader who had only the requirements
+and the changed specifications. The reader recomputed every stated bound
+and found them correct, and reported the 15 faults below. Where the RTL
+already did the right thing and the text was unclear, we fixed the text. The
+faults that need the loop engine's resume, which is not built, stay open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 6 30 30 28
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - CR-1
+     - high
+     - An update that reaches a channel while its advance waits empties the
+       slot, so the advance never fires and the channel stays 204.6 chips
+       behind after a 20 us stop.
+     - No RTL change. The channel decides at the first word, from the
+       header, whether an advance waits, and then leaves the slot alone and
+       counts the update or second advance as an overrun (``slot_refuse`` in
+       rtl/channel.sv). The design specification now says so, and the
+       interface's meeting requests list the case.
+     - Model test ``test_advance_and_updates_share_the_slot``
+       (tests/model/test_model_channel.py). No RTL bench sends an advance
+       yet.
+   * - CR-2
+     - high
+     - An advance crosses whole code periods without a boundary, so after a
+       5.3 ms stop the secondary indices are five behind and the pilot
+       prompts flip sign.
+     - Open. The design specification has the loop engine move each
+       pilot's secondary index by the code epochs that the outage and the
+       advance pass over, but the loop engine's resume is not built.
+     - None yet.
+   * - CR-3
+     - high
+     - Lock flags cleared at a resume come back at the next dump, so a
+       subcarrier settled half a period off reports lock.
+     - Open. The text clears the lock indicators with the flags at a
+       resume. Holding the subcarrier in its code-following form until the
+       DLL settles is not specified. Both are the loop engine's resume.
+     - None yet.
+   * - CR-4
+     - high
+     - The ratio measured over 2^17 ticks is off by up to 8 x 10^-6, so a 10
+       ms stop is converted up to 9.6 samples wrong, far outside one sample.
+     - Open. A longer baseline for the ratio is a change of the clock
+       monitor, and the longest outage that resumes to one sample is not
+       stated yet.
+     - None yet. The 20 us stop of the clock-loss bench is off by 0.14
+       samples (runs/clock-loss.md).
+   * - CR-5
+     - medium
+     - A held count can match A-3 and fire a command on frozen oscillators,
+       and a command whose A-3 the jump skips stays armed for 2^32 samples.
+     - The compare and its two register stages already step only on valid
+       samples, so held samples never match and a match in flight waits
+       through the hold. The design specification now says so, and gives
+       the skipped range as V+1 to R+2. Cancelling skipped commands is the
+       loop engine's resume and stays open.
+     - Channel bench (tests/unit/channel) with held cycles carrying A-3 in
+       front of every start and stop. With the compare running on held
+       cycles all three seeds fail at their first frame. No case covers a
+       skipped A-3.
+   * - CR-6
+     - medium
+     - The loop engine takes starts and stops at a frame that a stopped
+       channel never writes, so STATE keeps its running and lock bits, and
+       a passed second command leaves the engine and channel disagreeing.
+     - Partly. The interface now says that a passed command leaves the
+       armed one armed, as the channel does, and that STATE follows the
+       loop engine. Event frames from the channel are open, because they
+       change the dump buffer and the loop engine.
+     - None yet.
+   * - CR-7
+     - medium
+     - A half-cycle update that arrives late is dropped, but the loop engine
+       treats the later dumps as stepped, so the carrier stays half a cycle
+       off.
+     - Open. Confirming the step needs a bit in each frame and a change of
+       the loop engine.
+     - None yet.
+   * - CR-8
+     - medium
+     - An advance whose count passes in the queue behind the crossing is
+       only counted as an overrun, and the channel needs a host restart.
+     - Open. The design specification arms every advance at R + 16384,
+       which leaves time for 24 messages, but no retry of a dropped advance
+       is specified. Both belong to the loop engine's resume.
+     - None yet.
+   * - CR-9
+     - medium
+     - A clk_sys62 reset during a message could clear the words still to go
+       out, so a start with zero words would be armed.
+     - No RTL change. The crossing copies the message into clk_smp
+       registers at the handshake, and the word sequence is reset by
+       clk_smp alone, so a message whose words have started is finished
+       from the copy. The crossings table now says so.
+     - Channel array bench's lone clk_sys62 reset in mid-traffic
+       (tests/unit/channel/run.sh). Whether that reset falls inside a
+       message's words is not checked.
+   * - CR-10
+     - medium
+     - With a TIC period longer than a dump, an epoch holds more records
+       than the admission reserves, up to 26,595 words at 10 Hz TICs.
+     - Open. A limit on TIC_PERIOD or an admission computed from it is a
+       change of the measurement queue.
+     - None yet.
+   * - CR-11
+     - low
+     - An update from the old run that arrives late can land in dump 1 or 2
+       of a restarted channel.
+     - Open. It needs the loop engine to drop frames of the old run, or a
+       run bit in updates and frames.
+     - None yet.
+   * - CR-12
+     - low
+     - STATE already shows running during a restart, so a host can rewrite
+       the start registers before the message is built.
+     - Open. The register block keeps a pending bit per channel, but STATE
+       does not show it.
+     - None yet.
+   * - CR-13
+     - low
+     - The 48-bit count wraps after 27.1 days, and an unbounded compare
+       then marks a start passed.
+     - Partly. The crossing and the channels compare bits 31:0 as a modular
+       difference, so the wrap changes none of their judgements, and the
+       design specification now says so. TIC placement across the wrap and
+       the loop engine's compare are open.
+     - None yet for the 48-bit wrap. The array bench wraps the 32-bit count
+       (seed 2).
+   * - CR-14
+     - low
+     - After a lone reset of one side, the toggles of the update crossing
+       disagree and a held message is sent again.
+     - No RTL change. A reset of either side resets both ends of the
+       handshake together through a reset synchronizer, so the toggles
+       agree and a message not yet copied is dropped. The crossings table
+       now says so.
+     - Channel array bench's lone clk_sys62 and clk_smp resets in
+       mid-traffic (tests/unit/channel/run.sh). No run plants the fault.
+   * - CR-15
+     - low
+     - With no minimum dump length, a 751-sample dump and a 1 ms loop lag
+       alias the 8-bit in-time window, and a late update is held 98 dumps.
+     - Open. A minimum dump length of 1 ms matches the loop engine's cycle
+       budget, but the testbench cases use shorter dumps, so the rule is
+       not written yet.
+     - None yet.
+
+The reader also listed ambiguities. The RTL decides these, and the
+specifications now state them:
+
+- Cc at an update boundary takes the wrap of θ plus the new word alone.
+- An update whose last word arrives with the last sample of the dump before
+  its target is in time, and one that arrives with the boundary is late.
+- Dump 0 ends at the N-th boundary, and start word 4 carries N-1.
+- Held samples are not processed at all. Blanked samples are valid and are
+  not counted as invalid.
+- The first word of a start drops a waiting advance without counting it.
+- The delay line shifts only on samples of a running channel.
+- Overruns are held in the channel until its next frame and counted by the
+  loop engine from flag [5]. STATE follows the loop engine.
+- The passed-count judgement is a 32-bit modular difference.
+- CMD values 0 and 3 are ignored.
+
+Left open: the discarded dumps at a resume, the outage bound for stops
+shorter than the detection time, and TIC placement after a TIC_PERIOD
+change. The slot holds eight 32-bit words, and its flip-flops are in the
+per-channel figures of runs/ooc-units.md.

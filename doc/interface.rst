@@ -453,7 +453,7 @@ except the gains and thresholds, which the loop engine reads at every dump.
 ====== ============== ==== ===================================================================
 Offset Name           Type Content
 ====== ============== ==== ===================================================================
-0x00   CMD            WO   [1:0] 1 = start, 2 = stop, at the count in ARM
+0x00   CMD            WO   [1:0] 1 = start, 2 = stop, at the count in ARM; 0 and 3 are ignored
 0x01   ARM_LO         RW   sample count of the action, bits 31:0
 0x02   ARM_HI         RW   [15:0] sample count bits 47:32
 0x03   CODE_CFG       RW   [14:0] code length L (1..16384), [19:16] epochs per dump minus 1,
@@ -494,9 +494,21 @@ A start or stop command is armed at a sample count and takes effect exactly
 there, whatever the clock phase between the domains. The count must lie
 between 2^16 and 2^31 samples after the current sample count, so between 0.55
 ms and 17.9 s ahead. A command whose count has already passed when it reaches
-the channel is never applied late: the channel stays as it was and its
-overrun count rises. A second command written before the first has taken
-effect replaces it.
+the channel is never applied late: the channel stays as it was, a command
+already armed in it stays armed, and its overrun count rises. A second
+command written before the first has taken effect replaces it, unless the
+second one's count has passed when it reaches the channel.
+
+STATE follows the loop engine's record of the channel, not the channel
+itself. Bit 0 is set when the loop engine takes a start at the channel's
+first frame at or after the armed count, and cleared when it takes a stop
+in the same way. The channel holds an overrun until its next dump or TIC
+frame, and the loop engine counts flag [5] of the records in CH_OVERRUNS and
+OVERRUNS. Passed starts and stops, passed advances to a running channel, late
+updates, updates and advances refused while an advance waits, and an update
+replaced by an advance are counted. An advance dropped by a stop or by the
+first word of a start is not counted, and an overrun of a channel that writes
+no further frame is never counted.
 
 A start sent to a running channel restarts it. The channel stops when the
 start reaches it, a few microseconds after the CMD write, and starts again
@@ -707,6 +719,12 @@ after the boundary of dump k+2               next record, CH_OVERRUNS); the next
                                              lands normally
 Loop engine sends an advance to a stopped    Ignored, not counted
 channel or one waiting on an armed start
+Update or second advance reaches a channel   Dropped and counted; the slot keeps the
+whose advance waits for its count            advance, which fires at its count
+Start reaches a channel whose advance waits  The start's first word drops the advance,
+                                             which is not counted
+Second command whose count has passed        The first stays armed and fires; the second
+reaches the channel                          is counted as an overrun
 Host writes a code word while the channel    The channel reads old or new chips
 runs
 Two channels dump on the same sample         Both records are written, order free

@@ -34,7 +34,8 @@ each sample, its count and its TIC bit together and adds one flag bit,
 
 A blanked sample adds zero to every accumulator of every channel. The
 oscillators, the code delay line, dump boundaries and TIC latches treat it
-like any other sample.
+like any other sample. It is a valid sample, so it is not counted in the
+invalid-sample flag of the records.
 
 Pulse blanker
 ~~~~~~~~~~~~~
@@ -192,7 +193,8 @@ Dumps
 If the step at sample w wraps the code, the early replica reads chip 0 at
 sample w+1 and the prompt at w+5. Sample w+5 is the boundary: the first
 sample of the next dump. With ``N`` epochs per
-dump (CODE_CFG), every N-th such boundary ends a dump. At a boundary the 16
+dump (CODE_CFG), every N-th such boundary ends a dump. Dump 0 also ends at
+the N-th boundary after A, so start word 4 carries N-1. At a boundary the 16
 accumulators are latched with the boundary's sample count and the channel's
 dump index, and restart from the boundary sample.
 
@@ -230,18 +232,25 @@ never fires with words of two messages, and a command is replaced only by a
 later command to the same channel.
 
 The host must arm a start so that the first boundary falls at least 8
-samples after A. The delay line is cleared at reset and runs on through idle
-periods, so an earlier boundary would correlate chips from before the start.
+samples after A. The delay line is cleared at reset and shifts only on
+samples of a running channel. After a stop it still holds the last chips of
+the old run, so an earlier boundary would correlate chips from before the
+start.
 
 An update carries the three words, a carrier phase step Δθ and a target dump
 index. It takes effect at the boundary that starts the target dump: the step
 made at the boundary sample uses the new words and adds Δθ to the carrier
-phase once, without changing the cycle count Cc. The loop engine computes
-the update from dump k with target k+2.
+phase once, without changing the cycle count Cc. On that step Cc takes the
+wrap of θ plus the new W_c alone, as if Δθ were zero. The loop engine
+computes the update from dump k with target k+2.
 
-The channel keeps one update slot. An update's first word empties the slot,
-and its words land in it. At its last word the update is in time while
-``(target - index) mod 256`` is 1 to 128, where index is the current dump's.
+The channel keeps one update slot. While the slot holds no waiting
+advance, an update's first word empties it and its words land in it. While
+an advance waits, the update leaves the slot untouched (see Advances). At
+its last word the update is in time while ``(target - index) mod 256`` is 1
+to 128, where index is the current dump's. An update whose last word arrives
+with the last sample of dump ``target - 1`` is therefore in time, and one
+whose last word arrives with the boundary sample is late.
 An update in time fills the slot, and a newer update replaces it. An update
 that is not in time is dropped at once and counted as an overrun, and the
 slot stays empty for the next one, so a late update never delays the update
@@ -272,22 +281,35 @@ engine discards it.
 The advance shares the update slot. It replaces a pending update, which is
 counted as an overrun. From its last word until its step is made, an update
 or a further advance that reaches the channel is dropped and counted as an
-overrun. A stop that takes effect before A drops the advance. A channel that
-is stopped when the advance's last word reaches it, or that waits on an
-armed start, ignores the advance and does not count it.
+overrun, and the slot keeps the advance, because the channel decides at
+the first word, from the header, whether the slot is free. A stop that
+takes effect before A drops the advance, and so does the first word of a
+start. Neither counts it as an overrun. A channel that is stopped when the
+advance's last word reaches it, or that waits on an armed start, ignores
+the advance and does not count it.
 
 Passed counts
 ~~~~~~~~~~~~~
 
 The update crossing judges the count of a start, stop or advance when it
-takes the message from clk_sys62. If A is less than 64 samples ahead of the
-current sample count, the message is marked passed. No channel takes its
-words, the armed command stays armed, and the addressed channel counts an
-overrun. A passed advance is counted only by a running channel.
+takes the message from clk_sys62. It forms ``(A - count) mod 2^32`` from
+bits 31:0 of both, and the message is marked passed when that difference is
+below 64 or at least 2^31. A count more than 2^31 ahead is therefore passed,
+and one more than 2^32 ahead is judged on its low 32 bits. Neither the
+crossing nor the channels see bits 47:32, so the wrap of the 48-bit count
+changes no judgement. No channel takes the words of a passed message, the
+armed command stays armed, and the addressed channel counts an overrun. A
+passed advance is counted only by a running channel.
 
 A channel fires a start, stop or advance on the sample whose count is
-exactly A, so the counts A-3 to A-1 must reach it. A count that the sample
-counter skips never fires.
+exactly A. It compares the count of each valid sample with A-3 and acts
+two valid samples later, on the step of A-1. Held samples are not compared and do not move the
+compare's two register stages, so a held count never matches. A match on
+one of the last valid samples before a hold is kept through the hold, and
+the command then fires on the first valid samples after the release, past
+A. A count A-3 that the sample counter skips is never matched, so the
+command stays armed until the low 32 bits of the count come round again,
+2^32 samples (35.8 s) later, unless a later command replaces it.
 
 Messages
 ~~~~~~~~
@@ -852,10 +874,13 @@ clk_sys62                   Gray pointers,     clk_smp reset drops only the fram
                             write pointer      written, and whole frames are still read
                             shown at frame
                             ends
-NCO updates, clk_sys62 to   held message,      ignored by the channels while clk_sys62 is in
-clk_smp                     toggle handshake,  reset, except that a message whose words
-                            then eight 32-bit  have started is finished; a clk_smp reset
-                            words and a strobe drops the message
+NCO updates, clk_sys62 to   held message,      a reset of either side resets both toggles,
+clk_smp                     toggle handshake,  so a message not yet copied is dropped and
+                            copy in clk_smp,   none is sent twice; the message is copied
+                            then eight 32-bit  into clk_smp registers at the handshake, so
+                            words and a strobe one whose words have started is finished
+                                               from the copy across a clk_sys62 reset; a
+                                               clk_smp reset drops the message
 lane delays and TIC period, held word, toggle  resent after every handshake, so either
 clk_sys62 to clk_smp        handshake          side's reset heals within a few cycles
 blanker settings and the    held word, toggle  as for the lane delays; the destination is
@@ -1350,8 +1375,10 @@ armed at ``A = R + 16384`` (0.14 ms after the release), which leaves time
 for 24 messages through the update crossing. The channel side of the
 advance (its word layout, the update slot it shares, and the rule that a
 count the sample counter skips never fires) is fixed in the channel's own
-section. A command armed at a count from ``V + 1`` to ``R - 1`` was skipped,
-so it would stay armed until bit 31 of the count wraps. The engine decides
+section. A command armed at a count from ``V + 1`` to ``R + 2`` was skipped,
+because the channel compares A-3. One from ``V + 1`` to ``V + 3`` was matched
+before the hold and fires just after the release, and one from ``V + 4`` to
+``R + 2`` would stay armed until the low 32 bits of the count come round. The engine decides
 from its own copy of each channel's last command:
 
 ============================================ ======================================
