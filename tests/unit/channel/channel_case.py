@@ -17,7 +17,7 @@ BLOCK = 200           # model block size while scheduling
 CODE_CHIPS = 16384
 
 # message kinds on the channel message bus (chorus_pkg; 0 marks a passed command)
-KIND_MISSED, KIND_UPDATE, KIND_START, KIND_STOP = range(4)
+KIND_MISSED, KIND_UPDATE, KIND_START, KIND_STOP, KIND_ADVANCE = range(5)
 
 
 def update_message(target, w_carr, w_code, w_sub, dtheta):
@@ -34,6 +34,13 @@ def start_message(arm, chip, cfrac, sub_phase, carr_phase, w_carr, w_code, w_sub
 
 def stop_message(arm):
     return KIND_STOP, 0, [0, (arm - ARM_OFFSET) & MASK32, 0, 0, 0, 0, 0, 0]
+
+
+def advance_message(arm, chip, cfrac, sub_phase, sub_cycles, carr_phase, carr_cycles, code_len):
+    packed = (((chip - code_len) & 0x7FFF) << 14) | chip
+    data = [carr_cycles & MASK32, (arm - ARM_OFFSET) & MASK32, sub_cycles & MASK32, 0, packed,
+            cfrac, sub_phase, carr_phase]
+    return KIND_ADVANCE, 0, data
 
 
 def raw_words(frame):
@@ -110,8 +117,12 @@ def build(seed, total, tic_period, rng_codes):
     first = random_start(rng, 3000)
     plan.post(100, start_message(**first), 'start', first, 'start armed at 3000')
     phase = 'first'
-    specials = {'bypass': False, 'late': False}
+    specials = {'bypass': False, 'late': False, 'advance': False}
     restart_at = stop_at = None
+    # No other message's words may meet the advance's first word or its step,
+    # because the channel judges the slot at the first word and the model at
+    # the strobe.
+    quiet_window = (-1, -1)
 
     for block in plan.advance(total):
         model = plan.model
@@ -124,6 +135,8 @@ def build(seed, total, tic_period, rng_codes):
             quiet = phase == 'first' and specials['bypass'] and not specials['late']
             if rng.random() < 0.85 and model.running and not quiet:
                 commit = frame['count'] + int(rng.integers(BLOCK + 20, 900))
+                if quiet_window[0] <= commit <= quiet_window[1]:
+                    continue
                 dtheta = int(rng.choice([0, 0, 0, 1 << 31, int(rng.integers(0, 2**32))]))
                 kwargs = dict(target=(frame['index'] + 2) & 0xFF,
                               w_carr=int(rng.integers(-2**31, 2**31)),
@@ -154,6 +167,25 @@ def build(seed, total, tic_period, rng_codes):
                 kwargs = dict(target=index_after, w_carr=1, w_code=model.w_code, w_sub=1, dtheta=0)
                 specials['late'] = plan.post(upcoming, update_message(**kwargs), 'update', kwargs,
                                              'update one sample late')
+        elif phase == 'first' and model.index >= 10 and not specials['advance']:
+            # an advance armed mid-dump, then an update that reaches the channel
+            # while the advance waits and must leave the slot alone
+            commit = plan.position + 50
+            arm = commit + 400
+            idle = all(slot < plan.position for slot in plan.messages)
+            if idle and model.pending_update is None and upcoming - arm > 100:
+                kwargs = dict(arm=arm, chip=int(rng.integers(0, model.code_len)),
+                              cfrac=int(rng.integers(0, 2**32)), sub_phase=int(rng.integers(0, 2**32)),
+                              sub_cycles=int(rng.integers(-5, 6)), carr_phase=int(rng.integers(0, 2**32)),
+                              carr_cycles=int(rng.integers(-5000, 5000)))
+                if plan.post(commit, advance_message(**kwargs, code_len=model.code_len), 'advance', kwargs,
+                             f'advance armed at {arm}'):
+                    specials['advance'] = True
+                    quiet_window = (commit - 2, arm + 12)
+                    update = dict(target=(model.index + 2) & 0xFF, w_carr=int(rng.integers(-2**31, 2**31)),
+                                  w_code=model.w_code, w_sub=int(rng.integers(-2**31, 2**31)), dtheta=0)
+                    plan.post(commit + 200, update_message(**update), 'update', update,
+                              'update while the advance waits')
         elif phase == 'first' and model.index >= 12:
             restart_at = upcoming
             second = random_start(rng, restart_at)
