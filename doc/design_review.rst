@@ -340,9 +340,10 @@ faults that need the loop engine's resume, which is not built, stay open.
        counts the update or second advance as an overrun (``slot_refuse`` in
        rtl/channel.sv). The design specification now says so, and the
        interface's meeting requests list the case.
-     - Model test ``test_advance_and_updates_share_the_slot``
-       (tests/model/test_model_channel.py). No RTL bench sends an advance
-       yet.
+     - Channel bench seed 1 (tests/unit/channel): an update that arrives
+       while an advance waits is refused, and the advance fires as in the
+       model. With the slot written regardless, the seed fails at frame 15.
+       Model test ``test_advance_and_updates_share_the_slot``.
    * - CR-2
      - high
      - An advance crosses whole code periods without a boundary, so after a
@@ -478,7 +479,8 @@ specifications now state them:
 - Dump 0 ends at the N-th boundary, and start word 4 carries N-1.
 - Held samples are not processed at all. Blanked samples are valid and are
   not counted as invalid.
-- The first word of a start drops a waiting advance without counting it.
+- The first word of a start drops a waiting advance without counting it
+  (channel bench seed 3).
 - The delay line shifts only on samples of a running channel.
 - Overruns are held in the channel until its next frame and counted by the
   loop engine from flag [5]. STATE follows the loop engine.

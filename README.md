@@ -223,3 +223,20 @@ Missed targets and weaknesses:
 21. The unit benches of tests/unit (channel array 7 minutes, loop engine,
     host port) run from `make unit`, which the release target calls, not in
     CI.
+22. Faults of the channel-change review that stay open (doc/design_review.rst,
+    Review of the channel change): CR-2, CR-3, CR-7, CR-8 and CR-11 need the
+    loop engine's resume or frame handling, which is not built; CR-4 needs a
+    longer ratio baseline in the clock monitor, because the 2^17-tick ratio
+    can put a 10 ms stop up to 9.6 samples off; CR-6 (event frames), CR-10
+    (TIC period against the queue admission), CR-12 (pending bit in STATE),
+    the 48-bit wrap of CR-13 and the minimum dump length of CR-15 are not
+    decided.
+23. Flag [6] of the records (samples marked invalid in the interval) is
+    never set. No unit writes it.
+24. The channel judges the update slot at a message's first word and the
+    model at its strobe. They differ when an update's words straddle the
+    boundary of a pending update or an advance's step, a window of about ten
+    samples. The channel bench keeps its traffic out of that window.
+25. docutils does not parse two tables of doc/specification.rst (oscillators
+    and resets) and one of doc/interface.rst (meeting requests), because of
+    their layout.
