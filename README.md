@@ -238,5 +238,5 @@ Missed targets and weaknesses:
     boundary of a pending update or an advance's step, a window of about ten
     samples. The channel bench keeps its traffic out of that window.
 25. docutils does not parse two tables of doc/specification.rst (oscillators
-    and resets) and one of doc/interface.rst (meeting requests), because of
-    their layout.
+    and resets) and one of doc/interface.rst (outcomes of lone resets),
+    because of their layout.
