@@ -378,7 +378,9 @@ faults that need the loop engine's resume, which is not built, stay open.
        samples, so held samples never match and a match in flight waits
        through the hold. The design specification now says so, and gives
        the skipped range as V+1 to R+2. Cancelling skipped commands is the
-       loop engine's resume and stays open.
+       loop engine's resume and stays open. The model cancels at the jump
+       every count from V+1 to R-1, so it differs from the channel for
+       counts V+1 to V+3 and R to R+2 until that part is built.
      - Channel bench (tests/unit/channel) with held cycles carrying A-3 in
        front of every start and stop. With the compare running on held
        cycles all three seeds fail at their first frame. No case covers a

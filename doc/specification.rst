@@ -303,13 +303,14 @@ passed advance is counted only by a running channel.
 
 A channel fires a start, stop or advance on the sample whose count is
 exactly A. It compares the count of each valid sample with A-3 and acts
-two valid samples later, on the step of A-1. Held samples are not compared and do not move the
-compare's two register stages, so a held count never matches. A match on
-one of the last valid samples before a hold is kept through the hold, and
-the command then fires on the first valid samples after the release, past
-A. A count A-3 that the sample counter skips is never matched, so the
-command stays armed until the low 32 bits of the count come round again,
-2^32 samples (35.8 s) later, unless a later command replaces it.
+two valid samples later, on the step of A-1. Held samples are not compared
+and do not move the compare's two register stages, so a held count never
+matches. A match on one of the last two valid samples before a hold waits
+through the hold, and the command then acts on the first or second valid
+sample after the release, past A. A count A-3 that the sample counter skips
+is never matched, so the command stays armed until the low 32 bits of the
+count come round again, 2^32 samples (35.8 s) later, unless a later command
+replaces it.
 
 Messages
 ~~~~~~~~
@@ -1375,11 +1376,13 @@ armed at ``A = R + 16384`` (0.14 ms after the release), which leaves time
 for 24 messages through the update crossing. The channel side of the
 advance (its word layout, the update slot it shares, and the rule that a
 count the sample counter skips never fires) is fixed in the channel's own
-section. A command armed at a count from ``V + 1`` to ``R + 2`` was skipped,
-because the channel compares A-3. One from ``V + 1`` to ``V + 3`` was matched
-before the hold and fires just after the release, and one from ``V + 4`` to
-``R + 2`` would stay armed until the low 32 bits of the count come round. The engine decides
-from its own copy of each channel's last command:
+section. A command armed at a count from ``V + 1`` to ``R - 1`` was
+skipped. Because the channel compares A-3, one armed at ``V + 1`` still
+acts on sample V, one at ``V + 2`` or ``V + 3`` acts on the first valid
+samples after the release, and one from ``V + 4`` to ``R + 2`` would stay
+armed until the low 32 bits of the count come round. The engine therefore
+treats every count from ``V + 1`` to ``R + 2`` as skipped and decides from
+its own copy of each channel's last command:
 
 ============================================ ======================================
 Channel at the report                        Message at count A
@@ -1390,7 +1393,7 @@ running, its stop skipped                    stop (the stop takes effect at A an
                                              counts as an overrun)
 waiting on a start that was skipped          stop (cancels the start, which counts
                                              as an overrun)
-waiting on a start at or after R             none, the start fires as armed
+waiting on a start at or after R + 3         none, the start fires as armed
 stopped                                      none
 ============================================ ======================================
 
