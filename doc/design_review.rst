@@ -419,9 +419,9 @@ faults that need the loop engine's resume, which is not built, stay open.
        registers at the handshake, and the word sequence is reset by
        clk_smp alone, so a message whose words have started is finished
        from the copy. The crossings table now says so.
-     - Channel array bench's lone clk_sys62 reset in mid-traffic
-       (tests/unit/channel/run.sh). Whether that reset falls inside a
-       message's words is not checked.
+     - Crossing bench (tests/unit/channel/tb_xing.sv): a clk_sys62 reset
+       after the first word still gives the whole message with its words.
+       Also the channel array bench's lone clk_sys62 reset in mid-traffic.
    * - CR-10
      - medium
      - With a TIC period longer than a dump, an epoch holds more records
@@ -461,8 +461,10 @@ faults that need the loop engine's resume, which is not built, stay open.
        handshake together through a reset synchronizer, so the toggles
        agree and a message not yet copied is dropped. The crossings table
        now says so.
-     - Channel array bench's lone clk_sys62 and clk_smp resets in
-       mid-traffic (tests/unit/channel/run.sh). No run plants the fault.
+     - Crossing bench (tests/unit/channel/tb_xing.sv): a lone reset of
+       each side with both toggles at 1 sends nothing, and the first message
+       after it goes through. With each side reset alone, the bench counts
+       a replayed message after both resets (6 failures).
    * - CR-15
      - low
      - With no minimum dump length, a 751-sample dump and a 1 ms loop lag

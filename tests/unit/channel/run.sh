@@ -31,6 +31,17 @@ else
     failed=$((failed + 1))
 fi
 
+# UPDATE CROSSING THROUGH LONE RESETS
+verilator --binary --timing --timescale 1ns/1ps -O2 -Wno-fatal --top-module tb_xing -Mdir "$BUILD/xing_obj" \
+    "$RTL/chorus_pkg.sv" "$RTL/reset_sync.sv" "$RTL/sync_bit.sv" "$RTL/update_xing.sv" "$HERE/tb_xing.sv" \
+    > "$BUILD/xing_build.log" 2>&1
+if "$BUILD/xing_obj/Vtb_xing" > "$BUILD/xing.log" 2>&1 && grep -q "^0 failures" "$BUILD/xing.log"; then
+    passed=$((passed + 1))
+else
+    echo "update crossing FAILED"
+    failed=$((failed + 1))
+fi
+
 # ONE CHANNEL
 verilator --binary --timing --timescale 1ns/1ps -O2 -Wno-fatal --top-module tb_channel -Mdir "$BUILD/channel_obj" \
     "${DEVICE_SOURCES[@]}" "$RTL/chorus_pkg.sv" "$RTL/code_ram.sv" "$RTL/channel.sv" "$HERE/tb_channel.sv" > "$BUILD/channel_build.log" 2>&1
