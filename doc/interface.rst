@@ -500,9 +500,8 @@ command written before the first has taken effect replaces it, unless the
 second one's count has passed when it reaches the channel.
 
 STATE follows the loop engine's record of the channel, not the channel
-itself. Bit 0 is set when the loop engine takes a start at the channel's
-first frame at or after the armed count, and cleared when it takes a stop
-in the same way. The channel holds an overrun until its next dump or TIC
+itself, so bit 0 changes when the loop engine takes a start or stop
+(design specification, Lock indicators and states). The channel holds an overrun until its next dump or TIC
 frame, and the loop engine counts flag [5] of the records in CH_OVERRUNS and
 OVERRUNS. Passed starts and stops, passed advances to a running channel, late
 updates, updates and advances refused while an advance waits, and an update
