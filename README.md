@@ -240,9 +240,10 @@ Missed targets and weaknesses:
 25. docutils does not parse two tables of doc/specification.rst (oscillators
     and resets) and one of doc/interface.rst (outcomes of lone resets),
     because of their layout.
-26. The testbench cases reset_smp, reset_sys125 and
-    sdram_power_up_fast_reference fail in `make test`: the SDRAM sees
-    PRECHARGE ALL 199.996 to 199.999 us after its clock, short of 200 us.
+26. Six testbench cases fail in `make test` (doppler_ramp, host_stalls,
+    lock_sequence, reset_smp, reset_sys125, sdram_power_up_fast_reference):
+    the SDRAM sees PRECHARGE ALL 199.992 to 199.999 us after its clock,
+    short of 200 us.
     rtl/snapshot.sv passes its own POWER_UP_CYCLES of 25,000 to the SDRAM
     controller, so the controller's default of 25,250 (202 us) never takes
     effect in the top level.
