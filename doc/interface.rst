@@ -802,6 +802,7 @@ quad-SPI   The capture runs on.                         The frame ends at the re
                                                         FIFO is emptied on both sides; the first
                                                         SNAP_READ after the reset seeks.
 ========== ============================================ ==============================================
+
 Time base and front-end SPI master:
 
 ============================================ ===============================================
