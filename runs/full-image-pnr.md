@@ -23,6 +23,54 @@ No allow-fail or allow-unconstrained option is given.
 | 5 | aa297cf | word multiplexer with its own sequence copy | 60,252 (72%) | 63,587 (76%) | seed 8 of 8 | 111.19 MHz routed |
 | 6 | 781dd68, floorplan bff4069 | as run 5, plus the sample-count crossing; block RAMs and multipliers bound to a region per channel | 60,322 (72%) | 63,587 (76%) | none of 3 | 96.53 to 106.83 MHz after placement |
 | 7 | 48edeba | unchanged; time base and front-end SPI master added | 62,087 (74%) | 65,227 (78%) | seed 8, the only one run | 109.85 MHz routed |
+| 8 | fe422cb | cut channel (one update slot, carry-cell accumulators); blanker, search bank, snapshot, time base, clock-loss hold added | 72,161 (86%) | 70,668 (84%) | none of 4, none placed | no placement |
+
+## Run 8: every unit in, no seed placed (fe422cb)
+
+This run is the image with every unit built so far: the cut channel of
+runs/ooc-units.md, the pulse blanker and statistics, the search bank, the
+snapshot controller, the time base with the front-end SPI master, and the
+clock monitor with the sample-domain hold. The floorplan was left off,
+because with it no seed routed in run 6. Seeds 5 to 8 ran side by side with
+the static placer (`python3 scripts/pnr.py --seeds 5 6 7 8
+--committed-seed 8`), and two seeds of the heap placer (`--placer heap
+--seeds 7 8`) started 43 minutes later beside them.
+
+nextpnr's packing puts the image at 72,161 of 83,640 LUT cells (86%) and
+70,668 flip-flops (84%), with 118 DP16KD and 57 MULT18X18D. Run 5 had 72%
+and 76%. The static placer's spreading ended as in the earlier runs, after
+651 to 663 iterations with about 10% LUT and 7% flip-flop overlap and a
+wirelength of 446,695 to 459,619, and then began its strict legalisation of
+72,203 cells:
+
+```
+Info: overlap: COMB=9.9%, FF=7.2%, RAM=0.0%, MUL=0.0%
+Info: Strict legalising 72203 cells...
+```
+
+None of the four seeds finished that legalisation in 70 minutes, and the
+runs were stopped after 81.6 minutes in all. The heap placer was still in
+its main analytical placement after 38 minutes and was stopped with them.
+No seed has a placement, so there are no timing, hold, crossing-delay or
+Gray-route figures and no bitstream for this commit, and
+runs/full-image-placement.png stays run 5's.
+
+The cause is density. The plan's closure budget aims the full image at
+about 65% of the LUT cells and flip-flops; run 5 routed one seed of eight at
+72% and 76%, and this image is 14 and 8 points higher. The search bank alone
+maps to about 8,400 LUT cells against its 4,000 estimate, and the channel
+array after the cuts still holds about 2,110 LUT cells and 2,350 flip-flops
+per channel against the budget's 1,550 and 1,900.
+
+Next:
+
+- Remove the TIC latch and the channel's cycle counters with the loop
+  engine carrying the oscillator state forward (DR-25), about 260
+  flip-flops per channel.
+- Bring the search bank's fixed part (about 6,200 LUT cells) towards its
+  estimate before the lanes are counted again.
+- Place the image again with the floorplan once whole channels fit their
+  regions.
 
 ## Run 7: the time base and SPI master added (48edeba)
 
@@ -31,7 +79,7 @@ the sample-count crossing and the front-end SPI master, on the committed
 seed 8 alone (`python3 scripts/pnr.py --seeds 8 --committed-seed 8`), 49.2
 minutes. It routed.
 
-| Clock | Constraint MHz | Run 5, seed 8 | Run 6, seed 8 |
+| Clock | Constraint MHz | Run 5, seed 8 | Run 7, seed 8 |
 |---|---|---|---|
 | adc_clk (clk_smp) | 120 | 111.19, missed | 109.85, missed |
 | clk_sys125 | 125 | 201.53 | 107.42, missed |
