@@ -4,6 +4,8 @@ import json
 import os
 import sys
 
+from register_reads import check_register_reads, read_register_reads
+
 # Front-end SPI frames at the pins against the frame timing of the design
 # specification (section Front-end SPI master), edge for edge, and the words
 # the host read back.
@@ -32,17 +34,6 @@ def read_frames(path):
             except (ValueError, IndexError):
                 raise CheckError(f'{path}:{number}: cannot parse {line.strip()!r}')
     return frames
-
-
-def read_register_reads(path):
-    reads = {}
-    if os.path.exists(path):
-        with open(path) as handle:
-            for line in handle:
-                fields = line.split()
-                if fields and fields[0] == 'R':
-                    reads[(int(fields[1]), int(fields[2], 16))] = int(fields[3], 16)
-    return reads
 
 
 def expected_edges(length, half, data):
@@ -93,14 +84,7 @@ def check(run_dir, expect):
                 failures.append(f'frame {number}: FE_SPI_DATA reads {got:08x}, the slave sent {received:08x}')
             else:
                 report.append(f'frame {number}: received word {got:08x} as sent')
-    for count, address, value, mask in expect.get('register_reads', []):
-        got = reads.get((count, int(address, 16)))
-        if got is None:
-            failures.append(f'register {address} was not read at count {count}')
-        elif got & int(mask, 16) != int(value, 16):
-            failures.append(f'register {address} at count {count} read {got:08x}, expected {value} under mask {mask}')
-        else:
-            report.append(f'register {address} at count {count} reads {got:08x} as expected')
+    check_register_reads(reads, expect.get('register_reads', []), failures, report)
     if failures:
         raise CheckError('\n'.join(failures + report))
     report.append(f'{len(frames)} front-end frames follow the rules')

@@ -4,6 +4,8 @@ import json
 import os
 import sys
 
+from register_reads import check_register_reads, read_register_reads
+
 # Capture records and 1PPS pin edges predicted from the time-base rules of the
 # design specification (section Time base and 1PPS) and the true times that
 # the testbench logs, compared with what the host read and what the pin did.
@@ -96,17 +98,6 @@ def read_records(path):
                 records.append(decode([entry[1] for entry in pending]))
                 pending = []
     return records
-
-
-def read_register_reads(path):
-    reads = {}
-    if os.path.exists(path):
-        with open(path) as handle:
-            for line in handle:
-                fields = line.split()
-                if fields and fields[0] == 'R':
-                    reads[(int(fields[1]), int(fields[2], 16))] = int(fields[3], 16)
-    return reads
 
 
 def decode(words):
@@ -320,14 +311,7 @@ def check(run_dir, expect):
         failures.append(f'the host read {len(records)} capture records, the case expects {expect["records"]}')
     # register reads the case states, as (count, address, value, mask)
     reads = read_register_reads(os.path.join(run_dir, 'reads.txt'))
-    for count, address, value, mask in expect.get('register_reads', []):
-        got = reads.get((count, int(address, 16)))
-        if got is None:
-            failures.append(f'register {address} was not read at count {count}')
-        elif got & int(mask, 16) != int(value, 16):
-            failures.append(f'register {address} at count {count} read {got:08x}, expected {value} under mask {mask}')
-        else:
-            report.append(f'register {address} at count {count} reads {got:08x} as expected')
+    check_register_reads(reads, expect.get('register_reads', []), failures, report)
     report.append(f'{matched} of {len(records)} capture records match the rules, '
                   f'{sum(len(entries) for entries in triggers)} triggers in {len(segments)} time-base runs')
     if failures:
