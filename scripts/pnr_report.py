@@ -65,7 +65,6 @@ def gray_routes(data, sink=GRAY_SINK, bits=GRAY_BITS, bound=GRAY_BOUND):
             f"against {bound:.2f} ns {'met' if met else 'MISSED'}"], met
 
 
-
 FLOORPLAN_PLACED = re.compile(r"floorplan placed: (\d+) constrained cells, (\d+) outside their regions")
 
 
