@@ -13,7 +13,7 @@ RTL     := $(wildcard rtl/*.sv rtl/ecp5/*.v)
 LPF     := constraints/pins.lpf constraints/timing.lpf
 STAGE   := $(PYTHON) scripts/stage.py
 
-.PHONY: test lint model-test checks tb four-state synth crossings pack faults netlist netlist-smoke pnr ooc coverage \
+.PHONY: FORCE test lint model-test checks tb four-state synth crossings pack faults netlist netlist-smoke pnr ooc coverage \
         unit unit-timebase clockloss-unit release clean
 
 # CI
@@ -41,9 +41,10 @@ four-state:
 
 synth: $(BUILD)/synth/chorus_top.json
 
-$(BUILD)/synth/chorus_top.json: $(RTL) flow/synth.tcl
+# scripts/stage.py decides from the content of the inputs, so make always asks it
+$(BUILD)/synth/chorus_top.json: FORCE
 	mkdir -p $(BUILD)/synth
-	$(STAGE) --stamp $(BUILD)/synth/flat.stamp --inputs $(RTL) flow/synth.tcl -- \
+	$(STAGE) --stamp $(BUILD)/synth/flat.stamp --inputs $(RTL) flow/synth.tcl --outputs $@ -- \
 	  "BUILD=$(BUILD)/synth TOP=chorus_top FLATTEN=1 yosys -q -l $(BUILD)/synth/synth.log -c flow/synth.tcl"
 
 crossings: $(BUILD)/synth/chorus_top.json
@@ -65,7 +66,8 @@ unit-timebase:
 netlist: $(BUILD)/synth/chorus_top_netlist.v
 
 $(BUILD)/synth/chorus_top_netlist.v: $(BUILD)/synth/chorus_top.json
-	yosys -q -l $(BUILD)/synth/netlist.log -p "read_json $<; write_verilog -noattr $@"
+	$(STAGE) --stamp $(BUILD)/synth/netlist.stamp --inputs $< --outputs $@ -- \
+	  "yosys -q -l $(BUILD)/synth/netlist.log -p 'read_json $<; write_verilog -noattr $@'"
 
 # The testbench cases on the netlist, with the flipped record that must fail
 netlist-smoke: $(BUILD)/synth/chorus_top_netlist.v

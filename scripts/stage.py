@@ -22,12 +22,14 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--stamp", required=True)
     parser.add_argument("--inputs", nargs="+", required=True)
+    parser.add_argument("--outputs", nargs="+", default=[])
     parser.add_argument("command")
     args = parser.parse_args()
 
     stamp = pathlib.Path(args.stamp)
     want = digest(args.inputs, args.command)
-    if stamp.is_file() and stamp.read_text().strip() == want:
+    outputs_there = all(pathlib.Path(name).is_file() for name in args.outputs)
+    if outputs_there and stamp.is_file() and stamp.read_text().strip() == want:
         print(f"stage: {stamp.name} up to date")
         return
     stamp.unlink(missing_ok=True)
