@@ -112,7 +112,7 @@ NCO        State                      Step per sample
 ========== ========================== ====================================
 carrier    phase θ (32 bits), cycles  θ += W_c, signed word;
            Cc (32 bits, signed)       Cc += 1 on a wrap upward, -1 downward
-subcarrier phase ψ (32 bits), cycles   ψ += W_s, signed word;
+subcarrier phase ψ (32 bits), cycles  ψ += W_s, signed word;
            Cs (32 bits, signed)       Cs as for the carrier
 code       chip n (14 bits), fraction φ += W_k, unsigned word; on carry
            φ (32 bits)                n += 1, and n wraps from L-1 to 0
@@ -773,7 +773,7 @@ clk_smp    sample counter, capture, blanker         code memories, everything on
            a snapshot capture (the capture ends),   last clock-loss report
            the hold (once the monitor has dropped
            its request)
-clk_sys62  loop engine state (every channel          channel register blocks, code memories,
+clk_sys62  loop engine state (every channel         channel register blocks, code memories,
            stopped; dumps and TICs of channels      running channels keep their words and
            still running in the sample domain are   ignore updates until restarted, the
            written with lock flags clear),          statistics window in progress, a
