@@ -507,7 +507,9 @@ OVERRUNS. Passed starts and stops, passed advances to a running channel, late
 updates, updates and advances refused while an advance waits, and an update
 replaced by an advance are counted. An advance dropped by a stop or by the
 first word of a start is not counted, and an overrun of a channel that writes
-no further frame is never counted.
+no further frame is never counted. A start or stop that a clock loss skips is
+cancelled at the release and counted there by the loop engine, with no
+record flag.
 
 A start sent to a running channel restarts it. The channel stops when the
 start reaches it, a few microseconds after the CMD write, and starts again
@@ -634,8 +636,9 @@ Bits    Field
 Flags: [0] code lock, [1] subcarrier lock, [2] carrier lock, [3] lower pilot
 secondary sync, [4] upper pilot secondary sync, [5] an overrun since the
 previous record of this channel (a late update, or a message dropped as the
-design specification's Start, stop and updates describes), [6] samples
-marked invalid in this interval, [7] zero.
+design specification's Start, stop and updates describes), [6] a dump
+discarded at a clock-loss resume (design specification, Resume in the loop
+engine), zero in TIC records, [7] zero.
 
 Dump record, type 1, 11 words:
 
@@ -836,4 +839,16 @@ clk_sys62 reset in mid-frame                 The frame stops at once: ``fe_spi_c
                                              ``fe_spi_sclk`` and ``fe_spi_mosi`` low
 READ of the clock-loss report during a        The previous release's words or the new
 release                                      ones; the sequence number tells which
+Clock-loss release while a start or stop is  The command is cancelled: the loop engine arms
+armed at a count from V + 1 to R + 2         a stop at R + 65536, counts an overrun, and a
+                                             cancelled start leaves STATE bit 0 clear
+Clock-loss release while a start is armed    The start fires as armed, unmoved
+at or after R + 3
+Clock-loss release of a running channel      Its records carry flag [6] from its first dump
+with code lock                               after V + 1 to its first dump at or after the
+                                             advance, carrier and subcarrier lock are clear
+                                             and the secondary search restarts; code lock
+                                             and the run go on
+Host CMD start to a channel that waits for   The start ends the resume; the new run is
+its clock-loss advance                       not advanced
 ============================================ ===============================================

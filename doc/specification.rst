@@ -1370,50 +1370,124 @@ number, and the monitor reports the gap in ticks from the last change of
 ratio. The model takes ``V``, ``ADVANCE`` and ``HELD`` from the report,
 because they are the only values that depend on clock phase.
 
-From the loss until the report the loop engine sends no updates. When the
-report arrives it takes each channel in turn and sends at most one message,
-armed at ``A = R + 16384`` (0.14 ms after the release), which leaves time
-for 24 messages through the update crossing. The channel side of the
-advance (its word layout, the update slot it shares, and the rule that a
-count the sample counter skips never fires) is fixed in the channel's own
-section. A command armed at a count from ``V + 1`` to ``R - 1`` was
-skipped. Because the channel compares A-3, one armed at ``V + 1`` still
-acts on sample V, one at ``V + 2`` or ``V + 3`` acts on the first valid
-samples after the release, and one from ``V + 4`` to ``R + 2`` would stay
-armed until the low 32 bits of the count come round. The engine therefore
-treats every count from ``V + 1`` to ``R + 2`` as skipped and decides from
-its own copy of each channel's last command:
+The loop engine reads the report from its clk_sys62 copy, the one behind
+LOSS_FROZEN, LOSS_ADVANCE and LOSS_HELD, and keeps the sequence number it
+served last. A report with another number is a release. The dispatcher
+serves a host command first, then a release, then a frame. The report is
+loaded on the clk_smp edge of the release, before the first valid sample
+leaves the capture, and reaches clk_sys62 within about four cycles. A dump
+that holds a sample after the release needs the fan-out, its boundary, the
+read-out, the dump buffer crossing and 19 words into a frame slot, so the
+engine always serves the release before such a dump.
 
-============================================ ======================================
-Channel at the report                        Message at count A
-============================================ ======================================
-running since a start at or before V,        advance by ADVANCE samples
-nothing skipped
-running, its stop skipped                    stop (the stop takes effect at A and
-                                             counts as an overrun)
-waiting on a start that was skipped          stop (cancels the start, which counts
-                                             as an overrun)
-waiting on a start at or after R + 3         none, the start fires as armed
-stopped                                      none
-============================================ ======================================
+Frames and updates go on as usual while the sample domain is held. Every
+frame that reaches the engine before the release holds samples up to ``V``
+only. An update sent to a held channel waits in the update crossing until
+clk_smp returns and the engine waits with it. The update still lands in
+time, because its target boundary lies after the release.
+
+At the release
+^^^^^^^^^^^^^^
+
+At a release the engine takes every channel in turn and decides from its
+own context and its copy of the channel's last command. A command is
+skipped when ``(count - V - 1) mod 2^32`` is at most ``ADVANCE + 2``, which
+covers ``V + 1`` to ``R + 2``. Because the channel compares A-3 on valid
+samples only, a command armed at ``V + 1`` to ``V + 3`` acts on one of the
+first valid samples after the release, ``ADVANCE`` samples later than
+armed, and one armed at ``V + 4`` to ``R + 2`` is never matched.
+
+=============================================== ==============================================
+Channel in the engine at the release            Action
+=============================================== ==============================================
+start or stop armed at a skipped count          stop armed at ``R + 65536``; the engine drops
+                                                its copy of the command and counts one
+                                                overrun, and a cancelled start leaves the
+                                                channel stopped
+still marked from an earlier release            code lock cleared, mark dropped
+running with code lock, no command armed or a   marked for an advance at its interrupted dump
+stop armed at or after ``R + 3``
+waiting on a start armed at or after ``R + 3``  none, the start fires as armed
+running without code lock, or stopped           none
+=============================================== ==============================================
+
+The rows are tried in this order. The overrun of a cancelled command is
+added to CH_OVERRUNS and OVERRUNS at the release and sets no record flag.
+The stop's first word disarms the skipped command in the channel. A start
+armed at ``V + 1`` to ``V + 3`` has already fired there, so that channel runs
+from the release to the stop and its frames are handled as those of a
+stopped channel. We do not re-arm a cancelled start. Its start values
+describe the signal at the skipped count, and the host must issue it again.
+
+Interrupted dump
+^^^^^^^^^^^^^^^^
+
+The interrupted dump of a marked channel is its first dump whose boundary
+``c`` lies after ``V + 1``, that is ``(c - V - 1) mod 2^32`` from 1 to
+2^31 - 1. Earlier dumps hold no sample of the outage and are tracked as
+usual. The update computed from the dump before the interrupted one has
+its target at ``c``, so from ``c`` on the channel steps with the engine's
+words, the ones CARR_WORD, CODE_WORD and SUB_WORD show. At the interrupted
+dump the engine:
+
+* sends an advance armed at ``A = c + 65536`` that moves the channel by
+  ``n = ADVANCE`` samples of those words;
+* clears carrier and subcarrier lock and both their indicators, and
+  restarts the carrier reference, so the next tracked dump makes no FLL
+  step;
+* restarts the secondary-code search of each pilot that has one, while a
+  pilot without one stays at index 0;
+* keeps code lock and its indicator, the carrier integrator and a
+  half-cycle negation still pending;
+* writes the dump's record with flag [6] and sends no update.
 
 A channel steps at sample A-1 by the advance instead of its words, so to
-move it by ``n = ADVANCE`` samples the engine sends ``n + 1`` steps of the
-words in force::
+move it by ``n`` samples the engine sends ``n + 1`` steps of the words in
+force::
 
     (dφ, carry) = ((n + 1) * W_k) mod 2^32, ((n + 1) * W_k) >> 32
     dn          = carry mod L
     dψ, dCs     = ((n + 1) * W_s) mod 2^32, ((n + 1) * W_s) >> 32
     dθ, dCc     = ((n + 1) * W_c) mod 2^32, ((n + 1) * W_c) >> 32
 
-with the signed words W_s and W_c. The channel's dumps from the loss to the
-first boundary after A are discarded in the engine: they hold samples from
-before the outage or from before the advance. The first dump that begins
-after A is the first one tracked again, which restarts integration at a code
-epoch. Carrier and subcarrier lock are cleared, with their indicators. Code
-lock is kept while its indicator holds. The carrier reference and each
-pilot's previous prompt restart, and a pilot's secondary index moves on by
-the code epochs that the outage and the advance passed over.
+with the signed words W_s and W_c, and dCs and dCc kept to 32 bits.
+
+The engine then discards every dump up to and including the first one
+whose boundary is at or after ``A`` (``(c - A) mod 2^32`` below 2^31), with
+flag [6] in each record, and tracks the dump after it, which begins at or
+after ``A``. The first tracked dump is handled as the first of a run, so
+the secondary search and the FLL begin again from it.
+
+The arming distance of 2^16 samples (0.55 ms) covers the engine's worst
+backlog, one dump of every channel at 823 cycles each (316 us), ahead of
+the interrupted dump. The engine learns of the release before any frame
+of the outage, so the advance never waits for the report.
+
+The engine restarts the secondary search rather than moving the index by
+the epochs that the advance passes over. It knows the whole code periods
+in ``carry``, but not the code phase at A-1, so it cannot tell whether the
+advance also passed the end of the epoch in progress. Until both pilots
+are synchronized again the subcarrier word follows the code, and
+subcarrier lock returns only when its indicator, restarted from zero,
+passes T_SUB.
+
+TIC records between the release and ``A`` hold the phases before the
+advance and carry no flag. The first TIC after the release is the first
+multiple of the period at or after ``R``, because the stepper wraps the TIC
+phase to zero at a multiple, and a TIC sample with phase zero fires. TICs
+due from ``V + 1`` to ``R - 1`` are not made, and neither are their epoch
+markers.
+
+Limits of the resume:
+
+* A second release while a channel is still marked clears its code lock,
+  and the host must restart it.
+* The advance uses the engine's words. If the update due at ``c`` was late
+  and dropped, the channel runs on older words and the advance is off by
+  ``n + 1`` times their difference, with no flag.
+* An advance whose count has passed when it reaches the channel is counted
+  as an overrun and not sent again.
+* A running channel that has lost code lock gets no advance.
 
 Resets during a loss
 ~~~~~~~~~~~~~~~~~~~~
@@ -1428,7 +1502,9 @@ Resets during a loss
   advance then counts only the outage from that point, and receiver time
   falls behind by the rest.
 * A clk_sys62 reset leaves the hold alone. The engine has forgotten its
-  channels, so it sends no advance.
+  channels and their marks, so it sends no advance. Its copy of the
+  sequence number restarts at zero, so it serves the report in force once,
+  for no channel.
 
 Snapshot memory
 ---------------
@@ -1646,8 +1722,8 @@ Case                                         Pass condition
 Clock returns at 114 MHz for 20 us, then     advance within the bound of Clock loss, every
 settles at 120 MHz                           channel resumes within its code pull-in range
 Start armed inside a 5 ms stop; a TIC due    the start is cancelled and reported, the next TIC
-inside the stop                              is the first multiple of the period after the
-                                             new count, records continue
+inside the stop                              is the first multiple of the period at or after
+                                             R, records continue
 Stops of 10 us and 10 ms with channels in    subcarrier and carrier lock cleared at the
 carrier lock                                 resume and regained; no channel reports lock
                                              half a period off
