@@ -240,30 +240,25 @@ class Channel:
 
     # CLOCK LOSS
 
-    def skip(self, count):
-        # Phases step over the lost and held samples with the words in force.
-        # Everything else holds, including the delay line and a boundary
-        # already on its way, so a jump over a code wrap makes no boundary.
+    def release(self, frozen, advance):
+        # The hold keeps every phase, the delay line and the accumulators, and
+        # the count jumps from V + 1 to R. A boundary already found falls on
+        # its sample, ADVANCE counts later. The arm compare sees valid samples
+        # only: A - 3 at or before V still fires, ADVANCE counts late, and an
+        # A - 3 the jump skips waits for the low 32 bits to come round.
         if self.position is None:
-            return 0
-        self.position += count
-        if self.armed is not None and self.armed['arm'] < self.position:
-            self.armed = None
-            self.overrun = True
-        if not self.running:
-            return 0
-        carrier = self.theta + self.w_carr * count
-        self.theta = carrier & MASK32
-        self.carr_cycles = signed32(self.carr_cycles + (carrier >> 32))
-        subcarrier = self.psi + self.w_sub * count
-        self.psi = subcarrier & MASK32
-        self.sub_cycles = signed32(self.sub_cycles + (subcarrier >> 32))
-        code = self.cfrac + self.w_code * count
-        chips = self.chip + (code >> 32)
-        self.cfrac = code & MASK32
-        self.chip = chips % self.code_len
-        self.pending_epochs = [boundary + count for boundary in self.pending_epochs]
-        return chips // self.code_len
+            return
+        self.position += advance
+        if self.running:
+            self.pending_epochs = [boundary + advance for boundary in self.pending_epochs]
+        for command in (self.armed, self.pending_advance):
+            if command is None:
+                continue
+            skipped = command['arm'] - frozen - 1
+            if 0 <= skipped <= 2:
+                command['arm'] += advance
+            elif 3 <= skipped <= advance + 2:
+                command['arm'] += 1 << 32
 
     # SAMPLE PROCESSING
 

@@ -55,6 +55,18 @@ def advance_channel(state, count):
     return new, epochs
 
 
+def advance_message(words, code_len, count):
+    # n + 1 steps of the words in force, since the step of A - 1 is replaced
+    w_carr, w_code, w_sub = words
+    steps = count + 1
+    code = steps * (w_code & MASK32)
+    sub = steps * wrap(w_sub, 32)
+    carr = steps * wrap(w_carr, 32)
+    return {'chip': (code >> 32) % code_len, 'cfrac': code & MASK32,
+            'sub_phase': sub & MASK32, 'sub_cycles': wrap(sub >> 32, 32),
+            'carr_phase': carr & MASK32, 'carr_cycles': wrap(carr >> 32, 32)}
+
+
 # RESUME
 
 def resume(counter, channels, loops, gap, held, ratio, ratio_tolerance):
@@ -66,7 +78,7 @@ def resume(counter, channels, loops, gap, held, ratio, ratio_tolerance):
     for channel, state in channels.items():
         states[channel], epochs[channel] = advance_channel(state, count)
         if channel in loops:
-            loops[channel].resume(epochs[channel], keep)
+            loops[channel].resume()
     report = {'advance': count, 'bound': gap_bound(gap, ratio, ratio_tolerance), 'keep': keep,
               'epochs': epochs}
     return (counter + count) & ((1 << 48) - 1), states, report

@@ -6,12 +6,14 @@ import numpy as np
 
 from . import capture
 from .channel import MAX_CODE, Channel
+from .clockloss import advance_message
 from .records import marker_record
 
 MASK32 = (1 << 32) - 1
 NUM_CHANNELS = 24
 DEFAULT_TIC = 120000
 MIN_ARM_AHEAD = 1 << 16
+RESUME_ARM = 1 << 16            # advance and cancelling stop, after their boundary or R
 
 # REGISTER MAP
 GLOBAL_REGISTERS = {
@@ -111,6 +113,9 @@ class Engine:
         self.loops = [None] * NUM_CHANNELS
         self.armed_loops = [None] * NUM_CHANNELS
         self.armed_stops = [None] * NUM_CHANNELS
+        self.marks = [None] * NUM_CHANNELS     # 'wait' for the interrupted dump, or the advance's count
+        self.report = None
+        self.deferred = []
         self.tic_period = tic_period
         self.next_tic = 0
         self.records = {channel: [] for channel in range(NUM_CHANNELS)}
@@ -175,8 +180,11 @@ class Engine:
         if armed is not None and frame['count'] >= armed[0]:
             self.loops[channel] = armed[1]
             self.armed_loops[channel] = None
+            self.marks[channel] = None
         loop = self.loops[channel]
-        if kind == 'dump':
+        if kind == 'dump' and self.marks[channel] is not None:
+            words = self.resume_dump(channel, frame)
+        elif kind == 'dump':
             words, update = loop.process_dump(frame)
             if update is not None:
                 self.channels[channel].update(**update)
@@ -191,11 +199,13 @@ class Engine:
             if armed is not None and armed[0] < now:
                 self.loops[channel] = armed[1]
                 self.armed_loops[channel] = None
+                self.marks[channel] = None
             stop = self.armed_stops[channel]
             if stop is not None and stop < now:
                 if self.loops[channel] is not None and hasattr(self.loops[channel], 'stop'):
                     self.loops[channel].stop()
                 self.armed_stops[channel] = None
+                self.marks[channel] = None
 
     # SAMPLE LOOP
 
@@ -212,9 +222,15 @@ class Engine:
             cursor += 1
 
         while position < end:
+            while self.deferred and self.deferred[0][0] <= position:
+                _, channel, arm = self.deferred.pop(0)
+                self.channels[channel].stop(arm)
+
             # Stop after every dump boundary so that its update reaches the
             # channel before the boundary that the update targets.
             stop = end
+            if self.deferred:
+                stop = min(stop, self.deferred[0][0])
             if cursor < len(writes):
                 stop = min(stop, writes[cursor][0] + 1)
             for hardware in self.channels:
@@ -248,15 +264,60 @@ class Engine:
                 cursor += 1
         return cursor
 
-    def resume(self, count, position):
-        # The next TIC is the first multiple of the period at or after the
-        # advanced count.
+    # CLOCK-LOSS RESUME
+
+    def skipped(self, arm):
+        frozen, advance = self.report
+        return ((arm - frozen - 1) & MASK32) <= advance + 2
+
+    def release(self, frozen, advance, position):
+        # The next TIC is the first multiple of the period at or after R.
         self.next_tic = -(-position // self.tic_period) * self.tic_period
-        for channel, hardware in enumerate(self.channels):
-            epochs = hardware.skip(count)
+        for hardware in self.channels:
+            hardware.release(frozen, advance)
+        self.report = (frozen, advance)
+        stop_arm = position + RESUME_ARM
+        for channel in range(NUM_CHANNELS):
             loop = self.loops[channel]
-            if loop is not None and hardware.running and hasattr(loop, 'resume'):
-                loop.resume(epochs, False)
+            start = self.armed_loops[channel]
+            stop = self.armed_stops[channel]
+            if (start is not None and self.skipped(start[0])) or (stop is not None and self.skipped(stop)):
+                # A start armed up to V + 3 has fired in the channel, so the
+                # stop reaches it after the first samples back.
+                self.deferred.append((position + 3, channel, stop_arm))
+                self.armed_loops[channel] = None
+                self.armed_stops[channel] = stop_arm if stop is not None else None
+                if loop is None:
+                    loop = self.loops[channel] = self.loop_class(channel, dict(self.regs[channel]))
+                if start is not None:
+                    loop.stop()
+                loop.overruns = min(0xFFFF, loop.overruns + 1)
+                self.marks[channel] = None
+            elif self.marks[channel] is not None:
+                loop.lost = True
+                loop.sub_lock = loop.carr_lock = False
+                self.marks[channel] = None
+            elif loop is not None and loop.tracking and start is None:
+                self.marks[channel] = 'wait'
+
+    def resume_dump(self, channel, frame):
+        loop = self.loops[channel]
+        mark = self.marks[channel]
+        frozen, advance = self.report
+        count = frame['count'] & MASK32
+        if mark == 'wait':
+            if not 1 <= (count - frozen - 1) & MASK32 < 1 << 31:
+                words, update = loop.process_dump(frame)
+                if update is not None:
+                    self.channels[channel].update(**update)
+                return words
+            arm = frame['count'] + RESUME_ARM
+            self.channels[channel].advance(arm=arm, **advance_message(loop.words, loop.code_len, advance))
+            loop.resume()
+            self.marks[channel] = arm
+        elif (count - mark) & MASK32 < 1 << 31:
+            self.marks[channel] = None
+        return loop.discard_dump(frame)
 
     def result(self):
         output = dict(self.records)
@@ -342,7 +403,7 @@ def run_case(case, samples, program=None):
                             flag[file_position:stop_file])
         held = stop['held_samples']
         count = stop['at'] + stop['length_samples'] + held
-        engine.resume(stop['length_samples'] + held, count)
+        engine.release(stop['at'] - 1, stop['length_samples'] + held, count)
         file_position = stop_file + held
     engine.run(ci[file_position:], cq[file_position:], count, writes, cursor, flag[file_position:])
     result = engine.result()

@@ -264,7 +264,6 @@ class LoopChannel:
         self.lost = False
         self.first = True
         self.pending = False
-        self.discard = False
         self.integrator = 0
         self.previous_reference = None
         self.words = (self.carr_base, self.code_base, self.sub_base)
@@ -343,16 +342,14 @@ class LoopChannel:
         self.index = frame['index'] & 0xFF
         if not self.tracking:
             return dump_record(frame, self.flags(frame), None, None), None
-        if self.discard:
-            return self._discard_dump(frame), None
         update = self._track(frame)
         sec_a, sec_b = self.record_indices()
         return dump_record(frame, self.flags(frame), sec_a, sec_b), update
 
-    def _discard_dump(self, frame):
-        self.discard = False
-        for pilot in self.pilots:
-            pilot.advance()
+    def discard_dump(self, frame):
+        # A dump that holds samples of a clock loss is recorded and not tracked.
+        self._count_overrun(frame)
+        self.index = frame['index'] & 0xFF
         sec_a, sec_b = self.record_indices()
         return dump_record(frame, self.flags(frame, invalid=True), sec_a, sec_b)
 
@@ -466,21 +463,19 @@ class LoopChannel:
 
     # CLOCK LOSS
 
-    def resume(self, epochs, keep_subcarrier):
-        # The dump that spans the stop is discarded and the carrier reference
-        # restarts, because the front end retunes with an unknown phase. Code
-        # lock stays; subcarrier lock stays only when the gap bound allows.
-        if not self.tracking:
-            return
-        if not keep_subcarrier:
-            self.sub_li = 0
-            self.sub_lock = False
-        for pilot in self.pilots:
-            pilot.advance(epochs // self.epochs)
-            pilot.previous = None
-            if not pilot.synchronized:
-                pilot.mask = (1 << len(pilot.chips)) - 1
+    def resume(self):
+        # The front end retunes with an unknown phase, and the engine cannot
+        # tell whether the advance passed one more code epoch, so carrier and
+        # subcarrier lock, their indicators, the carrier reference and every
+        # secondary search restart. Code lock, the integrator and a pending
+        # half-cycle negation stay.
+        self.sub_li = 0
         self.carr_li = 0
-        self.carr_lock = False
+        self.sub_lock = self.carr_lock = False
         self.first = True
-        self.discard = True
+        for pilot in self.pilots:
+            pilot.previous = None
+            if not pilot.trivial:
+                pilot.index = None
+                pilot.mask = (1 << len(pilot.chips)) - 1
+        self.synchronized = self.pilots[0].synchronized and self.pilots[1].synchronized

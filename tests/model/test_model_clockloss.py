@@ -161,7 +161,7 @@ def test_resume_advances_everything_and_sets_lock(gap, tolerance, keep):
         assert int(info['epochs'][channel]) == epochs
         lock = int(loops[channel].state['STATE'])
         assert not lock & 0b1000, 'carrier lock cleared'
-        assert bool(lock & 0b0100) == keep, 'subcarrier lock kept only below a quarter period'
+        assert not lock & 0b0100, "subcarrier lock cleared at every resume"
         assert lock & 0b0010, 'code lock kept'
 
 
