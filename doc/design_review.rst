@@ -190,7 +190,9 @@ Second review
        new count.
      - Unit bench: release on held cycles and the first TIC after it, at
        TIC periods of 1,000, 7,919 and 120,000 samples (runs/clock-loss.md).
-       Cancelling armed actions is the loop engine's part and is not built.
+       The loop engine cancels a start or stop armed at a skipped count
+       with a stop and counts it: loop bench resume cases (tests/unit/loop)
+       and tests/model/test_model_resume.py.
    * - DR-17
      - medium
      - A 17 ns gap error is past the 16.3 ns boundary between the subcarrier
@@ -199,7 +201,8 @@ Second review
        period, 16.3 ns.
      - Bound in tests/model/test_model_clockloss.py; the implementation's
        bound (2.4 samples) is above a quarter period, so the lock is always
-       cleared. The loop engine's part is not built.
+       cleared. The loop engine clears it, with its indicator, at every
+       interrupted dump (loop bench resume cases, tests/unit/loop).
    * - DR-18
      - high
      - Stops shorter than two monitor windows are never detected, leaving
@@ -305,11 +308,16 @@ Later findings
        armed beyond a clock stop would be moved by the clock-loss advance.
      - An advance moves only a running channel. A stopped channel, and one
        waiting on an armed start, ignore it (design specification,
-       Advances). Re-arming the start after the release is the loop
-       engine's, which is not built yet.
-     - Model test of an advance sent to a stopped and to a waiting channel.
-       The clock-stop case with starts armed inside and beyond the gap is
-       not written yet.
+       Advances). The engine does not re-arm a start whose count the loss
+       skipped, because its start values describe the signal at that count.
+       It cancels the start with a stop and counts an overrun, and a start
+       armed at or after R + 3 fires as armed (design specification, Resume
+       in the loop engine).
+     - Model tests of an advance sent to a stopped and to a waiting channel,
+       and of a start inside the gap and one at R + 3
+       (tests/model/test_model_resume.py); the loop bench's resume cases
+       (tests/unit/loop). The top-level clock-stop case with starts armed
+       inside and beyond the gap is not written yet.
 
 Review of the channel change
 ----------------------------
@@ -349,18 +357,25 @@ faults that need the loop engine's resume, which is not built, stay open.
      - An advance crosses whole code periods without a boundary, so after a
        5.3 ms stop the secondary indices are five behind and the pilot
        prompts flip sign.
-     - Open. The design specification has the loop engine move each
-       pilot's secondary index by the code epochs that the outage and the
-       advance pass over, but the loop engine's resume is not built.
-     - None yet.
+     - Decided. The engine restarts the secondary search of every pilot
+       that has one at the interrupted dump. It knows the whole code
+       periods of the advance but not the code phase at A-1, so it cannot
+       count the last epoch (design specification, Resume in the loop
+       engine).
+     - Loop bench resume cases and the clock_stop model case
+       (tests/unit/loop), with pilots of 2 to 100 secondary chips; model
+       test tests/model/test_model_resume.py.
    * - CR-3
      - high
      - Lock flags cleared at a resume come back at the next dump, so a
        subcarrier settled half a period off reports lock.
-     - Open. The text clears the lock indicators with the flags at a
-       resume. Holding the subcarrier in its code-following form until the
-       DLL settles is not specified. Both are the loop engine's resume.
-     - None yet.
+     - Decided. Both indicators restart from zero with the flags, and the
+       subcarrier word follows the code until both pilots are synchronized
+       again, because the secondary search restarts (CR-2). Subcarrier lock
+       returns only when its indicator passes T_SUB again.
+     - Loop bench resume cases (records and SUB_LI, CARR_LI reads against
+       the model). No case shows the lock regained on a live signal at the
+       top level.
    * - CR-4
      - high
      - The ratio measured over 2^17 ticks is off by up to 8 x 10^-6, so a 10
@@ -377,10 +392,10 @@ faults that need the loop engine's resume, which is not built, stay open.
      - The compare and its two register stages already step only on valid
        samples, so held samples never match and a match in flight waits
        through the hold. The design specification now says so, and gives
-       the skipped range as V+1 to R+2. Cancelling skipped commands is the
-       loop engine's resume and stays open. The model cancels at the jump
-       every count from V+1 to R-1, so it differs from the channel for
-       counts V+1 to V+3 and R to R+2 until that part is built.
+       the skipped range as V+1 to R+2. The loop engine's resume cancels
+       every command armed from V+1 to R+2 with a stop. The model's channel now does what the channel does: a
+       command at V+1 to V+3 acts ADVANCE samples late, one at V+4 to R+2
+       never.
      - Channel bench (tests/unit/channel) with held cycles carrying A-3 in
        front of every start and stop. With the compare running on held
        cycles all three seeds fail at their first frame. No case covers a
@@ -401,16 +416,20 @@ faults that need the loop engine's resume, which is not built, stay open.
        treats the later dumps as stepped, so the carrier stays half a cycle
        off.
      - Open. Confirming the step needs a bit in each frame and a change of
-       the loop engine.
+       the loop engine. The resume makes it worse: the advance is computed
+       from the engine's words, so a dropped update also puts the advance
+       off, with no flag (design specification, Resume in the loop engine).
      - None yet.
    * - CR-8
      - medium
      - An advance whose count passes in the queue behind the crossing is
        only counted as an overrun, and the channel needs a host restart.
-     - Open. The design specification arms every advance at R + 16384,
-       which leaves time for 24 messages, but no retry of a dropped advance
-       is specified. Both belong to the loop engine's resume.
-     - None yet.
+     - Decided. The advance is armed 2^16 samples (0.55 ms) after the
+       interrupted dump's boundary, above the engine's worst backlog of one
+       dump per channel (316 us), so it passes only if the engine falls
+       further behind. There is no retry. A passed advance is counted as an
+       overrun, and the channel tracks on behind until it is restarted.
+     - None. No case delays the engine past 2^16 samples.
    * - CR-9
      - medium
      - A clk_sys62 reset during a message could clear the words still to go
@@ -433,8 +452,8 @@ faults that need the loop engine's resume, which is not built, stay open.
      - low
      - An update from the old run that arrives late can land in dump 1 or 2
        of a restarted channel.
-     - Open. It needs the loop engine to drop frames of the old run, or a
-       run bit in updates and frames.
+     - Open, not changed by the resume. It needs the loop engine to drop
+       frames of the old run, or a run bit in updates and frames.
      - None yet.
    * - CR-12
      - low
@@ -491,7 +510,8 @@ specifications now state them:
 - The passed-count judgement is a 32-bit modular difference.
 - CMD values 0 and 3 are ignored.
 
-Left open: the discarded dumps at a resume, the outage bound for stops
-shorter than the detection time, and TIC placement after a TIC_PERIOD
-change. The slot holds eight 32-bit words, and its flip-flops are in the
+Left open: the outage bound for stops shorter than the detection time,
+and TIC placement after a TIC_PERIOD change. The discarded dumps at a
+resume are now specified (design specification, Resume in the loop
+engine). The slot holds eight 32-bit words, and its flip-flops are in the
 per-channel figures of runs/ooc-units.md.

@@ -1404,7 +1404,10 @@ start or stop armed at a skipped count          stop armed at ``R + 65536``; the
                                                 its copy of the command and counts one
                                                 overrun, and a cancelled start leaves the
                                                 channel stopped
-still marked from an earlier release            code lock cleared, mark dropped
+discarding after an earlier release, its        marked to skip to its next interrupted dump
+advance armed at or before ``V + 3``
+any other channel still marked from an earlier  code lock cleared, mark dropped
+release
 running with code lock, no command armed or a   marked for an advance at its interrupted dump
 stop armed at or after ``R + 3``
 waiting on a start armed at or after ``R + 3``  none, the start fires as armed
@@ -1458,6 +1461,12 @@ flag [6] in each record, and tracks the dump after it, which begins at or
 after ``A``. The first tracked dump is handled as the first of a run, so
 the secondary search and the FLL begin again from it.
 
+A channel still discarding when the next release comes has had its advance
+if ``A`` is at or before ``V + 3`` of the new report, so its phases were right
+up to the new loss and the words in force are still the engine's. It then
+discards every dump up to its next interrupted dump, which is handled as
+above with the new ``ADVANCE``.
+
 The arming distance of 2^16 samples (0.55 ms) covers the engine's worst
 backlog, one dump of every channel at 823 cycles each (316 us), ahead of
 the interrupted dump. The engine learns of the release before any frame
@@ -1480,8 +1489,10 @@ markers.
 
 Limits of the resume:
 
-* A second release while a channel is still marked clears its code lock,
-  and the host must restart it.
+* A loss that comes before a channel's interrupted dump, or before its
+  advance has fired, clears its code lock at the release, and the host must
+  restart the channel. Losses less than one dump plus 2^16 samples apart
+  can do this.
 * The advance uses the engine's words. If the update due at ``c`` was late
   and dropped, the channel runs on older words and the advance is off by
   ``n + 1`` times their difference, with no flag.

@@ -113,7 +113,7 @@ class Engine:
         self.loops = [None] * NUM_CHANNELS
         self.armed_loops = [None] * NUM_CHANNELS
         self.armed_stops = [None] * NUM_CHANNELS
-        self.marks = [None] * NUM_CHANNELS     # 'wait' for the interrupted dump, or the advance's count
+        self.marks = [None] * NUM_CHANNELS     # 'wait' or 'skip' to the interrupted dump, or the advance's count
         self.report = None
         self.deferred = []
         self.tic_period = tic_period
@@ -294,25 +294,36 @@ class Engine:
                 loop.overruns = min(0xFFFF, loop.overruns + 1)
                 self.marks[channel] = None
             elif self.marks[channel] is not None:
-                loop.lost = True
-                loop.sub_lock = loop.carr_lock = False
-                self.marks[channel] = None
+                # An advance that has fired leaves the channel in step up to V,
+                # so it waits for its next interrupted dump and discards up to it.
+                mark = self.marks[channel]
+                if mark not in ('wait', 'skip') and (mark - frozen - 4) & MASK32 >= 1 << 31:
+                    self.marks[channel] = 'skip'
+                else:
+                    loop.lost = True
+                    loop.sub_lock = loop.carr_lock = False
+                    self.marks[channel] = None
             elif loop is not None and loop.tracking and start is None:
                 self.marks[channel] = 'wait'
+
+    def send_advance(self, channel, arm, message):
+        self.channels[channel].advance(arm=arm, **message)
 
     def resume_dump(self, channel, frame):
         loop = self.loops[channel]
         mark = self.marks[channel]
         frozen, advance = self.report
         count = frame['count'] & MASK32
-        if mark == 'wait':
+        if mark in ('wait', 'skip'):
             if not 1 <= (count - frozen - 1) & MASK32 < 1 << 31:
+                if mark == 'skip':
+                    return loop.discard_dump(frame)
                 words, update = loop.process_dump(frame)
                 if update is not None:
                     self.channels[channel].update(**update)
                 return words
             arm = frame['count'] + RESUME_ARM
-            self.channels[channel].advance(arm=arm, **advance_message(loop.words, loop.code_len, advance))
+            self.send_advance(channel, arm, advance_message(loop.words, loop.code_len, advance))
             loop.resume()
             self.marks[channel] = arm
         elif (count - mark) & MASK32 < 1 << 31:

@@ -448,6 +448,9 @@ module chorus_top
       .q_valid      (q_valid),
       .q_last       (q_last),
       .q_ready      (q_ready),
+      .loss_frozen  (loss_frozen_sys62),
+      .loss_advance (loss_advance_sys62),
+      .loss_sequence (loss_held_sys62[31:24]),
       .overruns     (overruns),
       .busy_backlog (busy_backlog)
   );

@@ -29,6 +29,11 @@ module loop_engine
     output logic        q_last,
     input  logic        q_ready,
 
+    // CLOCK-LOSS REPORT
+    input  logic [31:0] loss_frozen,
+    input  logic [31:0] loss_advance,
+    input  logic [7:0]  loss_sequence,
+
     // STATUS
     output logic [15:0] overruns,
     output logic        busy_backlog
@@ -58,9 +63,10 @@ module loop_engine
   );
 
   // STATE RAM
-  // Rows 0 to 767 hold 32 words per channel, 768 to 895 four frame slots and
-  // 896 to 991 four more words per channel. Port A serves the sequencer, port
-  // B the frame writer and bus reads.
+  // Rows 0 to 767 hold 32 words per channel, 768 to 895 four frame slots,
+  // 896 to 991 four more words per channel and 992 to 1015 one resume word
+  // per channel. Port A serves the sequencer, port B the frame writer and bus
+  // reads.
   logic        seq_state_enable, seq_state_write;
   logic [9:0]  seq_state_address;
   logic [35:0] seq_state_wdata, seq_state_q;
@@ -154,6 +160,9 @@ module loop_engine
       .frame_loading   (frame_loading),
       .dbuf_valid      (dbuf_valid),
       .frame_release   (frame_release),
+      .loss_frozen     (loss_frozen),
+      .loss_advance    (loss_advance),
+      .loss_sequence   (loss_sequence),
       .command_pending (command_pending),
       .command_channel (command_channel),
       .command_stop    (command_stop),

@@ -1,6 +1,7 @@
 // Microcoded loop datapath that serves the dumps, TICs and commands of all channels.
 module loop_sequencer
   import chorus_pkg::upd_msg_t, chorus_pkg::MSG_UPDATE, chorus_pkg::MSG_START, chorus_pkg::MSG_STOP,
+         chorus_pkg::MSG_ADVANCE,
          chorus_pkg::REC_DUMP, chorus_pkg::REC_TIC, chorus_pkg::REC_MARKER, chorus_pkg::NUM_CHANNELS;
 (
     input  logic        clk,
@@ -24,6 +25,11 @@ module loop_sequencer
     input  logic        frame_loading,
     input  logic        dbuf_valid,
     output logic        frame_release,
+
+    // CLOCK-LOSS REPORT
+    input  logic [31:0] loss_frozen,
+    input  logic [31:0] loss_advance,
+    input  logic [7:0]  loss_sequence,
 
     // COMMANDS
     input  logic        command_pending,
@@ -68,9 +74,15 @@ module loop_sequencer
   localparam logic [4:0] W_CHIPS_A = 5'd24;   // SEC_A0..3, then SEC_B0..3
 
   // STATE RAM REGIONS
-  // Rows 0-767 hold 32 words per channel, 768-895 four frame slots and
-  // 896-991 four extension words per channel.
-  localparam logic [1:0] REGION_CHANNEL = 2'd0, REGION_FRAME = 2'd1, REGION_EXTENSION = 2'd2;
+  // Rows 0-767 hold 32 words per channel, 768-895 four frame slots,
+  // 896-991 four extension words per channel and 992-1015 the resume word.
+  localparam logic [1:0] REGION_CHANNEL = 2'd0, REGION_FRAME = 2'd1, REGION_EXTENSION = 2'd2,
+                         REGION_RESUME = 2'd3;
+
+  // RESUME WORD OF A CHANNEL
+  // [33:32] resume state, [31:0] count of the advance while discarding
+  localparam logic [1:0] RESUME_NONE = 2'd0, RESUME_WAIT = 2'd1, RESUME_DISCARD = 2'd2, RESUME_SKIP = 2'd3;
+  localparam logic [31:0] RESUME_ARM = 32'd65536;
 
   // EXTENSION WORDS OF A CHANNEL
   localparam logic [4:0] E_AID_CODE = 5'd0;
@@ -132,13 +144,15 @@ module loop_sequencer
                          B_NO_SEARCH = 5'd8, B_SYNC_P = 5'd9, B_FIRST = 5'd10, B_UNSYNC_P = 5'd11,
                          B_UNSYNCED = 5'd12, B_LOST = 5'd13, B_DISPATCH = 5'd14, B_MORE_WORDS = 5'd15,
                          B_MORE_CHANNELS = 5'd16, B_NO_COMMAND = 5'd17, B_NOT_YET = 5'd18,
-                         B_ARMED_STOP = 5'd19, B_MORE_FIELDS = 5'd20;
+                         B_ARMED_STOP = 5'd19, B_MORE_FIELDS = 5'd20, B_SKIPPED = 5'd21,
+                         B_MARKED = 5'd22, B_NOT_MARKABLE = 5'd23, B_ADVANCE_BUSY = 5'd24,
+                         B_DISCARDING = 5'd25, B_BEFORE_LOSS = 5'd26, B_NOT_FIRED = 5'd27;
 
   localparam logic [1:0] REP_SHIFT = 2'd1, REP_COUNT = 2'd2;
   localparam logic [1:0] WAIT_CORDIC = 2'd1, WAIT_DIVIDER = 2'd2, WAIT_MESSAGE = 2'd3;
   localparam logic [1:0] OFF_CONST = 2'd0, OFF_INDEX = 2'd1, OFF_LAST = 2'd2, OFF_CHIP = 2'd3;
   localparam logic [2:0] SW_ACC = 3'd0, SW_PAIR = 3'd1, SW_CONTEXT = 3'd2, SW_AUX = 3'd3,
-                         SW_MASK = 3'd4, SW_CONFIG = 3'd5, SW_ARMED = 3'd6;
+                         SW_MASK = 3'd4, SW_CONFIG = 3'd5, SW_ARMED = 3'd6, SW_WORD = 3'd7;
   localparam logic [2:0] RW_SAT = 3'd0, RW_ACC = 3'd1, RW_DL = 3'd2, RW_DH = 3'd3, RW_ANGLE = 3'd4,
                          RW_DIV = 3'd5, RW_HIGH = 3'd6, RW_LOW = 3'd7;
   localparam logic [3:0] MB_REG = 4'd0, MB_GAIN = 4'd1, MB_AID = 4'd2, MB_ONE = 4'd3,
@@ -163,12 +177,17 @@ module loop_sequencer
                          X_LENGTHS = 5'd5, X_INIT = 5'd7, X_COMMIT = 5'd8,
                          X_DUMP_END = 5'd9, X_F_HIGH = 5'd10, X_AGREE = 5'd11, X_STOPPED = 5'd12,
                          X_FIRST_CHANNEL = 5'd13, X_NEXT_CHANNEL = 5'd14, X_SWEPT = 5'd15,
-                         X_DUMP_INDEX = 5'd16, X_ARMED = 5'd17;
+                         X_DUMP_INDEX = 5'd16, X_ARMED = 5'd17, X_RELEASE = 5'd18, X_SKIPPED = 5'd19,
+                         X_CANCEL = 5'd20, X_CANCEL_ARMED = 5'd21, X_GIVE_UP = 5'd22, X_MARK = 5'd23,
+                         X_RESUME_WORD = 5'd24, X_FRAME_COUNT = 5'd25, X_INTERRUPT = 5'd26,
+                         X_DISCARD = 5'd27, X_MULTIPLY = 5'd28, X_MULTIPLY_SIGNED = 5'd29,
+                         X_REDUCE = 5'd30, X_RELEASED = 5'd31;
   localparam logic [3:0] M_ARM_LO = 4'd1, M_ARM_HI = 4'd2, M_CFG = 4'd3, M_CARR = 4'd4,
                          M_CODE = 4'd5, M_SUB = 4'd6, M_CHIP = 4'd7, M_FRAC = 4'd8, M_SUB_PHASE = 4'd9,
-                         M_CARR_PHASE = 4'd10,
+                         M_CARR_PHASE = 4'd10, M_ADV_CODE = 4'd11, M_ADV_CHIP = 4'd12, M_ADV_SUB = 4'd13,
+                         M_ADV_CARR = 4'd14,
                          M_INDEXED = 4'd15;   // the field numbered as the register at the index
-  localparam logic [1:0] SEND_NONE = 2'd0, SEND_UPDATE = 2'd1, SEND_COMMAND = 2'd2;
+  localparam logic [1:0] SEND_NONE = 2'd0, SEND_UPDATE = 2'd1, SEND_COMMAND = 2'd2, SEND_RESUME = 2'd3;
   localparam logic [1:0] Q_STATE = 2'd0, Q_HEADER = 2'd1, Q_SECOND = 2'd2;
   localparam logic [1:0] QL_NONE = 2'd0, QL_ALWAYS = 2'd1, QL_INDEX = 2'd2;
 
@@ -269,6 +288,20 @@ module loop_sequencer
     uop_t u;
     u = swrite(word, source);
     u.region = REGION_EXTENSION;
+    return u;
+  endfunction
+
+  function automatic uop_t resume_read();
+    uop_t u;
+    u = sread(5'd0);
+    u.region = REGION_RESUME;
+    return u;
+  endfunction
+
+  function automatic uop_t resume_write(input logic [2:0] source);
+    uop_t u;
+    u = swrite(5'd0, source);
+    u.region = REGION_RESUME;
     return u;
   endfunction
 
@@ -515,7 +548,7 @@ module loop_sequencer
   localparam logic [8:0] P_DISPATCH  = 9'd0;
   localparam logic [8:0] P_FRAME     = 9'd1;
   localparam logic [8:0] P_ARMED     = P_FRAME + 9'd11;
-  localparam logic [8:0] P_DUMP      = P_ARMED + 9'd3;
+  localparam logic [8:0] P_DUMP      = P_ARMED + 9'd5;
   localparam logic [8:0] P_SCALE     = P_DUMP + 9'd3;
   localparam logic [8:0] P_PREVIOUS  = P_SCALE + 9'd4;
   localparam logic [8:0] P_SEC_A     = P_PREVIOUS + 9'd10;
@@ -543,8 +576,13 @@ module loop_sequencer
   localparam logic [8:0] P_DROP      = P_MARKER + 9'd5;
   localparam logic [8:0] P_COMMAND   = P_DROP + 9'd1;
   localparam logic [8:0] P_BEGIN     = P_COMMAND + 9'd4;
-  localparam logic [8:0] P_END       = P_BEGIN + 9'd25;
-  localparam logic [8:0] P_SWEEP     = P_END + 9'd5;
+  localparam logic [8:0] P_END       = P_BEGIN + 9'd26;
+  localparam logic [8:0] P_SWEEP     = P_END + 9'd6;
+  localparam logic [8:0] P_RESUME    = P_SWEEP + 9'd6;
+
+  // Offsets in the resume block: the release, then the dump of a marked channel.
+  localparam logic [8:0] RS_REMARK = 9'd9, RS_GIVE_UP = 9'd12, RS_CANCEL = 9'd15, RS_NEXT = 9'd21,
+                         RS_FRAME = 9'd23, RS_DISCARD = 9'd43;
 
   // Secondary code search of one pilot.
   function automatic uop_t secondary_step(input logic pilot, input logic [4:0] step);
@@ -597,7 +635,9 @@ module loop_sequencer
       // CHANNEL STATE OF THE FRAME
       P_ARMED + 0:     microcode = sread(W_CONTEXT);
       P_ARMED + 1:     microcode = ctxop(X_CONTEXT) | sread(W_AUX);
-      P_ARMED + 2:     microcode = ctxop(X_AUX) | go(B_TIC, P_TIC);
+      P_ARMED + 2:     microcode = ctxop(X_AUX) | resume_read();
+      P_ARMED + 3:     microcode = ctxop(X_RESUME_WORD) | go(B_TIC, P_TIC);
+      P_ARMED + 4:     microcode = go(B_MARKED, P_RESUME + RS_FRAME);
 
       // DUMP SETUP
       P_DUMP + 0:      microcode = go(B_UNLOCKED, P_IDLE_DUMP) | sread(W_SETUP);
@@ -936,14 +976,16 @@ module loop_sequencer
       P_BEGIN + 21:    microcode = swrite(W_F_LOW, SW_ACC);
       P_BEGIN + 22:    microcode = swrite(W_CONTEXT, SW_CONTEXT);
       P_BEGIN + 23:    microcode = swrite(W_AUX, SW_ACC);
-      P_BEGIN + 24:    microcode = ewrite(E_ARMED, SW_ACC) | go(B_ALWAYS, P_ARMED);
+      P_BEGIN + 24:    microcode = ewrite(E_ARMED, SW_ACC);
+      P_BEGIN + 25:    microcode = resume_write(SW_ACC) | go(B_ALWAYS, P_ARMED);
 
       // RUN ENDED BY A STOP
       P_END + 0:       microcode = sread(W_CONTEXT) | acc(A_CLEAR, S_PLUS);
       P_END + 1:       microcode = ctxop(X_CONTEXT);
       P_END + 2:       microcode = ctxop(X_STOPPED);
       P_END + 3:       microcode = swrite(W_CONTEXT, SW_CONTEXT);
-      P_END + 4:       microcode = ewrite(E_ARMED, SW_ACC) | go(B_ALWAYS, P_ARMED);
+      P_END + 4:       microcode = ewrite(E_ARMED, SW_ACC);
+      P_END + 5:       microcode = resume_write(SW_ACC) | go(B_ALWAYS, P_ARMED);
 
       // CHANNEL STATE CLEAR AFTER RESET
       // Context, indicators, integrator, overruns and words of every channel.
@@ -951,8 +993,64 @@ module loop_sequencer
       P_SWEEP + 1:     microcode = ixop(IX_SET, 5'd0);
       P_SWEEP + 2:     microcode = swrite_mode(W_CONTEXT, SW_ACC, OFF_INDEX) | ixop(IX_INC, W_SUB)
                               | go(B_IX_NE, P_SWEEP + 9'd2);
-      P_SWEEP + 3:     microcode = ewrite(E_ARMED, SW_ACC) | ctxop(X_NEXT_CHANNEL) | go(B_MORE_CHANNELS, P_SWEEP + 9'd1);
-      P_SWEEP + 4:     microcode = ctxop(X_SWEPT) | done();
+      P_SWEEP + 3:     microcode = resume_write(SW_ACC);
+      P_SWEEP + 4:     microcode = ewrite(E_ARMED, SW_ACC) | ctxop(X_NEXT_CHANNEL) | go(B_MORE_CHANNELS, P_SWEEP + 9'd1);
+      P_SWEEP + 5:     microcode = ctxop(X_SWEPT) | done();
+
+      // CLOCK-LOSS RELEASE
+      // Each channel in turn: a command whose count was skipped is cancelled
+      // by a stop, a channel whose advance has fired waits for its next
+      // interrupted dump, one still waiting loses code lock, and a tracking
+      // channel is marked for its interrupted dump.
+      P_RESUME + 0:    microcode = ctxop(X_RELEASE);
+      P_RESUME + 1:    microcode = eread(E_ARMED);
+      P_RESUME + 2:    microcode = ctxop(X_SKIPPED) | sread(W_CONTEXT);
+      P_RESUME + 3:    microcode = ctxop(X_CONTEXT) | resume_read();
+      P_RESUME + 4:    microcode = ctxop(X_RESUME_WORD) | go(B_SKIPPED, P_RESUME + RS_CANCEL);
+      P_RESUME + 5:    microcode = go(B_MARKED, P_RESUME + RS_REMARK);
+      P_RESUME + 6:    microcode = go(B_NOT_MARKABLE, P_RESUME + RS_NEXT);
+      P_RESUME + 7:    microcode = ctxop(X_MARK);
+      P_RESUME + 8:    microcode = resume_write(SW_WORD) | go(B_ALWAYS, P_RESUME + RS_NEXT);
+      P_RESUME + 9:    microcode = go(B_NOT_FIRED, P_RESUME + RS_GIVE_UP);
+      P_RESUME + 10:   microcode = ctxop(X_MARK);
+      P_RESUME + 11:   microcode = resume_write(SW_WORD) | go(B_ALWAYS, P_RESUME + RS_NEXT);
+      P_RESUME + 12:   microcode = ctxop(X_GIVE_UP);
+      P_RESUME + 13:   microcode = swrite(W_CONTEXT, SW_CONTEXT);
+      P_RESUME + 14:   microcode = resume_write(SW_WORD) | go(B_ALWAYS, P_RESUME + RS_NEXT);
+      P_RESUME + 15:   microcode = waiting(WAIT_MESSAGE) | sread(W_AUX);
+      P_RESUME + 16:   microcode = ctxop(X_CANCEL) | send(SEND_RESUME);
+      P_RESUME + 17:   microcode = swrite(W_AUX, SW_AUX);
+      P_RESUME + 18:   microcode = swrite(W_CONTEXT, SW_CONTEXT);
+      P_RESUME + 19:   microcode = resume_write(SW_WORD) | ctxop(X_CANCEL_ARMED);
+      P_RESUME + 20:   microcode = ewrite(E_ARMED, SW_WORD);
+      P_RESUME + 21:   microcode = ctxop(X_NEXT_CHANNEL) | go(B_MORE_CHANNELS, P_RESUME + 9'd1);
+      P_RESUME + 22:   microcode = ctxop(X_RELEASED) | done();
+
+      // DUMP OF A MARKED CHANNEL
+      // The first dump past V + 1 sends the advance and restarts the locks,
+      // and dumps are discarded until the first one at or after its count.
+      P_RESUME + 23:   microcode = fread(5'd1, OFF_CONST);
+      P_RESUME + 24:   microcode = ctxop(X_FRAME_COUNT);
+      P_RESUME + 25:   microcode = go(B_DISCARDING, P_RESUME + RS_DISCARD);
+      P_RESUME + 26:   microcode = go(B_BEFORE_LOSS, P_DUMP) | sread(W_SETUP);
+      P_RESUME + 27:   microcode = ctxop(X_SETUP) | eread(E_SEC_CFG);
+      P_RESUME + 28:   microcode = ctxop(X_LENGTHS) | acc(A_CLEAR, S_PLUS);
+      P_RESUME + 29:   microcode = ctxop(X_INTERRUPT) | swrite(W_SUB_LI, SW_ACC);
+      P_RESUME + 30:   microcode = swrite(W_CARR_LI, SW_ACC);
+      P_RESUME + 31:   microcode = resume_write(SW_WORD);
+      P_RESUME + 32:   microcode = waiting(WAIT_MESSAGE) | sread(W_CODE);
+      P_RESUME + 33:   microcode = ctxop(X_MULTIPLY);
+      P_RESUME + 34:   microcode = go(B_ADVANCE_BUSY, P_RESUME + 9'd34);
+      P_RESUME + 35:   microcode = load(M_ADV_CODE, 1'b0) | ctxop(X_REDUCE);
+      P_RESUME + 36:   microcode = go(B_ADVANCE_BUSY, P_RESUME + 9'd36) | sread(W_SUB);
+      P_RESUME + 37:   microcode = load(M_ADV_CHIP, 1'b0) | ctxop(X_MULTIPLY_SIGNED);
+      P_RESUME + 38:   microcode = go(B_ADVANCE_BUSY, P_RESUME + 9'd38) | sread(W_CARR);
+      P_RESUME + 39:   microcode = load(M_ADV_SUB, 1'b0) | ctxop(X_MULTIPLY_SIGNED);
+      P_RESUME + 40:   microcode = go(B_ADVANCE_BUSY, P_RESUME + 9'd40);
+      P_RESUME + 41:   microcode = load(M_ADV_CARR, 1'b0) | send(SEND_RESUME);
+      P_RESUME + 42:   microcode = go(B_ALWAYS, P_IDLE_DUMP);
+      P_RESUME + 43:   microcode = ctxop(X_DISCARD);
+      P_RESUME + 44:   microcode = resume_write(SW_WORD) | go(B_ALWAYS, P_IDLE_DUMP);
 
       default:         microcode = done();
     endcase
@@ -1013,6 +1111,30 @@ module loop_sequencer
   logic armed_reached;
   logic chip_a, chip_b;
 
+  // CLOCK-LOSS RESUME
+  logic [7:0]  sequence_served;      // report sequence number of the last release served
+  logic [31:0] report_frozen;        // V
+  logic [31:0] report_advance;       // ADVANCE
+  logic [31:0] stop_arm;             // R + 65536
+  logic        releasing;
+  logic        skipped, after_frozen, reached;
+  logic [1:0]  resume_state;
+  logic [31:0] resume_arm;
+  logic [1:0]  word_kind;            // word written by SW_WORD
+  logic [31:0] word_count;
+  logic        invalid;              // record flag [6]
+  logic [14:0] code_len;
+  logic        release_pending;
+  logic [31:0] loss_distance, arm_distance, fired_distance;
+  logic        advance_busy;
+  logic [31:0] advance_low, advance_high;
+  logic [13:0] advance_remainder;
+
+  assign release_pending = loss_sequence != sequence_served;
+  assign loss_distance = state_q[31:0] - report_frozen - 32'd1;
+  assign arm_distance  = state_q[31:0] - resume_arm;
+  assign fired_distance = resume_arm - report_frozen - 32'd4;  // negative once A - 3 is at or before V
+
   logic synced, search_a, search_b;
   assign synced   = ctx.sync_a && ctx.sync_b;
   assign search_a = length_a > 7'd1 && epochs_minus_one == 4'd0;
@@ -1051,18 +1173,27 @@ module loop_sequencer
       B_NOT_YET:   condition = !armed_reached;
       B_ARMED_STOP: condition = armed_kind == 2'd2;
       B_MORE_FIELDS: condition = index != ((command_kind == 2'd2) ? 5'(C_ARM_HI) : 5'(C_START_CARR));
+      B_SKIPPED:   condition = skipped;
+      B_MARKED:    condition = resume_state != RESUME_NONE;
+      B_NOT_MARKABLE: condition = !(ctx.running && ctx.code_lock && armed_kind != 2'd1);
+      B_ADVANCE_BUSY: condition = advance_busy;
+      B_DISCARDING: condition = resume_state == RESUME_DISCARD || (resume_state == RESUME_SKIP && !after_frozen);
+      B_BEFORE_LOSS: condition = !after_frozen;
+      B_NOT_FIRED: condition = resume_state != RESUME_DISCARD || !fired_distance[31];
       default:     condition = 1'b0;
     endcase
   end
 
-  // Dispatch serves commands ahead of frames.
-  logic dispatch, dispatch_command;
+  // Dispatch serves commands ahead of a clock-loss release, and both ahead of frames.
+  logic dispatch, dispatch_command, dispatch_release;
   assign dispatch         = filled && (u.branch == B_DISPATCH);
   assign dispatch_command = dispatch && command_pending;
+  assign dispatch_release = dispatch && !command_pending && release_pending;
 
   always_comb begin
-    if (dispatch_command) target = P_COMMAND;
-    else                  target = u.target;
+    if (dispatch_command)      target = P_COMMAND;
+    else if (dispatch_release) target = P_RESUME;
+    else                       target = u.target;
   end
 
   logic queue_full;
@@ -1077,7 +1208,7 @@ module loop_sequencer
 
   always_comb begin
     stall = bus_conflict;
-    if (dispatch && !command_pending && !frame_ready) stall = 1'b1;
+    if (dispatch && !command_pending && !release_pending && !frame_ready) stall = 1'b1;
     if (u.push && queue_full)                              stall = 1'b1;
     case (u.wait_for)
       WAIT_CORDIC:  if (cordic_busy)  stall = 1'b1;
@@ -1169,6 +1300,7 @@ module loop_sequencer
     case (u.region)
       REGION_FRAME:     state_address = {3'b110, frame_slot, offset};
       REGION_EXTENSION: state_address = {3'b111, channel, offset[1:0]};
+      REGION_RESUME:    state_address = {5'b11111, channel};
       REGION_CHANNEL:   state_address = {channel, offset};
       default:          state_address = {channel, offset};
     endcase
@@ -1344,6 +1476,21 @@ module loop_sequencer
       .magnitude       (divider_error)
   );
 
+  loop_advance advance_unit (
+      .clk         (clk),
+      .rst         (rst),
+      .multiply    (exec && (u.context_op == X_MULTIPLY || u.context_op == X_MULTIPLY_SIGNED)),
+      .word_signed (u.context_op == X_MULTIPLY_SIGNED),
+      .reduce      (exec && u.context_op == X_REDUCE),
+      .word        (state_q[31:0]),
+      .steps       ({1'b0, report_advance} + 33'd1),
+      .divisor     (code_len),
+      .busy        (advance_busy),
+      .low         (advance_low),
+      .high        (advance_high),
+      .remainder   (advance_remainder)
+  );
+
   // SECONDARY CODE SEARCH
   logic [31:0] mask_word;
   logic        none_left, one_left, sec_chip;
@@ -1397,6 +1544,7 @@ module loop_sequencer
         X_HEADER:  begin
           header  <= state_q[31:0];
           channel <= state_q[27:23];
+          invalid <= 1'b0;
         end
         X_CONTEXT: begin
           ctx        <= ctx_loaded;
@@ -1408,6 +1556,7 @@ module loop_sequencer
         X_SETUP:   begin
           scale            <= state_q[27:24];
           epochs_minus_one <= state_q[19:16];
+          code_len         <= state_q[14:0];
         end
         X_LENGTHS: begin
           length_a <= state_q[6:0];
@@ -1442,6 +1591,74 @@ module loop_sequencer
         X_STOPPED: ctx.running <= 1'b0;
         X_FIRST_CHANNEL: channel <= '0;
         X_NEXT_CHANNEL:  channel <= channel + 5'd1;
+
+        // Clock-loss release and the dumps of a marked channel. A count is
+        // skipped from V + 1 to R + 2, ADVANCE + 2 counts past V + 1.
+        X_RELEASE: begin
+          channel        <= '0;
+          report_frozen  <= loss_frozen;
+          report_advance <= loss_advance;
+          stop_arm       <= loss_frozen + loss_advance + 32'd1 + RESUME_ARM;
+        end
+        X_SKIPPED: begin
+          armed_kind <= state_q[33:32];
+          skipped    <= state_q[33:32] != 2'd0 && {1'b0, loss_distance} <= {1'b0, report_advance} + 33'd2;
+        end
+        X_RESUME_WORD: begin
+          resume_state <= state_q[33:32];
+          resume_arm   <= state_q[31:0];
+        end
+        // A channel whose advance has fired skips to its next interrupted dump.
+        X_MARK: begin
+          word_kind  <= (resume_state == RESUME_DISCARD) ? RESUME_SKIP : RESUME_WAIT;
+          word_count <= '0;
+        end
+        X_GIVE_UP: begin
+          ctx.code_lock <= 1'b0;
+          ctx.sub_lock  <= 1'b0;
+          ctx.carr_lock <= 1'b0;
+          word_kind     <= RESUME_NONE;
+          word_count    <= '0;
+        end
+        X_CANCEL: begin
+          aux        <= {state_q[27:12] + {15'd0, state_q[27:12] != 16'hFFFF}, state_q[11:0]};
+          word_kind  <= RESUME_NONE;
+          word_count <= '0;
+          if (armed_kind == 2'd1) ctx.running <= 1'b0;
+        end
+        X_CANCEL_ARMED: begin
+          word_kind  <= (armed_kind == 2'd2) ? 2'd2 : 2'd0;
+          word_count <= (armed_kind == 2'd2) ? stop_arm : 32'd0;
+        end
+        X_FRAME_COUNT: begin
+          after_frozen <= loss_distance != 32'd0 && !loss_distance[31];
+          reached      <= !arm_distance[31];
+          word_count   <= state_q[31:0] + RESUME_ARM;
+        end
+        // A pilot without a search stays synchronized at index 0.
+        X_INTERRUPT: begin
+          invalid       <= 1'b1;
+          word_kind     <= RESUME_DISCARD;
+          ctx.sub_lock  <= 1'b0;
+          ctx.carr_lock <= 1'b0;
+          ctx.first     <= 1'b1;
+          ctx.was_synced <= !search_a && !search_b;
+          if (search_a) begin
+            ctx.sync_a        <= 1'b0;
+            ctx.index_a_known <= 1'b0;
+            ctx.mask_a_valid  <= 1'b0;
+          end
+          if (search_b) begin
+            ctx.sync_b        <= 1'b0;
+            ctx.index_b_known <= 1'b0;
+            ctx.mask_b_valid  <= 1'b0;
+          end
+        end
+        X_DISCARD: begin
+          invalid    <= 1'b1;
+          word_kind  <= (resume_state == RESUME_SKIP) ? RESUME_SKIP : reached ? RESUME_NONE : RESUME_DISCARD;
+          word_count <= resume_arm;
+        end
         // Both pilots resolved on different indices, so one followed a wrong transition.
         X_AGREE:   if (!ctx.was_synced && search_a && search_b && ctx.sync_a && ctx.sync_b &&
                        ctx.index_a != ctx.index_b) begin
@@ -1517,6 +1734,7 @@ module loop_sequencer
       SW_MASK:    state_wdata = {4'd0, mask_word};
       SW_CONFIG:  state_wdata = {4'd0, config_q};
       SW_ARMED:   state_wdata = {2'd0, command_kind, config_q};
+      SW_WORD:    state_wdata = {2'd0, word_kind, word_count};
       default:    state_wdata = '0;
     endcase
   end
@@ -1546,14 +1764,30 @@ module loop_sequencer
           M_FRAC:       upd_msg.cfrac      <= config_q;
           M_SUB_PHASE:  upd_msg.sub_phase  <= config_q;
           M_CARR_PHASE: upd_msg.carr_phase <= config_q;
+          M_ADV_CODE:   upd_msg.cfrac      <= advance_low;
+          M_ADV_CHIP:   begin
+                          upd_msg.chip     <= advance_remainder;
+                          upd_msg.code_len <= code_len;
+                        end
+          M_ADV_SUB:    begin
+                          upd_msg.sub_phase  <= advance_low;
+                          upd_msg.sub_cycles <= advance_high;
+                        end
+          M_ADV_CARR:   begin
+                          upd_msg.carr_phase  <= advance_low;
+                          upd_msg.carr_cycles <= advance_high;
+                        end
           default: ;
         endcase
         if (u.send != SEND_NONE) begin
           upd_valid       <= 1'b1;
           upd_msg.channel <= channel;
-          upd_msg.kind    <= (u.send == SEND_UPDATE) ? MSG_UPDATE : (command_kind == 2'd1) ? MSG_START : MSG_STOP;
+          upd_msg.kind    <= (u.send == SEND_UPDATE) ? MSG_UPDATE :
+                             (u.send == SEND_RESUME) ? (releasing ? MSG_STOP : MSG_ADVANCE) :
+                             (command_kind == 2'd1) ? MSG_START : MSG_STOP;
           upd_msg.target  <= (u.send == SEND_UPDATE) ? header[15:8] + 8'd2 : 8'd0;
           upd_msg.dtheta  <= (u.send == SEND_UPDATE && flip) ? 32'h8000_0000 : 32'd0;
+          if (u.send == SEND_RESUME) upd_msg.arm <= {16'd0, releasing ? stop_arm : word_count};
         end
       end
     end
@@ -1572,7 +1806,7 @@ module loop_sequencer
 
   always_comb begin
     case (u.push_source)
-      Q_HEADER: push_word = {header[31:23], record_length, header[15:8], 2'b00, header[5], lock_flags};
+      Q_HEADER: push_word = {header[31:23], record_length, header[15:8], 1'b0, invalid, header[5], lock_flags};
       Q_SECOND: push_word = {sec_index_b, sec_index_a, state_q[15:0]};
       default:  push_word = state_q[31:0];
     endcase
@@ -1592,6 +1826,19 @@ module loop_sequencer
     end
   end
 
+  // RELEASE SERVED
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      sequence_served <= '0;
+      releasing       <= 1'b0;
+    end else if (exec && u.context_op == X_RELEASE) begin
+      sequence_served <= loss_sequence;
+      releasing       <= 1'b1;
+    end else if (exec && u.context_op == X_RELEASED) begin
+      releasing <= 1'b0;
+    end
+  end
+
   // CONTEXT CLEAR
   always_ff @(posedge clk or posedge rst) begin
     if (rst) sweeping <= 1'b1;
@@ -1607,7 +1854,8 @@ module loop_sequencer
       run_length   <= '0;
       busy_backlog <= 1'b0;
     end else begin
-      if (exec && u.context_op == X_AUX && header[5] && overruns != 16'hFFFF) overruns <= overruns + 16'd1;
+      if (exec && ((u.context_op == X_AUX && header[5]) || u.context_op == X_CANCEL) && overruns != 16'hFFFF)
+        overruns <= overruns + 16'd1;
       if (dispatch && !command_pending && !frame_ready && !frame_loading && !dbuf_valid)
         run_length <= '0;
       else if (exec && pc == P_DUMP && run_length != 6'd63)
@@ -1621,6 +1869,6 @@ module loop_sequencer
   assign frame_release = exec && u.release_frame;
 
   logic unused_header;
-  assign unused_header = ^{header[7:6], header[4:0], u.repeat_mode};
+  assign unused_header = ^{header[7:6], header[4:0], u.repeat_mode, arm_distance[30:0], fired_distance[30:0]};
 
 endmodule

@@ -82,6 +82,37 @@ def run_model(case, samples, program, out, late=()):
     return by_key(entries)
 
 
+def bench_stops(path):
+    """Clock stops as the sample domain reported them, for the model"""
+    stops = []
+    if not os.path.exists(path):
+        return stops
+    with open(path) as handle:
+        for number, line in enumerate(handle, start=1):
+            fields = line.split()
+            if not fields or fields[0] != 'H':
+                continue
+            try:
+                frozen, advance, held = (int(field) for field in fields[1:4])
+            except ValueError:
+                raise CheckError(f'{path}:{number}: cannot parse {line.strip()!r}')
+            if len(fields) != 4 or held > advance:
+                raise CheckError(f'{path}:{number}: not a clock-loss report: {line.strip()!r}')
+            stops.append({'at': frozen + 1, 'length_samples': advance - held, 'held_samples': held})
+    return stops
+
+
+def case_with_stops(case_path, stops, out_path):
+    with open(case_path) as handle:
+        case = json.load(handle)
+    if case.get('clock_stops'):
+        raise CheckError(f'{case_path} lists clock stops of its own and the testbench reported others')
+    case['clock_stops'] = stops
+    with open(out_path, 'w') as handle:
+        json.dump(case, handle, indent=1)
+    return out_path
+
+
 # COMPARISON
 
 def show(label, words, other=None):
@@ -435,6 +466,11 @@ def main(argv=None):
         if args.flip:
             flip_bit(entries, args.flip)
         limit = plan['samples'] - plan.get('guard', 64)
+        stops = bench_stops(os.path.join(run, plan.get('timing', 'timing.txt')))
+        if stops:
+            print(f'compare: the model takes the {len(stops)} clock stops the sample domain reported')
+            for name, spec in plan['models'].items():
+                spec['case'] = case_with_stops(spec['case'], stops, os.path.join(run, f'case_{name}_stops.json'))
         models = {}
         for name, spec in plan['models'].items():
             out = os.path.join(run, f'expected_{name}.txt')

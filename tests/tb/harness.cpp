@@ -172,6 +172,11 @@ struct SampleStream {
   uint64_t checked = 0, mismatches = 0;
   uint64_t highest_count = 0;
   bool reset_before_edge = true;  // the flops taking this edge were still in reset
+  // Each clock-loss release moves the count ADVANCE - HELD samples ahead of
+  // the file, whose held samples were taken and marked invalid.
+  int64_t count_shift = 0;
+  uint8_t hold_sequence = 0;
+  uint64_t held_samples = 0, releases = 0;
   struct Observation {
     uint64_t count, edge;
     uint8_t value;
@@ -692,7 +697,7 @@ static bool check_status(const Frame& frame, const char* what) {
   if (smp_in_reset) status_seen_in_reset++;
   if (smp_running && !(status & 0x02)) error("%s: status %02x says the sample domain is not running", what, status);
   if (smp_in_reset && (status & 0x02)) error("%s: status %02x says the sample domain runs while it is in reset", what, status);
-  if (status & 0x10) error("%s: status %02x reports a hold, which is not built", what, status);
+  if ((status & 0x10) && adc.stops.empty()) error("%s: status %02x reports a hold with no ADC clock stop", what, status);
   if ((status & 0x08) && !overflow_allowed()) error("%s: status %02x reports a queue overflow", what, status);
   if (status & 0x08) host_overflow_seen++;
   if (refusal_expected && frame.start > refusal_expected) {
@@ -957,7 +962,7 @@ static Frame make_status_poll() {
     if (!(word & 1)) error("STATUS %08x: PLL not locked", word);
     if (running && (word & 0x0A) != 0x02) error("STATUS %08x with the sample domain running", word);
     if (in_reset && (word & 0x0A) != 0x08) error("STATUS %08x with the sample domain in reset", word);
-    if (word & 0x04) error("STATUS %08x reports a hold, which is not built", word);
+    if ((word & 0x04) && adc.stops.empty()) error("STATUS %08x reports a hold with no ADC clock stop", word);
     if (word & ~0x1Fu) error("STATUS %08x has reserved bits set", word);
     static uint32_t last = ~0u;
     if (word != last) note("STATUS = %08x", word);
@@ -2030,8 +2035,22 @@ static void after_eval() {
       }
       if (!stream.mapped) {
         error("sample count %llu running with no sample mapping", (unsigned long long)count);
+      } else if (!adc.stops.empty() && !SIG_CAPTURE_VALID) {
+        stream.held_samples++;
       } else {
-        int64_t captured = int64_t(stream.first_edge) - stream.offset + int64_t(count);
+        if (!adc.stops.empty() && SIG_HOLD_SEQUENCE != stream.hold_sequence) {
+          uint32_t frozen = SIG_HOLD_FROZEN, advance = SIG_HOLD_ADVANCE, held = SIG_HOLD_HELD;
+          stream.hold_sequence = SIG_HOLD_SEQUENCE;
+          stream.count_shift += int64_t(advance) - int64_t(held);
+          stream.releases++;
+          note("clock-loss release %llu: V %u, ADVANCE %u, HELD %u, first count %llu", (unsigned long long)stream.releases,
+               frozen, advance, held, (unsigned long long)count);
+          if (count != uint64_t(frozen) + advance + 1)
+            error("first count %llu after the release is not V + ADVANCE + 1 = %llu", (unsigned long long)count,
+                  (unsigned long long)frozen + advance + 1);
+          if (timing_file) fprintf(timing_file, "H %u %u %u\n", frozen, advance, held);
+        }
+        int64_t captured = int64_t(stream.first_edge) - stream.offset + int64_t(count) - stream.count_shift;
         int64_t latency = int64_t(edge) - captured;
         if (stream.latency < 0) {
           stream.latency = latency;
@@ -2043,8 +2062,9 @@ static void after_eval() {
           stream.latency = latency;
         }
         bool slipped = lane_slip[0] || lane_slip[1] || lane_slip[2] || lane_slip[3];
-        if (count < stream.samples.size() && int64_t(count) >= stream.offset - 1 && !(slipped && count < 32)) {
-          uint8_t expected = slipped ? slipped_sample(count) : stream.samples[count];
+        uint64_t index = uint64_t(int64_t(count) - stream.count_shift);
+        if (index < stream.samples.size() && int64_t(index) >= stream.offset - 1 && !(slipped && count < 32)) {
+          uint8_t expected = slipped ? slipped_sample(count) : stream.samples[index];
           uint8_t seen = uint8_t(SIG_SMP_Q << 4 | SIG_SMP_I);
           stream.checked++;
           if (seen != expected) {
@@ -2670,7 +2690,8 @@ int main(int argc, char** argv) {
         if (!reset_history[SYS62].level && !reset_history[SYS125].level) idle_level_checks();
       }
       // end of the run: all samples driven, pipeline flushed, queue drained
-      uint64_t progress = stream.calibrate ? stream.observations.size() : stream.highest_count;
+      uint64_t progress = stream.calibrate ? stream.observations.size()
+                                           : uint64_t(int64_t(stream.highest_count) - stream.count_shift);
       if (progress >= total_samples + tail_samples &&
           (scenario.stage == STAGE_NONE || scenario.stage == STAGE_DONE)) {
         bool drained = !host.queue_pending && host.partial.empty();

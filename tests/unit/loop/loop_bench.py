@@ -29,7 +29,8 @@ WRITABLE = {
 PER_DUMP = {'GAIN_PLL_P', 'GAIN_PLL_I', 'GAIN_FLL', 'GAIN_DLL', 'GAIN_SLL', 'T_LOSS', 'T_SUB', 'T_CARR'}
 READ_ONLY = {'STATE': 0x20, 'CARR_WORD': 0x21, 'CODE_WORD': 0x22, 'SUB_WORD': 0x23,
              'CODE_LI': 0x24, 'SUB_LI': 0x25, 'CARR_LI': 0x26, 'CH_OVERRUNS': 0x27}
-MSG_UPDATE, MSG_START, MSG_STOP = 1, 2, 3
+MSG_UPDATE, MSG_START, MSG_STOP, MSG_ADVANCE = 1, 2, 3, 4
+RESUME_ARM = 1 << 16
 
 
 # REFERENCE
@@ -156,6 +157,8 @@ class Case:
         self.earlier = []          # (queue, updates) of segments cut short by a reset
         self.loops = {}            # loop model in force per channel
         self.armed = {}            # channel -> ('start', count, loop) or ('stop', count)
+        self.marks = {}            # channel -> 'wait' or the count of its advance
+        self.report = None         # V and ADVANCE of the last release
 
     def reset(self, cycles):
         """Resets the engine; what the earlier segment produced need only be a prefix."""
@@ -163,7 +166,7 @@ class Case:
         self.earlier.append((self.expected_queue, self.expected_updates))
         self.expected_queue, self.expected_updates = [], []
         self.overruns = 0
-        self.loops, self.armed = {}, {}
+        self.loops, self.armed, self.marks = {}, {}, {}
 
     def write(self, address, value):
         self.lines.append(f'W {address:06x} {value & MASK32:08x}')
@@ -212,18 +215,79 @@ class Case:
             if armed[0] == 'start' and count >= armed[1]:
                 self.loops[channel] = armed[2]
                 del self.armed[channel]
+                self.marks.pop(channel, None)
             elif armed[0] == 'stop' and count > armed[1]:
                 if channel in self.loops:
                     self.loops[channel].stop()
                 del self.armed[channel]
+                self.marks.pop(channel, None)
         if channel not in self.loops:
             self.loops[channel] = self.reference(channel, {})
         return self.loops[channel]
 
+    # CLOCK-LOSS RESUME
+    # The release waits for the frames before it, so that its messages keep
+    # the model's order, and is served before the frames after it.
+    def release(self, frozen, advance):
+        from model.clockloss import advance_message
+        self.advance_message = advance_message
+        self.lines += ['S', f'L {frozen & MASK32:08x} {advance & MASK32:08x}', 'S']
+        self.report = (frozen, advance)
+        stop_arm = frozen + 1 + advance + RESUME_ARM
+        for channel in range(24):
+            armed = self.armed.get(channel)
+            loop = self.loops.get(channel)
+            if armed is not None and (armed[1] - frozen - 1) & MASK32 <= advance + 2:
+                self.expected_updates.append((MSG_STOP, channel, 0, stop_arm & MASK32))
+                if loop is None:
+                    loop = self.loops[channel] = self.reference(channel, {})
+                if armed[0] == 'start':
+                    loop.stop()
+                    del self.armed[channel]
+                else:
+                    self.armed[channel] = ('stop', stop_arm)
+                loop.overruns = min(0xFFFF, loop.overruns + 1)
+                self.overruns += 1
+                self.marks.pop(channel, None)
+            elif channel in self.marks:
+                mark = self.marks[channel]
+                if mark not in ('wait', 'skip') and (mark - frozen - 4) & MASK32 >= 1 << 31:
+                    self.marks[channel] = 'skip'
+                else:
+                    loop.lost = True
+                    loop.sub_lock = loop.carr_lock = False
+                    del self.marks[channel]
+            elif loop is not None and loop.tracking and not (armed and armed[0] == 'start'):
+                self.marks[channel] = 'wait'
+
+    def resume_dump(self, loop, frame):
+        channel, count = frame['channel'], frame['count']
+        frozen, advance = self.report
+        mark = self.marks[channel]
+        if mark in ('wait', 'skip'):
+            if not 1 <= (count - frozen - 1) & MASK32 < 1 << 31:
+                return loop.discard_dump(frame) if mark == 'skip' else None
+            arm = count + RESUME_ARM
+            msg = self.advance_message(loop.words, loop.code_len, advance)
+            self.expected_updates.append((MSG_ADVANCE, channel, 0, arm & MASK32, None, None, None, None,
+                                          msg['chip'], msg['cfrac'], msg['sub_phase'], msg['carr_phase'],
+                                          loop.code_len, None, msg['sub_cycles'] & MASK32,
+                                          msg['carr_cycles'] & MASK32))
+            loop.resume()
+            self.marks[channel] = arm
+        elif (count - mark) & MASK32 < 1 << 31:
+            del self.marks[channel]
+        return loop.discard_dump(frame)
+
     def dump(self, frame):
         self.overruns += bool(frame.get('overrun'))
         self.frame(dump_words(frame))
-        record, update = self.loop_for(frame['channel'], frame['count']).process_dump(frame)
+        loop = self.loop_for(frame['channel'], frame['count'])
+        record = self.resume_dump(loop, frame) if frame['channel'] in self.marks else None
+        if record is not None:
+            self.expected_queue.append([w & MASK32 for w in record])
+            return
+        record, update = loop.process_dump(frame)
         self.expected_queue.append([w & MASK32 for w in record])
         if update is not None:
             self.expected_updates.append((MSG_UPDATE, frame['channel'], update['target'] & 0xFF,
@@ -425,6 +489,77 @@ def build_edge_case(seed, reference):
     return case
 
 
+def build_resume_case(seed, reference):
+    """Clock-loss releases over running, stopping, waiting and restarted channels.
+
+    The first release skips one channel's stop and another's start, and leaves
+    a start at R + 3 armed. The release of k = 25 finds advances that have
+    fired and channels that still wait for their interrupted dump, and the
+    one of k = 37 advances still to fire."""
+    rng = random.Random(seed)
+    case = Case(reference)
+    running, stopping, skipped, late, ending = rng.sample(range(24), 5)
+    count = rng.getrandbits(40)
+    signals, index, regs_of = {}, {}, {}
+
+    def setup(channel, arm):
+        regs = with_arm(random_registers(rng, 'signal'), arm)
+        # thresholds low enough that every run keeps code lock on its signal
+        regs['T_LOSS'] = 1000
+        regs_of[channel] = regs
+        shift = (regs['CODE_CFG'] >> 24) & 0xF
+        signals[channel] = Signal(rng, secondary_chips(regs, 'a'), secondary_chips(regs, 'b'), shift)
+        index[channel] = 1
+        return regs
+
+    for channel in (running, stopping, ending):
+        case.command(channel, setup(channel, count), 'start')
+    active = [running, stopping, ending]
+    # k -> (V past the last frames, ADVANCE) of each release after them
+    releases = {14: [(50000, rng.randrange(3000, 700000))], 24: [(50000, rng.randrange(1, 5000))],
+                25: [(70000, rng.randrange(1, 5000))], 36: [(50000, rng.randrange(1, 200))],
+                37: [(50000, rng.randrange(1, 200))]}
+    for k in range(50):
+        count += 120000
+        if rng.random() < 0.3:
+            case.marker(count)
+        if k == 10:
+            case.command(ending, with_arm(regs_of[ending], count + 1300000), 'stop')
+        if k == 12:
+            frozen = count + 2 * 120000 + 50000
+            advance = releases[14][0][1]
+            case.command(stopping, with_arm(regs_of[stopping], frozen + 1 + rng.randrange(advance)), 'stop')
+            case.command(skipped, setup(skipped, frozen + 4 + rng.randrange(advance - 1)), 'start')
+            case.command(late, setup(late, frozen + 1 + advance + 3), 'start')
+        for channel in list(active):
+            armed = case.armed.get(channel)
+            if armed and armed[0] == 'stop' and count + channel > armed[1]:
+                active.remove(channel)
+                continue
+            if rng.random() < 0.15:
+                case.tic({'type': 'tic', 'channel': channel, 'index': index[channel] & 0xFF, 'count': count + 7,
+                          'chip': rng.getrandbits(14), 'cfrac': rng.getrandbits(32),
+                          'sub_phase': rng.getrandbits(32), 'sub_cycles': rng.getrandbits(32),
+                          'carr_phase': rng.getrandbits(32), 'carr_cycles': rng.getrandbits(32),
+                          'overrun': rng.random() < 0.1})
+            case.dump({'type': 'dump', 'channel': channel, 'index': index[channel] & 0xFF,
+                       'count': count + channel, 'acc': signals[channel].accumulators(k),
+                       'overrun': rng.random() < 0.05})
+            index[channel] += 1
+        armed = case.armed.get(late)
+        if armed and late not in active and count + 120000 >= armed[1]:
+            active.append(late)
+        for offset, advance in releases.get(k, []):
+            case.release(count + offset, advance)
+            count += advance
+    case.lines.append('S')
+    for channel in (running, stopping, skipped, late, ending):
+        state_reads(case, channel)
+    case.lines.append('S')
+    case.lines.append('O')
+    return case
+
+
 def build_model_case(path, reference):
     """Frames, register writes and commands of the system model running a test case, closed loop.
 
@@ -434,10 +569,9 @@ def build_model_case(path, reference):
     from model import engine as system, gen, records
 
     setup = gen.normalize(gen.load_case(str(path)))
-    if setup['clock_stops']:
-        raise ValueError('clock-stop cases need the resume input, which the loop engine does not have yet')
     samples, program = gen.generate(setup)
-    writes, _ = system.parse_program(program)
+    writes, program_stops = system.parse_program(program)
+    stops = system.merge_stops(setup, program_stops)
     case = Case(reference)
     messages = case.expected_updates
 
@@ -483,9 +617,35 @@ def build_model_case(path, reference):
                 case.overruns += bool(frame.get('overrun'))
             super().handle(frame)
 
+        # The release waits for the frames before it, as in Case.release.
+        def release(self, frozen, advance, position):
+            case.lines += ['S', f'L {frozen & MASK32:08x} {advance & MASK32:08x}', 'S']
+            before = len(self.deferred)
+            overruns = [loop.overruns if loop is not None else 0 for loop in self.loops]
+            super().release(frozen, advance, position)
+            for _, channel, arm in self.deferred[before:]:
+                messages.append((MSG_STOP, channel, 0, arm & MASK32))
+            case.overruns += sum(loop.overruns if loop is not None else 0 for loop in self.loops) - sum(overruns)
+
+        def send_advance(self, channel, arm, message):
+            messages.append((MSG_ADVANCE, channel, 0, arm & MASK32, None, None, None, None, message['chip'],
+                             message['cfrac'], message['sub_phase'], message['carr_phase'],
+                             self.loops[channel].code_len, None, message['sub_cycles'] & MASK32,
+                             message['carr_cycles'] & MASK32))
+            super().send_advance(channel, arm, message)
+
     engine = Recorder(setup['tic_period'])
     samples = np.asarray(samples, dtype=np.uint8)
-    engine.run(samples & 15, samples >> 4, 0, writes)
+    ci, cq = samples & 15, samples >> 4
+    cursor, file_position, count = 0, 0, 0
+    for stop in stops:
+        stop_file = stop['at'] - (count - file_position)
+        cursor = engine.run(ci[file_position:stop_file], cq[file_position:stop_file], count, writes, cursor)
+        held = stop['held_samples']
+        count = stop['at'] + stop['length_samples'] + held
+        engine.release(stop['at'] - 1, stop['length_samples'] + held, count)
+        file_position = stop_file + held
+    engine.run(ci[file_position:], cq[file_position:], count, writes, cursor)
     case.expected_queue = [[w & MASK32 for w in words] for _, words in engine.stream]
     case.lines.append('S')
     case.lines.append('O')
@@ -526,13 +686,16 @@ def message_fields(got, want):
         return [got[0], got[1], got[2], got[4], got[5], got[6], got[7]], [want[0], want[1], want[2], *want[4:8]]
     if kind == MSG_STOP:
         return [got[0], got[1], got[3]], [want[0], want[1], want[3]]
+    if kind == MSG_ADVANCE:
+        fields = [0, 1, 3, 8, 9, 10, 11, 12, 14, 15]
+        return [got[n] for n in fields], [want[n] for n in fields]
     return [got[0], got[1], *got[3:7], *got[8:14]], [want[0], want[1], *want[3:7], *want[8:14]]
 
 
 def parse(lines):
     """Splits the simulation output into segments at each reset."""
     segments = [{'queue': [], 'updates': []}]
-    current, reads, cycles, errors, overruns, collisions = [], [], [], [], None, []
+    current, reads, cycles, errors, overruns, collisions, releases = [], [], [], [], None, [], []
     finished = False
     for line in lines:
         fields = line.split()
@@ -543,7 +706,8 @@ def parse(lines):
                 current = []
         elif fields[0] == 'U':
             segments[-1]['updates'].append([int(fields[1]), int(fields[2]), int(fields[3])]
-                                           + [int(v, 16) for v in fields[4:14]] + [int(fields[14])])
+                                           + [int(v, 16) for v in fields[4:14]] + [int(fields[14])]
+                                           + [int(v, 16) for v in fields[15:17]])
         elif fields[0] == 'X':
             current = []
             segments.append({'queue': [], 'updates': []})
@@ -552,6 +716,8 @@ def parse(lines):
         elif fields[0] == 'T':
             if fields[1] == '1':
                 cycles.append(int(fields[2]))
+            elif fields[1] in ('8', '9'):
+                releases.append((int(fields[1]), int(fields[2])))
         elif fields[0] == 'O':
             overruns = (int(fields[1]), int(fields[2]))
         elif fields[0] == 'K':
@@ -566,7 +732,7 @@ def parse(lines):
         errors.append('simulation output has no closing line')
     if current:
         errors.append(f'record without its last word: {current}')
-    return segments, reads, cycles, errors, overruns, collisions
+    return segments, reads, cycles, errors, overruns, collisions, releases
 
 
 def compare_lists(name, got, want, prefix, errors):
@@ -586,7 +752,8 @@ def compare_lists(name, got, want, prefix, errors):
 
 def compare(case, lines, collide=False):
     """Returns (errors, cycles of every dump frame)."""
-    segments, reads, cycles, errors, overruns, collisions = parse(lines)
+    segments, reads, cycles, errors, overruns, collisions, releases = parse(lines)
+    case.release_cycles = releases
     if collide and not any(collisions):
         errors.append('the background traffic never held the sequencer')
     expected = case.earlier + [(case.expected_queue, case.expected_updates)]
@@ -622,6 +789,8 @@ def run(seed, kind='signal', dumps=60, channels=6, ready=100, delay=0, gap=0,
         case = build_edge_case(seed, reference)
     elif kind == 'budget':
         case = build_budget_case(seed, reference)
+    elif kind == 'resume':
+        case = build_resume_case(seed, reference)
     elif kind.endswith('.json'):
         case = build_model_case(ROOT / kind, reference)
     else:

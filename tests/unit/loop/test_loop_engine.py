@@ -60,6 +60,7 @@ CASES = [
     ('mixed', 5, {'gap': 70}), ('mixed', 6, {'ready': 20, 'delay': 50, 'gap': 20, 'traffic': True}),
     ('reset', 7, {}), ('reset', 8, {'ready': 50, 'delay': 20, 'gap': 30, 'traffic': True, 'collide': False}),
     ('edge', 9, {}), ('edge', 10, {'ready': 30}),
+    ('resume', 14, {}), ('resume', 15, {'ready': 40, 'delay': 30, 'gap': 30, 'traffic': True}),
 ]
 
 
@@ -70,7 +71,8 @@ def test_engine_matches_model(build, kind, seed, stress):
     assert cycles, 'no dump was handled'
 
 
-MODEL_CASES = ['tests/cases/smoke.json', 'tests/cases/doppler_ramp.json', 'tests/cases/pulses.json']
+MODEL_CASES = ['tests/cases/smoke.json', 'tests/cases/doppler_ramp.json', 'tests/cases/pulses.json',
+               'tests/cases/clock_stop.json']
 
 
 @pytest.mark.parametrize('path', MODEL_CASES, ids=[pathlib.Path(p).stem for p in MODEL_CASES])
@@ -88,6 +90,20 @@ def test_cycle_budget(build):
         assert not errors, errors[:10]
         worst = max([worst] + cycles)
     assert 0 < worst <= CYCLE_BUDGET, f'{worst} cycles for one dump'
+
+
+def test_resume_cycle_budget(build):
+    # kind 9 is a whole release over 24 channels, kind 8 an interrupted dump
+    case = loop_bench.build_resume_case(16, loop_bench.load_reference())
+    stimulus = build / 'stimulus_resume_budget.txt'
+    stimulus.write_text('\n'.join(case.lines) + '\n')
+    lines = loop_bench.simulate(loop_bench.build_simulator(build), stimulus, build / 'output_resume_budget.txt', 16)
+    errors, _ = loop_bench.compare(case, lines)
+    assert not errors, errors[:10]
+    kinds = {kind for kind, _ in case.release_cycles}
+    assert kinds == {8, 9}, case.release_cycles
+    worst = max(cycles for _, cycles in case.release_cycles)
+    assert worst <= CYCLE_BUDGET, f'{worst} cycles for one release or interrupted dump'
 
 
 # FOUR-STATE RUN
