@@ -508,6 +508,14 @@ channels dump every millisecond. A dump must be handled in at most 1,302
 cycles, half of that, so that a backlog after a burst clears within a
 millisecond.
 
+A clock-loss release is served in about 10 cycles per channel, and a
+cancelled command adds about 8 cycles and the wait for its stop message in
+the update crossing. An interrupted dump takes about 194 cycles and the wait
+for its advance message, most of them in the serial multiplier and
+remainder (33 and 32 cycles per word). Every dump pays 2 cycles to read its
+channel's resume word. The loop bench measures these figures
+(tests/unit/loop).
+
 Search bank
 -----------
 
