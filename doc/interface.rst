@@ -209,7 +209,7 @@ Address Name           Type Reset        Content
 0x001C  LOSS_HELD      RO   0            [23:0] samples marked invalid during the hold, [31:24]
                                          release sequence number, wrapping
 0x001D  SAMPLE_RATIO   RO   16106127     [23:0] samples per clk_sys125 tick, 2^-24 units
-0x0020  OVERRUNS       RO   0            [15:0] loop updates that missed their dump, all channels
+0x0020  OVERRUNS       RO   0            [15:0] overruns of every channel, as CH_OVERRUNS counts them
 ======= ============== ==== ============ ==================================================
 
 STATUS: [0] PLL locked, [1] sample domain running, [2] sample domain in hold,

@@ -34,8 +34,8 @@ each sample, its count and its TIC bit together and adds one flag bit,
 
 A blanked sample adds zero to every accumulator of every channel. The
 oscillators, the code delay line, dump boundaries and TIC latches treat it
-like any other sample. It is a valid sample, so it is not counted in the
-invalid-sample flag of the records.
+like any other sample. It is a valid sample, so the clock-loss hold and
+resume do not concern it.
 
 Pulse blanker
 ~~~~~~~~~~~~~

@@ -41,7 +41,7 @@ CARR_LOCK = 1 << 3
 SYNC_A = 1 << 4
 SYNC_B = 1 << 5
 FLAG_OVERRUN = 1 << 5
-FLAG_INVALID = 1 << 6
+FLAG_DISCARDED = 1 << 6
 
 
 # FIELD HELPERS
@@ -305,13 +305,13 @@ class LoopChannel:
             bits |= SYNC_B
         return bits
 
-    def flags(self, frame, invalid=False):
+    def flags(self, frame, discarded=False):
         # record flags are the STATE bits 1..5 moved down by one
         flags = self.lock_bits() >> 1
         if frame.get('overrun'):
             flags |= FLAG_OVERRUN
-        if invalid:
-            flags |= FLAG_INVALID
+        if discarded:
+            flags |= FLAG_DISCARDED
         return flags
 
     def record_indices(self):
@@ -351,7 +351,7 @@ class LoopChannel:
         self._count_overrun(frame)
         self.index = frame['index'] & 0xFF
         sec_a, sec_b = self.record_indices()
-        return dump_record(frame, self.flags(frame, invalid=True), sec_a, sec_b)
+        return dump_record(frame, self.flags(frame, discarded=True), sec_a, sec_b)
 
     # TRACKING STEPS
 

@@ -1122,7 +1122,7 @@ module loop_sequencer
   logic [31:0] resume_arm;
   logic [1:0]  word_kind;            // word written by SW_WORD
   logic [31:0] word_count;
-  logic        invalid;              // record flag [6]
+  logic        discarded;            // record flag [6]
   logic [14:0] code_len;
   logic        release_pending;
   logic [31:0] loss_distance, arm_distance, fired_distance;
@@ -1131,9 +1131,9 @@ module loop_sequencer
   logic [13:0] advance_remainder;
 
   assign release_pending = loss_sequence != sequence_served;
-  assign loss_distance = state_q[31:0] - report_frozen - 32'd1;
-  assign arm_distance  = state_q[31:0] - resume_arm;
-  assign fired_distance = resume_arm - report_frozen - 32'd4;  // negative once A - 3 is at or before V
+  assign loss_distance   = state_q[31:0] - report_frozen - 32'd1;
+  assign arm_distance    = state_q[31:0] - resume_arm;
+  assign fired_distance  = resume_arm - report_frozen - 32'd4;   // negative once A - 3 is at or before V
 
   logic synced, search_a, search_b;
   assign synced   = ctx.sync_a && ctx.sync_b;
@@ -1542,9 +1542,9 @@ module loop_sequencer
     if (exec) begin
       case (u.context_op)
         X_HEADER:  begin
-          header  <= state_q[31:0];
-          channel <= state_q[27:23];
-          invalid <= 1'b0;
+          header    <= state_q[31:0];
+          channel   <= state_q[27:23];
+          discarded <= 1'b0;
         end
         X_CONTEXT: begin
           ctx        <= ctx_loaded;
@@ -1592,8 +1592,8 @@ module loop_sequencer
         X_FIRST_CHANNEL: channel <= '0;
         X_NEXT_CHANNEL:  channel <= channel + 5'd1;
 
-        // Clock-loss release and the dumps of a marked channel. A count is
-        // skipped from V + 1 to R + 2, ADVANCE + 2 counts past V + 1.
+        // Clock-loss release and the dumps of a marked channel. A command
+        // count is skipped from V + 1 to R + 2, which is ADVANCE + 2 past V + 1.
         X_RELEASE: begin
           channel        <= '0;
           report_frozen  <= loss_frozen;
@@ -1637,11 +1637,11 @@ module loop_sequencer
         end
         // A pilot without a search stays synchronized at index 0.
         X_INTERRUPT: begin
-          invalid       <= 1'b1;
-          word_kind     <= RESUME_DISCARD;
-          ctx.sub_lock  <= 1'b0;
-          ctx.carr_lock <= 1'b0;
-          ctx.first     <= 1'b1;
+          discarded      <= 1'b1;
+          word_kind      <= RESUME_DISCARD;
+          ctx.sub_lock   <= 1'b0;
+          ctx.carr_lock  <= 1'b0;
+          ctx.first      <= 1'b1;
           ctx.was_synced <= !search_a && !search_b;
           if (search_a) begin
             ctx.sync_a        <= 1'b0;
@@ -1655,7 +1655,7 @@ module loop_sequencer
           end
         end
         X_DISCARD: begin
-          invalid    <= 1'b1;
+          discarded  <= 1'b1;
           word_kind  <= (resume_state == RESUME_SKIP) ? RESUME_SKIP : reached ? RESUME_NONE : RESUME_DISCARD;
           word_count <= resume_arm;
         end
@@ -1806,7 +1806,7 @@ module loop_sequencer
 
   always_comb begin
     case (u.push_source)
-      Q_HEADER: push_word = {header[31:23], record_length, header[15:8], 1'b0, invalid, header[5], lock_flags};
+      Q_HEADER: push_word = {header[31:23], record_length, header[15:8], 1'b0, discarded, header[5], lock_flags};
       Q_SECOND: push_word = {sec_index_b, sec_index_a, state_q[15:0]};
       default:  push_word = state_q[31:0];
     endcase

@@ -126,7 +126,7 @@ def show(label, words, other=None):
 
 
 FLAG_NAMES = ('code lock', 'subcarrier lock', 'carrier lock', 'lower sync', 'upper sync', 'missed update',
-              'invalid samples', 'bit 7')
+              'discarded at a resume', 'bit 7')
 
 
 def describe(words):
