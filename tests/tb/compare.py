@@ -102,15 +102,25 @@ def bench_stops(path):
     return stops
 
 
-def case_with_stops(case_path, stops, out_path):
-    with open(case_path) as handle:
+def with_stops(spec, stops, run, name):
+    # A case may list its stops to cut them out of its signal. The model
+    # takes the stops as the sample domain reported them instead, since
+    # their lengths depend on clock phase.
+    with open(spec['case']) as handle:
         case = json.load(handle)
-    if case.get('clock_stops'):
-        raise CheckError(f'{case_path} lists clock stops of its own and the testbench reported others')
+    listed = len(case.get('clock_stops', []))
+    if listed and listed != len(stops):
+        raise CheckError(f'{spec["case"]} lists {listed} clock stops and the testbench reported {len(stops)}')
     case['clock_stops'] = stops
-    with open(out_path, 'w') as handle:
+    spec['case'] = os.path.join(run, f'case_{name}_stops.json')
+    with open(spec['case'], 'w') as handle:
         json.dump(case, handle, indent=1)
-    return out_path
+    if spec.get('program'):
+        with open(spec['program']) as handle:
+            lines = [line for line in handle if not line.startswith('# STOP')]
+        spec['program'] = os.path.join(run, f'program_{name}_stops.txt')
+        with open(spec['program'], 'w') as handle:
+            handle.writelines(lines)
 
 
 # COMPARISON
@@ -470,7 +480,7 @@ def main(argv=None):
         if stops:
             print(f'compare: the model takes the {len(stops)} clock stops the sample domain reported')
             for name, spec in plan['models'].items():
-                spec['case'] = case_with_stops(spec['case'], stops, os.path.join(run, f'case_{name}_stops.json'))
+                with_stops(spec, stops, run, name)
         models = {}
         for name, spec in plan['models'].items():
             out = os.path.join(run, f'expected_{name}.txt')

@@ -38,8 +38,8 @@ Cycles per program, seeds 14 to 18:
 
 The figures leave out the wait for each message in the update crossing,
 which the bench answers at once. Every dump now pays two more cycles for
-its channel's resume word. The budget case of `test_cycle_budget` has not
-been rerun for this record.
+its channel's resume word. The budget case of `test_cycle_budget` (seeds
+11 and 12) gives a worst dump of 818 cycles on commit 01c3c37.
 
 With the advance formed from ADVANCE steps instead of ADVANCE + 1 (the
 `steps` input of the multiplier), both resume cases fail at message 54,
@@ -66,15 +66,64 @@ the RTL of the previous step, differed in that one channel's record: the
 engine then cleared code lock at every release that found a channel marked,
 and the model already skipped to the next interrupted dump.
 
-The case is short (360,000 samples). No channel tracks again after the
-second stop before the case ends, so it shows the records of a resume but
-not the locks regained.
+The case is short (360,000 samples), and its signal has no gap: the file
+runs on through each stop, so after the advance every channel sits the
+outage (36 and 145 samples, 3 and 12 chips) ahead of its signal. It shows
+the records of a resume but not the locks regained.
+
+## Top-level case resume_lock
+
+tests/cases/tb/resume_lock.json is lock_sequence made 900,000 samples long
+with a 20 us stop after sample 300,000. Its case lists the stop, so the
+generator cuts 2,400 samples out of the signal, and compare.py hands the
+model the stop as reported instead. It is in the coverage set, outside CI.
+Run with the testbench binary of commit 01c3c37:
+
+    [    2882.048 us] ADC clock stops for 20000 ns after sample 300000
+    [    2906.344 us] clock-loss release 1: V 299997, ADVANCE 2914, HELD 514, first count 302912
+    PASS 250 records, 932919 ADC cycles in 137.466 s (6787 cycles/s)
+
+Flags of the dump records from the model's records, which the RTL's match
+(0x1f is code lock, subcarrier and carrier lock and both pilots
+synchronized, 0x40 marks a discarded dump):
+
+| Channel | Before the stop | Discarded | Tracked again | Last flags, at count |
+|---|---|---|---|---|
+| 2 | 0x1f from 193,174 | from 316,088 | 409,174 | 0x1b from 505,175 |
+| 6 | 0x1f from 196,693 | from 319,607 | 412,693 | 0x1f from 628,693 |
+| 10 | 0x1b from 248,212 | from 347,126 | 488,212, 0x1f from 536,212 | 0x1b from 824,212 |
+| 14 | 0x1b from 275,731 | from 326,645 | 419,731 (0x1f) | 0x1f from 851,731 |
+
+Channel 18 is stopped by its own command at 380,000 and channel 23 had
+lost code lock before the stop. Four channels of four that tracked at the
+stop regain subcarrier lock, and three regain carrier lock, within 5 ms.
+
+## Size
+
+`make test` packs the image of commit 01c3c37 at 74,912 of 83,640 LUT cells
+(89%) and 71,544 flip-flops (85%), against 72,161 and 70,668 before the
+resume. The loop engine alone (`synth_ecp5 -nowidelut`, top loop_engine)
+grows as below.
+
+| loop_engine | LUT4 | CCU2C | Flip-flops |
+|---|---|---|---|
+| before, b5a9130 | 2,753 | 177 | 1,222 |
+| with the resume, 01c3c37 | 3,681 | 365 | 1,599 |
+
+That is about 1,300 of the 2,751 added LUT cells. Most of the rest is the
+channels' and the update crossing's advance path, which synthesis used to
+remove: no message of kind 4 was ever sent, so the kind register's top bit
+was a constant. By the cells' source attributes the channels gain 336
+flip-flops (14 each) and the crossing 133. Earlier packings of the image
+therefore left out the cost of the advance that the channel change built.
+The engine's budget line is 3,500 LUTs, and it now takes about 4,400 LUT
+cells.
 
 ## Not run
 
 - The top-level clock-stop cases of the test plan (1.5 us, 20 us returning
   at 114 MHz, 5 ms, a start and a TIC inside the gap) are not written. The
   harness cannot return the ADC clock at another frequency.
-- Synthesis figures of the engine with the resume, and place and route.
+- Place and route with the resume.
 - A case that delays the engine past 2^16 samples, where an advance
   passes.
