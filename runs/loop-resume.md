@@ -119,6 +119,17 @@ therefore left out the cost of the advance that the channel change built.
 The engine's budget line is 3,500 LUTs, and it now takes about 4,400 LUT
 cells.
 
+## CI
+
+`make test TB_JOBS=2` passes on commit e050d8a in 34 minutes: 63 tests of
+the project's checks, lint, 264 model tests, the time-base and clock-loss
+unit benches, the crossing check (12 clock pairs), packing, 33 testbench
+cases with adc_stop among them and no listed miss, the four-state run and
+the 3 planted faults. Synthesis was not rerun, because its inputs had not
+changed since commit 01c3c37. The channel benches of `make unit` pass 9 of
+9 on commit e2f1cad, and channel_commands (coverage set) passes on the
+testbench binary of commit 01c3c37.
+
 ## Not run
 
 - The top-level clock-stop cases of the test plan (1.5 us, 20 us returning
