@@ -82,6 +82,47 @@ def run_model(case, samples, program, out, late=()):
     return by_key(entries)
 
 
+def bench_stops(path):
+    """Clock stops as the sample domain reported them, for the model"""
+    stops = []
+    if not os.path.exists(path):
+        return stops
+    with open(path) as handle:
+        for number, line in enumerate(handle, start=1):
+            fields = line.split()
+            if not fields or fields[0] != 'H':
+                continue
+            try:
+                frozen, advance, held = (int(field) for field in fields[1:4])
+            except ValueError:
+                raise CheckError(f'{path}:{number}: cannot parse {line.strip()!r}')
+            if len(fields) != 4 or held > advance:
+                raise CheckError(f'{path}:{number}: not a clock-loss report: {line.strip()!r}')
+            stops.append({'at': frozen + 1, 'length_samples': advance - held, 'held_samples': held})
+    return stops
+
+
+def with_stops(spec, stops, run, name):
+    # A case may list its stops to cut them out of its signal. The model
+    # takes the stops as the sample domain reported them instead, since
+    # their lengths depend on clock phase.
+    with open(spec['case']) as handle:
+        case = json.load(handle)
+    listed = len(case.get('clock_stops', []))
+    if listed and listed != len(stops):
+        raise CheckError(f'{spec["case"]} lists {listed} clock stops and the testbench reported {len(stops)}')
+    case['clock_stops'] = stops
+    spec['case'] = os.path.join(run, f'case_{name}_stops.json')
+    with open(spec['case'], 'w') as handle:
+        json.dump(case, handle, indent=1)
+    if spec.get('program'):
+        with open(spec['program']) as handle:
+            lines = [line for line in handle if not line.startswith('# STOP')]
+        spec['program'] = os.path.join(run, f'program_{name}_stops.txt')
+        with open(spec['program'], 'w') as handle:
+            handle.writelines(lines)
+
+
 # COMPARISON
 
 def show(label, words, other=None):
@@ -95,7 +136,7 @@ def show(label, words, other=None):
 
 
 FLAG_NAMES = ('code lock', 'subcarrier lock', 'carrier lock', 'lower sync', 'upper sync', 'missed update',
-              'invalid samples', 'bit 7')
+              'discarded at a resume', 'bit 7')
 
 
 def describe(words):
@@ -435,6 +476,11 @@ def main(argv=None):
         if args.flip:
             flip_bit(entries, args.flip)
         limit = plan['samples'] - plan.get('guard', 64)
+        stops = bench_stops(os.path.join(run, plan.get('timing', 'timing.txt')))
+        if stops:
+            print(f'compare: the model takes the {len(stops)} clock stops the sample domain reported')
+            for name, spec in plan['models'].items():
+                with_stops(spec, stops, run, name)
         models = {}
         for name, spec in plan['models'].items():
             out = os.path.join(run, f'expected_{name}.txt')
