@@ -77,7 +77,7 @@ def tail(path, lines=12, keep=None):
 
 # Unit checks judge a run from the testbench's logs against a unit's rules;
 # a case names each with its expectations.
-UNIT_CHECKS = ('timebase', 'frontend', 'stats')
+UNIT_CHECKS = ('timebase', 'frontend', 'stats', 'acquisition')
 
 
 def run_unit_checks(run_dir, checks):
@@ -311,6 +311,41 @@ def run_placement(binary, work, definition, capture_offset, wall_limit=None, job
     return spread < 1.0, text + ('' if spread < 1.0 else ', one sample allowed')
 
 
+def run_repeat(binary, work, definition, capture_offset, wall_limit=None, jobs=1):
+    """One case again at other clock phases: every run passes, and the sweep report and records are the same"""
+    with open(os.path.join(CASES, f'{definition["source"]}.json')) as handle:
+        source = json.load(handle)
+    source.pop('set', None)
+    paths = []
+    os.makedirs(work, exist_ok=True)
+    for number, changes in enumerate(definition['variants']):
+        variant = copy.deepcopy(source)
+        variant['name'] = f'{definition["source"]}_{number}'
+        variant['bench'].update(changes)
+        path = os.path.join(work, f'{variant["name"]}.json')
+        with open(path, 'w') as handle:
+            json.dump(variant, handle)
+        paths.append((path, variant['name']))
+    with concurrent.futures.ThreadPoolExecutor(max_workers=max(1, jobs)) as pool:
+        outcomes = list(pool.map(lambda entry: run_case(binary, entry[0], work, capture_offset, wall_limit), paths))
+
+    from compare import read_records, by_key
+    seen = []
+    for number, ((path, name), (ok, text, summary)) in enumerate(zip(paths, outcomes)):
+        if not ok:
+            return False, f'run {number} ({definition["variants"][number]}) failed: {text}'
+        run_dir = os.path.join(work, name)
+        reads = sorted((line.split()[1], line.split()[2], line.split()[3])
+                       for line in open(os.path.join(run_dir, 'reads.txt')) if line.startswith('R '))
+        seen.append((by_key(read_records(os.path.join(run_dir, 'records.txt'))), reads))
+    differ = [number for number, entry in enumerate(seen) if entry != seen[0]]
+    if differ:
+        return False, f'runs {differ} differ from run 0 in their records or register reads'
+    records = sum(len(value) for value in seen[0][0].values())
+    return True, (f'{len(seen)} runs at different clock phases give the same {records} records and '
+                  f'{len(seen[0][1])} register reads')
+
+
 def run_flip_timebase(work, source):
     """A record word changed by one bit, and a 1PPS edge moved by 1 ps, must each fail the time-base check"""
     run_dir = os.path.join(work, source)
@@ -345,6 +380,42 @@ def run_flip_timebase(work, source):
             return False, f'the time-base check failed for another reason on a changed {name}:\n{problems[0]}'
         shown.append(f'{name}: {wanted}')
     return True, 'time-base check failed as expected; ' + '; '.join(shown)
+
+
+def run_flip_acquisition(work, source):
+    """A changed search report read, and a hand-off register read, must each fail the acquisition check"""
+    run_dir = os.path.join(work, source)
+    with open(os.path.join(CASES, f'{source}.json')) as handle:
+        expect = json.load(handle)['acquisition']
+    mutations = (
+        (lambda fields: fields[2] == '000212', 'DET_POWER_LO at count'),
+        (lambda fields: 0x1000 <= int(fields[2], 16) < 0x1600 and int(fields[2], 16) % 64 == 7,
+         'START_CHIP'),
+    )
+    shown = []
+    for number, (pick, wanted) in enumerate(mutations):
+        copy_dir = os.path.join(work, f'flip_acquisition_{number}')
+        if os.path.exists(copy_dir):
+            shutil.rmtree(copy_dir)
+        shutil.copytree(run_dir, copy_dir)
+        path = os.path.join(copy_dir, 'reads.txt')
+        lines = open(path).read().splitlines()
+        target = next((index for index, line in enumerate(lines)
+                       if line.startswith('R ') and pick(line.split())), None)
+        if target is None:
+            return False, f'{source} has no read to change for "{wanted}"'
+        fields = lines[target].split()
+        fields[3] = f'{int(fields[3], 16) ^ 1:08x}'
+        lines[target] = ' '.join(fields)
+        with open(path, 'w') as handle:
+            handle.write('\n'.join(lines) + '\n')
+        problems, _ = run_unit_checks(copy_dir, {'acquisition': expect})
+        if not problems:
+            return False, f'the acquisition check passed with a changed read of {fields[2]}'
+        if wanted not in problems[0]:
+            return False, f'the acquisition check failed for another reason on a changed read:\n{problems[0]}'
+        shown.append(f'{fields[2]}: {wanted}')
+    return True, 'acquisition check failed as expected; ' + '; '.join(shown)
 
 
 def run_flip(work, source, source_passed):
@@ -519,7 +590,9 @@ def main(argv=None):
             capture_offset = offset
 
     ordinary = [name for name in names
-                if definitions[name].get('kind') not in ('latency', 'flip', 'flip_reads', 'flip_timebase', 'placement')]
+                if definitions[name].get('kind') not in ('latency', 'flip', 'flip_reads', 'flip_timebase', 'flip_acquisition',
+                                                          'placement',
+                                                          'repeat')]
     results = {}
     with concurrent.futures.ThreadPoolExecutor(max_workers=max(1, args.jobs)) as pool:
         futures = {pool.submit(run_case, args.binary, os.path.join(CASES, f'{name}.json'), args.work,
@@ -562,15 +635,21 @@ def main(argv=None):
             ok, text = run_placement(args.binary, os.path.join(args.work, name), definitions[name], capture_offset,
                                      args.wall_limit, args.jobs)
             report(name, ok, text)
+        elif definitions[name].get('kind') == 'repeat':
+            ok, text = run_repeat(args.binary, os.path.join(args.work, name), definitions[name], capture_offset,
+                                  args.wall_limit, args.jobs)
+            report(name, ok, text)
 
     for name in names:
         kind = definitions[name].get('kind')
-        if kind in ('flip', 'flip_reads', 'flip_timebase'):
+        if kind in ('flip', 'flip_reads', 'flip_timebase', 'flip_acquisition'):
             source = definitions[name]['source']
             if source not in results:
                 ok, text = False, f'{source} was not run'
             elif kind == 'flip_timebase':
                 ok, text = run_flip_timebase(args.work, source)
+            elif kind == 'flip_acquisition':
+                ok, text = run_flip_acquisition(args.work, source)
             elif kind == 'flip':
                 ok, text = run_flip(args.work, source, results[source][0])
             else:
