@@ -129,6 +129,22 @@ def stop_positions(case):
     return positions
 
 
+def returned_clock_offset(case, files):
+    # A clock that returns from a stop at return_mhz takes return_samples
+    # samples at that rate, so the signal runs on by the longer periods.
+    offset = np.zeros(len(files))
+    lost = 0
+    for stop in sorted(case['clock_stops'], key=lambda stop: stop['at']):
+        position = stop['at'] - lost
+        lost += stop['length_samples']
+        if 'return_mhz' not in stop:
+            continue
+        extra = 1 / (stop['return_mhz'] * 1e6) - 1 / SAMPLE_RATE
+        inside = np.clip(files - position, 0, stop['return_samples'])
+        offset += inside * extra
+    return offset
+
+
 # SIGNAL
 
 def chip_signs(sequence, satellite, chips):
@@ -195,6 +211,7 @@ def make_samples(case, sequences):
         for position, length in stops:
             counts += np.where(files >= position, length, 0)
         time = counts / SAMPLE_RATE
+        time += returned_clock_offset(case, files)
 
         values = case['noise_sigma'] * (noise_rng.standard_normal(end - begin)
                                         + 1j * noise_rng.standard_normal(end - begin))

@@ -421,6 +421,60 @@ def flip_bit(entries, spec):
     print(f'compare: flipped bit {bit} of word {word} of {key_name(key)} record {index} in the rtl records')
 
 
+# CLOCK STOPS
+
+LOSS_FROZEN, LOSS_ADVANCE, LOSS_HELD = 0x1A, 0x1B, 0x1C
+
+
+def loss_reports(path, counts):
+    """V, ADVANCE and HELD as the host read them after each release"""
+    words = {}
+    if os.path.exists(path):
+        with open(path) as handle:
+            for line in handle:
+                fields = line.split()
+                if fields and fields[0] == 'R' and len(fields) == 7:
+                    words[(int(fields[1]), int(fields[2], 16))] = int(fields[3], 16)
+    reports = []
+    for number, count in enumerate(counts):
+        try:
+            frozen, advance, held = (words[(count, address)] for address in (LOSS_FROZEN, LOSS_ADVANCE, LOSS_HELD))
+        except KeyError:
+            raise CheckError(f'the clock-loss report of stop {number} was not read at count {count}')
+        if (held >> 24) != (number + 1) & 0xFF:
+            raise CheckError(f'stop {number}: LOSS_HELD {held:08x} at count {count} carries release sequence '
+                             f'{held >> 24}, expected {(number + 1) & 0xFF}')
+        reports.append({'frozen': frozen, 'advance': advance, 'held': held & 0xFFFFFF})
+    return reports
+
+
+def stops_from_reports(spec, reports, run):
+    """A copy of the model case whose clock stops are the ones the rtl reported"""
+    with open(spec['case']) as handle:
+        case = json.load(handle)
+    previous = 0
+    stops = []
+    for report in reports:
+        # V is the low word of the count; the cases stay below 2^32 samples
+        at = report['frozen'] + 1
+        if at <= previous or report['advance'] < report['held']:
+            raise CheckError(f'clock-loss report {report} does not follow the previous stop')
+        stops.append({'at': at, 'length_samples': report['advance'] - report['held'],
+                      'held_samples': report['held']})
+        previous = at + report['advance']
+    case['clock_stops'] = stops
+    path = os.path.join(run, 'case_reported_stops.json')
+    with open(path, 'w') as handle:
+        json.dump(case, handle, indent=1)
+    program = os.path.join(run, 'program_reported_stops.txt')
+    with open(spec['program']) as source, open(program, 'w') as handle:
+        handle.writelines(line for line in source if not line.startswith('# STOP'))
+    for stop in stops:
+        print(f'  clock stop reported: V + 1 = {stop["at"]}, {stop["length_samples"]} counts skipped, '
+              f'{stop["held_samples"]} samples held')
+    return dict(spec, case=path, program=program)
+
+
 def main(argv=None):
     parser = argparse.ArgumentParser(description='Compare testbench records with the bit-exact model.')
     parser.add_argument('plan', help='plan.json written by the runner')
@@ -435,6 +489,9 @@ def main(argv=None):
         if args.flip:
             flip_bit(entries, args.flip)
         limit = plan['samples'] - plan.get('guard', 64)
+        if plan.get('loss_reports'):
+            reports = loss_reports(os.path.join(run, plan.get('reads', 'reads.txt')), plan['loss_reports'])
+            plan['models']['base'] = stops_from_reports(plan['models']['base'], reports, run)
         models = {}
         for name, spec in plan['models'].items():
             out = os.path.join(run, f'expected_{name}.txt')

@@ -171,6 +171,8 @@ struct SampleStream {
   int64_t release_to_zero = -1;
   uint64_t checked = 0, mismatches = 0;
   uint64_t highest_count = 0;
+  int64_t count_shift = 0;   // count minus file index, moved by each release after a clock stop
+  uint64_t last_count = 0;
   bool reset_before_edge = true;  // the flops taking this edge were still in reset
   struct Observation {
     uint64_t count, edge;
@@ -207,6 +209,17 @@ struct Source {
 static void set_lanes(uint8_t nibble) { top->adc_lane = nibble & 0xF; }
 
 static Time adc_stop_begin = 0, adc_stop_end = 0;
+static std::vector<std::pair<Time, Time>> adc_stop_windows;
+static FILE* timing_file = nullptr;  // ticks, events, 1PPS edges, time-base writes and front-end frames
+
+// The hold may show from the stop until the release, which comes four
+// monitor windows after the clock is back in range.
+static const Time HOLD_ALLOWANCE = 40000000;
+static bool hold_allowed(Time from, Time to) {
+  for (auto& window : adc_stop_windows)
+    if (from < window.second + HOLD_ALLOWANCE && to > window.first) return true;
+  return false;
+}
 
 struct AdcClock : Source {
   double period = 25000.0 / 3.0;
@@ -216,8 +229,13 @@ struct AdcClock : Source {
     uint64_t at_sample;
     double length_ps;
     bool done;
+    double return_period = 0;  // period after the stop until return_ps has passed, 0 for the period before
+    double return_ps = 0;
   };
   std::vector<Stop> stops;
+  double nominal_period = 25000.0 / 3.0;
+  Time settle_at = NEVER;
+  bool law_changed = false;  // the next rising edge starts a new period or follows a gap
   bool edge_pending = false;
   uint64_t stopped_edges_total = 0;
   Time last_rise = 0;        // pin time of the last rising edge
@@ -225,12 +243,24 @@ struct AdcClock : Source {
 
   void start(Time at, double ppm) {
     period = 25000.0 / 3.0 / (1.0 + ppm * 1e-6);
+    nominal_period = period;
     base = at;
     quarter = 0;
     next = at;
+    law_changed = true;
+  }
+  void rebase(double new_period) {
+    base = double(time_of(quarter)) - quarter * new_period / 4.0;
+    period = new_period;
+    law_changed = true;
   }
   Time time_of(uint64_t q) const { return Time(std::llround(base + q * period / 4.0)); }
   void fire() override {
+    if (quarter % 4 == 0 && now >= settle_at) {
+      settle_at = NEVER;
+      rebase(nominal_period);
+      note("ADC clock back at %.3f MHz", 1e6 / period);
+    }
     switch (quarter % 4) {
       case 0: {
         uint8_t sample = stream.sample_for_edge(stream.edge_count);
@@ -256,6 +286,10 @@ struct AdcClock : Source {
         stream.current = stream.index_for_edge(stream.edge_count);
         set_lanes(sample & 0xF);
         top->adc_clk = 1;
+        if (law_changed && stream.mapped && timing_file)
+          fprintf(timing_file, "K %llu %llu %.4f\n", (unsigned long long)stream.current, (unsigned long long)now,
+                  period);
+        if (stream.mapped) law_changed = false;
         edge_pending = true;
         last_rise = now;
         last_rise_edge = stream.edge_count;
@@ -273,9 +307,21 @@ struct AdcClock : Source {
             stop.done = true;
             adc_stop_begin = now;
             adc_stop_end = now + Time(stop.length_ps);
+            adc_stop_windows.push_back({adc_stop_begin, adc_stop_end});
             base += stop.length_ps;
+            law_changed = true;
             note("ADC clock stops for %.0f ns after sample %llu", stop.length_ps / 1000,
                  (unsigned long long)stream.current);
+            if (timing_file)
+              fprintf(timing_file, "L %llu %llu %llu\n", (unsigned long long)stream.current,
+                      (unsigned long long)adc_stop_begin, (unsigned long long)adc_stop_end);
+            if (stop.return_period > 0) {
+              quarter++;
+              rebase(stop.return_period);
+              quarter--;
+              settle_at = adc_stop_end + Time(stop.return_ps);
+              note("ADC clock returns at %.3f MHz for %.1f us", 1e6 / period, stop.return_ps / 1e6);
+            }
           }
         }
         break;
@@ -641,7 +687,6 @@ static Host host;
 
 static void measure_first_access(const Frame& f);
 static void open_tick_log(Time span);
-static FILE* timing_file = nullptr;  // ticks, events, 1PPS edges, time-base writes and front-end frames
 static std::unique_ptr<SdramModel> sdram;
 static void log_time_base_write(const Frame& frame);
 static std::map<uint32_t, std::pair<uint32_t, Time>> applied;  // global writes done, with their time
@@ -692,7 +737,8 @@ static bool check_status(const Frame& frame, const char* what) {
   if (smp_in_reset) status_seen_in_reset++;
   if (smp_running && !(status & 0x02)) error("%s: status %02x says the sample domain is not running", what, status);
   if (smp_in_reset && (status & 0x02)) error("%s: status %02x says the sample domain runs while it is in reset", what, status);
-  if (status & 0x10) error("%s: status %02x reports a hold, which is not built", what, status);
+  if ((status & 0x10) && !hold_allowed(from, frame_end))
+    error("%s: status %02x reports a hold with no ADC clock stop", what, status);
   if ((status & 0x08) && !overflow_allowed()) error("%s: status %02x reports a queue overflow", what, status);
   if (status & 0x08) host_overflow_seen++;
   if (refusal_expected && frame.start > refusal_expected) {
@@ -957,7 +1003,7 @@ static Frame make_status_poll() {
     if (!(word & 1)) error("STATUS %08x: PLL not locked", word);
     if (running && (word & 0x0A) != 0x02) error("STATUS %08x with the sample domain running", word);
     if (in_reset && (word & 0x0A) != 0x08) error("STATUS %08x with the sample domain in reset", word);
-    if (word & 0x04) error("STATUS %08x reports a hold, which is not built", word);
+    if ((word & 0x04) && !hold_allowed(from, f.end)) error("STATUS %08x reports a hold with no ADC clock stop", word);
     if (word & ~0x1Fu) error("STATUS %08x has reserved bits set", word);
     static uint32_t last = ~0u;
     if (word != last) note("STATUS = %08x", word);
@@ -2031,9 +2077,26 @@ static void after_eval() {
       if (!stream.mapped) {
         error("sample count %llu running with no sample mapping", (unsigned long long)count);
       } else {
-        int64_t captured = int64_t(stream.first_edge) - stream.offset + int64_t(count);
+        // A hold freezes the count and a release moves it on by the advance,
+        // so the file index of the sample is taken from the fixed latency.
+        bool frozen = !adc_stop_windows.empty() && count == stream.last_count;
+        if (stream.latency >= 0 && !adc_stop_windows.empty()) {
+          int64_t index = int64_t(edge) - stream.latency - int64_t(stream.first_edge) + stream.offset;
+          if (!frozen && int64_t(count) != index + stream.count_shift && count > stream.last_count &&
+              hold_allowed(now - HOLD_ALLOWANCE, now)) {
+            stream.count_shift = int64_t(count) - index;
+            note("count %llu at file index %lld after the hold", (unsigned long long)count, (long long)index);
+            if (timing_file)
+              fprintf(timing_file, "J %lld %llu %llu\n", (long long)index, (unsigned long long)count,
+                      (unsigned long long)now);
+          }
+        }
+        stream.last_count = count;
+        int64_t captured = int64_t(stream.first_edge) - stream.offset + int64_t(count) - stream.count_shift;
         int64_t latency = int64_t(edge) - captured;
-        if (stream.latency < 0) {
+        if (frozen) {
+          // held samples carry no count of their own
+        } else if (stream.latency < 0) {
           stream.latency = latency;
           note("pin-to-count latency %lld cycles, count 0 on the %lld-th edge after the release",
                (long long)latency, (long long)stream.release_to_zero);
@@ -2043,8 +2106,9 @@ static void after_eval() {
           stream.latency = latency;
         }
         bool slipped = lane_slip[0] || lane_slip[1] || lane_slip[2] || lane_slip[3];
-        if (count < stream.samples.size() && int64_t(count) >= stream.offset - 1 && !(slipped && count < 32)) {
-          uint8_t expected = slipped ? slipped_sample(count) : stream.samples[count];
+        uint64_t index = uint64_t(int64_t(count) - stream.count_shift);
+        if (!frozen && index < stream.samples.size() && int64_t(index) >= stream.offset - 1 && !(slipped && index < 32)) {
+          uint8_t expected = slipped ? slipped_sample(index) : stream.samples[index];
           uint8_t seen = uint8_t(SIG_SMP_Q << 4 | SIG_SMP_I);
           stream.checked++;
           if (seen != expected) {
@@ -2619,8 +2683,20 @@ int main(int argc, char** argv) {
     std::istringstream stops(config.get("adc_stops", ""));
     std::string item;
     while (stops >> item) {
-      auto colon = item.find(':');
-      adc.stops.push_back({std::stoull(item.substr(0, colon)), std::stod(item.substr(colon + 1)) * 1000, false});
+      // after_sample:length_ns, or after_sample:length_ns:return_mhz:return_us
+      std::vector<std::string> fields;
+      std::istringstream parts(item);
+      for (std::string field; std::getline(parts, field, ':');) fields.push_back(field);
+      if (fields.size() != 2 && fields.size() != 4) {
+        error("adc_stops: cannot parse '%s'", item.c_str());
+        continue;
+      }
+      AdcClock::Stop stop{std::stoull(fields[0]), std::stod(fields[1]) * 1000, false};
+      if (fields.size() == 4) {
+        stop.return_period = 1e6 / std::stod(fields[2]);
+        stop.return_ps = std::stod(fields[3]) * 1e6;
+      }
+      adc.stops.push_back(stop);
     }
   }
 

@@ -24,7 +24,7 @@ HARNESS_KEYS = (
     'state_poll_us', 'irq_service', 'irq_min_falls', 'register_sweep',
     'sdram_model', 'sdram_plant', 'frontend_model', 'fe_lock_changes', 'event_width_ns', 'pps_log',
     'pps_place_count', 'pps_place_target', 'pps_place_vernier', 'capture_poll_us', 'snap_trigger',
-    'snap_frame_words')
+    'snap_frame_words', 'expected_overruns')
 # SDRAM figures of the design specification (Snapshot memory, SDRAM
 # parameters): tWR and tMRD are two clocks of 8 ns, 8,192 refreshes in 64 ms
 # give tREFI, and the controller's rule keeps two REFRESH commands at most 984
@@ -38,6 +38,8 @@ SDRAM_FIGURES = {
     'sdram_refresh_postpone': 1, 'sdram_refresh_gap_max_ns': 984 * 8, 'sdram_init_us': 200,
     'sdram_init_refreshes': 2, 'sdram_cas_latency': 3, 'sdram_data_valid_ns': 10.30, 'sdram_data_hold_ns': 6.78,
 }
+# LOSS_COUNT to SAMPLE_RATIO (interface specification, Global registers)
+LOSS_REGISTERS = range(0x18, 0x1E)
 # pin-model figures taken from the specification, passed as they are
 HARNESS_PREFIXES = ('sdram_t', 'sdram_init_', 'sdram_cas_', 'sdram_data_', 'sdram_refresh_', 'fe_')
 
@@ -77,7 +79,7 @@ def tail(path, lines=12, keep=None):
 
 # Unit checks judge a run from the testbench's logs against a unit's rules;
 # a case names each with its expectations.
-UNIT_CHECKS = ('timebase', 'frontend', 'stats', 'acquisition')
+UNIT_CHECKS = ('timebase', 'frontend', 'stats', 'acquisition', 'clockstop')
 
 
 def run_unit_checks(run_dir, checks):
@@ -170,9 +172,18 @@ def prepare(case_path, run_dir):
     domains = {reset['domain'] for reset in bench.get('resets', [])}
     if len(domains) > 1 or ('sys62' in domains and len(bench['resets']) > 1):
         raise ValueError('resets of one domain per case, and one clk_sys62 reset at most')
+    # The host reads the clock-loss report after each release, and the model
+    # takes V, ADVANCE and HELD from it.
+    reads_at = list(bench.get('reads_at', []))
+    stops = bench.get('adc_stops', [])
+    if any('report_at' in stop for stop in stops):
+        if not all('report_at' in stop for stop in stops):
+            raise ValueError('adc_stops: every stop or none has a report_at count')
+        plan['loss_reports'] = [stop['report_at'] for stop in stops]
+        reads_at += [(stop['report_at'], f'{address:06x}') for stop in stops for address in LOSS_REGISTERS]
     # register writes and reads at sample counts, in count order, writes first
     timed = [(count, 0, f'W {count} {address} {value}') for count, address, value in bench.get('writes_at', [])]
-    timed += [(count, 1, f'R {count} {address}') for count, address in bench.get('reads_at', [])]
+    timed += [(count, 1, f'R {count} {address}') for count, address in reads_at]
     actions += [line for _, _, line in sorted(timed, key=lambda entry: entry[:2])]
     with open(os.path.join(run_dir, 'actions.txt'), 'w') as handle:
         handle.write('\n'.join(actions) + '\n')
@@ -193,7 +204,10 @@ def prepare(case_path, run_dir):
         settings['update_stall'] = '{}:{}'.format(*bench['update_stall'])
         settings['expected_overruns'] = len(bench.get('late_updates', []))
     if 'adc_stops' in bench:
-        settings['adc_stops'] = ' '.join(f'{stop["after_sample"]}:{stop["length_ns"]}' for stop in bench['adc_stops'])
+        settings['adc_stops'] = ' '.join(
+            f'{stop["after_sample"]}:{stop["length_ns"]}'
+            + (f':{stop["return_mhz"]}:{stop["return_us"]}' if 'return_mhz' in stop else '')
+            for stop in bench['adc_stops'])
     settings.update({
         'samples': os.path.join(run_dir, 'samples.bin'), 'program': os.path.join(run_dir, 'program.txt'),
         'actions': os.path.join(run_dir, 'actions.txt'), 'records': os.path.join(run_dir, 'records.txt'),
@@ -382,40 +396,56 @@ def run_flip_timebase(work, source):
     return True, 'time-base check failed as expected; ' + '; '.join(shown)
 
 
-def run_flip_acquisition(work, source):
-    """A changed search report read, and a hand-off register read, must each fail the acquisition check"""
+def xor_word(fields, field, bits):
+    return fields[:field] + [f'{int(fields[field], 16) ^ bits:08x}'] + fields[field + 1:]
+
+
+# Changes to one line of a run's logs that the named check must catch, with
+# the text its failure must contain.
+CHECK_MUTATIONS = {
+    'acquisition': (
+        ('reads.txt', lambda fields: fields[0] == 'R' and fields[2] == '000212',
+         lambda fields: xor_word(fields, 3, 1), 'DET_POWER_LO at count'),
+        ('reads.txt', lambda fields: fields[0] == 'R' and 0x1000 <= int(fields[2], 16) < 0x1600
+         and int(fields[2], 16) % 64 == 7, lambda fields: xor_word(fields, 3, 1), 'START_CHIP'),
+    ),
+    'clockstop': (
+        ('reads.txt', lambda fields: fields[0] == 'R' and fields[2] == '00001b',
+         lambda fields: xor_word(fields, 3, 4), 'the capture count jumped'),
+        ('timing.txt', lambda fields: fields[0] == 'K' and fields[1] != '1',
+         lambda fields: [fields[0], fields[1], str(int(fields[2]) + 200000), fields[3]], 'from the pin times'),
+    ),
+}
+
+
+def run_flip_check(work, source, check):
+    """Each planted change to a run's logs must fail the named unit check"""
     run_dir = os.path.join(work, source)
     with open(os.path.join(CASES, f'{source}.json')) as handle:
-        expect = json.load(handle)['acquisition']
-    mutations = (
-        (lambda fields: fields[2] == '000212', 'DET_POWER_LO at count'),
-        (lambda fields: 0x1000 <= int(fields[2], 16) < 0x1600 and int(fields[2], 16) % 64 == 7,
-         'START_CHIP'),
-    )
+        expect = json.load(handle)[check]
     shown = []
-    for number, (pick, wanted) in enumerate(mutations):
-        copy_dir = os.path.join(work, f'flip_acquisition_{number}')
+    for number, (name, pick, change, wanted) in enumerate(CHECK_MUTATIONS[check]):
+        copy_dir = os.path.join(work, f'flip_{check}_{number}')
         if os.path.exists(copy_dir):
             shutil.rmtree(copy_dir)
         shutil.copytree(run_dir, copy_dir)
-        path = os.path.join(copy_dir, 'reads.txt')
+        path = os.path.join(copy_dir, name)
+        if not os.path.exists(path):
+            return False, f'{source} left no {name}'
         lines = open(path).read().splitlines()
-        target = next((index for index, line in enumerate(lines)
-                       if line.startswith('R ') and pick(line.split())), None)
+        target = next((index for index, line in enumerate(lines) if line.split() and pick(line.split())), None)
         if target is None:
-            return False, f'{source} has no read to change for "{wanted}"'
-        fields = lines[target].split()
-        fields[3] = f'{int(fields[3], 16) ^ 1:08x}'
-        lines[target] = ' '.join(fields)
+            return False, f'{source} has no line to change in {name} for "{wanted}"'
+        lines[target] = ' '.join(change(lines[target].split()))
         with open(path, 'w') as handle:
             handle.write('\n'.join(lines) + '\n')
-        problems, _ = run_unit_checks(copy_dir, {'acquisition': expect})
+        problems, _ = run_unit_checks(copy_dir, {check: expect})
         if not problems:
-            return False, f'the acquisition check passed with a changed read of {fields[2]}'
+            return False, f'the {check} check passed with a changed line of {name}'
         if wanted not in problems[0]:
-            return False, f'the acquisition check failed for another reason on a changed read:\n{problems[0]}'
-        shown.append(f'{fields[2]}: {wanted}')
-    return True, 'acquisition check failed as expected; ' + '; '.join(shown)
+            return False, f'the {check} check failed for another reason on a changed {name}:\n{problems[0]}'
+        shown.append(f'{name}: {wanted}')
+    return True, f'{check} check failed as expected; ' + '; '.join(shown)
 
 
 def run_flip(work, source, source_passed):
@@ -590,7 +620,7 @@ def main(argv=None):
             capture_offset = offset
 
     ordinary = [name for name in names
-                if definitions[name].get('kind') not in ('latency', 'flip', 'flip_reads', 'flip_timebase', 'flip_acquisition',
+                if definitions[name].get('kind') not in ('latency', 'flip', 'flip_reads', 'flip_timebase', 'flip_check',
                                                           'placement',
                                                           'repeat')]
     results = {}
@@ -642,14 +672,14 @@ def main(argv=None):
 
     for name in names:
         kind = definitions[name].get('kind')
-        if kind in ('flip', 'flip_reads', 'flip_timebase', 'flip_acquisition'):
+        if kind in ('flip', 'flip_reads', 'flip_timebase', 'flip_check'):
             source = definitions[name]['source']
             if source not in results:
                 ok, text = False, f'{source} was not run'
             elif kind == 'flip_timebase':
                 ok, text = run_flip_timebase(args.work, source)
-            elif kind == 'flip_acquisition':
-                ok, text = run_flip_acquisition(args.work, source)
+            elif kind == 'flip_check':
+                ok, text = run_flip_check(args.work, source, definitions[name]['check'])
             elif kind == 'flip':
                 ok, text = run_flip(args.work, source, results[source][0])
             else:
