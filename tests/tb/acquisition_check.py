@@ -86,6 +86,8 @@ def check(run_dir, expect):
     if report['STATE'] != expect['state']:
         raise CheckError(f'the model ends the sweep in state {report["STATE"]}, the case was written for '
                          f'state {expect["state"]}')
+    # a sweep started again after a reset has a later sequence number
+    report['SEQUENCE'] = expect.get('sequence', report['SEQUENCE'])
     detected = report['STATE'] == search.DETECTED
     end = report['DET_END_LO'] | (report['DET_END_HI'] << 32)
     handed_off = detected and settings['handoff_enable'] and settings['handoff_channel'] < 24
@@ -112,6 +114,16 @@ def check(run_dir, expect):
         word = read_at(reads, early, STATUS, 'STATUS', failures)
         if word is not None:
             check_status(word, report, handed_off, early, failures, lines)
+
+    # STATUS at stated counts, for example idle after a reset
+    for at, state, sequence in expect.get('status_reads', []):
+        word = read_at(reads, at, STATUS, 'STATUS', failures)
+        if word is None:
+            continue
+        if (word & 7, (word >> 4) & 0xF) != (state, sequence):
+            failures.append(f'STATUS at count {at} reads {word:08x}, expected state {state} and sequence {sequence}')
+        else:
+            lines.append(f'STATUS at count {at} reads {word:08x} (state {state}, sequence {sequence})')
 
     # the channel's registers as the hand-off wrote them
     channel = settings['handoff_channel']

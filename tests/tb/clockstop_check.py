@@ -28,12 +28,12 @@ def read_timing(path):
     with open(path) as handle:
         for number, line in enumerate(handle, start=1):
             fields = line.split()
-            if not fields or fields[0] not in 'KLJ' or len(fields[0]) != 1:
+            if not fields or fields[0] not in ('K', 'H', 'J'):
                 continue
             try:
                 if fields[0] == 'K':
                     laws.append((int(fields[1]), int(fields[2]), float(fields[3])))
-                elif fields[0] == 'L':
+                elif fields[0] == 'H':
                     stops.append((int(fields[1]), int(fields[2]), int(fields[3])))
                 else:
                     jumps.append((int(fields[1]), int(fields[2]), int(fields[3])))
@@ -187,6 +187,20 @@ def check(run_dir, expect):
         if expect.get('tic_in_gap') is not None and number in expect['tic_in_gap']:
             if frozen // tic_period == (release - 1) // tic_period:
                 failures.append(f'{label}: the case wants a TIC due inside the gap, none was')
+
+    # starts armed at a skipped count: cancelled, counted, never run
+    for channel in expect.get('cancelled', []):
+        at = expect['cancelled_read_at']
+        state = reads.get((at, 0x1000 + 64 * channel + 0x20))
+        overruns = reads.get((at, 0x1000 + 64 * channel + 0x27))
+        records = dump_flags(os.path.join(run_dir, 'records.txt')).get(channel, [])
+        if state is None or overruns is None:
+            failures.append(f'channel {channel}: STATE and CH_OVERRUNS not read at count {at}')
+        elif state & 1 or overruns & 0xFFFF != 1 or records:
+            failures.append(f'channel {channel}: start in the gap not cancelled (STATE {state:08x}, CH_OVERRUNS '
+                            f'{overruns & 0xFFFF}, {len(records)} dump records)')
+        else:
+            lines.append(f'channel {channel}: start in the gap cancelled, one overrun, no records')
 
     if jumps and ('code_lock_kept' in expect or 'carrier_lock_regained' in expect):
         check_locks(dump_flags(os.path.join(run_dir, 'records.txt')), jumps[-1][1], expect, failures, lines)

@@ -313,7 +313,7 @@ struct AdcClock : Source {
             note("ADC clock stops for %.0f ns after sample %llu", stop.length_ps / 1000,
                  (unsigned long long)stream.current);
             if (timing_file)
-              fprintf(timing_file, "L %llu %llu %llu\n", (unsigned long long)stream.current,
+              fprintf(timing_file, "H %llu %llu %llu\n", (unsigned long long)stream.current,
                       (unsigned long long)adc_stop_begin, (unsigned long long)adc_stop_end);
             if (stop.return_period > 0) {
               quarter++;
@@ -1184,12 +1184,13 @@ static uint32_t readback_value(uint32_t address, uint32_t value) {
 static Domain release_domain(Domain domain) { return domain; }
 
 static void measure_first_access(const Frame& f) {
-  if (f.purpose.rfind("first READ ID", 0) == 0 && !scenario.timed_measured) {
+  if ((f.purpose.rfind("first READ ID", 0) == 0 || f.purpose.rfind("first timebase", 0) == 0 ||
+       f.purpose.rfind("first snapshot", 0) == 0) && !scenario.timed_measured) {
     const ResetHistory& history = reset_history[release_domain(scenario.domain)];
     scenario.timed_ns = (double(f.address_done) - double(history.last_fall)) / 1000.0;
     scenario.timed_measured = true;
-    note("first READ ID after the %s reset: address complete %.1f ns from rst_%s falling", DOMAIN_NAMES[scenario.domain],
-         scenario.timed_ns, DOMAIN_NAMES[release_domain(scenario.domain)]);
+    note("%s: address complete %.1f ns from rst_%s falling", f.purpose.c_str(), scenario.timed_ns,
+         DOMAIN_NAMES[release_domain(scenario.domain)]);
   }
   if (scenario.stage == STAGE_NONE || scenario.first_measured || f.address_done == 0) return;
   const ResetHistory& history = reset_history[release_domain(scenario.domain)];
@@ -1209,8 +1210,47 @@ static Frame timed_frame(Frame f) {
   return f;
 }
 
+// UNIT BLOCKS AFTER A RESET
+// A case can send its first timed access to the time-base or snapshot block
+// instead of ID. The host writes a RW register with the value it holds, so
+// the access changes nothing, and reads it back. Both blocks' registers are
+// on clk_sys62 and reset with it.
+static std::vector<std::string> block_first_access;
+static Time last_sys62_reset = 0;
+
+struct BlockRegister {
+  const char* block;
+  uint32_t address, reset_value, mask;
+};
+static const BlockRegister BLOCK_REGISTERS[] = {
+    {"timebase", 0x0107, 25000, 0x0FFFFFFF},   // PPS_WIDTH
+    {"snapshot", 0x0182, 0x1FFFFF, 0x1FFFFF},  // SNAP_LENGTH
+};
+
+static uint32_t block_value(const BlockRegister& entry) {
+  auto found = applied.find(entry.address);
+  if (found == applied.end() || found->second.second < last_sys62_reset) return entry.reset_value;
+  return found->second.first & entry.mask;
+}
+
+static bool block_access_frames(Domain domain) {
+  std::string tag = std::string(" after the ") + DOMAIN_NAMES[domain] + " reset";
+  bool any = false;
+  for (auto& name : block_first_access)
+    for (auto& entry : BLOCK_REGISTERS) {
+      if (name != entry.block) continue;
+      uint32_t value = block_value(entry);
+      std::string what = std::string("first ") + entry.block + " access" + tag;
+      host.urgent.push_back(timed_frame(make_write(entry.address, {value}, what + ", WRITE")));
+      host.urgent.push_back(timed_frame(make_read_expect(entry.address, value, what + ", READ")));
+      any = true;
+    }
+  return any;
+}
+
 static void timed_access_frames(Domain domain) {
   std::string tag = std::string(" after the ") + DOMAIN_NAMES[domain] + " reset";
+  block_access_frames(domain);
   host.urgent.push_back(timed_frame(make_read_expect(REG_ID, ID_VALUE, "first READ ID" + tag)));
   uint32_t value = 0x2A5 + domain;
   host.urgent.push_back(timed_frame(make_write(REG_IRQ_LEVEL, {value}, "first WRITE IRQ_LEVEL" + tag)));
@@ -1304,6 +1344,10 @@ static bool host_idle_hook() {
       }
       Time release = hold ? predicted_release(domain) : now;
       double lead = 5000 + 7 * 20000.0 + 10000 + 32000;  // CS_N to the last address edge, two sys62 cycles
+      // The time-base block refuses every access up to the fifth clk_sys62
+      // edge after a clk_sys125 reset ends, so its first access aims at the
+      // cycle after that edge.
+      if (domain == SYS125 && !block_first_access.empty()) lead -= 5 * 16000.0;
       host.urgent_not_before = release > Time(lead) ? release - Time(lead) : now;
       timed_access_frames(domain);
       finish_scenario();
@@ -2021,6 +2065,7 @@ static void after_eval() {
     if (resets[d] != reset_history[d].level) {
       note("rst_%s %s", DOMAIN_NAMES[d], resets[d] ? "asserted" : "released");
       if (resets[d] && d == SYS62 && timing_file) fprintf(timing_file, "Z sys62 %llu\n", (unsigned long long)now);
+      if (resets[d] && d == SYS62) last_sys62_reset = now;
       if (resets[d] && (d == SYS62 || d == QSPI)) {
         records_note((std::string("rst_") + DOMAIN_NAMES[d] + " asserted").c_str());
         drop_partial_record(DOMAIN_NAMES[d]);
@@ -2593,6 +2638,15 @@ int main(int argc, char** argv) {
   state_interval = Time(config.number("state_poll_us", 0) * 1e6);
   irq_service = config.get("irq_service", "0") == "1";
   register_sweep = config.get("register_sweep", "0") == "1";
+  {
+    std::istringstream names(config.get("block_first_access", ""));
+    for (std::string name; names >> name;) {
+      bool known = false;
+      for (auto& entry : BLOCK_REGISTERS) known |= name == entry.block;
+      if (!known) error("block_first_access: unknown block %s", name.c_str());
+      block_first_access.push_back(name);
+    }
+  }
   if (register_sweep) {
     auto verify = host.setup_verify;
     host.setup_verify = [verify] {

@@ -25,6 +25,8 @@ HARNESS_KEYS = (
     'sdram_model', 'sdram_plant', 'frontend_model', 'fe_lock_changes', 'event_width_ns', 'pps_log',
     'pps_place_count', 'pps_place_target', 'pps_place_vernier', 'capture_poll_us', 'snap_trigger',
     'snap_frame_words', 'expected_overruns')
+# bench settings given as lists, passed space-separated
+LIST_KEYS = ('block_first_access',)
 # SDRAM figures of the design specification (Snapshot memory, SDRAM
 # parameters): tWR and tMRD are two clocks of 8 ns, 8,192 refreshes in 64 ms
 # give tREFI, and the controller's rule keeps two REFRESH commands at most 984
@@ -192,6 +194,7 @@ def prepare(case_path, run_dir):
 
     settings = dict(SDRAM_FIGURES) if bench.get('sdram_model', 1) else {}
     settings.update({key: bench[key] for key in HARNESS_KEYS if key in bench})
+    settings.update({key: ' '.join(bench[key]) for key in LIST_KEYS if key in bench})
     settings.update({key: value for key, value in bench.items() if key.startswith(HARNESS_PREFIXES)})
     if 'events' in bench:
         settings['events'] = ' '.join(f'{event["line"]}@{event["at_us"]}' for event in bench['events'])

@@ -62,7 +62,7 @@ def read_timing(path):
                                                  'x': float(fields[6]), 'np': int(fields[7]), 'h': int(fields[8])})
                 elif kind == 'Z':
                     resets.append(int(fields[2]))
-                elif kind in 'FL':
+                elif kind in ('F', 'L', 'K', 'H', 'J'):
                     continue
                 else:
                     raise CheckError(f'{path}:{number}: unknown line {line.strip()!r}')
