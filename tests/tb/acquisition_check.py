@@ -65,8 +65,10 @@ def read_at(reads, count, address, what, failures):
 
 
 def check_status(word, report, handed_off, count, failures, lines):
+    # handed_off None: the hand-off may still be writing, so bit 8 is not judged
     state, sequence = word & 7, (word >> 4) & 0xF
-    wanted = (report['STATE'], report['SEQUENCE'] & 0xF, int(handed_off), 0)
+    written = (word >> 8) & 1 if handed_off is None else int(handed_off)
+    wanted = (report['STATE'], report['SEQUENCE'] & 0xF, written, 0)
     got = (state, sequence, (word >> 8) & 1, (word >> 9) & 1)
     if got != wanted:
         failures.append(f'STATUS at count {count} reads {word:08x}: state {state}, sequence {sequence}, '
@@ -113,7 +115,7 @@ def check(run_dir, expect):
         early = end + expect['status_after_end']
         word = read_at(reads, early, STATUS, 'STATUS', failures)
         if word is not None:
-            check_status(word, report, handed_off, early, failures, lines)
+            check_status(word, report, None, early, failures, lines)
 
     # STATUS at stated counts, for example idle after a reset
     for at, state, sequence in expect.get('status_reads', []):

@@ -81,7 +81,7 @@ def tail(path, lines=12, keep=None):
 
 # Unit checks judge a run from the testbench's logs against a unit's rules;
 # a case names each with its expectations.
-UNIT_CHECKS = ('timebase', 'frontend', 'stats', 'acquisition', 'clockstop')
+UNIT_CHECKS = ('timebase', 'frontend', 'stats', 'acquisition', 'clockstop', 'registers')
 
 
 def run_unit_checks(run_dir, checks):
@@ -352,8 +352,10 @@ def run_repeat(binary, work, definition, capture_offset, wall_limit=None, jobs=1
         if not ok:
             return False, f'run {number} ({definition["variants"][number]}) failed: {text}'
         run_dir = os.path.join(work, name)
-        reads = sorted((line.split()[1], line.split()[2], line.split()[3])
-                       for line in open(os.path.join(run_dir, 'reads.txt')) if line.startswith('R '))
+        # STATUS bit 8 read just after the detection depends on how far the hand-off writes have got
+        reads = sorted((fields[1], fields[2], int(fields[3], 16) & (~0x100 if fields[2] == '000201' else ~0))
+                       for fields in (line.split() for line in open(os.path.join(run_dir, 'reads.txt')))
+                       if fields and fields[0] == 'R')
         seen.append((by_key(read_records(os.path.join(run_dir, 'records.txt'))), reads))
     differ = [number for number, entry in enumerate(seen) if entry != seen[0]]
     if differ:
