@@ -302,6 +302,85 @@ def compare_drops(report, entries, model_entries, limit, dropped_reads):
         print(f'  QUEUE_DROPPED reads the {skipped} dropped epochs')
 
 
+# OVERLOAD
+# With the loop engine behind, a channel loses dumps at its unread latch and
+# the read-out loses whole TICs. Neither is in the model, so every rtl record
+# must be a model record (flag [7] aside), a flagged dump must follow lost
+# ones, and each marker must count the model TICs missing before it.
+
+LOST_FLAG = 1 << 7
+OVERRUN_FLAG = 1 << 5   # late updates depend on the engine's timing; the overload cases run with zero gains
+
+
+def compare_lossy(report, entries, model_entries, limit, dropped_reads):
+    rtl, model = by_key(entries), by_key(model_entries)
+    flagged = lost_dumps = 0
+    # records still in the engine at the end are not judged
+    marker_counts = [record_count(words) for words in inside(rtl.get(MARKER, []), limit)]
+    if not marker_counts:
+        report.fail('the rtl wrote no epoch marker')
+        return
+    limit = marker_counts[-1]
+    model_markers = [record_count(words) for words in inside(model.get(MARKER, []), limit)]
+    missing_markers = sorted(set(model_markers) - set(marker_counts))
+    for key in sorted(set(rtl) | set(model), key=lambda key: (key != MARKER, key if key != MARKER else -1)):
+        got = inside(rtl.get(key, []), limit)
+        want = inside(model.get(key, []), limit)
+        position = {(words[0] >> 28, record_count(words)): index for index, words in enumerate(want)}
+        previous_dump = -1
+        skipped = 0
+        for number, words in enumerate(got):
+            kind = words[0] >> 28
+            index = position.get((kind, record_count(words)))
+            if index is None:
+                report.fail(f'{key_name(key)}: rtl record {number} (count {record_count(words)}) is not a model record')
+                show('rtl  ', words)
+                return
+            expected = list(want[index])
+            if key != MARKER:
+                expected[0] = (expected[0] & ~OVERRUN_FLAG) | (words[0] & OVERRUN_FLAG)
+            if key == MARKER:
+                missing = index - number
+                expected[2] = (expected[2] & 0xFFFF) | ((missing & 0xFFFF) << 16)
+                skipped = missing
+            elif kind == 1:
+                dumps = [other for other in want[previous_dump + 1:index] if other[0] >> 28 == 1]
+                since = record_count(want[previous_dump]) if previous_dump >= 0 else -1
+                dropped_epoch = any(since < count <= record_count(words) for count in missing_markers)
+                if dumps and not words[0] & LOST_FLAG and not dropped_epoch:
+                    report.fail(f'{key_name(key)}: {len(dumps)} dumps missing before the record at '
+                                f'{record_count(words)}, with no flag [7] and no epoch dropped')
+                    return
+                if words[0] & LOST_FLAG:
+                    flagged += 1
+                    if not dumps:
+                        report.fail(f'{key_name(key)}: dump record at {record_count(words)} has flag [7] '
+                                    f'with no dump lost before it')
+                        return
+                lost_dumps += len(dumps)
+                expected[0] = (expected[0] & ~LOST_FLAG) | (words[0] & LOST_FLAG)
+                previous_dump = index
+            if list(words) != expected:
+                report.fail(f'{key_name(key)}: rtl record {number} differs from model record {index}')
+                show('rtl  ', words, expected)
+                show('model', expected, words)
+                print(f'    rtl   {describe(words)}')
+                return
+        print(f'  {key_name(key)}: {len(got)} of {len(want)} model records, each equal'
+              + (f', {skipped} TICs missing' if key == MARKER else ''))
+        # TICs lost after the last marker still count, so the final read is at least the marker's count
+        if key == MARKER and (dropped_reads is None or (dropped_reads[-1] - skipped) & 0xFFFF >= 0x8000):
+            report.fail(f'QUEUE_DROPPED reads {dropped_reads and dropped_reads[-1]} at the end, the last marker '
+                        f'counts {skipped}')
+        elif key == MARKER:
+            print(f'  QUEUE_DROPPED reads {dropped_reads[-1]} at the end, the last marker counts {skipped}')
+    if not flagged:
+        report.fail('no dump record carries flag [7], so the case did not reach a lost dump')
+    if not skipped:
+        report.fail('no marker counts a lost TIC, so the case did not reach a lost TIC')
+    print(f'  {flagged} dump records flag {lost_dumps} lost dumps, markers count {skipped} lost TICs')
+
+
 # REGISTER READS
 
 STATE_NAMES = ('STATE', 'CARR_WORD', 'CODE_WORD', 'SUB_WORD', 'CODE_LI', 'SUB_LI', 'CARR_LI', 'CH_OVERRUNS')
@@ -507,7 +586,9 @@ def main(argv=None):
         snapshots = [snapshot for snapshot in snapshots if snapshot[1] < limit]
         if snapshots:
             compare_snapshots(report, snapshots, model_states(plan['models']['base']))
-        if mode == 'drops':
+        if mode == 'lossy':
+            compare_lossy(report, entries, read_records(os.path.join(run, 'expected_base.txt')), limit, dropped_reads)
+        elif mode == 'drops':
             model_entries = read_records(os.path.join(run, 'expected_base.txt'))
             compare_drops(report, entries, model_entries, limit, dropped_reads)
         elif mode in ('full', 'sys125'):

@@ -709,7 +709,9 @@ static Time overflow_cleared_at = NEVER;  // host cleared IRQ_STATUS bit 1 after
 static FILE* reads_file = nullptr;
 
 static uint64_t sample_count();
+static bool overload_case = false;  // the loop engine is made to fall behind, so lost TICs raise the overflow bit
 static bool overflow_allowed() {
+  if (overload_case) return true;
   if (!pause_configured || sample_count() < pause_from) return false;
   return !pause_dropped_read || overflow_cleared_at == NEVER || now < overflow_cleared_at;
 }
@@ -2280,9 +2282,17 @@ static bool end_checks_started = false, end_checks_done = false;
 static void end_checks() {
   end_checks_started = true;
   if (register_sweep) queue_register_sweep("at the end", false);
-  host.urgent.push_back(make_read_expect(REG_OVERRUNS, uint32_t(config.number("expected_overruns", 0)),
-                                         "final OVERRUNS"));
-  host.urgent.push_back(make_read_expect(REG_QUEUE_DROPPED, uint32_t(dropped_read_total), "final QUEUE_DROPPED"));
+  if (!overload_case)
+    host.urgent.push_back(make_read_expect(REG_OVERRUNS, uint32_t(config.number("expected_overruns", 0)),
+                                           "final OVERRUNS"));
+  if (overload_case)
+    host.urgent.push_back(make_read(REG_QUEUE_DROPPED, "final QUEUE_DROPPED", [](Frame& f) {
+      if (check_status(f, "final QUEUE_DROPPED") && !(f.status() & 1) && repeat_late_read(f)) return;
+      if (!(f.status() & 1)) error("final QUEUE_DROPPED not read");
+      else if (reads_file) fprintf(reads_file, "D %u\n", f.read_word() & 0xFFFF);
+    }));
+  else
+    host.urgent.push_back(make_read_expect(REG_QUEUE_DROPPED, uint32_t(dropped_read_total), "final QUEUE_DROPPED"));
   uint32_t tic = expected_tic_period;
   host.urgent.push_back(make_read_expect(REG_TIC_PERIOD, tic, "final TIC_PERIOD"));
   for (auto& entry : global_shadow) {
@@ -2638,6 +2648,7 @@ int main(int argc, char** argv) {
   state_interval = Time(config.number("state_poll_us", 0) * 1e6);
   irq_service = config.get("irq_service", "0") == "1";
   register_sweep = config.get("register_sweep", "0") == "1";
+  overload_case = config.get("overload", "0") == "1";
   {
     std::istringstream names(config.get("block_first_access", ""));
     for (std::string name; names >> name;) {

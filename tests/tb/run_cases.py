@@ -24,7 +24,7 @@ HARNESS_KEYS = (
     'state_poll_us', 'irq_service', 'irq_min_falls', 'register_sweep',
     'sdram_model', 'sdram_plant', 'frontend_model', 'fe_lock_changes', 'event_width_ns', 'pps_log',
     'pps_place_count', 'pps_place_target', 'pps_place_vernier', 'capture_poll_us', 'snap_trigger',
-    'snap_frame_words', 'expected_overruns')
+    'snap_frame_words', 'expected_overruns', 'overload')
 # bench settings given as lists, passed space-separated
 LIST_KEYS = ('block_first_access',)
 # SDRAM figures of the design specification (Snapshot memory, SDRAM
@@ -137,7 +137,8 @@ def prepare(case_path, run_dir):
         with open(os.path.join(run_dir, 'program.txt'), 'a') as handle:
             handle.write('\n'.join(bench['extra_program']) + '\n')
     plan = {
-        'samples': int(case['samples']), 'guard': 64, 'mode': 'drops' if 'queue_pause' in bench else 'full',
+        'samples': int(case['samples']), 'guard': 64,
+        'mode': 'drops' if 'queue_pause' in bench else 'lossy' if bench.get('overload') else 'full',
         'reads': 'reads.txt',
         'models': {'base': {'case': model_case, 'samples': os.path.join(run_dir, 'samples.bin'),
                             'program': os.path.join(run_dir, 'program.txt')}},
