@@ -24,24 +24,26 @@ class CheckError(Exception):
 def read_timing(path):
     if not os.path.exists(path):
         raise CheckError(f'{path} is missing')
-    laws, stops, jumps = [], [], []
+    laws, stops, jumps, reports = [], [], [], []
     with open(path) as handle:
         for number, line in enumerate(handle, start=1):
             fields = line.split()
-            if not fields or fields[0] not in ('K', 'H', 'J'):
+            if not fields or fields[0] not in ('K', 'G', 'J', 'H'):
                 continue
             try:
                 if fields[0] == 'K':
                     laws.append((int(fields[1]), int(fields[2]), float(fields[3])))
-                elif fields[0] == 'H':
+                elif fields[0] == 'G':
                     stops.append((int(fields[1]), int(fields[2]), int(fields[3])))
+                elif fields[0] == 'H':
+                    reports.append((int(fields[1]), int(fields[2]), int(fields[3])))
                 else:
                     jumps.append((int(fields[1]), int(fields[2]), int(fields[3])))
             except (ValueError, IndexError):
                 raise CheckError(f'{path}:{number}: cannot parse {line.strip()!r}')
     if not laws:
         raise CheckError(f'{path} has no ADC clock record')
-    return laws, stops, jumps
+    return laws, stops, jumps, reports
 
 
 def law_at(laws, index):
@@ -109,7 +111,7 @@ def check_locks(flags, release, expect, failures, lines):
 
 
 def check(run_dir, expect):
-    laws, stops, jumps = read_timing(os.path.join(run_dir, 'timing.txt'))
+    laws, stops, jumps, reports = read_timing(os.path.join(run_dir, 'timing.txt'))
     reads = read_register_reads(os.path.join(run_dir, 'reads.txt'))
     with open(os.path.join(run_dir, 'plan.json')) as handle:
         report_counts = json.load(handle).get('loss_reports', [])
@@ -138,6 +140,13 @@ def check(run_dir, expect):
         release = frozen + 1 + advance
         label = f'stop {number} ({(stops[number][2] - stops[number][1]) / 1e3:.0f} ns)'
 
+        # the host's reads against the report the sample domain loaded at the release
+        if number < len(reports) and reports[number] != (frozen, advance, held):
+            failures.append(f'{label}: LOSS_FROZEN, LOSS_ADVANCE and LOSS_HELD read {frozen}, {advance}, {held}, '
+                            f'the sample domain reported {reports[number]}')
+        if words[LOSS_HELD] >> 24 != (number + 1) & 0xFF:
+            failures.append(f'{label}: LOSS_HELD carries release sequence {words[LOSS_HELD] >> 24}, '
+                            f'{number + 1} releases made')
         if words[LOSS_COUNT] & 0xFFFF != (number + 1) & 0xFFFF:
             failures.append(f'{label}: LOSS_COUNT reads {words[LOSS_COUNT]}, {number + 1} stops made')
         if held == 0:

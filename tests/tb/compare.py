@@ -82,6 +82,45 @@ def run_model(case, samples, program, out, late=()):
     return by_key(entries)
 
 
+def bench_stops(path):
+    """Clock stops as the sample domain reported them, for the model"""
+    stops = []
+    if not os.path.exists(path):
+        return stops
+    with open(path) as handle:
+        for number, line in enumerate(handle, start=1):
+            fields = line.split()
+            if not fields or fields[0] != 'H':
+                continue
+            try:
+                frozen, advance, held = (int(field) for field in fields[1:4])
+            except ValueError:
+                raise CheckError(f'{path}:{number}: cannot parse {line.strip()!r}')
+            if len(fields) != 4 or held > advance:
+                raise CheckError(f'{path}:{number}: not a clock-loss report: {line.strip()!r}')
+            stops.append({'at': frozen + 1, 'length_samples': advance - held, 'held_samples': held})
+    return stops
+
+
+def case_with_stops(case_path, stops, out_path):
+    with open(case_path) as handle:
+        case = json.load(handle)
+    # A case's own stops shape the generated signal only; the model takes the reported ones.
+    if case.get('clock_stops') and len(case['clock_stops']) != len(stops):
+        raise CheckError(f'{case_path} lists {len(case["clock_stops"])} clock stops and the testbench reported '
+                         f'{len(stops)}')
+    case['clock_stops'] = stops
+    with open(out_path, 'w') as handle:
+        json.dump(case, handle, indent=1)
+    return out_path
+
+
+def program_without_stops(path, out_path):
+    with open(path) as source, open(out_path, 'w') as handle:
+        handle.writelines(line for line in source if not line.startswith('# STOP'))
+    return out_path
+
+
 # COMPARISON
 
 def show(label, words, other=None):
@@ -383,6 +422,7 @@ def compare_lossy(report, entries, model_entries, limit, dropped_reads):
 
 # REGISTER READS
 
+COMMAND_BITS = 0xC0
 STATE_NAMES = ('STATE', 'CARR_WORD', 'CODE_WORD', 'SUB_WORD', 'CODE_LI', 'SUB_LI', 'CARR_LI', 'CH_OVERRUNS')
 
 
@@ -466,6 +506,12 @@ def compare_snapshots(report, snapshots, states):
         later = history[found[-1] + 1][1] if found[-1] + 1 < len(history) else now
         want = tuple(now[name] & 0xFFFFFFFF for name in STATE_NAMES)
         after = tuple(later[name] & 0xFFFFFFFF for name in STATE_NAMES)
+        # STATE bits 6 and 7 follow the host's command writes, which the model's
+        # record of the loop engine does not date; cases that write commands
+        # state those bits as register reads of their own.
+        words = (words[0] & ~COMMAND_BITS,) + tuple(words[1:])
+        want = (want[0] & ~COMMAND_BITS,) + want[1:]
+        after = (after[0] & ~COMMAND_BITS,) + after[1:]
         if words[0] != want[0] or any(got not in (old, new) for got, old, new in zip(words, want, after)):
             report.fail(f'channel {channel}: registers read at count {count} (dump index {index}) differ')
             for name, got, expected, next_value in zip(STATE_NAMES, words, want, after):
@@ -500,60 +546,6 @@ def flip_bit(entries, spec):
     print(f'compare: flipped bit {bit} of word {word} of {key_name(key)} record {index} in the rtl records')
 
 
-# CLOCK STOPS
-
-LOSS_FROZEN, LOSS_ADVANCE, LOSS_HELD = 0x1A, 0x1B, 0x1C
-
-
-def loss_reports(path, counts):
-    """V, ADVANCE and HELD as the host read them after each release"""
-    words = {}
-    if os.path.exists(path):
-        with open(path) as handle:
-            for line in handle:
-                fields = line.split()
-                if fields and fields[0] == 'R' and len(fields) == 7:
-                    words[(int(fields[1]), int(fields[2], 16))] = int(fields[3], 16)
-    reports = []
-    for number, count in enumerate(counts):
-        try:
-            frozen, advance, held = (words[(count, address)] for address in (LOSS_FROZEN, LOSS_ADVANCE, LOSS_HELD))
-        except KeyError:
-            raise CheckError(f'the clock-loss report of stop {number} was not read at count {count}')
-        if (held >> 24) != (number + 1) & 0xFF:
-            raise CheckError(f'stop {number}: LOSS_HELD {held:08x} at count {count} carries release sequence '
-                             f'{held >> 24}, expected {(number + 1) & 0xFF}')
-        reports.append({'frozen': frozen, 'advance': advance, 'held': held & 0xFFFFFF})
-    return reports
-
-
-def stops_from_reports(spec, reports, run):
-    """A copy of the model case whose clock stops are the ones the rtl reported"""
-    with open(spec['case']) as handle:
-        case = json.load(handle)
-    previous = 0
-    stops = []
-    for report in reports:
-        # V is the low word of the count; the cases stay below 2^32 samples
-        at = report['frozen'] + 1
-        if at <= previous or report['advance'] < report['held']:
-            raise CheckError(f'clock-loss report {report} does not follow the previous stop')
-        stops.append({'at': at, 'length_samples': report['advance'] - report['held'],
-                      'held_samples': report['held']})
-        previous = at + report['advance']
-    case['clock_stops'] = stops
-    path = os.path.join(run, 'case_reported_stops.json')
-    with open(path, 'w') as handle:
-        json.dump(case, handle, indent=1)
-    program = os.path.join(run, 'program_reported_stops.txt')
-    with open(spec['program']) as source, open(program, 'w') as handle:
-        handle.writelines(line for line in source if not line.startswith('# STOP'))
-    for stop in stops:
-        print(f'  clock stop reported: V + 1 = {stop["at"]}, {stop["length_samples"]} counts skipped, '
-              f'{stop["held_samples"]} samples held')
-    return dict(spec, case=path, program=program)
-
-
 def main(argv=None):
     parser = argparse.ArgumentParser(description='Compare testbench records with the bit-exact model.')
     parser.add_argument('plan', help='plan.json written by the runner')
@@ -568,9 +560,14 @@ def main(argv=None):
         if args.flip:
             flip_bit(entries, args.flip)
         limit = plan['samples'] - plan.get('guard', 64)
-        if plan.get('loss_reports'):
-            reports = loss_reports(os.path.join(run, plan.get('reads', 'reads.txt')), plan['loss_reports'])
-            plan['models']['base'] = stops_from_reports(plan['models']['base'], reports, run)
+        stops = bench_stops(os.path.join(run, plan.get('timing', 'timing.txt')))
+        if stops:
+            print(f'compare: the model takes the {len(stops)} clock stops the sample domain reported')
+            for name, spec in plan['models'].items():
+                spec['case'] = case_with_stops(spec['case'], stops, os.path.join(run, f'case_{name}_stops.json'))
+                if spec.get('program'):
+                    spec['program'] = program_without_stops(spec['program'],
+                                                            os.path.join(run, f'program_{name}_stops.txt'))
         models = {}
         for name, spec in plan['models'].items():
             out = os.path.join(run, f'expected_{name}.txt')

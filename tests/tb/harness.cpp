@@ -171,9 +171,12 @@ struct SampleStream {
   int64_t release_to_zero = -1;
   uint64_t checked = 0, mismatches = 0;
   uint64_t highest_count = 0;
-  int64_t count_shift = 0;   // count minus file index, moved by each release after a clock stop
-  uint64_t last_count = 0;
   bool reset_before_edge = true;  // the flops taking this edge were still in reset
+  // Each clock-loss release moves the count ADVANCE - HELD samples ahead of
+  // the file, whose held samples were taken and marked invalid.
+  int64_t count_shift = 0;
+  uint8_t hold_sequence = 0;
+  uint64_t held_samples = 0, releases = 0;
   struct Observation {
     uint64_t count, edge;
     uint8_t value;
@@ -313,7 +316,7 @@ struct AdcClock : Source {
             note("ADC clock stops for %.0f ns after sample %llu", stop.length_ps / 1000,
                  (unsigned long long)stream.current);
             if (timing_file)
-              fprintf(timing_file, "H %llu %llu %llu\n", (unsigned long long)stream.current,
+              fprintf(timing_file, "G %llu %llu %llu\n", (unsigned long long)stream.current,
                       (unsigned long long)adc_stop_begin, (unsigned long long)adc_stop_end);
             if (stop.return_period > 0) {
               quarter++;
@@ -2123,27 +2126,28 @@ static void after_eval() {
       }
       if (!stream.mapped) {
         error("sample count %llu running with no sample mapping", (unsigned long long)count);
+      } else if (!adc.stops.empty() && !SIG_CAPTURE_VALID) {
+        stream.held_samples++;
       } else {
-        // A hold freezes the count and a release moves it on by the advance,
-        // so the file index of the sample is taken from the fixed latency.
-        bool frozen = !adc_stop_windows.empty() && count == stream.last_count;
-        if (stream.latency >= 0 && !adc_stop_windows.empty()) {
-          int64_t index = int64_t(edge) - stream.latency - int64_t(stream.first_edge) + stream.offset;
-          if (!frozen && int64_t(count) != index + stream.count_shift && count > stream.last_count &&
-              hold_allowed(now - HOLD_ALLOWANCE, now)) {
-            stream.count_shift = int64_t(count) - index;
-            note("count %llu at file index %lld after the hold", (unsigned long long)count, (long long)index);
-            if (timing_file)
-              fprintf(timing_file, "J %lld %llu %llu\n", (long long)index, (unsigned long long)count,
-                      (unsigned long long)now);
+        if (!adc.stops.empty() && SIG_HOLD_SEQUENCE != stream.hold_sequence) {
+          uint32_t frozen = SIG_HOLD_FROZEN, advance = SIG_HOLD_ADVANCE, held = SIG_HOLD_HELD;
+          stream.hold_sequence = SIG_HOLD_SEQUENCE;
+          stream.count_shift += int64_t(advance) - int64_t(held);
+          stream.releases++;
+          note("clock-loss release %llu: V %u, ADVANCE %u, HELD %u, first count %llu", (unsigned long long)stream.releases,
+               frozen, advance, held, (unsigned long long)count);
+          if (count != uint64_t(frozen) + advance + 1)
+            error("first count %llu after the release is not V + ADVANCE + 1 = %llu", (unsigned long long)count,
+                  (unsigned long long)frozen + advance + 1);
+          if (timing_file) {
+            fprintf(timing_file, "H %u %u %u\n", frozen, advance, held);
+            fprintf(timing_file, "J %lld %llu %llu\n", (long long)(int64_t(count) - stream.count_shift),
+                    (unsigned long long)count, (unsigned long long)now);
           }
         }
-        stream.last_count = count;
         int64_t captured = int64_t(stream.first_edge) - stream.offset + int64_t(count) - stream.count_shift;
         int64_t latency = int64_t(edge) - captured;
-        if (frozen) {
-          // held samples carry no count of their own
-        } else if (stream.latency < 0) {
+        if (stream.latency < 0) {
           stream.latency = latency;
           note("pin-to-count latency %lld cycles, count 0 on the %lld-th edge after the release",
                (long long)latency, (long long)stream.release_to_zero);
@@ -2154,7 +2158,7 @@ static void after_eval() {
         }
         bool slipped = lane_slip[0] || lane_slip[1] || lane_slip[2] || lane_slip[3];
         uint64_t index = uint64_t(int64_t(count) - stream.count_shift);
-        if (!frozen && index < stream.samples.size() && int64_t(index) >= stream.offset - 1 && !(slipped && index < 32)) {
+        if (index < stream.samples.size() && int64_t(index) >= stream.offset - 1 && !(slipped && index < 32)) {
           uint8_t expected = slipped ? slipped_sample(index) : stream.samples[index];
           uint8_t seen = uint8_t(SIG_SMP_Q << 4 | SIG_SMP_I);
           stream.checked++;
@@ -2811,7 +2815,8 @@ int main(int argc, char** argv) {
         if (!reset_history[SYS62].level && !reset_history[SYS125].level) idle_level_checks();
       }
       // end of the run: all samples driven, pipeline flushed, queue drained
-      uint64_t progress = stream.calibrate ? stream.observations.size() : stream.highest_count;
+      uint64_t progress = stream.calibrate ? stream.observations.size()
+                                           : uint64_t(int64_t(stream.highest_count) - stream.count_shift);
       if (progress >= total_samples + tail_samples &&
           (scenario.stage == STAGE_NONE || scenario.stage == STAGE_DONE)) {
         bool drained = !host.queue_pending && host.partial.empty();

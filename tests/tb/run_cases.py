@@ -175,8 +175,8 @@ def prepare(case_path, run_dir):
     domains = {reset['domain'] for reset in bench.get('resets', [])}
     if len(domains) > 1 or ('sys62' in domains and len(bench['resets']) > 1):
         raise ValueError('resets of one domain per case, and one clk_sys62 reset at most')
-    # The host reads the clock-loss report after each release, and the model
-    # takes V, ADVANCE and HELD from it.
+    # The host reads the clock-loss report after each release, for the
+    # clock-stop check.
     reads_at = list(bench.get('reads_at', []))
     stops = bench.get('adc_stops', [])
     if any('report_at' in stop for stop in stops):
