@@ -29,8 +29,11 @@ First review
        Search hand-off: the unit bench (tests/unit/search) compares the
        detection report and the ten hand-off writes with the model, and the
        model's engine test starts the handed-off channel at its armed count
-       (tests/model/test_model_search.py). No top-level case runs the
-       hand-off yet, and none repeats it at different clock phases.
+       (tests/model/test_model_search.py). At the top level
+       tests/cases/tb/search_handoff.json hands a detection to a channel
+       whose records match the model to carrier lock, and
+       search_handoff_phases.json (release set) repeats it at three other
+       clock phases with the same records and report.
    * - DR-02
      - high
      - With a coherent ADC clock every 1PPS latch saw the same sample-to-tick
@@ -125,8 +128,11 @@ First review
      - Active hypotheses in lane registers, EBR for codes and power sums.
      - 190 hypotheses in 19 lanes, derived in the design specification
        (Search bank); RTL at full size compared with the model in
-       tests/unit/search; mapped size and timing in runs/ooc-units.md. No
-       acquisition timed in samples in the top-level testbench yet.
+       tests/unit/search; mapped size and timing in runs/ooc-units.md. At
+       the top level the detection's start and end counts, the hand-off
+       registers 4.5 us after the end count and the channel's start at
+       DET_END + HANDOFF_DELAY equal the model (search_handoff.json, and
+       search_long_code.json with a 10,230-chip code in the release set).
    * - DR-12
      - medium
      - A gap timed only to clk_smp/8 is off by up to 75 ns, so a kept
