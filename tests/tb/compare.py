@@ -351,9 +351,9 @@ LOST_FLAG = 1 << 7
 OVERRUN_FLAG = 1 << 5   # late updates depend on the engine's timing; the overload cases run with zero gains
 
 
-def compare_lossy(report, entries, model_entries, limit, dropped_reads):
+def compare_lossy(report, entries, model_entries, limit, dropped_reads, wanted):
     rtl, model = by_key(entries), by_key(model_entries)
-    flagged = lost_dumps = 0
+    flagged = lost_dumps = lost_tics = 0
     # records still in the engine at the end are not judged
     marker_counts = [record_count(words) for words in inside(rtl.get(MARKER, []), limit)]
     if not marker_counts:
@@ -381,7 +381,7 @@ def compare_lossy(report, entries, model_entries, limit, dropped_reads):
             if key == MARKER:
                 missing = index - number
                 expected[2] = (expected[2] & 0xFFFF) | ((missing & 0xFFFF) << 16)
-                skipped = missing
+                skipped = lost_tics = missing
             elif kind == 1:
                 dumps = [other for other in want[previous_dump + 1:index] if other[0] >> 28 == 1]
                 since = record_count(want[previous_dump]) if previous_dump >= 0 else -1
@@ -413,11 +413,20 @@ def compare_lossy(report, entries, model_entries, limit, dropped_reads):
                         f'counts {skipped}')
         elif key == MARKER:
             print(f'  QUEUE_DROPPED reads {dropped_reads[-1]} at the end, the last marker counts {skipped}')
-    if not flagged:
+    # A TIC lost in the read-out leaves its interval's dump records in place
+    # (they join the earlier epoch); an epoch dropped at admission takes them along.
+    following = {count: later for count, later in zip(model_markers, model_markers[1:] + [limit])}
+    dump_counts = [record_count(words) for key, records in rtl.items() if key != MARKER
+                   for words in inside(records, limit) if words[0] >> 28 == 1]
+    readout = [count for count in missing_markers
+               if any(count < dump <= following[count] for dump in dump_counts)]
+    print(f'  {len(readout)} of {len(missing_markers)} missing TICs lost in the read-out, '
+          f'the others dropped with their epochs at admission')
+    if wanted.get('dumps') and not flagged:
         report.fail('no dump record carries flag [7], so the case did not reach a lost dump')
-    if not skipped:
-        report.fail('no marker counts a lost TIC, so the case did not reach a lost TIC')
-    print(f'  {flagged} dump records flag {lost_dumps} lost dumps, markers count {skipped} lost TICs')
+    if wanted.get('tics') and not readout:
+        report.fail('no TIC was lost in the read-out, so the case did not reach a lost TIC')
+    print(f'  {flagged} dump records flag {lost_dumps} lost dumps, markers count {lost_tics} lost TICs')
 
 
 # REGISTER READS
@@ -584,7 +593,8 @@ def main(argv=None):
         if snapshots:
             compare_snapshots(report, snapshots, model_states(plan['models']['base']))
         if mode == 'lossy':
-            compare_lossy(report, entries, read_records(os.path.join(run, 'expected_base.txt')), limit, dropped_reads)
+            compare_lossy(report, entries, read_records(os.path.join(run, 'expected_base.txt')), limit, dropped_reads,
+                          plan.get('losses', {}))
         elif mode == 'drops':
             model_entries = read_records(os.path.join(run, 'expected_base.txt'))
             compare_drops(report, entries, model_entries, limit, dropped_reads)

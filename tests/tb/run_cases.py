@@ -24,7 +24,7 @@ HARNESS_KEYS = (
     'state_poll_us', 'irq_service', 'irq_min_falls', 'register_sweep',
     'sdram_model', 'sdram_plant', 'frontend_model', 'fe_lock_changes', 'event_width_ns', 'pps_log',
     'pps_place_count', 'pps_place_target', 'pps_place_vernier', 'capture_poll_us', 'snap_trigger',
-    'snap_frame_words', 'expected_overruns', 'overload')
+    'snap_frame_words', 'expected_overruns')
 # bench settings given as lists, passed space-separated
 LIST_KEYS = ('block_first_access',)
 # SDRAM figures of the design specification (Snapshot memory, SDRAM
@@ -139,6 +139,7 @@ def prepare(case_path, run_dir):
     plan = {
         'samples': int(case['samples']), 'guard': 64,
         'mode': 'drops' if 'queue_pause' in bench else 'lossy' if bench.get('overload') else 'full',
+        'losses': bench.get('overload', {}),
         'reads': 'reads.txt',
         'models': {'base': {'case': model_case, 'samples': os.path.join(run_dir, 'samples.bin'),
                             'program': os.path.join(run_dir, 'program.txt')}},
@@ -207,6 +208,8 @@ def prepare(case_path, run_dir):
     if 'update_stall' in bench:
         settings['update_stall'] = '{}:{}'.format(*bench['update_stall'])
         settings['expected_overruns'] = len(bench.get('late_updates', []))
+    if bench.get('overload'):
+        settings['overload'] = 1
     if 'adc_stops' in bench:
         settings['adc_stops'] = ' '.join(
             f'{stop["after_sample"]}:{stop["length_ns"]}'
