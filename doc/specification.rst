@@ -34,8 +34,8 @@ each sample, its count and its TIC bit together and adds one flag bit,
 
 A blanked sample adds zero to every accumulator of every channel. The
 oscillators, the code delay line, dump boundaries and TIC latches treat it
-like any other sample. It is a valid sample, so it is not counted in the
-invalid-sample flag of the records.
+like any other sample. It is a valid sample, so the clock-loss hold and
+resume do not concern it.
 
 Pulse blanker
 ~~~~~~~~~~~~~
@@ -507,6 +507,14 @@ At 62.5 MHz a channel has 2,604 cycles per millisecond of dumps when 24
 channels dump every millisecond. A dump must be handled in at most 1,302
 cycles, half of that, so that a backlog after a burst clears within a
 millisecond.
+
+A clock-loss release is served in about 10 cycles per channel, and a
+cancelled command adds about 8 cycles and the wait for its stop message in
+the update crossing. An interrupted dump takes about 194 cycles and the wait
+for its advance message, most of them in the serial multiplier and
+remainder (33 and 32 cycles per word). Every dump pays 2 cycles to read its
+channel's resume word. The loop bench measures these figures
+(tests/unit/loop).
 
 Search bank
 -----------
