@@ -1238,9 +1238,8 @@ static uint32_t block_value(const BlockRegister& entry) {
   return found->second.first & entry.mask;
 }
 
-static bool block_access_frames(Domain domain) {
+static void block_access_frames(Domain domain) {
   std::string tag = std::string(" after the ") + DOMAIN_NAMES[domain] + " reset";
-  bool any = false;
   for (auto& name : block_first_access)
     for (auto& entry : BLOCK_REGISTERS) {
       if (name != entry.block) continue;
@@ -1248,9 +1247,7 @@ static bool block_access_frames(Domain domain) {
       std::string what = std::string("first ") + entry.block + " access" + tag;
       host.urgent.push_back(timed_frame(make_write(entry.address, {value}, what + ", WRITE")));
       host.urgent.push_back(timed_frame(make_read_expect(entry.address, value, what + ", READ")));
-      any = true;
     }
-  return any;
 }
 
 static void timed_access_frames(Domain domain) {
