@@ -129,6 +129,18 @@ The hand-off section allows HANDOFF_DELAY down to 2^14 samples, while the
 channel registers section wants an armed count at least 2^16 samples
 ahead. Our cases use 66,560 and 131,072 and do not test the range between.
 
+## make test
+
+`make test TB_JOBS=2` passed on commit 3cf4b0f (started on cb2e420, whose
+only difference is in the harness, before the testbench stage built it),
+in 55 minutes on the loaded machine: 57 check tests, lint, 264 model tests,
+the time-base and clock-loss unit benches, synthesis, 12 clock pairs in the
+crossing check, packing, the testbench with 40 passed and 4 listed misses
+(command_races, overload, overload_tics, search_reset_smp) in 985 s with two
+cases at a time, the four-state run and the 3 planted faults. The new CI
+cases add about 370 s of simulation, about a minute at the six cases at a
+time that CI runs.
+
 ## Not run
 
 - A full sweep of a 10,230-chip code over 17 bins is 1.85 s of samples,
