@@ -433,7 +433,6 @@ def compare_lossy(report, entries, model_entries, limit, dropped_reads, wanted):
 
 # REGISTER READS
 
-COMMAND_BITS = 0xC0
 STATE_NAMES = ('STATE', 'CARR_WORD', 'CODE_WORD', 'SUB_WORD', 'CODE_LI', 'SUB_LI', 'CARR_LI', 'CH_OVERRUNS')
 
 
@@ -517,12 +516,6 @@ def compare_snapshots(report, snapshots, states):
         later = history[found[-1] + 1][1] if found[-1] + 1 < len(history) else now
         want = tuple(now[name] & 0xFFFFFFFF for name in STATE_NAMES)
         after = tuple(later[name] & 0xFFFFFFFF for name in STATE_NAMES)
-        # STATE bits 6 and 7 follow the host's command writes, which the model's
-        # record of the loop engine does not date; cases that write commands
-        # state those bits as register reads of their own.
-        words = (words[0] & ~COMMAND_BITS,) + tuple(words[1:])
-        want = (want[0] & ~COMMAND_BITS,) + want[1:]
-        after = (after[0] & ~COMMAND_BITS,) + after[1:]
         if words[0] != want[0] or any(got not in (old, new) for got, old, new in zip(words, want, after)):
             report.fail(f'channel {channel}: registers read at count {count} (dump index {index}) differ')
             for name, got, expected, next_value in zip(STATE_NAMES, words, want, after):

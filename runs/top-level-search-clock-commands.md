@@ -121,9 +121,11 @@ channel's first frame at or after the armed count, here the dump at
 204,908, so STATE bit 0 is still clear there. The read moved to 260,000.
 
 Under the start-register rule, STATE bit 6 is set from the CMD write, and
-the register snapshots of compare.py (model_states) do not model it. The
-snapshot comparison now masks STATE bits 6 and 7. Otherwise lock_sequence
-and every other case that polls STATE fails on a pending start.
+the register snapshots of compare.py (model_states) on this branch do not
+model it, so command_races failed its snapshot comparison on 1d7dd74
+(channel 2 read STATE 0x40 at count 73,325, the model 0). Commit b7a1599 of
+the same rule adds bits 6 and 7 to the model's register history, and we
+leave the comparison to it.
 
 The hand-off section allows HANDOFF_DELAY down to 2^14 samples, while the
 channel registers section wants an armed count at least 2^16 samples
