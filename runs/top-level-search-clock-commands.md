@@ -4,9 +4,12 @@ We wrote these cases from doc/specification.rst and doc/interface.rst, not
 from the RTL. The search cases ran on the RTL of commit b5a9130. The
 clock-stop cases ran after merging the loop engine's clock-loss resume
 (e2f1cad, merged in ebcb0a0). The command and overload cases need the
-start-register and overload rules of commit 1d7dd74, which this branch does
-not hold, so we also ran them on 1d7dd74 with this branch's tests/tb,
-tests/cases/tb and model/gen.py copied in. Run times are wall-clock seconds
+start-register and overload rules of commits 1d7dd74 to 8a7415a, which this
+branch does not hold, so we also ran them on 1d7dd74 and on 8a7415a with
+this branch's tests/tb, tests/cases/tb and model/gen.py copied in (on
+8a7415a its own compare.py, with the lossy mode added). The release cases
+ran again on a1f25c7, where search_long_code took 494 s, clock_stop_5ms 108
+s and search_handoff_phases three runs of about 60 s, all passing. Run times are wall-clock seconds
 of one case on the shared 15-core machine, at 3,400 to 6,600 ADC cycles
 per second.
 
@@ -43,7 +46,7 @@ lossy comparison failed on the RTL of b5a9130, which has neither rule.
 |---|---|---|---|---|---|
 | search_handoff | CI | 2,046-chip signal detected in round 0 of bin 0, handed to channel 7, carrier lock from its fourth dump; report, STATUS 1 us after DET_END, hand-off registers 4.5 us after it, all records | 55 | b5a9130 | pass, 16 records |
 | search_noise | CI | four bins of a 254-chip code over noise, state done, peak equal to the model, channel not started | 21 | b5a9130 | pass |
-| search_handoff_phases | release | search_handoff at three other ADC and reference phases, same records and reads (DR-01) | 3 x 60 | b5a9130 | pass after the check fix below |
+| search_handoff_phases | release | search_handoff at three other ADC and reference phases, same records and reads (DR-01) | 3 x 60 | b5a9130, a1f25c7 | pass after the check fix below |
 | search_long_code | release | 10,230-chip code detected in round 20 (hypothesis 3,896), hand-off, records | 664 | b5a9130 | pass, 36 records |
 | search_reset_qspi | CI | a sweep runs on across a quad-SPI reset, report equal to the model | 39 | b5a9130 | pass |
 | search_reset_smp | CI | a clk_smp reset ends a sweep, the kept registers start it again, the second sweep equals the model | 36 | b5a9130 | listed miss, STATUS sequence 0 after the reset |
@@ -53,8 +56,8 @@ lossy comparison failed on the RTL of b5a9130, which has neither rule.
 | clock_stop_short | CI | 1.5 us stop, TIC due in the gap, start armed in the gap, start armed 3,000 samples beyond it (DR-26) | 53 | ebcb0a0 | pass |
 | clock_stop_114 | CI | 20 us stop, clock back at 114 MHz for 30 us, code lock kept by four channels | 51 | ebcb0a0 | pass |
 | clock_stop_5ms | release | 5 ms stop, TIC and a start in the gap, code lock kept, carrier lock regained by four channels | 104 | ebcb0a0 | pass |
-| command_races | CI | two start-register writes refused while a start is pending, a CMD over the refused set refused, a pending start cancelled with CMD = 2 and a new set armed | 45 | 1d7dd74 | pass there; listed miss on this branch |
-| overload_tics | CI | 24 channels of 2,046-chip dumps, TIC every 1,000 samples, zero loop gains; a TIC lost in the read-out must be counted | 38 to 42 | 1d7dd74 | pass there (12 of 33 missing TICs lost in the read-out, the rest dropped at admission); listed miss on this branch |
+| command_races | CI | two start-register writes refused while a start is pending, a CMD over the refused set refused, a pending start cancelled with CMD = 2 and a new set armed | 45 | 1d7dd74, 8a7415a | pass there; listed miss on this branch |
+| overload_tics | CI | 24 channels of 2,046-chip dumps, TIC every 1,000 samples, zero loop gains; a TIC lost in the read-out must be counted | 37 to 42 | 1d7dd74, 8a7415a | pass there (12 of 33 missing TICs lost in the read-out, the rest dropped at admission); listed miss on this branch |
 | overload | CI | eight channels of 64-chip dumps, TIC every 1,000 samples, zero loop gains; a lost dump must carry flag [7] | 32 | b5a9130 and 1d7dd74 | listed miss, the loop engine stops |
 
 Clock-stop figures from clockstop_check.py:
