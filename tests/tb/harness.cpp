@@ -212,6 +212,17 @@ struct Source {
 static void set_lanes(uint8_t nibble) { top->adc_lane = nibble & 0xF; }
 
 static Time adc_stop_begin = 0, adc_stop_end = 0;
+static std::vector<std::pair<Time, Time>> adc_stop_windows;
+static FILE* timing_file = nullptr;  // ticks, events, 1PPS edges, time-base writes and front-end frames
+
+// The hold may show from the stop until the release, which comes four
+// monitor windows after the clock is back in range.
+static const Time HOLD_ALLOWANCE = 40000000;
+static bool hold_allowed(Time from, Time to) {
+  for (auto& window : adc_stop_windows)
+    if (from < window.second + HOLD_ALLOWANCE && to > window.first) return true;
+  return false;
+}
 
 struct AdcClock : Source {
   double period = 25000.0 / 3.0;
@@ -221,8 +232,13 @@ struct AdcClock : Source {
     uint64_t at_sample;
     double length_ps;
     bool done;
+    double return_period = 0;  // period after the stop until return_ps has passed, 0 for the period before
+    double return_ps = 0;
   };
   std::vector<Stop> stops;
+  double nominal_period = 25000.0 / 3.0;
+  Time settle_at = NEVER;
+  bool law_changed = false;  // the next rising edge starts a new period or follows a gap
   bool edge_pending = false;
   uint64_t stopped_edges_total = 0;
   Time last_rise = 0;        // pin time of the last rising edge
@@ -230,12 +246,24 @@ struct AdcClock : Source {
 
   void start(Time at, double ppm) {
     period = 25000.0 / 3.0 / (1.0 + ppm * 1e-6);
+    nominal_period = period;
     base = at;
     quarter = 0;
     next = at;
+    law_changed = true;
+  }
+  void rebase(double new_period) {
+    base = double(time_of(quarter)) - quarter * new_period / 4.0;
+    period = new_period;
+    law_changed = true;
   }
   Time time_of(uint64_t q) const { return Time(std::llround(base + q * period / 4.0)); }
   void fire() override {
+    if (quarter % 4 == 0 && now >= settle_at) {
+      settle_at = NEVER;
+      rebase(nominal_period);
+      note("ADC clock back at %.3f MHz", 1e6 / period);
+    }
     switch (quarter % 4) {
       case 0: {
         uint8_t sample = stream.sample_for_edge(stream.edge_count);
@@ -261,6 +289,10 @@ struct AdcClock : Source {
         stream.current = stream.index_for_edge(stream.edge_count);
         set_lanes(sample & 0xF);
         top->adc_clk = 1;
+        if (law_changed && stream.mapped && timing_file)
+          fprintf(timing_file, "K %llu %llu %.4f\n", (unsigned long long)stream.current, (unsigned long long)now,
+                  period);
+        if (stream.mapped) law_changed = false;
         edge_pending = true;
         last_rise = now;
         last_rise_edge = stream.edge_count;
@@ -278,9 +310,21 @@ struct AdcClock : Source {
             stop.done = true;
             adc_stop_begin = now;
             adc_stop_end = now + Time(stop.length_ps);
+            adc_stop_windows.push_back({adc_stop_begin, adc_stop_end});
             base += stop.length_ps;
+            law_changed = true;
             note("ADC clock stops for %.0f ns after sample %llu", stop.length_ps / 1000,
                  (unsigned long long)stream.current);
+            if (timing_file)
+              fprintf(timing_file, "G %llu %llu %llu\n", (unsigned long long)stream.current,
+                      (unsigned long long)adc_stop_begin, (unsigned long long)adc_stop_end);
+            if (stop.return_period > 0) {
+              quarter++;
+              rebase(stop.return_period);
+              quarter--;
+              settle_at = adc_stop_end + Time(stop.return_ps);
+              note("ADC clock returns at %.3f MHz for %.1f us", 1e6 / period, stop.return_ps / 1e6);
+            }
           }
         }
         break;
@@ -646,7 +690,6 @@ static Host host;
 
 static void measure_first_access(const Frame& f);
 static void open_tick_log(Time span);
-static FILE* timing_file = nullptr;  // ticks, events, 1PPS edges, time-base writes and front-end frames
 static std::unique_ptr<SdramModel> sdram;
 static void log_time_base_write(const Frame& frame);
 static std::map<uint32_t, std::pair<uint32_t, Time>> applied;  // global writes done, with their time
@@ -669,7 +712,9 @@ static Time overflow_cleared_at = NEVER;  // host cleared IRQ_STATUS bit 1 after
 static FILE* reads_file = nullptr;
 
 static uint64_t sample_count();
+static bool overload_case = false;  // the loop engine is made to fall behind, so lost TICs raise the overflow bit
 static bool overflow_allowed() {
+  if (overload_case) return true;
   if (!pause_configured || sample_count() < pause_from) return false;
   return !pause_dropped_read || overflow_cleared_at == NEVER || now < overflow_cleared_at;
 }
@@ -697,7 +742,8 @@ static bool check_status(const Frame& frame, const char* what) {
   if (smp_in_reset) status_seen_in_reset++;
   if (smp_running && !(status & 0x02)) error("%s: status %02x says the sample domain is not running", what, status);
   if (smp_in_reset && (status & 0x02)) error("%s: status %02x says the sample domain runs while it is in reset", what, status);
-  if ((status & 0x10) && adc.stops.empty()) error("%s: status %02x reports a hold with no ADC clock stop", what, status);
+  if ((status & 0x10) && !hold_allowed(from, frame_end))
+    error("%s: status %02x reports a hold with no ADC clock stop", what, status);
   if ((status & 0x08) && !overflow_allowed()) error("%s: status %02x reports a queue overflow", what, status);
   if (status & 0x08) host_overflow_seen++;
   if (refusal_expected && frame.start > refusal_expected) {
@@ -962,7 +1008,7 @@ static Frame make_status_poll() {
     if (!(word & 1)) error("STATUS %08x: PLL not locked", word);
     if (running && (word & 0x0A) != 0x02) error("STATUS %08x with the sample domain running", word);
     if (in_reset && (word & 0x0A) != 0x08) error("STATUS %08x with the sample domain in reset", word);
-    if ((word & 0x04) && adc.stops.empty()) error("STATUS %08x reports a hold with no ADC clock stop", word);
+    if ((word & 0x04) && !hold_allowed(from, f.end)) error("STATUS %08x reports a hold with no ADC clock stop", word);
     if (word & ~0x1Fu) error("STATUS %08x has reserved bits set", word);
     static uint32_t last = ~0u;
     if (word != last) note("STATUS = %08x", word);
@@ -1143,12 +1189,13 @@ static uint32_t readback_value(uint32_t address, uint32_t value) {
 static Domain release_domain(Domain domain) { return domain; }
 
 static void measure_first_access(const Frame& f) {
-  if (f.purpose.rfind("first READ ID", 0) == 0 && !scenario.timed_measured) {
+  if ((f.purpose.rfind("first READ ID", 0) == 0 || f.purpose.rfind("first timebase", 0) == 0 ||
+       f.purpose.rfind("first snapshot", 0) == 0) && !scenario.timed_measured) {
     const ResetHistory& history = reset_history[release_domain(scenario.domain)];
     scenario.timed_ns = (double(f.address_done) - double(history.last_fall)) / 1000.0;
     scenario.timed_measured = true;
-    note("first READ ID after the %s reset: address complete %.1f ns from rst_%s falling", DOMAIN_NAMES[scenario.domain],
-         scenario.timed_ns, DOMAIN_NAMES[release_domain(scenario.domain)]);
+    note("%s: address complete %.1f ns from rst_%s falling", f.purpose.c_str(), scenario.timed_ns,
+         DOMAIN_NAMES[release_domain(scenario.domain)]);
   }
   if (scenario.stage == STAGE_NONE || scenario.first_measured || f.address_done == 0) return;
   const ResetHistory& history = reset_history[release_domain(scenario.domain)];
@@ -1168,8 +1215,44 @@ static Frame timed_frame(Frame f) {
   return f;
 }
 
+// UNIT BLOCKS AFTER A RESET
+// A case can send its first timed access to the time-base or snapshot block
+// instead of ID. The host writes a RW register with the value it holds, so
+// the access changes nothing, and reads it back. Both blocks' registers are
+// on clk_sys62 and reset with it.
+static std::vector<std::string> block_first_access;
+static Time last_sys62_reset = 0;
+
+struct BlockRegister {
+  const char* block;
+  uint32_t address, reset_value, mask;
+};
+static const BlockRegister BLOCK_REGISTERS[] = {
+    {"timebase", 0x0107, 25000, 0x0FFFFFFF},   // PPS_WIDTH
+    {"snapshot", 0x0182, 0x1FFFFF, 0x1FFFFF},  // SNAP_LENGTH
+};
+
+static uint32_t block_value(const BlockRegister& entry) {
+  auto found = applied.find(entry.address);
+  if (found == applied.end() || found->second.second < last_sys62_reset) return entry.reset_value;
+  return found->second.first & entry.mask;
+}
+
+static void block_access_frames(Domain domain) {
+  std::string tag = std::string(" after the ") + DOMAIN_NAMES[domain] + " reset";
+  for (auto& name : block_first_access)
+    for (auto& entry : BLOCK_REGISTERS) {
+      if (name != entry.block) continue;
+      uint32_t value = block_value(entry);
+      std::string what = std::string("first ") + entry.block + " access" + tag;
+      host.urgent.push_back(timed_frame(make_write(entry.address, {value}, what + ", WRITE")));
+      host.urgent.push_back(timed_frame(make_read_expect(entry.address, value, what + ", READ")));
+    }
+}
+
 static void timed_access_frames(Domain domain) {
   std::string tag = std::string(" after the ") + DOMAIN_NAMES[domain] + " reset";
+  block_access_frames(domain);
   host.urgent.push_back(timed_frame(make_read_expect(REG_ID, ID_VALUE, "first READ ID" + tag)));
   uint32_t value = 0x2A5 + domain;
   host.urgent.push_back(timed_frame(make_write(REG_IRQ_LEVEL, {value}, "first WRITE IRQ_LEVEL" + tag)));
@@ -1263,6 +1346,10 @@ static bool host_idle_hook() {
       }
       Time release = hold ? predicted_release(domain) : now;
       double lead = 5000 + 7 * 20000.0 + 10000 + 32000;  // CS_N to the last address edge, two sys62 cycles
+      // The time-base block refuses every access up to the fifth clk_sys62
+      // edge after a clk_sys125 reset ends, so its first access aims at the
+      // cycle after that edge.
+      if (domain == SYS125 && !block_first_access.empty()) lead -= 5 * 16000.0;
       host.urgent_not_before = release > Time(lead) ? release - Time(lead) : now;
       timed_access_frames(domain);
       finish_scenario();
@@ -1980,6 +2067,7 @@ static void after_eval() {
     if (resets[d] != reset_history[d].level) {
       note("rst_%s %s", DOMAIN_NAMES[d], resets[d] ? "asserted" : "released");
       if (resets[d] && d == SYS62 && timing_file) fprintf(timing_file, "Z sys62 %llu\n", (unsigned long long)now);
+      if (resets[d] && d == SYS62) last_sys62_reset = now;
       if (resets[d] && (d == SYS62 || d == QSPI)) {
         records_note((std::string("rst_") + DOMAIN_NAMES[d] + " asserted").c_str());
         drop_partial_record(DOMAIN_NAMES[d]);
@@ -2048,7 +2136,11 @@ static void after_eval() {
           if (count != uint64_t(frozen) + advance + 1)
             error("first count %llu after the release is not V + ADVANCE + 1 = %llu", (unsigned long long)count,
                   (unsigned long long)frozen + advance + 1);
-          if (timing_file) fprintf(timing_file, "H %u %u %u\n", frozen, advance, held);
+          if (timing_file) {
+            fprintf(timing_file, "H %u %u %u\n", frozen, advance, held);
+            fprintf(timing_file, "J %lld %llu %llu\n", (long long)(int64_t(count) - stream.count_shift),
+                    (unsigned long long)count, (unsigned long long)now);
+          }
         }
         int64_t captured = int64_t(stream.first_edge) - stream.offset + int64_t(count) - stream.count_shift;
         int64_t latency = int64_t(edge) - captured;
@@ -2063,8 +2155,8 @@ static void after_eval() {
         }
         bool slipped = lane_slip[0] || lane_slip[1] || lane_slip[2] || lane_slip[3];
         uint64_t index = uint64_t(int64_t(count) - stream.count_shift);
-        if (index < stream.samples.size() && int64_t(index) >= stream.offset - 1 && !(slipped && count < 32)) {
-          uint8_t expected = slipped ? slipped_sample(count) : stream.samples[index];
+        if (index < stream.samples.size() && int64_t(index) >= stream.offset - 1 && !(slipped && index < 32)) {
+          uint8_t expected = slipped ? slipped_sample(index) : stream.samples[index];
           uint8_t seen = uint8_t(SIG_SMP_Q << 4 | SIG_SMP_I);
           stream.checked++;
           if (seen != expected) {
@@ -2191,9 +2283,17 @@ static bool end_checks_started = false, end_checks_done = false;
 static void end_checks() {
   end_checks_started = true;
   if (register_sweep) queue_register_sweep("at the end", false);
-  host.urgent.push_back(make_read_expect(REG_OVERRUNS, uint32_t(config.number("expected_overruns", 0)),
-                                         "final OVERRUNS"));
-  host.urgent.push_back(make_read_expect(REG_QUEUE_DROPPED, uint32_t(dropped_read_total), "final QUEUE_DROPPED"));
+  if (!overload_case)
+    host.urgent.push_back(make_read_expect(REG_OVERRUNS, uint32_t(config.number("expected_overruns", 0)),
+                                           "final OVERRUNS"));
+  if (overload_case)
+    host.urgent.push_back(make_read(REG_QUEUE_DROPPED, "final QUEUE_DROPPED", [](Frame& f) {
+      if (check_status(f, "final QUEUE_DROPPED") && !(f.status() & 1) && repeat_late_read(f)) return;
+      if (!(f.status() & 1)) error("final QUEUE_DROPPED not read");
+      else if (reads_file) fprintf(reads_file, "D %u\n", f.read_word() & 0xFFFF);
+    }));
+  else
+    host.urgent.push_back(make_read_expect(REG_QUEUE_DROPPED, uint32_t(dropped_read_total), "final QUEUE_DROPPED"));
   uint32_t tic = expected_tic_period;
   host.urgent.push_back(make_read_expect(REG_TIC_PERIOD, tic, "final TIC_PERIOD"));
   for (auto& entry : global_shadow) {
@@ -2549,6 +2649,16 @@ int main(int argc, char** argv) {
   state_interval = Time(config.number("state_poll_us", 0) * 1e6);
   irq_service = config.get("irq_service", "0") == "1";
   register_sweep = config.get("register_sweep", "0") == "1";
+  overload_case = config.get("overload", "0") == "1";
+  {
+    std::istringstream names(config.get("block_first_access", ""));
+    for (std::string name; names >> name;) {
+      bool known = false;
+      for (auto& entry : BLOCK_REGISTERS) known |= name == entry.block;
+      if (!known) error("block_first_access: unknown block %s", name.c_str());
+      block_first_access.push_back(name);
+    }
+  }
   if (register_sweep) {
     auto verify = host.setup_verify;
     host.setup_verify = [verify] {
@@ -2639,8 +2749,20 @@ int main(int argc, char** argv) {
     std::istringstream stops(config.get("adc_stops", ""));
     std::string item;
     while (stops >> item) {
-      auto colon = item.find(':');
-      adc.stops.push_back({std::stoull(item.substr(0, colon)), std::stod(item.substr(colon + 1)) * 1000, false});
+      // after_sample:length_ns, or after_sample:length_ns:return_mhz:return_us
+      std::vector<std::string> fields;
+      std::istringstream parts(item);
+      for (std::string field; std::getline(parts, field, ':');) fields.push_back(field);
+      if (fields.size() != 2 && fields.size() != 4) {
+        error("adc_stops: cannot parse '%s'", item.c_str());
+        continue;
+      }
+      AdcClock::Stop stop{std::stoull(fields[0]), std::stod(fields[1]) * 1000, false};
+      if (fields.size() == 4) {
+        stop.return_period = 1e6 / std::stod(fields[2]);
+        stop.return_ps = std::stod(fields[3]) * 1e6;
+      }
+      adc.stops.push_back(stop);
     }
   }
 

@@ -24,7 +24,9 @@ HARNESS_KEYS = (
     'state_poll_us', 'irq_service', 'irq_min_falls', 'register_sweep',
     'sdram_model', 'sdram_plant', 'frontend_model', 'fe_lock_changes', 'event_width_ns', 'pps_log',
     'pps_place_count', 'pps_place_target', 'pps_place_vernier', 'capture_poll_us', 'snap_trigger',
-    'snap_frame_words')
+    'snap_frame_words', 'expected_overruns')
+# bench settings given as lists, passed space-separated
+LIST_KEYS = ('block_first_access',)
 # SDRAM figures of the design specification (Snapshot memory, SDRAM
 # parameters): tWR and tMRD are two clocks of 8 ns, 8,192 refreshes in 64 ms
 # give tREFI, and the controller's rule keeps two REFRESH commands at most 984
@@ -38,6 +40,8 @@ SDRAM_FIGURES = {
     'sdram_refresh_postpone': 1, 'sdram_refresh_gap_max_ns': 984 * 8, 'sdram_init_us': 200,
     'sdram_init_refreshes': 2, 'sdram_cas_latency': 3, 'sdram_data_valid_ns': 10.30, 'sdram_data_hold_ns': 6.78,
 }
+# LOSS_COUNT to SAMPLE_RATIO (interface specification, Global registers)
+LOSS_REGISTERS = range(0x18, 0x1E)
 # pin-model figures taken from the specification, passed as they are
 HARNESS_PREFIXES = ('sdram_t', 'sdram_init_', 'sdram_cas_', 'sdram_data_', 'sdram_refresh_', 'fe_')
 
@@ -77,7 +81,7 @@ def tail(path, lines=12, keep=None):
 
 # Unit checks judge a run from the testbench's logs against a unit's rules;
 # a case names each with its expectations.
-UNIT_CHECKS = ('timebase', 'frontend', 'stats')
+UNIT_CHECKS = ('timebase', 'frontend', 'stats', 'acquisition', 'clockstop', 'registers')
 
 
 def run_unit_checks(run_dir, checks):
@@ -133,7 +137,9 @@ def prepare(case_path, run_dir):
         with open(os.path.join(run_dir, 'program.txt'), 'a') as handle:
             handle.write('\n'.join(bench['extra_program']) + '\n')
     plan = {
-        'samples': int(case['samples']), 'guard': 64, 'mode': 'drops' if 'queue_pause' in bench else 'full',
+        'samples': int(case['samples']), 'guard': 64,
+        'mode': 'drops' if 'queue_pause' in bench else 'lossy' if bench.get('overload') else 'full',
+        'losses': bench.get('overload', {}),
         'reads': 'reads.txt',
         'models': {'base': {'case': model_case, 'samples': os.path.join(run_dir, 'samples.bin'),
                             'program': os.path.join(run_dir, 'program.txt')}},
@@ -170,9 +176,18 @@ def prepare(case_path, run_dir):
     domains = {reset['domain'] for reset in bench.get('resets', [])}
     if len(domains) > 1 or ('sys62' in domains and len(bench['resets']) > 1):
         raise ValueError('resets of one domain per case, and one clk_sys62 reset at most')
+    # The host reads the clock-loss report after each release, for the
+    # clock-stop check.
+    reads_at = list(bench.get('reads_at', []))
+    stops = bench.get('adc_stops', [])
+    if any('report_at' in stop for stop in stops):
+        if not all('report_at' in stop for stop in stops):
+            raise ValueError('adc_stops: every stop or none has a report_at count')
+        plan['loss_reports'] = [stop['report_at'] for stop in stops]
+        reads_at += [(stop['report_at'], f'{address:06x}') for stop in stops for address in LOSS_REGISTERS]
     # register writes and reads at sample counts, in count order, writes first
     timed = [(count, 0, f'W {count} {address} {value}') for count, address, value in bench.get('writes_at', [])]
-    timed += [(count, 1, f'R {count} {address}') for count, address in bench.get('reads_at', [])]
+    timed += [(count, 1, f'R {count} {address}') for count, address in reads_at]
     actions += [line for _, _, line in sorted(timed, key=lambda entry: entry[:2])]
     with open(os.path.join(run_dir, 'actions.txt'), 'w') as handle:
         handle.write('\n'.join(actions) + '\n')
@@ -181,6 +196,7 @@ def prepare(case_path, run_dir):
 
     settings = dict(SDRAM_FIGURES) if bench.get('sdram_model', 1) else {}
     settings.update({key: bench[key] for key in HARNESS_KEYS if key in bench})
+    settings.update({key: ' '.join(bench[key]) for key in LIST_KEYS if key in bench})
     settings.update({key: value for key, value in bench.items() if key.startswith(HARNESS_PREFIXES)})
     if 'events' in bench:
         settings['events'] = ' '.join(f'{event["line"]}@{event["at_us"]}' for event in bench['events'])
@@ -192,8 +208,13 @@ def prepare(case_path, run_dir):
     if 'update_stall' in bench:
         settings['update_stall'] = '{}:{}'.format(*bench['update_stall'])
         settings['expected_overruns'] = len(bench.get('late_updates', []))
+    if bench.get('overload'):
+        settings['overload'] = 1
     if 'adc_stops' in bench:
-        settings['adc_stops'] = ' '.join(f'{stop["after_sample"]}:{stop["length_ns"]}' for stop in bench['adc_stops'])
+        settings['adc_stops'] = ' '.join(
+            f'{stop["after_sample"]}:{stop["length_ns"]}'
+            + (f':{stop["return_mhz"]}:{stop["return_us"]}' if 'return_mhz' in stop else '')
+            for stop in bench['adc_stops'])
     settings.update({
         'samples': os.path.join(run_dir, 'samples.bin'), 'program': os.path.join(run_dir, 'program.txt'),
         'actions': os.path.join(run_dir, 'actions.txt'), 'records': os.path.join(run_dir, 'records.txt'),
@@ -311,6 +332,43 @@ def run_placement(binary, work, definition, capture_offset, wall_limit=None, job
     return spread < 1.0, text + ('' if spread < 1.0 else ', one sample allowed')
 
 
+def run_repeat(binary, work, definition, capture_offset, wall_limit=None, jobs=1):
+    """One case again at other clock phases: every run passes, and the sweep report and records are the same"""
+    with open(os.path.join(CASES, f'{definition["source"]}.json')) as handle:
+        source = json.load(handle)
+    source.pop('set', None)
+    paths = []
+    os.makedirs(work, exist_ok=True)
+    for number, changes in enumerate(definition['variants']):
+        variant = copy.deepcopy(source)
+        variant['name'] = f'{definition["source"]}_{number}'
+        variant['bench'].update(changes)
+        path = os.path.join(work, f'{variant["name"]}.json')
+        with open(path, 'w') as handle:
+            json.dump(variant, handle)
+        paths.append((path, variant['name']))
+    with concurrent.futures.ThreadPoolExecutor(max_workers=max(1, jobs)) as pool:
+        outcomes = list(pool.map(lambda entry: run_case(binary, entry[0], work, capture_offset, wall_limit), paths))
+
+    from compare import read_records, by_key
+    seen = []
+    for number, ((path, name), (ok, text, summary)) in enumerate(zip(paths, outcomes)):
+        if not ok:
+            return False, f'run {number} ({definition["variants"][number]}) failed: {text}'
+        run_dir = os.path.join(work, name)
+        # STATUS bit 8 read just after the detection depends on how far the hand-off writes have got
+        reads = sorted((fields[1], fields[2], int(fields[3], 16) & (~0x100 if fields[2] == '000201' else ~0))
+                       for fields in (line.split() for line in open(os.path.join(run_dir, 'reads.txt')))
+                       if fields and fields[0] == 'R')
+        seen.append((by_key(read_records(os.path.join(run_dir, 'records.txt'))), reads))
+    differ = [number for number, entry in enumerate(seen) if entry != seen[0]]
+    if differ:
+        return False, f'runs {differ} differ from run 0 in their records or register reads'
+    records = sum(len(value) for value in seen[0][0].values())
+    return True, (f'{len(seen)} runs at different clock phases give the same {records} records and '
+                  f'{len(seen[0][1])} register reads')
+
+
 def run_flip_timebase(work, source):
     """A record word changed by one bit, and a 1PPS edge moved by 1 ps, must each fail the time-base check"""
     run_dir = os.path.join(work, source)
@@ -345,6 +403,58 @@ def run_flip_timebase(work, source):
             return False, f'the time-base check failed for another reason on a changed {name}:\n{problems[0]}'
         shown.append(f'{name}: {wanted}')
     return True, 'time-base check failed as expected; ' + '; '.join(shown)
+
+
+def xor_word(fields, field, bits):
+    return fields[:field] + [f'{int(fields[field], 16) ^ bits:08x}'] + fields[field + 1:]
+
+
+# Changes to one line of a run's logs that the named check must catch, with
+# the text its failure must contain.
+CHECK_MUTATIONS = {
+    'acquisition': (
+        ('reads.txt', lambda fields: fields[0] == 'R' and fields[2] == '000212',
+         lambda fields: xor_word(fields, 3, 1), 'DET_POWER_LO at count'),
+        ('reads.txt', lambda fields: fields[0] == 'R' and 0x1000 <= int(fields[2], 16) < 0x1600
+         and int(fields[2], 16) % 64 == 7, lambda fields: xor_word(fields, 3, 1), 'START_CHIP'),
+    ),
+    'clockstop': (
+        ('reads.txt', lambda fields: fields[0] == 'R' and fields[2] == '00001b',
+         lambda fields: xor_word(fields, 3, 4), 'the capture count jumped'),
+        ('timing.txt', lambda fields: fields[0] == 'K' and fields[1] != '1',
+         lambda fields: [fields[0], fields[1], str(int(fields[2]) + 200000), fields[3]], 'from the pin times'),
+    ),
+}
+
+
+def run_flip_check(work, source, check):
+    """Each planted change to a run's logs must fail the named unit check"""
+    run_dir = os.path.join(work, source)
+    with open(os.path.join(CASES, f'{source}.json')) as handle:
+        expect = json.load(handle)[check]
+    shown = []
+    for number, (name, pick, change, wanted) in enumerate(CHECK_MUTATIONS[check]):
+        copy_dir = os.path.join(work, f'flip_{check}_{number}')
+        if os.path.exists(copy_dir):
+            shutil.rmtree(copy_dir)
+        shutil.copytree(run_dir, copy_dir)
+        path = os.path.join(copy_dir, name)
+        if not os.path.exists(path):
+            return False, f'{source} left no {name}'
+        lines = open(path).read().splitlines()
+        target = next((index for index, line in enumerate(lines) if line.split() and pick(line.split())), None)
+        if target is None:
+            return False, f'{source} has no line to change in {name} for "{wanted}"'
+        lines[target] = ' '.join(change(lines[target].split()))
+        with open(path, 'w') as handle:
+            handle.write('\n'.join(lines) + '\n')
+        problems, _ = run_unit_checks(copy_dir, {check: expect})
+        if not problems:
+            return False, f'the {check} check passed with a changed line of {name}'
+        if wanted not in problems[0]:
+            return False, f'the {check} check failed for another reason on a changed {name}:\n{problems[0]}'
+        shown.append(f'{name}: {wanted}')
+    return True, f'{check} check failed as expected; ' + '; '.join(shown)
 
 
 def run_flip(work, source, source_passed):
@@ -519,7 +629,9 @@ def main(argv=None):
             capture_offset = offset
 
     ordinary = [name for name in names
-                if definitions[name].get('kind') not in ('latency', 'flip', 'flip_reads', 'flip_timebase', 'placement')]
+                if definitions[name].get('kind') not in ('latency', 'flip', 'flip_reads', 'flip_timebase', 'flip_check',
+                                                          'placement',
+                                                          'repeat')]
     results = {}
     with concurrent.futures.ThreadPoolExecutor(max_workers=max(1, args.jobs)) as pool:
         futures = {pool.submit(run_case, args.binary, os.path.join(CASES, f'{name}.json'), args.work,
@@ -562,15 +674,21 @@ def main(argv=None):
             ok, text = run_placement(args.binary, os.path.join(args.work, name), definitions[name], capture_offset,
                                      args.wall_limit, args.jobs)
             report(name, ok, text)
+        elif definitions[name].get('kind') == 'repeat':
+            ok, text = run_repeat(args.binary, os.path.join(args.work, name), definitions[name], capture_offset,
+                                  args.wall_limit, args.jobs)
+            report(name, ok, text)
 
     for name in names:
         kind = definitions[name].get('kind')
-        if kind in ('flip', 'flip_reads', 'flip_timebase'):
+        if kind in ('flip', 'flip_reads', 'flip_timebase', 'flip_check'):
             source = definitions[name]['source']
             if source not in results:
                 ok, text = False, f'{source} was not run'
             elif kind == 'flip_timebase':
                 ok, text = run_flip_timebase(args.work, source)
+            elif kind == 'flip_check':
+                ok, text = run_flip_check(args.work, source, definitions[name]['check'])
             elif kind == 'flip':
                 ok, text = run_flip(args.work, source, results[source][0])
             else:
