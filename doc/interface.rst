@@ -210,6 +210,8 @@ Address Name           Type Reset        Content
                                          release sequence number, wrapping
 0x001D  SAMPLE_RATIO   RO   16106127     [23:0] samples per clk_sys125 tick, 2^-24 units
 0x0020  OVERRUNS       RO   0            [15:0] loop updates that missed their dump, all channels
+0x0021  CMD_REFUSED    RO   0            [15:0] channel register writes and commands refused
+                                         because a command was pending, all channels, wrapping
 ======= ============== ==== ============ ==================================================
 
 STATUS: [0] PLL locked, [1] sample domain running, [2] sample domain in hold,
@@ -230,8 +232,11 @@ status byte is set from the loss until the release.
 CONTROL: writing 1 to a bit starts a lone reset of one domain, which lasts 16
 cycles of clk_sys62 and then releases by itself. CONTROL reads back the last
 value written. QUEUE_DROPPED counts the same epochs as the epoch markers
-and equals the count that the next marker carries; the host takes the
-difference between two reads modulo 2^16. When LED bit 8 is clear,
+(section Order): epochs dropped at admission and TICs lost in the dump
+read-out. It rises when the loop engine handles the marker frame that
+reports them, so the next admitted marker carries at least the value read
+before it. The host takes the difference between two reads of QUEUE_DROPPED
+or CMD_REFUSED modulo 2^16, and no read clears either of them. When LED bit 8 is clear,
 ``led`` shows the sample domain running on bit 1 and PLL lock on bit 0. [0] clk_smp domain,
 [1] clk_sys125 domain, [2] clk_sys62 domain, [3] quad-SPI domain. What each
 reset clears and keeps is in the design specification, section Resets.
@@ -446,9 +451,11 @@ falling edge after it at the next rising edge.
 Channel registers
 ~~~~~~~~~~~~~~~~~
 
-Channel ``c`` (0..23) has a block of 64 words at ``0x1000 + 64*c``. Words
-are written at any time but take effect only when the channel is started,
-except the gains and thresholds, which the loop engine reads at every dump.
+Channel ``c`` (0..23) has a block of 64 words at ``0x1000 + 64*c``. The
+gains and thresholds (GAIN_PLL_P to GAIN_SLL, T_LOSS, T_SUB, T_CARR) can be
+written at any time, because the loop engine reads them at every dump.
+Every other writable word is a start register, taken by a start or stop
+command as one set (Commands and the start registers below).
 
 ====== ============== ==== ===================================================================
 Offset Name           Type Content
@@ -480,7 +487,8 @@ Offset Name           Type Content
 0x1A   SEC_B0..B3     RW   upper pilot secondary chips, same layout at 0x1A
 0x20   STATE          RO   [0] running, [1] code lock, [2] subcarrier lock, [3] carrier lock,
                            [4] lower pilot secondary sync, [5] upper pilot secondary sync,
-                           [15:8] last dump index
+                           [6] command pending, [7] start register write refused since the
+                           last CMD, [15:8] last dump index
 0x21   CARR_WORD      RO   carrier word in force after the last update
 0x22   CODE_WORD      RO   code word in force after the last update
 0x23   SUB_WORD       RO   subcarrier word in force after the last update
@@ -514,6 +522,58 @@ start reaches it, a few microseconds after the CMD write, and starts again
 at the armed count. The host should ignore the channel's records between the
 CMD write and the armed count, because they depend on when the message
 arrives.
+
+Commands and the start registers
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The start registers are ARM_LO, ARM_HI, CODE_CFG, CARR_BASE, CODE_BASE,
+SUB_BASE, START_CHIP, START_CFRAC, START_SUB, START_CARR, AID_CODE,
+AID_SUB, SEC_CFG, SEC_A0 to SEC_A3 and SEC_B0 to SEC_B3. The loop engine
+reads them after the CMD write: a stop's ARM and a start's ARM and START
+words when it sends the message, and a start's other words when the run
+begins. While it still needs them, the register block keeps them from
+changing:
+
+- A CMD write of 1 or 2 sets STATE bit 6 (command pending) in the cycle in
+  which the write is taken.
+- While bit 6 is set, a write to one of the channel's start registers is
+  refused. The word keeps its value, STATE bit 7 is set and CMD_REFUSED
+  rises by one.
+- For a stop, bit 6 clears once the loop engine has sent the stop message.
+  For a start, it clears when the loop engine begins the run, at the
+  channel's first dump or TIC frame at or after the armed count, in the
+  cycle in which STATE bit 0 is set. Both happen after the engine's last
+  read of the set, so a write taken with bit 6 clear never reaches the
+  command before it.
+- A CMD write of 1 or 2 while bit 7 is set is refused. Nothing is armed,
+  a pending command stays as it was, bit 7 clears and CMD_REFUSED rises by
+  one. A command therefore never takes a set of which some words were
+  refused.
+- A CMD accepted while bit 6 is set replaces the pending command with the
+  same set: a start is armed again with its own words, and a stop takes
+  the count in ARM, which is the pending start's.
+
+The host writes a channel's start registers only while bit 6 is clear, and
+CMD last. To change a pending start it writes CMD = 2, which cancels the
+start at the start's own count, waits for bit 6 to clear, and then writes
+the new set and CMD = 1. A host that reads CMD_REFUSED before and after the
+set and the CMD, and finds the same value, knows that the command took
+exactly the words written, unless another writer shares the register bus
+(the search bank's hand-off).
+
+The loop engine sends a command after the program it is running (at most
+1,302 cycles, design specification, Cycle budget) and after the commands
+of lower-numbered channels, so a stop clears bit 6 within about 40 us of
+the write. A start whose count has passed when it reaches a stopped
+channel is never begun, and its bit 6 stays set until a stop is written.
+Bits 6 and 7 and CMD_REFUSED clear with a clk_sys62 reset. The register
+words keep their values through it.
+
+The system model takes a command as sent at its CMD write and a start as
+begun at the channel's first frame at or after the armed count. A write to
+a start register within 2^14 samples after either instant is judged by the
+RTL's timing, so test programs keep such writes outside those windows
+unless they read STATE first.
 
 Code memories
 ~~~~~~~~~~~~~
@@ -635,7 +695,16 @@ Flags: [0] code lock, [1] subcarrier lock, [2] carrier lock, [3] lower pilot
 secondary sync, [4] upper pilot secondary sync, [5] an overrun since the
 previous record of this channel (a late update, or a message dropped as the
 design specification's Start, stop and updates describes), [6] samples
-marked invalid in this interval, [7] zero.
+marked invalid in this interval, [7] in a dump record, one or more dumps of
+this channel lost since its previous dump record, because the channel's
+dump latch was still unread at their boundaries (zero in TIC records and
+markers).
+
+The dump index rises at every boundary of a running channel, latched or
+not, so within one run the number of dumps lost before a record with flag
+[7] is its index minus the index of the channel's previous dump record,
+minus one, modulo 256. Indices restart at 1 with each start, and a loss at
+the end of one run is flagged in the first dump record of the next.
 
 Dump record, type 1, 11 words:
 
@@ -674,7 +743,8 @@ the prompt lags it by 4 samples (design specification, Channel).
 
 Epoch marker, type 3, 3 words: header, TIC sample count bits 31:0, and
 [15:0] count bits 47:32 with [31:16] the number of epochs dropped before this
-one since reset, wrapping.
+one since the clk_sys62 reset, wrapping. Both epochs dropped at admission
+and TICs lost in the dump read-out count (section Order).
 
 Order
 ~~~~~
@@ -688,6 +758,25 @@ and counts it. A queue never holds part of an epoch.
 Records that the loop engine writes after a clk_sys62 reset and before the
 first epoch marker are dropped, and so is the rest of an epoch cut by a
 quad-SPI reset; neither is counted as a dropped epoch.
+
+When the loop engine falls behind, frames wait in the dump buffer and in
+the channels. Two losses can follow, and both are reported:
+
+- A channel has one dump latch. A boundary that finds it still unread is
+  not latched, and the channel's next dump record carries flag [7].
+- The dump read-out admits a TIC only once every frame of the previous TIC
+  has left the channels. A TIC that comes earlier is lost in every channel
+  alike, and no marker or TIC record is written for it. The next marker
+  frame carries the number of TICs lost since the previous marker frame,
+  and the loop engine adds it to the dropped count, so QUEUE_DROPPED and
+  the next admitted marker count each lost TIC as a dropped epoch and
+  IRQ_STATUS bit 1 is set. The dump records of the lost TIC's interval
+  follow the previous marker, in the earlier epoch.
+
+The read-out starts a frame only with 64 free words in the dump buffer, so
+no frame meets a full buffer. A record dropped with its epoch at admission
+takes its flags with it, and the dump index still shows the gap in the
+next record that is admitted.
 
 Records of one channel appear in sample order. The order between channels is
 free. Within an epoch the marker comes first. A dump record whose boundary
@@ -707,9 +796,19 @@ Case                                         Outcome
 Host writes a channel register while the     The loop engine reads gains and thresholds at
 loop engine processes that channel's dump    the start of each dump, so the dump uses the
                                              old or new value as a whole, never a mix
-Host writes CMD twice before the first       The second replaces the first. The first is
-takes effect                                 disarmed when the second reaches the channel
-                                             and never fires with any of its words
+Host writes CMD twice before the first       The second replaces the first with the same
+takes effect                                 set. The first is disarmed when the second
+                                             reaches the channel and never fires with any
+                                             of its words
+Host writes a start register while STATE     Refused: the word keeps its value, STATE bit
+bit 6 of its channel is set                  7 is set, CMD_REFUSED rises
+Host writes CMD = 1 or 2 while STATE bit 7   Refused: nothing is armed, a pending command
+is set                                       stays, bit 7 clears, CMD_REFUSED rises
+Start register write while the loop engine   Refused, because bit 6 clears only after the
+reads the set                                engine's last read of the set
+Gain or threshold written while a command    Taken; the dumps of the running channel use
+is pending                                   it, and T_LOSS sets the code lock indicator
+                                             of the run that begins
 Host writes CMD start to a running channel   The channel stops when the start reaches it and
                                              starts at the armed count; records between the
                                              CMD write and that count are not defined
@@ -727,6 +826,13 @@ reaches the channel                          is counted as an overrun
 Host writes a code word while the channel    The channel reads old or new chips
 runs
 Two channels dump on the same sample         Both records are written, order free
+Boundary while the channel's dump latch is   The dump is lost; flag [7] in the channel's
+still unread                                 next dump record, and the dump index skips it
+TIC while frames of the previous TIC are     The TIC is lost in every channel; the next
+still in the channels                        marker counts it as a dropped epoch, with
+                                             QUEUE_DROPPED and IRQ_STATUS bit 1
+TIC lost in the cycle in which a marker      Counted by the marker after that one
+frame starts
 A TIC and a dump boundary on one sample      The TIC latches the state of the new dump;
                                              the dump record belongs to the earlier epoch
 QUEUE_READ while the loop engine writes      The port reads only records already complete
@@ -749,8 +855,12 @@ Any access while the target domain is in     Writes refused (status bit 5), read
 reset                                        status bit 0 clear and a zero word
 Host request and a hand-off write in the     The host request goes first; hand-off writes
 same cycle                                   use only cycles without a host request
-Host writes the channel that a hand-off is   Not allowed until STATE shows the channel
-starting                                     running; the start may mix values
+Host writes a start register of the          Not allowed: a write between the hand-off's
+hand-off channel while the sweep runs        writes and its CMD joins the start, and one
+                                             after the CMD is refused
+Hand-off to a channel whose STATE bit 6 is   Its writes and its CMD are refused and
+set                                          counted in CMD_REFUSED; search STATUS bit 8
+                                             still shows the hand-off written
 CONTROL start while a sweep runs             The running sweep ends when the new command
                                              reaches the sample domain, and the new one is
                                              armed

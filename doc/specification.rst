@@ -198,6 +198,14 @@ the N-th boundary after A, so start word 4 carries N-1. At a boundary the 16
 accumulators are latched with the boundary's sample count and the channel's
 dump index, and restart from the boundary sample.
 
+The channel has one dump latch, which the read-out empties. A boundary that
+finds the latch still unread loses its dump: the accumulators restart as
+usual, the index still rises, and a lost flag is set. The next dump that is
+latched carries the flag in bit 7 of its frame header and clears it. A
+boundary cannot both lose and latch a dump, so no loss falls between the
+flag's latch and its clear. A start does not clear the flag, so a loss at
+the end of one run is reported with the first dump of the next.
+
 The largest ``|ya|`` or ``|yb|`` component over all inputs and table entries
 is 447, found by enumerating all 16 x 16 x 64 x 8 cases. A 28-bit signed
 accumulator therefore cannot wrap within ``floor((2^27-1)/447) = 300,263``
@@ -351,6 +359,27 @@ TIC latch
 At a TIC sample every running channel latches n, φ, ψ, Cs, θ and Cc used for
 that sample and the index of the dump holding it.
 
+Dump read-out
+~~~~~~~~~~~~~
+
+The read-out sends the channels' dump and TIC frames and one marker frame
+per TIC into the dump buffer. It starts a frame only when the buffer has 64
+free words, so a frame never meets a full buffer, and frames wait in the
+channels' latches while the loop engine is behind.
+
+A TIC enters the sample path only once the last TIC frame of the previous
+TIC has left its channel, because a new TIC would overwrite a latch still
+being read. A TIC that comes earlier is lost in every channel alike, and no
+marker frame is sent for it. The read-out counts these TICs and puts the
+count in bits 31:16 of word 2 of the next marker frame. The count restarts
+when a marker frame is sent, and a TIC lost in that same cycle counts as
+the first of the next marker. The TIC count of a lost TIC is not taken, so
+the TIC frames still being sent keep the count of their own TIC.
+
+The measurement queue adds each marker frame's count to its dropped-epoch
+count, whether or not it admits that marker, and writes the sum into the
+marker record (interface specification, Order).
+
 Loop engine
 -----------
 
@@ -479,16 +508,22 @@ state, after the thesis's Equation 8-33::
     CrLi += (R.re^2 - R.im^2 - CrLi) >> 4
 
 ``4*z.re`` equals ``|Pa'+Pb'|^2 - |Pb'-Pa'|^2``, the in-phase minus the
-quadrature-subcarrier power of the combined pilot. At start, CdLi is
-``T_LOSS << 5``, twice the loss level, and the others are zero. Figure 8-16
+quadrature-subcarrier power of the combined pilot. When a run begins, CdLi
+is ``T_LOSS << 5`` with the T_LOSS in force at that moment, twice the loss
+level, and the others are zero. Figure 8-16
 of the thesis starts CdLi at the loss threshold itself, but then one weak
 first dump ends the channel.
 
 A start or stop takes effect in the loop engine at the channel's first frame
-at or after the armed count. The start message is built from the registers
-when the command is served, a few microseconds after the CMD write, so the
-host must not rewrite the channel's start registers until STATE shows the
-channel running. A channel that counts as synchronized from its first dump
+at or after the armed count. The engine reads a start's set twice: the ARM
+and START words when it sends the message, a few microseconds after the
+CMD write, and the set-up words (CODE_CFG, the base words, AID_CODE,
+AID_SUB, SEC_CFG and the secondary chips) when the run begins. The register
+block therefore refuses writes to a channel's start registers from the CMD
+write until the run begins, or for a stop until its message is sent, and a
+CMD that follows a refused write is refused as well (interface
+specification, Commands and the start registers). A command never mixes
+words of two sets. A channel that counts as synchronized from its first dump
 makes no half-cycle check. Once a channel is lost or stopped, its records
 and STATE carry lock and sync flags clear and secondary indices 0xFF, and
 frames of a channel that is not started are written with flags clear.
@@ -729,7 +764,8 @@ and the channel starts at A whatever the clock phase between the domains.
 The writes use only cycles in which the host has no request on the bus.
 The host must have set the channel's CODE_CFG (the same L), gains,
 thresholds and secondary codes, loaded its code memory, and must not write
-that channel's registers until STATE shows it running. HANDOFF_DELAY must
+that channel's start registers while the sweep runs. The hand-off's writes
+are refused like the host's while the channel has a command pending. HANDOFF_DELAY must
 leave time for the crossing, the computation and the loop engine's service
 of the command, a few microseconds, so at least 2^14 samples. The reset
 value is 131,072 samples (1.09 ms).
