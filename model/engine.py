@@ -34,11 +34,16 @@ CHANNEL_REGISTERS = {
 CHANNEL_NAMES = {offset: name for name, offset in CHANNEL_REGISTERS.items()}
 SIGNED_16 = {'GAIN_PLL_P', 'GAIN_PLL_I', 'GAIN_FLL', 'GAIN_DLL', 'GAIN_SLL'}
 PER_DUMP = SIGNED_16 | {'T_LOSS', 'T_SUB', 'T_CARR'}
+START_REGISTERS = set(CHANNEL_REGISTERS) - PER_DUMP - {'CMD'}
 CODE_MEMORY = 0x10000
 CODE_WORDS_PER_CHANNEL = 2048
 
 CMD_START = 1
 CMD_STOP = 2
+
+# STATE bits of the register block
+STATE_PENDING = 1 << 6
+STATE_REFUSED = 1 << 7
 
 # same-sample order: a dump at a TIC belongs to the epoch before it
 EVENT_ORDER = {'dump': 0, 'marker': 1, 'tic': 2}
@@ -111,6 +116,10 @@ class Engine:
         self.loops = [None] * NUM_CHANNELS
         self.armed_loops = [None] * NUM_CHANNELS
         self.armed_stops = [None] * NUM_CHANNELS
+        self.pending = [None] * NUM_CHANNELS      # armed count of a start not yet begun
+        self.spoiled = [False] * NUM_CHANNELS     # a start register write refused since the last CMD
+        self.refused = 0                          # CMD_REFUSED, wrapping at 16 bits
+        self.dropped = 0                          # QUEUE_DROPPED
         self.tic_period = tic_period
         self.next_tic = 0
         self.records = {channel: [] for channel in range(NUM_CHANNELS)}
@@ -133,7 +142,16 @@ class Engine:
                 raise ValueError(f'write to unknown channel register {address:06x}')
             name = CHANNEL_NAMES[offset]
             if name == 'CMD':
-                self.command(channel, data & 3)
+                if data & 3 in (CMD_START, CMD_STOP):
+                    if self.spoiled[channel]:
+                        self.spoiled[channel] = False
+                        self.refuse()
+                    else:
+                        self.command(channel, data & 3)
+                return
+            if name in START_REGISTERS and self.pending[channel] is not None:
+                self.spoiled[channel] = True
+                self.refuse()
                 return
             self.regs[channel][name] = data
 
@@ -143,6 +161,16 @@ class Engine:
                 if loop is not None and name in PER_DUMP and hasattr(loop, 'regs'):
                     loop.regs[name] = data
 
+    def refuse(self):
+        self.refused = (self.refused + 1) & 0xFFFF
+
+    def state_bits(self, channel):
+        """Bits 6 and 7 of STATE, which the register block adds to the loop engine's record."""
+        bits = STATE_PENDING if self.pending[channel] is not None else 0
+        return bits | (STATE_REFUSED if self.spoiled[channel] else 0)
+
+    # The command is taken as sent at its write. A start stays pending until
+    # the channel's first frame at or after its count, when the run begins.
     def command(self, channel, kind):
         regs = self.regs[channel]
         arm = (regs.get('ARM_LO', 0) & MASK32) | ((regs.get('ARM_HI', 0) & 0xFFFF) << 32)
@@ -154,19 +182,23 @@ class Engine:
             taken = hardware.armed is not None and hardware.armed['arm'] == message['arm']
             self.armed_loops[channel] = (message['arm'], loop) if taken else None
             self.armed_stops[channel] = None
+            self.pending[channel] = message['arm']
         elif kind == CMD_STOP:
             hardware.stop(arm)
             taken = hardware.armed is not None and hardware.armed['arm'] == arm
             self.armed_stops[channel] = arm if taken else None
             self.armed_loops[channel] = None
+            self.pending[channel] = None
 
     # FRAMES
 
     def handle(self, frame):
         kind = frame['type']
         if kind == 'marker':
-            # Queue admission is not modelled, so every epoch is admitted.
-            words = marker_record(frame['count'], 0)
+            # Queue admission is not modelled, so every epoch is admitted and
+            # only TICs lost in the read-out count as dropped.
+            self.dropped = (self.dropped + frame.get('lost_tics', 0)) & 0xFFFF
+            words = marker_record(frame['count'], self.dropped)
             self.markers.append(words)
             self.stream.append((None, words))
             return
@@ -175,7 +207,11 @@ class Engine:
         if armed is not None and frame['count'] >= armed[0]:
             self.loops[channel] = armed[1]
             self.armed_loops[channel] = None
+        if self.pending[channel] is not None and frame['count'] >= self.pending[channel]:
+            self.pending[channel] = None
         loop = self.loops[channel]
+        if getattr(loop, 'beginning', False):
+            loop.begin()
         if kind == 'dump':
             words, update = loop.process_dump(frame)
             if update is not None:

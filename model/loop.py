@@ -42,6 +42,7 @@ SYNC_A = 1 << 4
 SYNC_B = 1 << 5
 FLAG_OVERRUN = 1 << 5
 FLAG_INVALID = 1 << 6
+FLAG_LOST = 1 << 7
 
 
 # FIELD HELPERS
@@ -270,6 +271,7 @@ class LoopChannel:
         self.words = (self.carr_base, self.code_base, self.sub_base)
         # twice the loss threshold, so one weak first dump does not end the channel
         self.code_li = wrap(register(regs, 'T_LOSS', signed=True) << 5, INDICATOR_BITS)
+        self.beginning = True
         self.sub_li = 0
         self.carr_li = 0
         self.sub_lock = self.carr_lock = False
@@ -282,6 +284,11 @@ class LoopChannel:
                 'carr_phase': register(regs, 'START_CARR'), 'w_carr': self.carr_base,
                 'w_code': self.code_base, 'w_sub': self.sub_base, 'code_len': self.code_len,
                 'epochs': self.epochs}
+
+    # The run begins at the channel's first frame, with the T_LOSS in force then.
+    def begin(self):
+        self.code_li = wrap(register(self.regs, 'T_LOSS', signed=True) << 5, INDICATOR_BITS)
+        self.beginning = False
 
     def stop(self):
         self.running = False
@@ -313,6 +320,8 @@ class LoopChannel:
             flags |= FLAG_OVERRUN
         if invalid:
             flags |= FLAG_INVALID
+        if frame.get('lost'):
+            flags |= FLAG_LOST
         return flags
 
     def record_indices(self):

@@ -10,6 +10,7 @@ TIC_WORDS = 8
 MARKER_WORDS = 3
 
 FLAG_OVERRUN = 1 << 5
+FLAG_LOST = 1 << 7
 
 
 def signed32(value):
@@ -26,7 +27,7 @@ def _count_words(count, high_bits=0):
 
 
 def _frame_flags(frame):
-    return FLAG_OVERRUN if frame.get('overrun') else 0
+    return (FLAG_OVERRUN if frame.get('overrun') else 0) | (FLAG_LOST if frame.get('lost') else 0)
 
 
 def _tic_body(frame):
@@ -46,7 +47,8 @@ def frame_words(frame):
     if kind == 'tic':
         return [header(TYPE_TIC, frame['channel'], TIC_WORDS, frame['index'], _frame_flags(frame))] + _tic_body(frame)
     if kind == 'marker':
-        return [header(TYPE_MARKER, 0, MARKER_WORDS, 0, 0)] + _count_words(frame['count'])
+        return [header(TYPE_MARKER, 0, MARKER_WORDS, 0, 0)] + _count_words(frame['count'],
+                                                                          (frame.get('lost_tics', 0) & 0xFFFF) << 16)
     raise ValueError(f'unknown frame type {kind!r}')
 
 
@@ -76,7 +78,7 @@ def _parse_one(words):
     count = words[1] | ((words[2] & 0xFFFF) << 32)
     item['count'] = count
     if kind == TYPE_DUMP and length == DUMP_FRAME_WORDS:
-        item.update(type='dump', overrun=bool(first & FLAG_OVERRUN),
+        item.update(type='dump', overrun=bool(first & FLAG_OVERRUN), lost=bool(first & FLAG_LOST),
                     acc=[signed32(word) for word in words[3:19]])
     elif kind == TYPE_DUMP and length == DUMP_RECORD_WORDS:
         sec_a = (words[2] >> 16) & 0xFF

@@ -58,7 +58,8 @@ def build_program(codes):
         lines.append(f'W 20 {channel_address(channel, 0):x} 1')
         assert setup['arm'] - 20 >= ARM_AHEAD
         if setup['stop'] is not None:
-            write_at = setup['arm'] + 10
+            # start registers refuse writes until the run begins at the first frame
+            write_at = setup['arm'] - setup['arm'] % TIC_PERIOD + TIC_PERIOD + 100
             assert setup['stop'] - write_at >= ARM_AHEAD
             lines.append(f'W {write_at} {channel_address(channel, 1):x} {setup["stop"]:x}')
             lines.append(f'W {write_at} {channel_address(channel, 2):x} 0')
