@@ -31,6 +31,7 @@ module loop_engine
 
     // STATUS
     output logic [15:0] overruns,
+    output logic [15:0] refused,
     output logic        busy_backlog
 );
 
@@ -90,6 +91,12 @@ module loop_engine
   logic [4:0]  command_channel;
   logic        sweeping;
   logic        bus_reading_state, bus_writing_config;
+  logic        armed_write;
+
+  // The register block follows each channel's armed-command word as the
+  // sequencer writes it, to know when a command's set has been read.
+  assign armed_write = seq_state_enable && seq_state_write &&
+                       seq_state_address[9:7] == 3'b111 && seq_state_address[1:0] == 2'd2;
 
   loop_registers registers (
       .clk             (clk_sys62),
@@ -114,7 +121,11 @@ module loop_engine
       .command_pending (command_pending),
       .command_channel (command_channel),
       .command_stop    (command_stop),
-      .command_take    (command_take)
+      .command_take    (command_take),
+      .armed_write     (armed_write),
+      .armed_channel   (seq_state_address[6:2]),
+      .armed_kind      (seq_state_wdata[33:32]),
+      .refused         (refused)
   );
 
   // FRAME SLOTS

@@ -33,7 +33,11 @@ module loop_registers
     output logic        command_pending,
     output logic [4:0]  command_channel,
     output logic        command_stop,
-    input  logic        command_take
+    input  logic        command_take,
+    input  logic        armed_write,       // the sequencer writes a channel's armed-command word
+    input  logic [4:0]  armed_channel,
+    input  logic [1:0]  armed_kind,        // 1 start sent, 2 stop sent, 0 taken or cleared
+    output logic [15:0] refused            // start-register writes and commands refused, wrapping
 );
 
   // REQUEST
@@ -86,7 +90,24 @@ module loop_registers
     endcase
   endfunction
 
-  assign config_enable  = request && valid_channel && offset[5] == 1'b0;
+  // START REGISTERS
+  // The words a start or stop takes as one set: everything writable but the
+  // gains and thresholds.
+  function automatic logic start_register(input logic [5:0] word);
+    start_register = (word >= 6'h01 && word <= 6'h0A) || word == 6'h10 || word == 6'h11 ||
+                     (word >= 6'h15 && word <= 6'h1D);
+  endfunction
+
+  logic [23:0] pending, stop, waiting, spoiled;
+  logic        serving;               // a command is being sent, its words still being read
+  logic [4:0]  serving_channel;
+  logic        held, refuse_write;
+
+  assign held         = valid_channel && (pending[channel] || waiting[channel] ||
+                                          (serving && serving_channel == channel));
+  assign refuse_write = request && write && start_register(offset) && held;
+
+  assign config_enable  = request && valid_channel && offset[5] == 1'b0 && !refuse_write;
   assign writing_config = config_enable && write;
   assign config_write   = write;
   assign config_address = {channel, offset[4:0]};
@@ -126,7 +147,8 @@ module loop_registers
         read_value = config_q;
       end else if (read_only && !sweeping) begin
         case (offset[2:0])
-          3'd0:    read_value = {16'd0, state_q[31:24], 2'd0, tracking ? state_q[4:0] : 5'd0, state_q[35]};
+          3'd0:    read_value = {16'd0, state_q[31:24], spoiled[channel], held,
+                                 tracking ? state_q[4:0] : 5'd0, state_q[35]};
           3'd1, 3'd2, 3'd3:
                    read_value = state_q[31:0];
           3'd7:    read_value = {16'd0, state_q[27:12]};
@@ -147,11 +169,14 @@ module loop_registers
   end
 
   // COMMANDS
-  logic [23:0] pending, stop;
-  logic        command_write;
+  // A command after a refused write would take a set with some of the
+  // host's words missing, so it is refused as well.
+  logic command_write, command_accept, command_refused;
 
-  assign command_write = request && write && valid_channel && offset == 6'h00 &&
-                         (wdata[1:0] == 2'd1 || wdata[1:0] == 2'd2);
+  assign command_write   = request && write && valid_channel && offset == 6'h00 &&
+                           (wdata[1:0] == 2'd1 || wdata[1:0] == 2'd2);
+  assign command_refused = command_write && spoiled[channel];
+  assign command_accept  = command_write && !spoiled[channel];
 
   always_comb begin
     command_channel = '0;
@@ -170,10 +195,38 @@ module loop_registers
       stop    <= '0;
     end else begin
       if (command_take) pending[command_channel] <= 1'b0;
-      if (command_write) begin
+      if (command_accept) begin
         pending[channel] <= 1'b1;
         stop[channel]    <= (wdata[1:0] == 2'd2);
       end
+    end
+  end
+
+  // HELD SETS
+  // A served command holds its set until the sequencer records it armed,
+  // after its last read of ARM and START. A start then holds the set-up words
+  // until the run begins, when the armed word is cleared.
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      serving         <= 1'b0;
+      serving_channel <= '0;
+      waiting         <= '0;
+      spoiled         <= '0;
+      refused         <= '0;
+    end else begin
+      if (command_take) begin
+        serving         <= 1'b1;
+        serving_channel <= command_channel;
+      end else if (armed_write && armed_kind != 2'd0) begin
+        serving <= 1'b0;
+      end
+
+      if (armed_write && armed_channel < 5'(NUM_CHANNELS)) waiting[armed_channel] <= (armed_kind == 2'd1);
+
+      if (refuse_write)       spoiled[channel] <= 1'b1;
+      else if (command_write) spoiled[channel] <= 1'b0;
+
+      if (refuse_write || command_refused) refused <= refused + 16'd1;
     end
   end
 

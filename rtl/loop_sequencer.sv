@@ -1572,7 +1572,7 @@ module loop_sequencer
 
   always_comb begin
     case (u.push_source)
-      Q_HEADER: push_word = {header[31:23], record_length, header[15:8], 2'b00, header[5], lock_flags};
+      Q_HEADER: push_word = {header[31:23], record_length, header[15:8], header[7], 1'b0, header[5], lock_flags};
       Q_SECOND: push_word = {sec_index_b, sec_index_a, state_q[15:0]};
       default:  push_word = state_q[31:0];
     endcase
@@ -1621,6 +1621,6 @@ module loop_sequencer
   assign frame_release = exec && u.release_frame;
 
   logic unused_header;
-  assign unused_header = ^{header[7:6], header[4:0], u.repeat_mode};
+  assign unused_header = ^{header[6], header[4:0], u.repeat_mode};
 
 endmodule

@@ -27,6 +27,9 @@ WRITABLE = {
     'AID_CODE': 0x3FFFF, 'AID_SUB': 0x3FFFF, 'SEC_CFG': 0x7F7F, 'SEC_A3': 0xF, 'SEC_B3': 0xF,
 }
 PER_DUMP = {'GAIN_PLL_P', 'GAIN_PLL_I', 'GAIN_FLL', 'GAIN_DLL', 'GAIN_SLL', 'T_LOSS', 'T_SUB', 'T_CARR'}
+START_REGISTERS = set(REGISTERS) - PER_DUMP - {'CMD'}
+STATE_PENDING, STATE_REFUSED = 1 << 6, 1 << 7
+FLAG_OVERRUN, FLAG_LOST = 0x20, 0x80
 READ_ONLY = {'STATE': 0x20, 'CARR_WORD': 0x21, 'CODE_WORD': 0x22, 'SUB_WORD': 0x23,
              'CODE_LI': 0x24, 'SUB_LI': 0x25, 'CARR_LI': 0x26, 'CH_OVERRUNS': 0x27}
 MSG_UPDATE, MSG_START, MSG_STOP = 1, 2, 3
@@ -46,8 +49,12 @@ def header(kind, channel, length, index, flags=0):
     return (kind << 28) | (channel << 23) | (length << 16) | ((index & 0xFF) << 8) | flags
 
 
+def frame_flags(frame):
+    return (FLAG_OVERRUN if frame.get('overrun') else 0) | (FLAG_LOST if frame.get('lost') else 0)
+
+
 def dump_words(frame):
-    words = [header(1, frame['channel'], 19, frame['index'], 0x20 if frame.get('overrun') else 0),
+    words = [header(1, frame['channel'], 19, frame['index'], frame_flags(frame)),
              frame['count'] & MASK32, (frame['count'] >> 32) & 0xFFFF]
     return words + [value & MASK32 for value in frame['acc']]
 
@@ -60,8 +67,8 @@ def tic_words(frame):
             frame['carr_phase'] & MASK32, frame['carr_cycles'] & MASK32]
 
 
-def marker_words(count):
-    return [header(3, 0, 3, 0), count & MASK32, (count >> 32) & 0xFFFF]
+def marker_words(count, lost_tics=0):
+    return [header(3, 0, 3, 0), count & MASK32, ((count >> 32) & 0xFFFF) | (lost_tics << 16)]
 
 
 # STIMULUS
@@ -156,6 +163,10 @@ class Case:
         self.earlier = []          # (queue, updates) of segments cut short by a reset
         self.loops = {}            # loop model in force per channel
         self.armed = {}            # channel -> ('start', count, loop) or ('stop', count)
+        self.image = {}            # channel -> register words as the block holds them
+        self.pending = {}          # channel -> count of a start not yet begun
+        self.spoiled = set()       # channels with a refused start-register write since the last CMD
+        self.refused = 0
 
     def reset(self, cycles):
         """Resets the engine; what the earlier segment produced need only be a prefix."""
@@ -164,9 +175,23 @@ class Case:
         self.expected_queue, self.expected_updates = [], []
         self.overruns = 0
         self.loops, self.armed = {}, {}
+        self.pending, self.spoiled, self.refused = {}, set(), 0
 
     def write(self, address, value):
         self.lines.append(f'W {address:06x} {value & MASK32:08x}')
+
+    def register_write(self, channel, name, value):
+        """A channel-block write, refused while the channel's command is pending."""
+        self.write(BLOCK + 64 * channel + REGISTERS[name], value)
+        if name in START_REGISTERS and channel in self.pending:
+            self.spoiled.add(channel)
+            self.refused += 1
+            return False
+        self.image.setdefault(channel, {})[name] = value
+        return True
+
+    def state_bits(self, channel):
+        return (STATE_PENDING if channel in self.pending else 0) | (STATE_REFUSED if channel in self.spoiled else 0)
 
     def read(self, address, value):
         self.lines.append(f'R {address:06x}')
@@ -180,22 +205,33 @@ class Case:
     # frame at or before it. Commands are served ahead of frames already
     # waiting, so the bench lets the queue drain before each command to keep
     # the model's order of messages.
-    def command(self, channel, regs, kind):
+    def command(self, channel, regs, kind, settle=True):
         self.lines.append('S')
         base = BLOCK + 64 * channel
         names = [name for name in REGISTERS if name != 'CMD'] if kind == 'start' else ['ARM_LO', 'ARM_HI']
         for name in names:
-            self.write(base + REGISTERS[name], regs[name])
+            self.register_write(channel, name, regs[name])
             # gains and thresholds reach the run in force at once, as the engine reads them per dump
             if name in PER_DUMP:
                 armed = self.armed.get(channel)
                 for loop in (self.loops.get(channel), armed[2] if armed and armed[0] == 'start' else None):
                     if loop is not None:
                         loop.regs[name] = regs[name]
-        self.write(base, 1 if kind == 'start' else 2)
-        self.lines.append('S')
-        arm = regs['ARM_LO'] | (regs['ARM_HI'] << 32)
+        self.cmd(channel, kind, settle)
+
+    def cmd(self, channel, kind, settle=True):
+        """A CMD write; the command takes the set the block holds, unless a refused write spoiled it."""
+        self.write(BLOCK + 64 * channel, 1 if kind == 'start' else 2)
+        if settle:
+            self.lines.append('S')
+        if channel in self.spoiled:
+            self.spoiled.discard(channel)
+            self.refused += 1
+            return
+        regs = dict(self.image.get(channel, {}))
+        arm = regs.get('ARM_LO', 0) | (regs.get('ARM_HI', 0) << 32)
         if kind == 'start':
+            self.pending[channel] = arm
             loop = self.reference(channel, dict(regs))
             msg = loop.start()
             self.expected_updates.append((MSG_START, channel, 0, msg['arm'], msg['w_carr'], msg['w_code'],
@@ -203,14 +239,19 @@ class Case:
                                           msg['carr_phase'], msg['code_len'], msg['epochs'] - 1))
             self.armed[channel] = ('start', arm, loop)
         else:
+            self.pending.pop(channel, None)
             self.expected_updates.append((MSG_STOP, channel, 0, arm))
             self.armed[channel] = ('stop', arm)
 
     def loop_for(self, channel, count):
+        if channel in self.pending and count >= self.pending[channel]:
+            del self.pending[channel]
         armed = self.armed.get(channel)
         if armed is not None:
             if armed[0] == 'start' and count >= armed[1]:
+                # the engine reads T_LOSS for the code indicator when the run begins
                 self.loops[channel] = armed[2]
+                armed[2].begin()
                 del self.armed[channel]
             elif armed[0] == 'stop' and count > armed[1]:
                 if channel in self.loops:
@@ -235,9 +276,9 @@ class Case:
         self.frame(tic_words(frame))
         self.expected_queue.append([w & MASK32 for w in self.loop_for(frame['channel'], frame['count']).tic_record(frame)])
 
-    def marker(self, count):
-        self.frame(marker_words(count))
-        self.expected_queue.append(marker_words(count))
+    def marker(self, count, lost_tics=0):
+        self.frame(marker_words(count, lost_tics))
+        self.expected_queue.append(marker_words(count, lost_tics))
 
     def dropped(self, words):
         """A frame the engine must consume without a record."""
@@ -252,7 +293,8 @@ def with_arm(regs, arm):
 
 
 def state_reads(case, channel):
-    state = case.loops[channel].state if channel in case.loops else case.reference(channel, {}).state
+    state = dict(case.loops[channel].state if channel in case.loops else case.reference(channel, {}).state)
+    state['STATE'] |= case.state_bits(channel)
     for name, offset in READ_ONLY.items():
         case.read(BLOCK + 64 * channel + offset, state[name])
 
@@ -286,7 +328,7 @@ def build_case(seed, reference, dumps=60, channels=6, kind='signal'):
     for k in range(dumps):
         count += rng.randrange(100000, 140000)
         if rng.random() < 0.3:
-            case.marker(count)
+            case.marker(count, rng.choice([0, 0, 0, 1, 2, 0xFFFF]))
         ahead = count + rng.randrange(0, 300000)
         if k == stop_at[1]:
             case.command(stop_at[0], with_arm(regs_of[stop_at[0]], ahead), 'stop')
@@ -307,14 +349,15 @@ def build_case(seed, reference, dumps=60, channels=6, kind='signal'):
             else:
                 acc = signals[channel].accumulators(k)
             case.dump({'type': 'dump', 'channel': channel, 'index': index[channel] & 0xFF,
-                       'count': count + channel, 'acc': acc, 'overrun': rng.random() < 0.05})
+                       'count': count + channel, 'acc': acc, 'overrun': rng.random() < 0.05,
+                       'lost': rng.random() < 0.05})
             index[channel] += 1
     case.lines.append('S')
     for channel in active + [idle]:
         state_reads(case, channel)
         if channel != idle:
             for name in ('GAIN_DLL', 'CODE_CFG', 'SEC_A3'):
-                case.read(BLOCK + 64 * channel + REGISTERS[name], regs_of[channel][name])
+                case.read(BLOCK + 64 * channel + REGISTERS[name], case.image[channel][name])
     case.lines.append('S')
     case.lines.append('O')
     # every frame is queued at once, so the engine runs with a backlog
@@ -422,6 +465,85 @@ def build_edge_case(seed, reference):
     state_reads(case, channel)
     case.lines.append('O')
     case.backlog = False
+    return case
+
+
+def build_commands_case(seed, reference):
+    """Start-register writes and commands that meet a pending command, and frames that carry losses.
+
+    One channel is started ahead of its frames and meets, in turn: writes while its start waits
+    (refused), a stop after them (refused), a start that re-arms the same set, a write and a CMD
+    in the bus accesses right after a CMD (no wait, so they meet the engine's service), gains
+    written while it waits (taken), and writes after the run has begun (taken). A second
+    channel's stop is written during the first channel's wait and must not be held by it."""
+    rng = random.Random(seed)
+    case = Case(reference)
+    first, second = rng.sample(range(24), 2)
+    count = rng.getrandbits(40)
+    regs = {channel: with_arm(random_registers(rng, 'signal'), count + 10) for channel in (first, second)}
+    signals = {channel: Signal(rng, secondary_chips(regs[channel], 'a'), secondary_chips(regs[channel], 'b'),
+                               (regs[channel]['CODE_CFG'] >> 24) & 0xF) for channel in (first, second)}
+    case.command(second, regs[second], 'start')
+    case.dump(dump_frame(rng, second, 1, count + 20, signals[second]))
+
+    # the start waits for its count, and its set refuses writes
+    case.command(first, regs[first], 'start')
+    case.lines.append('S')
+    state_reads(case, first)
+    for name in ('CARR_BASE', 'START_CARR', 'SEC_B3', 'ARM_LO', 'AID_SUB'):
+        case.register_write(first, name, rng.getrandbits(32) & WRITABLE.get(name, MASK32))
+    for name in ('GAIN_DLL', 'T_LOSS'):
+        value = rng.getrandbits(16)
+        case.register_write(first, name, value)
+        case.armed[first][2].regs[name] = value
+    case.lines.append('S')
+    state_reads(case, first)
+    for name in ('CARR_BASE', 'START_CARR', 'ARM_LO', 'GAIN_DLL'):
+        case.read(BLOCK + 64 * first + REGISTERS[name], case.image[first][name])
+    case.cmd(first, 'stop')
+    state_reads(case, first)
+
+    # a start written again takes the same set, and a write right behind it is refused
+    case.lines.append('S')
+    case.cmd(first, 'start', settle=False)
+    case.register_write(first, 'CODE_BASE', rng.getrandbits(32))
+    case.register_write(first, 'GAIN_FLL', 0x0123)
+    case.armed[first][2].regs['GAIN_FLL'] = 0x0123
+    case.lines.append('S')
+    state_reads(case, first)
+    case.cmd(first, 'start')
+
+    # another channel's stop is not held by the first channel's wait
+    stop_at = count + 900000
+    case.register_write(second, 'ARM_LO', stop_at & MASK32)
+    case.register_write(second, 'ARM_HI', (stop_at >> 32) & 0xFFFF)
+    case.cmd(second, 'stop')
+    state_reads(case, second)
+
+    # the run begins at the first frame at or after the count, then writes are taken
+    for k in range(6):
+        for channel in (first, second):
+            case.dump(dump_frame(rng, channel, k + 2 - (channel == first), count + 120000 * (k + 1) + channel,
+                                 signals[channel], k))
+        if k == 2:
+            case.lines.append('S')
+            state_reads(case, first)
+            case.register_write(first, 'START_SUB', 0x5555_0000)
+            case.read(BLOCK + 64 * first + REGISTERS['START_SUB'], 0x5555_0000)
+    case.lines.append('S')
+    for channel in (first, second):
+        state_reads(case, channel)
+
+    # a restart whose stop comes right behind its CMD, with the ARM write refused
+    restart = count + 2000000
+    regs[first] = with_arm(regs[first], restart)
+    case.command(first, regs[first], 'start', settle=False)
+    case.register_write(first, 'ARM_LO', (restart + 50000) & MASK32)
+    case.cmd(first, 'stop', settle=False)
+    case.cmd(first, 'stop')
+    state_reads(case, first)
+    case.lines.append('S')
+    case.lines.append('O')
     return case
 
 
@@ -553,7 +675,7 @@ def parse(lines):
             if fields[1] == '1':
                 cycles.append(int(fields[2]))
         elif fields[0] == 'O':
-            overruns = (int(fields[1]), int(fields[2]))
+            overruns = (int(fields[1]), int(fields[2]), int(fields[3]))
         elif fields[0] == 'K':
             collisions.append(int(fields[1]))
         elif fields[0] == 'E':
@@ -608,6 +730,8 @@ def compare(case, lines, collide=False):
             errors.append(f'overruns output {overruns[0]}, expected {case.overruns}')
         if case.backlog is not None and overruns[1] != case.backlog:
             errors.append(f'busy_backlog seen {overruns[1]}, expected {int(case.backlog)}')
+        if overruns[2] != case.refused:
+            errors.append(f'refused output {overruns[2]}, expected {case.refused}')
     return errors, cycles
 
 
@@ -622,6 +746,8 @@ def run(seed, kind='signal', dumps=60, channels=6, ready=100, delay=0, gap=0,
         case = build_edge_case(seed, reference)
     elif kind == 'budget':
         case = build_budget_case(seed, reference)
+    elif kind == 'commands':
+        case = build_commands_case(seed, reference)
     elif kind.endswith('.json'):
         case = build_model_case(ROOT / kind, reference)
     else:
@@ -638,7 +764,8 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument('--seeds', type=int, nargs='+', default=[1])
     parser.add_argument('--kind', default='signal',
-                        help='signal, random, mixed, reset, edge, budget, or a test case such as tests/cases/smoke.json')
+                        help='signal, random, mixed, reset, edge, budget, commands, or a test case such as '
+                             'tests/cases/smoke.json')
     parser.add_argument('--dumps', type=int, default=60)
     parser.add_argument('--channels', type=int, default=6)
     parser.add_argument('--ready', type=int, default=100)

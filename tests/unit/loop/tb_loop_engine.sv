@@ -17,7 +17,7 @@ module tb_loop_engine;
   logic [31:0] bus_wdata, bus_rdata;
   logic [31:0] q_data;
   logic        q_valid, q_last, q_ready;
-  logic [15:0] overruns;
+  logic [15:0] overruns, refused;
   logic        busy_backlog;
 
   loop_engine dut (
@@ -40,6 +40,7 @@ module tb_loop_engine;
       .q_last       (q_last),
       .q_ready      (q_ready),
       .overruns     (overruns),
+      .refused      (refused),
       .busy_backlog (busy_backlog)
   );
 
@@ -177,7 +178,9 @@ module tb_loop_engine;
   // BACKGROUND TRAFFIC
   // Reads of the read-only words and rewrites of gains and thresholds with
   // their own values, while frames are handled, so that bus accesses meet
-  // accesses of the sequencer. The rewrites change nothing the model sees.
+  // accesses of the sequencer. The rewrites change nothing the model sees,
+  // and none of them is a start register, which a pending command would
+  // refuse.
   // A channel number from the sweep after reset can exceed 23, which the
   // slave answers with zero.
   int          collisions = 0;
@@ -202,7 +205,8 @@ module tb_loop_engine;
           if ($urandom % 2 == 0) begin
             bus_transfer(1'b0, address + 24'h20 + 24'($urandom % 8), 32'd0, 1'b0);
           end else begin
-            address = address + 24'h0B + 24'($urandom % 10);
+            wait_cycles = $urandom % 8;
+            address = address + (wait_cycles < 5 ? 24'h0B + 24'(wait_cycles) : 24'h0D + 24'(wait_cycles));
             bus_transfer(1'b0, address, 32'd0, 1'b0);
             bus_transfer(1'b1, address, last_read, 1'b0);
           end
@@ -212,9 +216,11 @@ module tb_loop_engine;
     end
   end
 
+  // A taken branch leaves the sequencer at address 0 for one empty cycle, so
+  // idle also needs the dispatch instruction itself in place.
   function automatic logic idle();
     return head == tail && !dut.frame_ready && !dut.frame_loading && dut.sequencer.pc == 9'd0 &&
-           !dut.command_pending && !q_valid && !upd_valid;
+           dut.sequencer.filled && !dut.command_pending && !q_valid && !upd_valid;
   endfunction
 
   // STIMULUS
@@ -292,7 +298,7 @@ module tb_loop_engine;
           $fdisplay(out, "X");
         end
         "O": begin
-          $fdisplay(out, "O %0d %0d", overruns, backlog_seen);
+          $fdisplay(out, "O %0d %0d %0d", overruns, backlog_seen, refused);
           $fdisplay(out, "K %0d", collisions);
         end
         default: $fatal(1, "unknown stimulus command %c", command);
