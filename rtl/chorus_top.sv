@@ -426,7 +426,7 @@ module chorus_top
   // LOOP ENGINE
   logic [31:0] q_data;
   logic        q_valid, q_last, q_ready;
-  logic [15:0] overruns;
+  logic [15:0] overruns, refused;
   logic        busy_backlog;
 
   loop_engine loops (
@@ -449,6 +449,7 @@ module chorus_top
       .q_last       (q_last),
       .q_ready      (q_ready),
       .overruns     (overruns),
+      .refused      (refused),
       .busy_backlog (busy_backlog)
   );
 
@@ -490,6 +491,7 @@ module chorus_top
       .smp_hold         (smp_held),
       .smp_in_reset     (rst_smp),
       .overruns         (overruns),
+      .refused          (refused),
       .busy_backlog     (busy_backlog),
       .snap_check       (snap_check),
       .snap_address     (snap_address),

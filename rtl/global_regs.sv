@@ -17,6 +17,7 @@ module global_regs (
     input  logic        smp_hold,          // any domain
     input  logic        smp_in_reset,      // any domain
     input  logic [15:0] overruns,          // clk_sys62
+    input  logic [15:0] refused,           // clk_sys62
     input  logic        busy_backlog,      // clk_sys62
     input  logic [15:0] loss_count,        // clk_sys62, clock-loss report
     input  logic [31:0] loss_gap,
@@ -28,6 +29,7 @@ module global_regs (
     // QUEUE
     input  logic [10:0] queue_level,
     input  logic        epoch_dropped,
+    input  logic [15:0] queue_dropped,     // the queue's own count, wrapping
     output logic        queue_overflow,
 
     // CONTROLS
@@ -60,6 +62,7 @@ module global_regs (
   localparam logic [11:0] ADDRESS_LOSS_HELD     = 12'h01C;
   localparam logic [11:0] ADDRESS_SAMPLE_RATIO  = 12'h01D;
   localparam logic [11:0] ADDRESS_OVERRUNS      = 12'h020;
+  localparam logic [11:0] ADDRESS_CMD_REFUSED   = 12'h021;
 
   localparam logic [31:0] ID_VALUE      = 32'h4348_5253;   // "CHRS"
   localparam logic [31:0] VERSION_VALUE = 32'h0001_0000;
@@ -77,7 +80,6 @@ module global_regs (
   // REGISTERS
   logic [3:0]  control;
   logic [1:0]  irq_status, irq_enable;
-  logic [15:0] queue_dropped;
   logic [10:0] irq_level;
   logic        led_manual;
   logic [1:0]  led_value;
@@ -99,7 +101,6 @@ module global_regs (
       ctrl_reset_pulse <= '0;
       irq_status       <= '0;
       irq_enable       <= '0;
-      queue_dropped    <= '0;
       irq_level        <= 11'd64;
       tic_period       <= 24'd120000;
       fe_gain          <= '0;
@@ -112,10 +113,6 @@ module global_regs (
     end else begin
       ctrl_reset_pulse <= '0;
       irq_status       <= (irq_status & ~irq_clear) | irq_set;
-
-      // A read has no side effect, so a READ that comes back too late loses
-      // no drop; the host takes differences of the wrapping count.
-      if (epoch_dropped) queue_dropped <= queue_dropped + 16'd1;
 
       if (write_strobe) begin
         case (address)
@@ -170,6 +167,7 @@ module global_regs (
       ADDRESS_LOSS_HELD:     read_value = loss_held;
       ADDRESS_SAMPLE_RATIO:  read_value = {8'd0, sample_ratio};
       ADDRESS_OVERRUNS:      read_value = {16'd0, overruns};
+      ADDRESS_CMD_REFUSED:   read_value = {16'd0, refused};
       default: begin
         for (int lane = 0; lane < 4; lane++)
           if (address == ADDRESS_LANE0_DELAY + 12'(lane))

@@ -40,6 +40,7 @@ module host_port (
     input  logic        smp_hold,
     input  logic        smp_in_reset,
     input  logic [15:0] overruns,          // clk_sys62
+    input  logic [15:0] refused,           // clk_sys62
     input  logic        busy_backlog,      // clk_sys62
 
     // SNAPSHOT READ-BACK, QSPI_SCLK
@@ -165,6 +166,7 @@ module host_port (
   // GLOBAL REGISTERS
   logic [10:0] queue_level;
   logic        epoch_dropped;
+  logic [15:0] queue_dropped;
 
   global_regs registers (
       .clk_sys62        (clk_sys62),
@@ -180,6 +182,7 @@ module host_port (
       .smp_hold         (smp_hold),
       .smp_in_reset     (smp_in_reset),
       .overruns         (overruns),
+      .refused          (refused),
       .busy_backlog     (busy_backlog),
       .loss_count       (loss_count),
       .loss_gap         (loss_gap),
@@ -189,6 +192,7 @@ module host_port (
       .loss_held        (loss_held),
       .queue_level      (queue_level),
       .epoch_dropped    (epoch_dropped),
+      .queue_dropped    (queue_dropped),
       .queue_overflow   (queue_overflow),
       .ctrl_reset_pulse (ctrl_reset_pulse),
       .tic_period       (tic_period),
@@ -209,6 +213,7 @@ module host_port (
       .q_ready         (q_ready),
       .level           (queue_level),
       .epoch_dropped   (epoch_dropped),
+      .dropped         (queue_dropped),
       .qspi_sclk       (qspi_sclk),
       .rst_qspi        (rst_qspi),
       .read_in_flight  (queue_in_flight),

@@ -10,6 +10,7 @@ module meas_queue (
     output logic        q_ready,
     output logic [10:0] level,             // committed words not yet read
     output logic        epoch_dropped,     // one-cycle pulse
+    output logic [15:0] dropped,           // epochs dropped since the clk_sys62 reset, wrapping
 
     // READ SIDE
     input  logic        qspi_sclk,
@@ -75,6 +76,7 @@ module meas_queue (
   logic       admitting;
   logic [15:0] dropped_total;         // since the clk_sys62 reset, wrapping
   logic       is_marker, admit_marker, accept, count_word;
+  logic [15:0] dropped_next;          // with the TICs the marker reports lost in the read-out
 
   assign used         = write_pointer - read_seen;
   assign is_marker    = header_next && q_data[31:28] == REC_MARKER;
@@ -83,7 +85,9 @@ module meas_queue (
   assign q_ready      = !admitting || used != pointer_t'(DEPTH) || is_marker;
   assign write_enable = accept && live && writer_active && (is_marker ? admit_marker : admitting);
   assign count_word   = !header_next && marker_word == 2'd2;
-  assign write_data   = count_word ? {dropped_total, q_data[15:0]} : q_data;
+  assign dropped_next = dropped_total + q_data[31:16];
+  assign write_data   = count_word ? {dropped_next, q_data[15:0]} : q_data;
+  assign dropped      = dropped_total;
 
   // Records before the first marker after a reset belong to an epoch whose
   // marker never arrived, so they are dropped without being counted.
@@ -110,6 +114,12 @@ module meas_queue (
             dropped_total <= dropped_total + 16'd1;
             epoch_dropped <= 1'b1;
           end
+        end
+
+        // whether or not the marker was admitted
+        if (count_word && q_data[31:16] != 16'd0) begin
+          dropped_total <= dropped_next;
+          epoch_dropped <= 1'b1;
         end
       end
       if (!link_active) admitting <= 1'b0;

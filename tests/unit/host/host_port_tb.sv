@@ -54,7 +54,7 @@ module host_port_tb;
   logic [39:0] lane_delay;
   logic        irq_n;
   logic        pll_lock = 1'b1, smp_running = 1'b0, smp_hold = 1'b0, smp_in_reset = 1'b1;
-  logic [15:0] overruns = 16'h0000;
+  logic [15:0] overruns = 16'h0000, refused = 16'h0000;
   logic        busy_backlog = 1'b0;
 
   for (genvar i = 0; i < 4; i++) begin : g_io
@@ -91,6 +91,7 @@ module host_port_tb;
       .smp_hold         (smp_hold),
       .smp_in_reset     (smp_in_reset),
       .overruns         (overruns),
+      .refused          (refused),
       .busy_backlog     (busy_backlog)
   );
 
@@ -459,11 +460,13 @@ module host_port_tb;
   int          dropped_expected = 0;
   logic [31:0] epoch_words [$];
   int          epoch_marker_word2;
+  int          epoch_lost;                 // TICs lost in the read-out that the marker reports
 
-  task automatic build_epoch(input int dumps, input int tics);
+  task automatic build_epoch(input int dumps, input int tics, input int lost = 0);
     logic [31:0] count_high;
     epoch_words = {};
-    count_high = random_word();
+    epoch_lost  = lost;
+    count_high  = {16'(lost), 16'(random_word())};
     epoch_words.push_back(32'h3003_0000);
     epoch_words.push_back(random_word());
     epoch_words.push_back(count_high);
@@ -478,9 +481,10 @@ module host_port_tb;
     end
   endtask
 
-  // Pushes the built epoch record by record. The marker's word 2 carries
-  // the dropped count in its upper half. An epoch is admitted, dropped by the
-  // admission rule and counted, or discarded by a reset without a count.
+  // Pushes the built epoch record by record. The marker frame's word 2
+  // brings the lost TICs in its upper half, and the record carries the
+  // dropped count there. An epoch is admitted, dropped by the admission rule
+  // and counted, or discarded by a reset without a count.
   typedef enum int {ADMITTED, DROPPED, DISCARDED} fate_t;
 
   task automatic build_sized_epoch(input int total);
@@ -507,13 +511,14 @@ module host_port_tb;
         for (int w = 0; w < length; w++) begin
           logic [31:0] value;
           value = record_words[w];
-          if (index == 0 && w == 2) value[31:16] = 16'(dropped_expected);
+          if (index == 0 && w == 2) value[31:16] = 16'(dropped_expected + epoch_lost);
           expected_stream.push_back(value);
         end
       end
       index += length;
     end
     if (fate == DROPPED) dropped_expected++;
+    if (fate != DISCARDED) dropped_expected += epoch_lost;
   endtask
 
   // RESET HELPERS
@@ -567,6 +572,9 @@ module host_port_tb;
     repeat (4) @(posedge clk_sys62);
     expect_reg(24'h000002, 32'h00000013, "STATUS");
     expect_reg(24'h000020, 32'h00001234, "OVERRUNS");
+    refused = 16'hBEEF;
+    repeat (4) @(posedge clk_sys62);
+    expect_reg(24'h000021, 32'h0000BEEF, "CMD_REFUSED");
     busy_backlog = 1'b0;
 
     reg_write(24'h000009, 32'd5);
@@ -768,6 +776,34 @@ module host_port_tb;
     push_epoch(DROPPED);
     drain_queue(80);
     expect_reg(24'h000007, 32'(dropped_expected), "QUEUE_DROPPED after boundary cases");
+
+    // LOST TICS
+    // Each lost TIC counts as a dropped epoch, whether or not the marker
+    // that reports it is admitted, and raises the overflow bit alone.
+    $display("%0.1f ns: lost TICs", $realtime);
+    reg_write(24'h000004, 32'h3);
+    build_epoch(1, 1, 0);
+    push_epoch(ADMITTED);
+    drain_queue(80);
+    expect_reg(24'h000004, 32'h0, "no overflow without a loss");
+    build_epoch(1, 0, 3);
+    push_epoch(ADMITTED);
+    build_epoch(0, 2, 1);
+    push_epoch(ADMITTED);
+    drain_queue(80);
+    expect_reg(24'h000007, 32'(dropped_expected), "QUEUE_DROPPED counts lost TICs");
+    expect_reg(24'h000004, 32'h2, "lost TICs raise the overflow bit");
+    reg_write(24'h000004, 32'h2);
+    used_words = 0;
+    for (int e = 0; e < 4; e++) begin
+      bit admit;
+      build_epoch(8, 6, e);
+      admit = used_words <= 1024 - 723;
+      push_epoch(admit ? ADMITTED : DROPPED);
+      if (admit) used_words += epoch_words.size();
+    end
+    drain_queue(80);
+    expect_reg(24'h000007, 32'(dropped_expected), "QUEUE_DROPPED with lost TICs on dropped markers");
     gap_percent = 20;
 
     // INTERRUPT
