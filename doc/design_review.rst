@@ -439,10 +439,23 @@ faults that need the loop engine's resume, which is not built, stay open.
    * - CR-12
      - low
      - STATE already shows running during a restart, so a host can rewrite
-       the start registers before the message is built.
-     - Open. The register block keeps a pending bit per channel, but STATE
-       does not show it.
-     - None yet.
+       the start registers before the message is built, and a write between
+       the message and the begin of the run gives the channel one set and
+       the loop engine another.
+     - The register block holds a channel's start registers from its CMD
+       write until the loop engine has read them, a stop's until its
+       message is sent and a start's until its run begins. It refuses
+       writes to them meanwhile and refuses a CMD that follows a refused
+       write, so no command takes a mixed set. STATE bit 6 shows the hold,
+       bit 7 a refused write, and CMD_REFUSED counts both. The model refuses
+       the same writes, and CdLi starts from the T_LOSS in force when the run
+       begins.
+     - Loop-engine bench, commands case (tests/unit/loop, seeds 14 and 15):
+       writes and commands that meet a pending start, a write in the bus
+       access right after a CMD, a restart whose ARM write is refused. With
+       the refusal removed from the register block the case fails. Model
+       tests in tests/model/test_model_commands.py. A write in the cycles
+       around the begin of a run is not timed by any bench.
    * - CR-13
      - low
      - The 48-bit count wraps after 27.1 days, and an unbounded compare
@@ -473,6 +486,25 @@ faults that need the loop engine's resume, which is not built, stay open.
        budget, but the testbench cases use shorter dumps, so the rule is
        not written yet.
      - None yet.
+   * - CR-16
+     - medium
+     - When the loop engine falls behind, a dump boundary that finds the
+       channel's latch unread loses its dump with no flag, and a TIC that
+       comes while the previous TIC's frames are still in the channels is
+       dropped with its marker, so the host cannot tell a loss from a gap.
+     - A lost dump sets flag [7] in the channel's next dump record, and the
+       dump index shows how many were lost. A lost TIC is counted in the
+       read-out, the marker of the next TIC carries the count, and the
+       queue adds it to QUEUE_DROPPED and the marker's dropped field and
+       sets the overflow bit. The count is taken as the next TIC passes the
+       gate, not when its marker leaves, so a TIC lost while a marker waits
+       is not counted before it.
+     - Channel bench with a read-out stall over three boundaries (two dumps
+       lost, the next flags them); without the flag the case fails at frame
+       10. Read-out bench (tests/unit/channel/tb_readout.sv) with its buffer
+       held full over nine TICs; counting at the marker's send fails it, and
+       so does a marker without the count. Host bench: lost TICs on admitted
+       and dropped markers. No top-level case overloads the loop engine.
 
 The reader also listed ambiguities. The RTL decides these, and the
 specifications now state them:

@@ -766,9 +766,9 @@ the channels. Two losses can follow, and both are reported:
   not latched, and the channel's next dump record carries flag [7].
 - The dump read-out admits a TIC only once every frame of the previous TIC
   has left the channels. A TIC that comes earlier is lost in every channel
-  alike, and no marker or TIC record is written for it. The next marker
-  frame carries the number of TICs lost since the previous marker frame,
-  and the loop engine adds it to the dropped count, so QUEUE_DROPPED and
+  alike, and no marker or TIC record is written for it. The marker frame
+  of the next TIC that passes carries the number of TICs lost since the
+  TIC before it, and the loop engine adds it to the dropped count, so QUEUE_DROPPED and
   the next admitted marker count each lost TIC as a dropped epoch and
   IRQ_STATUS bit 1 is set. The dump records of the lost TIC's interval
   follow the previous marker, in the earlier epoch.
@@ -831,8 +831,8 @@ still unread                                 next dump record, and the dump inde
 TIC while frames of the previous TIC are     The TIC is lost in every channel; the next
 still in the channels                        marker counts it as a dropped epoch, with
                                              QUEUE_DROPPED and IRQ_STATUS bit 1
-TIC lost in the cycle in which a marker      Counted by the marker after that one
-frame starts
+TIC lost while the marker of the TIC before  Counted by the next marker, which follows
+it waits for room in the dump buffer         the lost TIC
 A TIC and a dump boundary on one sample      The TIC latches the state of the new dump;
                                              the dump record belongs to the earlier epoch
 QUEUE_READ while the loop engine writes      The port reads only records already complete

@@ -370,11 +370,13 @@ channels' latches while the loop engine is behind.
 A TIC enters the sample path only once the last TIC frame of the previous
 TIC has left its channel, because a new TIC would overwrite a latch still
 being read. A TIC that comes earlier is lost in every channel alike, and no
-marker frame is sent for it. The read-out counts these TICs and puts the
-count in bits 31:16 of word 2 of the next marker frame. The count restarts
-when a marker frame is sent, and a TIC lost in that same cycle counts as
-the first of the next marker. The TIC count of a lost TIC is not taken, so
-the TIC frames still being sent keep the count of their own TIC.
+marker frame is sent for it. The read-out counts these TICs, and the marker
+frame of the next TIC that passes carries the count of those lost since the
+TIC before it, in bits 31:16 of word 2. The count is taken as that TIC
+passes the gate, so a TIC lost while its marker still waits for room in
+the buffer counts in the marker after it. The TIC count of a lost TIC is
+not taken, so the TIC frames still being sent keep the count of their own
+TIC.
 
 The measurement queue adds each marker frame's count to its dropped-epoch
 count, whether or not it admits that marker, and writes the sum into the

@@ -867,6 +867,21 @@ module channel
     end
   end
 
+  // LOST DUMPS
+  // A boundary that finds the latch unread loses its dump, and the next
+  // latched dump carries the flag.
+  logic lost, dump_lost;
+
+  always_ff @(posedge clk_smp or posedge rst_smp) begin
+    if (rst_smp)                                          lost <= 1'b0;
+    else if (boundary_taken && !first_dump && dump_full) lost <= 1'b1;
+    else if (accept)                                      lost <= 1'b0;
+  end
+
+  always_ff @(posedge clk_smp) begin
+    if (accept) dump_lost <= lost;
+  end
+
   // OVERRUN FLAG
   // A frame carries the flag raised since the previous frame of this channel.
   always_ff @(posedge clk_smp or posedge rst_smp) begin
@@ -901,7 +916,7 @@ module channel
 
   always_comb begin
     word = '0;
-    if (dump_select[0]) word |= {16'd0, dump_index, 2'd0, dump_flag, 5'd0};
+    if (dump_select[0]) word |= {16'd0, dump_index, dump_lost, 1'b0, dump_flag, 5'd0};
     if (dump_select[1]) word |= dump_count;
     if (|dump_select[18:3]) word |= 32'(dump_acc[0]);
     if (tic_select[0]) word |= {16'd0, tic_index, 2'd0, tic_flag, 5'd0};

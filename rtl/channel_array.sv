@@ -45,7 +45,7 @@ module channel_array
   // previous TIC's frames.
   logic        tic_open;
   logic [3:0]  source_i, source_q;
-  logic        source_blank, source_tic, source_valid;
+  logic        source_blank, source_tic, source_valid, tic_lost;
   logic [47:0] source_count;
 
   always_ff @(posedge clk_smp) begin
@@ -57,8 +57,13 @@ module channel_array
   end
 
   always_ff @(posedge clk_smp or posedge rst_smp) begin
-    if (rst_smp) source_tic <= 1'b0;
-    else         source_tic <= smp_tic && !smp_hold && tic_open;
+    if (rst_smp) begin
+      source_tic <= 1'b0;
+      tic_lost   <= 1'b0;
+    end else begin
+      source_tic <= smp_tic && !smp_hold && tic_open;
+      tic_lost   <= smp_tic && !smp_hold && !tic_open;
+    end
   end
 
   // SAMPLE FAN-OUT
@@ -292,6 +297,7 @@ module channel_array
       .clk          (clk_smp),
       .rst          (rst_smp),
       .source_tic   (source_tic),
+      .tic_lost     (tic_lost),
       .source_count (source_count),
       .tic_open     (tic_open),
       .leaf_tic     (replica_leaf[0][0]),

@@ -10,6 +10,7 @@ module dump_readout #(
 
     // fan-out source and the read-out's own leaf of the sample tree
     input  logic        source_tic,
+    input  logic        tic_lost,          // a TIC that met the gate closed
     input  logic [47:0] source_count,
     output logic        tic_open,
     input  logic        leaf_tic,
@@ -180,6 +181,24 @@ module dump_readout #(
     end
   end
 
+  // LOST TICS
+  // The marker of a TIC carries the TICs lost since the TIC before it. The
+  // count is taken as the TIC passes the gate, not when its marker leaves,
+  // because TICs lost while the marker waits for room come after it. A TIC
+  // passes only with the gate open and is lost only with it closed, so the
+  // two never meet in one cycle.
+  logic [15:0] tics_lost, marker_lost;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst)             tics_lost <= '0;
+    else if (source_tic) tics_lost <= '0;
+    else if (tic_lost)   tics_lost <= tics_lost + 16'd1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (source_tic) marker_lost <= tics_lost;
+  end
+
   // COMMAND FAN-OUT
   logic [CHANNELS-1:0] command;
   logic                command_tic;
@@ -314,7 +333,7 @@ module dump_readout #(
         case (word_index)
           5'd0:    word = {REC_MARKER, 5'd0, 7'(MARKER_WORDS), 16'd0};
           5'd1:    word = tic_count[31:0];
-          default: word = {16'd0, tic_count[47:32]};
+          default: word = {marker_lost, tic_count[47:32]};
         endcase
       end
     endcase

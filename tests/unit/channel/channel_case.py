@@ -45,7 +45,7 @@ def advance_message(arm, chip, cfrac, sub_phase, sub_cycles, carr_phase, carr_cy
 
 def raw_words(frame):
     """Frame as the channel itself emits it, before the read-out adds type, channel and counts."""
-    head = ((frame['index'] & 0xFF) << 8) | (0x20 if frame['overrun'] else 0)
+    head = ((frame['index'] & 0xFF) << 8) | (0x20 if frame['overrun'] else 0) | (0x80 if frame.get('lost') else 0)
     if frame['type'] == 'dump':
         return ['D', head, frame['count'] & MASK32, 0] + [a & 0x0FFF_FFFF for a in frame['acc']]
     return ['T', head, 0, (frame['chip'] & 0x3FFF) << 16, frame['cfrac'] & MASK32,
@@ -218,7 +218,31 @@ def choose_tic_period(frames, rng):
     return 20000, None
 
 
-def write_case(folder, seed, total):
+def choose_stall(frames, undefined):
+    """A read-out stall over three dump boundaries of one run, clear of overruns and restarts.
+
+    The first dump in it is latched and read after the stall, the next two are lost, and the dump
+    after the stall carries the lost flag. TICs in the stall overwrite the TIC latch, which only
+    the array's TIC gate protects, so they are left out of the comparison."""
+    dumps = [f for f in frames if f['type'] == 'dump']
+    for k in range(2, len(dumps) - 4):
+        run = dumps[k:k + 5]
+        low, high = run[0]['count'], run[4]['count']
+        if any((run[i + 1]['index'] - run[i]['index']) & 0xFF != 1 for i in range(4)):
+            continue
+        if any(f.get('overrun') for f in frames if low <= f['count'] <= high):
+            continue
+        if any(a <= high and b >= low for a, b in undefined):
+            continue
+        first, last = low + 300, run[3]['count'] + 300
+        if run[4]['count'] - last < 500:
+            continue
+        lost = {run[2]['count'], run[3]['count']}
+        return (first, last, first - 100, last + 200), lost, run[4]['count']
+    raise ValueError('no dump run fits a read-out stall')
+
+
+def write_case(folder, seed, total, stall=False):
     folder.mkdir(parents=True, exist_ok=True)
     rng = np.random.default_rng(seed + 1000)
 
@@ -250,7 +274,16 @@ def write_case(folder, seed, total):
                                               for slot in np.flatnonzero(holds)))
     (folder / 'config.txt').write_text(f'{total} {tic_period}\n')
     (folder / 'undefined.txt').write_text(''.join(f'{low} {high}\n' for low, high in plan.undefined))
-    expected = [raw_words(f) for f in plan.frames if not inside(f['count'], plan.undefined)]
+    frames = [f for f in plan.frames if not inside(f['count'], plan.undefined)]
+    if stall:
+        window, lost, flagged = choose_stall(plan.frames, plan.undefined)
+        (folder / 'stall.txt').write_text(' '.join(map(str, window)) + '\n')
+        frames = [dict(f, lost=f['type'] == 'dump' and f['count'] == flagged) for f in frames
+                  if not (f['type'] == 'dump' and f['count'] in lost)
+                  and not (f['type'] == 'tic' and window[2] <= f['count'] <= window[3])]
+        plan.notes.append(f'read-out stalled from {window[0]} to {window[1]}, dumps at {sorted(lost)} lost, '
+                          f'the dump at {flagged} flags it')
+    expected = [raw_words(f) for f in frames]
     (folder / 'expected.txt').write_text(''.join(
         ' '.join([w[0]] + [f'{v:08x}' for v in w[1:]]) + '\n' for w in expected))
     notes = plan.notes + [f'TIC period {tic_period}, aligned with count {aligned}',
@@ -268,6 +301,8 @@ def inside(slot, windows):
 def check(folder):
     total = int((folder / 'config.txt').read_text().split()[0])
     windows = [tuple(map(int, line.split())) for line in (folder / 'undefined.txt').read_text().splitlines()]
+    stall = folder / 'stall.txt'
+    unread = tuple(map(int, stall.read_text().split()[2:4])) if stall.exists() else (1, 0)
     expected = [line for line in (folder / 'expected.txt').read_text().split('\n') if line]
     observed = []
     for line in (folder / 'frames.txt').read_text().split('\n'):
@@ -275,6 +310,8 @@ def check(folder):
             continue
         kind, slot, *words = line.split()
         # the model stops at the last sample; a dump needs its boundary inside
+        if kind == 'T' and unread[0] <= int(slot) <= unread[1]:
+            continue
         if int(slot) < (total if kind == 'T' else total - 1) and not inside(int(slot), windows):
             observed.append(' '.join([kind] + words))
     for number, (want, got) in enumerate(zip(expected, observed)):
@@ -298,9 +335,10 @@ def main():
     parser.add_argument('folder', type=pathlib.Path)
     parser.add_argument('--seed', type=int, default=1)
     parser.add_argument('--samples', type=int, default=400_000)
+    parser.add_argument('--stall', action='store_true', help='withhold the read-out over three dump boundaries')
     args = parser.parse_args()
     if args.action == 'make':
-        for note in write_case(args.folder, args.seed, args.samples):
+        for note in write_case(args.folder, args.seed, args.samples, args.stall):
             print(note)
         return 0
     return 0 if check(args.folder) else 1

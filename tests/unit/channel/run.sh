@@ -57,6 +57,27 @@ for seed in 1 2 3; do
     fi
 done
 
+# A READ-OUT STALL OVER THREE DUMP BOUNDARIES: two dumps lost, the next one flags it
+case_folder=$BUILD/channel_stall
+python3 "$HERE/channel_case.py" make "$case_folder" --seed 2 --stall > /dev/null
+"$BUILD/channel_obj/Vtb_channel" +case="$case_folder" > "$case_folder/sim.log"
+if ! grep -q "Error" "$case_folder/sim.log" && python3 "$HERE/channel_case.py" check "$case_folder"; then
+    passed=$((passed + 1))
+else
+    echo "channel with a read-out stall FAILED"
+    failed=$((failed + 1))
+fi
+
+# READ-OUT WITH ITS BUFFER HELD FULL: lost TICs counted in the next marker
+verilator --binary --timing --timescale 1ns/1ps -O2 -Wno-fatal --top-module tb_readout -Mdir "$BUILD/readout_obj" \
+    "$RTL/chorus_pkg.sv" "$RTL/dump_readout.sv" "$HERE/tb_readout.sv" > "$BUILD/readout_build.log" 2>&1
+if "$BUILD/readout_obj/Vtb_readout" > "$BUILD/readout.log" 2>&1 && grep -q "^[1-9][0-9]* passed, 0 failed" "$BUILD/readout.log"; then
+    passed=$((passed + 1))
+else
+    echo "read-out FAILED"
+    failed=$((failed + 1))
+fi
+
 # ARRAY
 verilator --binary --timing --timescale 1ns/1ps -O2 -Wno-fatal --top-module tb_array -Mdir "$BUILD/array_obj" \
     "${ARRAY_SOURCES[@]}" "$HERE/tb_array.sv" > "$BUILD/array_build.log" 2>&1

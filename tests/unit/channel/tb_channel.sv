@@ -41,6 +41,7 @@ module tb_channel;
   logic [266:0] messages [int];   // strobe slot -> {kind, target, data}
   int          message_slots [$];
   int          holds [int];       // slot -> held cycles before it
+  int          stall_first = -1, stall_last = -1;   // no read starts from these slots
 
   task automatic load_case();
     int file, slot, kind, target, value, count;
@@ -64,6 +65,11 @@ module tb_channel;
     file = $fopen({folder, "/holds.txt"}, "r");
     while ($fscanf(file, "%d %d", slot, count) == 2) holds[slot] = count;
     $fclose(file);
+    file = $fopen({folder, "/stall.txt"}, "r");
+    if (file != 0) begin
+      void'($fscanf(file, "%d %d", stall_first, stall_last));
+      $fclose(file);
+    end
   endtask
 
   // SAMPLE DRIVER
@@ -176,7 +182,8 @@ module tb_channel;
           $fwrite(output_file, "\n");
           reading = 1'b0;
         end
-      end else if (pending.size() > 0 && cycle > start_cycle + 21) begin
+      end else if (pending.size() > 0 && cycle > start_cycle + 21 &&
+                   !(next_slot >= stall_first && next_slot < stall_last)) begin
         current     = pending.pop_front();
         read_start  = 1'b1;
         read_tic    = current.tic;
