@@ -340,18 +340,27 @@ def model_states(spec):
     states = {}
 
     # The loop engine takes a start or stop at the channel's first frame at or
-    # after its armed count, so every change is dated at a frame.
+    # after its armed count, so those changes are dated at a frame. STATE bits
+    # 6 and 7 of the register block change at channel-block writes too.
     class Recording(engine.Engine):
-        def handle(self, frame):
-            super().handle(frame)
-            channel = frame.get('channel')
-            loop = self.loops[channel] if channel is not None else None
-            if loop is None or not hasattr(loop, 'state'):
-                return
-            state = loop.state
+        def record(self, channel, count):
+            loop = self.loops[channel]
+            state = dict(loop.state) if loop is not None and hasattr(loop, 'state') else dict.fromkeys(STATE_NAMES, 0)
+            state['STATE'] |= self.state_bits(channel)
             history = states.setdefault(channel, [(0, dict.fromkeys(STATE_NAMES, 0))])
             if history[-1][1] != state:
-                history.append((frame['count'], state))
+                history.append((count, state))
+
+        def handle(self, frame):
+            super().handle(frame)
+            if frame.get('channel') is not None:
+                self.record(frame['channel'], frame['count'])
+
+        def write(self, count, address, data):
+            super().write(count, address, data)
+            block = address - engine.CHANNEL_BLOCK
+            if 0 <= block < engine.NUM_CHANNELS * engine.CHANNEL_WORDS:
+                self.record(block // engine.CHANNEL_WORDS, count)
 
     with open(spec['program']) as handle:
         program = handle.read().splitlines()
