@@ -541,8 +541,8 @@ changing:
   rises by one.
 - For a stop, bit 6 clears once the loop engine has sent the stop message.
   For a start, it clears when the loop engine begins the run, at the
-  channel's first dump or TIC frame at or after the armed count, in the
-  cycle in which STATE bit 0 is set. Both happen after the engine's last
+  channel's first dump or TIC frame at or after the armed count, a few
+  cycles after STATE bit 0 is set. Both happen after the engine's last
   read of the set, so a write taken with bit 6 clear never reaches the
   command before it.
 - A CMD write of 1 or 2 while bit 7 is set is refused. Nothing is armed,
