@@ -565,8 +565,10 @@ The loop engine sends a command after the program it is running (at most
 1,302 cycles, design specification, Cycle budget) and after the commands
 of lower-numbered channels, so a stop clears bit 6 within about 40 us of
 the write while the sample domain runs. While it is in reset or its clock
-is stopped, the update crossing takes no message, and a command written
-then keeps its bit 6 set until the crossing takes it. A start whose count has passed when it reaches a stopped
+is stopped, the update crossing takes no message. The loop engine then
+holds the message it has sent last and sends no further one, so a later
+command keeps its bit 6 set until the crossing has taken the message
+ahead of it. A start whose count has passed when it reaches a stopped
 channel is never begun, and its bit 6 stays set until a stop is written.
 Bits 6 and 7 and CMD_REFUSED clear with a clk_sys62 reset. The register
 words keep their values through it.
