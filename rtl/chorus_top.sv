@@ -426,7 +426,7 @@ module chorus_top
   // LOOP ENGINE
   logic [31:0] q_data;
   logic        q_valid, q_last, q_ready;
-  logic [15:0] overruns;
+  logic [15:0] overruns, refused;
   logic        busy_backlog;
 
   loop_engine loops (
@@ -452,6 +452,7 @@ module chorus_top
       .loss_advance (loss_advance_sys62),
       .loss_sequence (loss_held_sys62[31:24]),
       .overruns     (overruns),
+      .refused      (refused),
       .busy_backlog (busy_backlog)
   );
 
@@ -493,6 +494,7 @@ module chorus_top
       .smp_hold         (smp_held),
       .smp_in_reset     (rst_smp),
       .overruns         (overruns),
+      .refused          (refused),
       .busy_backlog     (busy_backlog),
       .snap_check       (snap_check),
       .snap_address     (snap_address),

@@ -1806,7 +1806,7 @@ module loop_sequencer
 
   always_comb begin
     case (u.push_source)
-      Q_HEADER: push_word = {header[31:23], record_length, header[15:8], 1'b0, discarded, header[5], lock_flags};
+      Q_HEADER: push_word = {header[31:23], record_length, header[15:8], header[7], discarded, header[5], lock_flags};
       Q_SECOND: push_word = {sec_index_b, sec_index_a, state_q[15:0]};
       default:  push_word = state_q[31:0];
     endcase
@@ -1869,6 +1869,6 @@ module loop_sequencer
   assign frame_release = exec && u.release_frame;
 
   logic unused_header;
-  assign unused_header = ^{header[7:6], header[4:0], u.repeat_mode, arm_distance[30:0], fired_distance[30:0]};
+  assign unused_header = ^{header[6], header[4:0], u.repeat_mode, arm_distance[30:0], fired_distance[30:0]};
 
 endmodule

@@ -61,6 +61,7 @@ CASES = [
     ('reset', 7, {}), ('reset', 8, {'ready': 50, 'delay': 20, 'gap': 30, 'traffic': True, 'collide': False}),
     ('edge', 9, {}), ('edge', 10, {'ready': 30}),
     ('resume', 14, {}), ('resume', 15, {'ready': 40, 'delay': 30, 'gap': 30, 'traffic': True}),
+    ('commands', 16, {}), ('commands', 17, {'ready': 40, 'delay': 30, 'gap': 30, 'traffic': True}),
 ]
 
 
