@@ -172,7 +172,7 @@ module search_core #(
   logic [5:0]  front_bin;
   logic [31:0] next_carr_word, next_code_word;
   logic        next_bad, last_bin;
-  logic [26:0] switch_half;
+  logic [26:0] final_half;
   logic        switch_armed;
 
   assign bin_now  = front_bin;
@@ -216,7 +216,7 @@ module search_core #(
       .first_code_word (first_code_word),
       .next_carr_word  (next_carr_word),
       .next_code_word  (next_code_word),
-      .switch_half     (switch_half),
+      .final_half      (final_half),
       .switch_armed    (switch_armed),
       .last_bin        (last_bin),
       .pair_shift      (pair_shift),
@@ -321,7 +321,7 @@ module search_core #(
       end else if (entry_phase == TAIL && entry_tail == 8'(TAIL_LAST - 2) && last_round) begin
         // pair 2NL+185 of the bin's last round: the next bin starts three
         // half chips later
-        switch_half  <= pair_half + 27'd3;
+        final_half   <= pair_half + 27'd2;
         switch_armed <= 1'b1;
       end
     end

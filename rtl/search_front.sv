@@ -14,7 +14,7 @@ module search_front (
     input  logic [31:0] first_code_word,
     input  logic [31:0] next_carr_word,     // words of the bin after the current one
     input  logic [31:0] next_code_word,
-    input  logic [26:0] switch_half,        // half chip that starts the next bin
+    input  logic [26:0] final_half,         // last half chip of the bin
     input  logic        switch_armed,
     input  logic        last_bin,           // no bin follows: stop at the switch
     input  logic [3:0]  pair_shift,
@@ -43,7 +43,7 @@ module search_front (
 
   // The compare is registered. It may lag half by a cycle, because
   // boundaries are at least five samples apart.
-  always_ff @(posedge clk) at_switch <= switch_armed && (half + 27'd1 == switch_half);
+  always_ff @(posedge clk) at_switch <= switch_armed && half == final_half;
 
   assign regular_boundary = fraction[31] ^ last_msb;
   assign take        = sample_valid && (active || begin_sweep) && !halt;
