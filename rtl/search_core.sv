@@ -421,7 +421,7 @@ module search_core #(
 
     always_ff @(posedge clk) begin
       flags_a <= tap[3:0];
-      flags_b <= flags_a;
+      flags_b <= ending[l] ? flags_a : '0;
     end
 
     assign block_end[l]   = end_b;
@@ -430,7 +430,8 @@ module search_core #(
 
   // BLOCK-END SELECTION
   // Block ends of neighbouring chip offsets are at least 32 chips apart, so
-  // at most one lane ends a block in any cycle.
+  // at most one lane ends a block in any cycle. Every other lane holds its
+  // sum and flags at zero, and an OR of all lanes selects the one that ends.
   logic [2:0]  slot_a, slot_b;
   logic        parity_a, parity_b;
   logic [4:0]  lane_index;
@@ -459,10 +460,22 @@ module search_core #(
     else     flush_valid <= |block_end;
   end
 
+  logic [39:0] any_sum;
+  logic [3:0]  any_flags;
+
+  always_comb begin
+    any_sum   = '0;
+    any_flags = '0;
+    for (int l = 0; l < LANES; l++) begin
+      any_sum   = any_sum | block_sum[l];
+      any_flags = any_flags | block_flags[l];
+    end
+  end
+
   always_ff @(posedge clk) begin
     flush_hypothesis <= 8'({lane_index, 1'b0}) + slot_offset(slot_b) + 8'(parity_b);
-    flush_sum        <= block_sum[lane_index];
-    flush_flags      <= block_flags[lane_index];
+    flush_sum        <= any_sum;
+    flush_flags      <= any_flags;
   end
 
   function automatic logic [7:0] slot_offset(input logic [2:0] number);

@@ -8,7 +8,7 @@ module search_lane (
 
     output logic             ending,          // a block ends in stage B, a cycle before block_end
     output logic             block_end,       // registered with the sums below
-    output logic [39:0]      block_sum        // 10 bits per row
+    output logic [39:0]      block_sum        // 10 bits per row, zero unless a block ends
 );
 
   // STAGE A: SLOT READ
@@ -56,7 +56,7 @@ module search_lane (
 
   always_ff @(posedge clk) begin
     block_end <= ending;
-    block_sum <= sum;
+    block_sum <= ending ? sum : '0;
   end
 
 endmodule
