@@ -128,8 +128,10 @@ module search_bank (
     if (pending && !request && !request_acknowledged && !command_write) held_command <= pending_word;
   end
 
+  // The sample domain takes the settings straight from held_command, in the
+  // cycle after it raises acknowledge. The word is held until the four-phase
+  // handshake completes, so it has long settled then.
   logic        request_seen, command_valid;
-  logic [COMMAND_WIDTH-1:0] command;
 
   sync_bit request_sync (
       .clk (clk_smp),
@@ -147,10 +149,6 @@ module search_bank (
       if (request_seen && !acknowledge)      acknowledge <= 1'b1;
       else if (!request_seen && acknowledge) acknowledge <= 1'b0;
     end
-  end
-
-  always_ff @(posedge clk_smp) begin
-    if (request_seen && !acknowledge) command <= held_command;
   end
 
   // CODE MEMORY
@@ -181,19 +179,19 @@ module search_bank (
       .sample_valid         (sample_valid),
       .sample_count         (sample_count),
       .command_valid        (command_valid),
-      .command_kind         (command[COMMAND_WIDTH-1 -: 2]),
-      .command_sequence     (command[COMMAND_WIDTH-3 -: 4]),
-      .command_arm          (command[COMMAND_WIDTH-7 -: 48]),
-      .command_length       (command[COMMAND_WIDTH-55 -: 15]),
-      .command_dwells       (command[COMMAND_WIDTH-70 -: 4]),
-      .command_shift        (command[COMMAND_WIDTH-74 -: 4]),
-      .command_code         (command[COMMAND_WIDTH-78 -: 2]),
-      .command_bins         (command[COMMAND_WIDTH-80 -: 6]),
-      .command_carr_first   (command[COMMAND_WIDTH-86 -: 32]),
-      .command_carr_step    (command[COMMAND_WIDTH-118 -: 32]),
-      .command_code_first   (command[COMMAND_WIDTH-150 -: 32]),
-      .command_code_step    (command[COMMAND_WIDTH-182 -: 32]),
-      .command_threshold    (command[35:0]),
+      .command_kind         (held_command[COMMAND_WIDTH-1 -: 2]),
+      .command_sequence     (held_command[COMMAND_WIDTH-3 -: 4]),
+      .command_arm          (held_command[COMMAND_WIDTH-7 -: 48]),
+      .command_length       (held_command[COMMAND_WIDTH-55 -: 15]),
+      .command_dwells       (held_command[COMMAND_WIDTH-70 -: 4]),
+      .command_shift        (held_command[COMMAND_WIDTH-74 -: 4]),
+      .command_code         (held_command[COMMAND_WIDTH-78 -: 2]),
+      .command_bins         (held_command[COMMAND_WIDTH-80 -: 6]),
+      .command_carr_first   (held_command[COMMAND_WIDTH-86 -: 32]),
+      .command_carr_step    (held_command[COMMAND_WIDTH-118 -: 32]),
+      .command_code_first   (held_command[COMMAND_WIDTH-150 -: 32]),
+      .command_code_step    (held_command[COMMAND_WIDTH-182 -: 32]),
+      .command_threshold    (held_command[35:0]),
       .code_address         (code_address),
       .code_word            (code_word),
       .state                (state),
