@@ -245,9 +245,20 @@ module search_front (
   end
 
   // STAGE 8 TO 9: REQUANTIZATION
+  // P >>> PAIR_SHIFT lies within -4..3 exactly when the bits of P from
+  // PAIR_SHIFT + 2 upwards all equal its sign, so only three bits of the
+  // shift and that test are built. The mask of those bits is registered,
+  // because PAIR_SHIFT changes only at a start, 64 samples or more before the
+  // first pair.
   logic        valid8;
   logic [26:0] half8;
-  logic signed [17:0] shifted8 [4];
+  logic [16:0] upper;                 // bit positions at and above PAIR_SHIFT + 2
+  logic [2:0]  low8 [4];
+  logic [3:0]  over8, sign8;
+
+  always_ff @(posedge clk) begin
+    for (int b = 0; b < 17; b++) upper[b] <= 5'(b) >= 5'(pair_shift) + 5'd2;
+  end
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
@@ -261,14 +272,17 @@ module search_front (
 
   always_ff @(posedge clk) begin
     half8 <= half7;
-    for (int row = 0; row < 4; row++) shifted8[row] <= pair7[row] >>> pair_shift;
+    for (int row = 0; row < 4; row++) begin
+      low8[row]  <= 3'(pair7[row] >>> pair_shift);
+      over8[row] <= |((pair7[row][16:0] ^ {17{pair7[row][17]}}) & upper);
+      sign8[row] <= pair7[row][17];
+    end
     pair_half  <= half8;
     pair_first <= half8 == 27'd2;
     pair_count <= boundary_count[half8[1:0]];
     for (int row = 0; row < 4; row++) begin
-      if (shifted8[row] > 18'sd3)       pair_level[3 * row +: 3] <= 3'd3;
-      else if (shifted8[row] < -18'sd4) pair_level[3 * row +: 3] <= 3'b100;
-      else                              pair_level[3 * row +: 3] <= shifted8[row][2:0];
+      if (over8[row]) pair_level[3 * row +: 3] <= sign8[row] ? 3'b100 : 3'b011;
+      else            pair_level[3 * row +: 3] <= low8[row];
     end
   end
 
