@@ -121,38 +121,47 @@ module search_core #(
     end
   end
 
-  assign begin_sweep = state == ARMED && input_armed;
-  assign halt        = state != SWEEPING && state != ARMED;
+  // The armed and halt flags are registered beside the state from its next
+  // value, so the sample path starts from a flip-flop instead of a state
+  // decode.
+  logic [2:0]  state_next;
+  logic        armed;
+
+  assign begin_sweep = armed && input_armed;
+
+  always_comb begin
+    state_next = state;
+    if (command_valid)
+      state_next = IDLE;
+    else if (checking && settings_bad)
+      state_next = ERROR;
+    else if (checking)
+      state_next = state;
+    else if (starting)
+      state_next = (ahead >= 48'd64 && !ahead[47]) ? ARMED : MISSED;
+    else if (begin_sweep)
+      state_next = SWEEPING;
+    else if (state == SWEEPING && detection_ready)
+      state_next = DETECTED;
+    else if (state == SWEEPING && decided && !detect && final_round)
+      state_next = final_error ? ERROR : DONE;
+  end
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
-      state    <= IDLE;
+      state          <= IDLE;
+      armed          <= 1'b0;
+      halt           <= 1'b1;
       sweep_sequence <= '0;
-      checking <= 1'b0;
-      starting <= 1'b0;
+      checking       <= 1'b0;
+      starting       <= 1'b0;
     end else begin
-      checking <= 1'b0;
-      starting <= 1'b0;
-      if (command_valid) begin
-        if (command_kind == 2'd1) begin
-          sweep_sequence <= command_sequence;
-          checking <= 1'b1;
-          state    <= IDLE;
-        end else begin
-          state    <= IDLE;
-        end
-      end else if (checking) begin
-        if (settings_bad) state <= ERROR;
-        else              starting <= 1'b1;
-      end else if (starting) begin
-        state <= (ahead >= 48'd64 && !ahead[47]) ? ARMED : MISSED;
-      end else if (begin_sweep) begin
-        state <= SWEEPING;
-      end else if (state == SWEEPING && detection_ready) begin
-        state <= DETECTED;
-      end else if (state == SWEEPING && decided && !detect && final_round) begin
-        state <= final_error ? ERROR : DONE;
-      end
+      state    <= state_next;
+      armed    <= state_next == ARMED;
+      halt     <= state_next != SWEEPING && state_next != ARMED;
+      checking <= command_valid && command_kind == 2'd1;
+      starting <= checking && !settings_bad && !command_valid;
+      if (command_valid && command_kind == 2'd1) sweep_sequence <= command_sequence;
     end
   end
 
