@@ -31,12 +31,10 @@ module search_bank (
   // REGISTERS
   logic [31:0] arm_low, carr_first, carr_step, code_first, code_step, threshold_low;
   logic [15:0] arm_high;
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic [25:0] code_config;               // bit 15 stays zero
-  /* verilator lint_on UNUSEDSIGNAL */
+  logic [25:0] code_config;
   logic [5:0]  bin_count;
   logic [3:0]  threshold_high;
-  logic [5:0]  handoff;                   // enable, channel
+  logic [8:0]  handoff;
   logic [29:0] handoff_delay;
   logic [3:0]  start_sequence;
   logic        started, handled, handoff_written, handoff_refused;
@@ -76,7 +74,7 @@ module search_bank (
         8'h09: code_step      <= bus_wdata;
         8'h0A: threshold_low  <= bus_wdata;
         8'h0B: threshold_high <= bus_wdata[3:0];
-        8'h0C: handoff        <= {bus_wdata[8], bus_wdata[4:0]};
+        8'h0C: handoff        <= {bus_wdata[8], 3'd0, bus_wdata[4:0]};
         8'h0D: handoff_delay  <= bus_wdata[29:0];
         default: ;
       endcase
@@ -248,7 +246,7 @@ module search_bank (
 
   assign detection_new = started && !handled && report_state == 3'd3 &&
                          report_sequence == start_sequence;
-  assign launch        = detection_new && handoff[5] && handoff[4:0] < 5'd24;
+  assign launch        = detection_new && handoff[8] && handoff[4:0] < 5'd24;
 
   always_ff @(posedge clk_sys62 or posedge rst_sys62) begin
     if (rst_sys62) begin
@@ -261,7 +259,7 @@ module search_bank (
       handoff_refused <= 1'b0;
     end else begin
       if (detection_new) handled <= 1'b1;
-      if (detection_new && handoff[5] && !launch) handoff_refused <= 1'b1;
+      if (detection_new && handoff[8] && !launch) handoff_refused <= 1'b1;
       if (written) handoff_written <= 1'b1;
     end
   end
@@ -291,82 +289,47 @@ module search_bank (
   );
 
   // READ-BACK
-  // The settings are read back from a block RAM copy, written with the
-  // registers, so the read multiplexer holds only the status and the report.
-  // A setting not written since the reset reads its reset value.
-  (* ram_style = "block" *)
-  logic [31:0] settings_copy [16];
-  logic [31:0] copy_word, written_value, report_value, report_rdata;
-  logic [15:0] setting_written;
-  logic        setting_offset, copy_selected, copy_written;
-  logic [1:0]  reset_kind;                // 1 CODE_CFG, 2 HANDOFF_DELAY
-
-  assign setting_offset = offset >= 8'h02 && offset <= 8'h0D;
+  logic [31:0] read_value;
 
   always_comb begin
     case (offset)
-      8'h03:   written_value = {16'd0, bus_wdata[15:0]};
-      8'h04:   written_value = {6'd0, bus_wdata[25:0] & 26'h3FF_7FFF};
-      8'h05:   written_value = {26'd0, bus_wdata[5:0]};
-      8'h0B:   written_value = {28'd0, bus_wdata[3:0]};
-      8'h0C:   written_value = {23'd0, bus_wdata[8], 3'd0, bus_wdata[4:0]};
-      8'h0D:   written_value = {2'd0, bus_wdata[29:0]};
-      default: written_value = bus_wdata;
-    endcase
-  end
-
-  always_ff @(posedge clk_sys62) begin
-    if (register_access && bus_we && setting_offset) settings_copy[offset[3:0]] <= written_value;
-    copy_word <= settings_copy[offset[3:0]];
-  end
-
-  always_ff @(posedge clk_sys62 or posedge rst_sys62) begin
-    if (rst_sys62) setting_written <= '0;
-    else if (register_access && bus_we && setting_offset) setting_written[offset[3:0]] <= 1'b1;
-  end
-
-  always_comb begin
-    case (offset)
-      8'h01:   report_value = {10'd0, report_bin, 6'd0, handoff_refused, handoff_written,
-                               report_sequence, 1'b0, report_state};
-      8'h10:   report_value = {17'd0, report_hypothesis};
-      8'h11:   report_value = {26'd0, report_detection_bin};
-      8'h12:   report_value = report_power[31:0];
-      8'h13:   report_value = {28'd0, report_power[35:32]};
-      8'h14:   report_value = report_start[31:0];
-      8'h15:   report_value = {16'd0, report_start[47:32]};
-      8'h16:   report_value = report_end[31:0];
-      8'h17:   report_value = {16'd0, report_end[47:32]};
-      8'h18:   report_value = {17'd0, report_peak_hypothesis};
-      8'h19:   report_value = {26'd0, report_peak_bin};
-      8'h1A:   report_value = report_peak_power[31:0];
-      8'h1B:   report_value = {28'd0, report_peak_power[35:32]};
-      default: report_value = '0;
+      8'h01:   read_value = {10'd0, report_bin, 6'd0, handoff_refused, handoff_written,
+                             report_sequence, 1'b0, report_state};
+      8'h02:   read_value = arm_low;
+      8'h03:   read_value = {16'd0, arm_high};
+      8'h04:   read_value = {6'd0, code_config};
+      8'h05:   read_value = {26'd0, bin_count};
+      8'h06:   read_value = carr_first;
+      8'h07:   read_value = carr_step;
+      8'h08:   read_value = code_first;
+      8'h09:   read_value = code_step;
+      8'h0A:   read_value = threshold_low;
+      8'h0B:   read_value = {28'd0, threshold_high};
+      8'h0C:   read_value = {23'd0, handoff};
+      8'h0D:   read_value = {2'd0, handoff_delay};
+      8'h10:   read_value = {17'd0, report_hypothesis};
+      8'h11:   read_value = {26'd0, report_detection_bin};
+      8'h12:   read_value = report_power[31:0];
+      8'h13:   read_value = {28'd0, report_power[35:32]};
+      8'h14:   read_value = report_start[31:0];
+      8'h15:   read_value = {16'd0, report_start[47:32]};
+      8'h16:   read_value = report_end[31:0];
+      8'h17:   read_value = {16'd0, report_end[47:32]};
+      8'h18:   read_value = {17'd0, report_peak_hypothesis};
+      8'h19:   read_value = {26'd0, report_peak_bin};
+      8'h1A:   read_value = report_peak_power[31:0];
+      8'h1B:   read_value = {28'd0, report_peak_power[35:32]};
+      default: read_value = '0;
     endcase
   end
 
   always_ff @(posedge clk_sys62 or posedge rst_sys62) begin
     if (rst_sys62) begin
-      bus_ack       <= 1'b0;
-      report_rdata  <= '0;
-      copy_selected <= 1'b0;
-      copy_written  <= 1'b0;
-      reset_kind    <= '0;
+      bus_ack   <= 1'b0;
+      bus_rdata <= '0;
     end else begin
-      bus_ack       <= bus_sel;
-      report_rdata  <= (register_access && !bus_we) ? report_value : 32'd0;
-      copy_selected <= register_access && !bus_we && setting_offset;
-      copy_written  <= setting_written[offset[3:0]];
-      reset_kind    <= offset == 8'h04 ? 2'd1 : offset == 8'h0D ? 2'd2 : 2'd0;
-    end
-  end
-
-  always_comb begin
-    bus_rdata = report_rdata;
-    if (copy_selected) begin
-      if (copy_written)           bus_rdata = copy_word;
-      else if (reset_kind == 2'd1) bus_rdata = 32'h0070_0000;
-      else if (reset_kind == 2'd2) bus_rdata = 32'd131072;
+      bus_ack   <= bus_sel;
+      bus_rdata <= (register_access && !bus_we) ? read_value : 32'd0;
     end
   end
 
