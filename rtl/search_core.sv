@@ -193,15 +193,26 @@ module search_core #(
     last_bin <= front_bin == bins_less_one || next_bad;
   end
 
+  // The next words hold bin 0's until the sweep begins, so the front end
+  // takes a new bin's words from one place.
+  logic        began;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) began <= 1'b0;
+    else     began <= begin_sweep;
+  end
+
   always_ff @(posedge clk) begin
     if (starting) begin
       front_bin      <= '0;
-      next_carr_word <= first_carr_word + carr_step;
-      next_code_word <= first_code_word + code_step;
-    end else if (front_switched && front_active) begin
-      front_bin      <= front_bin + 6'd1;
-      next_carr_word <= next_carr_word + carr_step;
-      next_code_word <= next_code_word + code_step;
+      next_carr_word <= first_carr_word;
+      next_code_word <= first_code_word;
+    end else begin
+      if (front_switched && front_active) front_bin <= front_bin + 6'd1;
+      if (began || (front_switched && front_active)) begin
+        next_carr_word <= next_carr_word + carr_step;
+        next_code_word <= next_code_word + code_step;
+      end
     end
   end
 
@@ -221,8 +232,6 @@ module search_core #(
       .sample_count    (input_count),
       .begin_sweep     (begin_sweep),
       .halt            (halt),
-      .first_carr_word (first_carr_word),
-      .first_code_word (first_code_word),
       .next_carr_word  (next_carr_word),
       .next_code_word  (next_code_word),
       .final_half      (final_half),

@@ -10,9 +10,7 @@ module search_front (
 
     input  logic        begin_sweep,        // this sample is the first of bin 0
     input  logic        halt,               // stop at once (stop command, detection)
-    input  logic [31:0] first_carr_word,
-    input  logic [31:0] first_code_word,
-    input  logic [31:0] next_carr_word,     // words of the bin after the current one
+    input  logic [31:0] next_carr_word,     // words of the next bin to start
     input  logic [31:0] next_code_word,
     input  logic [26:0] final_half,         // last half chip of the bin
     input  logic        switch_armed,
@@ -53,8 +51,8 @@ module search_front (
   assign theta_use    = restart ? 32'd0 : theta;
   assign fraction_use = restart ? 32'd0 : fraction;
   assign chip_odd_use = restart ? 1'b0 : chip_odd;
-  assign carr_step    = begin_sweep ? first_carr_word : switch_now ? next_carr_word : carr_word;
-  assign code_step    = begin_sweep ? first_code_word : switch_now ? next_code_word : code_word;
+  assign carr_step    = (begin_sweep || switch_now) ? next_carr_word : carr_word;
+  assign code_step    = (begin_sweep || switch_now) ? next_code_word : code_word;
   assign fraction_next = {1'b0, fraction_use} + {1'b0, code_step};
 
   logic [26:0] half_now;
