@@ -121,11 +121,11 @@ module search_core #(
     end
   end
 
-  // The armed and halt flags are registered beside the state from its next
-  // value, so the sample path starts from a flip-flop instead of a state
-  // decode.
+  // The armed, sweeping and halt flags are registered beside the state from
+  // its next value, so the sample path and the decision start from a
+  // flip-flop instead of a state decode.
   logic [2:0]  state_next;
-  logic        armed;
+  logic        armed, sweeping;
 
   assign begin_sweep = armed && input_armed;
 
@@ -141,9 +141,9 @@ module search_core #(
       state_next = (ahead >= 48'd64 && !ahead[47]) ? ARMED : MISSED;
     else if (begin_sweep)
       state_next = SWEEPING;
-    else if (state == SWEEPING && detection_ready)
+    else if (sweeping && detection_ready)
       state_next = DETECTED;
-    else if (state == SWEEPING && decided && !detect && final_round)
+    else if (sweeping && decided && !detect && final_round)
       state_next = final_error ? ERROR : DONE;
   end
 
@@ -151,6 +151,7 @@ module search_core #(
     if (rst) begin
       state          <= IDLE;
       armed          <= 1'b0;
+      sweeping       <= 1'b0;
       halt           <= 1'b1;
       sweep_sequence <= '0;
       checking       <= 1'b0;
@@ -158,6 +159,7 @@ module search_core #(
     end else begin
       state    <= state_next;
       armed    <= state_next == ARMED;
+      sweeping <= state_next == SWEEPING;
       halt     <= state_next != SWEEPING && state_next != ARMED;
       checking <= command_valid && command_kind == 2'd1;
       starting <= checking && !settings_bad && !command_valid;
@@ -706,7 +708,7 @@ module search_core #(
       peak_hypothesis    <= '0;
       peak_bin           <= '0;
       peak_power         <= '0;
-    end else if (update_valid && state == SWEEPING) begin
+    end else if (update_valid && sweeping) begin
       if (update_inside) begin
         if (!best_valid || beats_best) begin
           best_valid      <= 1'b1;
@@ -748,7 +750,7 @@ module search_core #(
       detection_ready <= 1'b0;
       if (starting) begin
         report_step <= '0;
-      end else if (decided && detect && state == SWEEPING && report_step == 2'd0) begin
+      end else if (decided && detect && sweeping && report_step == 2'd0) begin
         report_step <= 2'd1;
       end else if (report_step == 2'd1) begin
         report_step <= 2'd2;
