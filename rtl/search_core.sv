@@ -54,7 +54,6 @@ module search_core #(
   localparam logic [2:0] IDLE = 3'd0, ARMED = 3'd1, SWEEPING = 3'd2, DETECTED = 3'd3,
                          DONE = 3'd4, MISSED = 3'd5, ERROR = 3'd6;
 
-  localparam logic [31:0] CODE_WORD_MIN = 32'h0100_0000;
   localparam logic [31:0] CODE_WORD_MAX = 32'd429496729;
 
   // SETTINGS
@@ -91,13 +90,13 @@ module search_core #(
   // first bin's code word in range, then the armed count at least 64 samples
   // ahead of the current one.
   logic        checking, starting, begin_sweep, halt;
-  logic [47:0] ahead;
+  logic [41:0] ahead;                     // armed count less the current one, in 64 samples
   logic        settings_bad;
   logic        front_active, front_switched;
   logic        decided, detect, final_round, final_error;
   logic        detection_ready;
 
-  always_ff @(posedge clk) ahead <= arm - sample_count;
+  always_ff @(posedge clk) ahead <= 42'((arm - sample_count) >> 6);
 
   // The samples take one register stage here, so that the compare with the
   // armed count is registered before it restarts the oscillators.
@@ -138,7 +137,7 @@ module search_core #(
     else if (checking)
       state_next = state;
     else if (starting)
-      state_next = (ahead >= 48'd64 && !ahead[47]) ? ARMED : MISSED;
+      state_next = (!ahead[41] && |ahead[40:0]) ? ARMED : MISSED;
     else if (begin_sweep)
       state_next = SWEEPING;
     else if (sweeping && detection_ready)
@@ -169,15 +168,27 @@ module search_core #(
 
   logic [31:0] first_carr_word, first_code_word;
 
+  // The bounds are tested bit by bit, because yosys builds a compare with a
+  // constant as a carry chain of two LUT sites a bit.
+  function automatic logic word_bad(input logic [31:0] word);
+    logic above;
+    above = 1'b0;
+    for (int b = 0; b < 32; b++) begin
+      if (word[b] != CODE_WORD_MAX[b]) above = word[b];
+    end
+    return word[31:24] == '0 || above;
+  endfunction
+
+  // The settings are judged as they are taken, so the check reaches the
+  // state from a flip-flop.
   always_ff @(posedge clk) begin
     if (command_valid && command_kind == 2'd1) begin
       first_carr_word <= command_carr_first;
       first_code_word <= command_code_first;
+      settings_bad    <= command_length[14:6] == '0 || (command_length[14] && |command_length[13:0]) ||
+                         word_bad(command_code_first);
     end
   end
-
-  assign settings_bad = length < 15'd64 || length > 15'd16384 ||
-                        first_code_word < CODE_WORD_MIN || first_code_word > CODE_WORD_MAX;
 
   // BINS OF THE FRONT END
   logic [5:0]  front_bin;
@@ -191,7 +202,7 @@ module search_core #(
   // Registered, because they reach the oscillators' restart. They settle two
   // cycles after a bin starts, long before the next switch.
   always_ff @(posedge clk) begin
-    next_bad <= next_code_word < CODE_WORD_MIN || next_code_word > CODE_WORD_MAX;
+    next_bad <= word_bad(next_code_word);
     last_bin <= front_bin == bins_less_one || next_bad;
   end
 
@@ -514,12 +525,14 @@ module search_core #(
   logic        add_valid;
   logic [7:0]  add_hypothesis;
   logic [39:0] add_sum;
-  logic [3:0]  add_flags;
+  logic [2:0]  add_flags;
   logic [71:0] dwell_new;
 
   // The block RAM's output is registered once more in the fabric, so the
   // add starts from a flip-flop. Block ends of one hypothesis are 32 chips
-  // apart, so the longer read-to-write window meets no second access.
+  // apart, so the longer read-to-write window meets no second access. A
+  // dwell's first block clears that register through its synchronous reset
+  // instead of a gate in front of the adder.
   logic [71:0] dwell_held;
   logic        read_valid;
   logic [7:0]  read_hypothesis;
@@ -528,7 +541,7 @@ module search_core #(
 
   always_ff @(posedge clk) begin
     dwell_read <= dwell_sums[flush_hypothesis];
-    dwell_held <= dwell_read;
+    dwell_held <= read_flags[3] ? '0 : dwell_read;
   end
 
   always_ff @(posedge clk or posedge rst) begin
@@ -542,12 +555,11 @@ module search_core #(
     read_flags      <= flush_flags;
     add_hypothesis  <= read_hypothesis;
     add_sum         <= read_sum;
-    add_flags       <= read_flags;
+    add_flags       <= read_flags[2:0];
   end
 
   for (genvar row = 0; row < 4; row++) begin : dwell_rows
-    assign dwell_new[18 * row +: 18] = (add_flags[3] ? 18'd0 : dwell_held[18 * row +: 18]) +
-                                       18'(signed'(add_sum[10 * row +: 10]));
+    assign dwell_new[18 * row +: 18] = dwell_held[18 * row +: 18] + 18'(signed'(add_sum[10 * row +: 10]));
   end
 
   always_ff @(posedge clk) begin
@@ -590,7 +602,7 @@ module search_core #(
   logic [35:0] power_read, power_held;
   logic        total_valid;
   logic [7:0]  total_hypothesis;
-  logic [1:0]  total_flags;
+  logic        total_last;               // last dwell of the round
   /* verilator lint_off UNUSEDSIGNAL */
   logic [37:0] square_total;              // the four low bits are shifted away
   /* verilator lint_on UNUSEDSIGNAL */
@@ -611,12 +623,12 @@ module search_core #(
     square_pair[0]   <= 37'(square[0]) + 37'(square[1]);
     square_pair[1]   <= 37'(square[2]) + 37'(square[3]);
     square_total     <= 38'(square_pair[0]) + 38'(square_pair[1]);
-    power_held       <= power_read;
+    power_held       <= square_flags_3[1] ? '0 : power_read;
     total_hypothesis <= square_hypothesis_3;
-    total_flags      <= square_flags_3;
+    total_last       <= square_flags_3[0];
   end
 
-  assign power_new = (total_flags[1] ? 36'd0 : power_held) + 36'(square_total[37:4]);
+  assign power_new = power_held + 36'(square_total[37:4]);
 
   always_ff @(posedge clk) begin
     if (total_valid) powers[total_hypothesis] <= power_new;
@@ -638,7 +650,7 @@ module search_core #(
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) candidate_valid <= 1'b0;
-    else     candidate_valid <= total_valid && total_flags[0];
+    else     candidate_valid <= total_valid && total_last;
   end
 
   logic candidate_inside;

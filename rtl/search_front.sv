@@ -224,7 +224,7 @@ module search_front (
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) valid7 <= 1'b0;
-    else     valid7 <= valid6 && boundary6 && half6 >= 27'd2;
+    else     valid7 <= valid6 && boundary6 && |half6[26:1];
   end
 
   always_ff @(posedge clk) begin
