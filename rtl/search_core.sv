@@ -273,9 +273,10 @@ module search_core #(
   logic [15:0] round_base;                 // 190 * round within the bin
   logic        last_round;
   logic        even, bin_begins;
-  logic [7:0]  entry;                      // valid, block start, block end, chip, dwell first, dwell end,
-                                           // round first, round end
-  logic [7:0]  shared [OFFSETS];
+  logic [6:0]  entry;                      // valid, block start, block end, chip, dwell end, then
+                                           // round first and round end at a dwell end or the
+                                           // dwell's first block otherwise
+  logic [6:0]  shared [OFFSETS];
 
   assign even       = !pair_half[0];
   assign bin_begins = pair_first;
@@ -295,14 +296,13 @@ module search_core #(
   always_comb begin
     entry = '0;
     if (generate_phase == BODY && !bin_begins) begin
-      entry[7] = 1'b1;
-      entry[6] = generate_chip[4:0] == 5'd0 && 15'(generate_chip) <= length_less_block;
-      entry[5] = (generate_chip[4:0] == 5'd31 && 15'(generate_chip) < length_less_block) ||
+      entry[6] = 1'b1;
+      entry[5] = generate_chip[4:0] == 5'd0 && 15'(generate_chip) <= length_less_block;
+      entry[4] = (generate_chip[4:0] == 5'd31 && 15'(generate_chip) < length_less_block) ||
                  15'(generate_chip) == length_less_one;
-      entry[4] = code_held[{generate_chip[2:0], code_select}];
-      entry[3] = generate_chip == 14'd31;
+      entry[3] = code_held[{generate_chip[2:0], code_select}];
       entry[2] = 15'(generate_chip) == length_less_one;
-      entry[1] = generate_dwell == 4'd0;
+      entry[1] = entry[2] ? generate_dwell == 4'd0 : generate_chip == 14'd31;
       entry[0] = generate_dwell == dwells_less_one;
     end
   end
@@ -401,7 +401,7 @@ module search_core #(
   logic        slot_active, parity;
   logic [11:0] level;
   logic [LANES-1:0] block_end, ending;
-  logic [3:0]  block_flags [LANES];
+  logic [2:0]  block_flags [LANES];
   logic [39:0] block_sum [LANES];
 
   always_ff @(posedge clk or posedge rst) begin
@@ -425,9 +425,9 @@ module search_core #(
   end
 
   for (genvar l = 0; l < LANES; l++) begin : lanes
-    logic [7:0] tap;
+    logic [6:0] tap;
     logic       end_b;
-    logic [3:0] flags_a, flags_b;
+    logic [2:0] flags_a, flags_b;
 
     always_comb begin
       case (slot)
@@ -443,7 +443,7 @@ module search_core #(
         .clk          (clk),
         .slot_enable  (slot_active),
         .slot_address ({parity, slot}),
-        .tap          (tap[7:4]),
+        .tap          (tap[6:3]),
         .level        (level),
         .ending       (ending[l]),
         .block_end    (end_b),
@@ -451,7 +451,7 @@ module search_core #(
     );
 
     always_ff @(posedge clk) begin
-      flags_a <= tap[3:0];
+      flags_a <= tap[2:0];
       flags_b <= ending[l] ? flags_a : '0;
     end
 
@@ -484,7 +484,7 @@ module search_core #(
   logic        flush_valid;
   logic [7:0]  flush_hypothesis;
   logic [39:0] flush_sum;
-  logic [3:0]  flush_flags;
+  logic [2:0]  flush_flags;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) flush_valid <= 1'b0;
@@ -492,7 +492,7 @@ module search_core #(
   end
 
   logic [39:0] any_sum;
-  logic [3:0]  any_flags;
+  logic [2:0]  any_flags;
 
   always_comb begin
     any_sum   = '0;
@@ -537,11 +537,11 @@ module search_core #(
   logic        read_valid;
   logic [7:0]  read_hypothesis;
   logic [39:0] read_sum;
-  logic [3:0]  read_flags;
+  logic [2:0]  read_flags;
 
   always_ff @(posedge clk) begin
     dwell_read <= dwell_sums[flush_hypothesis];
-    dwell_held <= read_flags[3] ? '0 : dwell_read;
+    dwell_held <= (!read_flags[2] && read_flags[1]) ? '0 : dwell_read;
   end
 
   always_ff @(posedge clk or posedge rst) begin
@@ -555,7 +555,7 @@ module search_core #(
     read_flags      <= flush_flags;
     add_hypothesis  <= read_hypothesis;
     add_sum         <= read_sum;
-    add_flags       <= read_flags[2:0];
+    add_flags       <= read_flags;
   end
 
   for (genvar row = 0; row < 4; row++) begin : dwell_rows
