@@ -35,9 +35,10 @@ module search_front (
   logic        at_switch;
 
   logic        take, restart, regular_boundary, switch_now;
-  logic [31:0] theta_use, fraction_use, carr_step, code_step;
+  logic [31:0] fraction_use, theta_sum;
+  logic [5:0]  carrier_index_use;
   logic        chip_odd_use;
-  logic [32:0] fraction_next;
+  logic [32:0] fraction_sum;
 
   // The compare is registered. It may lag half by a cycle, because
   // boundaries are at least five samples apart.
@@ -48,12 +49,14 @@ module search_front (
   assign switch_now  = active && regular_boundary && at_switch;
   assign restart     = begin_sweep || (switch_now && !last_bin);
 
-  assign theta_use    = restart ? 32'd0 : theta;
-  assign fraction_use = restart ? 32'd0 : fraction;
-  assign chip_odd_use = restart ? 1'b0 : chip_odd;
-  assign carr_step    = (begin_sweep || switch_now) ? next_carr_word : carr_word;
-  assign code_step    = (begin_sweep || switch_now) ? next_code_word : code_word;
-  assign fraction_next = {1'b0, fraction_use} + {1'b0, code_step};
+  assign carrier_index_use = restart ? 6'd0 : theta[31:26];
+  assign fraction_use      = restart ? 32'd0 : fraction;
+  assign chip_odd_use      = restart ? 1'b0 : chip_odd;
+
+  // A restart loads the new bin's words, which is its first step from zero,
+  // so the adders start from flip-flops and the restart selects after them.
+  assign theta_sum    = theta + carr_word;
+  assign fraction_sum = {1'b0, fraction} + {1'b0, code_word};
 
   logic [26:0] half_now;
   assign half_now = restart ? 27'd0 : half + 27'(regular_boundary);
@@ -72,12 +75,14 @@ module search_front (
 
   always_ff @(posedge clk) begin
     if (take && !(switch_now && last_bin)) begin
-      theta     <= theta_use + carr_step;
-      fraction  <= fraction_next[31:0];
-      chip_odd  <= chip_odd_use ^ fraction_next[32];
+      theta     <= restart ? next_carr_word : theta_sum;
+      fraction  <= restart ? next_code_word : fraction_sum[31:0];
+      chip_odd  <= !restart && (chip_odd ^ fraction_sum[32]);
       last_msb  <= fraction_use[31];
-      carr_word <= carr_step;
-      code_word <= code_step;
+      if (restart) begin
+        carr_word <= next_carr_word;
+        code_word <= next_code_word;
+      end
       half      <= half_now;
     end
   end
@@ -98,7 +103,7 @@ module search_front (
   always_ff @(posedge clk) begin
     boundary1      <= restart || regular_boundary;
     half1          <= half_now;
-    carrier_index1 <= theta_use[31:26];
+    carrier_index1 <= carrier_index_use;
     fraction1      <= fraction_use;
     chip_odd1      <= chip_odd_use;
     code_i1        <= sample_i;
