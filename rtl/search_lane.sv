@@ -40,12 +40,26 @@ module search_lane (
   end
 
   // STAGE B: ADD AND WRITE BACK
+  // The level v = 2q + 1 is odd, so -v is v with every bit but the lowest
+  // inverted. The carry cells' own LUTs choose q or its inverse by the chip.
   logic [39:0] sum;
 
   for (genvar row = 0; row < 4; row++) begin : rows
-    logic signed [4:0] value;
-    assign value = {level_a[3 * row + 2], level_a[3 * row +: 3], 1'b1};
-    assign sum[10 * row +: 10] = stored[10 * row +: 10] + (chip_a ? 10'(-value) : 10'(value));
+    logic [2:0] q;
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic       carry;                   // a block sum fits 10 bits
+    /* verilator lint_on UNUSEDSIGNAL */
+
+    assign q = level_a[3 * row +: 3];
+
+    choose_adder_10 adder (
+        .a     (stored[10 * row +: 10]),
+        .b     ({{7{q[2]}}, q[1:0], 1'b0}),
+        .c     ({{9{!chip_a}}, 1'b1}),
+        .d     ({{9{chip_a}}, 1'b1}),
+        .sum   (sum[10 * row +: 10]),
+        .carry (carry)
+    );
   end
 
   always_ff @(posedge clk) begin
