@@ -232,15 +232,32 @@ module search_front (
     else     valid7 <= valid6 && boundary6 && |half6[26:1];
   end
 
+  // A boundary starts the sum afresh. The carry cells' own LUTs drop the old
+  // sum there, so no gate stands in front of the adder.
+  logic [16:0] half_next [4];
+
+  for (genvar row = 0; row < 4; row++) begin : half_adders
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic carry;                          // a half-chip sum fits 17 bits
+    /* verilator lint_on UNUSEDSIGNAL */
+
+    choose_adder_17 adder (
+        .a     (17'(product6[row])),
+        .b     ({17{boundary6}}),
+        .c     (17'd0),
+        .d     (half_sum[row]),
+        .sum   (half_next[row]),
+        .carry (carry)
+    );
+  end
+
   always_ff @(posedge clk) begin
     if (valid6) begin
       for (int row = 0; row < 4; row++) begin
+        half_sum[row] <= half_next[row];
         if (boundary6) begin
           pair7[row]        <= 18'(previous_sum[row]) + 18'(half_sum[row]);
           previous_sum[row] <= half_sum[row];
-          half_sum[row]     <= 17'(product6[row]);
-        end else begin
-          half_sum[row]     <= half_sum[row] + 17'(product6[row]);
         end
       end
     end

@@ -10,7 +10,8 @@ HERE=$ROOT/tests/unit/search
 RTL=$ROOT/rtl
 mkdir -p "$BUILD"
 
-SOURCES=("$RTL/ecp5/multiplier.v" "$RTL/ecp5/carry_add.v" "$RTL/ecp5/choose_adder_10.v" "$ROOT/tests/tb/ecp5_models.sv")
+SOURCES=("$RTL/ecp5/multiplier.v" "$RTL/ecp5/carry_add.v" "$RTL/ecp5/choose_adder_10.v" "$RTL/ecp5/choose_adder_17.v"
+         "$ROOT/tests/tb/ecp5_models.sv")
 for unit in sync_bit cfg_xing search_front search_lane search_core search_handoff search_bank; do
     SOURCES+=("$RTL/$unit.sv")
 done
