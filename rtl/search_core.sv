@@ -307,6 +307,16 @@ module search_core #(
     end
   end
 
+  // The tail compares are registered. Their inputs change only at a pair,
+  // and the next pair comes at least five cycles later.
+  logic        tail_end, arm_switch, round_end;
+
+  always_ff @(posedge clk) begin
+    tail_end   <= generate_phase == TAIL && generate_tail == 8'(TAIL_LAST);
+    arm_switch <= entry_phase == TAIL && entry_tail == 8'(TAIL_LAST - 2) && last_round;
+    round_end  <= entry_phase == TAIL && entry_tail == 8'(TAIL_LAST - 1);
+  end
+
   always_ff @(posedge clk) begin
     if (starting) begin
       generate_phase <= LEAD;
@@ -342,14 +352,14 @@ module search_core #(
           end
         end else if (generate_phase == TAIL) begin
           generate_tail <= generate_tail + 8'd1;
-          if (generate_tail == 8'(TAIL_LAST)) begin
+          if (tail_end) begin
             generate_phase <= last_round ? LEAD : BODY;
             generate_chip  <= '0;
             generate_dwell <= '0;
             round_base     <= round_base + 16'(HYPOTHESES);
           end
         end
-      end else if (entry_phase == TAIL && entry_tail == 8'(TAIL_LAST - 2) && last_round) begin
+      end else if (arm_switch) begin
         // pair 2NL+185 of the bin's last round: the next bin starts three
         // half chips later
         final_half   <= pair_half + 27'd2;
@@ -369,7 +379,7 @@ module search_core #(
   logic        start_record;
 
   assign start_record = pair_valid && (bin_begins ||
-                        (even && generate_phase == TAIL && generate_tail == 8'(TAIL_LAST) && !last_round));
+                        (even && tail_end && !last_round));
 
   always_ff @(posedge clk) begin
     if (starting) begin
@@ -391,7 +401,7 @@ module search_core #(
   end
 
   always_ff @(posedge clk) begin
-    if (pair_valid && !even && entry_phase == TAIL && entry_tail == 8'(TAIL_LAST - 1)) begin
+    if (pair_valid && !even && round_end) begin
       end_count <= pair_count;
     end
   end
