@@ -293,19 +293,23 @@ module search_core #(
 
   always_ff @(posedge clk) code_held <= code_word;
 
-  always_comb begin
-    entry = '0;
-    if (generate_phase == BODY && !bin_begins) begin
-      entry[6] = 1'b1;
-      entry[5] = generate_chip[4:0] == 5'd0 && 15'(generate_chip) <= length_less_block;
-      entry[4] = (generate_chip[4:0] == 5'd31 && 15'(generate_chip) < length_less_block) ||
-                 15'(generate_chip) == length_less_one;
-      entry[3] = code_held[{generate_chip[2:0], code_select}];
-      entry[2] = 15'(generate_chip) == length_less_one;
-      entry[1] = entry[2] ? generate_dwell == 4'd0 : generate_chip == 14'd31;
-      entry[0] = generate_dwell == dwells_less_one;
-    end
+  // The entry's flags and the generator's compares are registered. Their
+  // inputs change only at an even pair, ten cycles or more before the next
+  // one, and the chip bit follows the code memory's two cycles by one.
+  logic        starts_block, ends_block, chip_bit, chip_last, first_flag, dwell_last;
+
+  always_ff @(posedge clk) begin
+    starts_block <= generate_chip[4:0] == 5'd0 && 15'(generate_chip) <= length_less_block;
+    ends_block   <= (generate_chip[4:0] == 5'd31 && 15'(generate_chip) < length_less_block) ||
+                    15'(generate_chip) == length_less_one;
+    chip_bit     <= code_held[{generate_chip[2:0], code_select}];
+    chip_last    <= 15'(generate_chip) == length_less_one;
+    first_flag   <= 15'(generate_chip) == length_less_one ? generate_dwell == 4'd0 : generate_chip == 14'd31;
+    dwell_last   <= generate_dwell == dwells_less_one;
   end
+
+  assign entry = (generate_phase == BODY && !bin_begins) ?
+                 {1'b1, starts_block, ends_block, chip_bit, chip_last, first_flag, dwell_last} : '0;
 
   // The tail compares are registered. Their inputs change only at a pair,
   // and the next pair comes at least five cycles later.
@@ -340,10 +344,10 @@ module search_core #(
           generate_chip  <= '0;
           generate_dwell <= '0;
         end else if (generate_phase == BODY) begin
-          if (15'(generate_chip) == length_less_one) begin
+          if (chip_last) begin
             generate_chip  <= '0;
             generate_dwell <= generate_dwell + 4'd1;
-            if (generate_dwell == dwells_less_one) begin
+            if (dwell_last) begin
               generate_phase <= TAIL;
               generate_tail  <= '0;
             end
