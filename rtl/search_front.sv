@@ -111,13 +111,15 @@ module search_front (
   end
 
   // Counts of the last four half-chip starts, read back when the pair
-  // leaves the pipeline.
+  // leaves the pipeline. The count is written from stage 1, so the write
+  // enable starts from flip-flops.
   logic [47:0] boundary_count [4];
+  logic [47:0] count1;
+
+  always_ff @(posedge clk) count1 <= sample_count;
 
   always_ff @(posedge clk) begin
-    if (take && !(switch_now && last_bin) && (restart || regular_boundary)) begin
-      boundary_count[half_now[1:0]] <= sample_count;
-    end
+    if (valid1 && boundary1) boundary_count[half1[1:0]] <= count1;
   end
 
   // STAGE 2: TABLES AND SUBCARRIER INDEX
