@@ -438,13 +438,25 @@ module search_core #(
     end
   end
 
+  // The lanes keep copies of the slot, because one register driving all 133
+  // tap selects was the worst clk_smp path. Each copy holds the slot XOR the
+  // lane number's low bits, or yosys would merge the copies back into one.
+  logic [2:0]  slot_next;
+
+  assign slot_next = pair_valid ? 3'd0 : slot_active ? slot + 3'd1 : slot;
+
   for (genvar l = 0; l < LANES; l++) begin : lanes
     logic [6:0] tap;
     logic       end_b;
     logic [2:0] flags_a, flags_b;
+    logic [2:0] slot_copy, lane_slot;
+
+    always_ff @(posedge clk) slot_copy <= slot_next ^ 3'(l);
+
+    assign lane_slot = slot_copy ^ 3'(l);
 
     always_comb begin
-      case (slot)
+      case (lane_slot)
         3'd0:    tap = shared[l];
         3'd1:    tap = shared[l + LANES];
         3'd2:    tap = shared[l + 2 * LANES];
@@ -456,7 +468,7 @@ module search_core #(
     search_lane lane (
         .clk          (clk),
         .slot_enable  (slot_active),
-        .slot_address ({parity, slot}),
+        .slot_address ({parity, slot_copy}),   // any fixed numbering of the lane's slots will do
         .tap          (tap[6:3]),
         .level        (level),
         .ending       (ending[l]),
