@@ -716,10 +716,12 @@ module search_core #(
 
   // The decision's terms are registered in the cycle between the round's
   // last candidate and the decision, when the best power no longer changes.
+  // The final-round flag takes the round compare a cycle later, which is
+  // settled because the decision base changes only at a decision.
   always_ff @(posedge clk) begin
     last_decision_round <= decision_base + 16'(HYPOTHESES) >= double_length;
     detect              <= best_valid && best_power > threshold;
-    final_round         <= decision_base + 16'(HYPOTHESES) >= double_length &&
+    final_round         <= last_decision_round &&
                            (decision_bin == bins_less_one || (decision_bin == front_bin && next_bad));
     final_error         <= decision_bin != bins_less_one;
   end
