@@ -30,9 +30,9 @@ module search_front (
   // OSCILLATORS
   logic [31:0] carr_word, code_word;
   logic [31:0] theta, fraction;
-  logic        chip_odd, last_msb;
+  logic        chip_odd;
   logic [26:0] half;
-  logic        at_switch;
+  logic        at_switch, switch_ready;
 
   logic        take, restart, regular_boundary, switch_now;
   logic [31:0] fraction_use, theta_sum;
@@ -41,13 +41,18 @@ module search_front (
   logic [32:0] fraction_sum;
 
   // The compare is registered. It may lag half by a cycle, because
-  // boundaries are at least five samples apart.
-  always_ff @(posedge clk) at_switch <= switch_armed && half == final_half;
+  // boundaries are at least five samples apart. The restart takes a copy
+  // that also holds the running and not-last-bin terms, so it is one LUT from
+  // flip-flops. Those terms change only at a halt, when no sample is taken,
+  // or two cycles after a bin starts.
+  always_ff @(posedge clk) begin
+    at_switch    <= switch_armed && half == final_half;
+    switch_ready <= switch_armed && half == final_half && active && !last_bin;
+  end
 
-  assign regular_boundary = fraction[31] ^ last_msb;
   assign take        = sample_valid && (active || begin_sweep) && !halt;
   assign switch_now  = active && regular_boundary && at_switch;
-  assign restart     = begin_sweep || (switch_now && !last_bin);
+  assign restart     = begin_sweep || (regular_boundary && switch_ready);
 
   assign carrier_index_use = restart ? 6'd0 : theta[31:26];
   assign fraction_use      = restart ? 32'd0 : fraction;
@@ -78,7 +83,8 @@ module search_front (
       theta     <= restart ? next_carr_word : theta_sum;
       fraction  <= restart ? next_code_word : fraction_sum[31:0];
       chip_odd  <= !restart && (chip_odd ^ fraction_sum[32]);
-      last_msb  <= fraction_use[31];
+      // the next sample crosses a half chip when its top fraction bit flips
+      regular_boundary <= restart ? next_code_word[31] : fraction_sum[31] ^ fraction[31];
       if (restart) begin
         carr_word <= next_carr_word;
         code_word <= next_code_word;

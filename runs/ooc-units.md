@@ -374,6 +374,112 @@ half chip less one, so that the increment leaves the path. The LUT count is
 about twice the estimate of
 4,000, see the README's known issues.
 
+## Search bank cuts, commits f4f5ebc to 3285f91
+
+The same command, `python3 scripts/ooc.py --units search_bank`, seed 1,
+both clocks at 160 MHz, on each commit's tree, run alone or beside one
+unit bench. LUT sites count a CCU2C as two and a TRELLIS_DPR16X4 as six,
+as in the specification's budget. COMB is nextpnr's TRELLIS_COMB after
+packing, which comes out 570 to 620 above the LUT sites. None of the cuts
+changes what the host sees, so the specification, the interface and
+model/search.py are unchanged. The unit bench (tests/unit/search) passed 6
+of 6 on every commit of the table but f4f5ebc and c8e3ba4, which were not
+run alone.
+
+| Step | Commit | LUT4 | CCU2C | LUT sites | COMB | FF | EBR | MULT18 | clk_smp MHz | Worst clk_smp path |
+|---|---|---|---|---|---|---|---|---|---|---|
+| before | b5a9130 | 4,055 | 1,235 | 7,737 | 8,355 | 7,413 | 8 | 8 | 146.93 | half-chip increment and compare with the switch half chip |
+| switch compare without the increment | f4f5ebc | 4,063 | 1,220 | 7,715 | 8,329 | 7,413 | 8 | 8 | 132.54 | state decode through the sample take into the boundary-count write enable |
+| block-end OR, no sample-domain copy of the command, requantizer | c8e3ba4 | 3,580 | 1,196 | 7,184 | 7,790 | 7,129 | 8 | 8 | 149.28 | state decode through the restart into the oscillator adders |
+| settings read back from an EBR copy, armed and halt flags | 50ee708 | 3,522 | 1,201 | 7,136 | 7,746 | 7,221 | 9 | 8 | 144.65 | state decode into the decision words' enables |
+| EBR copy reverted, bin words, sweeping flag | 40ffaa0 | 3,519 | 1,162 | 7,055 | 7,649 | 7,133 | 8 | 8 | 141.04 | settings check's carry chains into the next state |
+| bounds as bit tests, settings check registered | fb32f72 | 3,461 | 1,092 | 6,857 | 7,439 | 7,132 | 8 | 8 | 142.01 | switch flag through the code-step choice into the oscillator adder |
+| three entry flags, oscillators add from their registers | 4eb1b9e | 3,354 | 1,084 | 6,734 | 7,300 | 6,997 | 8 | 8 | 118.20 | tail-count compare into the start-count RAM's write port |
+| lane and half-sum adders on carry cells, tail compares registered | a5c7ed7 | 3,085 | 1,084 | 6,465 | 7,031 | 7,000 | 8 | 8 | 130.11 | code length through the entry flags into the dwell count |
+| entry flags registered | 57ea730 | 3,064 | 1,088 | 6,452 | 7,026 | 7,006 | 8 | 8 | 133.42 | oscillator's top bit through the restart into the boundary-count write enable |
+| boundary counts written from stage 1 | fef4076 | 3,055 | 1,086 | 6,439 | 7,009 | 7,054 | 8 | 8 | 152.07 | slot register into the 133 tap selects |
+| slot copies in the lanes | 84d2937 | 3,110 | 1,086 | 6,494 | 7,064 | 7,066 | 8 | 8 | 158.13 | decision base's add and compare into the final-round flag |
+| final-round flag from the registered compare | 3285f91 | 3,129 | 1,086 | 6,513 | 7,083 | 7,066 | 8 | 8 | 163.56 | start distance through the next state into a state flag, 6.11 ns |
+
+At 3285f91 clk_sys62 reaches 157.21 MHz against the script's 160 MHz (its
+own aim is 83 MHz), on the hand-off's 48-bit add and reduction, so
+`scripts/ooc.py` still exits 1 for the bank. SEEDS_LINE
+
+The cuts by block, before (b5a9130) and after (3285f91). Each LUT is
+counted with the nearest register it feeds (scripts/cell_breakdown.py),
+so the split between neighbouring blocks is approximate:
+
+| Block | Estimate | LUT sites before | LUT sites after | FF before | FF after |
+|---|---|---|---|---|---|
+| lanes, 19 | 2,090 | 2,682 | 2,471 | 1,762 | 1,735 |
+| front end: oscillators, wipe-off, products, half-chip sums, pairs, requantization | 450 | 1,431 | 1,098 | 894 | 908 |
+| entry generator, code reads, shared register | 150 | 215 | 217 | 898 | 815 |
+| block-end selection | 250 | 745 | 297 | 58 | 57 |
+| dwell sums, squares, powers, candidates, decision | 350 | 968 | 859 | 1,233 | 1,227 |
+| settings, state, bin words in clk_smp | -- | 452 | 358 | 446 | 451 |
+| registers, crossings, read-back, hand-off | 700 | 1,244 | 1,213 | 2,122 | 1,873 |
+| total | 3,990 | 7,737 | 6,513 | 7,413 | 7,066 |
+
+The fixed part, everything but the lanes, went from 5,055 to 4,042 LUT
+sites against the estimate of 1,900, and a lane from 141 to 130 against 110.
+The cuts that paid:
+
+- Block-end selection (442 LUT4). Every lane holds its block sum and flags
+  at zero unless it ends a block, so the 19-to-1 multiplexer of 44 bits
+  became an OR of the lanes.
+- Lane adders (265 LUT4). A level v = 2q + 1 is odd, so -v is v with
+  every bit but the lowest inverted, and the chip's sign goes into the LUTs
+  of hand-built carry cells (rtl/ecp5/choose_adder_10.v) instead of a
+  negation in front of each of the 76 adders. The half-chip accumulators
+  drop the old sum at a boundary in their carry cells the same way
+  (choose_adder_17.v).
+- Requantization (about 100 LUT sites). Only three bits of the shift are
+  built, with a test that the bits above PAIR_SHIFT + 2 all equal the sign,
+  instead of an 18-bit barrel shift and two compares. A yosys miter of the
+  old and new forms proved them equal for every pair and shift.
+- Constant bounds as bit tests (70 CCU2C). yosys builds a compare with a
+  constant as a carry chain, so the code-word, code-length, start-distance
+  and half-chip bounds are written as bit tests.
+- Bin words (64 LUT4). The next-bin words hold bin 0's until the sweep
+  begins, so the front end chooses between two words instead of three.
+- Command copy (249 flip-flops). The sample domain takes the settings from
+  the held snapshot instead of copying it first.
+- One entry flag fewer (57 LUT4 and 133 flip-flops in the shared register,
+  the taps and the lanes' flag registers).
+
+Two cuts did not pay. A block RAM copy of the settings for the read-back
+left the report multiplexer at 172 LUT4, and its output selection, write
+masks and RAM port registers cost more than the settings' multiplexer
+inputs saved (761 to 807 LUT sites, 813 to 905 flip-flops, one more EBR),
+so 707d044 reverts it. The clear of the held dwell sum and power at a
+dwell's or round's start moved from in front of the adder to the register,
+but yosys still builds it as one LUT4 a bit rather than the flip-flop's
+synchronous reset, so it saved nothing.
+
+The timing fixes follow the run record above: each took the worst path of
+the run before it and registered a flag whose inputs settle long before
+its use (the armed, sweeping and halt flags from the next state, the
+settings check as the settings are taken, the tail and entry flags between
+pairs, the boundary-count write from stage 1), or removed a level from it
+(the switch compare, the oscillators' restart after the adders, the slot
+copies). Placement alone still moves the figure by 10 to 30 MHz from one
+tree to the next, as the runs of 4eb1b9e and a5c7ed7 show, so a change to
+the bank can lose the margin again.
+
+Not done or not checked:
+
+- The bank is still 1.6 times the 4,000 LUT estimate. The largest
+  remaining items are the lanes' tap multiplexers (7 bits, 5 to 1, 342
+  LUT4 in all), the register read-back (400 LUT4), the block-end OR (about
+  290 LUT4), the hand-off (about 430 LUT sites) and the 48-bit armed-count
+  equality (78 LUT4). The slot copies that met the clock cost 55 LUT
+  sites. The carrier products still take four multipliers
+  for 5-by-6-bit products; packing two per multiplier as the channel does
+  would free two and remove the wipe-off adders.
+- The half-chip index is carried through eight pipeline stages (189
+  flip-flops) where two bits and a counter would do.
+- Only seed 1 was run for every step.
+
 ## Time base and front-end SPI master, commit d7762ab
 
 `python3 scripts/ooc.py --build build/ooc --units timebase fe_spi`, seed 1.
