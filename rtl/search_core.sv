@@ -101,7 +101,7 @@ module search_core #(
   // The samples take one register stage here, so that the compare with the
   // armed count is registered before it restarts the oscillators.
   logic [3:0]  input_i, input_q;
-  logic        input_valid, input_armed;
+  logic        input_valid;
   logic [47:0] input_count;
 
   always_ff @(posedge clk) begin
@@ -111,22 +111,16 @@ module search_core #(
   end
 
   always_ff @(posedge clk or posedge rst) begin
-    if (rst) begin
-      input_valid <= 1'b0;
-      input_armed <= 1'b0;
-    end else begin
-      input_valid <= sample_valid;
-      input_armed <= sample_valid && sample_count == arm;
-    end
+    if (rst) input_valid <= 1'b0;
+    else     input_valid <= sample_valid;
   end
 
-  // The armed, sweeping and halt flags are registered beside the state from
+  // The begin, sweeping and halt flags are registered beside the state from
   // its next value, so the sample path and the decision start from a
-  // flip-flop instead of a state decode.
+  // flip-flop instead of a state decode. The begin flag marks the input
+  // stage's sample that carries the armed count while the bank is armed.
   logic [2:0]  state_next;
-  logic        armed, sweeping;
-
-  assign begin_sweep = armed && input_armed;
+  logic        sweeping;
 
   always_comb begin
     state_next = state;
@@ -149,7 +143,7 @@ module search_core #(
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       state          <= IDLE;
-      armed          <= 1'b0;
+      begin_sweep    <= 1'b0;
       sweeping       <= 1'b0;
       halt           <= 1'b1;
       sweep_sequence <= '0;
@@ -157,7 +151,7 @@ module search_core #(
       starting       <= 1'b0;
     end else begin
       state    <= state_next;
-      armed    <= state_next == ARMED;
+      begin_sweep <= state_next == ARMED && sample_valid && sample_count == arm;
       sweeping <= state_next == SWEEPING;
       halt     <= state_next != SWEEPING && state_next != ARMED;
       checking <= command_valid && command_kind == 2'd1;
@@ -500,12 +494,17 @@ module search_core #(
 
   // The lane number is encoded from the lanes' ending a cycle early and
   // registered with their sums, so the selection below starts from flops.
-  always_ff @(posedge clk) begin
-    lane_index <= '0;
+  // At most one lane ends, so each bit is an OR rather than a priority chain.
+  logic [4:0]  ending_index;
+
+  always_comb begin
+    ending_index = '0;
     for (int l = 0; l < LANES; l++) begin
-      if (ending[l]) lane_index <= 5'(l);
+      if (ending[l]) ending_index = ending_index | 5'(l);
     end
   end
+
+  always_ff @(posedge clk) lane_index <= ending_index;
 
   logic        flush_valid;
   logic [7:0]  flush_hypothesis;
