@@ -374,7 +374,7 @@ half chip less one, so that the increment leaves the path. The LUT count is
 about twice the estimate of
 4,000, see the README's known issues.
 
-## Search bank cuts, commits f4f5ebc to 3285f91
+## Search bank cuts, commits f4f5ebc to 830a2a2
 
 The same command, `python3 scripts/ooc.py --units search_bank`, seed 1,
 both clocks at 160 MHz, on each commit's tree, run alone or beside one
@@ -400,27 +400,54 @@ run alone.
 | boundary counts written from stage 1 | fef4076 | 3,055 | 1,086 | 6,439 | 7,009 | 7,054 | 8 | 8 | 152.07 | slot register into the 133 tap selects |
 | slot copies in the lanes | 84d2937 | 3,110 | 1,086 | 6,494 | 7,064 | 7,066 | 8 | 8 | 158.13 | decision base's add and compare into the final-round flag |
 | final-round flag from the registered compare | 3285f91 | 3,129 | 1,086 | 6,513 | 7,083 | 7,066 | 8 | 8 | 163.56 | start distance through the next state into a state flag, 6.11 ns |
+| restart one LUT from flip-flops | cdcfed9 | 3,112 | 1,092 | 6,508 | 7,090 | 7,067 | 8 | 8 | 160.44 | a lane's slot enable through its block end into its flag register's reset, 6.23 ns |
+| begin flag one register, lane number as an OR | 830a2a2 | 3,122 | 1,094 | 6,522 | 7,108 | 7,066 | 8 | 8 | 168.24 | update valid through the decision into the decision words' enables, 5.94 ns |
 
-At 3285f91 clk_sys62 reaches 157.21 MHz against the script's 160 MHz (its
-own aim is 83 MHz), on the hand-off's 48-bit add and reduction, so
-`scripts/ooc.py` still exits 1 for the bank. SEEDS_LINE
+From cdcfed9 on both clocks meet the script's 160 MHz at seed 1 (clk_sys62
+161.60 MHz at 830a2a2, whose own aim is 83 MHz), and `scripts/ooc.py` exits
+0 for the bank. At 3285f91 clk_sys62 had reached 157.21 MHz, on the
+hand-off's 48-bit add and reduction. Seeds 2 and 3, run with the same
+nextpnr command on the same netlists, show how thin the margin is:
 
-The cuts by block, before (b5a9130) and after (3285f91). Each LUT is
+| Commit | Seed 1 | Seed 2 | Seed 3 |
+|---|---|---|---|
+| 3285f91 | 163.56 | 159.13 | 146.26 |
+| cdcfed9 | 160.44 | 156.86 | 154.42 |
+| 830a2a2 | 168.24 | 159.44 | 174.76 |
+
+The worst paths are almost all routing. At cdcfed9, seed 1:
+
+```
+clk-to-q   0.40 core.lanes[18].lane.enable_a (shared by yosys with other lanes)
+routing    1.32 to the block-end LUT of lane 11
+logic      0.18
+routing    1.79 to the flag gate of lane 11
+logic      0.18
+routing    2.08
+setup      0.29 core.lanes[11].flags_b (LSR)
+total      6.23 ns against 6.25 ns, 1.04 ns logic, 5.19 ns routing
+```
+
+Seed 2 of cdcfed9 ended in a six-LUT priority chain that encoded the ending
+lane's number, and seed 3 in the begin flag's gate ahead of the restart,
+which drives about 230 flip-flops. 830a2a2 removes both.
+
+The cuts by block, before (b5a9130) and after (830a2a2). Each LUT is
 counted with the nearest register it feeds (scripts/cell_breakdown.py),
 so the split between neighbouring blocks is approximate:
 
 | Block | Estimate | LUT sites before | LUT sites after | FF before | FF after |
 |---|---|---|---|---|---|
-| lanes, 19 | 2,090 | 2,682 | 2,471 | 1,762 | 1,735 |
-| front end: oscillators, wipe-off, products, half-chip sums, pairs, requantization | 450 | 1,431 | 1,098 | 894 | 908 |
-| entry generator, code reads, shared register | 150 | 215 | 217 | 898 | 815 |
-| block-end selection | 250 | 745 | 297 | 58 | 57 |
-| dwell sums, squares, powers, candidates, decision | 350 | 968 | 859 | 1,233 | 1,227 |
-| settings, state, bin words in clk_smp | -- | 452 | 358 | 446 | 451 |
-| registers, crossings, read-back, hand-off | 700 | 1,244 | 1,213 | 2,122 | 1,873 |
-| total | 3,990 | 7,737 | 6,513 | 7,413 | 7,066 |
+| lanes, 19 | 2,090 | 2,682 | 2,467 | 1,762 | 1,735 |
+| front end: oscillators, wipe-off, products, half-chip sums, pairs, requantization | 450 | 1,431 | 1,108 | 894 | 909 |
+| entry generator, code reads, shared register | 150 | 215 | 213 | 898 | 813 |
+| block-end selection | 250 | 745 | 292 | 58 | 57 |
+| dwell sums, squares, powers, candidates, decision | 350 | 968 | 864 | 1,233 | 1,229 |
+| settings, state, bin words in clk_smp | -- | 452 | 354 | 446 | 450 |
+| registers, crossings, read-back, hand-off | 700 | 1,244 | 1,224 | 2,122 | 1,873 |
+| total | 3,990 | 7,737 | 6,522 | 7,413 | 7,066 |
 
-The fixed part, everything but the lanes, went from 5,055 to 4,042 LUT
+The fixed part, everything but the lanes, went from 5,055 to 4,055 LUT
 sites against the estimate of 1,900, and a lane from 141 to 130 against 110.
 The cuts that paid:
 
@@ -460,11 +487,13 @@ The timing fixes follow the run record above: each took the worst path of
 the run before it and registered a flag whose inputs settle long before
 its use (the armed, sweeping and halt flags from the next state, the
 settings check as the settings are taken, the tail and entry flags between
-pairs, the boundary-count write from stage 1), or removed a level from it
+pairs, the boundary-count write from stage 1, the half-chip crossing from
+the oscillator's next fraction, the begin flag), or removed a level from it
 (the switch compare, the oscillators' restart after the adders, the slot
-copies). Placement alone still moves the figure by 10 to 30 MHz from one
-tree to the next, as the runs of 4eb1b9e and a5c7ed7 show, so a change to
-the bank can lose the margin again.
+copies, the lane number's OR). Placement alone still moves the figure by 10
+to 30 MHz from one tree or seed to the next, as the runs of 4eb1b9e and
+a5c7ed7 and the seeds above show, so a change to the bank can lose the
+margin again.
 
 Not done or not checked:
 
@@ -478,7 +507,7 @@ Not done or not checked:
   would free two and remove the wipe-off adders.
 - The half-chip index is carried through eight pipeline stages (189
   flip-flops) where two bits and a counter would do.
-- Only seed 1 was run for every step.
+- Only seed 1 was run for every step, seeds 2 and 3 for the last three.
 
 ## Time base and front-end SPI master, commit d7762ab
 
