@@ -449,6 +449,9 @@ so the split between neighbouring blocks is approximate:
 
 The fixed part, everything but the lanes, went from 5,055 to 4,055 LUT
 sites against the estimate of 1,900, and a lane from 141 to 130 against 110.
+In the whole image (`make pack`, nextpnr's packing without placement) the
+cuts take TRELLIS_COMB from 72,161 to 70,883 of 83,640 (86% to 84%) and
+flip-flops from 70,668 to 70,321 (84%), commits b5a9130 and 830a2a2.
 The cuts that paid:
 
 - Block-end selection (442 LUT4). Every lane holds its block sum and flags
@@ -463,7 +466,8 @@ The cuts that paid:
 - Requantization (about 100 LUT sites). Only three bits of the shift are
   built, with a test that the bits above PAIR_SHIFT + 2 all equal the sign,
   instead of an 18-bit barrel shift and two compares. A yosys miter of the
-  old and new forms proved them equal for every pair and shift.
+  old and new forms proved them equal for every pair and shift (a one-off
+  run, not kept as a check).
 - Constant bounds as bit tests (70 CCU2C). yosys builds a compare with a
   constant as a carry chain, so the code-word, code-length, start-distance
   and half-chip bounds are written as bit tests.
