@@ -54,7 +54,6 @@ module search_core #(
   localparam logic [2:0] IDLE = 3'd0, ARMED = 3'd1, SWEEPING = 3'd2, DETECTED = 3'd3,
                          DONE = 3'd4, MISSED = 3'd5, ERROR = 3'd6;
 
-  localparam logic [31:0] CODE_WORD_MIN = 32'h0100_0000;
   localparam logic [31:0] CODE_WORD_MAX = 32'd429496729;
 
   // SETTINGS
@@ -91,18 +90,18 @@ module search_core #(
   // first bin's code word in range, then the armed count at least 64 samples
   // ahead of the current one.
   logic        checking, starting, begin_sweep, halt;
-  logic [47:0] ahead;
+  logic [41:0] ahead;                     // armed count less the current one, in 64 samples
   logic        settings_bad;
   logic        front_active, front_switched;
   logic        decided, detect, final_round, final_error;
   logic        detection_ready;
 
-  always_ff @(posedge clk) ahead <= arm - sample_count;
+  always_ff @(posedge clk) ahead <= 42'((arm - sample_count) >> 6);
 
   // The samples take one register stage here, so that the compare with the
   // armed count is registered before it restarts the oscillators.
   logic [3:0]  input_i, input_q;
-  logic        input_valid, input_armed;
+  logic        input_valid;
   logic [47:0] input_count;
 
   always_ff @(posedge clk) begin
@@ -112,67 +111,84 @@ module search_core #(
   end
 
   always_ff @(posedge clk or posedge rst) begin
-    if (rst) begin
-      input_valid <= 1'b0;
-      input_armed <= 1'b0;
-    end else begin
-      input_valid <= sample_valid;
-      input_armed <= sample_valid && sample_count == arm;
-    end
+    if (rst) input_valid <= 1'b0;
+    else     input_valid <= sample_valid;
   end
 
-  assign begin_sweep = state == ARMED && input_armed;
-  assign halt        = state != SWEEPING && state != ARMED;
+  // The begin, sweeping and halt flags are registered beside the state from
+  // its next value, so the sample path and the decision start from a
+  // flip-flop instead of a state decode. The begin flag marks the input
+  // stage's sample that carries the armed count while the bank is armed.
+  logic [2:0]  state_next;
+  logic        sweeping;
+
+  always_comb begin
+    state_next = state;
+    if (command_valid)
+      state_next = IDLE;
+    else if (checking && settings_bad)
+      state_next = ERROR;
+    else if (checking)
+      state_next = state;
+    else if (starting)
+      state_next = (!ahead[41] && |ahead[40:0]) ? ARMED : MISSED;
+    else if (begin_sweep)
+      state_next = SWEEPING;
+    else if (sweeping && detection_ready)
+      state_next = DETECTED;
+    else if (sweeping && decided && !detect && final_round)
+      state_next = final_error ? ERROR : DONE;
+  end
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
-      state    <= IDLE;
+      state          <= IDLE;
+      begin_sweep    <= 1'b0;
+      sweeping       <= 1'b0;
+      halt           <= 1'b1;
       sweep_sequence <= '0;
-      checking <= 1'b0;
-      starting <= 1'b0;
+      checking       <= 1'b0;
+      starting       <= 1'b0;
     end else begin
-      checking <= 1'b0;
-      starting <= 1'b0;
-      if (command_valid) begin
-        if (command_kind == 2'd1) begin
-          sweep_sequence <= command_sequence;
-          checking <= 1'b1;
-          state    <= IDLE;
-        end else begin
-          state    <= IDLE;
-        end
-      end else if (checking) begin
-        if (settings_bad) state <= ERROR;
-        else              starting <= 1'b1;
-      end else if (starting) begin
-        state <= (ahead >= 48'd64 && !ahead[47]) ? ARMED : MISSED;
-      end else if (begin_sweep) begin
-        state <= SWEEPING;
-      end else if (state == SWEEPING && detection_ready) begin
-        state <= DETECTED;
-      end else if (state == SWEEPING && decided && !detect && final_round) begin
-        state <= final_error ? ERROR : DONE;
-      end
+      state    <= state_next;
+      begin_sweep <= state_next == ARMED && sample_valid && sample_count == arm;
+      sweeping <= state_next == SWEEPING;
+      halt     <= state_next != SWEEPING && state_next != ARMED;
+      checking <= command_valid && command_kind == 2'd1;
+      starting <= checking && !settings_bad && !command_valid;
+      if (command_valid && command_kind == 2'd1) sweep_sequence <= command_sequence;
     end
   end
 
   logic [31:0] first_carr_word, first_code_word;
 
+  // The bounds are tested bit by bit, because yosys builds a compare with a
+  // constant as a carry chain of two LUT sites a bit.
+  function automatic logic word_bad(input logic [31:0] word);
+    logic above;
+    above = 1'b0;
+    for (int b = 0; b < 32; b++) begin
+      if (word[b] != CODE_WORD_MAX[b]) above = word[b];
+    end
+    return word[31:24] == '0 || above;
+  endfunction
+
+  // The settings are judged as they are taken, so the check reaches the
+  // state from a flip-flop.
   always_ff @(posedge clk) begin
     if (command_valid && command_kind == 2'd1) begin
       first_carr_word <= command_carr_first;
       first_code_word <= command_code_first;
+      settings_bad    <= command_length[14:6] == '0 || (command_length[14] && |command_length[13:0]) ||
+                         word_bad(command_code_first);
     end
   end
-
-  assign settings_bad = length < 15'd64 || length > 15'd16384 ||
-                        first_code_word < CODE_WORD_MIN || first_code_word > CODE_WORD_MAX;
 
   // BINS OF THE FRONT END
   logic [5:0]  front_bin;
   logic [31:0] next_carr_word, next_code_word;
   logic        next_bad, last_bin;
-  logic [26:0] switch_half;
+  logic [26:0] final_half;
   logic        switch_armed;
 
   assign bin_now  = front_bin;
@@ -180,19 +196,30 @@ module search_core #(
   // Registered, because they reach the oscillators' restart. They settle two
   // cycles after a bin starts, long before the next switch.
   always_ff @(posedge clk) begin
-    next_bad <= next_code_word < CODE_WORD_MIN || next_code_word > CODE_WORD_MAX;
+    next_bad <= word_bad(next_code_word);
     last_bin <= front_bin == bins_less_one || next_bad;
+  end
+
+  // The next words hold bin 0's until the sweep begins, so the front end
+  // takes a new bin's words from one place.
+  logic        began;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) began <= 1'b0;
+    else     began <= begin_sweep;
   end
 
   always_ff @(posedge clk) begin
     if (starting) begin
       front_bin      <= '0;
-      next_carr_word <= first_carr_word + carr_step;
-      next_code_word <= first_code_word + code_step;
-    end else if (front_switched && front_active) begin
-      front_bin      <= front_bin + 6'd1;
-      next_carr_word <= next_carr_word + carr_step;
-      next_code_word <= next_code_word + code_step;
+      next_carr_word <= first_carr_word;
+      next_code_word <= first_code_word;
+    end else begin
+      if (front_switched && front_active) front_bin <= front_bin + 6'd1;
+      if (began || (front_switched && front_active)) begin
+        next_carr_word <= next_carr_word + carr_step;
+        next_code_word <= next_code_word + code_step;
+      end
     end
   end
 
@@ -212,11 +239,9 @@ module search_core #(
       .sample_count    (input_count),
       .begin_sweep     (begin_sweep),
       .halt            (halt),
-      .first_carr_word (first_carr_word),
-      .first_code_word (first_code_word),
       .next_carr_word  (next_carr_word),
       .next_code_word  (next_code_word),
-      .switch_half     (switch_half),
+      .final_half      (final_half),
       .switch_armed    (switch_armed),
       .last_bin        (last_bin),
       .pair_shift      (pair_shift),
@@ -242,9 +267,10 @@ module search_core #(
   logic [15:0] round_base;                 // 190 * round within the bin
   logic        last_round;
   logic        even, bin_begins;
-  logic [7:0]  entry;                      // valid, block start, block end, chip, dwell first, dwell end,
-                                           // round first, round end
-  logic [7:0]  shared [OFFSETS];
+  logic [6:0]  entry;                      // valid, block start, block end, chip, dwell end, then
+                                           // round first and round end at a dwell end or the
+                                           // dwell's first block otherwise
+  logic [6:0]  shared [OFFSETS];
 
   assign even       = !pair_half[0];
   assign bin_begins = pair_first;
@@ -261,19 +287,32 @@ module search_core #(
 
   always_ff @(posedge clk) code_held <= code_word;
 
-  always_comb begin
-    entry = '0;
-    if (generate_phase == BODY && !bin_begins) begin
-      entry[7] = 1'b1;
-      entry[6] = generate_chip[4:0] == 5'd0 && 15'(generate_chip) <= length_less_block;
-      entry[5] = (generate_chip[4:0] == 5'd31 && 15'(generate_chip) < length_less_block) ||
-                 15'(generate_chip) == length_less_one;
-      entry[4] = code_held[{generate_chip[2:0], code_select}];
-      entry[3] = generate_chip == 14'd31;
-      entry[2] = 15'(generate_chip) == length_less_one;
-      entry[1] = generate_dwell == 4'd0;
-      entry[0] = generate_dwell == dwells_less_one;
-    end
+  // The entry's flags and the generator's compares are registered. Their
+  // inputs change only at an even pair, ten cycles or more before the next
+  // one, and the chip bit follows the code memory's two cycles by one.
+  logic        starts_block, ends_block, chip_bit, chip_last, first_flag, dwell_last;
+
+  always_ff @(posedge clk) begin
+    starts_block <= generate_chip[4:0] == 5'd0 && 15'(generate_chip) <= length_less_block;
+    ends_block   <= (generate_chip[4:0] == 5'd31 && 15'(generate_chip) < length_less_block) ||
+                    15'(generate_chip) == length_less_one;
+    chip_bit     <= code_held[{generate_chip[2:0], code_select}];
+    chip_last    <= 15'(generate_chip) == length_less_one;
+    first_flag   <= 15'(generate_chip) == length_less_one ? generate_dwell == 4'd0 : generate_chip == 14'd31;
+    dwell_last   <= generate_dwell == dwells_less_one;
+  end
+
+  assign entry = (generate_phase == BODY && !bin_begins) ?
+                 {1'b1, starts_block, ends_block, chip_bit, chip_last, first_flag, dwell_last} : '0;
+
+  // The tail compares are registered. Their inputs change only at a pair,
+  // and the next pair comes at least five cycles later.
+  logic        tail_end, arm_switch, round_end;
+
+  always_ff @(posedge clk) begin
+    tail_end   <= generate_phase == TAIL && generate_tail == 8'(TAIL_LAST);
+    arm_switch <= entry_phase == TAIL && entry_tail == 8'(TAIL_LAST - 2) && last_round;
+    round_end  <= entry_phase == TAIL && entry_tail == 8'(TAIL_LAST - 1);
   end
 
   always_ff @(posedge clk) begin
@@ -299,10 +338,10 @@ module search_core #(
           generate_chip  <= '0;
           generate_dwell <= '0;
         end else if (generate_phase == BODY) begin
-          if (15'(generate_chip) == length_less_one) begin
+          if (chip_last) begin
             generate_chip  <= '0;
             generate_dwell <= generate_dwell + 4'd1;
-            if (generate_dwell == dwells_less_one) begin
+            if (dwell_last) begin
               generate_phase <= TAIL;
               generate_tail  <= '0;
             end
@@ -311,17 +350,17 @@ module search_core #(
           end
         end else if (generate_phase == TAIL) begin
           generate_tail <= generate_tail + 8'd1;
-          if (generate_tail == 8'(TAIL_LAST)) begin
+          if (tail_end) begin
             generate_phase <= last_round ? LEAD : BODY;
             generate_chip  <= '0;
             generate_dwell <= '0;
             round_base     <= round_base + 16'(HYPOTHESES);
           end
         end
-      end else if (entry_phase == TAIL && entry_tail == 8'(TAIL_LAST - 2) && last_round) begin
+      end else if (arm_switch) begin
         // pair 2NL+185 of the bin's last round: the next bin starts three
         // half chips later
-        switch_half  <= pair_half + 27'd3;
+        final_half   <= pair_half + 27'd2;
         switch_armed <= 1'b1;
       end
     end
@@ -338,7 +377,7 @@ module search_core #(
   logic        start_record;
 
   assign start_record = pair_valid && (bin_begins ||
-                        (even && generate_phase == TAIL && generate_tail == 8'(TAIL_LAST) && !last_round));
+                        (even && tail_end && !last_round));
 
   always_ff @(posedge clk) begin
     if (starting) begin
@@ -360,7 +399,7 @@ module search_core #(
   end
 
   always_ff @(posedge clk) begin
-    if (pair_valid && !even && entry_phase == TAIL && entry_tail == 8'(TAIL_LAST - 1)) begin
+    if (pair_valid && !even && round_end) begin
       end_count <= pair_count;
     end
   end
@@ -370,7 +409,7 @@ module search_core #(
   logic        slot_active, parity;
   logic [11:0] level;
   logic [LANES-1:0] block_end, ending;
-  logic [3:0]  block_flags [LANES];
+  logic [2:0]  block_flags [LANES];
   logic [39:0] block_sum [LANES];
 
   always_ff @(posedge clk or posedge rst) begin
@@ -393,13 +432,25 @@ module search_core #(
     end
   end
 
+  // The lanes keep copies of the slot, because one register driving all 133
+  // tap selects was the worst clk_smp path. Each copy holds the slot XOR the
+  // lane number's low bits, or yosys would merge the copies back into one.
+  logic [2:0]  slot_next;
+
+  assign slot_next = pair_valid ? 3'd0 : slot_active ? slot + 3'd1 : slot;
+
   for (genvar l = 0; l < LANES; l++) begin : lanes
-    logic [7:0] tap;
+    logic [6:0] tap;
     logic       end_b;
-    logic [3:0] flags_a, flags_b;
+    logic [2:0] flags_a, flags_b;
+    logic [2:0] slot_copy, lane_slot;
+
+    always_ff @(posedge clk) slot_copy <= slot_next ^ 3'(l);
+
+    assign lane_slot = slot_copy ^ 3'(l);
 
     always_comb begin
-      case (slot)
+      case (lane_slot)
         3'd0:    tap = shared[l];
         3'd1:    tap = shared[l + LANES];
         3'd2:    tap = shared[l + 2 * LANES];
@@ -411,8 +462,8 @@ module search_core #(
     search_lane lane (
         .clk          (clk),
         .slot_enable  (slot_active),
-        .slot_address ({parity, slot}),
-        .tap          (tap[7:4]),
+        .slot_address ({parity, slot_copy}),   // any fixed numbering of the lane's slots will do
+        .tap          (tap[6:3]),
         .level        (level),
         .ending       (ending[l]),
         .block_end    (end_b),
@@ -420,8 +471,8 @@ module search_core #(
     );
 
     always_ff @(posedge clk) begin
-      flags_a <= tap[3:0];
-      flags_b <= flags_a;
+      flags_a <= tap[2:0];
+      flags_b <= ending[l] ? flags_a : '0;
     end
 
     assign block_end[l]   = end_b;
@@ -430,7 +481,8 @@ module search_core #(
 
   // BLOCK-END SELECTION
   // Block ends of neighbouring chip offsets are at least 32 chips apart, so
-  // at most one lane ends a block in any cycle.
+  // at most one lane ends a block in any cycle. Every other lane holds its
+  // sum and flags at zero, and an OR of all lanes selects the one that ends.
   logic [2:0]  slot_a, slot_b;
   logic        parity_a, parity_b;
   logic [4:0]  lane_index;
@@ -442,27 +494,44 @@ module search_core #(
 
   // The lane number is encoded from the lanes' ending a cycle early and
   // registered with their sums, so the selection below starts from flops.
-  always_ff @(posedge clk) begin
-    lane_index <= '0;
+  // At most one lane ends, so each bit is an OR rather than a priority chain.
+  logic [4:0]  ending_index;
+
+  always_comb begin
+    ending_index = '0;
     for (int l = 0; l < LANES; l++) begin
-      if (ending[l]) lane_index <= 5'(l);
+      if (ending[l]) ending_index = ending_index | 5'(l);
     end
   end
+
+  always_ff @(posedge clk) lane_index <= ending_index;
 
   logic        flush_valid;
   logic [7:0]  flush_hypothesis;
   logic [39:0] flush_sum;
-  logic [3:0]  flush_flags;
+  logic [2:0]  flush_flags;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) flush_valid <= 1'b0;
     else     flush_valid <= |block_end;
   end
 
+  logic [39:0] any_sum;
+  logic [2:0]  any_flags;
+
+  always_comb begin
+    any_sum   = '0;
+    any_flags = '0;
+    for (int l = 0; l < LANES; l++) begin
+      any_sum   = any_sum | block_sum[l];
+      any_flags = any_flags | block_flags[l];
+    end
+  end
+
   always_ff @(posedge clk) begin
     flush_hypothesis <= 8'({lane_index, 1'b0}) + slot_offset(slot_b) + 8'(parity_b);
-    flush_sum        <= block_sum[lane_index];
-    flush_flags      <= block_flags[lane_index];
+    flush_sum        <= any_sum;
+    flush_flags      <= any_flags;
   end
 
   function automatic logic [7:0] slot_offset(input logic [2:0] number);
@@ -481,21 +550,23 @@ module search_core #(
   logic        add_valid;
   logic [7:0]  add_hypothesis;
   logic [39:0] add_sum;
-  logic [3:0]  add_flags;
+  logic [2:0]  add_flags;
   logic [71:0] dwell_new;
 
   // The block RAM's output is registered once more in the fabric, so the
   // add starts from a flip-flop. Block ends of one hypothesis are 32 chips
-  // apart, so the longer read-to-write window meets no second access.
+  // apart, so the longer read-to-write window meets no second access. A
+  // dwell's first block clears that register through its synchronous reset
+  // instead of a gate in front of the adder.
   logic [71:0] dwell_held;
   logic        read_valid;
   logic [7:0]  read_hypothesis;
   logic [39:0] read_sum;
-  logic [3:0]  read_flags;
+  logic [2:0]  read_flags;
 
   always_ff @(posedge clk) begin
     dwell_read <= dwell_sums[flush_hypothesis];
-    dwell_held <= dwell_read;
+    dwell_held <= (!read_flags[2] && read_flags[1]) ? '0 : dwell_read;
   end
 
   always_ff @(posedge clk or posedge rst) begin
@@ -513,8 +584,7 @@ module search_core #(
   end
 
   for (genvar row = 0; row < 4; row++) begin : dwell_rows
-    assign dwell_new[18 * row +: 18] = (add_flags[3] ? 18'd0 : dwell_held[18 * row +: 18]) +
-                                       18'(signed'(add_sum[10 * row +: 10]));
+    assign dwell_new[18 * row +: 18] = dwell_held[18 * row +: 18] + 18'(signed'(add_sum[10 * row +: 10]));
   end
 
   always_ff @(posedge clk) begin
@@ -557,7 +627,7 @@ module search_core #(
   logic [35:0] power_read, power_held;
   logic        total_valid;
   logic [7:0]  total_hypothesis;
-  logic [1:0]  total_flags;
+  logic        total_last;               // last dwell of the round
   /* verilator lint_off UNUSEDSIGNAL */
   logic [37:0] square_total;              // the four low bits are shifted away
   /* verilator lint_on UNUSEDSIGNAL */
@@ -578,12 +648,12 @@ module search_core #(
     square_pair[0]   <= 37'(square[0]) + 37'(square[1]);
     square_pair[1]   <= 37'(square[2]) + 37'(square[3]);
     square_total     <= 38'(square_pair[0]) + 38'(square_pair[1]);
-    power_held       <= power_read;
+    power_held       <= square_flags_3[1] ? '0 : power_read;
     total_hypothesis <= square_hypothesis_3;
-    total_flags      <= square_flags_3;
+    total_last       <= square_flags_3[0];
   end
 
-  assign power_new = (total_flags[1] ? 36'd0 : power_held) + 36'(square_total[37:4]);
+  assign power_new = power_held + 36'(square_total[37:4]);
 
   always_ff @(posedge clk) begin
     if (total_valid) powers[total_hypothesis] <= power_new;
@@ -605,7 +675,7 @@ module search_core #(
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) candidate_valid <= 1'b0;
-    else     candidate_valid <= total_valid && total_flags[0];
+    else     candidate_valid <= total_valid && total_last;
   end
 
   logic candidate_inside;
@@ -645,10 +715,12 @@ module search_core #(
 
   // The decision's terms are registered in the cycle between the round's
   // last candidate and the decision, when the best power no longer changes.
+  // The final-round flag takes the round compare a cycle later, which is
+  // settled because the decision base changes only at a decision.
   always_ff @(posedge clk) begin
     last_decision_round <= decision_base + 16'(HYPOTHESES) >= double_length;
     detect              <= best_valid && best_power > threshold;
-    final_round         <= decision_base + 16'(HYPOTHESES) >= double_length &&
+    final_round         <= last_decision_round &&
                            (decision_bin == bins_less_one || (decision_bin == front_bin && next_bad));
     final_error         <= decision_bin != bins_less_one;
   end
@@ -675,7 +747,7 @@ module search_core #(
       peak_hypothesis    <= '0;
       peak_bin           <= '0;
       peak_power         <= '0;
-    end else if (update_valid && state == SWEEPING) begin
+    end else if (update_valid && sweeping) begin
       if (update_inside) begin
         if (!best_valid || beats_best) begin
           best_valid      <= 1'b1;
@@ -717,7 +789,7 @@ module search_core #(
       detection_ready <= 1'b0;
       if (starting) begin
         report_step <= '0;
-      end else if (decided && detect && state == SWEEPING && report_step == 2'd0) begin
+      end else if (decided && detect && sweeping && report_step == 2'd0) begin
         report_step <= 2'd1;
       end else if (report_step == 2'd1) begin
         report_step <= 2'd2;

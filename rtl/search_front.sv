@@ -10,11 +10,9 @@ module search_front (
 
     input  logic        begin_sweep,        // this sample is the first of bin 0
     input  logic        halt,               // stop at once (stop command, detection)
-    input  logic [31:0] first_carr_word,
-    input  logic [31:0] first_code_word,
-    input  logic [31:0] next_carr_word,     // words of the bin after the current one
+    input  logic [31:0] next_carr_word,     // words of the next bin to start
     input  logic [31:0] next_code_word,
-    input  logic [26:0] switch_half,        // half chip that starts the next bin
+    input  logic [26:0] final_half,         // last half chip of the bin
     input  logic        switch_armed,
     input  logic        last_bin,           // no bin follows: stop at the switch
     input  logic [3:0]  pair_shift,
@@ -32,30 +30,38 @@ module search_front (
   // OSCILLATORS
   logic [31:0] carr_word, code_word;
   logic [31:0] theta, fraction;
-  logic        chip_odd, last_msb;
+  logic        chip_odd;
   logic [26:0] half;
-  logic        at_switch;
+  logic        at_switch, switch_ready;
 
   logic        take, restart, regular_boundary, switch_now;
-  logic [31:0] theta_use, fraction_use, carr_step, code_step;
+  logic [31:0] fraction_use, theta_sum;
+  logic [5:0]  carrier_index_use;
   logic        chip_odd_use;
-  logic [32:0] fraction_next;
+  logic [32:0] fraction_sum;
 
   // The compare is registered. It may lag half by a cycle, because
-  // boundaries are at least five samples apart.
-  always_ff @(posedge clk) at_switch <= switch_armed && (half + 27'd1 == switch_half);
+  // boundaries are at least five samples apart. The restart takes a copy
+  // that also holds the running and not-last-bin terms, so it is one LUT from
+  // flip-flops. Those terms change only at a halt, when no sample is taken,
+  // or two cycles after a bin starts.
+  always_ff @(posedge clk) begin
+    at_switch    <= switch_armed && half == final_half;
+    switch_ready <= switch_armed && half == final_half && active && !last_bin;
+  end
 
-  assign regular_boundary = fraction[31] ^ last_msb;
   assign take        = sample_valid && (active || begin_sweep) && !halt;
   assign switch_now  = active && regular_boundary && at_switch;
-  assign restart     = begin_sweep || (switch_now && !last_bin);
+  assign restart     = begin_sweep || (regular_boundary && switch_ready);
 
-  assign theta_use    = restart ? 32'd0 : theta;
-  assign fraction_use = restart ? 32'd0 : fraction;
-  assign chip_odd_use = restart ? 1'b0 : chip_odd;
-  assign carr_step    = begin_sweep ? first_carr_word : switch_now ? next_carr_word : carr_word;
-  assign code_step    = begin_sweep ? first_code_word : switch_now ? next_code_word : code_word;
-  assign fraction_next = {1'b0, fraction_use} + {1'b0, code_step};
+  assign carrier_index_use = restart ? 6'd0 : theta[31:26];
+  assign fraction_use      = restart ? 32'd0 : fraction;
+  assign chip_odd_use      = restart ? 1'b0 : chip_odd;
+
+  // A restart loads the new bin's words, which is its first step from zero,
+  // so the adders start from flip-flops and the restart selects after them.
+  assign theta_sum    = theta + carr_word;
+  assign fraction_sum = {1'b0, fraction} + {1'b0, code_word};
 
   logic [26:0] half_now;
   assign half_now = restart ? 27'd0 : half + 27'(regular_boundary);
@@ -74,12 +80,15 @@ module search_front (
 
   always_ff @(posedge clk) begin
     if (take && !(switch_now && last_bin)) begin
-      theta     <= theta_use + carr_step;
-      fraction  <= fraction_next[31:0];
-      chip_odd  <= chip_odd_use ^ fraction_next[32];
-      last_msb  <= fraction_use[31];
-      carr_word <= carr_step;
-      code_word <= code_step;
+      theta     <= restart ? next_carr_word : theta_sum;
+      fraction  <= restart ? next_code_word : fraction_sum[31:0];
+      chip_odd  <= !restart && (chip_odd ^ fraction_sum[32]);
+      // the next sample crosses a half chip when its top fraction bit flips
+      regular_boundary <= restart ? next_code_word[31] : fraction_sum[31] ^ fraction[31];
+      if (restart) begin
+        carr_word <= next_carr_word;
+        code_word <= next_code_word;
+      end
       half      <= half_now;
     end
   end
@@ -100,7 +109,7 @@ module search_front (
   always_ff @(posedge clk) begin
     boundary1      <= restart || regular_boundary;
     half1          <= half_now;
-    carrier_index1 <= theta_use[31:26];
+    carrier_index1 <= carrier_index_use;
     fraction1      <= fraction_use;
     chip_odd1      <= chip_odd_use;
     code_i1        <= sample_i;
@@ -108,13 +117,15 @@ module search_front (
   end
 
   // Counts of the last four half-chip starts, read back when the pair
-  // leaves the pipeline.
+  // leaves the pipeline. The count is written from stage 1, so the write
+  // enable starts from flip-flops.
   logic [47:0] boundary_count [4];
+  logic [47:0] count1;
+
+  always_ff @(posedge clk) count1 <= sample_count;
 
   always_ff @(posedge clk) begin
-    if (take && !(switch_now && last_bin) && (restart || regular_boundary)) begin
-      boundary_count[half_now[1:0]] <= sample_count;
-    end
+    if (valid1 && boundary1) boundary_count[half1[1:0]] <= count1;
   end
 
   // STAGE 2: TABLES AND SUBCARRIER INDEX
@@ -226,18 +237,35 @@ module search_front (
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) valid7 <= 1'b0;
-    else     valid7 <= valid6 && boundary6 && half6 >= 27'd2;
+    else     valid7 <= valid6 && boundary6 && |half6[26:1];
+  end
+
+  // A boundary starts the sum afresh. The carry cells' own LUTs drop the old
+  // sum there, so no gate stands in front of the adder.
+  logic [16:0] half_next [4];
+
+  for (genvar row = 0; row < 4; row++) begin : half_adders
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic carry;                          // a half-chip sum fits 17 bits
+    /* verilator lint_on UNUSEDSIGNAL */
+
+    choose_adder_17 adder (
+        .a     (17'(product6[row])),
+        .b     ({17{boundary6}}),
+        .c     (17'd0),
+        .d     (half_sum[row]),
+        .sum   (half_next[row]),
+        .carry (carry)
+    );
   end
 
   always_ff @(posedge clk) begin
     if (valid6) begin
       for (int row = 0; row < 4; row++) begin
+        half_sum[row] <= half_next[row];
         if (boundary6) begin
           pair7[row]        <= 18'(previous_sum[row]) + 18'(half_sum[row]);
           previous_sum[row] <= half_sum[row];
-          half_sum[row]     <= 17'(product6[row]);
-        end else begin
-          half_sum[row]     <= half_sum[row] + 17'(product6[row]);
         end
       end
     end
@@ -245,9 +273,20 @@ module search_front (
   end
 
   // STAGE 8 TO 9: REQUANTIZATION
+  // P >>> PAIR_SHIFT lies within -4..3 exactly when the bits of P from
+  // PAIR_SHIFT + 2 upwards all equal its sign, so only three bits of the
+  // shift and that test are built. The mask of those bits is registered,
+  // because PAIR_SHIFT changes only at a start, 64 samples or more before the
+  // first pair.
   logic        valid8;
   logic [26:0] half8;
-  logic signed [17:0] shifted8 [4];
+  logic [16:0] upper;                 // bit positions at and above PAIR_SHIFT + 2
+  logic [2:0]  low8 [4];
+  logic [3:0]  over8, sign8;
+
+  always_ff @(posedge clk) begin
+    for (int b = 0; b < 17; b++) upper[b] <= 5'(b) >= 5'(pair_shift) + 5'd2;
+  end
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
@@ -261,14 +300,17 @@ module search_front (
 
   always_ff @(posedge clk) begin
     half8 <= half7;
-    for (int row = 0; row < 4; row++) shifted8[row] <= pair7[row] >>> pair_shift;
+    for (int row = 0; row < 4; row++) begin
+      low8[row]  <= 3'(pair7[row] >>> pair_shift);
+      over8[row] <= |((pair7[row][16:0] ^ {17{pair7[row][17]}}) & upper);
+      sign8[row] <= pair7[row][17];
+    end
     pair_half  <= half8;
     pair_first <= half8 == 27'd2;
     pair_count <= boundary_count[half8[1:0]];
     for (int row = 0; row < 4; row++) begin
-      if (shifted8[row] > 18'sd3)       pair_level[3 * row +: 3] <= 3'd3;
-      else if (shifted8[row] < -18'sd4) pair_level[3 * row +: 3] <= 3'b100;
-      else                              pair_level[3 * row +: 3] <= shifted8[row][2:0];
+      if (over8[row]) pair_level[3 * row +: 3] <= sign8[row] ? 3'b100 : 3'b011;
+      else            pair_level[3 * row +: 3] <= low8[row];
     end
   end
 
