@@ -330,6 +330,18 @@ class Sweep:
         u = rng.uniform(size=size)
         return chi2_isf(-np.expm1(np.log(u) / count), self.dof)
 
+    def signal_round(self, frequency, d, scale, rng):
+        # largest power of the four cells with signal and of the round's other cells
+        trials = len(d)
+        mixing = np.linalg.cholesky(np.eye(4) + 0.5 * (np.eye(4, k=1) + np.eye(4, k=-1)))
+        correlation = np.stack([0.5 - d, 1 - d, 0.5 + d, d], axis=1)
+        amplitude = (np.sqrt(self.energy * scale) * correlation
+                     * np.sinc(frequency * self.dwell_s)[:, None])
+        noise = rng.standard_normal((trials, self.dwells, self.rows, 4)) @ mixing.T
+        noise[:, :, 0, :] += amplitude[:, None, :]
+        best = np.sum(noise ** 2, axis=(1, 2)).max(axis=1)
+        return best, self.noise_max(search.HYPOTHESES - 4, rng, trials)
+
     def run(self, trials, rng, scale=1.0, signal=True, straddle=True):
         # outcome per trial: 1 detection on a signal cell, 0 none, -1 a noise cell
         outcome = np.zeros(trials, dtype=np.int64)
@@ -338,7 +350,6 @@ class Sweep:
         if signal:
             nearest = rng.integers(0, self.bins, trials)
             offset = rng.uniform(-0.5, 0.5, trials) * self.width * straddle
-            mixing = np.linalg.cholesky(np.eye(4) + 0.5 * (np.eye(4, k=1) + np.eye(4, k=-1)))
             for shift in (-1, 0, 1):
                 number = nearest + shift
                 present = (number >= 0) & (number < self.bins)
@@ -346,13 +357,7 @@ class Sweep:
                 rounds = rng.integers(0, self.rounds, trials)
                 start = number * 2.0 * self.length + search.HYPOTHESES * rounds
                 d = rng.uniform(0, 0.5, trials) * straddle
-                correlation = np.stack([0.5 - d, 1 - d, 0.5 + d, d], axis=1)
-                amplitude = (np.sqrt(self.energy * scale) * correlation
-                             * np.sinc(frequency * self.dwell_s)[:, None])
-                noise = rng.standard_normal((trials, self.dwells, self.rows, 4)) @ mixing.T
-                noise[:, :, 0, :] += amplitude[:, None, :]
-                best = np.sum(noise ** 2, axis=(1, 2)).max(axis=1)
-                others = self.noise_max(search.HYPOTHESES - 4, rng, trials)
+                best, others = self.signal_round(frequency, d, scale, rng)
 
                 earlier = present & ~done & (first_noise < start)
                 outcome[earlier] = -1
@@ -469,6 +474,52 @@ def required(args):
             print(f'| {length} | {dwells} | {sweep.rows} | {energy:.2f} | {40 + high:.2f} |')
 
 
+# ONE ROUND OF THE BIT-EXACT BANK
+
+def round_check(args):
+    # Round 0 of one bin of the bit-exact bank with the signal's epoch near
+    # hypothesis 100, a random code offset within a half chip and a carrier
+    # offset within half a bin, against the correlation-domain round with the
+    # same threshold. A detection counts when the round passes the threshold
+    # on a hypothesis within a chip of the signal.
+    reference = calibration(args)
+    rng = np.random.default_rng(args.seed)
+    length = REFERENCE_LENGTH
+    codes = rng.integers(0, 2, (4, length)).astype(np.uint8)
+    print('| C/N0 dB-Hz | N | trials | bit-exact round detected | 95% interval | model round detected |')
+    print('|---|---|---|---|---|---|')
+    for dwells in args.dwells:
+        for cn0 in args.cn0:
+            sweep = sweep_for(reference, cn0, length, dwells, args)
+            threshold = int(sweep.threshold * reference['variance'] / 16)
+            w_carr, w_code = word(1000.0), code_word(1000.0)
+            settings = {'arm': 0, 'code_len': length, 'dwells': dwells, 'pair_shift': args.shift,
+                        'code': 1, 'bins': 1, 'carr_first': w_carr, 'carr_step': 0,
+                        'code_first': w_code, 'code_step': 0, 'threshold': threshold}
+            count = search.first_sample(search.LEAD_IN + search.round_half_chips(length, dwells),
+                                        w_code) + 16
+            found = 0
+            for trial in range(args.trials):
+                d = rng.uniform(0, 0.5)
+                offset = rng.uniform(-0.5, 0.5) * sweep.width
+                start = search.LEAD_IN + 100 + 2 * d
+                values = bin_samples(codes, cn0, w_carr, w_code, start, offset, count, rng)
+                ci, cq = convert(values)
+                result = search.run_sweep(ci, cq, 0, settings, codes[1])
+                if result['state'] == search.DETECTED:
+                    found += abs(result['detection']['hypothesis'] + search.LEAD_IN
+                                 - (start - 0.0)) <= 2.0
+            model_rng = np.random.default_rng(args.seed + 1)
+            size = 20000
+            d = model_rng.uniform(0, 0.5, size)
+            frequency = model_rng.uniform(-0.5, 0.5, size) * sweep.width
+            best, others = sweep.signal_round(frequency, d, 1.0, model_rng)
+            model = np.mean((best > sweep.threshold) & (best >= others))
+            low, high = wilson(found, args.trials)
+            print(f'| {cn0:g} | {dwells} | {args.trials} | {found / args.trials:.3f} | '
+                  f'{low:.3f} to {high:.3f} | {model:.3f} |')
+
+
 # NOISE OF THE BIT-EXACT BANK
 
 def noise_check(args):
@@ -507,7 +558,7 @@ def noise_check(args):
 def main():
     parser = argparse.ArgumentParser(prog='python3 -m model.acquisition')
     parser.add_argument('experiment', choices=['ladder', 'detection', 'falsealarm', 'required',
-                                               'noise'])
+                                               'round', 'noise'])
     parser.add_argument('--cn0', type=float, nargs='+', default=[40.0, 45.0])
     parser.add_argument('--dwells', type=int, nargs='+', default=[1, 2, 4, 8, 10, 16])
     parser.add_argument('--lengths', type=int, nargs='+', default=[10230, 16384])
@@ -537,7 +588,7 @@ def main():
     parser.add_argument('--seed', type=int, default=1)
     args = parser.parse_args()
     {'ladder': ladder, 'detection': detection, 'falsealarm': false_alarms, 'required': required,
-     'noise': noise_check}[args.experiment](args)
+     'round': round_check, 'noise': noise_check}[args.experiment](args)
 
 
 if __name__ == '__main__':
