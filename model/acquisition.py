@@ -520,6 +520,71 @@ def round_check(args):
                   f'{low:.3f} to {high:.3f} | {model:.3f} |')
 
 
+# WHOLE SWEEPS OF THE BIT-EXACT BANK
+
+def sweep_check(args):
+    # Whole sweeps of the bit-exact bank with a short code, so that every
+    # bin and round runs, against the correlation-domain sweep of the same
+    # size. The signal takes a random delay and a carrier anywhere in the
+    # bins' range; noise-only sweeps count false alarms.
+    length, dwells = args.sweep_length, args.dwells[0]
+    reference = calibration(args)
+    rng = np.random.default_rng(args.seed)
+    codes = rng.integers(0, 2, (4, length)).astype(np.uint8)
+    model = Sweep(length, dwells, reference['rows'], 0.0, args.false_alarm)
+    variance = reference['variance'] * length / REFERENCE_LENGTH
+    threshold = int(model.threshold * variance / 16)
+    width, bins = model.width, model.bins
+    first = -(bins - 1) / 2 * width
+    settings = {'arm': 0, 'code_len': length, 'dwells': dwells, 'pair_shift': args.shift,
+                'code': 1, 'bins': bins, 'carr_first': word(first), 'carr_step': word(width),
+                'code_first': code_word(first), 'code_step': word(width * CHIP_RATE / CARRIER),
+                'threshold': threshold}
+    count = sum(search.first_sample(search.bin_half_chips(length, dwells),
+                                    search.bin_words(settings, number)[1])
+                for number in range(bins)) + 64
+    print(f'L = {length}, N = {dwells}, {bins} bins of {width:.0f} Hz, THRESHOLD {threshold}, '
+          f'{args.trials} sweeps per line')
+    print('| C/N0 dB-Hz | bit-exact detected | wrong cell | 95% interval of detected | '
+          'model detected | model wrong cell |')
+    print('|---|---|---|---|---|---|')
+    for cn0 in args.cn0:
+        found = wrong = 0
+        for trial in range(args.trials):
+            doppler = rng.uniform(-0.5, 0.5) * bins * width
+            delay = rng.uniform(0, length)
+            t = np.arange(count) / FS
+            phase = CHIP_RATE * (t + doppler * t / CARRIER) - delay
+            chip = np.floor(phase).astype(np.int64)
+            epoch = np.floor_divide(chip, length)
+            symbols = 1 - 2 * rng.integers(0, 2, (4, int(epoch.max()) + 2))
+            signs = (1 - 2 * codes[:, np.mod(chip, length)].astype(np.float64)) * symbols[:, epoch + 1]
+            sub = np.exp(2j * np.pi * 1.5 * phase)
+            values = amplitude(None if cn0 < 0 else cn0) * np.exp(
+                2j * np.pi * (doppler * t + rng.uniform())) * (
+                (signs[0] + 1j * signs[1]) * np.conj(sub) + (signs[2] + 1j * signs[3]) * sub)
+            values += SIGMA * (rng.standard_normal(count) + 1j * rng.standard_normal(count))
+            ci, cq = convert(values)
+            result = search.run_sweep(ci, cq, 0, settings, codes[1])
+            if result['state'] == search.DETECTED:
+                start = result['detection']['start']
+                offset = (CHIP_RATE * (start / FS) * (1 + doppler / CARRIER) - delay) % length
+                if cn0 >= 0 and min(offset, length - offset) < 1.0:
+                    found += 1
+                else:
+                    wrong += 1
+        if cn0 < 0:
+            energy = 0.0
+        else:
+            energy = reference['energy'] * 10 ** ((cn0 - reference['cn0']) / 10) * length / REFERENCE_LENGTH
+        model.energy = energy
+        outcome = model.run(20000, np.random.default_rng(args.seed + 1), signal=cn0 >= 0)
+        low, high = wilson(found, args.trials)
+        label = 'noise only' if cn0 < 0 else f'{cn0:g}'
+        print(f'| {label} | {found / args.trials:.3f} | {wrong / args.trials:.3f} | '
+              f'{low:.3f} to {high:.3f} | {np.mean(outcome == 1):.3f} | {np.mean(outcome == -1):.3f} |')
+
+
 # NOISE OF THE BIT-EXACT BANK
 
 def noise_check(args):
@@ -558,7 +623,7 @@ def noise_check(args):
 def main():
     parser = argparse.ArgumentParser(prog='python3 -m model.acquisition')
     parser.add_argument('experiment', choices=['ladder', 'detection', 'falsealarm', 'required',
-                                               'round', 'noise'])
+                                               'round', 'sweep', 'noise'])
     parser.add_argument('--cn0', type=float, nargs='+', default=[40.0, 45.0])
     parser.add_argument('--dwells', type=int, nargs='+', default=[1, 2, 4, 8, 10, 16])
     parser.add_argument('--lengths', type=int, nargs='+', default=[10230, 16384])
@@ -584,11 +649,12 @@ def main():
                         help='noise variance of one row sum per dwell at L = 10230')
     parser.add_argument('--target', type=float, default=0.9)
     parser.add_argument('--noise-length', type=int, default=1023)
+    parser.add_argument('--sweep-length', type=int, default=1023)
     parser.add_argument('--sweeps', type=int, default=20)
     parser.add_argument('--seed', type=int, default=1)
     args = parser.parse_args()
     {'ladder': ladder, 'detection': detection, 'falsealarm': false_alarms, 'required': required,
-     'round': round_check, 'noise': noise_check}[args.experiment](args)
+     'round': round_check, 'sweep': sweep_check, 'noise': noise_check}[args.experiment](args)
 
 
 if __name__ == '__main__':
