@@ -629,7 +629,13 @@ threshold from a noise-only sweep. On noise alone T has a mean of about
 ``N*L*σv^2/4``, where σv is the rms of v.
 
 The bank does not check T against the noise power itself. The threshold is
-the host's, set from the noise peak and the false-alarm rate it accepts.
+the host's, set from the noise peak and the false-alarm rate it accepts. On
+noise alone T is ``σD^2/16`` times a chi-square variable with 4N degrees of
+freedom, where σD^2 is the variance of one dwell sum, about 10.07·L at 4
+levels rms and PAIR_SHIFT 7. A false-alarm probability P per sweep puts the
+threshold at the chi-square level exceeded with probability
+``1 - (1 - P)^(1/C)`` for the sweep's ``C = B*2L`` valid hypotheses. The
+detection rates this gives are in runs/model-loop-figures.md.
 
 Lanes and sizes
 ~~~~~~~~~~~~~~~
@@ -754,6 +760,62 @@ state missed because its count has passed. A clk_sys62 reset returns the
 registers to their reset values, which disables hand-off, and drops a
 command that has not yet crossed. A sweep already running in the sample
 domain goes on, and its report is read as usual.
+
+Sideband pilots (proposed, not built)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The rule above correlates one code with all four products. The selected
+code (the lower pilot, say) lives only in the lower sideband, which the
+products give as ``B*(C + jS)``, so half of the four sums carries the upper
+sideband's direction, and the code has no energy there. We propose to form
+the rows from the two sidebands and to correlate each with its own code::
+
+    u0 = y0 - y3    u1 = y1 + y2       lower sideband, code CODE_CFG[25:24]
+    u2 = y0 + y3    u3 = y1 - y2       upper sideband, code CODE_CFG[27:26]
+
+Half-chip sums, pairs, requantization, lanes, dwell sums and
+``T = sum of (D0^2 + D1^2 + D2^2 + D3^2) >> 4`` stay as they are, with the
+u rows in place of the y rows. The statistic is still the sum of four
+correlation powers, and with the same code in both fields it is exactly
+twice the sum of Equation 8-32 before requantization. With the two pilots
+selected it holds the energy of both, which share the code epoch, so the
+hand-off does not change. Each u lies within ±830 and a pair within
+±212,480, and the host sets PAIR_SHIFT to 7 or 8 (the rows carry twice the
+noise power of the y rows, and both steps measure within 0.02 dB).
+
+Measured on the bank's float twin and the correlation-domain sweep
+(runs/model-loop-figures.md, Rules that would lower the loss), at 1% false
+alarms per sweep:
+
+======================================== ============ ============
+Figure                                   As built     Proposed
+======================================== ============ ============
+E/v per dwell at 55 dB-Hz, L = 10,230    144.5        276.1
+C/N0 for 90% detection, L = 10,230, N=10 44.6 dB-Hz   41.8 dB-Hz
+C/N0 for 90% detection, L = 16,384, N=10 42.7 dB-Hz   39.9 dB-Hz
+detected at 40 dB-Hz, L = 10,230, N=16   9.3%         83.2%
+detected at 40 dB-Hz, L = 16,384, N=10   18.7%        92.7%
+======================================== ============ ============
+
+The estimated cost is about 90 LUT sites and 180 flip-flops, with no EBR
+and no multiplier:
+
+============================================================ ============ ==========
+Item                                                         LUT sites    Flip-flops
+============================================================ ============ ==========
+four 11-bit adders after the products (24 CCU2C)             48           44
+one more bit in the half-chip sums, pairs and requantizer    20           12
+second chip select from the held code word                   10           1
+one more bit in the 95 shared-register entries and 19 lanes  0            114
+CODE_CFG[27:26] and the command crossing                     10           6
+============================================================ ============ ==========
+
+The code memory already holds the four codes in one word, so the second chip
+costs no EBR. The change departs from the bit-exact behaviour of
+model/search.py, so model, RTL and unit bench would change together. The
+requirements name the four powers of Equation 8-32. The proposal keeps them
+as four powers and Equation 8-32 as its special case, but it correlates the
+upper sideband with a second code, which needs the customer's agreement.
 
 Resets
 ------

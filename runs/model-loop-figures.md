@@ -304,36 +304,270 @@ threshold wins.
 
 ### Loss against theory
 
-At 40 dB-Hz a 1 ms dwell holds C*T/N0 = 10 dB. Ten dwells at that SNR would
-put the signal's T at about 11 times its noise mean, far above the largest of
-the 349,000 noise cells of a sweep (17 bins of 20,460 hypotheses). The run
-gives T/median = 2.06, an SNR per dwell of about 0.3 dB, so the bank works
-about 9.7 dB below that figure (8.8 dB at 50 dB-Hz, from 14.1). The loss
-splits as follows:
+The earlier version of this section set T/median from the one-trial runs
+above against C·T/N0 and found the bank about 9.7 dB short at 40 dB-Hz. We
+now measure the loss step by step with `model/acquisition.py`. Its front end
+is a float twin of `model/search.py`: every stage can be switched from the
+bank's own arithmetic to an ideal one, and with every stage as built it
+gives the bank's powers bit for bit
+(`tests/model/test_model_acquisition.py`). The twin runs on generated
+samples with the generator's signal definition (four unit components sharing
+C, random data and secondary signs per epoch, noise of 4 levels rms).
 
-- 6.0 dB: the sweep correlates one code (the lower pilot), one of the four
-  components that share C.
-- 3.0 dB: the four products keep the in-phase and quadrature subcarrier,
-  so they carry both sidebands. The code correlates with one sideband only,
-  but the noise of the other sideband's direction stays in the sum.
-- about 0.5 dB: the signal sits 180 Hz from the centre of a 500 Hz bin
-  (sinc loss over 1 ms). A signal at the bin edge loses 0.9 dB.
-- the rest, a few tenths of a dB: converter, carrier table and the
-  eight-level pairs.
-- A delay between two half-chip hypotheses loses up to 2.5 dB more (the
-  51.25-chip rows).
+A step is measured as E/v, the signal energy in one dwell's row sums over the
+noise variance of one row sum, at the hypothesis nearest the signal. The
+noise variance comes from the same noise without the signal. SNR per dwell
+is E/(2v), which equals C·T/N0 for a coherent correlation with the whole
+signal. All steps run at 55 dB-Hz on the same samples (240 dwells of
+L = 10,230), where a pair still sits 15 dB below its noise, so the ratios
+hold at 40 dB-Hz. The standard error of a row is 0.05 dB, and a step between
+rows is more precise because the rows share their noise.
 
-With T at 2.06 times its noise mean and 40 degrees of freedom in the noise
-(four sums over ten dwells), the signal's T lies at the level of the largest
-noise cell of a sweep, so a threshold set for few false alarms misses it,
-as the earlier record found. Correlating the lower sideband against the lower
-pilot and the upper sideband against the upper pilot (the channel's ya and
-yb) would keep four real sums per hypothesis and gain 6 dB, at the cost of a
-second chip per shared-register entry. That departs from the four powers of
-Equation 8-32 that the requirements name, so it is not done; the figure is
-recorded here for that decision. These figures come from one trial per row
-and one code, so each ratio carries the spread of a single non-central
-chi-square sample.
+`python3 -m model.acquisition ladder --ladder-dwells 60 --batches 4` at
+commit 0b137bb:
+
+| Step | Row sums | E/v per dwell | SNR per dwell dB | Step dB | T signal / noise mean dB |
+|---|---|---|---|---|---|
+| theory, C·T/N0 of all four components | 2 | 632.5 | 25.00 | | 25.00 |
+| one code (lower pilot) on the lower sideband, ideal stages | 2 | 160.0 | 19.03 | -5.97 | 19.03 |
+| 4-bit converter | 2 | 155.8 | 18.92 | -0.11 | 18.92 |
+| 64-phase carrier table | 2 | 155.6 | 18.91 | -0.01 | 18.91 |
+| eight-phase subcarrier table | 2 | 148.6 | 18.71 | -0.20 | 18.71 |
+| four products of Equation 8-32 instead of the lower sideband | 4 | 150.6 | 18.77 | +0.06 | 15.76 |
+| pairs requantized to eight levels (the bank as built) | 4 | 144.5 | 18.59 | -0.18 | 15.58 |
+| E truncated by >> 4 | 4 | 144.5 | 18.59 | 0.00 | |
+
+The same command measures the straddle of the bank as built, taking the
+better of the two hypotheses next to the signal:
+
+| Code offset chip | Carrier offset Hz | E/v per dwell | Loss dB | Theory dB |
+|---|---|---|---|---|
+| 0 | 0 | 144.5 | 0 | 0 |
+| 0.125 | 0 | 113.2 | -1.06 | -1.16 |
+| 0.25 | 0 | 81.1 | -2.51 | -2.50 |
+| 0 | 125 | 134.0 | -0.33 | -0.22 |
+| 0 | 250 | 115.7 | -0.97 | -0.91 |
+
+PAIR_SHIFT 7 is the best step for the bank's rows: 6 and 8 give E/v of
+134.6 and 133.6.
+
+The four products do not lower E/v. They halve the signal over noise mean of
+T (3 dB) and double the degrees of freedom of its noise, whose spread then
+shrinks by √2. What that costs in detection needs the noise law and a
+threshold, so the remaining steps are measured in the C/N0 that a sweep
+needs to find the signal.
+
+### Detection model and its checks
+
+A sweep is drawn in the correlation domain (`Sweep` in
+`model/acquisition.py`). The threshold is set for a false-alarm probability
+per sweep, spread over the sweep's cells (17 × 20,460 for L = 10,230,
+27 × 32,768 for 16,384) by the chi-square law of T with 4N degrees of
+freedom. The signal lies at a random bin and delay of the ±4 kHz range,
+with a carrier offset within half a bin and a code offset within half a
+chip. Its nearest bin and both neighbours each hold four hypotheses with
+signal, their noise correlated by 0.5 between neighbours as the shared half
+chips make it. Every other cell is noise. The bins are taken in order and
+the first round over the threshold ends the sweep, as in the bank. A
+detection counts only on a hypothesis within a chip of the signal, and a
+stop on any other cell counts as a wrong cell. E/v per dwell is the ladder's
+figure, scaled by C/N0 and by L.
+
+The noise law was checked on the bit-exact bank on noise alone
+(`python3 -m model.acquisition noise --dwells 1 4 10 --sweeps 200`, commit
+0b137bb, L = 1,023, 409,200 cells per line). The row variance is 10.07 per
+chip at σ = 4 levels and PAIR_SHIFT 7, so the noise mean of T is 2.52·N·L.
+
+| N | cells above the chi-square threshold for 1e-1 | for 1e-2 | for 1e-3 | for 1e-4 |
+|---|---|---|---|---|
+| 1 | 40,919 | 4,076 | 410 | 37 |
+| 4 | 40,932 | 4,081 | 396 | 34 |
+| 10 | 40,836 | 4,115 | 377 | 41 |
+| expected | 40,920 | 4,092 | 409 | 41 |
+
+The threshold of a sweep sits near 3e-8 per cell (1e-8 for 16,384 chips),
+which no run reaches, so the false-alarm rate per sweep rests on the
+chi-square law beyond 1e-4. The neighbouring cells share noise, so the true
+rate is at most the one given.
+
+One round of the bit-exact bank was set against the same round of the
+correlation-domain model at the sweep's threshold for N = 10
+(`python3 -m model.acquisition round --cn0 41 43 --dwells 10 --trials 400
+--reference-energy 144.53 --row-variance 103040`, commit 6d8dece). Each
+trial draws a code offset within half a chip and a carrier offset within
+half a bin. The run was started with a 45 dB-Hz line as well and stopped
+before it finished, to free the machine for the test run.
+
+| C/N0 dB-Hz | Trials | Bit-exact round detects | 95% interval | Model round detects |
+|---|---|---|---|---|
+| 41 | 400 | 0.062 | 0.043 to 0.091 | 0.069 |
+| 43 | 400 | 0.443 | 0.395 to 0.491 | 0.433 |
+
+### Detection losses
+
+`python3 -m model.acquisition required --lengths 10230 --dwells 1 10
+--trials 2000` with the rule and E/v of each line (`--rule theory`, `--rule
+lower --reference-energy 160.01`, and so on, `--no-straddle` for the lines
+without straddle), commit 0b137bb, gives the C/N0 at which 90% of sweeps
+find the signal with 1% false alarms per sweep, L = 10,230:
+
+| Step | N = 1 | N = 10 | Step at N = 10 dB |
+|---|---|---|---|
+| theory, C·T/N0 of all four components per dwell, no straddle | 43.95 | 35.94 | |
+| one code, ideal stages | 49.92 | 41.91 | +5.97 |
+| converter, carrier and subcarrier tables | 50.24 | 42.23 | +0.32 |
+| four products of Equation 8-32 | 50.55 | 43.11 | +0.88 |
+| requantized pairs (the bank as built, on a hypothesis at a bin centre) | 50.73 | 43.29 | +0.18 |
+| code and bin straddle (the bank as built) | 51.94 | 44.58 | +1.29 |
+| threshold for 0.1% false alarms per sweep instead of 1% | 52.41 | 44.94 | +0.36 |
+| threshold for 10% false alarms per sweep | 51.72 | 44.50 | -0.08 |
+
+The line of the bank as built gives the same figures at commit 6d8dece.
+
+The ten dwells are summed after squaring. Taken coherently (`--coherent`,
+possible only without data and secondary-code signs) they would need 33.95
+dB-Hz in theory, 2.0 dB below the non-coherent sum. The bank gains 7.4 dB
+from one dwell to ten, against 10 dB for a coherent sum.
+
+At N = 10 the bank needs 44.6 dB-Hz, 8.6 dB above theory:
+
+- 6.0 dB because the sweep correlates one code, the lower pilot, which
+  carries a quarter of C. At 40 dB-Hz its SNR per dwell is 4.0 dB, not 10 dB,
+  and 3.6 dB after the front end.
+- 0.9 dB because the four products of Equation 8-32 keep the upper-sideband
+  direction of the same four sums, which holds no energy of the lower
+  pilot. At N = 1 this costs 0.3 dB.
+- 0.5 dB in the front end: converter, subcarrier table and eight-level pairs.
+- 1.3 dB of code and bin straddle on average over a half chip and a bin.
+- The threshold moves the figure by a few tenths of a dB between 0.1% and
+  10% false alarms per sweep.
+
+The earlier record counted the four products as a full 3 dB, because it
+compared the mean of T and left out the narrower spread of its noise. It also
+took the sideband rule below to gain 6 dB, and it gains 2.8 dB. At 40 dB-Hz
+and 10 dwells the bank as built finds the signal in 2% of sweeps.
+
+### Detection and false alarm
+
+`python3 -m model.acquisition detection --rule four --reference-energy
+144.53 --row-variance 103040 --cn0 40 45 --dwells 1 ... 16 --trials 4000`,
+commit 6d8dece, the bank as built, threshold for 1% false alarms per sweep.
+THRESHOLD is the register value at σ = 4 levels and PAIR_SHIFT 7, and the
+threshold is also given as a multiple of the median of the largest cell of a
+noise-only sweep, which the host reads as PEAK_POWER. Detected counts sweeps
+that stop on the signal, and a wrong cell counts sweeps that stop on noise
+with the signal present. Every detected figure has a 95% interval of at most
+±0.016 (Wilson, 4,000 trials).
+
+L = 10,230, 17 bins:
+
+| N | Sweep s | THRESHOLD | Threshold / median noise peak | Detected, 40 dB-Hz | Wrong cell, 40 dB-Hz | Detected, 45 dB-Hz | Wrong cell, 45 dB-Hz |
+|---|---|---|---|---|---|---|---|
+| 1 | 1.85 | 263,062 | 1.280 | 0.000 | 0.009 | 0.004 | 0.010 |
+| 2 | 3.69 | 327,041 | 1.235 | 0.000 | 0.011 | 0.037 | 0.011 |
+| 3 | 5.53 | 382,608 | 1.210 | 0.000 | 0.007 | 0.138 | 0.009 |
+| 4 | 7.36 | 433,746 | 1.192 | 0.001 | 0.010 | 0.310 | 0.008 |
+| 5 | 9.20 | 482,012 | 1.178 | 0.001 | 0.010 | 0.475 | 0.010 |
+| 6 | 11.03 | 528,215 | 1.167 | 0.004 | 0.009 | 0.654 | 0.009 |
+| 7 | 12.87 | 572,841 | 1.158 | 0.006 | 0.010 | 0.781 | 0.006 |
+| 8 | 14.71 | 616,211 | 1.151 | 0.011 | 0.012 | 0.866 | 0.006 |
+| 9 | 16.54 | 658,547 | 1.145 | 0.015 | 0.011 | 0.921 | 0.006 |
+| 10 | 18.38 | 700,015 | 1.139 | 0.020 | 0.009 | 0.961 | 0.005 |
+| 11 | 20.21 | 740,739 | 1.134 | 0.029 | 0.008 | 0.978 | 0.004 |
+| 12 | 22.05 | 780,815 | 1.130 | 0.041 | 0.015 | 0.990 | 0.003 |
+| 13 | 23.89 | 820,322 | 1.126 | 0.048 | 0.007 | 0.994 | 0.003 |
+| 14 | 25.72 | 859,324 | 1.122 | 0.069 | 0.008 | 0.992 | 0.005 |
+| 15 | 27.56 | 897,871 | 1.119 | 0.079 | 0.007 | 0.994 | 0.004 |
+| 16 | 29.39 | 936,009 | 1.116 | 0.093 | 0.011 | 0.995 | 0.004 |
+
+L = 16,384, 27 bins:
+
+| N | Sweep s | THRESHOLD | Threshold / median noise peak | Detected, 40 dB-Hz | Wrong cell, 40 dB-Hz | Detected, 45 dB-Hz | Wrong cell, 45 dB-Hz |
+|---|---|---|---|---|---|---|---|
+| 1 | 7.52 | 441,491 | 1.263 | 0.000 | 0.011 | 0.026 | 0.010 |
+| 2 | 15.01 | 545,443 | 1.222 | 0.001 | 0.010 | 0.228 | 0.009 |
+| 3 | 22.49 | 635,678 | 1.198 | 0.003 | 0.011 | 0.576 | 0.009 |
+| 4 | 29.97 | 718,669 | 1.182 | 0.009 | 0.012 | 0.827 | 0.004 |
+| 5 | 37.45 | 796,957 | 1.169 | 0.015 | 0.009 | 0.936 | 0.005 |
+| 6 | 44.93 | 871,864 | 1.159 | 0.038 | 0.010 | 0.979 | 0.004 |
+| 7 | 52.41 | 944,184 | 1.151 | 0.062 | 0.010 | 0.990 | 0.007 |
+| 8 | 59.89 | 1,014,441 | 1.144 | 0.102 | 0.010 | 0.995 | 0.004 |
+| 9 | 67.37 | 1,083,002 | 1.138 | 0.144 | 0.010 | 0.996 | 0.004 |
+| 10 | 74.85 | 1,150,135 | 1.133 | 0.187 | 0.009 | 0.997 | 0.003 |
+| 11 | 82.33 | 1,216,045 | 1.128 | 0.239 | 0.010 | 0.995 | 0.005 |
+| 12 | 89.81 | 1,280,892 | 1.124 | 0.308 | 0.008 | 0.995 | 0.005 |
+| 13 | 97.30 | 1,344,803 | 1.120 | 0.368 | 0.007 | 0.997 | 0.003 |
+| 14 | 104.78 | 1,407,882 | 1.117 | 0.410 | 0.007 | 0.996 | 0.004 |
+| 15 | 112.26 | 1,470,214 | 1.114 | 0.480 | 0.010 | 0.995 | 0.005 |
+| 16 | 119.74 | 1,531,873 | 1.111 | 0.565 | 0.007 | 0.996 | 0.004 |
+
+With the signal present the sweeps stop on noise in 0.3% to 1.5% of trials,
+as the 1% threshold sets. A 16,384-chip code holds 2.0 dB more energy per
+dwell, so it needs 1.9 dB less C/N0 than a 10,230-chip code at equal N, at
+four times the sweep time.
+
+For the choice of N, the bank as built reaches 90% detection at 45 dB-Hz
+from N = 9 with 10,230 chips (a 16.5 s sweep) and from N = 5 with 16,384
+chips (37.5 s). At 40 dB-Hz no N reaches it: N = 16 finds the signal in
+9.3% and 56.5% of sweeps. With the sideband rule below, 40 dB-Hz is reached
+with 16,384 chips from N = 10 (92.7%, 74.9 s), and with 10,230 chips N = 16
+gives 83.2%.
+
+### Sweep time
+
+A sweep of the ±4 kHz range takes `bins × (2 + R(2NL + 190))` half chips
+(`search.sweep_time`), with 17 bins of 108 rounds for L = 10,230 and 27 bins
+of 173 rounds for 16,384. A sweep that finds the signal stops early, on
+average about halfway.
+
+| N | 1 | 2 | 3 | 4 | 5 | 6 | 7 | 8 | 9 | 10 | 11 | 12 | 13 | 14 | 15 | 16 |
+|---|---|---|---|---|---|---|---|---|---|---|---|---|---|---|---|---|
+| L = 10,230, s | 1.85 | 3.69 | 5.53 | 7.36 | 9.20 | 11.03 | 12.87 | 14.71 | 16.54 | 18.38 | 20.21 | 22.05 | 23.89 | 25.72 | 27.56 | 29.39 |
+| L = 16,384, s | 7.52 | 15.01 | 22.49 | 29.97 | 37.45 | 44.93 | 52.41 | 59.89 | 67.37 | 74.85 | 82.33 | 89.81 | 97.30 | 104.78 | 112.26 | 119.74 |
+
+### Rules that would lower the loss
+
+The ladder's command also measures other rules on the same samples, each at
+the better of PAIR_SHIFT 7 and 8 (the eight-row rule at 8 only), and `required` gives their C/N0 for 90%
+detection with straddle and 1% false alarms per sweep:
+
+| Rule | Row sums | E/v per dwell at 55 dB-Hz | L = 10,230, N = 1 / 4 / 10 / 16 | L = 16,384, N = 1 / 4 / 10 / 16 |
+|---|---|---|---|---|
+| four products of Equation 8-32, lower pilot (as built) | 4 | 144.5 | 51.94 / 47.34 / 44.58 / 43.17 | 50.09 / 45.45 / 42.69 / 41.29 |
+| lower sideband, lower pilot | 2 | 139.8 | 51.61 / 46.68 / 43.72 / 42.34 | 49.77 / 44.81 / 41.85 / 40.43 |
+| each sideband with its own pilot | 4 | 276.1 | 49.13 / 44.53 / 41.78 / 40.36 | 47.28 / 42.64 / 39.88 / 38.48 |
+| each sideband with its data and pilot codes | 8 | 547.4 | 46.83 / 42.36 / 39.75 / 38.52 | 44.95 / 40.46 / 37.85 / 36.61 |
+
+The sideband rule keeps four powers summed, and with the same code on both
+sidebands it is exactly twice Equation 8-32 before requantization. It gains
+2.8 dB for about 90 LUT sites and no EBR, and the design specification
+carries it as a proposal (Search bank, Sideband pilots). Its detection
+figures, from the same `detection` command with `--rule sidebands
+--reference-energy 276.06`:
+
+| N | L = 10,230, 40 dB-Hz | L = 10,230, 45 dB-Hz | L = 16,384, 40 dB-Hz | L = 16,384, 45 dB-Hz |
+|---|---|---|---|---|
+| 1 | 0.000 | 0.069 | 0.002 | 0.331 |
+| 2 | 0.002 | 0.467 | 0.025 | 0.907 |
+| 3 | 0.008 | 0.833 | 0.098 | 0.992 |
+| 4 | 0.029 | 0.958 | 0.230 | 0.997 |
+| 5 | 0.069 | 0.986 | 0.386 | 0.995 |
+| 6 | 0.119 | 0.993 | 0.543 | 0.997 |
+| 7 | 0.188 | 0.995 | 0.708 | 0.994 |
+| 8 | 0.262 | 0.995 | 0.795 | 0.996 |
+| 9 | 0.349 | 0.994 | 0.873 | 0.996 |
+| 10 | 0.417 | 0.995 | 0.927 | 0.997 |
+| 11 | 0.519 | 0.997 | 0.959 | 0.995 |
+| 12 | 0.593 | 0.997 | 0.975 | 0.995 |
+| 13 | 0.671 | 0.997 | 0.985 | 0.997 |
+| 14 | 0.729 | 0.995 | 0.988 | 0.996 |
+| 15 | 0.772 | 0.996 | 0.991 | 0.995 |
+| 16 | 0.832 | 0.996 | 0.995 | 0.996 |
+
+The two-row rule gains 0.9 dB and would halve the lanes' sums, but it
+drops the four powers that the requirements name. The eight-row rule gains
+4.8 dB but needs a second set of lane sums, about 1,900 LUT sites, two EBR
+and four multipliers more.
 
 ## Clock-loss advance
 
@@ -371,9 +605,14 @@ against the channel run on for D samples:
   count of 0 of 56 bounds a rate only to about 5%.
 - No Doppler rate, no data-bit statistics beyond random symbols, no pulses, no
   clock stops in the loop runs, and only 1 ms dumps with 10,230-chip codes.
-- The search figures are one trial per row at three C/N0 values, with one
-  code and one Doppler offset. No detection or false-alarm rate over a full
-  sweep was run.
+- The one-trial search rows at the top of Search bank have one code and one
+  Doppler offset each. The detection and false-alarm rates come from the
+  correlation-domain sweep, calibrated by the float twin and checked against
+  one bit-exact round per trial. No full sweep of the bit-exact bank was
+  run, and the false-alarm rate per sweep extrapolates the chi-square law
+  from 1e-4 per cell to about 1e-8. The figures hold for σ = 4 levels,
+  PAIR_SHIFT 7 (8 for the sideband rule) and signals without pulses, Doppler
+  rate or a code Doppler error across the dwells.
 - After a stop whose bound exceeds a quarter period the SLL runs on from
   wherever the advance left it, so it can settle half a period off. No loop
   run covers this.
