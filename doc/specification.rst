@@ -779,9 +779,10 @@ u rows in place of the y rows. The statistic is still the sum of four
 correlation powers, and with the same code in both fields it is exactly
 twice the sum of Equation 8-32 before requantization. With the two pilots
 selected it holds the energy of both, which share the code epoch, so the
-hand-off does not change. Each u lies within ±830 and a pair within
-±212,480, and the host sets PAIR_SHIFT to 7 or 8 (the rows carry twice the
-noise power of the y rows, and both steps measure within 0.02 dB).
+hand-off does not change. Each u lies within ±581, because ``|C| + |S|`` is
+at most 7, and a pair within ±148,736. The host sets PAIR_SHIFT to 7 or 8
+(the rows carry twice the noise power of the y rows, and both steps measure
+within 0.02 dB).
 
 Measured on the bank's float twin and the correlation-domain sweep
 (runs/model-loop-figures.md, Rules that would lower the loss), at 1% false

@@ -403,6 +403,22 @@ before it finished, to free the machine for the test run.
 | 41 | 400 | 0.062 | 0.043 to 0.091 | 0.069 |
 | 43 | 400 | 0.443 | 0.395 to 0.491 | 0.433 |
 
+Whole sweeps of the bit-exact bank fit the machine only with a short code.
+With L = 1,023, N = 4 and three bins of 5 kHz (±7.5 kHz), the signal at a
+random delay and carrier in that range, the bank's sweep was set against the
+model's sweep of the same size (`python3 -m model.acquisition sweep --cn0 53
+55 57 --dwells 4 --trials 300 --reference-energy 144.53 --row-variance
+103040`, and `--cn0 -1 --trials 400 --false-alarm 0.2` for noise alone,
+commit 2683abb). The noise-only line uses a threshold for 20% false alarms
+per sweep (3.6e-5 per cell), so that a few hundred sweeps bound it.
+
+| C/N0 dB-Hz | Sweeps | Bit-exact detects | 95% interval | Bit-exact wrong cell | Model detects | Model wrong cell |
+|---|---|---|---|---|---|---|
+| 53 | 300 | 0.150 | 0.114 to 0.195 | 0.013 | 0.151 | 0.010 |
+| 55 | 300 | 0.550 | 0.493 to 0.605 | 0.007 | 0.562 | 0.008 |
+| 57 | 300 | 0.953 | 0.923 to 0.972 | 0.000 | 0.947 | 0.005 |
+| noise only, 20% per sweep | 400 | | | 0.193 (0.158 to 0.234) | | 0.203 |
+
 ### Detection losses
 
 `python3 -m model.acquisition required --lengths 10230 --dwells 1 10
@@ -608,9 +624,12 @@ against the channel run on for D samples:
 - The one-trial search rows at the top of Search bank have one code and one
   Doppler offset each. The detection and false-alarm rates come from the
   correlation-domain sweep, calibrated by the float twin and checked against
-  one bit-exact round per trial. No full sweep of the bit-exact bank was
-  run, and the false-alarm rate per sweep extrapolates the chi-square law
-  from 1e-4 per cell to about 1e-8. The figures hold for σ = 4 levels,
+  bit-exact rounds of L = 10,230 and whole bit-exact sweeps of L = 1,023.
+  No whole sweep of a full-length code was run, and the false-alarm rate per
+  sweep extrapolates the chi-square law from 1e-4 per cell to about 1e-8.
+  The model puts the four hypotheses with signal in one round, where the
+  bank splits them when the signal falls on a round boundary (about 2% of
+  delays). The figures hold for σ = 4 levels,
   PAIR_SHIFT 7 (8 for the sideband rule) and signals without pulses, Doppler
   rate or a code Doppler error across the dwells.
 - After a stop whose bound exceeds a quarter period the SLL runs on from
