@@ -5,11 +5,10 @@ import numpy as np
 
 from . import search, tables
 
-# Detection analysis of the search bank. A float twin of the bank's front end
-# runs beside the bit-exact functions of model/search.py, with every stage
-# switchable between its ideal form and the one the bank builds, and a
-# correlation-domain sweep gives detection and false-alarm rates over a whole
-# sweep. model/search.py itself is not changed.
+# A float twin of the search bank's front end runs beside the bit-exact
+# functions of model/search.py, each stage switchable between its ideal form
+# and the bank's, and a correlation-domain sweep gives detection and
+# false-alarm rates over a whole sweep.
 
 FS = 120e6
 CHIP_RATE = 10.23e6
@@ -65,7 +64,7 @@ def bin_samples(codes, cn0, w_carr, w_code, start_half, offset_hz, count, rng, s
     symbols = 1 - 2 * rng.integers(0, 2, (4, epochs))
     signs = (1 - 2 * codes[:, np.mod(chip, length)].astype(np.float64)) * symbols[:, epoch - epoch.min()]
     sub = np.exp(2j * np.pi * 1.5 * phase)
-    carrier = np.exp(2j * np.pi * (n * (loop_signed(w_carr) / 2 ** 32) + offset_hz * n / FS
+    carrier = np.exp(2j * np.pi * (n * (signed32(w_carr) / 2 ** 32) + offset_hz * n / FS
                                    + rng.uniform()))
     values = amplitude(cn0, sigma) * carrier * ((signs[0] + 1j * signs[1]) * np.conj(sub)
                                                 + (signs[2] + 1j * signs[3]) * sub)
@@ -73,7 +72,7 @@ def bin_samples(codes, cn0, w_carr, w_code, start_half, offset_hz, count, rng, s
     return values
 
 
-def loop_signed(value):
+def signed32(value):
     return value - (1 << 32) if value & (1 << 31) else value
 
 
@@ -434,22 +433,6 @@ def detection(args):
         print()
 
 
-def false_alarms(args):
-    rng = np.random.default_rng(args.seed)
-    rows = len(RULES[args.rule]) if args.rule in RULES else 2
-    print(f'noise only, {args.trials} sweeps per line, threshold for {args.false_alarm} per sweep')
-    print('| L | N | rows | false alarms | rate | 95% interval |')
-    print('|---|---|---|---|---|---|')
-    for length in args.lengths:
-        for dwells in args.dwells:
-            sweep = Sweep(length, dwells, rows, 0.0, args.false_alarm)
-            outcome = sweep.run(args.trials, rng, signal=False)
-            count = int(np.sum(outcome == -1))
-            low, high = wilson(count, args.trials)
-            print(f'| {length} | {dwells} | {rows} | {count} | {count / args.trials:.4f} | '
-                  f'{low:.4f} to {high:.4f} |')
-
-
 def required(args):
     # C/N0 at which the detected fraction reaches the target, with the draws
     # kept fixed while the signal scales
@@ -622,7 +605,7 @@ def noise_check(args):
 
 def main():
     parser = argparse.ArgumentParser(prog='python3 -m model.acquisition')
-    parser.add_argument('experiment', choices=['ladder', 'detection', 'falsealarm', 'required',
+    parser.add_argument('experiment', choices=['ladder', 'detection', 'required',
                                                'round', 'sweep', 'noise'])
     parser.add_argument('--cn0', type=float, nargs='+', default=[40.0, 45.0])
     parser.add_argument('--dwells', type=int, nargs='+', default=[1, 2, 4, 8, 10, 16])
@@ -653,7 +636,7 @@ def main():
     parser.add_argument('--sweeps', type=int, default=20)
     parser.add_argument('--seed', type=int, default=1)
     args = parser.parse_args()
-    {'ladder': ladder, 'detection': detection, 'falsealarm': false_alarms, 'required': required,
+    {'ladder': ladder, 'detection': detection, 'required': required,
      'round': round_check, 'sweep': sweep_check, 'noise': noise_check}[args.experiment](args)
 
 
