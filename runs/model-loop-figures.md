@@ -544,8 +544,10 @@ average about halfway.
 ### Rules that would lower the loss
 
 The ladder's command also measures other rules on the same samples, each at
-the better of PAIR_SHIFT 7 and 8 (the eight-row rule at 8 only), and `required` gives their C/N0 for 90%
-detection with straddle and 1% false alarms per sweep:
+the better of PAIR_SHIFT 7 and 8 (the eight-row rule at 8 only), and
+`python3 -m model.acquisition required --lengths 10230 16384 --dwells 1 4 10
+16 --trials 2000 --rule RULE --reference-energy E` at commit 6d8dece gives
+their C/N0 for 90% detection with straddle and 1% false alarms per sweep:
 
 | Rule | Row sums | E/v per dwell at 55 dB-Hz | L = 10,230, N = 1 / 4 / 10 / 16 | L = 16,384, N = 1 / 4 / 10 / 16 |
 |---|---|---|---|---|
@@ -558,8 +560,8 @@ The sideband rule keeps four powers summed, and with the same code on both
 sidebands it is exactly twice Equation 8-32 before requantization. It gains
 2.8 dB for about 90 LUT sites and no EBR, and the design specification
 carries it as a proposal (Search bank, Sideband pilots). Its detection
-figures, from the same `detection` command with `--rule sidebands
---reference-energy 276.06`:
+figures, from the `detection` command above with `--rule sidebands
+--reference-energy 276.06` at commit 6d8dece:
 
 | N | L = 10,230, 40 dB-Hz | L = 10,230, 45 dB-Hz | L = 16,384, 40 dB-Hz | L = 16,384, 45 dB-Hz |
 |---|---|---|---|---|
