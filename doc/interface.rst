@@ -448,7 +448,8 @@ Channel registers
 
 Channel ``c`` (0..23) has a block of 64 words at ``0x1000 + 64*c``. Words
 are written at any time but take effect only when the channel is started,
-except the gains and thresholds, which the loop engine reads at every dump.
+except the gains, thresholds and SUB_CHECK, which the loop engine reads at
+every dump.
 
 ====== ============== ==== ===================================================================
 Offset Name           Type Content
@@ -478,6 +479,8 @@ Offset Name           Type Content
 0x15   SEC_CFG        RW   [6:0] lower pilot secondary length, [14:8] upper pilot secondary length
 0x16   SEC_A0..A3     RW   lower pilot secondary chips 0..99, chip j in word 0x16 + j/32, bit j%32
 0x1A   SEC_B0..B3     RW   upper pilot secondary chips, same layout at 0x1A
+0x1E   SUB_CHECK      RW   [15:0] samples per dump / 64 (0 turns the delay check off),
+                           [30:16] subcarrier slew word / 4, read at every dump
 0x20   STATE          RO   [0] running, [1] code lock, [2] subcarrier lock, [3] carrier lock,
                            [4] lower pilot secondary sync, [5] upper pilot secondary sync,
                            [15:8] last dump index

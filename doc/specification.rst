@@ -467,6 +467,8 @@ subcarrier follows the code, 1.5 subcarrier cycles per chip::
 
 both mod 2^32, with ``rnd(x, n) = (x + 2^(n-1)) >> n``. Rounding here
 removes a steady code bias of about 0.01 chip that truncation gave. At start the words are the base words.
+A slew of the delay check (Lock indicators and states) adds its slew word to
+``W_s`` of that dump only.
 
 Lock indicators and states
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -498,7 +500,62 @@ channel has code lock. After each dump's filters: if ``CdLi >> 4`` is below
 T_LOSS, the channel loses lock, the loop engine stops sending updates and
 the channel runs on with its last words until the host restarts it.
 Otherwise subcarrier lock is ``SbLi >> 4 > T_SUB`` and carrier lock is
-subcarrier lock and ``CrLi >> 4 > T_CARR``.
+subcarrier lock, ``CrLi >> 4 > T_CARR`` and agreement of the code and
+subcarrier delays (below).
+
+Code and subcarrier delay check
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The SLL has stable points half a subcarrier period (32.6 ns) apart. At the
+false one the carrier also settles half a cycle off, and both sideband
+prompts are exactly those of the true point, so no indicator can tell them
+apart. The code estimate is unambiguous. Table 8-7 of the thesis keeps it
+(τ̂, Equation 8-22) apart from the subcarrier estimate (τ̂*), and the loop
+engine compares the two through the channel's own oscillators. We track
+
+    d = ψ - 1.5 * (prompt code phase in chips)   (mod 1 subcarrier cycle)
+
+which is 0 at the true point and 1/2 at the false one, whatever the code
+error, plus 1.5 times the code error in chips.
+
+d is kept per channel as 27 bits in units of 2^-27 cycle. At start, with
+the early replica at START_CHIP and START_CFRAC and the prompt four code
+words behind it::
+
+    d = floor((2*START_SUB - 3*(START_CHIP*2^32 + START_CFRAC) + 12*CODE_BASE) / 64) mod 2^27
+
+with every register read as unsigned. After the words of each dump that
+sends an update (slew included)::
+
+    r = 2*W_s - 3*W_k, its low 18 bits read as signed
+    d = (d + r * n) mod 2^27
+
+where n = SUB_CHECK[15:0] is the host's figure for the samples per dump
+divided by 64. Since ``d`` sums the words sent, it runs two dumps ahead of
+the channel. The wrap of r holds while the subcarrier word stays within 2^16
+LSB (1.8 kHz) of 1.5 times the code word. The error from n is at most the
+relative error of n times the change of d, and the delays agree when the
+top two bits of d are equal (``|d| < 1/4`` cycle). With n = 0 the delays
+always agree and nothing below happens.
+
+The DLL converges more slowly than the SLL, so a disagreement is acted on
+only after it has lasted. A counter of the channel counts the dumps with
+subcarrier lock and disagreeing delays, and clears at any other dump. At
+its 256th count it clears and the dump slews the subcarrier. Its update
+carries ``W_s + 4*SUB_CHECK[30:16]`` and Δθ = 2^31, so the subcarrier
+moves half a period over the dump where the words land and the carrier
+steps half a cycle at its start. No dump is negated, because the prompts at
+the two points are equal. The half-cycle step at synchronization and the
+slew never fall on one dump, since the slew needs subcarrier lock at the
+dump before. The host sets ``SUB_CHECK[30:16] = round(2^29 / samples per
+dump)``, which is below 2^15 for dumps of at least 16,384 samples. A shorter
+dump moves less than half a period, and the next slew follows after another
+256 dumps.
+
+The check and the slew word are read at every dump, as the gains are. The
+host must write SUB_CHECK as 0 for an odd code length. There 1.5*L
+subcarrier periods fill one code period, so the subcarrier and the code
+phase modulo L swap between the two points in alternate code periods.
 
 Cycle budget
 ~~~~~~~~~~~~

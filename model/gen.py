@@ -281,6 +281,13 @@ def start_registers(case, entry, secondary, defaults=None):
     regs['CODE_CFG'] = (satellite['code_len'] | ((epochs - 1) << 16)
                         | (int(settings['dump_shift']) << 24))
 
+    # An odd code length puts the subcarrier half a period apart in alternate
+    # code periods, so the code phase cannot check it there.
+    regs['SUB_CHECK'] = 0
+    if settings.get('sub_check', True) and satellite['code_len'] % 2 == 0:
+        from .loop import sub_check_register
+        regs['SUB_CHECK'] = sub_check_register(epochs * satellite['code_len'] * SAMPLE_RATE / CHIP_RATE)
+
     regs.update(secondary_registers(secondary))
     regs['ARM_LO'] = arm & MASK32
     regs['ARM_HI'] = (arm >> 32) & 0xFFFF

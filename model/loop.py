@@ -14,9 +14,9 @@ AID_SUB = 216016          # round(15.345 / 1191.795 * 2^24)
 # starts a channel with the pull-in set and writes the default set once
 # carrier lock is reported; both give the same PLL in lock.
 DEFAULT_GAINS = {
-    'GAIN_PLL_P': 1000,
+    'GAIN_PLL_P': 1200,
     'GAIN_PLL_I': 16,
-    'GAIN_FLL': 200,
+    'GAIN_FLL': 0,
     'GAIN_DLL': 124,
     'GAIN_SLL': 143,
 }
@@ -32,6 +32,16 @@ DEFAULT_THRESHOLDS = {
 }
 
 DEFAULT_SHIFT = 4
+
+# Code and subcarrier delay check
+DELAY_BITS = 27           # d, 2^-27 subcarrier cycle
+CHECK_PATIENCE = 256      # dumps of disagreement with subcarrier lock before the slew
+
+
+def sub_check_register(samples):
+    # SUB_CHECK for dumps of this many samples: samples over 64, and the slew
+    # word over 4 that moves the subcarrier half a period in one dump
+    return (int(round(samples / 64)) & 0xFFFF) | ((int(round(2 ** 29 / samples)) & 0x7FFF) << 16)
 
 # STATE and record flag bits
 RUNNING = 1 << 0
@@ -275,6 +285,7 @@ class LoopChannel:
         self.sub_lock = self.carr_lock = False
         self.index = 0
         self.discriminators = {}
+        self._start_delay()
 
         arm = (register(regs, 'ARM_HI', 16) << 32) | register(regs, 'ARM_LO')
         return {'arm': arm, 'chip': register(regs, 'START_CHIP', 14),
@@ -285,6 +296,16 @@ class LoopChannel:
 
     def stop(self):
         self.running = False
+
+    def _start_delay(self):
+        # d = psi - 1.5 * prompt code phase, the prompt lying 4 code words behind
+        # the early replica that START_CHIP and START_CFRAC give
+        regs = self.regs
+        twice = (2 * register(regs, 'START_SUB') - 3 * register(regs, 'START_CFRAC')
+                 + 12 * self.code_base - (register(regs, 'START_CHIP', 14) << 32))
+        self.delay = (twice >> 6) & ((1 << DELAY_BITS) - 1)
+        self.disagreements = 0
+        self.slewing = False
 
     # FLAGS
 
@@ -372,6 +393,9 @@ class LoopChannel:
         self._indicators(p, z, reference)
         if not self._lock_states(thresholds):
             return None
+        words = self._delay_check(words)
+        if self.slewing:
+            dtheta = HALF_CYCLE
         self.words = words
         return {'target': (frame['index'] + 2) & 0xFF, 'w_carr': words[0], 'w_code': words[1],
                 'w_sub': words[2], 'dtheta': dtheta}
@@ -455,14 +479,46 @@ class LoopChannel:
             self.sub_li = indicator(self.sub_li, 4 * z[0])
         self.carr_li = indicator(self.carr_li, reference[0] ** 2 - reference[1] ** 2)
 
+    @property
+    def check_samples(self):
+        return register(self.regs, 'SUB_CHECK') & 0xFFFF
+
+    @property
+    def delays_agree(self):
+        if not self.check_samples:
+            return True
+        top = self.delay >> (DELAY_BITS - 2)
+        return top in (0, 3)
+
     def _lock_states(self, thresholds):
         if (self.code_li >> 4) < thresholds['T_LOSS']:
             self.lost = True
             self.sub_lock = self.carr_lock = False
             return False
+        agree = self.delays_agree
         self.sub_lock = (self.sub_li >> 4) > thresholds['T_SUB']
-        self.carr_lock = self.sub_lock and (self.carr_li >> 4) > thresholds['T_CARR']
+        self.carr_lock = self.sub_lock and (self.carr_li >> 4) > thresholds['T_CARR'] and agree
+
+        # A subcarrier that stays half a period from the code estimate is
+        # slewed there in one dump, and the carrier steps half a cycle with it.
+        self.slewing = False
+        if self.sub_lock and not agree:
+            if self.disagreements == CHECK_PATIENCE - 1:
+                self.slewing = True
+                self.disagreements = 0
+            else:
+                self.disagreements += 1
+        else:
+            self.disagreements = 0
         return True
+
+    def _delay_check(self, words):
+        w_carr, w_code, w_sub = words
+        if self.slewing:
+            w_sub = (w_sub + (((register(self.regs, 'SUB_CHECK') >> 16) & 0x7FFF) << 2)) & MASK32
+        rate = wrap(2 * w_sub - 3 * w_code, 18)
+        self.delay = (self.delay + rate * self.check_samples) & ((1 << DELAY_BITS) - 1)
+        return w_carr, w_code, w_sub
 
     # CLOCK LOSS
 

@@ -271,12 +271,13 @@ def signed32(value):
     return loop.wrap(value, 32)
 
 
-def make_regs(words, start, gains, thresholds, shift, sec_a, sec_b):
+def make_regs(words, start, gains, thresholds, shift, sec_a, sec_b, check=True):
     regs = {'CODE_CFG': CODE_LEN | (shift << 24), 'CARR_BASE': words[0], 'CODE_BASE': words[1],
             'SUB_BASE': words[2], 'AID_CODE': loop.AID_CODE, 'AID_SUB': loop.AID_SUB,
             'START_CHIP': start[0], 'START_CFRAC': start[1], 'START_SUB': start[2],
             'START_CARR': start[3], 'ARM_LO': 0, 'ARM_HI': 0,
-            'SEC_CFG': len(sec_a) | (len(sec_b) << 8)}
+            'SEC_CFG': len(sec_a) | (len(sec_b) << 8),
+            'SUB_CHECK': loop.sub_check_register(CODE_LEN / CHIP_RATE * FS) if check else 0}
     regs.update(gains)
     regs.update(thresholds)
     for prefix, chips in (('SEC_A', sec_a), ('SEC_B', sec_b)):
@@ -318,7 +319,8 @@ def run_trial(config):
         first_gains.update(config['pull_in'])
     switch_at = None
     lc = ProposedLoopChannel(0, make_regs(words, start, first_gains, config['thresholds'],
-                                          config['shift'], sec_a, sec_b), config.get('rules', ()))
+                                          config['shift'], sec_a, sec_b, config.get('check', True)),
+                             config.get('rules', ()))
     lc.start()
     in_force = {1: (words, 0), 2: (words, 0)}
     current = words
@@ -418,11 +420,13 @@ def base_config(args, cn0, seed):
     pull_in = None
     if args.pull_in:
         pull_in = {name: value for name, value in loop.PULL_IN_GAINS.items()
-                   if value != loop.DEFAULT_GAINS[name]}
+                   if value != gains[name]}
+        pull_in.update(overrides(args.pull_in_set))
     return {'seed': seed, 'sigma': args.sigma, 'cn0': cn0, 'dumps': args.dumps,
             'code_err': args.code_err, 'freq_err': args.freq_err, 'sub_err_ns': args.sub_err,
             'shift': args.shift, 'gains': gains, 'thresholds': thresholds, 'shape': args.shape,
-            'doppler': args.doppler, 'rate': args.rate, 'rules': args.rules, 'pull_in': pull_in}
+            'doppler': args.doppler, 'rate': args.rate, 'rules': args.rules, 'pull_in': pull_in,
+            'check': not args.no_check}
 
 
 def true_lock(result, at):
@@ -518,10 +522,23 @@ def jitter_figures(args):
               f'{np.std(freq):.2f} |')
 
 
+def upper_bound(count, trials, confidence=0.95):
+    # one-sided Clopper-Pearson bound on a rate seen count times in trials
+    if count >= trials:
+        return 1.0
+    low, high = count / trials, 1.0
+    for _ in range(60):
+        rate = (low + high) / 2
+        tail = sum(math.comb(trials, k) * rate ** k * (1 - rate) ** (trials - k) for k in range(count + 1))
+        low, high = (rate, high) if tail > 1 - confidence else (low, rate)
+    return high
+
+
 def false_lock_figures(args):
-    print('| start | C/N0 dB-Hz | trials | carrier lock declared | locked at end | code loss | '
-          'median dumps to loss | sub error at end ns (median) |')
-    print('|---|---|---|---|---|---|---|---|')
+    print('| start | C/N0 dB-Hz | trials | carrier lock declared | false lock, 3 dumps '
+          '(95% bound) | half a period off at end | true lock at end | code loss | '
+          'median dumps to loss | median dumps to the true point |')
+    print('|---|---|---|---|---|---|---|---|---|---|')
     for cn0 in args.cn0:
         cn0 = None if cn0 < 0 else cn0
         configs = [base_config(args, cn0, args.seed + n) for n in range(args.trials)]
@@ -531,12 +548,24 @@ def false_lock_figures(args):
         loss_times = np.concatenate(loss_times)
         loss_median = f'{np.median(loss_times):.0f}' if len(loss_times) else '-'
         declared = sum(bool(np.any(result['state'] & loop.CARR_LOCK)) for result in results)
-        at_end = sum(bool(result['state'][-1] & loop.CARR_LOCK) for result in results)
         lost = sum(not result['state'][-1] & loop.CODE_LOCK for result in results)
-        sub_end = np.median([wrap_half(result['sub'][-1]) * SUB_NS for result in results])
+        false, off_end, true_end, moves = 0, 0, 0, []
+        for result in results:
+            # The two dumps after a slew carry carrier lock while the slew is in
+            # flight, so a false lock is three such dumps in a row.
+            off = np.abs(wrap_half(result['sub'])) > 0.25
+            locked = (result['state'] & loop.CARR_LOCK) != 0
+            both = off & locked
+            false += bool(np.any(both[2:] & both[1:-1] & both[:-2]))
+            off_end += bool(result['state'][-1] & loop.CODE_LOCK and off[-1])
+            true_end += true_lock(result, -1) and bool(locked[-1])
+            if off[0] and not off[-1]:
+                moves.append(np.flatnonzero(off)[-1] + 2)
+        move_median = f'{np.median(moves):.0f}' if moves else '-'
         label = 'noise only' if cn0 is None else f'sub error {args.sub_err:g} ns'
         print(f'| {label} | {"-" if cn0 is None else f"{cn0:g}"} | {len(results)} | {declared} | '
-              f'{at_end} | {lost} | {loss_median} | {sub_end:+.1f} |')
+              f'{false} ({100 * upper_bound(false, len(results)):.1f}%) | {off_end} | {true_end} | '
+              f'{lost} | {loss_median} | {move_median} |')
 
 
 # LOOP DESIGN
@@ -803,6 +832,10 @@ def main():
                         help='start with the pull-in gains, switch to the defaults at carrier lock')
     parser.add_argument('--rules', nargs='*', default=[], choices=['pair', 'grace', 'unfolded', 'round'],
                         help='loop rules proposed beyond the specification')
+    parser.add_argument('--pull-in-set', nargs='*', default=[], metavar='REG=VALUE',
+                        help='gains of the pull-in set that differ from PULL_IN_GAINS')
+    parser.add_argument('--no-check', action='store_true',
+                        help='start with SUB_CHECK = 0, so the code and subcarrier delays are not compared')
     parser.add_argument('--validate-cn0', type=float, default=60.0)
     parser.add_argument('--validate-len', type=int, default=1023)
     parser.add_argument('--dwells', type=int, default=10)
