@@ -540,8 +540,10 @@ always agree and nothing below happens.
 
 The DLL converges more slowly than the SLL, so a disagreement is acted on
 only after it has lasted. A counter of the channel counts the dumps with
-subcarrier lock and disagreeing delays, and clears at any other dump. At
-its 256th count it clears and the dump slews the subcarrier. Its update
+subcarrier lock and disagreeing delays. It clears when the delays agree and
+holds over dumps without subcarrier lock, which come and go near the
+threshold at low C/N0. At its 256th count it clears and the dump slews the
+subcarrier. Its update
 carries ``W_s + 4*SUB_CHECK[30:16]`` and Δθ = 2^31, so the subcarrier
 moves half a period over the dump where the words land and the carrier
 steps half a cycle at its start. No dump is negated, because the prompts at

@@ -501,15 +501,17 @@ class LoopChannel:
 
         # A subcarrier that stays half a period from the code estimate is
         # slewed there in one dump, and the carrier steps half a cycle with it.
+        # The count holds over dumps without subcarrier lock, which come and go
+        # near the threshold at low C/N0.
         self.slewing = False
-        if self.sub_lock and not agree:
+        if agree:
+            self.disagreements = 0
+        elif self.sub_lock:
             if self.disagreements == CHECK_PATIENCE - 1:
                 self.slewing = True
                 self.disagreements = 0
             else:
                 self.disagreements += 1
-        else:
-            self.disagreements = 0
         return True
 
     def _delay_check(self, words):

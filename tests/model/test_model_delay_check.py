@@ -133,23 +133,34 @@ def test_no_slew_at_the_true_point():
     assert out[-1][0] & 0x4
 
 
-def test_disagreement_count_clears_without_subcarrier_lock():
+def test_disagreement_count_holds_without_subcarrier_lock():
     regs = regs_for(consistent_sub(100, 0) + HALF_CYCLE)
     channel = LoopChannel(0, regs)
     channel.start()
     for index in range(1, 200):
         channel.process_dump(strong(index))
-    assert channel.disagreements > 150
+    held = channel.disagreements
+    assert held > 150
 
-    # a raised subcarrier threshold drops subcarrier lock for one dump
+    # a raised subcarrier threshold drops subcarrier lock for a few dumps
     channel.regs['T_SUB'] = 1 << 30
-    channel.process_dump(strong(200))
-    assert channel.disagreements == 0
+    for index in range(200, 205):
+        assert channel.process_dump(strong(index))[1]['dtheta'] == 0
+    assert channel.disagreements == held
     channel.regs['T_SUB'] = 500
-    updates = []
-    for index in range(201, 201 + CHECK_PATIENCE):
-        updates.append(channel.process_dump(strong(index))[1])
-    assert [k for k, update in enumerate(updates) if update['dtheta']] == [CHECK_PATIENCE - 1]
+    updates = [channel.process_dump(strong(index))[1] for index in range(205, 205 + CHECK_PATIENCE)]
+    assert [k for k, update in enumerate(updates) if update['dtheta']] == [CHECK_PATIENCE - 1 - held]
+
+
+def test_disagreement_count_clears_on_agreement():
+    channel = LoopChannel(0, regs_for(consistent_sub(100, 0) + HALF_CYCLE))
+    channel.start()
+    for index in range(1, 100):
+        channel.process_dump(strong(index))
+    assert channel.disagreements > 50
+    channel.delay = 0
+    channel.process_dump(strong(100))
+    assert channel.disagreements == 0
 
 
 def test_check_off_leaves_lock_and_words_alone():
