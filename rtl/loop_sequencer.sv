@@ -68,15 +68,20 @@ module loop_sequencer
   localparam logic [4:0] W_CHIPS_A = 5'd24;   // SEC_A0..3, then SEC_B0..3
 
   // STATE RAM REGIONS
-  // Rows 0-767 hold 32 words per channel, 768-895 four frame slots and
-  // 896-991 four extension words per channel.
-  localparam logic [1:0] REGION_CHANNEL = 2'd0, REGION_FRAME = 2'd1, REGION_EXTENSION = 2'd2;
+  // Rows 0-767 hold 32 words per channel, 768-895 four frame slots,
+  // 896-991 four extension words per channel and 992-1015 one delay check
+  // word per channel.
+  localparam logic [1:0] REGION_CHANNEL = 2'd0, REGION_FRAME = 2'd1, REGION_EXTENSION = 2'd2,
+                         REGION_DELAY = 2'd3;
 
   // EXTENSION WORDS OF A CHANNEL
   localparam logic [4:0] E_AID_CODE = 5'd0;
   localparam logic [4:0] E_AID_SUB  = 5'd1;
   localparam logic [4:0] E_ARMED    = 5'd2;   // [33:32] pending start or stop, [31:0] its count
   localparam logic [4:0] E_SEC_CFG  = 5'd3;
+
+  // DELAY CHECK WORD: [35:27] dumps of disagreement, [26:0] d in 2^-27 cycle
+  localparam logic [8:0] CHECK_PATIENCE = 9'd256;
 
   // FRAME SLOT WORDS PAST THE FRAME, USED AS TEMPORARIES
   localparam logic [4:0] T_Z_RE    = 5'd20;   // z.re for the subcarrier lock indicator
@@ -88,6 +93,9 @@ module loop_sequencer
   localparam logic [4:0] C_CARR_BASE  = 5'h04;
   localparam logic [4:0] C_CODE_BASE  = 5'h05;
   localparam logic [4:0] C_SUB_BASE   = 5'h06;
+  localparam logic [4:0] C_START_CHIP = 5'h07;
+  localparam logic [4:0] C_START_FRAC = 5'h08;
+  localparam logic [4:0] C_START_SUB  = 5'h09;
   localparam logic [4:0] C_START_CARR = 5'h0A;
   localparam logic [4:0] C_GAIN_PLL_P = 5'h0B;
   localparam logic [4:0] C_GAIN_PLL_I = 5'h0C;
@@ -101,6 +109,7 @@ module loop_sequencer
   localparam logic [4:0] C_T_CARR     = 5'h14;
   localparam logic [4:0] C_SEC_CFG    = 5'h15;
   localparam logic [4:0] C_SEC_A      = 5'h16;
+  localparam logic [4:0] C_SUB_CHECK  = 5'h1E;
 
   // WORKING REGISTERS
   // Slots 2..15 hold the scaled accumulators at their own index.
@@ -125,6 +134,7 @@ module loop_sequencer
   localparam logic [4:0] R_DH  = 5'd25;    // dc[31:17]
   localparam logic [4:0] R_CCD = 5'd26;    // corr_code
   localparam logic [4:0] R_CSB = 5'd27;    // subcarrier correction
+  localparam logic [4:0] R_DRIFT = 5'd28;  // 2*W_s - 3*W_k, low 18 bits
 
   // MICROINSTRUCTION FIELDS
   localparam logic [4:0] B_ALWAYS = 5'd1, B_MARKER = 5'd2, B_BAD = 5'd3,
@@ -138,17 +148,18 @@ module loop_sequencer
   localparam logic [1:0] WAIT_CORDIC = 2'd1, WAIT_DIVIDER = 2'd2, WAIT_MESSAGE = 2'd3;
   localparam logic [1:0] OFF_CONST = 2'd0, OFF_INDEX = 2'd1, OFF_LAST = 2'd2, OFF_CHIP = 2'd3;
   localparam logic [2:0] SW_ACC = 3'd0, SW_PAIR = 3'd1, SW_CONTEXT = 3'd2, SW_AUX = 3'd3,
-                         SW_MASK = 3'd4, SW_CONFIG = 3'd5, SW_ARMED = 3'd6;
+                         SW_MASK = 3'd4, SW_CONFIG = 3'd5, SW_ARMED = 3'd6, SW_DELAY = 3'd7;
   localparam logic [2:0] RW_SAT = 3'd0, RW_ACC = 3'd1, RW_DL = 3'd2, RW_DH = 3'd3, RW_ANGLE = 3'd4,
                          RW_DIV = 3'd5, RW_HIGH = 3'd6, RW_LOW = 3'd7;
   localparam logic [3:0] MB_REG = 4'd0, MB_GAIN = 4'd1, MB_AID = 4'd2, MB_ONE = 4'd3,
                          MB_SIGN_A = 4'd4, MB_SIGN_B = 4'd5, MB_COSTAS = 4'd6, MB_AID_TOP = 4'd7,
-                         MB_AID_TOP16 = 4'd8;
+                         MB_AID_TOP16 = 4'd8, MB_CHECK = 4'd9;
   localparam logic [1:0] MAC_NONE = 2'd0, MAC_CLEAR = 2'd1, MAC_ADD = 2'd2;
   localparam logic [2:0] NF_NONE = 3'd0, NF_DOT = 3'd1, NF_DIFF = 3'd2, NF_PAIR = 3'd3, NF_PAIR_HALF = 3'd4;
   localparam logic [3:0] A_NONE = 4'd0, A_CLEAR = 4'd1, A_LOAD = 4'd2, A_LOAD_U = 4'd3,
                          A_ADD = 4'd4, A_ADD_HIGH = 4'd5, A_ADD_CONFIG = 4'd6, A_SHIFT = 4'd7,
-                         A_ROUND = 4'd8, A_INPUT = 4'd9;
+                         A_ROUND = 4'd8, A_INPUT = 4'd9, A_ADD_CONFIG_U = 4'd10, A_ADD_SLEW = 4'd11,
+                         A_ADD_PARITY = 4'd12;
   localparam logic [1:0] S_PLUS = 2'd0, S_MINUS = 2'd1, S_MINUS_ONE = 2'd2, S_ARMED = 2'd3;
   localparam logic [3:0] F_TRANSITION = 4'd1, F_DOT = 4'd2, F_DIFF = 4'd3, F_REF = 4'd4,
                          F_LOST = 4'd5, F_SUB = 4'd6, F_CARR = 4'd7, F_FLIP = 4'd8, F_HALF = 4'd9,
@@ -163,7 +174,7 @@ module loop_sequencer
                          X_LENGTHS = 5'd5, X_INIT = 5'd7, X_COMMIT = 5'd8,
                          X_DUMP_END = 5'd9, X_F_HIGH = 5'd10, X_AGREE = 5'd11, X_STOPPED = 5'd12,
                          X_FIRST_CHANNEL = 5'd13, X_NEXT_CHANNEL = 5'd14, X_SWEPT = 5'd15,
-                         X_DUMP_INDEX = 5'd16, X_ARMED = 5'd17;
+                         X_DUMP_INDEX = 5'd16, X_ARMED = 5'd17, X_DELAY = 5'd18, X_DELAY_CLEAR = 5'd19;
   localparam logic [3:0] M_ARM_LO = 4'd1, M_ARM_HI = 4'd2, M_CFG = 4'd3, M_CARR = 4'd4,
                          M_CODE = 4'd5, M_SUB = 4'd6, M_CHIP = 4'd7, M_FRAC = 4'd8, M_SUB_PHASE = 4'd9,
                          M_CARR_PHASE = 4'd10,
@@ -262,6 +273,20 @@ module loop_sequencer
     uop_t u;
     u = sread(word);
     u.region = REGION_EXTENSION;
+    return u;
+  endfunction
+
+  function automatic uop_t dread();
+    uop_t u;
+    u = sread(5'd0);
+    u.region = REGION_DELAY;
+    return u;
+  endfunction
+
+  function automatic uop_t dwrite();
+    uop_t u;
+    u = swrite(5'd0, SW_DELAY);
+    u.region = REGION_DELAY;
     return u;
   endfunction
 
@@ -545,6 +570,8 @@ module loop_sequencer
   localparam logic [8:0] P_BEGIN     = P_COMMAND + 9'd4;
   localparam logic [8:0] P_END       = P_BEGIN + 9'd25;
   localparam logic [8:0] P_SWEEP     = P_END + 9'd5;
+  localparam logic [8:0] P_DELAY     = P_SWEEP + 9'd5;
+  localparam logic [8:0] P_DELAY_START = P_DELAY + 9'd11;
 
   // Secondary code search of one pilot.
   function automatic uop_t secondary_step(input logic pilot, input logic [4:0] step);
@@ -784,9 +811,9 @@ module loop_sequencer
       P_CARR_LI + 6:   microcode = swrite(W_CARR_LI, SW_ACC) | cread(C_T_CARR);
       P_CARR_LI + 7:   microcode = sread(W_CARR_LI);
       P_CARR_LI + 8:   microcode = acc(A_LOAD, S_PLUS);
-      P_CARR_LI + 9:   microcode = shift(5'd4);
-      P_CARR_LI + 10:  microcode = acc(A_ADD_CONFIG, S_MINUS_ONE);
-      P_CARR_LI + 11:  microcode = flag(F_CARR);
+      P_CARR_LI + 9:   microcode = shift(5'd4) | dread();
+      P_CARR_LI + 10:  microcode = acc(A_ADD_CONFIG, S_MINUS_ONE) | cread(C_SUB_CHECK);
+      P_CARR_LI + 11:  microcode = flag(F_CARR) | ctxop(X_DELAY);
       P_CARR_LI + 12:  microcode = ctxop(X_COMMIT) | go(B_LOST, P_FINISH);
 
       // CARRIER FILTER
@@ -855,7 +882,7 @@ module loop_sequencer
       P_SUB_AID + 11:  microcode = acc(A_ADD, S_PLUS);
       P_SUB_AID + 12:  microcode = mulk(R_CSB, MB_ONE, MAC_ADD);
       P_SUB_AID + 13:  microcode = settle();
-      P_SUB_AID + 14:  microcode = swrite(W_SUB, SW_ACC);
+      P_SUB_AID + 14:  microcode = swrite(W_SUB, SW_ACC) | go(B_ALWAYS, P_DELAY);
 
       // CHANNEL STATE WRITE-BACK
       P_FINISH + 0:    microcode = ctxop(X_DUMP_END);
@@ -936,7 +963,7 @@ module loop_sequencer
       P_BEGIN + 21:    microcode = swrite(W_F_LOW, SW_ACC);
       P_BEGIN + 22:    microcode = swrite(W_CONTEXT, SW_CONTEXT);
       P_BEGIN + 23:    microcode = swrite(W_AUX, SW_ACC);
-      P_BEGIN + 24:    microcode = ewrite(E_ARMED, SW_ACC) | go(B_ALWAYS, P_ARMED);
+      P_BEGIN + 24:    microcode = ewrite(E_ARMED, SW_ACC) | go(B_ALWAYS, P_DELAY_START);
 
       // RUN ENDED BY A STOP
       P_END + 0:       microcode = sread(W_CONTEXT) | acc(A_CLEAR, S_PLUS);
@@ -953,6 +980,33 @@ module loop_sequencer
                               | go(B_IX_NE, P_SWEEP + 9'd2);
       P_SWEEP + 3:     microcode = ewrite(E_ARMED, SW_ACC) | ctxop(X_NEXT_CHANNEL) | go(B_MORE_CHANNELS, P_SWEEP + 9'd1);
       P_SWEEP + 4:     microcode = ctxop(X_SWEPT) | done();
+
+      // CODE AND SUBCARRIER DELAY CHECK
+      // The slew lands in the subcarrier word before d takes the dump's drift.
+      P_DELAY + 0:     microcode = cread(C_SUB_CHECK);
+      P_DELAY + 1:     microcode = acc(A_ADD_SLEW, S_PLUS);
+      P_DELAY + 2:     microcode = swrite(W_SUB, SW_ACC);
+      P_DELAY + 3:     microcode = sread(W_SUB);
+      P_DELAY + 4:     microcode = acc(A_ADD, S_PLUS) | sread(W_CODE);
+      P_DELAY + 5:     microcode = acc(A_ADD, S_MINUS) | repeated(REP_COUNT, 5'd3);
+      P_DELAY + 6:     microcode = rwrite(R_DRIFT, RW_ACC) | dread();
+      P_DELAY + 7:     microcode = acc(A_LOAD_U, S_PLUS);
+      P_DELAY + 8:     microcode = mulk(R_DRIFT, MB_CHECK, MAC_ADD);
+      P_DELAY + 9:     microcode = settle();
+      P_DELAY + 10:    microcode = dwrite() | go(B_ALWAYS, P_FINISH);
+
+      // d AT START
+      // 2d = 2*START_SUB - 3*(START_CHIP*2^32 + START_CFRAC) + 12*CODE_BASE, taken mod 2^33.
+      P_DELAY_START + 0: microcode = cread(C_START_SUB) | acc(A_CLEAR, S_PLUS) | ctxop(X_DELAY_CLEAR);
+      P_DELAY_START + 1: microcode = acc(A_ADD_CONFIG_U, S_PLUS) | repeated(REP_COUNT, 5'd2);
+      P_DELAY_START + 2: microcode = cread(C_START_FRAC);
+      P_DELAY_START + 3: microcode = acc(A_ADD_CONFIG_U, S_MINUS) | repeated(REP_COUNT, 5'd3);
+      P_DELAY_START + 4: microcode = cread(C_START_CHIP);
+      P_DELAY_START + 5: microcode = acc(A_ADD_PARITY, S_MINUS);
+      P_DELAY_START + 6: microcode = cread(C_CODE_BASE);
+      P_DELAY_START + 7: microcode = acc(A_ADD_CONFIG_U, S_PLUS) | repeated(REP_COUNT, 5'd12);
+      P_DELAY_START + 8: microcode = shift(5'd6);
+      P_DELAY_START + 9: microcode = dwrite() | go(B_ALWAYS, P_ARMED);
 
       default:         microcode = done();
     endcase
@@ -1007,6 +1061,10 @@ module loop_sequencer
   // FLAGS
   logic negate_now, transition_a, transition_b, dot_negative, difference_negative;
   logic reference_negative, lost, sub_above, carr_above, flip;
+  logic agree, slew;                 // code and subcarrier delays agree, slew this dump
+  logic [8:0] disagreements;
+  logic slew_due;
+  assign slew_due = !lost && sub_above && !agree && disagreements == CHECK_PATIENCE - 9'd1;
   logic half_turn;                   // CORDIC inputs negated, angle starts at 32768
   logic [1:0] armed_kind;            // command waiting for its count: 1 start, 2 stop
   logic [1:0] command_kind;          // command being served
@@ -1169,6 +1227,7 @@ module loop_sequencer
     case (u.region)
       REGION_FRAME:     state_address = {3'b110, frame_slot, offset};
       REGION_EXTENSION: state_address = {3'b111, channel, offset[1:0]};
+      REGION_DELAY:     state_address = {5'b11111, channel};
       REGION_CHANNEL:   state_address = {channel, offset};
       default:          state_address = {channel, offset};
     endcase
@@ -1246,6 +1305,7 @@ module loop_sequencer
       MB_COSTAS:    mb_value = reference_negative ? -18'sd128 : 18'sd128;
       MB_AID_TOP:   mb_value = {17'd0, state_q[17]};
       MB_AID_TOP16: mb_value = {1'b0, state_q[17], 16'd0};
+      MB_CHECK:     mb_value = {2'd0, config_q[15:0]};
       default:      mb_value = '0;
     endcase
     case (u.negate_flag)
@@ -1301,6 +1361,9 @@ module loop_sequencer
         A_ADD:        operand_b = {{12{state_q[35]}}, state_q};
         A_ADD_HIGH:   operand_b = {aux[11:0], 36'd0};
         A_ADD_CONFIG: operand_b = {{16{config_q[31]}}, config_q};
+        A_ADD_CONFIG_U: operand_b = {16'd0, config_q};
+        A_ADD_SLEW:   operand_b = slew ? {31'd0, config_q[30:16], 2'b00} : 48'd0;
+        A_ADD_PARITY: operand_b = {15'd0, config_q[0], 32'd0};
         A_SHIFT,
         A_ROUND,
         A_INPUT:      operand_a = accumulator >>> 1;
@@ -1430,8 +1493,17 @@ module loop_sequencer
         X_COMMIT:  begin
           ctx.code_lock <= !lost;
           ctx.sub_lock  <= !lost && sub_above;
-          ctx.carr_lock <= !lost && sub_above && carr_above;
+          ctx.carr_lock <= !lost && sub_above && carr_above && agree;
+          slew          <= slew_due;
+          if (agree || slew_due)                  disagreements <= '0;
+          else if (!lost && sub_above)            disagreements <= disagreements + 9'd1;
         end
+        // With SUB_CHECK samples at 0 the delays always agree.
+        X_DELAY:   begin
+          disagreements <= state_q[35:27];
+          agree         <= config_q[15:0] == 16'd0 || state_q[26] == state_q[25];
+        end
+        X_DELAY_CLEAR: disagreements <= '0;
         X_DUMP_END: begin
           ctx.dump_index   <= header[15:8];
           ctx.first        <= 1'b0;
@@ -1517,6 +1589,7 @@ module loop_sequencer
       SW_MASK:    state_wdata = {4'd0, mask_word};
       SW_CONFIG:  state_wdata = {4'd0, config_q};
       SW_ARMED:   state_wdata = {2'd0, command_kind, config_q};
+      SW_DELAY:   state_wdata = {disagreements, accumulator[26:0]};
       default:    state_wdata = '0;
     endcase
   end
@@ -1553,7 +1626,7 @@ module loop_sequencer
           upd_msg.channel <= channel;
           upd_msg.kind    <= (u.send == SEND_UPDATE) ? MSG_UPDATE : (command_kind == 2'd1) ? MSG_START : MSG_STOP;
           upd_msg.target  <= (u.send == SEND_UPDATE) ? header[15:8] + 8'd2 : 8'd0;
-          upd_msg.dtheta  <= (u.send == SEND_UPDATE && flip) ? 32'h8000_0000 : 32'd0;
+          upd_msg.dtheta  <= (u.send == SEND_UPDATE && (flip || slew)) ? 32'h8000_0000 : 32'd0;
         end
       end
     end

@@ -19,14 +19,16 @@ REGISTERS = {
     'GAIN_FLL': 0x0D, 'GAIN_DLL': 0x0E, 'GAIN_SLL': 0x0F, 'AID_CODE': 0x10, 'AID_SUB': 0x11,
     'T_LOSS': 0x12, 'T_SUB': 0x13, 'T_CARR': 0x14, 'SEC_CFG': 0x15,
     'SEC_A0': 0x16, 'SEC_A1': 0x17, 'SEC_A2': 0x18, 'SEC_A3': 0x19,
-    'SEC_B0': 0x1A, 'SEC_B1': 0x1B, 'SEC_B2': 0x1C, 'SEC_B3': 0x1D,
+    'SEC_B0': 0x1A, 'SEC_B1': 0x1B, 'SEC_B2': 0x1C, 'SEC_B3': 0x1D, 'SUB_CHECK': 0x1E,
 }
 WRITABLE = {
     'ARM_HI': 0xFFFF, 'CODE_CFG': 0x0F0F7FFF, 'START_CHIP': 0x3FFF, 'GAIN_PLL_P': 0xFFFF,
     'GAIN_PLL_I': 0xFFFF, 'GAIN_FLL': 0xFFFF, 'GAIN_DLL': 0xFFFF, 'GAIN_SLL': 0xFFFF,
     'AID_CODE': 0x3FFFF, 'AID_SUB': 0x3FFFF, 'SEC_CFG': 0x7F7F, 'SEC_A3': 0xF, 'SEC_B3': 0xF,
+    'SUB_CHECK': 0x7FFFFFFF,
 }
-PER_DUMP = {'GAIN_PLL_P', 'GAIN_PLL_I', 'GAIN_FLL', 'GAIN_DLL', 'GAIN_SLL', 'T_LOSS', 'T_SUB', 'T_CARR'}
+PER_DUMP = {'GAIN_PLL_P', 'GAIN_PLL_I', 'GAIN_FLL', 'GAIN_DLL', 'GAIN_SLL', 'T_LOSS', 'T_SUB', 'T_CARR',
+            'SUB_CHECK'}
 READ_ONLY = {'STATE': 0x20, 'CARR_WORD': 0x21, 'CODE_WORD': 0x22, 'SUB_WORD': 0x23,
              'CODE_LI': 0x24, 'SUB_LI': 0x25, 'CARR_LI': 0x26, 'CH_OVERRUNS': 0x27}
 MSG_UPDATE, MSG_START, MSG_STOP = 1, 2, 3
@@ -130,9 +132,35 @@ def random_registers(rng, kind):
             | (rng.choice([0, 1, 2, 5, 25, 32, 33, 64, 100]) << 8)
     else:
         regs['SEC_CFG'] = rng.randrange(128) | (rng.randrange(128) << 8)
+    if kind == 'delay':
+        delay_registers(rng, regs)
+    elif kind != 'random' and rng.random() < 0.3:
+        regs['SUB_CHECK'] = 0
     for name, mask in WRITABLE.items():
         regs[name] &= mask
     return regs
+
+
+def delay_registers(rng, regs):
+    """Subcarrier words 1.5 times the code words, so that the code and subcarrier
+    delay estimates drift slowly, and subcarrier lock from the first dump, so that
+    a start half a period off is slewed after the patience of the check."""
+    code = rng.randrange(300_000_000, 420_000_000)
+    regs['CODE_BASE'] = code
+    regs['SUB_BASE'] = code + (code >> 1) + rng.randrange(-3, 4)
+    regs['AID_CODE'] = rng.randrange(100_000, 150_000)
+    regs['AID_SUB'] = regs['AID_CODE'] + (regs['AID_CODE'] >> 1)
+    regs['CODE_CFG'] = rng.randrange(1000, 16385) | (rng.randrange(0, 6) << 24)
+    for name in ('GAIN_PLL_P', 'GAIN_PLL_I', 'GAIN_FLL'):
+        regs[name] = rng.randint(-20, 20) & 0xFFFF
+    regs['GAIN_DLL'] = rng.randint(-20, 20) & 0xFFFF
+    regs['GAIN_SLL'] = rng.randint(-20, 20) & 0xFFFF
+    regs['T_LOSS'] = 0
+    regs['T_SUB'] = (-(1 << 30)) & MASK32
+    regs['T_CARR'] = rng.choice([-(1 << 30), 0, 1 << 24]) & MASK32
+    regs['SEC_CFG'] = rng.choice([0, 0, 0, 20 | (20 << 8)])
+    samples = rng.randrange(12_000, 400_000)
+    regs['SUB_CHECK'] = (round(samples / 64) & 0xFFFF) | ((round(2 ** 29 / samples) & 0x7FFF) << 16)
 
 
 def secondary_chips(regs, pilot):

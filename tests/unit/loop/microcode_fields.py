@@ -13,6 +13,7 @@ FIELDS = {
     'finish_frame': {'branch', 'target', 'release_frame'},
     'sread': SREAD, 'sread_mode': SREAD, 'fread': SREAD, 'eread': SREAD,
     'swrite': SWRITE, 'swrite_mode': SWRITE, 'fwrite': SWRITE, 'ewrite': SWRITE,
+    'dread': SREAD, 'dwrite': SWRITE,
     'pair': SWRITE | {'read_a', 'read_b'},
     'cread': {'config_read', 'config_offset', 'config_indexed'},
     'cread_index': {'config_read', 'config_offset', 'config_indexed'},

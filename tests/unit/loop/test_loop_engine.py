@@ -60,6 +60,8 @@ CASES = [
     ('mixed', 5, {'gap': 70}), ('mixed', 6, {'ready': 20, 'delay': 50, 'gap': 20, 'traffic': True}),
     ('reset', 7, {}), ('reset', 8, {'ready': 50, 'delay': 20, 'gap': 30, 'traffic': True, 'collide': False}),
     ('edge', 9, {}), ('edge', 10, {'ready': 30}),
+    ('delay', 15, {'dumps': 600, 'channels': 3}),
+    ('delay', 17, {'dumps': 600, 'channels': 3, 'ready': 40, 'delay': 20, 'traffic': True}),
 ]
 
 
