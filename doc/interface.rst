@@ -480,7 +480,7 @@ Offset Name           Type Content
 0x16   SEC_A0..A3     RW   lower pilot secondary chips 0..99, chip j in word 0x16 + j/32, bit j%32
 0x1A   SEC_B0..B3     RW   upper pilot secondary chips, same layout at 0x1A
 0x1E   SUB_CHECK      RW   [15:0] samples per dump / 64 (0 turns the delay check off),
-                           [30:16] subcarrier slew word / 4, read at every dump
+                           [28:16] subcarrier slew word / 4, read at every dump
 0x20   STATE          RO   [0] running, [1] code lock, [2] subcarrier lock, [3] carrier lock,
                            [4] lower pilot secondary sync, [5] upper pilot secondary sync,
                            [15:8] last dump index

@@ -511,7 +511,7 @@ false one the carrier also settles half a cycle off, and both sideband
 prompts are exactly those of the true point, so no indicator can tell them
 apart. The code estimate is unambiguous. Table 8-7 of the thesis keeps it
 (τ̂, Equation 8-22) apart from the subcarrier estimate (τ̂*), and the loop
-engine compares the two through the channel's own oscillators. We track
+engine compares the two through the channel's own oscillators. It tracks::
 
     d = ψ - 1.5 * (prompt code phase in chips)   (mod 1 subcarrier cycle)
 
@@ -532,11 +532,12 @@ sends an update (slew included)::
 
 where n = SUB_CHECK[15:0] is the host's figure for the samples per dump
 divided by 64. Since ``d`` sums the words sent, it runs two dumps ahead of
-the channel. The wrap of r holds while the subcarrier word stays within 2^16
-LSB (1.8 kHz) of 1.5 times the code word. The error from n is at most the
-relative error of n times the change of d, and the delays agree when the
-top two bits of d are equal (``|d| < 1/4`` cycle). With n = 0 the delays
-always agree and nothing below happens.
+the channel. The wrap of r holds while r, slew included, stays within
+±2^17, which the slew leaves to a subcarrier word within 2^15 LSB (0.9 kHz)
+of 1.5 times the code word. The error from n is at most the relative error
+of n times the change of d, and the delays agree when the top two bits of d
+are equal (``|d| < 1/4`` cycle). With n = 0 the delays always agree and
+nothing below happens.
 
 The DLL converges more slowly than the SLL, so a disagreement is acted on
 only after it has lasted. A counter of the channel counts the dumps with
@@ -544,15 +545,15 @@ subcarrier lock and disagreeing delays. It clears when the delays agree and
 holds over dumps without subcarrier lock, which come and go near the
 threshold at low C/N0. At its 256th count it clears and the dump slews the
 subcarrier. Its update
-carries ``W_s + 4*SUB_CHECK[30:16]`` and Δθ = 2^31, so the subcarrier
+carries ``W_s + 4*SUB_CHECK[28:16]`` and Δθ = 2^31, so the subcarrier
 moves half a period over the dump where the words land and the carrier
 steps half a cycle at its start. No dump is negated, because the prompts at
 the two points are equal. The half-cycle step at synchronization and the
 slew never fall on one dump, since the slew needs subcarrier lock at the
-dump before. The host sets ``SUB_CHECK[30:16] = round(2^29 / samples per
-dump)``, which is below 2^15 for dumps of at least 16,384 samples. A shorter
-dump moves less than half a period, and the next slew follows after another
-256 dumps.
+dump before. The host sets ``SUB_CHECK[28:16] = round(2^29 / samples per
+dump)``, which fits its 13 bits for dumps of at least 65,536 samples
+(0.55 ms). Shorter dumps cannot take the whole slew, so the host leaves the
+check off for them.
 
 The check and the slew word are read at every dump, as the gains are. The
 host must write SUB_CHECK as 0 for an odd code length. There 1.5*L

@@ -282,11 +282,13 @@ def start_registers(case, entry, secondary, defaults=None):
                         | (int(settings['dump_shift']) << 24))
 
     # An odd code length puts the subcarrier half a period apart in alternate
-    # code periods, so the code phase cannot check it there.
+    # code periods, so the code phase cannot check it there, and a dump below
+    # 65,536 samples cannot take the whole slew.
     regs['SUB_CHECK'] = 0
-    if settings.get('sub_check', True) and satellite['code_len'] % 2 == 0:
+    samples = epochs * satellite['code_len'] * SAMPLE_RATE / CHIP_RATE
+    if settings.get('sub_check', True) and satellite['code_len'] % 2 == 0 and samples >= 65536:
         from .loop import sub_check_register
-        regs['SUB_CHECK'] = sub_check_register(epochs * satellite['code_len'] * SAMPLE_RATE / CHIP_RATE)
+        regs['SUB_CHECK'] = sub_check_register(samples)
 
     regs.update(secondary_registers(secondary))
     regs['ARM_LO'] = arm & MASK32

@@ -41,7 +41,9 @@ CHECK_PATIENCE = 256      # dumps of disagreement with subcarrier lock before th
 def sub_check_register(samples):
     # SUB_CHECK for dumps of this many samples: samples over 64, and the slew
     # word over 4 that moves the subcarrier half a period in one dump
-    return (int(round(samples / 64)) & 0xFFFF) | ((int(round(2 ** 29 / samples)) & 0x7FFF) << 16)
+    if samples < 65536:
+        raise ValueError('the delay check needs dumps of at least 65,536 samples')
+    return int(round(samples / 64)) | (int(round(2 ** 29 / samples)) << 16)
 
 # STATE and record flag bits
 RUNNING = 1 << 0
@@ -517,7 +519,7 @@ class LoopChannel:
     def _delay_check(self, words):
         w_carr, w_code, w_sub = words
         if self.slewing:
-            w_sub = (w_sub + (((register(self.regs, 'SUB_CHECK') >> 16) & 0x7FFF) << 2)) & MASK32
+            w_sub = (w_sub + (((register(self.regs, 'SUB_CHECK') >> 16) & 0x1FFF) << 2)) & MASK32
         rate = wrap(2 * w_sub - 3 * w_code, 18)
         self.delay = (self.delay + rate * self.check_samples) & ((1 << DELAY_BITS) - 1)
         return w_carr, w_code, w_sub

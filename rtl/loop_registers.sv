@@ -81,7 +81,7 @@ module loop_registers
       5'h10, 5'h11:                writable = 32'h0003_FFFF;
       5'h15:                       writable = 32'h0000_7F7F;
       5'h19, 5'h1D:                writable = 32'h0000_000F;
-      5'h1E:                       writable = 32'h7FFF_FFFF;
+      5'h1E:                       writable = 32'h1FFF_FFFF;
       5'h00, 5'h1F:                writable = 32'h0000_0000;
       default:                     writable = 32'hFFFF_FFFF;
     endcase

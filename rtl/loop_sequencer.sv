@@ -1362,7 +1362,7 @@ module loop_sequencer
         A_ADD_HIGH:   operand_b = {aux[11:0], 36'd0};
         A_ADD_CONFIG: operand_b = {{16{config_q[31]}}, config_q};
         A_ADD_CONFIG_U: operand_b = {16'd0, config_q};
-        A_ADD_SLEW:   operand_b = slew ? {31'd0, config_q[30:16], 2'b00} : 48'd0;
+        A_ADD_SLEW:   operand_b = slew ? {33'd0, config_q[28:16], 2'b00} : 48'd0;
         A_ADD_PARITY: operand_b = {15'd0, config_q[0], 32'd0};
         A_SHIFT,
         A_ROUND,

@@ -25,7 +25,7 @@ WRITABLE = {
     'ARM_HI': 0xFFFF, 'CODE_CFG': 0x0F0F7FFF, 'START_CHIP': 0x3FFF, 'GAIN_PLL_P': 0xFFFF,
     'GAIN_PLL_I': 0xFFFF, 'GAIN_FLL': 0xFFFF, 'GAIN_DLL': 0xFFFF, 'GAIN_SLL': 0xFFFF,
     'AID_CODE': 0x3FFFF, 'AID_SUB': 0x3FFFF, 'SEC_CFG': 0x7F7F, 'SEC_A3': 0xF, 'SEC_B3': 0xF,
-    'SUB_CHECK': 0x7FFFFFFF,
+    'SUB_CHECK': 0x1FFFFFFF,
 }
 PER_DUMP = {'GAIN_PLL_P', 'GAIN_PLL_I', 'GAIN_FLL', 'GAIN_DLL', 'GAIN_SLL', 'T_LOSS', 'T_SUB', 'T_CARR',
             'SUB_CHECK'}
@@ -159,8 +159,8 @@ def delay_registers(rng, regs):
     regs['T_SUB'] = (-(1 << 30)) & MASK32
     regs['T_CARR'] = rng.choice([-(1 << 30), 0, 1 << 24]) & MASK32
     regs['SEC_CFG'] = rng.choice([0, 0, 0, 20 | (20 << 8)])
-    samples = rng.randrange(12_000, 400_000)
-    regs['SUB_CHECK'] = (round(samples / 64) & 0xFFFF) | ((round(2 ** 29 / samples) & 0x7FFF) << 16)
+    samples = rng.randrange(65_536, 400_000)
+    regs['SUB_CHECK'] = round(samples / 64) | (round(2 ** 29 / samples) << 16)
 
 
 def secondary_chips(regs, pilot):

@@ -61,7 +61,7 @@ CASES = [
     ('reset', 7, {}), ('reset', 8, {'ready': 50, 'delay': 20, 'gap': 30, 'traffic': True, 'collide': False}),
     ('edge', 9, {}), ('edge', 10, {'ready': 30}),
     ('delay', 15, {'dumps': 600, 'channels': 3}),
-    ('delay', 17, {'dumps': 600, 'channels': 3, 'ready': 40, 'delay': 20, 'traffic': True}),
+    ('delay', 16, {'dumps': 600, 'channels': 3, 'ready': 40, 'delay': 20, 'traffic': True}),
 ]
 
 
