@@ -61,15 +61,19 @@ discrete loops with that lag (`pll_impulse`, `first_order_impulse` in
   ωn²T gives 16. With the lag the noise bandwidth is 12.5 Hz, the step
   overshoot 19% and the largest pole 0.983.
 - FLL. A pull-in set of 1,000 removes 2.8% of the frequency error per dump (36
-  ms, about 7 Hz), the default of 200 removes 0.56% (1.4 Hz, near the narrow
-  FLL of the thesis's Table 8-7). The PLL proportional gain takes the rest, 200
-  and 1,000, so that the locked PLL is the same. The default must be small
-  because the fold at dot < 0 turns a noise excursion past 90° into a step of
-  about GAIN_FLL/2 words in F (14 Hz at 1,000). With the pull-in set kept in
+  ms, about 7 Hz). The PLL proportional gain takes the rest, 200 in the
+  pull-in set and 1,200 in the tracking set, so that the locked PLL is the
+  same. The tracking set has no FLL term. Its first value of 200 (1.4 Hz,
+  near the narrow FLL of the thesis's Table 8-7) held carrier lock only 70% of
+  the time at 35 dB-Hz, at 33° rms. There a 1 ms pilot prompt has an SNR
+  of about 2 dB, the cross and dot products of two of them are mostly noise,
+  and the angle of each noisy pair adds up to 32,768 × GAIN_FLL to F, which
+  walks the frequency. The fold at dot < 0 did the same before
+  synchronization (14 Hz per fold at 1,000). With the pull-in set kept in
   tracking the carrier held lock 74.6% of the time at 40 dB-Hz, at 44° rms
   (`python3 -m model.perf jitter --cn0 40 --trials 28 --dumps 4000 --settle
   1500 --code-err 0 --freq-err 0 --sub-err 0 --set GAIN_PLL_P=200
-  GAIN_FLL=1000`), against 99.9% and 11° with the defaults.
+  GAIN_FLL=1000`, commit a909555).
 - DLL. For small errors e_code = 2^16/(1-δ)·τ with δ = 0.341 chip, reduced by
   the normalisation by pE+pL to a fraction A²R²/(A²R²+2σ²) of that (0.24, 0.50,
   0.76, 0.91 at 35 to 50 dB-Hz). GAIN_DLL = 124 sets 1.0 Hz at 45 dB-Hz (0.32,
@@ -93,7 +97,129 @@ In the runs the host emulation starts a channel with `PULL_IN_GAINS` and writes
 `DEFAULT_GAINS` two dumps after the first record that reports carrier lock
 (`--pull-in`).
 
-## Figures with the loop rules of the specification
+## Figures with the delay check and the tracking gains without FLL
+
+These runs were made at commit 2200ca0, one worker process per command and
+two commands at a time. The later commits narrow the slew field of SUB_CHECK
+and write it in the generator only for dumps of at least 65,536 samples,
+which leaves these runs unchanged (their slew word, 4,474, fits both). The
+trials write SUB_CHECK for 120,000-sample dumps (n = 1,875, slew word 4,474)
+unless `--no-check` is given.
+
+### Cause of the two faults
+
+- False lock. At the false point the subcarrier is half a period off and the
+  carrier half a cycle off, and the sideband prompts are exactly those of
+  the true point. The DLL forms its powers from each sideband alone, so the
+  sign that the half period flips drops out and the code estimate stays
+  right. Before this change nothing compared the two estimates, and
+  every start placed there declared carrier lock. The loop engine now keeps
+  d, the subcarrier phase less 1.5 times the prompt code phase, from the
+  start registers and the words it sends. Carrier lock needs |d| below a
+  quarter period, and after 256 dumps of subcarrier lock with |d| above it
+  the subcarrier is slewed half a period in one dump while the carrier
+  steps half a cycle (design specification, Code and subcarrier delay
+  check).
+- 35 dB-Hz. The FLL term of the tracking gains (GAIN_FLL = 200) kicked the
+  integrator on every noisy pair of prompts (Gains and thresholds above).
+  The tracking set is now GAIN_PLL_P = 1,200 and GAIN_FLL = 0, the same
+  locked PLL without the FLL. The pull-in set is unchanged. Longer coherent
+  sums were not needed for carrier lock, so the loop engine still closes
+  every loop at every 1 ms dump.
+
+### False lock from a start half a period off
+
+`python3 -m model.perf falselock --cn0 35 40 45 --trials 200 --dumps 800 --code-err 0 --freq-err 0 --sub-err 32.6 --pull-in --workers 1`
+
+A false lock here is carrier lock declared in three dumps in a row while the
+subcarrier is more than a quarter period off. The two dumps after a slew are
+not counted, because their records already carry the lock that the words in
+flight will make true. The bound is one-sided, at 95%, over the trials.
+
+| start | C/N0 dB-Hz | trials | carrier lock declared | false lock, 3 dumps (95% bound) | half a period off at end | true lock at end | code loss | median dumps to loss | median dumps to the true point |
+|---|---|---|---|---|---|---|---|---|---|
+| sub error 32.6 ns | 35 | 200 | 138 | 0 (1.5%) | 24 | 120 | 39 | 530 | 371 |
+| sub error 32.6 ns | 40 | 200 | 200 | 0 (1.5%) | 0 | 200 | 0 | - | 272 |
+| sub error 32.6 ns | 45 | 200 | 200 | 0 (1.5%) | 0 | 200 | 0 | - | 267 |
+
+Before the check every such start declared carrier lock at the false point:
+56 of 56 at 45 and at 50 dB-Hz (commit a909555, below). At 35 dB-Hz the
+24 trials still half a period off after 800 dumps are trials whose code lock
+went first, or whose subcarrier lock came late. None of them declares
+carrier lock there.
+
+### Cost in lock time
+
+Starts at the true point, with no code, frequency or subcarrier error:
+
+`python3 -m model.perf lock --cn0 35 40 45 --trials 200 --dumps 800 --code-err 0 --freq-err 0 --sub-err 0 --pull-in --workers 1`
+
+| C/N0 dB-Hz | trials | carrier lock declared | true lock at end | lock ms median | lock ms 90% | code loss | wrong secondary sync | subcarrier half period off |
+|---|---|---|---|---|---|---|---|---|
+| 35 | 200 | 168 | 119 | 137 | 360 | 43 | 22 | 3 |
+| 40 | 200 | 200 | 198 | 28 | 100 | 0 | 0 | 0 |
+| 45 | 200 | 200 | 200 | 15 | 70 | 0 | 0 | 0 |
+
+The same at 40 dB-Hz without the check (`--no-check`, 56 trials):
+
+| C/N0 dB-Hz | trials | carrier lock declared | true lock at end | lock ms median | lock ms 90% | code loss | wrong secondary sync | subcarrier half period off |
+|---|---|---|---|---|---|---|---|---|
+| 40 | 56 | 56 | 55 | 24 | 77 | 0 | 0 | 0 |
+
+From the true point the check costs little: 28 ms against 24 ms in the
+median at 40 dB-Hz and 100 ms against 77 ms at 90%, from 200 and 56 trials.
+
+Starts with ±0.3 chip, ±100 Hz and ±10 ns of error, as in the earlier runs:
+
+`python3 -m model.perf lock --cn0 35 40 45 --trials 56 --dumps 2000 --pull-in --workers 1`
+
+| C/N0 dB-Hz | trials | carrier lock declared | true lock at end | lock ms median | lock ms 90% | code loss | wrong secondary sync | subcarrier half period off |
+|---|---|---|---|---|---|---|---|---|
+| 35 | 56 | 9 | 9 | 810 | 1079 | 47 | 10 | 0 |
+| 40 | 56 | 55 | 53 | 366 | 590 | 3 | 3 | 0 |
+| 45 | 56 | 56 | 56 | 236 | 295 | 0 | 0 | 0 |
+
+The check costs time only where the code error is large. d carries 1.5
+times the code error, so carrier lock waits until the DLL is within about
+0.17 chip, and the 1 Hz pull-in DLL takes a few hundred milliseconds from 0.3
+chip. At 45 dB-Hz the median lock time rises from 72 ms to 236 ms, while all
+56 trials end in true lock (52 before), and no trial ends half a period off
+at 40 dB-Hz (16 before). A pull-in set with four times the DLL gain takes
+the median at 40 dB-Hz from 366 ms to 267 ms:
+
+`python3 -m model.perf lock --cn0 40 --trials 56 --dumps 2000 --pull-in --pull-in-set GAIN_DLL=496 --workers 1`
+
+| C/N0 dB-Hz | trials | carrier lock declared | true lock at end | lock ms median | lock ms 90% | code loss | wrong secondary sync | subcarrier half period off |
+|---|---|---|---|---|---|---|---|---|
+| 40 | 56 | 56 | 55 | 267 | 506 | 1 | 1 | 0 |
+
+PULL_IN_GAINS keeps GAIN_DLL = 124, because the hand-off case of the search
+bank and the testbench cases were set up with it. The pull-in at 35 dB-Hz
+fails for another reason. With 0.3 chip of code error the prompt power is
+half its peak, CdLi lies only about 1.2 times above T_LOSS, and 47 of 56
+trials lose code lock (48 before).
+
+### Tracking threshold and jitter
+
+`python3 -m model.perf jitter --cn0 35 40 45 --trials 28 --dumps 4000 --settle 1500 --code-err 0 --freq-err 0 --sub-err 0 --workers 1`
+
+| C/N0 dB-Hz | trials used | dumps | carrier lock % | code rms chip (theory) | code rms m | code mean chip | sub rms ns (theory) | sub mean ns | carrier rms deg (theory) | carrier mean deg | freq rms Hz |
+|---|---|---|---|---|---|---|---|---|---|---|---|
+| 35 | 19 of 28 | 47500 | 99.3 | 0.0138 (0.0151) | 0.403 | +0.0005 | 0.425 (0.352) | -0.107 | 6.94 (6.13) | -0.13 | 4.00 |
+| 40 | 28 of 28 | 70000 | 100.0 | 0.0081 (0.0090) | 0.238 | +0.0001 | 0.190 (0.168) | -0.095 | 3.21 (3.13) | +0.07 | 1.95 |
+| 45 | 28 of 28 | 70000 | 100.0 | 0.0051 (0.0053) | 0.151 | +0.0005 | 0.094 (0.089) | -0.089 | 1.68 (1.70) | +0.05 | 1.02 |
+
+Carrier lock now holds at 35 dB-Hz, 99.3% of the dumps at 6.9° rms against
+6.1° of thermal theory (70.2% at 33.4° with the FLL term). So the tracking
+threshold of the 1 ms loops is 35 dB-Hz or below, for trials that keep code
+lock. The threshold was not searched below 35 dB-Hz. At 35 dB-Hz code lock
+itself is the limit: 9 of 28 trials lose it or take a wrong secondary index
+within 4,000 dumps, and from a true start 43 of 200 lose code lock within
+800 dumps. CdLi lies about 1.5 times above T_LOSS there, so its filter of
+gain 1/16 crosses the threshold by noise. At 40 dB-Hz the carrier jitter
+falls from 4.4° to 3.2° (theory 3.1°).
+
+## Figures with the loop rules of the specification, before the delay check
 
 The first runs below (sections Lock time to Rule variants) were made with the
 loop rules as first written. They showed four weaknesses, and the
@@ -366,9 +492,18 @@ against the channel run on for D samples:
   boundary, and the carrier and subcarrier table quantization when an
   oscillator word is near zero. The check against the channel covers one
   C/N0, one set of errors and at most 400 dumps.
-- Trial counts are small: 56 per point for lock, 28 for jitter (2,500 dumps
-  each, only a few independent DLL samples per trial), 200 for noise alone. A
-  count of 0 of 56 bounds a rate only to about 5%.
+- Trial counts are small: 56 per point for lock from 0.3 chip, 28 for jitter
+  (2,500 dumps each, only a few independent DLL samples per trial), 200 for
+  noise alone, for starts half a period off and for true starts. A count of 0
+  of 200 bounds a rate to 1.5%, 0 of 56 only to about 5%.
+- Noise alone was not run again with the delay check. The check only adds a
+  condition to carrier lock, and the tracking gains are written only after
+  carrier lock.
+- The DLL variant of the pull-in set was run at 40 dB-Hz only, and no C/N0
+  below 35 dB-Hz was run.
+- The runs with the delay check cover 800 dumps from a half-period start, so
+  a second slew after a slip late in a run is not seen. Dumps other than
+  1 ms, where n and the slew word differ, are not run.
 - No Doppler rate, no data-bit statistics beyond random symbols, no pulses, no
   clock stops in the loop runs, and only 1 ms dumps with 10,230-chip codes.
 - The search figures are one trial per row at three C/N0 values, with one
