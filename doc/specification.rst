@@ -515,8 +515,8 @@ engine compares the two through the channel's own oscillators. It tracks::
 
     d = ψ - 1.5 * (prompt code phase in chips)   (mod 1 subcarrier cycle)
 
-which is 0 at the true point and 1/2 at the false one, whatever the code
-error, plus 1.5 times the code error in chips.
+At the true point d is 1.5 times the code error in chips, and at the false
+one it is half a cycle more.
 
 d is kept per channel as 27 bits in units of 2^-27 cycle. At start, with
 the early replica at START_CHIP and START_CFRAC and the prompt four code
@@ -544,10 +544,9 @@ only after it has lasted. A counter of the channel counts the dumps with
 subcarrier lock and disagreeing delays. It clears when the delays agree and
 holds over dumps without subcarrier lock, which come and go near the
 threshold at low C/N0. At its 256th count it clears and the dump slews the
-subcarrier. Its update
-carries ``W_s + 4*SUB_CHECK[28:16]`` and Δθ = 2^31, so the subcarrier
-moves half a period over the dump where the words land and the carrier
-steps half a cycle at its start. No dump is negated, because the prompts at
+subcarrier. Its update carries ``W_s + 4*SUB_CHECK[28:16]`` and Δθ = 2^31,
+so the subcarrier moves half a period over the dump where the words land
+and the carrier steps half a cycle at its start. No dump is negated, because the prompts at
 the two points are equal. The half-cycle step at synchronization and the
 slew never fall on one dump, since the slew needs subcarrier lock at the
 dump before. The host sets ``SUB_CHECK[28:16] = round(2^29 / samples per
