@@ -219,6 +219,19 @@ within 4,000 dumps, and from a true start 43 of 200 lose code lock within
 gain 1/16 crosses the threshold by noise. At 40 dB-Hz the carrier jitter
 falls from 4.4° to 3.2° (theory 3.1°).
 
+### The RTL against the model
+
+The loop engine bench (`python3 -m pytest -q tests/unit/loop`, 21 tests)
+passes on commit 0d669b4, with the two 'delay' stimuli of 600 dumps on three
+channels, each with two slews in the model, and the worst dump at 804 cycles
+of the 1,302 allowed (`tests/unit/loop/loop_bench.py --kind budget --seeds 11
+12`). `tests/cases/secondary.json` through the same bench passes over 1,192
+dumps. The testbench cases lock_long, lock_sequence, noise and doppler_ramp
+pass bit for bit on that commit. lock_long, noise and doppler_ramp run with
+the check on (1 ms dumps). lock_sequence has 2,046-chip dumps and runs with
+it off. No top-level case reaches a slew, which needs 256 dumps of at least
+65,536 samples, about 17 million samples or 45 minutes of testbench time.
+
 ## Figures with the loop rules of the specification, before the delay check
 
 The first runs below (sections Lock time to Rule variants) were made with the
