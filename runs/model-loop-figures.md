@@ -227,10 +227,11 @@ channels, each with two slews in the model, and the worst dump at 804 cycles
 of the 1,302 allowed (`tests/unit/loop/loop_bench.py --kind budget --seeds 11
 12`). `tests/cases/secondary.json` through the same bench passes over 1,192
 dumps. The testbench cases lock_long, lock_sequence, noise and doppler_ramp
-pass bit for bit on that commit. lock_long, noise and doppler_ramp run with
-the check on (1 ms dumps). lock_sequence has 2,046-chip dumps and runs with
-it off. No top-level case reaches a slew, which needs 256 dumps of at least
-65,536 samples, about 17 million samples or 45 minutes of testbench time.
+pass bit for bit on that commit. Of these only lock_long runs with the check
+on (SUB_CHECK 0x117A0753, 1 ms dumps). The dumps of the other three are
+shorter than 65,536 samples, so the generator leaves it off. No top-level
+case reaches a slew, which needs 256 dumps of at least 65,536 samples, about
+17 million samples or 45 minutes of testbench time.
 
 ## Figures with the loop rules of the specification, before the delay check
 
