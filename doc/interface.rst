@@ -452,8 +452,9 @@ Channel registers
 ~~~~~~~~~~~~~~~~~
 
 Channel ``c`` (0..23) has a block of 64 words at ``0x1000 + 64*c``. The
-gains and thresholds (GAIN_PLL_P to GAIN_SLL, T_LOSS, T_SUB, T_CARR) can be
-written at any time, because the loop engine reads them at every dump.
+gains, thresholds and delay check (GAIN_PLL_P to GAIN_SLL, T_LOSS, T_SUB,
+T_CARR, SUB_CHECK) can be written at any time, because the loop engine reads
+them at every dump.
 Every other writable word is a start register, taken by a start or stop
 command as one set (Commands and the start registers below).
 
@@ -485,6 +486,8 @@ Offset Name           Type Content
 0x15   SEC_CFG        RW   [6:0] lower pilot secondary length, [14:8] upper pilot secondary length
 0x16   SEC_A0..A3     RW   lower pilot secondary chips 0..99, chip j in word 0x16 + j/32, bit j%32
 0x1A   SEC_B0..B3     RW   upper pilot secondary chips, same layout at 0x1A
+0x1E   SUB_CHECK      RW   [15:0] samples per dump / 64 (0 turns the delay check off),
+                           [28:16] subcarrier slew word / 4, read at every dump
 0x20   STATE          RO   [0] running, [1] code lock, [2] subcarrier lock, [3] carrier lock,
                            [4] lower pilot secondary sync, [5] upper pilot secondary sync,
                            [6] command pending, [7] start register write refused since the
@@ -517,7 +520,8 @@ replaced by an advance are counted. An advance dropped by a stop or by the
 first word of a start is not counted, and an overrun of a channel that writes
 no further frame is never counted. A start or stop that a clock loss skips is
 cancelled at the release and counted there by the loop engine, with no
-record flag.
+record flag. A cancelled start that is still pending clears STATE bit 6
+there, because the engine's stop takes its place.
 
 A start sent to a running channel restarts it. The channel stops when the
 start reaches it, a few microseconds after the CMD write, and starts again

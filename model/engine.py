@@ -31,11 +31,11 @@ CHANNEL_REGISTERS = {
     'AID_CODE': 0x10, 'AID_SUB': 0x11, 'T_LOSS': 0x12, 'T_SUB': 0x13, 'T_CARR': 0x14,
     'SEC_CFG': 0x15,
     'SEC_A0': 0x16, 'SEC_A1': 0x17, 'SEC_A2': 0x18, 'SEC_A3': 0x19,
-    'SEC_B0': 0x1A, 'SEC_B1': 0x1B, 'SEC_B2': 0x1C, 'SEC_B3': 0x1D,
+    'SEC_B0': 0x1A, 'SEC_B1': 0x1B, 'SEC_B2': 0x1C, 'SEC_B3': 0x1D, 'SUB_CHECK': 0x1E,
 }
 CHANNEL_NAMES = {offset: name for name, offset in CHANNEL_REGISTERS.items()}
 SIGNED_16 = {'GAIN_PLL_P', 'GAIN_PLL_I', 'GAIN_FLL', 'GAIN_DLL', 'GAIN_SLL'}
-PER_DUMP = SIGNED_16 | {'T_LOSS', 'T_SUB', 'T_CARR'}
+PER_DUMP = SIGNED_16 | {'T_LOSS', 'T_SUB', 'T_CARR', 'SUB_CHECK'}
 START_REGISTERS = set(CHANNEL_REGISTERS) - PER_DUMP - {'CMD'}
 CODE_MEMORY = 0x10000
 CODE_WORDS_PER_CHANNEL = 2048
@@ -327,6 +327,7 @@ class Engine:
                     loop = self.loops[channel] = self.loop_class(channel, dict(self.regs[channel]))
                 if start is not None:
                     loop.stop()
+                    self.pending[channel] = None
                 loop.overruns = min(0xFFFF, loop.overruns + 1)
                 self.marks[channel] = None
             elif self.marks[channel] is not None:
@@ -358,6 +359,13 @@ class Engine:
                 if update is not None:
                     self.channels[channel].update(**update)
                 return words
+            if loop.slewing:
+                # The slewed subcarrier word would stay in force over the
+                # advance and the discarded dumps.
+                loop.lost = True
+                loop.sub_lock = loop.carr_lock = False
+                self.marks[channel] = None
+                return loop.discard_dump(frame)
             arm = frame['count'] + RESUME_ARM
             self.send_advance(channel, arm, advance_message(loop.words, loop.code_len, advance))
             loop.resume()

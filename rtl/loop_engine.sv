@@ -66,6 +66,7 @@ module loop_engine
   // STATE RAM
   // Rows 0 to 767 hold 32 words per channel, 768 to 895 four frame slots,
   // 896 to 991 four more words per channel and 992 to 1015 one resume word
+  // per channel. Words 24 to 31 of the frame slots hold one delay check word
   // per channel. Port A serves the sequencer, port B the frame writer and bus
   // reads.
   logic        seq_state_enable, seq_state_write;

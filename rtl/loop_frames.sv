@@ -27,8 +27,9 @@ module loop_frames (
   assign header_length = (dbuf_data[22:16] == 7'd0) ? 7'd1 : dbuf_data[22:16];
   assign last_word     = (word == 7'd0) ? (header_length == 7'd1) : (word == length - 7'd1);
 
-  // Words past the 32-word slot are consumed and dropped.
-  assign write       = accept && !word[6] && !word[5];
+  // Words past 23 are consumed and dropped, because the loop sequencer keeps
+  // the delay check words in words 24 to 31 of the slots.
+  assign write       = accept && word < 7'd24;
   assign address     = {3'b110, write_slot, word[4:0]};
   assign wdata       = dbuf_data;
   assign loading     = (word != 7'd0);

@@ -62,6 +62,8 @@ CASES = [
     ('edge', 9, {}), ('edge', 10, {'ready': 30}),
     ('resume', 14, {}), ('resume', 15, {'ready': 40, 'delay': 30, 'gap': 30, 'traffic': True}),
     ('commands', 16, {}), ('commands', 17, {'ready': 40, 'delay': 30, 'gap': 30, 'traffic': True}),
+    ('delay', 18, {'dumps': 600, 'channels': 3}),
+    ('delay', 19, {'dumps': 600, 'channels': 3, 'ready': 40, 'delay': 20, 'traffic': True}),
 ]
 
 
