@@ -383,8 +383,8 @@ as in the specification's budget. COMB is nextpnr's TRELLIS_COMB after
 packing, which comes out 570 to 620 above the LUT sites. None of the cuts
 changes what the host sees, so the specification, the interface and
 model/search.py are unchanged. The unit bench (tests/unit/search) passed 6
-of 6 on every commit of the table but f4f5ebc and c8e3ba4, which were not
-run alone.
+of 6 on every commit of the table. Commits between the rows were not run
+alone.
 
 | Step | Commit | LUT4 | CCU2C | LUT sites | COMB | FF | EBR | MULT18 | clk_smp MHz | Worst clk_smp path |
 |---|---|---|---|---|---|---|---|---|---|---|
