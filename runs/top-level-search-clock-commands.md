@@ -144,7 +144,9 @@ crossing check, packing, the testbench with 40 passed and 4 listed misses
 (command_races, overload, overload_tics, search_reset_smp) in 985 s with two
 cases at a time, the four-state run and the 3 planted faults. The new CI
 cases add about 370 s of simulation, about a minute at the six cases at a
-time that CI runs.
+time that CI runs. It passed again on 742138e, after the merge of the
+resume's compare.py change, in 33 minutes, with 63 check tests and the
+testbench at 40 passed and the same 4 listed misses in 890 s.
 
 ## Not run
 
