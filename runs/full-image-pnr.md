@@ -24,6 +24,53 @@ No allow-fail or allow-unconstrained option is given.
 | 6 | 781dd68, floorplan bff4069 | as run 5, plus the sample-count crossing; block RAMs and multipliers bound to a region per channel | 60,322 (72%) | 63,587 (76%) | none of 3 | 96.53 to 106.83 MHz after placement |
 | 7 | 48edeba | unchanged; time base and front-end SPI master added | 62,087 (74%) | 65,227 (78%) | seed 8, the only one run | 109.85 MHz routed |
 | 8 | fe422cb | cut channel (one update slot, carry-cell accumulators); blanker, search bank, snapshot, time base, clock-loss hold added | 72,161 (86%) | 70,668 (84%) | none of 4, none placed | no placement |
+| 9 | afbbc63 | TIC latch and cycle counters out of the channel, carried by the loop engine; smaller search bank | 66,781 (80%) | 65,005 (78%) | none of 4; three placed, none routed | 65 to 70 MHz after placement |
+
+## Run 9: TIC latch out, smaller search bank, no seed routed (afbbc63)
+
+This run places the image of run 8 with two cuts: the loop engine carries
+each channel's oscillator state, so the channel's TIC latch and cycle
+counters are gone (DR-25, runs/ooc-units.md), and the search bank is
+smaller (runs/ooc-units.md, search bank). The clock-loss resume, the
+start-register rule and the lock-sequence check were still on their own
+branches. Seeds 5 to 8 ran side by side with the static placer
+(`python3 scripts/pnr.py --seeds 5 6 7 8 --committed-seed 8`).
+
+nextpnr packs 66,781 LUT cells (80%) and 65,005 flip-flops (78%), against
+72,161 and 70,668 in run 8. Seeds 5, 6 and 7 finished their strict
+legalisation in about 30 minutes, and seed 8 had not finished it after 83.
+Legalisation moved cells much further than in the images that routed:
+
+| Seed | HPWL after spreading | HPWL after strict legalisation | clk_smp before routing | clk_sys125 | clk_sys62 |
+|---|---|---|---|---|---|
+| run 5, seed 8 | | 441,054 | 98.30 MHz | 169.78 | 72.23 |
+| 5 | 424,410 | 758,951 | 65.11 MHz | 70.16 | 60.30 |
+| 6 | 420,486 | 688,970 | 66.05 MHz | 75.76 | 68.86 |
+| 7 | 431,320 | 734,530 | 70.21 MHz | 74.43 | 57.11 |
+
+router2 started from 106,269 overused wires and stood at 30,000 to 48,000
+after 7 to 12 iterations, rising again on every seed:
+
+```
+Info:     iter=11 wires=1533623 overused=29936 overuse=30527 archfail=NA
+Info:     iter=12 wires=1541185 overused=32463 overuse=33109 archfail=NA
+```
+
+Run 2's one routed seed had 14,595 at iteration 5. We stopped all four
+seeds after 84 minutes. No routed timing, hold or crossing figures exist for
+this commit.
+
+The static placer's spreading ends at the same wirelength as in run 5, but
+its legalisation of the last 10% of overlapping LUT cells adds 268,000 to
+335,000 to the wirelength, against 68,000 to 95,000 in runs 3 and 4 at 72%,
+which routed (their placement logs). Between 74% and 80% of the
+LUT cells the legaliser no longer finds free sites near a cell, so this
+image needs to come down again by several points, not be placed with other
+settings.
+
+The heap placer fared no better on run 8's image (86%): four seeds
+(`--placer heap`, seeds 5 to 8) ran 78 minutes in their main analytical
+placement without finishing the first iteration and were stopped.
 
 ## Run 8: every unit in, no seed placed (fe422cb)
 
