@@ -14,7 +14,7 @@ LPF     := constraints/pins.lpf constraints/timing.lpf
 STAGE   := $(PYTHON) scripts/stage.py
 
 .PHONY: test lint model-test checks tb four-state synth crossings pack faults netlist netlist-smoke pnr ooc coverage \
-        unit unit-timebase clockloss-unit release clean
+        unit unit-timebase clockloss-unit rates release clean
 
 # CI
 test: checks lint model-test unit-timebase clockloss-unit synth crossings pack tb four-state faults
@@ -84,6 +84,10 @@ coverage:
 	  bash tests/tb/run_all.sh --set all
 	$(PYTHON) tests/tb/coverage.py $(BUILD)/coverage
 
+# The whole SDRAM depth and 1 ms measurements with 24 channels, two cases side by side for about two hours
+rates:
+	TB_WORK=$(abspath $(BUILD))/rates TB_JOBS_CASES=2 bash tests/tb/run_all.sh --set rates
+
 # The unit benches, outside CI because the channel array alone takes about 7 minutes
 unit:
 	bash tests/unit/channel/run.sh $(abspath $(BUILD))/unit/channel
@@ -93,7 +97,7 @@ unit:
 	bash tests/unit/search/run.sh $(abspath $(BUILD))/unit/search
 	BUILD=$(abspath $(BUILD))/unit/snapshot bash tests/unit/snapshot/run.sh
 
-release: test unit netlist-smoke pnr ooc coverage
+release: test unit netlist-smoke pnr ooc coverage rates
 
 clean:
 	rm -rf $(BUILD)/*

@@ -40,11 +40,17 @@ else
   options=(-y "$repo/rtl" -y "$repo/rtl/ecp5" +libext+.sv+.v +define+CARRY_WORD_MODEL "$here/tb.vlt")
 fi
 
+# A compiler cache serves the planted-fault builds, which differ from this one in a single module.
+objcache=
+if command -v ccache > /dev/null; then
+  objcache=ccache
+fi
+
 verilator --cc --exe --build -O3 -j "${TB_JOBS:-$(nproc)}" \
   --top-module chorus_top --pins-inout-enables ${TB_VERILATOR_FLAGS:-} \
   --x-assign ${TB_X_ASSIGN:-unique} --x-initial unique \
   -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD \
-  -CFLAGS "-std=c++17" -MAKEFLAGS "OPT_FAST=${TB_OPT_FAST:--O2} OPT_SLOW=-O1 OPT_GLOBAL=-O2" \
+  -CFLAGS "-std=c++17" -MAKEFLAGS "OPT_FAST=${TB_OPT_FAST:--O2} OPT_SLOW=-O1 OPT_GLOBAL=-O2 OBJCACHE=$objcache" \
   -Mdir "$obj" -o chorus_tb \
   "${options[@]}" "${sources[@]}" "$here/harness.cpp" > "$work/build.log" 2>&1 || {
   tail -40 "$work/build.log" >&2

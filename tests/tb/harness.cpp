@@ -219,6 +219,7 @@ struct AdcClock : Source {
   };
   std::vector<Stop> stops;
   bool edge_pending = false;
+  bool lanes_only = false;  // this event changed only the lane pins
   uint64_t stopped_edges_total = 0;
   Time last_rise = 0;        // pin time of the last rising edge
   uint64_t last_rise_edge = 0;
@@ -231,6 +232,7 @@ struct AdcClock : Source {
   }
   Time time_of(uint64_t q) const { return Time(std::llround(base + q * period / 4.0)); }
   void fire() override {
+    lanes_only = quarter % 2 == 0;
     switch (quarter % 4) {
       case 0: {
         uint8_t sample = stream.sample_for_edge(stream.edge_count);
@@ -1627,6 +1629,23 @@ static uint64_t snap_first = 0, snap_word_next = 0, snap_words_total = 0;
 static uint64_t snap_words_checked = 0, snap_mismatches = 0, snap_retries = 0, snap_refreshes_read = 0;
 static uint64_t snap_refreshes_at_start = 0;
 static bool snap_busy = false;
+static std::vector<std::pair<uint64_t, uint64_t>> snap_stretches;  // first word, words; empty reads all
+static size_t snap_stretch = 0;
+static uint64_t snap_read_end = 0;
+
+static void snap_begin_stretch() {
+  if (snap_stretches.empty()) {
+    snap_word_next = 0;
+    snap_read_end = snap_words_total;
+    return;
+  }
+  auto stretch = snap_stretches[snap_stretch];
+  if (stretch.first + stretch.second > snap_words_total)
+    error("read-back stretch %llu+%llu lies past the %llu words written", (unsigned long long)stretch.first,
+          (unsigned long long)stretch.second, (unsigned long long)snap_words_total);
+  snap_word_next = std::min(stretch.first, snap_words_total);
+  snap_read_end = std::min(stretch.first + stretch.second, snap_words_total);
+}
 
 static uint32_t snap_expected_word(uint64_t address) {
   uint32_t word = 0;
@@ -1660,7 +1679,7 @@ static Frame make_snap_read() {
               (unsigned long long)address, (unsigned long long)(snap_first + 4 * address), word, expected);
     }
     snap_word_next = address + 1;
-    return snap_word_next < snap_words_total && count < snap_frame_words;
+    return snap_word_next < snap_read_end && count < snap_frame_words;
   };
   f.done = [](Frame& fr) {
     snap_busy = false;
@@ -1675,10 +1694,14 @@ static Frame make_snap_read() {
       return;
     }
     snap_next = now;
-    if (snap_word_next >= snap_words_total) {
+    if (snap_word_next >= snap_read_end && ++snap_stretch < snap_stretches.size()) {
+      snap_begin_stretch();
+      return;
+    }
+    if (snap_word_next >= snap_read_end) {
       if (sdram) snap_refreshes_read += sdram->refreshes - snap_refreshes_at_start;
-      note("snapshot %zu read back: %llu words, %llu refreshes during the read", snap_index,
-           (unsigned long long)snap_words_total,
+      note("snapshot %zu read back: %llu of %llu words, %llu refreshes during the read", snap_index,
+           (unsigned long long)snap_words_checked, (unsigned long long)snap_words_total,
            (unsigned long long)(sdram ? sdram->refreshes - snap_refreshes_at_start : 0));
       snap_index++;
       snap_stage = snap_index < snap_captures.size() ? SNAP_IDLE : SNAP_FINISHED;
@@ -1735,7 +1758,8 @@ static bool snapshot_work() {
             snap_first |= uint64_t(word & 0xFFFF) << 32;
             snap_busy = false;
             snap_words_total = uint64_t(snap_written) * 4;
-            snap_word_next = 0;
+            snap_stretch = 0;
+            snap_begin_stretch();
             snap_retries = 0;
             snap_refreshes_at_start = sdram ? sdram->refreshes : 0;
             note("snapshot %zu: %u blocks written from count %llu", snap_index, snap_written,
@@ -2397,6 +2421,12 @@ static bool setup_pin_models() {
       snap_captures.push_back({std::stoull(item.substr(0, colon)),
                                uint32_t(std::stoul(item.substr(colon + 1, second - colon - 1))), state});
     }
+    // read-back stretches, FIRST_WORD:WORDS each
+    std::istringstream stretches(config.get("snap_read", ""));
+    while (stretches >> item) {
+      auto colon = item.find(':');
+      snap_stretches.push_back({std::stoull(item.substr(0, colon)), std::stoull(item.substr(colon + 1))});
+    }
     snap_trigger = unsigned(config.number("snap_trigger", 0));
     snap_frame_words = unsigned(config.number("snap_frame_words", 128));
   }
@@ -2637,6 +2667,7 @@ int main(int argc, char** argv) {
                                             : stream.samples.size();
   uint64_t tail_samples = uint64_t(config.number("tail_samples", 20000));
   double limit_s = config.number("wall_limit_s", 600);
+  double progress_interval = config.number("progress_s", 0), next_progress = progress_interval;
   Time sim_limit = Time(config.number("sim_limit_us", 1e7) * 1e6);
   Time last_idle_check = 0, quiet_since = 0;
   bool finished = false;
@@ -2654,8 +2685,16 @@ int main(int argc, char** argv) {
       break;
     }
     now = t;
+    bool lanes_only = true;
     for (auto source : sources)
-      if (source->next == t) source->fire();
+      if (source->next == t) {
+        source->fire();
+        lanes_only = lanes_only && source == &adc && adc.lanes_only;
+      }
+
+    // The lanes reach only flip-flops on adc_clk, so a change of the lanes
+    // alone is left for the next event's eval, which takes it before any edge.
+    if (lanes_only) continue;
     top->eval();
     after_eval();
 
@@ -2664,6 +2703,12 @@ int main(int argc, char** argv) {
       if (wall > limit_s) {
         error("wall-clock limit of %.0f s reached", limit_s);
         break;
+      }
+      if (progress_interval > 0 && wall > next_progress) {
+        next_progress += progress_interval;
+        note("progress: count %llu of %llu samples, %llu ADC cycles in %.0f s", (unsigned long long)stream.highest_count,
+             (unsigned long long)total_samples, (unsigned long long)adc_edges, wall);
+        fflush(log_file);
       }
       if (now - last_idle_check > 10000000) {
         last_idle_check = now;
@@ -2785,12 +2830,14 @@ int main(int argc, char** argv) {
       fprintf(summary,
               "sdram_edges=%llu\nsdram_activates=%llu\nsdram_reads=%llu\nsdram_writes=%llu\nsdram_precharges=%llu\n"
               "sdram_refreshes=%llu\nsdram_read_beats=%llu\nsdram_write_beats=%llu\nsdram_unwritten_reads=%llu\n"
-              "sdram_longest_refresh_gap_ns=%.1f\nsdram_violations=%llu\n",
+              "sdram_longest_refresh_gap_ns=%.1f\nsdram_violations=%llu\n"
+              "sdram_first_write_beat_us=%.6f\nsdram_last_write_beat_us=%.6f\n",
               (unsigned long long)sdram->edges, (unsigned long long)sdram->activates, (unsigned long long)sdram->reads,
               (unsigned long long)sdram->writes, (unsigned long long)sdram->precharges,
               (unsigned long long)sdram->refreshes, (unsigned long long)sdram->read_beats,
               (unsigned long long)sdram->write_beats, (unsigned long long)sdram->unwritten_reads,
-              sdram->longest_refresh_gap / 1000.0, (unsigned long long)sdram->violations);
+              sdram->longest_refresh_gap / 1000.0, (unsigned long long)sdram->violations,
+              sdram->first_write_beat / 1e6, sdram->last_write_beat / 1e6);
     if (frontend)
       fprintf(summary, "fe_frames=%zu\nfe_shortest_period_ns=%.2f\n", frontend->frames.size(),
               frontend->shortest_period / 1000.0);
@@ -2799,9 +2846,10 @@ int main(int argc, char** argv) {
             (unsigned long long)capture_records_read);
     if (!snap_captures.empty())
       fprintf(summary, "snap_captures=%zu\nsnap_words_checked=%llu\nsnap_mismatches=%llu\nsnap_retries=%llu\n"
-              "snap_refreshes_in_readback=%llu\n", snap_index, (unsigned long long)snap_words_checked,
+              "snap_refreshes_in_readback=%llu\nsnap_blocks_written=%u\nsnap_first_count=%llu\n", snap_index,
+              (unsigned long long)snap_words_checked,
               (unsigned long long)snap_mismatches, (unsigned long long)snap_retries,
-              (unsigned long long)snap_refreshes_read);
+              (unsigned long long)snap_refreshes_read, snap_written, (unsigned long long)snap_first);
     fprintf(summary, "events_sent=%llu\n", (unsigned long long)events_sent);
     fprintf(summary, "errors=%d\n", error_count);
     if (summary != stdout) fclose(summary);

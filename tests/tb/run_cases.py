@@ -24,7 +24,7 @@ HARNESS_KEYS = (
     'state_poll_us', 'irq_service', 'irq_min_falls', 'register_sweep',
     'sdram_model', 'sdram_plant', 'frontend_model', 'fe_lock_changes', 'event_width_ns', 'pps_log',
     'pps_place_count', 'pps_place_target', 'pps_place_vernier', 'capture_poll_us', 'snap_trigger',
-    'snap_frame_words')
+    'snap_frame_words', 'progress_s')
 # SDRAM figures of the design specification (Snapshot memory, SDRAM
 # parameters): tWR and tMRD are two clocks of 8 ns, 8,192 refreshes in 64 ms
 # give tREFI, and the controller's rule keeps two REFRESH commands at most 984
@@ -77,7 +77,7 @@ def tail(path, lines=12, keep=None):
 
 # Unit checks judge a run from the testbench's logs against a unit's rules;
 # a case names each with its expectations.
-UNIT_CHECKS = ('timebase', 'frontend', 'stats')
+UNIT_CHECKS = ('timebase', 'frontend', 'stats', 'rates')
 
 
 def run_unit_checks(run_dir, checks):
@@ -189,6 +189,8 @@ def prepare(case_path, run_dir):
     if 'snap_captures' in bench:
         settings['snap_captures'] = ' '.join(':'.join(str(value) for value in capture)
                                              for capture in bench['snap_captures'])
+    if 'snap_read' in bench:
+        settings['snap_read'] = ' '.join(f'{first}:{words}' for first, words in bench['snap_read'])
     if 'update_stall' in bench:
         settings['update_stall'] = '{}:{}'.format(*bench['update_stall'])
         settings['expected_overruns'] = len(bench.get('late_updates', []))
@@ -260,7 +262,7 @@ def run_case(binary, case_path, work, capture_offset, wall_limit=None):
         return False, '\n'.join(problems) or 'harness left no summary', summary
     # the records are compared even when the harness found errors, for the diagnosis
     code = run([sys.executable, os.path.join(HERE, 'compare.py'), os.path.join(run_dir, 'plan.json')],
-               os.path.join(run_dir, 'compare.txt'), timeout=600)
+               os.path.join(run_dir, 'compare.txt'), timeout=float(bench.get('compare_limit_s', 600)))
     if code != 0:
         problems.append('compare failed:\n' + tail(os.path.join(run_dir, 'compare.txt'), 16,
                                                     ('MISMATCH', 'rtl   type', 'model type', 'first', 'compare:')))
@@ -475,8 +477,8 @@ def main(argv=None):
     parser.add_argument('--binary', required=True)
     parser.add_argument('--work', required=True)
     parser.add_argument('--jobs', type=int, default=1)
-    parser.add_argument('--set', choices=('ci', 'coverage', 'all'), default='ci',
-                        help='ci: the short cases; coverage: the long ones; all: both')
+    parser.add_argument('--set', choices=('ci', 'coverage', 'all', 'rates'), default='ci',
+                        help='ci: the short cases; coverage: the long ones; all: both; rates: the full-length rate runs')
     parser.add_argument('--wall-limit', type=float,
                         help='wall-clock seconds per case in place of its own limit, for a slower build')
     parser.add_argument('--fail-fast', action='store_true',
@@ -485,8 +487,9 @@ def main(argv=None):
     args = parser.parse_args(argv)
 
     names = args.cases or sorted(os.path.splitext(name)[0] for name in os.listdir(CASES) if name.endswith('.json'))
-    if not args.cases and args.set != 'all':
-        names = [name for name in names if case_set(name) == args.set]
+    if not args.cases:
+        wanted = ('ci', 'coverage') if args.set == 'all' else (args.set,)
+        names = [name for name in names if case_set(name) in wanted]
     os.makedirs(args.work, exist_ok=True)
     passed = failed = 0
     started = time.time()

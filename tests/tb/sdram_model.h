@@ -5,7 +5,6 @@
 #include <deque>
 #include <functional>
 #include <string>
-#include <unordered_map>
 #include <vector>
 
 // 256-Mbit x16 SDR SDRAM at the pins: 4 banks, 8,192 rows, 512 columns
@@ -41,20 +40,24 @@ class SdramModel {
   // COUNTS
   uint64_t edges = 0, activates = 0, reads = 0, writes = 0, precharges = 0, refreshes = 0, mode_loads = 0;
   uint64_t read_beats = 0, write_beats = 0, unwritten_reads = 0, violations = 0;
+  Time first_write_beat = 0, last_write_beat = 0;
   Time longest_refresh_gap = 0;
   bool initialized = false;
 
   static const int BANKS = 4, ROWS = 8192, COLUMNS = 512;
+  static const uint32_t WORDS = uint32_t(BANKS) * ROWS * COLUMNS;
 
-  explicit SdramModel(const Timing& t) : timing(t) {}
+  explicit SdramModel(const Timing& t) : timing(t), memory(WORDS), written_words(WORDS) {}
 
   uint16_t peek(unsigned bank, unsigned row, unsigned column, bool* written = nullptr) const {
-    auto it = memory.find(address(bank, row, column));
-    if (written) *written = it != memory.end();
-    return it == memory.end() ? filler(address(bank, row, column)) : it->second;
+    uint32_t where = address(bank, row, column);
+    if (written) *written = written_words[where];
+    return written_words[where] ? memory[where] : filler(where);
   }
   void poke(unsigned bank, unsigned row, unsigned column, uint16_t value) {
-    memory[address(bank, row, column)] = value;
+    uint32_t where = address(bank, row, column);
+    memory[where] = value;
+    written_words[where] = true;
   }
 
   // A rising edge of sdram_clk at time t, with the pin values that stood before it
@@ -123,7 +126,9 @@ class SdramModel {
     unsigned bank, row, column;
   };
 
-  std::unordered_map<uint32_t, uint16_t> memory;
+  // The whole array is kept flat, because a full-depth snapshot writes every word.
+  std::vector<uint16_t> memory;
+  std::vector<bool> written_words;
   Bank banks[BANKS];
   std::deque<Beat> read_beats_pending, write_beats_pending;
   std::deque<Time> edge_times;
@@ -456,10 +461,12 @@ class SdramModel {
       violation(t, text);
     }
     uint32_t where = address(beat.bank, beat.row, beat.column);
-    uint16_t old = memory.count(where) ? memory[where] : filler(where);
+    uint16_t old = written_words[where] ? memory[where] : filler(where);
     memory[where] = uint16_t((old & keep) | (pins.dq & wanted));
+    written_words[where] = true;
     banks[beat.bank].last_write_data = t;
-    write_beats++;
+    if (write_beats++ == 0) first_write_beat = t;
+    last_write_beat = t;
   }
 
   // At edge k the word of the beat for edge k+1 starts after data_valid, and
