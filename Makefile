@@ -13,11 +13,23 @@ RTL     := $(wildcard rtl/*.sv rtl/ecp5/*.v)
 LPF     := constraints/pins.lpf constraints/timing.lpf
 STAGE   := $(PYTHON) scripts/stage.py
 
-.PHONY: test lint model-test checks tb four-state synth crossings pack faults netlist netlist-smoke pnr ooc coverage \
-        unit unit-timebase clockloss-unit rates release clean
+.PHONY: test ci-synthesis ci-testbench ci-short lint model-test checks tb four-state synth crossings pack faults netlist \
+        netlist-smoke pnr ooc coverage unit unit-timebase clockloss-unit rates release clean
 
 # CI
-test: checks lint model-test unit-timebase clockloss-unit synth crossings pack tb four-state faults
+# Synthesis with its checks, the testbench followed by the planted faults, and
+# the short checks run side by side. Each stage's output is printed whole when
+# it ends.
+test:
+	$(MAKE) --no-print-directory -j3 --output-sync=target ci-synthesis ci-testbench ci-short
+
+ci-synthesis: crossings pack
+
+ci-testbench:
+	$(MAKE) --no-print-directory tb
+	$(MAKE) --no-print-directory faults
+
+ci-short: checks lint model-test unit-timebase clockloss-unit four-state
 
 checks:
 	$(PYTHON) scripts/check_pins.py --top rtl/chorus_top.sv

@@ -275,8 +275,8 @@ def run_case(binary, case_path, work, capture_offset, wall_limit=None):
                   + ''.join(f'; {line}' for line in unit_lines)), summary
 
 
-def run_placement(binary, work, definition, capture_offset, wall_limit=None, jobs=1):
-    """1PPS placed at one sample time in fresh runs with random clock phases"""
+def placement_runs(work, definition):
+    """Case files of the fresh runs with random clock phases that place 1PPS"""
     import random
     bench = definition['bench']
     draw = random.Random(bench['seed'])
@@ -293,8 +293,11 @@ def run_placement(binary, work, definition, capture_offset, wall_limit=None, job
         with open(path, 'w') as handle:
             json.dump(variant, handle)
         paths.append((path, variant['name']))
-    with concurrent.futures.ThreadPoolExecutor(max_workers=max(1, jobs)) as pool:
-        outcomes = list(pool.map(lambda entry: run_case(binary, entry[0], work, capture_offset, wall_limit), paths))
+    return paths
+
+
+def judge_placement(work, paths, outcomes):
+    """1PPS placed at one sample time in every run"""
     offsets, messages = [], []
     for number, ((path, name), (ok, text, summary)) in enumerate(zip(paths, outcomes)):
         if not ok:
@@ -467,6 +470,11 @@ def read_known_misses():
     return misses
 
 
+def run_cost(definition):
+    # simulated samples, with the code load of each channel counted as about 2,500 samples
+    return int(definition.get('samples', 0)) + 2500 * len(definition.get('channels', []))
+
+
 def case_set(name):
     with open(os.path.join(CASES, f'{name}.json')) as handle:
         return json.load(handle).get('set', 'ci')
@@ -523,13 +531,26 @@ def main(argv=None):
 
     ordinary = [name for name in names
                 if definitions[name].get('kind') not in ('latency', 'flip', 'flip_reads', 'flip_timebase', 'placement')]
-    results = {}
+    # The runs of the placement cases share the pool with the ordinary cases,
+    # and the longest runs start first so that no long case is left alone at the end.
+    runs = [(name, os.path.join(CASES, f'{name}.json'), args.work, definitions[name]) for name in ordinary]
+    placements = {}
+    for name in names:
+        if definitions[name].get('kind') == 'placement':
+            placement_work = os.path.join(args.work, name)
+            placements[name] = placement_runs(placement_work, definitions[name])
+            runs += [(run_name, path, placement_work, definitions[name]) for path, run_name in placements[name]]
+    runs.sort(key=lambda run: run_cost(run[3]), reverse=True)
+    results, placement_outcomes = {}, {}
     with concurrent.futures.ThreadPoolExecutor(max_workers=max(1, args.jobs)) as pool:
-        futures = {pool.submit(run_case, args.binary, os.path.join(CASES, f'{name}.json'), args.work,
-                               capture_offset, args.wall_limit): name for name in ordinary}
+        futures = {pool.submit(run_case, args.binary, path, work, capture_offset, args.wall_limit): (name, work)
+                   for name, path, work, _ in runs}
         for future in concurrent.futures.as_completed(futures):
-            name = futures[future]
+            name, work = futures[future]
             ok, text, summary = future.result()
+            if work != args.work:
+                placement_outcomes[name] = (ok, text, summary)
+                continue
             results[name] = (ok, summary)
             report(name, ok, text)
             if args.fail_fast and not ok and name not in known:
@@ -560,11 +581,10 @@ def main(argv=None):
         report('control_reset_length', not wrong,
                f'reset lengths {text}' + (' (16 clk_sys62 cycles and the release synchronizer expected)' if wrong else ''))
 
-    for name in names:
-        if definitions[name].get('kind') == 'placement':
-            ok, text = run_placement(args.binary, os.path.join(args.work, name), definitions[name], capture_offset,
-                                     args.wall_limit, args.jobs)
-            report(name, ok, text)
+    for name, paths in placements.items():
+        ok, text = judge_placement(os.path.join(args.work, name), paths,
+                                   [placement_outcomes[run_name] for _, run_name in paths])
+        report(name, ok, text)
 
     for name in names:
         kind = definitions[name].get('kind')
