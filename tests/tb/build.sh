@@ -46,6 +46,10 @@ if command -v ccache > /dev/null; then
   objcache=ccache
 fi
 
+# Verilator leaves -j off its make when it finds a parent make's jobserver, and
+# under make test's three lanes that left the compile with one job, so the
+# parent's make flags are dropped here.
+env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL \
 verilator --cc --exe --build -O3 -j "${TB_JOBS:-$(nproc)}" \
   --top-module chorus_top --pins-inout-enables ${TB_VERILATOR_FLAGS:-} \
   --x-assign ${TB_X_ASSIGN:-unique} --x-initial unique \

@@ -7,6 +7,7 @@ import os
 import shutil
 import subprocess
 import sys
+import threading
 import time
 
 HERE = os.path.dirname(os.path.abspath(__file__))
@@ -59,10 +60,36 @@ def write_config(path, settings):
             handle.write(f'{key}={value}\n')
 
 
+# Processes of the cases in flight, so that a stop at the first failure can end them
+running = set()
+running_lock = threading.Lock()
+stopping = threading.Event()
+
+
 def run(command, log, cwd=REPO, timeout=None):
     with open(log, 'w') as handle:
-        result = subprocess.run(command, cwd=cwd, stdout=handle, stderr=subprocess.STDOUT, timeout=timeout)
-    return result.returncode
+        if stopping.is_set():
+            handle.write('not run: the suite stopped at a failure\n')
+            return -1
+        process = subprocess.Popen(command, cwd=cwd, stdout=handle, stderr=subprocess.STDOUT)
+        with running_lock:
+            running.add(process)
+        try:
+            return process.wait(timeout=timeout)
+        except subprocess.TimeoutExpired:
+            process.kill()
+            process.wait()
+            raise
+        finally:
+            with running_lock:
+                running.discard(process)
+
+
+def stop_all():
+    stopping.set()
+    with running_lock:
+        for process in running:
+            process.terminate()
 
 
 def tail(path, lines=12, keep=None):
@@ -556,6 +583,7 @@ def main(argv=None):
             if args.fail_fast and not ok and name not in known:
                 for pending in futures:
                     pending.cancel()
+                stop_all()
                 print('stopped at the first failure', flush=True)
                 return 1
 
