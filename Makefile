@@ -79,10 +79,13 @@ netlist: $(BUILD)/synth/chorus_top_netlist.v
 $(BUILD)/synth/chorus_top_netlist.v: $(BUILD)/synth/chorus_top.json
 	yosys -q -l $(BUILD)/synth/netlist.log -p "read_json $<; write_verilog -noattr $@"
 
-# The testbench cases on the netlist, with the flipped record that must fail
+# A case of each unit on the netlist, with the flipped record that must fail. Cases with a
+# lone domain reset or a forced net cannot run there (runs/netlist-smoke.md).
+NETLIST_CASES := latency doppler_ramp flip_bit snapshot_tracking input_stats timebase_captures fe_spi adc_stop
+
 netlist-smoke: $(BUILD)/synth/chorus_top_netlist.v
 	TB_WORK=$(abspath $(BUILD))/netlist_tb TB_NETLIST=$(abspath $<) TB_JOBS_CASES=2 \
-	  bash tests/tb/run_all.sh --wall-limit 3600 latency doppler_ramp flip_bit
+	  bash tests/tb/run_all.sh --wall-limit 7200 $(NETLIST_CASES)
 
 pnr: $(BUILD)/synth/chorus_top.json
 	$(PYTHON) scripts/pnr.py --build $(BUILD)/pnr --json $< --seeds $(SEEDS) --committed-seed $(SEED) --jobs $(PNR_JOBS) \

@@ -43,6 +43,27 @@ def count_lines(path):
     return hit, total, returns, returns_missed
 
 
+def missed_blocks(path):
+    """Runs of missed counted lines, with the uncounted lines between them, as (first, last, missed)"""
+    blocks, current = [], None
+    with open(path, errors='replace') as handle:
+        for number, line in enumerate(handle, start=1):
+            match = COUNTED.match(line)
+            if not match:
+                continue
+            if int(match.group(1)) == 0:
+                if current is None:
+                    current = [number, number, 0]
+                current[1] = number
+                current[2] += 1
+            elif current is not None:
+                blocks.append(tuple(current))
+                current = None
+    if current is not None:
+        blocks.append(tuple(current))
+    return blocks
+
+
 def main(argv=None):
     parser = argparse.ArgumentParser(description='Line coverage of the top-level testbench, per file.')
     parser.add_argument('work', help='testbench work folder of a run with --coverage-line')
@@ -50,10 +71,12 @@ def main(argv=None):
     out = os.path.abspath(args.work)
     annotated, runs, points = annotate(out, out)
 
-    rows = []
+    rows, blocks = [], []
     for path in sorted(glob.glob(os.path.join(annotated, '*'))):
         name = os.path.basename(path)
         rows.append((name,) + count_lines(path))
+        if name != MODELS:
+            blocks += [(missed, name, first, last) for first, last, missed in missed_blocks(path)]
     if not rows:
         raise SystemExit('coverage: the annotation holds no files')
 
@@ -76,6 +99,9 @@ def main(argv=None):
         say(f'case items ending in return, which Verilator never counts: {returns_missed} of {returns} missed')
         say(f'design lines hit without those: {hit} of {total - returns_missed}, '
             f'{100 * hit / (total - returns_missed):.1f}% (not the release figure)')
+        say('largest missed blocks (lines missed, file, source lines):')
+        for missed, name, first, last in sorted(blocks, key=lambda block: (-block[0], block[1], block[2]))[:12]:
+            say(f'  {missed:4d}  {name} {first}-{last}')
     if share < TARGET:
         print(f'coverage: {share:.1f}% is below the {TARGET:.0f}% target')
         return 1
