@@ -94,8 +94,9 @@ pnr: $(BUILD)/synth/chorus_top.json
 ooc:
 	$(PYTHON) scripts/ooc.py --build $(BUILD)/ooc
 
+COVERAGE_JOBS ?= 6
 coverage:
-	TB_WORK=$(abspath $(BUILD))/coverage TB_JOBS_CASES=6 TB_VERILATOR_FLAGS=--coverage-line \
+	TB_WORK=$(abspath $(BUILD))/coverage TB_JOBS_CASES=$(COVERAGE_JOBS) TB_VERILATOR_FLAGS=--coverage-line \
 	  bash tests/tb/run_all.sh --set all
 	$(PYTHON) tests/tb/coverage.py $(BUILD)/coverage
 
