@@ -44,18 +44,20 @@ def count_lines(path):
 
 
 def missed_blocks(path):
-    """Runs of missed counted lines, with the uncounted lines between them, as (first, last, missed)"""
+    """Runs of missed counted lines, with the uncounted lines between them, as (first, last, missed, returns)"""
     blocks, current = [], None
     with open(path, errors='replace') as handle:
-        for number, line in enumerate(handle, start=1):
+        # the annotation adds one title line above the source
+        for number, line in enumerate(handle, start=0):
             match = COUNTED.match(line)
             if not match:
                 continue
             if int(match.group(1)) == 0:
                 if current is None:
-                    current = [number, number, 0]
+                    current = [number, number, 0, 0]
                 current[1] = number
                 current[2] += 1
+                current[3] += bool(RETURN.match(line[8:]))
             elif current is not None:
                 blocks.append(tuple(current))
                 current = None
@@ -76,7 +78,7 @@ def main(argv=None):
         name = os.path.basename(path)
         rows.append((name,) + count_lines(path))
         if name != MODELS:
-            blocks += [(missed, name, first, last) for first, last, missed in missed_blocks(path)]
+            blocks += [(missed, name, first, last, returns) for first, last, missed, returns in missed_blocks(path)]
     if not rows:
         raise SystemExit('coverage: the annotation holds no files')
 
@@ -100,8 +102,8 @@ def main(argv=None):
         say(f'design lines hit without those: {hit} of {total - returns_missed}, '
             f'{100 * hit / (total - returns_missed):.1f}% (not the release figure)')
         say('largest missed blocks (lines missed, file, source lines):')
-        for missed, name, first, last in sorted(blocks, key=lambda block: (-block[0], block[1], block[2]))[:12]:
-            say(f'  {missed:4d}  {name} {first}-{last}')
+        for missed, name, first, last, returns in sorted(blocks, key=lambda block: (-block[0], block[1], block[2]))[:12]:
+            say(f'  {missed:4d}  {name} {first}-{last}' + (' (return items)' if returns == missed else ''))
     if share < TARGET:
         print(f'coverage: {share:.1f}% is below the {TARGET:.0f}% target')
         return 1
