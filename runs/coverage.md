@@ -1,28 +1,75 @@
 # Line coverage of the top-level testbench
 
-The top-level cases were run with Verilator line coverage on commit
-e9ccf8b. `make coverage` builds the testbench with `--coverage-line`, runs
-the CI set and the coverage set (19 cases, 225 s on six jobs), merges the
-per-case files and prints the figure:
-
-```
-make coverage
-  TB_WORK=build/coverage TB_VERILATOR_FLAGS=--coverage-line bash tests/tb/run_all.sh --set all
-  python3 tests/tb/coverage.py build/coverage
-```
-
-The figure counts annotated source lines, a line with any count above zero
-being hit. The simulation models of the device primitives
+`make coverage` builds the testbench with `--coverage-line`, runs the CI set
+and the coverage set, merges the per-case files and prints the figure per
+file. The figure counts annotated source lines, a line with any count above
+zero being hit. The simulation models of the device primitives
 (tests/tb/ecp5_models.sv) are left out of it.
 
+## Commit 29195ca, every unit built
+
+We ran it on commit 29195ca, whose RTL is that of b5a9130, with one case at
+a time beside the rate runs (`make coverage COVERAGE_JOBS=1`, 2,916 s). All
+35 cases passed, with adc_stop a listed miss. The missed blocks below come
+from the report of commit 7c6933d, which reads the same coverage files.
+
 ```
-19 coverage files merged, Total coverage (2024/2166) (points, device models included)
-design lines hit: 2083 of 2113, 98.6% (target 90%)
-case items ending in return, which Verilator never counts: 16 of 60 missed
+36 coverage files merged, Total coverage (3516/4282) (points, device models included)
+design lines hit: 3791 of 4217, 89.9% (target 90%)
+case items ending in return, which Verilator never counts: 145 of 189 missed
+design lines hit without those: 3791 of 4072, 93.1% (not the release figure)
+coverage: 89.9% is below the 90% target
 ```
 
-The release target of 90% is met. The 16 uncounted lines are the carrier
-table and the cycle step of the channel, still written with `return`.
+The release target of 90% is missed by four lines. The cause is the search
+bank, which no top-level case drives: its four files hold 373 of the 426
+missed lines, 145 of them case items ending in `return` in the carrier and
+carrier tables of search_front.sv. The other files together reach 3,416
+of 3,469 lines (98.5%). A top-level sweep with a hand-off would raise the
+figure above the target.
+
+Files below 100%:
+
+| File | Lines hit | Lines | Share | Missed return items |
+|---|---|---|---|---|
+| search_front.sv | 100 | 258 | 38.8% | 140 |
+| search_core.sv | 151 | 317 | 47.6% | 5 |
+| search_handoff.sv | 38 | 63 | 60.3% | 0 |
+| search_bank.sv | 86 | 110 | 78.2% | 0 |
+| capture.sv | 94 | 104 | 90.4% | 0 |
+| clock_monitor.sv | 111 | 121 | 91.7% | 0 |
+| snapshot.sv | 187 | 196 | 95.4% | 0 |
+| code_writer.sv | 30 | 31 | 96.8% | 0 |
+| timebase.sv | 230 | 235 | 97.9% | 0 |
+| snap_prefetch.sv | 108 | 110 | 98.2% | 0 |
+| update_xing.sv | 58 | 59 | 98.3% | 0 |
+| channel.sv | 344 | 348 | 98.9% | 0 |
+| loop_sequencer.sv | 875 | 883 | 99.1% | 0 |
+| qspi_target.sv | 137 | 138 | 99.3% | 0 |
+| sdram_ctrl.sv | 160 | 161 | 99.4% | 0 |
+| blanker.sv | 265 | 266 | 99.6% | 0 |
+
+Largest missed blocks:
+
+| Lines missed | Block | Content |
+|---|---|---|
+| 64 | search_front.sv 279-342 | carrier cosine table, return items |
+| 64 | search_front.sv 348-411 | carrier sine table, return items |
+| 31 | search_core.sv 286-325 | bin start and round handling of a sweep |
+| 25 | search_core.sv 667-694 | sweep start, detection and peak reset |
+| 16 | search_core.sv 136-152 | start and abort commands |
+| 14 | search_bank.sv 66-79 | writes of the sweep registers |
+| 12 | search_core.sv 72-83 | settings taken at a start command |
+| 10 | search_handoff.sv 86-97 | hand-off writes |
+| 4 | capture.sv 172-175, 180-183 | TIC catch-up after a clock-loss advance: target already passed, and a step past the end of the period |
+| 4 | clock_monitor.sv 149-152 | a sample-domain reset during a hold |
+| 3 | snapshot.sv 337-339, 406-408 | triggers on 1PPS and on the events, abort of an armed capture |
+
+## Earlier figure
+
+On commit e9ccf8b, before the blanker, the search bank, the snapshot unit,
+the time base and the clock-loss hold, the same target hit 2,083 of 2,113
+lines (98.6%) with 19 cases in 225 s on six jobs.
 
 ## Lines Verilator cannot see
 
@@ -58,24 +105,13 @@ the next one, because the loop engine writes the registers of a channel one
 by one while it handles a dump. Every readable global register is read after
 the set-up and at the end.
 
-## Results per file
-
-Files below 100% on e9ccf8b, from the coverage set:
-
-| File | Lines hit | Lines | Share | Missed return items |
-|---|---|---|---|---|
-| channel.sv | 266 | 286 | 93.0% | 16 |
-| code_writer.sv | 30 | 31 | 96.8% | 0 |
-| loop_sequencer.sv | 875 | 883 | 99.1% | 0 |
-| qspi_target.sv | 131 | 132 | 99.2% | 0 |
-| every other design file | all | | 100% | 0 |
-
 ## Not reached
 
+- The search bank: no top-level case runs a sweep or a hand-off.
 - The code writer's read acknowledge and the quad-SPI refused-write flag
   set outside a register bus reset are still missed.
-- Clock-loss hold and resume are not built, so their lines and cases are
-  absent.
+- Snapshot triggers on 1PPS and on the event inputs, and the abort of an
+  armed capture, have no top-level case.
 - A start armed in the past (the channel overrun path) is not tested. The
   interface specification does not say whether OVERRUNS counts it, so the
   expected global count is open.
