@@ -62,10 +62,16 @@ verilator --cc --exe --build -O3 -j "${TB_JOBS:-$(nproc)}" \
 }
 
 if [ -n "${TB_NETLIST:-}" ]; then
-  twice=$(grep -o "Duplicate declaration of module: '[^']*'" "$work/build.log" | sort -u)
-  expected=$(printf "Duplicate declaration of module: '%s'\n" DP16KD TRELLIS_IO)
+  # The duplicates are kept beside the model, because a build with nothing
+  # to do prints no warnings. The project's CCU2C, read first, has the sum
+  # and carry equations of the library's.
+  if ! grep -q "Built from 0.000 MB sources in 0 modules" "$work/build.log"; then
+    grep -o "Duplicate declaration of module: '[^']*'" "$work/build.log" | sort -u > "$obj/duplicates.txt" || true
+  fi
+  twice=$(cat "$obj/duplicates.txt" 2>/dev/null || true)
+  expected=$(printf "Duplicate declaration of module: '%s'\n" CCU2C DP16KD TRELLIS_IO)
   if [ "$twice" != "$expected" ]; then
-    echo "build: expected DP16KD and TRELLIS_IO to be the only duplicates, found: ${twice:-none}" >&2
+    echo "build: expected CCU2C, DP16KD and TRELLIS_IO to be the only duplicates, found: ${twice:-none}" >&2
     exit 1
   fi
 fi
