@@ -70,7 +70,11 @@ sdram_power_up_fast_reference):
 ```
 PASS doppler_ramp: 43 records, 447351 ADC cycles in 451.695 s (990 cycles/s)
 PASS sdram_power_up_fast_reference: 5 records, 53300 ADC cycles in 70.063 s (761 cycles/s)
+PASS input_stats: 23 records, 345407 ADC cycles in 531.369 s (650 cycles/s); stats: 3 statistics windows read back match the model
+PASS flip_bit: compare failed as expected; model records: MISMATCH channel 0: record 1 differs (count 145174);
+     rtl records of doppler_ramp: MISMATCH channel 0: record 1 differs (count 145174)
 KNOWN MISS adc_stop: harness exit 1: ... 389453 ADC cycles in 401.4 s (970 cycles/s), 37 records, 1195 errors
+5 passed, 0 failed (suite 986 s)
 ```
 
 All 43 records of doppler_ramp match the model bit for bit. adc_stop fails
@@ -83,8 +87,6 @@ the RTL on the same machine.
 
 Not run on this netlist:
 
-- input_stats and flip_bit were still running when this record was
-  written, at 12:20 UTC.
 - snapshot_tracking (a capture and its read-back on the netlist) was left
   out to fit the time, so the snapshot unit was run on the netlist only
   through its SDRAM power-up sequence.
