@@ -13,11 +13,23 @@ RTL     := $(wildcard rtl/*.sv rtl/ecp5/*.v)
 LPF     := constraints/pins.lpf constraints/timing.lpf
 STAGE   := $(PYTHON) scripts/stage.py
 
-.PHONY: FORCE test lint model-test checks tb four-state synth crossings pack faults netlist netlist-smoke pnr ooc coverage \
-        unit unit-timebase clockloss-unit release clean
+.PHONY: FORCE test ci-synthesis ci-testbench ci-short lint model-test checks tb four-state synth crossings pack faults netlist \
+        netlist-smoke pnr ooc coverage unit unit-timebase clockloss-unit rates release clean
 
 # CI
-test: checks lint model-test unit-timebase clockloss-unit synth crossings pack tb four-state faults
+# Synthesis with its checks, the testbench followed by the planted faults, and
+# the short checks run side by side. Each stage's output is printed whole when
+# it ends.
+test:
+	$(MAKE) --no-print-directory -j3 --output-sync=target ci-synthesis ci-testbench ci-short
+
+ci-synthesis: crossings pack
+
+ci-testbench:
+	$(MAKE) --no-print-directory tb
+	$(MAKE) --no-print-directory faults
+
+ci-short: checks lint model-test unit-timebase clockloss-unit four-state
 
 checks:
 	$(PYTHON) scripts/check_pins.py --top rtl/chorus_top.sv
@@ -69,10 +81,13 @@ $(BUILD)/synth/chorus_top_netlist.v: $(BUILD)/synth/chorus_top.json
 	$(STAGE) --stamp $(BUILD)/synth/netlist.stamp --inputs $< --outputs $@ -- \
 	  "yosys -q -l $(BUILD)/synth/netlist.log -p 'read_json $<; write_verilog -noattr $@'"
 
-# The testbench cases on the netlist, with the flipped record that must fail
+# A case of each unit on the netlist, with the flipped record that must fail. Cases with a
+# lone domain reset or a forced net cannot run there (runs/netlist-smoke.md).
+NETLIST_CASES := latency doppler_ramp flip_bit snapshot_tracking input_stats timebase_captures fe_spi adc_stop
+
 netlist-smoke: $(BUILD)/synth/chorus_top_netlist.v
 	TB_WORK=$(abspath $(BUILD))/netlist_tb TB_NETLIST=$(abspath $<) TB_JOBS_CASES=2 \
-	  bash tests/tb/run_all.sh --wall-limit 3600 latency doppler_ramp flip_bit
+	  bash tests/tb/run_all.sh --wall-limit 7200 $(NETLIST_CASES)
 
 pnr: $(BUILD)/synth/chorus_top.json
 	$(PYTHON) scripts/pnr.py --build $(BUILD)/pnr --json $< --seeds $(SEEDS) --committed-seed $(SEED) --jobs $(PNR_JOBS) \
@@ -81,10 +96,15 @@ pnr: $(BUILD)/synth/chorus_top.json
 ooc:
 	$(PYTHON) scripts/ooc.py --build $(BUILD)/ooc
 
+COVERAGE_JOBS ?= 6
 coverage:
-	TB_WORK=$(abspath $(BUILD))/coverage TB_JOBS_CASES=6 TB_VERILATOR_FLAGS=--coverage-line \
+	TB_WORK=$(abspath $(BUILD))/coverage TB_JOBS_CASES=$(COVERAGE_JOBS) TB_VERILATOR_FLAGS=--coverage-line \
 	  bash tests/tb/run_all.sh --set all
 	$(PYTHON) tests/tb/coverage.py $(BUILD)/coverage
+
+# The whole SDRAM depth and 1 ms measurements with 24 channels, two cases side by side for about two hours
+rates:
+	TB_WORK=$(abspath $(BUILD))/rates TB_JOBS_CASES=2 bash tests/tb/run_all.sh --set rates
 
 # The unit benches, outside CI because the channel array alone takes about 7 minutes
 unit:
@@ -95,7 +115,7 @@ unit:
 	bash tests/unit/search/run.sh $(abspath $(BUILD))/unit/search
 	BUILD=$(abspath $(BUILD))/unit/snapshot bash tests/unit/snapshot/run.sh
 
-release: test unit netlist-smoke pnr ooc coverage
+release: test unit netlist-smoke pnr ooc coverage rates
 
 clean:
 	rm -rf $(BUILD)/*

@@ -40,11 +40,21 @@ else
   options=(-y "$repo/rtl" -y "$repo/rtl/ecp5" +libext+.sv+.v +define+CARRY_WORD_MODEL "$here/tb.vlt")
 fi
 
+# A compiler cache serves the planted-fault builds, which differ from this one in a single module.
+objcache=
+if command -v ccache > /dev/null; then
+  objcache=ccache
+fi
+
+# Verilator leaves -j off its make when it finds a parent make's jobserver, and
+# under make test's three lanes that left the compile with one job, so the
+# parent's make flags are dropped here.
+env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL \
 verilator --cc --exe --build -O3 -j "${TB_JOBS:-$(nproc)}" \
   --top-module chorus_top --pins-inout-enables ${TB_VERILATOR_FLAGS:-} \
   --x-assign ${TB_X_ASSIGN:-unique} --x-initial unique \
   -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD \
-  -CFLAGS "-std=c++17" -MAKEFLAGS "OPT_FAST=${TB_OPT_FAST:--O2} OPT_SLOW=-O1 OPT_GLOBAL=-O2" \
+  -CFLAGS "-std=c++17" -MAKEFLAGS "OPT_FAST=${TB_OPT_FAST:--O2} OPT_SLOW=-O1 OPT_GLOBAL=-O2 OBJCACHE=$objcache" \
   -Mdir "$obj" -o chorus_tb \
   "${options[@]}" "${sources[@]}" "$here/harness.cpp" > "$work/build.log" 2>&1 || {
   tail -40 "$work/build.log" >&2
@@ -52,10 +62,16 @@ verilator --cc --exe --build -O3 -j "${TB_JOBS:-$(nproc)}" \
 }
 
 if [ -n "${TB_NETLIST:-}" ]; then
-  twice=$(grep -o "Duplicate declaration of module: '[^']*'" "$work/build.log" | sort -u)
-  expected=$(printf "Duplicate declaration of module: '%s'\n" DP16KD TRELLIS_IO)
+  # The duplicates are kept beside the model, because a build with nothing
+  # to do prints no warnings. The project's CCU2C, read first, has the sum
+  # and carry equations of the library's.
+  if ! grep -q "Built from 0.000 MB sources in 0 modules" "$work/build.log"; then
+    grep -o "Duplicate declaration of module: '[^']*'" "$work/build.log" | sort -u > "$obj/duplicates.txt" || true
+  fi
+  twice=$(cat "$obj/duplicates.txt" 2>/dev/null || true)
+  expected=$(printf "Duplicate declaration of module: '%s'\n" CCU2C DP16KD TRELLIS_IO)
   if [ "$twice" != "$expected" ]; then
-    echo "build: expected DP16KD and TRELLIS_IO to be the only duplicates, found: ${twice:-none}" >&2
+    echo "build: expected CCU2C, DP16KD and TRELLIS_IO to be the only duplicates, found: ${twice:-none}" >&2
     exit 1
   fi
 fi

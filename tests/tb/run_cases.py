@@ -7,6 +7,7 @@ import os
 import shutil
 import subprocess
 import sys
+import threading
 import time
 
 HERE = os.path.dirname(os.path.abspath(__file__))
@@ -24,7 +25,7 @@ HARNESS_KEYS = (
     'state_poll_us', 'irq_service', 'irq_min_falls', 'register_sweep',
     'sdram_model', 'sdram_plant', 'frontend_model', 'fe_lock_changes', 'event_width_ns', 'pps_log',
     'pps_place_count', 'pps_place_target', 'pps_place_vernier', 'capture_poll_us', 'snap_trigger',
-    'snap_frame_words', 'expected_overruns')
+    'snap_frame_words', 'expected_overruns', 'progress_s')
 # bench settings given as lists, passed space-separated
 LIST_KEYS = ('block_first_access',)
 # SDRAM figures of the design specification (Snapshot memory, SDRAM
@@ -63,10 +64,36 @@ def write_config(path, settings):
             handle.write(f'{key}={value}\n')
 
 
+# Processes of the cases in flight, so that a stop at the first failure can end them
+running = set()
+running_lock = threading.Lock()
+stopping = threading.Event()
+
+
 def run(command, log, cwd=REPO, timeout=None):
     with open(log, 'w') as handle:
-        result = subprocess.run(command, cwd=cwd, stdout=handle, stderr=subprocess.STDOUT, timeout=timeout)
-    return result.returncode
+        if stopping.is_set():
+            handle.write('not run: the suite stopped at a failure\n')
+            return -1
+        process = subprocess.Popen(command, cwd=cwd, stdout=handle, stderr=subprocess.STDOUT)
+        with running_lock:
+            running.add(process)
+        try:
+            return process.wait(timeout=timeout)
+        except subprocess.TimeoutExpired:
+            process.kill()
+            process.wait()
+            raise
+        finally:
+            with running_lock:
+                running.discard(process)
+
+
+def stop_all():
+    stopping.set()
+    with running_lock:
+        for process in running:
+            process.terminate()
 
 
 def tail(path, lines=12, keep=None):
@@ -81,7 +108,7 @@ def tail(path, lines=12, keep=None):
 
 # Unit checks judge a run from the testbench's logs against a unit's rules;
 # a case names each with its expectations.
-UNIT_CHECKS = ('timebase', 'frontend', 'stats', 'acquisition', 'clockstop', 'registers')
+UNIT_CHECKS = ('timebase', 'frontend', 'stats', 'acquisition', 'clockstop', 'registers', 'rates')
 
 
 def run_unit_checks(run_dir, checks):
@@ -205,6 +232,8 @@ def prepare(case_path, run_dir):
     if 'snap_captures' in bench:
         settings['snap_captures'] = ' '.join(':'.join(str(value) for value in capture)
                                              for capture in bench['snap_captures'])
+    if 'snap_read' in bench:
+        settings['snap_read'] = ' '.join(f'{first}:{words}' for first, words in bench['snap_read'])
     if 'update_stall' in bench:
         settings['update_stall'] = '{}:{}'.format(*bench['update_stall'])
         settings['expected_overruns'] = len(bench.get('late_updates', []))
@@ -281,7 +310,7 @@ def run_case(binary, case_path, work, capture_offset, wall_limit=None):
         return False, '\n'.join(problems) or 'harness left no summary', summary
     # the records are compared even when the harness found errors, for the diagnosis
     code = run([sys.executable, os.path.join(HERE, 'compare.py'), os.path.join(run_dir, 'plan.json')],
-               os.path.join(run_dir, 'compare.txt'), timeout=600)
+               os.path.join(run_dir, 'compare.txt'), timeout=float(bench.get('compare_limit_s', 600)))
     if code != 0:
         problems.append('compare failed:\n' + tail(os.path.join(run_dir, 'compare.txt'), 16,
                                                     ('MISMATCH', 'rtl   type', 'model type', 'first', 'compare:')))
@@ -294,8 +323,8 @@ def run_case(binary, case_path, work, capture_offset, wall_limit=None):
                   + ''.join(f'; {line}' for line in unit_lines)), summary
 
 
-def run_placement(binary, work, definition, capture_offset, wall_limit=None, jobs=1):
-    """1PPS placed at one sample time in fresh runs with random clock phases"""
+def placement_runs(work, definition):
+    """Case files of the fresh runs with random clock phases that place 1PPS"""
     import random
     bench = definition['bench']
     draw = random.Random(bench['seed'])
@@ -312,8 +341,11 @@ def run_placement(binary, work, definition, capture_offset, wall_limit=None, job
         with open(path, 'w') as handle:
             json.dump(variant, handle)
         paths.append((path, variant['name']))
-    with concurrent.futures.ThreadPoolExecutor(max_workers=max(1, jobs)) as pool:
-        outcomes = list(pool.map(lambda entry: run_case(binary, entry[0], work, capture_offset, wall_limit), paths))
+    return paths
+
+
+def judge_placement(work, paths, outcomes):
+    """1PPS placed at one sample time in every run"""
     offsets, messages = [], []
     for number, ((path, name), (ok, text, summary)) in enumerate(zip(paths, outcomes)):
         if not ok:
@@ -575,6 +607,11 @@ def read_known_misses():
     return misses
 
 
+def run_cost(definition):
+    # simulated samples, with the code load of each channel counted as about 2,500 samples
+    return int(definition.get('samples', 0)) + 2500 * len(definition.get('channels', []))
+
+
 def case_set(name):
     with open(os.path.join(CASES, f'{name}.json')) as handle:
         return json.load(handle).get('set', 'ci')
@@ -585,8 +622,8 @@ def main(argv=None):
     parser.add_argument('--binary', required=True)
     parser.add_argument('--work', required=True)
     parser.add_argument('--jobs', type=int, default=1)
-    parser.add_argument('--set', choices=('ci', 'coverage', 'all'), default='ci',
-                        help='ci: the short cases; coverage: the long ones; all: both')
+    parser.add_argument('--set', choices=('ci', 'coverage', 'all', 'rates'), default='ci',
+                        help='ci: the short cases; coverage: the long ones; all: both; rates: the full-length rate runs')
     parser.add_argument('--wall-limit', type=float,
                         help='wall-clock seconds per case in place of its own limit, for a slower build')
     parser.add_argument('--fail-fast', action='store_true',
@@ -595,8 +632,9 @@ def main(argv=None):
     args = parser.parse_args(argv)
 
     names = args.cases or sorted(os.path.splitext(name)[0] for name in os.listdir(CASES) if name.endswith('.json'))
-    if not args.cases and args.set != 'all':
-        names = [name for name in names if case_set(name) == args.set]
+    if not args.cases:
+        wanted = ('ci', 'coverage') if args.set == 'all' else (args.set,)
+        names = [name for name in names if case_set(name) in wanted]
     os.makedirs(args.work, exist_ok=True)
     passed = failed = 0
     started = time.time()
@@ -630,20 +668,33 @@ def main(argv=None):
 
     ordinary = [name for name in names
                 if definitions[name].get('kind') not in ('latency', 'flip', 'flip_reads', 'flip_timebase', 'flip_check',
-                                                          'placement',
-                                                          'repeat')]
-    results = {}
+                                                          'placement', 'repeat')]
+    # The runs of the placement cases share the pool with the ordinary cases,
+    # and the longest runs start first so that no long case is left alone at the end.
+    runs = [(name, os.path.join(CASES, f'{name}.json'), args.work, definitions[name]) for name in ordinary]
+    placements = {}
+    for name in names:
+        if definitions[name].get('kind') == 'placement':
+            placement_work = os.path.join(args.work, name)
+            placements[name] = placement_runs(placement_work, definitions[name])
+            runs += [(run_name, path, placement_work, definitions[name]) for path, run_name in placements[name]]
+    runs.sort(key=lambda run: run_cost(run[3]), reverse=True)
+    results, placement_outcomes = {}, {}
     with concurrent.futures.ThreadPoolExecutor(max_workers=max(1, args.jobs)) as pool:
-        futures = {pool.submit(run_case, args.binary, os.path.join(CASES, f'{name}.json'), args.work,
-                               capture_offset, args.wall_limit): name for name in ordinary}
+        futures = {pool.submit(run_case, args.binary, path, work, capture_offset, args.wall_limit): (name, work)
+                   for name, path, work, _ in runs}
         for future in concurrent.futures.as_completed(futures):
-            name = futures[future]
+            name, work = futures[future]
             ok, text, summary = future.result()
+            if work != args.work:
+                placement_outcomes[name] = (ok, text, summary)
+                continue
             results[name] = (ok, summary)
             report(name, ok, text)
             if args.fail_fast and not ok and name not in known:
                 for pending in futures:
                     pending.cancel()
+                stop_all()
                 print('stopped at the first failure', flush=True)
                 return 1
 
@@ -669,12 +720,12 @@ def main(argv=None):
         report('control_reset_length', not wrong,
                f'reset lengths {text}' + (' (16 clk_sys62 cycles and the release synchronizer expected)' if wrong else ''))
 
+    for name, paths in placements.items():
+        ok, text = judge_placement(os.path.join(args.work, name), paths,
+                                   [placement_outcomes[run_name] for _, run_name in paths])
+        report(name, ok, text)
     for name in names:
-        if definitions[name].get('kind') == 'placement':
-            ok, text = run_placement(args.binary, os.path.join(args.work, name), definitions[name], capture_offset,
-                                     args.wall_limit, args.jobs)
-            report(name, ok, text)
-        elif definitions[name].get('kind') == 'repeat':
+        if definitions[name].get('kind') == 'repeat':
             ok, text = run_repeat(args.binary, os.path.join(args.work, name), definitions[name], capture_offset,
                                   args.wall_limit, args.jobs)
             report(name, ok, text)
