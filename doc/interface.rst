@@ -670,7 +670,10 @@ Word Content
 
 The phases are the numerically controlled oscillator states used for the
 TIC sample, before that sample's step. The code phase is the early replica's;
-the prompt lags it by 4 samples (design specification, Channel).
+the prompt lags it by 4 samples (design specification, Channel). The loop
+engine computes every field from the state it carries forward for the
+channel (design specification, Carried oscillator state), so the record is
+the same as a latch of the channel's own registers would give.
 
 Epoch marker, type 3, 3 words: header, TIC sample count bits 31:0, and
 [15:0] count bits 47:32 with [31:16] the number of epochs dropped before this
@@ -727,7 +730,7 @@ reaches the channel                          is counted as an overrun
 Host writes a code word while the channel    The channel reads old or new chips
 runs
 Two channels dump on the same sample         Both records are written, order free
-A TIC and a dump boundary on one sample      The TIC latches the state of the new dump;
+A TIC and a dump boundary on one sample      The TIC record gives the state of the new dump;
                                              the dump record belongs to the earlier epoch
 QUEUE_READ while the loop engine writes      The port reads only records already complete
 READ of a register while it changes          Old or new value, never a mix of bits

@@ -102,7 +102,10 @@ Channel
 
 Each channel processes one sample per clk_smp cycle. Its state is three
 numerically controlled oscillators (NCOs), a 4-sample early-to-prompt delay
-for each code, and 16 accumulators.
+for each code, and 16 accumulators. The carrier and subcarrier cycle counts
+Cc and Cs below are part of the oscillator state as the records report it,
+but the channel does not hold them. The loop engine carries them forward
+with the rest of the state (Loop engine, Carried oscillator state).
 
 Oscillators
 ~~~~~~~~~~~
@@ -195,8 +198,10 @@ sample w+1 and the prompt at w+5. Sample w+5 is the boundary: the first
 sample of the next dump. With ``N`` epochs per
 dump (CODE_CFG), every N-th such boundary ends a dump. Dump 0 also ends at
 the N-th boundary after A, so start word 4 carries N-1. At a boundary the 16
-accumulators are latched with the boundary's sample count and the channel's
-dump index, and restart from the boundary sample.
+accumulators are latched with the boundary's sample count, the channel's
+dump index and the applied flag, and restart from the boundary sample. The
+applied flag is set when the update due at this boundary, the one whose
+target is the dump that the boundary starts, was applied on its step.
 
 The largest ``|ya|`` or ``|yb|`` component over all inputs and table entries
 is 447, found by enumerating all 16 x 16 x 64 x 8 cases. A 28-bit signed
@@ -213,8 +218,8 @@ the words in force, with messages (see Messages below), each armed at a
 sample count A or aimed at a dump index.
 
 A start is written straight into a stopped channel's oscillator registers as
-its words arrive: n, φ, ψ, θ, the three words, L and N. Its last word sets
-Cs = Cc = 0 and arms the start at A. From sample A the channel runs from
+its words arrive: n, φ, ψ, θ, the three words, L and N. Its last word arms
+the start at A, and Cs = Cc = 0 for sample A. From sample A the channel runs from
 exactly that state, with dump index 0. The interval from A to the first
 boundary is dump 0. It is partial, so it is discarded inside the channel
 and never latched. The first latched dump has index 1. A stop armed at A
@@ -270,7 +275,9 @@ force::
     θ' = (θ + dθ) mod 2^32        Cc' = Cc + dCc + cθ
 
 where cφ, cψ and cθ are 1 when the sum of the phase and its step reaches
-2^32 and 0 otherwise. The state used for sample A is therefore the state used
+2^32 and 0 otherwise. The channel makes the phase and chip steps. The cycle
+steps dCs and dCc travel in the message for the loop engine's carried state,
+and the channel does not read them. The state used for sample A is therefore the state used
 for sample A-1 plus the advance. To move a channel by N samples of the words
 in force, the loop engine sends N+1 steps of those words. The words stay in
 force after the advance. The advance step ends no code epoch, even where n
@@ -345,11 +352,14 @@ The names are fields of ``upd_msg_t``. An advance sets ``kind``,
 ``carr_cycles`` are signed and used by the advance only. The channel compares
 bits 31:0 of A.
 
-TIC latch
-~~~~~~~~~
+TIC frames
+~~~~~~~~~~
 
-At a TIC sample every running channel latches n, φ, ψ, Cs, θ and Cc used for
-that sample and the index of the dump holding it.
+At a TIC sample every running channel sends a TIC frame with the index of
+the dump holding that sample and its overrun flag. It latches no oscillator
+state. The loop engine forms the record's phases and cycle counts from its
+carried state (Loop engine, Carried oscillator state), which gives exactly
+the state that the channel used for the TIC sample.
 
 Loop engine
 -----------
@@ -499,6 +509,103 @@ T_LOSS, the channel loses lock, the loop engine stops sending updates and
 the channel runs on with its last words until the host restarts it.
 Otherwise subcarrier lock is ``SbLi >> 4 > T_SUB`` and carrier lock is
 subcarrier lock and ``CrLi >> 4 > T_CARR``.
+
+Carried oscillator state
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The loop engine keeps each running channel's oscillator state itself, so the
+channel needs no TIC latch and no cycle counters. For every channel it holds
+an anchor:
+
+========== ============================================================
+Field      Content
+========== ============================================================
+P          sample count of the anchor, bits 31:0
+state      n, φ, ψ, Cs, θ and Cc used for sample P
+Δθ         the phase step that the step of sample P adds, 0 if none
+words      W_c, W_k and W_s in force from sample P on
+L          code length
+========== ============================================================
+
+The words change only at dump boundaries, so the state at any sample up to
+the next boundary follows from the anchor and the number of samples
+``D = (T - P) mod 2^32``. The state used for sample T is::
+
+    x_k = φ + D*W_k             φ' = x_k mod 2^32   n'  = (n + (x_k >> 32)) mod L
+    x_s = ψ + D*W_s             ψ' = x_s mod 2^32   Cs' = Cs + (x_s >> 32)
+    x_c = θ + g + D*W_c         θ' = x_c mod 2^32   Cc' = Cc + (x_c >> 32) - b
+
+with W_s and W_c signed. For D of 1 or more, ``g = Δθ`` and ``b`` is the
+carry of ``((θ + W_c) mod 2^32) + Δθ`` out of 32 bits, and for D = 0 both are
+zero. The term ``b`` takes out the wrap that the phase step makes on the
+step of sample P, which Cc never counts (Start, stop and updates). Cs' and
+Cc' wrap to 32-bit signed values. The loop engine sends Δθ of 0 or 2^31
+only, so its unit holds Δθ as one bit h, and ``b`` is then h and bit 31 of
+``(θ + W_c) mod 2^32``.
+
+The anchor moves at three points:
+
+* A start that takes effect in the engine sets P = A, n, φ, ψ and θ from the
+  start registers, Cs = Cc = 0, Δθ = 0, the base words and L. These are the
+  values of the start message.
+* Every dump frame of a running channel, tracked or not, moves the anchor to
+  its boundary count B with the state above. If the frame's applied flag is
+  set, the words in force become those of the last update that the engine
+  sent to the channel, and Δθ its phase step. Otherwise the words stay and
+  Δθ = 0. The update due at the boundary of dump k is the one computed
+  from dump k-1, which is the last one sent when the engine handles dump k,
+  because it handles a channel's frames in order and sends at most one
+  update per dump.
+* A TIC frame leaves the anchor where it is. Its record takes the state at
+  the TIC count. A TIC on a boundary sample comes after that boundary's dump
+  frame, so D = 0 and the record gives the anchor itself.
+
+A dump and the TIC in it are at most one dump past the anchor. The first
+dump frame after a start follows dump 0, which holds up to N + 1 epochs, and
+dump 1, so D stays below three times the 300,263 samples of the longest
+dump (Dumps). The engine takes D on 21 bits
+(2,097,152 samples, 17.5 ms) and the chip carries ``x_k >> 32`` on 22 bits.
+It reduces ``n + (x_k >> 32)`` modulo L by subtracting 256L, 128L, down to
+L wherever the difference is not negative, which is exact while the sum is
+below 512L. Over two dumps of N epochs the sum stays below (2N + 2)L, at most
+34L.
+
+The arithmetic runs in its own unit beside the sequencer, with one block RAM
+of 16 words per channel. It forms each product ``D*W`` serially, one bit of
+D per cycle from the top, in a 56-bit accumulator, and the three oscillators
+one after the other. An operation reads the anchor (11 words), computes the
+three oscillators (66 cycles and one each to add the phase), reduces the chip
+(9 cycles) and, for a dump frame, writes the anchor back (10 words).
+
+A dump frame that a channel drops at a full latch never reaches the engine,
+an overload that the specification leaves open. The next frame's boundary is then two
+dumps past the anchor, which is still exact unless an update was applied at
+the lost boundary. If one was, the carried state stays wrong until the
+channel is started again, and the engine cannot tell, because the applied
+flag is lost with its frame.
+
+Clock loss
+^^^^^^^^^^
+
+Across a clock loss the carried state follows the resume (Clock loss, Resume
+in the loop engine). The sample counter jumps by ADVANCE at the release
+while the channel stands still, and the advance at A moves the channel by
+ADVANCE samples. Two anchor moves keep the relation exact, and the resume
+must make them:
+
+* At the channel's first frame with a count of R or more, the anchor moves
+  to the state at V + 1 (``D = V + 1 - P``) and takes the count R, because the
+  channel makes no step over the counts from V + 1 to R - 1.
+* At the channel's first frame with a count of A or more, provided the
+  advance stepped, the anchor moves to the state at A - 1 plus the advance's
+  amounts (dn, dφ, dψ, dCs, dθ, dCc), with the chip reduced modulo L, and
+  takes the count A.
+
+Without these moves D would span the outage, which the 21-bit D does not
+hold. The resume is not built yet. Until it is, the channel stands ADVANCE
+samples behind the state that the engine carries after a stop, and a stop
+that puts the next frame more than 2^21 samples past the anchor leaves the
+carried state undefined until the channel is started again.
 
 Cycle budget
 ~~~~~~~~~~~~

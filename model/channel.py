@@ -167,8 +167,6 @@ class Channel:
         self.cfrac = action['cfrac']
         self.psi = action['sub_phase']
         self.theta = action['carr_phase']
-        self.sub_cycles = 0
-        self.carr_cycles = 0
         self.w_carr = action['w_carr']
         self.w_code = action['w_code']
         self.w_sub = action['w_sub']
@@ -222,10 +220,12 @@ class Channel:
         self.epoch_count += 1
         if self.epoch_count % self.epochs:
             return 0
+        frame = None
         if self.index >= 1:
-            frames.append({'type': 'dump', 'channel': self.channel, 'index': self.index & 0xFF,
-                           'count': count, 'acc': [wrap_acc(int(value)) for value in self.acc],
-                           'overrun': self.overrun})
+            frame = {'type': 'dump', 'channel': self.channel, 'index': self.index & 0xFF,
+                     'count': count, 'acc': [wrap_acc(int(value)) for value in self.acc],
+                     'overrun': self.overrun, 'applied': False}
+            frames.append(frame)
             self.overrun = False
         self.index += 1
         self.acc[:] = 0
@@ -233,6 +233,8 @@ class Channel:
         if update is None or update['target'] != self.index & 0xFF:
             return 0
         self.pending_update = None
+        if frame is not None:
+            frame['applied'] = True
         self.w_carr = update['w_carr']
         self.w_code = update['w_code']
         self.w_sub = update['w_sub']
@@ -252,12 +254,8 @@ class Channel:
             self.overrun = True
         if not self.running:
             return 0
-        carrier = self.theta + self.w_carr * count
-        self.theta = carrier & MASK32
-        self.carr_cycles = signed32(self.carr_cycles + (carrier >> 32))
-        subcarrier = self.psi + self.w_sub * count
-        self.psi = subcarrier & MASK32
-        self.sub_cycles = signed32(self.sub_cycles + (subcarrier >> 32))
+        self.theta = (self.theta + self.w_carr * count) & MASK32
+        self.psi = (self.psi + self.w_sub * count) & MASK32
         code = self.cfrac + self.w_code * count
         chips = self.chip + (code >> 32)
         self.cfrac = code & MASK32
@@ -331,12 +329,10 @@ class Channel:
         size = len(samples)
         ramp = _RAMP[:size + 1]
 
-        # oscillators, unbounded; the dtheta step is not counted in the cycles
+        # oscillators, unbounded
         carrier = self.theta + self.w_carr * ramp
-        kappa = 0
         if dtheta:
             carrier[1:] += dtheta
-            kappa = ((self.theta + self.w_carr + dtheta) >> 32) - ((self.theta + self.w_carr) >> 32)
         subcarrier = self.psi + self.w_sub * ramp
         code = self.cfrac + self.w_code * ramp
         carries = code >> 32
@@ -349,19 +345,10 @@ class Channel:
         for offset in wraps:
             self.pending_epochs.append(position + int(offset) + BOUNDARY_DELAY)
 
-        # TIC latches
+        # TIC frames carry no oscillator state
         for tic in tics:
-            tic = int(tic)
-            offset = tic - position
-            frames.append({
-                'type': 'tic', 'channel': self.channel, 'index': self.index & 0xFF, 'count': tic,
-                'chip': int(chips[offset]), 'cfrac': int(code[offset]) & MASK32,
-                'sub_phase': int(subcarrier[offset]) & MASK32,
-                'sub_cycles': signed32(self.sub_cycles + (int(subcarrier[offset]) >> 32)),
-                'carr_phase': int(carrier[offset]) & MASK32,
-                'carr_cycles': signed32(self.carr_cycles + (int(carrier[offset]) >> 32)
-                                        - (kappa if offset else 0)),
-                'overrun': self.overrun})
+            frames.append({'type': 'tic', 'channel': self.channel, 'index': self.index & 0xFF,
+                           'count': int(tic), 'overrun': self.overrun})
             self.overrun = False
 
         # code replicas
@@ -383,28 +370,19 @@ class Channel:
 
         # state at the end of the segment
         if advance is not None:
-            self._advance_step(carrier, subcarrier, code, chips, size, kappa, advance)
+            self._advance_step(carrier, subcarrier, code, chips, size, advance)
             return
         self.theta = int(carrier[size]) & MASK32
-        self.carr_cycles = signed32(self.carr_cycles + (int(carrier[size]) >> 32) - kappa)
         self.psi = int(subcarrier[size]) & MASK32
-        self.sub_cycles = signed32(self.sub_cycles + (int(subcarrier[size]) >> 32))
         self.cfrac = int(code[size]) & MASK32
         self.chip = int(chips[size])
 
-    def _advance_step(self, carrier, subcarrier, code, chips, size, kappa, advance):
-        # The last sample's step adds the advance instead of the words.
+    def _advance_step(self, carrier, subcarrier, code, chips, size, advance):
+        # The last sample's step adds the advance instead of the words. The
+        # cycle amounts are for the loop engine's carried state.
         last = size - 1
-        theta = int(carrier[last])
-        carr_cycles = self.carr_cycles + (theta >> 32) - (kappa if last else 0)
-        total = (theta & MASK32) + advance['carr_phase']
-        self.theta = total & MASK32
-        self.carr_cycles = signed32(carr_cycles + advance['carr_cycles'] + (total >> 32))
-
-        psi = int(subcarrier[last])
-        total = (psi & MASK32) + advance['sub_phase']
-        self.psi = total & MASK32
-        self.sub_cycles = signed32(self.sub_cycles + (psi >> 32) + advance['sub_cycles'] + (total >> 32))
+        self.theta = (int(carrier[last]) + advance['carr_phase']) & MASK32
+        self.psi = (int(subcarrier[last]) + advance['sub_phase']) & MASK32
 
         total = (int(code[last]) & MASK32) + advance['cfrac']
         self.cfrac = total & MASK32

@@ -219,6 +219,78 @@ def indicator(state, value):
     return wrap(state + ((value - state) >> 4), INDICATOR_BITS)
 
 
+# CARRIED OSCILLATOR STATE
+
+def signed_word(value):
+    return wrap(value, 32)
+
+
+class CarriedState:
+    """The anchor of one channel: the state used for sample P and the words in force from P"""
+
+    def __init__(self, arm, chip, cfrac, sub_phase, carr_phase, w_carr, w_code, w_sub, code_len, **_):
+        self.count = arm & MASK32
+        self.state = {'chip': chip, 'cfrac': cfrac & MASK32, 'sub_phase': sub_phase & MASK32,
+                      'sub_cycles': 0, 'carr_phase': carr_phase & MASK32, 'carr_cycles': 0}
+        self.words = (signed_word(w_carr), w_code & MASK32, signed_word(w_sub))
+        self.dtheta = 0           # added on the step of sample P
+        self.code_len = code_len
+        self.advance_pending = None
+
+    def at(self, count):
+        distance = (count - self.count) & MASK32
+        if distance == 0:
+            return dict(self.state)
+        w_carr, w_code, w_sub = self.words
+        state = self.state
+        code = state['cfrac'] + distance * w_code
+        subcarrier = state['sub_phase'] + distance * w_sub
+        carrier = state['carr_phase'] + self.dtheta + distance * w_carr
+        # the wrap that the phase step itself makes is not a cycle
+        own = (((state['carr_phase'] + w_carr) & MASK32) + self.dtheta) >> 32
+        return {'chip': (state['chip'] + (code >> 32)) % self.code_len, 'cfrac': code & MASK32,
+                'sub_phase': subcarrier & MASK32,
+                'sub_cycles': signed_word(state['sub_cycles'] + (subcarrier >> 32)),
+                'carr_phase': carrier & MASK32,
+                'carr_cycles': signed_word(state['carr_cycles'] + (carrier >> 32) - own)}
+
+    def boundary(self, count, applied, words, dtheta):
+        self.settle(count)
+        self.state = self.at(count)
+        self.count = count & MASK32
+        self.dtheta = 0
+        if applied:
+            self.words = (signed_word(words[0]), words[1] & MASK32, signed_word(words[2]))
+            self.dtheta = dtheta & MASK32
+
+    # An advance armed at A moves the anchor to A at the first frame from A on.
+    def advance(self, arm, chip, cfrac, sub_phase, sub_cycles, carr_phase, carr_cycles):
+        self.advance_pending = dict(arm=arm, chip=chip, cfrac=cfrac, sub_phase=sub_phase,
+                                    sub_cycles=sub_cycles, carr_phase=carr_phase,
+                                    carr_cycles=carr_cycles)
+
+    def settle(self, count):
+        step = self.advance_pending
+        if step is None or count < step['arm']:
+            return
+        self.advance_pending = None
+        before = self.at(step['arm'] - 1)
+        code = before['cfrac'] + (step['cfrac'] & MASK32)
+        subcarrier = before['sub_phase'] + (step['sub_phase'] & MASK32)
+        carrier = before['carr_phase'] + (step['carr_phase'] & MASK32)
+        self.state = {'chip': (before['chip'] + step['chip'] + (code >> 32)) % self.code_len,
+                      'cfrac': code & MASK32, 'sub_phase': subcarrier & MASK32,
+                      'sub_cycles': signed_word(before['sub_cycles'] + step['sub_cycles'] + (subcarrier >> 32)),
+                      'carr_phase': carrier & MASK32,
+                      'carr_cycles': signed_word(before['carr_cycles'] + step['carr_cycles'] + (carrier >> 32))}
+        self.count = step['arm'] & MASK32
+        self.dtheta = 0
+
+    def tic(self, count):
+        self.settle(count)
+        return self.at(count)
+
+
 # CHANNEL
 
 class LoopChannel:
@@ -277,11 +349,13 @@ class LoopChannel:
         self.discriminators = {}
 
         arm = (register(regs, 'ARM_HI', 16) << 32) | register(regs, 'ARM_LO')
-        return {'arm': arm, 'chip': register(regs, 'START_CHIP', 14),
-                'cfrac': register(regs, 'START_CFRAC'), 'sub_phase': register(regs, 'START_SUB'),
-                'carr_phase': register(regs, 'START_CARR'), 'w_carr': self.carr_base,
-                'w_code': self.code_base, 'w_sub': self.sub_base, 'code_len': self.code_len,
-                'epochs': self.epochs}
+        message = {'arm': arm, 'chip': register(regs, 'START_CHIP', 14),
+                   'cfrac': register(regs, 'START_CFRAC'), 'sub_phase': register(regs, 'START_SUB'),
+                   'carr_phase': register(regs, 'START_CARR'), 'w_carr': self.carr_base,
+                   'w_code': self.code_base, 'w_sub': self.sub_base, 'code_len': self.code_len,
+                   'epochs': self.epochs}
+        self.carried = CarriedState(**message)
+        return message
 
     def stop(self):
         self.running = False
@@ -336,10 +410,13 @@ class LoopChannel:
 
     def tic_record(self, frame):
         self._count_overrun(frame)
-        return tic_record(frame, self.flags(frame))
+        return tic_record(dict(frame, **self.carried.tic(frame['count'])), self.flags(frame))
 
     def process_dump(self, frame):
         self._count_overrun(frame)
+        # the update due at this boundary is the last one sent
+        self.carried.boundary(frame['count'], frame.get('applied'), self.words,
+                              HALF_CYCLE if self.pending else 0)
         self.index = frame['index'] & 0xFF
         if not self.tracking:
             return dump_record(frame, self.flags(frame), None, None), None

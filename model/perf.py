@@ -741,6 +741,7 @@ def search_check(args):
 def clockloss_check(args):
     from . import clockloss
     from .channel import Channel
+    from .loop import CarriedState
 
     rng = np.random.default_rng(args.seed)
     length = 1023
@@ -757,20 +758,26 @@ def clockloss_check(args):
         count = clockloss.sample_advance(gap, held, ratio)
         channel = Channel(codes)
         w_code, w_sub = base_words(0)[1:]
-        channel.start(0, 5, 77, 999, 12345, w_carr & MASK32, w_code, w_sub, length, 1)
+        message = dict(arm=0, chip=5, cfrac=77, sub_phase=999, carr_phase=12345, w_carr=w_carr & MASK32,
+                       w_code=w_code, w_sub=w_sub, code_len=length, epochs=1)
+        channel.start(**message)
+        # the cycle counts are the loop engine's, carried from the start
+        carried = CarriedState(**message)
         before = 20000
         noise = rng.integers(0, 16, before + count).astype(np.uint8)
         channel.run(noise[:before], noise[:before], 0, 10 ** 9)
+        cycles = carried.at(before)
         state = {'chip': channel.chip, 'cfrac': channel.cfrac, 'sub_phase': channel.psi,
-                 'sub_cycles': channel.sub_cycles, 'carr_phase': channel.theta,
-                 'carr_cycles': channel.carr_cycles, 'w_carr': channel.w_carr,
+                 'sub_cycles': cycles['sub_cycles'], 'carr_phase': channel.theta,
+                 'carr_cycles': cycles['carr_cycles'], 'w_carr': channel.w_carr,
                  'w_code': channel.w_code, 'w_sub': channel.w_sub, 'code_len': length}
         advanced, _ = clockloss.advance_channel(state, count)
         channel.run(noise[before:], noise[before:], before, 10 ** 9)
+        cycles = carried.at(before + count)
         equal = all(advanced[key] == value for key, value in (
             ('chip', channel.chip), ('cfrac', channel.cfrac), ('sub_phase', channel.psi),
-            ('sub_cycles', channel.sub_cycles), ('carr_phase', channel.theta),
-            ('carr_cycles', channel.carr_cycles)))
+            ('sub_cycles', cycles['sub_cycles']), ('carr_phase', channel.theta),
+            ('carr_cycles', cycles['carr_cycles'])))
         bound = clockloss.gap_bound(gap, ratio, tolerance) / 2 ** 24 / FS * 1e9
         print(f'| {gap} | {held} | {tolerance} | {count} | {bound:.2f} | '
               f'{clockloss.keep_lock(gap, ratio, tolerance)} | {equal} |')

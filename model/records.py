@@ -6,10 +6,12 @@ TYPE_MARKER = 3
 
 DUMP_FRAME_WORDS = 19
 DUMP_RECORD_WORDS = 11
+TIC_FRAME_WORDS = 3
 TIC_WORDS = 8
 MARKER_WORDS = 3
 
 FLAG_OVERRUN = 1 << 5
+FLAG_APPLIED = 1 << 6     # dump frame: the update due at its boundary was applied
 
 
 def signed32(value):
@@ -26,7 +28,7 @@ def _count_words(count, high_bits=0):
 
 
 def _frame_flags(frame):
-    return FLAG_OVERRUN if frame.get('overrun') else 0
+    return (FLAG_OVERRUN if frame.get('overrun') else 0) | (FLAG_APPLIED if frame.get('applied') else 0)
 
 
 def _tic_body(frame):
@@ -44,7 +46,8 @@ def frame_words(frame):
         words += [value & MASK32 for value in frame['acc']]
         return words
     if kind == 'tic':
-        return [header(TYPE_TIC, frame['channel'], TIC_WORDS, frame['index'], _frame_flags(frame))] + _tic_body(frame)
+        return ([header(TYPE_TIC, frame['channel'], TIC_FRAME_WORDS, frame['index'], _frame_flags(frame))]
+                + _count_words(frame['count']))
     if kind == 'marker':
         return [header(TYPE_MARKER, 0, MARKER_WORDS, 0, 0)] + _count_words(frame['count'])
     raise ValueError(f'unknown frame type {kind!r}')
@@ -76,13 +79,15 @@ def _parse_one(words):
     count = words[1] | ((words[2] & 0xFFFF) << 32)
     item['count'] = count
     if kind == TYPE_DUMP and length == DUMP_FRAME_WORDS:
-        item.update(type='dump', overrun=bool(first & FLAG_OVERRUN),
+        item.update(type='dump', overrun=bool(first & FLAG_OVERRUN), applied=bool(first & FLAG_APPLIED),
                     acc=[signed32(word) for word in words[3:19]])
     elif kind == TYPE_DUMP and length == DUMP_RECORD_WORDS:
         sec_a = (words[2] >> 16) & 0xFF
         sec_b = (words[2] >> 24) & 0xFF
         item.update(type='dump', sec_a=sec_a, sec_b=sec_b,
                     prompts=[signed32(word) for word in words[3:11]])
+    elif kind == TYPE_TIC and length == TIC_FRAME_WORDS:
+        item.update(type='tic', overrun=bool(first & FLAG_OVERRUN))
     elif kind == TYPE_TIC and length == TIC_WORDS:
         item.update(type='tic', overrun=bool(first & FLAG_OVERRUN), chip=(words[2] >> 16) & 0x3FFF,
                     cfrac=words[3], sub_phase=words[4], sub_cycles=signed32(words[5]),

@@ -4,7 +4,7 @@ import pytest
 import spec_reference as ref
 from spec_reference import MASK32, signed
 from model import tables
-from model.channel import Channel
+from carried import CarriedChannel as Channel
 
 ONE_CHIP = MASK32  # with a start fraction of 2^31 the code advances exactly one chip per sample
 

@@ -738,12 +738,12 @@ def test_dump_record_carries_raw_prompts_and_fields():
 def test_tic_record_uses_current_flags():
     regs = make_regs(T_LOSS=1000, T_SUB=500, T_CARR=1000)
     pair = Pair(regs)
-    tic = {'type': 'tic', 'channel': 0, 'index': 6, 'count': 720_000, 'chip': 77, 'cfrac': 0x1234,
-           'sub_phase': 0x5678, 'sub_cycles': -3, 'carr_phase': 0x9ABC, 'carr_cycles': 1000,
-           'overrun': False}
+    tic = {'type': 'tic', 'channel': 0, 'index': 6, 'count': 720_000, 'overrun': False}
     for frame in lock_frames()[:12]:
         pair.feed(frame)
-        assert words(pair.model.tic_record(dict(tic))) == pair.reference.tic_record(tic)
+        # the phases come from the engine's carried state
+        state = pair.model.carried.tic(tic['count'])
+        assert words(pair.model.tic_record(dict(tic))) == pair.reference.tic_record(dict(tic, **state))
     assert words(pair.model.tic_record(dict(tic)))[0] & 0xFF == 0b11111
 
 
