@@ -260,11 +260,12 @@ Later findings
        stays well above the flip-flop budget and the image lands at a
        density where few seeds route.
      - The cuts were made (one update slot, starts written into the stopped
-       channel, the advance message) and measured. The array now takes about
+       channel, the advance message) and measured. The array then took about
        2,110 LUT cells and 2,350 flip-flops per channel against the budget's
-       1,550 and 1,900, so the budget is not met. The TIC latch and the cycle
-       counters stay in the channel, because the loop engine does not carry
-       the oscillator state forward.
+       1,550 and 1,900, so the budget was not met. The loop engine now
+       carries each channel's oscillator state forward, and the TIC latch and
+       the cycle counters have left the channel (runs/ooc-units.md, Carried
+       oscillator state).
      - Per-channel figures of the array before and after the cuts in
        runs/ooc-units.md. The full image at this size on four seeds is not
        run yet.
@@ -295,10 +296,20 @@ Later findings
      - Cycle counters narrower than two of the longest dumps alias when the
        loop engine misses a dump, for example 56,777 subcarrier cycles read
        as -8,759 by a 16-bit count.
-     - The carrier and subcarrier cycle counters stay 32 bits wide in the
-       channel, so the fault cannot occur.
-     - The TIC records' cycle counts are compared with the model in every
-       testbench case.
+     - The channel keeps no cycle counters. The loop engine counts the wraps
+       on 32 bits from the anchor it carries for each channel, moved to every
+       dump boundary it sees, so a missed dump only makes the distance from
+       the anchor two dumps long, which its 21-bit distance holds. A missed
+       dump at whose boundary an update was applied still leaves the carried
+       state wrong (design specification, Carried oscillator state).
+     - Every TIC record of every testbench case is compared bit for bit with
+       the model, whose records are the same as before the change. The loop
+       engine's unit bench sends random applied flags and compares every TIC
+       record with the model. Two model tests drop one dump frame before the
+       carried state sees it: without an update at its boundary every later
+       TIC state is unchanged, with one it is wrong
+       (tests/model/test_model_carried.py). No testbench case misses a dump,
+       because the model never drops a frame at a full latch.
    * - DR-26
      - high
      - A start written into a stopped channel's oscillator registers and

@@ -571,11 +571,14 @@ below 512L. Over two dumps of N epochs the sum stays below (2N + 2)L, at most
 34L.
 
 The arithmetic runs in its own unit beside the sequencer, with one block RAM
-of 16 words per channel. It forms each product ``D*W`` serially, one bit of
-D per cycle from the top, in a 56-bit accumulator, and the three oscillators
-one after the other. An operation reads the anchor (11 words), computes the
-three oscillators (66 cycles and one each to add the phase), reduces the chip
-(9 cycles) and, for a dump frame, writes the anchor back (10 words).
+of 16 words per channel: the anchor in words 0 to 10 and the last update's
+words in 11 to 13. It forms each product ``D*W`` serially, one bit of D per
+cycle from the top, in a 56-bit accumulator, and the three oscillators one
+after the other. An operation reads 14 words, spends 23 cycles on each
+oscillator (21 for the product, one to add the phase, one for the cycles),
+9 on the chip and, for a dump frame, 11 on writing words 0 to 10 back, about
+110 cycles in all. A dump frame's operation runs beside the dump program,
+and a TIC record waits for its own.
 
 A dump frame that a channel drops at a full latch never reaches the engine,
 an overload that the specification leaves open. The next frame's boundary is then two
@@ -613,7 +616,15 @@ Cycle budget
 At 62.5 MHz a channel has 2,604 cycles per millisecond of dumps when 24
 channels dump every millisecond. A dump must be handled in at most 1,302
 cycles, half of that, so that a backlog after a burst clears within a
-millisecond.
+millisecond. The TIC of the same millisecond counts against the same half.
+
+The dump program takes at most 821 cycles in the loop engine's unit bench
+(dump shift 15 with both pilots searching 100-chip codes), of which the
+carried state adds 5 for its loads. A TIC takes 120 cycles when the unit is
+free, up to 188 when it follows an idle channel's dump of 39 cycles and
+waits for that frame's operation, and 221 when it is the frame at which a
+start takes effect. A channel's dump and TIC of one millisecond therefore
+take at most 1,042 cycles.
 
 Search bank
 -----------

@@ -225,6 +225,15 @@ def signed_word(value):
     return wrap(value, 32)
 
 
+def reduce_chip(value, length):
+    # subtract 256L down to L where the difference is not negative, which is
+    # exact below 512L and leaves the value as it is for L = 0
+    for shift in range(8, -1, -1):
+        if value >= length << shift:
+            value -= length << shift
+    return value & 0x3FFF
+
+
 class CarriedState:
     """The anchor of one channel: the state used for sample P and the words in force from P"""
 
@@ -248,7 +257,7 @@ class CarriedState:
         carrier = state['carr_phase'] + self.dtheta + distance * w_carr
         # the wrap that the phase step itself makes is not a cycle
         own = (((state['carr_phase'] + w_carr) & MASK32) + self.dtheta) >> 32
-        return {'chip': (state['chip'] + (code >> 32)) % self.code_len, 'cfrac': code & MASK32,
+        return {'chip': reduce_chip(state['chip'] + (code >> 32), self.code_len), 'cfrac': code & MASK32,
                 'sub_phase': subcarrier & MASK32,
                 'sub_cycles': signed_word(state['sub_cycles'] + (subcarrier >> 32)),
                 'carr_phase': carrier & MASK32,
@@ -278,7 +287,7 @@ class CarriedState:
         code = before['cfrac'] + (step['cfrac'] & MASK32)
         subcarrier = before['sub_phase'] + (step['sub_phase'] & MASK32)
         carrier = before['carr_phase'] + (step['carr_phase'] & MASK32)
-        self.state = {'chip': (before['chip'] + step['chip'] + (code >> 32)) % self.code_len,
+        self.state = {'chip': reduce_chip(before['chip'] + step['chip'] + (code >> 32), self.code_len),
                       'cfrac': code & MASK32, 'sub_phase': subcarrier & MASK32,
                       'sub_cycles': signed_word(before['sub_cycles'] + step['sub_cycles'] + (subcarrier >> 32)),
                       'carr_phase': carrier & MASK32,
@@ -303,6 +312,9 @@ class LoopChannel:
         self.index = 0
         self.overruns = 0
         self.words = (0, 0, 0)
+        self.pending = False
+        # the anchor RAM powers up cleared
+        self.carried = CarriedState(0, 0, 0, 0, 0, 0, 0, 0, 0)
         self.code_li = self.sub_li = self.carr_li = 0
         self.sub_lock = self.carr_lock = False
         self.pilots = None

@@ -26,7 +26,7 @@ module channel
 
     // read-out
     input  logic             read_start,
-    input  logic             read_tic,          // 0 dump frame, 1 TIC frame
+    input  logic             read_tic,          // 0 dump frame, 1 TIC frame (its header)
     output logic [31:0]      read_word,         // zero while no frame is read
     output logic             dump_event,
     output logic             tic_event,
@@ -45,6 +45,8 @@ module channel
   // stop:    arm count minus 3 in word 1
   // advance: carrier cycles, arm count minus 3, subcarrier cycles, unused,
   //          {chip step - L, chip step}, fraction step, subcarrier step, carrier step
+  // The channel keeps no cycle counts, so words 0 and 2 of an advance are for
+  // the loop engine only.
 
   localparam int SPARE_CARRIES = 4 + 16;
 
@@ -57,7 +59,7 @@ module channel
   // cycles earlier. Every register of the sample path is enabled by advance,
   // so a held sample domain freezes the whole pipeline in place. Commands
   // and dump boundaries are decided at stage 0, the oscillators run at stage
-  // 1, chips and cycle counts follow at stage 2 and the correlators at 9.
+  // 1, chips follow at stage 2 and the correlators at 9.
   // The enable reaches some 2,000 registers, so it arrives as eight copies
   // of the leaf register, one per group of registers.
   logic       advance;            // control
@@ -398,8 +400,8 @@ module channel
   logic [31:0] carr_phase, carr_step, carr_word;
   logic [31:0] sub_phase, sub_step;
   logic [31:0] code_phase, code_step;
-  logic [32:0] carr_sum, sub_sum, code_sum;
-  logic        carr_wrap;
+  logic [31:0] carr_sum, sub_sum;
+  logic [32:0] code_sum;
 
   assign nco_step  = advance_nco && run_pipe[1];
   assign chip_step = advance_chip && run_pipe[2];
@@ -407,12 +409,12 @@ module channel
   // The carry cells choose between step and advance amount in their own LUTs.
   choose_adder_32 carr_adder (
       .a (carr_phase), .b ({32{step_pipe[1]}}), .c (slot_word[7]), .d (carr_step),
-      .sum (carr_sum[31:0]), .carry (carr_sum[32])
+      .sum (carr_sum), .carry (spare_carry[2])
   );
 
   choose_adder_32 sub_adder (
       .a (sub_phase), .b ({32{step_pipe[1]}}), .c (slot_word[6]), .d (sub_step),
-      .sum (sub_sum[31:0]), .carry (sub_sum[32])
+      .sum (sub_sum), .carry (spare_carry[3])
   );
 
   choose_adder_32 code_adder (
@@ -420,16 +422,12 @@ module channel
       .sum (code_sum[31:0]), .carry (code_sum[32])
   );
 
-  // The cycle count ignores the one-off phase step of an update, so the wrap
-  // is taken from the phase plus the word in force alone.
-  assign carr_wrap = 1'((33'(carr_phase) + 33'(carr_word)) >> 32);
-
   always_ff @(posedge clk_smp) begin
     if (start_words && word_index == 3'd7) carr_phase <= message_word;
-    else if (nco_step)                    carr_phase <= carr_sum[31:0];
+    else if (nco_step)                    carr_phase <= carr_sum;
 
     if (start_words && word_index == 3'd6) sub_phase <= message_word;
-    else if (nco_step)                    sub_phase <= sub_sum[31:0];
+    else if (nco_step)                    sub_phase <= sub_sum;
 
     if (start_words && word_index == 3'd5) code_phase <= message_word;
     else if (nco_step)                    code_phase <= code_sum[31:0];
@@ -449,64 +447,36 @@ module channel
     else if (nco_step && apply)           sub_step <= slot_word[3];
   end
 
-  // CYCLE COUNTS AND CHIP AT STAGE 2
-  // A positive word wraps up on a carry, a negative word wraps down without
-  // one, so the count adds the word's sign and the carry. The advance step
-  // adds its cycle amount and the carry instead. The chip is reduced modulo
-  // L by choosing between n + dn + carry and that sum less L.
-  logic        carr_carry, carr_negative, sub_carry, sub_negative, code_carry;
-  logic [31:0] carr_cycles, sub_cycles;
+  // CHIP AT STAGE 2
+  // The chip is reduced modulo L by choosing between n + dn + carry and that
+  // sum less L.
+  logic        code_carry;
   logic [13:0] chip, limit_chip;
   logic [3:0]  epochs_minus_one;
   // bit 0 of each sum is the spare bit that makes the carry in
   /* verilator lint_off UNUSEDSIGNAL */
-  logic [32:0] carr_cycles_next, sub_cycles_next;
   logic [14:0] chip_plus;
   logic [15:0] chip_minus;
   /* verilator lint_on UNUSEDSIGNAL */
   logic        epoch;
 
   always_ff @(posedge clk_smp) begin
-    if (advance_chip) begin
-      carr_carry    <= step_pipe[1] ? carr_sum[32] : carr_wrap;
-      carr_negative <= carr_word[31];
-      sub_carry     <= sub_sum[32];
-      sub_negative  <= sub_step[31];
-      code_carry    <= code_sum[32];
-    end
+    if (advance_chip) code_carry <= code_sum[32];
   end
 
   // Each sum has a spare bit below it whose carry out is the carry in.
-  choose_adder_33 carr_counter (
-      .a ({carr_cycles, 1'b1}), .b ({{32{step_pipe[2]}}, 1'b0}), .c ({slot_word[0], 1'b0}),
-      .d ({{32{carr_negative}}, carr_carry}), .sum (carr_cycles_next), .carry (spare_carry[0])
-  );
-
-  choose_adder_33 sub_counter (
-      .a ({sub_cycles, 1'b1}), .b ({{32{step_pipe[2]}}, 1'b0}), .c ({slot_word[2], 1'b0}),
-      .d ({{32{sub_negative}}, sub_carry}), .sum (sub_cycles_next), .carry (spare_carry[1])
-  );
-
   choose_adder_15 chip_adder (
       .a ({chip, 1'b1}), .b ({{14{step_pipe[2]}}, 1'b0}), .c ({slot_word[4][13:0], 1'b0}),
-      .d ({14'd0, code_carry}), .sum (chip_plus), .carry (spare_carry[2])
+      .d ({14'd0, code_carry}), .sum (chip_plus), .carry (spare_carry[0])
   );
 
   // limit_chip holds -L in 14 bits, so {1, limit_chip} is -L in 15
   choose_adder_16 chip_reducer (
       .a ({1'b0, chip, 1'b1}), .b ({{15{step_pipe[2]}}, 1'b0}), .c ({slot_word[4][28:14], 1'b0}),
-      .d ({1'b1, limit_chip, code_carry}), .sum (chip_minus), .carry (spare_carry[3])
+      .d ({1'b1, limit_chip, code_carry}), .sum (chip_minus), .carry (spare_carry[1])
   );
 
   always_ff @(posedge clk_smp) begin
-    if (take_start) begin
-      carr_cycles <= '0;
-      sub_cycles  <= '0;
-    end else if (chip_step) begin
-      carr_cycles <= carr_cycles_next[32:1];
-      sub_cycles  <= sub_cycles_next[32:1];
-    end
-
     if (start_words && word_index == 3'd4) begin
       chip             <= message_word[13:0];
       limit_chip       <= message_word[27:14];
@@ -811,17 +781,20 @@ module channel
   end
 
   // DUMP LATCH
+  // The applied flag follows the latch by one step, because the update due at
+  // the boundary is applied on the step of the boundary sample at stage 1.
   logic        capture_count;
   logic [31:0] dump_count;
   logic [7:0]  dump_index;
-  logic        dump_flag;
+  logic        dump_flag, dump_applied, latched_1;
   logic [18:0] dump_select;
-  logic [7:0]  tic_select;
+  logic        tic_select;
 
   always_ff @(posedge clk_smp or posedge rst_smp) begin
     if (rst_smp) begin
       dump_full     <= 1'b0;
       capture_count <= 1'b0;
+      latched_1     <= 1'b0;
       dump_event    <= 1'b0;
       tic_event     <= 1'b0;
     end else begin
@@ -831,6 +804,8 @@ module channel
       if (accept) capture_count <= 1'b1;
       else if (advance) capture_count <= 1'b0;
 
+      if (advance) latched_1 <= accept;
+
       dump_event <= advance && latch_pipe[9];
       tic_event  <= advance && tic_pipe[9];
     end
@@ -838,32 +813,25 @@ module channel
 
   always_ff @(posedge clk_smp) begin
     if (accept) begin
-      dump_index <= index;
-      dump_flag  <= overrun && !tic_take;
+      dump_index   <= index;
+      dump_flag    <= overrun && !tic_take;
+      dump_applied <= 1'b0;
+    end else if (apply && latched_1) begin
+      dump_applied <= 1'b1;
     end
     if (capture_count && advance) dump_count <= sample_count;
   end
 
-  // TIC LATCH
-  logic [31:0] tic_cfrac, tic_sub_phase, tic_carr_phase, tic_sub_cycles, tic_carr_cycles;
-  logic [13:0] tic_chip;
-  logic [7:0]  tic_index;
-  logic        tic_flag;
+  // TIC FRAME
+  // The loop engine carries the oscillator state, so a TIC sends only the
+  // dump index and the overrun flag.
+  logic [7:0] tic_index;
+  logic       tic_flag;
 
   always_ff @(posedge clk_smp) begin
     if (tic_take) begin
       tic_index <= index;
       tic_flag  <= overrun;
-    end
-    if (advance && tic_pipe[1]) begin
-      tic_cfrac      <= code_phase;
-      tic_sub_phase  <= sub_phase;
-      tic_carr_phase <= carr_phase;
-    end
-    if (advance && tic_pipe[2]) begin
-      tic_chip        <= chip;
-      tic_sub_cycles  <= sub_cycles;
-      tic_carr_cycles <= carr_cycles;
     end
   end
 
@@ -878,14 +846,15 @@ module channel
   // READ-OUT
   // One-hot word sequencers select the latched words into an AND-OR tree, so
   // the output word is zero whenever this channel is not being read. The
-  // accumulators leave the latch at its first word, one per cycle.
+  // accumulators leave the latch at its first word, one per cycle. The
+  // read-out adds the count words of a TIC frame.
   always_ff @(posedge clk_smp or posedge rst_smp) begin
     if (rst_smp) begin
       dump_select <= '0;
-      tic_select  <= '0;
+      tic_select  <= 1'b0;
     end else begin
       dump_select <= {dump_select[17:0], read_start && !read_tic};
-      tic_select  <= {tic_select[6:0], read_start && read_tic};
+      tic_select  <= read_start && read_tic;
     end
   end
 
@@ -901,16 +870,10 @@ module channel
 
   always_comb begin
     word = '0;
-    if (dump_select[0]) word |= {16'd0, dump_index, 2'd0, dump_flag, 5'd0};
+    if (dump_select[0]) word |= {16'd0, dump_index, 1'b0, dump_applied, dump_flag, 5'd0};
     if (dump_select[1]) word |= dump_count;
     if (|dump_select[18:3]) word |= 32'(dump_acc[0]);
-    if (tic_select[0]) word |= {16'd0, tic_index, 2'd0, tic_flag, 5'd0};
-    if (tic_select[2]) word |= {2'd0, tic_chip, 16'd0};
-    if (tic_select[3]) word |= tic_cfrac;
-    if (tic_select[4]) word |= tic_sub_phase;
-    if (tic_select[5]) word |= tic_sub_cycles;
-    if (tic_select[6]) word |= tic_carr_phase;
-    if (tic_select[7]) word |= tic_carr_cycles;
+    if (tic_select) word |= {16'd0, tic_index, 2'd0, tic_flag, 5'd0};
   end
 
   always_ff @(posedge clk_smp or posedge rst_smp) begin

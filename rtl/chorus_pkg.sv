@@ -19,9 +19,10 @@ package chorus_pkg;
   localparam logic [3:0] REC_TIC    = 4'd2;
   localparam logic [3:0] REC_MARKER = 4'd3;
 
-  localparam int DUMP_WORDS   = 19;  // dump buffer frame
-  localparam int TIC_WORDS    = 8;
-  localparam int MARKER_WORDS = 3;
+  localparam int DUMP_WORDS      = 19;  // dump buffer frames
+  localparam int TIC_FRAME_WORDS = 3;
+  localparam int MARKER_WORDS    = 3;
+  localparam int TIC_WORDS       = 8;   // TIC record
 
   // loop engine to channel
   typedef struct packed {

@@ -167,7 +167,7 @@ module dump_readout #(
         acting        <= 1'b0;
       end
 
-      if (send)             busy <= send_kind == KIND_TIC ? 5'(TIC_WORDS - 1) : 5'(DUMP_WORDS - 1);
+      if (send)             busy <= send_kind == KIND_TIC ? 5'(TIC_FRAME_WORDS - 1) : 5'(DUMP_WORDS - 1);
       else if (send_marker) busy <= 5'(MARKER_WORDS - 1);
       else if (!slot_free)   busy <= busy - 5'd1;
 
@@ -263,7 +263,7 @@ module dump_readout #(
   function automatic logic [4:0] frame_last(input logic [1:0] kind);
     case (kind)
       KIND_DUMP: frame_last = 5'(DUMP_WORDS - 1);
-      KIND_TIC:  frame_last = 5'(TIC_WORDS - 1);
+      KIND_TIC:  frame_last = 5'(TIC_FRAME_WORDS - 1);
       default:   frame_last = 5'(MARKER_WORDS - 1);
     endcase
   endfunction
@@ -289,8 +289,8 @@ module dump_readout #(
   end
 
   // FRAME WORDS
-  // Type, channel and length join the header, the TIC count joins the TIC
-  // frame, accumulators are sign-extended, and the upper count bits of a
+  // Type, channel and length join the header, the TIC count makes the rest
+  // of the TIC frame, accumulators are sign-extended, and the upper count bits of a
   // dump are rebuilt from the current count, which is less than 2^31 samples
   // past the boundary.
   logic [31:0] word;
@@ -306,9 +306,9 @@ module dump_readout #(
         if (word_index >= 5'd3) word[31:28] = {4{central_word[27]}};
       end
       KIND_TIC: begin
-        if (word_index == 5'd0) word[31:16] = {REC_TIC, word_channel, 7'(TIC_WORDS)};
+        if (word_index == 5'd0) word[31:16] = {REC_TIC, word_channel, 7'(TIC_FRAME_WORDS)};
         if (word_index == 5'd1) word = tic_count[31:0];
-        if (word_index == 5'd2) word[15:0] = tic_count[47:32];
+        if (word_index == 5'd2) word = {16'd0, tic_count[47:32]};
       end
       default: begin
         case (word_index)

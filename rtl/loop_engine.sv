@@ -137,6 +137,30 @@ module loop_engine
       .frame_release (frame_release)
   );
 
+  // CARRIED OSCILLATOR STATE
+  logic [4:0]  carry_channel;
+  logic        carry_load, carry_start, carry_applied, carry_half, carry_busy;
+  logic [3:0]  carry_field;
+  logic [31:0] carry_data, carry_result;
+  logic [1:0]  carry_operation;
+  logic [2:0]  carry_select;
+
+  loop_carry carry (
+      .clk       (clk_sys62),
+      .rst       (rst_sys62),
+      .channel   (carry_channel),
+      .load      (carry_load),
+      .field     (carry_field),
+      .data      (carry_data),
+      .start     (carry_start),
+      .operation (carry_operation),
+      .applied   (carry_applied),
+      .half      (carry_half),
+      .busy      (carry_busy),
+      .select    (carry_select),
+      .result    (carry_result)
+  );
+
   // SEQUENCER
   loop_sequencer sequencer (
       .clk             (clk_sys62),
@@ -169,7 +193,18 @@ module loop_engine
       .q_last          (q_last),
       .q_ready         (q_ready),
       .overruns        (overruns),
-      .busy_backlog    (busy_backlog)
+      .busy_backlog    (busy_backlog),
+      .carry_channel   (carry_channel),
+      .carry_load      (carry_load),
+      .carry_field     (carry_field),
+      .carry_data      (carry_data),
+      .carry_start     (carry_start),
+      .carry_operation (carry_operation),
+      .carry_applied   (carry_applied),
+      .carry_half      (carry_half),
+      .carry_busy      (carry_busy),
+      .carry_select    (carry_select),
+      .carry_result    (carry_result)
   );
 
 endmodule

@@ -1,7 +1,8 @@
 // Microcoded loop datapath that serves the dumps, TICs and commands of all channels.
 module loop_sequencer
   import chorus_pkg::upd_msg_t, chorus_pkg::MSG_UPDATE, chorus_pkg::MSG_START, chorus_pkg::MSG_STOP,
-         chorus_pkg::REC_DUMP, chorus_pkg::REC_TIC, chorus_pkg::REC_MARKER, chorus_pkg::NUM_CHANNELS;
+         chorus_pkg::REC_DUMP, chorus_pkg::REC_TIC, chorus_pkg::REC_MARKER, chorus_pkg::NUM_CHANNELS,
+         chorus_pkg::TIC_WORDS;
 (
     input  logic        clk,
     input  logic        rst,
@@ -43,7 +44,20 @@ module loop_sequencer
     output logic        q_last,
     input  logic        q_ready,
     output logic [15:0] overruns,
-    output logic        busy_backlog
+    output logic        busy_backlog,
+
+    // CARRIED OSCILLATOR STATE
+    output logic [4:0]  carry_channel,
+    output logic        carry_load,
+    output logic [3:0]  carry_field,
+    output logic [31:0] carry_data,
+    output logic        carry_start,
+    output logic [1:0]  carry_operation,
+    output logic        carry_applied,
+    output logic        carry_half,
+    input  logic        carry_busy,
+    output logic [2:0]  carry_select,
+    input  logic [31:0] carry_result
 );
 
   // STATE WORDS OF A CHANNEL
@@ -169,7 +183,9 @@ module loop_sequencer
                          M_CARR_PHASE = 4'd10,
                          M_INDEXED = 4'd15;   // the field numbered as the register at the index
   localparam logic [1:0] SEND_NONE = 2'd0, SEND_UPDATE = 2'd1, SEND_COMMAND = 2'd2;
-  localparam logic [1:0] Q_STATE = 2'd0, Q_HEADER = 2'd1, Q_SECOND = 2'd2;
+  localparam logic [1:0] Q_STATE = 2'd0, Q_HEADER = 2'd1, Q_SECOND = 2'd2, Q_CARRY = 2'd3;
+  localparam logic [1:0] K_START = 2'd1, K_BOUNDARY = 2'd2, K_TIC = 2'd3;
+  localparam logic [3:0] K_COUNT = 4'd1, K_NEW_CARR = 4'd11, K_NEW_CODE = 4'd12, K_NEW_SUB = 4'd13;
   localparam logic [1:0] QL_NONE = 2'd0, QL_ALWAYS = 2'd1, QL_INDEX = 2'd2;
 
   typedef struct packed {
@@ -215,6 +231,11 @@ module loop_sequencer
     logic [1:0] push_source;
     logic [1:0] push_last;
     logic       release_frame;
+    logic [3:0] carry_field;   // load into the carried state, numbered as the channel registers
+    logic       carry_indexed; // the field numbered as the index
+    logic       carry_state;   // from the state RAM, else from the configuration
+    logic [1:0] carry_op;
+    logic       carry_wait;
   } uop_t;
 
   // INSTRUCTION BUILDERS
@@ -502,6 +523,36 @@ module loop_sequencer
     return u;
   endfunction
 
+  function automatic uop_t anchor_load(input logic [3:0] field);
+    uop_t u;
+    u = '0;
+    u.carry_field = field;
+    u.carry_state = 1'b1;
+    return u;
+  endfunction
+
+  // the start registers, numbered as they are, from the configuration
+  function automatic uop_t anchor_load_index();
+    uop_t u;
+    u = '0;
+    u.carry_indexed = 1'b1;
+    return u;
+  endfunction
+
+  function automatic uop_t anchor(input logic [1:0] operation);
+    uop_t u;
+    u = '0;
+    u.carry_op = operation;
+    return u;
+  endfunction
+
+  function automatic uop_t anchor_wait();
+    uop_t u;
+    u = '0;
+    u.carry_wait = 1'b1;
+    return u;
+  endfunction
+
   function automatic uop_t repeated(input logic [1:0] mode, input logic [4:0] times);
     uop_t u;
     u = '0;
@@ -515,7 +566,7 @@ module loop_sequencer
   localparam logic [8:0] P_DISPATCH  = 9'd0;
   localparam logic [8:0] P_FRAME     = 9'd1;
   localparam logic [8:0] P_ARMED     = P_FRAME + 9'd11;
-  localparam logic [8:0] P_DUMP      = P_ARMED + 9'd3;
+  localparam logic [8:0] P_DUMP      = P_ARMED + 9'd8;
   localparam logic [8:0] P_SCALE     = P_DUMP + 9'd3;
   localparam logic [8:0] P_PREVIOUS  = P_SCALE + 9'd4;
   localparam logic [8:0] P_SEC_A     = P_PREVIOUS + 9'd10;
@@ -539,12 +590,13 @@ module loop_sequencer
   localparam logic [8:0] P_RECORD    = P_UPDATE + 9'd4;
   localparam logic [8:0] P_IDLE_DUMP = P_RECORD + 9'd5;
   localparam logic [8:0] P_TIC       = P_IDLE_DUMP + 9'd3;
-  localparam logic [8:0] P_MARKER    = P_TIC + 9'd4;
+  localparam logic [8:0] P_MARKER    = P_TIC + 9'd5;
   localparam logic [8:0] P_DROP      = P_MARKER + 9'd5;
   localparam logic [8:0] P_COMMAND   = P_DROP + 9'd1;
   localparam logic [8:0] P_BEGIN     = P_COMMAND + 9'd4;
   localparam logic [8:0] P_END       = P_BEGIN + 9'd25;
   localparam logic [8:0] P_SWEEP     = P_END + 9'd5;
+  localparam logic [8:0] P_CARRY_START = P_SWEEP + 9'd5;
 
   // Secondary code search of one pilot.
   function automatic uop_t secondary_step(input logic pilot, input logic [4:0] step);
@@ -597,7 +649,16 @@ module loop_sequencer
       // CHANNEL STATE OF THE FRAME
       P_ARMED + 0:     microcode = sread(W_CONTEXT);
       P_ARMED + 1:     microcode = ctxop(X_CONTEXT) | sread(W_AUX);
-      P_ARMED + 2:     microcode = ctxop(X_AUX) | go(B_TIC, P_TIC);
+      P_ARMED + 2:     microcode = ctxop(X_AUX) | fread(5'd1, OFF_CONST);
+
+      // CARRIED STATE AT THE BOUNDARY
+      // The update due at this boundary is the last one sent, whose words are
+      // still in the state words until this dump's filters replace them.
+      P_ARMED + 3:     microcode = anchor_load(K_COUNT) | go(B_TIC, P_TIC);
+      P_ARMED + 4:     microcode = sread(W_CARR);
+      P_ARMED + 5:     microcode = anchor_load(K_NEW_CARR) | sread(W_CODE);
+      P_ARMED + 6:     microcode = anchor_load(K_NEW_CODE) | sread(W_SUB);
+      P_ARMED + 7:     microcode = anchor_load(K_NEW_SUB) | anchor(K_BOUNDARY);
 
       // DUMP SETUP
       P_DUMP + 0:      microcode = go(B_UNLOCKED, P_IDLE_DUMP) | sread(W_SETUP);
@@ -883,11 +944,13 @@ module loop_sequencer
       P_IDLE_DUMP + 2: microcode = swrite(W_AUX, SW_AUX) | go(B_ALWAYS, P_RECORD);
 
       // TIC RECORD
-      P_TIC + 0:       microcode = swrite(W_AUX, SW_AUX);
-      P_TIC + 1:       microcode = push(Q_HEADER, QL_NONE) | fread(5'd1, OFF_CONST) | ixop(IX_SET, 5'd0);
-      P_TIC + 2:       microcode = push(Q_STATE, QL_INDEX) | fread(5'd2, OFF_INDEX) | ixop(IX_INC, 5'd6)
-                              | go(B_IX_NE, P_TIC + 9'd2);
-      P_TIC + 3:       microcode = finish_frame();
+      // The phases and cycle counts come from the carried state at the TIC
+      // count, words 2 to 7 of the record.
+      P_TIC + 0:       microcode = swrite(W_AUX, SW_AUX) | anchor(K_TIC);
+      P_TIC + 1:       microcode = push(Q_HEADER, QL_NONE) | fread(5'd1, OFF_CONST) | anchor_wait();
+      P_TIC + 2:       microcode = push(Q_STATE, QL_NONE) | fread(5'd2, OFF_CONST) | ixop(IX_SET, 5'd2);
+      P_TIC + 3:       microcode = push(Q_CARRY, QL_INDEX) | ixop(IX_INC, 5'd7) | go(B_IX_NE, P_TIC + 9'd3);
+      P_TIC + 4:       microcode = finish_frame();
 
       // MARKER
       P_MARKER + 0:    microcode = fread(5'd0, OFF_CONST);
@@ -936,7 +999,7 @@ module loop_sequencer
       P_BEGIN + 21:    microcode = swrite(W_F_LOW, SW_ACC);
       P_BEGIN + 22:    microcode = swrite(W_CONTEXT, SW_CONTEXT);
       P_BEGIN + 23:    microcode = swrite(W_AUX, SW_ACC);
-      P_BEGIN + 24:    microcode = ewrite(E_ARMED, SW_ACC) | go(B_ALWAYS, P_ARMED);
+      P_BEGIN + 24:    microcode = ewrite(E_ARMED, SW_ACC) | go(B_ALWAYS, P_CARRY_START);
 
       // RUN ENDED BY A STOP
       P_END + 0:       microcode = sread(W_CONTEXT) | acc(A_CLEAR, S_PLUS);
@@ -953,6 +1016,13 @@ module loop_sequencer
                               | go(B_IX_NE, P_SWEEP + 9'd2);
       P_SWEEP + 3:     microcode = ewrite(E_ARMED, SW_ACC) | ctxop(X_NEXT_CHANNEL) | go(B_MORE_CHANNELS, P_SWEEP + 9'd1);
       P_SWEEP + 4:     microcode = ctxop(X_SWEPT) | done();
+
+      // CARRIED STATE AT A START
+      // The start registers ARM_LO to START_CARR, as the start message took them.
+      P_CARRY_START + 0: microcode = cread(C_ARM_LO) | ixop(IX_SET, 5'd1);
+      P_CARRY_START + 1: microcode = anchor_load_index() | cread_index(5'd1) | ixop(IX_INC, 5'd10)
+                                | go(B_IX_NE, P_CARRY_START + 9'd1);
+      P_CARRY_START + 2: microcode = anchor(K_START) | go(B_ALWAYS, P_ARMED);
 
       default:         microcode = done();
     endcase
@@ -1067,6 +1137,8 @@ module loop_sequencer
 
   logic queue_full;
   logic cordic_busy, divider_busy;
+  logic carry_use;
+  assign carry_use = u.carry_field != '0 || u.carry_indexed || u.carry_op != '0 || u.carry_wait;
   assign queue_full = q_valid && !q_ready;
 
   // A bus access of the other RAM port holds a write or read of the sequencer
@@ -1079,6 +1151,7 @@ module loop_sequencer
     stall = bus_conflict;
     if (dispatch && !command_pending && !frame_ready) stall = 1'b1;
     if (u.push && queue_full)                              stall = 1'b1;
+    if (carry_use && carry_busy)                           stall = 1'b1;
     case (u.wait_for)
       WAIT_CORDIC:  if (cordic_busy)  stall = 1'b1;
       WAIT_DIVIDER: if (divider_busy) stall = 1'b1;
@@ -1566,7 +1639,7 @@ module loop_sequencer
   logic [31:0] push_word;
 
   assign lock_flags    = tracking ? {ctx.sync_b, ctx.sync_a, ctx.carr_lock, ctx.sub_lock, ctx.code_lock} : 5'd0;
-  assign record_length = (frame_type == REC_DUMP) ? 7'd11 : header[22:16];
+  assign record_length = (frame_type == REC_DUMP) ? 7'd11 : 7'(TIC_WORDS);
   assign sec_index_a   = (tracking && ctx.index_a_known) ? {1'b0, ctx.index_a} : 8'hFF;
   assign sec_index_b   = (tracking && ctx.index_b_known) ? {1'b0, ctx.index_b} : 8'hFF;
 
@@ -1574,6 +1647,7 @@ module loop_sequencer
     case (u.push_source)
       Q_HEADER: push_word = {header[31:23], record_length, header[15:8], 2'b00, header[5], lock_flags};
       Q_SECOND: push_word = {sec_index_b, sec_index_a, state_q[15:0]};
+      Q_CARRY:  push_word = carry_result | ((index == 5'd2) ? {16'd0, state_q[15:0]} : 32'd0);
       default:  push_word = state_q[31:0];
     endcase
   end
@@ -1620,7 +1694,18 @@ module loop_sequencer
   assign command_take  = exec && dispatch_command;
   assign frame_release = exec && u.release_frame;
 
+  // CARRIED STATE
+  assign carry_channel   = channel;
+  assign carry_load      = exec && (u.carry_field != '0 || u.carry_indexed);
+  assign carry_field     = u.carry_indexed ? index[3:0] : u.carry_field;
+  assign carry_data      = u.carry_state ? state_q[31:0] : config_q;
+  assign carry_start     = exec && u.carry_op != '0;
+  assign carry_operation = u.carry_op;
+  assign carry_applied   = header[6];
+  assign carry_half      = ctx.half_pending;
+  assign carry_select    = index[2:0];
+
   logic unused_header;
-  assign unused_header = ^{header[7:6], header[4:0], u.repeat_mode};
+  assign unused_header = ^{header[7], header[4:0], header[22:16], u.repeat_mode};
 
 endmodule

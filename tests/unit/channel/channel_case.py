@@ -8,8 +8,9 @@ import numpy as np
 
 ROOT = pathlib.Path(__file__).resolve().parents[3]
 sys.path.insert(0, str(ROOT))
+sys.path.insert(0, str(ROOT / 'tests' / 'model'))
 
-from model.channel import Channel  # noqa: E402
+from carried import CarriedChannel  # noqa: E402
 
 MASK32 = (1 << 32) - 1
 ARM_OFFSET = 3          # the channel compares the count of sample s against arm - 3
@@ -44,13 +45,17 @@ def advance_message(arm, chip, cfrac, sub_phase, sub_cycles, carr_phase, carr_cy
 
 
 def raw_words(frame):
-    """Frame as the channel itself emits it, before the read-out adds type, channel and counts."""
+    """Frame as the channel itself emits it, before the read-out adds type, channel and counts.
+
+    A TIC frame is its header, followed by the chip and phases that the bench
+    probes in the channel's registers at the TIC sample. The model's carried
+    state gives them."""
     head = ((frame['index'] & 0xFF) << 8) | (0x20 if frame['overrun'] else 0)
     if frame['type'] == 'dump':
+        head |= 0x40 if frame['applied'] else 0
         return ['D', head, frame['count'] & MASK32, 0] + [a & 0x0FFF_FFFF for a in frame['acc']]
-    return ['T', head, 0, (frame['chip'] & 0x3FFF) << 16, frame['cfrac'] & MASK32,
-            frame['sub_phase'] & MASK32, frame['sub_cycles'] & MASK32,
-            frame['carr_phase'] & MASK32, frame['carr_cycles'] & MASK32]
+    return ['T', head, (frame['chip'] & 0x3FFF) << 16, frame['cfrac'] & MASK32,
+            frame['sub_phase'] & MASK32, frame['carr_phase'] & MASK32]
 
 
 def random_start(rng, arm):
@@ -68,7 +73,7 @@ class Schedule:
 
     def __init__(self, rng, codes, ci, cq, tic_period):
         self.rng = rng
-        self.model = Channel(codes)
+        self.model = CarriedChannel(codes)
         self.ci, self.cq = ci, cq
         self.tic_period = tic_period
         self.position = 0

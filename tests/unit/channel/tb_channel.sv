@@ -133,8 +133,31 @@ module tb_channel;
     loaded = 1'b1;
   end
 
+  // TIC PROBES
+  // The channel latches no state at a TIC, so the bench takes the chip and
+  // phases used for the TIC sample from its registers, where they stand when
+  // the sample reaches stages 1 and 2.
+  typedef struct {
+    logic [31:0] chip, cfrac, sub_phase, carr_phase;
+  } probe_t;
+
+  probe_t probes [$];
+  probe_t partial;
+
+  always @(posedge clk_smp) begin
+    if (dut.advance && dut.tic_pipe[1]) begin
+      partial.cfrac      = dut.code_phase;
+      partial.sub_phase  = dut.sub_phase;
+      partial.carr_phase = dut.carr_phase;
+    end
+    if (dut.advance && dut.tic_pipe[2]) begin
+      partial.chip = {2'd0, dut.chip, 16'd0};
+      probes.push_back(partial);
+    end
+  end
+
   // READ-OUT
-  // Events wait in a queue; a frame is read 19 or 8 words long, the first
+  // Events wait in a queue; a frame is read 19 or 3 words long, the first
   // word two cycles after the start.
   typedef struct {
     bit tic;
@@ -150,7 +173,7 @@ module tb_channel;
   logic [31:0] words [19];
 
   function automatic int frame_length(bit tic);
-    return tic ? 8 : 19;
+    return tic ? 3 : 19;
   endfunction
 
   always @(negedge clk_smp) begin
@@ -172,7 +195,17 @@ module tb_channel;
         if (offset >= 0 && offset < frame_length(current.tic)) words[offset] = read_word;
         if (offset == frame_length(current.tic) - 1) begin
           $fwrite(output_file, "%s %0d", current.tic ? "T" : "D", current.slot);
-          for (int k = 0; k < frame_length(current.tic); k++) $fwrite(output_file, " %08x", words[k]);
+          if (current.tic) begin
+            probe_t probe;
+            // the read-out fills words 1 and 2 of a TIC frame
+            if (words[1] != 0 || words[2] != 0) $error("TIC frame words %08x %08x not zero", words[1], words[2]);
+            if (probes.size() == 0) $error("TIC frame without a probe");
+            else probe = probes.pop_front();
+            $fwrite(output_file, " %08x %08x %08x %08x %08x", words[0], probe.chip, probe.cfrac,
+                    probe.sub_phase, probe.carr_phase);
+          end else begin
+            for (int k = 0; k < frame_length(current.tic); k++) $fwrite(output_file, " %08x", words[k]);
+          end
           $fwrite(output_file, "\n");
           reading = 1'b0;
         end

@@ -47,17 +47,15 @@ def header(kind, channel, length, index, flags=0):
 
 
 def dump_words(frame):
-    words = [header(1, frame['channel'], 19, frame['index'], 0x20 if frame.get('overrun') else 0),
+    flags = (0x20 if frame.get('overrun') else 0) | (0x40 if frame.get('applied') else 0)
+    words = [header(1, frame['channel'], 19, frame['index'], flags),
              frame['count'] & MASK32, (frame['count'] >> 32) & 0xFFFF]
     return words + [value & MASK32 for value in frame['acc']]
 
 
 def tic_words(frame):
-    return [header(2, frame['channel'], 8, frame['index'], 0x20 if frame.get('overrun') else 0),
-            frame['count'] & MASK32,
-            ((frame['count'] >> 32) & 0xFFFF) | ((frame['chip'] & 0x3FFF) << 16),
-            frame['cfrac'] & MASK32, frame['sub_phase'] & MASK32, frame['sub_cycles'] & MASK32,
-            frame['carr_phase'] & MASK32, frame['carr_cycles'] & MASK32]
+    return [header(2, frame['channel'], 3, frame['index'], 0x20 if frame.get('overrun') else 0),
+            frame['count'] & MASK32, (frame['count'] >> 32) & 0xFFFF]
 
 
 def marker_words(count):
@@ -296,18 +294,17 @@ def build_case(seed, reference, dumps=60, channels=6, kind='signal'):
             armed = case.armed.get(channel)
             if armed and armed[0] == 'start' and count + channel >= armed[1]:
                 index[channel] = 1
-            if rng.random() < 0.15:
+            # A channel that was never started sends no TIC frame.
+            if channel != idle and rng.random() < 0.15:
                 case.tic({'type': 'tic', 'channel': channel, 'index': index[channel] & 0xFF, 'count': count + 7,
-                          'chip': rng.getrandbits(14), 'cfrac': rng.getrandbits(32),
-                          'sub_phase': rng.getrandbits(32), 'sub_cycles': rng.getrandbits(32),
-                          'carr_phase': rng.getrandbits(32), 'carr_cycles': rng.getrandbits(32),
                           'overrun': rng.random() < 0.1})
             if kind == 'random' or (kind == 'mixed' and rng.random() < 0.2):
                 acc = [rng.randrange(-(1 << 27), 1 << 27) for _ in range(16)]
             else:
                 acc = signals[channel].accumulators(k)
             case.dump({'type': 'dump', 'channel': channel, 'index': index[channel] & 0xFF,
-                       'count': count + channel, 'acc': acc, 'overrun': rng.random() < 0.05})
+                       'count': count + channel, 'acc': acc, 'overrun': rng.random() < 0.05,
+                       'applied': rng.random() < 0.5})
             index[channel] += 1
     case.lines.append('S')
     for channel in active + [idle]:

@@ -38,6 +38,10 @@ FIELDS = {
     'cordic_load': {'cordic'},
     'divide': {'divider'},
     'negate_by': {'negate_flag'},
+    'anchor_load': {'carry_field', 'carry_state'},
+    'anchor_load_index': {'carry_indexed'},
+    'anchor': {'carry_op'},
+    'anchor_wait': {'carry_wait'},
     'secondary_step': set(),
 }
 
