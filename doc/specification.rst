@@ -555,7 +555,9 @@ The anchor moves at three points:
   Δθ = 0. The update due at the boundary of dump k is the one computed
   from dump k-1, which is the last one sent when the engine handles dump k,
   because it handles a channel's frames in order and sends at most one
-  update per dump.
+  update per dump. Dump 0 has no frame, so the carried state would miss an
+  update with target 1. The engine never sends one, because its first
+  update, from dump 1, has target 3.
 * A TIC frame leaves the anchor where it is. Its record takes the state at
   the TIC count. A TIC on a boundary sample comes after that boundary's dump
   frame, so D = 0 and the record gives the anchor itself.
@@ -1531,7 +1533,11 @@ after A is the first one tracked again, which restarts integration at a code
 epoch. Carrier and subcarrier lock are cleared, with their indicators. Code
 lock is kept while its indicator holds. The carrier reference and each
 pilot's previous prompt restart, and a pilot's secondary index moves on by
-the code epochs that the outage and the advance passed over.
+the code epochs that the outage and the advance passed over. The engine's
+carried state of each running channel makes the two anchor moves that
+Carried oscillator state gives, at the release and at A, and takes the
+advance's cycle amounts dCs and dCc there, because the channel keeps no
+cycle counts.
 
 Resets during a loss
 ~~~~~~~~~~~~~~~~~~~~

@@ -89,6 +89,8 @@ class Channel:
         self.overrun = False
         self.history = np.zeros(LATE_DELAY, dtype=np.uint8)
         self.index = 0
+        # TIC frames with the chip and phases of the registers, as a bench probes them
+        self.probe_tics = False
 
     # COMMANDS
 
@@ -347,8 +349,14 @@ class Channel:
 
         # TIC frames carry no oscillator state
         for tic in tics:
-            frames.append({'type': 'tic', 'channel': self.channel, 'index': self.index & 0xFF,
-                           'count': int(tic), 'overrun': self.overrun})
+            frame = {'type': 'tic', 'channel': self.channel, 'index': self.index & 0xFF,
+                     'count': int(tic), 'overrun': self.overrun}
+            if self.probe_tics:
+                offset = int(tic) - position
+                frame.update(chip=int(chips[offset]), cfrac=int(code[offset]) & MASK32,
+                             sub_phase=int(subcarrier[offset]) & MASK32,
+                             carr_phase=int(carrier[offset]) & MASK32)
+            frames.append(frame)
             self.overrun = False
 
         # code replicas

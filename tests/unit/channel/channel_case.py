@@ -8,9 +8,8 @@ import numpy as np
 
 ROOT = pathlib.Path(__file__).resolve().parents[3]
 sys.path.insert(0, str(ROOT))
-sys.path.insert(0, str(ROOT / 'tests' / 'model'))
 
-from carried import CarriedChannel  # noqa: E402
+from model.channel import Channel  # noqa: E402
 
 MASK32 = (1 << 32) - 1
 ARM_OFFSET = 3          # the channel compares the count of sample s against arm - 3
@@ -48,8 +47,8 @@ def raw_words(frame):
     """Frame as the channel itself emits it, before the read-out adds type, channel and counts.
 
     A TIC frame is its header, followed by the chip and phases that the bench
-    probes in the channel's registers at the TIC sample. The model's carried
-    state gives them."""
+    probes in the channel's registers at the TIC sample, and the model in its
+    own."""
     head = ((frame['index'] & 0xFF) << 8) | (0x20 if frame['overrun'] else 0)
     if frame['type'] == 'dump':
         head |= 0x40 if frame['applied'] else 0
@@ -73,7 +72,8 @@ class Schedule:
 
     def __init__(self, rng, codes, ci, cq, tic_period):
         self.rng = rng
-        self.model = CarriedChannel(codes)
+        self.model = Channel(codes)
+        self.model.probe_tics = True
         self.ci, self.cq = ci, cq
         self.tic_period = tic_period
         self.position = 0
