@@ -191,7 +191,7 @@ def parse_stream(folder):
             length = (words[position] >> 16) & 0x7F
             kind = words[position] >> 28
             cut = number < len(segments) - 1
-            if (kind, length) not in ((1, 19), (2, 8), (3, 3)):
+            if (kind, length) not in ((1, 19), (2, 3), (3, 3)):
                 raise ValueError(f'bad header {words[position]:08x} at word {position}; a frame '
                                  f'was cut, most likely by a reset the reader did not see')
             if position + length > len(words):

@@ -146,6 +146,51 @@ The fix is to register the gap in the cycle after the copy and judge it in
 the next, which the header cycle added in 606be3c leaves room for. It is
 not made, and the array has not been placed and routed on 606be3c.
 
+## Carried oscillator state
+
+The channel held a TIC latch of the oscillator state and two 32-bit cycle
+counters, and its read-out chose among ten word sources to serve them. The
+loop engine now carries each channel's oscillator state from an anchor that
+it moves at every dump frame, and computes the TIC record from it (design
+specification, Carried oscillator state). The channel sends a one-word TIC
+frame and keeps no cycle counts. The engine gained the unit that does the
+arithmetic, `rtl/loop_carry.sv`, with one block RAM of anchors.
+
+One channel, `scripts/ooc.py --units channel` (seed 1, 160 MHz), on commit
+b5a9130 before and bc5bd32 after:
+
+| Commit | LUT4 | CCU2C | FF | TRELLIS_COMB | clk_smp MHz |
+|---|---|---|---|---|---|
+| b5a9130 (before) | 1,248 | 415 | 2,187 | 2,224 | 201.1 |
+| bc5bd32 | 1,110 | 364 | 1,939 | 1,972 | 203.4 |
+
+`scripts/cell_breakdown.py` on the two netlists, the blocks that changed:
+
+| Block | FF before | FF after | LUT4 before | LUT4 after | CCU2C before | CCU2C after |
+|---|---|---|---|---|---|---|
+| TIC latch and its select | 190 | 10 | 4 | 2 | 0 | 0 |
+| cycle counters and the wrap chain | 68 | 0 | 2 | 0 | 52 | 0 |
+| read-out word choice | 32 | 32 | 186 | 52 | 0 | 0 |
+| applied flag | 0 | 2 | 0 | 1 | 0 | 0 |
+
+The rest moved by a few cells as ABC regrouped the control logic. The TIC
+frame keeps the dump index and the overrun flag (9 flip-flops), and the
+channel keeps its nine-stage TIC pipe, which times the frame against the
+read-out's marker. The worst path is again the code memory's clock-to-out.
+
+The packed image, `make pack` (nextpnr-ecp5 --pack-only):
+
+| Commit | TRELLIS_COMB | TRELLIS_FF | DP16KD |
+|---|---|---|---|
+| b5a9130 (before) | 72,161 (86%) | 70,668 (84%) | 118 |
+| bc5bd32 | 68,119 (81%) | 65,352 (78%) | 120 |
+
+The image loses 4,042 LUT cells and 5,316 flip-flops, about 168 and 221
+per channel. The engine's unit takes the two further block RAMs, because
+a DP16KD with two read and write ports is at most 18 bits wide, so its 512
+words of 32 bits take two. The image is still far
+above the closure budget's 65%.
+
 ## Channel breakdown before the cuts, commit 781dd68
 
 `scripts/cell_breakdown.py` reads the JSON of the channel's out-of-context
