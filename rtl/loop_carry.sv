@@ -92,9 +92,10 @@ module loop_carry (
   end
 
   // SEQUENCE
-  // read the anchor, the carrier's step bit, then per oscillator the product
-  // D*W one bit of D per cycle, the phase, the cycles; the chip reduction,
-  // and the write-back of a boundary
+  // The steps of an operation: read the anchor, take D and the carrier's
+  // own wrap, then for each oscillator the product D*W one bit of D per
+  // cycle, the phase and the cycles, with the chip reduced after the code.
+  // A boundary then writes the anchor back.
   typedef enum logic [3:0] {IDLE, CLEAR, READ, BIT, MULTIPLY, PHASE, CYCLES, REDUCE, WRITE} step_t;
 
   step_t       step;
@@ -102,12 +103,12 @@ module loop_carry (
   logic        op_applied, op_half;
   logic [4:0]  counter;
   logic [1:0]  oscillator;         // 0 code, 1 subcarrier, 2 carrier
-  logic        reading;            // read data of word ram_word - 1 arrives
+  logic        reading;            // ram_q holds the word numbered arriving
 
   logic [31:0] anchor_count;
   logic [13:0] chip;
   logic [31:0] phase [3];
-  logic [31:0] cycles [3];         // code: unused
+  logic [31:0] cycles [3];         // subcarrier and carrier, none for the code
   logic [31:0] word [3];
   logic [31:0] new_word [3];
   logic        anchor_half, own_wrap;
