@@ -33,7 +33,7 @@ each sample, its count and its TIC bit together and adds one flag bit,
 ``blank``. Every channel takes a flagged sample as zero.
 
 A blanked sample adds zero to every accumulator of every channel. The
-oscillators, the code delay line, dump boundaries and TIC latches treat it
+oscillators, the code delay line, dump boundaries and TIC frames treat it
 like any other sample. It is a valid sample, so it is not counted in the
 invalid-sample flag of the records.
 
@@ -572,9 +572,9 @@ L wherever the difference is not negative, which is exact while the sum is
 below 512L. Over two dumps of N epochs the sum stays below (2N + 2)L, at most
 34L.
 
-The arithmetic runs in its own unit beside the sequencer, with one block RAM
-of 16 words per channel: the anchor in words 0 to 10 and the last update's
-words in 11 to 13. It forms each product ``D*W`` serially, one bit of D per
+The arithmetic runs in its own unit beside the sequencer, with a RAM of 16
+words per channel (two DP16KD): the anchor in words 0 to 10 and the last
+update's words in 11 to 13. It forms each product ``D*W`` serially, one bit of D per
 cycle from the top, in a 56-bit accumulator, and the three oscillators one
 after the other. An operation reads 14 words, spends 23 cycles on each
 oscillator (21 for the product, one to add the phase, one for the cycles),

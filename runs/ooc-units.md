@@ -154,7 +154,7 @@ loop engine now carries each channel's oscillator state from an anchor that
 it moves at every dump frame, and computes the TIC record from it (design
 specification, Carried oscillator state). The channel sends a one-word TIC
 frame and keeps no cycle counts. The engine gained the unit that does the
-arithmetic, `rtl/loop_carry.sv`, with one block RAM of anchors.
+arithmetic, `rtl/loop_carry.sv`, with a RAM of anchors.
 
 One channel, `scripts/ooc.py --units channel` (seed 1, 160 MHz), on commit
 b5a9130 before and bc5bd32 after:
