@@ -178,6 +178,23 @@ frame keeps the dump index and the overrun flag (9 flip-flops), and the
 channel keeps its nine-stage TIC pipe, which times the frame against the
 read-out's marker. The worst path is again the code memory's clock-to-out.
 
+The channel array, `scripts/ooc.py --units channel_array` (seed 1, 160
+MHz), on a machine shared with other runs, each run about an hour:
+
+| Commit | LUT4 | CCU2C | FF | TRELLIS_COMB | clk_smp MHz | clk_sys62 MHz |
+|---|---|---|---|---|---|---|
+| b5a9130 (before) | 30,762 | 10,098 | 56,796 | 54,484 | 132.0 | 176.0 |
+| bc5bd32 | 27,544 | 8,874 | 50,844 | 48,530 | 140.9 | 183.2 |
+
+Per channel the array loses 134 LUT4, 51 CCU2C and 248 flip-flops, the same
+as the channel alone. It now takes about 1,887 LUT cells (a CCU2C counted as
+two) and 2,119 flip-flops per channel, against 2,123 and 2,367 before and
+the budget's 1,550 and 1,900. Both runs miss 160 MHz on the same path as
+54fa19e did, from the source count or the crossing's copy through the
+update crossing's passed-count carry chain into the message kind. The
+clk_smp figures of the two runs differ by placement, not by the cut, since
+that path did not change.
+
 The packed image, `make pack` (nextpnr-ecp5 --pack-only):
 
 | Commit | TRELLIS_COMB | TRELLIS_FF | DP16KD |
