@@ -751,7 +751,10 @@ Word Content
 
 The phases are the numerically controlled oscillator states used for the
 TIC sample, before that sample's step. The code phase is the early replica's;
-the prompt lags it by 4 samples (design specification, Channel).
+the prompt lags it by 4 samples (design specification, Channel). The loop
+engine computes every field from the state it carries forward for the
+channel (design specification, Carried oscillator state), so the record is
+the same as a latch of the channel's own registers would give.
 
 Epoch marker, type 3, 3 words: header, TIC sample count bits 31:0, and
 [15:0] count bits 47:32 with [31:16] the number of epochs dropped before this
@@ -845,7 +848,7 @@ still in the channels                        marker counts it as a dropped epoch
                                              QUEUE_DROPPED and IRQ_STATUS bit 1
 TIC lost while the marker of the TIC before  Counted by the next marker, which follows
 it waits for room in the dump buffer         the lost TIC
-A TIC and a dump boundary on one sample      The TIC latches the state of the new dump;
+A TIC and a dump boundary on one sample      The TIC record gives the state of the new dump;
                                              the dump record belongs to the earlier epoch
 QUEUE_READ while the loop engine writes      The port reads only records already complete
 READ of a register while it changes          Old or new value, never a mix of bits

@@ -342,9 +342,13 @@ class Engine:
                     self.marks[channel] = None
             elif loop is not None and loop.tracking and start is None:
                 self.marks[channel] = 'wait'
+            # The carried state of a channel still running jumps the outage.
+            if loop is not None and loop.running:
+                loop.carried.release(frozen, advance)
 
     def send_advance(self, channel, arm, message):
         self.channels[channel].advance(arm=arm, **message)
+        self.loops[channel].carried.advance(arm=arm, **message)
 
     def resume_dump(self, channel, frame):
         loop = self.loops[channel]

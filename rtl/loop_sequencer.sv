@@ -2,7 +2,8 @@
 module loop_sequencer
   import chorus_pkg::upd_msg_t, chorus_pkg::MSG_UPDATE, chorus_pkg::MSG_START, chorus_pkg::MSG_STOP,
          chorus_pkg::MSG_ADVANCE,
-         chorus_pkg::REC_DUMP, chorus_pkg::REC_TIC, chorus_pkg::REC_MARKER, chorus_pkg::NUM_CHANNELS;
+         chorus_pkg::REC_DUMP, chorus_pkg::REC_TIC, chorus_pkg::REC_MARKER, chorus_pkg::NUM_CHANNELS,
+         chorus_pkg::TIC_WORDS;
 (
     input  logic        clk,
     input  logic        rst,
@@ -49,7 +50,22 @@ module loop_sequencer
     output logic        q_last,
     input  logic        q_ready,
     output logic [15:0] overruns,
-    output logic        busy_backlog
+    output logic        busy_backlog,
+
+    // CARRIED OSCILLATOR STATE
+    output logic [4:0]  carry_channel,
+    output logic        carry_load,
+    output logic [3:0]  carry_field,
+    output logic [31:0] carry_data,
+    output logic        carry_start,
+    output logic [2:0]  carry_operation,
+    output logic        carry_applied,
+    output logic        carry_half,
+    input  logic        carry_busy,
+    output logic [2:0]  carry_select,
+    input  logic [31:0] carry_result,
+    output logic [31:0] carry_frozen,
+    output logic [31:0] carry_jump
 );
 
   // STATE WORDS OF A CHANNEL
@@ -200,7 +216,9 @@ module loop_sequencer
                          M_ADV_CARR = 4'd14,
                          M_INDEXED = 4'd15;   // the field numbered as the register at the index
   localparam logic [1:0] SEND_NONE = 2'd0, SEND_UPDATE = 2'd1, SEND_COMMAND = 2'd2, SEND_RESUME = 2'd3;
-  localparam logic [1:0] Q_STATE = 2'd0, Q_HEADER = 2'd1, Q_SECOND = 2'd2;
+  localparam logic [1:0] Q_STATE = 2'd0, Q_HEADER = 2'd1, Q_SECOND = 2'd2, Q_CARRY = 2'd3;
+  localparam logic [2:0] K_START = 3'd1, K_BOUNDARY = 3'd2, K_TIC = 3'd3, K_RELEASE = 3'd4, K_ADVANCE = 3'd5;
+  localparam logic [3:0] K_COUNT = 4'd1, K_NEW_CARR = 4'd11, K_NEW_CODE = 4'd12, K_NEW_SUB = 4'd13;
   localparam logic [1:0] QL_NONE = 2'd0, QL_ALWAYS = 2'd1, QL_INDEX = 2'd2;
 
   typedef struct packed {
@@ -246,6 +264,11 @@ module loop_sequencer
     logic [1:0] push_source;
     logic [1:0] push_last;
     logic       release_frame;
+    logic [3:0] carry_field;   // load into the carried state, numbered as the channel registers
+    logic       carry_indexed; // the field numbered as the index
+    logic       carry_state;   // from the state RAM, else from the configuration
+    logic [2:0] carry_op;
+    logic       carry_wait;
   } uop_t;
 
   // INSTRUCTION BUILDERS
@@ -561,6 +584,36 @@ module loop_sequencer
     return u;
   endfunction
 
+  function automatic uop_t anchor_load(input logic [3:0] field);
+    uop_t u;
+    u = '0;
+    u.carry_field = field;
+    u.carry_state = 1'b1;
+    return u;
+  endfunction
+
+  // the start registers, numbered as they are, from the configuration
+  function automatic uop_t anchor_load_index();
+    uop_t u;
+    u = '0;
+    u.carry_indexed = 1'b1;
+    return u;
+  endfunction
+
+  function automatic uop_t anchor(input logic [2:0] operation);
+    uop_t u;
+    u = '0;
+    u.carry_op = operation;
+    return u;
+  endfunction
+
+  function automatic uop_t anchor_wait();
+    uop_t u;
+    u = '0;
+    u.carry_wait = 1'b1;
+    return u;
+  endfunction
+
   function automatic uop_t repeated(input logic [1:0] mode, input logic [4:0] times);
     uop_t u;
     u = '0;
@@ -574,7 +627,7 @@ module loop_sequencer
   localparam logic [8:0] P_DISPATCH  = 9'd0;
   localparam logic [8:0] P_FRAME     = 9'd1;
   localparam logic [8:0] P_ARMED     = P_FRAME + 9'd11;
-  localparam logic [8:0] P_DUMP      = P_ARMED + 9'd5;
+  localparam logic [8:0] P_DUMP      = P_ARMED + 9'd10;
   localparam logic [8:0] P_SCALE     = P_DUMP + 9'd3;
   localparam logic [8:0] P_PREVIOUS  = P_SCALE + 9'd4;
   localparam logic [8:0] P_SEC_A     = P_PREVIOUS + 9'd10;
@@ -598,7 +651,7 @@ module loop_sequencer
   localparam logic [8:0] P_RECORD    = P_UPDATE + 9'd4;
   localparam logic [8:0] P_IDLE_DUMP = P_RECORD + 9'd5;
   localparam logic [8:0] P_TIC       = P_IDLE_DUMP + 9'd3;
-  localparam logic [8:0] P_MARKER    = P_TIC + 9'd4;
+  localparam logic [8:0] P_MARKER    = P_TIC + 9'd5;
   localparam logic [8:0] P_DROP      = P_MARKER + 9'd5;
   localparam logic [8:0] P_COMMAND   = P_DROP + 9'd1;
   localparam logic [8:0] P_BEGIN     = P_COMMAND + 9'd4;
@@ -607,6 +660,7 @@ module loop_sequencer
   localparam logic [8:0] P_RESUME    = P_SWEEP + 9'd6;
   localparam logic [8:0] P_DELAY     = P_RESUME + 9'd47;
   localparam logic [8:0] P_DELAY_START = P_DELAY + 9'd11;
+  localparam logic [8:0] P_CARRY_START = P_DELAY_START + 9'd10;
 
   // Offsets in the resume block: the release, then the dump of a marked channel.
   localparam logic [8:0] RS_REMARK = 9'd9, RS_GIVE_UP = 9'd12, RS_CANCEL = 9'd15, RS_NEXT = 9'd21,
@@ -664,8 +718,17 @@ module loop_sequencer
       P_ARMED + 0:     microcode = sread(W_CONTEXT);
       P_ARMED + 1:     microcode = ctxop(X_CONTEXT) | sread(W_AUX);
       P_ARMED + 2:     microcode = ctxop(X_AUX) | resume_read();
-      P_ARMED + 3:     microcode = ctxop(X_RESUME_WORD) | go(B_TIC, P_TIC);
-      P_ARMED + 4:     microcode = go(B_MARKED, P_RESUME + RS_FRAME);
+      P_ARMED + 3:     microcode = ctxop(X_RESUME_WORD) | fread(5'd1, OFF_CONST);
+
+      // CARRIED STATE AT THE BOUNDARY
+      // The update due at this boundary is the last one sent, whose words are
+      // still in the state words until this dump's filters replace them.
+      P_ARMED + 4:     microcode = anchor_load(K_COUNT) | go(B_TIC, P_TIC);
+      P_ARMED + 5:     microcode = sread(W_CARR);
+      P_ARMED + 6:     microcode = anchor_load(K_NEW_CARR) | sread(W_CODE);
+      P_ARMED + 7:     microcode = anchor_load(K_NEW_CODE) | sread(W_SUB);
+      P_ARMED + 8:     microcode = anchor_load(K_NEW_SUB) | anchor(K_BOUNDARY);
+      P_ARMED + 9:     microcode = go(B_MARKED, P_RESUME + RS_FRAME);
 
       // DUMP SETUP
       P_DUMP + 0:      microcode = go(B_UNLOCKED, P_IDLE_DUMP) | sread(W_SETUP);
@@ -951,11 +1014,13 @@ module loop_sequencer
       P_IDLE_DUMP + 2: microcode = swrite(W_AUX, SW_AUX) | go(B_ALWAYS, P_RECORD);
 
       // TIC RECORD
-      P_TIC + 0:       microcode = swrite(W_AUX, SW_AUX);
-      P_TIC + 1:       microcode = push(Q_HEADER, QL_NONE) | fread(5'd1, OFF_CONST) | ixop(IX_SET, 5'd0);
-      P_TIC + 2:       microcode = push(Q_STATE, QL_INDEX) | fread(5'd2, OFF_INDEX) | ixop(IX_INC, 5'd6)
-                              | go(B_IX_NE, P_TIC + 9'd2);
-      P_TIC + 3:       microcode = finish_frame();
+      // The phases and cycle counts come from the carried state at the TIC
+      // count, words 2 to 7 of the record.
+      P_TIC + 0:       microcode = swrite(W_AUX, SW_AUX) | anchor(K_TIC);
+      P_TIC + 1:       microcode = push(Q_HEADER, QL_NONE) | fread(5'd1, OFF_CONST) | anchor_wait();
+      P_TIC + 2:       microcode = push(Q_STATE, QL_NONE) | fread(5'd2, OFF_CONST) | ixop(IX_SET, 5'd2);
+      P_TIC + 3:       microcode = push(Q_CARRY, QL_INDEX) | ixop(IX_INC, 5'd7) | go(B_IX_NE, P_TIC + 9'd3);
+      P_TIC + 4:       microcode = finish_frame();
 
       // MARKER
       P_MARKER + 0:    microcode = fread(5'd0, OFF_CONST);
@@ -1051,7 +1116,7 @@ module loop_sequencer
       P_RESUME + 18:   microcode = swrite(W_CONTEXT, SW_CONTEXT);
       P_RESUME + 19:   microcode = resume_write(SW_WORD) | ctxop(X_CANCEL_ARMED);
       P_RESUME + 20:   microcode = ewrite(E_ARMED, SW_WORD);
-      P_RESUME + 21:   microcode = ctxop(X_NEXT_CHANNEL) | go(B_MORE_CHANNELS, P_RESUME + 9'd1);
+      P_RESUME + 21:   microcode = ctxop(X_NEXT_CHANNEL) | anchor(K_RELEASE) | go(B_MORE_CHANNELS, P_RESUME + 9'd1);
       P_RESUME + 22:   microcode = ctxop(X_RELEASED) | done();
 
       // DUMP OF A MARKED CHANNEL
@@ -1076,7 +1141,7 @@ module loop_sequencer
       P_RESUME + 39:   microcode = load(M_ADV_SUB, 1'b0) | ctxop(X_MULTIPLY_SIGNED);
       P_RESUME + 40:   microcode = go(B_ADVANCE_BUSY, P_RESUME + 9'd40);
       P_RESUME + 41:   microcode = load(M_ADV_CARR, 1'b0) | send(SEND_RESUME);
-      P_RESUME + 42:   microcode = go(B_ALWAYS, P_IDLE_DUMP);
+      P_RESUME + 42:   microcode = anchor(K_ADVANCE) | go(B_ALWAYS, P_IDLE_DUMP);
       P_RESUME + 43:   microcode = ctxop(X_DISCARD);
       P_RESUME + 44:   microcode = resume_write(SW_WORD) | go(B_ALWAYS, P_IDLE_DUMP);
 
@@ -1110,7 +1175,14 @@ module loop_sequencer
       P_DELAY_START + 6: microcode = cread(C_CODE_BASE);
       P_DELAY_START + 7: microcode = acc(A_ADD_CONFIG_U, S_PLUS) | repeated(REP_COUNT, 5'd12);
       P_DELAY_START + 8: microcode = shift(5'd6);
-      P_DELAY_START + 9: microcode = dwrite() | go(B_ALWAYS, P_ARMED);
+      P_DELAY_START + 9: microcode = dwrite() | go(B_ALWAYS, P_CARRY_START);
+
+      // CARRIED STATE AT A START
+      // The start registers ARM_LO to START_CARR, as the start message took them.
+      P_CARRY_START + 0: microcode = cread(C_ARM_LO) | ixop(IX_SET, 5'd1);
+      P_CARRY_START + 1: microcode = anchor_load_index() | cread_index(5'd1) | ixop(IX_INC, 5'd10)
+                                | go(B_IX_NE, P_CARRY_START + 9'd1);
+      P_CARRY_START + 2: microcode = anchor(K_START) | go(B_ALWAYS, P_ARMED);
 
       default:         microcode = done();
     endcase
@@ -1263,6 +1335,8 @@ module loop_sequencer
 
   logic queue_full;
   logic cordic_busy, divider_busy;
+  logic carry_use;
+  assign carry_use = u.carry_field != '0 || u.carry_indexed || u.carry_op != '0 || u.carry_wait;
   assign queue_full = q_valid && !q_ready;
 
   // A bus access of the other RAM port holds a write or read of the sequencer
@@ -1275,6 +1349,7 @@ module loop_sequencer
     stall = bus_conflict;
     if (dispatch && !command_pending && !release_pending && !frame_ready) stall = 1'b1;
     if (u.push && queue_full)                              stall = 1'b1;
+    if (carry_use && carry_busy)                           stall = 1'b1;
     case (u.wait_for)
       WAIT_CORDIC:  if (cordic_busy)  stall = 1'b1;
       WAIT_DIVIDER: if (divider_busy) stall = 1'b1;
@@ -1882,7 +1957,7 @@ module loop_sequencer
   logic [31:0] push_word;
 
   assign lock_flags    = tracking ? {ctx.sync_b, ctx.sync_a, ctx.carr_lock, ctx.sub_lock, ctx.code_lock} : 5'd0;
-  assign record_length = (frame_type == REC_DUMP) ? 7'd11 : header[22:16];
+  assign record_length = (frame_type == REC_DUMP) ? 7'd11 : 7'(TIC_WORDS);
   assign sec_index_a   = (tracking && ctx.index_a_known) ? {1'b0, ctx.index_a} : 8'hFF;
   assign sec_index_b   = (tracking && ctx.index_b_known) ? {1'b0, ctx.index_b} : 8'hFF;
 
@@ -1890,6 +1965,7 @@ module loop_sequencer
     case (u.push_source)
       Q_HEADER: push_word = {header[31:23], record_length, header[15:8], header[7], discarded, header[5], lock_flags};
       Q_SECOND: push_word = {sec_index_b, sec_index_a, state_q[15:0]};
+      Q_CARRY:  push_word = carry_result | ((index == 5'd2) ? {16'd0, state_q[15:0]} : 32'd0);
       default:  push_word = state_q[31:0];
     endcase
   end
@@ -1950,7 +2026,21 @@ module loop_sequencer
   assign command_take  = exec && dispatch_command;
   assign frame_release = exec && u.release_frame;
 
+  // CARRIED STATE
+  assign carry_channel   = channel;
+  assign carry_load      = exec && (u.carry_field != '0 || u.carry_indexed);
+  assign carry_field     = u.carry_indexed ? index[3:0] : u.carry_field;
+  assign carry_data      = u.carry_state ? state_q[31:0] : config_q;
+  // Only a channel still running has its carried state moved at the release.
+  assign carry_start     = exec && u.carry_op != '0 && (u.carry_op != K_RELEASE || ctx.running);
+  assign carry_frozen    = report_frozen;
+  assign carry_jump      = report_advance;
+  assign carry_operation = u.carry_op;
+  assign carry_applied   = header[6];
+  assign carry_half      = ctx.half_pending || ctx.slewed;
+  assign carry_select    = index[2:0];
+
   logic unused_header;
-  assign unused_header = ^{header[6], header[4:0], u.repeat_mode, arm_distance[30:0], fired_distance[30:0]};
+  assign unused_header = ^{header[4:0], header[22:16], u.repeat_mode, arm_distance[30:0], fired_distance[30:0]};
 
 endmodule

@@ -4,6 +4,7 @@ from spec_reference import MASK32
 from model.channel import Channel
 from model.clockloss import advance_message
 from model.engine import RESUME_ARM, run_case
+from model.loop import CarriedState
 
 TIC_PERIOD = 1000
 TOTAL = 200_000
@@ -112,13 +113,20 @@ def test_advance_restores_the_phase_of_a_channel_that_never_stopped():
     arm = release + 777
     end = arm + 30_000
     words = (start['w_carr'], start['w_code'], start['w_sub'])
-    held.advance(arm=arm, **advance_message(words, setup['length'], advance))
+    message = advance_message(words, setup['length'], advance)
+    held.advance(arm=arm, **message)
     held.run(zeros[:end - release], zeros[:end - release], release, TIC_PERIOD)
 
-    after = {'chip': held.chip, 'cfrac': held.cfrac, 'sub_phase': held.psi,
-             'sub_cycles': held.sub_cycles & MASK32, 'carr_phase': held.theta,
-             'carr_cycles': held.carr_cycles & MASK32}
-    assert after == continuous_phase(dict(setup, arm=start['arm']), end)
+    # the channel keeps the phases, the engine's carried state the cycle counts
+    carried = CarriedState(**start)
+    carried.release(frozen, advance)
+    carried.advance(arm=arm, **message)
+    state = carried.tic(end)
+    assert (held.chip, held.cfrac, held.psi, held.theta) == \
+        (state['chip'], state['cfrac'], state['sub_phase'], state['carr_phase'])
+    state['sub_cycles'] &= MASK32
+    state['carr_cycles'] &= MASK32
+    assert state == continuous_phase(dict(setup, arm=start['arm']), end)
 
 
 def test_running_channel_is_flagged_until_the_advance_and_then_in_phase():
