@@ -53,7 +53,8 @@ def header(kind, channel, length, index, flags=0):
 
 
 def frame_flags(frame):
-    return (FLAG_OVERRUN if frame.get('overrun') else 0) | (FLAG_LOST if frame.get('lost') else 0)
+    return ((FLAG_OVERRUN if frame.get('overrun') else 0) | (0x40 if frame.get('applied') else 0)
+            | (FLAG_LOST if frame.get('lost') else 0))
 
 
 def dump_words(frame):
@@ -63,11 +64,8 @@ def dump_words(frame):
 
 
 def tic_words(frame):
-    return [header(2, frame['channel'], 8, frame['index'], 0x20 if frame.get('overrun') else 0),
-            frame['count'] & MASK32,
-            ((frame['count'] >> 32) & 0xFFFF) | ((frame['chip'] & 0x3FFF) << 16),
-            frame['cfrac'] & MASK32, frame['sub_phase'] & MASK32, frame['sub_cycles'] & MASK32,
-            frame['carr_phase'] & MASK32, frame['carr_cycles'] & MASK32]
+    return [header(2, frame['channel'], 3, frame['index'], 0x20 if frame.get('overrun') else 0),
+            frame['count'] & MASK32, (frame['count'] >> 32) & 0xFFFF]
 
 
 def marker_words(count, lost_tics=0):
@@ -329,6 +327,8 @@ class Case:
                     del self.marks[channel]
             elif loop is not None and loop.tracking and not (armed and armed[0] == 'start'):
                 self.marks[channel] = 'wait'
+            if loop is not None and loop.running:
+                loop.carried.release(frozen, advance)
 
     def resume_dump(self, loop, frame):
         channel, count = frame['channel'], frame['count']
@@ -348,6 +348,7 @@ class Case:
                                           msg['chip'], msg['cfrac'], msg['sub_phase'], msg['carr_phase'],
                                           loop.code_len, None, msg['sub_cycles'] & MASK32,
                                           msg['carr_cycles'] & MASK32))
+            loop.carried.advance(arm=arm, **msg)
             loop.resume()
             self.marks[channel] = arm
         elif (count - mark) & MASK32 < 1 << 31:
@@ -436,11 +437,9 @@ def build_case(seed, reference, dumps=60, channels=6, kind='signal'):
             armed = case.armed.get(channel)
             if armed and armed[0] == 'start' and count + channel >= armed[1]:
                 index[channel] = 1
-            if rng.random() < 0.15:
+            # A channel that was never started sends no TIC frame.
+            if channel != idle and rng.random() < 0.15:
                 case.tic({'type': 'tic', 'channel': channel, 'index': index[channel] & 0xFF, 'count': count + 7,
-                          'chip': rng.getrandbits(14), 'cfrac': rng.getrandbits(32),
-                          'sub_phase': rng.getrandbits(32), 'sub_cycles': rng.getrandbits(32),
-                          'carr_phase': rng.getrandbits(32), 'carr_cycles': rng.getrandbits(32),
                           'overrun': rng.random() < 0.1})
             if kind == 'random' or (kind == 'mixed' and rng.random() < 0.2):
                 acc = [rng.randrange(-(1 << 27), 1 << 27) for _ in range(16)]
@@ -448,7 +447,7 @@ def build_case(seed, reference, dumps=60, channels=6, kind='signal'):
                 acc = signals[channel].accumulators(k)
             case.dump({'type': 'dump', 'channel': channel, 'index': index[channel] & 0xFF,
                        'count': count + channel, 'acc': acc, 'overrun': rng.random() < 0.05,
-                       'lost': rng.random() < 0.05})
+                       'lost': rng.random() < 0.05, 'applied': rng.random() < 0.5})
             index[channel] += 1
     case.lines.append('S')
     for channel in active + [idle]:
