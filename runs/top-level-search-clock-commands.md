@@ -58,7 +58,7 @@ lossy comparison failed on the RTL of b5a9130, which has neither rule.
 | clock_stop_5ms | release | 5 ms stop, TIC and a start in the gap, code lock kept, carrier lock regained by four channels | 104 | ebcb0a0 | pass |
 | command_races | CI | two start-register writes refused while a start is pending, a CMD over the refused set refused, a pending start cancelled with CMD = 2 and a new set armed | 45 | 1d7dd74, 8a7415a | pass there; listed miss on this branch |
 | overload_tics | CI | 24 channels of 2,046-chip dumps, TIC every 1,000 samples, zero loop gains; a TIC lost in the read-out must be counted | 37 to 42 | 1d7dd74, 8a7415a | pass there (12 of 33 missing TICs lost in the read-out, the rest dropped at admission); listed miss on this branch |
-| overload | CI | eight channels of 64-chip dumps, TIC every 1,000 samples, zero loop gains; a lost dump must carry flag [7] | 32 | b5a9130 and 1d7dd74 | listed miss, the loop engine stops |
+| overload | CI | eight channels of 64-chip dumps, TIC every 1,000 samples, zero loop gains; a lost dump must carry flag [7] | 32 | b5a9130 and 1d7dd74 | listed miss, no loss reached in 130,000 samples (runs/loop-overload.md) |
 
 Clock-stop figures from clockstop_check.py:
 
@@ -98,17 +98,14 @@ after DET_END. Run 0 of search_handoff_phases read 0x13 there and 0x113 at
 the report, because the hand-off writes take up to 4 us. The check now
 judges bit 8 only at the report, and the repeat comparison masks it.
 
-The overload case stops the loop engine on both commits. With eight
-channels dumping every 6.25 us and a TIC every 1,000 samples, every
-channel's STATE shows dump index 8 or 9 to the end, STATUS bit 4 stays set,
-and no record after count 77,550 reaches the host in the 440 us left. No
-dump is lost at a latch and no TIC is counted lost before it stops. Codes of
-128 and 256 chips (dumps of 12.5 and 25 us) stop it as well, while 2,046-chip
-codes on 8 or 24 channels do not. The design specification leaves the
-minimum dump length open (review row CR-15), but an engine that stops
-instead of losing and flagging frames breaks the overload rule. We found no
-setting that loses a dump at a latch without stopping the engine, so flag
-[7] is not seen at the top level.
+The overload case saw no loss on either commit. With eight channels
+dumping every 6.25 us and a TIC every 1,000 samples, every channel's STATE
+showed dump index 8 or 9 at the end, STATUS bit 4 stayed set, and no record
+after count 77,550 reached the host in the 440 us left. We took this for an
+engine that stops. runs/loop-overload.md shows that it is not: the engine
+handles a dump every 624 cycles to the end of the run, and the frames that
+carry the losses wait about 1 ms behind a full dump buffer, past the end of
+a 130,000-sample case. The case now runs 240,000 samples.
 
 On this branch's RTL a TIC lost in the read-out is not counted: in
 overload_tics the marker at count 100,000 carries 15 dropped epochs where
