@@ -528,18 +528,20 @@ The read-out starts a frame only while the dump buffer has 64 free words,
 so the full buffer holds about 105 dump frames of 19 words. With the four
 frame slots that is 109 dumps, 1.44 ms of work at 823 cycles each. A frame
 waits that long at most between the read-out and the engine, after its wait
-in the channel's latch for room, and STATUS bit 4 stays set while the
-buffer is full. A case that checks the losses below must run more than
-1.44 ms past the moment the buffer fills, because the first frames that
-show them enter the buffer only then.
+in the channel's latch for room, unless host commands or a clock-loss
+release are served in between. STATUS bit 4 stays set while the buffer is
+full. A case that checks the losses below must run more than 1.44 ms past
+the moment the buffer fills, because the first frames that show them enter
+the buffer only then.
 
 Meanwhile the channels and the read-out wait for room. A boundary that
 finds the channel's latch still unread is not latched, and a TIC that comes
 while frames of the previous TIC are still owed is lost in every channel.
 Neither loss is flagged or counted yet. The host sees a lost dump only as a
-jump of the dump index, and a lost TIC as a missing epoch marker. Every update is
-computed from a dump up to 1.44 ms old, so the loops cannot follow the
-signal, and the minimum dump length stays open (review row CR-15).
+jump of the dump index, and a lost TIC as a missing epoch marker. Every
+update is computed from a dump that has waited in the buffer, so the loops
+cannot follow the signal, and the minimum dump length stays open (review
+row CR-15).
 
 Search bank
 -----------
