@@ -730,11 +730,11 @@ reaches the channel                          is counted as an overrun
 Host writes a code word while the channel    The channel reads old or new chips
 runs
 Two channels dump on the same sample         Both records are written, order free
-Dumps come faster than the loop engine       The engine handles every frame it gets, in
-handles them                                 buffer order and without a pause; a frame
-                                             waits up to 1.44 ms behind the read-out and
-                                             STATUS bit 4 stays set. A boundary that finds
-                                             the latch unread and a TIC that finds the
+Dumps come faster than the loop engine       The engine handles every frame it gets in
+handles them                                 buffer order, without a pause. A frame waits
+                                             up to 1.44 ms behind the read-out, and STATUS
+                                             bit 4 stays set. A boundary that finds the
+                                             latch unread and a TIC that finds the
                                              previous TIC's frames owed are lost, with no
                                              flag or count (design specification, Overload)
 A TIC and a dump boundary on one sample      The TIC latches the state of the new dump;
