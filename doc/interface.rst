@@ -848,6 +848,11 @@ still in the channels                        marker counts it as a dropped epoch
                                              QUEUE_DROPPED and IRQ_STATUS bit 1
 TIC lost while the marker of the TIC before  Counted by the next marker, which follows
 it waits for room in the dump buffer         the lost TIC
+Dumps come faster than the loop engine       The engine handles every frame it gets in
+handles them                                 buffer order, without a pause. A frame waits
+                                             up to 1.44 ms behind the read-out, and STATUS
+                                             bit 4 stays set (design specification,
+                                             Overload)
 A TIC and a dump boundary on one sample      The TIC record gives the state of the new dump;
                                              the dump record belongs to the earlier epoch
 QUEUE_READ while the loop engine writes      The port reads only records already complete
