@@ -343,8 +343,9 @@ The channel change (update slot, starts written into the stopped channel,
 advance message) was reviewed by one reader who had only the requirements
 and the changed specifications. The reader recomputed every stated bound
 and found them correct, and reported the 15 faults below. Where the RTL
-already did the right thing and the text was unclear, we fixed the text. The
-faults that need the loop engine's resume, which is not built, stay open.
+already did the right thing and the text was unclear, we fixed the text.
+The rows say which faults the loop engine's resume has since decided and
+which stay open.
 
 .. list-table::
    :header-rows: 1
