@@ -365,8 +365,10 @@ def compare_lossy(report, entries, model_entries, limit, dropped_reads, wanted):
     model_markers = [record_count(words) for words in inside(model.get(MARKER, []), limit)]
     missing_markers = sorted(set(model_markers) - set(marker_counts))
     for key in sorted(set(rtl) | set(model), key=lambda key: (key != MARKER, key if key != MARKER else -1)):
-        got = inside(rtl.get(key, []), limit)
-        want = inside(model.get(key, []), limit)
+        # the last marker is whole, and its count is judged too
+        end = limit + 1 if key == MARKER else limit
+        got = inside(rtl.get(key, []), end)
+        want = inside(model.get(key, []), end)
         position = {(words[0] >> 28, record_count(words)): index for index, words in enumerate(want)}
         previous_dump = -1
         skipped = 0
@@ -409,12 +411,7 @@ def compare_lossy(report, entries, model_entries, limit, dropped_reads, wanted):
                 return
         print(f'  {key_name(key)}: {len(got)} of {len(want)} model records, each equal'
               + (f', {skipped} TICs missing' if key == MARKER else ''))
-        # TICs lost after the last marker still count, so the final read is at least the marker's count
-        if key == MARKER and (dropped_reads is None or (dropped_reads[-1] - skipped) & 0xFFFF >= 0x8000):
-            report.fail(f'QUEUE_DROPPED reads {dropped_reads and dropped_reads[-1]} at the end, the last marker '
-                        f'counts {skipped}')
-        elif key == MARKER:
-            print(f'  QUEUE_DROPPED reads {dropped_reads[-1]} at the end, the last marker counts {skipped}')
+    check_final_dropped(report, entries, dropped_reads, wanted)
     # A TIC lost in the read-out leaves its interval's dump records in place
     # (they join the earlier epoch); an epoch dropped at admission takes them along.
     following = {count: later for count, later in zip(model_markers, model_markers[1:] + [limit])}
@@ -429,6 +426,31 @@ def compare_lossy(report, entries, model_entries, limit, dropped_reads, wanted):
     if wanted.get('tics') and not readout:
         report.fail('no TIC was lost in the read-out, so the case did not reach a lost TIC')
     print(f'  {flagged} dump records flag {lost_dumps} lost dumps, markers count {lost_tics} lost TICs')
+
+
+FINAL_DROPPED_NOTE = 'final QUEUE_DROPPED read'
+
+
+def check_final_dropped(report, entries, dropped_reads, wanted):
+    # The engine may still be behind when the host reads QUEUE_DROPPED, so the
+    # read is held against the markers read before it, all admitted earlier.
+    # The count only rises, so the read is at least the last of them.
+    notes = [index for index, entry in enumerate(entries)
+             if entry[0] == 'note' and entry[1].startswith(FINAL_DROPPED_NOTE)]
+    if not notes or dropped_reads is None:
+        report.fail('the final QUEUE_DROPPED read is missing from the records or the reads')
+        return
+    before = [entry[2] for entry in entries[:notes[-1]] if entry[0] == 'record' and entry[1] == MARKER]
+    after = [entry[2] for entry in entries[notes[-1]:] if entry[0] == 'record' and entry[1] == MARKER]
+    counted = before[-1][2] >> 16 if before else 0
+    value = dropped_reads[-1]
+    print(f'  QUEUE_DROPPED reads {value} after {len(before)} markers, the last of which counts {counted}; '
+          f'{len(after)} markers follow the read')
+    if (value - counted) & 0xFFFF >= 0x8000:
+        report.fail(f'QUEUE_DROPPED reads {value}, below the {counted} dropped epochs of the last marker read before it')
+    elif wanted.get('tics') and counted == 0:
+        report.fail('no marker read before the final QUEUE_DROPPED read counts a dropped epoch, '
+                    'so the register was not checked against a lost TIC')
 
 
 # REGISTER READS

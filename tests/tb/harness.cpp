@@ -2310,11 +2310,19 @@ static void end_checks() {
   if (!overload_case)
     host.urgent.push_back(make_read_expect(REG_OVERRUNS, uint32_t(config.number("expected_overruns", 0)),
                                            "final OVERRUNS"));
+  // The loop engine of an overload case still works through its backlog
+  // here, so the read is marked among the records and is judged against the
+  // markers read before it.
   if (overload_case)
     host.urgent.push_back(make_read(REG_QUEUE_DROPPED, "final QUEUE_DROPPED", [](Frame& f) {
       if (check_status(f, "final QUEUE_DROPPED") && !(f.status() & 1) && repeat_late_read(f)) return;
-      if (!(f.status() & 1)) error("final QUEUE_DROPPED not read");
-      else if (reads_file) fprintf(reads_file, "D %u\n", f.read_word() & 0xFFFF);
+      if (!(f.status() & 1)) {
+        error("final QUEUE_DROPPED not read");
+        return;
+      }
+      records_note("final QUEUE_DROPPED read");
+      note("final QUEUE_DROPPED = %u", f.read_word());
+      if (reads_file) fprintf(reads_file, "D %u\n", f.read_word() & 0xFFFF);
     }));
   else
     host.urgent.push_back(make_read_expect(REG_QUEUE_DROPPED, uint32_t(dropped_read_total), "final QUEUE_DROPPED"));
