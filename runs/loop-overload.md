@@ -85,3 +85,102 @@ The case ran in 32 s on this branch at 240,000 samples, against 26 s at
 - Codes of 128 and 256 chips, which the earlier run record also saw stop,
   were not run again.
 - overload_tics was not run on 1d7dd74 again.
+
+## overload_tics on the carried state (c855d45)
+
+On c855d45, where TIC frames are 3 words and the loop engine spends 120 to
+221 cycles on each TIC record, overload_tics failed two ways: QUEUE_DROPPED
+read 0 at the end while the last marker counted 1, and no TIC was lost in
+the read-out. Neither is an RTL fault. The measurement queue, the marker
+path and the carried state did what the specification says, and the
+harness read QUEUE_DROPPED too early for the check that judged it.
+
+### Cause
+
+We ran the case on a scratch copy of c855d45 with `$display` probes in the
+read-out's TIC gate and the queue's admission, and with a note in the
+records at each marker the host read. None of this is committed. The
+probe's time field stays 0 in this harness, so the times below are the
+host's.
+
+- The engine takes a TIC about every 48.07 us (3,004 cycles for 24 TIC
+  records and the marker), while a TIC comes every 1,000 samples (8.3 us).
+  The read-out writes 75 words per TIC, and the buffer's free count fell
+  by 63 to 82 words per TIC from count 72,000. It read 108 at 100,000, the
+  TIC of 101,000 met the gate closed, and from then on only about one TIC
+  in six passed.
+- The marker of 102,000, which counts the first lost TIC, waits behind the
+  full buffer. In a 300,000-sample copy of the case it reached the host
+  near count 259,900, about 1.32 ms after it entered the buffer. The
+  130,000-sample case has its final QUEUE_DROPPED read at 2,900.1 us, near
+  count 161,500, when the engine was at the marker of 85,000.
+- The final register reads then kept the host from the queue for about
+  120 us. The markers of 86,000 and 87,000 went in, the queue held 494
+  words at the marker of 88,000 against an admission limit of 301, and
+  that epoch was dropped and counted. The markers of 89,000 to 91,000
+  carry 1, and the host read them after QUEUE_DROPPED.
+
+So the register was right when it was read, and the comparison wanted it
+to cover markers handled later. The case also no longer reaches a lost
+TIC. The design did not get faster. Each buffer word now costs the engine
+about 40 cycles against about 4 before the merge (8-word TIC frames of
+about 30 cycles), so the frames that show a loss arrive about 1.3 ms after
+the fill instead of about 0.1 ms.
+
+    PROBE ro tic_pass t=0 count=100000 lost=0 free=108
+    PROBE ro tic_lost t=0 count=101000 lost=0 free=57
+    PROBE ro tic_pass t=0 count=102000 lost=1 free=60
+    PROBE q marker t=0 admit=0 used=494 dropped=0
+    PROBE q marker t=0 admit=1 used=209 dropped=1
+
+The 1.44 ms bound of the design specification (Loop engine, Overload) is
+taken at 43.3 cycles per buffer word (823 cycles per 19-word dump). A
+buffer of TIC frames at 120 cycles each and a marker costs 38.5 cycles per
+word, which gives 1.27 ms for 1,984 words, so the bound still holds. This
+is derived from the loop bench's TIC figures, not measured at 188 or 221
+cycles per TIC.
+
+### Fix
+
+- The harness notes the final QUEUE_DROPPED read of an overload case among
+  the records. The comparison holds the read against the last marker read
+  before it, since a marker read earlier was admitted earlier and the
+  count only rises. A case that wants a lost TIC also needs that marker to
+  count one, or the register was not checked.
+- The comparison now judges the last marker's count too. Before, the
+  limit left it out, and a marker of 103,000 changed from 7 to 6 dropped
+  epochs together with QUEUE_DROPPED 6 passed the comparison of c855d45.
+- overload_tics_heavy runs 24 channels of 1,023-chip codes with a TIC
+  every 1,000 samples for 280,000 samples. The dumps fill the buffer near
+  count 95,000, and the marker of 103,000 counts 7 lost TICs before the
+  final read near count 301,500. It takes 42 s of simulation and 49 s
+  with the model, so it is in the release set.
+- overload_tics stays a listed miss with the reason above. Its file is
+  unchanged.
+
+The new checks failed on changed inputs of the overload_tics_heavy run:
+QUEUE_DROPPED read as 6 (below the marker's 7), the note of the read
+removed, and the last marker's count changed from 7 to 6.
+
+| Case | Samples | Commit | Result |
+|---|---|---|---|
+| overload_tics | 130,000 | c855d45 | listed miss, QUEUE_DROPPED 0 at the end against 1, no TIC lost in the read-out |
+| overload_tics | 300,000 | scratch copy of c855d45 | markers of 102,000, 113,000 and 135,000 count 1, 11 and 32 lost epochs, QUEUE_DROPPED 32 |
+| overload_tics | 130,000 | cd81acb | listed miss, no marker read before the final read counts a dropped epoch, no TIC lost in the read-out |
+| overload_tics_heavy | 250,000 | f996d8b | pass, 7 of 7 missing TICs lost in the read-out, QUEUE_DROPPED 7 read just after the marker that counts them |
+| overload_tics_heavy | 280,000 | cd81acb | pass, 17 of 36 missing TICs lost in the read-out, 7 dumps flagged, QUEUE_DROPPED 7 after 97 markers |
+| overload | 240,000 | cd81acb | pass, 15 of 36 missing TICs lost in the read-out, QUEUE_DROPPED 22 after 84 markers |
+
+On cd81acb, tic_period and command_races pass, and queue_overflow is still
+its listed miss (irq_n falls once). The model tests pass 301 of 301 and
+the loop bench 27 of 27.
+
+### Not checked
+
+- The other direction of the interface rule, that a marker admitted after
+  the read counts at least the value read, is not checked. The host cannot
+  tell which of the markers read after the note were admitted after it.
+- overload_tics_heavy ran once at each length and only on this RTL. A
+  slower TIC record moves its first counted loss later, and at 250,000
+  samples the margin was one marker.
+- The netlist and the four-state run were not made for these cases.
