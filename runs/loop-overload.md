@@ -106,14 +106,14 @@ host's.
 - The engine takes a TIC about every 48.07 us (3,004 cycles for 24 TIC
   records and the marker), while a TIC comes every 1,000 samples (8.3 us).
   The read-out writes 75 words per TIC, and the buffer's free count fell
-  by 63 to 82 words per TIC from count 72,000. It read 108 at 100,000, the
-  TIC of 101,000 met the gate closed, and from then on only about one TIC
-  in six passed.
+  by 60 to 82 words per TIC from count 72,000. It read 108 at 100,000, the
+  TIC of 101,000 met the gate closed, and after that only the TICs of
+  102,000, 113,000, 135,000 and 173,000 passed.
 - The marker of 102,000, which counts the first lost TIC, waits behind the
   full buffer. In a 300,000-sample copy of the case it reached the host
   near count 259,900, about 1.32 ms after it entered the buffer. The
   130,000-sample case has its final QUEUE_DROPPED read at 2,900.1 us, near
-  count 161,500, when the engine was at the marker of 85,000.
+  count 161,500, when the host had read the markers up to 85,000.
 - The final register reads then kept the host from the queue for about
   120 us. The markers of 86,000 and 87,000 went in, the queue held 494
   words at the marker of 88,000 against an admission limit of 301, and
@@ -151,9 +151,9 @@ cycles per TIC.
   limit left it out, and a marker of 103,000 changed from 7 to 6 dropped
   epochs together with QUEUE_DROPPED 6 passed the comparison of c855d45.
 - overload_tics_heavy runs 24 channels of 1,023-chip codes with a TIC
-  every 1,000 samples for 280,000 samples. The dumps fill the buffer near
-  count 95,000, and the marker of 103,000 counts 7 lost TICs before the
-  final read near count 301,500. It takes 42 s of simulation and 49 s
+  every 1,000 samples for 280,000 samples. The TICs from 96,000 on are
+  lost, and the marker of 103,000 counts 7 of them before the final read
+  near count 301,500. It takes 42 s of simulation and 49 s
   with the model, so it is in the release set.
 - overload_tics stays a listed miss with the reason above. Its file is
   unchanged.
@@ -169,7 +169,7 @@ removed, and the last marker's count changed from 7 to 6.
 | overload_tics | 130,000 | cd81acb | listed miss, no marker read before the final read counts a dropped epoch, no TIC lost in the read-out |
 | overload_tics_heavy | 250,000 | f996d8b | pass, 7 of 7 missing TICs lost in the read-out, QUEUE_DROPPED 7 read just after the marker that counts them |
 | overload_tics_heavy | 280,000 | cd81acb | pass, 17 of 36 missing TICs lost in the read-out, 7 dumps flagged, QUEUE_DROPPED 7 after 97 markers |
-| overload | 240,000 | cd81acb | pass, 15 of 36 missing TICs lost in the read-out, QUEUE_DROPPED 22 after 84 markers |
+| overload | 240,000 | cd81acb | pass, 15 of 36 missing TICs lost in the read-out, 25 records flag 289 lost dumps, QUEUE_DROPPED 22 after 84 markers |
 
 On cd81acb, tic_period and command_races pass, and queue_overflow is still
 its listed miss (irq_n falls once). The model tests pass 301 of 301 and
