@@ -683,17 +683,33 @@ The arithmetic runs in its own unit beside the sequencer, with a RAM of
 1,024 words (two DP16KD). A channel has 16 words in the lower half: the
 anchor in words 0 to 10, the last update's words in 11 to 13 and the flag of
 a waiting advance in 14. The waiting advance itself (A, dn, dφ, dψ, dCs, dθ,
-dCc) takes 7 of the channel's 16 words in the upper half. The unit forms
-each product ``D*W`` serially, one bit of D per cycle from the top, in a
-56-bit accumulator, and the three oscillators one after the other. An
-operation reads 16 words, spends 23 cycles on each oscillator (21 for the
-product, one to add the phase, one for the cycles), 9 on the chip and, for a
-dump frame or a release, 13 on writing the anchor, the flag and A back,
-about 115 cycles in all. Settling a waiting advance first costs about 85
-more: the state at A - 1, 6 reads that add the amounts and the chip's
-reduction. A dump frame's operation runs beside the dump program, and a TIC
-record waits for its own. The advance message is stored in 9 cycles after
-the interrupted dump's own operation.
+dCc) takes 7 of the channel's 16 words in the upper half.
+
+The unit forms each product ``D*W`` on one 18 x 18 multiplier. D and W are
+split at bit 17 into parts of at most 18 signed bits, and the four partial
+products are added into a 56-bit accumulator, the high product first. The
+three oscillators follow one another. An operation reads 16 words, or 13
+for a TIC or a release, which do not need the last update's words. It then
+spends 8 cycles on each oscillator (four partial products, the multiplier's
+two register stages, one cycle to add the phase and one for the cycles), 9
+on the chip and, for a dump frame or a release, 13 on writing the anchor,
+the flag and A back. Timing the unit's busy output in the loop bench's
+signal, random and resume cases gave:
+
+=================== ============= ==========================
+Operation           Cycles        With an advance settled
+=================== ============= ==========================
+TIC                 49            100
+dump frame          65            116
+release             62            113
+start               5
+advance             9
+=================== ============= ==========================
+
+Settling a waiting advance costs the state at A - 1, 6 reads that add the
+amounts and the chip's reduction. A dump frame's operation runs beside the
+dump program, and a TIC record waits for its own. The advance is stored
+after the interrupted dump's own operation.
 
 A dump frame that a channel drops at a full latch never reaches the engine,
 an overload that the specification leaves open. The next frame's boundary is then two
@@ -736,25 +752,29 @@ channels dump every millisecond. A dump must be handled in at most 1,302
 cycles, half of that, so that a backlog after a burst clears within a
 millisecond. The TIC of the same millisecond counts against the same half.
 
-The dump program takes at most 821 cycles in the loop engine's unit bench
+The dump program takes at most 838 cycles in the loop engine's unit bench
 (dump shift 15 with both pilots searching 100-chip codes), of which the
-carried state adds 5 for its loads. A TIC takes 120 cycles when the unit is
-free, up to 188 when it follows an idle channel's dump of 39 cycles and
-waits for that frame's operation, and 221 when it is the frame at which a
-start takes effect. A channel's dump and TIC of one millisecond therefore
-take at most 1,042 cycles.
+carried state adds 5 for its loads. A TIC frame takes 75 cycles when the
+unit is free and 126 when it settles a waiting advance. It takes up to 100
+when it follows an idle channel's dump and waits for that frame's operation,
+and 208 when it is the frame at which a start takes effect. A channel's dump
+and TIC of one millisecond therefore take at most 1,046 cycles.
+
+The TIC frames of one epoch reach the engine back to back. In the top-level
+testbench their records leave 78 cycles apart, so the records of four
+channels are written within 234 cycles (3.7 us) of the first.
 
 A clock-loss release is served in about 10 cycles per channel, and a
 cancelled command adds about 8 cycles and the wait for its stop message in
 the update crossing. Every channel still running adds the carried state's
-move, about 115 cycles, or 200 with a waiting advance settled, and the
+move, about 62 cycles, or 113 with a waiting advance settled, and the
 sequencer waits for each before the next channel. A release over 24 running
-channels therefore takes about 3,000 cycles (48 us), more than the 1,302 of
+channels therefore takes about 1,700 cycles (28 us), more than the 1,302 of
 a dump. This is an estimate from the per-channel figure, because the loop
-bench's releases run fewer channels (559 to 864 cycles in its resume budget
+bench's releases run fewer channels (415 to 582 cycles in its resume budget
 case). A release is rare, and the arming distance of 2^16 samples still
 covers the backlog it leaves together with one dump of every channel
-(about 364 us). An interrupted dump takes about 194 cycles and the wait
+(about 344 us). An interrupted dump takes about 194 cycles and the wait
 for its advance message, most of them in the serial multiplier and
 remainder (33 and 32 cycles per word). Every dump pays 2 cycles to read its
 channel's resume word. The loop bench measures these figures

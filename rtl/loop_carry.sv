@@ -43,7 +43,7 @@ module loop_carry
   // words of the advance waiting for its count, in the upper half of the RAM
   localparam logic [3:0] V_ARM = 4'd0, V_CHIP = 4'd1, V_CFRAC = 4'd2, V_SUB = 4'd3, V_SUB_CYCLES = 4'd4,
                          V_CARR = 4'd5, V_CARR_CYCLES = 4'd6;
-  localparam int D_BITS = 21;
+  localparam logic [4:0] PRODUCT_FIRST = 5'd5;   // four partial products and the multiplier's two stages
 
   function automatic logic [3:0] word_of(input logic [3:0] number);
     case (number)
@@ -107,8 +107,8 @@ module loop_carry
 
   // SEQUENCE
   // The steps of an operation: read the anchor, take D and the carrier's
-  // own wrap, then for each oscillator the product D*W one bit of D per
-  // cycle, the phase and the cycles, with the chip reduced after the code.
+  // own wrap, then for each oscillator the product D*W from four partial
+  // products, the phase and the cycles, with the chip reduced after the code.
   // A boundary then writes the anchor back.
   typedef enum logic [3:0] {IDLE, CLEAR, READ, BIT, MULTIPLY, PHASE, CYCLES, REDUCE, WRITE, ADD} step_t;
 
@@ -127,7 +127,7 @@ module loop_carry
   logic [31:0] new_word [3];
   logic        anchor_half, own_wrap;
   logic [14:0] length;
-  logic [31:0] distance;
+  logic [20:0] distance;
   logic        stepped;            // D is at least 1
 
   // A waiting advance whose count the operation reaches is settled first:
@@ -157,15 +157,35 @@ module loop_carry
   assign busy = step != IDLE;
 
   // The 56-bit accumulator holds D*W (53 bits signed) plus a phase and its step.
-  logic signed [55:0] total, addend, total_next, reduced, carries, own;
-  logic               distance_bit;
+  logic signed [55:0] total, addend, total_next, reduced, carries, own, partial_wide, product_base;
 
-  assign distance_bit = distance[counter];
+  // PRODUCT
+  // D and W are split at bit 17 so that each of the four partial products
+  // fits one 18 x 18 signed multiplier. The code word is unsigned.
+  logic signed [17:0] factor_d, factor_w;
+  logic signed [35:0] partial;
+  logic        [31:0] product_word;
+  logic               high_d, high_w;
+
+  assign product_word = word[oscillator];
+  assign high_d       = counter == 5'd5 || counter == 5'd4;
+  assign high_w       = counter == 5'd5 || counter == 5'd3;
+
+  always_ff @(posedge clk) begin
+    factor_d <= high_d ? {14'd0, distance[20:17]} : {1'b0, distance[16:0]};
+    factor_w <= !high_w                ? {1'b0, product_word[16:0]} :
+                (oscillator == 2'd0)   ? {3'd0, product_word[31:17]} :
+                                         {{3{product_word[31]}}, product_word[31:17]};
+    partial  <= factor_d * factor_w;
+  end
+
+  // high by high at 3, the two middle products at 2 and 1, low by low at 0
+  assign partial_wide = 56'(partial);
+  assign product_base = (counter == 5'd3) ? '0 : counter[0] ? total : total <<< 17;
 
   always_comb begin
     addend = '0;
     case (step)
-      MULTIPLY: if (distance_bit) addend = (oscillator == 2'd0) ? 56'(word[0]) : 56'(signed'(word[oscillator]));
       PHASE:    addend = 56'(phase[oscillator]) + ((oscillator == 2'd2 && stepped && anchor_half) ? 56'h8000_0000 : '0);
       CYCLES:   addend = (oscillator == 2'd0) ? 56'(chip) : 56'(signed'(cycles[oscillator]));
       default: ;
@@ -182,7 +202,7 @@ module loop_carry
   always_comb begin
     case (step)
       BIT:      total_next = 56'(phase[2]) + 56'(word[2]);
-      MULTIPLY: total_next = (total <<< 1) + addend;
+      MULTIPLY: total_next = product_base + partial_wide;
       PHASE:    total_next = total + addend;
       CYCLES:   total_next = carries + addend - own;
       REDUCE:   total_next = reduced[55] ? total : reduced;
@@ -258,7 +278,8 @@ module loop_carry
           end
         end
 
-        // words 0 to 14, then the advance's count
+        // Words 0 to 14, then the advance's count. Only a boundary needs the
+        // last update's words.
         READ: begin
           reading <= 1'b1;
           if (!last_read) begin
@@ -266,6 +287,8 @@ module loop_carry
             if (ram_word == A_PENDING) begin
               ram_bank <= 1'b1;
               ram_word <= V_ARM;
+            end else if (ram_word == A_SETUP && op != OP_BOUNDARY) begin
+              ram_word <= A_PENDING;
             end else begin
               ram_word <= ram_word + 4'd1;
             end
@@ -282,7 +305,7 @@ module loop_carry
 
         BIT: begin
           step    <= MULTIPLY;
-          counter <= 5'(D_BITS - 1);
+          counter <= PRODUCT_FIRST;
         end
 
         MULTIPLY: begin
@@ -299,7 +322,7 @@ module loop_carry
           end else if (oscillator == 2'd1) begin
             step       <= MULTIPLY;
             oscillator <= 2'd2;
-            counter    <= 5'(D_BITS - 1);
+            counter    <= PRODUCT_FIRST;
           end else if (settling) begin
             step       <= ADD;
             ram_enable <= 1'b1;
@@ -340,7 +363,7 @@ module loop_carry
           end else if (counter == 5'd8) begin
             step       <= MULTIPLY;
             oscillator <= 2'd1;
-            counter    <= 5'(D_BITS - 1);
+            counter    <= PRODUCT_FIRST;
           end else begin
             counter <= counter + 5'd1;
           end
@@ -456,7 +479,7 @@ module loop_carry
     end
 
     if (step == CLEAR) begin
-      distance <= settle_now ? ram_q - 32'd1 - anchor_count : target - anchor_count;
+      distance <= 21'(settle_now ? ram_q - 32'd1 - anchor_count : target - anchor_count);
       stepped  <= settle_now ? ram_q - 32'd1 != anchor_count : target != anchor_count;
     end
 
@@ -468,8 +491,7 @@ module loop_carry
 
     if (step == BIT) own_wrap <= anchor_half && stepped && total_next[31];
 
-    if (step == MULTIPLY && counter == 5'(D_BITS - 1))             total <= addend;
-    else if (step == ADD && reading && arriving_bank && arriving == V_CHIP)
+    if (step == ADD && reading && arriving_bank && arriving == V_CHIP)
       total <= 56'(chip) + 56'(ram_q[13:0]) + 56'(add_carry[0]);
     else if (step == CYCLES && oscillator == 2'd0)                 total <= total_next;
     else if (step != IDLE && step != READ && step != CLEAR && step != WRITE && step != ADD)
