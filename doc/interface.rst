@@ -886,6 +886,11 @@ CONTROL start while a sweep runs             The running sweep ends when the new
                                              armed
 A detection while HANDOFF[8] is clear        No hand-off; setting the bit later does not
                                              hand off that detection
+Lone clk_smp reset while a sweep is armed    The sweep ends. From the end of the reset
+or running                                   STATUS shows state 0 with that sweep's
+                                             sequence number. The registers keep their
+                                             values, and a START after the reset sweeps
+                                             as usual
 SNAP_CMD arm while a capture is armed or     Ignored, the command count still rises
 running, abort while none is
 SNAP_CMD twice within about 0.3 us           The controller may see only the second; the

@@ -1034,8 +1034,14 @@ missed. STOP ends a sweep at once and leaves state idle. The state and the
 report return to clk_sys62 as one held word with a toggle handshake, resent
 all the time.
 
-A clk_smp reset ends any sweep and leaves state idle. The code memory and
-the registers keep their contents. A command still crossing when the
+A clk_smp reset ends any sweep and leaves state idle. STATUS then shows
+the sequence number of the sweep that the reset ended, because the
+interface specification has STATUS name the sweep whose state it reports,
+and a host that waits for its sweep's final state must see it end. The
+sample domain's copy of the number and the sample side of the report
+crossing are therefore reset only with the whole chip, and STATUS reads
+idle with that number from the end of the reset. The code memory and the
+registers keep their contents. A command still crossing when the
 sample domain enters reset is carried out when the reset ends, usually with
 state missed because its count has passed. A clk_sys62 reset returns the
 registers to their reset values, which disables hand-off, and drops a
@@ -1114,8 +1120,8 @@ clk_smp    sample counter, capture, blanker         code memories, everything on
            every channel (idle), the frame being    statistics windows, words already in
            written into the dump buffer, the        the snapshot write FIFO (they are
            search bank (idle), the sample side of   written to the SDRAM and counted), the
-           a snapshot capture (the capture ends),   last clock-loss report
-           the hold (once the monitor has dropped
+           a snapshot capture (the capture ends),   last clock-loss report, the sequence
+           the hold (once the monitor has dropped   number of the last search sweep
            its request)
 clk_sys62  loop engine state (every channel         channel register blocks, code memories,
            stopped; dumps and TICs of channels      running channels keep their words and
@@ -1254,8 +1260,11 @@ clk_smp to clk_sys125       divided by 8
 search command, clk_sys62   four-phase         either side's reset returns the handshake to
 to clk_smp                  handshake, held    idle; a command pending across a clk_smp
                             settings snapshot  reset is carried out after it
-search report, clk_smp to   held word, toggle  resent after every handshake, so either
-clk_sys62                   handshake          side's reset heals within a few cycles
+search report, clk_smp to   held word, toggle  resent after every handshake, so a
+clk_sys62                   handshake          clk_sys62 reset heals within a few cycles;
+                                               the source side is reset only with the
+                                               whole chip and sends on through a lone
+                                               clk_smp reset
 search code memory,         DP16KD, write port the sample side reads old or new chips at a
 clk_sys62 to clk_smp        in clk_sys62, read written address
                             port in clk_smp

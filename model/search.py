@@ -336,6 +336,13 @@ class Search:
         elif name in WRITE_MASKS:
             self.regs[name] = data & WRITE_MASKS[name]
 
+    def reset_sample_domain(self):
+        # The sweep ends, but its number stays in STATUS beside state idle,
+        # so a host that waits on that number sees the sweep end.
+        self.start_count = None
+        self.settings = None
+        return {'STATE': IDLE, 'SEQUENCE': self.sequence & 0xF}
+
     def run(self, ci, cq, count0):
         settings = self.settings
         if settings is None:

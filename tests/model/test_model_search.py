@@ -185,6 +185,23 @@ def test_register_writes_and_states():
                             np.zeros(40))['state'] == search.ERROR
 
 
+def test_sample_domain_reset_keeps_the_sequence():
+    unit = search.Search()
+    base = search.SEARCH_BLOCK
+    unit.write(0, base + search.REGISTERS['ARM_LO'], 100_000)
+    unit.write(0, base + search.REGISTERS['CODE_CFG'], 256 | (7 << 20))
+    unit.write(10, base, search.CMD_START)
+    unit.write(20, base, search.CMD_STOP)
+    unit.write(30, base, search.CMD_START)
+    assert unit.reset_sample_domain() == {'STATE': search.IDLE, 'SEQUENCE': 2}
+    assert unit.settings is None
+    assert unit.run(np.zeros(10, np.uint8), np.zeros(10, np.uint8), 0) is None
+
+    # registers kept, the next start has the next number
+    unit.write(40, base, search.CMD_START)
+    assert unit.sequence == 3 and unit.settings['arm'] == 100_000 and unit.settings['code_len'] == 256
+
+
 def test_engine_arms_the_handoff_start():
     length = 256
     codes, ci, cq = signal(length, 77.7, 0.0, 72.0, 400_000, seed=12)
