@@ -97,7 +97,10 @@ def make(folder, name, seed):
 
     # samples: the sweep's length plus room for the hand-off
     searcher = search.Search()
+    after_reset = None
     for entry in program:
+        if reset_at and after_reset is None and entry[0] > reset_at:
+            after_reset = searcher.reset_sample_domain()
         searcher.write(*entry)
     settings = searcher.settings
     total = arm - COUNT0 + 400
@@ -129,6 +132,8 @@ def make(folder, name, seed):
     result = searcher.run(ci, cq, COUNT0)
     regs = search.report_registers(result, searcher.sequence)
     lines = [f'STATE {regs["STATE"]}', f'SEQUENCE {regs["SEQUENCE"]}']
+    if after_reset is not None:
+        lines.append(f'AFTER_RESET {after_reset["STATE"]} {after_reset["SEQUENCE"]}')
     for name_register in ('DET_HYP', 'DET_BIN', 'DET_POWER_LO', 'DET_POWER_HI', 'DET_START_LO',
                           'DET_START_HI', 'DET_END_LO', 'DET_END_HI', 'PEAK_HYP', 'PEAK_BIN',
                           'PEAK_POWER_LO', 'PEAK_POWER_HI'):
@@ -161,6 +166,7 @@ def check(folder):
             _, address, value = line.split()
             reads[int(address, 16)] = int(value, 16)
     status = reads.get(search.SEARCH_BLOCK + search.REGISTERS['STATUS'], -1)
+    after_reset = [int(line.split()[1], 16) for line in simulated if line.startswith('S ')]
     handoff = [line for line in simulated if line.startswith('H ')]
     bus = [line for line in simulated if line.startswith('B ')]
     want_handoff = [line for line in expected if line.startswith('H ')]
@@ -170,6 +176,13 @@ def check(folder):
             errors.append(f'state {status & 7}, expected {line.split()[1]}')
         elif kind == 'SEQUENCE' and (status >> 4) & 15 != int(line.split()[1]):
             errors.append(f'sequence {(status >> 4) & 15}, expected {line.split()[1]}')
+        elif kind == 'AFTER_RESET':
+            want = tuple(map(int, line.split()[1:]))
+            if not after_reset:
+                errors.append('STATUS was not read after the sample-domain reset')
+            elif (after_reset[0] & 7, (after_reset[0] >> 4) & 15) != want:
+                errors.append(f'STATUS {after_reset[0]:08x} after the sample-domain reset, expected state '
+                              f'{want[0]} and sequence {want[1]}')
         elif kind == 'R':
             address, value = int(line.split()[1], 16), int(line.split()[2], 16)
             if reads.get(address) != value:

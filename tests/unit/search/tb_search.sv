@@ -11,6 +11,7 @@ module tb_search;
 
   // DEVICE UNDER TEST
   logic        rst_smp = 1'b1, rst_sys62 = 1'b1;
+  logic        rst_report = 1'b1;                  // whole-chip reset of the sample side
   logic [3:0]  sample_i = '0, sample_q = '0;
   logic        sample_valid = 1'b0;
   logic [47:0] sample_count = '0;
@@ -139,7 +140,8 @@ module tb_search;
     rdata = 0;
   endtask
 
-  int rdata, status;
+  int   rdata, status;
+  logic smp_reset_released = 1'b0, reset_status_read = 1'b0;
 
   initial begin
     load_case();
@@ -147,9 +149,17 @@ module tb_search;
     repeat (20) @(posedge clk_sys62);
     rst_sys62 = 1'b0;
     repeat (10) @(posedge clk_smp);
-    rst_smp = 1'b0;
+    rst_report = 1'b0;
+    rst_smp    = 1'b0;
 
     foreach (write_count[n]) begin
+      // STATUS in the first clk_sys62 cycle after a lone sample-domain reset
+      if (smp_reset_at > 0 && write_count[n] > smp_reset_at && !reset_status_read) begin
+        wait (smp_reset_released);
+        bus_access(1'b0, 32'h000201, 0, rdata);
+        $fdisplay(out, "S %08x", rdata);
+        reset_status_read = 1'b1;
+      end
       while (count0 + position < write_count[n]) @(posedge clk_sys62);
       bus_access(1'b1, write_address[n], write_data[n], rdata);
     end
@@ -181,7 +191,8 @@ module tb_search;
       while (count0 + position < smp_reset_at) @(posedge clk_smp);
       rst_smp = 1'b1;
       repeat (16) @(posedge clk_smp);
-      rst_smp = 1'b0;
+      rst_smp            = 1'b0;
+      smp_reset_released = 1'b1;
     end
   end
 
