@@ -335,6 +335,22 @@ Later findings
        (tests/model/test_model_resume.py); the loop bench's resume cases
        (tests/unit/loop). The top-level clock-stop case with starts armed
        inside and beyond the gap is not written yet.
+   * - DR-27
+     - medium
+     - A lone clk_smp reset in mid-sweep cleared the bank's sequence number
+       with its state, so STATUS read state 0 with number 0 and a host
+       waiting for its sweep's final state never saw it. In the first
+       clk_sys62 cycle after the reset STATUS could still read the sweeping
+       state, because the report crossing's source side was in reset.
+     - The sample domain's copy of the number and the source side of the
+       report crossing are reset only with the whole chip, so STATUS reads
+       idle with the ended sweep's number from the end of the reset (design
+       specification, Search bank, Commands and resets).
+     - tests/cases/tb/search_reset_smp.json (STATUS 500 samples after the
+       reset, then a second sweep from the kept registers), the search unit
+       bench's reset_smp case (STATUS in the first clk_sys62 cycle after the
+       reset) and the model test of the reset
+       (tests/model/test_model_search.py).
 
 Review of the channel change
 ----------------------------

@@ -402,6 +402,7 @@ module chorus_top
   search_bank search (
       .clk_smp      (clk_smp),
       .rst_smp      (rst_smp),
+      .rst_report   (rst_smp_config),
       .sample_i     (search_i),
       .sample_q     (search_q),
       .sample_valid (search_valid),

@@ -3,6 +3,7 @@ module search_bank (
     // SAMPLE DOMAIN, FROM THE FAN-OUT LEAF
     input  logic        clk_smp,
     input  logic        rst_smp,
+    input  logic        rst_report,         // whole-chip reset of the sample side
     input  logic [3:0]  sample_i,
     input  logic [3:0]  sample_q,
     input  logic        sample_valid,
@@ -174,6 +175,7 @@ module search_bank (
   search_core core (
       .clk                  (clk_smp),
       .rst                  (rst_smp),
+      .rst_report           (rst_report),
       .sample_i             (sample_i),
       .sample_q             (sample_q),
       .sample_valid         (sample_valid),
@@ -211,6 +213,9 @@ module search_bank (
   );
 
   // REPORT CROSSING
+  // The source side is reset only with the whole chip. It goes on sending
+  // through a lone clk_smp reset, so clk_sys62 sees the idle state and the
+  // kept sequence number before the reset ends, never a zero word.
   localparam int REPORT_WIDTH = 3 + 4 + 6 + 15 + 15 + 6 + 36 + 48 + 48 + 32 + 32 + 15 + 6 + 36;
 
   logic [REPORT_WIDTH-1:0] report_smp, report;
@@ -228,7 +233,7 @@ module search_bank (
 
   cfg_xing #(.WIDTH(REPORT_WIDTH)) report_cross (
       .source_clk  (clk_smp),
-      .source_rst  (rst_smp),
+      .source_rst  (rst_report),
       .source_data (report_smp),
       .dest_clk    (clk_sys62),
       .dest_rst    (rst_sys62),

@@ -4,6 +4,7 @@ module search_core #(
 ) (
     input  logic        clk,
     input  logic        rst,
+    input  logic        rst_report,           // whole-chip reset only
 
     input  logic [3:0]  sample_i,
     input  logic [3:0]  sample_q,
@@ -146,7 +147,6 @@ module search_core #(
       begin_sweep    <= 1'b0;
       sweeping       <= 1'b0;
       halt           <= 1'b1;
-      sweep_sequence <= '0;
       checking       <= 1'b0;
       starting       <= 1'b0;
     end else begin
@@ -156,8 +156,14 @@ module search_core #(
       halt     <= state_next != SWEEPING && state_next != ARMED;
       checking <= command_valid && command_kind == 2'd1;
       starting <= checking && !settings_bad && !command_valid;
-      if (command_valid && command_kind == 2'd1) sweep_sequence <= command_sequence;
     end
+  end
+
+  // A lone reset leaves the number alone, so the idle state it reports
+  // still names the sweep that the reset ended.
+  always_ff @(posedge clk or posedge rst_report) begin
+    if (rst_report)                                 sweep_sequence <= '0;
+    else if (command_valid && command_kind == 2'd1) sweep_sequence <= command_sequence;
   end
 
   logic [31:0] first_carr_word, first_code_word;
