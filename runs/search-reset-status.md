@@ -53,7 +53,9 @@ Also run on a105430, all passing: the top-level cases search_reset_qspi,
 search_handoff, search_noise, reset_smp and control_reset_length, the model
 tests (302 passed), `make lint`, `make four-state` (135,198 checks with no
 unknown value) and `make crossings` (12 clock pairs, every crossing
-synchronized or held).
+synchronized or held). `make tb TB_JOBS=2` ran the whole CI set on the same
+commit in 929 s: 42 passed and the two listed misses queue_overflow and
+overload_tics failed as listed.
 
 ## Timing
 
@@ -65,6 +67,6 @@ path. Place and route was not run, so its routed delay is not known.
 ## Not run
 
 - Place and route, out-of-context runs and the netlist smoke test.
-- The full CI testbench set and the planted faults.
+- The planted faults (`make faults`).
 - No case reads STATUS while the clk_smp reset is asserted. It can show the
   sweeping state there for a few cycles.
