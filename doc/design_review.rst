@@ -460,7 +460,7 @@ which stay open.
        only counted as an overrun, and the channel needs a host restart.
      - Decided. The advance is armed 2^16 samples (0.55 ms) after the
        interrupted dump's boundary, above the engine's worst backlog of one
-       dump per channel (316 us), so it passes only if the engine falls
+       dump per channel (322 us), so it passes only if the engine falls
        further behind. There is no retry. A passed advance is counted as an
        overrun, and the channel tracks on behind until it is restarted.
      - None. No case delays the engine past 2^16 samples.

@@ -850,7 +850,7 @@ TIC lost while the marker of the TIC before  Counted by the next marker, which f
 it waits for room in the dump buffer         the lost TIC
 Dumps come faster than the loop engine       The engine handles every frame it gets in
 handles them                                 buffer order, without a pause. A frame waits
-                                             up to 1.44 ms behind the read-out, and STATUS
+                                             up to 1.46 ms behind the read-out, and STATUS
                                              bit 4 stays set (design specification,
                                              Overload)
 A TIC and a dump boundary on one sample      The TIC record gives the state of the new dump;

@@ -790,11 +790,11 @@ back to back in the order of the dump buffer and never stops.
 
 The read-out starts a frame only while the dump buffer has 64 free words,
 so the full buffer holds about 105 dump frames of 19 words. With the four
-frame slots that is 109 dumps, 1.44 ms of work at 823 cycles each. A frame
+frame slots that is 109 dumps, 1.46 ms of work at 838 cycles each. A frame
 waits that long at most between the read-out and the engine, after its wait
 in the channel's latch for room, unless host commands or a clock-loss
 release are served in between. STATUS bit 4 stays set while the buffer is
-full. A case that checks the losses below must run more than 1.44 ms past
+full. A case that checks the losses below must run more than 1.46 ms past
 the moment the buffer fills, because the first frames that show them enter
 the buffer only then.
 
@@ -1846,7 +1846,7 @@ discards every dump up to its next interrupted dump, which is handled as
 above with the new ``ADVANCE``.
 
 The arming distance of 2^16 samples (0.55 ms) covers the engine's worst
-backlog, one dump of every channel at 823 cycles each (316 us), ahead of
+backlog, one dump of every channel at 838 cycles each (322 us), ahead of
 the interrupted dump. The engine learns of the release before any frame
 of the outage, so the advance never waits for the report.
 
