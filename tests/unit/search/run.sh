@@ -1,6 +1,6 @@
 #!/bin/bash
 # Search bank against model/search.py: detections with hand-off, a noise-only sweep, a missed start,
-# a bad code length and a lone sample-domain reset in mid-sweep.
+# a bad code length, a lone sample-domain reset in mid-sweep and a lone clk_sys62 reset after a detection.
 # usage: tests/unit/search/run.sh [BUILD_FOLDER]
 set -euo pipefail
 
@@ -21,7 +21,7 @@ verilator --binary --timing --timescale 1ns/1ps -O2 -Wno-fatal --top-module tb_s
 
 failed=0
 passed=0
-for name in ${CASES:-detect detect_late noise missed error reset_smp}; do
+for name in ${CASES:-detect detect_late noise missed error reset_smp reset_sys62}; do
     folder=$BUILD/$name
     python3 "$HERE/search_case.py" make "$folder" --case "$name" > "$folder.model.txt"
     if "$BUILD/obj/Vtb_search" +case="$folder" > "$folder.sim.log" 2>&1 &&

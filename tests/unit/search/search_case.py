@@ -35,6 +35,8 @@ CASES = {
                   threshold=1 << 35, channel=7, arm_ahead=70_000),
     'reset_smp': dict(length=256, dwells=2, bins=3, signal_bin=1, delay=101.3, cn0=72.0,
                       threshold=20_000, channel=7, arm_ahead=70_000, reset=True),
+    'reset_sys62': dict(length=256, dwells=2, bins=3, signal_bin=1, delay=101.3, cn0=72.0,
+                        threshold=20_000, channel=7, arm_ahead=70_000, reset_sys62=True, later_channel=12),
 }
 
 
@@ -103,45 +105,91 @@ def make(folder, name, seed):
             after_reset = searcher.reset_sample_domain()
         searcher.write(*entry)
     settings = searcher.settings
-    total = arm - COUNT0 + 400
-    if search.MIN_CODE <= length:
-        for number in range(bins):
-            w_code = search.bin_words(settings, number)[1]
-            total += search.first_sample(search.bin_half_chips(length, setup['dwells']), w_code) + 10
+
+    def sweep_samples(sweep_settings):
+        count = 0
+        if search.MIN_CODE <= length:
+            for number in range(bins):
+                w_code = search.bin_words(sweep_settings, number)[1]
+                count += search.first_sample(search.bin_half_chips(length, setup['dwells']), w_code) + 10
+        return count
+
+    total = arm - COUNT0 + 400 + sweep_samples(settings)
+    if setup.get('reset_sys62'):
+        # room for a second sweep armed after the reset, which ends well
+        # inside the first sweep's length again
+        total += 3000 + 400 + setup['arm_ahead'] + sweep_samples(settings)
     t = np.arange(total) / FS + COUNT0 / FS
     noise = 4.0 * (rng.standard_normal(total) + 1j * rng.standard_normal(total))
-    values = noise
-    if setup['signal_bin'] is not None:
-        code_phase = CHIP_RATE * (t + doppler * t / CARRIER) - setup['delay']
-        chip = np.floor(code_phase).astype(np.int64) % length
-        sign = 1 - 2 * codes[:, chip].astype(np.float64)
-        sub = np.exp(2j * np.pi * 1.5 * code_phase)
-        amplitude = math.sqrt(10 ** (setup['cn0'] / 10) * 2 * 16.0 / FS / 4)
-        values = values + amplitude * np.exp(2j * np.pi * doppler * t) * (
-            (sign[0] + 1j * sign[1]) * np.conj(sub) + (sign[2] + 1j * sign[3]) * sub)
-    ci = np.clip(np.floor((values.real + 16) / 2), 0, 15).astype(np.uint8)
-    cq = np.clip(np.floor((values.imag + 16) / 2), 0, 15).astype(np.uint8)
+
+    def quantize(signal_end):
+        values = noise
+        if setup['signal_bin'] is not None:
+            code_phase = CHIP_RATE * (t + doppler * t / CARRIER) - setup['delay']
+            chip = np.floor(code_phase).astype(np.int64) % length
+            sign = 1 - 2 * codes[:, chip].astype(np.float64)
+            sub = np.exp(2j * np.pi * 1.5 * code_phase)
+            amplitude = math.sqrt(10 ** (setup['cn0'] / 10) * 2 * 16.0 / FS / 4)
+            on = np.arange(total) < signal_end - COUNT0
+            values = values + on * amplitude * np.exp(2j * np.pi * doppler * t) * (
+                (sign[0] + 1j * sign[1]) * np.conj(sub) + (sign[2] + 1j * sign[3]) * sub)
+        return (np.clip(np.floor((values.real + 16) / 2), 0, 15).astype(np.uint8),
+                np.clip(np.floor((values.imag + 16) / 2), 0, 15).astype(np.uint8))
+
+    ci, cq = quantize(COUNT0 + total)
+
+    # A lone clk_sys62 reset after the first sweep has ended detected and
+    # handed off. The signal stops at the reset, and the host then writes
+    # every setting again with hand-off to another channel and starts a
+    # second sweep, which must end done without a hand-off.
+    sys62_reset_at = 0
+    earlier = None
+    if setup.get('reset_sys62'):
+        earlier = {'result': searcher.run(ci, cq, COUNT0), 'settings': settings,
+                   'sequence': searcher.sequence}
+        if earlier['result']['state'] != search.DETECTED:
+            raise SystemExit(f'{name}: the first sweep does not detect in the model')
+        sys62_reset_at = earlier['result']['detection']['end'] + 3000
+        ci, cq = quantize(sys62_reset_at)
+        arm = sys62_reset_at + 400 + setup['arm_ahead']
+        rewrite = dict(settings_words, ARM_LO=arm & MASK32, ARM_HI=arm >> 32,
+                       HANDOFF=0x100 | setup['later_channel'])
+        for name_register, value in rewrite.items():
+            program.append((sys62_reset_at + 40, search.SEARCH_BLOCK + search.REGISTERS[name_register], value))
+        program.append((sys62_reset_at + 400, search.SEARCH_BLOCK, search.CMD_START))
+        for entry in program[-len(rewrite) - 1:]:
+            searcher.write(*entry)
+        settings = searcher.settings
 
     folder = pathlib.Path(folder)
     folder.mkdir(parents=True, exist_ok=True)
-    (folder / 'config.txt').write_text(f'{COUNT0} {total} {COUNT0 + total} {reset_at}\n')
+    run_to_end = int(earlier is not None)
+    (folder / 'config.txt').write_text(f'{COUNT0} {total} {COUNT0 + total} {reset_at} {sys62_reset_at} {run_to_end}\n')
     (folder / 'samples.hex').write_text(''.join(f'{(q << 4) | i:02x}\n' for i, q in zip(ci, cq)))
     (folder / 'program.txt').write_text(''.join(f'W {c} {a:06x} {d & MASK32:08x}\n' for c, a, d in program))
 
     # expected report
     result = searcher.run(ci, cq, COUNT0)
     regs = search.report_registers(result, searcher.sequence)
-    lines = [f'STATE {regs["STATE"]}', f'SEQUENCE {regs["SEQUENCE"]}']
+    lines = [f'STATE {regs["STATE"]}']
+    if earlier is None:
+        lines.append(f'SEQUENCE {regs["SEQUENCE"]}')
     if after_reset is not None:
         lines.append(f'AFTER_RESET {after_reset["STATE"]} {after_reset["SEQUENCE"]}')
+    if earlier is not None:
+        if result['state'] != search.DONE:
+            raise SystemExit(f'{name}: the second sweep does not end done in the model')
+        lines.append(f'BEFORE_SYS62_RESET {earlier["result"]["state"]} {earlier["sequence"] & 0xF}')
     for name_register in ('DET_HYP', 'DET_BIN', 'DET_POWER_LO', 'DET_POWER_HI', 'DET_START_LO',
                           'DET_START_HI', 'DET_END_LO', 'DET_END_HI', 'PEAK_HYP', 'PEAK_BIN',
                           'PEAK_POWER_LO', 'PEAK_POWER_HI'):
         lines.append(f'R {search.SEARCH_BLOCK + search.REGISTERS[name_register]:06x} {regs[name_register]:08x}')
-    if result['state'] == search.DETECTED:
-        for address, _, value in [(a, c, d) for c, a, d in search.handoff_writes(result['detection'], settings, 0)]:
+    handed = earlier or {'result': result, 'settings': settings}
+    if handed['result']['state'] == search.DETECTED:
+        detection = handed['result']['detection']
+        for address, _, value in [(a, c, d) for c, a, d in search.handoff_writes(detection, handed['settings'], 0)]:
             lines.append(f'H {address:06x} {value:08x}')
-        truth = handoff_truth(result['detection'], settings, setup, doppler, length)
+        truth = handoff_truth(detection, handed['settings'], setup, doppler, length)
         lines.append(f'# true early chip {truth[0]:.3f}, hand-off {truth[1]:.3f}')
     (folder / 'expected.txt').write_text('\n'.join(lines) + '\n')
     return result
@@ -153,6 +201,59 @@ def handoff_truth(detection, settings, setup, doppler, length):
     early = (arm + 4) / FS
     true_chip = (CHIP_RATE * (early + doppler * early / CARRIER) - setup['delay']) % length
     return true_chip, values['START_CHIP'] + values['START_CFRAC'] / 2 ** 32
+
+
+def handoff_before_reset(simulated):
+    for line in simulated:
+        if line.startswith('X '):
+            return
+        if line.startswith('H '):
+            yield line
+
+
+def check_sys62_reset(expected, simulated, final_status):
+    # In file order: P is a STATUS read, X the end of the clk_sys62 reset,
+    # C a START write, H a hand-off write.
+    errors = []
+    want_state, want_sequence = map(int, next(line for line in expected
+                                              if line.startswith('BEFORE_SYS62_RESET')).split()[1:])
+    marks = [line.split()[0] for line in simulated]
+    if 'X' not in marks:
+        return ['no end of the clk_sys62 reset in sim.txt']
+    reset_end = marks.index('X')
+    before = [int(line.split()[1], 16) for line in simulated[:reset_end] if line.startswith('P ')]
+    if not before:
+        errors.append('STATUS was not read before the clk_sys62 reset')
+    elif (before[-1] & 7, (before[-1] >> 4) & 15, (before[-1] >> 8) & 1) != (want_state, want_sequence, 1):
+        errors.append(f'STATUS {before[-1]:08x} before the clk_sys62 reset, expected state {want_state}, '
+                      f'sequence {want_sequence} and the hand-off written')
+
+    # no hand-off after the reset: the second sweep has no detection
+    late = [line for line in simulated[reset_end:] if line.startswith('H ')]
+    if late:
+        errors.append(f'{len(late)} hand-off writes after the clk_sys62 reset, first {late[0]}')
+
+    # Every STATUS read after the new START that carries the final read's
+    # number must show that sweep: armed, sweeping or its own final state.
+    starts = [n for n in range(reset_end, len(marks)) if marks[n] == 'C']
+    if not starts:
+        return errors + ['no START write after the clk_sys62 reset']
+    final_sequence = (final_status >> 4) & 15
+    allowed = {search.ARMED, search.SWEEPING, final_status & 7}
+    polls = [int(line.split()[1], 16) for line in simulated[starts[0]:] if line.startswith('P ')]
+    if len(polls) < 64:
+        errors.append(f'{len(polls)} STATUS reads after the new START, expected at least 64')
+    wrong = [value for value in polls if (value >> 4) & 15 == final_sequence
+             and ((value & 7) not in allowed or (value >> 8) & 3)]
+    if wrong:
+        errors.append(f'{len(wrong)} of {len(polls)} STATUS reads after the new START show sequence '
+                      f'{final_sequence} with another sweep\'s state, first {wrong[0]:08x}')
+    if (final_status >> 8) & 3:
+        errors.append(f'final STATUS {final_status:08x} shows a hand-off')
+    seen = [value for n, value in enumerate(polls) if n == 0 or value != polls[n - 1]]
+    print(f'reset_sys62: STATUS before the reset {before[-1] if before else -1:08x}, '
+          f'after the new START {" ".join(f"{value:08x}" for value in seen)}')
+    return errors
 
 
 def check(folder):
@@ -170,6 +271,10 @@ def check(folder):
     handoff = [line for line in simulated if line.startswith('H ')]
     bus = [line for line in simulated if line.startswith('B ')]
     want_handoff = [line for line in expected if line.startswith('H ')]
+    sys62_case = any(line.startswith('BEFORE_SYS62_RESET') for line in expected)
+    if sys62_case:
+        errors += check_sys62_reset(expected, simulated, status)
+        handoff = list(handoff_before_reset(simulated))
     for line in expected:
         kind = line.split()[0]
         if kind == 'STATE' and status & 7 != int(line.split()[1]):
@@ -189,7 +294,7 @@ def check(folder):
                 errors.append(f'register {address:06x}: {reads.get(address, -1):08x}, expected {value:08x}')
     if handoff != want_handoff:
         errors.append(f'hand-off writes {handoff}, expected {want_handoff}')
-    if want_handoff and not (status >> 8) & 1:
+    if want_handoff and not sys62_case and not (status >> 8) & 1:
         errors.append('STATUS does not show the hand-off written')
     if bus:
         requests, answers, stray = map(int, bus[0].split()[1:])

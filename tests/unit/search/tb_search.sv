@@ -30,7 +30,8 @@ module tb_search;
 
   // CASE FILES
   string       folder;
-  longint      count0, total, finish_count, smp_reset_at;
+  longint      count0, total, finish_count, smp_reset_at, sys62_reset_at;
+  int          run_to_end;
   localparam int MAX_SAMPLES = 1 << 21;
   logic [7:0]  samples [MAX_SAMPLES];
   longint      write_count [$];
@@ -44,7 +45,8 @@ module tb_search;
     if (!$value$plusargs("case=%s", folder)) $fatal(1, "no +case=FOLDER");
     file = $fopen({folder, "/config.txt"}, "r");
     if (file == 0) $fatal(1, "cannot open %s/config.txt", folder);
-    void'($fscanf(file, "%d %d %d %d", count0, total, finish_count, smp_reset_at));
+    void'($fscanf(file, "%d %d %d %d %d %d", count0, total, finish_count, smp_reset_at, sys62_reset_at,
+                  run_to_end));
     $fclose(file);
     if (total > MAX_SAMPLES) $fatal(1, "%0d samples, the bench holds %0d", total, MAX_SAMPLES);
     $readmemh({folder, "/samples.hex"}, samples);
@@ -77,6 +79,7 @@ module tb_search;
   // engine go out every 29 cycles, so hand-off writes meet them.
   logic [2:0] engine_pipe = '0;
   int         host_requests = 0, host_answers = 0, stray_answers = 0;
+  logic       engine_quiet = 1'b0;             // no host engine requests across a clk_sys62 reset
   logic [3:0] host_pipe = '0;
 
   assign engine_ack = engine_pipe[2];
@@ -97,12 +100,13 @@ module tb_search;
   // LATENCIES
   // Samples from the round's end count to the detected state, and time
   // from then to the last hand-off write.
-  longint detected_count = -1;
+  longint detected_count = -1, detected_end;
   realtime detected_time, last_write_time = 0;
 
   always @(posedge clk_smp) begin
     if (dut.core.state == 3'd3 && detected_count < 0) begin
       detected_count = longint'(sample_count);
+      detected_end   = longint'(dut.core.detection_end);
       detected_time  = $realtime;
     end
   end
@@ -111,7 +115,7 @@ module tb_search;
   always @(posedge clk_sys62) begin
     cycle++;
     loop_sel <= 1'b0;
-    if (!rst_sys62 && cycle % 29 == 0 && !bus_sel) begin
+    if (!rst_sys62 && !engine_quiet && cycle % 29 == 0 && !bus_sel) begin
       loop_sel <= 1'b1;
       host_requests++;
     end
@@ -141,7 +145,27 @@ module tb_search;
   endtask
 
   int   rdata, status;
-  logic smp_reset_released = 1'b0, reset_status_read = 1'b0;
+  logic smp_reset_released = 1'b0, reset_status_read = 1'b0, sys62_reset_done = 1'b0;
+
+  task automatic read_status();
+    bus_access(1'b0, 32'h000201, 0, status);
+    $fdisplay(out, "P %08x", status);
+  endtask
+
+  // A lone clk_sys62 reset of 16 cycles, as CONTROL bit 2 gives, with STATUS
+  // read before it and in the first cycle after it.
+  task automatic reset_sys62();
+    read_status();
+    engine_quiet = 1'b1;
+    repeat (8) @(posedge clk_sys62);
+    rst_sys62 = 1'b1;
+    repeat (16) @(posedge clk_sys62);
+    rst_sys62    = 1'b0;
+    engine_quiet = 1'b0;
+    $fdisplay(out, "X %0d", count0 + position);
+    read_status();
+    sys62_reset_done = 1'b1;
+  endtask
 
   initial begin
     load_case();
@@ -160,15 +184,25 @@ module tb_search;
         $fdisplay(out, "S %08x", rdata);
         reset_status_read = 1'b1;
       end
+      if (sys62_reset_at > 0 && write_count[n] > sys62_reset_at && !sys62_reset_done) begin
+        while (count0 + position < sys62_reset_at) @(posedge clk_sys62);
+        reset_sys62();
+      end
       while (count0 + position < write_count[n]) @(posedge clk_sys62);
       bus_access(1'b1, write_address[n], write_data[n], rdata);
+
+      // STATUS back to back after a START that follows the clk_sys62 reset
+      if (write_address[n] == 32'h000200 && write_data[n][1:0] == 2'd1) begin
+        $fdisplay(out, "C %0d", count0 + position);
+        if (sys62_reset_done) repeat (64) read_status();
+      end
     end
 
     // wait for a final state or the case's last count
     forever begin
       repeat (200) @(posedge clk_sys62);
-      bus_access(1'b0, 32'h000201, 0, status);
-      if (status[2:0] >= 3'd3 || count0 + position >= finish_count) break;
+      read_status();
+      if ((status[2:0] >= 3'd3 && run_to_end == 0) || count0 + position >= finish_count) break;
     end
     repeat (2000) @(posedge clk_sys62);
 
@@ -178,7 +212,7 @@ module tb_search;
     end
     $fdisplay(out, "B %0d %0d %0d", host_requests, host_answers, stray_answers);
     if (detected_count >= 0)
-      $fdisplay(out, "L %0d %0d %0d", detected_count, longint'(dut.core.detection_end),
+      $fdisplay(out, "L %0d %0d %0d", detected_count, detected_end,
                 longint'(last_write_time - detected_time));
     $fclose(out);
     $finish;
