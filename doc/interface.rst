@@ -641,13 +641,24 @@ Offset Name            Type Reset      Content
 
 States: 0 idle, 1 armed, 2 sweeping, 3 detected, 4 done without detection,
 5 missed (the start count had passed), 6 error (a code length or a bin's
-code word outside its range). The DET and PEAK registers are valid in
+code word outside its range). STATUS[21:16] is the bin under test in state
+2 and 0 in state 1. In the other states it holds the last bin that the
+front end reached, which a lone reset of either domain leaves as it is.
+That bin need not belong to the reported sweep (an error in a start's
+own settings leaves the previous sweep's bin), so the host takes a
+result's bin from DET_BIN or PEAK_BIN. The DET and PEAK registers are valid in
 states 3 and 4 and hold the last sweep's values until the next start.
 CONTROL reads as zero, and every other offset of the block reads as zero.
 
 Each START write increments a 4-bit sequence number, and STATUS shows the
 number of the sweep whose state it reports, so the host can tell a new
-report from an old one. Hand-off is made once per detection, when
+report from an old one. The number is cleared only by the whole-chip reset.
+A START therefore takes the next number also after a lone reset of either
+domain, and STATUS shows no earlier sweep's state under it while fewer than
+16 STARTs separate the two. After a
+START reaches the sample domain, STATUS shows the ended sweep's number with
+state 0 for a few cycles and then the new number with state 1, 5 or 6.
+Hand-off is made once per detection, when
 HANDOFF[8] is set at the time the detection reaches clk_sys62. STATUS[8]
 then shows that the channel's registers and its start command have been
 written. A channel number above 23 refuses the hand-off and sets STATUS[9].
@@ -891,6 +902,13 @@ or running                                   STATUS shows state 0 with that swee
                                              sequence number. The registers keep their
                                              values, and a START after the reset sweeps
                                              as usual
+Lone clk_sys62 reset                         The registers take their reset values and a
+                                             START not yet crossed is dropped. From the
+                                             first access after the reset STATUS shows
+                                             the last report with bits 8 and 9 clear. The
+                                             next START takes the next sequence number,
+                                             and no detection reported before it is
+                                             handed off
 SNAP_CMD arm while a capture is armed or     Ignored, the command count still rises
 running, abort while none is
 SNAP_CMD twice within about 0.3 us           The controller may see only the second; the

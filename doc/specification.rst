@@ -1052,7 +1052,10 @@ for the sample whose count equals ARM. If that count is not between 64 and
 2^47 samples ahead when the command arrives, the sweep ends with state
 missed. STOP ends a sweep at once and leaves state idle. The state and the
 report return to clk_sys62 as one held word with a toggle handshake, resent
-all the time.
+all the time. The sample domain takes a start's sequence number together
+with its first state (armed, missed or error). The idle state between the
+command's arrival and that decision, two clk_smp cycles, still carries the
+number of the sweep that the command has ended.
 
 A clk_smp reset ends any sweep and leaves state idle. STATUS then shows
 the sequence number of the sweep that the reset ended, because the
@@ -1063,10 +1066,24 @@ crossing are therefore reset only with the whole chip, and STATUS reads
 idle with that number from the end of the reset. The code memory and the
 registers keep their contents. A command still crossing when the
 sample domain enters reset is carried out when the reset ends, usually with
-state missed because its count has passed. A clk_sys62 reset returns the
-registers to their reset values, which disables hand-off, and drops a
-command that has not yet crossed. A sweep already running in the sample
-domain goes on, and its report is read as usual.
+state missed because its count has passed.
+
+A clk_sys62 reset returns the registers to their reset values, which
+disables hand-off, and drops a command that has not yet crossed. A sweep
+already running in the sample domain goes on, and its report is read as
+usual. The START counter and the destination side of the report crossing
+are reset only with the whole chip (rst_sys62_config). The sample domain
+keeps sending its last report through the reset, so a counter that
+restarted would give the next START the number of the sweep reported
+before the reset, and STATUS would show that sweep's final state under the
+new number until the command arrived. A detection reported under it would
+also be handed off again. With the kept counter the next START takes the
+next number, and STATUS shows the last report from the first read after
+the reset. STATUS bits 8 and 9 and the flag that a START has been written
+since the reset are cleared by it, so a detection reported from before the
+reset is never handed off, also not once HANDOFF[8] is set again. A START
+dropped by the reset before it crossed still used its number, and that
+number is never reported.
 
 Sideband pilots (proposed, not built)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1147,11 +1164,11 @@ clk_sys62  loop engine state (every channel         channel register blocks, cod
            stopped; dumps and TICs of channels      running channels keep their words and
            still running in the sample domain are   ignore updates until restarted, the
            written with lock flags clear),          statistics window in progress, a
-           measurement queue, update crossing,      running search sweep, the time base and
-           global registers, blanker registers,     an armed 1PPS, which run on (the 1PPS
-           the latched statistics window, search    takes the reset values of PPS_WIDTH and
-           registers and search command crossing,   PPS_PERIOD)
-           snapshot registers and their command
+           measurement queue, update crossing,      running search sweep, the search START
+           global registers, blanker registers,     counter and its last report, the time
+           the latched statistics window, search    base and an armed 1PPS, which run on
+           registers and search command crossing,   (the 1PPS takes the reset values of
+           snapshot registers and their command     PPS_WIDTH and PPS_PERIOD)
            crossing (a command not yet taken is
            lost), time-base registers and record
            buffer, both ends of the time-base
@@ -1280,11 +1297,10 @@ clk_smp to clk_sys125       divided by 8
 search command, clk_sys62   four-phase         either side's reset returns the handshake to
 to clk_smp                  handshake, held    idle; a command pending across a clk_smp
                             settings snapshot  reset is carried out after it
-search report, clk_smp to   held word, toggle  resent after every handshake, so a
-clk_sys62                   handshake          clk_sys62 reset heals within a few cycles;
-                                               the source side is reset only with the
-                                               whole chip and sends on through a lone
-                                               clk_smp reset
+search report, clk_smp to   held word, toggle  resent after every handshake; both sides
+clk_sys62                   handshake          are reset only with the whole chip, so the
+                                               word goes on through a lone reset of
+                                               either domain
 search code memory,         DP16KD, write port the sample side reads old or new chips at a
 clk_sys62 to clk_smp        in clk_sys62, read written address
                             port in clk_smp

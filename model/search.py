@@ -343,6 +343,14 @@ class Search:
         self.settings = None
         return {'STATE': IDLE, 'SEQUENCE': self.sequence & 0xF}
 
+    def reset_register_domain(self):
+        # A lone clk_sys62 reset: the registers return to their reset values,
+        # and a sweep started before it runs on without a hand-off. The
+        # sequence number is kept, so the next start has a new one.
+        self.regs = dict(RESET_VALUES)
+        if self.settings is not None:
+            self.settings = dict(self.settings, handoff_enable=False)
+
     def run(self, ci, cq, count0):
         settings = self.settings
         if settings is None:

@@ -202,6 +202,22 @@ def test_sample_domain_reset_keeps_the_sequence():
     assert unit.sequence == 3 and unit.settings['arm'] == 100_000 and unit.settings['code_len'] == 256
 
 
+def test_register_domain_reset_keeps_the_sequence():
+    unit = search.Search()
+    base = search.SEARCH_BLOCK
+    unit.write(0, base + search.REGISTERS['ARM_LO'], 100_000)
+    unit.write(0, base + search.REGISTERS['CODE_CFG'], 256 | (7 << 20))
+    unit.write(0, base + search.REGISTERS['HANDOFF'], 0x107)
+    unit.write(10, base, search.CMD_START)
+    unit.reset_register_domain()
+    assert unit.sequence == 1 and unit.regs == search.RESET_VALUES
+    assert unit.settings['arm'] == 100_000 and not unit.settings['handoff_enable']
+
+    # the next start is numbered on and takes the reset values
+    unit.write(20, base, search.CMD_START)
+    assert unit.sequence == 2 and unit.settings['arm'] == 0 and unit.settings['code_len'] == 0
+
+
 def test_engine_arms_the_handoff_start():
     length = 256
     codes, ci, cq = signal(length, 77.7, 0.0, 72.0, 400_000, seed=12)
