@@ -351,6 +351,29 @@ Later findings
        bench's reset_smp case (STATUS in the first clk_sys62 cycle after the
        reset) and the model test of the reset
        (tests/model/test_model_search.py).
+   * - DR-28
+     - high
+     - A lone clk_sys62 reset restarted the bank's START counter while the
+       sample domain went on sending its last report. After a sweep
+       numbered 1 had ended detected, the next START was numbered 1 again,
+       so STATUS read 00000013 (detected, sequence 1) as the new sweep's
+       result, and once HANDOFF[8] was set the old detection was handed off
+       to the new channel. Right after the START, STATUS also showed state 0
+       under the new number, which a host reads as a sweep ended by a
+       clk_smp reset.
+     - The START counter and the destination side of the report crossing
+       take the whole-chip reset of clk_sys62 (rst_sys62_config), so the
+       next START takes the next number and STATUS shows the last report
+       from the first read after the reset. The flag that a START has been
+       written since the reset still clears, so no detection from before it
+       is handed off. The sample domain takes a new number together with
+       the new sweep's first state (design specification, Search bank,
+       Commands and resets).
+     - The search unit bench's reset_sys62 case (STATUS in the first
+       clk_sys62 cycle after the reset, 64 reads back to back after the
+       next START, no hand-off writes after the reset) and the model test
+       of the reset (tests/model/test_model_search.py). No top-level case
+       has a search sweep across a clk_sys62 reset.
 
 Review of the channel change
 ----------------------------

@@ -101,6 +101,15 @@ module chorus_top
       .out (rst_sys62)
   );
 
+  // Search numbering and report, kept through a lone clk_sys62 reset
+  logic rst_sys62_config;
+
+  reset_sync sys62_config_sync (
+      .clk       (clk_sys62),
+      .reset_in  (system_reset),
+      .reset_out (rst_sys62_config)
+  );
+
   // The mirror survives a lone sample-domain reset, so the first TIC interval
   // after it already has the programmed period.
   logic rst_smp_config;
@@ -409,6 +418,7 @@ module chorus_top
       .sample_count (search_count),
       .clk_sys62    (clk_sys62),
       .rst_sys62    (rst_sys62),
+      .rst_sys62_config (rst_sys62_config),
       .bus_sel      (search_sel),
       .bus_we       (bus_we),
       .bus_addr     (bus_addr),

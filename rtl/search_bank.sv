@@ -12,6 +12,7 @@ module search_bank (
     // REGISTER BUS
     input  logic        clk_sys62,
     input  logic        rst_sys62,
+    input  logic        rst_sys62_config,   // whole-chip reset of the clk_sys62 side
     input  logic        bus_sel,
     input  logic        bus_we,
     input  logic [23:0] bus_addr,
@@ -104,16 +105,22 @@ module search_bank (
       .q   (request_acknowledged)
   );
 
+  // The number survives a lone clk_sys62 reset. The sample domain keeps
+  // reporting the last sweep under its number, so a restarted count would
+  // give the next sweep that number and pass the old result off as its own.
+  always_ff @(posedge clk_sys62 or posedge rst_sys62_config) begin
+    if (rst_sys62_config)  start_sequence <= '0;
+    else if (command_write) start_sequence <= next_sequence;
+  end
+
   always_ff @(posedge clk_sys62 or posedge rst_sys62) begin
     if (rst_sys62) begin
       pending        <= 1'b0;
       request        <= 1'b0;
-      start_sequence <= '0;
       started        <= 1'b0;
     end else begin
       if (command_write) begin
         pending        <= 1'b1;
-        start_sequence <= next_sequence;
         started        <= started || bus_wdata[1:0] == 2'd1;
       end else if (pending && !request && !request_acknowledged) begin
         pending <= 1'b0;
@@ -213,9 +220,11 @@ module search_bank (
   );
 
   // REPORT CROSSING
-  // The source side is reset only with the whole chip. It goes on sending
-  // through a lone clk_smp reset, so clk_sys62 sees the idle state and the
-  // kept sequence number before the reset ends, never a zero word.
+  // Both sides are reset only with the whole chip. The source goes on
+  // sending through a lone clk_smp reset, so clk_sys62 sees the idle state
+  // and the kept sequence number before the reset ends, never a zero word.
+  // The destination keeps its word through a lone clk_sys62 reset, so the
+  // first read after it already shows the last report.
   localparam int REPORT_WIDTH = 3 + 4 + 6 + 15 + 15 + 6 + 36 + 48 + 48 + 32 + 32 + 15 + 6 + 36;
 
   logic [REPORT_WIDTH-1:0] report_smp, report;
@@ -236,7 +245,7 @@ module search_bank (
       .source_rst  (rst_report),
       .source_data (report_smp),
       .dest_clk    (clk_sys62),
-      .dest_rst    (rst_sys62),
+      .dest_rst    (rst_sys62_config),
       .dest_data   (report)
   );
 

@@ -160,10 +160,13 @@ module search_core #(
   end
 
   // A lone reset leaves the number alone, so the idle state it reports
-  // still names the sweep that the reset ended.
+  // still names the sweep that the reset ended. The new number is taken
+  // with the new sweep's first state, because the idle state in between
+  // belongs to the sweep that the start has ended. The command word is held
+  // until the handshake completes, long after this.
   always_ff @(posedge clk or posedge rst_report) begin
-    if (rst_report)                                 sweep_sequence <= '0;
-    else if (command_valid && command_kind == 2'd1) sweep_sequence <= command_sequence;
+    if (rst_report)                               sweep_sequence <= '0;
+    else if (starting || (checking && settings_bad)) sweep_sequence <= command_sequence;
   end
 
   logic [31:0] first_carr_word, first_code_word;

@@ -157,6 +157,7 @@ def make(folder, name, seed):
         for name_register, value in rewrite.items():
             program.append((sys62_reset_at + 40, search.SEARCH_BLOCK + search.REGISTERS[name_register], value))
         program.append((sys62_reset_at + 400, search.SEARCH_BLOCK, search.CMD_START))
+        searcher.reset_register_domain()
         for entry in program[-len(rewrite) - 1:]:
             searcher.write(*entry)
         settings = searcher.settings
@@ -171,9 +172,7 @@ def make(folder, name, seed):
     # expected report
     result = searcher.run(ci, cq, COUNT0)
     regs = search.report_registers(result, searcher.sequence)
-    lines = [f'STATE {regs["STATE"]}']
-    if earlier is None:
-        lines.append(f'SEQUENCE {regs["SEQUENCE"]}')
+    lines = [f'STATE {regs["STATE"]}', f'SEQUENCE {regs["SEQUENCE"]}']
     if after_reset is not None:
         lines.append(f'AFTER_RESET {after_reset["STATE"]} {after_reset["SEQUENCE"]}')
     if earlier is not None:
@@ -232,6 +231,15 @@ def check_sys62_reset(expected, simulated, final_status):
     late = [line for line in simulated[reset_end:] if line.startswith('H ')]
     if late:
         errors.append(f'{len(late)} hand-off writes after the clk_sys62 reset, first {late[0]}')
+
+    # From the first read after the reset, the last report with the
+    # hand-off bits clear
+    after = [int(line.split()[1], 16) for line in simulated[reset_end:] if line.startswith('P ')]
+    if not after or marks[reset_end + 1] != 'P':
+        errors.append('STATUS was not read in the first cycle after the clk_sys62 reset')
+    elif (after[0] & 7, (after[0] >> 4) & 15, (after[0] >> 8) & 3) != (want_state, want_sequence, 0):
+        errors.append(f'STATUS {after[0]:08x} in the first cycle after the clk_sys62 reset, expected state '
+                      f'{want_state}, sequence {want_sequence} and no hand-off bit')
 
     # Every STATUS read after the new START that carries the final read's
     # number must show that sweep: armed, sweeping or its own final state.

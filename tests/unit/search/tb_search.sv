@@ -12,6 +12,7 @@ module tb_search;
   // DEVICE UNDER TEST
   logic        rst_smp = 1'b1, rst_sys62 = 1'b1;
   logic        rst_report = 1'b1;                  // whole-chip reset of the sample side
+  logic        rst_sys62_config = 1'b1;            // and of the clk_sys62 side
   logic [3:0]  sample_i = '0, sample_q = '0;
   logic        sample_valid = 1'b0;
   logic [47:0] sample_count = '0;
@@ -171,7 +172,8 @@ module tb_search;
     load_case();
     out = $fopen({folder, "/sim.txt"}, "w");
     repeat (20) @(posedge clk_sys62);
-    rst_sys62 = 1'b0;
+    rst_sys62        = 1'b0;
+    rst_sys62_config = 1'b0;
     repeat (10) @(posedge clk_smp);
     rst_report = 1'b0;
     rst_smp    = 1'b0;
