@@ -70,3 +70,76 @@ path. Place and route was not run, so its routed delay is not known.
 - The planted faults (`make faults`).
 - No case reads STATUS while the clk_smp reset is asserted. It can show the
   sweeping state there for a few cycles.
+
+# Search STATUS and hand-off after a lone clk_sys62 reset
+
+The START counter (start_sequence) was reset by rst_sys62, while the
+sample domain kept its last report and went on sending it. A new case of
+the search unit bench, reset_sys62, was written from the interface rule
+before the fix. A sweep numbered 1 ends detected and is handed off to
+channel 7. A lone clk_sys62 reset of 16 cycles follows, then the host
+writes every setting again with hand-off to channel 12 and starts a second
+sweep on samples without signal. On commit 4215edb it failed. The new
+START was numbered 1 again, so STATUS read the old detection (00000013) as
+the new sweep's, and because `started` was set and `handled` clear, that
+detection was handed off to channel 12 while the new sweep was armed:
+
+```
+reset_sys62: 10 hand-off writes after the clk_sys62 reset, first H 001301 0002b817
+reset_sys62: 533 of 555 STATUS reads after the new START show sequence 1 with another sweep's state, first 00000013
+reset_sys62: final STATUS 00020114 shows a hand-off
+```
+
+STATUS read 00000000 in the first cycle after the reset, because the
+report crossing's destination was also on rst_sys62.
+
+## Fix
+
+- start_sequence and the destination side of the report crossing take
+  rst_sys62_config, a new synchronizer of the whole-chip reset on
+  clk_sys62. The next START takes number 2, and STATUS reads the last
+  report from the first access after the reset.
+- `started`, `handled` and STATUS bits 8 and 9 stay on rst_sys62, so a
+  detection reported from before the reset is never handed off.
+- search_core takes a start's number with the new sweep's first state
+  instead of on the command's arrival. With only the first change the
+  case still failed on two reads of 00000020, state 0 under the new
+  number, which the clk_smp reset rule reads as a sweep ended by a reset.
+- model/search.py gains reset_register_domain, which the unit case uses.
+
+## Results
+
+"Before" is commit 4215edb (the case on the integC RTL). "After" is commit
+06e3346.
+
+| Run | Before | After |
+|---|---|---|
+| unit bench reset_sys62, STATUS in the first cycle after the reset | 00000000 | 00000013 |
+| unit bench reset_sys62, STATUS after the new START | 00000013, 00000010, 00000011, 00000111 ... 00020114 | 00000013, 00000010, 00000021 ... 00020024 |
+| unit bench reset_sys62, hand-off writes after the reset | 10 (channel 12) | 0 |
+| unit bench, all cases | 6 passed (c449eb2), reset_sys62 fails | 7 passed |
+| rst_sys62 flip-flop loads (synthesis) | 2,676 | 2,367 |
+| rst_sys62_config flip-flop loads (synthesis) | none | 313 |
+| LUT4 / TRELLIS_FF (synthesis) | 41,631 / 66,101 | 41,540 / 66,101 |
+
+Also run on 06e3346, all passing: the top-level cases search_handoff,
+search_noise, search_reset_smp, search_reset_qspi, reset_sys62 and
+control_reset_length, the model tests (303 passed), `make lint` and
+`make crossings` (12 clock pairs, every crossing synchronized or held)
+and `make four-state` (135,198 checks with no unknown value). The "before"
+synthesis figures are of the integC RTL (c449eb2), synthesized with the
+same flow script.
+
+## Timing
+
+The 313 loads of rst_sys62_config are on a fabric net driven by one
+reset synchronizer. Its release is a clk_sys62 path at 62.5 MHz. Place
+and route was not run, so its routed delay is not known.
+
+## Not run
+
+- Place and route, out-of-context runs, the netlist smoke test and the
+  planted faults.
+- The whole CI testbench set (`make tb`).
+- No top-level case runs a search sweep across a lone clk_sys62 reset,
+  because the system model does not take that reset for the search bank.
