@@ -1081,7 +1081,7 @@ also be handed off again. With the kept counter the next START takes the
 next number, and STATUS shows the last report from the first read after
 the reset. STATUS bits 8 and 9 and the flag that a START has been written
 since the reset are cleared by it, so a detection reported from before the
-reset is never handed off, also not once HANDOFF[8] is set again. A START
+reset is not handed off, even after HANDOFF[8] is set again. A START
 dropped by the reset before it crossed still used its number, and that
 number is never reported.
 
