@@ -83,7 +83,8 @@ $(BUILD)/synth/chorus_top_netlist.v: $(BUILD)/synth/chorus_top.json
 
 # A case of each unit on the netlist, with the flipped record that must fail. Cases with a
 # lone domain reset or a forced net cannot run there (runs/netlist-smoke.md).
-NETLIST_CASES := latency doppler_ramp flip_bit snapshot_tracking input_stats timebase_captures fe_spi adc_stop
+NETLIST_CASES := latency doppler_ramp flip_bit snapshot_tracking input_stats timebase_captures fe_spi adc_stop \
+                 search_handoff flip_acquisition clock_stop_short flip_clockstop
 
 netlist-smoke: $(BUILD)/synth/chorus_top_netlist.v
 	TB_WORK=$(abspath $(BUILD))/netlist_tb TB_NETLIST=$(abspath $<) TB_JOBS_CASES=2 \
