@@ -45,8 +45,11 @@ First review
        (tests/model/test_model_timebase.py); capture records and 1PPS pin
        edges of the RTL against the model in the unit bench
        (runs/timebase-bench.md); the route bound in scripts/pnr_report.py,
-       tested on good and bad reports (tests/checks). Not yet run: the
-       top-level case over many resets and a routed image with the time base.
+       tested on good and bad reports (tests/checks). At the top level
+       pps_placement.json places the edge within 0.31 samples over eight
+       power-ups with different bench seeds. Not yet run: a routed image
+       with the time base, so the routed delays are not compared between
+       seeds.
    * - DR-03
      - medium
      - 100-chip secondary codes flip the pilot prompt; a 4 ms coherent sum of
@@ -68,8 +71,11 @@ First review
      - Queue: drained under SCLK stalls in tests/cases/tb/host_stalls.json.
        Snapshot: the unit bench reads back captures bit for bit with
        SNAP_READ frames while the controller refreshes every 7.68 us, and
-       counts any word that comes back late (tests/unit/snapshot). The
-       top-level case with refreshes forced into the read is not written.
+       counts any word that comes back late (tests/unit/snapshot). At the
+       top level snapshot_tracking.json reads a capture back with refreshes
+       inside the read while 24 channels track, and the release case
+       rates_snapshot reads three stretches of the whole 32 MiB capture
+       back with 272 refreshes inside the read (runs/rates.md).
    * - DR-05
      - medium
      - At 3 kHz Doppler one TIC interval in about 400 s holds two dumps of a
@@ -88,9 +94,11 @@ First review
        frozen until an armed release.
      - Unit bench tests/unit/clockloss (make clockloss-unit): count and TIC
        checked at every clk_smp edge through 79 stops per run, TICs on the
-       multiples of the period after each release (runs/clock-loss.md). The
-       top-level case is not run: tests/cases/tb/adc_stop.json is a listed
-       miss until the harness and the model take the hold report.
+       multiples of the period after each release (runs/clock-loss.md). At
+       the top level adc_stop.json, clock_stop_short.json (a TIC due in the
+       gap) and clock_stop_114.json, and clock_stop_5ms.json in the release
+       set, check that no TIC falls in the gap and the next one lands on the
+       first multiple at or after the release (tests/tb/clockstop_check.py).
    * - DR-07
      - medium
      - A lone clk_smp reset left an asynchronous FIFO's read pointer at 4,000
@@ -185,7 +193,10 @@ Second review
        sample to the release sample, and converted with the ratio measured
        before the stop (design specification, Clock loss).
      - Unit bench: 20 us stop with the clock back at 114 MHz, advance
-       error -0.14 samples (runs/clock-loss.md).
+       error -0.14 samples (runs/clock-loss.md). At the top level
+       clock_stop_114.json lands receiver time 0.80 samples from the pins'
+       true time after the same stop, with code lock kept
+       (runs/top-level-search-clock-commands.md).
    * - DR-16
      - high
      - A hold freezes the counter that arms actions, so an action due inside
@@ -198,7 +209,10 @@ Second review
        TIC periods of 1,000, 7,919 and 120,000 samples (runs/clock-loss.md).
        The loop engine cancels a start or stop armed at a skipped count
        with a stop and counts it: loop bench resume cases (tests/unit/loop)
-       and tests/model/test_model_resume.py.
+       and tests/model/test_model_resume.py. At the top level
+       clock_stop_short.json has a start armed inside the gap and one
+       armed 3,000 samples beyond it, and clock_stop_5ms.json (release set)
+       a TIC and a start inside the gap.
    * - DR-17
      - medium
      - A 17 ns gap error is past the 16.3 ns boundary between the subcarrier

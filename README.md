@@ -15,9 +15,12 @@ Each channel wipes off the carrier on two multipliers, each forming two
 products at once, removes the eight-phase complex subcarrier of each
 sideband, and correlates four code memories of up to 16,384 chips (data and
 pilot of E5a and E5b) in 16 accumulators of 28 bits. The loop engine
-synchronizes to each pilot's secondary code, runs an FLL-assisted PLL, a DLL
-and an SLL with carrier aiding, and keeps the lock indicators of the
-reference thesis's Figure 8-16. The search bank tests 190 half-chip delays of
+synchronizes to each pilot's secondary code, runs a PLL (FLL-assisted
+during pull-in), a DLL and an SLL with carrier aiding, keeps the lock
+indicators of the reference thesis's Figure 8-16, and rejects the false lock
+point half a subcarrier period away by comparing the code and subcarrier
+delays. It also carries each channel's oscillator state for the TIC records
+and resumes every channel after a stop of the ADC clock. The search bank tests 190 half-chip delays of
 one code at once, bin after bin, and hands a detection to a channel that
 starts at an armed sample count.
 
@@ -31,7 +34,7 @@ starts at an armed sample count.
 | doc/io_timing.rst | timing budgets of the external interfaces, assumed figures marked |
 | doc/floorplan.rst | placement regions of the channels, the capture and the system units, and how they are sized |
 | doc/design_review.rst | review findings, fixes and the tests or runs that cover them |
-| runs/ | run records: full-image place and route, units out of context, unit benches, top-level unit cases, clock loss, floorplan regions, model loop figures, coverage, netlist smoke test, four-state run |
+| runs/ | run records: full-image place and route, units out of context, unit benches, top-level cases, clock loss and resume, overload, full-length rates, testbench speed, floorplan regions, model loop and acquisition figures, coverage, netlist smoke test, four-state run |
 
 ## Layout
 
@@ -55,232 +58,283 @@ The test command, which CI runs through `.ci/run`:
 
     make test
 
-It checks the frozen pinout and the clock constraints, lints all RTL with
-Verilator, runs the model unit tests and the time-base and clock-loss unit
-benches, synthesizes the whole design with `synth_ecp5 -nowidelut`, checks
-every clock crossing in the netlist, packs it with `nextpnr-ecp5
---pack-only` for the LFE5U-85F CABGA381 speed 8, runs the top-level
-testbench, runs the RTL in Icarus from power-up and checks that no control
-output is unknown after its reset, and runs the planted faults. `.ci/run`
-installs the Debian and Python packages it uses; yosys (with read_slang),
-nextpnr-ecp5, ecppack, Verilator, Icarus Verilog and the Trellis database
-come with the machine image, and the run fails if one is missing.
+It runs three lanes side by side. The synthesis lane synthesizes the whole
+design with `synth_ecp5 -nowidelut`, checks every clock crossing in the
+netlist and packs it with `nextpnr-ecp5 --pack-only` for the LFE5U-85F
+CABGA381 speed 8. The testbench lane builds the top-level testbench, runs
+its CI cases against the model and then the planted faults. The short lane
+checks the frozen pinout, the clock constraints and every document under
+doc/ (docutils), runs the tests of the project's own checks, lints all RTL
+with Verilator, runs the model tests and the time-base and clock-loss unit
+benches, and runs the RTL in Icarus from power-up to check that no control
+output is unknown after its reset. `.ci/run` installs the Debian and Python
+packages it uses; yosys (with read_slang), nextpnr-ecp5, ecppack,
+Verilator, Icarus Verilog and the Trellis database come with the machine
+image, and the run fails if one is missing.
 
 Full-size runs, outside CI:
 
-    make release        # test, unit benches, netlist smoke test, place and route, units out of context, coverage
+    make release        # test, unit benches, netlist smoke test, place and route, units out of context, coverage, rates
     make unit           # unit benches of the channel array, loop engine, host port, blanker, search bank, snapshot unit
+    make rates          # the whole 32 MiB snapshot with 24 channels tracking, and 24 channels of measurements at 1 ms
     make pnr            # the full image, four seeds side by side, one committed; FLOORPLAN=1 binds the regions
     make ooc            # each unit alone, a third above its clock
     make netlist-smoke  # testbench cases on the synthesized netlist
     make coverage       # line coverage of the testbench, CI and long cases
 
 Results go to `build/`, which is never committed. A stage reruns when the
-content of its inputs changes.
+content of its inputs changes or an output is missing.
 
 ## Status
 
-Test figures come from `make test` on commit 955551d: the 57 tests of the
-project's own checks, lint, 260 model tests, the time-base and clock-loss
-unit benches, synthesis, the crossing check, packing, 32 testbench cases
-with adc_stop a listed miss, the four-state run and the 3 planted faults, in
-32 minutes on the 15-core machine while place and route ran beside it.
-Later commits change documents and unit benches only. `.ci/run` passed on a
-clean clone of commit 8b9b8dc with an empty HOME in 29.5 minutes, over the
-20-minute aim because the testbench now runs about 6,000 ADC cycles per
-second (known issue 22). `make unit` passes on commit 8b9b8dc: channel benches 9 of 9,
-host port at four seeds, loop engine 19 tests, blanker at four seeds with
-its planted flag, search bank 6 of 6, snapshot unit 2,317 checks. Place and
-route figures name their run in runs/full-image-pnr.md and its commit;
-other rows name their run record and commit.
+Test figures come from `make test` on commit @@FINAL@@: the 80 tests of the
+project's own checks, lint, 303 model tests, the time-base and clock-loss
+unit benches, synthesis, the crossing check, packing, 44 testbench cases
+passed with overload_tics a listed miss, the four-state run and the 3
+planted faults, in @@TESTTIME@@ minutes on the 15-core machine. `.ci/run`
+passed on a clean clone of commit @@CICOMMIT@@ with an empty HOME in
+@@CITIME@@ minutes. `make unit` passes on commit c39e3db: channel benches
+11 of 11, host port at four seeds, loop engine 27 tests, blanker at four
+seeds with its planted flag, search bank 6 of 6 (7 of 7 with the case of
+DR-28 on 06e3346), snapshot unit 2,317 checks. Line coverage and the
+netlist smoke test come from commit c855d45 (runs/coverage.md,
+runs/netlist-smoke.md). Place and route figures name their run in
+runs/full-image-pnr.md and its commit; other rows name their run record
+and commit.
 
 ### Met
 
 - Every pin of the frozen pinout has its ball, bank and I/O standard, and a
-  hash check fails on any change to the pin file (doc/pins.rst). The
-  SDRAM, time-base, event, 1PPS and front-end SPI pins are now driven by
-  their units.
+  hash check fails on any change to the pin file (doc/pins.rst). Every unit
+  drives its pins: sample lanes, quad-SPI, SDRAM, 1PPS, event inputs,
+  front-end SPI and gain.
+- Every unit of the design is built at full size and joined to the top
+  level: 24 channels, the loop engine, the search bank, the SDRAM snapshot
+  controller, the pulse blanker and input statistics, the time base with
+  1PPS and event capture, the clock monitor with hold and resume, the
+  front-end SPI master and the host port.
 - The top-level testbench compares every dump and TIC record, register
   read-backs and the queue's dropped-epoch count with the model bit for bit
   in the CI cases: Doppler ramps, noise, host-port stalls, a 16,384-chip
   code, power-up with no ADC clock, each lone domain reset in mid-traffic
   with an access right after it, the lock sequence to carrier lock, queue
-  overflow with irq_n and lane slips. Four of them flip a record, a register
-  read, a dropped count or a time-base record, and must fail, and do.
-- Top-level cases of the new units, written from their specification
-  apart from the RTL, pass in CI: time-base capture
-  records and 1PPS edges against the time-base rules, the 1PPS placed within
-  0.31 samples over eight power-ups (DR-02), front-end SPI frames edge for
-  edge, blanker statistics windows against the model with pulses, a
-  snapshot read back byte for byte with 87 refreshes inside the read while
-  24 channels track (DR-04), and each lone reset of the snapshot and the
-  time base. An SDRAM pin model checks the specification's SDRAM figures in
-  every case and was seen to fail on a shortened tRCD
-  (runs/top-level-unit-cases.md). It found the controller's power-up wait
-  exactly 200 us only at a nominal reference, now 202 us.
-- A QUEUE_DROPPED read no longer clears anything, so a late READ loses no
-  drop, and the overflow status bit follows IRQ_STATUS.
-- Out of context every new unit meets its aim a third above its clock
-  except the search bank: blanker 169.7 MHz (160), snapshot 174.5 MHz on
+  overflow with irq_n, lane slips, start-register races and overload. Six
+  of them flip a record, a register read, a dropped count, a time-base
+  record, an acquisition read or a clock-stop read, and must fail, and do.
+- Search bank at the top level: a 2,046-chip signal is detected, handed to
+  a channel as a start armed at an exact sample count, and the channel
+  reaches carrier lock in the same case, every record, report register and
+  hand-off register equal to the model (search_handoff); a noise-only sweep
+  ends with no detection and the model's peak (search_noise); a sweep runs
+  on across a quad-SPI reset, and a sweep ended by a lone clk_smp reset
+  reports its own number and the sweep restarted after it equals the model
+  (search_reset_smp). The search unit bench checks that no report from
+  before a lone clk_sys62 reset is taken for a new sweep or handed off. A 10,230-chip detection and the hand-off at
+  three other clock phases (DR-01) pass in the release set
+  (runs/top-level-search-clock-commands.md).
+- Clock loss at the top level: a stop of the ADC clock is declared within
+  64 ns of its last edge (the requirement allows 10 us), the sample domain
+  is held, 1PPS runs on from the reference, and the loop engine resumes
+  every channel without a host reload. It cancels commands whose count the
+  stop skipped, advances each tracking channel by the outage and discards
+  the interrupted dump (runs/loop-resume.md). The cases clock_stop_short
+  (1.5 us, a TIC and a start due in the gap, DR-26), clock_stop_114 (20 us,
+  the clock back at 114 MHz before it settles, code lock kept) and adc_stop
+  pass in CI, and clock_stop_5ms (code lock kept, carrier lock regained by
+  four channels) in the release set. Receiver time at the release lands
+  within 3.0 samples of the pins' true time against a bound of 12.0 for 5
+  ms.
+- Host commands: a CMD takes the start registers as one set. Writes to a
+  pending channel's start registers and a CMD over a refused write are
+  refused, shown in STATE bits 6 and 7 and counted in CMD_REFUSED
+  (command_races, review finding CR-12).
+- Overload: a dump lost at an unread latch sets flag [7] in the channel's
+  next record, and a TIC lost in the read-out is counted by the next marker
+  and in QUEUE_DROPPED. The loop engine never stops under overload; it
+  handles frames back to back (overload, runs/loop-overload.md). A
+  QUEUE_DROPPED read clears nothing, so a late read loses no drop.
+- False lock: the loop engine compares the code and subcarrier delays and
+  slews a subcarrier that settled half a period off. From 200 starts half a
+  period off at each of 35, 40 and 45 dB-Hz none declared a false carrier
+  lock (95% bound 1.5%), against 56 of 56 before. Carrier lock holds at 35
+  dB-Hz in 99.3% of the dumps at 6.9° rms (6.1° thermal theory); lock time
+  from a true start is 28 ms median at 40 dB-Hz (runs/model-loop-figures.md,
+  model of commit 2200ca0).
+- Rates, from `make rates` on commit ef2d135: the whole 32 MiB snapshot
+  (0.2796 s) was written at 120.00 MB/s sustained while 24 channels
+  tracked, with no SDRAM rule violation, and three stretches (12,288 words)
+  read back bit-exact; 24 channels at 1 ms fill the queue at 1.836 MB/s
+  (7.3% of the port's 25 MB/s) with no epoch dropped (runs/rates.md).
+- Acquisition model figures: detection and false alarm at 40 and 45 dB-Hz
+  for 1 to 16 dwells of 10,230 and 16,384 chips, the sweep times over the
+  specification's Doppler range, and the loss against theory step by step
+  (runs/model-loop-figures.md, Search bank).
+- Out of context every unit meets its aim a third above its clock except
+  the channel array and the loop engine (known issue 3): blanker 169.7 MHz (160), snapshot 174.5 MHz on
   clk_sys125 (167), time base 177.8 MHz (167), front-end SPI 190.8 MHz (83),
-  clock monitor 178.8 MHz (167), sample-domain hold 256.4 MHz (160); one
-  channel 201.1 MHz (160) (runs/ooc-units.md, runs/clock-loss.md).
-- A stop of the ADC clock is declared within 64 ns of its last edge (the
-  requirement allows 10 us); the sample domain is held, 1PPS runs on from
-  the reference, and on release the sample counter lands within 1.22
-  samples of the reference time, for stops of 1.5 us, 20 us returning at 114
-  MHz and 5 ms (clock-loss unit bench, in CI, runs/clock-loss.md).
-- The search bank matches model/search.py bit for bit in its unit bench,
-  with detections, the sweep's peak and the ten hand-off writes, within 33
-  samples of the round's end and 1.1 us (runs/ooc-units.md, search bank).
-- Line coverage of the testbench was 98.6% of the design's lines against the
-  90% release target on commit e9ccf8b, before the new units
-  (runs/coverage.md); it has not been measured since.
+  clock monitor 178.8 MHz (167), sample-domain hold 256.4 MHz (160), one
+  channel 203.4 MHz (160), search bank 168.24 MHz at seed 1 (159.44 and
+  174.76 at seeds 2 and 3) (runs/ooc-units.md, runs/clock-loss.md).
+- The 1PPS edge is placed within 0.31 samples over eight power-ups (DR-02,
+  pps_placement in CI).
 - In the four-state Icarus run no control output is unknown after its
-  domain's reset (commit 955551d, in CI).
+  domain's reset (in CI).
 - Every crossing in the synthesized netlist ends in a synchronizer or a
   register held by a handshake, and the SDRAM read word crosses only on its
   fixed-phase clock pair (scripts/check_crossings.py, in CI, 12 clock
   pairs).
 - Three planted faults, one in the pin constraints, are each caught by a
   check (tests/faults/faults.csv).
-- The loop engine handles a dump in at most 823 clk_sys62 cycles against the
-  1,302 allowed (tests/unit/loop).
-- Loop figures from the model at 45 dB-Hz: 52 of 56 starts reach true carrier
-  lock, 72 ms in the median; code jitter 0.15 m, subcarrier 0.09 ns, carrier
-  1.7 degrees (runs/model-loop-figures.md, commit a909555).
+- The loop engine handles a dump in at most 838 clk_sys62 cycles against the
+  1,302 allowed, and a TIC frame in 75 cycles when its unit is free
+  (tests/unit/loop, runs/loop-tic-latency.md).
 
 ### Open
 
-The full image with every unit built so far does not place: at 86% of the
-LUT cells and 84% of the flip-flops, none of four seeds of the static placer
-finished its legalisation in 70 minutes, and the heap placer was still
-placing after 38 (runs/full-image-pnr.md, run 8, commit fe422cb). The last
-routed image is run 7 (commit 48edeba, before the cuts, the blanker, the
-search bank, the snapshot unit and the clock-loss hold): clk_smp 109.85 MHz
-and clk_sys125 107.42 MHz against 120 and 125, seed 8 only. The best clk_smp
-figure is 112.36 MHz (run 4). The release needs every clock met on the
-committed seed and one of three others.
+The full image does not place and route. @@PNR@@ The last routed image is
+run 7 (commit 48edeba, before the cuts, the blanker, the search bank, the
+snapshot unit and the clock-loss hold): clk_smp 109.85 MHz and clk_sys125
+107.42 MHz against 120 and 125, seed 8 only. The best clk_smp figure is
+112.36 MHz (run 4). The run records trace every miss to density in the channel array.
+The release needs every clock met on the committed seed and one of three
+others, so it is not met.
 
 Everything else open is in the known issues below.
 
 ## Known issues
 
-Function not yet built or not yet checked at the top level:
+Unmet or not built:
 
-1. Clock-loss resume in the loop engine (DR-06, DR-12, DR-15 to DR-18,
-   DR-26). Detection, the hold, outage timing, release on held cycles, the
-   sample-counter advance and the report registers are built and pass their
-   unit bench. The loop engine does not read the report yet, so it sends no
-   ADVANCE message, cancels no command whose count was skipped and does not
-   discard the interrupted dump: every running channel resumes at the phase
-   it had before the stop. The channel side of ADVANCE is built and tested
-   in the model and the channel benches only. The top-level case adc_stop,
-   whose stops are now declared, is a listed miss
-   (tests/tb/known_misses.txt), and no top-level clock-stop case of the test
-   plan is written. The advance is accurate to 2.4 samples at worst (1.22
-   measured), above a quarter subcarrier period, so subcarrier lock is
-   cleared at every resume; keeping it needs the time base's vernier at both
-   ends of the outage.
-2. Search bank: no top-level case runs a sweep or a hand-off, so DR-01's
-   repeat at different clock phases and DR-11's acquisition timed in samples
-   are open. The bank does not take the blanker's flag, so blanked samples
-   enter the search. A clock-loss advance that passes over ARM leaves the
-   sweep armed. Hand-off takes the subcarrier phase from the code phase
-   modulo L, which is half a period off in every other epoch when L is odd
-   (the E5 codes have 10,230 chips). The bank works about 9.7 dB below
-   C·T/N0 at 40 dB-Hz and finds no signal there with ten 1 ms dwells; 9 dB of
-   it comes from correlating one code with the four products of the thesis's
-   Equation 8-32, which the requirements name (runs/model-loop-figures.md).
-3. The loop engine does not reject the false lock point half a subcarrier
-   period away (all 56 starts placed there declare carrier lock), and at 35
-   dB-Hz the 1 ms PLL does not hold carrier lock. The loop figures come from
-   a float correlation model feeding the bit-exact loop engine, with 56 or
-   fewer trials per point.
-4. The second release's very-early and very-late correlators are not
+1. overload_tics is a listed miss of the testbench (tests/tb/known_misses.txt),
+   which stays in CI and is reported as known. Within its 130,000 samples
+   no TIC is lost in the dump read-out, because the final QUEUE_DROPPED
+   read comes before the loop engine, working through a full dump buffer,
+   reaches the markers that would count such losses. The release case
+   overload_tics_heavy runs the overload long enough and passes (known
+   issue 9). queue_overflow passes with little margin: the four TIC records
+   of an epoch leave 78 cycles apart, and the queue reaches IRQ_LEVEL in 2
+   of the 5 epochs after count 320,000, so about 26 more cycles per TIC
+   frame would make it fail again (runs/loop-tic-latency.md).
+2. The image is far past the closure budget's working figure of 65%:
+   71,459 of the 83,640 LUT cells (85%) and 66,041 flip-flops (78%), 120
+   DP16KD and 57 MULT18X18D in nextpnr's packing of commit c855d45. The
+   carried oscillator state took the TIC latch and cycle counters out of
+   the channel (68,119 LUT cells on bc5bd32 against 72,161 before), and
+   the search bank shrank from 8,355 to 7,108 LUT cells, but the clock-loss
+   resume added 2,751 LUT cells to the packed image (runs/loop-resume.md,
+   Size): about 1,300 in the loop engine, which now takes about 4,400
+   against its 3,500 budget line, and most of the rest in the channels' and
+   the update crossing's advance path, which synthesis had removed while no
+   advance was ever sent. A channel in the array takes
+   about 1,887 LUT cells and 2,119 flip-flops against the budget's 1,550
+   and 1,900 (runs/ooc-units.md). Moving the advance into the loop engine,
+   which already holds each channel's anchor, is the next cut and is not
+   made.
+3. clk_smp has missed 120 MHz in every routed image: 82, 101, 112.36,
+   111.19 and 109.85 MHz in runs 2 to 5 and 7, each run fixing the previous
+   worst path, and the floorplan of run 6 routed no seed. The images that
+   routed were at 72% to 74% of the LUT cells; runs 8 to 10 at 80% to 86%
+   did not route. Out of context the channel array reaches 140.9 MHz on
+   clk_smp against the 160 MHz aim (commit bc5bd32), on the update
+   crossing's passed-count judgement, a 32-bit subtraction and compare into
+   the message kind. clk_sys125 missed in run 7 on the time base's jump
+   compare (107.42 MHz); commit 643fb2e shortens it, and no image has
+   routed since. The loop engine reaches 74.8 to 76.5 MHz out of context
+   against its 83 MHz aim (62.5 MHz clock), on the path from the register
+   bus's command decode through the sequencer's stall into the carried
+   state's phase load (runs/loop-tic-latency.md).
+4. The floorplan (doc/floorplan.rst) binds only block RAMs and
+   multipliers. With every cell bound the static placer's spreading stalls
+   and the heap placer cannot legalise free carry chains, because the
+   channel regions hold 77% to 86% of their flip-flops (runs/floorplan.md).
+   With the hard blocks bound no seed routed (run 6), so `make pnr` leaves
+   the regions off unless FLOORPLAN=1. At today's size the floorplan has no
+   room for the search bank. Its regions find their cells by instance
+   name, so a rename that empties a region stops place and route until
+   scripts/floorplan.py is rerun.
+5. The very-early and very-late correlators of the second release are not
    started.
-5. Full-length rate runs in Verilator (the whole 32 MiB snapshot with every
-   channel tracking, measurements at 1 ms) are not made and have no make
-   target. The snapshot cases capture 1,024 blocks at most, and the unit
-   bench measures 120.1 MB/s sustained over 4,800 samples with the write
-   FIFO at 6 of its 34 derived words.
-6. Overload cases the specification does not cover: a dump that ends while
-   its latch is still unread is lost without a flag, and a TIC that arrives
-   while the previous TIC's frames are still owed is dropped.
-7. The loop engine builds a start message from the registers when the
-   command is served, a few microseconds after the CMD write; a host that
-   rewrites the start registers before the channel has started can mix
-   values (review finding CR-12 in doc/design_review.rst).
-
-Size and timing:
-
-8. The image does not place (run 8), and clk_smp has missed 120 MHz in
-   every routed image: 82, 101, 112.36, 111.19 and 109.85 MHz in runs 2 to
-   5 and 7, each run fixing the previous worst path, and run 6's floorplan
-   routed no seed. The cause is density: the images that routed were at 72%
-   to 74% of the LUT cells, most of their seeds stayed congested, and the
-   paths that lost the contest for wires took detours. clk_sys125 missed in
-   run 7 on the time base's jump compare (107.42 MHz); commit 643fb2e
-   shortens it but has not been routed.
-9. The whole image is far past the closure budget's working figure of 65%:
-   72,161 of the 83,640 LUT cells (86%) and 70,668 flip-flops (84%) in
-   nextpnr's packing of commit fe422cb. The search bank takes about 8,400 LUT cells against
-   the 4,000 estimated (its fixed part about 6,200 against 1,900), and the
-   channel, after the cuts of runs/ooc-units.md, about 2,110 LUT cells and
-   2,350 flip-flops in the array against the budget's 1,550 and 1,900. The
-   TIC latch (193 flip-flops) and the cycle counters are not removed, because
-   that needs the loop engine to carry each channel's oscillator state
-   forward (DR-22, DR-25).
-10. Out of context the channel array reaches 136.7 MHz on clk_smp against
-    the 160 MHz aim (commit 54fa19e); its worst path is the update
-    crossing's passed-count judgement, a 32-bit subtraction and compare into
-    the message kind. The search bank reaches 146.9 MHz (commit 0387508),
-    limited by the front end's half-chip compare with the bin switch.
-11. The floorplan (doc/floorplan.rst) binds only block RAMs and
-    multipliers. With every cell bound the static placer's spreading stalls
-    and the heap placer cannot legalise free carry chains, because the
-    channel regions hold 77% to 86% of their flip-flops (runs/floorplan.md).
-    With the hard blocks bound no seed routed (run 6), so `make pnr` leaves
-    the regions off unless FLOORPLAN=1. At today's channel size the
-    floorplan has no room for the search bank. Its regions find their cells
-    by instance name, so a rename that empties a region stops place and
-    route until scripts/floorplan.py is rerun.
-12. nextpnr-ecp5 analyses neither reset recovery and removal nor I/O timing,
-    and its hold check takes the skew of the global clock networks as zero on
-    this device. The I/O budgets are worked by hand in doc/io_timing.rst from
-    data sheet figures of the -7 column and assumed board figures, all still
-    to be checked against the -8 column and the board. The 1.0 ns that the
-    1PPS placement budget leaves for differences in clock insertion between
-    builds is not checked by any tool.
-13. Quad-SPI read data at 50 MHz closes only if the host samples one period
-    after the launch (the half-cycle sample shift of quad-SPI controllers),
-    which the interface specification requires. A host that samples on the
-    next rising edge misses by 3.1 ns.
-14. The design captures only a centre-aligned ADC (External interface
-    timing, ADC sample lanes).
-15. The SDRAM read data is captured in a fabric flip-flop on clk_sdram_rd,
-    because nextpnr refuses an I/O cell with an ODDRX1F on clk_sys125 and an
-    IDDRX1F on clk_sdram_rd. The route from each DQ ball into that flip-flop
-    and on to clk_sys125 is assumed in doc/io_timing.rst until a routed
-    image reports it, the DELAYF on each DQ ball stays at 0 taps with no
-    register to move it, and this change of the plan has had no design
-    review.
 
 Weaknesses of built units:
 
-16. Clock-loss detection: a stop shorter than 24 ns can pass undetected and
+6. Acquisition sensitivity. The search bank as built reaches 90% detection
+   at 45 dB-Hz from 9 dwells of 10,230 chips (a 16.5 s sweep) or 5 of
+   16,384 chips (37.5 s), at 1% false alarm per sweep; at 40 dB-Hz no
+   dwell count up to 16 reaches it (9.3% and 56.5%). Most of the loss
+   against theory comes from correlating one pilot code with the four
+   products of the thesis's Equation 8-32, which the requirements name. A
+   rule with each sideband's own pilot gains 2.8 dB for about 90 LUT sites
+   and is carried in the design specification as a proposal, not built
+   (runs/model-loop-figures.md, Search bank).
+7. Search bank: the bank does not take the blanker's flag, so blanked
+   samples enter the search, and a clock-loss advance that passes over ARM
+   leaves the sweep armed. Hand-off is meant for even code lengths; with
+   an odd length the subcarrier phase is half a period off in every other
+   code epoch. The hand-off section allows HANDOFF_DELAY down to 2^14
+   samples while the channel registers section wants an armed count at
+   least 2^16 samples ahead; the cases use 66,560 and 131,072 and do not
+   test the range between. The START sequence number now survives lone
+   resets of either domain (DR-27, DR-28), but it has 4 bits, so STATUS can
+   show an earlier sweep's state under a START's number when 16 or more
+   STARTs separate them. Only the search unit bench runs a sweep across a
+   lone clk_sys62 reset, because the testbench's system model does not
+   apply that reset to the search bank. The two fixes moved 625 flip-flops
+   onto the sample domain's whole-chip reset and 313 onto a new clk_sys62
+   copy of it, both fabric nets whose routed release delay is unknown
+   (runs/search-reset-status.md).
+8. Loops. No top-level case reaches the subcarrier slew of the delay check,
+   which needs 256 dumps of at least 65,536 samples; the slew is tested in
+   the loop bench against the model only. At 35 dB-Hz code lock is the
+   limit: from a true start 43 of 200 trials lose code lock within 800
+   dumps, and with 0.3 chip of start error 47 of 56 do. The delay check
+   must be off for odd code lengths and for dumps shorter than 65,536
+   samples. The loop figures come from a float correlation model feeding
+   the bit-exact loop engine.
+9. Overload. Under sustained overload every update is computed from a dump
+   that has waited up to 1.46 ms in the buffer, so the loops cannot follow
+   the signal, and the minimum dump length is not decided (CR-15). The
+   marker that counts a TIC lost in the read-out reaches the host about 1.3
+   ms after the buffer fills, so the release case overload_tics_heavy
+   (280,000 samples) checks those losses and overload_tics does not reach
+   them (runs/loop-overload.md). The testbench's check of QUEUE_DROPPED
+   uses only the markers read before the register; that a marker admitted
+   after the read counts at least the value read is not checked. The
+   testbench's final register reads keep the host off the queue for about
+   120 us, so overload cases also drop whole epochs at admission, which is
+   legal and counted. A TIC
+   period longer than a dump can put more records in one epoch than the
+   admission reserves (CR-10).
+10. Clock-loss resume. The advance is accurate to about 2.4 samples at
+    worst (1.22 measured in the unit bench), above a quarter subcarrier
+    period for long stops, so subcarrier lock is cleared whenever the
+    outage bound exceeds it; keeping it needs the time base's vernier at
+    both ends of the outage. The 2^17-tick ratio baseline can put a 10 ms
+    stop up to 9.6 samples off (CR-4). A late half-cycle update that is
+    dropped leaves the engine's words, and so the advance, off with no flag
+    (CR-7). An advance whose count passes behind the crossing is only
+    counted as an overrun and the channel needs a host restart (CR-8); no
+    case delays the engine that far. A late update of an old run can land
+    in a restarted channel (CR-11).
+11. Clock-loss detection: a stop shorter than 24 ns can pass undetected and
     leave receiver time up to 3 samples behind with no flag. A stop that
     ends inside the detection time sets the hold while clk_smp runs, and the
     single register that marks samples invalid may go metastable for that
     edge. A lone clk_sys125 reset during a hold loses the part of the outage
     before it, outages beyond 2^32 samples (35.7 s) are not timed, and the
     crossed sample count may be wrong for one tick at a release, when its
-    Gray code changes several bits at once. The hold marks samples invalid
-    through the blanker's delay line, but the statistics count held samples
-    and the advance moves the count but not the statistics window. The
-    monitor and the hold take 357 LUT4, 214 CCU2C and 783 flip-flops
+    Gray code changes several bits at once. The statistics count held
+    samples and the advance moves the count but not the statistics window.
+    The monitor and the hold take 357 LUT4, 214 CCU2C and 783 flip-flops
     against the plan's 500 LUTs.
-17. Time base: a write taken in the first two clk_sys62 cycles of a
+12. Other findings of the channel-change review that stay open
+    (doc/design_review.rst): event frames from the channel (CR-6), TIC
+    placement and the loop engine's compare across the 48-bit wrap (CR-13).
+    The channel judges the update slot at a message's first word and the
+    model at its strobe; they differ when an update's words straddle the
+    boundary of a pending update or an advance's step, a window of about
+    ten samples that the channel bench keeps its traffic out of. A write in
+    the cycles around the begin of a run is not timed by any bench.
+13. Time base: a write taken in the first two clk_sys62 cycles of a
     clk_sys125 reset is acknowledged, but an arm or capture request in it is
     dropped with the link. A record dropped at the full buffer of four shows
     only as a gap in the sequence numbers. The link's take strobe is decoded
@@ -288,51 +342,80 @@ Weaknesses of built units:
     clk_sys62 reset a clk_sys125 edge could load a message being cleared; no
     test covers it. The unit bench never makes the sample count jump, so the
     jump flag is checked only in the model tests.
-18. Snapshot: two SNAP_CMD writes within about 0.3 us can reach the
+14. Snapshot: two SNAP_CMD writes within about 0.3 us can reach the
     controller as one; the host must read the command count in SNAP_STATUS
     before its next command. An arm during a read-back turns the stream to
-    zero words.
-19. Blanker: the model takes settings written at count 0 as taking effect at
+    zero words. The rate run reads back 12,288 of the 8,388,608 words and
+    runs the ADC at its nominal 120 MHz only.
+15. Blanker: the model takes settings written at count 0 as taking effect at
     the first window boundary, which holds when the set-up reaches the
     registers after the sample domain has started, as in every testbench
     case.
-20. Faults of the channel-change review that stay open (doc/design_review.rst,
-    Review of the channel change): CR-2, CR-3, CR-7, CR-8 and CR-11 need the
-    loop engine's resume or frame handling, which is not built; CR-4 needs a
-    longer ratio baseline in the clock monitor, because the 2^17-tick ratio
-    can put a 10 ms stop up to 9.6 samples off; CR-6 (event frames), CR-10
-    (TIC period against the queue admission), CR-12 (pending bit in STATE),
-    the 48-bit wrap of CR-13 and the minimum dump length of CR-15 are not
-    decided. The channel judges the update slot at a message's first word
-    and the model at its strobe; they differ when an update's words straddle
-    the boundary of a pending update or an advance's step, a window of about
-    ten samples, which the channel bench keeps its traffic out of. Flag [6]
-    of the records (samples marked invalid in the interval) is never set.
+
+Timing analysis and external interfaces:
+
+16. nextpnr-ecp5 analyses neither reset recovery and removal nor I/O timing,
+    and its hold check takes the skew of the global clock networks as zero on
+    this device. The I/O budgets are worked by hand in doc/io_timing.rst from
+    data sheet figures of the -7 column and assumed board figures, all still
+    to be checked against the -8 column and the board. The 1.0 ns that the
+    1PPS placement budget leaves for differences in clock insertion between
+    builds is not checked by any tool, and the routed delays of the 1PPS
+    paths cannot be compared between seeds until an image routes.
+17. Quad-SPI read data at 50 MHz closes only if the host samples one period
+    after the launch (the half-cycle sample shift of quad-SPI controllers),
+    which the interface specification requires. A host that samples on the
+    next rising edge misses by 3.1 ns.
+18. The design captures only a centre-aligned ADC (External interface
+    timing, ADC sample lanes).
+19. The SDRAM read data is captured in a fabric flip-flop on clk_sdram_rd,
+    because nextpnr refuses an I/O cell with an ODDRX1F on clk_sys125 and an
+    IDDRX1F on clk_sdram_rd. The route from each DQ ball into that flip-flop
+    and on to clk_sys125 is assumed in doc/io_timing.rst until a routed
+    image reports it, the DELAYF on each DQ ball stays at 0 taps with no
+    register to move it, and this change of the plan has had no design
+    review.
 
 Verification gaps:
 
-21. The netlist smoke test was last run on the netlist of commit 0d573cf,
-    before the new units; it covers two cases (latency at five clock phases
-    and doppler_ramp), and cases that force internal signals (late_update)
-    or need the CONTROL reset counters cannot run on the netlist. Line
-    coverage was last measured on commit e9ccf8b.
-22. The top-level testbench runs at about 6,000 ADC cycles per second with
-    every unit in (28,000 before the search bank, snapshot and cut channel),
-    so late_update and channel_commands run in the release set only. The
-    hand-built carry chains are simulated as word adds there, checked
-    against the cells by tests/checks/test_carry_model.py.
+20. The netlist smoke test simulates at about 240 ADC cycles per second,
+    and its Verilator build takes about 80 minutes with 8 jobs, so one
+    `make netlist-smoke` needs about three hours. On the netlist of commit
+    c855d45 every case of the target passed, including the search hand-off
+    and a clock stop with resume, but across three runs of the same build
+    rather than one run of the target (runs/netlist-smoke.md). resume_lock
+    was not run on the netlist. The lone-reset cases and late_update cannot
+    run there, because synthesis merges the CONTROL hold counters and
+    late_update forces an internal net. `make netlist-smoke`, `make tb` and
+    `make coverage` leave the Verilator build's job count to TB_JOBS in the
+    environment, which the Makefile does not export, so the build uses
+    every core unless it is set.
+21. Line coverage is 96.0% of the design lines (4,592 of 4,783) on commit
+    c855d45 against the 90% release target (runs/coverage.md). The figure
+    was computed from the coverage files by hand, because `make coverage`
+    stops at the failing lock_long case; search_front.sv stays at 46.4%,
+    all of its misses being case items ending in ``return``, which
+    Verilator never counts. lock_long failed in that run, on the carried
+    state's slower TIC records of commit c855d45, and passes on 9ba637e
+    (948 records).
+22. The testbench's register snapshots accept the model's state at the
+    dump index shown or the one after it, never the state from before a
+    frame that the loop engine has not served yet. STATE lags a frame by
+    the engine's service time, which the interface specification does not
+    bound, so a slower engine fails a correct design, as lock_long did on
+    c855d45.
 23. The SDRAM pin model does not check tRRD (no figure given), tCK, input
     setup and hold, or the controller rules on A10, column alignment and
     command spacing of reads and writes; bus turnaround is caught only as
-    contention on ``sdram_dq``. The first access to the time-base and
-    snapshot blocks in the first cycle after each reset is not timed, and
-    the search bank, front-end lock and event inputs have no case across a
+    contention on ``sdram_dq``. After each lone reset the cases' first
+    access reaches the time-base and snapshot blocks between the first
+    cycles and 2.5 us after the release, and no case hits the window in
+    which a block refuses accesses. The front-end lock and event inputs have no case across a
     lone clk_smp or quad-SPI reset.
 24. Model tests not written independently of their model: the 13 channel
     tests of the single update slot, the advance, the start to a running
-    channel and the blank flag, the 15 search tests, the 14 time-base tests
-    and the clock-loss bound tests came with their model changes.
-25. `make` decides whether to synthesize again from file times, so an RTL
-    file saved while a synthesis runs leaves a netlist newer than the edit,
-    and the next `make synth` skips it. docutils reports two tables of
-    doc/specification.rst (oscillators and resets) as unparsed block quotes.
+    channel and the blank flag, the 15 search tests, the 14 time-base tests,
+    the clock-loss bound tests and the carried-state tests came with their
+    model changes.
+25. The hand-built carry chains are simulated as word adds in the
+    testbench, checked against the cells by tests/checks/test_carry_model.py.
