@@ -47,7 +47,7 @@ First review
        (runs/timebase-bench.md); the route bound in scripts/pnr_report.py,
        tested on good and bad reports (tests/checks). At the top level
        pps_placement.json places the edge within 0.31 samples over eight
-       power-ups with different bench seeds. Not yet run: a routed image
+       power-ups. Not yet run: a routed image
        with the time base, so the routed delays are not compared between
        seeds.
    * - DR-03
