@@ -51,6 +51,7 @@ def main():
     parser.add_argument("--jobs", type=int, default=0, help="runs at once, all seeds if 0")
     parser.add_argument("--placer", default="static")
     parser.add_argument("--floorplan", action="store_true", help="bind cells to the regions of flow/floorplan.json")
+    parser.add_argument("--timeout", type=float, default=TIMEOUT, help="seconds before a seed is stopped")
     args = parser.parse_args()
 
     build = pathlib.Path(args.build)
@@ -67,7 +68,7 @@ def main():
         for entry in list(running):
             seed, start, folder, process = entry
             returncode = process.poll()
-            if returncode is None and time.time() - start > TIMEOUT:
+            if returncode is None and time.time() - start > args.timeout:
                 process.kill()
                 process.wait()
                 returncode = "timeout"
