@@ -25,6 +25,75 @@ No allow-fail or allow-unconstrained option is given.
 | 7 | 48edeba | unchanged; time base and front-end SPI master added | 62,087 (74%) | 65,227 (78%) | seed 8, the only one run | 109.85 MHz routed |
 | 8 | fe422cb | cut channel (one update slot, carry-cell accumulators); blanker, search bank, snapshot, time base, clock-loss hold added | 72,161 (86%) | 70,668 (84%) | none of 4, none placed | no placement |
 | 9 | afbbc63 | TIC latch and cycle counters out of the channel, carried by the loop engine; smaller search bank | 66,781 (80%) | 65,005 (78%) | none of 4; three placed, none routed | 65 to 70 MHz after placement |
+| 10 | c855d45 | run 9 plus the clock-loss resume, the start-register and overload rules and the lock-sequence check | 71,459 (85%) | 66,041 (78%) | none of 4, none placed (static and SA placers) | no placement |
+
+## Run 10: every unit at its final size, no seed placed (c855d45)
+
+This run places the image with every unit merged: run 9's image plus the
+clock-loss resume, the carried oscillator state, the start-register and
+overload rules and the lock-sequence check. nextpnr packs 71,459 of 83,640
+LUT cells (85%), 66,041 flip-flops (78%), 120 DP16KD and 57 MULT18X18D,
+4,678 LUT cells and 1,036 flip-flops more than run 9. Synthesis took 10
+minutes.
+
+The legalisation of the static placer was what failed in runs 8 and 9, so
+two of the four seeds used nextpnr's simulated-annealing placer instead,
+which puts every cell on a legal site before it starts to anneal. The four
+seeds ran side by side, two per placer, each stopped by `scripts/pnr.py
+--timeout` after 158 minutes:
+
+```
+python3 scripts/pnr.py --build build/pnr-static --json build/synth/chorus_top.json \
+  --seeds 5 6 --committed-seed 5 --jobs 2 --timeout 9486
+python3 scripts/pnr.py --build build/pnr-sa --json build/synth/chorus_top.json \
+  --seeds 7 8 --committed-seed 7 --jobs 2 --placer sa --timeout 9486
+```
+
+| Seed | Placer | Last phase reached | HPWL after spreading | Time in the last phase |
+|---|---|---|---|---|
+| 5 | static | strict legalisation of 69,154 cells | 471,037 (628 iterations, COMB 10.0%, FF 5.9% overlap) | 142 min, unfinished |
+| 6 | static | strict legalisation of 69,154 cells | 461,146 (635 iterations, COMB 9.9%, FF 5.6% overlap) | 142 min, unfinished |
+| 7 | SA | initial placement, 85,000 of 138,019 cells | | at that count from 5 min to the stop |
+| 8 | SA | initial placement, 86,500 of 138,019 cells | | at that count from 8 min to the stop |
+
+The static placer's spreading ended after about 16 minutes with the same
+overlap as in runs 8 and 9, at a wirelength a little above run 8's (446,695
+to 459,619). Its strict legalisation then ran for the rest of the run
+without printing a result, as in run 8 at 86%. Run 9 at 80% had finished
+it in about 30 minutes. The machine was shared with other builds during
+this run (load average 8 to 20 on 15 cores), so its times compare only
+roughly with run 9's.
+
+The SA placer never reached annealing. Its initial placement puts each cell
+on a random site of its type and, if that site is taken by an unfixed cell,
+takes it and places the displaced cell next in the same way (nextpnr's
+placer1). Seed 7 reached 85,000 cells within 5 minutes of its start and
+seed 8 reached 86,500 within 8, and neither printed a further count:
+
+```
+Info:   initial placement placed 84500/138019 cells
+Info:   initial placement placed 85000/138019 cells
+```
+
+The log gives no reason, and nextpnr's binary has no symbols, so which
+cells were being placed is not known. A line is printed only every 500
+cells, so the seeds may have been advancing slowly rather than stuck.
+
+The static run's summary reads as follows, and the SA run's is the same for
+seeds 7 and 8:
+
+```
+seed 5: nextpnr exit timeout, 158.1 min
+  missing report.json
+committed seed 5 NOT met; another seed NOT met
+```
+
+No seed has a placement, so there are no estimated or routed clock figures,
+no router2 progress, no hold, crossing-delay or Gray-route figures and no
+bitstream for this commit. runs/full-image-placement.png stays run 5's.
+Neither placer reaches a legal placement at 85% of the LUT cells within
+158 minutes, which agrees with run 9's reading that the image must come
+down by several points before it is placed again.
 
 ## Run 9: TIC latch out, smaller search bank, no seed routed (afbbc63)
 
