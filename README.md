@@ -87,20 +87,19 @@ content of its inputs changes or an output is missing.
 
 ## Status
 
-Test figures come from `make test` on commit @@FINAL@@: the 80 tests of the
-project's own checks, lint, 303 model tests, the time-base and clock-loss
-unit benches, synthesis, the crossing check, packing, 44 testbench cases
-passed with overload_tics a listed miss, the four-state run and the 3
-planted faults, in @@TESTTIME@@ minutes on the 15-core machine. `.ci/run`
-passed on a clean clone of commit @@CICOMMIT@@ with an empty HOME in
-@@CITIME@@ minutes. `make unit` passes on commit c39e3db: channel benches
-11 of 11, host port at four seeds, loop engine 27 tests, blanker at four
-seeds with its planted flag, search bank 6 of 6 (7 of 7 with the case of
-DR-28 on 06e3346), snapshot unit 2,317 checks. Line coverage and the
-netlist smoke test come from commit c855d45 (runs/coverage.md,
-runs/netlist-smoke.md). Place and route figures name their run in
-runs/full-image-pnr.md and its commit; other rows name their run record
-and commit.
+Test figures come from `.ci/run`, which calls `make test`, on a clean
+clone of commit 3b98076 with an empty HOME: the 80 tests of the project's
+own checks, lint, 303 model tests, the time-base and clock-loss unit
+benches, synthesis, the crossing check, packing, 43 testbench cases passed
+with overload_tics a listed miss, the four-state run and the 3 planted
+faults, in 15.8 minutes on the 15-core machine. Later commits change only
+documents. `make unit` passes on commit c39e3db: channel benches 11 of 11,
+host port at four seeds, loop engine 27 tests, blanker at four seeds with
+its planted flag, search bank 6 of 6 (7 of 7 with the case of DR-28 on
+06e3346), snapshot unit 2,317 checks. Line coverage and the netlist smoke
+test come from commit c855d45 (runs/coverage.md, runs/netlist-smoke.md).
+Place and route figures name their run in runs/full-image-pnr.md and its
+commit; other rows name their run record and commit.
 
 ### Met
 
@@ -129,9 +128,9 @@ and commit.
   on across a quad-SPI reset, and a sweep ended by a lone clk_smp reset
   reports its own number and the sweep restarted after it equals the model
   (search_reset_smp). The search unit bench checks that no report from
-  before a lone clk_sys62 reset is taken for a new sweep or handed off. A 10,230-chip detection and the hand-off at
-  three other clock phases (DR-01) pass in the release set
-  (runs/top-level-search-clock-commands.md).
+  before a lone clk_sys62 reset is taken for a new sweep or handed off. A
+  10,230-chip detection and the hand-off at three other clock phases
+  (DR-01) pass in the release set (runs/top-level-search-clock-commands.md).
 - Clock loss at the top level: a stop of the ADC clock is declared within
   64 ns of its last edge (the requirement allows 10 us), the sample domain
   is held, 1PPS runs on from the reference, and the loop engine resumes
@@ -141,9 +140,9 @@ and commit.
   (1.5 us, a TIC and a start due in the gap, DR-26), clock_stop_114 (20 us,
   the clock back at 114 MHz before it settles, code lock kept) and adc_stop
   pass in CI, and clock_stop_5ms (code lock kept, carrier lock regained by
-  four channels) in the release set. Receiver time at the release lands
-  within 3.0 samples of the pins' true time against a bound of 12.0 for 5
-  ms.
+  four channels) in the release set. After the 5 ms stop, receiver time at
+  the release lies 3.0 samples from the pins' true time, inside the
+  specification's bound of 12.0.
 - Host commands: a CMD takes the start registers as one set. Writes to a
   pending channel's start registers and a CMD over a refused write are
   refused, shown in STATE bits 6 and 7 and counted in CMD_REFUSED
@@ -170,11 +169,12 @@ and commit.
   specification's Doppler range, and the loss against theory step by step
   (runs/model-loop-figures.md, Search bank).
 - Out of context every unit meets its aim a third above its clock except
-  the channel array and the loop engine (known issue 3): blanker 169.7 MHz (160), snapshot 174.5 MHz on
-  clk_sys125 (167), time base 177.8 MHz (167), front-end SPI 190.8 MHz (83),
-  clock monitor 178.8 MHz (167), sample-domain hold 256.4 MHz (160), one
-  channel 203.4 MHz (160), search bank 168.24 MHz at seed 1 (159.44 and
-  174.76 at seeds 2 and 3) (runs/ooc-units.md, runs/clock-loss.md).
+  the channel array and the loop engine (known issue 3): blanker 169.7 MHz
+  (160), snapshot 174.5 MHz on clk_sys125 (167), time base 177.8 MHz
+  (167), front-end SPI 190.8 MHz (83), clock monitor 178.8 MHz (167),
+  sample-domain hold 256.4 MHz (160), one channel 203.4 MHz (160), search
+  bank 168.24 MHz at seed 1, though seed 2 gives 159.44 and seed 3 174.76
+  (runs/ooc-units.md, runs/clock-loss.md).
 - The 1PPS edge is placed within 0.31 samples over eight power-ups (DR-02,
   pps_placement in CI).
 - In the four-state Icarus run no control output is unknown after its
@@ -191,13 +191,20 @@ and commit.
 
 ### Open
 
-The full image does not place and route. @@PNR@@ The last routed image is
-run 7 (commit 48edeba, before the cuts, the blanker, the search bank, the
-snapshot unit and the clock-loss hold): clk_smp 109.85 MHz and clk_sys125
-107.42 MHz against 120 and 125, seed 8 only. The best clk_smp figure is
-112.36 MHz (run 4). The run records trace every miss to density in the channel array.
-The release needs every clock met on the committed seed and one of three
-others, so it is not met.
+The full image does not place and route. On commit c855d45, with every
+unit built, it packs at 85% of the LUT cells and 78% of the flip-flops, and
+no seed placed in 158 minutes: the static placer's strict legalisation did
+not finish on seeds 5 and 6, and the simulated-annealing placer's initial
+placement stopped reporting progress at about 62% of its cells on seeds 7
+and 8 (runs/full-image-pnr.md, run 10). Runs 8 and 9, at 86% and 80%,
+placed no seed or routed none. The last routed image is run 7 (commit
+48edeba, before the cuts, the blanker, the search bank, the snapshot unit
+and the clock-loss hold): clk_smp 109.85 MHz and clk_sys125 107.42 MHz
+against 120 and 125, seed 8 only. The best clk_smp figure is 112.36 MHz
+(run 4). The run records trace every miss to density in the channel array.
+The release needs every clock met, with hold, on the committed seed and on
+one of three others, so it is not met, and the image has no routed timing,
+crossing or bitstream figures.
 
 Everything else open is in the known issues below.
 
@@ -216,8 +223,9 @@ Unmet or not built:
    of the 5 epochs after count 320,000, so about 26 more cycles per TIC
    frame would make it fail again (runs/loop-tic-latency.md).
 2. The image is far past the closure budget's working figure of 65%:
-   71,459 of the 83,640 LUT cells (85%) and 66,041 flip-flops (78%), 120
-   DP16KD and 57 MULT18X18D in nextpnr's packing of commit c855d45. The
+   71,404 of the 83,640 LUT cells (85%) and 66,101 flip-flops (79%), 120
+   DP16KD and 58 MULT18X18D in nextpnr's packing of commit 3b98076 (71,459
+   and 66,041 on c855d45, the image of run 10). The
    carried oscillator state took the TIC latch and cycle counters out of
    the channel (68,119 LUT cells on bc5bd32 against 72,161 before), and
    the search bank shrank from 8,355 to 7,108 LUT cells, but the clock-loss
@@ -225,9 +233,9 @@ Unmet or not built:
    Size): about 1,300 in the loop engine, which now takes about 4,400
    against its 3,500 budget line, and most of the rest in the channels' and
    the update crossing's advance path, which synthesis had removed while no
-   advance was ever sent. A channel in the array takes
-   about 1,887 LUT cells and 2,119 flip-flops against the budget's 1,550
-   and 1,900 (runs/ooc-units.md). Moving the advance into the loop engine,
+   advance was ever sent. A channel in the array takes about 1,887 LUT
+   cells and 2,119 flip-flops against the budget's 1,550 and 1,900
+   (runs/ooc-units.md). Moving the advance into the loop engine,
    which already holds each channel's anchor, is the next cut and is not
    made.
 3. clk_smp has missed 120 MHz in every routed image: 82, 101, 112.36,
@@ -301,14 +309,12 @@ Weaknesses of built units:
    after the read counts at least the value read is not checked. The
    testbench's final register reads keep the host off the queue for about
    120 us, so overload cases also drop whole epochs at admission, which is
-   legal and counted. A TIC
-   period longer than a dump can put more records in one epoch than the
-   admission reserves (CR-10).
-10. Clock-loss resume. The advance is accurate to about 2.4 samples at
-    worst (1.22 measured in the unit bench), above a quarter subcarrier
-    period for long stops, so subcarrier lock is cleared whenever the
-    outage bound exceeds it; keeping it needs the time base's vernier at
-    both ends of the outage. The 2^17-tick ratio baseline can put a 10 ms
+   legal and counted. A TIC period longer than a dump can put more records
+   in one epoch than the admission reserves (CR-10).
+10. Clock-loss resume. The advance is bounded at 2.4 samples (1.22
+    measured in the unit bench), above a quarter subcarrier period (1.955
+    samples), so the loop engine clears subcarrier lock at every resume.
+    Keeping it needs the time base's vernier at both ends of the outage. The 2^17-tick ratio baseline can put a 10 ms
     stop up to 9.6 samples off (CR-4). A late half-cycle update that is
     dropped leaves the engine's words, and so the advance, off with no flag
     (CR-7). An advance whose count passes behind the crossing is only
@@ -392,8 +398,9 @@ Verification gaps:
     every core unless it is set.
 21. Line coverage is 96.0% of the design lines (4,592 of 4,783) on commit
     c855d45 against the 90% release target (runs/coverage.md). The figure
-    was computed from the coverage files by hand, because `make coverage`
-    stops at the failing lock_long case; search_front.sv stays at 46.4%,
+    comes from tests/tb/coverage.py on that run's coverage files, because
+    `make coverage` stopped at the failing lock_long case. search_front.sv
+    stays at 46.4%,
     all of its misses being case items ending in ``return``, which
     Verilator never counts. lock_long failed in that run, on the carried
     state's slower TIC records of commit c855d45, and passes on 9ba637e
@@ -410,8 +417,8 @@ Verification gaps:
     contention on ``sdram_dq``. After each lone reset the cases' first
     access reaches the time-base and snapshot blocks between the first
     cycles and 2.5 us after the release, and no case hits the window in
-    which a block refuses accesses. The front-end lock and event inputs have no case across a
-    lone clk_smp or quad-SPI reset.
+    which a block refuses accesses. The front-end lock and event inputs
+    have no case across a lone clk_smp or quad-SPI reset.
 24. Model tests not written independently of their model: the 13 channel
     tests of the single update slot, the advance, the start to a running
     channel and the blank flag, the 15 search tests, the 14 time-base tests,
