@@ -624,7 +624,8 @@ Offset Name            Type Reset      Content
 0x0A   THRESH_LO       RW   0          detection threshold, bits 31:0
 0x0B   THRESH_HI       RW   0          [3:0] detection threshold, bits 35:32
 0x0C   HANDOFF         RW   0          [4:0] channel, [8] hand-off enabled
-0x0D   HANDOFF_DELAY   RW   131072     [29:0] samples from the round's end count to the start
+0x0D   HANDOFF_DELAY   RW   131072     [29:0] samples from the round's end count to the start,
+                                       at least 66,560
 0x10   DET_HYP         RO   0          [14:0] hypothesis m of the detection
 0x11   DET_BIN         RO   0          [5:0] bin of the detection
 0x12   DET_POWER_LO    RO   0          power T, bits 31:0
@@ -673,7 +674,9 @@ sequence:
    words, and set the channel's CODE_CFG (same L), gains, thresholds and
    secondary codes.
 2. Set the search settings, THRESH, HANDOFF (channel and bit 8) and
-   HANDOFF_DELAY, and ARM at least 2^16 samples ahead.
+   HANDOFF_DELAY (at least 66,560 samples, so that the hand-off's start
+   lies 2^16 samples ahead when it is written), and ARM at least 2^16
+   samples ahead.
 3. Write CONTROL = 1, then read STATUS until the state is 3 to 6 with the
    sequence number of that start.
 

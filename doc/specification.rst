@@ -1036,10 +1036,16 @@ The writes use only cycles in which the host has no request on the bus.
 The host must have set the channel's CODE_CFG (the same L), gains,
 thresholds and secondary codes, loaded its code memory, and must not write
 that channel's start registers while the sweep runs. The hand-off's writes
-are refused like the host's while the channel has a command pending. HANDOFF_DELAY must
-leave time for the crossing, the computation and the loop engine's service
-of the command, a few microseconds, so at least 2^14 samples. The reset
-value is 131,072 samples (1.09 ms).
+are refused like the host's while the channel has a command pending.
+
+HANDOFF_DELAY must keep the start inside the arming distance of the
+channel registers (Interface specification, channel registers), at least
+2^16 samples ahead of the sample count when the start is written. The
+hand-off's writes end about 4.5 us (540 samples) after the round's end
+count, so HANDOFF_DELAY must be at least 2^16 + 1,024 = 66,560 samples. The
+crossing, the computation and the loop engine's service alone would need
+only a few microseconds, but the arming rule is the one the host relies on.
+The reset value is 131,072 samples (1.09 ms).
 
 Commands and resets
 ~~~~~~~~~~~~~~~~~~~

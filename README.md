@@ -278,10 +278,10 @@ Weaknesses of built units:
    samples enter the search, and a clock-loss advance that passes over ARM
    leaves the sweep armed. Hand-off is meant for even code lengths; with
    an odd length the subcarrier phase is half a period off in every other
-   code epoch. The hand-off section allows HANDOFF_DELAY down to 2^14
-   samples while the channel registers section wants an armed count at
-   least 2^16 samples ahead; the cases use 66,560 and 131,072 and do not
-   test the range between. The START sequence number now survives lone
+   code epoch. HANDOFF_DELAY must be at least 66,560 samples, which keeps
+   the start 2^16 samples ahead as the channel registers require, but the
+   register takes smaller values without refusal; the cases use 66,560 and
+   131,072. The START sequence number now survives lone
    resets of either domain (DR-27, DR-28), but it has 4 bits, so STATUS can
    show an earlier sweep's state under a START's number when 16 or more
    STARTs separate them. Only the search unit bench runs a sweep across a
