@@ -225,19 +225,20 @@ Unmet or not built:
 2. The image is far past the closure budget's working figure of 65%:
    71,404 of the 83,640 LUT cells (85%) and 66,101 flip-flops (79%), 120
    DP16KD and 58 MULT18X18D in nextpnr's packing of commit 3b98076 (71,459
-   and 66,041 on c855d45, the image of run 10). The
-   carried oscillator state took the TIC latch and cycle counters out of
-   the channel (68,119 LUT cells on bc5bd32 against 72,161 before), and
-   the search bank shrank from 8,355 to 7,108 LUT cells, but the clock-loss
-   resume added 2,751 LUT cells to the packed image (runs/loop-resume.md,
-   Size): about 1,300 in the loop engine, which now takes about 4,400
-   against its 3,500 budget line, and most of the rest in the channels' and
-   the update crossing's advance path, which synthesis had removed while no
-   advance was ever sent. A channel in the array takes about 1,887 LUT
-   cells and 2,119 flip-flops against the budget's 1,550 and 1,900
-   (runs/ooc-units.md). Moving the advance into the loop engine,
-   which already holds each channel's anchor, is the next cut and is not
-   made.
+   and 66,041 on c855d45, the image of run 10). The carried oscillator
+   state took the TIC latch and cycle counters out of the channel (68,119
+   LUT cells on bc5bd32 against 72,161 before), and the search bank shrank
+   from 8,355 to 7,108 LUT cells, but the clock-loss resume added 2,751 LUT
+   cells to the packed image (runs/loop-resume.md, Size): about 1,300 in
+   the loop engine, and most of the rest in the channels' and the update
+   crossing's advance path, which synthesis had removed while no advance
+   was ever sent. A channel in the array takes about 1,887 LUT cells and
+   2,119 flip-flops against the budget's 1,550 and 1,900
+   (runs/ooc-units.md). With the resume and the carried state the loop
+   engine takes 6,545 LUT4, 719 CCU2C and 2,391 flip-flops out of context
+   (commit a988083, runs/loop-tic-latency.md) against its budget line of
+   3,500 LUTs. Moving the advance into the loop engine, which already
+   holds each channel's anchor, is the next cut and is not made.
 3. clk_smp has missed 120 MHz in every routed image: 82, 101, 112.36,
    111.19 and 109.85 MHz in runs 2 to 5 and 7, each run fixing the previous
    worst path, and the floorplan of run 6 routed no seed. The images that
