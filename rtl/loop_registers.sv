@@ -47,29 +47,45 @@ module loop_registers
   logic [5:0]  offset;
   logic [31:0] wdata;
   logic        valid_channel;
-
-  assign valid_channel = (channel < 5'(NUM_CHANNELS));
+  logic        start_word;            // offset is a start register
+  logic        read_only;
+  logic        state_read, config_store;
 
   // The top decodes the block range, so only the channel and word bits are used.
   logic unused_address;
   assign unused_address = ^bus_addr[23:11];
 
+  // The bus word is decoded as it is taken, because the sequencer's stall
+  // follows state_read and config_store in the next cycle and cannot also
+  // wait for the decode. A refused write still counts as a store there, which
+  // costs the sequencer at most one cycle.
+  logic address_valid, address_read_only;
+  assign address_valid     = bus_addr[10:6] < 5'(NUM_CHANNELS);
+  assign address_read_only = bus_addr[5:3] == 3'b100;
+
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
-      request <= 1'b0;
-      respond <= 1'b0;
+      request      <= 1'b0;
+      respond      <= 1'b0;
+      state_read   <= 1'b0;
+      config_store <= 1'b0;
     end else begin
-      request <= bus_sel;
-      respond <= request;
+      request      <= bus_sel;
+      respond      <= request;
+      state_read   <= bus_sel && !bus_we && address_valid && address_read_only;
+      config_store <= bus_sel && bus_we && address_valid && !bus_addr[5];
     end
   end
 
   always_ff @(posedge clk) begin
     if (bus_sel) begin
-      write   <= bus_we;
-      channel <= bus_addr[10:6];
-      offset  <= bus_addr[5:0];
-      wdata   <= bus_wdata;
+      write         <= bus_we;
+      channel       <= bus_addr[10:6];
+      offset        <= bus_addr[5:0];
+      wdata         <= bus_wdata;
+      valid_channel <= address_valid;
+      read_only     <= address_read_only;
+      start_word    <= start_register(bus_addr[5:0]);
     end
   end
 
@@ -106,10 +122,10 @@ module loop_registers
 
   assign held         = valid_channel && (pending[channel] || waiting[channel] ||
                                           (serving && serving_channel == channel));
-  assign refuse_write = request && write && start_register(offset) && held;
+  assign refuse_write = request && write && start_word && held;
 
   assign config_enable  = request && valid_channel && offset[5] == 1'b0 && !refuse_write;
-  assign writing_config = config_enable && write;
+  assign writing_config = config_store;
   assign config_write   = write;
   assign config_address = {channel, offset[4:0]};
   assign config_wdata   = wdata & writable(offset[4:0]);
@@ -128,11 +144,9 @@ module loop_registers
     endcase
   endfunction
 
-  logic read_only;
-  assign read_only     = offset[5:3] == 3'b100;
   assign state_enable  = request && !write && valid_channel && read_only;
   assign state_address = {channel, state_word(offset[2:0])};
-  assign reading_state = state_enable;
+  assign reading_state = state_read;
 
   // READ DATA
   logic [31:0] read_value;
