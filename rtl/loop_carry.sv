@@ -432,16 +432,6 @@ module loop_carry
                    + {1'b0, ram_q};
 
   always_ff @(posedge clk) begin
-    if (step == IDLE && start && operation == OP_ADVANCE) begin
-      advance_arm <= message.arm[31:0];
-      chip        <= message.chip;
-      phase[0]    <= message.cfrac;
-      phase[1]    <= message.sub_phase;
-      cycles[1]   <= message.sub_cycles;
-      phase[2]    <= message.carr_phase;
-      cycles[2]   <= message.carr_cycles;
-    end
-
     if (reading && !arriving_bank) begin
       case (arriving)
         A_COUNT:       anchor_count <= ram_q;
@@ -501,6 +491,20 @@ module loop_carry
     if (step == PHASE) phase[oscillator] <= total_next[31:0];
     if (step == CYCLES && oscillator != 2'd0) cycles[oscillator] <= total_next[31:0];
     if (step == REDUCE && counter == 5'd8) chip <= total_next[13:0];
+
+    // ADVANCE MESSAGE
+    // Placed last so that the start, which comes late from the sequencer's
+    // stall, selects the final multiplexer stage. No other load of these
+    // registers happens while the unit is idle.
+    if (step == IDLE && start && operation == OP_ADVANCE) begin
+      advance_arm <= message.arm[31:0];
+      chip        <= message.chip;
+      phase[0]    <= message.cfrac;
+      phase[1]    <= message.sub_phase;
+      cycles[1]   <= message.sub_cycles;
+      phase[2]    <= message.carr_phase;
+      cycles[2]   <= message.carr_cycles;
+    end
   end
 
   // RESULT WORDS
