@@ -1251,6 +1251,11 @@ module loop_sequencer
   logic [7:0]  sequence_served;      // report sequence number of the last release served
   logic [31:0] report_frozen;        // V
   logic [31:0] report_advance;       // ADVANCE
+  logic [31:0] frozen_next;          // V + 1
+  logic [31:0] skip_end;             // V + ADVANCE + 3, wrapped
+  logic        skip_wraps, skip_all;
+  logic        skip_in_range;
+  logic [32:0] advance_steps;        // ADVANCE + 1
   logic [31:0] stop_arm;             // R + 65536
   logic        releasing;
   logic        skipped, after_frozen, reached;
@@ -1267,7 +1272,14 @@ module loop_sequencer
   logic [13:0] advance_remainder;
 
   assign release_pending = loss_sequence != sequence_served;
-  assign loss_distance   = state_q[31:0] - report_frozen - 32'd1;
+  assign loss_distance   = state_q[31:0] - frozen_next;
+
+  // A count C is skipped when C - V - 1 is at most ADVANCE + 2, wrapping. The
+  // range test compares C with both ends in parallel, because a subtraction
+  // followed by a comparison is too long a path from the block RAM's output.
+  assign skip_in_range = skip_all ||
+                         (skip_wraps ? (state_q[31:0] >= frozen_next || state_q[31:0] <= skip_end)
+                                     : (state_q[31:0] >= frozen_next && state_q[31:0] <= skip_end));
   assign arm_distance    = state_q[31:0] - resume_arm;
   assign fired_distance  = resume_arm - report_frozen - 32'd4;   // negative once A - 3 is at or before V
 
@@ -1628,7 +1640,7 @@ module loop_sequencer
       .word_signed (u.context_op == X_MULTIPLY_SIGNED),
       .reduce      (exec && u.context_op == X_REDUCE),
       .word        (state_q[31:0]),
-      .steps       ({1'b0, report_advance} + 33'd1),
+      .steps       (advance_steps),
       .divisor     (code_len),
       .busy        (advance_busy),
       .low         (advance_low),
@@ -1753,11 +1765,15 @@ module loop_sequencer
           channel        <= '0;
           report_frozen  <= loss_frozen;
           report_advance <= loss_advance;
+          frozen_next    <= loss_frozen + 32'd1;
+          skip_all       <= loss_advance >= 32'hFFFF_FFFE;
+          {skip_wraps, skip_end} <= {1'b0, loss_frozen + 32'd1} + {1'b0, loss_advance + 32'd2};
+          advance_steps  <= {1'b0, loss_advance} + 33'd1;
           stop_arm       <= loss_frozen + loss_advance + 32'd1 + RESUME_ARM;
         end
         X_SKIPPED: begin
           armed_kind <= state_q[33:32];
-          skipped    <= state_q[33:32] != 2'd0 && {1'b0, loss_distance} <= {1'b0, report_advance} + 33'd2;
+          skipped    <= state_q[33:32] != 2'd0 && skip_in_range;
         end
         X_RESUME_WORD: begin
           resume_state <= state_q[33:32];
