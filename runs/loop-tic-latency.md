@@ -91,3 +91,86 @@ worst path of c855d45 on seed 1, is gone.
   case at 260,000 samples reaches 44 such losses and matches the model.
   The case file was not changed, and the case stays a listed miss with
   that reason.
+
+## Closing 83 MHz out of context
+
+On seed 1 the worst path of 1384c4e (the loop engine's RTL of a988083)
+ran from the register block's offset through the start-register compare,
+the refused-write test and the configuration-write flag into the
+sequencer's stall, then through exec and the carried-state unit's start
+into the phase registers:
+
+```
+clk-to-q  0.40  0.40 Source registers.offset_TRELLIS_FF_Q_1.Q
+   logic  0.18  5.27 Source registers.write_LUT4_A.F
+   logic  0.18  6.43 Source sequencer.exec_LUT4_Z.F
+   logic  0.18  9.07 Source carry.arriving_bank_LUT4_C_Z_LUT4_Z.F
+   setup  0.00 13.26 Source carry.phase_TRELLIS_FF_Q_24.DI
+ERROR: Max frequency for clock 'clk_sys62': 75.42 MHz (FAIL at 83.00 MHz)
+```
+
+We cut it in four steps, each out of context with `scripts/ooc.py --units
+loop_engine` and checked with the loop bench:
+
+- The register block decodes the bus word as it takes it (channel range,
+  read-only block, start register) and registers the two flags that the
+  sequencer's stall reads. The configuration-write flag no longer leaves
+  out a refused write, so such a write holds the sequencer for one cycle
+  it did not hold before. This is the only change of behaviour, and it
+  moves no record or message.
+- The carried-state unit loads the advance message last in its register
+  block, so the late start selects the final multiplexer stage. No other
+  load of those registers happens while the unit is idle.
+- The sequencer takes V + 1 at the release, so that a count's distance
+  from the outage is one subtraction from the block RAM's output.
+- It also takes ADVANCE + 1 for the serial advance multiplier and the end
+  of the skipped range at the release. A command count is then tested
+  against both ends of the range in parallel, which gives the same result
+  as the old subtraction and compare for every V and ADVANCE, wrap
+  included (a scratch check of 300,000 random and edge cases, not
+  committed).
+
+| Commit | Seed | Fmax MHz | LUT4 | CCU2C | FF | Worst path |
+|---|---|---|---|---|---|---|
+| 1384c4e | 1 | 75.42 | 6,545 | 719 | 2,391 | bus offset through the stall and the carry unit's start into a phase |
+| d172412 | 1 | 78.35 | 6,436 | 719 | 2,396 | state RAM output through the loss distance and the skip compare |
+| 71914c5 with the V + 1 of e74a74c | 1 | 80.96 | 6,424 | 751 | 2,460 | ADVANCE + 1 into the serial advance product |
+| 71914c5 with e74a74c less the parallel range test | 1 | 81.53 | 6,546 | 751 | 2,493 | state RAM output through the loss distance and the skip compare |
+| e74a74c | 1 | 84.57 | 6,566 | 783 | 2,495 | carry unit's anchor RAM through the settle test into `stepped` |
+| e74a74c | 2 | 85.75 | 6,566 | 783 | 2,495 | V into the carry unit's anchor write data |
+| e74a74c | 3 | 83.76 | 6,566 | 783 | 2,495 | as seed 1 |
+
+The third and fourth rows were measured on the working tree before the
+sequencer's change was committed whole, so they have no commit of their
+own. The engine takes 8,550 TRELLIS_COMB cells against 8,385 before. All
+three seeds meet 83 MHz with no hold violation, seed 3 by 0.11 ns, whose
+slack histogram starts at +109 ps.
+
+The loop bench (`python3 -m pytest -q tests/unit/loop`) passes its 27
+tests on every step, and its records, messages and register reads are
+identical to those of 1384c4e in every case. Its cycle figures:
+
+| Figure | 1384c4e | e74a74c |
+|---|---|---|
+| worst dump frame (budget cases) | 838 | 838 |
+| TIC frame, unit free | 75 | 75 |
+| TIC frame, largest in the bench | 223 | 223 |
+| release, worst | 582 | 582 |
+| dump frames of all cases, cycles in total | 3,369,368 | 3,369,382 |
+
+The 14 cycles are the refused writes of the command cases, which now hold
+the sequencer (stalls seen in those two cases, 24 before and 28 after).
+
+On e74a74c `make lint` is clean, `python3 -m pytest -q tests/model`
+passes 303 tests, and the top-level cases lock_sequence, tic_period,
+queue_overflow, resume_lock, clock_stop_short, command_races and overload
+pass (`TB_WORK=$PWD/build/tb TB_JOBS_CASES=4 bash tests/tb/run_all.sh`
+with the seven names, 114 s of cases). In queue_overflow irq_n falls 3
+times, as on a988083.
+
+Not checked with these changes:
+
+- the rest of the CI set of top-level cases, the coverage run and the
+  netlist smoke test;
+- the full image, which was neither packed nor placed;
+- the other units out of context, which share no RTL with the change.
