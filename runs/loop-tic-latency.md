@@ -174,3 +174,11 @@ Not checked with these changes:
   netlist smoke test;
 - the full image, which was neither packed nor placed;
 - the other units out of context, which share no RTL with the change.
+
+The loop bench reaches neither the range's upper end nor its wrap. A
+scratch copy with `<` in place of `<=` at the range's end passes all 27
+tests, because no case arms a command at exactly V + ADVANCE + 3 (the
+resume cases arm one at V + ADVANCE + 4). A copy that never takes the
+wrapped branch fails only the lint test, on the unused flag, because no
+release range in the bench crosses 2^32. The old subtraction and compare
+was not tested at these counts either.
