@@ -169,12 +169,15 @@ commit; other rows name their run record and commit.
   specification's Doppler range, and the loss against theory step by step
   (runs/model-loop-figures.md, Search bank).
 - Out of context every unit meets its aim a third above its clock except
-  the channel array and the loop engine (known issue 3): blanker 169.7 MHz
+  the channel array (known issue 3): loop engine 84.57, 85.75 and 83.76
+  MHz at seeds 1 to 3 (83), blanker 169.7 MHz
   (160), snapshot 174.5 MHz on clk_sys125 (167), time base 177.8 MHz
   (167), front-end SPI 190.8 MHz (83), clock monitor 178.8 MHz (167),
   sample-domain hold 256.4 MHz (160), one channel 203.4 MHz (160), search
   bank 168.24 MHz at seed 1, though seed 2 gives 159.44 and seed 3 174.76
-  (runs/ooc-units.md, runs/clock-loss.md).
+  (runs/ooc-units.md, runs/clock-loss.md, runs/loop-tic-latency.md). The
+  loop engine's seed 3 passes by 0.11 ns, on the carried state's settle
+  test from its anchor RAM.
 - The 1PPS edge is placed within 0.31 samples over eight power-ups (DR-02,
   pps_placement in CI).
 - In the four-state Icarus run no control output is unknown after its
@@ -235,8 +238,8 @@ Unmet or not built:
    was ever sent. A channel in the array takes about 1,887 LUT cells and
    2,119 flip-flops against the budget's 1,550 and 1,900
    (runs/ooc-units.md). With the resume and the carried state the loop
-   engine takes 6,545 LUT4, 719 CCU2C and 2,391 flip-flops out of context
-   (commit a988083, runs/loop-tic-latency.md) against its budget line of
+   engine takes 6,566 LUT4, 783 CCU2C and 2,495 flip-flops out of context
+   (commit e74a74c, runs/loop-tic-latency.md) against its budget line of
    3,500 LUTs. Moving the advance into the loop engine, which already
    holds each channel's anchor, is the next cut and is not made.
 3. clk_smp has missed 120 MHz in every routed image: 82, 101, 112.36,
@@ -248,10 +251,7 @@ Unmet or not built:
    crossing's passed-count judgement, a 32-bit subtraction and compare into
    the message kind. clk_sys125 missed in run 7 on the time base's jump
    compare (107.42 MHz); commit 643fb2e shortens it, and no image has
-   routed since. The loop engine reaches 74.8 to 76.5 MHz out of context
-   against its 83 MHz aim (62.5 MHz clock), on the path from the register
-   bus's command decode through the sequencer's stall into the carried
-   state's phase load (runs/loop-tic-latency.md).
+   routed since.
 4. The floorplan (doc/floorplan.rst) binds only block RAMs and
    multipliers. With every cell bound the static placer's spreading stalls
    and the heap placer cannot legalise free carry chains, because the
@@ -340,7 +340,12 @@ Weaknesses of built units:
     model at its strobe; they differ when an update's words straddle the
     boundary of a pending update or an advance's step, a window of about
     ten samples that the channel bench keeps its traffic out of. A write in
-    the cycles around the begin of a run is not timed by any bench.
+    the cycles around the begin of a run is not timed by any bench. A
+    refused write to a start register stalls the loop engine for one cycle,
+    which changes no record. The loop bench arms no command at exactly the
+    end of a clock stop's skipped range and makes no release whose skipped
+    range crosses 2^32, so these edges of the skip test are checked by
+    arithmetic only (runs/loop-tic-latency.md).
 13. Time base: a write taken in the first two clk_sys62 cycles of a
     clk_sys125 reset is acknowledged, but an arm or capture request in it is
     dropped with the link. A record dropped at the full buffer of four shows
