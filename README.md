@@ -88,11 +88,11 @@ content of its inputs changes or an output is missing.
 ## Status
 
 Test figures come from `.ci/run`, which calls `make test`, on a clean
-clone of commit 3b98076 with an empty HOME: the 80 tests of the project's
+clone of commit 8f8f8ac with an empty HOME: the 80 tests of the project's
 own checks, lint, 303 model tests, the time-base and clock-loss unit
 benches, synthesis, the crossing check, packing, 43 testbench cases passed
 with overload_tics a listed miss, the four-state run and the 3 planted
-faults, in 15.8 minutes on the 15-core machine. Later commits change only
+faults, in 16.3 minutes on the 15-core machine. Later commits change only
 documents. `make unit` passes on commit c39e3db: channel benches 11 of 11,
 host port at four seeds, loop engine 27 tests, blanker at four seeds with
 its planted flag, search bank 6 of 6 (7 of 7 with the case of DR-28 on
@@ -226,8 +226,8 @@ Unmet or not built:
    of the 5 epochs after count 320,000, so about 26 more cycles per TIC
    frame would make it fail again (runs/loop-tic-latency.md).
 2. The image is far past the closure budget's working figure of 65%:
-   71,404 of the 83,640 LUT cells (85%) and 66,101 flip-flops (79%), 120
-   DP16KD and 58 MULT18X18D in nextpnr's packing of commit 3b98076 (71,459
+   71,552 of the 83,640 LUT cells (85%) and 66,214 flip-flops (79%), 120
+   DP16KD and 58 MULT18X18D in nextpnr's packing of commit 8f8f8ac (71,459
    and 66,041 on c855d45, the image of run 10). The carried oscillator
    state took the TIC latch and cycle counters out of the channel (68,119
    LUT cells on bc5bd32 against 72,161 before), and the search bank shrank
