@@ -3,7 +3,7 @@ import numpy as np
 from spec_reference import MASK32
 from model.channel import Channel
 from model.clockloss import advance_message
-from model.engine import RESUME_ARM, run_case
+from model.engine import RESUME_ARM, Engine, run_case
 from model.loop import CarriedState
 
 TIC_PERIOD = 1000
@@ -165,3 +165,16 @@ def test_first_tic_after_the_release_is_the_next_multiple():
     markers = [record_count(words) for words in RESULT['markers']]
     assert not [count for count in markers if FROZEN < count < RELEASE]
     assert -(-RELEASE // TIC_PERIOD) * TIC_PERIOD in markers
+
+
+def test_skipped_range_runs_from_v_plus_1_to_r_plus_2_on_the_low_32_bits():
+    engine = Engine(TIC_PERIOD)
+    high = 0x1234 << 32
+    for frozen, advance in ((high + 70_000, 1), (high + 70_000, 3_500), (high + 2**32 - 1, 3_500),
+                            (high + 2**32 - 3_504, 3_500), (high + 2**32 - 100, 3_500)):
+        engine.report = (frozen & MASK32, advance)
+        release = frozen + 1 + advance
+        assert not engine.skipped(frozen)
+        assert engine.skipped(frozen + 1)
+        assert engine.skipped(release + 2)
+        assert not engine.skipped(release + 3)

@@ -636,6 +636,96 @@ def build_resume_case(seed, reference):
     return case
 
 
+def build_skip_edge_case(seed, reference, place):
+    """Starts and stops armed at V, V + 1, R + 2 and R + 3 of two releases.
+
+    The first release's range lies inside one period of the 32-bit count. The
+    second one's is placed at a multiple B of 2^32 by place: 'end' ends it at
+    B - 1, 'start' begins it at B, and 'cross' runs it over B with two more
+    commands armed at B - 1 and B."""
+    rng = random.Random(seed)
+    case = Case(reference)
+    order = rng.sample(range(24), 19)
+    plain, stoppers, starters = order[0], [order[1:5], order[5:9]], [order[9:13], order[13:17]]
+    inside = order[17:19]
+    signals, index, regs_of = {}, {}, {}
+
+    def setup(channel, arm):
+        regs = with_arm(random_registers(rng, 'signal'), arm)
+        regs['T_LOSS'] = 1000
+        regs_of[channel] = regs
+        shift = (regs['CODE_CFG'] >> 24) & 0xF
+        signals[channel] = Signal(rng, secondary_chips(regs, 'a'), secondary_chips(regs, 'b'), shift)
+        index[channel] = 1
+        return regs
+
+    # place the second release against the 2^32 boundary
+    first_at, second_at, offset = 8, 18, 50000
+    advances = [rng.randrange(1, 5000), rng.randrange(1, 5000)]
+    boundary = (rng.getrandbits(15) + 1) << 32
+    if place == 'end':
+        frozen = boundary - advances[1] - 4
+    elif place == 'start':
+        frozen = boundary - 1
+    else:
+        frozen = boundary - 2 - rng.randrange(advances[1] + 2)
+    first, last = (frozen + 1) & MASK32, (frozen + advances[1] + 3) & MASK32
+    assert {'end': last == MASK32, 'start': first == 0, 'cross': last < first}[place], place
+    count = frozen - offset - (second_at + 1) * 120000 - advances[0]
+
+    # running channels, and the stops and starts that meet each release
+    active = [plain, *stoppers[0], *stoppers[1]]
+    if place == 'cross':
+        active.append(inside[0])
+    for channel in active:
+        case.command(channel, setup(channel, count), 'start')
+    waiting = []
+    for k in range(30):
+        count += 120000
+        if rng.random() < 0.3:
+            case.marker(count)
+        for n, at in enumerate((first_at, second_at)):
+            if k != at - 2:
+                continue
+            frozen = count + 2 * 120000 + offset
+            edges = [frozen, frozen + 1, frozen + advances[n] + 3, frozen + advances[n] + 4]
+            for channel, arm in zip(stoppers[n], edges):
+                case.command(channel, with_arm(regs_of[channel], arm), 'stop')
+            for channel, arm in zip(starters[n], edges):
+                case.command(channel, setup(channel, arm), 'start')
+                waiting.append(channel)
+            if n == 1 and place == 'cross':
+                case.command(inside[0], with_arm(regs_of[inside[0]], boundary - 1), 'stop')
+                case.command(inside[1], setup(inside[1], boundary), 'start')
+                waiting.append(inside[1])
+        for channel in list(active):
+            armed = case.armed.get(channel)
+            if armed and armed[0] == 'stop' and count + channel > armed[1]:
+                active.remove(channel)
+                continue
+            case.dump({'type': 'dump', 'channel': channel, 'index': index[channel] & 0xFF,
+                       'count': count + channel, 'acc': signals[channel].accumulators(k),
+                       'overrun': rng.random() < 0.05})
+            index[channel] += 1
+        for n, at in enumerate((first_at, second_at)):
+            if k == at:
+                case.release(count + offset, advances[n])
+                count += advances[n]
+        for channel in list(waiting):
+            armed = case.armed.get(channel)
+            if armed is None:
+                waiting.remove(channel)
+            elif count + 120000 >= armed[1]:
+                waiting.remove(channel)
+                active.append(channel)
+    case.lines.append('S')
+    for channel in order:
+        state_reads(case, channel)
+    case.lines.append('S')
+    case.lines.append('O')
+    return case
+
+
 def build_commands_case(seed, reference):
     """Start-register writes and commands that meet a pending command, and frames that carry losses.
 
@@ -950,6 +1040,8 @@ def run(seed, kind='signal', dumps=60, channels=6, ready=100, delay=0, gap=0,
         case = build_resume_case(seed, reference)
     elif kind == 'commands':
         case = build_commands_case(seed, reference)
+    elif kind.startswith('skip-'):
+        case = build_skip_edge_case(seed, reference, kind[5:])
     elif kind.endswith('.json'):
         case = build_model_case(ROOT / kind, reference)
     else:
@@ -966,7 +1058,8 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument('--seeds', type=int, nargs='+', default=[1])
     parser.add_argument('--kind', default='signal',
-                        help='signal, random, mixed, reset, edge, budget, commands, or a test case such as '
+                        help='signal, random, mixed, reset, edge, budget, resume, commands, skip-end, skip-start, '
+                             'skip-cross, or a test case such as '
                              'tests/cases/smoke.json')
     parser.add_argument('--dumps', type=int, default=60)
     parser.add_argument('--channels', type=int, default=6)

@@ -64,6 +64,8 @@ CASES = [
     ('commands', 16, {}), ('commands', 17, {'ready': 40, 'delay': 30, 'gap': 30, 'traffic': True}),
     ('delay', 18, {'dumps': 600, 'channels': 3}),
     ('delay', 19, {'dumps': 600, 'channels': 3, 'ready': 40, 'delay': 20, 'traffic': True}),
+    ('skip-end', 20, {}), ('skip-start', 21, {'ready': 40, 'delay': 30, 'gap': 30, 'traffic': True}),
+    ('skip-cross', 22, {}), ('skip-cross', 23, {'ready': 40, 'delay': 30, 'gap': 30, 'traffic': True}),
 ]
 
 
