@@ -208,7 +208,8 @@ Second review
      - Unit bench: release on held cycles and the first TIC after it, at
        TIC periods of 1,000, 7,919 and 120,000 samples (runs/clock-loss.md).
        The loop engine cancels a start or stop armed at a skipped count
-       with a stop and counts it: loop bench resume cases (tests/unit/loop)
+       with a stop and counts it: loop bench resume cases and skip cases at
+       V, V+1, R+2 and R+3 with and across the 2^32 wrap (tests/unit/loop),
        and tests/model/test_model_resume.py. At the top level
        clock_stop_short.json has a start armed inside the gap and one
        armed 3,000 samples beyond it, and clock_stop_5ms.json (release set)

@@ -175,10 +175,34 @@ Not checked with these changes:
 - the full image, which was neither packed nor placed;
 - the other units out of context, which share no RTL with the change.
 
-The loop bench reaches neither the range's upper end nor its wrap. A
-scratch copy with `<` in place of `<=` at the range's end passes all 27
-tests, because no case arms a command at exactly V + ADVANCE + 3 (the
-resume cases arm one at V + ADVANCE + 4). A copy that never takes the
-wrapped branch fails only the lint test, on the unused flag, because no
-release range in the bench crosses 2^32. The old subtraction and compare
-was not tested at these counts either.
+Since a4ed259 the loop bench reaches both ends of the skipped range and its
+wrap. Four skip cases (seeds 20 to 23, two of them with bus traffic and a
+slow queue) each arm starts and stops at exactly V, V + 1, R + 2 and R + 3
+of two releases. The first release lies inside one period of the 32-bit
+count. The second ends at 2^32 - 1 (skip-end), starts at 0 (skip-start) or
+crosses 2^32 (skip-cross, with one more stop at 2^32 - 1 and start at 0,
+both inside). The bench expects the cancellations of the specification's
+rule, `(count - V - 1) mod 2^32` at most ADVANCE + 2, as the model does.
+
+Each mutant was made as a one-line `sed` edit of the range test in a scratch
+copy of the tree under build/, never in the worktree, and run with
+`python3 -m pytest -q tests/unit/loop -k "skip or resume"`:
+
+| Mutant of `skip_in_range` | resume 14, 15 and budget | skip-end 20 | skip-start 21 | skip-cross 22, 23 |
+|---|---|---|---|---|
+| `<` for `<=` at the end, unwrapped branch | pass | fail | fail | fail |
+| `<` for `<=` at the end, wrapped branch | pass | pass | pass | fail |
+| wrapped branch never taken (`1'b0 ?`) | pass | pass | pass | fail |
+| `>` for `>=` at the start, unwrapped branch | pass | fail | fail | fail |
+
+Every failure is a missing stop at R + 65536 or one too many, for example
+`227 messages, expected 231` on skip-end with the first mutant. The
+unmodified RTL and the model agree at every edge, so there is no finding
+against the specification. A new model test checks the model's own range
+at the same counts, and fails with `<` at its end or without the mod 2^32.
+On a4ed259 the whole loop bench passes 31 tests (137 s) and
+`python3 -m pytest -q tests/model` passes 304.
+
+Still not reached are an ADVANCE of 2^32 - 2 or more, at which the
+sequencer skips every count, and commands armed 2^31 samples or more
+ahead, which the interface does not allow.
