@@ -88,18 +88,19 @@ content of its inputs changes or an output is missing.
 ## Status
 
 Test figures come from `.ci/run`, which calls `make test`, on a clean
-clone of commit 8f8f8ac with an empty HOME: the 80 tests of the project's
-own checks, lint, 303 model tests, the time-base and clock-loss unit
+clone of commit 225af46 with an empty HOME: the 80 tests of the project's
+own checks, lint, 304 model tests, the time-base and clock-loss unit
 benches, synthesis, the crossing check, packing, 43 testbench cases passed
 with overload_tics a listed miss, the four-state run and the 3 planted
-faults, in 16.3 minutes on the 15-core machine. Later commits change only
-documents. `make unit` passes on commit c39e3db: channel benches 11 of 11,
-host port at four seeds, loop engine 27 tests, blanker at four seeds with
-its planted flag, search bank 6 of 6 (7 of 7 with the case of DR-28 on
-06e3346), snapshot unit 2,317 checks. Line coverage and the netlist smoke
-test come from commit c855d45 (runs/coverage.md, runs/netlist-smoke.md).
-Place and route figures name their run in runs/full-image-pnr.md and its
-commit; other rows name their run record and commit.
+faults, in 18.9 minutes on the 15-core machine. `make unit` passes on
+commit c39e3db: channel benches 11 of 11, host port at four seeds, loop
+engine 27 tests (31 with the skip cases on a4ed259), blanker at four seeds
+with its planted flag, search bank 6 of 6 (7 of 7 with the case of DR-28
+on 06e3346), snapshot unit 2,317 checks. Line coverage and the netlist
+smoke test come from commit c855d45 (runs/coverage.md,
+runs/netlist-smoke.md). Place and route figures name their run in
+runs/full-image-pnr.md and its commit; other rows name their run record and
+commit.
 
 ### Met
 
@@ -227,7 +228,7 @@ Unmet or not built:
    frame would make it fail again (runs/loop-tic-latency.md).
 2. The image is far past the closure budget's working figure of 65%:
    71,552 of the 83,640 LUT cells (85%) and 66,214 flip-flops (79%), 120
-   DP16KD and 58 MULT18X18D in nextpnr's packing of commit 8f8f8ac (71,459
+   DP16KD and 58 MULT18X18D in nextpnr's packing of commit 225af46 (71,459
    and 66,041 on c855d45, the image of run 10). The carried oscillator
    state took the TIC latch and cycle counters out of the channel (68,119
    LUT cells on bc5bd32 against 72,161 before), and the search bank shrank
@@ -342,10 +343,11 @@ Weaknesses of built units:
     ten samples that the channel bench keeps its traffic out of. A write in
     the cycles around the begin of a run is not timed by any bench. A
     refused write to a start register stalls the loop engine for one cycle,
-    which changes no record. The loop bench arms no command at exactly the
-    end of a clock stop's skipped range and makes no release whose skipped
-    range crosses 2^32, so these edges of the skip test are checked by
-    arithmetic only (runs/loop-tic-latency.md).
+    which changes no record. The loop bench covers the skipped range of a
+    clock stop at its first and last counts, one count outside each, and
+    across the 2^32 wrap of the count, but not an ADVANCE of 2^32 - 2 or
+    more, where every armed command would be cancelled
+    (runs/loop-tic-latency.md).
 13. Time base: a write taken in the first two clk_sys62 cycles of a
     clk_sys125 reset is acknowledged, but an arm or capture request in it is
     dropped with the link. A record dropped at the full buffer of four shows
