@@ -565,6 +565,18 @@ def build_edge_case(seed, reference):
     return case
 
 
+def start_with_signal(rng, channel, arm, regs_of, signals, index):
+    """Start registers armed at arm for a channel with its own signal."""
+    regs = with_arm(random_registers(rng, 'signal'), arm)
+    # thresholds low enough that every run keeps code lock on its signal
+    regs['T_LOSS'] = 1000
+    regs_of[channel] = regs
+    shift = (regs['CODE_CFG'] >> 24) & 0xF
+    signals[channel] = Signal(rng, secondary_chips(regs, 'a'), secondary_chips(regs, 'b'), shift)
+    index[channel] = 1
+    return regs
+
+
 def build_resume_case(seed, reference):
     """Clock-loss releases over running, stopping, waiting and restarted channels.
 
@@ -579,14 +591,7 @@ def build_resume_case(seed, reference):
     signals, index, regs_of = {}, {}, {}
 
     def setup(channel, arm):
-        regs = with_arm(random_registers(rng, 'signal'), arm)
-        # thresholds low enough that every run keeps code lock on its signal
-        regs['T_LOSS'] = 1000
-        regs_of[channel] = regs
-        shift = (regs['CODE_CFG'] >> 24) & 0xF
-        signals[channel] = Signal(rng, secondary_chips(regs, 'a'), secondary_chips(regs, 'b'), shift)
-        index[channel] = 1
-        return regs
+        return start_with_signal(rng, channel, arm, regs_of, signals, index)
 
     for channel in (running, stopping, ending):
         case.command(channel, setup(channel, count), 'start')
@@ -651,13 +656,7 @@ def build_skip_edge_case(seed, reference, place):
     signals, index, regs_of = {}, {}, {}
 
     def setup(channel, arm):
-        regs = with_arm(random_registers(rng, 'signal'), arm)
-        regs['T_LOSS'] = 1000
-        regs_of[channel] = regs
-        shift = (regs['CODE_CFG'] >> 24) & 0xF
-        signals[channel] = Signal(rng, secondary_chips(regs, 'a'), secondary_chips(regs, 'b'), shift)
-        index[channel] = 1
-        return regs
+        return start_with_signal(rng, channel, arm, regs_of, signals, index)
 
     # place the second release against the 2^32 boundary
     first_at, second_at, offset = 8, 18, 50000
