@@ -145,7 +145,7 @@ Bit Meaning
 4   sample domain in hold (clock loss)
 3   measurement queue overflow not yet cleared in IRQ_STATUS bit 1
 2   measurement queue not empty
-1   sample domain running (out of reset, clock in range)
+1   sample domain out of reset, also during a hold (bit 4)
 0   READ: the word that follows is valid; QUEUE_READ: register bus ready;
     SNAP_READ: the words that follow start at the frame's address
 === ====================================================================
@@ -214,9 +214,10 @@ Address Name           Type Reset        Content
                                          because a command was pending, all channels, wrapping
 ======= ============== ==== ============ ==================================================
 
-STATUS: [0] PLL locked, [1] sample domain running, [2] sample domain in hold,
-[3] sample domain in reset, [4] loop engine busy with a backlog of more than
-one dump per channel.
+STATUS: [0] PLL locked, [1] sample domain out of reset, also during a
+clock-loss hold, [2] sample domain in hold, [3] sample domain in reset, [4]
+loop engine busy with a backlog of more than one dump per channel. When LED
+bit 8 is clear, ``led`` shows STATUS bit 1 on bit 1 and PLL lock on bit 0.
 
 The clock-loss registers are described in the design specification, section
 Clock loss. LOSS_COUNT, LOSS_GAP and SAMPLE_RATIO come from the clock monitor
@@ -230,16 +231,17 @@ consistent set. The hold bit in STATUS and in the
 status byte is set from the loss until the release.
 
 CONTROL: writing 1 to a bit starts a lone reset of one domain, which lasts 16
-cycles of clk_sys62 and then releases by itself. CONTROL reads back the last
-value written. QUEUE_DROPPED counts the same epochs as the epoch markers
-(section Order): epochs dropped at admission and TICs lost in the dump
-read-out. It rises when the loop engine handles the marker frame that
-reports them, so the next admitted marker carries at least the value read
-before it. The host takes the difference between two reads of QUEUE_DROPPED
-or CMD_REFUSED modulo 2^16, and no read clears either of them. When LED bit 8 is clear,
-``led`` shows the sample domain running on bit 1 and PLL lock on bit 0. [0] clk_smp domain,
-[1] clk_sys125 domain, [2] clk_sys62 domain, [3] quad-SPI domain. What each
-reset clears and keeps is in the design specification, section Resets.
+cycles of clk_sys62 and then releases by itself: [0] clk_smp domain, [1]
+clk_sys125 domain, [2] clk_sys62 domain, [3] quad-SPI domain. CONTROL reads
+back the last value written. What each reset clears and keeps is in the
+design specification, section Resets.
+
+QUEUE_DROPPED counts the same epochs as the epoch markers (section Order):
+epochs dropped at admission and TICs lost in the dump read-out. It rises
+when the loop engine handles the marker frame that reports them, so the next
+admitted marker carries at least the value read before it. The host takes
+the difference between two reads of QUEUE_DROPPED or CMD_REFUSED modulo
+2^16, and no read clears either of them.
 
 The LANE delays take effect in the sample domain two to four clk_smp cycles
 after the write. A tap above 63 is written as 63, because a larger tap could
@@ -407,7 +409,10 @@ design specification, section Front-end SPI master.
 Offset Name           Type Reset       Content
 ====== ============== ==== =========== =====================================================
 0x00   FE_SPI_CONTROL RW   0x0000031F  [4:0] frame length L minus 1 (1 to 32 bits),
-                                       [15:8] half period H minus 1, in clk_sys62 cycles
+                                       [15:8] half period H minus 1, in clk_sys62 cycles;
+                                       H must be 3 or more, the smallest that closes the
+                                       MISO budget with the assumed figures (External
+                                       interface timing, Front-end control SPI)
 0x01   FE_SPI_DATA    RW   0           write: the L bits to send in [L-1:0], starting a
                                        frame; read: the L bits received in the last frame,
                                        in [L-1:0], upper bits zero

@@ -6,7 +6,7 @@ I/O cells, so no tool report covers a path that starts or ends at a ball. We
 therefore work the budget of every timed interface of the LFE5U-85F-8BG381 by
 hand. Each table below lists the terms of one budget with their value and
 source and ends with the margin. A negative margin means that the interface
-does not close as it is built or planned. All times are in nanoseconds, and
+does not close as it is built. All times are in nanoseconds, and
 board flight is taken at 6.7 ps/mm.
 
 Sources
@@ -48,18 +48,19 @@ Quad-SPI                         FPGA to host, next rising      -3.1      10.0
 Quad-SPI                         FPGA to host, one period       7.9       1.0
                                  (specified)
 Quad-SPI                         READ dummy clocks              53        --
-Front-end SPI (not built)        MOSI and CS_N                  20        20
-Front-end SPI (not built)        MISO                           29.8      2.8
+Front-end SPI, H = 4 (reset)     MOSI and CS_N                  52.0      52.0
+Front-end SPI, H = 4 (reset)     MISO                           29.8      66.8
 SDRAM                            command, address, write data   1.63      2.33
 SDRAM                            read data, fabric register,    0.59      0.58
                                  0 taps, worst route
 ================================ ============================== ========= ========
 
-Two paths do not close as plain settings would have them. The quad-SPI read
-data misses by 3.1 ns if the host samples on the next rising edge, so the
-interface specification has it sample one period after the launch. The SDRAM
-read capture closes only narrowly without an input delay. Each is taken up
-in its section.
+Three paths do not close as plain settings would have them. The quad-SPI
+read data misses by 3.1 ns if the host samples on the next rising edge, so
+the interface specification has it sample one period after the launch. The
+front-end SPI misses MISO setup at a half period H of 1 or 2 clk_sys62
+cycles, which FE_SPI_CONTROL accepts. The SDRAM read capture closes
+only narrowly without an input delay. Each is taken up in its section.
 
 ADC sample lanes
 ----------------
@@ -296,23 +297,23 @@ at work, not a timing fault.
 Front-end control SPI
 ---------------------
 
-The front-end SPI master is not built, and its outputs are held idle. We
-budget it as planned so that it can be built against these figures. The
-front-end part is not chosen, so its figures are assumed.
-
-The plan is an SPI master on clk_sys62 in mode 0 with SCLK at clk_sys62 / 4
-(15.6 MHz, 64 ns). Fabric flip-flops on clk_sys62 drive ``fe_spi_sclk``,
-``fe_spi_mosi`` and ``fe_spi_cs_n``. MOSI changes with SCLK falling, half a
-period before the rising edge that the front end samples on. The master
-takes MISO on the clk_sys62 edge that produces the next falling edge, one
-full SCLK period after the falling edge that launched it. CS_N falls half a
-period before the first rising edge and rises half a period after the last
-falling edge.
+The master (design specification, Front-end SPI master) runs on clk_sys62 in
+mode 0 with a half period of H clk_sys62 cycles, 16H ns. H is FE_SPI_CONTROL
+[15:8] plus one, 1 to 256, and resets to 4 (7.8 MHz). Fabric flip-flops on
+clk_sys62 drive ``fe_spi_sclk``, ``fe_spi_mosi`` and ``fe_spi_cs_n``. MOSI
+changes with SCLK falling, half a period before the rising edge that the
+front end samples on and half a period before it changes again. CS_N falls
+half a period before the first rising edge and rises half a period after the
+last falling edge. ``fe_spi_miso`` enters a two-flop synchronizer, and its
+first stage takes the bit at the clk_sys62 edge that raises SCLK, half a
+period after the falling edge that launched it. The next falling edge comes
+half a period after that capture. The front-end part is not chosen, so its
+figures are assumed.
 
 =================================================== ======== ==========================================
 Figure                                              Value    Source
 =================================================== ======== ==========================================
-SCLK period                                         64.0     planned
+Half SCLK period                                    16H      design specification
 Skew of MOSI or CS_N to SCLK at the balls           ±2.0     assumed
 Front-end setup and hold                            10, 10   assumed
 Front-end SCLK falling to MISO valid                20 max   assumed
@@ -324,24 +325,39 @@ Ball to first flip-flop, including setup            4.1      as for quad-SPI
 Board flight, each way                              0 to 0.5 assumed
 =================================================== ======== ==========================================
 
-=================================================== ======== ========
-Term                                                Setup    Hold
-=================================================== ======== ========
-MOSI and CS_N: half SCLK period                     32.0     32.0
-MOSI and CS_N: output skew                          -2.0     -2.0
-MOSI and CS_N: front-end requirement                -10.0    -10.0
-MOSI and CS_N: margin                               20.0     20.0
-MISO: one SCLK period                               64.0     --
-MISO: FPGA clock to output of SCLK                  -9.1     2.0
-MISO: flights, both ways                            -1.0     0
-MISO: front end to MISO valid or hold               -20.0    0
-MISO: ball to flip-flop, including setup            -4.1     0.92
-MISO: fabric hold                                   --       -0.1
-MISO: margin                                        29.8     2.8
-=================================================== ======== ========
+=================================================== ============ ============
+Term                                                Setup        Hold
+=================================================== ============ ============
+MOSI and CS_N: half SCLK period                     16H          16H
+MOSI and CS_N: output skew                          -2.0         -2.0
+MOSI and CS_N: front-end requirement                -10.0        -10.0
+MOSI and CS_N: margin                               16H - 12.0   16H - 12.0
+MISO: half SCLK period                              16H          16H
+MISO: FPGA clock to output of SCLK                  -9.1         2.0
+MISO: flights, both ways                            -1.0         0
+MISO: front end to MISO valid or hold               -20.0        0
+MISO: ball to flip-flop, including setup            -4.1         0.92
+MISO: fabric hold                                   --           -0.1
+MISO: margin                                        16H - 34.2   16H + 2.8
+=================================================== ============ ============
 
 The launch of SCLK and the capture of MISO use the same clk_sys62 network,
 so its insertion delay cancels in the MISO budget.
+
+=== ========= ============ ============ ============
+H   SCLK      MOSI, CS_N   MISO setup   MISO hold
+=== ========= ============ ============ ============
+1   31.3 MHz  4.0          -18.2        18.8
+2   15.6 MHz  20.0         -2.2         34.8
+3   10.4 MHz  36.0         13.8         50.8
+4   7.8 MHz   52.0         29.8         66.8
+=== ========= ============ ============ ============
+
+H = 1 and H = 2 do not close, because MISO misses setup, and H = 1 also
+runs SCLK above the front end's 20 MHz. H = 3 is the smallest half period
+that closes with the assumed figures, and the interface specification asks
+for at least that (Front-end SPI master). FE_SPI_CONTROL takes H = 1 and 2
+without refusal.
 
 SDRAM
 -----
@@ -465,9 +481,11 @@ idle clock the two drivers overlap by 1.7 ns.
 1PPS and event inputs
 ---------------------
 
-The time base, 1PPS and event capture are not built. Their paths are fixed by
-construction in I/O cells, so only the sampling uncertainty is budgeted here.
-Their fixed latencies are a matter for the testbench, not for this note.
+The time base (design specification, Time base and 1PPS) drives 1PPS and
+samples the event inputs through DDR registers in their I/O cells on
+clk_sys125, so no fabric route lies at the balls and only the sampling
+uncertainty is budgeted here. Their fixed latencies are a matter for the
+testbench, not for this note.
 
 1PPS leaves through an ODDRX1F on clk_sys125, on half-tick steps of 4 ns,
 placed by the host at the nearest half tick of the receiver second.
@@ -482,24 +500,24 @@ Placement against receiver time                     ±2.4     derived
 One sample                                          8.33     limit across resets
 =================================================== ======== ==========================================
 
-Each event input is registered in its I/O cell on clk_sys125 and passes a
-second stage in the fabric. The input register is the first synchronizer
-stage, so an edge inside its aperture resolves to one tick or the next and
-adds no error beyond the tick.
+Each event input enters an IDDRX1F on clk_sys125, which samples the pin at
+both edges, and its two outputs pass a second stage in the fabric. The
+IDDRX1F is the first synchronizer stage, so an edge inside its aperture
+resolves to one half tick or the next and adds no error beyond the half
+tick.
 
 =================================================== ======== ==========================================
 Term                                                Value    Source
 =================================================== ======== ==========================================
-Sampling grid, one clk_sys125 tick                  0 to 8.0 design specification, 2.3 rms
-Aperture of the input register                      0.58     timing model (0.32 + 0.26)
+Sampling grid, half a clk_sys125 tick               0 to 4.0 design specification, Event inputs
+Aperture of the IDDRX1F                             0.51     timing model (0.31 + 0.20)
 Input buffer spread                                 0.05     timing model (0.92 to 0.97)
 Conversion to sample time, vernier                  ±0.17    design specification
-Event tag against the event edge, peak to peak      9.0      derived
+Event tag against the event edge, peak to peak      4.9      derived
 =================================================== ======== ==========================================
 
-An event pulse shorter than one tick plus the aperture, 8.6 ns, can be
-missed. Capturing events with an IDDRX1F on both edges of clk_sys125 would
-halve the grid to 4 ns.
+An event pulse or gap shorter than half a tick plus the aperture, 4.5 ns,
+can be missed.
 
 Other pins
 ----------
@@ -533,3 +551,5 @@ Not closed:
 
 - Quad-SPI read data at 50 MHz with sampling on the next rising edge, -3.1
   ns. It closes with a one-period sample point or at 37 MHz.
+- Front-end SPI MISO setup at H = 1 and 2, -18.2 and -2.2 ns. It closes
+  from H = 3.

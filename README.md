@@ -389,10 +389,14 @@ Timing analysis and external interfaces:
     image reports it, the DELAYF on each DQ ball stays at 0 taps with no
     register to move it, and this change of the plan has had no design
     review.
+20. The front-end SPI does not close with the assumed figures at a half
+    period H of 1 or 2 clk_sys62 cycles (MISO setup -18.2 and -2.2 ns,
+    External interface timing, Front-end control SPI), and FE_SPI_CONTROL
+    takes them without refusal.
 
 Verification gaps:
 
-20. The netlist smoke test simulates at about 240 ADC cycles per second,
+21. The netlist smoke test simulates at about 240 ADC cycles per second,
     and its Verilator build takes about 80 minutes with 8 jobs, so one
     `make netlist-smoke` needs about three hours. On the netlist of commit
     c855d45 every case of the target passed, including the search hand-off
@@ -404,7 +408,7 @@ Verification gaps:
     `make coverage` leave the Verilator build's job count to TB_JOBS in the
     environment, which the Makefile does not export, so the build uses
     every core unless it is set.
-21. Line coverage is 96.0% of the design lines (4,592 of 4,783) on commit
+22. Line coverage is 96.0% of the design lines (4,592 of 4,783) on commit
     c855d45 against the 90% release target (runs/coverage.md). The figure
     comes from tests/tb/coverage.py on that run's coverage files, because
     `make coverage` stopped at the failing lock_long case. search_front.sv
@@ -413,13 +417,13 @@ Verification gaps:
     Verilator never counts. lock_long failed in that run, on the carried
     state's slower TIC records of commit c855d45, and passes on 9ba637e
     (948 records).
-22. The testbench's register snapshots accept the model's state at the
+23. The testbench's register snapshots accept the model's state at the
     dump index shown or the one after it, never the state from before a
     frame that the loop engine has not served yet. STATE lags a frame by
     the engine's service time, which the interface specification does not
     bound, so a slower engine fails a correct design, as lock_long did on
     c855d45.
-23. The SDRAM pin model does not check tRRD (no figure given), tCK, input
+24. The SDRAM pin model does not check tRRD (no figure given), tCK, input
     setup and hold, or the controller rules on A10, column alignment and
     command spacing of reads and writes; bus turnaround is caught only as
     contention on ``sdram_dq``. After each lone reset the cases' first
@@ -427,10 +431,10 @@ Verification gaps:
     cycles and 2.5 us after the release, and no case hits the window in
     which a block refuses accesses. The front-end lock and event inputs
     have no case across a lone clk_smp or quad-SPI reset.
-24. Model tests not written independently of their model: the 13 channel
+25. Model tests not written independently of their model: the 13 channel
     tests of the single update slot, the advance, the start to a running
     channel and the blank flag, the 15 search tests, the 14 time-base tests,
     the clock-loss bound tests and the carried-state tests came with their
     model changes.
-25. The hand-built carry chains are simulated as word adds in the
+26. The hand-built carry chains are simulated as word adds in the
     testbench, checked against the cells by tests/checks/test_carry_model.py.
