@@ -76,8 +76,10 @@ drives, it changes ``qspi_io`` after a falling edge and the host samples one
 full period later, on the next falling edge (the half-cycle sample shift that
 quad-SPI host controllers provide). At 50 MHz the target's clock-to-output
 delay does not fit in half a period (External interface timing, Quad-SPI
-target). Every phase uses all four lines, most significant nibble first. ``qspi_cs_n`` high ends a frame and resets the frame logic, so every
-frame parses from its first clock.
+target). Every phase uses all four lines, most significant nibble first.
+``qspi_cs_n`` high ends a frame and resets the frame logic, so every frame
+parses from its first clock. ``qspi_cs_n`` must stay high for at least 20 ns
+between frames.
 
 A frame is a command byte (2 clocks), a 24-bit word address (6 clocks) and a
 command-specific tail:
@@ -243,8 +245,10 @@ admitted marker carries at least the value read before it. The host takes
 the difference between two reads of QUEUE_DROPPED or CMD_REFUSED modulo
 2^16, and no read clears either of them.
 
-The LANE delays take effect in the sample domain two to four clk_smp cycles
-after the write. A tap above 63 is written as 63, because a larger tap could
+The sample domain's copy of the LANE delays and TIC_PERIOD changes 4 to 13
+clk_smp cycles (33 to 105 ns at 120 MHz) after the write's acknowledge, and
+a new tap or slip is applied from the cycle after that (design
+specification, Samples). A tap above 63 is written as 63, because a larger tap could
 move a bit onto the other clock edge. The slip delays one lane by 0 to 3
 whole samples.
 

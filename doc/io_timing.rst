@@ -174,6 +174,7 @@ Host input setup and hold                           2.0 and 1.0
 CS_N low to the first SCLK rising edge              10 min
 Host output disable after SCLK falling              8.0 max
 Earliest host drive after CS_N rises                20
+CS_N high between frames                            20 min
 Board flight, each way (75 mm)                      0 to 0.5
 Skew of any IO line to SCLK                         ±0.2
 =================================================== ===================

@@ -23,8 +23,15 @@ A sample is a pair of 4-bit codes ``(ci, cq)``. The levels are
 in clk_smp and counts from 0 after the sample domain leaves reset. It stands
 still while the sample domain is held after a clock loss and then jumps by
 the outage (Clock loss). The first TIC is at count 0 and TICs follow
-TIC_PERIOD samples apart (default 120,000, 1 ms). A new TIC_PERIOD takes effect after the next TIC, so TICs fall on
-multiples of the period as long as it is not changed.
+TIC_PERIOD samples apart (default 120,000, 1 ms). The interval that starts
+at a TIC takes the period from the sample domain's copy of the register as
+the capture counts that TIC, so TICs fall on multiples of the period as long
+as it is not changed. The copy is a held word sent by a toggle handshake that
+repeats every five clk_sys62 cycles, and it changes 4 to 13 clk_smp cycles
+after the write's acknowledge while clk_smp runs. A write acknowledged at
+least 15 clk_smp cycles before the capture counts a TIC therefore sets the
+interval after that TIC, and one acknowledged 5 cycles or fewer before it
+sets the interval after the next TIC.
 
 Capture delays each lane by its slip (0 to 3 samples) before the codes are
 assembled, so a lane that the board delays by whole samples can be aligned.
