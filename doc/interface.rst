@@ -143,7 +143,10 @@ Bit Meaning
 === ====================================================================
 7   always 1
 6   always 0
-5   a write was refused since the last status byte
+5   a write was refused since the last status byte, because it met the
+    register bus or its block in reset or a reset cut it short (a start
+    register or CMD write refused while a command is pending shows only in
+    STATE bit 7 and CMD_REFUSED)
 4   sample domain in hold (clock loss)
 3   measurement queue overflow not yet cleared in IRQ_STATUS bit 1
 2   measurement queue not empty
@@ -489,7 +492,8 @@ Offset Name           Type Content
 0x0F   GAIN_SLL       RW   [15:0] signed, SLL gain
 0x10   AID_CODE       RW   [17:0] carrier-to-code aiding ratio, unsigned, 2^-24 units
 0x11   AID_SUB        RW   [17:0] carrier-to-subcarrier aiding ratio, unsigned, 2^-24 units
-0x12   T_LOSS         RW   signed, code loss threshold
+0x12   T_LOSS         RW   signed, code loss threshold, -2^30 to 2^30 - 1, because the code
+                           lock indicator starts at T_LOSS << 5 on 36 bits
 0x13   T_SUB          RW   signed, subcarrier lock threshold
 0x14   T_CARR         RW   signed, carrier lock threshold
 0x15   SEC_CFG        RW   [6:0] lower pilot secondary length, [14:8] upper pilot secondary length

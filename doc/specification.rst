@@ -42,7 +42,9 @@ each sample, its count and its TIC bit together and adds one flag bit,
 A blanked sample adds zero to every accumulator of every channel. The
 oscillators, the code delay line, dump boundaries and TIC frames treat it
 like any other sample. It is a valid sample, so the clock-loss hold and
-resume do not concern it.
+resume do not concern it. Samples marked invalid during a hold also pass
+the blanker like any other sample. Their hits start post windows, and the
+look-ahead and these windows flag the valid samples next to them.
 
 Pulse blanker
 ~~~~~~~~~~~~~
@@ -432,16 +434,20 @@ after the first handled one it observes a transition::
 
 and updates ``H_x[i] = H_x[(i-1) mod M] and ((q_x[i] xor q_x[(i-1) mod M]) == t)``.
 One remaining candidate gives that pilot's index. None left sets the mask to
-all ones again. The two pilots' sequences start on the same epoch, so when
-both pilots have a single candidate and the two indices differ, one of them
-followed a wrong transition: both masks return to all ones and both indices
-are cleared. Once synchronized the index advances by one per dump and the
-chip is ``s_x = +1`` for a 0 and -1 for a 1. Synchronization holds until the
-channel is restarted. The data codes' secondary chips are left in the
-records for the host.
+all ones again. Once synchronized the index advances by one per dump and the
+chip is ``s_x = +1`` for a 0 and -1 for a 1.
 
-The channel is synchronized when both pilots are. At the dump where it turns
-from not synchronized to synchronized, ``Pc = s_a*Pa + s_b*Pb`` is formed; if ``Pc.re < 0`` the
+The channel is synchronized when both pilots are. The two pilots'
+sequences start on the same epoch, so while the channel is not yet
+synchronized, a dump at which both pilots search and are synchronized (one
+of them possibly since an earlier dump) with different indices shows that
+one of them followed a wrong transition. Both masks then return to all ones
+and both indices are cleared. Once the channel has been synchronized this
+check no longer applies, and synchronization holds until the channel is
+restarted or a clock-loss resume restarts the search (Interrupted dump).
+The data codes' secondary chips are left in the records for the host.
+
+At the dump where the channel turns from not synchronized to synchronized, ``Pc = s_a*Pa + s_b*Pb`` is formed; if ``Pc.re < 0`` the
 carrier has settled half a cycle off, so the update carries Δθ = 2^31 and the
 half-cycle pending flag is set.
 
@@ -461,8 +467,8 @@ angle in units of 2^-16 cycle as a 16-bit signed value.
   quadrants. Before, a Costas discriminator on the lower pilot: if
   ``Pa.re < 0`` both parts are negated, then
   ``e_phase = atan2(Pa.im << 7, Pa.re << 7)``.
-* FLL on the reference prompt R (Pc when synchronized, else Pa) and the
-  previous dump's R::
+* FLL on the reference prompt R (Pc when synchronized, else Pa as scaled,
+  without the PLL's Costas fold) and the previous dump's R::
 
       cross = Rprev.re*R.im - Rprev.im*R.re
       dot   = Rprev.re*R.re + Rprev.im*R.im
@@ -1500,9 +1506,10 @@ trigger is raised, and the pin is high from half tick 2(n_p + 2) + h for W
 half ticks (PPS_WIDTH). The tick-to-pin latency is therefore exactly 2
 ticks. The target then moves on by PPS_PERIOD ticks, or the generator
 disarms when the period is 0. The period is at least 2, because the next
-target must be in place before the tick after a firing is compared. A firing while the pin is high starts a new
-width from its own first half tick. With W = 0 the generator fires without
-a pulse.
+target must be in place before the tick after a firing is compared. A firing
+while the pin is high starts a new width from its own first half tick. With
+W = 0 the generator fires without a pulse, and a pulse in progress ends at
+the firing's first half tick, 2(n_p + 2) + h.
 
 An arm reaches clk_sys125 in some cycle m, at most 0.3 us after the write.
 If n_p - m, as a 48-bit signed difference, is 0 or negative, the arm is
@@ -1994,7 +2001,7 @@ rules hold at every edge:
 1. ``sdram_cs_n`` is low from the start of the power-up wait. An idle edge
    carries NOP (RAS_N, CAS_N and WE_N high) with DQM high.
 2. Power-up: ``sdram_cke`` rises with the first edge after the board reset
-   and stays high. After 25,000 edges of NOP the controller issues
+   and stays high. After 25,250 edges of NOP the controller issues
    PRECHARGE with A10 high, then 8 REFRESH commands, then LOAD MODE with BA
    0 and A = 0x033 (burst length 8, sequential, CAS latency 3, burst write).
    Every step keeps the spacing of the table above.
@@ -2020,7 +2027,7 @@ rules hold at every edge:
 9. A lone clk_sys125 reset sets every command to NOP, DQM high and
    ``sdram_dq`` released at its assertion, which masks the rest of a write
    burst that it cuts. ``sdram_cke`` stays high. After the reset the
-   controller skips the 25,000-edge wait and issues PRECHARGE with A10
+   controller skips the 25,250-edge wait and issues PRECHARGE with A10
    high, 8 REFRESH and LOAD MODE, as at power-up. A lone reset lasts 32
    cycles, so two REFRESH commands are at most 1,030 cycles apart across it.
 
