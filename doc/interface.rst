@@ -116,8 +116,10 @@ so a repeated READ loses nothing.
 
 QUEUE_READ ignores the address. It returns words from the measurement queue,
 which the port keeps prefetched in its own clock domain, so no read waits on
-the loop engine. Once the queue is empty the port shifts out zero words. A
-zero word is never a record header, so the host can stop at the first one.
+the loop engine. A queue word cut short by ``qspi_cs_n`` is sent again as the
+first word of the next QUEUE_READ frame. Once the queue is empty the port
+shifts out zero words. A zero word is never a record header, so the host can
+stop at the first one.
 
 SNAP_READ reads the snapshot memory from the 32-bit word address in the
 frame (0 to 0x7FFFFF). Word ``a`` holds samples ``4a`` to ``4a+3`` of the
@@ -193,8 +195,11 @@ Address Name           Type Reset        Content
 0x0001  VERSION        RO   0x00010000   major.minor in 16-bit halves
 0x0002  STATUS         RO   --           see below
 0x0003  CONTROL        RW   0            see below
-0x0004  IRQ_STATUS     W1C  0            [0] queue at or above IRQ_LEVEL, [1] queue overflow
-0x0005  IRQ_ENABLE     RW   0            same bits as IRQ_STATUS
+0x0004  IRQ_STATUS     W1C  0            [0] queue at or above IRQ_LEVEL, set in every cycle
+                                         in which QUEUE_LEVEL is, so a write of 1 clears it
+                                         only once the queue is below; [1] queue overflow
+0x0005  IRQ_ENABLE     RW   0            same bits as IRQ_STATUS; ``irq_n`` is low while
+                                         IRQ_STATUS & IRQ_ENABLE is nonzero
 0x0006  QUEUE_LEVEL    RO   0            [10:0] words in the measurement queue
 0x0007  QUEUE_DROPPED  RO   0            [15:0] epochs dropped since the clk_sys62 reset, wrapping
 0x0008  IRQ_LEVEL      RW   64           [10:0] queue level that raises the interrupt

@@ -595,8 +595,9 @@ divided by 64. Since ``d`` sums the words sent, it runs two dumps ahead of
 the channel. The wrap of r holds while r, slew included, stays within
 ±2^17, which the slew leaves to a subcarrier word within 2^15 LSB (0.9 kHz)
 of 1.5 times the code word. The error from n is at most the relative error
-of n times the change of d, and the delays agree when the top two bits of d
-are equal (``|d| < 1/4`` cycle). With n = 0 the delays always agree and
+of n times the change of d. A dump judges d before adding its own words,
+and the delays agree when the top two bits of d are equal (``|d| < 1/4``
+cycle). With n = 0 the delays always agree and
 nothing below happens.
 
 The DLL converges more slowly than the SLL, so a disagreement is acted on
@@ -1197,7 +1198,8 @@ quad-SPI   frame logic, queue read side (the        everything behind the regist
            queue is emptied), snapshot read-back    a capture in progress
            stream (both sides of the prefetch FIFO
            are emptied); a frame that starts
-           during the reset is ignored to its end
+           during the reset is ignored to its end,
+           with ``qspi_io`` released
 clk_sys125 time base, 1PPS (disarmed, pin low),     SDRAM content (the short
            capture window and sequence number,      initialization keeps the refresh
            both ends of the time-base link, clock   interval), snapshot registers on
@@ -2082,9 +2084,14 @@ then for the trigger: at once, the next ``pps_tick`` or the next
 trigger it raises the capture enable toward clk_smp.
 
 The sample side starts with the first sample at which it sees the
-synchronized enable high after a low. It sends the 48-bit count of that
-sample through the FIFO as three tagged header words (bits 47:32, 31:16,
-15:0) interleaved with the first six sample words. It then sends exactly
+synchronized enable high after a low, two or three clk_smp edges after the
+clk_sys125 edge that ends the trigger cycle. It reads the sample bus after
+the blanker, which lags the capture's counter by 18 samples (Fixed
+latencies), so the first sample lies 15 or 16 counts before the count that
+the capture's counter holds at that clk_sys125 edge and can come before the
+trigger. SNAP_FIRST gives its exact count. The sample side sends the
+48-bit count of that sample through the FIFO as three tagged header words
+(bits 47:32, 31:16, 15:0) interleaved with the first six sample words. It then sends exactly
 ``16 x (SNAP_LENGTH + 1)`` samples and stops. The controller writes the
 sample words in order from SDRAM word 0, counts whole blocks written and
 ends the capture when all have been written. An abort, a lone clk_smp reset
