@@ -145,10 +145,11 @@ Bit Meaning
 === ====================================================================
 7   always 1
 6   always 0
-5   a write was refused since the last status byte, because it met the
-    register bus or its block in reset or a reset cut it short (a start
-    register or CMD write refused while a command is pending shows only in
-    STATE bit 7 and CMD_REFUSED)
+5   a write was refused since the last status byte, because the register
+    bus or the addressed block was in reset, or the write was lost when the
+    register bus reset. A start register or CMD write refused while a
+    command is pending does not set it and shows only in STATE bit 7 and
+    CMD_REFUSED.
 4   sample domain in hold (clock loss)
 3   measurement queue overflow not yet cleared in IRQ_STATUS bit 1
 2   measurement queue not empty
@@ -256,9 +257,9 @@ the difference between two reads of QUEUE_DROPPED or CMD_REFUSED modulo
 The sample domain's copy of the LANE delays and TIC_PERIOD changes 4 to 13
 clk_smp cycles (33 to 105 ns at 120 MHz) after the write's acknowledge, and
 a new tap or slip is applied from the cycle after that (design
-specification, Samples). A tap above 63 is written as 63, because a larger tap could
-move a bit onto the other clock edge. The slip delays one lane by 0 to 3
-whole samples.
+specification, Samples). A tap above 63 is written as 63, because a larger
+tap could move a bit onto the other clock edge. The slip delays one lane by
+0 to 3 whole samples.
 
 Every DELAYF is configured at 39 taps, the centre of the capture budget
 (External interface timing, ADC sample lanes), so the capture keeps its hold

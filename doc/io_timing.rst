@@ -6,8 +6,8 @@ I/O cells, so no tool report covers a path that starts or ends at a ball. We
 therefore work the budget of every timed interface of the LFE5U-85F-8BG381 by
 hand. Each table below lists the terms of one budget with their value and
 source and ends with the margin. A negative margin means that the interface
-does not close as it is built. All times are in nanoseconds, and
-board flight is taken at 6.7 ps/mm.
+does not close as it is built. All times are in nanoseconds, and board
+flight is taken at 6.7 ps/mm.
 
 Sources
 -------
@@ -59,8 +59,8 @@ Three paths do not close as plain settings would have them. The quad-SPI
 read data misses by 3.1 ns if the host samples on the next rising edge, so
 the interface specification has it sample one period after the launch. The
 front-end SPI misses MISO setup at a half period H of 1 or 2 clk_sys62
-cycles, which FE_SPI_CONTROL accepts. The SDRAM read capture closes
-only narrowly without an input delay. Each is taken up in its section.
+cycles, which FE_SPI_CONTROL accepts. The SDRAM read capture closes only
+narrowly without an input delay. Each is taken up in its section.
 
 ADC sample lanes
 ----------------
@@ -302,8 +302,8 @@ The master (design specification, Front-end SPI master) runs on clk_sys62 in
 mode 0 with a half period of H clk_sys62 cycles, 16H ns. H is FE_SPI_CONTROL
 [15:8] plus one, 1 to 256, and resets to 4 (7.8 MHz). Fabric flip-flops on
 clk_sys62 drive ``fe_spi_sclk``, ``fe_spi_mosi`` and ``fe_spi_cs_n``. MOSI
-changes with SCLK falling, half a period before the rising edge that the
-front end samples on and half a period before it changes again. CS_N falls
+changes with SCLK falling, so it is set up half a period before the rising
+edge that the front end samples on and held half a period after it. CS_N falls
 half a period before the first rising edge and rises half a period after the
 last falling edge. ``fe_spi_miso`` enters a two-flop synchronizer, and its
 first stage takes the bit at the clk_sys62 edge that raises SCLK, half a

@@ -22,16 +22,16 @@ A sample is a pair of 4-bit codes ``(ci, cq)``. The levels are
 ``I = 2*ci - 15`` and ``Q = 2*cq - 15``. The sample counter ``s`` is 48 bits
 in clk_smp and counts from 0 after the sample domain leaves reset. It stands
 still while the sample domain is held after a clock loss and then jumps by
-the outage (Clock loss). The first TIC is at count 0 and TICs follow
-TIC_PERIOD samples apart (default 120,000, 1 ms). The interval that starts
-at a TIC takes the period from the sample domain's copy of the register as
-the capture counts that TIC, so TICs fall on multiples of the period as long
-as it is not changed. The copy is a held word sent by a toggle handshake that
-repeats every five clk_sys62 cycles, and it changes 4 to 13 clk_smp cycles
-after the write's acknowledge while clk_smp runs. A write acknowledged at
-least 15 clk_smp cycles before the capture counts a TIC therefore sets the
-interval after that TIC, and one acknowledged 5 cycles or fewer before it
-sets the interval after the next TIC.
+the outage (Clock loss). The first TIC is at count 0 and TICs follow TIC_PERIOD
+samples apart (default 120,000, 1 ms). The interval that starts at a TIC
+takes its period from the sample domain's copy of the register one clk_smp
+cycle before the capture counts that TIC, so TICs fall on multiples of the
+period as long as it is not changed. The copy is a held word sent by a
+toggle handshake that repeats every five clk_sys62 cycles, and it changes 4
+to 13 clk_smp cycles after the write's acknowledge while clk_smp runs. A
+write acknowledged at least 15 clk_smp cycles before the capture counts a
+TIC therefore sets the interval after that TIC, and one acknowledged 5
+cycles or fewer before it sets the interval after the next TIC.
 
 Capture delays each lane by its slip (0 to 3 samples) before the codes are
 assembled, so a lane that the board delays by whole samples can be aligned.
@@ -447,9 +447,10 @@ check no longer applies, and synchronization holds until the channel is
 restarted or a clock-loss resume restarts the search (Interrupted dump).
 The data codes' secondary chips are left in the records for the host.
 
-At the dump where the channel turns from not synchronized to synchronized, ``Pc = s_a*Pa + s_b*Pb`` is formed; if ``Pc.re < 0`` the
-carrier has settled half a cycle off, so the update carries Δθ = 2^31 and the
-half-cycle pending flag is set.
+At the dump where the channel turns from not synchronized to synchronized,
+``Pc = s_a*Pa + s_b*Pb`` is formed. If ``Pc.re < 0`` the carrier has settled
+half a cycle off, so the update carries Δθ = 2^31 and the half-cycle pending
+flag is set.
 
 Discriminators
 ~~~~~~~~~~~~~~
@@ -597,8 +598,7 @@ the channel. The wrap of r holds while r, slew included, stays within
 of 1.5 times the code word. The error from n is at most the relative error
 of n times the change of d. A dump judges d before adding its own words,
 and the delays agree when the top two bits of d are equal (``|d| < 1/4``
-cycle). With n = 0 the delays always agree and
-nothing below happens.
+cycle). With n = 0 the delays always agree and nothing below happens.
 
 The DLL converges more slowly than the SLL, so a disagreement is acted on
 only after it has lasted. A counter of the channel counts the dumps with
@@ -2091,8 +2091,8 @@ latencies), so the first sample lies 15 or 16 counts before the count that
 the capture's counter holds at that clk_sys125 edge and can come before the
 trigger. SNAP_FIRST gives its exact count. The sample side sends the
 48-bit count of that sample through the FIFO as three tagged header words
-(bits 47:32, 31:16, 15:0) interleaved with the first six sample words. It then sends exactly
-``16 x (SNAP_LENGTH + 1)`` samples and stops. The controller writes the
+(bits 47:32, 31:16, 15:0) interleaved with the first six sample words. It
+then sends exactly ``16 x (SNAP_LENGTH + 1)`` samples and stops. The controller writes the
 sample words in order from SDRAM word 0, counts whole blocks written and
 ends the capture when all have been written. An abort, a lone clk_smp reset
 and an overflow end the capture early. The controller then writes every
