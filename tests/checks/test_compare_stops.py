@@ -45,3 +45,11 @@ def test_case_with_other_stops_fails(tmp_path):
     with pytest.raises(compare.CheckError):
         compare.with_stops({"case": str(case)}, [{"at": 1, "length_samples": 2, "held_samples": 0}],
                            str(tmp_path), "base")
+
+
+def test_limit_counts_the_skipped_samples():
+    plan = {"samples": 112000, "guard": 64}
+    stops = [{"at": 1998, "length_samples": 60000, "held_samples": 556},
+             {"at": 85041, "length_samples": 840, "held_samples": 553}]
+    assert compare.count_limit(plan, stops) == 112000 + 60840 - 64
+    assert compare.count_limit(plan, []) == 112000 - 64

@@ -102,6 +102,12 @@ def bench_stops(path):
     return stops
 
 
+def count_limit(plan, stops):
+    # The last file sample's count lies past the file length by the counts
+    # that each stop skipped while no sample was held.
+    return plan['samples'] + sum(stop['length_samples'] for stop in stops) - plan.get('guard', 64)
+
+
 def with_stops(spec, stops, run, name):
     # A case may list its stops to cut them out of its signal. The model
     # takes the stops as the sample domain reported them instead, since
@@ -594,8 +600,8 @@ def main(argv=None):
         entries = read_records(os.path.join(run, plan.get('records', 'records.txt')))
         if args.flip:
             flip_bit(entries, args.flip)
-        limit = plan['samples'] - plan.get('guard', 64)
         stops = bench_stops(os.path.join(run, plan.get('timing', 'timing.txt')))
+        limit = count_limit(plan, stops)
         if stops:
             print(f'compare: the model takes the {len(stops)} clock stops the sample domain reported')
             for name, spec in plan['models'].items():
