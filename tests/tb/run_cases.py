@@ -108,7 +108,7 @@ def tail(path, lines=12, keep=None):
 
 # Unit checks judge a run from the testbench's logs against a unit's rules;
 # a case names each with its expectations.
-UNIT_CHECKS = ('timebase', 'frontend', 'stats', 'acquisition', 'clockstop', 'registers', 'rates')
+UNIT_CHECKS = ('timebase', 'frontend', 'stats', 'acquisition', 'clockstop', 'registers', 'rates', 'tic_state')
 
 
 def run_unit_checks(run_dir, checks):
