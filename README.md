@@ -226,6 +226,21 @@ Unmet or not built:
    of an epoch leave 78 cycles apart, and the queue reaches IRQ_LEVEL in 2
    of the 5 epochs after count 320,000, so about 26 more cycles per TIC
    frame would make it fail again (runs/loop-tic-latency.md).
+   Three clock-stop cases are listed misses as well, because the loop
+   engine's release does not yet cover two situations. In clock_stop_tic
+   and clock_stop_boundary the TIC and dump frames of the last samples
+   before the stop wait in the sample domain while the clock is stopped
+   and reach the engine after the release. A TIC frame is then formed from
+   the anchor already moved to R, and a dump frame moves the anchor from R
+   back to its boundary, both over a 21-bit D that wraps. Those TIC
+   records, and in clock_stop_boundary every later one of the channel,
+   have the code chip, phases and cycle counts off with no flag, while the
+   dump records match. In clock_stop_fresh_start a start has fired in the
+   channel but sent no frame by the release, so the engine still holds it
+   as armed and no row of the release table covers it. The channel gets
+   no advance and runs on ADVANCE samples behind the signal, and its TIC
+   records are formed as if it had stepped over the skipped counts. The
+   model resumes all three cases as the specification describes.
 2. The image is far past the closure budget's working figure of 65%:
    71,552 of the 83,640 LUT cells (85%) and 66,214 flip-flops (79%), 120
    DP16KD and 58 MULT18X18D in nextpnr's packing of commit 225af46 (71,459
