@@ -10,9 +10,9 @@ sys.path.insert(0, REPO)
 
 from compare import CheckError, bench_stops, count_limit, read_records, record_count, with_stops  # noqa: E402
 
-# The model's channels give the state of their own oscillators at each TIC
-# apart from the carried state that forms the model's records, so a fault
-# that the model shares with the RTL still fails here. The channel keeps no
+# The model's channels give the state of their own oscillators at each TIC,
+# independently of the carried state that forms the model's records, so a
+# fault that the model shares with the RTL still fails here. The channel keeps no
 # cycle counts, so words 5 and 7 are left to the comparison with the model.
 
 FIELDS = ('chip', 'cfrac', 'sub_phase', 'carr_phase')
