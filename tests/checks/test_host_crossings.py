@@ -144,3 +144,48 @@ def test_removed_synchronizer_outside_the_host_fails(tmp_path):
     result = small_host(tmp_path, text)
     assert result.returncode != 0, result.stdout
     assert "UNCHECKED port.target.transmit_nibble" in result.stdout, result.stdout
+
+
+# REAL HOST PORT
+# The host port is synthesized alone, in about 5 s, under its instance name in
+# the top level. Synthesis names some registers after a neighbouring net, so
+# the wrapper's nets are given names under host (host.port.snap_advance), as
+# the nets at the host port's boundary have in the full design.
+HOST_SOURCES = ["chorus_pkg.sv", "sync_bit.sv", "global_regs.sv", "meas_queue.sv", "qspi_target.sv", "host_port.sv"]
+PORT = re.compile(r"((?:input|output)\s+logic\s+(?:\[[^\]]*\]\s*)?)(\w+)")
+
+
+def host_port(tmp_path, changes=None):
+    """Check a netlist of the host port, with the named RTL files replaced by
+    the changed texts."""
+    changes = changes or {}
+    sources = []
+    for name in HOST_SOURCES:
+        if name in changes:
+            (tmp_path / name).write_text(changes[name])
+            sources.append(tmp_path / name)
+        else:
+            sources.append(ROOT / "rtl" / name)
+
+    text = (ROOT / "rtl/host_port.sv").read_text()
+    ports = re.search(r"module host_port \((.*?)\);", text, re.DOTALL).group(1)
+    names = [match.group(2) for match in PORT.finditer(ports)]
+    declarations = PORT.sub(lambda match: f"{match.group(1)}\\host.port.{match.group(2)} ", ports)
+    connections = ", ".join(f".{name}(\\host.port.{name} )" for name in names)
+    wrapper = tmp_path / "wrapper.sv"
+    wrapper.write_text(f"module crossing ({declarations});\n  host_port host ({connections});\nendmodule\n")
+    return check(synthesize(tmp_path, sources + [wrapper], "crossing"), "crossing")
+
+
+def test_real_host_port_passes(tmp_path):
+    result = host_port(tmp_path)
+    assert result.returncode == 0, result.stdout + result.stderr
+    assert "sync  host.target.overflow_stage.meta" in result.stdout, result.stdout
+
+
+@pytest.mark.xfail(strict=True, reason="HELD_DATA in scripts/check_crossings.py waives every host.* register")
+def test_real_host_port_without_overflow_stage_fails(tmp_path):
+    target = without_stage((ROOT / "rtl/qspi_target.sv").read_text(), "overflow_stage")
+    result = host_port(tmp_path, {"qspi_target.sv": target})
+    assert result.returncode != 0, result.stdout
+    assert "UNCHECKED host.target.transmit_nibble" in result.stdout, result.stdout
