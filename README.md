@@ -434,3 +434,18 @@ Verification gaps:
     model changes.
 25. The hand-built carry chains are simulated as word adds in the
     testbench, checked against the cells by tests/checks/test_carry_model.py.
+26. Two release checks pass faults that they exist to catch. The routed
+    report's judge bounds the SDRAM read word (clk_sdram_rd to clk_sys125)
+    by the 8 ns period of clk_sys125 instead of its 5.5 ns window, and
+    passes a report in which that pair is missing. The crossing check
+    counts every register of the host port as held data, so a host port
+    with a synchronizer removed passes. Eight cases in
+    tests/checks/test_sdram_read_window.py and
+    tests/checks/test_host_crossings.py fail on this and are marked as
+    strict expected failures, which turn red once the checks are mended.
+    Synthesis also drops the names of many registers, and yosys's autoname
+    names them after a neighbouring net, at times a synchronizer stage's.
+    On the RTL of commit 1b52979 the crossing check, which classifies by
+    name, counts 26 flip-flops of the quad-SPI transmit logic
+    (host.target.hold_stage.meta and others) and the time base's
+    host_trigger (snap.busy_stage.meta) as synchronizer stages.
