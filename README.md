@@ -453,7 +453,7 @@ Verification gaps:
     model changes.
 26. The hand-built carry chains are simulated as word adds in the
     testbench, checked against the cells by tests/checks/test_carry_model.py.
-26. Two release checks pass faults that they exist to catch. The routed
+27. Two release checks pass faults that they exist to catch. The routed
     report's judge bounds the SDRAM read word (clk_sdram_rd to clk_sys125)
     by the 8 ns period of clk_sys125 instead of its 5.5 ns window, and
     passes a report in which that pair is missing. The crossing check
