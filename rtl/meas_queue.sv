@@ -196,20 +196,23 @@ module meas_queue (
     end
   end
 
-  assign level = commit_pointer - read_seen;
+  // The host sees the flushed queue at once, while admission keeps counting
+  // the old words until the reader has moved past them.
+  assign level = commit_pointer - (flush_pending || read_frozen ? flush_point : read_seen);
 
   // READER
   sync_bit visible_stage (.clk(qspi_sclk), .rst(rst_qspi), .d(visible_toggle), .q(visible_sync));
 
   // The reader follows record boundaries in the words it hands out. A flush
-  // stops it at the next boundary and waits there with no word in flight, so
-  // the host never sees a record cut short. A host that stopped inside a
-  // record still gets the rest of that record.
+  // is taken at the first edge with no word in flight, and the record count
+  // is cleared with it, so a record that an earlier frame cut is never
+  // continued. A frame that is streaming when the flush arrives runs on to
+  // the end of its record, so the host never sees a record cut short.
   logic [6:0] record_left;
   logic       flush_waiting, flush_allowed, boundary_next;
 
   assign flush_waiting = visible_sync != acknowledge_toggle && visible_flush;
-  assign flush_allowed = record_left == 7'd0 && !read_streaming;
+  assign flush_allowed = !read_streaming;
   assign boundary_next = read_in_flight ? (record_left == 7'd0 ? read_length <= 7'd1 : record_left == 7'd1)
                                         : record_left == 7'd0;
 
@@ -232,6 +235,7 @@ module meas_queue (
         if (visible_flush) begin
           read_pointer <= visible_pointer;
           read_gray    <= binary_to_gray(visible_pointer);
+          record_left  <= '0;
         end
       end
       if (read_advance) begin
@@ -242,7 +246,7 @@ module meas_queue (
   end
 
   assign read_address    = read_pointer + pointer_t'(read_in_flight);
-  assign read_word_valid = read_address != read_limit && !(flush_waiting && boundary_next);
-  assign read_not_empty  = read_pointer != read_limit && !(flush_waiting && record_left == 7'd0);
+  assign read_word_valid = read_address != read_limit && !(flush_waiting && (!read_in_flight || boundary_next));
+  assign read_not_empty  = read_pointer != read_limit && !flush_waiting;
 
 endmodule
