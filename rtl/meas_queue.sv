@@ -174,7 +174,7 @@ module meas_queue (
         settle_count <= '0;
       end else if (read_frozen && !flush_wait) begin
         settle_count <= settle_count + 2'd1;
-        if (settle_count == 2'd2) read_frozen <= 1'b0;
+        if (settle_count == 2'd3) read_frozen <= 1'b0;
       end
 
       if (visible_toggle == acknowledge_sync) begin
@@ -192,7 +192,7 @@ module meas_queue (
         end
       end
 
-      if (!read_frozen) read_seen <= gray_to_binary(read_gray_sync);
+      if (!read_frozen || (!flush_wait && settle_count == 2'd3)) read_seen <= gray_to_binary(read_gray_sync);
     end
   end
 
