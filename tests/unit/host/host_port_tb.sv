@@ -391,7 +391,13 @@ module host_port_tb;
     end
   endtask
 
-  task automatic qspi_queue_read(input int words, input int cut_nibbles, output logic [7:0] status);
+  // A frame may start a lone clk_sys62 reset as word reset_at is shifted out.
+  event sys_reset_request;
+
+  always @(sys_reset_request) hold_sys_reset(300.0);
+
+  task automatic qspi_queue_read(input int words, input int cut_nibbles, output logic [7:0] status,
+                                 input int reset_at = -1);
     logic [31:0] value;
     logic [3:0]  nibble;
     frame_begin();
@@ -404,6 +410,7 @@ module host_port_tb;
     status = value[7:0];
     check(status[7:6] === 2'b10, "QUEUE_READ status bits 7:6");
     for (int i = 0; i < words; i++) begin
+      if (i == reset_at) -> sys_reset_request;
       receive_nibbles(8, value);
       take_queue_word(value);
     end
@@ -425,9 +432,30 @@ module host_port_tb;
     check(expected_stream.size() == 0, $sformatf("queue drained (%0d words missing)", expected_stream.size()));
   endtask
 
-  // Keeps only the rest of the record the host is inside.
-  task automatic trim_expected();
-    while (expected_stream.size() > 0 && expected_stream.size() > record_left) void'(expected_stream.pop_back());
+  // A position in the expected stream at or after first that is not a
+  // record header and has at least room words of its record after it.
+  function automatic int cut_inside(input int first, input int room = 1);
+    int          start;
+    logic [31:0] head;
+    start = 0;
+    forever begin
+      head = expected_stream[start];
+      if (start + int'(head[22:16]) - room > first) return first > start ? first : start + 1;
+      start += int'(head[22:16]);
+    end
+  endfunction
+
+  // QUEUE_LEVEL 0 and status bit 2 clear in every READ until it is answered.
+  task automatic expect_queue_empty(input string what);
+    logic [7:0]  status;
+    logic [31:0] word;
+    int          attempts = 0;
+    do begin
+      qspi_read(24'h000006, status, word);
+      attempts++;
+      check(status[2] === 1'b0, $sformatf("%s: status %h, expected bit 2 clear", what, status));
+    end while (status[0] !== 1'b1 && attempts < 20);
+    check(status[0] === 1'b1 && word === 32'd0, $sformatf("%s: QUEUE_LEVEL %0d, expected 0", what, word));
   endtask
 
   // LOOP ENGINE MODEL
@@ -925,25 +953,101 @@ module host_port_tb;
     check(status[0] === 1'b0 || word === 32'h00010000, "a late read never returns an older read's word");
     expect_reg(24'h000001, 32'h00010000, "read after the backlog");
 
-    // CLK_SYS62 RESET WHILE THE HOST IS INSIDE A RECORD
-    build_epoch(3, 1);
-    push_epoch(ADMITTED);
-    build_epoch(2, 2);
-    push_epoch(ADMITTED);
-    repeat (20) @(posedge clk_sys62);
-    qspi_queue_read(16, 3, status);       // marker, a dump record, 2 words of the next
-    check(record_left == 9, "host stopped inside a record");
-    hold_sys_reset(300.0);
-    repeat (10) @(posedge clk_sys62);
-    trim_expected();
-    zero_words = 0;
-    qspi_queue_read(20, 0, status);
-    check(record_left == 0 && expected_stream.size() == 0, "rest of the record delivered after the reset");
-    check(zero_words > 0, "zero words after the rest of the record");
-    zero_words = 0;
-    qspi_queue_read(3, 0, status);
-    check(zero_words == 3 && status[2] === 1'b0, "queue empty after the flush");
-    dropped_expected = 0;
+    // CLK_SYS62 RESET AFTER A QUEUE_READ CUT INSIDE A RECORD
+    // The host stops inside a record, and a lone clk_sys62 reset follows,
+    // through CONTROL or straight after a commit that the reader has not yet
+    // seen. The first access after the reset reads QUEUE_LEVEL, reads the
+    // queue, or comes after the next marker. The cut record is never
+    // continued.
+    $display("%0.1f ns: clk_sys62 reset after a queue read cut inside a record", $realtime);
+    gap_percent = 0;
+    for (int trial = 0; trial < 6; trial++) begin
+      int words_in, level_before, read_before;
+      if (trial % 2 == 0) begin
+        repeat (random_range(16, 13)) begin
+          build_epoch(0, 0);
+          push_epoch(ADMITTED);
+        end
+      end else begin
+        build_epoch(2, 1);
+        push_epoch(ADMITTED);
+        build_epoch(1, 2);
+        push_epoch(ADMITTED);
+      end
+      repeat (20) @(posedge clk_sys62);
+      words_in = cut_inside(random_range(expected_stream.size() / 2, 1));
+      qspi_queue_read(words_in, (random_range(1) == 0) ? random_range(7, 1) : 0, status);
+      check(record_left > 0, "host stopped inside a record");
+      reg_read(24'h000006, word);
+      level_before = int'(word);
+      check(level_before == expected_stream.size(), $sformatf("QUEUE_LEVEL %0d before the reset", level_before));
+
+      if (trial % 2 == 0) begin
+        reg_write(24'h000003, 32'h4);
+        wait (rst_sys62 === 1'b1);
+        wait (rst_sys62 === 1'b0);
+      end else begin
+        build_epoch(0, 0);
+        push_epoch(DISCARDED);
+        hold_sys_reset(256.0);
+      end
+      expected_stream  = {};
+      record_left      = 0;
+      dropped_expected = 0;
+      read_before      = queue_words_read;
+      zero_words       = 0;
+
+      case ((trial / 2) % 3)
+        0: begin
+          expect_queue_empty("QUEUE_LEVEL first");
+          qspi_queue_read(12, 0, status);
+          check(status[2] === 1'b0, "QUEUE_READ status bit 2 clear after the reset");
+          check(zero_words == 12 && queue_words_read == read_before, "only zero words after the reset");
+        end
+        1: begin
+          qspi_queue_read(12, 0, status);
+          check(status[2] === 1'b0, "first QUEUE_READ status bit 2 clear after the reset");
+          check(zero_words == 12 && queue_words_read == read_before, "only zero words after the reset");
+          expect_queue_empty("QUEUE_READ first");
+        end
+        default: repeat (random_range(40, 4)) @(posedge clk_sys62);
+      endcase
+
+      // the first marker after the reset starts the stream
+      build_epoch(1, 1);
+      push_epoch(ADMITTED);
+      repeat (10) @(posedge clk_sys62);
+      expect_reg(24'h000006, 32'(expected_stream.size()), "QUEUE_LEVEL counts the records after the reset");
+      qspi_read(24'h000000, status, word);
+      check(status[2] === 1'b1, "status bit 2 set by the first marker after the reset");
+      drain_queue(20);
+      check(queue_words_read - read_before == 22, "whole records from the marker's header");
+    end
+
+    // A frame streams through a lone clk_sys62 reset. It finishes the word in
+    // flight and goes on inside its record, and the next frame starts empty.
+    for (int trial = 0; trial < 4; trial++) begin
+      int reset_at, words_in, read_before;
+      build_epoch(3, 1);
+      push_epoch(ADMITTED);
+      repeat (20) @(posedge clk_sys62);
+      reset_at = cut_inside(random_range(30, 1), 4);
+      words_in = reset_at + 2;
+      read_before = queue_words_read;
+      qspi_queue_read(words_in, 0, status, reset_at);
+      check(queue_words_read - read_before == words_in && record_left >= 2,
+            "frame through the reset went on inside its record");
+      wait (rst_sys62 === 1'b0);
+      repeat (2) @(posedge clk_sys62);
+      expected_stream  = {};
+      record_left      = 0;
+      dropped_expected = 0;
+      zero_words       = 0;
+      qspi_queue_read(6, 0, status);
+      check(status[2] === 1'b0 && zero_words == 6, "record cut by the host not continued after the reset");
+      expect_queue_empty("after a frame through the reset");
+    end
+    gap_percent = 20;
 
     // CLK_SYS62 RESET WHILE QUEUE WORDS STREAM
     build_epoch(6, 2);
