@@ -1047,6 +1047,26 @@ module host_port_tb;
       check(status[2] === 1'b0 && zero_words == 6, "record cut by the host not continued after the reset");
       expect_queue_empty("after a frame through the reset");
     end
+
+    // Admission counts the old words until the port has had a frame after
+    // the reset, so with 417 of them a marker before that frame is dropped.
+    for (int e = 0; e < 3; e++) begin
+      build_epoch(8, 6);
+      push_epoch(ADMITTED);
+    end
+    repeat (20) @(posedge clk_sys62);
+    expect_reg(24'h000006, 32'd417, "QUEUE_LEVEL before a reset with the queue above the admission limit");
+    hold_sys_reset(256.0);
+    expected_stream  = {};
+    dropped_expected = 0;
+    repeat (10) @(posedge clk_sys62);
+    build_epoch(0, 0);
+    push_epoch(DROPPED);
+    expect_queue_empty("marker before the first frame after the reset");
+    expect_reg(24'h000007, 32'd1, "QUEUE_DROPPED counts the marker before the first frame");
+    build_epoch(1, 1);
+    push_epoch(ADMITTED);
+    drain_queue(20);
     gap_percent = 20;
 
     // CLK_SYS62 RESET WHILE QUEUE WORDS STREAM
