@@ -816,6 +816,25 @@ about 1.8 MB/s. The host must drain an epoch within 1 ms of its TIC to lose
 nothing, because the queue holds 1,024 words, about 2.2 average epochs, and
 the worst-case admission needs 723 free words.
 
+Lone clk_sys62 reset
+~~~~~~~~~~~~~~~~~~~~
+
+A lone clk_sys62 reset empties the queue. From the first access after the
+reset, QUEUE_LEVEL reads 0 and status bit 2 is clear until the first epoch
+marker admitted after the reset. Until then QUEUE_READ shifts out zero words,
+and after it whole records that start with that marker's header.
+
+- A record that a QUEUE_READ ended inside before the reset is never
+  continued, so the host discards the words it holds of it.
+- A QUEUE_READ that is shifting out a record when the reset reaches the port
+  finishes that record in the same frame and then shifts out zero words. If
+  the frame ends first, the rest of the record is dropped.
+- The port takes the reset on SCLK edges, so it does so in the host's first
+  frame after the reset, whatever its command. Until then the admission still
+  counts the words that were in the queue, and a marker that comes before
+  that frame is dropped and counted (section Order) when more than 301 words
+  (1,024 less 723) were in the queue at the reset.
+
 Meeting requests
 ~~~~~~~~~~~~~~~~
 
