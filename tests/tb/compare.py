@@ -285,6 +285,46 @@ def compare_gaps(report, segments, model, limit):
         print(f'  {key_name(key)}: {sum(map(len, parts))} records match, {sum(lost)} lost in {len(parts) - 1} resets')
 
 
+def compare_running_on(report, key, records, model, since):
+    """Records of a channel left running over a clk_sys62 reset, against the model without the reset
+
+    The channel runs on its own words, so its dumps and its oscillator state
+    are those of the model. Lock and sync flags are clear and the secondary
+    indices are not judged. A TIC record may be missing, because the loop
+    engine no longer carries the channel's state, but one that is written must
+    give that state.
+    """
+    wanted = {(words[0] >> 28, record_count(words)): words for words in model}
+    counted = {1: 0, 2: 0}
+    for words in records:
+        kind = words[0] >> 28
+        expected = wanted.get((kind, record_count(words)))
+        if expected is None:
+            report.fail(f'{key_name(key)}: record at count {record_count(words)} after the reset, '
+                        f'which the model without the reset does not write')
+            show('rtl  ', words)
+            return
+        expected = list(expected)
+        expected[0] &= ~0x1F
+        if kind == 1:
+            expected[2] = (expected[2] & 0xFFFF) | (words[2] & 0xFFFF0000)
+        if list(words) != expected:
+            what = 'TIC record with phases unlike the channel' if kind == 2 else 'dump record'
+            report.fail(f'{key_name(key)}: {what} at count {record_count(words)} after the reset')
+            show('rtl    ', words, expected)
+            show('channel', expected, words)
+            print(f'    rtl     {describe(words)}')
+            print(f'    channel {describe(expected)}')
+            return
+        counted[kind] += 1
+    if not counted[1]:
+        report.fail(f'{key_name(key)}: no dump record after the reset, so the channel was not seen running on')
+        return
+    tics = sum(1 for kind, count in wanted if kind == 2 and count >= since)
+    print(f'  {key_name(key)} left running: {counted[1]} dump records equal the channel, '
+          f'{counted[2]} TIC records give its state, {tics - counted[2]} of the model\'s TICs have no record')
+
+
 # QUEUE DROPS
 
 def epochs_of(entries, limit):
@@ -662,12 +702,19 @@ def main(argv=None):
                     if key not in plan.get('restart_channels', []):
                         if got:
                             report.fail(f'{key_name(key)}: {len(got)} records after the reset of a channel not restarted')
+                        if key in plan.get('running_on', []):
+                            markers = inside(after.get(MARKER, []), limit)
+                            since = record_count(markers[0]) if markers else limit
+                            compare_running_on(report, key, early, inside(base.get(key, []), limit), since)
                         continue
                 if report.sequence(f'{key_name(key)} after the reset', got, want):
                     print(f'  {key_name(key)} after the reset: {len(got)} records match')
             for key in plan.get('restart_channels', []):
                 if key not in after and inside(restart.get(key, []), limit):
                     report.fail(f'{key_name(key)}: no records after the restart')
+            for key in plan.get('running_on', []):
+                if key not in after:
+                    report.fail(f'{key_name(key)}: no records after the reset of a channel left running')
         else:
             raise CheckError(f'unknown mode {mode}')
     except CheckError as problem:

@@ -41,6 +41,8 @@ SDRAM_FIGURES = {
     'sdram_refresh_postpone': 1, 'sdram_refresh_gap_max_ns': 984 * 8, 'sdram_init_us': 200,
     'sdram_init_refreshes': 2, 'sdram_cas_latency': 3, 'sdram_data_valid_ns': 10.30, 'sdram_data_hold_ns': 6.78,
 }
+# loop gains that a channel left running over a clk_sys62 reset must set to 0
+OPEN_LOOP_GAINS = ('GAIN_PLL_P', 'GAIN_PLL_I', 'GAIN_FLL', 'GAIN_DLL', 'GAIN_SLL')
 # LOSS_COUNT to SAMPLE_RATIO (interface specification, Global registers)
 LOSS_REGISTERS = range(0x18, 0x1E)
 # pin-model figures taken from the specification, passed as they are
@@ -143,6 +145,12 @@ def further_starts(case, restarts):
     return lines
 
 
+def open_loop(case, entry):
+    satellite = next(item for item in case['satellites'] if item['channel'] == entry['channel'])
+    searched = entry.get('epochs', 1) == 1 and max(satellite.get('sec_len_a', 0), satellite.get('sec_len_b', 0)) > 1
+    return all(entry.get('gains', {}).get(name, 1) == 0 for name in OPEN_LOOP_GAINS) and not searched
+
+
 def prepare(case_path, run_dir):
     from model import gen
     with open(case_path) as handle:
@@ -180,10 +188,21 @@ def prepare(case_path, run_dir):
         plan['mode'] = reset['domain']
         if reset['domain'] == 'sys62':
             # The loop engine forgets its channels, so the host starts them
-            # again at a later count with new start registers.
+            # again at a later count with new start registers. A null count
+            # leaves the channel running in the sample domain on its last
+            # words. The model without the reset keeps those words only for a
+            # channel with zero gains and no secondary search, whose updates
+            # carry its base words and no phase step.
             restart = copy.deepcopy(case)
+            if len(reset['restart_at']) != len(restart['channels']):
+                raise ValueError('restart_at needs one count per channel, null for a channel left running')
             for entry, at in zip(restart['channels'], reset['restart_at']):
-                entry['start_at'] = at
+                if at is None and not open_loop(case, entry):
+                    raise ValueError(f'channel {entry["channel"]} is left running over the reset, '
+                                     f'so it needs zero gains and no secondary search')
+            running_on = [entry['channel'] for entry, at in zip(restart['channels'], reset['restart_at']) if at is None]
+            restart['channels'] = [dict(entry, start_at=at)
+                                   for entry, at in zip(restart['channels'], reset['restart_at']) if at is not None]
             restart_dir = os.path.join(run_dir, 'restart')
             os.makedirs(restart_dir, exist_ok=True)
             restart_case = os.path.join(restart_dir, 'case.json')
@@ -200,6 +219,7 @@ def prepare(case_path, run_dir):
                                          'program': os.path.join(restart_dir, 'program.txt')}
             plan['restart_channels'] = [entry['channel'] for entry in restart['channels']]
             plan['restart_arms'] = {str(entry['channel']): entry['start_at'] for entry in restart['channels']}
+            plan['running_on'] = running_on
     domains = {reset['domain'] for reset in bench.get('resets', [])}
     if len(domains) > 1 or ('sys62' in domains and len(bench['resets']) > 1):
         raise ValueError('resets of one domain per case, and one clk_sys62 reset at most')
