@@ -35,6 +35,7 @@ enum : uint32_t {
   REG_ID = 0x0000,
   REG_STATUS = 0x0002,
   REG_CONTROL = 0x0003,
+  REG_QUEUE_LEVEL = 0x0006,
   REG_QUEUE_DROPPED = 0x0007,
   REG_IRQ_LEVEL = 0x0008,
   REG_TIC_PERIOD = 0x0009,
@@ -713,6 +714,17 @@ static uint64_t host_overflow_seen = 0, dropped_read_total = 0;
 static Time overflow_cleared_at = NEVER;  // host cleared IRQ_STATUS bit 1 after the pause
 static FILE* reads_file = nullptr;
 
+// QUEUE READ CUT BY A RESET
+// The host leaves the queue to fill from cut_from on. At the clk_sys62 reset
+// it reads a frame of cut_words words that ends inside a record, and writes
+// CONTROL just after the next TIC.
+enum CutStage { CUT_OFF, CUT_FILL, CUT_READ, CUT_WAIT_TIC, CUT_RESET, CUT_DONE };
+static CutStage cut_stage = CUT_OFF;
+static uint64_t cut_from = 0, cut_tic = 0;
+static size_t cut_words = 0;
+static const uint64_t CUT_AFTER_TIC = 100;  // samples, so the TIC's marker is in the queue before the reset
+static const size_t CUT_CHECK_WORDS = 12;
+
 static uint64_t sample_count();
 static bool overload_case = false;  // the loop engine is made to fall behind, so lost TICs raise the overflow bit
 static bool overflow_allowed() {
@@ -722,6 +734,7 @@ static bool overflow_allowed() {
 }
 static bool queue_paused() {
   uint64_t count = sample_count();
+  if (cut_stage != CUT_OFF && cut_stage != CUT_DONE && count >= cut_from) return true;
   return pause_configured && count >= pause_from && count < pause_to;
 }
 
@@ -1324,11 +1337,147 @@ static void finish_scenario() {
   if (all_started) host.extra_open = true;
 }
 
+static Frame make_cut_read() {
+  Frame f;
+  f.command = QUEUE_READ;
+  f.address = uint32_t(rng() & 0xFFFFFF);
+  f.purpose = "QUEUE_READ cut inside a record";
+  f.more = [](Frame& fr) {
+    if (fr.received.size() == 1 && !check_status(fr, "cut QUEUE_READ")) return false;
+    uint32_t word = fr.received.back();
+    if (word == 0 && host.partial.empty()) {
+      error("cut QUEUE_READ: the queue ran empty after %zu words, %zu wanted", fr.received.size() - 1, cut_words);
+      return false;
+    }
+    host.queue_word(word);
+    return fr.received.size() < cut_words;
+  };
+  f.done = [](Frame& fr) {
+    if (host.partial.empty())
+      error("cut QUEUE_READ: %zu words end at a record boundary", fr.received.size());
+    else
+      note("cut QUEUE_READ: %zu words, %zu of a %zu-word record left in the queue", fr.received.size(),
+           host.partial_length - host.partial.size(), host.partial_length);
+    cut_tic = (sample_count() / expected_tic_period + 1) * expected_tic_period;
+    cut_stage = CUT_WAIT_TIC;
+  };
+  return f;
+}
+
+// The driver writes the global registers back at once, so TIC_PERIOD is in
+// place before the next TIC takes a new period.
+static bool globals_restored = false;
+static void restore_globals(const std::string& tag, std::deque<Frame>& frames) {
+  for (auto& entry : global_shadow) {
+    if (entry.first == REG_CONTROL) continue;
+    frames.push_back(make_write(entry.first, {entry.second}, "restore" + tag));
+  }
+}
+
+// The reset empties the queue: QUEUE_LEVEL 0 with status bit 2 clear until
+// the first marker after it, and the rest of the cut record never comes.
+// These frames follow the timed READ of ID.
+static void cut_after_reset_frames() {
+  std::string tag = " after the sys62 reset";
+  std::deque<Frame> frames;
+  restore_globals(tag, frames);
+  frames.push_back(make_read(REG_QUEUE_LEVEL, "QUEUE_LEVEL" + tag, [tag](Frame& f) {
+    if (check_status(f, ("QUEUE_LEVEL" + tag).c_str()) && !(f.status() & 1) && repeat_late_read(f)) return;
+    if (!(f.status() & 1)) {
+      error("QUEUE_LEVEL%s not read", tag.c_str());
+      return;
+    }
+    uint32_t level = f.read_word() & 0x7FF;
+    if (level != 0 || (f.status() & 0x04))
+      error("QUEUE_LEVEL%s reads %u words with status %02x, an empty queue (0, bit 2 clear) expected", tag.c_str(),
+            level, f.status());
+    else
+      note("QUEUE_LEVEL%s = 0, status %02x", tag.c_str(), f.status());
+  }));
+  Frame check;
+  check.command = QUEUE_READ;
+  check.address = uint32_t(rng() & 0xFFFFFF);
+  check.purpose = "QUEUE_READ" + tag;
+  check.more = [tag](Frame& fr) {
+    if (fr.received.size() == 1 && !check_status(fr, ("QUEUE_READ" + tag).c_str())) return false;
+    return fr.received.size() < CUT_CHECK_WORDS;
+  };
+  check.done = [tag](Frame& fr) {
+    // whole markers of TICs after the reset, then zero words
+    // A marker that comes in mid-frame would follow zero words, so the
+    // frame must end before the first TIC after the reset.
+    if (sample_count() >= cut_tic + expected_tic_period) {
+      error("QUEUE_READ%s ended at count %llu, past the first TIC after the reset, so its words cannot be judged",
+            tag.c_str(), (unsigned long long)sample_count());
+      cut_stage = CUT_DONE;
+      return;
+    }
+    auto& words = fr.received;
+    char listed[16 * 12];
+    size_t used = 0;
+    for (size_t i = 0; i < words.size() && used + 9 < sizeof listed; i++)
+      used += snprintf(listed + used, sizeof listed - used, " %08x", words[i]);
+    size_t i = 0;
+    while (i < words.size() && words[i] != 0) {
+      uint32_t header = words[i];
+      if (header >> 28 != 3 || record_length(header) != 3 || i + 3 > words.size()) {
+        error("QUEUE_READ%s: word %zu is %08x, neither the header of an epoch marker nor zero (words%s)", tag.c_str(), i,
+              header, listed);
+        cut_stage = CUT_DONE;
+        return;
+      }
+      uint64_t count = words[i + 1] | uint64_t(words[i + 2] & 0xFFFF) << 32;
+      if (count <= cut_tic) {
+        error("QUEUE_READ%s: epoch marker of count %llu, not a TIC after the reset (words%s)", tag.c_str(),
+              (unsigned long long)count, listed);
+        cut_stage = CUT_DONE;
+        return;
+      }
+      for (size_t k = i; k < i + 3; k++) host.queue_word(words[k]);
+      i += 3;
+    }
+    size_t markers = i / 3;
+    for (; i < words.size(); i++)
+      if (words[i] != 0) {
+        error("QUEUE_READ%s: word %zu is %08x after the zero words (words%s)", tag.c_str(), i, words[i], listed);
+        break;
+      }
+    note("QUEUE_READ%s: %zu markers, then zero words, ended at count %llu", tag.c_str(), markers,
+         (unsigned long long)sample_count());
+    cut_stage = CUT_DONE;
+  };
+  frames.push_back(check);
+  size_t at = 0;
+  for (size_t k = 0; k < host.urgent.size(); k++)
+    if (host.urgent[k].purpose.rfind("first READ ID", 0) == 0) at = k + 1;
+  host.urgent.insert(host.urgent.begin() + at, frames.begin(), frames.end());
+}
+
+// The cut frame, then the wait for the next TIC, come before the reset
+static bool cut_ready() {
+  switch (cut_stage) {
+    case CUT_FILL:
+      host.urgent.push_back(make_cut_read());
+      cut_stage = CUT_READ;
+      return false;
+    case CUT_READ:
+      return false;
+    case CUT_WAIT_TIC:
+      if (sample_count() < cut_tic + CUT_AFTER_TIC) return false;
+      note("reset after the TIC at count %llu, with the queue cut inside a record", (unsigned long long)cut_tic);
+      cut_stage = CUT_RESET;
+      return true;
+    default:
+      return true;
+  }
+}
+
 // idle hook: returns false while the host must wait for a reset edge
 static bool host_idle_hook() {
   if (scenario.stage == STAGE_NONE || scenario.stage == STAGE_DONE) {
     for (auto& action : reset_actions)
       if (!action.started && host.program_started && !reset_history[SMP].level && sample_count() >= action.count) {
+        if (action.domain == SYS62 && cut_stage != CUT_OFF && !cut_ready()) break;
         start_reset_action(action);
         break;
       }
@@ -1353,7 +1502,10 @@ static bool host_idle_hook() {
       // cycle after that edge.
       if (domain == SYS125 && !block_first_access.empty()) lead -= 5 * 16000.0;
       host.urgent_not_before = release > Time(lead) ? release - Time(lead) : now;
+      bool cut = domain == SYS62 && cut_stage == CUT_RESET;
+      globals_restored = cut;
       timed_access_frames(domain);
+      if (cut) cut_after_reset_frames();
       finish_scenario();
       return true;
     }
@@ -1383,7 +1535,7 @@ static bool host_idle_hook() {
 // What the reset cleared and what it kept
 static void queue_after_reset_checks(Domain domain) {
   std::string tag = std::string(" after the ") + DOMAIN_NAMES[domain] + " reset";
-  uint32_t tic = domain == SYS62 ? 120000 : expected_tic_period;
+  uint32_t tic = domain == SYS62 && !globals_restored ? 120000 : expected_tic_period;
   host.urgent.push_back(make_read_expect(REG_TIC_PERIOD, tic, "TIC_PERIOD" + tag));
   if (domain == SYS62) host.urgent.push_back(make_read_expect(0x0005, 0, "IRQ_ENABLE" + tag));
   host.urgent.push_back(make_read_expect(REG_CONTROL, domain == SYS62 ? 0 : 1u << domain, "CONTROL" + tag));
@@ -1392,13 +1544,8 @@ static void queue_after_reset_checks(Domain domain) {
                                            "channel CODE_CFG" + tag));
     break;
   }
-  if (domain == SYS62) {
-    // global registers were cleared, the driver writes them again
-    for (auto& entry : global_shadow) {
-      if (entry.first == REG_CONTROL) continue;
-      host.urgent.push_back(make_write(entry.first, {entry.second}, "restore" + tag));
-    }
-  }
+  // global registers were cleared, the driver writes them again
+  if (domain == SYS62 && !globals_restored) restore_globals(tag, host.urgent);
   host.urgent.push_back(make_read(REG_STATUS, "STATUS" + tag, [tag](Frame& f) {
     if (check_status(f, ("STATUS" + tag).c_str()) && !(f.status() & 1) && repeat_late_read(f)) return;
     if (!(f.status() & 1)) {
@@ -2705,6 +2852,18 @@ int main(int argc, char** argv) {
     };
   }
   {
+    std::string cut = config.get("queue_cut", "");
+    auto colon = cut.find(':');
+    if (colon != std::string::npos) {
+      cut_stage = CUT_FILL;
+      cut_from = std::stoull(cut.substr(0, colon));
+      cut_words = std::stoull(cut.substr(colon + 1));
+      bool sys62 = false;
+      for (auto& action : reset_actions) sys62 |= action.domain == SYS62;
+      if (!sys62 || cut_words == 0) error("queue_cut needs a clk_sys62 reset and a word count");
+    }
+  }
+  {
     std::string pause = config.get("queue_pause", "");
     auto colon = pause.find(':');
     if (colon != std::string::npos) {
@@ -2911,6 +3070,7 @@ int main(int argc, char** argv) {
     if (sdram && !snap_captures.empty() && snap_words_checked && snap_refreshes_read == 0)
       error("no SDRAM refresh fell inside a snapshot read-back");
     if (state_interval && snapshots_written == 0) error("no channel snapshot was read");
+    if (cut_stage != CUT_OFF && cut_stage != CUT_DONE) error("the cut QUEUE_READ and the reads after its reset did not finish");
     if (pause_configured && !pause_dropped_read) error("QUEUE_DROPPED was never read after the queue pause");
     if (pause_configured && pause_dropped_read && dropped_read_total == 0) error("the queue pause dropped no epoch");
     uint64_t falls_wanted = uint64_t(config.number("irq_min_falls", 0));

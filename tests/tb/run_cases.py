@@ -249,6 +249,8 @@ def prepare(case_path, run_dir):
         settings['events'] = ' '.join(f'{event["line"]}@{event["at_us"]}' for event in bench['events'])
     if 'queue_pause' in bench:
         settings['queue_pause'] = '{}:{}'.format(*bench['queue_pause'])
+    if 'queue_cut' in bench:
+        settings['queue_cut'] = '{}:{}'.format(*bench['queue_cut'])
     if 'snap_captures' in bench:
         settings['snap_captures'] = ' '.join(':'.join(str(value) for value in capture)
                                              for capture in bench['snap_captures'])
