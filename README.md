@@ -216,16 +216,30 @@ Everything else open is in the known issues below.
 
 Unmet or not built:
 
-1. overload_tics is a listed miss of the testbench (tests/tb/known_misses.txt),
-   which stays in CI and is reported as known. Within its 130,000 samples
-   no TIC is lost in the dump read-out, because the final QUEUE_DROPPED
-   read comes before the loop engine, working through a full dump buffer,
-   reaches the markers that would count such losses. The release case
-   overload_tics_heavy runs the overload long enough and passes (known
-   issue 9). queue_overflow passes with little margin: the four TIC records
-   of an epoch leave 78 cycles apart, and the queue reaches IRQ_LEVEL in 2
-   of the 5 epochs after count 320,000, so about 26 more cycles per TIC
-   frame would make it fail again (runs/loop-tic-latency.md).
+1. The testbench's listed misses (tests/tb/known_misses.txt) stay in CI and
+   are reported as known.
+   - reset_sys62_running: after a lone clk_sys62 reset the loop engine still
+     writes TIC records of a channel that runs on in the sample domain but
+     that it has not started since the reset. They are formed from a cleared
+     anchor, so they carry code chip 0 and phases unlike the channel's. The
+     channel's dump records are right.
+   - state_after_stop: STATE keeps bit 0 and the lock and sync flags after a
+     stop has taken effect, for the host's stop and for the stop that the
+     loop engine arms at a clock-loss release, because the engine takes a
+     stop only at a later frame of the channel (CR-6).
+   - queue_reset_cut: after a QUEUE_READ frame that ended inside a record, a
+     lone clk_sys62 reset leaves QUEUE_LEVEL at its old level with status
+     bit 2 set, and the next QUEUE_READ hands out the rest of the cut record.
+   - overload_tics: within its 130,000 samples no TIC is lost in the dump
+     read-out, because the final QUEUE_DROPPED read comes before the loop
+     engine, working through a full dump buffer, reaches the markers that
+     would count such losses. The release case overload_tics_heavy runs the
+     overload long enough and passes (known issue 9).
+
+   queue_overflow passes with little margin: the four TIC records of an
+   epoch leave 78 cycles apart, and the queue reaches IRQ_LEVEL in 2 of the
+   5 epochs after count 320,000, so about 26 more cycles per TIC frame would
+   make it fail again (runs/loop-tic-latency.md).
 2. The image is far past the closure budget's working figure of 65%:
    71,552 of the 83,640 LUT cells (85%) and 66,214 flip-flops (79%), 120
    DP16KD and 58 MULT18X18D in nextpnr's packing of commit 225af46 (71,459
