@@ -227,9 +227,6 @@ Unmet or not built:
      stop has taken effect, for the host's stop and for the stop that the
      loop engine arms at a clock-loss release, because the engine takes a
      stop only at a later frame of the channel (CR-6).
-   - queue_reset_cut: after a QUEUE_READ frame that ended inside a record, a
-     lone clk_sys62 reset leaves QUEUE_LEVEL at its old level with status
-     bit 2 set, and the next QUEUE_READ hands out the rest of the cut record.
    - clock_stop_tic and clock_stop_boundary: the TIC and dump frames of the
      last samples before a clock stop wait in the sample domain while the
      clock is stopped and reach the loop engine after the release. A TIC
