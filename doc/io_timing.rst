@@ -53,6 +53,8 @@ Front-end SPI (not built)        MISO                           29.8      2.8
 SDRAM                            command, address, write data   1.63      2.33
 SDRAM                            read data, fabric register,    0.59      0.58
                                  0 taps, worst route
+SDRAM                            read word, clk_sdram_rd to     2.0       1.6
+                                 clk_sys125
 ================================ ============================== ========= ========
 
 Two paths do not close as plain settings would have them. The quad-SPI read
@@ -448,11 +450,35 @@ Margin                                              0.59     0.58
 The DELAYF stays in the path so that a board that needs more hold can get
 up to 63 taps from a later register without a change of the pinout. The
 captured word reaches clk_sys125 at the next edge, 40 ns after the launch,
-five cycles after the READ command. That transfer from clk_sdram_rd to
-clk_sys125 has 6.0 - 0.4 - 0.5 (clock to output) - 3.0 (route, assumed) -
-0.1 = 2.0 ns. nextpnr does not time it, because it times paths within one
-clock only, so the release run must report its routed delay, and the route R
-into the capture flip-flop with it.
+five cycles after the READ command. The route R into the capture flip-flop
+must be read from the routed image.
+
+Read word to clk_sys125. ``read_phase_word`` takes the captured word at the
+next clk_sys125 edge, 6.0 ns after the clk_sdram_rd edge that captured it.
+nextpnr times paths within one clock only, so it does not judge this
+transfer. Its report still gives the longest routed delay of the clock pair
+(clock to output, route and the timing model's setup), and we bound that
+figure as follows:
+
+=================================================== ======== ==========================================
+Term                                                Value    Source
+=================================================== ======== ==========================================
+clk_sdram_rd edge to the next clk_sys125 edge       6.0      PLL phase, design specification
+Clock network skew and PLL jitter                   -0.4     assumed, as for the read data
+Setup of ``read_phase_word``                        -0.1     assumed
+Routed delay allowed for the clock pair             5.5      derived
+Clock to output                                     -0.5     assumed
+Route                                               -3.0     assumed
+Setup margin with the assumed figures               2.0      derived
+=================================================== ======== ==========================================
+
+The reported delay already contains the model's setup. We subtract the
+assumed 0.1 ns as well, because the model's figures are design values and
+not guaranteed limits. The release run fails a seed whose report gives this
+pair more than 5.5 ns, or does not list the pair at all. Hold is not at
+risk, because the next word leaves clk_sdram_rd 2.0 ns after the clk_sys125
+edge that takes the current one. With the 0.4 ns of clock terms, no route
+and the fabric hold of 0.0 ns it still arrives with 1.6 ns of margin.
 
 Bus turnaround. The SDRAM releases DQ within tHZ after the edge that takes
 the last read word, by 7.43 + 5.4 = 12.83 after that edge's clk_sys125
@@ -526,8 +552,8 @@ figure here is measured. Before release:
   parts' data sheets,
 - the first board confirms the 25 ps step and the 39-tap centre with an eye
   scan on each lane,
-- the routed design reports the quad-SPI ball-to-flip-flop routes and the
-  SDRAM capture transfer, against the assumed 3.0 ns.
+- the routed design reports the quad-SPI ball-to-flip-flop routes against
+  the assumed 3.0 ns, and the SDRAM capture route R against 0.5 to 2.4 ns.
 
 Not closed:
 

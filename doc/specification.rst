@@ -1334,7 +1334,11 @@ clk_sys125 to qspi_sclk     Gray; write        the FIFO is empty on both sides a
 SDRAM read data,            fixed phase, 6 ns  --
 clk_sdram_rd to clk_sys125  from capture to
                             next clk_sys125
-                            edge
+                            edge, routed delay
+                            within the window
+                            of External
+                            interface timing,
+                            SDRAM
 sample counter, clk_smp to  Gray register,     count 0 after either side's reset until the
 clk_sys125                  two-flop           synchronizer has refilled (section Time
                             synchronizer       base and 1PPS)

@@ -36,9 +36,13 @@ def launch(build, netlist, seed, placer, floorplan):
 CLOCKS = {"adc_clk": 120.0, "clk_sys125": 125.0, "clk_sys62": 62.5, "qspi_sclk": 50.0}
 PERIODS = {clock: 1000.0 / mhz for clock, mhz in CLOCKS.items()}
 
+# fixed-phase pairs, each bounded by its window in External interface timing
+WINDOWS = {("clk_sdram_rd", "clk_sys125"): 5.5}
+
 
 def summarise(folder, seed, returncode, seconds, floorplan):
-    lines, met = read_run(folder, CLOCKS, returncode, PERIODS, gray=True, floorplan=floorplan)
+    lines, met = read_run(folder, CLOCKS, returncode, PERIODS, gray=True, floorplan=floorplan,
+                           windows=WINDOWS)
     return [f"seed {seed}: nextpnr exit {returncode}, {seconds / 60:.1f} min", *lines], met
 
 

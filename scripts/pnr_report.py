@@ -17,23 +17,47 @@ def period(end, periods):
     return None
 
 
-def crossings(text, periods):
-    """Routed delay of each clock-to-clock pair from nextpnr's last report,
-    each bounded by the period of the faster clock it touches."""
-    delays = {}
-    for start, end, delay in CROSSING.findall(text):
-        delays[(start, end)] = float(delay)
+def crossings(text, periods, windows=None):
+    """Routed delay of each clock-to-clock pair from nextpnr's last report.
+    A pair in `windows` ((start clock, end clock): ns) is bounded by its own
+    window and must be in the report; any other pair is bounded by the
+    period of the faster clock it touches."""
+    # nextpnr reports after placement and again after routing, so a pair's
+    # figure counts only when it is in the last report.
+    delays, report_ended = {}, False
+    for line in text.splitlines():
+        if FMAX.search(line) and report_ended:
+            delays, report_ended = {}, False
+        match = CROSSING.search(line)
+        if match:
+            start, end, delay = match.groups()
+            delays[(start, end)] = float(delay)
+            report_ended = True
+
+    windows = windows or {}
     lines, met = [], True
     for (start, end), delay in sorted(delays.items()):
-        bounds = [value for value in (period(start, periods), period(end, periods)) if value]
-        if not bounds:
-            lines.append(f"  crossing {start} -> {end}: {delay:.2f} ns, no clock period to bound it")
+        bound = next((value for (first, second), value in windows.items() if first in start and second in end), None)
+        if bound is not None and not (start.startswith("posedge") and end.startswith("posedge")):
+            lines.append(f"  crossing {start} -> {end}: {delay:.2f} ns, its window is for rising edges only")
             met = False
             continue
-        ok = delay <= min(bounds)
+        if bound is None:
+            bounds = [value for value in (period(start, periods), period(end, periods)) if value]
+            if not bounds:
+                lines.append(f"  crossing {start} -> {end}: {delay:.2f} ns, no clock period to bound it")
+                met = False
+                continue
+            bound = min(bounds)
+        ok = delay <= bound
         met &= ok
-        lines.append(f"  crossing {start} -> {end}: {delay:.2f} ns against {min(bounds):.2f} ns "
+        lines.append(f"  crossing {start} -> {end}: {delay:.2f} ns against {bound:.2f} ns "
                      f"{'met' if ok else 'MISSED'}")
+
+    for (start_clock, end_clock), bound in sorted(windows.items()):
+        if not any(start_clock in start and end_clock in end for start, end in delays):
+            lines.append(f"  crossing {start_clock} -> {end_clock}: not in the report, bound {bound:.2f} ns")
+            met = False
     return lines, met
 
 
@@ -85,7 +109,7 @@ def floorplan_lines(folder):
             f"{'met' if ok else 'MISSED'}"], ok
 
 
-def read_run(folder, clocks, returncode, periods=None, gray=False, floorplan=False):
+def read_run(folder, clocks, returncode, periods=None, gray=False, floorplan=False, windows=None):
     """Return (lines, met). Every clock in `clocks` (name: MHz) must be timed
     and met; nextpnr prints a hold count only when it is not zero, so the log
     must also show the final timing report for the absence to count."""
@@ -125,8 +149,8 @@ def read_run(folder, clocks, returncode, periods=None, gray=False, floorplan=Fal
         else:
             lines.append("  hold: no min-delay violation reported (global clock skew taken as zero)")
 
-    if periods:
-        crossing_lines, crossing_met = crossings(text, periods)
+    if periods or windows:
+        crossing_lines, crossing_met = crossings(text, periods or {}, windows)
         lines += crossing_lines
         met &= crossing_met
 
