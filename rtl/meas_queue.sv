@@ -130,9 +130,11 @@ module meas_queue (
   // The reader sees the write pointer only through a held value and a toggle,
   // and only at record ends. A Gray pointer would not do here, because a
   // commit moves it by a whole record at once.
-  pointer_t   commit_pointer, visible_pointer, flush_point;
+  pointer_t   commit_pointer, flush_point;
+  (* keep *) pointer_t visible_pointer;   // held until acknowledged
   pointer_t   read_pointer, read_gray, read_limit, read_gray_sync;
-  logic       visible_toggle, visible_flush, visible_sync;
+  logic       visible_toggle, visible_sync;
+  (* keep *) logic visible_flush;         // held with visible_pointer
   logic       acknowledge_toggle, acknowledge_sync;
   logic       flush_pending, flush_wait, read_frozen;
   logic [1:0] settle_count;

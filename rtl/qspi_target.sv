@@ -160,7 +160,7 @@ module qspi_target (
 
   // READ REQUEST
   logic        read_toggle;
-  logic [23:0] read_address;
+  (* keep *) logic [23:0] read_address;   // held until the next READ
 
   always_ff @(posedge qspi_sclk or posedge rst_qspi) begin
     if (rst_qspi) begin
@@ -198,7 +198,7 @@ module qspi_target (
   logic        status_low;          // READ status low nibble: bit 0 decided at the falling edge
   logic        read_valid;          // falling-edge flop
   logic        read_answered;
-  logic [31:0] read_data;           // clk_sys62, held
+  (* keep *) logic [31:0] read_data;   // clk_sys62, held
   logic [31:0] load_word;
   logic        load_read, load_queue;
 

@@ -15,7 +15,12 @@ HELD_DATA = {
     "blanking.settings_xing.held*": "blanker settings held until their toggle handshake completes",
     "blanking.announce_held*": "newest statistics window held until its toggle is acknowledged",
     "channels.crossing.held*": "update message held until its toggle is acknowledged",
-    "host.*": "quad-SPI request and answer registers held across toggle handshakes",
+    "host.target.read_address": "READ address held from its request toggle until the next READ",
+    "host.target.read_data": "READ answer held from its answer token until the next answer",
+    "host.target.fifo_memory*": "posted write words, read only after the Gray write pointer passed them",
+    "host.queue.memory*": "measurement words, read only up to the held write pointer",
+    "host.queue.visible_pointer": "queue write pointer held until its toggle is acknowledged",
+    "host.queue.visible_flush": "flush flag held with the queue write pointer",
     "search.held_command*": "search command snapshot held until its four-phase handshake completes",
     "search.report_cross.held*": "search report held until its toggle handshake completes",
     "snap.*held*": "snapshot command, status, length, seek address and stream state held across toggle handshakes",
@@ -38,10 +43,6 @@ COMBINATIONAL = {"LUT4", "CCU2C", "PFUMX", "L6MUX21", "$_TBUF_", "DELAYF"}
 SEQUENTIAL_CLOCK = {"TRELLIS_FF": "CLK", "TRELLIS_DPR16X4": "WCK", "IDDRX1F": "SCLK", "ODDRX1F": "SCLK"}
 
 
-def register_name(cell):
-    return re.sub(r"_TRELLIS_FF_Q(_\d+)?$|_TRELLIS_FF_\w+$", "", cell)
-
-
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("netlist")
@@ -60,6 +61,37 @@ def main():
         for bit in net["bits"]:
             if isinstance(bit, int) and (bit not in names or len(name) < len(names[bit])):
                 names[bit] = name
+    # Synthesis names a flip-flop after whatever net was left at its output,
+    # often a LUT input several cells away, so a flip-flop is known by the RTL
+    # names of its Q net instead (the nets that carry hdlname). One whose Q
+    # net lost them matches no pattern.
+    rtl_names = defaultdict(set)
+    for name, net in module["netnames"].items():
+        if "hdlname" in net.get("attributes", {}):
+            for bit in net["bits"]:
+                if isinstance(bit, int):
+                    rtl_names[bit].add(name)
+
+    register_of, aliases, cells_of = {}, defaultdict(set), defaultdict(list)
+    for cell_name, cell in module["cells"].items():
+        if cell["type"] == "TRELLIS_FF":
+            found = sorted(rtl_names.get(cell["connections"]["Q"][0], ()),
+                           key=lambda name: (name.count("."), len(name), name))
+            source = cell.get("attributes", {}).get("src", "").split("|")[0]
+            register = found[0] if found else f"{cell_name} (no RTL name, {source})"
+        else:
+            found = [cell_name]
+            register = cell_name
+        register_of[cell_name] = register
+        aliases[register].update(found)
+        cells_of[register].append(cell_name)
+
+    def named(register, patterns):
+        return any(fnmatch.fnmatch(name, pattern) for name in aliases[register] for pattern in patterns)
+
+    def synchronizer(register):
+        return bool(aliases[register]) and all(SYNCHRONIZER.search(name.split(".")[-1]) for name in aliases[register])
+
     ports = {}
     for name, port in module["ports"].items():
         if port["direction"] != "output":
@@ -157,7 +189,7 @@ def main():
             for bit in cell["connections"].get(port, []):
                 for kind_, source in sources(bit):
                     if kind_ == "clock" and source not in (clock, None, "0", "1"):
-                        crossings[(names.get(source, str(source)), names.get(clock, str(clock)))].add(register_name(cell_name))
+                        crossings[(names.get(source, str(source)), names.get(clock, str(clock)))].add(register_of[cell_name])
 
     # SOURCE REGISTERS OF ONE SINK, FOR THE CROSSINGS NOT INTO A SYNCHRONIZER
     def source_registers(bit, clock, seen):
@@ -174,26 +206,25 @@ def main():
                         found |= source_registers(in_bit, clock, seen)
             return found
         source_clock = clock_of(cell, port)
-        return {register_name(cell_name)} if source_clock not in (clock, None, "0", "1") else set()
+        return {register_of[cell_name]} if source_clock not in (clock, None, "0", "1") else set()
 
     def held_source(dest_register):
-        cells = [c for c in module["cells"] if register_name(c) == dest_register]
         found = set()
-        for cell_name in cells:
+        for cell_name in cells_of[dest_register]:
             cell = module["cells"][cell_name]
             clock = clock_of(cell, "DI")
             for port in ("DI", "CE"):
                 for bit in cell["connections"].get(port, []):
                     found |= source_registers(bit, clock, set())
-        return found and all(any(fnmatch.fnmatch(r, p) for p in HELD_DATA) for r in found), found
+        return found and all(named(register, HELD_DATA) for register in found), found
 
     # CLASSIFY
     failures, lines = 0, []
     for (source, dest), registers in sorted(crossings.items()):
-        synchronized = {r for r in registers if SYNCHRONIZER.search(r.split(".")[-1] if "." in r else r)}
+        synchronized = {r for r in registers if synchronizer(r)}
         held = {r for r in registers - synchronized if held_source(r)[0]}
         phase = {r for r in registers - synchronized - held
-                 if any(fnmatch.fnmatch(r, pattern) and (source, dest) == clocks[:2]
+                 if any(named(r, [pattern]) and (source, dest) == clocks[:2]
                         for pattern, clocks in PHASE_ALIGNED.items())}
         unchecked = registers - synchronized - held - phase
         failures += len(unchecked)
