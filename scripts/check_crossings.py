@@ -64,7 +64,8 @@ def main():
     # Synthesis names a flip-flop after whatever net was left at its output,
     # often a LUT input several cells away, so a flip-flop is known by the RTL
     # names of its Q net instead (the nets that carry hdlname). One whose Q
-    # net lost them matches no pattern.
+    # net lost them matches no pattern, which is why held registers are
+    # declared with (* keep *).
     rtl_names = defaultdict(set)
     for name, net in module["netnames"].items():
         if "hdlname" in net.get("attributes", {}):
@@ -77,8 +78,12 @@ def main():
         if cell["type"] == "TRELLIS_FF":
             found = sorted(rtl_names.get(cell["connections"]["Q"][0], ()),
                            key=lambda name: (name.count("."), len(name), name))
+            base = re.sub(r"_TRELLIS_FF_Q(_\d+)?$", "", cell_name)
             source = cell.get("attributes", {}).get("src", "").split("|")[0]
-            register = found[0] if found else f"{cell_name} (no RTL name, {source})"
+            if base in found:
+                register = base
+            else:
+                register = found[0] if found else f"{cell_name} (no RTL name, {source})"
         else:
             found = [cell_name]
             register = cell_name
@@ -238,7 +243,9 @@ def main():
             for register in sorted(phase):
                 lines.append(f"    phase {register}")
         for register in sorted(unchecked):
-            lines.append(f"    UNCHECKED {register} from {sorted(held_source(register)[1])[:4]}")
+            others = sorted(aliases[register] - {register})
+            also = f" (also {', '.join(others)})" if others else ""
+            lines.append(f"    UNCHECKED {register}{also} from {sorted(held_source(register)[1])[:4]}")
     print("\n".join(lines) if lines else "no crossings found")
     if not crossings:
         sys.exit("check_crossings: no crossings at all, the netlist cannot be this design")
