@@ -553,7 +553,8 @@ figure here is measured. Before release:
 - the first board confirms the 25 ps step and the 39-tap centre with an eye
   scan on each lane,
 - the routed design reports the quad-SPI ball-to-flip-flop routes against
-  the assumed 3.0 ns, and the SDRAM capture route R against 0.5 to 2.4 ns.
+  the assumed 3.0 ns, the SDRAM capture route R against 0.5 to 2.4 ns, and
+  the read word's transfer to clk_sys125 within its window.
 
 Not closed:
 
