@@ -2146,46 +2146,121 @@ to cross back (40 ns), 168 ns in all, which leaves 32 ns. A slower host has
 more time. The status
 byte's bit 0 tells the host whether the word arrived in time.
 
-Test plan for units not yet built
----------------------------------
+Cases of the clock-loss, time-base, search and snapshot units
+-------------------------------------------------------------
 
-These cases go into the top-level testbench with their units. Each is
-compared with the model, which already follows the rules above.
+Each row below is run by a top-level case in tests/cases/tb or a unit bench
+under tests/unit. A top-level case passes when its records match the model
+and the checks that its file names pass. Cases run in CI unless marked
+release (``make coverage``) or rates (``make rates``). The clock-loss and
+time-base benches run in CI, the snapshot bench at release (``make unit``).
+Where a row is only partly run, the last column says what is missing.
 
-============================================ ===================================================
-Case                                         Pass condition
-============================================ ===================================================
-Clock returns at 114 MHz for 20 us, then     advance within the bound of Clock loss, every
-settles at 120 MHz                           channel resumes within its code pull-in range
-Start armed inside a 5 ms stop; a TIC due    the start is cancelled and reported, the next TIC
-inside the stop                              is the first multiple of the period at or after
-                                             R, records continue
-Stops of 10 us and 10 ms with channels in    subcarrier and carrier lock cleared at the
-carrier lock                                 resume and regained; no channel reports lock
-                                             half a period off
-Stops of 1.5 us, 2.5 us and 10 ms at random  each is detected and marked invalid, receiver
-phases of the monitor window                 time stays within one sample of the reference
-Many resets with random clock phases, ADC    1PPS edge against sample time moves by less than
-clock coherent with the reference            one sample
-Acquisition repeated with different          identical detection report and identical dumps
-reference-clock phases                       after the armed start
-Signal found by a sweep and handed off to a  detection and peak registers equal the model's,
-channel                                      the channel starts at DET_END + HANDOFF_DELAY
-                                             and its records match the model to carrier lock
-Noise only over a full sweep                 state done, no hand-off written, peak registers
-                                             equal the model's
-Event edges at random times on both inputs,  every capture record equals the one
-host requests and 1PPS firings, ADC clock    model/timebase.py forms from the true edge
-coherent and drifting                        times, bit for bit; the 1PPS pin is high on
-                                             exactly the model's half ticks
-1PPS armed in the past, armed twice, then    late flag and no pulse; the last arm wins;
-disarmed                                     the pin stays low
-clk_sys125 reset alone in mid-capture, a     outcomes of the interface specification's
-capture request in the first cycle after     table of meeting requests
-SPI frames of 1, 24 and 32 bits at H = 1     pin levels and received words equal the
-and H = 5 against a front-end model          model's frame, edge for edge
-Full snapshot read back with refreshes       every byte matches, no stale byte
-forced into the read
-Dump epoch placed to cross a TIC, two dumps  every dump record reaches the host
-in one TIC interval
-============================================ ===================================================
+.. list-table::
+   :header-rows: 1
+   :widths: 24 30 46
+
+   * - Case
+     - Pass condition
+     - Run by
+   * - Clock stops for 20 us, returns at 114 MHz for 20 us, then settles at
+       120 MHz
+     - Advance within the bound of Clock loss, Accuracy. Every tracking
+       channel keeps code lock after the release.
+     - clock_stop_114: the clock returns at 114 MHz for 30 us, and four
+       channels keep code lock in every dump after the release. The
+       clock-loss bench makes the 20 us stop with 20 us at 114 MHz and
+       checks the advance alone.
+   * - Start armed inside a 5 ms stop, and a TIC due inside the stop
+     - The start is cancelled and counted in CH_OVERRUNS. The next TIC is
+       the first multiple of the period at or after R. Records go on and
+       match the model.
+     - clock_stop_5ms (release). clock_stop_short does the same in a 1.5 us
+       stop.
+   * - Stops of 10 us and 10 ms with channels in carrier lock
+     - Carrier and subcarrier lock cleared at the resume and regained. No
+       channel locks half a subcarrier period off.
+     - Partly. clock_stop_5ms (release) stops for 5 ms and checks that the
+       first dump after the release has both locks clear and that four
+       channels regain carrier lock. Subcarrier lock is not checked there.
+       resume_lock (release) stops for 20 us with six channels and compares
+       their lock flags with the model only. No case stops for 10 us or 10
+       ms, and none compares the subcarrier phase after a resume with the
+       signal, so a lock half a period off that the model shares would pass.
+   * - Stops of 1.5 us, 2.5 us and 10 ms at random phases of the monitor
+       window
+     - Every stop is declared within 10 us and its samples are marked
+       invalid (LOSS_HELD). Receiver time at R lies within the bound of
+       Clock loss, Accuracy.
+     - Partly. The clock-loss bench makes stops of 1.5 us, 5 ms and 100 ns
+       and 60 stops of random length from 30 ns to 3 us at random phases,
+       at four seeds. clock_stop_short stops for 1.5 us at the top level.
+       No bench or case stops for 10 ms. 5 ms is the longest.
+   * - Power-ups at random clock phases, ADC clock coherent with the
+       reference
+     - The 1PPS edge against sample time spreads by less than one sample.
+     - pps_placement, eight power-ups. The model places the edge over 200 reset phases
+       (tests/model/test_model_timebase.py). No run places it again after a
+       lone reset within one power-up.
+   * - Acquisition repeated at other reference-clock phases
+     - Identical detection report and identical records after the armed
+       start.
+     - search_handoff_phases (release): search_handoff at three other ADC
+       and reference phases and reset releases, one with the reference 21
+       ppm off.
+   * - Signal found by a sweep and handed off to a channel
+     - Detection and peak registers equal the model's. The hand-off arms the
+       channel at DET_END + HANDOFF_DELAY, and its records match the model
+       through carrier lock.
+     - search_handoff. search_long_code (release) does the same with a
+       10,230-chip code without the carrier-lock check.
+   * - Noise only over a whole sweep
+     - State done, no hand-off written, channel not started, report and peak
+       registers equal the model's.
+     - search_noise, with its signal at 0 dB-Hz. search_reset_qspi runs the
+       same sweep across a quad-SPI reset.
+   * - Event edges at random times on both inputs, host requests and 1PPS
+       firings, ADC clock coherent and drifting
+     - Every capture record equals the one that model/timebase.py forms
+       from the true edge times, bit for bit. The 1PPS pin is high on
+       exactly the model's half ticks.
+     - The time-base bench, four scenarios coherent and two with the ADC
+       clock up to 40 ppm off. timebase_captures runs a coherent clock at
+       the top level, against the rules coded in its check.
+   * - 1PPS armed in the past, armed twice, then disarmed
+     - Late flag and no pulse. The last arm wins. The pin stays low.
+     - Partly. The time-base bench arms 50 ticks in the past and reads the
+       late flag with no pulse, and each later arm replaces the one in
+       force. No bench or case writes PPS_TIME_HI twice before the first
+       arm reaches clk_sys125, or disarms the 1PPS, so the pin after a
+       disarm is not checked.
+   * - clk_sys125 reset alone in mid-capture, a capture request in the
+       first cycle after it
+     - Outcomes of the table in Interface specification, Meeting requests.
+     - The time-base bench resets clk_sys125 150 ns after a capture
+       request, refuses an access in the last refused cycle and takes a
+       capture request in the first cycle after the reset, against the
+       model. timebase_reset_sys125 makes the reset at the top level, with
+       a PPS_WIDTH access first after it.
+   * - SPI frames of 1, 24 and 32 bits at H = 1 and H = 5 against a
+       front-end model
+     - Pin levels and received words follow Front-end SPI master, edge for
+       edge.
+     - fe_spi, seven frames. The time-base bench adds three frames of drawn
+       length and H per scenario.
+   * - Full snapshot read back with refreshes forced into the read
+     - Every word equals the captured samples.
+     - Partly. snapshot_tracking reads a 1,024-block capture back whole
+       while 24 channels track, and the testbench fails a run in which no
+       refresh falls inside a read-back. rates_snapshot (rates) writes the
+       whole 32 MiB and reads back three stretches of 4,096 words. The
+       snapshot bench reads captures back across refreshes and lone resets.
+       No case reads the whole memory back, and no refresh is forced into a
+       read.
+   * - Dump epochs crossing a TIC, two dumps in one TIC interval
+     - Every dump record reaches the host.
+     - Every case with 4,092-chip codes and a 1 ms TIC (doppler_ramp, for
+       example) has two or three dumps in each TIC interval, and every
+       record is compared with the model in number and order. No top-level
+       case puts a boundary on a TIC sample. The model's engine test does
+       (tests/model/test_model_engine.py).
