@@ -105,9 +105,9 @@ is out of reset. A write that arrives while the register bus is in reset is
 refused and sets the write-refused status bit.
 
 READ returns the register at the address. The 10 dummy clocks give the read
-200 ns at 50 MHz to cross into clk_sys62, read and cross back before the
-status byte is sent. The status byte tells whether the word that follows is valid. Clocks
-after the word shift out zeros.
+200 ns at 50 MHz to cross into clk_sys62 and be answered (Design
+specification, Quad-SPI timing). Status bit 0 tells whether the word that
+follows is valid. Clocks after the word shift out zeros.
 
 Reads wait behind posted writes, so a READ that follows a long write burst
 in the same frame or the next can come back with bit 0 of the status byte

@@ -287,13 +287,11 @@ Route into the SCLK synchronizer and setup          -3       assumed
 Margin                                              53
 =================================================== ======== ==========================================
 
-The global registers acknowledge in one cycle, which leaves 85 ns. The design
-specification counts 168 ns because it places the return crossing inside
-the 200 ns. In the RTL the answer is sampled after both synchronizer edges,
-so the return crossing lies outside the window and the margin is larger. A
-READ that waits behind posted writes takes longer and returns with status
-bit 0 clear, as the interface specification describes. That is the protocol
-at work, not a timing fault.
+The channel registers are the slowest slave on the register bus. The global
+registers acknowledge in one cycle, which leaves 85 ns. A READ that waits
+behind posted writes takes longer and returns with status bit 0 clear, as
+the interface specification describes. That is the protocol at work, not a
+timing fault.
 
 Front-end control SPI
 ---------------------

@@ -2138,13 +2138,16 @@ never share the SDRAM.
 Quad-SPI timing
 ---------------
 
-A READ has 10 dummy clocks, 200 ns at 50 MHz, between the last address clock
-and the status byte, which must already say whether the word is valid. The request
-needs two to three clk_sys62 cycles to cross (up to 48 ns), one cycle to
-decode and up to four for the slave's acknowledge (80 ns), and two SCLK edges
-to cross back (40 ns), 168 ns in all, which leaves 32 ns. A slower host has
-more time. The status
-byte's bit 0 tells the host whether the word arrived in time.
+A READ toggles its request at the rising edge of the last address clock.
+The 10 dummy clocks that follow give the request 200 ns at 50 MHz to cross
+into clk_sys62 and be answered on the register bus. The answer must reach
+the first stage of the SCLK synchronizer by the rising edge of the last
+dummy clock, ten clocks after the toggle. The target takes the answer after
+the second stage, at the falling edge that launches the low nibble of the
+status byte, so the return crossing needs no time inside the 200 ns. Bit 0
+of the status byte tells the host whether the word that follows arrived in
+time. The budget of this path and its margin are derived in External
+interface timing, Quad-SPI host port. A slower host has more time.
 
 Cases of the clock-loss, time-base, search and snapshot units
 -------------------------------------------------------------
