@@ -2193,12 +2193,15 @@ Where a row is only partly run, the last column says what is missing.
    * - Stops of 1.5 us, 2.5 us and 10 ms at random phases of the monitor
        window
      - Every stop is declared within 10 us and its samples are marked
-       invalid (LOSS_HELD). Receiver time at R lies within the bound of
-       Clock loss, Accuracy.
+       invalid (LOSS_HELD). Receiver time stays within one sample of the
+       reference.
      - Partly. The clock-loss bench makes stops of 1.5 us, 5 ms and 100 ns
        and 60 stops of random length from 30 ns to 3 us at random phases,
        at four seeds. clock_stop_short stops for 1.5 us at the top level.
-       No bench or case stops for 10 ms. 5 ms is the longest.
+       No bench or case stops for 10 ms. 5 ms is the longest. The checks
+       judge receiver time against the bound of Clock loss, Accuracy,
+       which is above one sample, so the one-sample condition is neither
+       checked nor met.
    * - Power-ups at random clock phases, ADC clock coherent with the
        reference
      - The 1PPS edge against sample time spreads by less than one sample.
