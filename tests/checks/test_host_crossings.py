@@ -125,7 +125,6 @@ def test_host_synchronized_and_held_passes(tmp_path):
         assert f"held  {register}" in result.stdout, result.stdout
 
 
-@pytest.mark.xfail(strict=True, reason="HELD_DATA in scripts/check_crossings.py waives every host.* register")
 @pytest.mark.parametrize("stage, sink", [
     ("overflow_stage", "host.target.transmit_nibble"),
     ("refused_stage", "host.target.refused_seen"),
@@ -183,7 +182,6 @@ def test_real_host_port_passes(tmp_path):
     assert "sync  host.target.overflow_stage.meta" in result.stdout, result.stdout
 
 
-@pytest.mark.xfail(strict=True, reason="HELD_DATA in scripts/check_crossings.py waives every host.* register")
 def test_real_host_port_without_overflow_stage_fails(tmp_path):
     target = without_stage((ROOT / "rtl/qspi_target.sv").read_text(), "overflow_stage")
     result = host_port(tmp_path, {"qspi_target.sv": target})

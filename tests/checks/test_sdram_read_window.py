@@ -59,7 +59,6 @@ def test_read_word_inside_window_passes(tmp_path):
     assert any(f"{delay:.2f}" in line for line in read_word_lines(lines))
 
 
-@pytest.mark.xfail(strict=True, reason="scripts/pnr_report.py bounds the read word by the 8 ns clk_sys125 period")
 @pytest.mark.parametrize("delay", [WINDOW + 0.1, 6.50, 7.90])
 def test_read_word_beyond_window_fails(tmp_path, delay):
     lines, met = judge(tmp_path, OTHER_CROSSINGS + READ_WORD.format(delay))
@@ -67,7 +66,6 @@ def test_read_word_beyond_window_fails(tmp_path, delay):
     assert read_word_lines(lines), "\n".join(lines)
 
 
-@pytest.mark.xfail(strict=True, reason="scripts/pnr_report.py checks only the crossings that the log happens to list")
 def test_read_word_missing_from_report_fails(tmp_path):
     lines, met = judge(tmp_path, OTHER_CROSSINGS)
     assert not met, "\n".join(lines)

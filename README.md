@@ -463,18 +463,13 @@ Verification gaps:
     model changes.
 26. The hand-built carry chains are simulated as word adds in the
     testbench, checked against the cells by tests/checks/test_carry_model.py.
-27. Two release checks pass faults that they exist to catch. The routed
-    report's judge bounds the SDRAM read word (clk_sdram_rd to clk_sys125)
-    by the 8 ns period of clk_sys125 instead of its 5.5 ns window, and
-    passes a report in which that pair is missing. The crossing check
-    counts every register of the host port as held data, so a host port
-    with a synchronizer removed passes. Eight cases in
-    tests/checks/test_sdram_read_window.py and
-    tests/checks/test_host_crossings.py fail on this and are marked as
-    strict expected failures, which turn red once the checks are mended.
-    Synthesis also drops the names of many registers, and yosys's autoname
-    names them after a neighbouring net, at times a synchronizer stage's.
-    On the RTL of commit 1b52979 the crossing check, which classifies by
-    name, counts 26 flip-flops of the quad-SPI transmit logic
-    (host.target.hold_stage.meta and others) and the time base's
-    host_trigger (snap.busy_stage.meta) as synchronizer stages.
+27. The crossing check knows a synchronizer by the RTL name on its
+    flip-flop's output (sync or meta) and a held register by its exact
+    name, so a register that synthesis leaves without an RTL name matches
+    neither and fails the check rather than passing (runs/crossing-check.md).
+    The routed-report judge bounds the SDRAM read word by its 5.5 ns window
+    and each other clock pair by its worst path only. It does not list every
+    routed path between clk_sys125 and clk_sys62, as the design
+    specification's Clocks paragraph asks of the release run, and it does
+    not report the route from each DQ ball into the capture flip-flop. No
+    routed image has been judged by either bound yet.
