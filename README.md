@@ -338,10 +338,17 @@ Weaknesses of built units:
    120 us, so overload cases also drop whole epochs at admission, which is
    legal and counted. A TIC period longer than a dump can put more records
    in one epoch than the admission reserves (CR-10).
+   After a lone clk_sys62 reset QUEUE_LEVEL reads 0 at once, but admission
+   counts the old words until the port has seen SCLK edges of the host's
+   next frame, so with more than 301 words queued at the reset and the host
+   idle the first marker after it is dropped and counted (interface
+   specification, measurement queue after a lone clk_sys62 reset).
 10. Clock-loss resume. The advance is bounded at 2.4 samples (1.22
     measured in the unit bench), above a quarter subcarrier period (1.955
     samples), so the loop engine clears subcarrier lock at every resume.
-    Keeping it needs the time base's vernier at both ends of the outage. The 2^17-tick ratio baseline can put a 10 ms
+    Keeping it needs the time base's vernier at both ends of the outage. For
+    the same reason receiver time after a stop is held to that bound, not
+    to one sample of the reference, and no check asks for one sample. The 2^17-tick ratio baseline can put a 10 ms
     stop up to 9.6 samples off (CR-4). A late half-cycle update that is
     dropped leaves the engine's words, and so the advance, off with no flag
     (CR-7). An advance whose count passes behind the crossing is only
