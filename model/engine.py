@@ -43,7 +43,10 @@ CODE_WORDS_PER_CHANNEL = 2048
 CMD_START = 1
 CMD_STOP = 2
 
+READ_ONLY = ('STATE', 'CARR_WORD', 'CODE_WORD', 'SUB_WORD', 'CODE_LI', 'SUB_LI', 'CARR_LI', 'CH_OVERRUNS')
+
 # STATE bits of the register block
+STATE_RUNNING = 0x3F          # running, lock and sync, shown only while the channel runs
 STATE_PENDING = 1 << 6
 STATE_REFUSED = 1 << 7
 
@@ -174,6 +177,16 @@ class Engine:
         bits = STATE_PENDING if self.pending[channel] is not None else 0
         return bits | (STATE_REFUSED if self.spoiled[channel] else 0)
 
+    def registers(self, channel):
+        """The read-only words of a channel block: the loop engine's record, with STATE bits 0 to 5
+        only while the channel runs in the sample domain"""
+        loop = self.loops[channel]
+        words = dict(loop.state) if loop is not None and hasattr(loop, 'state') else dict.fromkeys(READ_ONLY, 0)
+        if not self.channels[channel].running:
+            words['STATE'] &= ~STATE_RUNNING
+        words['STATE'] |= self.state_bits(channel)
+        return words
+
     # The command is taken as sent at its write. A start stays pending until
     # the channel's first frame at or after its count, when the run begins.
     def command(self, channel, kind):
@@ -226,6 +239,8 @@ class Engine:
                 self.channels[channel].update(**update)
         else:
             words = loop.tic_record(frame)
+            if words is None:
+                return
         self.records[channel].append(words)
         self.stream.append((channel, words))
 

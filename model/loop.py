@@ -467,8 +467,13 @@ class LoopChannel:
         if frame.get('overrun'):
             self.overruns = min(0xFFFF, self.overruns + 1)
 
+    # A channel that the engine does not count as running can still run in
+    # the sample domain, where the carried state no longer follows it, so its
+    # TIC frame writes no record.
     def tic_record(self, frame):
         self._count_overrun(frame)
+        if not self.running:
+            return None
         return tic_record(dict(frame, **self.carried.tic(frame['count'])), self.flags(frame))
 
     def process_dump(self, frame):

@@ -116,6 +116,44 @@ def test_stop_is_not_pending_after_its_write():
     assert engine.refused == 0
 
 
+# TIC RECORDS AND THE RUNNING CHANNEL
+
+def test_tic_that_is_the_first_frame_takes_the_start_and_gives_its_state():
+    engine = engine_with_start()
+    engine.handle(tic(ARM + 3))
+    (record,) = engine.records[CHANNEL]
+    assert record[0] >> 28 == 2 and record[0] & 0xFF == 0x19
+    assert record[1] == ARM + 3
+    # three steps of the code word 0xE000_0000 from chip 5, fraction 0
+    assert (record[2] >> 16) & 0x3FFF == 7 and record[3] == 0xA000_0000
+
+
+def test_tic_of_a_channel_the_engine_has_stopped_writes_no_record():
+    engine = engine_with_start()
+    engine.handle(tic(ARM))
+    engine.write(0, address('ARM_LO'), ARM + 5000)
+    engine.write(0, address('CMD'), system.CMD_STOP)
+    engine.settle(ARM + 5001)
+    assert not engine.loops[CHANNEL].running
+    engine.handle(dict(tic(ARM + 6000), overrun=True))
+    engine.handle(dump(ARM + 7000, 2))
+    assert len(engine.records[CHANNEL]) == 2
+    assert engine.records[CHANNEL][-1][0] >> 28 == 1
+    assert engine.registers(CHANNEL)['CH_OVERRUNS'] == 1
+
+
+def test_state_shows_running_and_lock_only_while_the_channel_runs():
+    engine = engine_with_start()
+    engine.handle(tic(ARM))
+    engine.channels[CHANNEL].running = True
+    assert engine.registers(CHANNEL)['STATE'] == 0x33
+    engine.channels[CHANNEL].running = False
+    assert engine.registers(CHANNEL)['STATE'] == 0x00
+    engine.write(0, address('CMD'), system.CMD_START)
+    assert engine.registers(CHANNEL)['STATE'] == system.STATE_PENDING
+    assert set(engine.registers(CHANNEL + 1)) == set(system.READ_ONLY)
+
+
 def test_loss_threshold_in_force_at_the_run_begin_sets_the_code_indicator():
     engine = engine_with_start()
     engine.write(0, address('T_LOSS'), 4096)

@@ -3,7 +3,7 @@ import pytest
 
 import spec_reference as ref
 from spec_reference import MASK32
-from model.engine import run_case
+from model.engine import Engine, parse_program, run_case
 
 TIC_PERIOD = 1000
 TOTAL = 140_000
@@ -198,3 +198,22 @@ def test_engine_stream_epochs(engine_run):
             ((count - 1) // TIC_PERIOD) * TIC_PERIOD
         assert epoch == expected, (channel, kind, count)
     assert seen_markers == TOTAL // TIC_PERIOD
+
+
+def test_state_clears_running_and_lock_when_the_stop_takes_effect():
+    rng = np.random.default_rng(2718)
+    codes = {channel: rng.integers(0, 2, size=(4, setup['length']), dtype=np.uint8)
+             for channel, setup in CHANNELS.items()}
+    samples = rng.integers(0, 256, TOTAL, dtype=np.uint8)
+    ci, cq = samples & 15, samples >> 4
+    writes, _ = parse_program(build_program(codes))
+    engine = Engine(TIC_PERIOD)
+    stop = CHANNELS[1]['stop']
+    cursor = engine.run(ci[:stop], cq[:stop], 0, writes)
+    before = engine.registers(1)['STATE']
+    assert before & 0x3F == 0x03
+    engine.run(ci[stop:], cq[stop:], stop, writes, cursor)
+
+    after = engine.registers(1)['STATE']
+    assert after == before & ~0x3F
+    assert engine.registers(0)['STATE'] & 0x3F == 0x03

@@ -492,12 +492,12 @@ def model_states(spec):
 
     # The loop engine takes a start or stop at the channel's first frame at or
     # after its armed count, so those changes are dated at a frame. STATE bits
-    # 6 and 7 of the register block change at channel-block writes too.
+    # 6 and 7 of the register block change at channel-block writes too, and
+    # bits 0 to 5 follow the channel's own running flag, which changes on the
+    # last sample of a run of samples.
     class Recording(engine.Engine):
         def record(self, channel, count):
-            loop = self.loops[channel]
-            state = dict(loop.state) if loop is not None and hasattr(loop, 'state') else dict.fromkeys(STATE_NAMES, 0)
-            state['STATE'] |= self.state_bits(channel)
+            state = self.registers(channel)
             history = states.setdefault(channel, [(0, dict.fromkeys(STATE_NAMES, 0))])
             if history[-1][1] != state:
                 history.append((count, state))
@@ -513,6 +513,11 @@ def model_states(spec):
             if 0 <= block < engine.NUM_CHANNELS * engine.CHANNEL_WORDS:
                 self.record(block // engine.CHANNEL_WORDS, count)
 
+        def settle(self, now):
+            super().settle(now)
+            for channel in range(engine.NUM_CHANNELS):
+                self.record(channel, now - 1)
+
     with open(spec['program']) as handle:
         program = handle.read().splitlines()
     samples = np.fromfile(spec['samples'], dtype=np.uint8)
@@ -525,11 +530,34 @@ def model_states(spec):
     return states
 
 
+# The model dates a channel's start, stop or restart at its count or CMD
+# write, while STATE shows it only after the update crossing and two
+# synchronizer stages, and the host reads it some microseconds after the
+# snapshot's count.
+RUNNING_BITS = 0x3F
+RUNNING_SLACK = 12000
+
+
+def running_bits_near(history, count, index):
+    """STATE bits 0 to 5 of the model's states at this dump index in force within the slack of count"""
+    bits = set()
+    for number, (at, state) in enumerate(history):
+        until = history[number + 1][0] if number + 1 < len(history) else None
+        if (state['STATE'] >> 8) & 0xFF != index:
+            continue
+        if at <= count + RUNNING_SLACK and (until is None or until > count - RUNNING_SLACK):
+            bits.add(state['STATE'] & RUNNING_BITS)
+    return bits
+
+
 def compare_snapshots(report, snapshots, states):
     """Each register read equals the model after the dump that STATE shows, or after the next one
 
     The loop engine writes a channel's registers one by one while it handles a
     dump, so a read during that work can see later registers already updated.
+    STATE bits 0 to 5 may take the value of any model state at the same dump
+    index within the slack, because the model does not time the channel's
+    running flag on its way to STATE.
     """
     matched = whole = 0
     empty = [(0, dict.fromkeys(STATE_NAMES, 0))]
@@ -547,7 +575,10 @@ def compare_snapshots(report, snapshots, states):
         later = history[found[-1] + 1][1] if found[-1] + 1 < len(history) else now
         want = tuple(now[name] & 0xFFFFFFFF for name in STATE_NAMES)
         after = tuple(later[name] & 0xFFFFFFFF for name in STATE_NAMES)
-        if words[0] != want[0] or any(got not in (old, new) for got, old, new in zip(words, want, after)):
+        state_matches = words[0] == want[0] or (
+            (words[0] & ~RUNNING_BITS) == (want[0] & ~RUNNING_BITS)
+            and words[0] & RUNNING_BITS in running_bits_near(history, count, index))
+        if not state_matches or any(got not in (old, new) for got, old, new in zip(words[1:], want[1:], after[1:])):
             report.fail(f'channel {channel}: registers read at count {count} (dump index {index}) differ')
             for name, got, expected, next_value in zip(STATE_NAMES, words, want, after):
                 mark = '' if got in (expected, next_value) else '   <<'
@@ -556,7 +587,7 @@ def compare_snapshots(report, snapshots, states):
         matched += 1
         whole += words == want
     print(f'  {matched} channel register snapshots match the model, {matched - whole} of them '
-          f'read while the next dump was handled')
+          f'read while the next dump was handled or the channel was starting or stopping')
 
 
 def flip_bit(entries, spec):
