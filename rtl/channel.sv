@@ -30,6 +30,7 @@ module channel
     output logic [31:0]      read_word,         // zero while no frame is read
     output logic             dump_event,
     output logic             tic_event,
+    output logic             running,           // the sample at stage 0 belongs to a run
 
     // code memory writes
     input  logic             clk_sys62,
@@ -73,7 +74,6 @@ module channel
   assign advance_acc  = sample_valid[7:4];
 
   // CONTROL STATE AT STAGE 0
-  logic        running;
   logic [7:0]  index;             // dump holding the sample at stage 0
   logic [7:0]  index_next;        // index + 1
   logic        first_dump;        // dump 0 is partial and never latched

@@ -29,6 +29,8 @@ module channel_array
     output logic        dbuf_valid,
     input  logic        dbuf_ready,
 
+    output logic [NUM_CHANNELS-1:0] channel_running,   // on clk_sys62
+
     // sample leaf of the search bank, at the channels' depth
     output logic [3:0]  search_i,
     output logic [3:0]  search_q,
@@ -229,7 +231,7 @@ module channel_array
   );
 
   // CHANNELS
-  logic [NUM_CHANNELS-1:0] read_start, read_tic, dump_event, tic_event;
+  logic [NUM_CHANNELS-1:0] read_start, read_tic, dump_event, tic_event, running;
   logic [31:0]             read_word [NUM_CHANNELS];
 
   for (genvar c = 0; c < NUM_CHANNELS; c++) begin : channels
@@ -273,10 +275,23 @@ module channel_array
         .read_word       (read_word[c]),
         .dump_event      (dump_event[c]),
         .tic_event       (tic_event[c]),
+        .running         (running[c]),
         .clk_sys62       (clk_sys62),
         .code_write      (code_leaf[c][18 + c]),
         .code_address    (code_leaf[c][17:4]),
         .code_data       (code_leaf[c][3:0])
+    );
+  end
+
+  // RUNNING FLAGS TO clk_sys62
+  // Each flag is a level that STATE shows on its own, so the bits need not
+  // cross together.
+  for (genvar c = 0; c < NUM_CHANNELS; c++) begin : running_sync
+    sync_bit stage (
+        .clk (clk_sys62),
+        .rst (rst_sys62),
+        .d   (running[c]),
+        .q   (channel_running[c])
     );
   end
 

@@ -368,6 +368,7 @@ module chorus_top
   logic        upd_valid, upd_ready;
   logic [31:0] dbuf_data;
   logic        dbuf_valid, dbuf_ready;
+  logic [NUM_CHANNELS-1:0] channel_running;
   logic [3:0]  search_i, search_q;
   logic        search_valid;
   logic [47:0] search_count;
@@ -395,6 +396,7 @@ module chorus_top
       .dbuf_data  (dbuf_data),
       .dbuf_valid (dbuf_valid),
       .dbuf_ready (dbuf_ready),
+      .channel_running (channel_running),
       .search_i     (search_i),
       .search_q     (search_q),
       .search_valid (search_valid),
@@ -446,6 +448,7 @@ module chorus_top
       .dbuf_data    (dbuf_data),
       .dbuf_valid   (dbuf_valid),
       .dbuf_ready   (dbuf_ready),
+      .channel_running (channel_running),
       .upd_msg      (upd_msg),
       .upd_valid    (upd_valid),
       .upd_ready    (upd_ready),

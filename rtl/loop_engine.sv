@@ -1,6 +1,6 @@
 // Time-shared loop and lock engine for the 24 tracking channels.
 module loop_engine
-  import chorus_pkg::upd_msg_t;
+  import chorus_pkg::upd_msg_t, chorus_pkg::NUM_CHANNELS;
 (
     input  logic        clk_sys62,
     input  logic        rst_sys62,
@@ -9,6 +9,7 @@ module loop_engine
     input  logic [31:0] dbuf_data,
     input  logic        dbuf_valid,
     output logic        dbuf_ready,
+    input  logic [NUM_CHANNELS-1:0] channel_running,   // each channel's own flag, synchronized
 
     // CHANNEL UPDATES
     output upd_msg_t    upd_msg,
@@ -123,6 +124,7 @@ module loop_engine
       .state_address   (bus_state_address),
       .state_q         (port_b_q),
       .sweeping        (sweeping),
+      .channel_running (channel_running),
       .reading_state   (bus_reading_state),
       .writing_config  (bus_writing_config),
       .command_pending (command_pending),

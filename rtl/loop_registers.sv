@@ -23,6 +23,7 @@ module loop_registers
     output logic [9:0]  state_address,
     input  logic [35:0] state_q,
     input  logic        sweeping,          // channel state being cleared after reset
+    input  logic [NUM_CHANNELS-1:0] channel_running,
 
     // The sequencer waits out these cycles, so that no word is written
     // through one port while the other reads it.
@@ -150,10 +151,13 @@ module loop_registers
 
   // READ DATA
   logic [31:0] read_value;
-  logic        tracking;
+  logic        running, tracking;
 
-  // STATE shows the lock bits only while the channel runs and has code lock.
-  assign tracking = state_q[35] && state_q[0];
+  // The engine takes a stop only at a frame that the stopped channel never
+  // sends, so STATE also needs the channel's own running flag. It shows the
+  // lock bits only while the channel runs and has code lock.
+  assign running  = state_q[35] && channel_running[channel];
+  assign tracking = running && state_q[0];
 
   always_comb begin
     read_value = '0;
@@ -163,7 +167,7 @@ module loop_registers
       end else if (read_only && !sweeping) begin
         case (offset[2:0])
           3'd0:    read_value = {16'd0, state_q[31:24], spoiled[channel], held,
-                                 tracking ? state_q[4:0] : 5'd0, state_q[35]};
+                                 tracking ? state_q[4:0] : 5'd0, running};
           3'd1, 3'd2, 3'd3:
                    read_value = state_q[31:0];
           3'd7:    read_value = {16'd0, state_q[27:12]};

@@ -166,7 +166,7 @@ module loop_sequencer
 
   // MICROINSTRUCTION FIELDS
   localparam logic [4:0] B_ALWAYS = 5'd1, B_MARKER = 5'd2, B_BAD = 5'd3,
-                         B_TIC = 5'd4, B_UNLOCKED = 5'd6, B_IX_NE = 5'd7,
+                         B_TIC = 5'd4, B_IDLE_TIC = 5'd5, B_UNLOCKED = 5'd6, B_IX_NE = 5'd7,
                          B_NO_SEARCH = 5'd8, B_SYNC_P = 5'd9, B_FIRST = 5'd10, B_UNSYNC_P = 5'd11,
                          B_UNSYNCED = 5'd12, B_LOST = 5'd13, B_DISPATCH = 5'd14, B_MORE_WORDS = 5'd15,
                          B_MORE_CHANNELS = 5'd16, B_NO_COMMAND = 5'd17, B_NOT_YET = 5'd18,
@@ -651,7 +651,8 @@ module loop_sequencer
   localparam logic [8:0] P_RECORD    = P_UPDATE + 9'd4;
   localparam logic [8:0] P_IDLE_DUMP = P_RECORD + 9'd5;
   localparam logic [8:0] P_TIC       = P_IDLE_DUMP + 9'd3;
-  localparam logic [8:0] P_MARKER    = P_TIC + 9'd5;
+  localparam logic [8:0] P_IDLE_TIC  = P_TIC + 9'd5;
+  localparam logic [8:0] P_MARKER    = P_IDLE_TIC + 9'd1;
   localparam logic [8:0] P_DROP      = P_MARKER + 9'd5;
   localparam logic [8:0] P_COMMAND   = P_DROP + 9'd1;
   localparam logic [8:0] P_BEGIN     = P_COMMAND + 9'd4;
@@ -718,7 +719,7 @@ module loop_sequencer
       P_ARMED + 0:     microcode = sread(W_CONTEXT);
       P_ARMED + 1:     microcode = ctxop(X_CONTEXT) | sread(W_AUX);
       P_ARMED + 2:     microcode = ctxop(X_AUX) | resume_read();
-      P_ARMED + 3:     microcode = ctxop(X_RESUME_WORD) | fread(5'd1, OFF_CONST);
+      P_ARMED + 3:     microcode = ctxop(X_RESUME_WORD) | fread(5'd1, OFF_CONST) | go(B_IDLE_TIC, P_IDLE_TIC);
 
       // CARRIED STATE AT THE BOUNDARY
       // The update due at this boundary is the last one sent, whose words are
@@ -1022,6 +1023,12 @@ module loop_sequencer
       P_TIC + 3:       microcode = push(Q_CARRY, QL_INDEX) | ixop(IX_INC, 5'd7) | go(B_IX_NE, P_TIC + 9'd3);
       P_TIC + 4:       microcode = finish_frame();
 
+      // TIC OF A CHANNEL THAT IS NOT RUNNING
+      // A channel that the engine counts as stopped can still run in the
+      // sample domain, where its carried state no longer follows it, so no
+      // record is written and only the overrun counts.
+      P_IDLE_TIC:      microcode = swrite(W_AUX, SW_AUX) | finish_frame();
+
       // MARKER
       P_MARKER + 0:    microcode = fread(5'd0, OFF_CONST);
       P_MARKER + 1:    microcode = push(Q_STATE, QL_NONE) | fread(5'd1, OFF_CONST);
@@ -1307,6 +1314,7 @@ module loop_sequencer
       B_MARKER:    condition = frame_type == REC_MARKER;
       B_BAD:       condition = channel >= 5'(NUM_CHANNELS) || (frame_type != REC_DUMP && frame_type != REC_TIC);
       B_TIC:       condition = frame_type == REC_TIC;
+      B_IDLE_TIC:  condition = frame_type == REC_TIC && !channel_running;
       B_UNLOCKED:  condition = !tracking;
       B_IX_NE:     condition = index != u.count;
       B_NO_SEARCH: condition = u.pilot ? !search_b : !search_a;

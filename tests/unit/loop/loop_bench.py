@@ -196,6 +196,7 @@ class Case:
         self.pending = {}          # channel -> count of a start not yet begun
         self.spoiled = set()       # channels with a refused start-register write since the last CMD
         self.refused = 0
+        self.halted = set()        # channels whose running flag in the sample domain is clear
 
     def reset(self, cycles):
         """Resets the engine; what the earlier segment produced need only be a prefix."""
@@ -221,6 +222,12 @@ class Case:
 
     def state_bits(self, channel):
         return (STATE_PENDING if channel in self.pending else 0) | (STATE_REFUSED if channel in self.spoiled else 0)
+
+    def running_flags(self, halted):
+        """The channels' own running flags, all set but those of the channels named"""
+        self.halted = set(halted)
+        mask = sum(1 << channel for channel in range(24) if channel not in self.halted)
+        self.lines.append(f'G {mask:06x}')
 
     def read(self, address, value):
         self.lines.append(f'R {address:06x}')
@@ -373,7 +380,9 @@ class Case:
     def tic(self, frame):
         self.overruns += bool(frame.get('overrun'))
         self.frame(tic_words(frame))
-        self.expected_queue.append([w & MASK32 for w in self.loop_for(frame['channel'], frame['count']).tic_record(frame)])
+        record = self.loop_for(frame['channel'], frame['count']).tic_record(frame)
+        if record is not None:
+            self.expected_queue.append([w & MASK32 for w in record])
 
     def marker(self, count, lost_tics=0):
         self.frame(marker_words(count, lost_tics))
@@ -393,6 +402,8 @@ def with_arm(regs, arm):
 
 def state_reads(case, channel):
     state = dict(case.loops[channel].state if channel in case.loops else case.reference(channel, {}).state)
+    if channel in case.halted:
+        state['STATE'] &= ~0x3F
     state['STATE'] |= case.state_bits(channel)
     for name, offset in READ_ONLY.items():
         case.read(BLOCK + 64 * channel + offset, state[name])
@@ -492,23 +503,33 @@ def build_reset_case(seed, reference):
     case.read(BLOCK + 64 * channel + READ_ONLY['STATE'], 0)
     case.write(BLOCK + 64 * channel + REGISTERS['GAIN_FLL'], 0x1234)
     case.read(BLOCK + 64 * channel + REGISTERS['GAIN_FLL'], 0x1234)
+    # The channels run on in the sample domain, and their TIC frames write no record.
     for k in range(3):
         count += 120000
         for c in channels:
             case.dump(dump_frame(rng, c, k + 40, count))
+            case.tic({'type': 'tic', 'channel': c, 'index': k + 40, 'count': count + 500, 'overrun': k == 1})
     case.lines.append('S')
     for c in channels:
         state_reads(case, c)
 
-    # a restart after the reset tracks again
+    # A restart after the reset tracks again. Its first frame is a TIC, which
+    # begins the run and gives the state of the start.
     regs = with_arm(random_registers(rng, 'signal'), count + 1)
     case.command(channel, regs, 'start')
     signal = Signal(rng, secondary_chips(regs, 'a'), secondary_chips(regs, 'b'), (regs['CODE_CFG'] >> 24) & 0xF)
+    case.tic({'type': 'tic', 'channel': channel, 'index': 0, 'count': count + 1 + rng.randrange(60000),
+              'overrun': False})
     for k in range(8):
         count += 120000
         case.dump(dump_frame(rng, channel, k + 1, count, signal, k))
     case.lines.append('S')
     state_reads(case, channel)
+
+    # a channel whose own flag clears reads as stopped, with its dump index
+    case.running_flags([channel])
+    for c in channels:
+        state_reads(case, c)
     case.lines.append('O')
     return case
 

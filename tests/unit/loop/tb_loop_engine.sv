@@ -21,6 +21,7 @@ module tb_loop_engine;
   logic        busy_backlog;
   logic [31:0] loss_frozen = '0, loss_advance = '0;
   logic [7:0]  loss_sequence = '0;
+  logic [NUM_CHANNELS-1:0] channel_running = '1;
 
   loop_engine dut (
       .clk_sys62    (clk),
@@ -28,6 +29,7 @@ module tb_loop_engine;
       .dbuf_data    (dbuf_data),
       .dbuf_valid   (dbuf_valid),
       .dbuf_ready   (dbuf_ready),
+      .channel_running (channel_running),
       .upd_msg      (upd_msg),
       .upd_valid    (upd_valid),
       .upd_ready    (upd_ready),
@@ -330,6 +332,12 @@ module tb_loop_engine;
           loss_frozen   = address;
           loss_advance  = value;
           loss_sequence = loss_sequence + 8'd1;
+        end
+        // running flags of the channels in the sample domain
+        "G": begin
+          code = $fscanf(stimulus, "%h", value);
+          @(negedge clk);
+          channel_running = value[NUM_CHANNELS-1:0];
         end
         "O": begin
           $fdisplay(out, "O %0d %0d %0d", overruns, backlog_seen, refused);
