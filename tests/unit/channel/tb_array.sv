@@ -30,6 +30,7 @@ module tb_array;
   logic [3:0]  search_i, search_q;      // search leaf, not checked here
   logic        search_valid;
   logic [47:0] search_count;
+  logic [NUM_CHANNELS-1:0] channel_running;
 
   channel_array dut (.*);
 
@@ -234,6 +235,36 @@ module tb_array;
       end
     end
   end
+
+  // RUNNING FLAGS
+  // Each flag on clk_sys62 must follow its own channel's flag once that has
+  // held for three clk_sys62 edges, outside the clk_sys62 reset.
+  logic [NUM_CHANNELS-1:0] own_running;
+  logic [NUM_CHANNELS-1:0] own_delayed [3];
+  logic [2:0]              reset_delayed = '1;
+  int                      running_edges = 0, running_errors = 0;
+
+  for (genvar c = 0; c < NUM_CHANNELS; c++) begin : own_flags
+    assign own_running[c] = dut.channels[c].tracker.running;
+  end
+
+  always @(posedge clk_sys62) begin
+    logic [NUM_CHANNELS-1:0] previous;
+    previous         = own_delayed[0];
+    own_delayed[0]  <= own_running;
+    own_delayed[1]  <= own_delayed[0];
+    own_delayed[2]  <= own_delayed[1];
+    reset_delayed   <= {reset_delayed[1:0], rst_sys62};
+    running_edges   <= running_edges + $countones(own_running ^ previous);
+    if (reset_delayed == '0 && own_delayed[0] == own_delayed[1] && own_delayed[1] == own_delayed[2]
+        && channel_running != own_delayed[2] && running_errors < 10) begin
+      $display("Error: running flags %06x on clk_sys62, channels' own flags %06x", channel_running,
+               own_delayed[2]);
+      running_errors <= running_errors + 1;
+    end
+  end
+
+  final $display("running flags: %0d edges of the channels' own flags", running_edges);
 
   // DUMP BUFFER READER
   int stream_file;

@@ -26,7 +26,7 @@ module tb_channel;
   logic [7:0]  message_target = '0;
   logic        read_start = 1'b0, read_tic = 1'b0;
   logic [31:0] read_word;
-  logic        dump_event, tic_event;
+  logic        dump_event, tic_event, running;
   logic        code_write = 1'b0;
   logic [13:0] code_address = '0;
   logic [3:0]  code_data = '0;
