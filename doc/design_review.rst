@@ -477,11 +477,20 @@ which stay open.
      - The loop engine takes starts and stops at a frame that a stopped
        channel never writes, so STATE keeps its running and lock bits, and
        a passed second command leaves the engine and channel disagreeing.
-     - Partly. The interface now says that a passed command leaves the
-       armed one armed, as the channel does, and that STATE follows the
-       loop engine. Event frames from the channel are open, because they
-       change the dump buffer and the loop engine.
-     - None yet.
+     - Partly. STATE bits 0 to 5 also need the channel's own running flag,
+       synchronized into clk_sys62, so they clear when a stop takes effect
+       in the channel, the host's or the one armed at a clock-loss release.
+       A TIC frame of a channel that the loop engine counts as stopped
+       writes no record, because the carried state no longer follows it.
+       The interface says that a passed command leaves the armed one armed,
+       as the channel does. Open: the loop engine still takes a passed
+       start or stop that the channel ignored, and event frames from the
+       channel would change the dump buffer and the loop engine.
+     - Loop bench reset case (tests/unit/loop): STATE of a channel whose
+       flag is cleared, and TIC frames after a reset. With the flag left
+       out of STATE, or TIC records written for a stopped channel, seed 7
+       fails. The channel array bench checks each synchronized flag
+       against its channel. No top-level case yet.
    * - CR-7
      - medium
      - A half-cycle update that arrives late is dropped, but the loop engine

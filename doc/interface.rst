@@ -510,9 +510,24 @@ already armed in it stays armed, and its overrun count rises. A second
 command written before the first has taken effect replaces it, unless the
 second one's count has passed when it reaches the channel.
 
-STATE follows the loop engine's record of the channel, not the channel
-itself, so bit 0 changes when the loop engine takes a start or stop
-(design specification, Lock indicators and states). The channel holds an overrun until its next dump or TIC
+STATE bits 0 to 5 combine the loop engine's record of the channel with the
+channel's own running flag (design specification, Lock indicators and
+states). Bit 0 is set while both show the channel running, and bits 1 to 5
+only while bit 0 is set:
+
+- Bit 0 sets when the loop engine takes a start, at the channel's first
+  dump or TIC frame at or after the armed count. Without a TIC that frame
+  ends dump 1.
+- A stop that takes effect in the channel, the host's or the one the loop
+  engine arms at a clock-loss release, clears bits 0 to 5 within 0.2 us of
+  its armed count while the sample clock runs. Bits 8 to 15 keep the index
+  of the last dump.
+- A lone clk_smp reset clears bits 0 to 5 of every channel.
+- While a start to a running channel is pending (bit 6), bits 0 to 5 are
+  not defined. They clear when the start reaches the channel and show the
+  old run again from the armed count until the run begins.
+
+The channel holds an overrun until its next dump or TIC
 frame, and the loop engine counts flag [5] of the records in CH_OVERRUNS and
 OVERRUNS. Passed starts and stops, passed advances to a running channel, late
 updates, updates and advances refused while an advance waits, and an update
@@ -768,7 +783,9 @@ TIC sample, before that sample's step. The code phase is the early replica's;
 the prompt lags it by 4 samples (design specification, Channel). The loop
 engine computes every field from the state it carries forward for the
 channel (design specification, Carried oscillator state), so the record is
-the same as a latch of the channel's own registers would give.
+the same as a latch of the channel's own registers would give. A channel
+that the loop engine does not count as running writes no TIC record
+(design specification, TIC frames).
 
 Epoch marker, type 3, 3 words: header, TIC sample count bits 31:0, and
 [15:0] count bits 47:32 with [31:16] the number of epochs dropped before this
@@ -786,7 +803,9 @@ and counts it. A queue never holds part of an epoch.
 
 Records that the loop engine writes after a clk_sys62 reset and before the
 first epoch marker are dropped, and so is the rest of an epoch cut by a
-quad-SPI reset; neither is counted as a dropped epoch.
+quad-SPI reset; neither is counted as a dropped epoch. A channel that still
+runs in the sample domain after a clk_sys62 reset writes dump records with
+flags clear and no TIC records until it is started again.
 
 When the loop engine falls behind, frames wait in the dump buffer and in
 the channels. Two losses can follow, and both are reported:
@@ -840,7 +859,8 @@ is pending                                   it, and T_LOSS sets the code lock i
                                              of the run that begins
 Host writes CMD start to a running channel   The channel stops when the start reaches it and
                                              starts at the armed count; records between the
-                                             CMD write and that count are not defined
+                                             CMD write and that count, and STATE bits 0 to 5
+                                             while bit 6 is set, are not defined
 Update for dump k+2 reaches the channel      Dropped and counted at once (flag [5] in the
 after the boundary of dump k+2               next record, CH_OVERRUNS); the next update
                                              lands normally

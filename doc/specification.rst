@@ -369,6 +369,15 @@ state. The loop engine forms the record's phases and cycle counts from its
 carried state (Loop engine, Carried oscillator state), which gives exactly
 the state that the channel used for the TIC sample.
 
+The carried state follows a channel only while the loop engine counts it as
+running, so a TIC frame of any other channel writes no record. Its overrun
+flag is still counted. Such a channel can run in the sample domain after a
+lone clk_sys62 reset, after a start cancelled at a clock-loss release, and
+after a stop that reached the channel too late. A start takes effect in the
+loop engine at the channel's first frame at or after its count, TIC frames
+included, so a TIC frame that comes first begins the run and is recorded
+with the start's state.
+
 Dump read-out
 ~~~~~~~~~~~~~
 
@@ -540,7 +549,12 @@ specification, Commands and the start registers). A command never mixes
 words of two sets. A channel that counts as synchronized from its first dump
 makes no half-cycle check. Once a channel is lost or stopped, its records
 and STATE carry lock and sync flags clear and secondary indices 0xFF, and
-frames of a channel that is not started are written with flags clear.
+dump frames of a channel that is not started are written with flags clear.
+
+A channel that takes its stop sends no further frame, so the loop engine
+keeps its record of the run until the next start. STATE therefore shows the
+running, lock and sync bits only while the channel's own running flag is set
+as well (Crossings, and interface specification, Channel registers).
 
 The lock sequence follows Figure 8-16 from "Status = Code lock" on. A started
 channel has code lock. After each dump's filters: if ``CdLi >> 4`` is below
@@ -1167,14 +1181,15 @@ clk_smp    sample counter, capture, blanker         code memories, everything on
            the hold (once the monitor has dropped   number of the last search sweep
            its request)
 clk_sys62  loop engine state (every channel         channel register blocks, code memories,
-           stopped; dumps and TICs of channels      running channels keep their words and
-           still running in the sample domain are   ignore updates until restarted, the
-           written with lock flags clear),          statistics window in progress, a
-           measurement queue, update crossing,      running search sweep, the search START
-           global registers, blanker registers,     counter and its last report, the time
-           the latched statistics window, search    base and an armed 1PPS, which run on
-           registers and search command crossing,   (the 1PPS takes the reset values of
-           snapshot registers and their command     PPS_WIDTH and PPS_PERIOD)
+           stopped; dumps of channels still         running channels keep their words and
+           running in the sample domain are         ignore updates until restarted, the
+           written with lock flags clear and their  statistics window in progress, a
+           TICs write no record),                   running search sweep, the search START
+           measurement queue, update crossing,      counter and its last report, the time
+           global registers, blanker registers,     base and an armed 1PPS, which run on
+           the latched statistics window, search    (the 1PPS takes the reset values of
+           registers and search command crossing,   PPS_WIDTH and PPS_PERIOD)
+           snapshot registers and their command
            crossing (a command not yet taken is
            lost), time-base registers and record
            buffer, both ends of the time-base
@@ -1275,6 +1290,9 @@ clk_smp                     toggle handshake,  so a message not yet copied is dr
                             words and a strobe one whose words have started is finished
                                                from the copy across a clk_sys62 reset; a
                                                clk_smp reset drops the message
+channel running flags,      two-flop           a clk_sys62 reset clears them until two
+clk_smp to clk_sys62        synchronizers, one cycles after it, and a clk_smp reset
+                            per channel        clears the channels' flags
 lane delays and TIC period, held word, toggle  resent after every handshake, so either
 clk_sys62 to clk_smp        handshake          side's reset heals within a few cycles
 blanker settings and the    held word, toggle  as for the lane delays; the destination is

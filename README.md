@@ -335,7 +335,9 @@ Weaknesses of built units:
     The monitor and the hold take 357 LUT4, 214 CCU2C and 783 flip-flops
     against the plan's 500 LUTs.
 12. Other findings of the channel-change review that stay open
-    (doc/design_review.rst): event frames from the channel (CR-6), TIC
+    (doc/design_review.rst): a start or stop that has passed when it
+    reaches the channel, after which the loop engine and the channel
+    disagree on the run (CR-6), TIC
     placement and the loop engine's compare across the 48-bit wrap (CR-13).
     The channel judges the update slot at a message's first word and the
     model at its strobe; they differ when an update's words straddle the
@@ -418,7 +420,9 @@ Verification gaps:
     frame that the loop engine has not served yet. STATE lags a frame by
     the engine's service time, which the interface specification does not
     bound, so a slower engine fails a correct design, as lock_long did on
-    c855d45.
+    c855d45. STATE bits 0 to 5 may take the value of any model state at
+    the same dump index within 12,000 samples of the snapshot, because the
+    model does not time a channel's running flag on its way to STATE.
 23. The SDRAM pin model does not check tRRD (no figure given), tCK, input
     setup and hold, or the controller rules on A10, column alignment and
     command spacing of reads and writes; bus turnaround is caught only as
