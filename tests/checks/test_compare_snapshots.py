@@ -46,3 +46,18 @@ def test_snapshots_off_the_model_fail(count, word):
     report = compare.Report()
     compare.compare_snapshots(report, [snapshot(count, word)], {5: HISTORY})
     assert report.failures == 1
+
+
+# A restart written at 300,000 for 400,000 stops the channel when it arrives
+# and begins at the first frame, at 450,000.
+@pytest.mark.parametrize("count, word, failures", [
+    (420_000, 0x0C73, 0),   # the old run again from the armed count
+    (420_000, 0x0C40, 0),   # the restart has reached the channel
+    (420_000, 0x0C43, 1),   # bits that neither state has
+    (460_000, 0x0040, 1),   # the run has begun
+])
+def test_running_bits_while_a_restart_is_pending(count, word, failures):
+    history = [(0, state(0)), (100_000, state(0x0C33)), (300_000, state(0x0C40)), (450_000, state(0x0033))]
+    report = compare.Report()
+    compare.compare_snapshots(report, [snapshot(count, word)], {5: history})
+    assert report.failures == failures

@@ -494,7 +494,9 @@ def model_states(spec):
     # after its armed count, so those changes are dated at a frame. STATE bits
     # 6 and 7 of the register block change at channel-block writes too, and
     # bits 0 to 5 follow the channel's own running flag, which changes on the
-    # last sample of a run of samples.
+    # last sample of a run of samples. The model takes a start there as well,
+    # ahead of the frame, so a channel whose start waits for its first frame
+    # is not recorded then.
     class Recording(engine.Engine):
         def record(self, channel, count):
             state = self.registers(channel)
@@ -516,7 +518,8 @@ def model_states(spec):
         def settle(self, now):
             super().settle(now)
             for channel in range(engine.NUM_CHANNELS):
-                self.record(channel, now - 1)
+                if self.pending[channel] is None:
+                    self.record(channel, now - 1)
 
     with open(spec['program']) as handle:
         program = handle.read().splitlines()
@@ -535,18 +538,30 @@ def model_states(spec):
 # synchronizer stages, and the host reads it some microseconds after the
 # snapshot's count.
 RUNNING_BITS = 0x3F
+PENDING_BIT = 0x40
 RUNNING_SLACK = 12000
 
 
-def running_bits_near(history, count, index):
-    """STATE bits 0 to 5 of the model's states at this dump index in force within the slack of count"""
+def running_bits_near(history, number, count, index):
+    """STATE bits 0 to 5 that a read at count may show, entry number being the model's state then
+
+    Those of the states at this dump index in force within the slack of count,
+    and while a command is pending those of the state before it was written,
+    since a restarted channel shows its old run again from the armed count
+    until the run begins.
+    """
     bits = set()
-    for number, (at, state) in enumerate(history):
-        until = history[number + 1][0] if number + 1 < len(history) else None
+    for position, (at, state) in enumerate(history):
+        until = history[position + 1][0] if position + 1 < len(history) else None
         if (state['STATE'] >> 8) & 0xFF != index:
             continue
         if at <= count + RUNNING_SLACK and (until is None or until > count - RUNNING_SLACK):
             bits.add(state['STATE'] & RUNNING_BITS)
+    first = number
+    while first > 0 and history[first][1]['STATE'] & PENDING_BIT:
+        first -= 1
+    if first < number:
+        bits.add(history[first][1]['STATE'] & RUNNING_BITS)
     return bits
 
 
@@ -557,7 +572,8 @@ def compare_snapshots(report, snapshots, states):
     dump, so a read during that work can see later registers already updated.
     STATE bits 0 to 5 may take the value of any model state at the same dump
     index within the slack, because the model does not time the channel's
-    running flag on its way to STATE.
+    running flag on its way to STATE, and while a command is pending the
+    value from before it.
     """
     matched = whole = 0
     empty = [(0, dict.fromkeys(STATE_NAMES, 0))]
@@ -577,7 +593,7 @@ def compare_snapshots(report, snapshots, states):
         after = tuple(later[name] & 0xFFFFFFFF for name in STATE_NAMES)
         state_matches = words[0] == want[0] or (
             (words[0] & ~RUNNING_BITS) == (want[0] & ~RUNNING_BITS)
-            and words[0] & RUNNING_BITS in running_bits_near(history, count, index))
+            and words[0] & RUNNING_BITS in running_bits_near(history, found[-1], count, index))
         if not state_matches or any(got not in (old, new) for got, old, new in zip(words[1:], want[1:], after[1:])):
             report.fail(f'channel {channel}: registers read at count {count} (dump index {index}) differ')
             for name, got, expected, next_value in zip(STATE_NAMES, words, want, after):

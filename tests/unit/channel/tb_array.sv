@@ -256,7 +256,7 @@ module tb_array;
     own_delayed[2]  <= own_delayed[1];
     reset_delayed   <= {reset_delayed[1:0], rst_sys62};
     running_edges   <= running_edges + $countones(own_running ^ previous);
-    if (reset_delayed == '0 && own_delayed[0] == own_delayed[1] && own_delayed[1] == own_delayed[2]
+    if (!rst_sys62 && reset_delayed == '0 && own_delayed[0] == own_delayed[1] && own_delayed[1] == own_delayed[2]
         && channel_running != own_delayed[2] && running_errors < 10) begin
       $display("Error: running flags %06x on clk_sys62, channels' own flags %06x", channel_running,
                own_delayed[2]);
