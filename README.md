@@ -349,7 +349,11 @@ Weaknesses of built units:
     clock stop at its first and last counts, one count outside each, and
     across the 2^32 wrap of the count, but not an ADVANCE of 2^32 - 2 or
     more, where every armed command would be cancelled
-    (runs/loop-tic-latency.md).
+    (runs/loop-tic-latency.md). No top-level case checks TIC records
+    after a lone clk_sys62 reset or reads STATE after a stop armed at a
+    clock-loss release. The loop bench checks the TIC records after a
+    reset and STATE with a channel's running flag clear, and lock_sequence
+    reads STATE after a host stop (runs/tic-state-running.md).
 13. Time base: a write taken in the first two clk_sys62 cycles of a
     clk_sys125 reset is acknowledged, but an arm or capture request in it is
     dropped with the link. A record dropped at the full buffer of four shows
