@@ -619,7 +619,8 @@ specifications now state them:
   (channel bench seed 3).
 - The delay line shifts only on samples of a running channel.
 - Overruns are held in the channel until its next frame and counted by the
-  loop engine from flag [5]. STATE follows the loop engine.
+  loop engine from flag [5]. STATE follows the loop engine, and bits 0 to
+  5 also the channel's own running flag.
 - The passed-count judgement is a 32-bit modular difference.
 - CMD values 0 and 3 are ignored.
 
