@@ -490,7 +490,10 @@ which stay open.
        flag is cleared, and TIC frames after a reset. With the flag left
        out of STATE, or TIC records written for a stopped channel, seed 7
        fails. The channel array bench checks each synchronized flag
-       against its channel. No top-level case yet.
+       against its channel. Top-level cases reset_sys62_running (TIC
+       records of a channel running on after a lone clk_sys62 reset) and
+       state_after_stop (STATE after a host stop and after the stop armed
+       at a release), which failed on the design before the fix.
    * - CR-7
      - medium
      - A half-cycle update that arrives late is dropped, but the loop engine

@@ -218,15 +218,6 @@ Unmet or not built:
 
 1. The testbench's listed misses (tests/tb/known_misses.txt) stay in CI and
    are reported as known.
-   - reset_sys62_running: after a lone clk_sys62 reset the loop engine still
-     writes TIC records of a channel that runs on in the sample domain but
-     that it has not started since the reset. They are formed from a cleared
-     anchor, so they carry code chip 0 and phases unlike the channel's. The
-     channel's dump records are right.
-   - state_after_stop: STATE keeps bit 0 and the lock and sync flags after a
-     stop has taken effect, for the host's stop and for the stop that the
-     loop engine arms at a clock-loss release, because the engine takes a
-     stop only at a later frame of the channel (CR-6).
    - clock_stop_tic and clock_stop_boundary: the TIC and dump frames of the
      last samples before a clock stop wait in the sample domain while the
      clock is stopped and reach the loop engine after the release. A TIC
@@ -381,11 +372,10 @@ Weaknesses of built units:
     clock stop at its first and last counts, one count outside each, and
     across the 2^32 wrap of the count, but not an ADVANCE of 2^32 - 2 or
     more, where every armed command would be cancelled
-    (runs/loop-tic-latency.md). No top-level case checks TIC records
-    after a lone clk_sys62 reset or reads STATE after a stop armed at a
-    clock-loss release. The loop bench checks the TIC records after a
-    reset and STATE with a channel's running flag clear, and lock_sequence
-    reads STATE after a host stop (runs/tic-state-running.md).
+    (runs/loop-tic-latency.md). reset_sys62_running checks a running
+    channel's TIC records after a lone clk_sys62 reset, and
+    state_after_stop reads STATE after a host stop and after the stop that
+    the loop engine arms at a clock-loss release (runs/tic-state-running.md).
 13. Time base: a write taken in the first two clk_sys62 cycles of a
     clk_sys125 reset is acknowledged, but an arm or capture request in it is
     dropped with the link. A record dropped at the full buffer of four shows
