@@ -175,7 +175,8 @@ class Engine:
         return bits | (STATE_REFUSED if self.spoiled[channel] else 0)
 
     # The command is taken as sent at its write. A start stays pending until
-    # the channel's first frame at or after its count, when the run begins.
+    # the channel's first frame at or after its count, when the run begins, or
+    # until a clock-loss release that finds it fired.
     def command(self, channel, kind):
         regs = self.regs[channel]
         arm = (regs.get('ARM_LO', 0) & MASK32) | ((regs.get('ARM_HI', 0) & 0xFFFF) << 32)
@@ -330,6 +331,12 @@ class Engine:
                     self.pending[channel] = None
                 loop.overruns = min(0xFFFF, loop.overruns + 1)
                 self.marks[channel] = None
+            elif getattr(loop, 'beginning', False) and loop.running and start is None:
+                # A start that fired up to V before the engine saw a frame of the
+                # channel begins here, and the channel resumes as a running one.
+                loop.begin()
+                self.pending[channel] = None
+                self.marks[channel] = 'wait'
             elif self.marks[channel] is not None:
                 # An advance that has fired leaves the channel in step up to V,
                 # so it waits for its next interrupted dump and discards up to it.

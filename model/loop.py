@@ -399,7 +399,8 @@ class LoopChannel:
         self.carried = CarriedState(**message)
         return message
 
-    # The run begins at the channel's first frame, with the T_LOSS in force then.
+    # The run begins at the channel's first frame, or at a clock-loss release
+    # that finds the start fired, with the T_LOSS in force then.
     def begin(self):
         self.code_li = wrap(register(self.regs, 'T_LOSS', signed=True) << 5, INDICATOR_BITS)
         self.beginning = False

@@ -3,12 +3,14 @@ MASK32 = (1 << 32) - 1
 TYPE_DUMP = 1
 TYPE_TIC = 2
 TYPE_MARKER = 3
+TYPE_RELEASE = 4          # dump buffer only, never a record
 
 DUMP_FRAME_WORDS = 19
 DUMP_RECORD_WORDS = 11
 TIC_FRAME_WORDS = 3
 TIC_WORDS = 8
 MARKER_WORDS = 3
+RELEASE_WORDS = 3
 
 FLAG_OVERRUN = 1 << 5
 FLAG_APPLIED = 1 << 6     # dump frame: the update due at its boundary was applied
@@ -53,6 +55,8 @@ def frame_words(frame):
     if kind == 'marker':
         return [header(TYPE_MARKER, 0, MARKER_WORDS, 0, 0)] + _count_words(frame['count'],
                                                                           (frame.get('lost_tics', 0) & 0xFFFF) << 16)
+    if kind == 'release':
+        return [header(TYPE_RELEASE, 0, RELEASE_WORDS, 0, 0), frame['frozen'] & MASK32, frame['advance'] & MASK32]
     raise ValueError(f'unknown frame type {kind!r}')
 
 

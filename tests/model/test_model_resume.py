@@ -14,7 +14,8 @@ ADVANCE = STOP['length_samples'] + STOP['held_samples']
 RELEASE = FROZEN + 1 + ADVANCE
 
 # channel 0 runs across the stop, channel 1's start is skipped, channel 2's
-# start is armed at R + 3, the first count that is not skipped
+# start is armed at R + 3, the first count that is not skipped, and channel 3
+# starts 300 samples before the stop and sends its first frame after it
 CHANNELS = {
     0: dict(length=200, w_code=0xE000_0000, w_carr=0x0345_6789, w_sub=-0x1234_5678, chip=3,
             cfrac=0x1000_0000, sub_phase=0x4000_0000, carr_phase=0x8000_0000, arm=70_538),
@@ -22,6 +23,8 @@ CHANNELS = {
             cfrac=0x7000_0000, sub_phase=0, carr_phase=0x1234_5678, arm=101_000),
     2: dict(length=180, w_code=0xC000_0000, w_carr=0x0222_2222, w_sub=0x1111_1111, chip=7,
             cfrac=0, sub_phase=0x1000_0000, carr_phase=0, arm=RELEASE + 3),
+    3: dict(length=400, w_code=0xE000_0000, w_carr=-0x0234_5678, w_sub=0x0BCD_EF01, chip=320,
+            cfrac=0x2000_0000, sub_phase=0x7000_0000, carr_phase=0x0100_0000, arm=FROZEN - 300),
 }
 
 
@@ -129,10 +132,10 @@ def test_advance_restores_the_phase_of_a_channel_that_never_stopped():
     assert state == continuous_phase(dict(setup, arm=start['arm']), end)
 
 
-def test_running_channel_is_flagged_until_the_advance_and_then_in_phase():
-    setup = CHANNELS[0]
-    dumps = [r for r in records(0) if r[0] >> 28 == 1]
-    tics = [r for r in records(0) if r[0] >> 28 == 2]
+def check_resumed(channel):
+    setup = CHANNELS[channel]
+    dumps = [r for r in records(channel) if r[0] >> 28 == 1]
+    tics = [r for r in records(channel) if r[0] >> 28 == 2]
 
     interrupted = next(r for r in dumps if record_count(r) > FROZEN + 1)
     arm = record_count(interrupted) + RESUME_ARM
@@ -151,6 +154,18 @@ def test_running_channel_is_flagged_until_the_advance_and_then_in_phase():
             assert tic_phase(record) == continuous_phase(setup, count)
         else:
             assert tic_phase(record) == continuous_phase(setup, count - ADVANCE)
+    return dumps, tics
+
+
+def test_running_channel_is_flagged_until_the_advance_and_then_in_phase():
+    check_resumed(0)
+
+
+def test_start_fired_before_the_stop_without_a_frame_resumes_as_a_running_channel():
+    dumps, tics = check_resumed(3)
+    first = min(record_count(r) for r in records(3))
+    assert first > RELEASE
+    assert [r for r in tics if record_count(r) < record_count(dumps[0]) + RESUME_ARM]
 
 
 def test_skipped_start_is_cancelled_and_a_start_after_the_gap_fires():
