@@ -10,6 +10,9 @@ module channel_array
     input  logic        smp_tic,
     input  logic [47:0] smp_count,
     input  logic        smp_hold,
+    input  logic [31:0] report_frozen,     // clock-loss report of the last release
+    input  logic [31:0] report_advance,
+    output logic        release_owed,
 
     input  logic        clk_sys62,
     input  logic        rst_sys62,
@@ -42,10 +45,12 @@ module channel_array
   // SAMPLE SOURCE
   // A held sample domain passes its samples as invalid, and every channel
   // waits on them. The TIC is gated here while the read-out still owes the
-  // previous TIC's frames.
+  // previous TIC's frames. The first valid sample after invalid ones is the
+  // release sample, and the read-out places its release frame there.
   logic        tic_open;
   logic [3:0]  source_i, source_q;
   logic        source_blank, source_tic, source_valid, tic_lost;
+  logic        source_release, valid_before;
   logic [47:0] source_count;
 
   always_ff @(posedge clk_smp) begin
@@ -58,11 +63,15 @@ module channel_array
 
   always_ff @(posedge clk_smp or posedge rst_smp) begin
     if (rst_smp) begin
-      source_tic <= 1'b0;
-      tic_lost   <= 1'b0;
+      source_tic     <= 1'b0;
+      tic_lost       <= 1'b0;
+      source_release <= 1'b0;
+      valid_before   <= 1'b1;
     end else begin
-      source_tic <= smp_tic && !smp_hold && tic_open;
-      tic_lost   <= smp_tic && !smp_hold && !tic_open;
+      source_tic     <= smp_tic && !smp_hold && tic_open;
+      tic_lost       <= smp_tic && !smp_hold && !tic_open;
+      source_release <= !smp_hold && !valid_before;
+      valid_before   <= !smp_hold;
     end
   end
 
@@ -80,7 +89,7 @@ module channel_array
   logic [31:0]             count_delayed;
   logic [31:0]             count_leaf [NUM_CHANNELS];
   logic                    valid_leaf [NUM_CHANNELS * VALID_COPIES];
-  logic [1:0]              replica_leaf [1];
+  logic [2:0]              replica_leaf [1];
 
   fanout #(
       .WIDTH   (1),
@@ -93,12 +102,12 @@ module channel_array
   );
 
   fanout #(
-      .WIDTH   (2),
+      .WIDTH   (3),
       .LEAVES  (1),
       .REGIONS (1)
   ) replica_tree (
       .clk    (clk_smp),
-      .source ({source_valid, source_tic}),
+      .source ({source_valid, source_release, source_tic}),
       .leaf   (replica_leaf)
   );
 
@@ -301,7 +310,12 @@ module channel_array
       .source_count (source_count),
       .tic_open     (tic_open),
       .leaf_tic     (replica_leaf[0][0]),
-      .leaf_valid   (replica_leaf[0][1]),
+      .leaf_valid   (replica_leaf[0][2]),
+      .source_release (source_release),
+      .leaf_release (replica_leaf[0][1]),
+      .report_frozen  (report_frozen),
+      .report_advance (report_advance),
+      .release_owed (release_owed),
       .read_start   (read_start),
       .read_tic     (read_tic),
       .read_word    (read_word),

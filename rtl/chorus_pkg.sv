@@ -18,10 +18,12 @@ package chorus_pkg;
   localparam logic [3:0] REC_DUMP   = 4'd1;
   localparam logic [3:0] REC_TIC    = 4'd2;
   localparam logic [3:0] REC_MARKER = 4'd3;
+  localparam logic [3:0] REC_RELEASE = 4'd4;   // dump buffer only, never a record
 
   localparam int DUMP_WORDS      = 19;  // dump buffer frames
   localparam int TIC_FRAME_WORDS = 3;
   localparam int MARKER_WORDS    = 3;
+  localparam int RELEASE_WORDS   = 3;
   localparam int TIC_WORDS       = 8;   // TIC record
 
   // loop engine to channel

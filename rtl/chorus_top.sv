@@ -220,6 +220,7 @@ module chorus_top
   logic [47:0] capture_next_count;       // the report keeps 32 bits
   /* verilator lint_on UNUSEDSIGNAL */
   logic        smp_held, smp_frozen, hold_catch_up, hold_step_exact;
+  logic        release_owed;             // the read-out has not yet sent the last release frame
 
   cfg_xing #(.WIDTH(64), .RESET_VALUE({24'd120000, {4{LANE_DELAY_RESET}}})) capture_cfg (
       .source_clk  (clk_sys62),
@@ -263,6 +264,7 @@ module chorus_top
       .held_base       (held_base),
       .frozen          (smp_frozen),
       .step_exact      (hold_step_exact),
+      .release_owed    (release_owed),
       .smp_count       (capture_count[31:0]),
       .next_count      (capture_next_count[31:0]),
       .held            (smp_held),
@@ -381,6 +383,9 @@ module chorus_top
       .smp_tic    (smp_tic),
       .smp_count  (smp_count),
       .smp_hold   (!smp_valid),
+      .report_frozen  (hold_frozen),
+      .report_advance (hold_advance),
+      .release_owed   (release_owed),
       .clk_sys62  (clk_sys62),
       .rst_sys62  (rst_sys62),
       .upd_msg    (upd_msg),
@@ -459,9 +464,6 @@ module chorus_top
       .q_valid      (q_valid),
       .q_last       (q_last),
       .q_ready      (q_ready),
-      .loss_frozen  (loss_frozen_sys62),
-      .loss_advance (loss_advance_sys62),
-      .loss_sequence (loss_held_sys62[31:24]),
       .overruns     (overruns),
       .refused      (refused),
       .busy_backlog (busy_backlog)

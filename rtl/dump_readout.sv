@@ -16,6 +16,13 @@ module dump_readout #(
     input  logic        leaf_tic,
     input  logic        leaf_valid,
 
+    // clock-loss release: the first valid sample after a hold, and the hold's report
+    input  logic        source_release,
+    input  logic        leaf_release,
+    input  logic [31:0] report_frozen,
+    input  logic [31:0] report_advance,
+    output logic        release_owed,      // a release frame not yet sent
+
     // channels
     output logic [CHANNELS-1:0] read_start,
     output logic [CHANNELS-1:0] read_tic,
@@ -37,9 +44,10 @@ module dump_readout #(
   // then one central OR. A chain through 24 channels would be as cheap but 24
   // cycles long, and the tree keeps each hop to a region's width.
 
-  localparam logic [1:0] KIND_DUMP   = 2'd1;
-  localparam logic [1:0] KIND_TIC    = 2'd2;
-  localparam logic [1:0] KIND_MARKER = 2'd3;
+  localparam logic [1:0] KIND_RELEASE = 2'd0;
+  localparam logic [1:0] KIND_DUMP    = 2'd1;
+  localparam logic [1:0] KIND_TIC     = 2'd2;
+  localparam logic [1:0] KIND_MARKER  = 2'd3;
 
   function automatic int region_of(input int channel);
     return channel * REGIONS / CHANNELS;
@@ -61,42 +69,73 @@ module dump_readout #(
     if (source_tic) tic_count <= source_count;
   end
 
-  // TIC REPLICA
+  // TIC AND RELEASE REPLICA
   // The same stage count as a channel from its leaf to its event register,
-  // so the marker event arrives with the channels' TIC events.
-  logic [STAGES:1] replica;
-  logic            replica_event;
+  // so the marker and release events arrive with the channels' events of
+  // the same sample.
+  logic [STAGES:1] replica, release_replica;
+  logic            replica_event, release_replica_event;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
-      replica       <= '0;
-      replica_event <= 1'b0;
+      replica               <= '0;
+      release_replica       <= '0;
+      replica_event         <= 1'b0;
+      release_replica_event <= 1'b0;
     end else begin
-      if (leaf_valid) replica <= {replica[STAGES-1:1], leaf_tic};
-      replica_event <= leaf_valid && replica[STAGES];
+      if (leaf_valid) begin
+        replica         <= {replica[STAGES-1:1], leaf_tic};
+        release_replica <= {release_replica[STAGES-1:1], leaf_release};
+      end
+      replica_event         <= leaf_valid && replica[STAGES];
+      release_replica_event <= leaf_valid && release_replica[STAGES];
     end
+  end
+
+  // RELEASE REPORT
+  // V and ADVANCE are taken as the mark enters the sample tree. The hold
+  // unit starts no further release while a frame is owed, so they are never
+  // overwritten before the frame leaves.
+  logic [31:0] loss_frozen, loss_advance;
+  logic        send_release;
+
+  always_ff @(posedge clk) begin
+    if (source_release) begin
+      loss_frozen  <= report_frozen;
+      loss_advance <= report_advance;
+    end
+  end
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst)                 release_owed <= 1'b0;
+    else if (source_release) release_owed <= 1'b1;
+    else if (send_release)   release_owed <= 1'b0;
   end
 
   // EVENTS
   // Two register stages, the regional and the central one, as for the words.
   logic [CHANNELS-1:0] dump_event_1, dump_event_2, tic_event_1, tic_event_2;
-  logic                marker_event_1, marker_event_2;
+  logic                marker_event_1, marker_event_2, release_event_1, release_event_2;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
-      dump_event_1   <= '0;
-      dump_event_2   <= '0;
-      tic_event_1    <= '0;
-      tic_event_2    <= '0;
-      marker_event_1 <= 1'b0;
-      marker_event_2 <= 1'b0;
+      dump_event_1    <= '0;
+      dump_event_2    <= '0;
+      tic_event_1     <= '0;
+      tic_event_2     <= '0;
+      marker_event_1  <= 1'b0;
+      marker_event_2  <= 1'b0;
+      release_event_1 <= 1'b0;
+      release_event_2 <= 1'b0;
     end else begin
-      dump_event_1   <= dump_event;
-      dump_event_2   <= dump_event_1;
-      tic_event_1    <= tic_event;
-      tic_event_2    <= tic_event_1;
-      marker_event_1 <= replica_event;
-      marker_event_2 <= marker_event_1;
+      dump_event_1    <= dump_event;
+      dump_event_2    <= dump_event_1;
+      tic_event_1     <= tic_event;
+      tic_event_2     <= tic_event_1;
+      marker_event_1  <= replica_event;
+      marker_event_2  <= marker_event_1;
+      release_event_1 <= release_replica_event;
+      release_event_2 <= release_event_1;
     end
   end
 
@@ -106,44 +145,59 @@ module dump_readout #(
   // the same cycle as the marker event comes from the TIC sample itself or
   // later, so it waits.
   //
+  // A release frame is placed the same way: the dumps latched before the
+  // release sample, then the release frame, then later frames. A TIC whose
+  // frames are under way when the release event comes is finished first,
+  // because all its frames hold samples before the release. A marker event
+  // that meets a waiting release comes from the release sample or later, so
+  // its TIC follows the release frame.
+  //
   // A one-hot token walks the channels, two cycles per channel: the first
   // registers whether the channel has a frame waiting, the second sends it
   // once the previous frame has left and the buffer has room. A full round
   // takes 48 cycles, far below the frame rate.
-  typedef enum logic [1:0] {NORMAL, BEFORE_TIC, MARKER, TICS} phase_t;
+  typedef enum logic [2:0] {NORMAL, BEFORE_TIC, MARKER, TICS, BEFORE_RELEASE, RELEASE} phase_t;
 
   phase_t              phase;
-  logic [CHANNELS-1:0] dump_pending, tic_pending, before_tic, token, candidates, cleared;
+  logic [CHANNELS-1:0] dump_pending, tic_pending, before_tic, before_release, token, candidates, cleared;
+  logic [CHANNELS-1:0] dumps_cleared;
   logic [4:0]          token_channel;
   logic [4:0]          busy;
   logic                acting, hit, room, slot_free, send, send_marker;
+  logic                release_waiting, marker_waiting;
   logic [1:0]          send_kind;
 
   assign slot_free = busy == '0;
 
   always_comb begin
     case (phase)
-      NORMAL:     candidates = dump_pending;
-      BEFORE_TIC: candidates = before_tic;
-      TICS:       candidates = tic_pending;
-      default:    candidates = '0;
+      NORMAL:         candidates = dump_pending;
+      BEFORE_TIC:     candidates = before_tic;
+      TICS:           candidates = tic_pending;
+      BEFORE_RELEASE: candidates = before_release;
+      default:        candidates = '0;
     endcase
   end
 
-  assign send        = acting && hit && slot_free && room && !marker_event_2;
-  assign send_marker = slot_free && room && phase == MARKER;
-  assign send_kind   = phase == TICS ? KIND_TIC : KIND_DUMP;
-  assign cleared      = send ? token : '0;
+  assign send          = acting && hit && slot_free && room && !marker_event_2 && !release_event_2;
+  assign send_marker   = slot_free && room && phase == MARKER;
+  assign send_release  = slot_free && room && phase == RELEASE;
+  assign send_kind     = phase == TICS ? KIND_TIC : KIND_DUMP;
+  assign cleared       = send ? token : '0;
+  assign dumps_cleared = send_kind == KIND_DUMP ? cleared : '0;
   // The gate reopens once the last TIC frame has left its channel, so a new
   // TIC never overwrites a latch that is still being read.
   assign tic_done     = phase == TICS && tic_pending == '0 && slot_free;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
-      phase         <= NORMAL;
-      dump_pending  <= '0;
-      tic_pending   <= '0;
-      before_tic    <= '0;
+      phase           <= NORMAL;
+      dump_pending    <= '0;
+      tic_pending     <= '0;
+      before_tic      <= '0;
+      before_release  <= '0;
+      release_waiting <= 1'b0;
+      marker_waiting  <= 1'b0;
       token         <= CHANNELS'(1);
       token_channel <= '0;
       acting        <= 1'b0;
@@ -152,11 +206,21 @@ module dump_readout #(
       busy          <= '0;
     end else begin
       room         <= fifo_free >= 12'(ROOM);
-      dump_pending <= (dump_pending & ~(send_kind == KIND_DUMP ? cleared : '0)) | dump_event_2;
+      dump_pending <= (dump_pending & ~dumps_cleared) | dump_event_2;
       tic_pending  <= (tic_pending & ~(send_kind == KIND_TIC ? cleared : '0)) | tic_event_2;
 
       if (marker_event_2) before_tic <= dump_pending;
       else                before_tic <= before_tic & ~cleared;
+
+      // TIC frames sent while the release waits leave its dumps pending
+      if (release_event_2) before_release <= dump_pending;
+      else                 before_release <= before_release & ~dumps_cleared;
+
+      if (release_event_2)   release_waiting <= 1'b1;
+      else if (send_release) release_waiting <= 1'b0;
+
+      if (marker_event_2)   marker_waiting <= 1'b1;
+      else if (send_marker) marker_waiting <= 1'b0;
 
       // a hit waits for its slot; anything else moves the token on
       if (!acting) begin
@@ -168,15 +232,19 @@ module dump_readout #(
         acting        <= 1'b0;
       end
 
-      if (send)             busy <= send_kind == KIND_TIC ? 5'(TIC_FRAME_WORDS - 1) : 5'(DUMP_WORDS - 1);
-      else if (send_marker) busy <= 5'(MARKER_WORDS - 1);
+      if (send)              busy <= send_kind == KIND_TIC ? 5'(TIC_FRAME_WORDS - 1) : 5'(DUMP_WORDS - 1);
+      else if (send_marker)  busy <= 5'(MARKER_WORDS - 1);
+      else if (send_release) busy <= 5'(RELEASE_WORDS - 1);
       else if (!slot_free)   busy <= busy - 5'd1;
 
       case (phase)
-        NORMAL:     if (marker_event_2) phase <= BEFORE_TIC;
-        BEFORE_TIC: if (before_tic == '0) phase <= MARKER;
-        MARKER:     if (send_marker) phase <= TICS;
-        default:    if (tic_done) phase <= NORMAL;
+        NORMAL:         if (release_event_2) phase <= BEFORE_RELEASE;
+                        else if (marker_event_2) phase <= BEFORE_TIC;
+        BEFORE_TIC:     if (before_tic == '0) phase <= MARKER;
+        MARKER:         if (send_marker) phase <= TICS;
+        TICS:           if (tic_done) phase <= (release_waiting || release_event_2) ? BEFORE_RELEASE : NORMAL;
+        BEFORE_RELEASE: if (before_release == '0) phase <= RELEASE;
+        default:        if (send_release) phase <= (marker_waiting || marker_event_2) ? BEFORE_TIC : NORMAL;
       endcase
     end
   end
@@ -262,11 +330,11 @@ module dump_readout #(
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) delayed_start <= '0;
-    else     delayed_start <= {delayed_start[3:0], send || send_marker};
+    else     delayed_start <= {delayed_start[3:0], send || send_marker || send_release};
   end
 
   always_ff @(posedge clk) begin
-    delayed_kind[0]    <= send_marker ? KIND_MARKER : send_kind;
+    delayed_kind[0]    <= send_marker ? KIND_MARKER : send_release ? KIND_RELEASE : send_kind;
     delayed_channel[0] <= token_channel;
     for (int k = 1; k < 5; k++) begin
       delayed_kind[k]    <= delayed_kind[k - 1];
@@ -281,9 +349,10 @@ module dump_readout #(
 
   function automatic logic [4:0] frame_last(input logic [1:0] kind);
     case (kind)
-      KIND_DUMP: frame_last = 5'(DUMP_WORDS - 1);
-      KIND_TIC:  frame_last = 5'(TIC_FRAME_WORDS - 1);
-      default:   frame_last = 5'(MARKER_WORDS - 1);
+      KIND_DUMP:    frame_last = 5'(DUMP_WORDS - 1);
+      KIND_TIC:     frame_last = 5'(TIC_FRAME_WORDS - 1);
+      KIND_RELEASE: frame_last = 5'(RELEASE_WORDS - 1);
+      default:      frame_last = 5'(MARKER_WORDS - 1);
     endcase
   endfunction
 
@@ -328,6 +397,13 @@ module dump_readout #(
         if (word_index == 5'd0) word[31:16] = {REC_TIC, word_channel, 7'(TIC_FRAME_WORDS)};
         if (word_index == 5'd1) word = tic_count[31:0];
         if (word_index == 5'd2) word = {16'd0, tic_count[47:32]};
+      end
+      KIND_RELEASE: begin
+        case (word_index)
+          5'd0:    word = {REC_RELEASE, 5'd0, 7'(RELEASE_WORDS), 16'd0};
+          5'd1:    word = loss_frozen;
+          default: word = loss_advance;
+        endcase
       end
       default: begin
         case (word_index)

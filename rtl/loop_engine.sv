@@ -29,11 +29,6 @@ module loop_engine
     output logic        q_last,
     input  logic        q_ready,
 
-    // CLOCK-LOSS REPORT
-    input  logic [31:0] loss_frozen,
-    input  logic [31:0] loss_advance,
-    input  logic [7:0]  loss_sequence,
-
     // STATUS
     output logic [15:0] overruns,
     output logic [15:0] refused,
@@ -200,9 +195,6 @@ module loop_engine
       .frame_loading   (frame_loading),
       .dbuf_valid      (dbuf_valid),
       .frame_release   (frame_release),
-      .loss_frozen     (loss_frozen),
-      .loss_advance    (loss_advance),
-      .loss_sequence   (loss_sequence),
       .command_pending (command_pending),
       .command_channel (command_channel),
       .command_stop    (command_stop),

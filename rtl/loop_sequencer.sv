@@ -2,8 +2,8 @@
 module loop_sequencer
   import chorus_pkg::upd_msg_t, chorus_pkg::MSG_UPDATE, chorus_pkg::MSG_START, chorus_pkg::MSG_STOP,
          chorus_pkg::MSG_ADVANCE,
-         chorus_pkg::REC_DUMP, chorus_pkg::REC_TIC, chorus_pkg::REC_MARKER, chorus_pkg::NUM_CHANNELS,
-         chorus_pkg::TIC_WORDS;
+         chorus_pkg::REC_DUMP, chorus_pkg::REC_TIC, chorus_pkg::REC_MARKER, chorus_pkg::REC_RELEASE,
+         chorus_pkg::NUM_CHANNELS, chorus_pkg::TIC_WORDS;
 (
     input  logic        clk,
     input  logic        rst,
@@ -26,11 +26,6 @@ module loop_sequencer
     input  logic        frame_loading,
     input  logic        dbuf_valid,
     output logic        frame_release,
-
-    // CLOCK-LOSS REPORT
-    input  logic [31:0] loss_frozen,
-    input  logic [31:0] loss_advance,
-    input  logic [7:0]  loss_sequence,
 
     // COMMANDS
     input  logic        command_pending,
@@ -173,7 +168,8 @@ module loop_sequencer
                          B_ARMED_STOP = 5'd19, B_MORE_FIELDS = 5'd20, B_SKIPPED = 5'd21,
                          B_MARKED = 5'd22, B_NOT_MARKABLE = 5'd23, B_ADVANCE_BUSY = 5'd24,
                          B_DISCARDING = 5'd25, B_BEFORE_LOSS = 5'd26, B_NOT_FIRED = 5'd27,
-                         B_SLEWED = 5'd28;
+                         B_SLEWED = 5'd28, B_RELEASE_FRAME = 5'd29, B_FIRED_START = 5'd30,
+                         B_NOT_RELEASING = 5'd31;
 
   localparam logic [1:0] REP_SHIFT = 2'd1, REP_COUNT = 2'd2;
   localparam logic [1:0] WAIT_CORDIC = 2'd1, WAIT_DIVIDER = 2'd2, WAIT_MESSAGE = 2'd3;
@@ -209,7 +205,8 @@ module loop_sequencer
                          X_CANCEL = 6'd20, X_CANCEL_ARMED = 6'd21, X_GIVE_UP = 6'd22, X_MARK = 6'd23,
                          X_RESUME_WORD = 6'd24, X_FRAME_COUNT = 6'd25, X_INTERRUPT = 6'd26,
                          X_DISCARD = 6'd27, X_MULTIPLY = 6'd28, X_MULTIPLY_SIGNED = 6'd29,
-                         X_REDUCE = 6'd30, X_RELEASED = 6'd31, X_DELAY = 6'd32, X_DELAY_CLEAR = 6'd33;
+                         X_REDUCE = 6'd30, X_RELEASED = 6'd31, X_DELAY = 6'd32, X_DELAY_CLEAR = 6'd33,
+                         X_LOSS_FROZEN = 6'd34, X_LOSS_ADVANCE = 6'd35;
   localparam logic [3:0] M_ARM_LO = 4'd1, M_ARM_HI = 4'd2, M_CFG = 4'd3, M_CARR = 4'd4,
                          M_CODE = 4'd5, M_SUB = 4'd6, M_CHIP = 4'd7, M_FRAC = 4'd8, M_SUB_PHASE = 4'd9,
                          M_CARR_PHASE = 4'd10, M_ADV_CODE = 4'd11, M_ADV_CHIP = 4'd12, M_ADV_SUB = 4'd13,
@@ -658,13 +655,13 @@ module loop_sequencer
   localparam logic [8:0] P_END       = P_BEGIN + 9'd26;
   localparam logic [8:0] P_SWEEP     = P_END + 9'd6;
   localparam logic [8:0] P_RESUME    = P_SWEEP + 9'd6;
-  localparam logic [8:0] P_DELAY     = P_RESUME + 9'd47;
+  localparam logic [8:0] P_DELAY     = P_RESUME + 9'd51;
   localparam logic [8:0] P_DELAY_START = P_DELAY + 9'd11;
   localparam logic [8:0] P_CARRY_START = P_DELAY_START + 9'd10;
 
   // Offsets in the resume block: the release, then the dump of a marked channel.
-  localparam logic [8:0] RS_REMARK = 9'd9, RS_GIVE_UP = 9'd12, RS_CANCEL = 9'd15, RS_NEXT = 9'd21,
-                         RS_FRAME = 9'd23, RS_DISCARD = 9'd43, RS_SLEWED = 9'd45;
+  localparam logic [8:0] RS_CHANNEL = 9'd4, RS_REMARK = 9'd13, RS_GIVE_UP = 9'd16, RS_CANCEL = 9'd19,
+                         RS_NEXT = 9'd25, RS_FRAME = 9'd27, RS_DISCARD = 9'd47, RS_SLEWED = 9'd49;
 
   // Secondary code search of one pilot.
   function automatic uop_t secondary_step(input logic pilot, input logic [4:0] step);
@@ -1023,7 +1020,8 @@ module loop_sequencer
       P_TIC + 4:       microcode = finish_frame();
 
       // MARKER
-      P_MARKER + 0:    microcode = fread(5'd0, OFF_CONST);
+      // A release frame shares the marker's branch, because neither names a channel.
+      P_MARKER + 0:    microcode = fread(5'd0, OFF_CONST) | go(B_RELEASE_FRAME, P_RESUME);
       P_MARKER + 1:    microcode = push(Q_STATE, QL_NONE) | fread(5'd1, OFF_CONST);
       P_MARKER + 2:    microcode = push(Q_STATE, QL_NONE) | fread(5'd2, OFF_CONST);
       P_MARKER + 3:    microcode = push(Q_STATE, QL_ALWAYS);
@@ -1091,64 +1089,71 @@ module loop_sequencer
       P_SWEEP + 5:     microcode = ctxop(X_SWEPT) | done();
 
       // CLOCK-LOSS RELEASE
-      // Each channel in turn: a command whose count was skipped is cancelled
-      // by a stop, a channel whose advance has fired waits for its next
-      // interrupted dump, one still waiting loses code lock, and a tracking
-      // channel is marked for its interrupted dump.
-      P_RESUME + 0:    microcode = ctxop(X_RELEASE);
-      P_RESUME + 1:    microcode = eread(E_ARMED);
-      P_RESUME + 2:    microcode = ctxop(X_SKIPPED) | sread(W_CONTEXT);
-      P_RESUME + 3:    microcode = ctxop(X_CONTEXT) | resume_read();
-      P_RESUME + 4:    microcode = ctxop(X_RESUME_WORD) | go(B_SKIPPED, P_RESUME + RS_CANCEL);
-      P_RESUME + 5:    microcode = go(B_MARKED, P_RESUME + RS_REMARK);
-      P_RESUME + 6:    microcode = go(B_NOT_MARKABLE, P_RESUME + RS_NEXT);
-      P_RESUME + 7:    microcode = ctxop(X_MARK);
-      P_RESUME + 8:    microcode = resume_write(SW_WORD) | go(B_ALWAYS, P_RESUME + RS_NEXT);
-      P_RESUME + 9:    microcode = go(B_NOT_FIRED, P_RESUME + RS_GIVE_UP);
-      P_RESUME + 10:   microcode = ctxop(X_MARK);
-      P_RESUME + 11:   microcode = resume_write(SW_WORD) | go(B_ALWAYS, P_RESUME + RS_NEXT);
-      P_RESUME + 12:   microcode = ctxop(X_GIVE_UP);
-      P_RESUME + 13:   microcode = swrite(W_CONTEXT, SW_CONTEXT);
-      P_RESUME + 14:   microcode = resume_write(SW_WORD) | go(B_ALWAYS, P_RESUME + RS_NEXT);
-      P_RESUME + 15:   microcode = waiting(WAIT_MESSAGE) | sread(W_AUX);
-      P_RESUME + 16:   microcode = ctxop(X_CANCEL) | send(SEND_RESUME);
-      P_RESUME + 17:   microcode = swrite(W_AUX, SW_AUX);
-      P_RESUME + 18:   microcode = swrite(W_CONTEXT, SW_CONTEXT);
-      P_RESUME + 19:   microcode = resume_write(SW_WORD) | ctxop(X_CANCEL_ARMED);
-      P_RESUME + 20:   microcode = ewrite(E_ARMED, SW_WORD);
-      P_RESUME + 21:   microcode = ctxop(X_NEXT_CHANNEL) | anchor(K_RELEASE) | go(B_MORE_CHANNELS, P_RESUME + 9'd1);
-      P_RESUME + 22:   microcode = ctxop(X_RELEASED) | done();
+      // V and ADVANCE come in the release frame. Each channel in turn: a
+      // command whose count was skipped is cancelled by a stop, a start that
+      // has fired by V begins its run and the channel is taken again, a
+      // channel whose advance has fired waits for its next interrupted dump,
+      // one still waiting loses code lock, and a tracking channel is marked
+      // for its interrupted dump.
+      P_RESUME + 0:    microcode = fread(5'd1, OFF_CONST);
+      P_RESUME + 1:    microcode = ctxop(X_LOSS_FROZEN) | fread(5'd2, OFF_CONST);
+      P_RESUME + 2:    microcode = ctxop(X_LOSS_ADVANCE);
+      P_RESUME + 3:    microcode = ctxop(X_RELEASE);
+      P_RESUME + 4:    microcode = eread(E_ARMED);
+      P_RESUME + 5:    microcode = ctxop(X_SKIPPED) | sread(W_CONTEXT);
+      P_RESUME + 6:    microcode = ctxop(X_CONTEXT) | resume_read();
+      P_RESUME + 7:    microcode = ctxop(X_RESUME_WORD) | go(B_SKIPPED, P_RESUME + RS_CANCEL);
+      P_RESUME + 8:    microcode = go(B_FIRED_START, P_BEGIN);
+      P_RESUME + 9:    microcode = go(B_MARKED, P_RESUME + RS_REMARK);
+      P_RESUME + 10:   microcode = go(B_NOT_MARKABLE, P_RESUME + RS_NEXT);
+      P_RESUME + 11:   microcode = ctxop(X_MARK);
+      P_RESUME + 12:   microcode = resume_write(SW_WORD) | go(B_ALWAYS, P_RESUME + RS_NEXT);
+      P_RESUME + 13:   microcode = go(B_NOT_FIRED, P_RESUME + RS_GIVE_UP);
+      P_RESUME + 14:   microcode = ctxop(X_MARK);
+      P_RESUME + 15:   microcode = resume_write(SW_WORD) | go(B_ALWAYS, P_RESUME + RS_NEXT);
+      P_RESUME + 16:   microcode = ctxop(X_GIVE_UP);
+      P_RESUME + 17:   microcode = swrite(W_CONTEXT, SW_CONTEXT);
+      P_RESUME + 18:   microcode = resume_write(SW_WORD) | go(B_ALWAYS, P_RESUME + RS_NEXT);
+      P_RESUME + 19:   microcode = waiting(WAIT_MESSAGE) | sread(W_AUX);
+      P_RESUME + 20:   microcode = ctxop(X_CANCEL) | send(SEND_RESUME);
+      P_RESUME + 21:   microcode = swrite(W_AUX, SW_AUX);
+      P_RESUME + 22:   microcode = swrite(W_CONTEXT, SW_CONTEXT);
+      P_RESUME + 23:   microcode = resume_write(SW_WORD) | ctxop(X_CANCEL_ARMED);
+      P_RESUME + 24:   microcode = ewrite(E_ARMED, SW_WORD);
+      P_RESUME + 25:   microcode = ctxop(X_NEXT_CHANNEL) | anchor(K_RELEASE)
+                              | go(B_MORE_CHANNELS, P_RESUME + RS_CHANNEL);
+      P_RESUME + 26:   microcode = ctxop(X_RELEASED) | finish_frame();
 
       // DUMP OF A MARKED CHANNEL
       // The first dump past V + 1 sends the advance and restarts the locks,
       // and dumps are discarded until the first one at or after its count.
-      P_RESUME + 23:   microcode = fread(5'd1, OFF_CONST);
-      P_RESUME + 24:   microcode = ctxop(X_FRAME_COUNT);
-      P_RESUME + 25:   microcode = go(B_DISCARDING, P_RESUME + RS_DISCARD);
-      P_RESUME + 26:   microcode = go(B_BEFORE_LOSS, P_DUMP) | sread(W_SETUP);
-      P_RESUME + 27:   microcode = ctxop(X_SETUP) | eread(E_SEC_CFG) | go(B_SLEWED, P_RESUME + RS_SLEWED);
-      P_RESUME + 28:   microcode = ctxop(X_LENGTHS) | acc(A_CLEAR, S_PLUS);
-      P_RESUME + 29:   microcode = ctxop(X_INTERRUPT) | swrite(W_SUB_LI, SW_ACC);
-      P_RESUME + 30:   microcode = swrite(W_CARR_LI, SW_ACC);
-      P_RESUME + 31:   microcode = resume_write(SW_WORD);
-      P_RESUME + 32:   microcode = waiting(WAIT_MESSAGE) | sread(W_CODE);
-      P_RESUME + 33:   microcode = ctxop(X_MULTIPLY);
-      P_RESUME + 34:   microcode = go(B_ADVANCE_BUSY, P_RESUME + 9'd34);
-      P_RESUME + 35:   microcode = load(M_ADV_CODE, 1'b0) | ctxop(X_REDUCE);
-      P_RESUME + 36:   microcode = go(B_ADVANCE_BUSY, P_RESUME + 9'd36) | sread(W_SUB);
-      P_RESUME + 37:   microcode = load(M_ADV_CHIP, 1'b0) | ctxop(X_MULTIPLY_SIGNED);
-      P_RESUME + 38:   microcode = go(B_ADVANCE_BUSY, P_RESUME + 9'd38) | sread(W_CARR);
-      P_RESUME + 39:   microcode = load(M_ADV_SUB, 1'b0) | ctxop(X_MULTIPLY_SIGNED);
-      P_RESUME + 40:   microcode = go(B_ADVANCE_BUSY, P_RESUME + 9'd40);
-      P_RESUME + 41:   microcode = load(M_ADV_CARR, 1'b0) | send(SEND_RESUME);
-      P_RESUME + 42:   microcode = anchor(K_ADVANCE) | go(B_ALWAYS, P_IDLE_DUMP);
-      P_RESUME + 43:   microcode = ctxop(X_DISCARD);
-      P_RESUME + 44:   microcode = resume_write(SW_WORD) | go(B_ALWAYS, P_IDLE_DUMP);
+      P_RESUME + 27:   microcode = fread(5'd1, OFF_CONST);
+      P_RESUME + 28:   microcode = ctxop(X_FRAME_COUNT);
+      P_RESUME + 29:   microcode = go(B_DISCARDING, P_RESUME + RS_DISCARD);
+      P_RESUME + 30:   microcode = go(B_BEFORE_LOSS, P_DUMP) | sread(W_SETUP);
+      P_RESUME + 31:   microcode = ctxop(X_SETUP) | eread(E_SEC_CFG) | go(B_SLEWED, P_RESUME + RS_SLEWED);
+      P_RESUME + 32:   microcode = ctxop(X_LENGTHS) | acc(A_CLEAR, S_PLUS);
+      P_RESUME + 33:   microcode = ctxop(X_INTERRUPT) | swrite(W_SUB_LI, SW_ACC);
+      P_RESUME + 34:   microcode = swrite(W_CARR_LI, SW_ACC);
+      P_RESUME + 35:   microcode = resume_write(SW_WORD);
+      P_RESUME + 36:   microcode = waiting(WAIT_MESSAGE) | sread(W_CODE);
+      P_RESUME + 37:   microcode = ctxop(X_MULTIPLY);
+      P_RESUME + 38:   microcode = go(B_ADVANCE_BUSY, P_RESUME + 9'd38);
+      P_RESUME + 39:   microcode = load(M_ADV_CODE, 1'b0) | ctxop(X_REDUCE);
+      P_RESUME + 40:   microcode = go(B_ADVANCE_BUSY, P_RESUME + 9'd40) | sread(W_SUB);
+      P_RESUME + 41:   microcode = load(M_ADV_CHIP, 1'b0) | ctxop(X_MULTIPLY_SIGNED);
+      P_RESUME + 42:   microcode = go(B_ADVANCE_BUSY, P_RESUME + 9'd42) | sread(W_CARR);
+      P_RESUME + 43:   microcode = load(M_ADV_SUB, 1'b0) | ctxop(X_MULTIPLY_SIGNED);
+      P_RESUME + 44:   microcode = go(B_ADVANCE_BUSY, P_RESUME + 9'd44);
+      P_RESUME + 45:   microcode = load(M_ADV_CARR, 1'b0) | send(SEND_RESUME);
+      P_RESUME + 46:   microcode = anchor(K_ADVANCE) | go(B_ALWAYS, P_IDLE_DUMP);
+      P_RESUME + 47:   microcode = ctxop(X_DISCARD);
+      P_RESUME + 48:   microcode = resume_write(SW_WORD) | go(B_ALWAYS, P_IDLE_DUMP);
 
       // The slewed subcarrier word would stay in force over the whole advance
       // and the discarded dumps, so the channel loses code lock instead.
-      P_RESUME + 45:   microcode = ctxop(X_GIVE_UP);
-      P_RESUME + 46:   microcode = resume_write(SW_WORD) | go(B_ALWAYS, P_IDLE_DUMP);
+      P_RESUME + 49:   microcode = ctxop(X_GIVE_UP);
+      P_RESUME + 50:   microcode = resume_write(SW_WORD) | go(B_ALWAYS, P_IDLE_DUMP);
 
       // CODE AND SUBCARRIER DELAY CHECK
       // The slew lands in the subcarrier word before d takes the dump's drift.
@@ -1179,10 +1184,12 @@ module loop_sequencer
 
       // CARRIED STATE AT A START
       // The start registers ARM_LO to START_CARR, as the start message took them.
+      // A start begun at a release goes back to its channel in the release.
       P_CARRY_START + 0: microcode = cread(C_ARM_LO) | ixop(IX_SET, 5'd1);
       P_CARRY_START + 1: microcode = anchor_load_index() | cread_index(5'd1) | ixop(IX_INC, 5'd10)
                                 | go(B_IX_NE, P_CARRY_START + 9'd1);
-      P_CARRY_START + 2: microcode = anchor(K_START) | go(B_ALWAYS, P_ARMED);
+      P_CARRY_START + 2: microcode = anchor(K_START) | go(B_NOT_RELEASING, P_ARMED);
+      P_CARRY_START + 3: microcode = go(B_ALWAYS, P_RESUME + RS_CHANNEL);
 
       default:         microcode = done();
     endcase
@@ -1248,7 +1255,6 @@ module loop_sequencer
   logic chip_a, chip_b;
 
   // CLOCK-LOSS RESUME
-  logic [7:0]  sequence_served;      // report sequence number of the last release served
   logic [31:0] report_frozen;        // V
   logic [31:0] report_advance;       // ADVANCE
   logic [31:0] frozen_next;          // V + 1
@@ -1258,20 +1264,18 @@ module loop_sequencer
   logic [32:0] advance_steps;        // ADVANCE + 1
   logic [31:0] stop_arm;             // R + 65536
   logic        releasing;
-  logic        skipped, after_frozen, reached;
+  logic        skipped, fired_start, after_frozen, reached;
   logic [1:0]  resume_state;
   logic [31:0] resume_arm;
   logic [1:0]  word_kind;            // word written by SW_WORD
   logic [31:0] word_count;
   logic        discarded;            // record flag [6]
   logic [14:0] code_len;
-  logic        release_pending;
   logic [31:0] loss_distance, arm_distance, fired_distance;
   logic        advance_busy;
   logic [31:0] advance_low, advance_high;
   logic [13:0] advance_remainder;
 
-  assign release_pending = loss_sequence != sequence_served;
   assign loss_distance   = state_q[31:0] - frozen_next;
 
   // A count C is skipped when C - V - 1 is at most ADVANCE + 2, wrapping. The
@@ -1304,7 +1308,8 @@ module loop_sequencer
   always_comb begin
     case (u.branch)
       B_ALWAYS:    condition = 1'b1;
-      B_MARKER:    condition = frame_type == REC_MARKER;
+      B_MARKER:    condition = frame_type == REC_MARKER || frame_type == REC_RELEASE;
+      B_RELEASE_FRAME: condition = frame_type == REC_RELEASE;
       B_BAD:       condition = channel >= 5'(NUM_CHANNELS) || (frame_type != REC_DUMP && frame_type != REC_TIC);
       B_TIC:       condition = frame_type == REC_TIC;
       B_UNLOCKED:  condition = !tracking;
@@ -1329,20 +1334,20 @@ module loop_sequencer
       B_BEFORE_LOSS: condition = !after_frozen;
       B_NOT_FIRED: condition = resume_state != RESUME_DISCARD || !fired_distance[31];
       B_SLEWED:    condition = ctx.slewed;
+      B_FIRED_START: condition = fired_start;
+      B_NOT_RELEASING: condition = !releasing;
       default:     condition = 1'b0;
     endcase
   end
 
-  // Dispatch serves commands ahead of a clock-loss release, and both ahead of frames.
-  logic dispatch, dispatch_command, dispatch_release;
+  // Dispatch serves commands ahead of frames. A clock-loss release is a frame.
+  logic dispatch, dispatch_command;
   assign dispatch         = filled && (u.branch == B_DISPATCH);
   assign dispatch_command = dispatch && command_pending;
-  assign dispatch_release = dispatch && !command_pending && release_pending;
 
   always_comb begin
-    if (dispatch_command)      target = P_COMMAND;
-    else if (dispatch_release) target = P_RESUME;
-    else                       target = u.target;
+    if (dispatch_command) target = P_COMMAND;
+    else                  target = u.target;
   end
 
   logic queue_full;
@@ -1359,7 +1364,7 @@ module loop_sequencer
 
   always_comb begin
     stall = bus_conflict;
-    if (dispatch && !command_pending && !release_pending && !frame_ready) stall = 1'b1;
+    if (dispatch && !command_pending && !frame_ready)        stall = 1'b1;
     if (u.push && queue_full)                              stall = 1'b1;
     if (carry_use && carry_busy)                           stall = 1'b1;
     case (u.wait_for)
@@ -1761,19 +1766,21 @@ module loop_sequencer
 
         // Clock-loss release and the dumps of a marked channel. A command
         // count is skipped from V + 1 to R + 2, which is ADVANCE + 2 past V + 1.
+        X_LOSS_FROZEN:  report_frozen  <= state_q[31:0];
+        X_LOSS_ADVANCE: report_advance <= state_q[31:0];
         X_RELEASE: begin
           channel        <= '0;
-          report_frozen  <= loss_frozen;
-          report_advance <= loss_advance;
-          frozen_next    <= loss_frozen + 32'd1;
-          skip_all       <= loss_advance >= 32'hFFFF_FFFE;
-          {skip_wraps, skip_end} <= {1'b0, loss_frozen + 32'd1} + {1'b0, loss_advance + 32'd2};
-          advance_steps  <= {1'b0, loss_advance} + 33'd1;
-          stop_arm       <= loss_frozen + loss_advance + 32'd1 + RESUME_ARM;
+          frozen_next    <= report_frozen + 32'd1;
+          skip_all       <= report_advance >= 32'hFFFF_FFFE;
+          {skip_wraps, skip_end} <= {1'b0, report_frozen + 32'd1} + {1'b0, report_advance + 32'd2};
+          advance_steps  <= {1'b0, report_advance} + 33'd1;
+          stop_arm       <= report_frozen + report_advance + 32'd1 + RESUME_ARM;
         end
+        // A start armed at or before V has fired in the channel.
         X_SKIPPED: begin
-          armed_kind <= state_q[33:32];
-          skipped    <= state_q[33:32] != 2'd0 && skip_in_range;
+          armed_kind  <= state_q[33:32];
+          skipped     <= state_q[33:32] != 2'd0 && skip_in_range;
+          fired_start <= state_q[33:32] == 2'd1 && !skip_in_range && loss_distance[31];
         end
         X_RESUME_WORD: begin
           resume_state <= state_q[33:32];
@@ -2000,17 +2007,11 @@ module loop_sequencer
     end
   end
 
-  // RELEASE SERVED
+  // RELEASE BEING SERVED
   always_ff @(posedge clk or posedge rst) begin
-    if (rst) begin
-      sequence_served <= '0;
-      releasing       <= 1'b0;
-    end else if (exec && u.context_op == X_RELEASE) begin
-      sequence_served <= loss_sequence;
-      releasing       <= 1'b1;
-    end else if (exec && u.context_op == X_RELEASED) begin
-      releasing <= 1'b0;
-    end
+    if (rst)                                           releasing <= 1'b0;
+    else if (exec && u.context_op == X_RELEASE)        releasing <= 1'b1;
+    else if (exec && u.context_op == X_RELEASED)       releasing <= 1'b0;
   end
 
   // CONTEXT CLEAR

@@ -68,6 +68,10 @@ def tic_words(frame):
             frame['count'] & MASK32, (frame['count'] >> 32) & 0xFFFF]
 
 
+def release_words(frozen, advance):
+    return [header(4, 0, 3, 0), frozen & MASK32, advance & MASK32]
+
+
 def marker_words(count, lost_tics=0):
     return [header(3, 0, 3, 0), count & MASK32, ((count >> 32) & 0xFFFF) | (lost_tics << 16)]
 
@@ -293,17 +297,23 @@ class Case:
         return self.loops[channel]
 
     # CLOCK-LOSS RESUME
-    # The release waits for the frames before it, so that its messages keep
-    # the model's order, and is served before the frames after it.
+    # The release is a frame in the stream, served after the frames before it.
     def release(self, frozen, advance):
         from model.clockloss import advance_message
         self.advance_message = advance_message
-        self.lines += ['S', f'L {frozen & MASK32:08x} {advance & MASK32:08x}', 'S']
+        self.frame(release_words(frozen, advance))
         self.report = (frozen, advance)
         stop_arm = frozen + 1 + advance + RESUME_ARM
         for channel in range(24):
             armed = self.armed.get(channel)
             loop = self.loops.get(channel)
+            fired = (armed is not None and armed[0] == 'start'
+                     and not (armed[1] - frozen - 1) & MASK32 <= advance + 2
+                     and (frozen - armed[1]) & MASK32 < 1 << 31)
+            if fired:
+                # a start that has fired by V begins at the release, as at its first frame
+                loop = self.loop_for(channel, armed[1])
+                armed = None
             if armed is not None and (armed[1] - frozen - 1) & MASK32 <= advance + 2:
                 self.expected_updates.append((MSG_STOP, channel, 0, stop_arm & MASK32))
                 if loop is None:
@@ -861,9 +871,9 @@ def build_model_case(path, reference):
                 case.overruns += bool(frame.get('overrun'))
             super().handle(frame)
 
-        # The release waits for the frames before it, as in Case.release.
+        # The release frame follows the frames before it, as in Case.release.
         def release(self, frozen, advance, position):
-            case.lines += ['S', f'L {frozen & MASK32:08x} {advance & MASK32:08x}', 'S']
+            case.frame(release_words(frozen, advance))
             before = len(self.deferred)
             overruns = [loop.overruns if loop is not None else 0 for loop in self.loops]
             super().release(frozen, advance, position)

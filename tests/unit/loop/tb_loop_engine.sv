@@ -19,8 +19,6 @@ module tb_loop_engine;
   logic        q_valid, q_last, q_ready;
   logic [15:0] overruns, refused;
   logic        busy_backlog;
-  logic [31:0] loss_frozen = '0, loss_advance = '0;
-  logic [7:0]  loss_sequence = '0;
 
   loop_engine dut (
       .clk_sys62    (clk),
@@ -41,9 +39,6 @@ module tb_loop_engine;
       .q_valid      (q_valid),
       .q_last       (q_last),
       .q_ready      (q_ready),
-      .loss_frozen  (loss_frozen),
-      .loss_advance (loss_advance),
-      .loss_sequence (loss_sequence),
       .overruns     (overruns),
       .refused      (refused),
       .busy_backlog (busy_backlog)
@@ -118,7 +113,8 @@ module tb_loop_engine;
   end
 
   // CYCLES PER FRAME
-  // An interrupted dump of the clock-loss resume is reported as kind 8.
+  // An interrupted dump of the clock-loss resume is reported as kind 8, and
+  // a release over all channels as kind 9.
   int   frame_cycles = 0;
   logic in_frame = 1'b0;
   logic [3:0] frame_kind;
@@ -128,32 +124,13 @@ module tb_loop_engine;
     end else if (!in_frame && dut.sequencer.pc == 9'd1) begin
       in_frame     <= 1'b1;
       frame_cycles <= 2;
-      frame_kind   <= dut.seq_state_q[31:28];
+      frame_kind   <= (dut.seq_state_q[31:28] == REC_RELEASE) ? 4'd9 : dut.seq_state_q[31:28];
     end else if (in_frame) begin
       frame_cycles <= frame_cycles + 1;
       if (dut.sequencer.exec && dut.sequencer.u.context_op == dut.sequencer.X_INTERRUPT) frame_kind <= 4'd8;
       if (dut.frame_release) begin
         in_frame <= 1'b0;
         $fdisplay(out, "T %0d %0d", frame_kind, frame_cycles);
-      end
-    end
-  end
-
-  // CYCLES PER RELEASE
-  // From the dispatch of a clock-loss release to the next dispatch.
-  int   release_cycles = 0;
-  logic in_release = 1'b0;
-  always @(posedge clk) begin
-    if (rst) begin
-      in_release <= 1'b0;
-    end else if (!in_release && dut.sequencer.exec && dut.sequencer.dispatch_release) begin
-      in_release     <= 1'b1;
-      release_cycles <= 1;
-    end else if (in_release) begin
-      release_cycles <= release_cycles + 1;
-      if (dut.sequencer.filled && dut.sequencer.pc == 9'd0) begin
-        in_release <= 1'b0;
-        $fdisplay(out, "T 9 %0d", release_cycles);
       end
     end
   end
@@ -247,7 +224,7 @@ module tb_loop_engine;
   // idle also needs the dispatch instruction itself in place.
   function automatic logic idle();
     return head == tail && !dut.frame_ready && !dut.frame_loading && dut.sequencer.pc == 9'd0 &&
-           dut.sequencer.filled && !dut.command_pending && !dut.sequencer.release_pending && !q_valid && !upd_valid;
+           dut.sequencer.filled && !dut.command_pending && !q_valid && !upd_valid;
   endfunction
 
   // STIMULUS
@@ -323,13 +300,6 @@ module tb_loop_engine;
           @(negedge clk);
           traffic_on = 1'b1;
           $fdisplay(out, "X");
-        end
-        "L": begin
-          code = $fscanf(stimulus, "%h %h", address, value);
-          @(negedge clk);
-          loss_frozen   = address;
-          loss_advance  = value;
-          loss_sequence = loss_sequence + 8'd1;
         end
         "O": begin
           $fdisplay(out, "O %0d %0d %0d", overruns, backlog_seen, refused);
