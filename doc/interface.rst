@@ -547,7 +547,8 @@ changing:
   rises by one.
 - For a stop, bit 6 clears once the loop engine has sent the stop message.
   For a start, it clears when the loop engine begins the run, at the
-  channel's first dump or TIC frame at or after the armed count, a few
+  channel's first dump or TIC frame at or after the armed count, or at a
+  clock-loss release whose V is at or after it if that comes first, a few
   cycles after STATE bit 0 is set. Both happen after the engine's last
   read of the set, so a write taken with bit 6 clear never reaches the
   command before it.
@@ -997,6 +998,9 @@ armed at a count from V + 1 to R + 2         a stop at R + 65536, counts an over
                                              cancelled start leaves STATE bit 0 clear
 Clock-loss release while a start is armed    The start fires as armed, unmoved
 at or after R + 3
+Clock-loss release while a start is armed    The run begins at the release, and the channel
+at or before V and none of its run's frames  is advanced like a running channel with code
+has reached the loop engine                  lock
 Clock-loss release of a running channel      Its records carry flag [6] from its first dump
 with code lock                               after V + 1 to its first dump at or after the
                                              advance, carrier and subcarrier lock are clear

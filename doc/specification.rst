@@ -392,6 +392,29 @@ The measurement queue adds each marker frame's count to its dropped-epoch
 count, whether or not it admits that marker, and writes the sum into the
 marker record (interface specification, Order).
 
+A clock-loss release is placed in the stream like a TIC. The first valid
+sample after a hold, the release sample with count R, carries a mark
+through the same replica as the TIC, so the mark reaches the read-out with
+the channels' events of that sample. The read-out then sends:
+
+* a TIC whose frames are under way, to its last TIC frame, because that TIC
+  lies before the release;
+* every dump latched before the mark;
+* a release frame of three words: the header (type 4, length 3), V and
+  ADVANCE;
+* then every later frame, and a marker whose event came with or after the
+  mark together with its TIC frames.
+
+Every dump, TIC and marker frame of a count up to V therefore enters the
+dump buffer ahead of the release frame, and every frame of a count from R
+on after it. This holds for frames that wait in the channels' pipelines and
+latches through the hold as well, because they move with the samples. The
+read-out takes V and ADVANCE from the sample domain's report as the mark
+enters the fan-out. The hold unit does not release a later hold while a
+release frame is still owed (Clock loss, Release), so the read-out keeps
+one report. The loop engine serves the release at this frame (Resume in
+the loop engine). The frame never becomes a record.
+
 Loop engine
 -----------
 
@@ -529,7 +552,9 @@ of the thesis starts CdLi at the loss threshold itself, but then one weak
 first dump ends the channel.
 
 A start or stop takes effect in the loop engine at the channel's first frame
-at or after the armed count. The engine reads a start's set twice: the ARM
+at or after the armed count. A start that has fired by the V of a clock-loss
+release whose frame comes first takes effect at that release (Resume in the
+loop engine, At the release). The engine reads a start's set twice: the ARM
 and START words when it sends the message, a few microseconds after the
 CMD write, and the set-up words (CODE_CFG, the base words, AID_CODE,
 AID_SUB, SEC_CFG and the secondary chips) when the run begins. The register
@@ -652,9 +677,9 @@ only, so its unit holds Δθ as one bit h, and ``b`` is then h and bit 31 of
 
 The anchor moves at three points:
 
-* A start that takes effect in the engine sets P = A, n, φ, ψ and θ from the
-  start registers, Cs = Cc = 0, Δθ = 0, the base words and L. These are the
-  values of the start message.
+* A start that takes effect in the engine, at a frame or at a release, sets
+  P = A, n, φ, ψ and θ from the start registers, Cs = Cc = 0, Δθ = 0, the
+  base words and L. These are the values of the start message.
 * Every dump frame of a running channel, tracked or not, moves the anchor to
   its boundary count B with the state above. If the frame's applied flag is
   set, the words in force become those of the last update that the engine
@@ -726,7 +751,7 @@ in the loop engine). The sample counter jumps by ADVANCE at the release
 while the channel stands still, and the advance at A moves the channel by
 ADVANCE samples. Two anchor moves keep the relation exact:
 
-* At the release the anchor of every running channel first takes an advance
+* At the release frame the anchor of every running channel first takes an advance
   armed at or before V + 1, which has stepped, and then moves to the state
   at V + 1 (``D = V + 1 - P``) and takes the count R, because the channel
   makes no step over the counts from V + 1 to R - 1. A Δθ stays with an
@@ -764,14 +789,15 @@ The TIC frames of one epoch reach the engine back to back. In the top-level
 testbench their records leave 78 cycles apart, so the records of four
 channels are written within 234 cycles (3.7 us) of the first.
 
-A clock-loss release is served in about 10 cycles per channel, and a
+A clock-loss release is served in about 11 cycles per channel, and a
 cancelled command adds about 8 cycles and the wait for its stop message in
 the update crossing. Every channel still running adds the carried state's
 move, about 62 cycles, or 113 with a waiting advance settled, and the
 sequencer waits for each before the next channel. A release over 24 running
 channels therefore takes about 1,700 cycles (28 us), more than the 1,302 of
-a dump. This is an estimate from the per-channel figure, because the loop
-bench's releases run fewer channels (415 to 582 cycles in its resume budget
+a dump. A start that the release finds fired adds the program that begins a
+run. This is an estimate from the per-channel figure, because the loop
+bench's releases run fewer channels (442 to 611 cycles in its resume budget
 case). A release is rare, and the arming distance of 2^16 samples still
 covers the backlog it leaves together with one dump of every channel
 (about 344 us). An interrupted dump takes about 194 cycles and the wait
@@ -1716,7 +1742,10 @@ Release
 After the loss the monitor counts windows in range again. Four in a row
 drop ``hold_request``. The sample domain sees the drop through its hold
 synchronizer two clk_smp cycles later and arms the release for 32 held
-cycles on. Held cycles are the clk_smp cycles during which the counter
+cycles on. The release also waits while the dump read-out still owes the
+release frame of the previous hold. The mark of a release reaches the
+read-out about 20 cycles after it, and the next release comes at least 32
+held cycles later, so the read-out never holds two. Held cycles are the clk_smp cycles during which the counter
 block is frozen. They are counted during the hold, never by the frozen
 sample counter.
 
@@ -1765,21 +1794,22 @@ number, and the monitor reports the gap in ticks from the last change of
 ratio. The model takes ``V``, ``ADVANCE`` and ``HELD`` from the report,
 because they are the only values that depend on clock phase.
 
-The loop engine reads the report from its clk_sys62 copy, the one behind
-LOSS_FROZEN, LOSS_ADVANCE and LOSS_HELD, and keeps the sequence number it
-served last. A report with another number is a release. The dispatcher
-serves a host command first, then a release, then a frame. The report is
-loaded on the clk_smp edge of the release, before the first valid sample
-leaves the capture, and reaches clk_sys62 within about four cycles. A dump
-that holds a sample after the release needs the fan-out, its boundary, the
-read-out, the dump buffer crossing and 19 words into a frame slot, so the
-engine always serves the release before such a dump.
+The loop engine serves a release when its release frame reaches it, in the
+order of the dump buffer, and takes ``V`` and ``ADVANCE`` from the frame.
+The dispatcher serves a host command first, then a frame. Every dump, TIC
+and marker frame of a count up to ``V`` reaches the engine before the
+release frame, and every frame of a count from ``R`` on after it (Dump
+read-out). The frames of the last samples before the stop wait in the
+channels and the read-out while the sample domain is held, so they often
+reach the engine after the clock has returned, still ahead of the release.
+LOSS_FROZEN, LOSS_ADVANCE and LOSS_HELD serve the host only. They can
+already hold a later report while an earlier release frame still waits in
+the dump buffer.
 
-Frames and updates go on as usual while the sample domain is held. Every
-frame that reaches the engine before the release holds samples up to ``V``
-only. An update sent to a held channel waits in the update crossing until
-clk_smp returns and the engine waits with it. The update still lands in
-time, because its target boundary lies after the release.
+Frames and updates go on as usual while the sample domain is held. An
+update sent to a held channel waits in the update crossing until clk_smp
+returns and the engine waits with it. The update still lands in time,
+because its target boundary lies after the release.
 
 At the release
 ^^^^^^^^^^^^^^
@@ -1790,7 +1820,9 @@ skipped when ``(count - V - 1) mod 2^32`` is at most ``ADVANCE + 2``, which
 covers ``V + 1`` to ``R + 2``. Because the channel compares A-3 on valid
 samples only, a command armed at ``V + 1`` to ``V + 3`` acts on one of the
 first valid samples after the release, ``ADVANCE`` samples later than
-armed, and one armed at ``V + 4`` to ``R + 2`` is never matched.
+armed, and one armed at ``V + 4`` to ``R + 2`` is never matched. A command
+that is not skipped is armed at or before ``V`` when ``(V - count) mod
+2^32`` is below 2^31, and at or after ``R + 3`` otherwise.
 
 =============================================== ==============================================
 Channel in the engine at the release            Action
@@ -1799,6 +1831,10 @@ start or stop armed at a skipped count          stop armed at ``R + 65536``; the
                                                 its copy of the command and counts one
                                                 overrun, and a cancelled start leaves the
                                                 channel stopped
+start armed at or before ``V`` (it has fired)   the run begins as at the channel's first
+                                                frame (anchor at ``A``, T_LOSS read now,
+                                                STATE bit 6 clear), and the channel is
+                                                taken again by the rows below
 discarding after an earlier release, its        marked to skip to its next interrupted dump
 advance armed at or before ``V + 3``
 any other channel still marked from an earlier  code lock cleared, mark dropped
@@ -1809,7 +1845,11 @@ waiting on a start armed at or after ``R + 3``  none, the start fires as armed
 running without code lock, or stopped           none
 =============================================== ==============================================
 
-The rows are tried in this order. The overrun of a cancelled command is
+The rows are tried in this order, so a channel whose start has just begun
+is marked for an advance at its interrupted dump. No frame of its run has
+reached the engine, so its first dump frame lies after ``R`` and is the
+interrupted dump, and the advance uses the base words.
+The overrun of a cancelled command is
 added to CH_OVERRUNS and OVERRUNS at the release and sets no record flag.
 The stop's first word disarms the skipped command in the channel. A start
 armed at ``V + 1`` to ``V + 3`` has already fired there, so that channel runs
@@ -1909,7 +1949,9 @@ Resets during a loss
 
 * A clk_smp reset clears the hold flag as soon as the monitor has dropped
   its request, which it does when it sees the reset. The counter restarts
-  from zero, no report is made, and the channels are idle.
+  from zero, no report is made, and the channels are idle. A release frame
+  still owed by the read-out is lost with the reset, and no mark follows the
+  reset.
 * A clk_sys125 reset drops the request at once and clears ``B`` and ``E``.
   The target then lies behind the frozen count, so no step is exact and the
   sample domain stays held. The monitor, armed again once the clock has been
@@ -1917,9 +1959,8 @@ Resets during a loss
   advance then counts only the outage from that point, and receiver time
   falls behind by the rest.
 * A clk_sys62 reset leaves the hold alone. The engine has forgotten its
-  channels and their marks, so it sends no advance. Its copy of the
-  sequence number restarts at zero, so it serves the report in force once,
-  for no channel.
+  channels and their marks, so it sends no advance. A release frame that
+  reaches it after the reset finds no running channel.
 
 Snapshot memory
 ---------------

@@ -12,7 +12,7 @@ module channel_array
     input  logic        smp_hold,
     input  logic [31:0] report_frozen,     // clock-loss report of the last release
     input  logic [31:0] report_advance,
-    output logic        release_owed,
+    output logic        release_full,
 
     input  logic        clk_sys62,
     input  logic        rst_sys62,
@@ -315,7 +315,7 @@ module channel_array
       .leaf_release (replica_leaf[0][1]),
       .report_frozen  (report_frozen),
       .report_advance (report_advance),
-      .release_owed (release_owed),
+      .release_full (release_full),
       .read_start   (read_start),
       .read_tic     (read_tic),
       .read_word    (read_word),

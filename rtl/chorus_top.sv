@@ -220,7 +220,7 @@ module chorus_top
   logic [47:0] capture_next_count;       // the report keeps 32 bits
   /* verilator lint_on UNUSEDSIGNAL */
   logic        smp_held, smp_frozen, hold_catch_up, hold_step_exact;
-  logic        release_owed;             // the read-out has not yet sent the last release frame
+  logic        release_full;             // the read-out holds as many release reports as it takes
 
   cfg_xing #(.WIDTH(64), .RESET_VALUE({24'd120000, {4{LANE_DELAY_RESET}}})) capture_cfg (
       .source_clk  (clk_sys62),
@@ -264,7 +264,7 @@ module chorus_top
       .held_base       (held_base),
       .frozen          (smp_frozen),
       .step_exact      (hold_step_exact),
-      .release_owed    (release_owed),
+      .release_full    (release_full),
       .smp_count       (capture_count[31:0]),
       .next_count      (capture_next_count[31:0]),
       .held            (smp_held),
@@ -385,7 +385,7 @@ module chorus_top
       .smp_hold   (!smp_valid),
       .report_frozen  (hold_frozen),
       .report_advance (hold_advance),
-      .release_owed   (release_owed),
+      .release_full   (release_full),
       .clk_sys62  (clk_sys62),
       .rst_sys62  (rst_sys62),
       .upd_msg    (upd_msg),

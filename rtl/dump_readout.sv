@@ -21,7 +21,7 @@ module dump_readout #(
     input  logic        leaf_release,
     input  logic [31:0] report_frozen,
     input  logic [31:0] report_advance,
-    output logic        release_owed,      // a release frame not yet sent
+    output logic        release_full,      // the release reports take no more releases
 
     // channels
     output logic [CHANNELS-1:0] read_start,
@@ -92,24 +92,40 @@ module dump_readout #(
     end
   end
 
-  // RELEASE REPORT
-  // V and ADVANCE are taken as the mark enters the sample tree. The hold
-  // unit starts no further release while a frame is owed, so they are never
-  // overwritten before the frame leaves.
+  // RELEASE REPORTS
+  // V and ADVANCE of each release are queued as its mark enters the sample
+  // tree and leave with its release frame. A mark waits in the replica
+  // through a later hold, because the replica moves on valid samples only,
+  // so up to STAGES marks can wait there at once. The hold unit releases no
+  // hold while RELEASE_LIMIT reports wait. The limit lies above STAGES + 1,
+  // so marks stuck in the replica alone never hold a release back, which
+  // would leave both waiting for ever.
+  localparam int RELEASE_DEPTH = 16;
+  localparam int RELEASE_LIMIT = 12;
+
+  logic [63:0] reports [RELEASE_DEPTH];
+  logic [3:0]  report_write, report_read;
+  logic [4:0]  report_count;
   logic [31:0] loss_frozen, loss_advance;
   logic        send_release;
 
   always_ff @(posedge clk) begin
-    if (source_release) begin
-      loss_frozen  <= report_frozen;
-      loss_advance <= report_advance;
-    end
+    if (source_release) reports[report_write] <= {report_advance, report_frozen};
+    if (send_release)   {loss_advance, loss_frozen} <= reports[report_read];
   end
 
   always_ff @(posedge clk or posedge rst) begin
-    if (rst)                 release_owed <= 1'b0;
-    else if (source_release) release_owed <= 1'b1;
-    else if (send_release)   release_owed <= 1'b0;
+    if (rst) begin
+      report_write <= '0;
+      report_read  <= '0;
+      report_count <= '0;
+      release_full <= 1'b0;
+    end else begin
+      if (source_release) report_write <= report_write + 4'd1;
+      if (send_release)   report_read  <= report_read + 4'd1;
+      report_count <= report_count + 5'(source_release) - 5'(send_release);
+      release_full <= report_count >= 5'(RELEASE_LIMIT);
+    end
   end
 
   // EVENTS
@@ -145,59 +161,73 @@ module dump_readout #(
   // the same cycle as the marker event comes from the TIC sample itself or
   // later, so it waits.
   //
-  // A release frame is placed the same way: the dumps latched before the
-  // release sample, then the release frame, then later frames. A TIC whose
-  // frames are under way when the release event comes is finished first,
-  // because all its frames hold samples before the release. A marker event
-  // that meets a waiting release comes from the release sample or later, so
-  // its TIC follows the release frame.
+  // Release events number the stream into epochs. A dump carries the
+  // number of release events before it, and is sent only once that many
+  // release frames have left. A release frame leaves once no dump of its
+  // epoch waits and the TIC of its epoch, if any, is done. A TIC waits for
+  // the release frames before its marker event. Four bits of epoch suffice,
+  // because at most RELEASE_LIMIT releases wait.
   //
   // A one-hot token walks the channels, two cycles per channel: the first
   // registers whether the channel has a frame waiting, the second sends it
   // once the previous frame has left and the buffer has room. A full round
   // takes 48 cycles, far below the frame rate.
-  typedef enum logic [2:0] {NORMAL, BEFORE_TIC, MARKER, TICS, BEFORE_RELEASE, RELEASE} phase_t;
+  typedef enum logic [2:0] {NORMAL, BEFORE_TIC, MARKER, TICS, RELEASE} phase_t;
 
   phase_t              phase;
-  logic [CHANNELS-1:0] dump_pending, tic_pending, before_tic, before_release, token, candidates, cleared;
-  logic [CHANNELS-1:0] dumps_cleared;
+  logic [CHANNELS-1:0] dump_pending, tic_pending, before_tic, token, candidates, cleared;
+  logic [CHANNELS-1:0] in_epoch;           // the pending dump belongs to the epoch being sent
   logic [4:0]          token_channel;
   logic [4:0]          busy;
   logic                acting, hit, room, slot_free, send, send_marker;
-  logic                release_waiting, marker_waiting;
   logic [1:0]          send_kind;
+  logic [3:0]          releases_seen, releases_sent, epoch_now, marker_epoch, dump_epoch [CHANNELS];
+  logic                marker_waiting, tic_next, release_due;
 
   assign slot_free = busy == '0;
+  assign epoch_now = releases_seen + 4'(release_event_2);
+
+  for (genvar c = 0; c < CHANNELS; c++) begin : epochs
+    always_ff @(posedge clk) begin
+      if (dump_event_2[c]) dump_epoch[c] <= epoch_now;
+    end
+    assign in_epoch[c] = dump_epoch[c] == releases_sent;
+  end
+
+  // the TIC of a marker event in this cycle or waiting, if its epoch comes
+  // after the release frame being sent
+  assign tic_next    = marker_event_2 ? epoch_now == releases_sent + 4'd1
+                                      : marker_waiting && marker_epoch == releases_sent + 4'd1;
+  assign release_due = releases_seen != releases_sent && (dump_pending & in_epoch) == '0;
 
   always_comb begin
     case (phase)
-      NORMAL:         candidates = dump_pending;
-      BEFORE_TIC:     candidates = before_tic;
-      TICS:           candidates = tic_pending;
-      BEFORE_RELEASE: candidates = before_release;
-      default:        candidates = '0;
+      NORMAL:     candidates = dump_pending & in_epoch;
+      BEFORE_TIC: candidates = before_tic;
+      TICS:       candidates = tic_pending;
+      default:    candidates = '0;
     endcase
   end
 
-  assign send          = acting && hit && slot_free && room && !marker_event_2 && !release_event_2;
-  assign send_marker   = slot_free && room && phase == MARKER;
-  assign send_release  = slot_free && room && phase == RELEASE;
-  assign send_kind     = phase == TICS ? KIND_TIC : KIND_DUMP;
-  assign cleared       = send ? token : '0;
-  assign dumps_cleared = send_kind == KIND_DUMP ? cleared : '0;
+  assign send         = acting && hit && slot_free && room && !marker_event_2;
+  assign send_marker  = slot_free && room && phase == MARKER;
+  assign send_release = slot_free && room && phase == RELEASE;
+  assign send_kind    = phase == TICS ? KIND_TIC : KIND_DUMP;
+  assign cleared      = send ? token : '0;
   // The gate reopens once the last TIC frame has left its channel, so a new
   // TIC never overwrites a latch that is still being read.
   assign tic_done     = phase == TICS && tic_pending == '0 && slot_free;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
-      phase           <= NORMAL;
-      dump_pending    <= '0;
-      tic_pending     <= '0;
-      before_tic      <= '0;
-      before_release  <= '0;
-      release_waiting <= 1'b0;
-      marker_waiting  <= 1'b0;
+      phase          <= NORMAL;
+      dump_pending   <= '0;
+      tic_pending    <= '0;
+      before_tic     <= '0;
+      releases_seen  <= '0;
+      releases_sent  <= '0;
+      marker_waiting <= 1'b0;
+      marker_epoch   <= '0;
       token         <= CHANNELS'(1);
       token_channel <= '0;
       acting        <= 1'b0;
@@ -206,21 +236,21 @@ module dump_readout #(
       busy          <= '0;
     end else begin
       room         <= fifo_free >= 12'(ROOM);
-      dump_pending <= (dump_pending & ~dumps_cleared) | dump_event_2;
+      dump_pending <= (dump_pending & ~(send_kind == KIND_DUMP ? cleared : '0)) | dump_event_2;
       tic_pending  <= (tic_pending & ~(send_kind == KIND_TIC ? cleared : '0)) | tic_event_2;
 
       if (marker_event_2) before_tic <= dump_pending;
       else                before_tic <= before_tic & ~cleared;
 
-      // TIC frames sent while the release waits leave its dumps pending
-      if (release_event_2) before_release <= dump_pending;
-      else                 before_release <= before_release & ~dumps_cleared;
+      releases_seen <= epoch_now;
+      if (send_release) releases_sent <= releases_sent + 4'd1;
 
-      if (release_event_2)   release_waiting <= 1'b1;
-      else if (send_release) release_waiting <= 1'b0;
-
-      if (marker_event_2)   marker_waiting <= 1'b1;
-      else if (send_marker) marker_waiting <= 1'b0;
+      if (marker_event_2) begin
+        marker_waiting <= 1'b1;
+        marker_epoch   <= epoch_now;
+      end else if (send_marker) begin
+        marker_waiting <= 1'b0;
+      end
 
       // a hit waits for its slot; anything else moves the token on
       if (!acting) begin
@@ -237,14 +267,15 @@ module dump_readout #(
       else if (send_release) busy <= 5'(RELEASE_WORDS - 1);
       else if (!slot_free)   busy <= busy - 5'd1;
 
+      // Going from a release frame straight to its TIC keeps the later
+      // dumps of the same epoch behind that TIC.
       case (phase)
-        NORMAL:         if (release_event_2) phase <= BEFORE_RELEASE;
-                        else if (marker_event_2) phase <= BEFORE_TIC;
-        BEFORE_TIC:     if (before_tic == '0) phase <= MARKER;
-        MARKER:         if (send_marker) phase <= TICS;
-        TICS:           if (tic_done) phase <= (release_waiting || release_event_2) ? BEFORE_RELEASE : NORMAL;
-        BEFORE_RELEASE: if (before_release == '0) phase <= RELEASE;
-        default:        if (send_release) phase <= (marker_waiting || marker_event_2) ? BEFORE_TIC : NORMAL;
+        NORMAL:     if (marker_event_2 && epoch_now == releases_sent) phase <= BEFORE_TIC;
+                    else if (release_due) phase <= RELEASE;
+        BEFORE_TIC: if (before_tic == '0) phase <= MARKER;
+        MARKER:     if (send_marker) phase <= TICS;
+        TICS:       if (tic_done) phase <= NORMAL;
+        default:    if (send_release) phase <= tic_next ? BEFORE_TIC : NORMAL;
       endcase
     end
   end

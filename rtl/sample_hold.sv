@@ -10,7 +10,7 @@ module sample_hold (
 
     input  logic        frozen,           // the counter block is frozen this cycle
     input  logic        step_exact,       // its last step reached the target
-    input  logic        release_owed,     // the read-out still owes the last release frame
+    input  logic        release_full,     // the read-out takes no further release report
     input  logic [31:0] smp_count,
     input  logic [31:0] next_count,
 
@@ -109,9 +109,8 @@ module sample_hold (
     if (!armed) release_at <= held_cycles + RELEASE_DELAY;
   end
 
-  // A release waits while the read-out still owes the previous one's frame,
-  // so that the read-out holds one release report at a time.
-  assign release_now = held && armed && held_cycles >= release_at && step_exact && !release_owed;
+  // A release waits while the read-out's queue of release reports is full.
+  assign release_now = held && armed && held_cycles >= release_at && step_exact && !release_full;
 
   // REPORT
   // Taken on the last frozen edge after the release, when the next count is

@@ -191,7 +191,7 @@ def parse_stream(folder):
             length = (words[position] >> 16) & 0x7F
             kind = words[position] >> 28
             cut = number < len(segments) - 1
-            if (kind, length) not in ((1, 19), (2, 3), (3, 3)):
+            if (kind, length) not in ((1, 19), (2, 3), (3, 3), (4, 3)):
                 raise ValueError(f'bad header {words[position]:08x} at word {position}; a frame '
                                  f'was cut, most likely by a reset the reader did not see')
             if position + length > len(words):
@@ -239,6 +239,26 @@ def check(folder):
     else:
         before, after, limit = frames, [], total
     expected = replay(codes, ci, cq, messages, commits, limit, tic_period, offset)
+
+    # A release frame follows every frame of a sample up to its V and comes
+    # ahead of every later one. The counts do not jump in this bench.
+    failures = 0
+    releases = [n for n, f in enumerate(before) if f[0] >> 28 == 4]
+    for n in releases:
+        frozen = before[n][1]
+        late = [count_of(f) for f in before[:n] if f[0] >> 28 != 4 and (f[1] - frozen - 1) & MASK32 < 1 << 31]
+        early = [count_of(f) for f in before[n + 1:] if f[0] >> 28 != 4 and (frozen - f[1]) & MASK32 < 1 << 31]
+        if late or early:
+            print(f'release at V = {frozen - offset}: frames after it sent before it {late[:3]}, '
+                  f'frames up to it sent after it {early[:3]}')
+            failures += 1
+    if not releases:
+        print('no release frame in the hold window')
+        failures += 1
+    if any(f[0] >> 28 == 4 for f in after):
+        print('release frame after the sample-domain reset')
+        failures += 1
+    before = [f for f in before if f[0] >> 28 != 4]
     kept = [f for f in before if count_of(f) < limit]
 
     # a lone reset may lose the frames around it, and only those
@@ -252,7 +272,6 @@ def check(folder):
     def allowed_missing(frame_list):
         return all(window and window[0] <= count_of(f) <= window[1] for f in frame_list)
 
-    failures = 0
     markers = [count_of(f) for f in kept if f[0] >> 28 == 3]
     want_markers = list(range(0, limit, tic_period))
     if window is None and markers != want_markers:
@@ -316,7 +335,7 @@ def check(folder):
             print('markers after the sample-domain reset do not restart at 0')
             failures += 1
         print(f'{len(after)} markers after the sample-domain reset')
-    print(f'{len(markers)} markers, {len(kept)} frames, {failures} failures')
+    print(f'{len(markers)} markers, {len(releases)} releases, {len(kept)} frames, {failures} failures')
     return failures == 0
 
 

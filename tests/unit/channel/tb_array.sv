@@ -30,6 +30,8 @@ module tb_array;
   logic [3:0]  search_i, search_q;      // search leaf, not checked here
   logic        search_valid;
   logic [47:0] search_count;
+  logic [31:0] report_frozen = '0, report_advance = '0;
+  logic        release_full;
 
   channel_array dut (.*);
 
@@ -135,6 +137,7 @@ module tb_array;
 
   always @(negedge clk_smp) begin
     logic [7:0] sample;
+    logic       was_held;
     if (!codes_loaded) begin
       rst_smp <= 1'b1;
     end else if (smp_reset_left > 0) begin
@@ -159,8 +162,14 @@ module tb_array;
       smp_q     = sample[7:4];
       smp_count = 48'(count_offset + longint'(next_slot));
       smp_tic   = (count_offset + longint'(next_slot)) % longint'(tic_period) == 0;
-      smp_hold  = next_slot >= hold_first && next_slot < hold_last && phase % 3 == 0;
+      // A hold ends only while the read-out takes another release report,
+      // as in the hold unit. The report names the last valid sample as V;
+      // the counts do not jump, so ADVANCE is 0.
+      was_held  = smp_hold;
+      smp_hold  = (next_slot >= hold_first && next_slot < hold_last && phase % 3 == 0) ||
+                  (was_held && release_full);
       if (!smp_hold) begin
+        if (was_held) report_frozen = 32'(count_offset + longint'(current_slot));
         current_slot = next_slot;
         next_slot = next_slot + 1;
       end

@@ -565,7 +565,7 @@ def build_edge_case(seed, reference):
         case.dump(frame)
         if k % 7 == 3:
             case.dropped(dump_words(dict(frame, channel=24 + rng.randrange(8))))
-            case.dropped([header(rng.choice([0, 4, 9, 15]), channel, 3, 0), 1, 2])
+            case.dropped([header(rng.choice([0, 5, 9, 15]), channel, 3, 0), 1, 2])
             case.marker(count + 5)
         case.lines.append('C 1500')
     case.lines.append('S')
