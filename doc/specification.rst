@@ -395,25 +395,34 @@ marker record (interface specification, Order).
 A clock-loss release is placed in the stream like a TIC. The first valid
 sample after a hold, the release sample with count R, carries a mark
 through the same replica as the TIC, so the mark reaches the read-out with
-the channels' events of that sample. The read-out then sends:
+the channels' events of that sample. The release events divide the stream
+into epochs:
 
-* a TIC whose frames are under way, to its last TIC frame, because that TIC
-  lies before the release;
-* every dump latched before the mark;
-* a release frame of three words: the header (type 4, length 3), V and
-  ADVANCE;
-* then every later frame, and a marker whose event came with or after the
-  mark together with its TIC frames.
+* a dump takes the number of release events before its own event and is
+  sent only once as many release frames have left;
+* a release frame of three words (the header with type 4 and length 3, V
+  and ADVANCE) leaves once no dump of the epoch before it waits and the TIC
+  of that epoch, if any, is done;
+* a TIC waits for the release frames before its marker event, and the dumps
+  of its epoch that follow its marker wait for its TIC frames, as without a
+  release.
 
 Every dump, TIC and marker frame of a count up to V therefore enters the
-dump buffer ahead of the release frame, and every frame of a count from R
-on after it. This holds for frames that wait in the channels' pipelines and
-latches through the hold as well, because they move with the samples. The
-read-out takes V and ADVANCE from the sample domain's report as the mark
-enters the fan-out. The hold unit does not release a later hold while a
-release frame is still owed (Clock loss, Release), so the read-out keeps
-one report. The loop engine serves the release at this frame (Resume in
-the loop engine). The frame never becomes a record.
+dump buffer ahead of that release's frame, and every frame of a count from
+R on after it. This holds for frames that wait in the channels' pipelines
+and latches through the hold, because they move with the samples.
+
+The read-out queues V and ADVANCE of each release as its mark enters the
+fan-out, up to 16 reports. A mark that is still in the replica when the
+next hold begins waits there through that hold, because the replica moves
+on valid samples only, so several releases can be outstanding at once. The
+hold unit releases no hold while 12 reports wait (Clock loss, Release). At
+most 9 marks fit in the replica, one per stage, and at most one lies
+between the capture and the fan-out, because releases come at least 32
+cycles apart. Marks that wait for valid samples alone therefore never reach
+the limit, which would stop the samples they wait for. Four bits number
+the epochs. The loop engine serves the release at its frame (Resume in the
+loop engine). The frame never becomes a record.
 
 Loop engine
 -----------
@@ -1742,10 +1751,9 @@ Release
 After the loss the monitor counts windows in range again. Four in a row
 drop ``hold_request``. The sample domain sees the drop through its hold
 synchronizer two clk_smp cycles later and arms the release for 32 held
-cycles on. The release also waits while the dump read-out still owes the
-release frame of the previous hold. The mark of a release reaches the
-read-out about 20 cycles after it, and the next release comes at least 32
-held cycles later, so the read-out never holds two. Held cycles are the clk_smp cycles during which the counter
+cycles on. The release also waits while the dump read-out holds 12 release
+reports (Dump read-out), which happens only when the loop engine is far
+behind. Held cycles are the clk_smp cycles during which the counter
 block is frozen. They are counted during the hold, never by the frozen
 sample counter.
 

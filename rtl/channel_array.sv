@@ -46,7 +46,7 @@ module channel_array
   // A held sample domain passes its samples as invalid, and every channel
   // waits on them. The TIC is gated here while the read-out still owes the
   // previous TIC's frames. The first valid sample after invalid ones is the
-  // release sample, and the read-out places its release frame there.
+  // release sample, at which the read-out takes the hold's report.
   logic        tic_open;
   logic [3:0]  source_i, source_q;
   logic        source_blank, source_tic, source_valid, tic_lost;
@@ -89,7 +89,8 @@ module channel_array
   logic [31:0]             count_delayed;
   logic [31:0]             count_leaf [NUM_CHANNELS];
   logic                    valid_leaf [NUM_CHANNELS * VALID_COPIES];
-  logic [2:0]              replica_leaf [1];
+  logic [1:0]              replica_leaf [1];
+  logic                    valid_regional, leaf_release;
 
   fanout #(
       .WIDTH   (1),
@@ -102,14 +103,28 @@ module channel_array
   );
 
   fanout #(
-      .WIDTH   (3),
+      .WIDTH   (2),
       .LEAVES  (1),
       .REGIONS (1)
   ) replica_tree (
       .clk    (clk_smp),
-      .source ({source_valid, source_release, source_tic}),
+      .source ({source_valid, source_tic}),
       .leaf   (replica_leaf)
   );
+
+  // The read-out places a release frame after the last valid sample before a
+  // hold, V, whose dump latches hold samples up to V even when their
+  // boundary is the release sample. That sample is known once the next one
+  // at the source is invalid, so the mark joins at the replica's leaf stage.
+  always_ff @(posedge clk_smp or posedge rst_smp) begin
+    if (rst_smp) begin
+      valid_regional <= 1'b1;
+      leaf_release   <= 1'b0;
+    end else begin
+      valid_regional <= source_valid;
+      leaf_release   <= valid_regional && !source_valid;
+    end
+  end
 
   fanout #(
       .WIDTH   (SAMPLE_WIDTH),
@@ -310,9 +325,9 @@ module channel_array
       .source_count (source_count),
       .tic_open     (tic_open),
       .leaf_tic     (replica_leaf[0][0]),
-      .leaf_valid   (replica_leaf[0][2]),
+      .leaf_valid   (replica_leaf[0][1]),
       .source_release (source_release),
-      .leaf_release (replica_leaf[0][1]),
+      .leaf_release (leaf_release),
       .report_frozen  (report_frozen),
       .report_advance (report_advance),
       .release_full (release_full),

@@ -16,7 +16,8 @@ module dump_readout #(
     input  logic        leaf_tic,
     input  logic        leaf_valid,
 
-    // clock-loss release: the first valid sample after a hold, and the hold's report
+    // clock-loss release: the hold's report at the first valid sample after it,
+    // and the mark on the last valid sample before it
     input  logic        source_release,
     input  logic        leaf_release,
     input  logic [31:0] report_frozen,
@@ -93,13 +94,13 @@ module dump_readout #(
   end
 
   // RELEASE REPORTS
-  // V and ADVANCE of each release are queued as its mark enters the sample
-  // tree and leave with its release frame. A mark waits in the replica
-  // through a later hold, because the replica moves on valid samples only,
-  // so up to STAGES marks can wait there at once. The hold unit releases no
-  // hold while RELEASE_LIMIT reports wait. The limit lies above STAGES + 1,
-  // so marks stuck in the replica alone never hold a release back, which
-  // would leave both waiting for ever.
+  // V and ADVANCE of each release are queued as its first valid sample
+  // enters the sample tree and leave with its release frame. A mark waits in
+  // the replica through a later hold, because the replica moves on valid
+  // samples only, so up to STAGES marks can wait there at once. The hold
+  // unit releases no hold while RELEASE_LIMIT reports wait. The limit lies
+  // above STAGES + 1, so marks stuck in the replica alone never hold a
+  // release back, which would leave both waiting for ever.
   localparam int RELEASE_DEPTH = 16;
   localparam int RELEASE_LIMIT = 12;
 
@@ -107,11 +108,11 @@ module dump_readout #(
   logic [3:0]  report_write, report_read;
   logic [4:0]  report_count;
   logic [31:0] loss_frozen, loss_advance;
-  logic        send_release;
+  logic        send_release, report_taken;
 
   always_ff @(posedge clk) begin
     if (source_release) reports[report_write] <= {report_advance, report_frozen};
-    if (send_release)   {loss_advance, loss_frozen} <= reports[report_read];
+    if (report_taken)   {loss_advance, loss_frozen} <= reports[report_read];
   end
 
   always_ff @(posedge clk or posedge rst) begin
@@ -122,8 +123,8 @@ module dump_readout #(
       release_full <= 1'b0;
     end else begin
       if (source_release) report_write <= report_write + 4'd1;
-      if (send_release)   report_read  <= report_read + 4'd1;
-      report_count <= report_count + 5'(source_release) - 5'(send_release);
+      if (report_taken)   report_read  <= report_read + 4'd1;
+      report_count <= report_count + 5'(source_release) - 5'(report_taken);
       release_full <= report_count >= 5'(RELEASE_LIMIT);
     end
   end
@@ -166,7 +167,10 @@ module dump_readout #(
   // release frames have left. A release frame leaves once no dump of its
   // epoch waits and the TIC of its epoch, if any, is done. A TIC waits for
   // the release frames before its marker event. Four bits of epoch suffice,
-  // because at most RELEASE_LIMIT releases wait.
+  // because at most RELEASE_LIMIT releases wait. The release event comes
+  // with the events of V: a dump event with it has the release sample as
+  // its boundary and goes after the release frame, and a marker event with
+  // it is the TIC of V and goes before.
   //
   // A one-hot token walks the channels, two cycles per channel: the first
   // registers whether the channel has a frame waiting, the second sends it
@@ -196,7 +200,7 @@ module dump_readout #(
 
   // the TIC of a marker event in this cycle or waiting, if its epoch comes
   // after the release frame being sent
-  assign tic_next    = marker_event_2 ? epoch_now == releases_sent + 4'd1
+  assign tic_next    = marker_event_2 ? releases_seen == releases_sent + 4'd1
                                       : marker_waiting && marker_epoch == releases_sent + 4'd1;
   assign release_due = releases_seen != releases_sent && (dump_pending & in_epoch) == '0;
 
@@ -247,7 +251,7 @@ module dump_readout #(
 
       if (marker_event_2) begin
         marker_waiting <= 1'b1;
-        marker_epoch   <= epoch_now;
+        marker_epoch   <= releases_seen;
       end else if (send_marker) begin
         marker_waiting <= 1'b0;
       end
@@ -270,7 +274,7 @@ module dump_readout #(
       // Going from a release frame straight to its TIC keeps the later
       // dumps of the same epoch behind that TIC.
       case (phase)
-        NORMAL:     if (marker_event_2 && epoch_now == releases_sent) phase <= BEFORE_TIC;
+        NORMAL:     if (marker_event_2 && releases_seen == releases_sent) phase <= BEFORE_TIC;
                     else if (release_due) phase <= RELEASE;
         BEFORE_TIC: if (before_tic == '0) phase <= MARKER;
         MARKER:     if (send_marker) phase <= TICS;
@@ -406,6 +410,10 @@ module dump_readout #(
       word_channel <= delayed_channel[4];
     end
   end
+
+  // A release frame takes its report as its words are formed, because a
+  // second release frame can be sent before the first one's words.
+  assign report_taken = delayed_start[4] && delayed_kind[4] == KIND_RELEASE;
 
   // FRAME WORDS
   // Type, channel and length join the header, the TIC count makes the rest
