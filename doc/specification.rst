@@ -392,13 +392,15 @@ The measurement queue adds each marker frame's count to its dropped-epoch
 count, whether or not it admits that marker, and writes the sum into the
 marker record (interface specification, Order).
 
-A clock-loss release is placed in the stream like a TIC. The first valid
-sample after a hold, the release sample with count R, carries a mark
-through the same replica as the TIC, so the mark reaches the read-out with
-the channels' events of that sample. The release events divide the stream
-into epochs:
+A clock-loss release is placed in the stream like a TIC. The last valid
+sample before a hold, V, carries a mark through the same replica as the
+TIC, so the mark reaches the read-out with the channels' events of that
+sample. A dump event that comes with the mark belongs to a dump whose last
+sample is V and whose boundary is the release sample R, so that dump goes
+after the release frame. A marker event that comes with it is the TIC of V
+and goes before. The release events divide the stream into epochs:
 
-* a dump takes the number of release events before its own event and is
+* a dump takes the number of release events up to its own event and is
   sent only once as many release frames have left;
 * a release frame of three words (the header with type 4 and length 3, V
   and ADVANCE) leaves once no dump of the epoch before it waits and the TIC
@@ -412,17 +414,18 @@ dump buffer ahead of that release's frame, and every frame of a count from
 R on after it. This holds for frames that wait in the channels' pipelines
 and latches through the hold, because they move with the samples.
 
-The read-out queues V and ADVANCE of each release as its mark enters the
-fan-out, up to 16 reports. A mark that is still in the replica when the
-next hold begins waits there through that hold, because the replica moves
-on valid samples only, so several releases can be outstanding at once. The
-hold unit releases no hold while 12 reports wait (Clock loss, Release). At
-most 9 marks fit in the replica, one per stage, and at most one lies
-between the capture and the fan-out, because releases come at least 32
-cycles apart. Marks that wait for valid samples alone therefore never reach
-the limit, which would stop the samples they wait for. Four bits number
-the epochs. The loop engine serves the release at its frame (Resume in the
-loop engine). The frame never becomes a record.
+The read-out queues V and ADVANCE of each release as the release sample
+enters the fan-out, up to 16 reports. A mark that is still in the replica
+when the next hold begins waits there through that hold, because the
+replica moves on valid samples only, so several releases can be
+outstanding at once. The hold unit releases no hold while 12 reports wait
+(Clock loss, Release). At most 9 marks fit in the replica, one per stage,
+and the two event stages behind it hold at most one more, because releases
+come at least 32 cycles apart. Reports whose marks wait for valid samples
+therefore never reach the limit alone, which would stop the very samples
+they wait for. Four bits number the epochs. The loop engine serves the
+release at its frame (Resume in the loop engine). The frame never becomes a
+record.
 
 Loop engine
 -----------

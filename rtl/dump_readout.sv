@@ -22,7 +22,7 @@ module dump_readout #(
     input  logic        leaf_release,
     input  logic [31:0] report_frozen,
     input  logic [31:0] report_advance,
-    output logic        release_full,      // the release reports take no more releases
+    output logic        release_full,      // the queue of release reports is full
 
     // channels
     output logic [CHANNELS-1:0] read_start,
@@ -232,12 +232,12 @@ module dump_readout #(
       releases_sent  <= '0;
       marker_waiting <= 1'b0;
       marker_epoch   <= '0;
-      token         <= CHANNELS'(1);
-      token_channel <= '0;
-      acting        <= 1'b0;
-      hit           <= 1'b0;
-      room          <= 1'b0;
-      busy          <= '0;
+      token          <= CHANNELS'(1);
+      token_channel  <= '0;
+      acting         <= 1'b0;
+      hit            <= 1'b0;
+      room           <= 1'b0;
+      busy           <= '0;
     end else begin
       room         <= fifo_free >= 12'(ROOM);
       dump_pending <= (dump_pending & ~(send_kind == KIND_DUMP ? cleared : '0)) | dump_event_2;

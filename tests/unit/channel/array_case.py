@@ -241,24 +241,27 @@ def check(folder):
     expected = replay(codes, ci, cq, messages, commits, limit, tic_period, offset)
 
     # A release frame follows every frame of a sample up to its V and comes
-    # ahead of every later one. The counts do not jump in this bench.
+    # ahead of every later one. The counts do not jump in this bench. The
+    # case goes on after a sample-domain reset from count 0, so it holds again.
     failures = 0
-    releases = [n for n, f in enumerate(before) if f[0] >> 28 == 4]
-    for n in releases:
-        frozen = before[n][1]
-        late = [count_of(f) for f in before[:n] if f[0] >> 28 != 4 and (f[1] - frozen - 1) & MASK32 < 1 << 31]
-        early = [count_of(f) for f in before[n + 1:] if f[0] >> 28 != 4 and (frozen - f[1]) & MASK32 < 1 << 31]
-        if late or early:
-            print(f'release at V = {frozen - offset}: frames after it sent before it {late[:3]}, '
-                  f'frames up to it sent after it {early[:3]}')
-            failures += 1
+    releases = 0
+    for part in (before, after):
+        for n, frame in enumerate(part):
+            if frame[0] >> 28 != 4:
+                continue
+            releases += 1
+            frozen = frame[1]
+            late = [count_of(f) for f in part[:n] if f[0] >> 28 != 4 and (f[1] - frozen - 1) & MASK32 < 1 << 31]
+            early = [count_of(f) for f in part[n + 1:] if f[0] >> 28 != 4 and (frozen - f[1]) & MASK32 < 1 << 31]
+            if late or early:
+                print(f'release at V = {(frozen - offset) & MASK32}: frames after it sent before it {late[:3]}, '
+                      f'frames up to it sent after it {early[:3]}')
+                failures += 1
     if not releases:
         print('no release frame in the hold window')
         failures += 1
-    if any(f[0] >> 28 == 4 for f in after):
-        print('release frame after the sample-domain reset')
-        failures += 1
     before = [f for f in before if f[0] >> 28 != 4]
+    after = [f for f in after if f[0] >> 28 != 4]
     kept = [f for f in before if count_of(f) < limit]
 
     # a lone reset may lose the frames around it, and only those
@@ -335,7 +338,7 @@ def check(folder):
             print('markers after the sample-domain reset do not restart at 0')
             failures += 1
         print(f'{len(after)} markers after the sample-domain reset')
-    print(f'{len(markers)} markers, {len(releases)} releases, {len(kept)} frames, {failures} failures')
+    print(f'{len(markers)} markers, {releases} releases, {len(kept)} frames, {failures} failures')
     return failures == 0
 
 

@@ -255,9 +255,11 @@ module tb_array;
     if (stream_file == 0) stream_file = $fopen({folder, "/stream.txt"}, "w");
     random_state = random_state * 1103515245 + 12345;
     dbuf_ready = ((random_state >>> 16) & 7) < 5;
-    // the reader pauses ahead of a lone reset, so the buffer is loaded when it hits
+    // the reader pauses ahead of a lone reset, so the buffer is loaded when it
+    // hits, and takes no word on the edge that starts a clk_sys62 reset, which
+    // the buffer never hands over
     if ((sys62_reset_at >= 0 && !sys62_reset_done && current_slot > sys62_reset_at - 25000)
-        || (smp_reset_at >= 0 && !smp_reset_done && current_slot > smp_reset_at - 25000))
+        || (smp_reset_at >= 0 && !smp_reset_done && current_slot > smp_reset_at - 25000) || rst_sys62)
       dbuf_ready = 1'b0;
     if (dbuf_valid && dbuf_ready) begin
       $fwrite(stream_file, "%08x\n", dbuf_data);
