@@ -108,6 +108,7 @@ module tb_clockloss;
       .held_base       (held_base),
       .frozen          (frozen),
       .step_exact      (step_exact),
+      .release_full    (1'b0),
       .smp_count       (smp_count[31:0]),
       .next_count      (next_count[31:0]),
       .held            (held),
