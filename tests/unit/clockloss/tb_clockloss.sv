@@ -58,6 +58,7 @@ module tb_clockloss;
   logic [15:0] loss_count;
   logic [23:0] ratio;
   logic [31:0] report_frozen, report_advance;
+  logic        release_full = 1'b0;             // the read-out's queue of release reports
   logic [23:0] report_held;
   logic [7:0]  report_sequence;
 
@@ -108,7 +109,7 @@ module tb_clockloss;
       .held_base       (held_base),
       .frozen          (frozen),
       .step_exact      (step_exact),
-      .release_full    (1'b0),
+      .release_full    (release_full),
       .smp_count       (smp_count[31:0]),
       .next_count      (next_count[31:0]),
       .held            (held),
@@ -314,6 +315,19 @@ module tb_clockloss;
       stop_and_measure(length, NOMINAL_PS, 0.0, $sformatf("random stop %0d", trial));
       #(2_000_000 + $urandom() % 5_000_000);
     end
+
+    // A full queue of release reports in the read-out holds the release back
+    // well past its armed cycle, and the advance still covers the outage.
+    release_full = 1'b1;
+    fork
+      stop_and_measure(3_000_000.0, NOMINAL_PS, 0.0, "stop while the release reports are full");
+      begin
+        #(43_000_000);
+        check(held && !releasing, "no release while the release reports are full");
+        release_full = 1'b0;
+      end
+    join
+    #(20_000_000);
 
     // LONE RESETS
     // A sample-domain reset during a hold ends it: the count restarts from
