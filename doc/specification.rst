@@ -1860,8 +1860,9 @@ The rows are tried in this order, so a channel whose start has just begun
 is marked for an advance at its interrupted dump. No frame of its run has
 reached the engine, so its first dump frame lies after ``R`` and is the
 interrupted dump, and the advance uses the base words.
-The overrun of a cancelled command is
-added to CH_OVERRUNS and OVERRUNS at the release and sets no record flag.
+
+The overrun of a cancelled command is added to CH_OVERRUNS and OVERRUNS at
+the release and sets no record flag.
 The stop's first word disarms the skipped command in the channel. A start
 armed at ``V + 1`` to ``V + 3`` has already fired there, so that channel runs
 from the release to the stop and its frames are handled as those of a
@@ -1960,9 +1961,9 @@ Resets during a loss
 
 * A clk_smp reset clears the hold flag as soon as the monitor has dropped
   its request, which it does when it sees the reset. The counter restarts
-  from zero, no report is made, and the channels are idle. A release frame
-  still owed by the read-out is lost with the reset, and no mark follows the
-  reset.
+  from zero, no report is made, and the channels are idle. The reset clears
+  the hold's mark in the read-out and any release frame it still owes, so
+  the loop engine serves no release for that hold.
 * A clk_sys125 reset drops the request at once and clears ``B`` and ``E``.
   The target then lies behind the frozen count, so no step is exact and the
   sample domain stays held. The monitor, armed again once the clock has been
