@@ -10,6 +10,9 @@ module channel_array
     input  logic        smp_tic,
     input  logic [47:0] smp_count,
     input  logic        smp_hold,
+    input  logic [31:0] report_frozen,     // clock-loss report of the last release
+    input  logic [31:0] report_advance,
+    output logic        release_full,
 
     input  logic        clk_sys62,
     input  logic        rst_sys62,
@@ -44,10 +47,12 @@ module channel_array
   // SAMPLE SOURCE
   // A held sample domain passes its samples as invalid, and every channel
   // waits on them. The TIC is gated here while the read-out still owes the
-  // previous TIC's frames.
+  // previous TIC's frames. The first valid sample after invalid ones is the
+  // release sample, at which the read-out takes the hold's report.
   logic        tic_open;
   logic [3:0]  source_i, source_q;
   logic        source_blank, source_tic, source_valid, tic_lost;
+  logic        source_release, valid_before;
   logic [47:0] source_count;
 
   always_ff @(posedge clk_smp) begin
@@ -60,11 +65,15 @@ module channel_array
 
   always_ff @(posedge clk_smp or posedge rst_smp) begin
     if (rst_smp) begin
-      source_tic <= 1'b0;
-      tic_lost   <= 1'b0;
+      source_tic     <= 1'b0;
+      tic_lost       <= 1'b0;
+      source_release <= 1'b0;
+      valid_before   <= 1'b1;
     end else begin
-      source_tic <= smp_tic && !smp_hold && tic_open;
-      tic_lost   <= smp_tic && !smp_hold && !tic_open;
+      source_tic     <= smp_tic && !smp_hold && tic_open;
+      tic_lost       <= smp_tic && !smp_hold && !tic_open;
+      source_release <= !smp_hold && !valid_before;
+      valid_before   <= !smp_hold;
     end
   end
 
@@ -83,6 +92,7 @@ module channel_array
   logic [31:0]             count_leaf [NUM_CHANNELS];
   logic                    valid_leaf [NUM_CHANNELS * VALID_COPIES];
   logic [1:0]              replica_leaf [1];
+  logic                    valid_regional, leaf_release;
 
   fanout #(
       .WIDTH   (1),
@@ -103,6 +113,20 @@ module channel_array
       .source ({source_valid, source_tic}),
       .leaf   (replica_leaf)
   );
+
+  // The read-out places a release frame after the last valid sample before a
+  // hold, V, whose dump latches hold samples up to V even when their
+  // boundary is the release sample. That sample is known once the next one
+  // at the source is invalid, so the mark joins at the replica's leaf stage.
+  always_ff @(posedge clk_smp or posedge rst_smp) begin
+    if (rst_smp) begin
+      valid_regional <= 1'b1;
+      leaf_release   <= 1'b0;
+    end else begin
+      valid_regional <= source_valid;
+      leaf_release   <= valid_regional && !source_valid;
+    end
+  end
 
   fanout #(
       .WIDTH   (SAMPLE_WIDTH),
@@ -317,6 +341,11 @@ module channel_array
       .tic_open     (tic_open),
       .leaf_tic     (replica_leaf[0][0]),
       .leaf_valid   (replica_leaf[0][1]),
+      .source_release (source_release),
+      .leaf_release (leaf_release),
+      .report_frozen  (report_frozen),
+      .report_advance (report_advance),
+      .release_full (release_full),
       .read_start   (read_start),
       .read_tic     (read_tic),
       .read_word    (read_word),

@@ -16,6 +16,14 @@ module dump_readout #(
     input  logic        leaf_tic,
     input  logic        leaf_valid,
 
+    // clock-loss release: the hold's report at the first valid sample after it,
+    // and the mark on the last valid sample before it
+    input  logic        source_release,
+    input  logic        leaf_release,
+    input  logic [31:0] report_frozen,
+    input  logic [31:0] report_advance,
+    output logic        release_full,      // the queue of release reports is full
+
     // channels
     output logic [CHANNELS-1:0] read_start,
     output logic [CHANNELS-1:0] read_tic,
@@ -37,9 +45,10 @@ module dump_readout #(
   // then one central OR. A chain through 24 channels would be as cheap but 24
   // cycles long, and the tree keeps each hop to a region's width.
 
-  localparam logic [1:0] KIND_DUMP   = 2'd1;
-  localparam logic [1:0] KIND_TIC    = 2'd2;
-  localparam logic [1:0] KIND_MARKER = 2'd3;
+  localparam logic [1:0] KIND_RELEASE = 2'd0;
+  localparam logic [1:0] KIND_DUMP    = 2'd1;
+  localparam logic [1:0] KIND_TIC     = 2'd2;
+  localparam logic [1:0] KIND_MARKER  = 2'd3;
 
   function automatic int region_of(input int channel);
     return channel * REGIONS / CHANNELS;
@@ -61,42 +70,89 @@ module dump_readout #(
     if (source_tic) tic_count <= source_count;
   end
 
-  // TIC REPLICA
+  // TIC AND RELEASE REPLICA
   // The same stage count as a channel from its leaf to its event register,
-  // so the marker event arrives with the channels' TIC events.
-  logic [STAGES:1] replica;
-  logic            replica_event;
+  // so the marker and release events arrive with the channels' events of
+  // the same sample.
+  logic [STAGES:1] replica, release_replica;
+  logic            replica_event, release_replica_event;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
-      replica       <= '0;
-      replica_event <= 1'b0;
+      replica               <= '0;
+      release_replica       <= '0;
+      replica_event         <= 1'b0;
+      release_replica_event <= 1'b0;
     end else begin
-      if (leaf_valid) replica <= {replica[STAGES-1:1], leaf_tic};
-      replica_event <= leaf_valid && replica[STAGES];
+      if (leaf_valid) begin
+        replica         <= {replica[STAGES-1:1], leaf_tic};
+        release_replica <= {release_replica[STAGES-1:1], leaf_release};
+      end
+      replica_event         <= leaf_valid && replica[STAGES];
+      release_replica_event <= leaf_valid && release_replica[STAGES];
+    end
+  end
+
+  // RELEASE REPORTS
+  // V and ADVANCE of each release are queued as its first valid sample
+  // enters the sample tree and leave with its release frame. A mark waits in
+  // the replica through a later hold, because the replica moves on valid
+  // samples only, so up to STAGES marks can wait there at once. The hold
+  // unit releases no hold while RELEASE_LIMIT reports wait. The limit lies
+  // above STAGES + 1, so marks stuck in the replica alone never hold a
+  // release back, which would leave both waiting for ever.
+  localparam int RELEASE_DEPTH = 16;
+  localparam int RELEASE_LIMIT = 12;
+
+  logic [63:0] reports [RELEASE_DEPTH];
+  logic [3:0]  report_write, report_read;
+  logic [4:0]  report_count;
+  logic [31:0] loss_frozen, loss_advance;
+  logic        send_release, report_taken;
+
+  always_ff @(posedge clk) begin
+    if (source_release) reports[report_write] <= {report_advance, report_frozen};
+    if (report_taken)   {loss_advance, loss_frozen} <= reports[report_read];
+  end
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      report_write <= '0;
+      report_read  <= '0;
+      report_count <= '0;
+      release_full <= 1'b0;
+    end else begin
+      if (source_release) report_write <= report_write + 4'd1;
+      if (report_taken)   report_read  <= report_read + 4'd1;
+      report_count <= report_count + 5'(source_release) - 5'(report_taken);
+      release_full <= report_count >= 5'(RELEASE_LIMIT);
     end
   end
 
   // EVENTS
   // Two register stages, the regional and the central one, as for the words.
   logic [CHANNELS-1:0] dump_event_1, dump_event_2, tic_event_1, tic_event_2;
-  logic                marker_event_1, marker_event_2;
+  logic                marker_event_1, marker_event_2, release_event_1, release_event_2;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
-      dump_event_1   <= '0;
-      dump_event_2   <= '0;
-      tic_event_1    <= '0;
-      tic_event_2    <= '0;
-      marker_event_1 <= 1'b0;
-      marker_event_2 <= 1'b0;
+      dump_event_1    <= '0;
+      dump_event_2    <= '0;
+      tic_event_1     <= '0;
+      tic_event_2     <= '0;
+      marker_event_1  <= 1'b0;
+      marker_event_2  <= 1'b0;
+      release_event_1 <= 1'b0;
+      release_event_2 <= 1'b0;
     end else begin
-      dump_event_1   <= dump_event;
-      dump_event_2   <= dump_event_1;
-      tic_event_1    <= tic_event;
-      tic_event_2    <= tic_event_1;
-      marker_event_1 <= replica_event;
-      marker_event_2 <= marker_event_1;
+      dump_event_1    <= dump_event;
+      dump_event_2    <= dump_event_1;
+      tic_event_1     <= tic_event;
+      tic_event_2     <= tic_event_1;
+      marker_event_1  <= replica_event;
+      marker_event_2  <= marker_event_1;
+      release_event_1 <= release_replica_event;
+      release_event_2 <= release_event_1;
     end
   end
 
@@ -106,33 +162,61 @@ module dump_readout #(
   // the same cycle as the marker event comes from the TIC sample itself or
   // later, so it waits.
   //
+  // Release events number the stream into epochs. A dump carries the
+  // number of release events before it, and is sent only once that many
+  // release frames have left. A release frame leaves once no dump of its
+  // epoch waits and the TIC of its epoch, if any, is done. A TIC waits for
+  // the release frames before its marker event. Four bits of epoch suffice,
+  // because at most RELEASE_LIMIT releases wait. The release event comes
+  // with the events of V: a dump event with it has the release sample as
+  // its boundary and goes after the release frame, and a marker event with
+  // it is the TIC of V and goes before.
+  //
   // A one-hot token walks the channels, two cycles per channel: the first
   // registers whether the channel has a frame waiting, the second sends it
   // once the previous frame has left and the buffer has room. A full round
   // takes 48 cycles, far below the frame rate.
-  typedef enum logic [1:0] {NORMAL, BEFORE_TIC, MARKER, TICS} phase_t;
+  typedef enum logic [2:0] {NORMAL, BEFORE_TIC, MARKER, TICS, RELEASE} phase_t;
 
   phase_t              phase;
   logic [CHANNELS-1:0] dump_pending, tic_pending, before_tic, token, candidates, cleared;
+  logic [CHANNELS-1:0] in_epoch;           // the pending dump belongs to the epoch being sent
   logic [4:0]          token_channel;
   logic [4:0]          busy;
   logic                acting, hit, room, slot_free, send, send_marker;
   logic [1:0]          send_kind;
+  logic [3:0]          releases_seen, releases_sent, epoch_now, marker_epoch, dump_epoch [CHANNELS];
+  logic                marker_waiting, tic_next, release_due;
 
   assign slot_free = busy == '0;
+  assign epoch_now = releases_seen + 4'(release_event_2);
+
+  for (genvar c = 0; c < CHANNELS; c++) begin : epochs
+    always_ff @(posedge clk) begin
+      if (dump_event_2[c]) dump_epoch[c] <= epoch_now;
+    end
+    assign in_epoch[c] = dump_epoch[c] == releases_sent;
+  end
+
+  // the TIC of a marker event in this cycle or waiting, if its epoch comes
+  // after the release frame being sent
+  assign tic_next    = marker_event_2 ? releases_seen == releases_sent + 4'd1
+                                      : marker_waiting && marker_epoch == releases_sent + 4'd1;
+  assign release_due = releases_seen != releases_sent && (dump_pending & in_epoch) == '0;
 
   always_comb begin
     case (phase)
-      NORMAL:     candidates = dump_pending;
+      NORMAL:     candidates = dump_pending & in_epoch;
       BEFORE_TIC: candidates = before_tic;
       TICS:       candidates = tic_pending;
       default:    candidates = '0;
     endcase
   end
 
-  assign send        = acting && hit && slot_free && room && !marker_event_2;
-  assign send_marker = slot_free && room && phase == MARKER;
-  assign send_kind   = phase == TICS ? KIND_TIC : KIND_DUMP;
+  assign send         = acting && hit && slot_free && room && !marker_event_2;
+  assign send_marker  = slot_free && room && phase == MARKER;
+  assign send_release = slot_free && room && phase == RELEASE;
+  assign send_kind    = phase == TICS ? KIND_TIC : KIND_DUMP;
   assign cleared      = send ? token : '0;
   // The gate reopens once the last TIC frame has left its channel, so a new
   // TIC never overwrites a latch that is still being read.
@@ -140,16 +224,20 @@ module dump_readout #(
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
-      phase         <= NORMAL;
-      dump_pending  <= '0;
-      tic_pending   <= '0;
-      before_tic    <= '0;
-      token         <= CHANNELS'(1);
-      token_channel <= '0;
-      acting        <= 1'b0;
-      hit           <= 1'b0;
-      room          <= 1'b0;
-      busy          <= '0;
+      phase          <= NORMAL;
+      dump_pending   <= '0;
+      tic_pending    <= '0;
+      before_tic     <= '0;
+      releases_seen  <= '0;
+      releases_sent  <= '0;
+      marker_waiting <= 1'b0;
+      marker_epoch   <= '0;
+      token          <= CHANNELS'(1);
+      token_channel  <= '0;
+      acting         <= 1'b0;
+      hit            <= 1'b0;
+      room           <= 1'b0;
+      busy           <= '0;
     end else begin
       room         <= fifo_free >= 12'(ROOM);
       dump_pending <= (dump_pending & ~(send_kind == KIND_DUMP ? cleared : '0)) | dump_event_2;
@@ -157,6 +245,16 @@ module dump_readout #(
 
       if (marker_event_2) before_tic <= dump_pending;
       else                before_tic <= before_tic & ~cleared;
+
+      releases_seen <= epoch_now;
+      if (send_release) releases_sent <= releases_sent + 4'd1;
+
+      if (marker_event_2) begin
+        marker_waiting <= 1'b1;
+        marker_epoch   <= releases_seen;
+      end else if (send_marker) begin
+        marker_waiting <= 1'b0;
+      end
 
       // a hit waits for its slot; anything else moves the token on
       if (!acting) begin
@@ -168,15 +266,20 @@ module dump_readout #(
         acting        <= 1'b0;
       end
 
-      if (send)             busy <= send_kind == KIND_TIC ? 5'(TIC_FRAME_WORDS - 1) : 5'(DUMP_WORDS - 1);
-      else if (send_marker) busy <= 5'(MARKER_WORDS - 1);
+      if (send)              busy <= send_kind == KIND_TIC ? 5'(TIC_FRAME_WORDS - 1) : 5'(DUMP_WORDS - 1);
+      else if (send_marker)  busy <= 5'(MARKER_WORDS - 1);
+      else if (send_release) busy <= 5'(RELEASE_WORDS - 1);
       else if (!slot_free)   busy <= busy - 5'd1;
 
+      // Going from a release frame straight to its TIC keeps the later
+      // dumps of the same epoch behind that TIC.
       case (phase)
-        NORMAL:     if (marker_event_2) phase <= BEFORE_TIC;
+        NORMAL:     if (marker_event_2 && releases_seen == releases_sent) phase <= BEFORE_TIC;
+                    else if (release_due) phase <= RELEASE;
         BEFORE_TIC: if (before_tic == '0) phase <= MARKER;
         MARKER:     if (send_marker) phase <= TICS;
-        default:    if (tic_done) phase <= NORMAL;
+        TICS:       if (tic_done) phase <= NORMAL;
+        default:    if (send_release) phase <= tic_next ? BEFORE_TIC : NORMAL;
       endcase
     end
   end
@@ -262,11 +365,11 @@ module dump_readout #(
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) delayed_start <= '0;
-    else     delayed_start <= {delayed_start[3:0], send || send_marker};
+    else     delayed_start <= {delayed_start[3:0], send || send_marker || send_release};
   end
 
   always_ff @(posedge clk) begin
-    delayed_kind[0]    <= send_marker ? KIND_MARKER : send_kind;
+    delayed_kind[0]    <= send_marker ? KIND_MARKER : send_release ? KIND_RELEASE : send_kind;
     delayed_channel[0] <= token_channel;
     for (int k = 1; k < 5; k++) begin
       delayed_kind[k]    <= delayed_kind[k - 1];
@@ -281,9 +384,10 @@ module dump_readout #(
 
   function automatic logic [4:0] frame_last(input logic [1:0] kind);
     case (kind)
-      KIND_DUMP: frame_last = 5'(DUMP_WORDS - 1);
-      KIND_TIC:  frame_last = 5'(TIC_FRAME_WORDS - 1);
-      default:   frame_last = 5'(MARKER_WORDS - 1);
+      KIND_DUMP:    frame_last = 5'(DUMP_WORDS - 1);
+      KIND_TIC:     frame_last = 5'(TIC_FRAME_WORDS - 1);
+      KIND_RELEASE: frame_last = 5'(RELEASE_WORDS - 1);
+      default:      frame_last = 5'(MARKER_WORDS - 1);
     endcase
   endfunction
 
@@ -307,6 +411,10 @@ module dump_readout #(
     end
   end
 
+  // A release frame takes its report as its words are formed, because a
+  // second release frame can be sent before the first one's words.
+  assign report_taken = delayed_start[4] && delayed_kind[4] == KIND_RELEASE;
+
   // FRAME WORDS
   // Type, channel and length join the header, the TIC count makes the rest
   // of the TIC frame, accumulators are sign-extended, and the upper count bits of a
@@ -328,6 +436,13 @@ module dump_readout #(
         if (word_index == 5'd0) word[31:16] = {REC_TIC, word_channel, 7'(TIC_FRAME_WORDS)};
         if (word_index == 5'd1) word = tic_count[31:0];
         if (word_index == 5'd2) word = {16'd0, tic_count[47:32]};
+      end
+      KIND_RELEASE: begin
+        case (word_index)
+          5'd0:    word = {REC_RELEASE, 5'd0, 7'(RELEASE_WORDS), 16'd0};
+          5'd1:    word = loss_frozen;
+          default: word = loss_advance;
+        endcase
       end
       default: begin
         case (word_index)

@@ -31,6 +31,8 @@ module tb_array;
   logic        search_valid;
   logic [47:0] search_count;
   logic [NUM_CHANNELS-1:0] channel_running;
+  logic [31:0] report_frozen = '0, report_advance = '0;
+  logic        release_full;
 
   channel_array dut (.*);
 
@@ -136,6 +138,7 @@ module tb_array;
 
   always @(negedge clk_smp) begin
     logic [7:0] sample;
+    logic       was_held;
     if (!codes_loaded) begin
       rst_smp <= 1'b1;
     end else if (smp_reset_left > 0) begin
@@ -160,8 +163,14 @@ module tb_array;
       smp_q     = sample[7:4];
       smp_count = 48'(count_offset + longint'(next_slot));
       smp_tic   = (count_offset + longint'(next_slot)) % longint'(tic_period) == 0;
-      smp_hold  = next_slot >= hold_first && next_slot < hold_last && phase % 3 == 0;
+      // A hold ends only while the read-out takes another release report,
+      // as in the hold unit. The report names the last valid sample as V;
+      // the counts do not jump, so ADVANCE is 0.
+      was_held  = smp_hold;
+      smp_hold  = (next_slot >= hold_first && next_slot < hold_last && phase % 3 == 0) ||
+                  (was_held && release_full);
       if (!smp_hold) begin
+        if (was_held) report_frozen = 32'(count_offset + longint'(current_slot));
         current_slot = next_slot;
         next_slot = next_slot + 1;
       end
@@ -277,9 +286,11 @@ module tb_array;
     if (stream_file == 0) stream_file = $fopen({folder, "/stream.txt"}, "w");
     random_state = random_state * 1103515245 + 12345;
     dbuf_ready = ((random_state >>> 16) & 7) < 5;
-    // the reader pauses ahead of a lone reset, so the buffer is loaded when it hits
+    // the reader pauses ahead of a lone reset, so the buffer is loaded when it
+    // hits, and takes no word on the edge that starts a clk_sys62 reset, which
+    // the buffer never hands over
     if ((sys62_reset_at >= 0 && !sys62_reset_done && current_slot > sys62_reset_at - 25000)
-        || (smp_reset_at >= 0 && !smp_reset_done && current_slot > smp_reset_at - 25000))
+        || (smp_reset_at >= 0 && !smp_reset_done && current_slot > smp_reset_at - 25000) || rst_sys62)
       dbuf_ready = 1'b0;
     if (dbuf_valid && dbuf_ready) begin
       $fwrite(stream_file, "%08x\n", dbuf_data);
