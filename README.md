@@ -137,7 +137,13 @@ commit.
   is held, 1PPS runs on from the reference, and the loop engine resumes
   every channel without a host reload. It cancels commands whose count the
   stop skipped, advances each tracking channel by the outage and discards
-  the interrupted dump (runs/loop-resume.md). The cases clock_stop_short
+  the interrupted dump (runs/loop-resume.md). The release is a frame of
+  the dump stream, so the engine serves it after every frame of the samples
+  before the stop, and a start that fired before the stop but sent no frame
+  yet resumes with its advance (runs/release-order.md). clock_stop_tic,
+  clock_stop_boundary and clock_stop_fresh_start check that every TIC
+  record after such a stop equals the channel's own oscillator state, and
+  failed on the design before that change. The cases clock_stop_short
   (1.5 us, a TIC and a start due in the gap, DR-26), clock_stop_114 (20 us,
   the clock back at 114 MHz before it settles, code lock kept) and adc_stop
   pass in CI, and clock_stop_5ms (code lock kept, carrier lock regained by
@@ -218,20 +224,6 @@ Unmet or not built:
 
 1. The testbench's listed misses (tests/tb/known_misses.txt) stay in CI and
    are reported as known.
-   - clock_stop_tic and clock_stop_boundary: the TIC and dump frames of the
-     last samples before a clock stop wait in the sample domain while the
-     clock is stopped and reach the loop engine after the release. A TIC
-     frame is then formed from the anchor already moved to R, and a dump
-     frame moves the anchor from R back to its boundary, both over a 21-bit
-     D that wraps. Those TIC records, and in clock_stop_boundary every later
-     one of the channel, have the code chip, phases and cycle counts off
-     with no flag, while the dump records match.
-   - clock_stop_fresh_start: a start has fired in the channel but sent no
-     frame by the release, so the engine still holds it as armed and no row
-     of the release table covers it. The channel gets no advance and runs on
-     ADVANCE samples behind the signal, and its TIC records are formed as if
-     it had stepped over the skipped counts. The model resumes the three
-     clock-stop cases as the specification describes.
    - overload_tics: within its 130,000 samples no TIC is lost in the dump
      read-out, because the final QUEUE_DROPPED read comes before the loop
      engine, working through a full dump buffer, reaches the markers that
@@ -344,7 +336,11 @@ Weaknesses of built units:
     dropped leaves the engine's words, and so the advance, off with no flag
     (CR-7). An advance whose count passes behind the crossing is only
     counted as an overrun and the channel needs a host restart (CR-8); no
-    case delays the engine that far. A late update of an old run can land
+    case delays the engine that far. The read-out keeps up to 16 release reports
+    that wait for their release frames, and the sample domain releases no
+    hold while 12 wait, so a burst of short stops can hold the sample
+    domain longer than the outage. Only the channel array and clock-loss
+    unit benches reach that limit, no top-level case does. A late update of an old run can land
     in a restarted channel (CR-11).
 11. Clock-loss detection: a stop shorter than 24 ns can pass undetected and
     leave receiver time up to 3 samples behind with no flag. A stop that
