@@ -279,7 +279,8 @@ module dump_readout #(
         BEFORE_TIC: if (before_tic == '0) phase <= MARKER;
         MARKER:     if (send_marker) phase <= TICS;
         TICS:       if (tic_done) phase <= NORMAL;
-        default:    if (send_release) phase <= tic_next ? BEFORE_TIC : NORMAL;
+        default:    if (send_release && tic_next) phase <= BEFORE_TIC;
+                    else if (send_release) phase <= NORMAL;
       endcase
     end
   end
