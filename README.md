@@ -88,11 +88,11 @@ content of its inputs changes or an output is missing.
 ## Status
 
 Test figures come from `.ci/run`, which calls `make test`, on a clean
-clone of commit 13181ab with an empty HOME: the 111 tests of the project's
-own checks, lint, 308 model tests, the time-base and clock-loss unit
-benches, synthesis, the crossing check, packing, 46 testbench cases passed
-with four listed misses (known issue 1), the four-state run and the 3
-planted faults, in 5.6 minutes on the 15-core machine. `make unit` passes on
+clone of commit fd30bcc with an empty HOME: the 111 tests of the project's
+own checks, lint, 309 model tests, the time-base and clock-loss unit
+benches, synthesis, the crossing check, packing, 49 testbench cases passed
+with overload_tics a listed miss (known issue 1), the four-state run and
+the 3 planted faults, in 5.5 minutes on the 15-core machine. `make unit` passes on
 commit c39e3db: channel benches 11 of 11, host port at four seeds, loop
 engine 27 tests (31 with the skip cases on a4ed259), blanker at four seeds
 with its planted flag, search bank 6 of 6 (7 of 7 with the case of DR-28
@@ -222,21 +222,19 @@ Everything else open is in the known issues below.
 
 Unmet or not built:
 
-1. The testbench's listed misses (tests/tb/known_misses.txt) stay in CI and
-   are reported as known.
-   - overload_tics: within its 130,000 samples no TIC is lost in the dump
-     read-out, because the final QUEUE_DROPPED read comes before the loop
-     engine, working through a full dump buffer, reaches the markers that
-     would count such losses. The release case overload_tics_heavy runs the
-     overload long enough and passes (known issue 9).
-
-   queue_overflow passes with little margin: the four TIC records of an
-   epoch leave 78 cycles apart, and the queue reaches IRQ_LEVEL in 2 of the
-   5 epochs after count 320,000, so about 26 more cycles per TIC frame would
-   make it fail again (runs/loop-tic-latency.md).
+1. overload_tics is a listed miss of the testbench (tests/tb/known_misses.txt),
+   which stays in CI and is reported as known. Within its 130,000 samples
+   no TIC is lost in the dump read-out, because the final QUEUE_DROPPED
+   read comes before the loop engine, working through a full dump buffer,
+   reaches the markers that would count such losses. The release case
+   overload_tics_heavy runs the overload long enough and passes (known
+   issue 9). queue_overflow passes with little margin: the four TIC records
+   of an epoch leave 78 cycles apart, and the queue reaches IRQ_LEVEL in 2
+   of the 5 epochs after count 320,000, so about 26 more cycles per TIC
+   frame would make it fail again (runs/loop-tic-latency.md).
 2. The image is far past the closure budget's working figure of 65%:
-   71,515 of the 83,640 LUT cells (85%) and 66,262 flip-flops (79%), 120
-   DP16KD and 58 MULT18X18D in nextpnr's packing of commit 13181ab (71,459
+   71,906 of the 83,640 LUT cells (85%) and 66,459 flip-flops (79%), 120
+   DP16KD and 58 MULT18X18D in nextpnr's packing of commit fd30bcc (71,459
    and 66,041 on c855d45, the image of run 10). The carried oscillator
    state took the TIC latch and cycle counters out of the channel (68,119
    LUT cells on bc5bd32 against 72,161 before), and the search bank shrank
