@@ -617,3 +617,27 @@ same command on seed 1:
 |---|---|---|---|---|---|---|---|
 | timebase, d7762ab | clk_sys125 / clk_sys62 | 169.2 / 207.6 | 167 / 83 | 744 | 158 | 39 | 1,260 |
 | timebase, 643fb2e | clk_sys125 / clk_sys62 | 177.8 / 187.5 | 167 / 83 | 656 | 142 | 39 | 1,181 |
+
+## Loop engine with the release frame, commit 6191831
+
+The loop engine now serves the clock-loss release at a frame of the dump
+stream and writes no TIC record for a channel it does not count as
+running. `python3 scripts/ooc.py --units loop_engine` at seeds 1 to 3, each
+alone, static placer:
+
+| Seed | clk_sys62 Fmax MHz | Target MHz | TRELLIS_COMB | FF | DP16KD | MULT18X18D |
+|---|---|---|---|---|---|---|
+| 1 | 84.53 | 83 | 8,442 | 2,488 | 6 | 2 |
+| 2 | 83.67 | 83 | 8,442 | 2,488 | 6 | 2 |
+| 3 | 83.26 | 83 | 8,442 | 2,488 | 6 | 2 |
+
+Seed 3 passes by 0.04 ns, on a path from the sequencer's word counter
+through the secondary-code unit's carry chain:
+
+```
+clk-to-q  0.40  0.40 Source sequencer.one_left_..._TRELLIS_FF_Q.Q
+logic     0.35  2.69 Source sequencer.secondary.fresh_..._CCU2C_COUT$CCU2_COMB0.FCO
+```
+
+The channel array, whose read-out gained the release frame and its report
+queue, was not run out of context.
