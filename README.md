@@ -176,15 +176,15 @@ commit.
   specification's Doppler range, and the loss against theory step by step
   (runs/model-loop-figures.md, Search bank).
 - Out of context every unit meets its aim a third above its clock except
-  the channel array (known issue 3): loop engine 84.57, 85.75 and 83.76
-  MHz at seeds 1 to 3 (83), blanker 169.7 MHz
+  the channel array (known issue 3): loop engine 84.53, 83.67 and 83.26
+  MHz at seeds 1 to 3 on commit 6191831 (83), blanker 169.7 MHz
   (160), snapshot 174.5 MHz on clk_sys125 (167), time base 177.8 MHz
   (167), front-end SPI 190.8 MHz (83), clock monitor 178.8 MHz (167),
   sample-domain hold 256.4 MHz (160), one channel 203.4 MHz (160), search
   bank 168.24 MHz at seed 1, though seed 2 gives 159.44 and seed 3 174.76
   (runs/ooc-units.md, runs/clock-loss.md, runs/loop-tic-latency.md). The
-  loop engine's seed 3 passes by 0.11 ns, on the carried state's settle
-  test from its anchor RAM.
+  loop engine's seed 3 passes by 0.04 ns, on a path from the sequencer's
+  word counter through the secondary-code unit's carry chain.
 - The 1PPS edge is placed within 0.31 samples over eight power-ups (DR-02,
   pps_placement in CI).
 - In the four-state Icarus run no control output is unknown after its
