@@ -93,10 +93,9 @@ own checks, lint, 309 model tests, the time-base and clock-loss unit
 benches, synthesis, the crossing check, packing, 49 testbench cases passed
 with overload_tics a listed miss (known issue 1), the four-state run and
 the 3 planted faults, in 5.5 minutes on the 15-core machine. `make unit` passes on
-commit c39e3db: channel benches 11 of 11, host port at four seeds, loop
-engine 27 tests (31 with the skip cases on a4ed259), blanker at four seeds
-with its planted flag, search bank 6 of 6 (7 of 7 with the case of DR-28
-on 06e3346), snapshot unit 2,317 checks. Line coverage and the netlist
+commit fd30bcc: channel benches 11 of 11, host port at four seeds, loop
+engine 31 tests, blanker at four seeds with its planted flag, search bank
+7 of 7, snapshot unit 2,317 checks. Line coverage and the netlist
 smoke test come from commit c855d45 (runs/coverage.md,
 runs/netlist-smoke.md). Place and route figures name their run in
 runs/full-image-pnr.md and its commit; other rows name their run record and
@@ -180,7 +179,7 @@ commit.
   MHz at seeds 1 to 3 on commit 6191831 (83), blanker 169.7 MHz
   (160), snapshot 174.5 MHz on clk_sys125 (167), time base 177.8 MHz
   (167), front-end SPI 190.8 MHz (83), clock monitor 178.8 MHz (167),
-  sample-domain hold 256.4 MHz (160), one channel 203.4 MHz (160), search
+  sample-domain hold 252.2 MHz on the RTL of fd30bcc (160), one channel 203.4 MHz (160), search
   bank 168.24 MHz at seed 1, though seed 2 gives 159.44 and seed 3 174.76
   (runs/ooc-units.md, runs/clock-loss.md, runs/loop-tic-latency.md). The
   loop engine's seed 3 passes by 0.04 ns, on a path from the sequencer's

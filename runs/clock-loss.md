@@ -99,3 +99,7 @@ registered twice (3d9e596). The stepper in the capture's counter block is
 timed only in the full image, which was not placed and routed. With the two
 report crossings and the stepper the monitor and hold are above the plan's
 estimate of 500 LUTs for the monitor and reset sequencing.
+
+With the release-report hold-back (the hold unit's release_full input), the
+same command for sample_hold on the RTL of commit fd30bcc, seed 1: clk_smp
+252.21 MHz against 160, 294 TRELLIS_COMB.
