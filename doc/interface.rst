@@ -606,7 +606,10 @@ The loop engine sends a command after the program it is running (at most
 1,302 cycles, design specification, Cycle budget) and after the commands
 of lower-numbered channels, so a stop clears bit 6 within about 40 us of
 the write while the sample domain runs. The 40 us follow from the cycle
-budget and one message per channel, and no bench has measured them. While it is in reset or its clock
+budget and one message per channel, and no bench has measured them. A
+clock-loss release is one program of about 1,750 cycles over 24 running
+channels and about 130 more for each start that it begins, so a command
+written as a release begins can keep bit 6 set for up to about 100 us. While it is in reset or its clock
 is stopped, the update crossing takes no message. The loop engine then
 holds the message it has sent last and sends no further one, so a later
 command keeps its bit 6 set until the crossing has taken the message

@@ -1809,7 +1809,12 @@ release is the first exact step at or after the armed held cycle. The flag
 clears on the next edge, the counter block stays frozen one edge more, and
 the edge after that counts the first valid sample with the target count
 ``R``. The next TIC is therefore the first multiple of the period after
-``R``, provided the period was not changed.
+``R``, provided the period was not changed. The TIC frames of a TIC in the
+last nine valid samples before the stop leave the channels only after
+``R``, because the channel stages move on valid samples alone, so the TIC
+gate of the dump read-out is still closed for about 150 samples after
+``R``. A TIC in that window is lost and counted like any TIC lost in the
+read-out (Dump read-out).
 
 The channels must move by ``ADVANCE = R - V - 1`` samples, the counts that
 no valid sample carried. The held count ``HELD`` is the number of samples

@@ -337,7 +337,14 @@ Weaknesses of built units:
     that wait for their release frames, and the sample domain releases no
     hold while 12 wait, so a burst of short stops can hold the sample
     domain longer than the outage. Only the channel array and clock-loss
-    unit benches reach that limit, no top-level case does. A late update of an old run can land
+    unit benches reach that limit, no top-level case does. A TIC in the
+    last nine valid samples before a stop keeps the read-out's TIC gate
+    closed for about 150 samples after R, so a TIC in that window is lost
+    and counted as a dropped epoch (QUEUE_DROPPED and the overflow bit)
+    although nothing overflowed; the reader's scratch bench lost it in 101
+    of 103 such releases, and no top-level case makes one. A release over
+    24 channels can keep a command's STATE bit 6 set for up to about 100
+    us, an estimate from the cycle budget that no bench has measured. A late update of an old run can land
     in a restarted channel (CR-11).
 11. Clock-loss detection: a stop shorter than 24 ns can pass undetected and
     leave receiver time up to 3 samples behind with no flag. A stop that
