@@ -255,7 +255,8 @@ Unmet or not built:
    did not route. Out of context the channel array reaches 140.9 MHz on
    clk_smp against the 160 MHz aim (commit bc5bd32), on the update
    crossing's passed-count judgement, a 32-bit subtraction and compare into
-   the message kind. clk_sys125 missed in run 7 on the time base's jump
+   the message kind. On the RTL of fd30bcc, with the release frame in the
+   read-out, it reaches 149.01 MHz at seed 1 on the same path. clk_sys125 missed in run 7 on the time base's jump
    compare (107.42 MHz); commit 643fb2e shortens it, and no image has
    routed since.
 4. The floorplan (doc/floorplan.rst) binds only block RAMs and

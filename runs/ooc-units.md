@@ -641,3 +641,12 @@ logic     0.35  2.69 Source sequencer.secondary.fresh_..._CCU2C_COUT$CCU2_COMB0.
 
 The channel array, whose read-out gained the release frame and its report
 queue, was not run out of context.
+
+## Channel array with the release frame, RTL of commit fd30bcc
+
+`python3 scripts/ooc.py --units channel_array`, seed 1: clk_smp 149.01 MHz
+against 160 (missed), clk_sys62 191.64 MHz, 48,978 TRELLIS_COMB, 51,177
+flip-flops, 100 DP16KD, 48 MULT18X18D. The worst clk_smp path is still the
+update crossing's passed-count judgement, from `crossing.copy` through a
+carry chain into `crossing.message_kind`. The read-out's release frame and
+report queue do not appear among the worst paths.
