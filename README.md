@@ -256,9 +256,9 @@ Unmet or not built:
    clk_smp against the 160 MHz aim (commit bc5bd32), on the update
    crossing's passed-count judgement, a 32-bit subtraction and compare into
    the message kind. On the RTL of fd30bcc, with the release frame in the
-   read-out, it reaches 149.01 MHz at seed 1 on the same path. clk_sys125 missed in run 7 on the time base's jump
-   compare (107.42 MHz); commit 643fb2e shortens it, and no image has
-   routed since.
+   read-out, it reaches 149.01 MHz at seed 1 on the same path. clk_sys125
+   missed in run 7 on the time base's jump compare (107.42 MHz); commit
+   643fb2e shortens it, and no image has routed since.
 4. The floorplan (doc/floorplan.rst) binds only block RAMs and
    multipliers. With every cell bound the static placer's spreading stalls
    and the heap placer cannot legalise free carry chains, because the
@@ -334,8 +334,8 @@ Weaknesses of built units:
     dropped leaves the engine's words, and so the advance, off with no flag
     (CR-7). An advance whose count passes behind the crossing is only
     counted as an overrun and the channel needs a host restart (CR-8); no
-    case delays the engine that far. The read-out keeps up to 16 release reports
-    that wait for their release frames, and the sample domain releases no
+    case delays the engine that far. The read-out keeps up to 16 release
+    reports that wait for their release frames, and the sample domain releases no
     hold while 12 wait, so a burst of short stops can hold the sample
     domain longer than the outage. Only the channel array and clock-loss
     unit benches reach that limit, no top-level case does. A TIC in the
