@@ -13,7 +13,8 @@ MASK32 = (1 << 32) - 1
 NUM_CHANNELS = 24
 DEFAULT_TIC = 120000
 MIN_ARM_AHEAD = 1 << 16
-RESUME_ARM = 1 << 16            # advance and cancelling stop, after their boundary or R
+RESUME_ARM = 1 << 16            # advance, after its interrupted boundary
+STOP_ARM = 1 << 18              # cancelling stop after R, past the longest wait of the release frame
 
 # REGISTER MAP
 GLOBAL_REGISTERS = {
@@ -328,7 +329,7 @@ class Engine:
         for hardware in self.channels:
             hardware.release(frozen, advance)
         self.report = (frozen, advance)
-        stop_arm = position + RESUME_ARM
+        stop_arm = position + STOP_ARM
         for channel in range(NUM_CHANNELS):
             loop = self.loops[channel]
             start = self.armed_loops[channel]

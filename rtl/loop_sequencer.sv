@@ -96,6 +96,9 @@ module loop_sequencer
   // [33:32] resume state, [31:0] count of the advance while discarding
   localparam logic [1:0] RESUME_NONE = 2'd0, RESUME_WAIT = 2'd1, RESUME_DISCARD = 2'd2, RESUME_SKIP = 2'd3;
   localparam logic [31:0] RESUME_ARM = 32'd65536;
+  // The cancelling stop leaves R by more than the longest wait of a release
+  // frame in the dump buffer (1.46 ms), or the channel finds it passed.
+  localparam logic [31:0] STOP_ARM   = 32'd262144;
 
   // EXTENSION WORDS OF A CHANNEL
   localparam logic [4:0] E_AID_CODE = 5'd0;
@@ -1269,7 +1272,7 @@ module loop_sequencer
   logic        skip_wraps, skip_all;
   logic        skip_in_range;
   logic [32:0] advance_steps;        // ADVANCE + 1
-  logic [31:0] stop_arm;             // R + 65536
+  logic [31:0] stop_arm;             // R + 262144
   logic        releasing;
   logic        skipped, fired_start, after_frozen, reached;
   logic [1:0]  resume_state;
@@ -1782,7 +1785,7 @@ module loop_sequencer
           skip_all       <= report_advance >= 32'hFFFF_FFFE;
           {skip_wraps, skip_end} <= {1'b0, report_frozen + 32'd1} + {1'b0, report_advance + 32'd2};
           advance_steps  <= {1'b0, report_advance} + 33'd1;
-          stop_arm       <= report_frozen + report_advance + 32'd1 + RESUME_ARM;
+          stop_arm       <= report_frozen + report_advance + 32'd1 + STOP_ARM;
         end
         // A start armed at or before V has fired in the channel.
         X_SKIPPED: begin

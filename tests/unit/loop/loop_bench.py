@@ -36,6 +36,7 @@ READ_ONLY = {'STATE': 0x20, 'CARR_WORD': 0x21, 'CODE_WORD': 0x22, 'SUB_WORD': 0x
              'CODE_LI': 0x24, 'SUB_LI': 0x25, 'CARR_LI': 0x26, 'CH_OVERRUNS': 0x27}
 MSG_UPDATE, MSG_START, MSG_STOP, MSG_ADVANCE = 1, 2, 3, 4
 RESUME_ARM = 1 << 16
+STOP_ARM = 1 << 18
 
 
 # REFERENCE
@@ -310,7 +311,7 @@ class Case:
         self.advance_message = advance_message
         self.frame(release_words(frozen, advance))
         self.report = (frozen, advance)
-        stop_arm = frozen + 1 + advance + RESUME_ARM
+        stop_arm = frozen + 1 + advance + STOP_ARM
         for channel in range(24):
             armed = self.armed.get(channel)
             loop = self.loops.get(channel)
