@@ -3,7 +3,7 @@ import numpy as np
 from spec_reference import MASK32
 from model.channel import Channel
 from model.clockloss import advance_message
-from model.engine import RESUME_ARM, Engine, run_case
+from model.engine import RESUME_ARM, Engine, parse_program, run_case
 from model.loop import CarriedState
 
 TIC_PERIOD = 1000
@@ -40,9 +40,9 @@ def record_count(record):
     return record[1] | ((record[2] & 0xFFFF) << 32)
 
 
-def build_program(codes):
+def build_program(codes, channels=CHANNELS):
     lines = []
-    for channel, setup in CHANNELS.items():
+    for channel, setup in channels.items():
         for w in range((setup['length'] + 7) // 8):
             word = 0
             for j in range(8):
@@ -193,3 +193,30 @@ def test_skipped_range_runs_from_v_plus_1_to_r_plus_2_on_the_low_32_bits():
         assert engine.skipped(frozen + 1)
         assert engine.skipped(release + 2)
         assert not engine.skipped(release + 3)
+
+
+def test_cancelling_stop_is_not_passed_behind_a_full_dump_buffer():
+    # The release frame can wait behind a full dump buffer, 109 frames of
+    # 838 clk_sys62 cycles, so its stop reaches the channel that much after R.
+    late = RELEASE + 109 * 838 * 120_000_000 // 62_500_000
+    rng = np.random.default_rng(31)
+    codes = {1: rng.integers(0, 2, size=(4, CHANNELS[1]['length']), dtype=np.uint8)}
+    writes, _ = parse_program(build_program(codes, {1: CHANNELS[1]}))
+    engine = Engine(TIC_PERIOD)
+    zeros = np.zeros(late - RELEASE, dtype=np.uint8)
+    engine.run(zeros[:STOP['at']], zeros[:STOP['at']], 0, writes)
+    engine.release(FROZEN, ADVANCE, RELEASE)
+    hardware = engine.channels[1]
+    assert hardware.armed['kind'] == 'start'
+
+    (_, channel, arm), = engine.deferred
+    assert channel == 1
+    hardware.run(zeros, zeros, RELEASE, TIC_PERIOD)
+    hardware.stop(arm)
+    assert not hardware.overrun
+    assert hardware.armed == {'kind': 'stop', 'arm': arm}
+
+    # the stop replaces the skipped start, which never fires
+    rest = np.zeros(arm + 1000 - late, dtype=np.uint8)
+    hardware.run(rest, rest, late, TIC_PERIOD)
+    assert hardware.armed is None and not hardware.running
