@@ -1052,7 +1052,7 @@ clk_sys62 reset in mid-frame                 The frame stops at once: ``fe_spi_c
 READ of the clock-loss report during a        The previous release's words or the new
 release                                      ones; the sequence number tells which
 Clock-loss release while a start or stop is  The command is cancelled: the loop engine arms
-armed at a count from V + 1 to R + 2         a stop at R + 65536, counts an overrun, and a
+armed at a count from V + 1 to R + 2         a stop at R + 262144, counts an overrun, and a
                                              cancelled start leaves STATE bit 0 clear
 Clock-loss release while a start is armed    The start fires as armed, unmoved
 at or after R + 3

@@ -838,11 +838,12 @@ channels therefore takes about 1,700 cycles (28 us), more than the 1,302 of
 a dump. A start that the release finds fired adds the program that begins a
 run. This is an estimate from the per-channel figure, because the loop
 bench's releases run fewer channels (442 to 611 cycles in its resume budget
-case). A release is rare, and the arming distance of 2^16 samples still
-covers the backlog it leaves together with one dump of every channel
-(about 344 us). An interrupted dump takes about 194 cycles and the wait
-for its advance message, most of them in the serial multiplier and
-remainder (33 and 32 cycles per word). Every dump pays 2 cycles to read its
+case). A release is rare. Outside overload the advance's arming distance
+of 2^16 samples covers the backlog a release leaves together with one dump
+of every channel (about 344 us). The cancelling stop's distance is derived
+in Resume in the loop engine. An interrupted dump takes about 194 cycles
+and the wait for its advance message, most of them in the serial
+multiplier and remainder (33 and 32 cycles per word). Every dump pays 2 cycles to read its
 channel's resume word. The loop bench measures these figures
 (tests/unit/loop).
 
@@ -1876,10 +1877,10 @@ that is not skipped is armed at or before ``V`` when ``(V - count) mod
 =============================================== ==============================================
 Channel in the engine at the release            Action
 =============================================== ==============================================
-start or stop armed at a skipped count          stop armed at ``R + 65536``; the engine drops
-                                                its copy of the command and counts one
-                                                overrun, and a cancelled start leaves the
-                                                channel stopped
+start or stop armed at a skipped count          stop armed at ``R + 262144``; the engine
+                                                drops its copy of the command and counts
+                                                one overrun, and a cancelled start leaves
+                                                the channel stopped
 start armed at or before ``V`` (it has fired)   the run begins as at the channel's first
                                                 frame (anchor at ``A``, T_LOSS read now,
                                                 STATE bit 6 clear), and the channel is
@@ -1906,6 +1907,22 @@ armed at ``V + 1`` to ``V + 3`` has already fired there, so that channel runs
 from the release to the stop and its frames are handled as those of a
 stopped channel. We do not re-arm a cancelled start. Its start values
 describe the signal at the skipped count, and the host must issue it again.
+
+The cancelling stop is armed 2^18 samples (2.18 ms) after ``R``, because
+the release frame waits in the dump buffer like any other frame. The
+longest wait is that of the overload case:
+
+* a full dump buffer ahead of the release frame, 1.46 ms (Overload), which
+  is 175,400 samples;
+* the release itself over 24 channels, about 1,700 cycles (3,300 samples),
+  before the last channel's stop leaves the engine.
+
+That leaves about 83,500 samples (0.70 ms) for host commands served in
+between and for the update crossing. A cancelling stop marked passed
+(Passed counts) would leave the skipped start armed in the channel for
+2^32 samples while the engine counts the channel stopped, and a start
+that had already fired would run on. A channel whose stop was skipped
+runs until the cancelling stop, 2.18 ms after ``R``.
 
 Interrupted dump
 ^^^^^^^^^^^^^^^^
@@ -1957,10 +1974,12 @@ up to the new loss and the words in force are still the engine's. It then
 discards every dump up to its next interrupted dump, which is handled as
 above with the new ``ADVANCE``.
 
-The arming distance of 2^16 samples (0.55 ms) covers the engine's worst
-backlog, one dump of every channel at 838 cycles each (322 us), ahead of
-the interrupted dump. The engine learns of the release before any frame
-of the outage, so the advance never waits for the report.
+The advance's arming distance of 2^16 samples (0.55 ms) covers the
+engine's worst backlog outside overload, one dump of every channel at 838
+cycles each (322 us), ahead of the interrupted dump. Under overload the
+interrupted dump can wait 1.46 ms, and its advance then passes (review row
+CR-8). The engine learns of the release before any frame of the outage,
+so the advance never waits for the report.
 
 The engine restarts the secondary search rather than moving the index by
 the epochs that the advance passes over. It knows the whole code periods
