@@ -511,7 +511,8 @@ which stay open.
      - Decided. The advance is armed 2^16 samples (0.55 ms) after the
        interrupted dump's boundary, above the engine's worst backlog of one
        dump per channel (322 us), so it passes only if the engine falls
-       further behind. There is no retry. A passed advance is counted as an
+       further behind, as it does under overload (design specification,
+       Overload). There is no retry. A passed advance is counted as an
        overrun, and the channel tracks on behind until it is restarted.
      - None. No case delays the engine past 2^16 samples.
    * - CR-9
@@ -608,6 +609,28 @@ which stay open.
        held full over nine TICs; counting at the marker's send fails it, and
        so does a marker without the count. Host bench: lost TICs on admitted
        and dropped markers. No top-level case overloads the loop engine.
+   * - CR-17
+     - medium
+     - Eight channels of 64-chip codes fill the dump buffer (design
+       specification, Overload), a 20 us clock stop comes, and stopped
+       channel 9 has a host start armed at V + 50. The release frame waits
+       behind about 100 frames and is served about 1 ms after R, so its
+       cancelling stop, armed at R + 65536, is marked passed. The channel
+       keeps the start armed while the engine counts it stopped, and the
+       start fires 2^32 samples later. A start armed at V + 1 to V + 3 has
+       already fired at R and runs on.
+     - The cancelling stop is armed at R + 2^18 (2.18 ms). That is above the
+       1.46 ms a frame can wait in a full dump buffer plus the release over
+       24 channels, with 0.70 ms left for host commands (design
+       specification, Resume in the loop engine). The advance keeps its
+       2^16 (CR-8).
+     - Model test tests/model/test_model_resume.py: the stop reaches the
+       channel 175,375 samples after R and is not passed, and it fails with
+       the stop at R + 65536. The loop bench's resume and skip cases
+       compare the stop's count (seven fail at R + 65536). The top-level
+       case state_after_stop reads channel 5 still running between R + 2^16
+       and R + 2^18 and stopped after R + 2^18. No top-level case overloads
+       the engine across a release.
 
 The reader also listed ambiguities. The RTL decides these, and the
 specifications now state them:
