@@ -317,7 +317,12 @@ Weaknesses of built units:
    testbench's final register reads keep the host off the queue for about
    120 us, so overload cases also drop whole epochs at admission, which is
    legal and counted. A TIC period longer than a dump can put more records
-   in one epoch than the admission reserves (CR-10).
+   in one epoch than the admission reserves (CR-10). A clock-loss release
+   under overload can pass a tracking channel's advance, because its
+   interrupted dump can wait longer than 2^16 samples (CR-8). The
+   cancelling stop at R + 2^18 outlasts that wait (CR-17). Only a model
+   test delivers the stop that late, because no top-level case overloads
+   the engine across a release.
    After a lone clk_sys62 reset QUEUE_LEVEL reads 0 at once, but admission
    counts the old words until the port has seen SCLK edges of the host's
    next frame, so with more than 301 words queued at the reset and the host
