@@ -629,8 +629,8 @@ which stay open.
        the stop at R + 65536. The loop bench's resume and skip cases
        compare the stop's count (seven fail at R + 65536). The top-level
        case state_after_stop reads channel 5 still running between R + 2^16
-       and R + 2^18 and stopped after R + 2^18. No top-level case overloads
-       the engine across a release.
+       and R + 2^18 and stopped after R + 2^18 (runs/release-cancel-stop.md).
+       No top-level case overloads the engine across a release.
 
 The reader also listed ambiguities. The RTL decides these, and the
 specifications now state them:
