@@ -110,6 +110,7 @@ rates:
 # The unit benches, outside CI because the channel array alone takes about 7 minutes
 unit:
 	bash tests/unit/channel/run.sh $(abspath $(BUILD))/unit/channel
+	bash tests/unit/readout/run.sh $(abspath $(BUILD))/unit/readout
 	BUILD=$(abspath $(BUILD))/unit/host bash tests/unit/host/run.sh
 	$(PYTHON) -m pytest -q tests/unit/loop
 	BUILD=$(abspath $(BUILD))/unit/blanker bash tests/unit/blanker/run.sh

@@ -1,0 +1,464 @@
+`timescale 1ns / 1ps
+
+// Dump read-out with stub channels through random holds, releases and buffer stalls.
+module tb_release;
+  import chorus_pkg::*;
+
+  localparam int CHANNELS = 24;
+  localparam int STAGES   = 9;
+  localparam int RELEASE_LATENCY = 20;     // cycles from the report to the release sample
+
+  int     seed = 1;
+  int     period = 500;                    // samples between TICs
+  int     cycles = 2_000_000;
+  int     hold_rate = 2000;                // mean valid samples between holds
+  int     short_gap = 30;                  // percent of holds that follow a release closely
+  int     stall_rate = 60000;              // mean cycles between buffer stalls
+  int     drain_divider = 3;
+  int     dump_min = 20, dump_span = 400;
+  int     max_advance = 3000;
+  longint start_count = 0;
+
+  logic clk = 1'b0;
+  logic rst = 1'b1;
+  always #4.167 clk = ~clk;
+
+  // RANDOM
+  longint unsigned lcg;
+
+  function automatic int unsigned random_below(input int unsigned n);
+    lcg = lcg * 64'd6364136223846793005 + 64'd1442695040888963407;
+    return n == 0 ? 0 : int'((lcg >> 33) % 64'(n));
+  endfunction
+
+  // SAMPLE STREAM AT THE BLANKER OUTPUT
+  logic        smp_valid = 1'b1;
+  logic [47:0] smp_count = '0;
+  logic        smp_tic = 1'b0;
+  longint      smp_index = 0;              // valid samples so far
+  longint      count_of [longint];         // count of each valid sample
+
+  typedef struct { longint v; longint advance; } release_t;
+  release_t releases [$];
+  int       holds = 0;
+
+  logic [31:0] report_frozen = '0, report_advance = '0;
+  logic        release_full;
+
+  // SOURCE STAGE, AS IN THE CHANNEL ARRAY
+  logic        tic_open, source_tic, tic_lost, source_release, valid_before, source_valid;
+  logic [47:0] source_count;
+  longint      source_index;
+  longint      source_tics [$];            // TIC samples that reached the source
+
+  always @(posedge clk) begin
+    if (!rst && smp_tic && smp_valid) source_tics.push_back(longint'(smp_count));
+  end
+
+  always_ff @(posedge clk) begin
+    source_count <= smp_count;
+    source_valid <= smp_valid;
+    source_index <= smp_index;
+  end
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      source_tic     <= 1'b0;
+      tic_lost       <= 1'b0;
+      source_release <= 1'b0;
+      valid_before   <= 1'b1;
+    end else begin
+      source_tic     <= smp_tic && smp_valid && tic_open;
+      tic_lost       <= smp_tic && smp_valid && !tic_open;
+      source_release <= smp_valid && !valid_before;
+      valid_before   <= smp_valid;
+    end
+  end
+
+  // FAN-OUT TO THE LEAVES
+  logic   regional_valid, regional_tic, leaf_valid, leaf_tic;
+  longint regional_index, leaf_index;
+  logic   valid_regional, leaf_release;
+
+  always_ff @(posedge clk) begin
+    regional_valid <= source_valid;
+    regional_tic   <= source_tic;
+    regional_index <= source_index;
+    leaf_valid     <= regional_valid;
+    leaf_tic       <= regional_tic;
+    leaf_index     <= regional_index;
+  end
+
+  // The mark goes on the last valid sample before a hold.
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      valid_regional <= 1'b1;
+      leaf_release   <= 1'b0;
+    end else begin
+      valid_regional <= source_valid;
+      leaf_release   <= valid_regional && !source_valid;
+    end
+  end
+
+  // STUB CHANNELS
+  // Each channel ends a dump every few hundred valid samples and latches it
+  // if its latch is free. Word 2 of a dump frame is the boundary count.
+  logic [CHANNELS-1:0] read_start, read_tic, dump_event, tic_event;
+  logic [31:0]         read_word [CHANNELS];
+  int                  dump_period [CHANNELS];
+  int                  dump_offset [CHANNELS];
+  int                  lost_dumps = 0;
+
+  for (genvar c = 0; c < CHANNELS; c++) begin : stubs
+    logic        pipe_tic [STAGES+1];
+    logic        pipe_last [STAGES+1];
+    longint      pipe_index [STAGES+1];
+    logic        dump_full, reading_tic;
+    int          step;
+    logic [31:0] latch_count;
+    int          dump_number;
+
+    always_ff @(posedge clk or posedge rst) begin
+      if (rst) begin
+        for (int k = 1; k <= STAGES; k++) begin
+          pipe_tic[k]  <= 1'b0;
+          pipe_last[k] <= 1'b0;
+        end
+        dump_event[c] <= 1'b0;
+        tic_event[c]  <= 1'b0;
+        dump_full     <= 1'b0;
+        step          <= 0;
+        read_word[c]  <= '0;
+        dump_number   <= 0;
+      end else begin
+        if (leaf_valid) begin
+          pipe_tic[1]   <= leaf_tic;
+          pipe_last[1]  <= ((leaf_index + 1 - longint'(dump_offset[c])) % longint'(dump_period[c])) == 0;
+          pipe_index[1] <= leaf_index;
+          for (int k = 2; k <= STAGES; k++) begin
+            pipe_tic[k]   <= pipe_tic[k-1];
+            pipe_last[k]  <= pipe_last[k-1];
+            pipe_index[k] <= pipe_index[k-1];
+          end
+        end
+
+        tic_event[c]  <= leaf_valid && pipe_tic[STAGES];
+        dump_event[c] <= 1'b0;
+        if (leaf_valid && pipe_last[STAGES]) begin
+          if (!dump_full) begin
+            dump_event[c] <= 1'b1;
+            dump_full     <= 1'b1;
+            latch_count   <= 32'(count_of[pipe_index[STAGES] + 1]);
+            dump_number   <= dump_number + 1;
+          end else begin
+            lost_dumps++;
+          end
+        end
+
+        if (read_start[c]) begin
+          step        <= 1;
+          reading_tic <= read_tic[c];
+        end else if (step != 0) begin
+          step <= step == (reading_tic ? TIC_FRAME_WORDS : DUMP_WORDS) ? 0 : step + 1;
+          if (!reading_tic && step == DUMP_WORDS) dump_full <= 1'b0;
+        end
+
+        if (step == 0)                      read_word[c] <= '0;
+        else if (step == 1)                 read_word[c] <= {16'd0, 8'(dump_number), 8'(c)};
+        else if (step == 2 && !reading_tic) read_word[c] <= latch_count;
+        else                                read_word[c] <= {4'd0, 8'(c), 20'(step)};
+      end
+    end
+  end
+
+  // READ-OUT
+  logic        fifo_write, fifo_last;
+  logic [31:0] fifo_data;
+  logic [11:0] fifo_free;
+
+  dump_readout #(.CHANNELS(CHANNELS), .REGIONS(5), .STAGES(STAGES)) dut (
+      .clk            (clk),
+      .rst            (rst),
+      .source_tic     (source_tic),
+      .tic_lost       (tic_lost),
+      .source_count   (source_count),
+      .tic_open       (tic_open),
+      .leaf_tic       (leaf_tic),
+      .leaf_valid     (leaf_valid),
+      .source_release (source_release),
+      .leaf_release   (leaf_release),
+      .report_frozen  (report_frozen),
+      .report_advance (report_advance),
+      .release_full   (release_full),
+      .read_start     (read_start),
+      .read_tic       (read_tic),
+      .read_word      (read_word),
+      .dump_event     (dump_event),
+      .tic_event      (tic_event),
+      .fifo_write     (fifo_write),
+      .fifo_last      (fifo_last),
+      .fifo_data      (fifo_data),
+      .fifo_free      (fifo_free)
+  );
+
+  // BUFFER AND ITS READER
+  // The reader takes one word every drain_divider cycles and now and then
+  // stalls for up to 150,000 cycles, so frames back up into the channels.
+  int     occupancy = 0;
+  int     stall_left = 0;
+  longint cycle = 0;
+  int     max_reports = 0;
+
+  assign fifo_free = 12'(2048 - occupancy);
+
+  // FRAMES AS WRITTEN
+  typedef struct { int kind; int channel; longint count; longint v; longint advance; int words; } frame_t;
+  frame_t      frames [$];
+  logic [31:0] words [$];
+
+  always @(posedge clk) begin
+    if (!rst) begin
+      cycle++;
+      if (int'(dut.report_count) > max_reports) max_reports = int'(dut.report_count);
+
+      if (fifo_write) begin
+        words.push_back(fifo_data);
+        if (fifo_last) begin
+          frame_t f;
+          f.kind    = int'(words[0][31:28]);
+          f.channel = int'(words[0][27:23]);
+          f.words   = words.size();
+          f.count   = longint'({words[2][15:0], words[1]});
+          f.v       = longint'(words[1]);
+          f.advance = longint'(words[2]);
+          frames.push_back(f);
+          words = {};
+        end
+      end
+
+      if (stall_left > 0) stall_left--;
+      else if (stall_rate > 0 && random_below(stall_rate) == 0) stall_left = 2000 + random_below(150000);
+      occupancy = occupancy + (fifo_write ? 1 : 0);
+      if (stall_left == 0 && occupancy > 0 && cycle % longint'(drain_divider) == 0) occupancy--;
+      if (occupancy > 2048) begin
+        $display("FAIL buffer overflow");
+        $finish;
+      end
+    end
+  end
+
+  // STREAM GENERATOR
+  task automatic next_sample(inout longint next_count);
+    smp_valid = 1'b1;
+    smp_count = 48'(next_count);
+    smp_tic   = next_count % longint'(period) == 0;
+    smp_index = smp_index + 1;
+    count_of[smp_index] = next_count;
+    next_count++;
+  endtask
+
+  initial begin
+    longint next_count, v;
+    int     gap;
+
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("period=%d", period));
+    void'($value$plusargs("cycles=%d", cycles));
+    void'($value$plusargs("hold_rate=%d", hold_rate));
+    void'($value$plusargs("short_gap=%d", short_gap));
+    void'($value$plusargs("stall_rate=%d", stall_rate));
+    void'($value$plusargs("drain_divider=%d", drain_divider));
+    void'($value$plusargs("max_advance=%d", max_advance));
+    void'($value$plusargs("start=%d", start_count));
+    void'($value$plusargs("dump_min=%d", dump_min));
+    void'($value$plusargs("dump_span=%d", dump_span));
+    lcg = 64'(seed) * 64'd2654435761 + 64'd12345;
+    for (int c = 0; c < CHANNELS; c++) begin
+      dump_period[c] = dump_min + int'(random_below(dump_span));
+      dump_offset[c] = int'(random_below(dump_period[c]));
+    end
+
+    next_count = start_count;
+    repeat (4) @(negedge clk);
+    rst = 1'b0;
+    gap = 200 + int'(random_below(2 * hold_rate));
+    while (cycle < longint'(cycles)) begin
+      @(negedge clk);
+      if (gap == 0) begin
+        int held, advance, waited;
+
+        // hold, then wait as the hold unit does while the report queue is full
+        holds++;
+        smp_valid = 1'b0;
+        smp_tic   = 1'b0;
+        held = 34 + int'(random_below(random_below(4) == 0 ? 3000 : 200));
+        repeat (held) @(negedge clk);
+        waited = 0;
+        while (release_full) begin
+          @(negedge clk);
+          waited++;
+          if (waited > 3_000_000) begin
+            $display("FAIL hold never released: release_full stuck, %0d reports, phase %0d",
+                     dut.report_count, dut.phase);
+            $finish;
+          end
+        end
+
+        // ADVANCE puts R on a TIC in about one release of four
+        case (random_below(4))
+          0: advance = 0;
+          1: begin
+            longint r;
+            r = ((v + 1 + longint'(random_below(max_advance))) / period + 1) * period;
+            advance = int'(r - v - 1);
+          end
+          default: advance = int'(random_below(max_advance));
+        endcase
+        report_frozen  = 32'(v);
+        report_advance = 32'(advance);
+        releases.push_back('{v, longint'(advance)});
+        repeat (RELEASE_LATENCY) @(negedge clk);
+
+        next_count = v + 1 + longint'(advance);
+        if (random_below(100) < short_gap) gap = 1 + int'(random_below(random_below(2) == 0 ? 3 : 40));
+        else                               gap = 50 + int'(random_below(2 * hold_rate));
+
+        // Ending the next run on a TIC sample puts the TIC on V, the
+        // case where its frames wait through the hold.
+        if (random_below(5) == 0) begin
+          longint t;
+          t = ((next_count + 1) / period + 1) * period;
+          if (t - next_count + 1 < 4 * hold_rate) gap = int'(t - next_count + 1);
+        end
+      end
+      v = next_count;
+      next_sample(next_count);
+      gap--;
+    end
+
+    // drain with no holds and no stalls
+    stall_rate = 0;
+    stall_left = 0;
+    repeat (300000) begin
+      @(negedge clk);
+      next_sample(next_count);
+    end
+    check_all();
+    $finish;
+  end
+
+  // CHECKS
+  // Every frame of a count up to V comes before that release's frame and
+  // every frame from R on after it. A marker is followed by one TIC frame
+  // from each channel, all with the marker's count, before any other frame.
+  int failures = 0;
+
+  task automatic fail(input string what);
+    failures++;
+    if (failures < 30) $display("FAIL %s", what);
+  endtask
+
+  task automatic check_all();
+    int     releases_seen = 0;
+    longint low = -1;                      // R of the last release frame
+    longint last_marker = -1;
+    int     tics_after_marker = 0;
+    logic [CHANNELS-1:0] tic_channels = '0;
+    longint last_dump [CHANNELS];
+    int     dump_frames = 0, tic_frames = 0, marker_frames = 0;
+
+    for (int c = 0; c < CHANNELS; c++) last_dump[c] = -1;
+    for (int i = 0; i < frames.size(); i++) begin
+      frame_t f;
+      longint high;
+
+      f = frames[i];
+      high = releases_seen < releases.size() ? releases[releases_seen].v : 64'h7fff_ffff_ffff;
+      case (f.kind)
+        int'(REC_RELEASE): begin
+          if (releases_seen >= releases.size()) begin
+            fail($sformatf("frame %0d: release frame with no release", i));
+          end else if (f.v != (releases[releases_seen].v & 64'hffff_ffff) ||
+                       f.advance != releases[releases_seen].advance) begin
+            fail($sformatf("frame %0d: release frame V %0d ADVANCE %0d, expected V %0d ADVANCE %0d", i, f.v,
+                           f.advance, releases[releases_seen].v, releases[releases_seen].advance));
+          end else begin
+            low = releases[releases_seen].v + releases[releases_seen].advance + 1;
+          end
+          if (f.words != RELEASE_WORDS) fail($sformatf("frame %0d: release frame of %0d words", i, f.words));
+          if (last_marker >= 0 && tics_after_marker != CHANNELS)
+            fail($sformatf("frame %0d: release frame inside the TIC frames of %0d", i, last_marker));
+          releases_seen++;
+        end
+
+        int'(REC_DUMP): begin
+          dump_frames++;
+          if (f.count < low || f.count > high)
+            fail($sformatf("frame %0d: dump of channel %0d, boundary %0d outside [%0d, %0d] (release %0d)", i,
+                           f.channel, f.count, low, high, releases_seen));
+          if (f.count <= last_dump[f.channel])
+            fail($sformatf("frame %0d: dump of channel %0d out of order", i, f.channel));
+          last_dump[f.channel] = f.count;
+          if (last_marker >= 0 && tics_after_marker != CHANNELS)
+            fail($sformatf("frame %0d: dump inside the TIC frames of %0d", i, last_marker));
+          if (last_marker >= 0 && f.count <= last_marker)
+            fail($sformatf("frame %0d: dump of channel %0d, boundary %0d after the marker of %0d", i, f.channel,
+                           f.count, last_marker));
+          for (int j = i + 1; j < frames.size(); j++) begin
+            if (frames[j].kind == int'(REC_MARKER)) begin
+              if (frames[j].count < f.count)
+                fail($sformatf("frame %0d: dump of channel %0d, boundary %0d before the marker of %0d", i,
+                               f.channel, f.count, frames[j].count));
+              break;
+            end
+          end
+        end
+
+        int'(REC_MARKER): begin
+          int between;
+
+          marker_frames++;
+          between = 0;
+          foreach (source_tics[k])
+            if (source_tics[k] > last_marker && source_tics[k] < f.count) between++;
+          if (last_marker >= 0 && between != int'(f.advance[31:16]))
+            fail($sformatf("frame %0d: marker %0d reports %0d lost, %0d TICs since %0d", i, f.count,
+                           f.advance[31:16], between, last_marker));
+          if (f.count < low || f.count > high)
+            fail($sformatf("frame %0d: marker %0d outside [%0d, %0d]", i, f.count, low, high));
+          if (last_marker >= 0 && tics_after_marker != CHANNELS)
+            fail($sformatf("frame %0d: marker inside the TIC frames of %0d", i, last_marker));
+          last_marker = f.count;
+          tics_after_marker = 0;
+          tic_channels = '0;
+        end
+
+        int'(REC_TIC): begin
+          tic_frames++;
+          if (f.count != last_marker)
+            fail($sformatf("frame %0d: TIC frame of channel %0d has count %0d under marker %0d", i, f.channel,
+                           f.count, last_marker));
+          if (f.channel >= CHANNELS || tic_channels[f.channel])
+            fail($sformatf("frame %0d: second TIC frame of channel %0d under marker %0d", i, f.channel,
+                           last_marker));
+          else
+            tic_channels[f.channel] = 1'b1;
+          tics_after_marker++;
+          if (f.count < low || f.count > high)
+            fail($sformatf("frame %0d: TIC %0d outside [%0d, %0d]", i, f.count, low, high));
+        end
+
+        default: fail($sformatf("frame %0d: type %0d", i, f.kind));
+      endcase
+    end
+
+    if (releases_seen != releases.size())
+      fail($sformatf("%0d release frames for %0d releases", releases_seen, releases.size()));
+    if (dut.report_count != 0) fail($sformatf("%0d reports left", dut.report_count));
+    if (marker_frames == 0 || releases_seen == 0) fail("no marker or no release frame in the run");
+    $display("seed %0d: %0d holds, %0d release frames, %0d dumps (%0d lost), %0d markers, %0d TIC frames, max reports %0d",
+             seed, holds, releases_seen, dump_frames, lost_dumps, marker_frames, tic_frames, max_reports);
+    $display("%0d failures", failures);
+  endtask
+
+endmodule
