@@ -608,6 +608,23 @@ which stay open.
        held full over nine TICs; counting at the marker's send fails it, and
        so does a marker without the count. Host bench: lost TICs on admitted
        and dropped markers. No top-level case overloads the loop engine.
+   * - CR-18
+     - medium
+     - With TIC frames delayed (a TIC in the last 9 valid samples before V,
+       or a stalled buffer), the gate reopened 4 cycles after the last TIC
+       frame was sent, and a TIC that reached the source 2 cycles later
+       rewrote the TIC count before that frame's words 1 and 2 were formed.
+       With V = 295,000 on a TIC and ADVANCE = 859, the TIC frame of
+       channel 1 carried 296,000 under the marker of 295,000, with no flag.
+     - The gate reopens only once the words of the last TIC frame have been
+       formed, 10 cycles after its send. The design specification (Dump
+       read-out) now says so.
+     - Read-out bench (tests/unit/readout), seeds 1 to 8 of 2,000,000
+       cycles with random holds, releases and buffer stalls. Every TIC
+       frame must carry its marker's count and come from a channel not yet
+       seen under that marker. All eight pass. On the read-out of 4a4f531,
+       before the fix, seeds 1, 2 and 4 to 8 fail, seed 4 first at channel
+       1's TIC frame of 296,000.
 
 The reader also listed ambiguities. The RTL decides these, and the
 specifications now state them:

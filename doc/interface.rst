@@ -833,7 +833,7 @@ the channels. Two losses can follow, and both are reported:
 - A channel has one dump latch. A boundary that finds it still unread is
   not latched, and the channel's next dump record carries flag [7].
 - The dump read-out admits a TIC only once every frame of the previous TIC
-  has left the channels. A TIC that comes earlier is lost in every channel
+  has left the channels and its words have been formed. A TIC that comes earlier is lost in every channel
   alike, and no marker or TIC record is written for it. The marker frame
   of the next TIC that passes carries the number of TICs lost since the
   TIC before it, and the loop engine adds it to the dropped count, so QUEUE_DROPPED and
@@ -917,7 +917,7 @@ Two channels dump on the same sample         Both records are written, order fre
 Boundary while the channel's dump latch is   The dump is lost; flag [7] in the channel's
 still unread                                 next dump record, and the dump index skips it
 TIC while frames of the previous TIC are     The TIC is lost in every channel; the next
-still in the channels                        marker counts it as a dropped epoch, with
+still in the channels or the read-out        marker counts it as a dropped epoch, with
                                              QUEUE_DROPPED and IRQ_STATUS bit 1
 TIC lost while the marker of the TIC before  Counted by the next marker, which follows
 it waits for room in the dump buffer         the lost TIC

@@ -395,16 +395,19 @@ per TIC into the dump buffer. It starts a frame only when the buffer has 64
 free words, so a frame never meets a full buffer, and frames wait in the
 channels' latches while the loop engine is behind.
 
-A TIC enters the sample path only once the last TIC frame of the previous
-TIC has left its channel, because a new TIC would overwrite a latch still
-being read. A TIC that comes earlier is lost in every channel alike, and no
-marker frame is sent for it. The read-out counts these TICs, and the marker
-frame of the next TIC that passes carries the count of those lost since the
-TIC before it, in bits 31:16 of word 2. The count is taken as that TIC
-passes the gate, so a TIC lost while its marker still waits for room in
-the buffer counts in the marker after it. The TIC count of a lost TIC is
-not taken, so the TIC frames still being sent keep the count of their own
-TIC.
+A TIC enters the sample path only once the words of the last TIC frame of
+the previous TIC have been formed. The gate opens again 10 cycles after the
+read-out sends that frame to its channel. A new TIC overwrites the
+channels' TIC latches and the read-out's TIC count, which fills words 1 and
+2 of every TIC frame as its words are formed, so a TIC let in sooner would
+give a TIC frame the count of the TIC after it. A TIC that reaches the gate
+while it is closed is lost in every channel alike, and no marker frame is
+sent for it. The read-out counts these TICs, and the marker frame of the
+next TIC that passes carries the count of those lost since the TIC before
+it, in bits 31:16 of word 2. The count is taken as that TIC passes the
+gate, so a TIC lost while its marker still waits for room in the buffer
+counts in the marker after it. The TIC count of a lost TIC is not taken, so
+the TIC frames still being sent keep the count of their own TIC.
 
 The measurement queue adds each marker frame's count to its dropped-epoch
 count, whether or not it admits that marker, and writes the sum into the

@@ -218,9 +218,6 @@ module dump_readout #(
   assign send_release = slot_free && room && phase == RELEASE;
   assign send_kind    = phase == TICS ? KIND_TIC : KIND_DUMP;
   assign cleared      = send ? token : '0;
-  // The gate reopens once the last TIC frame has left its channel, so a new
-  // TIC never overwrites a latch that is still being read.
-  assign tic_done     = phase == TICS && tic_pending == '0 && slot_free;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
@@ -411,6 +408,11 @@ module dump_readout #(
       word_channel <= delayed_channel[4];
     end
   end
+
+  // The gate reopens only once the words of the last TIC frame have been
+  // formed, because a new TIC rewrites tic_count, which fills words 1 and 2
+  // of every TIC frame, as well as the channels' latches.
+  assign tic_done = phase == TICS && tic_pending == '0 && slot_free && delayed_start == '0 && !word_active;
 
   // A release frame takes its report as its words are formed, because a
   // second release frame can be sent before the first one's words.

@@ -46,7 +46,7 @@ starts at an armed sample count.
 | tests/model/ | model unit tests |
 | tests/tb/ | top-level Verilator testbench against the model, with SDRAM, front-end and event pin models; also run on the synthesized netlist |
 | tests/four_state/ | four-state run of the RTL in Icarus Verilog after reset |
-| tests/unit/ | unit benches of the channel, loop engine, host port, blanker, search bank, snapshot unit, time base and clock-loss hold |
+| tests/unit/ | unit benches of the channel, dump read-out, loop engine, host port, blanker, search bank, snapshot unit, time base and clock-loss hold |
 | tests/checks/ | tests of the project's own checks |
 | tests/cases/ | case definitions written by the project |
 | tests/faults/ | table of planted faults |
@@ -75,7 +75,7 @@ image, and the run fails if one is missing.
 Full-size runs, outside CI:
 
     make release        # test, unit benches, netlist smoke test, place and route, units out of context, coverage, rates
-    make unit           # unit benches of the channel array, loop engine, host port, blanker, search bank, snapshot unit
+    make unit           # unit benches of the channel array, dump read-out, loop engine, host port, blanker, search bank, snapshot unit
     make rates          # the whole 32 MiB snapshot with 24 channels tracking, and 24 channels of measurements at 1 ms
     make pnr            # the full image, four seeds side by side, one committed; FLOORPLAN=1 binds the regions
     make ooc            # each unit alone, a third above its clock
