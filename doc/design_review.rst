@@ -609,28 +609,6 @@ which stay open.
        held full over nine TICs; counting at the marker's send fails it, and
        so does a marker without the count. Host bench: lost TICs on admitted
        and dropped markers. No top-level case overloads the loop engine.
-   * - CR-17
-     - medium
-     - Eight channels of 64-chip codes fill the dump buffer (design
-       specification, Overload), a 20 us clock stop comes, and stopped
-       channel 9 has a host start armed at V + 50. The release frame waits
-       behind about 100 frames and is served about 1 ms after R, so its
-       cancelling stop, armed at R + 65536, is marked passed. The channel
-       keeps the start armed while the engine counts it stopped, and the
-       start fires 2^32 samples later. A start armed at V + 1 to V + 3 has
-       already fired at R and runs on.
-     - The cancelling stop is armed at R + 2^18 (2.18 ms). That is above the
-       1.46 ms a frame can wait in a full dump buffer plus the release over
-       24 channels, with 0.70 ms left for host commands (design
-       specification, Resume in the loop engine). The advance keeps its
-       2^16 (CR-8).
-     - Model test tests/model/test_model_resume.py: the stop reaches the
-       channel 175,375 samples after R and is not passed, and it fails with
-       the stop at R + 65536. The loop bench's resume and skip cases
-       compare the stop's count (seven fail at R + 65536). The top-level
-       case state_after_stop reads channel 5 still running between R + 2^16
-       and R + 2^18 and stopped after R + 2^18 (runs/release-cancel-stop.md).
-       No top-level case overloads the engine across a release.
 
 The reader also listed ambiguities. The RTL decides these, and the
 specifications now state them:
@@ -655,3 +633,86 @@ and TIC placement after a TIC_PERIOD change. The discarded dumps at a
 resume are now specified (design specification, Resume in the loop
 engine). The slot holds eight 32-bit words, and its flip-flops are in the
 per-channel figures of runs/ooc-units.md.
+
+Review of the release frame
+---------------------------
+
+The clock-loss release became a frame of the dump stream, and the same
+round gated STATE with each channel's running flag and took the queue's
+reset flush at once. One reader who had no part in the change reviewed it
+from the requirements and the changed specifications, worked the cases
+through the RTL with a bench of the read-out and 24 stub channels, and
+reported the four faults below. Back-to-back stops, stops during a TIC's
+read-out, in overload and inside the report queue's hold-back, lone
+resets, commands armed at V to R + 3, and the count wraps gave no fault.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 6 30 30 28
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - RF-1
+     - medium
+     - Eight channels of 64-chip codes fill the dump buffer (design
+       specification, Overload), a 20 us clock stop comes, and stopped
+       channel 9 has a host start armed at V + 50. The release frame waits
+       behind about 100 frames and is served about 1 ms after R, so its
+       cancelling stop, armed at R + 65536, is marked passed. The channel
+       keeps the start armed while the engine counts it stopped, and the
+       start fires 2^32 samples later. A start armed at V + 1 to V + 3 has
+       already fired at R and runs on.
+     - The cancelling stop is armed at R + 2^18 (2.18 ms). That is above the
+       1.46 ms a frame can wait in a full dump buffer plus the release over
+       24 channels, with 0.70 ms left for host commands (design
+       specification, Resume in the loop engine). The advance keeps its
+       2^16 (CR-8).
+     - Model test tests/model/test_model_resume.py: the stop reaches the
+       channel 175,375 samples after R and is not passed, and it fails with
+       the stop at R + 65536. The loop bench's resume and skip cases
+       compare the stop's count (seven fail at R + 65536). The top-level
+       case state_after_stop reads channel 5 still running between R + 2^16
+       and R + 2^18 and stopped after R + 2^18 (runs/release-cancel-stop.md).
+       No top-level case overloads the engine across a release.
+   * - RF-2
+     - medium
+     - With TIC frames delayed (a TIC in the last 9 valid samples before V,
+       or a stalled buffer), the gate reopened 4 cycles after the last TIC
+       frame was sent, and a TIC that reached the source 2 cycles later
+       rewrote the TIC count before that frame's words 1 and 2 were formed.
+       With V = 295,000 on a TIC and ADVANCE = 859, the TIC frame of
+       channel 1 carried 296,000 under the marker of 295,000, with no flag.
+     - The gate reopens only once the words of the last TIC frame have been
+       formed, 10 cycles after its send. The design specification (Dump
+       read-out) now says so.
+     - Read-out bench (tests/unit/readout), seeds 1 to 8 of 2,000,000
+       cycles with random holds, releases and buffer stalls. Every TIC
+       frame must carry its marker's count and come from a channel not yet
+       seen under that marker. All eight pass. On the read-out of 4a4f531,
+       before the fix, seeds 1, 2 and 4 to 8 fail, seed 4 first at channel
+       1's TIC frame of 296,000.
+   * - RF-3
+     - low
+     - V and R are both TICs, and a TIC falls in the last nine valid
+       samples before V. Its TIC frames move on valid samples only, so they
+       leave the channels after R + 8 and take about 150 cycles, and the
+       TIC at R meets a closed gate. It is lost and counted, so
+       QUEUE_DROPPED and the overflow bit report a loss although no buffer
+       overflowed, and that epoch has no TIC records.
+     - Open. The design specification (Clock loss) now states the window
+       of about 150 samples after R. A second TIC latch in each channel
+       would remove it.
+     - Read-out bench (tests/unit/readout) makes such releases and checks
+       the lost-TIC counts. No top-level case makes one.
+   * - RF-4
+     - low
+     - A CMD stop written as a release over 24 running channels begins
+       waits for the release program, about 1,750 cycles and about 130
+       more for each start it begins, so bit 6 of STATE clears up to about
+       100 us after the write, against the 40 us that the interface gave.
+     - The interface specification (Channel registers) now gives the
+       figure with a release included.
+     - None. The figures are estimates from the cycle budget.

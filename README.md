@@ -46,7 +46,7 @@ starts at an armed sample count.
 | tests/model/ | model unit tests |
 | tests/tb/ | top-level Verilator testbench against the model, with SDRAM, front-end and event pin models; also run on the synthesized netlist |
 | tests/four_state/ | four-state run of the RTL in Icarus Verilog after reset |
-| tests/unit/ | unit benches of the channel, loop engine, host port, blanker, search bank, snapshot unit, time base and clock-loss hold |
+| tests/unit/ | unit benches of the channel, dump read-out, loop engine, host port, blanker, search bank, snapshot unit, time base and clock-loss hold |
 | tests/checks/ | tests of the project's own checks |
 | tests/cases/ | case definitions written by the project |
 | tests/faults/ | table of planted faults |
@@ -75,7 +75,7 @@ image, and the run fails if one is missing.
 Full-size runs, outside CI:
 
     make release        # test, unit benches, netlist smoke test, place and route, units out of context, coverage, rates
-    make unit           # unit benches of the channel array, loop engine, host port, blanker, search bank, snapshot unit
+    make unit           # unit benches of the channel array, dump read-out, loop engine, host port, blanker, search bank, snapshot unit
     make rates          # the whole 32 MiB snapshot with 24 channels tracking, and 24 channels of measurements at 1 ms
     make pnr            # the full image, four seeds side by side, one committed; FLOORPLAN=1 binds the regions
     make ooc            # each unit alone, a third above its clock
@@ -321,7 +321,7 @@ Weaknesses of built units:
    in one epoch than the admission reserves (CR-10). A clock-loss release
    under overload can pass a tracking channel's advance, because its
    interrupted dump can wait longer than 2^16 samples (CR-8). The
-   cancelling stop at R + 2^18 outlasts that wait (CR-17). Only a model
+   cancelling stop at R + 2^18 outlasts that wait (RF-1, doc/design_review.rst). Only a model
    test delivers the stop that late, because no top-level case overloads
    the engine across a release.
    After a lone clk_sys62 reset QUEUE_LEVEL reads 0 at once, but admission
@@ -347,11 +347,11 @@ Weaknesses of built units:
     last nine valid samples before a stop keeps the read-out's TIC gate
     closed for about 150 samples after R, so a TIC in that window is lost
     and counted as a dropped epoch (QUEUE_DROPPED and the overflow bit)
-    although nothing overflowed; the reader's scratch bench lost it in 101
-    of 103 such releases, and no top-level case makes one. A release over
-    24 channels can keep a command's STATE bit 6 set for up to about 100
-    us, an estimate from the cycle budget that no bench has measured. A late update of an old run can land
-    in a restarted channel (CR-11).
+    although nothing overflowed (RF-3), and no top-level case makes one.
+    A release over 24 channels can keep a command's STATE bit 6 set for up
+    to about 100 us, an estimate from the cycle budget that no bench has
+    measured (RF-4). A late update of an old run can land in a restarted
+    channel (CR-11).
 11. Clock-loss detection: a stop shorter than 24 ns can pass undetected and
     leave receiver time up to 3 samples behind with no flag. A stop that
     ends inside the detection time sets the hold while clk_smp runs, and the
