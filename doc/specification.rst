@@ -843,7 +843,9 @@ run. This is an estimate from the per-channel figure, because the loop
 bench's releases run fewer channels (442 to 611 cycles in its resume budget
 case). A release is rare. Outside overload the advance's arming distance
 of 2^16 samples covers the backlog a release leaves together with one dump
-of every channel (about 344 us). The cancelling stop's distance is derived
+of every channel (about 350 us), and with every channel's interrupted dump
+and a TIC frame added it is still at most about 30,800 cycles (492 us).
+The cancelling stop's distance is derived
 in Resume in the loop engine. An interrupted dump takes about 194 cycles
 and the wait for its advance message, most of them in the serial
 multiplier and remainder (33 and 32 cycles per word). Every dump pays 2 cycles to read its
