@@ -88,16 +88,16 @@ content of its inputs changes or an output is missing.
 ## Status
 
 Test figures come from `.ci/run`, which calls `make test`, on a clean
-clone of commit fd30bcc with an empty HOME: the 111 tests of the project's
-own checks, lint, 309 model tests, the time-base and clock-loss unit
+clone of commit 3c8e609 with an empty HOME: the 111 tests of the project's
+own checks, lint, 310 model tests, the time-base and clock-loss unit
 benches, synthesis, the crossing check, packing, 49 testbench cases passed
 with overload_tics a listed miss (known issue 1), the four-state run and
-the 3 planted faults, in 5.5 minutes on the 15-core machine. `make unit` passes on
-commit fd30bcc: channel benches 11 of 11, host port at four seeds, loop
-engine 31 tests, blanker at four seeds with its planted flag, search bank
-7 of 7, snapshot unit 2,317 checks. Line coverage and the netlist
-smoke test come from commit c855d45 (runs/coverage.md,
-runs/netlist-smoke.md). Place and route figures name their run in
+the 3 planted faults, in 5.1 minutes on the 15-core machine. `make unit`
+passes on the same RTL: channel benches 11 of 11, dump read-out 8 seeds,
+host port at four seeds, loop engine 31 tests, blanker at four seeds with
+its planted flag, search bank 7 of 7, snapshot unit 2,317 checks. Line
+coverage and the netlist smoke test come from commit c855d45
+(runs/coverage.md, runs/netlist-smoke.md). Place and route figures name their run in
 runs/full-image-pnr.md and its commit; other rows name their run record and
 commit.
 
@@ -175,15 +175,15 @@ commit.
   specification's Doppler range, and the loss against theory step by step
   (runs/model-loop-figures.md, Search bank).
 - Out of context every unit meets its aim a third above its clock except
-  the channel array (known issue 3): loop engine 84.53, 83.67 and 83.26
-  MHz at seeds 1 to 3 on commit 6191831 (83), blanker 169.7 MHz
+  the channel array (known issue 3): loop engine 89.52, 89.13 and 89.25
+  MHz at seeds 1 to 3 on commit 3c8e609 (83), blanker 169.7 MHz
   (160), snapshot 174.5 MHz on clk_sys125 (167), time base 177.8 MHz
   (167), front-end SPI 190.8 MHz (83), clock monitor 178.8 MHz (167),
   sample-domain hold 252.2 MHz on the RTL of fd30bcc (160), one channel 203.4 MHz (160), search
   bank 168.24 MHz at seed 1, though seed 2 gives 159.44 and seed 3 174.76
-  (runs/ooc-units.md, runs/clock-loss.md, runs/loop-tic-latency.md). The
-  loop engine's seed 3 passes by 0.04 ns, on a path from the sequencer's
-  word counter through the secondary-code unit's carry chain.
+  (runs/ooc-units.md, runs/clock-loss.md, runs/loop-tic-latency.md). On
+  commit 6191831 the loop engine's seed 3 passed by 0.04 ns, so its margin
+  depends on placement.
 - The 1PPS edge is placed within 0.31 samples over eight power-ups (DR-02,
   pps_placement in CI).
 - In the four-state Icarus run no control output is unknown after its
@@ -232,8 +232,8 @@ Unmet or not built:
    of the 5 epochs after count 320,000, so about 26 more cycles per TIC
    frame would make it fail again (runs/loop-tic-latency.md).
 2. The image is far past the closure budget's working figure of 65%:
-   71,906 of the 83,640 LUT cells (85%) and 66,459 flip-flops (79%), 120
-   DP16KD and 58 MULT18X18D in nextpnr's packing of commit fd30bcc (71,459
+   71,933 of the 83,640 LUT cells (86%) and 66,459 flip-flops (79%), 120
+   DP16KD and 58 MULT18X18D in nextpnr's packing of commit 3c8e609 (71,459
    and 66,041 on c855d45, the image of run 10). The carried oscillator
    state took the TIC latch and cycle counters out of the channel (68,119
    LUT cells on bc5bd32 against 72,161 before), and the search bank shrank

@@ -650,3 +650,11 @@ flip-flops, 100 DP16KD, 48 MULT18X18D. The worst clk_smp path is still the
 update crossing's passed-count judgement, from `crossing.copy` through a
 carry chain into `crossing.message_kind`. The read-out's release frame and
 report queue do not appear among the worst paths.
+
+The same runs on the RTL of commit 3c8e609, whose cancelling stop at a
+release is armed at R + 2^18 and whose read-out reopens the TIC gate later,
+gave 89.52, 89.13 and 89.25 MHz at seeds 1 to 3 (8,494 TRELLIS_COMB, 2,488
+flip-flops). The worst path of seed 2 runs in the carried-state unit, from
+`carry.oscillator` to `carry.own_wrap`. The spread against the runs above
+comes from placement, as the constant changed is one addend of a 32-bit
+add.
