@@ -321,7 +321,7 @@ Weaknesses of built units:
    in one epoch than the admission reserves (CR-10). A clock-loss release
    under overload can pass a tracking channel's advance, because its
    interrupted dump can wait longer than 2^16 samples (CR-8). The
-   cancelling stop at R + 2^18 outlasts that wait (RF-1, doc/design_review.rst). Only a model
+   cancelling stop at R + 2^18 outlasts that wait (RF-1). Only a model
    test delivers the stop that late, because no top-level case overloads
    the engine across a release.
    After a lone clk_sys62 reset QUEUE_LEVEL reads 0 at once, but admission
