@@ -530,9 +530,7 @@ def read_reads(path):
 def model_states(spec):
     """Each channel's register state after every change, with the count at which it changed"""
     sys.path.insert(0, REPO)
-    import numpy as np
     from model import engine
-    from model.gen import load_case
 
     states = {}
 
@@ -569,14 +567,24 @@ def model_states(spec):
 
     with open(spec['program']) as handle:
         program = handle.read().splitlines()
+    run_model_as(Recording, spec, program)
+    return states
+
+
+def run_model_as(engine_class, spec, program):
+    """Run the case through the model with engine_class in place of its loop engine"""
+    sys.path.insert(0, REPO)
+    import numpy as np
+    from model import engine
+    from model.gen import load_case
+
     samples = np.fromfile(spec['samples'], dtype=np.uint8)
     original = engine.Engine
-    engine.Engine = Recording
+    engine.Engine = engine_class
     try:
         engine.run_case(load_case(spec['case']), samples, program)
     finally:
         engine.Engine = original
-    return states
 
 
 # The model dates a channel's start, stop or restart at its count or CMD

@@ -8,7 +8,8 @@ HERE = os.path.dirname(os.path.abspath(__file__))
 REPO = os.path.abspath(os.path.join(HERE, '..', '..'))
 sys.path.insert(0, REPO)
 
-from compare import CheckError, bench_stops, count_limit, read_records, record_count, with_stops  # noqa: E402
+from compare import (CheckError, bench_stops, count_limit, read_records, record_count, run_model_as,  # noqa: E402
+                     with_stops)
 
 # The model's channels give the state of their own oscillators at each TIC,
 # independently of the carried state that forms the model's records, so a
@@ -26,9 +27,7 @@ def record_fields(words):
 
 def channel_states(spec):
     """The chip and phases of each running channel at every TIC, keyed by channel and count"""
-    import numpy as np
     from model import engine
-    from model.gen import load_case
 
     states = {}
 
@@ -47,13 +46,7 @@ def channel_states(spec):
     if spec.get('program'):
         with open(spec['program']) as handle:
             program = handle.read().splitlines()
-    samples = np.fromfile(spec['samples'], dtype=np.uint8)
-    original = engine.Engine
-    engine.Engine = Probing
-    try:
-        engine.run_case(load_case(spec['case']), samples, program)
-    finally:
-        engine.Engine = original
+    run_model_as(Probing, spec, program)
     return states
 
 
