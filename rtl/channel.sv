@@ -824,15 +824,24 @@ module channel
 
   // TIC FRAME
   // The loop engine carries the oscillator state, so a TIC sends only the
-  // dump index and the overrun flag.
-  logic [7:0] tic_index;
-  logic       tic_flag;
+  // dump index and the overrun flag. Two latches are kept because the TIC
+  // of the last samples before a clock stop is read out only after the
+  // release, when the first TIC after it may already have been taken.
+  logic [8:0] tic_latch [2];
+  logic       tic_write, tic_read;
+
+  always_ff @(posedge clk_smp or posedge rst_smp) begin
+    if (rst_smp) begin
+      tic_write <= 1'b0;
+      tic_read  <= 1'b0;
+    end else begin
+      if (tic_take)   tic_write <= !tic_write;
+      if (tic_select) tic_read  <= !tic_read;
+    end
+  end
 
   always_ff @(posedge clk_smp) begin
-    if (tic_take) begin
-      tic_index <= index;
-      tic_flag  <= overrun;
-    end
+    if (tic_take) tic_latch[tic_write] <= {overrun, index};
   end
 
   // LOST DUMPS
@@ -888,7 +897,7 @@ module channel
     if (dump_select[0]) word |= {16'd0, dump_index, dump_lost, dump_applied, dump_flag, 5'd0};
     if (dump_select[1]) word |= dump_count;
     if (|dump_select[18:3]) word |= 32'(dump_acc[0]);
-    if (tic_select) word |= {16'd0, tic_index, 2'd0, tic_flag, 5'd0};
+    if (tic_select) word |= {16'd0, tic_latch[tic_read][7:0], 2'd0, tic_latch[tic_read][8], 5'd0};
   end
 
   always_ff @(posedge clk_smp or posedge rst_smp) begin

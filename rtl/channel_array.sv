@@ -47,13 +47,17 @@ module channel_array
   // SAMPLE SOURCE
   // A held sample domain passes its samples as invalid, and every channel
   // waits on them. The TIC is gated here while the read-out still owes the
-  // previous TIC's frames. The first valid sample after invalid ones is the
-  // release sample, at which the read-out takes the hold's report.
-  logic        tic_open;
+  // previous TIC's frames, unless a release came after that TIC. The first
+  // valid sample after invalid ones is the release sample, at which the
+  // read-out takes the hold's report.
+  logic        tic_open, tic_open_released;
   logic [3:0]  source_i, source_q;
   logic        source_blank, source_tic, source_valid, tic_lost;
-  logic        source_release, valid_before;
+  logic        source_release, valid_before, releasing, released, tic_passes;
   logic [47:0] source_count;
+
+  assign releasing  = !smp_hold && !valid_before;
+  assign tic_passes = smp_tic && !smp_hold && (tic_open || (tic_open_released && (released || releasing)));
 
   always_ff @(posedge clk_smp) begin
     source_i     <= smp_i;
@@ -69,11 +73,14 @@ module channel_array
       tic_lost       <= 1'b0;
       source_release <= 1'b0;
       valid_before   <= 1'b1;
+      released       <= 1'b0;
     end else begin
-      source_tic     <= smp_tic && !smp_hold && tic_open;
-      tic_lost       <= smp_tic && !smp_hold && !tic_open;
-      source_release <= !smp_hold && !valid_before;
+      source_tic     <= tic_passes;
+      tic_lost       <= smp_tic && !smp_hold && !tic_passes;
+      source_release <= releasing;
       valid_before   <= !smp_hold;
+      if (tic_passes)     released <= 1'b0;
+      else if (releasing) released <= 1'b1;
     end
   end
 
@@ -339,6 +346,7 @@ module channel_array
       .tic_lost     (tic_lost),
       .source_count (source_count),
       .tic_open     (tic_open),
+      .tic_open_released (tic_open_released),
       .leaf_tic     (replica_leaf[0][0]),
       .leaf_valid   (replica_leaf[0][1]),
       .source_release (source_release),

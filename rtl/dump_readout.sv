@@ -12,7 +12,8 @@ module dump_readout #(
     input  logic        source_tic,
     input  logic        tic_lost,          // a TIC that met the gate closed
     input  logic [47:0] source_count,
-    output logic        tic_open,
+    output logic        tic_open,          // no TIC is owed
+    output logic        tic_open_released, // at most one TIC is owed, to pass after a release
     input  logic        leaf_tic,
     input  logic        leaf_valid,
 
@@ -56,18 +57,38 @@ module dump_readout #(
 
   // TIC GATE
   // A TIC enters the sample tree only while the previous TIC has been read
-  // out completely. A dropped TIC is then dropped everywhere alike.
-  logic [47:0] tic_count;
+  // out completely, so a dropped TIC is dropped everywhere alike. The source
+  // lets one more in after a clock-loss release, because the frames of a TIC
+  // in the last samples before the stop leave the channels only after it.
+  // Two TICs are then owed, and the TIC counts and the channels' TIC
+  // latches have two slots each, filled and read in turn.
+  logic [1:0]  tics_owed, owed_next;
   logic        tic_done;
+  logic        slot_in, slot_out;           // TIC count slot of the next TIC to pass, of the TIC being sent
+  logic [47:0] tic_counts [2];
+  logic [47:0] tic_count;
+
+  assign owed_next = tics_owed + 2'(source_tic) - 2'(tic_done);
+  assign tic_count = tic_counts[slot_out];
 
   always_ff @(posedge clk or posedge rst) begin
-    if (rst)             tic_open <= 1'b1;
-    else if (source_tic) tic_open <= 1'b0;
-    else if (tic_done)   tic_open <= 1'b1;
+    if (rst) begin
+      tics_owed         <= '0;
+      tic_open          <= 1'b1;
+      tic_open_released <= 1'b1;
+      slot_in           <= 1'b0;
+      slot_out          <= 1'b0;
+    end else begin
+      tics_owed         <= owed_next;
+      tic_open          <= owed_next == 2'd0;
+      tic_open_released <= owed_next <= 2'd1;
+      if (source_tic) slot_in  <= !slot_in;
+      if (tic_done)   slot_out <= !slot_out;
+    end
   end
 
   always_ff @(posedge clk) begin
-    if (source_tic) tic_count <= source_count;
+    if (source_tic) tic_counts[slot_in] <= source_count;
   end
 
   // TIC AND RELEASE REPLICA
@@ -179,7 +200,7 @@ module dump_readout #(
   typedef enum logic [2:0] {NORMAL, BEFORE_TIC, MARKER, TICS, RELEASE} phase_t;
 
   phase_t              phase;
-  logic [CHANNELS-1:0] dump_pending, tic_pending, before_tic, token, candidates, cleared;
+  logic [CHANNELS-1:0] dump_pending, tic_pending, before_tic, token, candidates, cleared, cleared_dump, cleared_tic;
   logic [CHANNELS-1:0] in_epoch;           // the pending dump belongs to the epoch being sent
   logic [4:0]          token_channel;
   logic [4:0]          busy;
@@ -187,6 +208,10 @@ module dump_readout #(
   logic [1:0]          send_kind;
   logic [3:0]          releases_seen, releases_sent, epoch_now, marker_epoch, dump_epoch [CHANNELS];
   logic                marker_waiting, tic_next, release_due;
+  logic                tic_busy, marker_first, marker_second, promote;
+  logic                second_waiting;     // a TIC after a release, behind the TIC being sent
+  logic [3:0]          second_epoch;
+  logic [CHANNELS-1:0] second_before, second_tics;
 
   assign slot_free = busy == '0;
   assign epoch_now = releases_seen + 4'(release_event_2);
@@ -198,10 +223,18 @@ module dump_readout #(
     assign in_epoch[c] = dump_epoch[c] == releases_sent;
   end
 
+  // A marker event while a TIC is being handled is the TIC after a release.
+  // Its dumps pending and its TIC events wait aside, and it takes the TIC's
+  // place once the TIC's frames are done.
+  assign tic_busy      = marker_waiting || (phase == TICS && !tic_done);
+  assign marker_first  = marker_event_2 && !tic_busy && !second_waiting;
+  assign marker_second = marker_event_2 && !marker_first;
+  assign promote       = second_waiting && !tic_busy;
+
   // the TIC of a marker event in this cycle or waiting, if its epoch comes
   // after the release frame being sent
-  assign tic_next    = marker_event_2 ? releases_seen == releases_sent + 4'd1
-                                      : marker_waiting && marker_epoch == releases_sent + 4'd1;
+  assign tic_next    = marker_first ? releases_seen == releases_sent + 4'd1
+                                    : marker_waiting && marker_epoch == releases_sent + 4'd1;
   assign release_due = releases_seen != releases_sent && (dump_pending & in_epoch) == '0;
 
   always_comb begin
@@ -218,6 +251,8 @@ module dump_readout #(
   assign send_release = slot_free && room && phase == RELEASE;
   assign send_kind    = phase == TICS ? KIND_TIC : KIND_DUMP;
   assign cleared      = send ? token : '0;
+  assign cleared_dump = send_kind == KIND_DUMP ? cleared : '0;
+  assign cleared_tic  = send_kind == KIND_TIC ? cleared : '0;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
@@ -229,6 +264,10 @@ module dump_readout #(
       releases_sent  <= '0;
       marker_waiting <= 1'b0;
       marker_epoch   <= '0;
+      second_waiting <= 1'b0;
+      second_epoch   <= '0;
+      second_before  <= '0;
+      second_tics    <= '0;
       token          <= CHANNELS'(1);
       token_channel  <= '0;
       acting         <= 1'b0;
@@ -237,20 +276,36 @@ module dump_readout #(
       busy           <= '0;
     end else begin
       room         <= fifo_free >= 12'(ROOM);
-      dump_pending <= (dump_pending & ~(send_kind == KIND_DUMP ? cleared : '0)) | dump_event_2;
-      tic_pending  <= (tic_pending & ~(send_kind == KIND_TIC ? cleared : '0)) | tic_event_2;
+      dump_pending <= (dump_pending & ~cleared_dump) | dump_event_2;
+      if (promote)            tic_pending <= second_tics;
+      else if (marker_second) tic_pending <= tic_pending & ~cleared_tic;
+      else                    tic_pending <= (tic_pending & ~cleared_tic) | tic_event_2;
 
-      if (marker_event_2) before_tic <= dump_pending;
-      else                before_tic <= before_tic & ~cleared;
+      if (marker_first) before_tic <= dump_pending;
+      else if (promote) before_tic <= second_before & ~cleared_dump;
+      else              before_tic <= before_tic & ~cleared_dump;
 
       releases_seen <= epoch_now;
       if (send_release) releases_sent <= releases_sent + 4'd1;
 
-      if (marker_event_2) begin
+      if (marker_first) begin
         marker_waiting <= 1'b1;
         marker_epoch   <= releases_seen;
+      end else if (promote) begin
+        marker_waiting <= 1'b1;
+        marker_epoch   <= second_epoch;
       end else if (send_marker) begin
         marker_waiting <= 1'b0;
+      end
+
+      if (marker_second) begin
+        second_waiting <= 1'b1;
+        second_epoch   <= releases_seen;
+        second_before  <= dump_pending;
+        second_tics    <= tic_event_2;
+      end else begin
+        if (promote) second_waiting <= 1'b0;
+        second_before <= second_before & ~cleared_dump;
       end
 
       // a hit waits for its slot; anything else moves the token on
@@ -271,7 +326,8 @@ module dump_readout #(
       // Going from a release frame straight to its TIC keeps the later
       // dumps of the same epoch behind that TIC.
       case (phase)
-        NORMAL:     if (marker_event_2 && releases_seen == releases_sent) phase <= BEFORE_TIC;
+        NORMAL:     if (marker_first && releases_seen == releases_sent) phase <= BEFORE_TIC;
+                    else if (marker_waiting && marker_epoch == releases_sent) phase <= BEFORE_TIC;
                     else if (release_due) phase <= RELEASE;
         BEFORE_TIC: if (before_tic == '0) phase <= MARKER;
         MARKER:     if (send_marker) phase <= TICS;
@@ -288,7 +344,7 @@ module dump_readout #(
   // because TICs lost while the marker waits for room come after it. A TIC
   // passes only with the gate open and is lost only with it closed, so the
   // two never meet in one cycle.
-  logic [15:0] tics_lost, marker_lost;
+  logic [15:0] tics_lost, marker_lost, lost_counts [2];
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst)             tics_lost <= '0;
@@ -297,8 +353,10 @@ module dump_readout #(
   end
 
   always_ff @(posedge clk) begin
-    if (source_tic) marker_lost <= tics_lost;
+    if (source_tic) lost_counts[slot_in] <= tics_lost;
   end
+
+  assign marker_lost = lost_counts[slot_out];
 
   // COMMAND FAN-OUT
   logic [CHANNELS-1:0] command;

@@ -30,6 +30,7 @@ module meas_queue (
   localparam int ADDRESS_BITS = $clog2(DEPTH);
   localparam int EPOCH_WORDS  = 723;       // 24 x (2 x 11 + 8) + 3, worst-case epoch
   localparam logic [ADDRESS_BITS:0] ADMIT_LIMIT = (ADDRESS_BITS + 1)'(DEPTH - EPOCH_WORDS);
+  localparam int RESERVE      = 16;        // old words a reader can still fetch after a flush
 
   typedef logic [ADDRESS_BITS:0] pointer_t;
 
@@ -68,7 +69,7 @@ module meas_queue (
   end
 
   // ADMISSION
-  pointer_t   read_seen;
+  pointer_t   read_seen, read_floor;
   pointer_t   used;
   logic       live;                   // low from the instant rst_sys62 asserts
   logic       header_next;
@@ -78,7 +79,7 @@ module meas_queue (
   logic       is_marker, admit_marker, accept, count_word;
   logic [15:0] dropped_next;          // with the TICs the marker reports lost in the read-out
 
-  assign used         = write_pointer - read_seen;
+  assign used         = write_pointer - read_floor;
   assign is_marker    = header_next && q_data[31:28] == REC_MARKER;
   assign admit_marker = link_active && used <= ADMIT_LIMIT;
   assign accept       = q_valid && q_ready;
@@ -130,7 +131,7 @@ module meas_queue (
   // The reader sees the write pointer only through a held value and a toggle,
   // and only at record ends. A Gray pointer would not do here, because a
   // commit moves it by a whole record at once.
-  pointer_t   commit_pointer, flush_point;
+  pointer_t   commit_pointer, flush_point, flush_next, flush_taken;
   (* keep *) pointer_t visible_pointer;   // held until acknowledged
   pointer_t   read_pointer, read_gray, read_limit, read_gray_sync;
   logic       visible_toggle, visible_sync;
@@ -145,6 +146,16 @@ module meas_queue (
     sync_bit stage (.clk(clk_sys62), .rst(rst_link), .d(read_gray[i]), .q(read_gray_sync[i]));
   end
 
+  // Lowest word the reader can still fetch. Once it has taken a flush it
+  // reads from the flush point, while its synchronized pointer is ignored.
+  assign read_floor = read_frozen && !flush_wait ? flush_taken : read_seen;
+
+  // A clk_sys62 reset starts the queue again at most RESERVE words past the
+  // reader, so only the record it may still finish stands in the way of new
+  // words, however full the queue was.
+  assign flush_next = commit_pointer - read_floor > pointer_t'(RESERVE) ? read_floor + pointer_t'(RESERVE)
+                                                                       : commit_pointer;
+
   always_ff @(posedge clk_sys62 or posedge rst_link) begin
     if (rst_link) begin
       write_pointer   <= '0;
@@ -154,6 +165,7 @@ module meas_queue (
       visible_flush   <= 1'b0;
       flush_pending   <= 1'b0;
       flush_point     <= '0;
+      flush_taken     <= '0;
       flush_wait      <= 1'b0;
       read_frozen     <= 1'b0;
       settle_count    <= '0;
@@ -161,9 +173,10 @@ module meas_queue (
     end else begin
       // a clk_sys62 reset drops the partial record and empties the reader
       if (!writer_active) begin
-        write_pointer <= commit_pointer;
-        flush_pending <= 1'b1;
-        flush_point   <= commit_pointer;
+        write_pointer  <= flush_next;
+        commit_pointer <= flush_next;
+        flush_pending  <= 1'b1;
+        flush_point    <= flush_next;
       end else if (write_enable) begin
         write_pointer <= write_pointer + 1'b1;
         if (q_last) commit_pointer <= write_pointer + 1'b1;
@@ -182,6 +195,7 @@ module meas_queue (
       if (visible_toggle == acknowledge_sync) begin
         if (flush_pending) begin
           visible_pointer <= flush_point;
+          flush_taken     <= flush_point;
           visible_flush   <= 1'b1;
           visible_toggle  <= ~visible_toggle;
           flush_pending   <= 1'b0;
@@ -198,8 +212,7 @@ module meas_queue (
     end
   end
 
-  // The host sees the flushed queue at once, while admission keeps counting
-  // the old words until the reader has moved past them.
+  // The host sees the flushed queue at once.
   assign level = commit_pointer - (flush_pending || read_frozen ? flush_point : read_seen);
 
   // READER

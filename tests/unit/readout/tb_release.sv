@@ -46,7 +46,8 @@ module tb_release;
   logic        release_full;
 
   // SOURCE STAGE, AS IN THE CHANNEL ARRAY
-  logic        tic_open, source_tic, tic_lost, source_release, valid_before, source_valid;
+  logic        tic_open, tic_open_released, source_tic, tic_lost, source_release, valid_before, source_valid;
+  logic        releasing, released, tic_passes;
   logic [47:0] source_count;
   longint      source_index;
   longint      source_tics [$];            // TIC samples that reached the source
@@ -61,17 +62,23 @@ module tb_release;
     source_index <= smp_index;
   end
 
+  assign releasing  = smp_valid && !valid_before;
+  assign tic_passes = smp_tic && smp_valid && (tic_open || (tic_open_released && (released || releasing)));
+
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       source_tic     <= 1'b0;
       tic_lost       <= 1'b0;
       source_release <= 1'b0;
       valid_before   <= 1'b1;
+      released       <= 1'b0;
     end else begin
-      source_tic     <= smp_tic && smp_valid && tic_open;
-      tic_lost       <= smp_tic && smp_valid && !tic_open;
-      source_release <= smp_valid && !valid_before;
+      source_tic     <= tic_passes;
+      tic_lost       <= smp_tic && smp_valid && !tic_passes;
+      source_release <= releasing;
       valid_before   <= smp_valid;
+      if (tic_passes)     released <= 1'b0;
+      else if (releasing) released <= 1'b1;
     end
   end
 
@@ -183,6 +190,7 @@ module tb_release;
       .tic_lost       (tic_lost),
       .source_count   (source_count),
       .tic_open       (tic_open),
+      .tic_open_released (tic_open_released),
       .leaf_tic       (leaf_tic),
       .leaf_valid     (leaf_valid),
       .source_release (source_release),
