@@ -836,7 +836,9 @@ the channels. Two losses can follow, and both are reported:
 - A channel has one dump latch. A boundary that finds it still unread is
   not latched, and the channel's next dump record carries flag [7].
 - The dump read-out admits a TIC only once every frame of the previous TIC
-  has left the channels and its words have been formed. A TIC that comes earlier is lost in every channel
+  has left the channels and its words have been formed, except that after
+  a clock-loss release one TIC from before the release may still be owed
+  (design specification, Dump read-out). A TIC that comes earlier is lost in every channel
   alike, and no marker or TIC record is written for it. The marker frame
   of the next TIC that passes carries the number of TICs lost since the
   TIC before it, and the loop engine adds it to the dropped count, so QUEUE_DROPPED and
@@ -872,10 +874,11 @@ and after it whole records that start with that marker's header.
   finishes that record in the same frame and then shifts out zero words. If
   the frame ends first, the rest of the record is dropped.
 - The port takes the reset on SCLK edges, so it does so in the host's first
-  frame after the reset, whatever its command. Until then the admission still
-  counts the words that were in the queue, and a marker that comes before
-  that frame is dropped and counted (section Order) when more than 301 words
-  (1,024 less 723) were in the queue at the reset.
+  frame after the reset, whatever its command. Until then admission counts
+  16 words of the old queue, or all of it if it held fewer. They cover the
+  rest of a record that a frame may still shift out (up to 11 words), the
+  word fetched ahead, and the words shifted while the reset crosses into
+  SCLK, so the queue starts again 16 words past the reader.
 
 Meeting requests
 ~~~~~~~~~~~~~~~~

@@ -396,13 +396,29 @@ free words, so a frame never meets a full buffer, and frames wait in the
 channels' latches while the loop engine is behind.
 
 A TIC enters the sample path only once the words of the last TIC frame of
-the previous TIC have been formed. The gate opens again 10 cycles after the
-read-out sends that frame to its channel. A new TIC overwrites the
-channels' TIC latches and the read-out's TIC count, which fills words 1 and
-2 of every TIC frame as its words are formed, so a TIC let in sooner would
-give a TIC frame the count of the TIC after it. A TIC that reaches the gate
-while it is closed is lost in every channel alike, and no marker frame is
-sent for it. The read-out counts these TICs, and the marker frame of the
+the previous TIC have been formed, 10 cycles after the read-out sends that
+frame to its channel. A TIC let in sooner would take the TIC latch of a
+channel whose frame is still unread, or the read-out's TIC count, which
+fills words 1 and 2 of every TIC frame as its words are formed.
+
+A clock stop is the exception. The channel stages move on valid samples
+alone, so the events of a TIC in the last nine valid samples before the
+stop wait in the channels through the hold, and its frames are formed only
+in the first 150 or so cycles after ``R``. The first TIC after ``R`` can
+reach the source before that. The gate therefore also lets a TIC pass while
+one TIC is owed, if a release sample has passed the source since that TIC
+or the TIC falls on the release sample itself. Each channel keeps two TIC
+latches and the read-out two TIC counts and lost counts, filled and read in
+turn. The second TIC's marker event, its set of pending dumps and its TIC
+events wait aside until the last TIC frame of the first TIC has been
+formed, and then take its place. The next stop can come only after the
+monitor has re-armed, at least 16 ticks after ``R``, and its held cycles
+last at least 4 us, so while the buffer has room the first TIC's frames
+are always formed before a third TIC reaches the gate.
+
+A TIC that reaches the gate while it is closed is lost in every channel
+alike, and no marker frame is sent for it. This happens only when frames
+wait for room in the dump buffer. The read-out counts these TICs, and the marker frame of the
 next TIC that passes carries the count of those lost since the TIC before
 it, in bits 31:16 of word 2. The count is taken as that TIC passes the
 gate, so a TIC lost while its marker still waits for room in the buffer
@@ -1815,12 +1831,7 @@ release is the first exact step at or after the armed held cycle. The flag
 clears on the next edge, the counter block stays frozen one edge more, and
 the edge after that counts the first valid sample with the target count
 ``R``. The next TIC is therefore the first multiple of the period after
-``R``, provided the period was not changed. The TIC frames of a TIC in the
-last nine valid samples before the stop leave the channels only after
-``R``, because the channel stages move on valid samples alone, so the TIC
-gate of the dump read-out is still closed for about 150 samples after
-``R``. A TIC in that window is lost and counted like any TIC lost in the
-read-out (Dump read-out).
+``R``, provided the period was not changed.
 
 The channels must move by ``ADVANCE = R - V - 1`` samples, the counts that
 no valid sample carried. The held count ``HELD`` is the number of samples

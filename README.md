@@ -324,11 +324,6 @@ Weaknesses of built units:
    cancelling stop at R + 2^18 outlasts that wait (RF-1). Only a model
    test delivers the stop that late, because no top-level case overloads
    the engine across a release.
-   After a lone clk_sys62 reset QUEUE_LEVEL reads 0 at once, but admission
-   counts the old words until the port has seen SCLK edges of the host's
-   next frame, so with more than 301 words queued at the reset and the host
-   idle the first marker after it is dropped and counted (interface
-   specification, measurement queue after a lone clk_sys62 reset).
 10. Clock-loss resume. The advance is bounded at 2.4 samples (1.22
     measured in the unit bench), above a quarter subcarrier period (1.955
     samples), so the loop engine clears subcarrier lock at every resume.
@@ -343,12 +338,7 @@ Weaknesses of built units:
     reports that wait for their release frames, and the sample domain releases no
     hold while 12 wait, so a burst of short stops can hold the sample
     domain longer than the outage. Only the channel array and clock-loss
-    unit benches reach that limit, no top-level case does. A TIC in the
-    last nine valid samples before a stop keeps the read-out's TIC gate
-    closed for about 150 samples after R, so a TIC in that window is lost
-    and counted as a dropped epoch (QUEUE_DROPPED and the overflow bit)
-    although nothing overflowed (RF-3), and no top-level case makes one.
-    A release over 24 channels can keep a command's STATE bit 6 set for up
+    unit benches reach that limit, no top-level case does. A release over 24 channels can keep a command's STATE bit 6 set for up
     to about 100 us, an estimate from the cycle budget that no bench has
     measured (RF-4). A late update of an old run can land in a restarted
     channel (CR-11).
