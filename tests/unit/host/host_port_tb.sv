@@ -432,6 +432,51 @@ module host_port_tb;
     check(expected_stream.size() == 0, $sformatf("queue drained (%0d words missing)", expected_stream.size()));
   endtask
 
+  // One QUEUE_READ frame that starts a lone clk_sys62 reset while word
+  // position of the head record is in flight. SCLK drops to slow_half from
+  // there, and the frame runs on until the writer has filled the queue again.
+  bit fill_done;
+
+  task automatic queue_read_across_reset(input int position, input int length, input real slow_half);
+    logic [31:0] value;
+    logic [3:0]  nibble;
+    real         fast_half;
+    int          words_before, failed_before;
+    fast_half    = sclk_half;
+    words_before = queue_words_read;
+    frame_begin();
+    command_address(8'h0C, 24'(random_word()));
+    clock(4'b0000, 1'b0, nibble);
+    clock(4'b0000, 1'b0, nibble);
+    receive_nibbles(2, value);
+    for (int i = 0; i < position; i++) begin
+      receive_nibbles(8, value);
+      take_queue_word(value);
+    end
+
+    -> sys_reset_request;
+    sclk_half     = slow_half;
+    failed_before = failed;
+    for (int i = position; i < length; i++) begin
+      receive_nibbles(8, value);
+      take_queue_word(value);
+    end
+    check(failed == failed_before, $sformatf("words %0d to %0d of the record as written before the reset",
+                                             position, length - 1));
+    check(record_left == 0 && queue_words_read - words_before == length,
+          $sformatf("record of %0d words finished across the reset at word %0d", length, position));
+
+    receive_nibbles(8, value);
+    check(value === 32'd0, $sformatf("zero word after the record finished across the reset (word %h)", value));
+    take_queue_word(value);
+    while (!fill_done) begin
+      receive_nibbles(8, value);
+      take_queue_word(value);
+    end
+    frame_end();
+    sclk_half = fast_half;
+  endtask
+
   // A position in the expected stream at or after first that is not a
   // record header and has at least room words of its record after it.
   function automatic int cut_inside(input int first, input int room = 1);
@@ -548,6 +593,25 @@ module host_port_tb;
     if (fate == DROPPED) dropped_expected++;
     if (fate != DISCARDED) dropped_expected += epoch_lost;
   endtask
+
+  // Two admitted epochs of total words from an empty queue, the first at
+  // most 301 words so that the second marker is admitted.
+  task automatic fill_epochs(input int total);
+    int first;
+    first = random_range(total - 80 < 301 ? total - 80 : 301, total - 723 > 80 ? total - 723 : 80);
+    build_sized_epoch(first);
+    push_epoch(ADMITTED);
+    build_sized_epoch(total - first);
+    push_epoch(ADMITTED);
+  endtask
+
+  // epoch_dropped pulses since the last clk_sys62 reset
+  int drop_pulses = 0;
+
+  always @(posedge clk_sys62 or posedge rst_sys62) begin
+    if (rst_sys62) drop_pulses = 0;
+    else if (dut.epoch_dropped === 1'b1) drop_pulses++;
+  end
 
   // RESET HELPERS
   task automatic hold_sys_reset(input realtime duration);
@@ -1048,25 +1112,109 @@ module host_port_tb;
       expect_queue_empty("after a frame through the reset");
     end
 
-    // Admission counts the old words until the port has had a frame after
-    // the reset, so with 417 of them a marker before that frame is dropped.
-    for (int e = 0; e < 3; e++) begin
-      build_epoch(8, 6);
+    // ADMISSION AFTER A LONE CLK_SYS62 RESET
+    // The queue holds 302 to 1,000 words at the reset, and the port sees no
+    // SCLK edge until the new epochs are in. Each new marker has at most 285
+    // new words ahead of it, because admission may still count 16 words of
+    // the old queue until the port takes the reset.
+    $display("%0.1f ns: admission after a lone clk_sys62 reset", $realtime);
+    for (int trial = 0; trial < 4; trial++) begin
+      int total, first, second;
+      case (trial)
+        0:       total = 302;
+        1:       total = 417;
+        2:       total = 1000;
+        default: total = random_range(999, 303);
+      endcase
+      fill_epochs(total);
+      repeat (20) @(posedge clk_sys62);
+      expect_reg(24'h000006, 32'(total), "QUEUE_LEVEL before the reset");
+
+      if (trial % 2 == 0) begin
+        reg_write(24'h000003, 32'h4);
+        wait (rst_sys62 === 1'b1);
+        wait (rst_sys62 === 1'b0);
+      end else begin
+        hold_sys_reset(256.0);
+      end
+      expected_stream  = {};
+      dropped_expected = 0;
+      repeat (10) @(posedge clk_sys62);
+
+      first = trial == 0 ? 285 : random_range(285, 80);
+      build_sized_epoch(first);
       push_epoch(ADMITTED);
+      if (trial != 1) begin
+        second = trial == 0 ? 723 : random_range(1008 - first < 723 ? 1008 - first : 723, 80);
+        build_sized_epoch(second);
+        push_epoch(ADMITTED);
+      end
+      repeat (10) @(posedge clk_sys62);
+      check(drop_pulses == 0, $sformatf("no epoch dropped after a reset with %0d words queued (%0d dropped)",
+                                        total, drop_pulses));
+      expect_reg(24'h000007, 32'd0, $sformatf("QUEUE_DROPPED after a reset with %0d words queued", total));
+      expect_reg(24'h000006, 32'(expected_stream.size()), "QUEUE_LEVEL holds only the new epochs");
+      drain_queue(200);
+      zero_words = 0;
+      qspi_queue_read(3, 0, status);
+      check(zero_words == 3, "nothing after the new epochs");
     end
-    repeat (20) @(posedge clk_sys62);
-    expect_reg(24'h000006, 32'd417, "QUEUE_LEVEL before a reset with the queue above the admission limit");
-    hold_sys_reset(256.0);
-    expected_stream  = {};
-    dropped_expected = 0;
-    repeat (10) @(posedge clk_sys62);
-    build_epoch(0, 0);
-    push_epoch(DROPPED);
-    expect_queue_empty("marker before the first frame after the reset");
-    expect_reg(24'h000007, 32'd1, "QUEUE_DROPPED counts the marker before the first frame");
-    build_epoch(1, 1);
-    push_epoch(ADMITTED);
-    drain_queue(20);
+
+    // RECORD FINISHED ACROSS A LONE CLK_SYS62 RESET
+    // The reader is inside the oldest record of a queue holding 995 to 1,020
+    // words. After the reset the writer puts in 285 and 723 words, which
+    // fills the queue to its write stop, and a third epoch that is dropped.
+    // SCLK is slow from the reset on, so every new word is written before the
+    // rest of the old record is fetched.
+    $display("%0.1f ns: record finished across a lone clk_sys62 reset", $realtime);
+    for (int trial = 0; trial < 9; trial++) begin
+      int          kind, length, position, skip;
+      logic [31:0] head;
+      kind   = trial % 3;
+      length = kind == 0 ? 11 : kind == 1 ? 8 : 3;
+      skip   = kind == 0 ? 3 : kind == 1 ? 25 : 0;      // marker, or marker and two dumps
+      case (trial / 3)
+        0:       position = 0;
+        1:       position = length - 1;
+        default: position = random_range(length - 2, 1);
+      endcase
+
+      build_epoch(2, 34);                                 // 297 words
+      push_epoch(ADMITTED);
+      repeat (20) @(posedge clk_sys62);
+      if (skip > 0) qspi_queue_read(skip, 0, status);
+      check(record_left == 0, "head of the queue at a record start");
+      build_sized_epoch(723);
+      push_epoch(ADMITTED);
+      repeat (20) @(posedge clk_sys62);
+      expect_reg(24'h000006, 32'(297 - skip + 723), "QUEUE_LEVEL before the reset");
+      head = expected_stream[0];
+      check(int'(head[22:16]) == length, $sformatf("head record of %0d words", length));
+
+      // only the head record is read before the flush
+      while (expected_stream.size() > length) void'(expected_stream.pop_back());
+      dropped_expected = 0;
+      fill_done        = 1'b0;
+      gap_percent      = 0;
+      fork
+        queue_read_across_reset(position, length, 400.0);
+        begin
+          wait (rst_sys62 === 1'b1);
+          wait (rst_sys62 === 1'b0);
+          repeat (10) @(posedge clk_sys62);
+          build_sized_epoch(285);
+          push_epoch(ADMITTED);
+          build_sized_epoch(723);
+          push_epoch(ADMITTED);
+          build_epoch(1, 1);
+          push_epoch(DROPPED);
+          fill_done = 1'b1;
+        end
+      join
+      drain_queue(200);
+      check(drop_pulses == 1, $sformatf("one epoch dropped after the reset (%0d)", drop_pulses));
+      expect_reg(24'h000007, 32'd1, "QUEUE_DROPPED counts the third epoch after the reset");
+    end
     gap_percent = 20;
 
     // CLK_SYS62 RESET WHILE QUEUE WORDS STREAM
