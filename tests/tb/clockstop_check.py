@@ -4,6 +4,7 @@ import json
 import os
 import sys
 
+from compare import bench_stops, count_limit
 from register_reads import read_register_reads
 
 # Each ADC clock stop of a run against the clock-loss rules of the design
@@ -59,13 +60,14 @@ def pin_time(laws, index):
     return time + (index - start) * period
 
 
-def markers(path):
+def markers(path, dropped=False):
     counts = []
     with open(path) as handle:
         for line in handle:
             fields = line.split()
             if fields and fields[0] == '-':
-                counts.append(int(fields[2], 16) | ((int(fields[3], 16) & 0xFFFF) << 32))
+                count = int(fields[2], 16) | ((int(fields[3], 16) & 0xFFFF) << 32)
+                counts.append((count, int(fields[3], 16) >> 16) if dropped else count)
     return counts
 
 
@@ -110,11 +112,63 @@ def check_locks(flags, release, expect, failures, lines):
             lines.append(f'channel {channel}: carrier lock cleared at the resume and regained at count {regained}')
 
 
+def check_tic_window(gaps, tic_period, window, failures, lines):
+    """Stops the case places just after a TIC, with the next TIC just after the release"""
+    low, high = window['stop_after_tic']
+    first, last = window['tic_after_release']
+    recorded = dict(zip(window['stops'], window.get('reached', [])))
+    for number in window['stops']:
+        if number >= len(gaps):
+            failures.append(f'stop {number}: no report, so the case cannot show it reached its window')
+            continue
+        frozen, release = gaps[number]
+        after_tic = frozen % tic_period
+        due = -(-release // tic_period) * tic_period
+        text = (f'stop {number}: V {frozen} is {after_tic} samples after the TIC at {frozen - after_tic}, '
+                f'the next TIC {due} is {due - release} samples after R {release}')
+        if number in recorded and list(recorded[number]) != [after_tic, due - release]:
+            text += f' (the case records {recorded[number][0]} and {recorded[number][1]})'
+        if not (low <= after_tic <= high and first <= due - release <= last):
+            failures.append(f'{text}; the case wants {low} to {high} and {first} to {last}')
+        else:
+            lines.append(text)
+
+
+def check_every_tic(found, gaps, tic_period, limit, failures, lines):
+    """A marker for every TIC made, none counting a dropped epoch
+
+    TICs due from V + 1 to R - 1 of a stop are not made. Every other TIC
+    below the limit must have its marker, because nothing in the case
+    overflows the queue or makes the loop engine fall behind.
+    """
+    seen = dict(found)
+    made, missing, counted = 0, [], []
+    for tic in range(0, limit, tic_period):
+        if any(frozen < tic < release for frozen, release in gaps):
+            continue
+        made += 1
+        if tic not in seen:
+            after = [tic - release for frozen, release in gaps if release <= tic]
+            where = f' ({min(after)} samples after a release)' if after else ''
+            missing.append(f'{tic}{where}')
+    for tic, dropped in found:
+        if dropped:
+            counted.append(f'{tic} counts {dropped}')
+    if missing:
+        more = f' and {len(missing) - 8} more' if len(missing) > 8 else ''
+        failures.append(f'no marker of the TIC at {", ".join(missing[:8])}{more}')
+    if counted:
+        failures.append(f'markers count dropped epochs: {", ".join(counted)}')
+    if not missing and not counted:
+        lines.append(f'a marker for each of the {made} TICs made, none counting a dropped epoch')
+
+
 def check(run_dir, expect):
     laws, stops, jumps, reports = read_timing(os.path.join(run_dir, 'timing.txt'))
     reads = read_register_reads(os.path.join(run_dir, 'reads.txt'))
     with open(os.path.join(run_dir, 'plan.json')) as handle:
-        report_counts = json.load(handle).get('loss_reports', [])
+        plan = json.load(handle)
+    report_counts = plan.get('loss_reports', [])
     with open(os.path.join(run_dir, 'case.json')) as handle:
         tic_period = json.load(handle).get('tic_period', 120000)
     tics = markers(os.path.join(run_dir, 'records.txt'))
@@ -128,6 +182,7 @@ def check(run_dir, expect):
         failures.append(f'the capture count jumped {len(jumps)} times for {len(stops)} stops')
 
     shift = 0
+    gaps = []
     for number, count in enumerate(report_counts):
         words = {}
         for address in range(LOSS_COUNT, SAMPLE_RATIO + 1):
@@ -138,6 +193,7 @@ def check(run_dir, expect):
         frozen, advance, held = words[LOSS_FROZEN], words[LOSS_ADVANCE], words[LOSS_HELD] & 0xFFFFFF
         gap, ratio = words[LOSS_GAP], words[SAMPLE_RATIO] & 0xFFFFFF
         release = frozen + 1 + advance
+        gaps.append((frozen, release))
         label = f'stop {number} ({(stops[number][2] - stops[number][1]) / 1e3:.0f} ns)'
 
         # the host's reads against the report the sample domain loaded at the release
@@ -210,6 +266,13 @@ def check(run_dir, expect):
                             f'{overruns & 0xFFFF}, {len(records)} dump records)')
         else:
             lines.append(f'channel {channel}: start in the gap cancelled, one overrun, no records')
+
+    if 'tic_window' in expect:
+        check_tic_window(gaps, tic_period, expect['tic_window'], failures, lines)
+    if expect.get('every_tic'):
+        limit = count_limit(plan, bench_stops(os.path.join(run_dir, 'timing.txt')))
+        check_every_tic(markers(os.path.join(run_dir, 'records.txt'), dropped=True), gaps, tic_period, limit,
+                        failures, lines)
 
     if jumps and ('code_lock_kept' in expect or 'carrier_lock_regained' in expect):
         check_locks(dump_flags(os.path.join(run_dir, 'records.txt')), jumps[-1][1], expect, failures, lines)
