@@ -491,6 +491,8 @@ struct Frame {
 
 static int read_dummy = 10;
 
+static void frame_started(const Frame& frame);
+
 static int status_slot(Command command) { return command == READ ? 8 + read_dummy : 10; }
 
 uint8_t Frame::status() const {
@@ -611,6 +613,7 @@ struct Host : Source {
         break;
       case CS_FALL:
         frame.start = now;
+        frame_started(frame);
         top->qspi_cs_n = 0;
         slot = 0;
         ending = false;
@@ -725,6 +728,16 @@ static size_t cut_words = 0;
 static const uint64_t CUT_AFTER_TIC = 100;  // samples, so the TIC's marker is in the queue before the reset
 static const size_t CUT_CHECK_WORDS = 12;
 
+// QUEUE LEFT FULL OVER A RESET
+// The host stops draining the queue at hold_from and reads QUEUE_LEVEL just
+// before it writes CONTROL. After the clk_sys62 reset it makes no frame
+// until the count reaches quiet_until, then reads QUEUE_DROPPED and
+// QUEUE_LEVEL first. The counts of the reset and of the first frame after
+// it go to the timing file.
+static uint64_t hold_from = 0, quiet_until = 0;
+static bool quiet_configured = false, quiet_over = false, first_frame_pending = false;
+static uint64_t quiet_reset_count = 0;
+
 static uint64_t sample_count();
 static bool overload_case = false;  // the loop engine is made to fall behind, so lost TICs raise the overflow bit
 static bool overflow_allowed() {
@@ -735,7 +748,18 @@ static bool overflow_allowed() {
 static bool queue_paused() {
   uint64_t count = sample_count();
   if (cut_stage != CUT_OFF && cut_stage != CUT_DONE && count >= cut_from) return true;
+  if (quiet_configured && !quiet_over && count >= hold_from) return true;
   return pause_configured && count >= pause_from && count < pause_to;
+}
+
+static void frame_started(const Frame& frame) {
+  if (!first_frame_pending || reset_history[SYS62].level) return;
+  first_frame_pending = false;
+  note("first frame after the clk_sys62 reset: %s at count %llu", frame.purpose.c_str(),
+       (unsigned long long)sample_count());
+  if (timing_file)
+    fprintf(timing_file, "A %llu %llu %llu\n", (unsigned long long)quiet_reset_count,
+            (unsigned long long)sample_count(), (unsigned long long)now);
 }
 
 static bool check_status(const Frame& frame, const char* what) {
@@ -1303,15 +1327,29 @@ static Time predicted_release(Domain domain) {
   return now + Time((count + 1.5) * 16000.0 + 2.5 * own);
 }
 
+static Frame quiet_read(uint32_t address) {
+  ProgramLine line;
+  line.count = sample_count();
+  line.address = address;
+  line.data = 0;
+  line.read = true;
+  Frame f = make_logged_read(line);
+  f.purpose = address == REG_QUEUE_LEVEL ? "QUEUE_LEVEL around the quiet reset" : "QUEUE_DROPPED after the quiet";
+  return f;
+}
+
 static void start_reset_action(ResetAction& action) {
   action.started = true;
   Domain domain = action.domain;
   note("reset of %s requested at count %llu", DOMAIN_NAMES[domain], (unsigned long long)sample_count());
   records_note((std::string("reset ") + DOMAIN_NAMES[domain]).c_str());
   // For clk_sys62 the frame goes on with a word to IRQ_STATUS, which reaches
-  // the register bus while it is in reset and must be refused.
+  // the register bus while it is in reset and must be refused. A host that
+  // stays quiet after the reset writes CONTROL alone, because the port takes
+  // the reset on the SCLK edges of any frame.
   std::vector<uint32_t> words = {1u << domain};
-  if (domain == SYS62) words = {1u << domain, 0};
+  if (domain == SYS62 && !quiet_configured) words = {1u << domain, 0};
+  if (domain == SYS62 && quiet_configured) host.urgent.push_back(quiet_read(REG_QUEUE_LEVEL));
   host.urgent.push_back(timed_frame(make_write(REG_CONTROL, words, "CONTROL reset")));
   scenarios.push_back(Scenario());
   scenario.domain = domain;
@@ -1494,6 +1532,18 @@ static bool host_idle_hook() {
       if (!hold && !seen) {
         host.next = now + 4000;
         return false;
+      }
+      if (domain == SYS62 && quiet_configured) {
+        if (reset_history[SYS62].level || sample_count() < quiet_until) {
+          host.next = now + 1000000;
+          return false;
+        }
+        quiet_over = true;
+        host.urgent.push_back(quiet_read(REG_QUEUE_DROPPED));
+        host.urgent.push_back(quiet_read(REG_QUEUE_LEVEL));
+        timed_access_frames(domain);
+        finish_scenario();
+        return true;
       }
       Time release = hold ? predicted_release(domain) : now;
       double lead = 5000 + 7 * 20000.0 + 10000 + 32000;  // CS_N to the last address edge, two sys62 cycles
@@ -2239,6 +2289,10 @@ static void after_eval() {
       note("rst_%s %s", DOMAIN_NAMES[d], resets[d] ? "asserted" : "released");
       if (resets[d] && d == SYS62 && timing_file) fprintf(timing_file, "Z sys62 %llu\n", (unsigned long long)now);
       if (resets[d] && d == SYS62) last_sys62_reset = now;
+      if (resets[d] && d == SYS62 && quiet_configured) {
+        quiet_reset_count = sample_count();
+        first_frame_pending = true;
+      }
       if (resets[d] && (d == SYS62 || d == QSPI)) {
         records_note((std::string("rst_") + DOMAIN_NAMES[d] + " asserted").c_str());
         drop_partial_record(DOMAIN_NAMES[d]);
@@ -2863,6 +2917,14 @@ int main(int argc, char** argv) {
       if (!sys62 || cut_words == 0) error("queue_cut needs a clk_sys62 reset and a word count");
     }
   }
+  quiet_until = uint64_t(config.number("reset_quiet_until", 0));
+  hold_from = uint64_t(config.number("queue_hold_from", 0));
+  quiet_configured = quiet_until > 0;
+  if (quiet_configured) {
+    size_t sys62 = 0;
+    for (auto& action : reset_actions) sys62 += action.domain == SYS62;
+    if (sys62 != 1 || hold_from == 0) error("reset_quiet_until needs one clk_sys62 reset and queue_hold_from");
+  }
   {
     std::string pause = config.get("queue_pause", "");
     auto colon = pause.find(':');
@@ -3072,6 +3134,7 @@ int main(int argc, char** argv) {
     if (state_interval && snapshots_written == 0) error("no channel snapshot was read");
     if (cut_stage != CUT_OFF && cut_stage != CUT_DONE) error("the cut QUEUE_READ and the reads after its reset did not finish");
     if (pause_configured && !pause_dropped_read) error("QUEUE_DROPPED was never read after the queue pause");
+    if (quiet_configured && !quiet_over) error("the host's quiet after the clk_sys62 reset never ended");
     if (pause_configured && pause_dropped_read && dropped_read_total == 0) error("the queue pause dropped no epoch");
     uint64_t falls_wanted = uint64_t(config.number("irq_min_falls", 0));
     if (irq_falls < falls_wanted)

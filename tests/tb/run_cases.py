@@ -25,7 +25,7 @@ HARNESS_KEYS = (
     'state_poll_us', 'irq_service', 'irq_min_falls', 'register_sweep',
     'sdram_model', 'sdram_plant', 'frontend_model', 'fe_lock_changes', 'event_width_ns', 'pps_log',
     'pps_place_count', 'pps_place_target', 'pps_place_vernier', 'capture_poll_us', 'snap_trigger',
-    'snap_frame_words', 'expected_overruns', 'progress_s')
+    'snap_frame_words', 'expected_overruns', 'progress_s', 'queue_hold_from', 'reset_quiet_until')
 # bench settings given as lists, passed space-separated
 LIST_KEYS = ('block_first_access',)
 # SDRAM figures of the design specification (Snapshot memory, SDRAM
@@ -110,7 +110,8 @@ def tail(path, lines=12, keep=None):
 
 # Unit checks judge a run from the testbench's logs against a unit's rules;
 # a case names each with its expectations.
-UNIT_CHECKS = ('timebase', 'frontend', 'stats', 'acquisition', 'clockstop', 'registers', 'rates', 'tic_state')
+UNIT_CHECKS = ('timebase', 'frontend', 'stats', 'acquisition', 'clockstop', 'registers', 'rates', 'tic_state',
+               'queue_reset')
 
 
 def run_unit_checks(run_dir, checks):
@@ -209,12 +210,16 @@ def prepare(case_path, run_dir):
             with open(restart_case, 'w') as handle:
                 json.dump(restart, handle, indent=1)
             restart_program = gen.program_for(gen.load_case(restart_case))
-            with open(os.path.join(restart_dir, 'program.txt'), 'w') as handle:
-                handle.write('\n'.join(restart_program) + '\n')
             for line in restart_program:
                 fields = line.split()
                 if fields[0] == 'W' and not 0x10000 <= int(fields[2], 16) < 0x1C000 and int(fields[2], 16) >= 0x1000:
                     actions.append(line)
+            # Register changes that the reset itself makes, for the model
+            # alone: a host that stays off the port after the reset leaves
+            # TIC_PERIOD at its reset value, taken at the next TIC.
+            restart_program += bench.get('restart_model_lines', [])
+            with open(os.path.join(restart_dir, 'program.txt'), 'w') as handle:
+                handle.write('\n'.join(restart_program) + '\n')
             plan['models']['restart'] = {'case': restart_case, 'samples': os.path.join(run_dir, 'samples.bin'),
                                          'program': os.path.join(restart_dir, 'program.txt')}
             plan['restart_channels'] = [entry['channel'] for entry in restart['channels']]
