@@ -824,19 +824,20 @@ module channel
 
   // TIC FRAME
   // The loop engine carries the oscillator state, so a TIC sends only the
-  // dump index and the overrun flag. Two latches are kept because the TIC
-  // of the last samples before a clock stop is read out only after the
-  // release, when the first TIC after it may already have been taken.
-  logic [8:0] tic_latch [2];
-  logic       tic_write, tic_read;
+  // dump index and the overrun flag. The TIC of the last samples before a
+  // clock stop is read out only after the release, when later TICs may
+  // already have been taken, so the latches form a queue as deep as the
+  // read-out's.
+  logic [8:0] tic_latch [16];
+  logic [3:0] tic_write, tic_read;
 
   always_ff @(posedge clk_smp or posedge rst_smp) begin
     if (rst_smp) begin
-      tic_write <= 1'b0;
-      tic_read  <= 1'b0;
+      tic_write <= '0;
+      tic_read  <= '0;
     end else begin
-      if (tic_take)   tic_write <= !tic_write;
-      if (tic_select) tic_read  <= !tic_read;
+      if (tic_take)   tic_write <= tic_write + 4'd1;
+      if (tic_select) tic_read  <= tic_read + 4'd1;
     end
   end
 

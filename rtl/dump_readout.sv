@@ -57,18 +57,20 @@ module dump_readout #(
 
   // TIC GATE
   // A TIC enters the sample tree only while the previous TIC has been read
-  // out completely, so a dropped TIC is dropped everywhere alike. The source
-  // lets one more in after a clock-loss release, because the frames of a TIC
-  // in the last samples before the stop leave the channels only after it.
-  // Two TICs are then owed, and the TIC counts and the channels' TIC
-  // latches have two slots each, filled and read in turn.
-  logic [1:0]  tics_owed, owed_next;
+  // out completely, so a dropped TIC is dropped everywhere alike. After a
+  // clock-loss release the source lets TICs in while earlier ones are owed,
+  // because the events of a TIC in the last samples before a stop wait in
+  // the channel stages through the hold. The TIC counts, the lost counts,
+  // the TIC sets and the channels' TIC latches are queues of TIC_SLOTS.
+  localparam int TIC_SLOTS = 16;
+
+  logic [4:0]  tics_owed, owed_next;
   logic        tic_done;
-  logic        slot_in, slot_out;           // TIC count slot of the next TIC to pass, of the TIC being sent
-  logic [47:0] tic_counts [2];
+  logic [3:0]  slot_in, slot_out;          // TIC of the next source TIC, of the TIC being sent
+  logic [47:0] tic_counts [TIC_SLOTS];
   logic [47:0] tic_count;
 
-  assign owed_next = tics_owed + 2'(source_tic) - 2'(tic_done);
+  assign owed_next = tics_owed + 5'(source_tic) - 5'(tic_done);
   assign tic_count = tic_counts[slot_out];
 
   always_ff @(posedge clk or posedge rst) begin
@@ -76,14 +78,14 @@ module dump_readout #(
       tics_owed         <= '0;
       tic_open          <= 1'b1;
       tic_open_released <= 1'b1;
-      slot_in           <= 1'b0;
-      slot_out          <= 1'b0;
+      slot_in           <= '0;
+      slot_out          <= '0;
     end else begin
       tics_owed         <= owed_next;
-      tic_open          <= owed_next == 2'd0;
-      tic_open_released <= owed_next <= 2'd1;
-      if (source_tic) slot_in  <= !slot_in;
-      if (tic_done)   slot_out <= !slot_out;
+      tic_open          <= owed_next == 5'd0;
+      tic_open_released <= owed_next < 5'(TIC_SLOTS);
+      if (source_tic) slot_in  <= slot_in + 4'd1;
+      if (tic_done)   slot_out <= slot_out + 4'd1;
     end
   end
 
@@ -178,75 +180,56 @@ module dump_readout #(
   end
 
   // SCHEDULER
-  // Dumps latched before a TIC sample go out ahead of that TIC's marker,
-  // then the marker, then the TIC frames, then later dumps. A dump event in
-  // the same cycle as the marker event comes from the TIC sample itself or
-  // later, so it waits.
-  //
-  // Release events number the stream into epochs. A dump carries the
-  // number of release events before it, and is sent only once that many
-  // release frames have left. A release frame leaves once no dump of its
-  // epoch waits and the TIC of its epoch, if any, is done. A TIC waits for
-  // the release frames before its marker event. Four bits of epoch suffice,
-  // because at most RELEASE_LIMIT releases wait. The release event comes
-  // with the events of V: a dump event with it has the release sample as
-  // its boundary and goes after the release frame, and a marker event with
-  // it is the TIC of V and goes before.
+  // Markers and releases are barriers in the stream. They are queued in the
+  // order of their events, and each dump is tagged with the number of
+  // barriers before it. A dump goes out once every barrier before it has
+  // gone, and a barrier once no dump before it waits. A TIC barrier sends
+  // its marker and then the TIC frames of the channels that took the TIC.
+  // In one cycle a marker event comes before a release event, because it
+  // belongs to V, and a dump event comes after both, because its boundary
+  // is the sample after them.
   //
   // A one-hot token walks the channels, two cycles per channel: the first
   // registers whether the channel has a frame waiting, the second sends it
   // once the previous frame has left and the buffer has room. A full round
   // takes 48 cycles, far below the frame rate.
-  typedef enum logic [2:0] {NORMAL, BEFORE_TIC, MARKER, TICS, RELEASE} phase_t;
+  localparam int BARRIERS = TIC_SLOTS + RELEASE_DEPTH;
+
+  typedef enum logic [1:0] {NORMAL, MARKER, TICS, RELEASE} phase_t;
 
   phase_t              phase;
-  logic [CHANNELS-1:0] dump_pending, tic_pending, before_tic, token, candidates, cleared, cleared_dump, cleared_tic;
-  logic [CHANNELS-1:0] in_epoch;           // the pending dump belongs to the epoch being sent
+  logic [CHANNELS-1:0] dump_pending, tic_pending, token, candidates, cleared, cleared_dump, cleared_tic;
+  logic [CHANNELS-1:0] in_turn;            // the pending dump has no barrier left before it
+  logic [CHANNELS-1:0] tic_sets [TIC_SLOTS];
+  logic [3:0]          marker_in;
   logic [4:0]          token_channel;
   logic [4:0]          busy;
   logic                acting, hit, room, slot_free, send, send_marker;
   logic [1:0]          send_kind;
-  logic [3:0]          releases_seen, releases_sent, epoch_now, marker_epoch, dump_epoch [CHANNELS];
-  logic                marker_waiting, tic_next, release_due;
-  logic                tic_busy, marker_first, marker_second, promote;
-  logic                second_waiting;     // a TIC after a release, behind the TIC being sent
-  logic [3:0]          second_epoch;
-  logic [CHANNELS-1:0] second_before, second_tics;
+  logic [5:0]          barriers_in, barriers_out, barriers_now, dump_barrier [CHANNELS];
+  logic                barrier_release [BARRIERS];
+  logic                barrier_waiting, head_release;
 
-  assign slot_free = busy == '0;
-  assign epoch_now = releases_seen + 4'(release_event_2);
+  assign slot_free       = busy == '0;
+  assign barriers_now    = barriers_in + 6'(marker_event_2) + 6'(release_event_2);
+  assign barrier_waiting = barriers_in != barriers_out;
+  assign head_release    = barrier_release[barriers_out[4:0]];
 
-  for (genvar c = 0; c < CHANNELS; c++) begin : epochs
+  always_ff @(posedge clk) begin
+    if (marker_event_2)  barrier_release[barriers_in[4:0]] <= 1'b0;
+    if (release_event_2) barrier_release[5'(barriers_in + 6'(marker_event_2))] <= 1'b1;
+    if (marker_event_2)  tic_sets[marker_in] <= tic_event_2;
+  end
+
+  for (genvar c = 0; c < CHANNELS; c++) begin : tags
     always_ff @(posedge clk) begin
-      if (dump_event_2[c]) dump_epoch[c] <= epoch_now;
+      if (dump_event_2[c]) dump_barrier[c] <= barriers_now;
     end
-    assign in_epoch[c] = dump_epoch[c] == releases_sent;
+    assign in_turn[c] = dump_barrier[c] == barriers_out;
   end
 
-  // A marker event while a TIC is being handled is the TIC after a release.
-  // Its dumps pending and its TIC events wait aside, and it takes the TIC's
-  // place once the TIC's frames are done.
-  assign tic_busy      = marker_waiting || (phase == TICS && !tic_done);
-  assign marker_first  = marker_event_2 && !tic_busy && !second_waiting;
-  assign marker_second = marker_event_2 && !marker_first;
-  assign promote       = second_waiting && !tic_busy;
-
-  // the TIC of a marker event in this cycle or waiting, if its epoch comes
-  // after the release frame being sent
-  assign tic_next    = marker_first ? releases_seen == releases_sent + 4'd1
-                                    : marker_waiting && marker_epoch == releases_sent + 4'd1;
-  assign release_due = releases_seen != releases_sent && (dump_pending & in_epoch) == '0;
-
-  always_comb begin
-    case (phase)
-      NORMAL:     candidates = dump_pending & in_epoch;
-      BEFORE_TIC: candidates = before_tic;
-      TICS:       candidates = tic_pending;
-      default:    candidates = '0;
-    endcase
-  end
-
-  assign send         = acting && hit && slot_free && room && !marker_event_2;
+  assign candidates   = phase == TICS ? tic_pending : phase == NORMAL ? dump_pending & in_turn : '0;
+  assign send         = acting && hit && slot_free && room && (phase == NORMAL || phase == TICS);
   assign send_marker  = slot_free && room && phase == MARKER;
   assign send_release = slot_free && room && phase == RELEASE;
   assign send_kind    = phase == TICS ? KIND_TIC : KIND_DUMP;
@@ -256,57 +239,24 @@ module dump_readout #(
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
-      phase          <= NORMAL;
-      dump_pending   <= '0;
-      tic_pending    <= '0;
-      before_tic     <= '0;
-      releases_seen  <= '0;
-      releases_sent  <= '0;
-      marker_waiting <= 1'b0;
-      marker_epoch   <= '0;
-      second_waiting <= 1'b0;
-      second_epoch   <= '0;
-      second_before  <= '0;
-      second_tics    <= '0;
-      token          <= CHANNELS'(1);
-      token_channel  <= '0;
-      acting         <= 1'b0;
-      hit            <= 1'b0;
-      room           <= 1'b0;
-      busy           <= '0;
+      phase         <= NORMAL;
+      dump_pending  <= '0;
+      tic_pending   <= '0;
+      barriers_in   <= '0;
+      barriers_out  <= '0;
+      marker_in     <= '0;
+      token         <= CHANNELS'(1);
+      token_channel <= '0;
+      acting        <= 1'b0;
+      hit           <= 1'b0;
+      room          <= 1'b0;
+      busy          <= '0;
     end else begin
       room         <= fifo_free >= 12'(ROOM);
       dump_pending <= (dump_pending & ~cleared_dump) | dump_event_2;
-      if (promote)            tic_pending <= second_tics;
-      else if (marker_second) tic_pending <= tic_pending & ~cleared_tic;
-      else                    tic_pending <= (tic_pending & ~cleared_tic) | tic_event_2;
-
-      if (marker_first) before_tic <= dump_pending;
-      else if (promote) before_tic <= second_before & ~cleared_dump;
-      else              before_tic <= before_tic & ~cleared_dump;
-
-      releases_seen <= epoch_now;
-      if (send_release) releases_sent <= releases_sent + 4'd1;
-
-      if (marker_first) begin
-        marker_waiting <= 1'b1;
-        marker_epoch   <= releases_seen;
-      end else if (promote) begin
-        marker_waiting <= 1'b1;
-        marker_epoch   <= second_epoch;
-      end else if (send_marker) begin
-        marker_waiting <= 1'b0;
-      end
-
-      if (marker_second) begin
-        second_waiting <= 1'b1;
-        second_epoch   <= releases_seen;
-        second_before  <= dump_pending;
-        second_tics    <= tic_event_2;
-      end else begin
-        if (promote) second_waiting <= 1'b0;
-        second_before <= second_before & ~cleared_dump;
-      end
+      tic_pending  <= phase == MARKER && send_marker ? tic_sets[slot_out] : tic_pending & ~cleared_tic;
+      barriers_in  <= barriers_now;
+      if (marker_event_2) marker_in <= marker_in + 4'd1;
 
       // a hit waits for its slot; anything else moves the token on
       if (!acting) begin
@@ -323,18 +273,17 @@ module dump_readout #(
       else if (send_release) busy <= 5'(RELEASE_WORDS - 1);
       else if (!slot_free)   busy <= busy - 5'd1;
 
-      // Going from a release frame straight to its TIC keeps the later
-      // dumps of the same epoch behind that TIC.
+      // A hit taken in NORMAL is sent before the phase moves on, because
+      // the phase moves only when no dump of this turn waits.
       case (phase)
-        NORMAL:     if (marker_first && releases_seen == releases_sent) phase <= BEFORE_TIC;
-                    else if (marker_waiting && marker_epoch == releases_sent) phase <= BEFORE_TIC;
-                    else if (release_due) phase <= RELEASE;
-        BEFORE_TIC: if (before_tic == '0) phase <= MARKER;
-        MARKER:     if (send_marker) phase <= TICS;
-        TICS:       if (tic_done) phase <= NORMAL;
-        default:    if (send_release && tic_next) phase <= BEFORE_TIC;
-                    else if (send_release) phase <= NORMAL;
+        NORMAL:  if (barrier_waiting && (dump_pending & in_turn) == '0 && !(acting && hit))
+                   phase <= head_release ? RELEASE : MARKER;
+        MARKER:  if (send_marker) phase <= TICS;
+        TICS:    if (tic_done) phase <= NORMAL;
+        default: if (send_release) phase <= NORMAL;
       endcase
+
+      if (tic_done || send_release) barriers_out <= barriers_out + 6'd1;
     end
   end
 
@@ -344,7 +293,7 @@ module dump_readout #(
   // because TICs lost while the marker waits for room come after it. A TIC
   // passes only with the gate open and is lost only with it closed, so the
   // two never meet in one cycle.
-  logic [15:0] tics_lost, marker_lost, lost_counts [2];
+  logic [15:0] tics_lost, marker_lost, lost_counts [TIC_SLOTS];
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst)             tics_lost <= '0;
