@@ -1,5 +1,5 @@
 #!/bin/bash
-# Read-out with stub channels through holds, releases and buffer stalls, at several seeds.
+# Read-out with stub channels through holds, releases and buffer stalls, at several seeds, then in the window after a release.
 # usage: tests/unit/readout/run.sh [BUILD_FOLDER]
 set -euo pipefail
 
@@ -13,21 +13,42 @@ verilator --binary --timing --timescale 1ns/1ps -O2 -Wno-fatal --top-module tb_r
     "$RTL/chorus_pkg.sv" "$RTL/dump_readout.sv" "$HERE/tb_release.sv" > "$BUILD/build.log" 2>&1 \
     || { tail -20 "$BUILD/build.log"; exit 1; }
 
-# Seed 4 holds V's TIC frames behind its release and brings the next TIC to
-# the source two cycles after the gate reopens.
 failed=0
 passed=0
-for seed in ${SEEDS:-1 2 3 4 5 6 7 8}; do
-    log=$BUILD/seed_$seed.log
-    if timeout 300 "$BUILD/obj/Vtb_release" +seed="$seed" > "$log" 2>&1 &&
+
+run() {
+    local name=$1 seed=$2
+    shift 2
+    local log=$BUILD/$name.log
+    if timeout 300 "$BUILD/obj/Vtb_release" +seed="$seed" "$@" > "$log" 2>&1 &&
        grep -q "^seed $seed: " "$log" && grep -q "^0 failures$" "$log"; then
         passed=$((passed + 1))
     else
-        echo "seed $seed FAILED"
+        echo "$name FAILED"
         grep -m 10 "^FAIL" "$log" || tail -5 "$log"
         failed=$((failed + 1))
     fi
     grep "^seed $seed: " "$log" || true
+}
+
+# Seed 4 holds V's TIC frames behind its release and brings the next TIC to
+# the source two cycles after the gate reopens.
+for seed in ${SEEDS:-1 2 3 4 5 6 7 8}; do
+    run "seed_$seed" "$seed"
+done
+
+# Window runs end every hold 0 to 8 valid samples after a TIC and put the
+# first TIC after R 0 to 40 samples on, while the buffer drains too fast to
+# fill, so no TIC may be lost. The double-stop runs start half the holds
+# right after the first TIC from the previous R, while the TIC before that
+# release may still be owed. A hold lasts at least the four 1 us windows
+# and the 32 held cycles that the hold unit waits after the clock returns.
+WINDOW=(+window=1 +hold_min=512 +stall_rate=0 +drain_divider=1 +dump_min=2000 +dump_span=2000 +cycles=600000)
+for seed in ${WINDOW_SEEDS:-11 12 13 14}; do
+    run "window_$seed" "$seed" "${WINDOW[@]}"
+done
+for seed in ${DOUBLE_STOP_SEEDS:-21 22}; do
+    run "double_stop_$seed" "$seed" "${WINDOW[@]}" +chain=50
 done
 
 echo "$passed passed, $failed failed"

@@ -7,17 +7,21 @@ module tb_release;
   localparam int CHANNELS = 24;
   localparam int STAGES   = 9;
   localparam int RELEASE_LATENCY = 20;     // cycles from the report to the release sample
+  localparam int ROOM     = 64;            // free buffer words the read-out needs to start a frame
 
   int     seed = 1;
   int     period = 500;                    // samples between TICs
   int     cycles = 2_000_000;
   int     hold_rate = 2000;                // mean valid samples between holds
+  int     hold_min = 34;                   // fewest held cycles
   int     short_gap = 30;                  // percent of holds that follow a release closely
   int     stall_rate = 60000;              // mean cycles between buffer stalls
   int     drain_divider = 3;
   int     dump_min = 20, dump_span = 400;
   int     max_advance = 3000;
   longint start_count = 0;
+  int     window = 0;                      // every hold in the window after a TIC, see the generator
+  int     chain = 0;                       // percent of window holds in the window of the hold before
 
   logic clk = 1'b0;
   logic rst = 1'b1;
@@ -35,12 +39,15 @@ module tb_release;
   logic        smp_valid = 1'b1;
   logic [47:0] smp_count = '0;
   logic        smp_tic = 1'b0;
+  logic        tics_on = 1'b1;
   longint      smp_index = 0;              // valid samples so far
+  longint      tic_index = -100;           // valid samples up to the last TIC sample
   longint      count_of [longint];         // count of each valid sample
 
   typedef struct { longint v; longint advance; } release_t;
   release_t releases [$];
   int       holds = 0;
+  int       window_holds = 0;              // V at most 8 valid samples after a TIC, next TIC at most 40 after R
 
   logic [31:0] report_frozen = '0, report_advance = '0;
   logic        release_full;
@@ -51,10 +58,6 @@ module tb_release;
   logic [47:0] source_count;
   longint      source_index;
   longint      source_tics [$];            // TIC samples that reached the source
-
-  always @(posedge clk) begin
-    if (!rst && smp_tic && smp_valid) source_tics.push_back(longint'(smp_count));
-  end
 
   always_ff @(posedge clk) begin
     source_count <= smp_count;
@@ -183,7 +186,7 @@ module tb_release;
   logic [31:0] fifo_data;
   logic [11:0] fifo_free;
 
-  dump_readout #(.CHANNELS(CHANNELS), .REGIONS(5), .STAGES(STAGES)) dut (
+  dump_readout #(.CHANNELS(CHANNELS), .REGIONS(5), .ROOM(ROOM), .STAGES(STAGES)) dut (
       .clk            (clk),
       .rst            (rst),
       .source_tic     (source_tic),
@@ -224,10 +227,59 @@ module tb_release;
   frame_t      frames [$];
   logic [31:0] words [$];
 
+  // TICS OWED
+  // A TIC is owed from the cycle it passes the source until its last TIC
+  // frame is written, and for DONE_SLACK cycles more, because the gate
+  // reopens a cycle or two after that frame. A TIC may be lost only while
+  // the read-out is behind: a TIC is owed, and since the oldest owed TIC
+  // passed the buffer has lacked room or a channel has lost a dump. A TIC
+  // that meets a TIC owed from before the last release is in the window
+  // that the gate must let through.
+  localparam int DONE_SLACK = 3;
+
+  typedef struct { longint count; longint cycle; int lost_dumps; } owed_t;
+  owed_t  owed [$];
+  owed_t  last_done = '{-1, -1, 0};
+  longint done_cycle = -100;
+  longint short_cycle = -1;                // last cycle with fewer than ROOM words free
+  longint open_marker = -1;                // marker whose TIC frames are being written
+  int     open_tics = 0;
+  int     lost_behind = 0;
+  int     window_reached = 0, window_passed = 0;
+  longint window_tics [$];
+
   always @(posedge clk) begin
     if (!rst) begin
       cycle++;
       if (int'(dut.report_count) > max_reports) max_reports = int'(dut.report_count);
+      if (fifo_free < 12'(ROOM)) short_cycle = cycle;
+
+      // outcome at the gate of the sample presented a cycle ago
+      if (source_tic) begin
+        owed.push_back('{longint'(source_count), cycle, lost_dumps});
+        if (window_tics.size() > 0 && window_tics[$] == longint'(source_count)) window_passed++;
+      end
+      if (tic_lost) begin
+        owed_t oldest;
+        oldest = owed.size() > 0 ? owed[0] : last_done;
+        if (owed.size() == 0 && cycle - done_cycle > DONE_SLACK)
+          fail($sformatf("TIC %0d lost with no TIC owed", source_count));
+        else if (short_cycle < oldest.cycle && lost_dumps == oldest.lost_dumps)
+          fail($sformatf("TIC %0d lost with %0d TIC(s) owed from %0d, no short buffer or lost dump since (last R %0d)",
+                         source_count, owed.size(), oldest.count,
+                         releases.size() > 0 ? releases[$].v + releases[$].advance + 1 : -1));
+        else
+          lost_behind++;
+      end
+
+      // sample at the source now
+      if (smp_tic && smp_valid) begin
+        source_tics.push_back(longint'(smp_count));
+        if (owed.size() > 0 && releases.size() > 0 && owed[$].count <= releases[$].v) begin
+          window_reached++;
+          window_tics.push_back(longint'(smp_count));
+        end
+      end
 
       if (fifo_write) begin
         words.push_back(fifo_data);
@@ -241,6 +293,22 @@ module tb_release;
           f.advance = longint'(words[2]);
           frames.push_back(f);
           words = {};
+
+          if (f.kind == int'(REC_MARKER)) begin
+            open_marker = f.count;
+            open_tics   = 0;
+          end
+          if (f.kind == int'(REC_TIC) && f.count == open_marker) open_tics++;
+          if (f.kind == int'(REC_TIC) && open_tics == CHANNELS) begin
+            open_tics = 0;
+            if (owed.size() == 0 || owed[0].count != f.count)
+              fail($sformatf("TIC frames of %0d done, oldest TIC owed %0d", f.count,
+                             owed.size() > 0 ? owed[0].count : -1));
+            else begin
+              last_done  = owed.pop_front();
+              done_cycle = cycle;
+            end
+          end
         end
       end
 
@@ -259,8 +327,9 @@ module tb_release;
   task automatic next_sample(inout longint next_count);
     smp_valid = 1'b1;
     smp_count = 48'(next_count);
-    smp_tic   = next_count % longint'(period) == 0;
+    smp_tic   = tics_on && next_count % longint'(period) == 0;
     smp_index = smp_index + 1;
+    if (smp_tic) tic_index = smp_index;
     count_of[smp_index] = next_count;
     next_count++;
   endtask
@@ -273,6 +342,7 @@ module tb_release;
     void'($value$plusargs("period=%d", period));
     void'($value$plusargs("cycles=%d", cycles));
     void'($value$plusargs("hold_rate=%d", hold_rate));
+    void'($value$plusargs("hold_min=%d", hold_min));
     void'($value$plusargs("short_gap=%d", short_gap));
     void'($value$plusargs("stall_rate=%d", stall_rate));
     void'($value$plusargs("drain_divider=%d", drain_divider));
@@ -280,6 +350,8 @@ module tb_release;
     void'($value$plusargs("start=%d", start_count));
     void'($value$plusargs("dump_min=%d", dump_min));
     void'($value$plusargs("dump_span=%d", dump_span));
+    void'($value$plusargs("window=%d", window));
+    void'($value$plusargs("chain=%d", chain));
     lcg = 64'(seed) * 64'd2654435761 + 64'd12345;
     for (int c = 0; c < CHANNELS; c++) begin
       dump_period[c] = dump_min + int'(random_below(dump_span));
@@ -290,16 +362,18 @@ module tb_release;
     repeat (4) @(negedge clk);
     rst = 1'b0;
     gap = 200 + int'(random_below(2 * hold_rate));
+    if (window != 0) gap = int'((next_count / period + 2) * period - next_count) + int'(random_below(9)) + 1;
     while (cycle < longint'(cycles)) begin
       @(negedge clk);
       if (gap == 0) begin
-        int held, advance, waited;
+        int     held, advance, waited;
+        longint after_tic, next_tic;
 
         // hold, then wait as the hold unit does while the report queue is full
         holds++;
         smp_valid = 1'b0;
         smp_tic   = 1'b0;
-        held = 34 + int'(random_below(random_below(4) == 0 ? 3000 : 200));
+        held = hold_min + int'(random_below(random_below(4) == 0 ? 3000 : 200));
         repeat (held) @(negedge clk);
         waited = 0;
         while (release_full) begin
@@ -312,31 +386,50 @@ module tb_release;
           end
         end
 
-        // ADVANCE puts R on a TIC in about one release of four
-        case (random_below(4))
-          0: advance = 0;
-          1: begin
-            longint r;
-            r = ((v + 1 + longint'(random_below(max_advance))) / period + 1) * period;
-            advance = int'(r - v - 1);
-          end
-          default: advance = int'(random_below(max_advance));
-        endcase
+        // ADVANCE puts R on a TIC in about one release of four. In a
+        // window run it puts the first TIC after R 0 to 40 samples on.
+        if (window != 0) begin
+          longint r;
+          r = (v / period + 1 + longint'(random_below(3))) * period - longint'(random_below(41));
+          if (r <= v) r += period;
+          advance = int'(r - v - 1);
+        end else begin
+          case (random_below(4))
+            0: advance = 0;
+            1: begin
+              longint r;
+              r = ((v + 1 + longint'(random_below(max_advance))) / period + 1) * period;
+              advance = int'(r - v - 1);
+            end
+            default: advance = int'(random_below(max_advance));
+          endcase
+        end
+        after_tic = smp_index - tic_index;
+        next_tic  = (v + 1 + longint'(advance) + period - 1) / period * period;
+        if (after_tic <= 8 && next_tic - (v + 1 + longint'(advance)) <= 40) window_holds++;
         report_frozen  = 32'(v);
         report_advance = 32'(advance);
         releases.push_back('{v, longint'(advance)});
         repeat (RELEASE_LATENCY) @(negedge clk);
 
         next_count = v + 1 + longint'(advance);
-        if (random_below(100) < short_gap) gap = 1 + int'(random_below(random_below(2) == 0 ? 3 : 40));
-        else                               gap = 50 + int'(random_below(2 * hold_rate));
+        if (window != 0) begin
+          // The next hold comes 0 to 8 valid samples after a later TIC, or
+          // after the first TIC from R on, while the TIC before this hold
+          // may still be owed.
+          if (random_below(100) >= chain) next_tic += period * longint'(1 + random_below(3));
+          gap = int'(next_tic - next_count) + int'(random_below(9)) + 1;
+        end else begin
+          if (random_below(100) < short_gap) gap = 1 + int'(random_below(random_below(2) == 0 ? 3 : 40));
+          else                               gap = 50 + int'(random_below(2 * hold_rate));
 
-        // Ending the next run on a TIC sample puts the TIC on V, the
-        // case where its frames wait through the hold.
-        if (random_below(5) == 0) begin
-          longint t;
-          t = ((next_count + 1) / period + 1) * period;
-          if (t - next_count + 1 < 4 * hold_rate) gap = int'(t - next_count + 1);
+          // Ending the next run on a TIC sample puts the TIC on V, the
+          // case where its frames wait through the hold.
+          if (random_below(5) == 0) begin
+            longint t;
+            t = ((next_count + 1) / period + 1) * period;
+            if (t - next_count + 1 < 4 * hold_rate) gap = int'(t - next_count + 1);
+          end
         end
       end
       v = next_count;
@@ -344,11 +437,12 @@ module tb_release;
       gap--;
     end
 
-    // drain with no holds and no stalls
+    // drain with no holds and no stalls, and no TICs at the end
     stall_rate = 0;
     stall_left = 0;
     repeat (300000) begin
       @(negedge clk);
+      if (cycle >= longint'(cycles) + 250_000) tics_on = 1'b0;
       next_sample(next_count);
     end
     check_all();
@@ -359,6 +453,8 @@ module tb_release;
   // Every frame of a count up to V comes before that release's frame and
   // every frame from R on after it. A marker is followed by one TIC frame
   // from each channel, all with the marker's count, before any other frame.
+  // A window run keeps the buffer from filling, so every TIC at the source
+  // must have its marker.
   int failures = 0;
 
   task automatic fail(input string what);
@@ -464,8 +560,16 @@ module tb_release;
       fail($sformatf("%0d release frames for %0d releases", releases_seen, releases.size()));
     if (dut.report_count != 0) fail($sformatf("%0d reports left", dut.report_count));
     if (marker_frames == 0 || releases_seen == 0) fail("no marker or no release frame in the run");
+    if (owed.size() != 0) fail($sformatf("TIC %0d passed the source and its frames never came", owed[0].count));
+    if (window_reached == 0) fail("no TIC met a TIC owed from before a release");
+    if (window != 0 && short_cycle >= 0) fail($sformatf("window run: the buffer was short at cycle %0d", short_cycle));
+    if (window != 0 && lost_dumps != 0) fail($sformatf("window run: %0d dumps lost in the channels", lost_dumps));
+    if (window != 0 && marker_frames != source_tics.size())
+      fail($sformatf("window run: %0d markers for %0d TICs at the source", marker_frames, source_tics.size()));
     $display("seed %0d: %0d holds, %0d release frames, %0d dumps (%0d lost), %0d markers, %0d TIC frames, max reports %0d",
              seed, holds, releases_seen, dump_frames, lost_dumps, marker_frames, tic_frames, max_reports);
+    $display("seed %0d: %0d holds in the window, %0d TICs met an owed TIC from before a release and %0d passed, %0d TICs lost behind",
+             seed, window_holds, window_reached, window_passed, lost_behind);
     $display("%0d failures", failures);
   endtask
 
