@@ -68,6 +68,18 @@ else
     failed=$((failed + 1))
 fi
 
+# TWO TICS TAKEN BEFORE THE FIRST TIC FRAME IS READ: both TIC latches, read in turn
+verilator --binary --timing --timescale 1ns/1ps -O2 -Wno-fatal --top-module tb_tic_latch -Mdir "$BUILD/tic_latch_obj" \
+    "${DEVICE_SOURCES[@]}" "$RTL/chorus_pkg.sv" "$RTL/code_ram.sv" "$RTL/channel.sv" "$HERE/tb_tic_latch.sv" \
+    > "$BUILD/tic_latch_build.log" 2>&1
+if "$BUILD/tic_latch_obj/Vtb_tic_latch" > "$BUILD/tic_latch.log" 2>&1 && grep -q "^0 failures" "$BUILD/tic_latch.log"; then
+    passed=$((passed + 1))
+else
+    echo "TIC latches FAILED"
+    grep "^FAIL" "$BUILD/tic_latch.log" || tail -5 "$BUILD/tic_latch_build.log"
+    failed=$((failed + 1))
+fi
+
 # READ-OUT WITH ITS BUFFER HELD FULL: lost TICs counted in the next marker
 verilator --binary --timing --timescale 1ns/1ps -O2 -Wno-fatal --top-module tb_readout -Mdir "$BUILD/readout_obj" \
     "$RTL/chorus_pkg.sv" "$RTL/dump_readout.sv" "$HERE/tb_readout.sv" > "$BUILD/readout_build.log" 2>&1
