@@ -343,11 +343,14 @@ Weaknesses of built units:
     reports that wait for their release frames, and the sample domain releases no
     hold while 12 wait, so a burst of short stops can hold the sample
     domain longer than the outage. Only the channel array and clock-loss
-    unit benches reach that limit, no top-level case does. A TIC in the
-    last nine valid samples before a stop keeps the read-out's TIC gate
-    closed for about 150 samples after R, so a TIC in that window is lost
-    and counted as a dropped epoch (QUEUE_DROPPED and the overflow bit)
-    although nothing overflowed (RF-3), and no top-level case makes one.
+    unit benches reach that limit, no top-level case does. The read-out
+    owes at most two TICs. If a second stop comes before the frames of a
+    TIC in the last nine valid samples before the first stop have left the
+    channels, and the first TIC after the first release falls before it,
+    the first TIC after the second release is lost and counted as a
+    dropped epoch although nothing overflowed (RF-3). The read-out bench's
+    double-stop runs fail on it (runs/readout-release-window.md), and no
+    top-level case makes one.
     A release over 24 channels can keep a command's STATE bit 6 set for up
     to about 100 us, an estimate from the cycle budget that no bench has
     measured (RF-4). A late update of an old run can land in a restarted
