@@ -338,7 +338,8 @@ Weaknesses of built units:
     reports that wait for their release frames, and the sample domain releases no
     hold while 12 wait, so a burst of short stops can hold the sample
     domain longer than the outage. Only the channel array and clock-loss
-    unit benches reach that limit, no top-level case does. A release over 24 channels can keep a command's STATE bit 6 set for up
+    unit benches reach that limit, no top-level case does. A release
+    over 24 channels can keep a command's STATE bit 6 set for up
     to about 100 us, an estimate from the cycle budget that no bench has
     measured (RF-4). A late update of an old run can land in a restarted
     channel (CR-11).
