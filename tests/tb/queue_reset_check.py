@@ -85,9 +85,12 @@ def check(run_dir, expect):
     markers = {record_count(words): words[2] >> 16 for key, words in after if key == MARKER}
     base = [(entry[1], entry[2]) for entry in read_records(os.path.join(run_dir, 'expected_base.txt'))
             if entry[0] == 'record']
+    # The design runs on past the model's last sample while the host makes
+    # its final reads, so an epoch ends at the model's last record at most.
+    model_end = max((record_count(words) for key, words in base), default=0)
     for number, tic in enumerate(quiet):
         following = [later for later in tics if later > tic]
-        end = following[0] if following else 1 << 48
+        end = min(following[0] if following else 1 << 48, model_end)
         if tic not in markers:
             later = ', '.join(f'{count} counting {dropped} dropped' for count, dropped in sorted(markers.items()))
             failures.append(f'no marker of the TIC at {tic}, TIC {number + 1} after the reset '

@@ -47,14 +47,14 @@ module tb_readout;
   // free, and every channel latches the TIC as the read-out's replica does.
   logic [CHANNELS-1:0] read_start, read_tic, dump_event, tic_event;
   logic [31:0]         read_word [CHANNELS];
-  logic [STAGES+1:1]   tic_delay;
+  logic [STAGES:1]     tic_delay;
   logic [CHANNELS-1:0] dump_full;
   int                  step [CHANNELS];
   logic                reading_tic [CHANNELS];
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) tic_delay <= '0;
-    else     tic_delay <= {tic_delay[STAGES:1], leaf_tic};
+    else     tic_delay <= {tic_delay[STAGES-1:1], leaf_tic};
   end
 
   for (genvar c = 0; c < CHANNELS; c++) begin : stubs
@@ -66,7 +66,7 @@ module tb_readout;
         step[c]       <= 0;
         read_word[c]  <= '0;
       end else begin
-        tic_event[c]  <= tic_delay[STAGES+1];
+        tic_event[c]  <= tic_delay[STAGES];
         dump_event[c] <= 1'b0;
         if (count % (300 + 17 * c) == 5 && !dump_full[c]) begin
           dump_event[c] <= 1'b1;
