@@ -702,11 +702,21 @@ resets, commands armed at V to R + 3, and the count wraps gave no fault.
        TIC at R meets a closed gate. It is lost and counted, so
        QUEUE_DROPPED and the overflow bit report a loss although no buffer
        overflowed, and that epoch has no TIC records.
-     - Open. The design specification (Clock loss) now states the window
-       of about 150 samples after R. A second TIC latch in each channel
-       would remove it.
-     - Read-out bench (tests/unit/readout) makes such releases and checks
-       the lost-TIC counts. No top-level case makes one.
+     - After a release the gate lets TICs in while earlier TICs are owed,
+       up to 16. The channels' TIC latches and the read-out's TIC counts,
+       lost counts and TIC sets are queues of 16, and markers and releases
+       leave in the order of their events as barriers of one queue, each
+       dump tagged with the barriers before it (design specification, Dump
+       read-out). A second latch alone was tried first and still lost the
+       TIC after a second stop within nine valid samples of R.
+     - Top-level case clock_stop_tic_release: five stops 0 to 8 samples
+       after a TIC, the next TIC 3 to 35 samples after R, no TIC lost; on
+       85eb232 all five are lost. Read-out bench window runs (seeds 11 to
+       14) and double-stop runs (21, 22) with no TIC lost unless the buffer
+       was short; on the old read-out every window run fails, and the
+       two-latch read-out fails the double-stop runs. Channel bench
+       tb_tic_latch reads two TICs taken before the first frame and fails
+       on one latch (runs/readout-release-window.md).
    * - RF-4
      - low
      - A CMD stop written as a release over 24 running channels begins

@@ -836,12 +836,12 @@ the channels. Two losses can follow, and both are reported:
 - A channel has one dump latch. A boundary that finds it still unread is
   not latched, and the channel's next dump record carries flag [7].
 - The dump read-out admits a TIC only once every frame of the previous TIC
-  has left the channels and its words have been formed, except that after
-  a clock-loss release one TIC from before the release may still be owed
-  (design specification, Dump read-out). A TIC that comes earlier is lost in every channel
-  alike, and no marker or TIC record is written for it. The marker frame
-  of the next TIC that passes carries the number of TICs lost since the
-  TIC before it, and the loop engine adds it to the dropped count, so QUEUE_DROPPED and
+  has left the channels and its words have been formed, or once a
+  clock-loss release has come since that TIC (design specification, Dump
+  read-out). A TIC that comes earlier is lost in every channel alike, and
+  no marker or TIC record is written for it. The marker frame of the next
+  TIC that passes carries the number of TICs lost since the TIC before it,
+  and the loop engine adds it to the dropped count, so QUEUE_DROPPED and
   the next admitted marker count each lost TIC as a dropped epoch and
   IRQ_STATUS bit 1 is set. The dump records of the lost TIC's interval
   follow the previous marker, in the earlier epoch.

@@ -402,23 +402,24 @@ channel whose frame is still unread, or the read-out's TIC count, which
 fills words 1 and 2 of every TIC frame as its words are formed.
 
 A clock stop is the exception. The channel stages move on valid samples
-alone, so the events of a TIC in the last nine valid samples before the
-stop wait in the channels through the hold, and its frames are formed only
-in the first 150 or so cycles after ``R``. The first TIC after ``R`` can
-reach the source before that. The gate therefore also lets a TIC pass while
-one TIC is owed, if a release sample has passed the source since that TIC
-or the TIC falls on the release sample itself. Each channel keeps two TIC
-latches and the read-out two TIC counts and lost counts, filled and read in
-turn. The second TIC's marker event, its set of pending dumps and its TIC
-events wait aside until the last TIC frame of the first TIC has been
-formed, and then take its place. The next stop can come only after the
-monitor has re-armed, at least 16 ticks after ``R``, and its held cycles
-last at least 4 us, so while the buffer has room the first TIC's frames
-are always formed before a third TIC reaches the gate.
+alone, so the events of a TIC in the last nine valid samples before a stop
+wait in the channels through the hold, and its frames are formed only in
+the first 150 or so cycles after ``R``. The first TIC after ``R`` can reach
+the source before that, and if the clock stops again within nine valid
+samples, so can the first TIC after the next release. The gate therefore
+also lets a TIC pass while TICs are owed, if a release sample has passed
+the source since the last TIC that passed or the TIC falls on the release
+sample itself, up to 16 owed TICs. The channels' TIC latches and the
+read-out's TIC counts, lost counts and sets of channels that took each TIC
+are queues of 16, filled and emptied in TIC order. At most nine TICs wait
+in the stages at once, one for each run of valid samples among the last
+nine, and the rest of the queue takes TICs whose frames wait for room in
+the buffer.
 
 A TIC that reaches the gate while it is closed is lost in every channel
-alike, and no marker frame is sent for it. This happens only when frames
-wait for room in the dump buffer. The read-out counts these TICs, and the marker frame of the
+alike, and no marker frame is sent for it. With no release since the
+previous TIC this happens only when frames wait for room in the dump
+buffer. The read-out counts these TICs, and the marker frame of the
 next TIC that passes carries the count of those lost since the TIC before
 it, in bits 31:16 of word 2. The count is taken as that TIC passes the
 gate, so a TIC lost while its marker still waits for room in the buffer
@@ -432,24 +433,25 @@ marker record (interface specification, Order).
 A clock-loss release is placed in the stream like a TIC. The last valid
 sample before a hold, V, carries a mark through the same replica as the
 TIC, so the mark reaches the read-out with the channels' events of that
-sample. A dump event that comes with the mark belongs to a dump whose last
-sample is V and whose boundary is the release sample R, so that dump goes
-after the release frame. A marker event that comes with it is the TIC of V
-and goes before. The release events divide the stream into epochs:
+sample. Marker and release events are barriers, queued in the order of
+their events, and each dump takes the number of barriers before its own
+event. In one cycle a marker event comes before a release event, because
+its TIC is a sample up to V, and a dump event comes after both, because a
+dump event that comes with the mark belongs to a dump whose last sample is
+V and whose boundary is the release sample R. The read-out sends:
 
-* a dump takes the number of release events up to its own event and is
-  sent only once as many release frames have left;
-* a release frame of three words (the header with type 4 and length 3, V
-  and ADVANCE) leaves once no dump of the epoch before it waits and the TIC
-  of that epoch, if any, is done;
-* a TIC waits for the release frames before its marker event, and the dumps
-  of its epoch that follow its marker wait for its TIC frames, as without a
-  release.
+* a dump once every barrier before it has gone;
+* the barrier at the head of the queue once no dump before it waits;
+* for a release, a frame of three words (the header with type 4 and length
+  3, V and ADVANCE);
+* for a TIC, its marker and then the TIC frames of the channels that took
+  it, after which the next barrier may go.
 
-Every dump, TIC and marker frame of a count up to V therefore enters the
-dump buffer ahead of that release's frame, and every frame of a count from
-R on after it. This holds for frames that wait in the channels' pipelines
-and latches through the hold, because they move with the samples.
+Dumps latched before a TIC sample therefore go ahead of its marker, every
+dump, TIC and marker frame of a count up to V enters the dump buffer ahead
+of that release's frame, and every frame of a count from R on after it.
+This holds for frames that wait in the channels' pipelines and latches
+through the hold, because they move with the samples.
 
 The read-out queues V and ADVANCE of each release as the release sample
 enters the fan-out, up to 16 reports. A mark that is still in the replica
@@ -460,9 +462,9 @@ outstanding at once. The hold unit releases no hold while 12 reports wait
 and the two event stages behind it hold at most one more, because releases
 come at least 32 cycles apart. Reports whose marks wait for valid samples
 therefore never reach the limit alone, which would stop the very samples
-they wait for. Four bits number the epochs. The loop engine serves the
-release at its frame (Resume in the loop engine). The frame never becomes a
-record.
+they wait for. With 16 TICs and 16 releases at most 32 barriers wait, and
+six bits number them. The loop engine serves the release at its frame
+(Resume in the loop engine). The frame never becomes a record.
 
 Loop engine
 -----------
