@@ -9,7 +9,10 @@ frames had been formed, so the first TIC after R was lost and counted
 (QUEUE_DROPPED and the marker's lost count) although no buffer was full.
 The RTL of 86c73c2 lets that TIC pass while one TIC is still owed,
 provided a release sample has passed the source since. The read-out keeps
-two TIC count slots and each channel two TIC latches, read in turn.
+two TIC count slots and each channel two TIC latches, read in turn. The
+double-stop runs below showed that two are not enough, and the RTL of
+71ffc19 queues 16 TICs and orders markers and releases as barriers of one
+queue (design specification, Dump read-out).
 
 Neither read-out bench could tell the two apart. Its seeds load the buffer
 so heavily that most TICs are lost behind a full buffer anyway, and it
@@ -53,14 +56,20 @@ Every run uses the benches of commit 804d609 and the one after it. The
 runs on the RTL of 85eb232 take its rtl/dump_readout.sv and rtl/channel.sv,
 and its read-out bench's copy of the source stage.
 
-| Run | RTL of 85eb232 | RTL of 86c73c2 |
-|---|---|---|
-| read-out, seeds 1 to 8 | 7 of 8 fail, 2 to 5 TICs each lost with no short buffer | pass |
-| read-out, window seeds 11 to 14 | fail, 294, 301, 297 and 299 TICs lost, every window TIC | pass, 294, 301, 297 and 299 window TICs all pass |
-| read-out, double-stop seeds 21, 22 | fail (260 and 269 window TICs, none passes) | fail, 4 and 9 TICs lost with two TICs owed |
-| channel, tb_tic_latch | fail, frames 0 and 2 carry the later TIC's header | pass, headers 1620, 1800, 2220, 2300 |
-| tests/unit/channel/run.sh | not run | 12 passed, 7 min 21 s |
-| tests/unit/readout/run.sh | 1 passed, 13 failed, 78 s | 12 passed, 2 failed, 65 s |
+| Run | RTL of 85eb232 | RTL of 86c73c2 (two latches) | RTL of 71ffc19 (queues of 16) |
+|---|---|---|---|
+| read-out, seeds 1 to 8 | 7 of 8 fail, 2 to 5 TICs each lost with no short buffer | pass | pass |
+| read-out, window seeds 11 to 14 | fail, 294, 301, 297 and 299 TICs lost, every window TIC | pass, 294, 301, 297 and 299 window TICs all pass | pass, the same |
+| read-out, double-stop seeds 21, 22 | fail (260 and 269 window TICs, none passes) | fail, 4 and 9 TICs lost with two TICs owed | pass, 396 and 402 window TICs all pass |
+| channel, tb_tic_latch | fail, frames 0 and 2 carry the later TIC's header | pass, headers 1620, 1800, 2220, 2300 | pass, the same |
+| tests/unit/channel/run.sh | not run | 12 passed, 7 min 21 s | 12 passed (with tb_readout's stub events one cycle earlier, below) |
+| tests/unit/readout/run.sh | 1 passed, 13 failed, 78 s | 12 passed, 2 failed, 65 s | 14 passed |
+
+The read-out of 71ffc19 takes each TIC's set of channels in the cycle of
+its marker event, which is where rtl/channel.sv raises its TIC events. The
+stub channels of tests/unit/channel/tb_readout.sv raised theirs a cycle
+later, so that bench first failed with "0 TIC frames for 53 markers"; its
+stubs now have nine stages and the event register, like the channel.
 
 Each window run takes about 1.3 s of simulation, and tb_tic_latch takes
 0.01 s after a 13 s build. The read-out lines on the RTL of 85eb232:
@@ -83,7 +92,7 @@ The window runs on the RTL of 86c73c2:
 
 ## Double stop
 
-The read-out owes at most two TICs. Suppose a second stop comes before the
+The two-latch read-out of 86c73c2 owes at most two TICs. Suppose a second stop comes before the
 frames of the TIC before the first stop have left the channels, and the
 first TIC after the first release falls between R1 and V2. Both TICs are
 then owed at R2, so the first TIC after R2 is lost and counted, although
@@ -97,11 +106,16 @@ With the bench's former shortest hold of 34 cycles, losses also came with
 up to 34 valid samples between R1 and V2. In those cases the first TIC's
 frames had left the channels but were not yet formed at the second
 release. A real hold lasts at least the four 1 us windows and 32 held
-cycles, so the double-stop runs use 512 cycles. The double-stop runs stay
-in tests/unit/readout/run.sh and fail there.
+cycles, so the double-stop runs use 512 cycles. On the queues of 71ffc19
+both runs pass:
+
+    seed 21: 396 holds in the window, 396 TICs met an owed TIC from before a release and 396 passed, 0 TICs lost behind
+    seed 22: 402 holds in the window, 402 TICs met an owed TIC from before a release and 402 passed, 0 TICs lost behind
 
 ## Not run
 
-No top-level case, place and route, or coverage run was made. Only the
-read-out's source stage copy in the bench was tested, not
-rtl/channel_array.sv itself. The array bench does not reach the window.
+The read-out bench tests its own copy of the source stage, not
+rtl/channel_array.sv itself, and the array bench does not reach the
+window. The top-level case clock_stop_tic_release reaches it with the real
+array (runs/tic-release-idle-reset-cases.md). No run makes three stops
+within nine valid samples. No coverage run was made.

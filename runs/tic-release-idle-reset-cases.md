@@ -6,8 +6,9 @@ written to pass once the read-out and the queue keep those epochs.
 
 ## clock_stop_tic_release
 
-Six channels run open loop on codes of 301 to 337 chips, with dumps of two
-epochs (7,060 to 7,906 samples) and TIC_PERIOD 3,698. After the usual
+Four channels (2, 5, 8 and 17) run open loop on codes of 301 to 323
+chips, with dumps of two epochs (7,060 to 7,580 samples) and TIC_PERIOD
+3,698. After the usual
 500 us stop before the starts, the ADC clock stops five times, each time
 0 to 8 samples after a TIC and for about 26 us, so that the next TIC falls
 just after R. The stops are 21 or more periods apart, so every channel has
@@ -45,10 +46,16 @@ MISMATCH channel 5: record 17 differs (count 110940)
 ERROR at 4100.825 us: final OVERRUNS: READ of 000020 gave 00000003, expected 00000000
 ```
 
-Stop 1, 8 samples after its TIC with the next TIC 3 samples after R, also
-sets flag [5] in the TIC records of channels 5 and 17 at 110,940 and of
-channel 8 at 118,336, and OVERRUNS reads 3. The other four stops lose the
-TIC without an overrun.
+The first version of the case ran six channels (also 13 and 22). Stop 1
+then also set flag [5] in the TIC records of channels 5 and 17 at 110,940
+and of channel 8 at the next TIC, on 85eb232 and on the mended RTL alike,
+and OVERRUNS read 3. A trace of the channels' update slots showed late
+updates, not lost TICs: channel 17 took the update for dump 6 at count
+108,085, 601 samples after dump 6 began, and channel 5 at 110,561. Six
+channels of 60 us dumps with a TIC every 31 us ask more of the loop engine
+than its cycle budget (design specification, Cycle budget), so its backlog
+grew until the updates came late. With four channels no update is late,
+and on 85eb232 the five TICs after the releases are still lost.
 
 ## queue_reset_idle_host
 
@@ -98,10 +105,23 @@ a design that keeps the epochs. They pass there, and compare.py passes on
 the quiet reset's records built the same way. The new checks have tests of
 their own in tests/checks, 18 in all, each failing on one changed input.
 
+## After the mend
+
+On the RTL of 71ffc19 with the tests of 06cb127, `make
+tb` with 6 jobs passed 51 cases with overload_tics the listed miss:
+
+    PASS clock_stop_tic_release: 749 records, 397477 ADC cycles in 26.278 s (15126 cycles/s); clockstop: 6 clock stops detected, held and released within the bound; tic_state: 410 TIC records of 4 channel(s) equal the channel state
+    PASS queue_reset_idle_host: 161 records, 260258 ADC cycles in 19.147 s (13593 cycles/s); queue_reset: 2 epochs after the reset admitted whole with 307 words queued at it
+
+The queue_reset check first failed on the mended queue with "channel 6: 1
+of the 0 dump records of the epoch of the TIC at 228000". The design runs
+on past the model's last sample (236,000) while the host makes its final
+reads, and channel 6 wrote a dump record at 247,848. An epoch now ends at
+the model's last record at most.
+
 ## Not run
 
-The cases have not been run on a design with both faults mended. A TIC
-exactly at R was aimed at (stop 2 of an earlier run) but the release
+A TIC exactly at R was aimed at (stop 2 of an earlier run) but the release
 stepped 3 samples past it, so no stop reaches a TIC 0 to 2 samples after
 R. A reset close before a TIC is not covered. Neither case was run on the
 netlist or for coverage.
