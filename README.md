@@ -142,7 +142,12 @@ commit.
   yet resumes with its advance (runs/release-order.md). clock_stop_tic,
   clock_stop_boundary and clock_stop_fresh_start check that every TIC
   record after such a stop equals the channel's own oscillator state, and
-  failed on the design before that change. The cases clock_stop_short
+  failed on the design before that change. clock_stop_tic_release stops
+  the clock five times 0 to 8 samples after a TIC, with the next TIC 3 to
+  35 samples after R, and finds a marker for every TIC made and no epoch
+  dropped; on commit 85eb232 the five TICs after the releases were lost
+  (runs/tic-release-idle-reset-cases.md, runs/readout-release-window.md).
+  The cases clock_stop_short
   (1.5 us, a TIC and a start due in the gap, DR-26), clock_stop_114 (20 us,
   the clock back at 114 MHz before it settles, code lock kept) and adc_stop
   pass in CI, and clock_stop_5ms (code lock kept, carrier lock regained by
@@ -157,7 +162,11 @@ commit.
   next record, and a TIC lost in the read-out is counted by the next marker
   and in QUEUE_DROPPED. The loop engine never stops under overload; it
   handles frames back to back (overload, runs/loop-overload.md). A
-  QUEUE_DROPPED read clears nothing, so a late read loses no drop.
+  QUEUE_DROPPED read clears nothing, so a late read loses no drop. After a
+  lone clk_sys62 reset with 307 words queued and the host idle past two
+  TICs, both epochs are admitted whole (queue_reset_idle_host); the host
+  unit bench shows a record being shifted out across the reset intact
+  while the writer fills the queue behind it.
 - False lock: the loop engine compares the code and subcarrier delays and
   slews a subcarrier that settled half a period off. From 200 starts half a
   period off at each of 35, 40 and 45 dB-Hz none declared a false carrier
