@@ -276,8 +276,10 @@ module dump_readout #(
       // A hit taken in NORMAL is sent before the phase moves on, because
       // the phase moves only when no dump of this turn waits.
       case (phase)
-        NORMAL:  if (barrier_waiting && (dump_pending & in_turn) == '0 && !(acting && hit))
-                   phase <= head_release ? RELEASE : MARKER;
+        NORMAL:  if (barrier_waiting && (dump_pending & in_turn) == '0 && !(acting && hit)) begin
+                   if (head_release) phase <= RELEASE;
+                   else              phase <= MARKER;
+                 end
         MARKER:  if (send_marker) phase <= TICS;
         TICS:    if (tic_done) phase <= NORMAL;
         default: if (send_release) phase <= NORMAL;
