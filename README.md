@@ -265,7 +265,11 @@ Unmet or not built:
    clk_smp against the 160 MHz aim (commit bc5bd32), on the update
    crossing's passed-count judgement, a 32-bit subtraction and compare into
    the message kind. On the RTL of fd30bcc, with the release frame in the
-   read-out, it reaches 149.01 MHz at seed 1 on the same path. clk_sys125
+   read-out, it reaches 149.01 MHz at seed 1 on the same path. With the
+   read-out's TIC queues (commit 71ffc19) it reaches 133.71, 125.74 and
+   140.43 MHz at seeds 1 to 3, seeds 1 and 3 on the same path and seed 2
+   on a channel's stage-0 control spread across the array
+   (runs/ooc-units.md). clk_sys125
    missed in run 7 on the time base's jump compare (107.42 MHz); commit
    643fb2e shortens it, and no image has routed since.
 4. The floorplan (doc/floorplan.rst) binds only block RAMs and

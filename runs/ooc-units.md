@@ -658,3 +658,29 @@ flip-flops). The worst path of seed 2 runs in the carried-state unit, from
 `carry.oscillator` to `carry.own_wrap`. The spread against the runs above
 comes from placement, as the constant changed is one addend of a 32-bit
 add.
+
+## Channel array with TIC queues, RTL of commit 71ffc19
+
+The read-out orders markers and releases as barriers of one queue, and the
+channels' TIC latches, the TIC counts, lost counts and TIC sets are queues
+of 16 in distributed RAM (110 TRELLIS_DPR16X4). `python3 scripts/ooc.py
+--units channel_array` at seeds 1 to 3:
+
+| Seed | clk_smp (MHz, aim 160) | clk_sys62 (MHz) | Worst clk_smp path |
+|---|---|---|---|
+| 1 | 133.71 | 154.54 | update crossing, `source_count` through the passed-count carry chain into `crossing.message_kind` |
+| 2 | 125.74 | 180.21 | channel 7's stage 0, `leaf_load` to `boundary_taken` to `accept` to the CE of `overrun`, 6.66 ns of routing across the array |
+| 3 | 140.43 | 169.46 | update crossing, as seed 1 |
+
+49,903 TRELLIS_COMB and 51,162 flip-flops, against 48,978 and 51,177 on
+fd30bcc (seed 1, 149.01 MHz). The two-latch version of 86c73c2 gave 140.17
+and 133.65 MHz at seeds 1 and 2, its seed 1 on a channel's stage 0 like
+seed 2 above. No seed-2 or seed-3 figure exists for fd30bcc, so how much of
+the spread is placement and how much the new logic is not known. None of
+the worst paths runs through the read-out. clk_sys62 needs only 83 MHz in
+the image, and the 160 MHz that the script asks of both clocks is missed at
+seed 1.
+
+The host port with the queue's new restart point (RTL of 86c73c2, whose
+rtl/meas_queue.sv is unchanged since) meets its aims at seed 1: clk_sys62
+135.28 MHz and qspi_sclk 140.98 MHz against 83.
