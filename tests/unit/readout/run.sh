@@ -9,7 +9,7 @@ HERE=$ROOT/tests/unit/readout
 RTL=$ROOT/rtl
 mkdir -p "$BUILD"
 
-verilator --binary --timing --timescale 1ns/1ps -O2 -Wno-fatal --top-module tb_release -Mdir "$BUILD/obj" \
+verilator --binary --timing --timescale 1ns/1ps -O2 -Wno-fatal -j 0 --top-module tb_release -Mdir "$BUILD/obj" \
     "$RTL/chorus_pkg.sv" "$RTL/dump_readout.sv" "$HERE/tb_release.sv" > "$BUILD/build.log" 2>&1 \
     || { tail -20 "$BUILD/build.log"; exit 1; }
 
@@ -28,7 +28,7 @@ run() {
         grep -m 10 "^FAIL" "$log" || tail -5 "$log"
         failed=$((failed + 1))
     fi
-    grep "^seed $seed: " "$log" || true
+    grep "^seed $seed: " "$log" | sed "s/^/$name /" || true
 }
 
 # Seed 4 holds V's TIC frames behind its release and brings the next TIC to
@@ -49,6 +49,29 @@ for seed in ${WINDOW_SEEDS:-11 12 13 14}; do
 done
 for seed in ${DOUBLE_STOP_SEEDS:-21 22}; do
     run "double_stop_$seed" "$seed" "${WINDOW[@]}" +chain=50
+done
+
+# Burst runs follow every window hold with three runs of 1 to 3 valid
+# samples, each holding a TIC, so four stops fall within nine valid samples
+# and three or more TICs are owed at once.
+for seed in ${BURST_SEEDS:-31 32}; do
+    run "burst_$seed" "$seed" "${WINDOW[@]}" +burst=3 +no_loss=1
+done
+
+# Channels start and stop between TICs, so each TIC has its own set of
+# channels and each TIC frame must read the latch of its own TIC.
+for seed in ${STARTS_SEEDS:-1 2 3 4}; do
+    run "starts_$seed" "$seed" +run_toggle=2000
+done
+
+# The buffer never fills and every hold lasts 4 us or more, so no TIC may be
+# lost. Runs of as little as one valid sample between stops can keep two
+# TICs in the channel stages through two releases, so the TIC after the
+# second release meets two TICs owed.
+ROOM=(+stall_rate=0 +drain_divider=1 +period=1000 +dump_min=20000 +dump_span=100000 +hold_min=480 +gap_min=1
+      +no_loss=1 +cycles=8000000)
+for seed in ${ROOM_SEEDS:-1 2}; do
+    run "room_$seed" "$seed" "${ROOM[@]}"
 done
 
 echo "$passed passed, $failed failed"

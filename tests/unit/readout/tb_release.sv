@@ -8,6 +8,7 @@ module tb_release;
   localparam int STAGES   = 9;
   localparam int RELEASE_LATENCY = 20;     // cycles from the report to the release sample
   localparam int ROOM     = 64;            // free buffer words the read-out needs to start a frame
+  localparam int TIC_LATCHES = 16;         // TIC latches of a channel, as deep as the read-out's TIC queue
 
   int     seed = 1;
   int     period = 500;                    // samples between TICs
@@ -22,6 +23,10 @@ module tb_release;
   longint start_count = 0;
   int     window = 0;                      // every hold in the window after a TIC, see the generator
   int     chain = 0;                       // percent of window holds in the window of the hold before
+  int     burst = 0;                       // runs of 1 to 3 valid samples, each with a TIC, after a window hold
+  int     gap_min = 1;                     // valid samples of the shortest run after a release
+  int     run_toggle = 0;                  // mean valid samples between a channel's starts and stops
+  int     no_loss = 0;                     // a TIC lost at the source is a failure
 
   logic clk = 1'b0;
   logic rst = 1'b1;
@@ -51,6 +56,13 @@ module tb_release;
 
   logic [31:0] report_frozen = '0, report_advance = '0;
   logic        release_full;
+
+  int failures = 0;
+
+  task automatic fail(input string what);
+    failures++;
+    if (failures < 30) $display("FAIL %s", what);
+  endtask
 
   // SOURCE STAGE, AS IN THE CHANNEL ARRAY
   logic        tic_open, tic_open_released, source_tic, tic_lost, source_release, valid_before, source_valid;
@@ -112,12 +124,17 @@ module tb_release;
 
   // STUB CHANNELS
   // Each channel ends a dump every few hundred valid samples and latches it
-  // if its latch is free. Word 2 of a dump frame is the boundary count.
+  // if its latch is free. Word 2 of a dump frame is the boundary count. A
+  // running channel takes each TIC into a queue of TIC_LATCHES latches, as
+  // the channel does, and the first word of its TIC frame carries bits 15:0
+  // of the count of the TIC at the head of that queue.
   logic [CHANNELS-1:0] read_start, read_tic, dump_event, tic_event;
   logic [31:0]         read_word [CHANNELS];
   int                  dump_period [CHANNELS];
   int                  dump_offset [CHANNELS];
   int                  lost_dumps = 0;
+  logic [CHANNELS-1:0] tic_takers [longint];   // channels that took each TIC
+  int                  most_latched = 0;        // most TIC latches of one channel in use
 
   for (genvar c = 0; c < CHANNELS; c++) begin : stubs
     logic        pipe_tic [STAGES+1];
@@ -127,6 +144,10 @@ module tb_release;
     int          step;
     logic [31:0] latch_count;
     int          dump_number;
+    logic        running;
+    logic [15:0] tic_latch [TIC_LATCHES];
+    logic [15:0] tic_word;
+    int          tic_write, tic_read, latched;
 
     always_ff @(posedge clk or posedge rst) begin
       if (rst) begin
@@ -140,9 +161,33 @@ module tb_release;
         step          <= 0;
         read_word[c]  <= '0;
         dump_number   <= 0;
+        running       <= 1'b1;
+        tic_write     <= 0;
+        tic_read      <= 0;
+        latched       = 0;
       end else begin
+        if (leaf_valid && run_toggle > 0 && random_below(run_toggle) == 0) running <= !running;
+
+        // TIC latch queue
+        if (leaf_valid && leaf_tic && running) begin
+          if (latched == TIC_LATCHES)
+            fail($sformatf("channel %0d takes TIC %0d with all %0d TIC latches unread", c, count_of[leaf_index],
+                           TIC_LATCHES));
+          tic_latch[tic_write] <= 16'(count_of[leaf_index]);
+          tic_write            <= (tic_write + 1) % TIC_LATCHES;
+          latched++;
+          if (latched > most_latched) most_latched = latched;
+          tic_takers[count_of[leaf_index]] = tic_takers[count_of[leaf_index]] | (CHANNELS'(1) << c);
+        end
+        if (read_start[c] && read_tic[c]) begin
+          if (latched == 0) fail($sformatf("channel %0d reads a TIC latch with none taken", c));
+          tic_word <= tic_latch[tic_read];
+          tic_read <= (tic_read + 1) % TIC_LATCHES;
+          latched--;
+        end
+
         if (leaf_valid) begin
-          pipe_tic[1]   <= leaf_tic;
+          pipe_tic[1]   <= leaf_tic && running;
           pipe_last[1]  <= ((leaf_index + 1 - longint'(dump_offset[c])) % longint'(dump_period[c])) == 0;
           pipe_index[1] <= leaf_index;
           for (int k = 2; k <= STAGES; k++) begin
@@ -174,6 +219,7 @@ module tb_release;
         end
 
         if (step == 0)                      read_word[c] <= '0;
+        else if (step == 1 && reading_tic)  read_word[c] <= {16'd0, tic_word};
         else if (step == 1)                 read_word[c] <= {16'd0, 8'(dump_number), 8'(c)};
         else if (step == 2 && !reading_tic) read_word[c] <= latch_count;
         else                                read_word[c] <= {4'd0, 8'(c), 20'(step)};
@@ -223,7 +269,7 @@ module tb_release;
   assign fifo_free = 12'(2048 - occupancy);
 
   // FRAMES AS WRITTEN
-  typedef struct { int kind; int channel; longint count; longint v; longint advance; int words; } frame_t;
+  typedef struct { int kind; int channel; longint count; longint v; longint advance; int words; int latched; } frame_t;
   frame_t      frames [$];
   logic [31:0] words [$];
 
@@ -234,7 +280,8 @@ module tb_release;
   // the read-out is behind: a TIC is owed, and since the oldest owed TIC
   // passed the buffer has lacked room or a channel has lost a dump. A TIC
   // that meets a TIC owed from before the last release is in the window
-  // that the gate must let through.
+  // that the gate must let through. A TIC that no channel took is done
+  // with its marker.
   localparam int DONE_SLACK = 3;
 
   typedef struct { longint count; longint cycle; int lost_dumps; } owed_t;
@@ -243,10 +290,21 @@ module tb_release;
   longint done_cycle = -100;
   longint short_cycle = -1;                // last cycle with fewer than ROOM words free
   longint open_marker = -1;                // marker whose TIC frames are being written
-  int     open_tics = 0;
+  int     open_tics = 0;                   // TIC frames of the open marker still to come
   int     lost_behind = 0;
+  int     lost_tics = 0;
   int     window_reached = 0, window_passed = 0;
   longint window_tics [$];
+  int     three_owed = 0, most_owed = 0;   // times three TICs became owed, most owed at once
+
+  task automatic tic_frames_done(input longint count);
+    if (owed.size() == 0 || owed[0].count != count)
+      fail($sformatf("TIC frames of %0d done, oldest TIC owed %0d", count, owed.size() > 0 ? owed[0].count : -1));
+    else begin
+      last_done  = owed.pop_front();
+      done_cycle = cycle;
+    end
+  endtask
 
   always @(posedge clk) begin
     if (!rst) begin
@@ -258,6 +316,8 @@ module tb_release;
       if (source_tic) begin
         owed.push_back('{longint'(source_count), cycle, lost_dumps});
         if (window_tics.size() > 0 && window_tics[$] == longint'(source_count)) window_passed++;
+        if (owed.size() == 3) three_owed++;
+        if (owed.size() > most_owed) most_owed = owed.size();
       end
       if (tic_lost) begin
         owed_t oldest;
@@ -273,6 +333,12 @@ module tb_release;
       end
 
       // sample at the source now
+      if (smp_tic && smp_valid && !tic_passes) begin
+        lost_tics++;
+        if (no_loss != 0)
+          fail($sformatf("TIC %0d lost at the source with %0d TICs owed and %0d words in the buffer", smp_count,
+                         dut.tics_owed, occupancy));
+      end
       if (smp_tic && smp_valid) begin
         source_tics.push_back(longint'(smp_count));
         if (owed.size() > 0 && releases.size() > 0 && owed[$].count <= releases[$].v) begin
@@ -288,6 +354,7 @@ module tb_release;
           f.kind    = int'(words[0][31:28]);
           f.channel = int'(words[0][27:23]);
           f.words   = words.size();
+          f.latched = int'(words[0][15:0]);
           f.count   = longint'({words[2][15:0], words[1]});
           f.v       = longint'(words[1]);
           f.advance = longint'(words[2]);
@@ -296,18 +363,12 @@ module tb_release;
 
           if (f.kind == int'(REC_MARKER)) begin
             open_marker = f.count;
-            open_tics   = 0;
+            open_tics   = tic_takers.exists(f.count) ? $countones(tic_takers[f.count]) : 0;
+            if (open_tics == 0) tic_frames_done(f.count);
           end
-          if (f.kind == int'(REC_TIC) && f.count == open_marker) open_tics++;
-          if (f.kind == int'(REC_TIC) && open_tics == CHANNELS) begin
-            open_tics = 0;
-            if (owed.size() == 0 || owed[0].count != f.count)
-              fail($sformatf("TIC frames of %0d done, oldest TIC owed %0d", f.count,
-                             owed.size() > 0 ? owed[0].count : -1));
-            else begin
-              last_done  = owed.pop_front();
-              done_cycle = cycle;
-            end
+          if (f.kind == int'(REC_TIC) && f.count == open_marker && open_tics > 0) begin
+            open_tics--;
+            if (open_tics == 0) tic_frames_done(f.count);
           end
         end
       end
@@ -337,6 +398,7 @@ module tb_release;
   initial begin
     longint next_count, v;
     int     gap;
+    int     burst_left, short_run;
 
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("period=%d", period));
@@ -352,6 +414,10 @@ module tb_release;
     void'($value$plusargs("dump_span=%d", dump_span));
     void'($value$plusargs("window=%d", window));
     void'($value$plusargs("chain=%d", chain));
+    void'($value$plusargs("burst=%d", burst));
+    void'($value$plusargs("gap_min=%d", gap_min));
+    void'($value$plusargs("run_toggle=%d", run_toggle));
+    void'($value$plusargs("no_loss=%d", no_loss));
     lcg = 64'(seed) * 64'd2654435761 + 64'd12345;
     for (int c = 0; c < CHANNELS; c++) begin
       dump_period[c] = dump_min + int'(random_below(dump_span));
@@ -359,6 +425,7 @@ module tb_release;
     end
 
     next_count = start_count;
+    burst_left = 0;
     repeat (4) @(negedge clk);
     rst = 1'b0;
     gap = 200 + int'(random_below(2 * hold_rate));
@@ -387,12 +454,23 @@ module tb_release;
         end
 
         // ADVANCE puts R on a TIC in about one release of four. In a
-        // window run it puts the first TIC after R 0 to 40 samples on.
-        if (window != 0) begin
+        // window run it puts the first TIC after R 0 to 40 samples on. A
+        // window hold is followed by burst short runs, each with R up to two
+        // samples before a TIC so that the run holds it.
+        short_run = 0;
+        if (window != 0 && burst_left > 0) begin
+          longint r;
+          short_run = 1 + int'(random_below(3));
+          r = (v / period + 1) * period - longint'(random_below(short_run));
+          if (r <= v) r += period;
+          advance = int'(r - v - 1);
+          burst_left--;
+        end else if (window != 0) begin
           longint r;
           r = (v / period + 1 + longint'(random_below(3))) * period - longint'(random_below(41));
           if (r <= v) r += period;
           advance = int'(r - v - 1);
+          burst_left = burst;
         end else begin
           case (random_below(4))
             0: advance = 0;
@@ -413,14 +491,16 @@ module tb_release;
         repeat (RELEASE_LATENCY) @(negedge clk);
 
         next_count = v + 1 + longint'(advance);
-        if (window != 0) begin
+        if (short_run > 0) begin
+          gap = short_run;
+        end else if (window != 0) begin
           // The next hold comes 0 to 8 valid samples after a later TIC, or
           // after the first TIC from R on, while the TIC before this hold
           // may still be owed.
           if (random_below(100) >= chain) next_tic += period * longint'(1 + random_below(3));
           gap = int'(next_tic - next_count) + int'(random_below(9)) + 1;
         end else begin
-          if (random_below(100) < short_gap) gap = 1 + int'(random_below(random_below(2) == 0 ? 3 : 40));
+          if (random_below(100) < short_gap) gap = gap_min + int'(random_below(random_below(2) == 0 ? 3 : 40));
           else                               gap = 50 + int'(random_below(2 * hold_rate));
 
           // Ending the next run on a TIC sample puts the TIC on V, the
@@ -452,22 +532,17 @@ module tb_release;
   // CHECKS
   // Every frame of a count up to V comes before that release's frame and
   // every frame from R on after it. A marker is followed by one TIC frame
-  // from each channel, all with the marker's count, before any other frame.
+  // from each channel that took the TIC, all with the marker's count and
+  // latch, before any other frame.
   // A window run keeps the buffer from filling, so every TIC at the source
   // must have its marker.
-  int failures = 0;
-
-  task automatic fail(input string what);
-    failures++;
-    if (failures < 30) $display("FAIL %s", what);
-  endtask
 
   task automatic check_all();
     int     releases_seen = 0;
     longint low = -1;                      // R of the last release frame
     longint last_marker = -1;
-    int     tics_after_marker = 0;
     logic [CHANNELS-1:0] tic_channels = '0;
+    logic [CHANNELS-1:0] takers = '0;
     longint last_dump [CHANNELS];
     int     dump_frames = 0, tic_frames = 0, marker_frames = 0;
 
@@ -490,7 +565,7 @@ module tb_release;
             low = releases[releases_seen].v + releases[releases_seen].advance + 1;
           end
           if (f.words != RELEASE_WORDS) fail($sformatf("frame %0d: release frame of %0d words", i, f.words));
-          if (last_marker >= 0 && tics_after_marker != CHANNELS)
+          if (last_marker >= 0 && tic_channels != takers)
             fail($sformatf("frame %0d: release frame inside the TIC frames of %0d", i, last_marker));
           releases_seen++;
         end
@@ -503,7 +578,7 @@ module tb_release;
           if (f.count <= last_dump[f.channel])
             fail($sformatf("frame %0d: dump of channel %0d out of order", i, f.channel));
           last_dump[f.channel] = f.count;
-          if (last_marker >= 0 && tics_after_marker != CHANNELS)
+          if (last_marker >= 0 && tic_channels != takers)
             fail($sformatf("frame %0d: dump inside the TIC frames of %0d", i, last_marker));
           if (last_marker >= 0 && f.count <= last_marker)
             fail($sformatf("frame %0d: dump of channel %0d, boundary %0d after the marker of %0d", i, f.channel,
@@ -530,11 +605,11 @@ module tb_release;
                            f.advance[31:16], between, last_marker));
           if (f.count < low || f.count > high)
             fail($sformatf("frame %0d: marker %0d outside [%0d, %0d]", i, f.count, low, high));
-          if (last_marker >= 0 && tics_after_marker != CHANNELS)
+          if (last_marker >= 0 && tic_channels != takers)
             fail($sformatf("frame %0d: marker inside the TIC frames of %0d", i, last_marker));
           last_marker = f.count;
-          tics_after_marker = 0;
           tic_channels = '0;
+          takers = tic_takers.exists(f.count) ? tic_takers[f.count] : '0;
         end
 
         int'(REC_TIC): begin
@@ -547,7 +622,12 @@ module tb_release;
                            last_marker));
           else
             tic_channels[f.channel] = 1'b1;
-          tics_after_marker++;
+          if (f.channel < CHANNELS && !takers[f.channel])
+            fail($sformatf("frame %0d: TIC frame of channel %0d, which did not take TIC %0d", i, f.channel,
+                           last_marker));
+          if (f.latched != int'(last_marker[15:0]))
+            fail($sformatf("frame %0d: TIC frame of channel %0d reads the latch of TIC ...%0d under marker %0d", i,
+                           f.channel, f.latched, last_marker));
           if (f.count < low || f.count > high)
             fail($sformatf("frame %0d: TIC %0d outside [%0d, %0d]", i, f.count, low, high));
         end
@@ -566,10 +646,13 @@ module tb_release;
     if (window != 0 && lost_dumps != 0) fail($sformatf("window run: %0d dumps lost in the channels", lost_dumps));
     if (window != 0 && marker_frames != source_tics.size())
       fail($sformatf("window run: %0d markers for %0d TICs at the source", marker_frames, source_tics.size()));
-    $display("seed %0d: %0d holds, %0d release frames, %0d dumps (%0d lost), %0d markers, %0d TIC frames, max reports %0d",
-             seed, holds, releases_seen, dump_frames, lost_dumps, marker_frames, tic_frames, max_reports);
+    if (burst != 0 && three_owed == 0) fail("burst run: three TICs never owed at once");
+    $display("seed %0d: %0d holds, %0d release frames, %0d dumps (%0d lost), %0d markers, %0d TIC frames, %0d TICs lost, max reports %0d",
+             seed, holds, releases_seen, dump_frames, lost_dumps, marker_frames, tic_frames, lost_tics, max_reports);
     $display("seed %0d: %0d holds in the window, %0d TICs met an owed TIC from before a release and %0d passed, %0d TICs lost behind",
              seed, window_holds, window_reached, window_passed, lost_behind);
+    $display("seed %0d: three TICs owed %0d times, at most %0d owed, at most %0d TIC latches of a channel in use",
+             seed, three_owed, most_owed, most_latched);
     $display("%0d failures", failures);
   endtask
 
