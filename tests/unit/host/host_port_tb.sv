@@ -275,6 +275,47 @@ module host_port_tb;
     send_nibbles({8'd0, address}, 6);
   endtask
 
+  // OLD WORDS AFTER A LONE CLK_SYS62 RESET
+  // From a lone clk_sys62 reset until the reader takes its flush, no word the
+  // reader hands out may have been written since the reset. The least
+  // distance of such a word below the flush point is kept.
+  int  flush_trials = 40;
+  bit  reader_before_flush = 1'b0;
+  bit  rewritten [1024];
+  int  posted_flush = -1;
+  int  old_words = 0;
+  int  flush_margin = 2048;
+  int  sys_resets = 0;
+
+  initial void'($value$plusargs("flush_trials=%d", flush_trials));
+
+  always @(posedge rst_sys62) begin
+    sys_resets++;
+    reader_before_flush = 1'b1;
+    posted_flush = -1;
+    foreach (rewritten[i]) rewritten[i] = 1'b0;
+  end
+
+  always @(posedge clk_sys62) begin
+    if (reader_before_flush && dut.queue.write_enable) rewritten[int'(dut.queue.write_pointer[9:0])] = 1'b1;
+    if (dut.queue.visible_toggle == dut.queue.acknowledge_sync && dut.queue.flush_pending)
+      posted_flush = int'(dut.queue.flush_point);
+  end
+
+  always @(posedge qspi_sclk) begin
+    if (reader_before_flush && dut.target.load_queue && dut.queue.read_word_valid) begin
+      int address;
+      address = int'(dut.queue.read_address);
+      old_words++;
+      check(!rewritten[address % 1024], $sformatf("old word at %0d handed out after the writer rewrote it", address));
+      if (posted_flush >= 0 && (posted_flush - 1 - address + 2048) % 2048 < flush_margin)
+        flush_margin = (posted_flush - 1 - address + 2048) % 2048;
+    end
+    if (reader_before_flush && dut.queue.visible_sync != dut.queue.acknowledge_toggle && dut.queue.visible_flush
+        && !dut.queue.read_streaming)
+      reader_before_flush = 1'b0;
+  end
+
   // READ-TIME MEASUREMENT
   realtime request_time, answer_time;
   realtime read_latency_min = 1.0e9, read_latency_max = 0.0;
@@ -374,6 +415,7 @@ module host_port_tb;
   int          record_left = 0;
   int          queue_words_read = 0;
   int          zero_words = 0;
+  bit          stream_free = 1'b0;     // records not compared, the monitor judges them
 
   task automatic take_queue_word(input logic [31:0] word);
     if (record_left == 0 && word == 32'd0) begin
@@ -383,6 +425,7 @@ module host_port_tb;
     if (record_left == 0) record_left = int'(word[22:16]);
     record_left--;
     queue_words_read++;
+    if (stream_free) return;
     if (expected_stream.size() == 0) check(0, $sformatf("queue word %h beyond the expected stream", word));
     else begin
       logic [31:0] expected;
@@ -393,6 +436,7 @@ module host_port_tb;
 
   // A frame may start a lone clk_sys62 reset as word reset_at is shifted out.
   event sys_reset_request;
+  bit   frame_may_be_cut = 1'b0;   // a quad-SPI reset may end the frame's answer
 
   always @(sys_reset_request) hold_sys_reset(300.0);
 
@@ -403,12 +447,12 @@ module host_port_tb;
     frame_begin();
     command_address(8'h0C, 24'(random_word()));
     clock(4'b0000, 1'b0, nibble);
-    check(nibble === 4'bzzzz, "QUEUE_READ leaves the first dummy clock undriven");
+    check(frame_may_be_cut || nibble === 4'bzzzz, "QUEUE_READ leaves the first dummy clock undriven");
     clock(4'b0000, 1'b0, nibble);
-    check(nibble === 4'b0000, "QUEUE_READ drives zero on the second dummy clock");
+    check(frame_may_be_cut || nibble === 4'b0000, "QUEUE_READ drives zero on the second dummy clock");
     receive_nibbles(2, value);
     status = value[7:0];
-    check(status[7:6] === 2'b10, "QUEUE_READ status bits 7:6");
+    check(frame_may_be_cut || status[7:6] === 2'b10, "QUEUE_READ status bits 7:6");
     for (int i = 0; i < words; i++) begin
       if (i == reset_at) -> sys_reset_request;
       receive_nibbles(8, value);
@@ -1215,7 +1259,110 @@ module host_port_tb;
       check(drop_pulses == 1, $sformatf("one epoch dropped after the reset (%0d)", drop_pulses));
       expect_reg(24'h000007, 32'd1, "QUEUE_DROPPED counts the third epoch after the reset");
     end
-    gap_percent = 20;
+
+    // STREAMING THROUGH A LONE RESET WITH NEW EPOCHS AT ONCE
+    // A record being committed keeps the pointer handshake busy at the
+    // reset, and the writer starts again two cycles after it ends. The frame
+    // finishes its record from the old words while the new ones are written.
+    $display("%0.1f ns: streaming through lone clk_sys62 resets with new epochs at once", $realtime);
+    gap_percent = 0;
+    stream_free = 1'b1;
+    for (int trial = 0; trial < flush_trials; trial++) begin
+      int reset_at, resets_before;
+      expected_stream = {};
+      record_left     = 0;
+      repeat (4) begin
+        build_epoch(random_range(6, 2), random_range(2, 0));
+        push_epoch(DISCARDED);
+      end
+      repeat (random_range(20, 2)) @(posedge clk_sys62);
+      reset_at      = random_range(40, 1);
+      resets_before = sys_resets;
+      fork
+        qspi_queue_read(reset_at + random_range(30, 12), 0, status, reset_at);
+        begin
+          build_epoch(random_range(3, 1), 0);
+          push_epoch(DISCARDED);
+          wait (sys_resets > resets_before);
+          wait (rst_sys62 === 1'b0);
+          repeat (2) @(posedge clk_sys62);
+          for (int e = 0; e < 6; e++) begin
+            build_epoch(random_range(4, 1), 1);
+            push_epoch(DISCARDED);
+          end
+        end
+      join
+      repeat (50) @(posedge clk_sys62);
+      record_left = 0;
+      qspi_queue_read(200, 0, status);
+      record_left = 0;
+      hold_sys_reset(100.0);
+      repeat (30) @(posedge clk_sys62);
+    end
+    $display("old words after resets: %0d handed out, least margin below the flush point %0d words",
+             old_words, flush_margin);
+    check(old_words > 0 && flush_margin >= 1, "old words below the flush point after every reset");
+
+    // QUAD-SPI RESET MEETING A CLK_SYS62 RESET
+    // Either reset may come first, up to 300 ns apart, with or without a
+    // frame, and the queue then starts empty at the next marker.
+    $display("%0.1f ns: quad-SPI reset meeting a clk_sys62 reset", $realtime);
+    for (int trial = 0; trial < flush_trials / 4; trial++) begin
+      int offset;
+      expected_stream = {};
+      record_left     = 0;
+      repeat (3) begin
+        build_epoch(random_range(4, 1), 1);
+        push_epoch(DISCARDED);
+      end
+      repeat (20) @(posedge clk_sys62);
+      offset = random_range(600, 0) - 300;
+      frame_may_be_cut = 1'b1;
+      fork
+        if (trial % 2 == 0) qspi_queue_read(random_range(40, 5), 0, status);
+        begin
+          #(random_range(2000, 0));
+          if (offset < 0) begin
+            #1 rst_qspi = 1'b1;
+            qspi_reset_cycles = 16;
+            #(-offset);
+            hold_sys_reset(300.0);
+          end else begin
+            fork
+              hold_sys_reset(300.0);
+              begin
+                #(offset);
+                #1 rst_qspi = 1'b1;
+                qspi_reset_cycles = 16;
+              end
+            join
+          end
+        end
+      join
+      frame_may_be_cut = 1'b0;
+      wait (rst_qspi === 1'b0 && rst_sys62 === 1'b0);
+      repeat (4) @(posedge clk_sys62);
+      stream_free      = 1'b0;
+      expected_stream  = {};
+      record_left      = 0;
+      dropped_expected = 0;
+      zero_words       = 0;
+      expect_queue_empty($sformatf("quad-SPI reset %0d ns after a clk_sys62 reset", offset));
+      qspi_queue_read(4, 0, status);
+      check(zero_words == 4, $sformatf("queue empty after a quad-SPI reset %0d ns after a clk_sys62 reset", offset));
+      build_epoch(2, 1);
+      push_epoch(ADMITTED);
+      repeat (10) @(posedge clk_sys62);
+      expect_reg(24'h000006, 32'(expected_stream.size()), "QUEUE_LEVEL after both resets");
+      expect_reg(24'h000007, 32'd0, "QUEUE_DROPPED after both resets");
+      drain_queue(20);
+      stream_free = 1'b1;
+    end
+    stream_free      = 1'b0;
+    gap_percent      = 20;
+    expected_stream  = {};
+    record_left      = 0;
+    dropped_expected = 0;
 
     // CLK_SYS62 RESET WHILE QUEUE WORDS STREAM
     build_epoch(6, 2);

@@ -26,7 +26,7 @@ if [[ $stage == sim || $stage == all ]]; then
   for seed in $seeds; do
     summary=$(grep -E '^[0-9]+ passed, [0-9]+ failed$' "$build/sim_$seed.log" | tail -1 || true)
     echo "seed $seed: ${summary:-no summary line}"
-    grep -E '^read |^reads |^write FIFO' "$build/sim_$seed.log" || true
+    grep -E '^read |^reads |^write FIFO|^old words' "$build/sim_$seed.log" || true
     if [[ ! $summary =~ ^[1-9][0-9]*\ passed,\ 0\ failed$ ]]; then
       grep -m 20 FAIL "$build/sim_$seed.log" || true
       status=1
