@@ -147,6 +147,10 @@ commit.
   35 samples after R, and finds a marker for every TIC made and no epoch
   dropped; on commit 85eb232 the five TICs after the releases were lost
   (runs/tic-release-idle-reset-cases.md, runs/readout-release-window.md).
+  The read-out bench loses no TIC with four stops within nine valid
+  samples and up to five TICs owed, and every TIC frame reads the latch of
+  its own TIC while channels start and stop between TICs
+  (runs/readout-host-bench-additions.md).
   The cases clock_stop_short
   (1.5 us, a TIC and a start due in the gap, DR-26), clock_stop_114 (20 us,
   the clock back at 114 MHz before it settles, code lock kept) and adc_stop
@@ -166,7 +170,9 @@ commit.
   lone clk_sys62 reset with 307 words queued and the host idle past two
   TICs, both epochs are admitted whole (queue_reset_idle_host); the host
   unit bench shows a record being shifted out across the reset intact
-  while the writer fills the queue behind it.
+  while the writer fills the queue behind it. No word that the port hands
+  out after such a reset has been rewritten, also while new epochs are
+  written at once or a quad-SPI reset comes up to 300 ns from it.
 - False lock: the loop engine compares the code and subcarrier delays and
   slews a subcarrier that settled half a period off. From 200 starts half a
   period off at each of 35, 40 and 45 dB-Hz none declared a false carrier
