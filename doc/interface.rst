@@ -871,8 +871,9 @@ and after it whole records that start with that marker's header.
 - A record that a QUEUE_READ ended inside before the reset is never
   continued, so the host discards the words it holds of it.
 - A QUEUE_READ that is shifting out a record when the reset reaches the port
-  finishes that record in the same frame and then shifts out zero words. If
-  the frame ends first, the rest of the record is dropped.
+  finishes that record in the same frame and then shifts out zero words
+  until the first marker admitted after the reset. If the frame ends first,
+  the rest of the record is dropped.
 - The port takes the reset on SCLK edges, so it does so in the host's first
   frame after the reset, whatever its command. Until then admission counts
   16 words of the old queue, or all of it if it held fewer. They cover the

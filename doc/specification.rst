@@ -403,25 +403,24 @@ fills words 1 and 2 of every TIC frame as its words are formed.
 
 A clock stop is the exception. The channel stages move on valid samples
 alone, so the events of a TIC in the last nine valid samples before a stop
-wait in the channels through the hold, and its frames are formed only in
-the first 150 or so cycles after ``R``. The first TIC after ``R`` can reach
-the source before that, and if the clock stops again within nine valid
-samples, so can the first TIC after the next release. The gate therefore
-also lets a TIC pass while TICs are owed, if a release sample has passed
-the source since the last TIC that passed or the TIC falls on the release
-sample itself, up to 16 owed TICs. The channels' TIC latches and the
-read-out's TIC counts, lost counts and sets of channels that took each TIC
-are queues of 16, filled and emptied in TIC order. At most nine TICs wait
-in the stages at once, one for each run of valid samples among the last
-nine, and the rest of the queue takes TICs whose frames wait for room in
-the buffer.
+wait in the channels through the hold, and its frames are formed only
+after ``R``, from about 150 cycles on and later when dumps wait ahead of
+it. The first TIC after ``R`` can reach the source before that, and if the
+clock stops again within nine valid samples, so can the first TIC after
+the next release. The gate therefore also lets a TIC pass while TICs are
+owed, up to 16, if a release sample has passed the source since the last
+TIC that passed or the TIC falls on the release sample itself. The
+channels' TIC latches and the read-out's TIC counts, lost counts and sets
+of channels that took each TIC are queues of 16, filled and emptied in TIC
+order. At most nine TICs wait in the stages at once, one for each run of
+valid samples among the last nine, and the rest of the queue takes TICs
+whose frames wait for room in the buffer.
 
 A TIC that reaches the gate while it is closed is lost in every channel
-alike, and no marker frame is sent for it. With no release since the
-previous TIC this happens only when frames wait for room in the dump
-buffer. The read-out counts these TICs, and the marker frame of the
-next TIC that passes carries the count of those lost since the TIC before
-it, in bits 31:16 of word 2. The count is taken as that TIC passes the
+alike, and no marker frame is sent for it. This happens only when frames
+wait for room in the dump buffer. The read-out counts these TICs, and the
+marker frame of the next TIC that passes carries the count of those lost
+since the TIC before it, in bits 31:16 of word 2. The count is taken as that TIC passes the
 gate, so a TIC lost while its marker still waits for room in the buffer
 counts in the marker after it. The TIC count of a lost TIC is not taken, so
 the TIC frames still being sent keep the count of their own TIC.
@@ -890,7 +889,8 @@ the buffer only then.
 
 Meanwhile the channels and the read-out wait for room. A boundary that
 finds the channel's latch still unread is not latched, and a TIC that comes
-while frames of the previous TIC are still owed is lost in every channel.
+while frames of the previous TIC are still owed, with no clock-loss release
+since, is lost in every channel (Dump read-out).
 A lost dump sets flag [7] in the channel's next dump record, whose dump
 index skips it, and a lost TIC is counted as a dropped epoch by the next
 marker and in QUEUE_DROPPED (Interface specification, meeting requests). Every
@@ -1832,8 +1832,8 @@ exactly as a TIC would. A step that reaches the target is exact. The
 release is the first exact step at or after the armed held cycle. The flag
 clears on the next edge, the counter block stays frozen one edge more, and
 the edge after that counts the first valid sample with the target count
-``R``. The next TIC is therefore the first multiple of the period after
-``R``, provided the period was not changed.
+``R``. The next TIC is therefore the first multiple of the period at or
+after ``R``, provided the period was not changed.
 
 The channels must move by ``ADVANCE = R - V - 1`` samples, the counts that
 no valid sample carried. The held count ``HELD`` is the number of samples
