@@ -837,8 +837,8 @@ the channels. Two losses can follow, and both are reported:
   not latched, and the channel's next dump record carries flag [7].
 - The dump read-out admits a TIC only once every frame of the previous TIC
   has left the channels and its words have been formed, or once a
-  clock-loss release has come since that TIC (design specification, Dump
-  read-out). A TIC that comes earlier is lost in every channel alike, and
+  clock-loss release has come since that TIC and fewer than 16 TICs are
+  owed (design specification, Dump read-out). A TIC that comes earlier is lost in every channel alike, and
   no marker or TIC record is written for it. The marker frame of the next
   TIC that passes carries the number of TICs lost since the TIC before it,
   and the loop engine adds it to the dropped count, so QUEUE_DROPPED and

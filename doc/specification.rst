@@ -396,32 +396,33 @@ free words, so a frame never meets a full buffer, and frames wait in the
 channels' latches while the loop engine is behind.
 
 A TIC enters the sample path only once the words of the last TIC frame of
-the previous TIC have been formed, 10 cycles after the read-out sends that
-frame to its channel. A TIC let in sooner would take the TIC latch of a
-channel whose frame is still unread, or the read-out's TIC count, which
-fills words 1 and 2 of every TIC frame as its words are formed.
+the previous TIC have been formed, 11 cycles after the read-out sends that
+frame to its channel, or after it sends the marker when no channel took
+the TIC. Without a clock stop a TIC still owed at the next one means that
+frames wait for room in the dump buffer, and that TIC is dropped.
 
 A clock stop is the exception. The channel stages move on valid samples
 alone, so the events of a TIC in the last nine valid samples before a stop
 wait in the channels through the hold, and its frames are formed only
-after ``R``, from about 150 cycles on and later when dumps wait ahead of
-it. The first TIC after ``R`` can reach the source before that, and if the
-clock stops again within nine valid samples, so can the first TIC after
-the next release. The gate therefore also lets a TIC pass while TICs are
+after ``R``, about 100 cycles after it, or about 560 when every channel
+has a dump of the last nine samples ahead of the marker. The first TIC
+after ``R`` can reach the source before that, and if the clock stops again
+within nine valid samples, so can the first TIC after the next release. The gate therefore also lets a TIC pass while TICs are
 owed, up to 16, if a release sample has passed the source since the last
 TIC that passed or the TIC falls on the release sample itself. The
 channels' TIC latches and the read-out's TIC counts, lost counts and sets
 of channels that took each TIC are queues of 16, filled and emptied in TIC
 order. At most nine TICs wait in the stages at once, one for each run of
-valid samples among the last nine, and the rest of the queue takes TICs
-whose frames wait for room in the buffer.
+valid samples among the last nine. Each TIC owed behind another needs a
+release whose report still waits, so the hold unit's limit of 12 reports
+keeps the owed TICs to 13.
 
 A TIC that reaches the gate while it is closed is lost in every channel
 alike, and no marker frame is sent for it. This happens only when frames
 wait for room in the dump buffer. The read-out counts these TICs, and the
 marker frame of the next TIC that passes carries the count of those lost
-since the TIC before it, in bits 31:16 of word 2. The count is taken as that TIC passes the
-gate, so a TIC lost while its marker still waits for room in the buffer
+since the TIC before it, in bits 31:16 of word 2. The count is taken as
+that TIC passes the gate, so a TIC lost while its marker still waits for room in the buffer
 counts in the marker after it. The TIC count of a lost TIC is not taken, so
 the TIC frames still being sent keep the count of their own TIC.
 

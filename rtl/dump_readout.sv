@@ -13,7 +13,7 @@ module dump_readout #(
     input  logic        tic_lost,          // a TIC that met the gate closed
     input  logic [47:0] source_count,
     output logic        tic_open,          // no TIC is owed
-    output logic        tic_open_released, // at most one TIC is owed, to pass after a release
+    output logic        tic_open_released, // fewer than 16 TICs are owed, to pass after a release
     input  logic        leaf_tic,
     input  logic        leaf_valid,
 
@@ -62,28 +62,41 @@ module dump_readout #(
   // because the events of a TIC in the last samples before a stop wait in
   // the channel stages through the hold. The TIC counts, the lost counts,
   // the TIC sets and the channels' TIC latches are queues of TIC_SLOTS.
+  //
+  // The owed TICs are counted in a thermometer code, so that the gate is a
+  // single bit of it. The gate takes a finished TIC a cycle late, which
+  // keeps the scheduler's done condition off the path.
   localparam int TIC_SLOTS = 16;
 
-  logic [4:0]  tics_owed, owed_next;
-  logic        tic_done;
-  logic [3:0]  slot_in, slot_out;          // TIC of the next source TIC, of the TIC being sent
-  logic [47:0] tic_counts [TIC_SLOTS];
-  logic [47:0] tic_count;
+  logic [TIC_SLOTS-1:0] owed, owed_next;    // bit k: more than k TICs owed
+  logic                 tic_done, gate_done;
+  logic [3:0]           slot_in, slot_out;  // TIC of the next source TIC, of the TIC being sent
+  logic [47:0]          tic_counts [TIC_SLOTS];
+  logic [47:0]          tic_count;
 
-  assign owed_next = tics_owed + 5'(source_tic) - 5'(tic_done);
   assign tic_count = tic_counts[slot_out];
+
+  always_comb begin
+    case ({source_tic, gate_done})
+      2'b10:   owed_next = {owed[TIC_SLOTS-2:0], 1'b1};
+      2'b01:   owed_next = {1'b0, owed[TIC_SLOTS-1:1]};
+      default: owed_next = owed;
+    endcase
+  end
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
-      tics_owed         <= '0;
+      owed              <= '0;
+      gate_done         <= 1'b0;
       tic_open          <= 1'b1;
       tic_open_released <= 1'b1;
       slot_in           <= '0;
       slot_out          <= '0;
     end else begin
-      tics_owed         <= owed_next;
-      tic_open          <= owed_next == 5'd0;
-      tic_open_released <= owed_next < 5'(TIC_SLOTS);
+      owed              <= owed_next;
+      gate_done         <= tic_done;
+      tic_open          <= !owed_next[0];
+      tic_open_released <= !owed_next[TIC_SLOTS-1];
       if (source_tic) slot_in  <= slot_in + 4'd1;
       if (tic_done)   slot_out <= slot_out + 4'd1;
     end
