@@ -1,5 +1,5 @@
 #!/bin/bash
-# Read-out with stub channels through holds, releases and buffer stalls, at several seeds, then in the window after a release.
+# Read-out with stub channels through holds, releases and buffer stalls, at several seeds, then in the window after a release and with the barrier bench.
 # usage: tests/unit/readout/run.sh [BUILD_FOLDER]
 set -euo pipefail
 
@@ -49,6 +49,45 @@ for seed in ${WINDOW_SEEDS:-11 12 13 14}; do
 done
 for seed in ${DOUBLE_STOP_SEEDS:-21 22}; do
     run "double_stop_$seed" "$seed" "${WINDOW[@]}" +chain=50
+done
+
+# Barrier runs use stub channels that start and stop, so TIC sets differ and
+# some are empty, and whose TIC latches are queues whose headers are checked.
+# Chained holds put a TIC in runs of a few valid samples, so several TICs
+# wait in the stages at once. The full runs release holds while
+# release_full, which the hold unit never does, so that 16 TICs are owed and
+# the 17th is lost. The reset runs reset the read-out in runs and in holds.
+verilator --binary --timing --timescale 1ns/1ps -O2 -Wno-fatal --top-module tb_barrier -Mdir "$BUILD/barrier_obj" \
+    "$RTL/chorus_pkg.sv" "$RTL/dump_readout.sv" "$HERE/tb_barrier.sv" > "$BUILD/barrier_build.log" 2>&1 \
+    || { tail -20 "$BUILD/barrier_build.log"; exit 1; }
+
+barrier() {
+    local name=$1 seed=$2
+    shift 2
+    local log=$BUILD/$name.log
+    if timeout 300 "$BUILD/barrier_obj/Vtb_barrier" +seed="$seed" "$@" > "$log" 2>&1 &&
+       grep -q "^seed $seed: " "$log" && grep -q "^0 failures$" "$log"; then
+        passed=$((passed + 1))
+    else
+        echo "$name FAILED"
+        grep -m 10 "^FAIL" "$log" || tail -5 "$log"
+        failed=$((failed + 1))
+    fi
+    grep "^seed $seed: " "$log" || true
+}
+
+CHAIN=(+cycles=1200000 +chain=90 +chain_length=2 +toggle_rate=300 +all_stop=20)
+ON_R=(+cycles=1200000 +chain=100 +tic_on_r=1 +hold_min=40 +toggle_rate=500)
+STALL=(+cycles=1200000 +stall_rate=40000 +drain_divider=3 +dump_min=500 +dump_span=1000 +chain=70 +toggle_rate=1000)
+FULL=(+cycles=1200000 +stall_rate=20000 +stall_max=400000 +drain_divider=4 +ignore_full=1 +release_cap=16 +chain=80
+      +hold_min=40 +long_gap=1 +toggle_rate=500 +all_stop=10)
+RESET=(+cycles=1200000 +reset_rate=30000 +chain=70 +stall_rate=100000 +drain_divider=2 +all_stop=10 +toggle_rate=400)
+for seed in ${BARRIER_SEEDS:-31 32}; do
+    barrier "barrier_chain_$seed" "$seed" "${CHAIN[@]}"
+    barrier "barrier_on_r_$seed" "$seed" "${ON_R[@]}"
+    barrier "barrier_stall_$seed" "$seed" "${STALL[@]}"
+    barrier "barrier_full_$seed" "$seed" "${FULL[@]}"
+    barrier "barrier_reset_$seed" "$seed" "${RESET[@]}"
 done
 
 echo "$passed passed, $failed failed"
