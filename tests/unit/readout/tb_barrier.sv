@@ -275,14 +275,14 @@ module tb_barrier;
     end else begin
       cycle++;
       if (int'(dut.report_count) > max_reports) max_reports = int'(dut.report_count);
-      if (int'(dut.tics_owed) > max_owed) max_owed = int'(dut.tics_owed);
+      if (int'($countones(dut.owed)) > max_owed) max_owed = int'($countones(dut.owed));
       if (int'(6'(dut.barriers_in - dut.barriers_out)) > max_barriers)
         max_barriers = int'(6'(dut.barriers_in - dut.barriers_out));
-      if (dut.tics_owed > 5'd16) begin
-        $display("FAIL %0d TICs owed", dut.tics_owed);
+      if ($countones(dut.owed) > 16) begin
+        $display("FAIL %0d TICs owed", $countones(dut.owed));
         queue_errors++;
       end
-      if (source_tic && dut.tics_owed == 5'd15) passed_at_15++;
+      if (source_tic && $countones(dut.owed) == 15) passed_at_15++;
       if (fifo_free < 12'(ROOM)) short_cycle = cycle;
       if (tic_lost) begin
         lost_total++;
@@ -292,7 +292,7 @@ module tb_barrier;
           lost_claim++;
           if (lost_claim < 10)
             $display("FAIL TIC %0d lost at cycle %0d with %0d owed, no release since the TIC passed at %0d, buffer never short since %0d",
-                     source_count, cycle, dut.tics_owed, last_pass, pass_cycles[0]);
+                     source_count, cycle, $countones(dut.owed), last_pass, pass_cycles[0]);
         end
       end
       if (source_tic) begin
@@ -305,7 +305,7 @@ module tb_barrier;
         void'(pass_cycles.pop_front());
         void'(lost_dumps_at_pass.pop_front());
       end
-      if (tic_lost && dut.tics_owed == 5'd16) lost_at_16++;
+      if (tic_lost && $countones(dut.owed) == 16) lost_at_16++;
 
       if (fifo_write) begin
         words.push_back(fifo_data);
@@ -428,7 +428,7 @@ module tb_barrier;
           waited++;
           if (waited > 5_000_000) begin
             $display("FAIL hold never released: %0d reports, phase %0d, owed %0d, barriers %0d/%0d",
-                     dut.report_count, dut.phase, dut.tics_owed, dut.barriers_in, dut.barriers_out);
+                     dut.report_count, dut.phase, $countones(dut.owed), dut.barriers_in, dut.barriers_out);
             $finish;
           end
         end
@@ -603,7 +603,7 @@ module tb_barrier;
     if (release_next != releases.size())
       fail($sformatf("%0d release frames for %0d releases", release_next, releases.size()));
     if (dut.report_count != 0) fail($sformatf("%0d reports left", dut.report_count));
-    if (dut.tics_owed != 0) fail($sformatf("%0d TICs owed at the end", dut.tics_owed));
+    if ($countones(dut.owed) != 0) fail($sformatf("%0d TICs owed at the end", $countones(dut.owed)));
     if (dut.barriers_in != dut.barriers_out) fail("barriers left at the end");
     if (dut.dump_pending != '0) fail($sformatf("dumps left at the end: %h", dut.dump_pending));
     if (queue_errors != 0) fail($sformatf("%0d TIC latch queue errors", queue_errors));
