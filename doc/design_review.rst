@@ -726,3 +726,73 @@ resets, commands armed at V to R + 3, and the count wraps gave no fault.
      - The interface specification (Channel registers) now gives the
        figure with a release included.
      - None. The figures are estimates from the cycle budget.
+
+Review of the TIC queues and the queue restart
+----------------------------------------------
+
+The read-out's TIC gate after a release (RF-3) and the measurement queue's
+restart after a lone clk_sys62 reset were changed together. Two readers
+with no part in the change reviewed it from the requirements and the
+changed specifications, the first the two-latch read-out and the queue,
+the second the barrier queue that replaced the latches. Both worked the
+cases through the RTL with benches of the read-out and 24 stub channels
+and of the host port. Same-cycle marker, release and dump events, TICs no
+channel took, channels started and stopped between owed TICs, chained
+holds with up to 11 TICs owed, 16 owed and the 17th, buffer stalls with
+owed TICs, clk_smp resets inside runs and holds, the 6-bit barrier tags,
+a QUEUE_READ shifting out a record across the reset at 50 MHz, a second
+lone reset while the first flush is pending, acknowledged or settling,
+and a quad-SPI reset meeting a clk_sys62 reset gave no fault.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 6 30 30 28
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - TQ-1
+     - low
+     - Two latches per channel. A TIC falls in the last nine valid
+       samples before stop 1, the clock runs fewer than nine valid samples
+       after R1 with a TIC among them and stops again, and both TICs wait
+       in the stages through hold 2. The TIC on R2 meets two owed TICs and
+       is lost with the buffer empty. The real monitor lets the clock stop
+       again 1 to 3 samples after a release. The claim that the next stop
+       comes only after the monitor has re-armed was wrong, because the
+       re-arm delays only the detection.
+     - Queues of 16 and the barrier scheduler (RF-3). At most nine TICs
+       wait in the stages, and the limit of 12 waiting release reports
+       keeps the owed TICs to 13.
+     - Read-out bench double-stop runs (seeds 21, 22) and barrier bench
+       chained holds (up to 11 owed, no TIC lost with room in the buffer).
+       The two-latch read-out fails both.
+   * - TQ-2
+     - low
+     - The host bench still expected the marker before the first frame
+       after a lone reset to be dropped, so it failed on the mended queue
+       at every seed.
+     - That case now expects the marker admitted, with QUEUE_DROPPED 0.
+     - Host bench, seeds 1 to 4 (tests/unit/host).
+   * - TQ-3
+     - low
+     - Out of context the read-out alone lost 8 to 22 MHz on a new path
+       from the scheduler's done condition through the owed counter's
+       carry chain into the gate.
+     - The owed TICs are a thermometer code and the gate takes a finished
+       TIC one cycle late, so the gate opens 11 cycles after the last TIC
+       frame.
+     - Channel array out of context (runs/ooc-units.md).
+   * - TQ-4
+     - low
+     - The specifications gave about 150 cycles after R for the frames of
+       a TIC held through a stop (24 dumps ahead of its marker take it to
+       about 560), kept the overwritten latch as the gate's reason, gave
+       no release exception in Overload, and said a QUEUE_READ across the
+       reset shifts out zero words, where new records follow once a marker
+       is admitted.
+     - The design specification (Dump read-out, Overload, Release) and the
+       interface specification (Order, Lone clk_sys62 reset) now say so.
+     - None, text only.
