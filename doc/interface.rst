@@ -837,8 +837,8 @@ the channels. Two losses can follow, and both are reported:
   not latched, and the channel's next dump record carries flag [7].
 - The dump read-out admits a TIC only once every frame of the previous TIC
   has left the channels and its words have been formed, or once a
-  clock-loss release has come since that TIC (design specification, Dump
-  read-out). A TIC that comes earlier is lost in every channel alike, and
+  clock-loss release has come since that TIC and fewer than 16 TICs are
+  owed (design specification, Dump read-out). A TIC that comes earlier is lost in every channel alike, and
   no marker or TIC record is written for it. The marker frame of the next
   TIC that passes carries the number of TICs lost since the TIC before it,
   and the loop engine adds it to the dropped count, so QUEUE_DROPPED and
@@ -871,8 +871,9 @@ and after it whole records that start with that marker's header.
 - A record that a QUEUE_READ ended inside before the reset is never
   continued, so the host discards the words it holds of it.
 - A QUEUE_READ that is shifting out a record when the reset reaches the port
-  finishes that record in the same frame and then shifts out zero words. If
-  the frame ends first, the rest of the record is dropped.
+  finishes that record in the same frame and then shifts out zero words
+  until the first marker admitted after the reset. If the frame ends first,
+  the rest of the record is dropped.
 - The port takes the reset on SCLK edges, so it does so in the host's first
   frame after the reset, whatever its command. Until then admission counts
   16 words of the old queue, or all of it if it held fewer. They cover the

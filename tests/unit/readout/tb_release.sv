@@ -337,7 +337,7 @@ module tb_release;
         lost_tics++;
         if (no_loss != 0)
           fail($sformatf("TIC %0d lost at the source with %0d TICs owed and %0d words in the buffer", smp_count,
-                         dut.tics_owed, occupancy));
+                         owed.size(), occupancy));
       end
       if (smp_tic && smp_valid) begin
         source_tics.push_back(longint'(smp_count));
