@@ -7,28 +7,36 @@ ROOT=$(cd "$(dirname "$0")/../../.." && pwd)
 BUILD=${1:-$(mktemp -d)}
 HERE=$ROOT/tests/unit/readout
 RTL=$ROOT/rtl
+JOBS=${JOBS:-$(nproc)}
 mkdir -p "$BUILD"
 
 verilator --binary --timing --timescale 1ns/1ps -O2 -Wno-fatal -j 0 --top-module tb_release -Mdir "$BUILD/obj" \
     "$RTL/chorus_pkg.sv" "$RTL/dump_readout.sv" "$HERE/tb_release.sv" > "$BUILD/build.log" 2>&1 \
     || { tail -20 "$BUILD/build.log"; exit 1; }
+verilator --binary --timing --timescale 1ns/1ps -O2 -Wno-fatal -j 0 --top-module tb_barrier -Mdir "$BUILD/barrier_obj" \
+    "$RTL/chorus_pkg.sv" "$RTL/dump_readout.sv" "$HERE/tb_barrier.sv" > "$BUILD/barrier_build.log" 2>&1 \
+    || { tail -20 "$BUILD/barrier_build.log"; exit 1; }
 
-failed=0
-passed=0
+# Runs go to the background, at most JOBS at a time, and are judged in the
+# order they were started once all have ended. A run without its exit status
+# file was killed and fails.
+runs=()
+
+start() {
+    local name=$1 binary=$2 seed=$3
+    shift 3
+    while [ "$(jobs -rp | wc -l)" -ge "$JOBS" ]; do wait -n || true; done
+    rm -f "$BUILD/$name.status"
+    ( timeout 300 "$binary" +seed="$seed" "$@" > "$BUILD/$name.log" 2>&1; echo $? > "$BUILD/$name.status" ) &
+    runs+=("$name $seed")
+}
 
 run() {
-    local name=$1 seed=$2
-    shift 2
-    local log=$BUILD/$name.log
-    if timeout 300 "$BUILD/obj/Vtb_release" +seed="$seed" "$@" > "$log" 2>&1 &&
-       grep -q "^seed $seed: " "$log" && grep -q "^0 failures$" "$log"; then
-        passed=$((passed + 1))
-    else
-        echo "$name FAILED"
-        grep -m 10 "^FAIL" "$log" || tail -5 "$log"
-        failed=$((failed + 1))
-    fi
-    grep "^seed $seed: " "$log" | sed "s/^/$name /" || true
+    start "$1" "$BUILD/obj/Vtb_release" "${@:2}"
+}
+
+barrier() {
+    start "$1" "$BUILD/barrier_obj/Vtb_barrier" "${@:2}"
 }
 
 # Seed 4 holds V's TIC frames behind its release and brings the next TIC to
@@ -80,25 +88,6 @@ done
 # wait in the stages at once. The full runs release holds while
 # release_full, which the hold unit never does, so that 16 TICs are owed and
 # the 17th is lost. The reset runs reset the read-out in runs and in holds.
-verilator --binary --timing --timescale 1ns/1ps -O2 -Wno-fatal -j 0 --top-module tb_barrier -Mdir "$BUILD/barrier_obj" \
-    "$RTL/chorus_pkg.sv" "$RTL/dump_readout.sv" "$HERE/tb_barrier.sv" > "$BUILD/barrier_build.log" 2>&1 \
-    || { tail -20 "$BUILD/barrier_build.log"; exit 1; }
-
-barrier() {
-    local name=$1 seed=$2
-    shift 2
-    local log=$BUILD/$name.log
-    if timeout 300 "$BUILD/barrier_obj/Vtb_barrier" +seed="$seed" "$@" > "$log" 2>&1 &&
-       grep -q "^seed $seed: " "$log" && grep -q "^0 failures$" "$log"; then
-        passed=$((passed + 1))
-    else
-        echo "$name FAILED"
-        grep -m 10 "^FAIL" "$log" || tail -5 "$log"
-        failed=$((failed + 1))
-    fi
-    grep "^seed $seed: " "$log" | sed "s/^/$name /" || true
-}
-
 CHAIN=(+cycles=1200000 +chain=90 +chain_length=2 +toggle_rate=300 +all_stop=20)
 ON_R=(+cycles=1200000 +chain=100 +tic_on_r=1 +hold_min=40 +toggle_rate=500)
 STALL=(+cycles=1200000 +stall_rate=40000 +drain_divider=3 +dump_min=500 +dump_span=1000 +chain=70 +toggle_rate=1000)
@@ -111,6 +100,24 @@ for seed in ${BARRIER_SEEDS:-31 32}; do
     barrier "barrier_stall_$seed" "$seed" "${STALL[@]}"
     barrier "barrier_full_$seed" "$seed" "${FULL[@]}"
     barrier "barrier_reset_$seed" "$seed" "${RESET[@]}"
+done
+
+wait
+
+failed=0
+passed=0
+for entry in "${runs[@]}"; do
+    read -r name seed <<< "$entry"
+    log=$BUILD/$name.log
+    if [ "$(cat "$BUILD/$name.status" 2>/dev/null)" = 0 ] &&
+       grep -q "^seed $seed: " "$log" && grep -q "^0 failures$" "$log"; then
+        passed=$((passed + 1))
+    else
+        echo "$name FAILED"
+        grep -m 10 "^FAIL" "$log" || tail -5 "$log" || true
+        failed=$((failed + 1))
+    fi
+    grep "^seed $seed: " "$log" | sed "s/^/$name /" || true
 done
 
 echo "$passed passed, $failed failed"
