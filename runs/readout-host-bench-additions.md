@@ -56,15 +56,16 @@ makes the same reset with 417 words queued and admits an epoch of 80 to
 
 The runs on the RTL of e2b9a50 take its rtl/dump_readout.sv (two TIC
 slots) with the new bench. The runs with two stub latches take the new
-bench with TIC_LATCHES set to 2.
+bench with TIC_LATCHES set to 2. The last column is the read-out of
+f4ed9d4, which counts owed TICs in a thermometer code.
 
-| Run | RTL of e2b9a50 | RTL of bafa764, two stub latches | RTL of bafa764 |
+| Run | RTL of e2b9a50 | RTL of f4ed9d4, two stub latches | RTL of f4ed9d4 |
 |---|---|---|---|
 | room_1, room_2 | fail, 14 TICs lost at each seed with two owed and the buffer empty | fail, a channel takes a TIC with both latches unread | pass, no TIC lost, three owed 15 and 13 times |
 | burst_31, burst_32 | fail, 297 and 285 TICs lost, three never owed | fail, as above | pass, three owed 153 and 144 times, at most 5 owed |
 | starts_1 | pass | fail, as above | pass |
-| tests/unit/readout/run.sh | not run | not run | 22 passed, 99 s |
-| tests/unit/host/run.sh, seeds 1 to 4 | | | pass, 22,256 to 22,779 checks each, 38 s with lint, synthesis and the out-of-context run |
+| tests/unit/readout/run.sh | not run | 18 of the 22 tb_release runs fail, every one but the window runs | 32 passed, 33 s |
+| tests/unit/host/run.sh, seeds 1 to 4 | | | pass, 22,256 to 22,779 checks each, 36 s with lint, synthesis and the out-of-context run |
 
 The first loss on the RTL of e2b9a50:
 
@@ -72,13 +73,21 @@ The first loss on the RTL of e2b9a50:
     FAIL TIC 579000 lost with 2 TIC(s) owed from 574000, no short buffer or lost dump since (last R 579000)
 
 The host monitor saw 208 to 239 old words per seed, the least 4 words below
-the flush point (seed 1). The read-out run.sh had taken 54 s for its 14
-runs. It now builds with `-j 0`, which cuts the build from about 20 s to 8
-s, and the 8 new runs take about 48 s, of which the two room runs take 28 s.
+the flush point (seed 1).
+
+run.sh runs the 22 tb_release runs and the 10 barrier runs. One after
+another they took 2 min 30 s, of which the 8 new tb_release runs took about
+50 s and the two room runs 32 s. The runs now go to the background, as many
+at a time as the machine has cores (JOBS), and are judged in order once all
+have ended. A run that leaves no exit status fails, and so does one that
+times out. Both benches build with `-j 0`, which cuts each build from about
+20 s to 8 s. On 15 cores the whole script takes 33 s.
 
 ## Checks seen to fail
 
-Each new check was run once on a copy with a planted fault:
+Each new check was run once on a copy with a planted fault. The read-out
+faults were planted on the RTL of bafa764 and the host faults on the
+current meas_queue:
 
 | Fault | Result |
 |---|---|
