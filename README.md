@@ -342,7 +342,13 @@ Weaknesses of built units:
    interrupted dump can wait longer than 2^16 samples (CR-8). The
    cancelling stop at R + 2^18 outlasts that wait (RF-1). Only a model
    test delivers the stop that late, because no top-level case overloads
-   the engine across a release.
+   the engine across a release. After a lone clk_sys62 reset, admission
+   counts 16 words of the old queue until the port's next frame, the rest
+   of a record a frame may still shift out, so a marker with more than 285
+   new words ahead of it is dropped although QUEUE_LEVEL reads 301 or
+   less. The host bench does not catch four faults planted in the queue:
+   the resets of its three handshake synchronizers tied off, and admission
+   without the link's live bit (runs/readout-host-bench-additions.md).
 10. Clock-loss resume. The advance is bounded at 2.4 samples (1.22
     measured in the unit bench), above a quarter subcarrier period (1.955
     samples), so the loop engine clears subcarrier lock at every resume.
