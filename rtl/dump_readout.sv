@@ -222,6 +222,7 @@ module dump_readout #(
   logic [5:0]          barriers_in, barriers_out, barriers_now, dump_barrier [CHANNELS];
   logic                barrier_release [BARRIERS];
   logic                barrier_waiting, head_release;
+  logic                turn_empty, was_normal;    // of the cycle before
 
   assign slot_free       = busy == '0;
   assign barriers_now    = barriers_in + 6'(marker_event_2) + 6'(release_event_2);
@@ -253,6 +254,8 @@ module dump_readout #(
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       phase         <= NORMAL;
+      turn_empty    <= 1'b1;
+      was_normal    <= 1'b1;
       dump_pending  <= '0;
       tic_pending   <= '0;
       barriers_in   <= '0;
@@ -266,6 +269,8 @@ module dump_readout #(
       busy          <= '0;
     end else begin
       room         <= fifo_free >= 12'(ROOM);
+      turn_empty   <= (dump_pending & in_turn) == '0;
+      was_normal   <= phase == NORMAL;
       dump_pending <= (dump_pending & ~cleared_dump) | dump_event_2;
       tic_pending  <= phase == MARKER && send_marker ? tic_sets[slot_out] : tic_pending & ~cleared_tic;
       barriers_in  <= barriers_now;
@@ -287,9 +292,12 @@ module dump_readout #(
       else if (!slot_free)   busy <= busy - 5'd1;
 
       // A hit taken in NORMAL is sent before the phase moves on, because
-      // the phase moves only when no dump of this turn waits.
+      // the phase moves only when no dump of this turn waits. That is
+      // judged a cycle late to shorten the path. It still holds, because
+      // the turn is the same as a cycle ago once the phase has stayed
+      // NORMAL, and a dump event behind a waiting barrier is never in turn.
       case (phase)
-        NORMAL:  if (barrier_waiting && (dump_pending & in_turn) == '0 && !(acting && hit)) begin
+        NORMAL:  if (barrier_waiting && was_normal && turn_empty && !(acting && hit)) begin
                    if (head_release) phase <= RELEASE;
                    else              phase <= MARKER;
                  end
