@@ -88,12 +88,12 @@ content of its inputs changes or an output is missing.
 ## Status
 
 Test figures come from `.ci/run`, which calls `make test`, on a clean
-clone of commit 3c8e609 with an empty HOME: the 111 tests of the project's
+clone of commit a0d723f with an empty HOME: the 129 tests of the project's
 own checks, lint, 310 model tests, the time-base and clock-loss unit
-benches, synthesis, the crossing check, packing, 49 testbench cases passed
+benches, synthesis, the crossing check, packing, 51 testbench cases passed
 with overload_tics a listed miss (known issue 1), the four-state run and
-the 3 planted faults, in 5.1 minutes on the 15-core machine. `make unit`
-passes on the same RTL: channel benches 11 of 11, dump read-out 8 seeds,
+the 3 planted faults, in 5.8 minutes on the 15-core machine. `make unit`
+passes on the same RTL: channel benches 12 of 12, dump read-out 32 runs,
 host port at four seeds, loop engine 31 tests, blanker at four seeds with
 its planted flag, search bank 7 of 7, snapshot unit 2,317 checks. Line
 coverage and the netlist smoke test come from commit c855d45
@@ -247,9 +247,10 @@ Unmet or not built:
    of the 5 epochs after count 320,000, so about 26 more cycles per TIC
    frame would make it fail again (runs/loop-tic-latency.md).
 2. The image is far past the closure budget's working figure of 65%:
-   71,933 of the 83,640 LUT cells (86%) and 66,459 flip-flops (79%), 120
-   DP16KD and 58 MULT18X18D in nextpnr's packing of commit 3c8e609 (71,459
-   and 66,041 on c855d45, the image of run 10). The carried oscillator
+   72,733 of the 83,640 LUT cells (86%) and 66,469 flip-flops (79%), 120
+   DP16KD and 58 MULT18X18D in nextpnr's packing of commit a0d723f (71,933
+   and 66,459 on 3c8e609, before the read-out's TIC queues, and 71,459 and
+   66,041 on c855d45, the image of run 10). The carried oscillator
    state took the TIC latch and cycle counters out of the channel (68,119
    LUT cells on bc5bd32 against 72,161 before), and the search bank shrank
    from 8,355 to 7,108 LUT cells, but the clock-loss resume added 2,751 LUT
@@ -272,10 +273,9 @@ Unmet or not built:
    crossing's passed-count judgement, a 32-bit subtraction and compare into
    the message kind. On the RTL of fd30bcc, with the release frame in the
    read-out, it reaches 149.01 MHz at seed 1 on the same path. With the
-   read-out's TIC queues (commit 71ffc19) it reaches 133.71, 125.74 and
-   140.43 MHz at seeds 1 to 3, seeds 1 and 3 on the same path and seed 2
-   on a channel's stage-0 control spread across the array
-   (runs/ooc-units.md). clk_sys125
+   read-out's TIC queues (commit a0d723f) it reaches 135.30, 134.32 and
+   137.19 MHz at seeds 1 to 3, seeds 1 and 3 on the same path and seed 2
+   from a channel's code memory output (runs/ooc-units.md). clk_sys125
    missed in run 7 on the time base's jump compare (107.42 MHz); commit
    643fb2e shortens it, and no image has routed since.
 4. The floorplan (doc/floorplan.rst) binds only block RAMs and

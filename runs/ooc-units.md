@@ -684,3 +684,20 @@ seed 1.
 The host port with the queue's new restart point (RTL of 86c73c2, whose
 rtl/meas_queue.sv is unchanged since) meets its aims at seed 1: clk_sys62
 135.28 MHz and qspi_sclk 140.98 MHz against 83.
+
+Two later changes took read-out paths out of the way. On f4ed9d4 the owed
+TICs became a thermometer code, after a read-out run alone showed a path
+from the done condition through the owed counter into the gate. Seed 1 of
+the array then gave 140.49 MHz with its worst path in the read-out, from
+the barrier-tag compares through the 24-channel reduction into the phase,
+and seed 3 gave 127.16 MHz on the update crossing. On a0d723f the phase
+leaves NORMAL on the turn of the cycle before:
+
+| Seed | clk_smp (MHz) | clk_sys62 (MHz) | Worst clk_smp path |
+|---|---|---|---|
+| 1 | 135.30 | 182.48 | update crossing, as above |
+| 2 | 134.32 | 179.92 | channel 11's code memory output (4.26 ns clock to output) into `early_4` |
+| 3 | 137.19 | 173.52 | update crossing |
+
+49,937 TRELLIS_COMB and 51,176 flip-flops at seed 1. No worst path runs
+through the read-out.
