@@ -53,11 +53,11 @@ module channel_array
   logic        tic_open, tic_open_released;
   logic [3:0]  source_i, source_q;
   logic        source_blank, source_tic, source_valid, tic_lost;
-  logic        source_release, valid_before, releasing, released, tic_passes;
+  logic        source_release;
   logic [47:0] source_count;
-
-  assign releasing  = !smp_hold && !valid_before;
-  assign tic_passes = smp_tic && !smp_hold && (tic_open || (tic_open_released && (released || releasing)));
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic        tic_passes;
+  /* verilator lint_on UNUSEDSIGNAL */
 
   always_ff @(posedge clk_smp) begin
     source_i     <= smp_i;
@@ -67,22 +67,18 @@ module channel_array
     source_valid <= !smp_hold;
   end
 
-  always_ff @(posedge clk_smp or posedge rst_smp) begin
-    if (rst_smp) begin
-      source_tic     <= 1'b0;
-      tic_lost       <= 1'b0;
-      source_release <= 1'b0;
-      valid_before   <= 1'b1;
-      released       <= 1'b0;
-    end else begin
-      source_tic     <= tic_passes;
-      tic_lost       <= smp_tic && !smp_hold && !tic_passes;
-      source_release <= releasing;
-      valid_before   <= !smp_hold;
-      if (tic_passes)     released <= 1'b0;
-      else if (releasing) released <= 1'b1;
-    end
-  end
+  tic_gate gate (
+      .clk               (clk_smp),
+      .rst               (rst_smp),
+      .smp_tic           (smp_tic),
+      .smp_valid         (!smp_hold),
+      .tic_open          (tic_open),
+      .tic_open_released (tic_open_released),
+      .tic_passes        (tic_passes),
+      .source_tic        (source_tic),
+      .tic_lost          (tic_lost),
+      .source_release    (source_release)
+  );
 
   // SAMPLE FAN-OUT
   // One leaf per channel, two register stages from the source. The valid bit

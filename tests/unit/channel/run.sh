@@ -14,7 +14,7 @@ DEVICE_SOURCES=("$RTL/ecp5/multiplier.v" "$RTL/ecp5/carry_add.v" "$RTL"/ecp5/*_a
 
 ARRAY_SOURCES=("${DEVICE_SOURCES[@]}")
 for unit in chorus_pkg reset_sync sync_bit fanout code_ram channel update_xing code_writer \
-            dump_readout async_fifo channel_array; do
+            dump_readout tic_gate async_fifo channel_array; do
     ARRAY_SOURCES+=("$RTL/$unit.sv")
 done
 

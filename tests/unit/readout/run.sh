@@ -11,10 +11,10 @@ JOBS=${JOBS:-$(nproc)}
 mkdir -p "$BUILD"
 
 verilator --binary --timing --timescale 1ns/1ps -O2 -Wno-fatal -j 0 --top-module tb_release -Mdir "$BUILD/obj" \
-    "$RTL/chorus_pkg.sv" "$RTL/dump_readout.sv" "$HERE/tb_release.sv" > "$BUILD/build.log" 2>&1 \
+    "$RTL/chorus_pkg.sv" "$RTL/dump_readout.sv" "$RTL/tic_gate.sv" "$HERE/tb_release.sv" > "$BUILD/build.log" 2>&1 \
     || { tail -20 "$BUILD/build.log"; exit 1; }
 verilator --binary --timing --timescale 1ns/1ps -O2 -Wno-fatal -j 0 --top-module tb_barrier -Mdir "$BUILD/barrier_obj" \
-    "$RTL/chorus_pkg.sv" "$RTL/dump_readout.sv" "$HERE/tb_barrier.sv" > "$BUILD/barrier_build.log" 2>&1 \
+    "$RTL/chorus_pkg.sv" "$RTL/dump_readout.sv" "$RTL/tic_gate.sv" "$HERE/tb_barrier.sv" > "$BUILD/barrier_build.log" 2>&1 \
     || { tail -20 "$BUILD/barrier_build.log"; exit 1; }
 
 # Runs go to the background, at most JOBS at a time, and are judged in the

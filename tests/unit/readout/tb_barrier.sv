@@ -56,9 +56,9 @@ module tb_barrier;
   logic [31:0] report_frozen = '0, report_advance = '0;
   logic        release_full;
 
-  // SOURCE STAGE, AS IN THE CHANNEL ARRAY
-  logic        tic_open, tic_open_released, source_tic, tic_lost, source_release, valid_before, source_valid;
-  logic        releasing, released, tic_passes;
+  // SOURCE STAGE, WITH THE CHANNEL ARRAY'S TIC GATE
+  logic        tic_open, tic_open_released, source_tic, tic_lost, source_release, source_valid;
+  logic        tic_passes;
   logic [47:0] source_count;
   longint      source_index;
   logic [CHANNELS-1:0] source_running;
@@ -72,25 +72,18 @@ module tb_barrier;
     source_running <= smp_running;
   end
 
-  assign releasing  = smp_valid && !valid_before;
-  assign tic_passes = smp_tic && smp_valid && (tic_open || (tic_open_released && (released || releasing)));
-
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) begin
-      source_tic     <= 1'b0;
-      tic_lost       <= 1'b0;
-      source_release <= 1'b0;
-      valid_before   <= 1'b1;
-      released       <= 1'b0;
-    end else begin
-      source_tic     <= tic_passes;
-      tic_lost       <= smp_tic && smp_valid && !tic_passes;
-      source_release <= releasing;
-      valid_before   <= smp_valid;
-      if (tic_passes)     released <= 1'b0;
-      else if (releasing) released <= 1'b1;
-    end
-  end
+  tic_gate gate (
+      .clk               (clk),
+      .rst               (rst),
+      .smp_tic           (smp_tic),
+      .smp_valid         (smp_valid),
+      .tic_open          (tic_open),
+      .tic_open_released (tic_open_released),
+      .tic_passes        (tic_passes),
+      .source_tic        (source_tic),
+      .tic_lost          (tic_lost),
+      .source_release    (source_release)
+  );
 
   // FAN-OUT
   logic   regional_valid, regional_tic, leaf_valid, leaf_tic;

@@ -114,8 +114,9 @@ both runs pass:
 
 ## Not run
 
-The read-out bench tests its own copy of the source stage, not
-rtl/channel_array.sv itself, and the array bench does not reach the
-window. The top-level case clock_stop_tic_release reaches it with the real
+The read-out bench of these runs tested its own copy of the source stage,
+not rtl/channel_array.sv itself, and the array bench does not reach the
+window. The gate has since moved into rtl/tic_gate.sv, which the channel
+array and both read-out benches instantiate. The top-level case clock_stop_tic_release reaches it with the real
 array (runs/tic-release-idle-reset-cases.md). No run makes three stops
 within nine valid samples. No coverage run was made.
