@@ -36,7 +36,7 @@ PLANNED = {
 # the name of its neighbour.
 CHANNEL = r"^channels\.channels\[{c}\]\."
 LEAF = r"^channels\.(?P<tree>\w+_tree)\.leaves\[(?P<leaf>\d+)\]\."
-LEFT = [r"^sample_capture\.", r"^capture_cfg\.", r"^channels\.source_", r"^channels\.count_delayed"]
+LEFT = [r"^sample_capture\.", r"^capture_cfg\.", r"^channels\.source_", r"^channels\.gate\.", r"^channels\.count_delayed"]
 ADC_PADS = r"^adc_"
 PAD_REACH = 6          # rows above and below the ADC pads for the capture box
 RIGHT = [r"^loops\.", r"^host\.", r"^sys62_sync\.", r"^sys125_sync\.", r"^board_sync\."]
