@@ -272,7 +272,7 @@ module dump_readout #(
       turn_empty   <= (dump_pending & in_turn) == '0;
       was_normal   <= phase == NORMAL;
       dump_pending <= (dump_pending & ~cleared_dump) | dump_event_2;
-      tic_pending  <= phase == MARKER && send_marker ? tic_sets[slot_out] : tic_pending & ~cleared_tic;
+      tic_pending  <= send_marker ? tic_sets[slot_out] : tic_pending & ~cleared_tic;
       barriers_in  <= barriers_now;
       if (marker_event_2) marker_in <= marker_in + 4'd1;
 
